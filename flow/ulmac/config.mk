@@ -74,7 +74,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_LTE_REGION = 10
 export TOP_CHANNEL = 4
 export TOP_SHARED_GAP = 3
-export TOP_SHARED_REGION = 45
+# The shared region's width follows the synthesized shared logic (row.tcl)
+export TOP_SHARED_UTILIZATION = 0.55
 export TOP_EAST_MARGIN = 4
 
 # Height above and below the banks, in um

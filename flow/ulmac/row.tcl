@@ -20,6 +20,40 @@ proc lef_size {file_name dbu} {
   return [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 }
 
+# Width of the shared region, in database units
+# The region is sized from the synthesized netlist like the bank outline: the
+# area of the shared logic, with every flop counted as the scan flop that
+# replaces it and synthesis buffers left out, over the target utilization and
+# the narrow revision's height, so that both revisions share one row.
+proc shared_width {plan_height site} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [master_size SDFHx1_ASAP7_75t_R] scan_width scan_height
+  set area 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[string match BUF* $name] || [string match u_lte_port/* [$inst getName]]} {
+      continue
+    }
+    if {[string match DFF* $name] || [string match SDF* $name]} {
+      set area [expr {$area + double($scan_width) * $scan_height}]
+      incr flops
+    } else {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set width [expr {$area / $::env(TOP_SHARED_UTILIZATION) / $plan_height}]
+  set width [expr {$site * int(ceil($width / $site))}]
+  puts [format "Row plan: shared logic %.1f um2 with %d flops, region %.3f um wide at %.0f%%" \
+    [expr {$area / $dbu / $dbu}] $flops [expr {double($width) / $dbu}] [expr {100.0 * $::env(TOP_SHARED_UTILIZATION)}]]
+  return $width
+}
+
 # Place the parts of the row from west to east, in database units
 # The row is the sum of the LTE port region, the banks with their channels,
 # the gaps around the shared region and the east margin. Each bank starts on
@@ -54,23 +88,30 @@ proc row_plan {} {
   set x1 [{*}$snap $west_phase [expr {$x0 + $width + $channel}]]
   set x2 [{*}$snap $west_phase [expr {$x1 + $width + $channel}]]
   set gap [{*}$um $::env(TOP_SHARED_GAP)]
-  set middle [expr {2 * $gap + [{*}$um $::env(TOP_SHARED_REGION)]}]
+
+  # Size the shared region for the narrow revision's height below the strip
+  set north [{*}$um $::env(TOP_NORTH_STRIP)]
+  set base_height $height
+  if {$::env(TOP_REVISION) ne "base"} {
+    lassign [lef_size $::env(TOP_BASE_BANK_LEF) $dbu] base_width base_height
+  }
+  set base_die_height [expr {[{*}$um $::env(TOP_SOUTH_MARGIN)] + $base_height + $north}]
+  set cut [expr {$row_height * round($::env(TOP_SOUTH_CUT) * $base_die_height / $row_height)}]
+  if {[info exists ::env(TOP_SHARED_REGION)]} {
+    set shared [{*}$um $::env(TOP_SHARED_REGION)]
+  } else {
+    set shared [shared_width [expr {$base_die_height - $cut - $north - 2 * $margin}] $site]
+  }
+  set middle [expr {2 * $gap + $shared}]
   set x3 [{*}$snap $east_phase [expr {$x2 + $width + $middle}]]
   set x4 [{*}$snap $east_phase [expr {$x3 + $width + $channel}]]
   set x5 [{*}$snap $east_phase [expr {$x4 + $width + $channel}]]
   set die_width [expr {$x5 + $width + [{*}$um $::env(TOP_EAST_MARGIN)]}]
 
   # Stack the height from the base bank
-  set base_height $height
-  if {$::env(TOP_REVISION) ne "base"} {
-    lassign [lef_size $::env(TOP_BASE_BANK_LEF) $dbu] base_width base_height
-    if {$base_width != $width} {
-      utl::error FLW 914 "Row plan: the narrow bank is $width wide, the base bank $base_width"
-    }
+  if {$::env(TOP_REVISION) ne "base" && $base_width != $width} {
+    utl::error FLW 914 "Row plan: the narrow bank is $width wide, the base bank $base_width"
   }
-  set north [{*}$um $::env(TOP_NORTH_STRIP)]
-  set base_die_height [expr {[{*}$um $::env(TOP_SOUTH_MARGIN)] + $base_height + $north}]
-  set cut [expr {$row_height * round($::env(TOP_SOUTH_CUT) * $base_die_height / $row_height)}]
   set die_height $base_die_height
   if {$::env(TOP_REVISION) ne "base"} {
     set die_height [expr {$base_die_height - $cut}]

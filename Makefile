@@ -73,5 +73,16 @@ top-bank-views: bank-place
 early-top: top-synth top-bank-views
 	$(SIGNOFF) run signoff/ulmac.toml --early build/flow/ulmac_base/results/asap7/ulmac/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_early
 
+# Scan shift of the bank's final netlist, from the flow's stitch order
+BANK_FINAL_ODB ?= $(ROOT)/build/flow/ulmac_bank_base/results/asap7/ulmac_bank/base/6_final.odb
+BANK_SCAN_ORDER ?= $(ROOT)/build/flow/ulmac_bank_base/scan_order.txt
+.PHONY: scan-flush-bank
+scan-flush-bank:
+	@test -f $(BANK_FINAL_ODB) || { echo "scan-flush-bank: no final bank database $(BANK_FINAL_ODB); finish the bank flow first"; exit 1; }
+	@test -f $(BANK_SCAN_ORDER) || { echo "scan-flush-bank: no stitch order $(BANK_SCAN_ORDER)"; exit 1; }
+	mkdir -p build/scan_flush
+	NETLIST_ODB=$(BANK_FINAL_ODB) NETLIST_OUT=build/scan_flush/ulmac_bank_final.v openroad -exit -no_init scripts/write_netlist.tcl
+	bash scripts/scan_flush.sh build/scan_flush/ulmac_bank_final.v $(BANK_SCAN_ORDER)
+
 clean:
 	rm -rf build/signoff-ci build/xcheck

@@ -110,7 +110,33 @@ The numbers in the last column are the findings of the design review.
 What the bench leaves to other checks
 -------------------------------------
 
-Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains.
+Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains, which the scan flush below does on the bank's netlist.
+
+Scan flush
+----------
+
+``scripts/scan_flush.sh`` shifts every scan chain of a bank netlist. You run it on the final bank with::
+
+   make scan-flush-bank
+
+The target writes the netlist of ``6_final.odb`` under ``build/scan_flush`` and stops with a message if the bank flow has not finished. On another netlist you give the script the Verilog file and the stitch order that the flow wrote::
+
+   scripts/scan_flush.sh NETLIST build/flow/ulmac_bank_base/scan_order.txt
+
+The script builds cell models from the slow corner's Liberty with Yosys under ``build/scan_flush``, adds its own model of the ICG cell, which Yosys leaves out, and stubs for the SRAM macros. It then traces each chain back from ``scan_out`` through buffers, inverters and ``SI`` pins to a ``scan_in`` pin, and compares it with the stitch order. Each link's inversion is read from the netlist, since a ``QN`` output and each inverter invert. The simulation holds ``test_mode`` and ``scan_en`` high, drives every other input at random, and shifts zeros, then a single one through each chain, then random bits, for more than twice the longest chain. Every ``scan_out`` bit after the first chain length is compared with the bit sent one chain length earlier.
+
+The script prints ``SCAN FLUSH PASS`` only when every chain matches the stitch order, every bit matched and no SRAM chip enable rose while shifting. It otherwise prints ``SCAN FLUSH FAIL`` and exits with 1. ``--swap`` runs the same flush on a copy whose chains 0 and 1 have exchanged one link, which must fail. A build takes about a minute with three jobs (``SCAN_FLUSH_JOBS``).
+
+================================  ===================================================================
+File                              Contents
+================================  ===================================================================
+``scripts/scan_flush.sh``         models, trace, build and verdict
+``scripts/scan_chains.py``        netlist reader, chain trace and the swapped copy
+``scripts/write_netlist.tcl``     Verilog netlist of a database
+``tb/scan/scan_flush_tb.sv``      shift and comparison
+``tb/scan/scan_icg.sv``           clock gate model
+``tb/scan/scan_macros.sv``        SRAM stubs that count chip enables
+================================  ===================================================================
 
 Results
 -------
@@ -125,3 +151,5 @@ LTE (cycles)       15     15     26
 =================  =====  =====  ======
 
 The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. Coverage has not been run yet, and the bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
+
+The scan flush passes on the netlist of the placed base bank, on all eight chains of 337 and 338 flops, and fails on the swapped copy. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.

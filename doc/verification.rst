@@ -152,4 +152,4 @@ LTE (cycles)       15     15     26
 
 The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. Coverage has not been run yet, and the bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
 
-The scan flush passes on the netlist of the placed base bank, on all eight chains of 337 and 338 flops, and fails on the swapped copy. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
+The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.

@@ -1,23 +1,38 @@
 Scan flush of the bank
 ======================
 
-``scripts/scan_flush.sh`` shifts all eight chains of a bank netlist in Verilator. The routed bank does not exist yet, so these runs used the netlist of the placed base bank, written by ``write_verilog`` from the base bank's ``3_place.odb``, with the ``scan_order.txt`` that its flow wrote. The script was at commit 4a10157.
+``scripts/scan_flush.sh`` shifts all eight chains of a bank netlist in Verilator. The routed bank does not exist yet, so these runs used the netlist of the placed base bank, written by ``write_verilog`` from the base bank's ``3_place.odb``, with the ``scan_order.txt`` that its flow wrote. The script was at commit 4a10157, and at the next commit, which prints the buffers of each chain, for the runs that show them.
 
 Placed netlist
 --------------
 
-The netlist has 27,146 instances and 2,702 scan flops. The trace found every chain starting at its own ``scan_in`` pin and equal to the stitch order, with no buffer or inverter in any link. The two chains of 337 flops therefore invert and the six of 338 do not. The build took 58 to 65 s with three jobs, and the shift of 1,400 cycles took under 0.1 s:
+The netlist has 27,146 instances and 2,702 scan flops. The trace found every chain starting at its own ``scan_in`` pin and equal to the stitch order. The only cells in the links are the two port buffers of each chain, so the two chains of 337 flops invert and the six of 338 do not. The build took 58 to 65 s with three jobs, and the shift of 1,400 cycles took under 0.1 s:
 
 .. code-block:: text
 
    scan_chains: 27146 instances, 2702 scan flops, 8 chains
-   scan_chains: chain 0 traced 337 flops, expected 337, inverting
-   scan_chains: chain 1 traced 338 flops, expected 338, not inverting
+   scan_chains: chain 0 traced 337 flops and 2 buffers or inverters, expected 337 flops, inverting
+   scan_chains: chain 1 traced 338 flops and 2 buffers or inverters, expected 338 flops, not inverting
    ...
    scan_flush: chain 0, 337 flops, inverting, one out after 337 shifts, 1063 bits checked, 0 mismatches
    scan_flush: chain 1, 338 flops, not inverting, one out after 338 shifts, 1062 bits checked, 0 mismatches
    ...
    SHIFT PASS
+   SCAN FLUSH PASS
+
+Netlist after the clock tree
+----------------------------
+
+The bank flow then wrote ``4_cts.odb`` from the same placement, with the clock tree and hold repair. Its netlist has 30,671 instances, and the chains now pass through 146 to 252 buffers each. The flush passed with the same order and inversions:
+
+.. code-block:: text
+
+   scan_chains: 30671 instances, 2702 scan flops, 8 chains
+   scan_chains: chain 0 traced 337 flops and 157 buffers or inverters, expected 337 flops, inverting
+   ...
+   scan_chains: chain 6 traced 338 flops and 252 buffers or inverters, expected 338 flops, not inverting
+   scan_flush: built in 57 s
+   ...
    SCAN FLUSH PASS
 
 ``make scan-flush-bank``, given the placed database and order in place of the final ones, wrote the netlist itself and passed in the same way. Without a final database it stops at once:
@@ -29,7 +44,7 @@ The netlist has 27,146 instances and 2,702 scan flops. The trace found every cha
 Bad inputs
 ----------
 
-``scripts/scan_flush.sh --swap`` exchanged the scan inputs of the middle flops of chains 0 and 1 in a copy of the placed netlist. The trace and the shift both failed, and the script exited with 1:
+``scripts/scan_flush.sh --swap`` exchanged the scan inputs of the middle flops of chains 0 and 1 in a copy of the placed netlist, and again in a copy of the netlist after the clock tree. Both times the trace and the shift failed, and the script exited with 1. The placed copy printed:
 
 .. code-block:: text
 

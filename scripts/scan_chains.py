@@ -153,6 +153,7 @@ class Chains:
                     for net in nets:
                         self.drivers[net] = (inst, pin)
         self.flops = sorted(name for name, inst in netlist.instances.items() if SCAN_FLOP.match(inst.cell))
+        self.buffers = 0
 
     def source(self, net):
         # Follow a net back through buffers and inverters to a flop or a port
@@ -171,6 +172,7 @@ class Chains:
             if BUFFER.match(inst.cell) or INVERTER.match(inst.cell):
                 if INVERTER.match(inst.cell):
                     inversions += 1
+                self.buffers += 1
                 net = inst.pins["A"][0]
                 continue
             return "cell", f"{inst.cell} {inst.name}", inversions
@@ -267,8 +269,11 @@ def main():
     count = len(scan_inputs)
     chains = Chains(netlist, outputs)
     traced = {}
+    buffers = {}
     for chain in range(count):
+        chains.buffers = 0
         traced[chain] = chains.trace(chain)
+        buffers[chain] = chains.buffers
     print(f"scan_chains: {len(netlist.instances)} instances, {len(chains.flops)} scan flops, {count} chains")
 
     if args.swap:
@@ -306,7 +311,8 @@ def main():
         wanted = expected[chain]
         wanted_parity = chains.link_parity(wanted, chain)
         sense = "inverting" if wanted_parity else "not inverting"
-        print(f"scan_chains: chain {chain} traced {len(members)} flops, expected {len(wanted)}, {sense}")
+        print(f"scan_chains: chain {chain} traced {len(members)} flops and {buffers[chain]} buffers or inverters, "
+              f"expected {len(wanted)} flops, {sense}")
         plusargs += [f"+length{chain}={len(wanted)}", f"+invert{chain}={wanted_parity}"]
     for problem in chains.problems:
         print(f"scan_chains: ERROR {problem}")

@@ -1,7 +1,7 @@
 Scan flush of the bank
 ======================
 
-``scripts/scan_flush.sh`` shifts all eight chains of a bank netlist in Verilator. The routed bank does not exist yet, so these runs used the netlist of the placed base bank, written by ``write_verilog`` from the base bank's ``3_place.odb``, with the ``scan_order.txt`` that its flow wrote. The two copies edited by hand ran with the script of commit 4a10157, and the other runs with that of commit c8f08b7, which also counts the buffers of each chain.
+``scripts/scan_flush.sh`` shifts all eight chains of a bank netlist in Verilator. The routed bank does not exist yet, so these runs used the netlist of the placed base bank, written by ``write_verilog`` from the base bank's ``3_place.odb``, with the ``scan_order.txt`` that its flow wrote. The swapped placed copy and the two copies edited by hand ran with the script of commit 4a10157. The other runs used commit c8f08b7, which also counts the buffers of each chain.
 
 Placed netlist
 --------------

@@ -35,6 +35,8 @@ The bank flow then wrote ``4_cts.odb`` from the same placement, with the clock t
    ...
    SCAN FLUSH PASS
 
+The narrow revision's placed netlist (26,992 instances) passed in the same way against the base revision's order file, at commit c8f08b7.
+
 ``make scan-flush-bank``, given the placed database and order in place of the final ones, wrote the netlist itself and passed in the same way. Without a final database it stops at once:
 
 .. code-block:: text

@@ -1,0 +1,55 @@
+Coverage
+========
+
+These runs measured line and branch coverage of the RTL with signoff's ``coverage`` check, at commit c8f08b7, whose RTL and bench are those of commit 1af30ca. The bench and its runs were not changed.
+
+Sign-off runs
+-------------
+
+The check needs every run to pass, and the ``latency`` run fails on the RTL of both levels (an open item). Both levels therefore stop before they measure anything:
+
+.. code-block:: text
+
+   $ signoff run signoff/ulmac_bank.toml --only coverage -j 3 --out build/cov_bank
+   ERROR coverage     1 of 2 items passed, 52 s
+           error run: run test=latency of ulmac_tb does not pass: BENCH FAIL, after: ERROR cycle 2480: LTE grant to first word took 15 cycles with 1 SDUs; ...
+
+   $ signoff run signoff/ulmac.toml --only coverage -j 3 --out build/cov_top
+   ERROR coverage     1 of 2 items passed, 61 s
+           error run: run test=latency of ulmac_tb does not pass: BENCH FAIL, after: ERROR cycle 2480: LTE grant to first word took 15 cycles with 1 SDUs; ...
+
+Figures from scratch copies
+---------------------------
+
+To read the figures, the same check ran on two copies of the project outside the repository. In the first, the ``latency`` run was left out of both design descriptions. In the second, all twelve runs stayed and the bench's latency limit was raised from 14 to 26 cycles, so that the ``latency`` run passes with its traffic unchanged. Both copies gave the same figures:
+
+=========================  ============  ======================  ======================
+Level                      Runs          Lines                   Branches
+=========================  ============  ======================  ======================
+bank (``dut.u_bank0``)     11 and 12     98.305% (116 of 118)    97.143% (34 of 35)
+top                        11 and 12     98.879% (1853 of 1874)  98.425% (750 of 762)
+=========================  ============  ======================  ======================
+
+Both levels are above the bar of 90% without any exclusion.
+
+Bank
+----
+
+The bank's only point not reached is the case of two pops of one command that name the same bank (``rtl/ulmac_prefetch_buffer.sv:44``). The shared logic cannot send it. Both pops of one packer's command take consecutive descriptors of one channel, and descriptor *d* of channel *c* lies in bank (128 *c* + *d*) mod 6. Only the pop after the last descriptor returns to the first, and 127 is not a multiple of 6, so the two pops always name different banks. Since the bench drives only the top's ports, no run can reach this branch while the shared logic works this way.
+
+Top level
+---------
+
+The points not reached at the top lie in the shared logic, which is being rewritten, and were not pursued:
+
+============================  =============================================================
+Module                        Points not reached
+============================  =============================================================
+``ulmac_prefetch_engine``     four: a yield into ``Idle``, the state without a direct hit, a wait for returns, the default state
+``ulmac_word_planner``        three: the third candidate alone, all three candidates used, a phase start
+``ulmac_pdu_input``           the default item of a case
+``ulmac_prefetch_buffer``     the double pop of one bank, as above
+``ulmac_reset_sync``          the reset bypass in ``test_mode``
+``ulmac_ring_state``          an owned index at the ring's end
+``ulmac_sdu_list``            a count above the occupied entries
+============================  =============================================================

@@ -45,11 +45,11 @@ The points not reached at the top lie in the shared logic, which is being rewrit
 ============================  =============================================================
 Module                        Points not reached
 ============================  =============================================================
-``ulmac_prefetch_engine``     four: a yield into ``Idle``, the state without a direct hit, a wait for returns, the default state
-``ulmac_word_planner``        three: the third candidate alone, all three candidates used, a phase start
-``ulmac_pdu_input``           the default item of a case
-``ulmac_prefetch_buffer``     the double pop of one bank, as above
+``ulmac_prefetch_engine``     a yield in ``Start``, ``Load`` held by a direct hit, ``Leave`` waiting for returns, the default state item
+``ulmac_word_planner``        the third candidate leading a word, the first three candidates all used, a phase start in one branch (line 686)
+``ulmac_pdu_input``           the default state item
+``ulmac_prefetch_buffer``     two pops that name one bank, as above
 ``ulmac_reset_sync``          the reset bypass in ``test_mode``
-``ulmac_ring_state``          an owned index at the ring's end
-``ulmac_sdu_list``            a count above the occupied entries
+``ulmac_ring_state``          the top bit of ``owned`` set, a whole ring owned
+``ulmac_sdu_list``            a later reader's count above the first one's
 ============================  =============================================================

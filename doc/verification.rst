@@ -138,6 +138,16 @@ File                              Contents
 ``tb/scan/scan_macros.sv``        SRAM stubs that count chip enables
 ================================  ===================================================================
 
+Coverage
+--------
+
+Signoff's ``coverage`` check counts the lines and branches of the RTL that all runs together reach, and wants 90% of each. You run it for the bank, which counts ``dut.u_bank0`` alone, and for the top with::
+
+   signoff run signoff/ulmac_bank.toml --only coverage -j 3 --out build/cov_bank
+   signoff run signoff/ulmac.toml --only coverage -j 3 --out build/cov_top
+
+The check measures nothing until every run passes. ``coverage/uncovered.txt`` in the output folder lists each point not reached.
+
 Results
 -------
 
@@ -150,6 +160,8 @@ NR (cycles)        13     13     13
 LTE (cycles)       15     15     26
 =================  =====  =====  ======
 
-The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. Coverage has not been run yet, and the bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
+The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. The bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
 
 The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
+
+At commit 1af30ca the twelve runs take 7.0 s of simulation together (``rtl_simulation_s``). The coverage check stops on the failing ``latency`` run at both levels. In scratch copies with that run left out, or passing under a raised limit, the bank reached 98.3% of its lines and 97.1% of its branches, and the top 98.9% and 98.4%, with no exclusion. The bank's one point not reached, two pops of one command in the same bank, cannot come from the shared logic. The runs are in ``runs/coverage.rst``.

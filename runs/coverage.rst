@@ -40,7 +40,7 @@ The bank's only point not reached is the case of two pops of one command that na
 Top level
 ---------
 
-The points not reached at the top lie in the shared logic, which is being rewritten, and were not pursued:
+Apart from the bank's double pop, the points not reached at the top lie in the top's own logic, which is being rewritten. They were not pursued:
 
 ============================  =============================================================
 Module                        Points not reached
@@ -50,6 +50,6 @@ Module                        Points not reached
 ``ulmac_pdu_input``           the default state item
 ``ulmac_prefetch_buffer``     two pops that name one bank, as above
 ``ulmac_reset_sync``          the reset bypass in ``test_mode``
-``ulmac_ring_state``          the top bit of ``owned`` set, a whole ring owned
+``ulmac_ring_state``          the top bit of ``owned`` set, all 128 descriptors owned
 ``ulmac_sdu_list``            a later reader's count above the first one's
 ============================  =============================================================

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Scan flush of a bank netlist
-#
-# Usage: scripts/scan_flush.sh [--swap] NETLIST [ORDER]
-# ORDER is the stitch order that the flow wrote (scan_order.txt). With
-# --swap, the flush runs on a copy of NETLIST whose chains 0 and 1 have
-# exchanged one link, and must fail.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,7 +9,7 @@ if [[ ${1:-} == --swap ]]; then
   shift
 fi
 if [[ $# -lt 1 || ! -f $1 ]]; then
-  echo "scan_flush: no netlist ${1:-given}"
+  echo "scan_flush: no netlist ${1:-given}; usage: scripts/scan_flush.sh [--swap] NETLIST [ORDER]"
   echo "SCAN FLUSH FAIL"
   exit 2
 fi

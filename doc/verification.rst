@@ -110,7 +110,43 @@ The numbers in the last column are the findings of the design review.
 What the bench leaves to other checks
 -------------------------------------
 
-Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains.
+Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains, which the scan flush below does on the bank's netlist.
+
+Scan flush
+----------
+
+``scripts/scan_flush.sh`` shifts every scan chain of a bank netlist. You run it on the final bank with::
+
+   make scan-flush-bank
+
+The target writes the netlist of ``6_final.odb`` under ``build/scan_flush`` and stops with a message if the bank flow has not finished. On another netlist you give the script the Verilog file and the stitch order that the flow wrote::
+
+   scripts/scan_flush.sh NETLIST build/flow/ulmac_bank_base/scan_order.txt
+
+The script builds cell models from the slow corner's Liberty with Yosys under ``build/scan_flush``, adds its own model of the ICG cell, which Yosys leaves out, and stubs for the SRAM macros. It then traces each chain back from ``scan_out`` through buffers, inverters and ``SI`` pins to a ``scan_in`` pin, and compares it with the stitch order. Each link's inversion is read from the netlist, since a ``QN`` output and each inverter invert. The simulation holds ``test_mode`` and ``scan_en`` high, drives every other input at random, and shifts zeros, then a single one through each chain, then random bits, for more than twice the longest chain. Every ``scan_out`` bit after the first chain length is compared with the bit sent one chain length earlier.
+
+The script prints ``SCAN FLUSH PASS`` only when every chain matches the stitch order, every bit matched and no SRAM chip enable rose while shifting. It otherwise prints ``SCAN FLUSH FAIL`` and exits with 1. ``--swap`` runs the same flush on a copy whose chains 0 and 1 have exchanged one link, which must fail. A build takes about a minute with three jobs (``SCAN_FLUSH_JOBS``).
+
+================================  ===================================================================
+File                              Contents
+================================  ===================================================================
+``scripts/scan_flush.sh``         models, trace, build and verdict
+``scripts/scan_chains.py``        netlist reader, chain trace and the swapped copy
+``scripts/write_netlist.tcl``     Verilog netlist of a database
+``tb/scan/scan_flush_tb.sv``      shift and comparison
+``tb/scan/scan_icg.sv``           clock gate model
+``tb/scan/scan_macros.sv``        SRAM stubs that count chip enables
+================================  ===================================================================
+
+Coverage
+--------
+
+Signoff's ``coverage`` check counts the lines and branches of the RTL that all runs together reach, and wants 90% of each. You run it for the bank, which counts ``dut.u_bank0`` alone, and for the top with::
+
+   signoff run signoff/ulmac_bank.toml --only coverage -j 3 --out build/cov_bank
+   signoff run signoff/ulmac.toml --only coverage -j 3 --out build/cov_top
+
+The check measures nothing until every run passes. ``coverage/uncovered.txt`` in the output folder lists each point not reached.
 
 Results
 -------
@@ -124,4 +160,8 @@ NR (cycles)        13     13     13
 LTE (cycles)       15     15     26
 =================  =====  =====  ======
 
-The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. Coverage has not been run yet, and the bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
+The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. The bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
+
+The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
+
+At commit 1af30ca the twelve runs take 7.0 s of simulation together (``rtl_simulation_s``). The coverage check stops on the failing ``latency`` run at both levels. In scratch copies with that run left out, or passing under a raised limit, the bank reached 98.3% of its lines and 97.1% of its branches, and the top 98.9% and 98.4%, with no exclusion. The bank's one point not reached, two pops of one command in the same bank, cannot come from the shared logic. The runs are in ``runs/coverage.rst``.

@@ -21,12 +21,13 @@ for group in SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 AO_RVT_SS_nldm_
   logic="$logic -liberty $scratch/${group%%_*}.lib"
 done
 
-# Keep the flops out of abc, which fails on the merged library with them
+# Keep the flops out of abc, which fails on the merged library with them.
+# The clock gate wrapper names its ICG cell, which the SEQ library defines.
 flops="-liberty $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 
 files=$(ls "$root"/rtl/*.sv | grep -v "ulmac_pkg.sv" | tr "\n" " ")
 echo "group_cells: mapping $module"
-script="read_slang $root/rtl/ulmac_pkg.sv $files --top $module; synth -top $module -flatten; dfflibmap $flops; abc -D 1000 $logic; opt_clean -purge; tee -o $log.stat stat $logic $flops"
+script="read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; read_slang $root/rtl/ulmac_pkg.sv $files --top $module; synth -top $module -flatten; dfflibmap $flops; abc -D 1000 $logic; opt_clean -purge; tee -o $log.stat stat $logic $flops"
 yosys -q -l "$log" -p "$script" > /dev/null
 
 cells=$(awk '/ cells$/ {count=$1} END {print count}' "$log.stat")

@@ -335,6 +335,7 @@ module ulmac
   ulmac_packers u_packers (
     .clk_core       (clk_core),
     .rst_n          (shared_rst_n),
+    .scan_en        (scan_en),
     .list_write     (list_write),
     .list_entry     (list_entry),
     .gat_nr         (gat_nr),

@@ -5,13 +5,16 @@ module ulmac_lte_aligner
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            header_ready,
-  input  logic [8*LTE_HEADER_BYTES-1:0]   header_data,
-  input  logic [6:0]                      header_length,
+  input  logic [1:0]                      header_words,
+  input  logic [LANE_BITS-1:0]            header_shift,
   input  logic [BLOCK_WORD_BITS-1:0]      data_words,
   input  logic [BLOCK_WORD_BITS-1:0]      last_word,
   input  logic [HARQ_BITS-1:0]            harq,
   input  logic [TB_SLOT_BITS-1:0]         tb_slot,
+  output logic [1:0]                      word_select,
+  input  logic [WORD_BITS-1:0]            header_word,
   output logic                            release_header,
   input  logic                            data_valid,
   input  logic [WORD_BITS-1:0]            data_word,
@@ -32,41 +35,40 @@ module ulmac_lte_aligner
   logic [BLOCK_WORD_BITS-1:0] word_index;
   logic [BLOCK_WORD_BITS-1:0] block_last_word;
   logic [BLOCK_WORD_BITS-1:0] data_left;
-  logic [1:0]                 header_words;
+  logic [1:0]                 block_header_words;
   logic [LANE_BITS-1:0]       shift;
   logic [HARQ_BITS-1:0]       block_harq;
   logic [TB_SLOT_BITS-1:0]    block_tb_slot;
-  logic [WORD_BITS-1:0]       previous;
   logic [CreditBits-1:0]      credits;
 
   // Decide whether a word goes out in this cycle
   logic in_header;
-  logic at_join;
   logic need_data;
   logic emit;
   logic at_last;
   logic load;
+  logic header_done;
 
-  assign in_header = word_index < BLOCK_WORD_BITS'(header_words);
-  assign at_join = word_index == BLOCK_WORD_BITS'(header_words);
+  assign in_header = word_index < BLOCK_WORD_BITS'(block_header_words);
   assign need_data = !in_header & (data_left != '0);
   assign emit = active & (credits != '0) & (!need_data | data_valid);
   assign at_last = word_index == block_last_word;
   assign load = header_ready & !header_held & (!active | (emit & at_last));
+  assign header_done = emit & in_header & (word_index[1:0] == block_header_words - 2'd1);
   assign data_take = emit & need_data;
-  assign release_header = emit & header_held & (at_join | at_last);
+
+  // Let the header go once its last whole word is out, since the previous word register holds its tail
+  assign release_header = (load & (header_words == 2'd0)) | (header_held & header_done);
+  assign word_select = load ? header_words : word_index[1:0];
 
   // Shift the data stream behind the header
   logic [WORD_BITS-1:0]  current;
   logic [WORD_BITS-1:0]  rotated;
-  logic [WORD_BITS-1:0]  header_word;
-  logic [WORD_BITS-1:0]  front;
+  logic [WORD_BITS-1:0]  previous;
   logic [WORD_BYTES-1:0] front_lanes;
   logic [WORD_BITS-1:0]  joined;
 
   assign current = need_data ? data_word : '0;
-  assign header_word = header_data[WORD_BITS*word_index[1:0]+:WORD_BITS];
-  assign front = at_join ? header_word : previous;
   assign front_lanes = ~({WORD_BYTES{1'b1}} << shift);
 
   ulmac_byte_rotate rotate (
@@ -76,7 +78,7 @@ module ulmac_lte_aligner
   );
 
   for (genvar j = 0; j < WORD_BYTES; j++) begin : g_join
-    assign joined[8*j+:8] = front_lanes[j] ? front[8*j+:8] : rotated[8*j+:8];
+    assign joined[8*j+:8] = front_lanes[j] ? previous[8*j+:8] : rotated[8*j+:8];
   end
 
   // block state
@@ -91,8 +93,8 @@ module ulmac_lte_aligner
         active <= 1'b0;
       end
       if (load) begin
-        header_held <= 1'b1;
-      end else if (release_header) begin
+        header_held <= header_words != 2'd0;
+      end else if (header_done) begin
         header_held <= 1'b0;
       end
     end
@@ -103,8 +105,8 @@ module ulmac_lte_aligner
       word_index <= '0;
       block_last_word <= last_word;
       data_left <= data_words;
-      header_words <= header_length[6:5];
-      shift <= header_length[4:0];
+      block_header_words <= header_words;
+      shift <= header_shift;
       block_harq <= harq;
       block_tb_slot <= tb_slot;
     end else if (emit) begin
@@ -115,10 +117,18 @@ module ulmac_lte_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit & !in_header) begin
-      previous <= rotated;
-    end
+  // Load the header tail at the block start and the rotated data after each word
+  logic previous_clk;
+
+  ulmac_clock_gate previous_gate (
+    .clk         (clk),
+    .enable      (load | (emit & !in_header)),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= load ? header_word : rotated;
   end
 
   // Spend one credit per word sent to the port region
@@ -131,6 +141,8 @@ module ulmac_lte_aligner
   end
 
   // word register towards the port region
+  logic word_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -139,13 +151,18 @@ module ulmac_lte_aligner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      word_data <= in_header ? header_word : joined;
-      word_last <= at_last;
-      word_harq <= block_harq;
-      word_tb_slot <= block_tb_slot;
-    end
+  ulmac_clock_gate word_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= in_header ? header_word : joined;
+    word_last <= at_last;
+    word_harq <= block_harq;
+    word_tb_slot <= block_tb_slot;
   end
 
 endmodule

@@ -3,150 +3,228 @@
 module ulmac_lte_header
   import ulmac_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            entry_valid,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic [1:0]                        write,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [LIST_ENTRY_BITS-1:0]      entry,
+  input  logic [1:0][LIST_ENTRY_BITS-1:0]   entry,
   // verilator lint_on UNUSEDSIGNAL
-  output logic                            entry_take,
-  input  logic                            release_header,
-  output logic                            header_ready,
-  output logic [8*LTE_HEADER_BYTES-1:0]   header_data,
-  output logic [6:0]                      header_length,
-  output logic [BLOCK_WORD_BITS-1:0]      data_words,
-  output logic [BLOCK_WORD_BITS-1:0]      last_word,
-  output logic [HARQ_BITS-1:0]            harq,
-  output logic [TB_SLOT_BITS-1:0]         tb_slot
+  input  logic                              release_header,
+  output logic                              header_ready,
+  input  logic [1:0]                        word_select,
+  output logic [WORD_BITS-1:0]              header_word,
+  output logic [1:0]                        header_words,
+  output logic [LANE_BITS-1:0]              header_shift,
+  output logic [BLOCK_WORD_BITS-1:0]        data_words,
+  output logic [BLOCK_WORD_BITS-1:0]        last_word,
+  output logic [HARQ_BITS-1:0]              harq,
+  output logic [TB_SLOT_BITS-1:0]           tb_slot
 );
 
-  // Keep only the bytes of the longest header, 32 full subheaders and the padding subheader
-  localparam int HeaderBytes = 3 * LTE_MAX_SDUS + 1;
+  // Keep the bytes of the longest header, 32 full subheaders and the padding subheader
+  localparam int StoreBytes = 3 * LTE_MAX_SDUS + 1;
+  localparam int Blocks = (StoreBytes + 7) / 8;
 
-  logic [8*HeaderBytes-1:0] header_store;
+  // entries in order
+  // The planner writes a block or end entry alone, or one or two SDUs of one allocation.
+  logic                        first_valid;
+  logic                        pair;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LIST_ENTRY_BITS-1:0]  first;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]                  kind;
+  logic                        block_entry;
+  logic                        sdu_entry;
+  logic                        end_entry;
 
-  assign header_data = (8*LTE_HEADER_BYTES)'(header_store);
+  assign first_valid = |write;
+  assign pair = &write;
+  assign first = write[0] ? entry[0] : entry[1];
+  assign kind = first[LE_KIND+:2];
+  assign block_entry = first_valid & (kind == LE_KIND_BLOCK);
+  assign sdu_entry = first_valid & (kind == LE_KIND_SDU);
+  assign end_entry = first_valid & (kind == LE_KIND_END);
 
-  // entry fields
-  logic [1:0]                  entry_kind;
-  logic [LEN_BITS-1:0]         length;
-  logic [4:0]                  lcid;
-  logic [GRANT_BYTES_BITS-1:0] tb_bytes;
+  // full subheaders of the entries
+  logic [1:0][LEN_BITS-1:0] length;
+  logic [1:0][4:0]          lcid;
+  logic [1:0]               long_length;
+  logic [1:0][2:0][7:0]     subheader;
+
+  assign length[0] = first[LE_LENGTH+:LEN_BITS];
+  assign length[1] = entry[1][LE_LENGTH+:LEN_BITS];
+  assign lcid[0] = first[LE_LCID+:5];
+  assign lcid[1] = entry[1][LE_LCID+:5];
+
+  for (genvar k = 0; k < 2; k++) begin : g_subheader
+    assign long_length[k] = |length[k][10:7];
+    assign subheader[k][0] = {3'b001, lcid[k]};
+    assign subheader[k][1] = long_length[k] ? {5'b10000, length[k][10:8]} : {1'b0, length[k][6:0]};
+    assign subheader[k][2] = length[k][7:0];
+  end
+
+  // header state of the open block
+  logic [6:0]  offset;
+  logic [1:0]  start;
+  logic [6:0]  last_offset;
+  logic [4:0]  last_lcid;
+  logic        any_sdu;
+  logic [15:0] data_bytes;
+
+  // Close with a compact last subheader and front padding, or with the padding subheader
+  logic                        small_remainder;
+  logic                        compact;
   logic [GRANT_BYTES_BITS-1:0] remainder;
-  logic                        long_length;
+  logic [1:0]                  front;
+  logic [6:0]                  header_end;
+  logic [6:0]                  header_length;
 
-  assign entry_kind = entry[LE_KIND+:2];
-  assign length = entry[LE_LENGTH+:LEN_BITS];
-  assign lcid = entry[LE_LCID+:5];
-  assign tb_bytes = entry[LE_TB_BYTES+:GRANT_BYTES_BITS];
-  assign remainder = entry[LE_REMAINDER+:GRANT_BYTES_BITS];
-  assign long_length = |length[10:7];
-  assign entry_take = entry_valid & !header_ready;
-
-  // subheaders so far
-  logic [6:0]                  offset;
-  logic [6:0]                  last_offset;
-  logic [4:0]                  last_lcid;
-  logic                        any_sdu;
-  logic [GRANT_BYTES_BITS-1:0] data_bytes;
-
-  // full subheader of this SDU
-  logic [2:0][7:0] subheader;
-
-  assign subheader[0] = {3'b001, lcid};
-  assign subheader[1] = long_length ? {1'b1, 4'b0, length[10:8]} : {1'b0, length[6:0]};
-  assign subheader[2] = length[7:0];
-
-  // Close the header: compact last subheader, front padding or end padding
-  logic       small_remainder;
-  logic [1:0] front;
-  logic [8*HeaderBytes-1:0] closed;
-  logic [8*HeaderBytes-1:0] shifted;
-
+  assign remainder = first[LE_REMAINDER+:GRANT_BYTES_BITS];
   assign small_remainder = remainder < GRANT_BYTES_BITS'(3);
-  assign front = (any_sdu && small_remainder && (remainder != '0)) ? remainder[1:0] : 2'd0;
+  assign compact = any_sdu & small_remainder;
+  assign front = compact ? remainder[1:0] : 2'd0;
+  assign header_end = compact ? last_offset + 7'd1 : offset + 7'd1;
+  assign header_length = header_end + 7'(front);
+
+  // Lay out the bytes written in this cycle from lane 0
+  logic [7:0][7:0] chunk;
+  logic [3:0]      chunk_bytes;
+  logic [6:0]      position;
 
   always_comb begin
-    for (int j = 0; j < HeaderBytes; j++) begin
-      closed[8*j+:8] = header_store[8*j+:8];
-      if (!any_sdu) begin
-        closed[8*j+:8] = (j == 0) ? {3'b000, LTE_LCID_PADDING} : 8'h00;
-      end else if (small_remainder) begin
-        if (7'(j) == last_offset) begin
-          closed[8*j+:8] = {3'b000, last_lcid};
-        end else if (7'(j) > last_offset) begin
-          closed[8*j+:8] = 8'h00;
-        end
-      end else if (7'(j) == offset) begin
-        closed[8*j+:8] = {3'b000, LTE_LCID_PADDING};
-      end
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < HeaderBytes; j++) begin
-      if (j < int'(front)) begin
-        shifted[8*j+:8] = {3'b001, LTE_LCID_PADDING};
+    chunk = '0;
+    chunk[0] = subheader[0][0];
+    chunk[1] = subheader[0][1];
+    chunk[2] = subheader[0][2];
+    if (pair) begin
+      if (long_length[0]) begin
+        chunk[3] = subheader[1][0];
+        chunk[4] = subheader[1][1];
+        chunk[5] = subheader[1][2];
       end else begin
-        shifted[8*j+:8] = closed[8*(j-int'(front))+:8];
+        chunk[2] = subheader[1][0];
+        chunk[3] = subheader[1][1];
+        chunk[4] = subheader[1][2];
       end
+    end
+    chunk_bytes = long_length[0] ? 4'd3 : 4'd2;
+    if (pair) begin
+      chunk_bytes = chunk_bytes + (long_length[1] ? 4'd3 : 4'd2);
+    end
+    position = offset;
+    if (end_entry) begin
+      chunk[0] = compact ? {3'b000, last_lcid} : {3'b000, LTE_LCID_PADDING};
+      chunk_bytes = 4'd1;
+      position = compact ? last_offset : offset;
     end
   end
 
-  // Take entries until the header is complete
+  // Rotate the chunk to its lanes within eight bytes
+  logic [7:0][7:0] placed;
+  logic [7:0]      placed_lanes;
+  logic [7:0]      upper_lanes;
+  logic [7:0]      chunk_lanes;
+
+  assign chunk_lanes = ~(8'hFF << chunk_bytes);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      placed[j] = chunk[3'(j) - position[2:0]];
+      placed_lanes[j] = chunk_lanes[3'(j) - position[2:0]];
+      upper_lanes[j] = 3'(j) >= position[2:0];
+    end
+  end
+
+  // Write each byte through its own clock gate
+  logic [Blocks-1:0]          block_hit;
+  logic [StoreBytes-1:0][7:0] store;
+  logic                       store_write;
+
+  assign store_write = sdu_entry | end_entry;
+
+  for (genvar b = 0; b < Blocks; b++) begin : g_block
+    assign block_hit[b] = position[6:3] == 4'(b);
+  end
+
+  for (genvar s = 0; s < StoreBytes; s++) begin : g_byte
+    localparam int Block = s / 8;
+    localparam int Lane = s % 8;
+
+    logic       byte_enable;
+    logic       byte_clk;
+    logic [7:0] value;
+
+    if (Block == 0) begin : g_first
+      assign byte_enable = store_write & placed_lanes[Lane] & upper_lanes[Lane] & block_hit[Block];
+    end else begin : g_later
+      assign byte_enable = store_write & placed_lanes[Lane] & (upper_lanes[Lane] ? block_hit[Block] : block_hit[Block-1]);
+    end
+
+    ulmac_clock_gate byte_gate (
+      .clk         (clk),
+      .enable      (byte_enable),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      value <= placed[Lane];
+    end
+
+    assign store[s] = value;
+  end
+
+  // Track the block along its entries
+  always_ff @(posedge clk) begin
+    if (block_entry) begin
+      offset <= '0;
+      any_sdu <= 1'b0;
+      data_bytes <= '0;
+      last_word <= BLOCK_WORD_BITS'((first[LE_TB_BYTES+:GRANT_BYTES_BITS] - 1'b1) >> LANE_BITS);
+      harq <= first[LE_HARQ+:HARQ_BITS];
+      tb_slot <= first[LE_SLOT+:TB_SLOT_BITS];
+    end
+    if (sdu_entry) begin
+      offset <= offset + 7'(chunk_bytes);
+      last_offset <= pair ? offset + (long_length[0] ? 7'd3 : 7'd2) : offset;
+      last_lcid <= pair ? lcid[1] : lcid[0];
+      any_sdu <= 1'b1;
+      data_bytes <= data_bytes + 16'(length[0]) + (pair ? 16'(length[1]) : 16'd0);
+    end
+    if (end_entry) begin
+      data_words <= BLOCK_WORD_BITS'((17'(data_bytes) + 17'(WORD_BYTES - 1)) >> LANE_BITS);
+      header_words <= header_length[6:5];
+      header_shift <= header_length[4:0];
+      start <= 2'd2 - front;
+    end
+  end
+
+  // The next block's first entry comes at least three cycles after the port took this block's first word, and the aligner lets the header go before that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_ready <= 1'b0;
-    end else if (header_ready) begin
-      header_ready <= !release_header;
-    end else if (entry_take) begin
-      header_ready <= entry_kind == LE_KIND_END;
+    end else if (end_entry) begin
+      header_ready <= 1'b1;
+    end else if (release_header) begin
+      header_ready <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      case (entry_kind)
-        LE_KIND_BLOCK: begin
-          header_store <= '0;
-          offset <= '0;
-          any_sdu <= 1'b0;
-          data_bytes <= '0;
-          last_word <= BLOCK_WORD_BITS'((tb_bytes - 1'b1) >> LANE_BITS);
-          harq <= entry[LE_HARQ+:HARQ_BITS];
-          tb_slot <= entry[LE_SLOT+:TB_SLOT_BITS];
-        end
-        LE_KIND_SDU: begin
-          for (int j = 0; j < HeaderBytes; j++) begin
-            if (7'(j) == offset) begin
-              header_store[8*j+:8] <= subheader[0];
-            end
-            if (7'(j) == offset + 7'd1) begin
-              header_store[8*j+:8] <= subheader[1];
-            end
-            if (long_length && (7'(j) == offset + 7'd2)) begin
-              header_store[8*j+:8] <= subheader[2];
-            end
-          end
-          offset <= offset + (long_length ? 7'd3 : 7'd2);
-          last_offset <= offset;
-          last_lcid <= lcid;
-          any_sdu <= 1'b1;
-          data_bytes <= data_bytes + GRANT_BYTES_BITS'(length);
-        end
-        default: begin
-          header_store <= shifted;
-          data_words <= BLOCK_WORD_BITS'(({1'b0, data_bytes} + 19'(WORD_BYTES - 1)) >> LANE_BITS);
-          if (!any_sdu) begin
-            header_length <= 7'd1;
-          end else if (small_remainder) begin
-            header_length <= last_offset + 7'd1 + 7'(front);
-          end else begin
-            header_length <= offset + 7'd1;
-          end
-        end
-      endcase
-    end
+  // Read a header word behind the front padding
+  // The store begins two bytes into the header, where the bytes of the front padding would be.
+  logic [8*(LTE_HEADER_BYTES+2)-1:0]   padded;
+  logic [8*(WORD_BYTES+2)-1:0]    window;
+
+  assign padded = {(8*(LTE_HEADER_BYTES-StoreBytes))'(0), store, 8'h3F, 8'h3F};
+  assign window = padded[WORD_BITS*word_select+:8*(WORD_BYTES+2)];
+
+  always_comb begin
+    case (start)
+      2'd0: header_word = window[0+:WORD_BITS];
+      2'd1: header_word = window[8+:WORD_BITS];
+      default: header_word = window[16+:WORD_BITS];
+    endcase
   end
 
 endmodule

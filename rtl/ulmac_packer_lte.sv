@@ -5,12 +5,12 @@ module ulmac_packer_lte
 (
   input  logic                                                        clk,
   input  logic                                                        rst_n,
+  input  logic                                                        scan_en,
+  input  logic [1:0]                                                  list_write,
+  input  logic [1:0][LIST_ENTRY_BITS-1:0]                             list_entry,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
   output logic                                                        entry_take,
-  input  logic                                                        header_entry_valid,
-  input  logic [LIST_ENTRY_BITS-1:0]                                  header_entry,
-  output logic                                                        header_entry_take,
   input  logic                                                        wr_next_valid,
   input  logic [WORD_INDEX_BITS-1:0]                                  wr_next_word,
   input  logic                                                        issue,
@@ -146,26 +146,30 @@ module ulmac_packer_lte
     .pop       (data_take & fifo_valid)
   );
 
-  // header builder
-  logic                          header_ready;
-  logic [8*LTE_HEADER_BYTES-1:0] header_data;
-  logic [6:0]                    header_length;
-  logic [BLOCK_WORD_BITS-1:0]    data_words;
-  logic [BLOCK_WORD_BITS-1:0]    last_word;
-  logic [HARQ_BITS-1:0]          harq;
-  logic [TB_SLOT_BITS-1:0]       tb_slot;
-  logic                          release_header;
+  // header builder, fed by the list's write ports
+  logic                        header_ready;
+  logic [1:0]                  word_select;
+  logic [WORD_BITS-1:0]        header_word;
+  logic [1:0]                  header_words;
+  logic [LANE_BITS-1:0]        header_shift;
+  logic [BLOCK_WORD_BITS-1:0]  data_words;
+  logic [BLOCK_WORD_BITS-1:0]  last_word;
+  logic [HARQ_BITS-1:0]        harq;
+  logic [TB_SLOT_BITS-1:0]     tb_slot;
+  logic                        release_header;
 
   ulmac_lte_header header (
     .clk            (clk),
     .rst_n          (rst_n),
-    .entry_valid    (header_entry_valid),
-    .entry          (header_entry),
-    .entry_take     (header_entry_take),
+    .scan_en        (scan_en),
+    .write          (list_write),
+    .entry          (list_entry),
     .release_header (release_header),
     .header_ready   (header_ready),
-    .header_data    (header_data),
-    .header_length  (header_length),
+    .word_select    (word_select),
+    .header_word    (header_word),
+    .header_words   (header_words),
+    .header_shift   (header_shift),
     .data_words     (data_words),
     .last_word      (last_word),
     .harq           (harq),
@@ -176,13 +180,16 @@ module ulmac_packer_lte
   ulmac_lte_aligner aligner (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .header_ready   (header_ready),
-    .header_data    (header_data),
-    .header_length  (header_length),
+    .header_words   (header_words),
+    .header_shift   (header_shift),
     .data_words     (data_words),
     .last_word      (last_word),
     .harq           (harq),
     .tb_slot        (tb_slot),
+    .word_select    (word_select),
+    .header_word    (header_word),
     .release_header (release_header),
     .data_valid     (data_valid),
     .data_word      (data_word),

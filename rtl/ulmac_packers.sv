@@ -5,6 +5,7 @@ module ulmac_packers
 (
   input  logic                                                   clk_core,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
   input  logic [NUM_PACKERS-1:0][1:0]                            list_write,
   input  logic [NUM_PACKERS-1:0][1:0][LIST_ENTRY_BITS-1:0]       list_entry,
   output logic [NUM_PACKERS-1:0][LIST_SPACE_BITS-1:0]            list_space,
@@ -43,13 +44,14 @@ module ulmac_packers
   logic                       nr_head_valid;
   logic [LIST_ENTRY_BITS-1:0] nr_head_entry;
   logic                       nr_head_take;
-  logic [1:0]                       lte_head_valid;
-  logic [1:0][LIST_ENTRY_BITS-1:0]  lte_head_entry;
-  logic [1:0]                       lte_head_take;
+  logic                       lte_head_valid;
+  logic [LIST_ENTRY_BITS-1:0] lte_head_entry;
+  logic                       lte_head_take;
 
   ulmac_sdu_list #(
     .DEPTH   (NR_LIST_DEPTH),
-    .READERS (1)
+    .READERS (1),
+    .BYPASS  (1'b0)
   ) nr_list (
     .clk        (clk_core),
     .rst_n      (rst_n),
@@ -61,10 +63,11 @@ module ulmac_packers
     .take       (nr_head_take)
   );
 
-  // The LTE list keeps a second reader for the header builder
+  // The LTE header builder reads the entries at the list's write ports
   ulmac_sdu_list #(
     .DEPTH   (LTE_LIST_DEPTH),
-    .READERS (2)
+    .READERS (1),
+    .BYPASS  (1'b1)
   ) lte_list (
     .clk        (clk_core),
     .rst_n      (rst_n),
@@ -122,12 +125,12 @@ module ulmac_packers
   ulmac_packer_lte lte_packer (
     .clk                (clk_core),
     .rst_n              (rst_n),
-    .entry_valid        (lte_head_valid[0]),
-    .entry              (lte_head_entry[0]),
-    .entry_take         (lte_head_take[0]),
-    .header_entry_valid (lte_head_valid[1]),
-    .header_entry       (lte_head_entry[1]),
-    .header_entry_take  (lte_head_take[1]),
+    .scan_en            (scan_en),
+    .list_write         (list_write[PACKER_LTE]),
+    .list_entry         (list_entry[PACKER_LTE]),
+    .entry_valid        (lte_head_valid),
+    .entry              (lte_head_entry),
+    .entry_take         (lte_head_take),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .issue              (issue[PACKER_LTE]),

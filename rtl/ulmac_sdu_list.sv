@@ -4,7 +4,8 @@ module ulmac_sdu_list
   import ulmac_pkg::*;
 #(
   parameter int DEPTH = NR_LIST_DEPTH,
-  parameter int READERS = 1
+  parameter int READERS = 1,
+  parameter bit BYPASS = 1'b1
 )
 (
   input  logic                                    clk,
@@ -63,7 +64,7 @@ module ulmac_sdu_list
   end
 
   // readers with a head register
-  // The head shows only entries written in an earlier cycle, so nothing passes from the write ports to the readers in one cycle.
+  // An empty list shows the incoming entry, so that the packer can plan it in the cycle in which it arrives.
   logic [READERS-1:0][CountBits-1:0] count;
   logic [READERS-1:0][CountBits-1:0] count_next;
 
@@ -76,15 +77,15 @@ module ulmac_sdu_list
 
     assign stored = count[r] != '0;
     assign read_pointer_next = advance(read_pointer);
-    assign head_valid[r] = stored;
-    assign head_entry[r] = head;
+    assign head_valid[r] = stored | (BYPASS & any_incoming);
+    assign head_entry[r] = (stored | !BYPASS) ? head : first_in;
     assign count_next[r] = count[r] + CountBits'(incoming) - CountBits'(take[r]);
 
     // Refill the head from storage, or from the input when storage runs dry
     always_comb begin
       head_next = head;
       if (!stored) begin
-        head_next = first_in;
+        head_next = (BYPASS & take[r]) ? second_in : first_in;
       end else if (take[r]) begin
         head_next = (count[r] > CountBits'(1)) ? storage[read_pointer_next] : first_in;
       end

@@ -49,12 +49,13 @@ module ulmac_packers
   logic                       lte_head_take;
 
   ulmac_sdu_list #(
-    .DEPTH   (NR_LIST_DEPTH),
-    .READERS (1),
-    .BYPASS  (1'b0)
+    .DEPTH     (NR_LIST_DEPTH),
+    .BYPASS    (1'b0),
+    .DATA_ONLY (1'b0)
   ) nr_list (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (list_write[PACKER_NR]),
     .entry      (list_entry[PACKER_NR]),
     .space      (list_space[PACKER_NR]),
@@ -63,14 +64,15 @@ module ulmac_packers
     .take       (nr_head_take)
   );
 
-  // The LTE header builder reads the entries at the list's write ports
+  // The LTE header builder reads the entries at the list's write ports, so the list keeps only the data planner's fields
   ulmac_sdu_list #(
-    .DEPTH   (LTE_LIST_DEPTH),
-    .READERS (1),
-    .BYPASS  (1'b1)
+    .DEPTH     (LTE_LIST_DEPTH),
+    .BYPASS    (1'b1),
+    .DATA_ONLY (1'b1)
   ) lte_list (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (list_write[PACKER_LTE]),
     .entry      (list_entry[PACKER_LTE]),
     .space      (list_space[PACKER_LTE]),

@@ -4,27 +4,47 @@ module ulmac_sdu_list
   import ulmac_pkg::*;
 #(
   parameter int DEPTH = NR_LIST_DEPTH,
-  parameter int READERS = 1,
-  parameter bit BYPASS = 1'b1
+  parameter bit BYPASS = 1'b0,
+  parameter bit DATA_ONLY = 1'b0
 )
 (
-  input  logic                                    clk,
-  input  logic                                    rst_n,
-  input  logic [1:0]                              write,
-  input  logic [1:0][LIST_ENTRY_BITS-1:0]         entry,
-  output logic [LIST_SPACE_BITS-1:0]              space,
-  output logic [READERS-1:0]                      head_valid,
-  output logic [READERS-1:0][LIST_ENTRY_BITS-1:0] head_entry,
-  input  logic [READERS-1:0]                      take
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic [1:0]                      write,
+  input  logic [1:0][LIST_ENTRY_BITS-1:0] entry,
+  output logic [LIST_SPACE_BITS-1:0]      space,
+  output logic                            head_valid,
+  output logic [LIST_ENTRY_BITS-1:0]      head_entry,
+  input  logic                            take
 );
 
   localparam int PointerBits = $clog2(DEPTH);
   localparam int CountBits = $clog2(DEPTH + 1);
   localparam logic [PointerBits-1:0] LastIndex = PointerBits'(DEPTH - 1);
 
+  // A data-only list keeps the fields that the LTE data planner reads, and the ring words once per channel
+  localparam int KeptBits = DATA_ONLY ? 2 + CHAN_BITS + DESC_INDEX_BITS + WORD_INDEX_BITS + LANE_BITS + LEN_BITS : LIST_ENTRY_BITS;
+  localparam int RingBits = 2 * WORD_INDEX_BITS;
+
+  typedef logic [KeptBits-1:0] kept_t;
+
   function automatic logic [PointerBits-1:0] advance(input logic [PointerBits-1:0] pointer);
     return (pointer == LastIndex) ? '0 : pointer + 1'b1;
   endfunction
+
+  // The block entry's stamp takes the place of the SDU length
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic kept_t keep(input logic [LIST_ENTRY_BITS-1:0] value);
+    logic [LEN_BITS-1:0] low;
+    if (!DATA_ONLY) begin
+      return kept_t'(value);
+    end
+    low = (value[LE_KIND+:2] == LE_KIND_BLOCK) ? LEN_BITS'(value[LE_STAMP+:STAMP_BITS]) : value[LE_LENGTH+:LEN_BITS];
+    return kept_t'({value[LE_KIND+:2], value[LE_CHANNEL+:CHAN_BITS], value[LE_INDEX+:DESC_INDEX_BITS],
+                    value[LE_WORD+:WORD_INDEX_BITS], value[LE_OFFSET+:LANE_BITS], low});
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // incoming entries in order
   logic [1:0]                 incoming;
@@ -37,94 +57,161 @@ module ulmac_sdu_list
   assign first_in = write[0] ? entry[0] : entry[1];
   assign second_in = entry[1];
 
-  // storage
-  logic [DEPTH-1:0][LIST_ENTRY_BITS-1:0] storage;
-  logic [PointerBits-1:0]                write_pointer;
-  logic [PointerBits-1:0]                write_pointer_next;
+  // Write the even and odd entries from one bus each, so that no entry needs its own select
+  logic [PointerBits-1:0] write_pointer;
+  logic [PointerBits-1:0] write_second;
+  kept_t                  even_in;
+  kept_t                  odd_in;
 
-  assign write_pointer_next = advance(write_pointer);
-
-  always_ff @(posedge clk) begin
-    if (any_incoming) begin
-      storage[write_pointer] <= first_in;
-    end
-    if (&write) begin
-      storage[write_pointer_next] <= second_in;
-    end
-  end
+  assign write_second = advance(write_pointer);
+  assign even_in = keep(write_pointer[0] ? second_in : first_in);
+  assign odd_in = keep(write_pointer[0] ? first_in : second_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (&write) begin
-      write_pointer <= advance(write_pointer_next);
+      write_pointer <= advance(write_second);
     end else if (any_incoming) begin
-      write_pointer <= write_pointer_next;
+      write_pointer <= write_second;
     end
   end
 
-  // readers with a head register
-  // An empty list shows the incoming entry, so that the packer can plan it in the cycle in which it arrives.
-  logic [READERS-1:0][CountBits-1:0] count;
-  logic [READERS-1:0][CountBits-1:0] count_next;
+  kept_t [DEPTH-1:0] storage;
 
-  for (genvar r = 0; r < READERS; r++) begin : g_reader
-    logic [PointerBits-1:0]     read_pointer;
-    logic [PointerBits-1:0]     read_pointer_next;
-    logic [LIST_ENTRY_BITS-1:0] head;
-    logic [LIST_ENTRY_BITS-1:0] head_next;
-    logic                       stored;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic  load;
+    logic  entry_clk;
+    kept_t value;
 
-    assign stored = count[r] != '0;
-    assign read_pointer_next = advance(read_pointer);
-    assign head_valid[r] = stored | (BYPASS & any_incoming);
-    assign head_entry[r] = (stored | !BYPASS) ? head : first_in;
-    assign count_next[r] = count[r] + CountBits'(incoming) - CountBits'(take[r]);
+    assign load = (any_incoming & (write_pointer == PointerBits'(i))) | ((&write) & (write_second == PointerBits'(i)));
 
-    // Refill the head from storage, or from the input when storage runs dry
-    always_comb begin
-      head_next = head;
-      if (!stored) begin
-        head_next = (BYPASS & take[r]) ? second_in : first_in;
-      end else if (take[r]) begin
-        head_next = (count[r] > CountBits'(1)) ? storage[read_pointer_next] : first_in;
-      end
+    ulmac_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= (i % 2 == 0) ? even_in : odd_in;
     end
 
-    always_ff @(posedge clk) begin
-      head <= head_next;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_pointer <= '0;
-        count[r] <= '0;
-      end else begin
-        count[r] <= count_next[r];
-        if (take[r]) begin
-          read_pointer <= read_pointer_next;
-        end
-      end
-    end
+    assign storage[i] = value;
   end
 
-  // free entries behind the slowest reader
-  logic [CountBits-1:0] occupied_next;
+  kept_t                      next_kept;
+  logic [LIST_ENTRY_BITS-1:0] next_stored;
+
+  // Keep the ring words of each channel for a data-only list
+  // Every SDU of a channel in the list has the same ring, since a ring changes only once it holds no PDU, and both SDUs of one write come from one channel.
+  logic [RingBits-1:0] stored_ring;
+
+  if (DATA_ONLY) begin : g_ring
+    logic [RingBits-1:0]                   ring_words;
+    logic [NUM_CHANNELS-1:0][RingBits-1:0] ring;
+
+    assign ring_words = {first_in[LE_RING_LAST+:WORD_INDEX_BITS], first_in[LE_RING_FIRST+:WORD_INDEX_BITS]};
+
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+      logic                ring_clk;
+      logic [RingBits-1:0] value;
+
+      ulmac_clock_gate ring_gate (
+        .clk         (clk),
+        .enable      (any_incoming & (first_in[LE_KIND+:2] == LE_KIND_SDU) & (first_in[LE_CHANNEL+:CHAN_BITS] == CHAN_BITS'(c))),
+        .test_enable (scan_en),
+        .gated_clk   (ring_clk)
+      );
+
+      always_ff @(posedge ring_clk) begin
+        value <= ring_words;
+      end
+
+      assign ring[c] = value;
+    end
+
+    assign stored_ring = ring[next_kept[KeptBits-3-:CHAN_BITS]];
+  end else begin : g_no_ring
+    assign stored_ring = '0;
+  end
+
+  // Rebuild a full entry from the kept fields
 
   always_comb begin
-    occupied_next = count_next[0];
-    for (int r = 1; r < READERS; r++) begin
-      if (count_next[r] > occupied_next) begin
-        occupied_next = count_next[r];
+    if (!DATA_ONLY) begin
+      next_stored = LIST_ENTRY_BITS'(next_kept);
+    end else begin
+      next_stored = '0;
+      next_stored[LE_KIND+:2] = next_kept[KeptBits-1-:2];
+      next_stored[LE_CHANNEL+:CHAN_BITS] = next_kept[KeptBits-3-:CHAN_BITS];
+      next_stored[LE_INDEX+:DESC_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+WORD_INDEX_BITS+:DESC_INDEX_BITS];
+      next_stored[LE_WORD+:WORD_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+:WORD_INDEX_BITS];
+      next_stored[LE_OFFSET+:LANE_BITS] = next_kept[LEN_BITS+:LANE_BITS];
+      next_stored[LE_LENGTH+:LEN_BITS] = next_kept[0+:LEN_BITS];
+      next_stored[LE_RING_FIRST+:WORD_INDEX_BITS] = stored_ring[0+:WORD_INDEX_BITS];
+      next_stored[LE_RING_LAST+:WORD_INDEX_BITS] = stored_ring[WORD_INDEX_BITS+:WORD_INDEX_BITS];
+      if (next_kept[KeptBits-1-:2] == LE_KIND_BLOCK) begin
+        next_stored[LE_STAMP+:STAMP_BITS] = next_kept[0+:STAMP_BITS];
       end
     end
+  end
+
+  // reader with a head register
+  logic [PointerBits-1:0]     read_pointer;
+  logic [PointerBits-1:0]     read_next;
+  logic [CountBits-1:0]       count;
+  logic [CountBits-1:0]       count_next;
+  logic                       stored;
+  logic [LIST_ENTRY_BITS-1:0] head;
+  logic [LIST_ENTRY_BITS-1:0] head_next;
+  logic                       head_load;
+  logic                       head_clk;
+
+  assign stored = count != '0;
+  assign read_next = advance(read_pointer);
+  assign next_kept = storage[read_next];
+  assign count_next = count + CountBits'(incoming) - CountBits'(take);
+
+  // An empty list with a bypass shows the incoming entry, so that the packer can plan it in the cycle in which it arrives
+  assign head_valid = stored | (BYPASS & any_incoming);
+  assign head_entry = (stored | !BYPASS) ? head : first_in;
+
+  // Refill the head from storage, or from the input when storage runs dry
+  always_comb begin
+    if (!stored) begin
+      head_next = (BYPASS & take) ? second_in : first_in;
+    end else if (count > CountBits'(1)) begin
+      head_next = next_stored;
+    end else begin
+      head_next = first_in;
+    end
+  end
+
+  assign head_load = !stored | take;
+
+  ulmac_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pointer <= '0;
+      count <= '0;
       space <= LIST_SPACE_BITS'(DEPTH);
     end else begin
-      space <= LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(occupied_next);
+      count <= count_next;
+      space <= LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_next);
+      if (take) begin
+        read_pointer <= read_next;
+      end
     end
   end
 

@@ -37,6 +37,7 @@ module ulmac_lte_aligner
   logic [BLOCK_WORD_BITS-1:0] data_left;
   logic [1:0]                 block_header_words;
   logic [LANE_BITS-1:0]       shift;
+  logic [LANE_BITS-1:0]       shift_keep;
   logic [HARQ_BITS-1:0]       block_harq;
   logic [TB_SLOT_BITS-1:0]    block_tb_slot;
   logic [CreditBits-1:0]      credits;
@@ -61,24 +62,37 @@ module ulmac_lte_aligner
   assign release_header = (load & (header_words == 2'd0)) | (header_held & header_done);
   assign word_select = load ? header_words : word_index[1:0];
 
-  // Shift the data stream behind the header
-  logic [WORD_BITS-1:0]  current;
-  logic [WORD_BITS-1:0]  rotated;
-  logic [WORD_BITS-1:0]  previous;
-  logic [WORD_BYTES-1:0] front_lanes;
-  logic [WORD_BITS-1:0]  joined;
+  // Rotate the data word up by the shift, zero once the block's data is out
+  // Both polarities of the shift are registered, so that each stage maps to one and-or gate per bit.
+  logic [LANE_BITS-1:0]                      up_live;
+  logic [LANE_BITS-1:0]                      keep_live;
+  logic [LANE_BITS:0][WORD_BYTES-1:0][7:0]   stage;
+  logic [WORD_BYTES-1:0][7:0]                rotated;
 
-  assign current = need_data ? data_word : '0;
+  assign up_live = {shift[LANE_BITS-1:1], shift[0] & need_data};
+  assign keep_live = {shift_keep[LANE_BITS-1:1], shift_keep[0] & need_data};
+  assign stage[0] = data_word;
+  assign rotated = stage[LANE_BITS];
+
+  for (genvar k = 0; k < LANE_BITS; k++) begin : g_stage
+    for (genvar j = 0; j < WORD_BYTES; j++) begin : g_lane
+      localparam int From = (j - (1 << k) + WORD_BYTES) % WORD_BYTES;
+
+      assign stage[k+1][j] = ({8{up_live[k]}} & stage[k][From]) | ({8{keep_live[k]}} & stage[k][j]);
+    end
+  end
+
+  // Put the header, the previous word's spill or the rotated word in each lane
+  logic [WORD_BYTES-1:0]      front_lanes;
+  logic [WORD_BYTES-1:0][7:0] previous;
+  logic [WORD_BYTES-1:0][7:0] header_lanes;
+  logic [WORD_BYTES-1:0][7:0] joined;
+
   assign front_lanes = ~({WORD_BYTES{1'b1}} << shift);
-
-  ulmac_byte_rotate rotate (
-    .word    (current),
-    .amount  (shift),
-    .rotated (rotated)
-  );
+  assign header_lanes = header_word;
 
   for (genvar j = 0; j < WORD_BYTES; j++) begin : g_join
-    assign joined[8*j+:8] = front_lanes[j] ? previous[8*j+:8] : rotated[8*j+:8];
+    assign joined[j] = ({8{in_header}} & header_lanes[j]) | ({8{!in_header & front_lanes[j]}} & previous[j]) | ({8{!in_header & !front_lanes[j]}} & rotated[j]);
   end
 
   // block state
@@ -107,6 +121,7 @@ module ulmac_lte_aligner
       data_left <= data_words;
       block_header_words <= header_words;
       shift <= header_shift;
+      shift_keep <= ~header_shift;
       block_harq <= harq;
       block_tb_slot <= tb_slot;
     end else if (emit) begin
@@ -128,7 +143,7 @@ module ulmac_lte_aligner
   );
 
   always_ff @(posedge previous_clk) begin
-    previous <= load ? header_word : rotated;
+    previous <= load ? header_lanes : rotated;
   end
 
   // Spend one credit per word sent to the port region
@@ -159,7 +174,7 @@ module ulmac_lte_aligner
   );
 
   always_ff @(posedge word_clk) begin
-    word_data <= in_header ? header_word : joined;
+    word_data <= joined;
     word_last <= at_last;
     word_harq <= block_harq;
     word_tb_slot <= block_tb_slot;

@@ -6,7 +6,9 @@ module ulmac_done_queue
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [1:0]                  push,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][DONE_BITS-1:0]   push_record,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                        room,
   output logic                        done_valid,
   output logic [CHAN_BITS-1:0]        done_channel,
@@ -16,26 +18,48 @@ module ulmac_done_queue
 
   localparam int PointerBits = $clog2(DONE_QUEUE_DEPTH);
   localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
+  localparam int RingWordBits = ADDR_BITS - LANE_BITS;
+  localparam int KeptBits = ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
+
+  typedef logic [KeptBits-1:0] kept_t;
+
+  // Wrap the end pointer at the ring size as the record comes in, a whole number of words
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic kept_t keep(input logic [DONE_BITS-1:0] value);
+    logic [RingWordBits-1:0] ring_words;
+    logic [ADDR_BITS-1:0]    end_offset;
+    logic [ADDR_BITS-1:0]    end_ptr;
+    ring_words = value[DN_RING_BYTES+LANE_BITS+:RingWordBits];
+    end_offset = value[DN_END+:ADDR_BITS];
+    end_ptr = end_offset;
+    if (end_offset[ADDR_BITS-1:LANE_BITS] >= ring_words) begin
+      end_ptr[ADDR_BITS-1:LANE_BITS] = end_offset[ADDR_BITS-1:LANE_BITS] - ring_words;
+    end
+    return {end_ptr, value[DN_INDEX+:DESC_INDEX_BITS], value[DN_CHANNEL+:CHAN_BITS]};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // records in issue order
-  logic [1:0]                                first_push;
-  logic [DONE_QUEUE_DEPTH-1:0][DONE_BITS-1:0] storage;
-  logic [PointerBits-1:0]                    write_pointer;
-  logic [PointerBits-1:0]                    read_pointer;
-  logic [CountBits-1:0]                      count;
-  logic                                      pop;
+  kept_t                  first_kept;
+  kept_t                  second_kept;
+  logic [1:0]             pushes;
+  logic [PointerBits-1:0] write_pointer;
+  logic [PointerBits-1:0] write_second;
+  logic [PointerBits-1:0] read_pointer;
+  logic [CountBits-1:0]   count;
+  logic [CountBits-1:0]   count_next;
+  logic                   pop;
+  kept_t                  even_in;
+  kept_t                  odd_in;
 
-  assign first_push = {1'b0, push[0]} + {1'b0, push[1]};
+  assign first_kept = keep(push[0] ? push_record[0] : push_record[1]);
+  assign second_kept = keep(push_record[1]);
+  assign pushes = {1'b0, push[0]} + {1'b0, push[1]};
+  assign write_second = write_pointer + 1'b1;
   assign pop = count != '0;
-
-  always_ff @(posedge clk) begin
-    if (push[0]) begin
-      storage[write_pointer] <= push_record[0];
-    end
-    if (push[1]) begin
-      storage[write_pointer + PointerBits'(push[0])] <= push_record[1];
-    end
-  end
+  assign count_next = count + CountBits'(pushes) - CountBits'(pop);
+  assign even_in = write_pointer[0] ? second_kept : first_kept;
+  assign odd_in = write_pointer[0] ? first_kept : second_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,21 +68,32 @@ module ulmac_done_queue
       count <= '0;
       room <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + PointerBits'(first_push);
+      write_pointer <= write_pointer + PointerBits'(pushes);
       read_pointer <= read_pointer + PointerBits'(pop);
-      count <= count + CountBits'(first_push) - CountBits'(pop);
-      room <= (count + CountBits'(first_push) - CountBits'(pop)) <= CountBits'(DONE_QUEUE_DEPTH - 2);
+      count <= count_next;
+      room <= count_next <= CountBits'(DONE_QUEUE_DEPTH - 2);
     end
   end
 
-  // Wrap the end pointer at the ring size
-  logic [DONE_BITS-1:0] head;
-  logic [ADDR_BITS-1:0] end_offset;
-  logic [ADDR_BITS-1:0] ring_bytes;
+  // Write the even and odd entries from one bus each
+  kept_t [DONE_QUEUE_DEPTH-1:0] storage;
+
+  for (genvar i = 0; i < DONE_QUEUE_DEPTH; i++) begin : g_entry
+    logic load;
+
+    assign load = ((|push) & (write_pointer == PointerBits'(i))) | ((&push) & (write_second == PointerBits'(i)));
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        storage[i] <= (i % 2 == 0) ? even_in : odd_in;
+      end
+    end
+  end
+
+  // oldest record
+  kept_t head;
 
   assign head = storage[read_pointer];
-  assign end_offset = head[DN_END+:ADDR_BITS];
-  assign ring_bytes = head[DN_RING_BYTES+:ADDR_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,9 +105,7 @@ module ulmac_done_queue
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      done_channel <= head[DN_CHANNEL+:CHAN_BITS];
-      done_index <= head[DN_INDEX+:DESC_INDEX_BITS];
-      done_end_ptr <= (end_offset >= ring_bytes) ? end_offset - ring_bytes : end_offset;
+      {done_end_ptr, done_index, done_channel} <= head;
     end
   end
 

@@ -19,19 +19,13 @@ module ulmac_sdu_list
   input  logic                            take
 );
 
-  localparam int PointerBits = $clog2(DEPTH);
   localparam int CountBits = $clog2(DEPTH + 1);
-  localparam logic [PointerBits-1:0] LastIndex = PointerBits'(DEPTH - 1);
 
   // A data-only list keeps the fields that the LTE data planner reads, and the ring words once per channel
   localparam int KeptBits = DATA_ONLY ? 2 + CHAN_BITS + DESC_INDEX_BITS + WORD_INDEX_BITS + LANE_BITS + LEN_BITS : LIST_ENTRY_BITS;
   localparam int RingBits = 2 * WORD_INDEX_BITS;
 
   typedef logic [KeptBits-1:0] kept_t;
-
-  function automatic logic [PointerBits-1:0] advance(input logic [PointerBits-1:0] pointer);
-    return (pointer == LastIndex) ? '0 : pointer + 1'b1;
-  endfunction
 
   // The block entry's stamp takes the place of the SDU length
   // verilator lint_off UNUSEDSIGNAL
@@ -46,34 +40,37 @@ module ulmac_sdu_list
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // incoming entries in order
+  // incoming entries, a single one on port 0
   logic [1:0]                 incoming;
   logic                       any_incoming;
+  logic                       pair_incoming;
   logic [LIST_ENTRY_BITS-1:0] first_in;
   logic [LIST_ENTRY_BITS-1:0] second_in;
 
   assign incoming = {1'b0, write[0]} + {1'b0, write[1]};
-  assign any_incoming = |write;
-  assign first_in = write[0] ? entry[0] : entry[1];
+  assign any_incoming = write[0];
+  assign pair_incoming = write[1];
+  assign first_in = entry[0];
   assign second_in = entry[1];
 
   // Write the even and odd entries from one bus each, so that no entry needs its own select
-  logic [PointerBits-1:0] write_pointer;
-  logic [PointerBits-1:0] write_second;
-  kept_t                  even_in;
-  kept_t                  odd_in;
+  // The pointers are one-hot, so that writes and the read need no decoder.
+  logic [DEPTH-1:0] write_hot;
+  logic             write_odd;
+  kept_t            even_in;
+  kept_t            odd_in;
 
-  assign write_second = advance(write_pointer);
-  assign even_in = keep(write_pointer[0] ? second_in : first_in);
-  assign odd_in = keep(write_pointer[0] ? first_in : second_in);
+  assign even_in = keep(write_odd ? second_in : first_in);
+  assign odd_in = keep(write_odd ? first_in : second_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-    end else if (&write) begin
-      write_pointer <= advance(write_second);
-    end else if (any_incoming) begin
-      write_pointer <= write_second;
+      write_hot <= DEPTH'(1);
+      write_odd <= 1'b0;
+    end else begin
+      write_hot <= pair_incoming ? {write_hot[DEPTH-3:0], write_hot[DEPTH-1:DEPTH-2]} :
+                   any_incoming ? {write_hot[DEPTH-2:0], write_hot[DEPTH-1]} : write_hot;
+      write_odd <= write_odd ^ (any_incoming & !pair_incoming);
     end
   end
 
@@ -84,7 +81,7 @@ module ulmac_sdu_list
     logic  entry_clk;
     kept_t value;
 
-    assign load = (any_incoming & (write_pointer == PointerBits'(i))) | ((&write) & (write_second == PointerBits'(i)));
+    assign load = (any_incoming & write_hot[i]) | (pair_incoming & write_hot[(i + DEPTH - 1) % DEPTH]);
 
     ulmac_clock_gate entry_gate (
       .clk         (clk),
@@ -158,8 +155,7 @@ module ulmac_sdu_list
   end
 
   // reader with a head register
-  logic [PointerBits-1:0]     read_pointer;
-  logic [PointerBits-1:0]     read_next;
+  logic [DEPTH-1:0]           next_hot;
   logic [CountBits-1:0]       count;
   logic [CountBits-1:0]       count_next;
   logic                       stored;
@@ -169,8 +165,13 @@ module ulmac_sdu_list
   logic                       head_clk;
 
   assign stored = count != '0;
-  assign read_next = advance(read_pointer);
-  assign next_kept = storage[read_next];
+
+  always_comb begin
+    next_kept = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      next_kept = next_kept | ({KeptBits{next_hot[i]}} & storage[i]);
+    end
+  end
   assign count_next = count + CountBits'(incoming) - CountBits'(take);
 
   // An empty list with a bypass shows the incoming entry, so that the packer can plan it in the cycle in which it arrives
@@ -203,14 +204,14 @@ module ulmac_sdu_list
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
+      next_hot <= DEPTH'(2);
       count <= '0;
       space <= LIST_SPACE_BITS'(DEPTH);
     end else begin
       count <= count_next;
       space <= LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_next);
       if (take) begin
-        read_pointer <= read_next;
+        next_hot <= {next_hot[DEPTH-2:0], next_hot[DEPTH-1]};
       end
     end
   end

@@ -103,10 +103,9 @@ module ulmac_done_queue
     end
   end
 
+  // Load the event fields in every cycle, since they count only with done_valid
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {done_end_ptr, done_index, done_channel} <= head;
-    end
+    {done_end_ptr, done_index, done_channel} <= head;
   end
 
 endmodule

@@ -13,7 +13,8 @@ module ulmac_lte_aligner
   input  logic [BLOCK_WORD_BITS-1:0]      last_word,
   input  logic [HARQ_BITS-1:0]            harq,
   input  logic [TB_SLOT_BITS-1:0]         tb_slot,
-  output logic [1:0]                      word_select,
+  input  logic [3:0]                      tail_hot,
+  output logic [3:0]                      word_hot,
   input  logic [WORD_BITS-1:0]            header_word,
   output logic                            release_header,
   input  logic                            data_valid,
@@ -36,6 +37,7 @@ module ulmac_lte_aligner
   logic [BLOCK_WORD_BITS-1:0] block_last_word;
   logic [BLOCK_WORD_BITS-1:0] data_left;
   logic [1:0]                 block_header_words;
+  logic [3:0]                 index_hot;
   logic [LANE_BITS-1:0]       shift;
   logic [LANE_BITS-1:0]       shift_keep;
   logic [HARQ_BITS-1:0]       block_harq;
@@ -60,7 +62,7 @@ module ulmac_lte_aligner
 
   // Let the header go once its last whole word is out, since the previous word register holds its tail
   assign release_header = (load & (header_words == 2'd0)) | (header_held & header_done);
-  assign word_select = load ? header_words : word_index[1:0];
+  assign word_hot = load ? tail_hot : index_hot;
 
   // Rotate the data word up by the shift, zero once the block's data is out
   // Both polarities of the shift are registered, so that each stage maps to one and-or gate per bit.
@@ -117,6 +119,7 @@ module ulmac_lte_aligner
   always_ff @(posedge clk) begin
     if (load) begin
       word_index <= '0;
+      index_hot <= 4'b0001;
       block_last_word <= last_word;
       data_left <= data_words;
       block_header_words <= header_words;
@@ -126,6 +129,7 @@ module ulmac_lte_aligner
       block_tb_slot <= tb_slot;
     end else if (emit) begin
       word_index <= word_index + 1'b1;
+      index_hot <= {index_hot[2:0], index_hot[3]};
       if (need_data) begin
         data_left <= data_left - 1'b1;
       end

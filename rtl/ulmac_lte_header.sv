@@ -12,9 +12,10 @@ module ulmac_lte_header
   // verilator lint_on UNUSEDSIGNAL
   input  logic                              release_header,
   output logic                              header_ready,
-  input  logic [1:0]                        word_select,
+  input  logic [3:0]                        word_hot,
   output logic [WORD_BITS-1:0]              header_word,
   output logic [1:0]                        header_words,
+  output logic [3:0]                        tail_hot,
   output logic [LANE_BITS-1:0]              header_shift,
   output logic [BLOCK_WORD_BITS-1:0]        data_words,
   output logic [BLOCK_WORD_BITS-1:0]        last_word,
@@ -66,7 +67,7 @@ module ulmac_lte_header
 
   // header state of the open block
   logic [6:0]  offset;
-  logic [1:0]  start;
+  logic [2:0]  start_hot;
   logic [6:0]  last_offset;
   logic [4:0]  last_lcid;
   logic        any_sdu;
@@ -175,29 +176,64 @@ module ulmac_lte_header
     assign store[s] = value;
   end
 
-  // Track the block along its entries
-  always_ff @(posedge clk) begin
-    if (block_entry) begin
-      offset <= '0;
-      any_sdu <= 1'b0;
-      data_bytes <= '0;
-      last_word <= BLOCK_WORD_BITS'((first[LE_TB_BYTES+:GRANT_BYTES_BITS] - 1'b1) >> LANE_BITS);
-      harq <= first[LE_HARQ+:HARQ_BITS];
-      tb_slot <= first[LE_SLOT+:TB_SLOT_BITS];
-    end
-    if (sdu_entry) begin
-      offset <= offset + 7'(chunk_bytes);
-      last_offset <= pair ? offset + (long_length[0] ? 7'd3 : 7'd2) : offset;
-      last_lcid <= pair ? lcid[1] : lcid[0];
-      any_sdu <= 1'b1;
-      data_bytes <= data_bytes + 16'(length[0]) + (pair ? 16'(length[1]) : 16'd0);
-    end
-    if (end_entry) begin
-      data_words <= BLOCK_WORD_BITS'((17'(data_bytes) + 17'(WORD_BYTES - 1)) >> LANE_BITS);
-      header_words <= header_length[6:5];
-      header_shift <= header_length[4:0];
-      start <= 2'd2 - front;
-    end
+  // Track the block along its entries, each group of fields behind its own clock gate
+  logic block_clk;
+  logic sdu_clk;
+  logic open_clk;
+  logic end_clk;
+
+  ulmac_clock_gate block_gate (
+    .clk         (clk),
+    .enable      (block_entry),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  ulmac_clock_gate sdu_gate (
+    .clk         (clk),
+    .enable      (sdu_entry),
+    .test_enable (scan_en),
+    .gated_clk   (sdu_clk)
+  );
+
+  ulmac_clock_gate open_gate (
+    .clk         (clk),
+    .enable      (block_entry | sdu_entry),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  ulmac_clock_gate end_gate (
+    .clk         (clk),
+    .enable      (end_entry),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    last_word <= BLOCK_WORD_BITS'((first[LE_TB_BYTES+:GRANT_BYTES_BITS] - 1'b1) >> LANE_BITS);
+    harq <= first[LE_HARQ+:HARQ_BITS];
+    tb_slot <= first[LE_SLOT+:TB_SLOT_BITS];
+  end
+
+  always_ff @(posedge sdu_clk) begin
+    last_offset <= pair ? offset + (long_length[0] ? 7'd3 : 7'd2) : offset;
+    last_lcid <= pair ? lcid[1] : lcid[0];
+  end
+
+  // Clear the running fields at the block entry
+  always_ff @(posedge open_clk) begin
+    offset <= {7{sdu_entry}} & (offset + 7'(chunk_bytes));
+    any_sdu <= sdu_entry;
+    data_bytes <= {16{sdu_entry}} & (data_bytes + 16'(length[0]) + (pair ? 16'(length[1]) : 16'd0));
+  end
+
+  always_ff @(posedge end_clk) begin
+    data_words <= BLOCK_WORD_BITS'((17'(data_bytes) + 17'(WORD_BYTES - 1)) >> LANE_BITS);
+    header_words <= header_length[6:5];
+    tail_hot <= {header_length[6:5] == 2'd3, header_length[6:5] == 2'd2, header_length[6:5] == 2'd1, header_length[6:5] == 2'd0};
+    header_shift <= header_length[4:0];
+    start_hot <= {front == 2'd0, front == 2'd1, front == 2'd2};
   end
 
   // The next block's first entry comes at least three cycles after the port took this block's first word, and the aligner lets the header go before that.
@@ -213,18 +249,22 @@ module ulmac_lte_header
 
   // Read a header word behind the front padding
   // The store begins two bytes into the header, where the bytes of the front padding would be.
-  logic [8*(LTE_HEADER_BYTES+2)-1:0]   padded;
-  logic [8*(WORD_BYTES+2)-1:0]    window;
+  localparam int WindowBytes = WORD_BYTES + 2;
+
+  logic [LTE_HEADER_BYTES+1:0][7:0] padded;
+  logic [WindowBytes-1:0][7:0]      window;
+  logic [WORD_BYTES-1:0][7:0]       header_lanes;
 
   assign padded = {(8*(LTE_HEADER_BYTES-StoreBytes))'(0), store, 8'h3F, 8'h3F};
-  assign window = padded[WORD_BITS*word_select+:8*(WORD_BYTES+2)];
+  assign header_word = header_lanes;
 
-  always_comb begin
-    case (start)
-      2'd0: header_word = window[0+:WORD_BITS];
-      2'd1: header_word = window[8+:WORD_BITS];
-      default: header_word = window[16+:WORD_BITS];
-    endcase
+  for (genvar j = 0; j < WindowBytes; j++) begin : g_window
+    assign window[j] = ({8{word_hot[0]}} & padded[j]) | ({8{word_hot[1]}} & padded[WORD_BYTES+j]) |
+                       ({8{word_hot[2]}} & padded[2*WORD_BYTES+j]) | ({8{word_hot[3]}} & padded[3*WORD_BYTES+j]);
+  end
+
+  for (genvar j = 0; j < WORD_BYTES; j++) begin : g_lane
+    assign header_lanes[j] = ({8{start_hot[2]}} & window[j+2]) | ({8{start_hot[1]}} & window[j+1]) | ({8{start_hot[0]}} & window[j]);
   end
 
 endmodule

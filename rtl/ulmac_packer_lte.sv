@@ -130,8 +130,11 @@ module ulmac_packer_lte
   logic                 data_valid;
   logic [WORD_BITS-1:0] data_word;
 
+  logic                 merged_only;
+
+  assign merged_only = merged_valid & !fifo_valid;
   assign data_valid = fifo_valid | merged_valid;
-  assign data_word = fifo_valid ? fifo_data : merged_data;
+  assign data_word = ({WORD_BITS{fifo_valid}} & fifo_data) | ({WORD_BITS{merged_only}} & merged_data);
 
   ulmac_output_fifo #(
     .DEPTH (LTE_FIFO_DEPTH),
@@ -148,7 +151,8 @@ module ulmac_packer_lte
 
   // header builder, fed by the list's write ports
   logic                        header_ready;
-  logic [1:0]                  word_select;
+  logic [3:0]                  word_hot;
+  logic [3:0]                  tail_hot;
   logic [WORD_BITS-1:0]        header_word;
   logic [1:0]                  header_words;
   logic [LANE_BITS-1:0]        header_shift;
@@ -166,9 +170,10 @@ module ulmac_packer_lte
     .entry          (list_entry),
     .release_header (release_header),
     .header_ready   (header_ready),
-    .word_select    (word_select),
+    .word_hot       (word_hot),
     .header_word    (header_word),
     .header_words   (header_words),
+    .tail_hot       (tail_hot),
     .header_shift   (header_shift),
     .data_words     (data_words),
     .last_word      (last_word),
@@ -183,12 +188,13 @@ module ulmac_packer_lte
     .scan_en        (scan_en),
     .header_ready   (header_ready),
     .header_words   (header_words),
+    .tail_hot       (tail_hot),
     .header_shift   (header_shift),
     .data_words     (data_words),
     .last_word      (last_word),
     .harq           (harq),
     .tb_slot        (tb_slot),
-    .word_select    (word_select),
+    .word_hot       (word_hot),
     .header_word    (header_word),
     .release_header (release_header),
     .data_valid     (data_valid),

@@ -55,22 +55,30 @@ module ulmac_sdu_list
 
   // Write the even and odd entries from one bus each, so that no entry needs its own select
   // The pointers are one-hot, so that writes and the read need no decoder.
+  // The write parity is kept in both polarities, so that each bus is one and-or gate per bit.
   logic [DEPTH-1:0] write_hot;
   logic             write_odd;
+  logic             write_even;
+  kept_t            first_kept;
+  kept_t            second_kept;
   kept_t            even_in;
   kept_t            odd_in;
 
-  assign even_in = keep(write_odd ? second_in : first_in);
-  assign odd_in = keep(write_odd ? first_in : second_in);
+  assign first_kept = keep(first_in);
+  assign second_kept = keep(second_in);
+  assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
+  assign odd_in = ({KeptBits{write_odd}} & first_kept) | ({KeptBits{write_even}} & second_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_hot <= DEPTH'(1);
       write_odd <= 1'b0;
+      write_even <= 1'b1;
     end else begin
       write_hot <= pair_incoming ? {write_hot[DEPTH-3:0], write_hot[DEPTH-1:DEPTH-2]} :
                    any_incoming ? {write_hot[DEPTH-2:0], write_hot[DEPTH-1]} : write_hot;
       write_odd <= write_odd ^ (any_incoming & !pair_incoming);
+      write_even <= write_even ^ (any_incoming & !pair_incoming);
     end
   end
 
@@ -155,16 +163,18 @@ module ulmac_sdu_list
   end
 
   // reader with a head register
+  // The occupancy is also kept as three exclusive flags, which select the head's source and the output without decoding.
   logic [DEPTH-1:0]           next_hot;
   logic [CountBits-1:0]       count;
   logic [CountBits-1:0]       count_next;
+  logic                       empty;
+  logic                       single;
+  logic                       deep;
   logic                       stored;
   logic [LIST_ENTRY_BITS-1:0] head;
   logic [LIST_ENTRY_BITS-1:0] head_next;
   logic                       head_load;
   logic                       head_clk;
-
-  assign stored = count != '0;
 
   always_comb begin
     next_kept = '0;
@@ -172,24 +182,27 @@ module ulmac_sdu_list
       next_kept = next_kept | ({KeptBits{next_hot[i]}} & storage[i]);
     end
   end
+
   assign count_next = count + CountBits'(incoming) - CountBits'(take);
 
   // An empty list with a bypass shows the incoming entry, so that the packer can plan it in the cycle in which it arrives
   assign head_valid = stored | (BYPASS & any_incoming);
-  assign head_entry = (stored | !BYPASS) ? head : first_in;
 
-  // Refill the head from storage, or from the input when storage runs dry
-  always_comb begin
-    if (!stored) begin
-      head_next = (BYPASS & take) ? second_in : first_in;
-    end else if (count > CountBits'(1)) begin
-      head_next = next_stored;
-    end else begin
-      head_next = first_in;
-    end
+  if (BYPASS) begin : g_bypass
+    assign head_entry = ({LIST_ENTRY_BITS{stored}} & head) | ({LIST_ENTRY_BITS{empty}} & first_in);
+  end else begin : g_direct
+    assign head_entry = head;
   end
 
-  assign head_load = !stored | take;
+  // Refill the head from storage, or from the input when storage runs dry
+  logic take_second;
+  logic take_first;
+
+  assign take_second = BYPASS & empty & take;
+  assign take_first = single | (empty & !take_second);
+  assign head_next = ({LIST_ENTRY_BITS{deep}} & next_stored) | ({LIST_ENTRY_BITS{take_first}} & first_in) |
+                     ({LIST_ENTRY_BITS{take_second}} & second_in);
+  assign head_load = empty | take;
 
   ulmac_clock_gate head_gate (
     .clk         (clk),
@@ -204,16 +217,34 @@ module ulmac_sdu_list
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_hot <= DEPTH'(2);
       count <= '0;
+      empty <= 1'b1;
+      single <= 1'b0;
+      deep <= 1'b0;
+      stored <= 1'b0;
       space <= LIST_SPACE_BITS'(DEPTH);
     end else begin
       count <= count_next;
+      empty <= count_next == '0;
+      single <= count_next == CountBits'(1);
+      deep <= count_next > CountBits'(1);
+      stored <= count_next != '0;
       space <= LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_next);
-      if (take) begin
-        next_hot <= {next_hot[DEPTH-2:0], next_hot[DEPTH-1]};
-      end
     end
+  end
+
+  // Move the read pointer through its own clock gate
+  logic next_clk;
+
+  ulmac_clock_gate next_gate (
+    .clk         (clk),
+    .enable      (take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_hot <= rst_n ? {next_hot[DEPTH-2:0], next_hot[DEPTH-1]} : DEPTH'(2);
   end
 
 endmodule

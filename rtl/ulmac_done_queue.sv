@@ -16,7 +16,6 @@ module ulmac_done_queue
   output logic [ADDR_BITS-1:0]        done_end_ptr
 );
 
-  localparam int PointerBits = $clog2(DONE_QUEUE_DEPTH);
   localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
   localparam int RingWordBits = ADDR_BITS - LANE_BITS;
   localparam int KeptBits = ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
@@ -40,52 +39,75 @@ module ulmac_done_queue
   // verilator lint_on UNUSEDSIGNAL
 
   // records in issue order
-  kept_t                  first_kept;
-  kept_t                  second_kept;
-  logic [1:0]             pushes;
-  logic [PointerBits-1:0] write_pointer;
-  logic [PointerBits-1:0] write_second;
-  logic [PointerBits-1:0] read_pointer;
-  logic [CountBits-1:0]   count;
-  logic [CountBits-1:0]   count_next;
-  logic                   pop;
-  kept_t                  even_in;
-  kept_t                  odd_in;
+  // The pointers are one-hot and each entry's state is kept as a live and a free flag, so that writes, holds and the read need no decoder.
+  kept_t                        first_kept;
+  kept_t                        second_kept;
+  logic [1:0]                   pushes;
+  logic [DONE_QUEUE_DEPTH-1:0]  write_hot;
+  logic [DONE_QUEUE_DEPTH-1:0]  read_hot;
+  logic                         write_odd;
+  logic                         write_even;
+  logic [CountBits-1:0]         count;
+  logic [CountBits-1:0]         count_next;
+  logic                         pop;
+  kept_t                        even_in;
+  kept_t                        odd_in;
 
   assign first_kept = keep(push[0] ? push_record[0] : push_record[1]);
   assign second_kept = keep(push_record[1]);
   assign pushes = {1'b0, push[0]} + {1'b0, push[1]};
-  assign write_second = write_pointer + 1'b1;
   assign pop = count != '0;
   assign count_next = count + CountBits'(pushes) - CountBits'(pop);
-  assign even_in = write_pointer[0] ? second_kept : first_kept;
-  assign odd_in = write_pointer[0] ? first_kept : second_kept;
+  assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
+  assign odd_in = ({KeptBits{write_odd}} & first_kept) | ({KeptBits{write_even}} & second_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_hot <= DONE_QUEUE_DEPTH'(1);
+      read_hot <= DONE_QUEUE_DEPTH'(1);
+      write_odd <= 1'b0;
+      write_even <= 1'b1;
       count <= '0;
       room <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + PointerBits'(pushes);
-      read_pointer <= read_pointer + PointerBits'(pop);
+      if (&push) begin
+        write_hot <= {write_hot[DONE_QUEUE_DEPTH-3:0], write_hot[DONE_QUEUE_DEPTH-1:DONE_QUEUE_DEPTH-2]};
+      end else if (|push) begin
+        write_hot <= {write_hot[DONE_QUEUE_DEPTH-2:0], write_hot[DONE_QUEUE_DEPTH-1]};
+        write_odd <= !write_odd;
+        write_even <= !write_even;
+      end
+      if (pop) begin
+        read_hot <= {read_hot[DONE_QUEUE_DEPTH-2:0], read_hot[DONE_QUEUE_DEPTH-1]};
+      end
       count <= count_next;
       room <= count_next <= CountBits'(DONE_QUEUE_DEPTH - 2);
     end
   end
 
-  // Write the even and odd entries from one bus each
+  // A free entry follows its write bus, a live one holds its record until it leaves
   kept_t [DONE_QUEUE_DEPTH-1:0] storage;
+  logic  [DONE_QUEUE_DEPTH-1:0] live;
+  logic  [DONE_QUEUE_DEPTH-1:0] free;
 
   for (genvar i = 0; i < DONE_QUEUE_DEPTH; i++) begin : g_entry
     logic load;
+    logic leave;
 
-    assign load = ((|push) & (write_pointer == PointerBits'(i))) | ((&push) & (write_second == PointerBits'(i)));
+    assign load = ((|push) & write_hot[i]) | ((&push) & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH]);
+    assign leave = pop & read_hot[i];
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        storage[i] <= (i % 2 == 0) ? even_in : odd_in;
+      storage[i] <= ({KeptBits{free[i]}} & ((i % 2 == 0) ? even_in : odd_in)) | ({KeptBits{live[i]}} & storage[i]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[i] <= 1'b0;
+        free[i] <= 1'b1;
+      end else begin
+        live[i] <= (live[i] & !leave) | load;
+        free[i] <= (free[i] & !load) | leave;
       end
     end
   end
@@ -93,7 +115,12 @@ module ulmac_done_queue
   // oldest record
   kept_t head;
 
-  assign head = storage[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DONE_QUEUE_DEPTH; i++) begin
+      head = head | ({KeptBits{read_hot[i]}} & storage[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -38,6 +38,10 @@ module ulmac_lte_aligner
   logic [BLOCK_WORD_BITS-1:0] data_left;
   logic [1:0]                 block_header_words;
   logic [3:0]                 index_hot;
+  logic                       header_phase;
+  logic                       final_word;
+  logic                       tail_next;
+  logic                       data_next;
   logic [LANE_BITS-1:0]       shift;
   logic [LANE_BITS-1:0]       shift_keep;
   logic [HARQ_BITS-1:0]       block_harq;
@@ -52,10 +56,10 @@ module ulmac_lte_aligner
   logic load;
   logic header_done;
 
-  assign in_header = word_index < BLOCK_WORD_BITS'(block_header_words);
+  assign in_header = header_phase;
   assign need_data = !in_header & (data_left != '0);
   assign emit = active & (credits != '0) & (!need_data | data_valid);
-  assign at_last = word_index == block_last_word;
+  assign at_last = final_word;
   assign load = header_ready & !header_held & (!active | (emit & at_last));
   assign header_done = emit & in_header & (word_index[1:0] == block_header_words - 2'd1);
   assign data_take = emit & need_data;
@@ -86,15 +90,17 @@ module ulmac_lte_aligner
 
   // Put the header, the previous word's spill or the rotated word in each lane
   logic [WORD_BYTES-1:0]      front_lanes;
+  logic [WORD_BYTES-1:0]      back_lanes;
   logic [WORD_BYTES-1:0][7:0] previous;
   logic [WORD_BYTES-1:0][7:0] header_lanes;
   logic [WORD_BYTES-1:0][7:0] joined;
 
-  assign front_lanes = ~({WORD_BYTES{1'b1}} << shift);
+  assign front_lanes = {WORD_BYTES{!header_phase}} & ~({WORD_BYTES{1'b1}} << shift);
+  assign back_lanes = {WORD_BYTES{!header_phase}} & ({WORD_BYTES{1'b1}} << ~shift_keep);
   assign header_lanes = header_word;
 
   for (genvar j = 0; j < WORD_BYTES; j++) begin : g_join
-    assign joined[j] = ({8{in_header}} & header_lanes[j]) | ({8{!in_header & front_lanes[j]}} & previous[j]) | ({8{!in_header & !front_lanes[j]}} & rotated[j]);
+    assign joined[j] = ({8{header_phase}} & header_lanes[j]) | ({8{front_lanes[j]}} & previous[j]) | ({8{back_lanes[j]}} & rotated[j]);
   end
 
   // block state
@@ -113,6 +119,27 @@ module ulmac_lte_aligner
       end else if (header_done) begin
         header_held <= 1'b0;
       end
+    end
+  end
+
+  // Keep the word's phase in registers, so that the wide selects start from flops
+  // The previous word register takes the next block's header tail while the block is idle or at its last word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_phase <= 1'b0;
+      final_word <= 1'b0;
+      tail_next <= 1'b1;
+      data_next <= 1'b0;
+    end else if (load) begin
+      header_phase <= header_words != 2'd0;
+      final_word <= last_word == '0;
+      tail_next <= last_word == '0;
+      data_next <= last_word != '0;
+    end else if (emit) begin
+      header_phase <= header_phase & !header_done;
+      final_word <= (word_index + 1'b1) == block_last_word;
+      tail_next <= at_last | ((word_index + 1'b1) == block_last_word);
+      data_next <= !at_last & ((word_index + 1'b1) != block_last_word);
     end
   end
 
@@ -147,7 +174,7 @@ module ulmac_lte_aligner
   );
 
   always_ff @(posedge previous_clk) begin
-    previous <= load ? header_lanes : rotated;
+    previous <= ({WORD_BITS{tail_next}} & header_lanes) | ({WORD_BITS{data_next}} & rotated);
   end
 
   // Spend one credit per word sent to the port region

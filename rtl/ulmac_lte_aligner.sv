@@ -54,19 +54,22 @@ module ulmac_lte_aligner
   logic emit;
   logic at_last;
   logic load;
+  logic ready_next;
   logic header_done;
 
   assign in_header = header_phase;
   assign need_data = !in_header & (data_left != '0);
   assign emit = active & (credits != '0) & (!need_data | data_valid);
   assign at_last = final_word;
-  assign load = header_ready & !header_held & (!active | (emit & at_last));
+  assign ready_next = header_ready & !header_held & (!active | at_last);
+  assign load = ready_next & (!active | emit);
   assign header_done = emit & in_header & (word_index[1:0] == block_header_words - 2'd1);
   assign data_take = emit & need_data;
 
+  // Read the header tail whenever a load may happen, since the last word of a block never needs a header word
   // Let the header go once its last whole word is out, since the previous word register holds its tail
   assign release_header = (load & (header_words == 2'd0)) | (header_held & header_done);
-  assign word_hot = load ? tail_hot : index_hot;
+  assign word_hot = ready_next ? tail_hot : index_hot;
 
   // Rotate the data word up by the shift, zero once the block's data is out
   // Both polarities of the shift are registered, so that each stage maps to one and-or gate per bit.

@@ -149,7 +149,7 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T2
      - The LTE leg reaches its first word 15 cycles after the grant with 1 or 3 SDUs and 26 with 16, against 14. Registering the SDU lists' outputs for timing cost one cycle on both legs, and the LTE header needs every SDU entry before it can complete.
      - high
-     - Open. A wider planner (four SDUs a cycle) and an LTE data path that does not wait for the header's last entry are the known remedies.
+     - Partly fixed. The LTE list hands an incoming entry straight to the packer, and the header builder takes the entries at the list's write ports, two a cycle. The LTE leg now reaches its first word in 14 cycles with 1 or 3 SDUs and 18 with 16. The rest stays open, because the planner writes the end entry of 16 SDUs 14 cycles after the grant. A planner that closes a block sooner, such as one that takes four SDUs a cycle, is the known remedy.
      - ``latency``
    * - T3
      - A packer could reuse a held word after the PDU input merged a new PDU into it, and send the old bytes (found by the reference model).

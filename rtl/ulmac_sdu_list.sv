@@ -22,20 +22,25 @@ module ulmac_sdu_list
   localparam int CountBits = $clog2(DEPTH + 1);
 
   // A data-only list keeps the fields that the LTE data planner reads, and the ring words once per channel
-  localparam int KeptBits = DATA_ONLY ? 2 + CHAN_BITS + DESC_INDEX_BITS + WORD_INDEX_BITS + LANE_BITS + LEN_BITS : LIST_ENTRY_BITS;
+  localparam int KeptBits = DATA_ONLY ? 1 + CHAN_BITS + DESC_INDEX_BITS + WORD_INDEX_BITS + LANE_BITS + LEN_BITS : LIST_ENTRY_BITS;
   localparam int RingBits = 2 * WORD_INDEX_BITS;
 
   typedef logic [KeptBits-1:0] kept_t;
 
-  // The block entry's stamp takes the place of the SDU length
+  // An SDU flag replaces the kind, and a block entry keeps its stamp in the length with the top bit set
   // verilator lint_off UNUSEDSIGNAL
   function automatic kept_t keep(input logic [LIST_ENTRY_BITS-1:0] value);
     logic [LEN_BITS-1:0] low;
     if (!DATA_ONLY) begin
       return kept_t'(value);
     end
-    low = (value[LE_KIND+:2] == LE_KIND_BLOCK) ? LEN_BITS'(value[LE_STAMP+:STAMP_BITS]) : value[LE_LENGTH+:LEN_BITS];
-    return kept_t'({value[LE_KIND+:2], value[LE_CHANNEL+:CHAN_BITS], value[LE_INDEX+:DESC_INDEX_BITS],
+    low = value[LE_LENGTH+:LEN_BITS];
+    if (value[LE_KIND+:2] == LE_KIND_BLOCK) begin
+      low = {1'b1, (LEN_BITS-1-STAMP_BITS)'(0), value[LE_STAMP+:STAMP_BITS]};
+    end else if (value[LE_KIND+:2] == LE_KIND_END) begin
+      low = '0;
+    end
+    return kept_t'({value[LE_KIND+:2] == LE_KIND_SDU, value[LE_CHANNEL+:CHAN_BITS], value[LE_INDEX+:DESC_INDEX_BITS],
                     value[LE_WORD+:WORD_INDEX_BITS], value[LE_OFFSET+:LANE_BITS], low});
   endfunction
   // verilator lint_on UNUSEDSIGNAL
@@ -136,7 +141,7 @@ module ulmac_sdu_list
       assign ring[c] = value;
     end
 
-    assign stored_ring = ring[next_kept[KeptBits-3-:CHAN_BITS]];
+    assign stored_ring = ring[next_kept[KeptBits-2-:CHAN_BITS]];
   end else begin : g_no_ring
     assign stored_ring = '0;
   end
@@ -148,15 +153,15 @@ module ulmac_sdu_list
       next_stored = LIST_ENTRY_BITS'(next_kept);
     end else begin
       next_stored = '0;
-      next_stored[LE_KIND+:2] = next_kept[KeptBits-1-:2];
-      next_stored[LE_CHANNEL+:CHAN_BITS] = next_kept[KeptBits-3-:CHAN_BITS];
+      next_stored[LE_KIND+:2] = next_kept[KeptBits-1] ? LE_KIND_SDU : (next_kept[LEN_BITS-1] ? LE_KIND_BLOCK : LE_KIND_END);
+      next_stored[LE_CHANNEL+:CHAN_BITS] = next_kept[KeptBits-2-:CHAN_BITS];
       next_stored[LE_INDEX+:DESC_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+WORD_INDEX_BITS+:DESC_INDEX_BITS];
       next_stored[LE_WORD+:WORD_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+:WORD_INDEX_BITS];
       next_stored[LE_OFFSET+:LANE_BITS] = next_kept[LEN_BITS+:LANE_BITS];
       next_stored[LE_LENGTH+:LEN_BITS] = next_kept[0+:LEN_BITS];
       next_stored[LE_RING_FIRST+:WORD_INDEX_BITS] = stored_ring[0+:WORD_INDEX_BITS];
       next_stored[LE_RING_LAST+:WORD_INDEX_BITS] = stored_ring[WORD_INDEX_BITS+:WORD_INDEX_BITS];
-      if (next_kept[KeptBits-1-:2] == LE_KIND_BLOCK) begin
+      if (!next_kept[KeptBits-1]) begin
         next_stored[LE_STAMP+:STAMP_BITS] = next_kept[0+:STAMP_BITS];
       end
     end

@@ -141,7 +141,12 @@ module ulmac_sdu_list
       assign ring[c] = value;
     end
 
-    assign stored_ring = ring[next_kept[KeptBits-2-:CHAN_BITS]];
+    always_comb begin
+      stored_ring = '0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        stored_ring = stored_ring | ({RingBits{next_kept[KeptBits-2-:CHAN_BITS] == CHAN_BITS'(c)}} & ring[c]);
+      end
+    end
   end else begin : g_no_ring
     assign stored_ring = '0;
   end

@@ -22,7 +22,8 @@ module ulmac_done_queue
 
   typedef logic [KeptBits-1:0] kept_t;
 
-  // Wrap the end pointer at the ring size as the record comes in, a whole number of words
+  // Wrap the end pointer as a record comes in
+  // A ring holds whole words, so only the upper bits of its size count.
   // verilator lint_off UNUSEDSIGNAL
   function automatic kept_t keep(input logic [DONE_BITS-1:0] value);
     logic [RingWordBits-1:0] ring_words;
@@ -39,7 +40,7 @@ module ulmac_done_queue
   // verilator lint_on UNUSEDSIGNAL
 
   // records in issue order
-  // The pointers are one-hot and each entry's state is kept as a live and a free flag, so that writes, holds and the read need no decoder.
+  // A step's first done record is on port 0.
   kept_t                        first_kept;
   kept_t                        second_kept;
   logic [1:0]                   pushes;
@@ -53,7 +54,7 @@ module ulmac_done_queue
   kept_t                        even_in;
   kept_t                        odd_in;
 
-  assign first_kept = keep(push[0] ? push_record[0] : push_record[1]);
+  assign first_kept = keep(push_record[0]);
   assign second_kept = keep(push_record[1]);
   assign pushes = {1'b0, push[0]} + {1'b0, push[1]};
   assign pop = count != '0;
@@ -70,9 +71,9 @@ module ulmac_done_queue
       count <= '0;
       room <= 1'b1;
     end else begin
-      if (&push) begin
+      if (push[1]) begin
         write_hot <= {write_hot[DONE_QUEUE_DEPTH-3:0], write_hot[DONE_QUEUE_DEPTH-1:DONE_QUEUE_DEPTH-2]};
-      end else if (|push) begin
+      end else if (push[0]) begin
         write_hot <= {write_hot[DONE_QUEUE_DEPTH-2:0], write_hot[DONE_QUEUE_DEPTH-1]};
         write_odd <= !write_odd;
         write_even <= !write_even;
@@ -85,7 +86,8 @@ module ulmac_done_queue
     end
   end
 
-  // A free entry follows its write bus, a live one holds its record until it leaves
+  // entries with live and free flags
+  // A free entry follows its write bus and a live one holds its record, so that no entry needs a hold select.
   kept_t [DONE_QUEUE_DEPTH-1:0] storage;
   logic  [DONE_QUEUE_DEPTH-1:0] live;
   logic  [DONE_QUEUE_DEPTH-1:0] free;
@@ -94,7 +96,7 @@ module ulmac_done_queue
     logic load;
     logic leave;
 
-    assign load = ((|push) & write_hot[i]) | ((&push) & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH]);
+    assign load = (push[0] & write_hot[i]) | (push[1] & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH]);
     assign leave = pop & read_hot[i];
 
     always_ff @(posedge clk) begin
@@ -130,7 +132,8 @@ module ulmac_done_queue
     end
   end
 
-  // Load the event fields in every cycle, since they count only with done_valid
+  // Load the event fields in every cycle
+  // They count only with done_valid, so they need no hold.
   always_ff @(posedge clk) begin
     {done_end_ptr, done_index, done_channel} <= head;
   end

@@ -66,8 +66,9 @@ module ulmac_lte_aligner
   assign header_done = emit & in_header & (word_index[1:0] == block_header_words - 2'd1);
   assign data_take = emit & need_data;
 
-  // Read the header tail whenever a load may happen, since the last word of a block never needs a header word
-  // Let the header go once its last whole word is out, since the previous word register holds its tail
+  // header word and release
+  // The tail is read whenever a load may happen, since the last word of a block never needs a header word.
+  // The header goes once its last whole word is out, because the previous word register holds its tail.
   assign release_header = (load & (header_words == 2'd0)) | (header_held & header_done);
   assign word_hot = ready_next ? tail_hot : index_hot;
 
@@ -125,8 +126,8 @@ module ulmac_lte_aligner
     end
   end
 
-  // Keep the word's phase in registers, so that the wide selects start from flops
-  // The previous word register takes the next block's header tail while the block is idle or at its last word.
+  // word phase flags
+  // They drive the wide selects straight from flops. The previous word register takes the next block's header tail while the block is idle or at its last word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_phase <= 1'b0;

@@ -28,7 +28,7 @@ module ulmac_lte_header
   localparam int Blocks = (StoreBytes + 7) / 8;
 
   // entries in order
-  // The planner writes a block or end entry alone, or one or two SDUs of one allocation.
+  // The planner writes a block or end entry alone on port 0, or one or two SDUs of one allocation.
   logic                        first_valid;
   logic                        pair;
   // verilator lint_off UNUSEDSIGNAL
@@ -39,9 +39,9 @@ module ulmac_lte_header
   logic                        sdu_entry;
   logic                        end_entry;
 
-  assign first_valid = |write;
-  assign pair = &write;
-  assign first = write[0] ? entry[0] : entry[1];
+  assign first_valid = write[0];
+  assign pair = write[1];
+  assign first = entry[0];
   assign kind = first[LE_KIND+:2];
   assign block_entry = first_valid & (kind == LE_KIND_BLOCK);
   assign sdu_entry = first_valid & (kind == LE_KIND_SDU);
@@ -176,7 +176,7 @@ module ulmac_lte_header
     assign store[s] = value;
   end
 
-  // Track the block along its entries, each group of fields behind its own clock gate
+  // Track the block along its entries
   logic block_clk;
   logic sdu_clk;
   logic open_clk;
@@ -236,6 +236,7 @@ module ulmac_lte_header
     start_hot <= {front == 2'd0, front == 2'd1, front == 2'd2};
   end
 
+  // header complete until released
   // The next block's first entry comes at least three cycles after the port took this block's first word, and the aligner lets the header go before that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

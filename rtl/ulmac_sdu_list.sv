@@ -21,13 +21,14 @@ module ulmac_sdu_list
 
   localparam int CountBits = $clog2(DEPTH + 1);
 
-  // A data-only list keeps the fields that the LTE data planner reads, and the ring words once per channel
+  // A data-only list keeps what the LTE data planner reads, and the ring words once per channel
   localparam int KeptBits = DATA_ONLY ? 1 + CHAN_BITS + DESC_INDEX_BITS + WORD_INDEX_BITS + LANE_BITS + LEN_BITS : LIST_ENTRY_BITS;
   localparam int RingBits = 2 * WORD_INDEX_BITS;
 
   typedef logic [KeptBits-1:0] kept_t;
 
-  // An SDU flag replaces the kind, and a block entry keeps its stamp in the length with the top bit set
+  // Keep the fields of an entry
+  // A data-only entry has an SDU flag for the kind, and a block entry keeps its stamp in the length with the top bit set.
   // verilator lint_off UNUSEDSIGNAL
   function automatic kept_t keep(input logic [LIST_ENTRY_BITS-1:0] value);
     logic [LEN_BITS-1:0] low;
@@ -45,7 +46,8 @@ module ulmac_sdu_list
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  // incoming entries, a single one on port 0
+  // incoming entries
+  // The planner puts a single entry on port 0.
   logic [1:0]                 incoming;
   logic                       any_incoming;
   logic                       pair_incoming;
@@ -58,9 +60,8 @@ module ulmac_sdu_list
   assign first_in = entry[0];
   assign second_in = entry[1];
 
-  // Write the even and odd entries from one bus each, so that no entry needs its own select
-  // The pointers are one-hot, so that writes and the read need no decoder.
-  // The write parity is kept in both polarities, so that each bus is one and-or gate per bit.
+  // even and odd write buses
+  // The parity is registered in both polarities, so that each bus maps to one and-or gate per bit.
   logic [DEPTH-1:0] write_hot;
   logic             write_odd;
   logic             write_even;
@@ -87,6 +88,7 @@ module ulmac_sdu_list
     end
   end
 
+  // Load each entry through its own clock gate
   kept_t [DEPTH-1:0] storage;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -110,12 +112,11 @@ module ulmac_sdu_list
     assign storage[i] = value;
   end
 
+  // ring words by channel
+  // Every SDU of a channel in the list has the same ring, because a ring changes only once it holds no PDU, and the two SDUs of one write come from one channel.
   kept_t                      next_kept;
   logic [LIST_ENTRY_BITS-1:0] next_stored;
-
-  // Keep the ring words of each channel for a data-only list
-  // Every SDU of a channel in the list has the same ring, since a ring changes only once it holds no PDU, and both SDUs of one write come from one channel.
-  logic [RingBits-1:0] stored_ring;
+  logic [RingBits-1:0]        stored_ring;
 
   if (DATA_ONLY) begin : g_ring
     logic [RingBits-1:0]                   ring_words;
@@ -151,8 +152,7 @@ module ulmac_sdu_list
     assign stored_ring = '0;
   end
 
-  // Rebuild a full entry from the kept fields
-
+  // Rebuild a full entry
   always_comb begin
     if (!DATA_ONLY) begin
       next_stored = LIST_ENTRY_BITS'(next_kept);
@@ -172,8 +172,8 @@ module ulmac_sdu_list
     end
   end
 
-  // reader with a head register
-  // The occupancy is also kept as three exclusive flags, which select the head's source and the output without decoding.
+  // head register
+  // The occupancy is also kept as three exclusive flags, which drive the head's selects straight from flops.
   logic [DEPTH-1:0]           next_hot;
   logic [CountBits-1:0]       count;
   logic [CountBits-1:0]       count_next;
@@ -186,6 +186,7 @@ module ulmac_sdu_list
   logic                       head_load;
   logic                       head_clk;
 
+  // Read the entry after the head
   always_comb begin
     next_kept = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -193,9 +194,10 @@ module ulmac_sdu_list
     end
   end
 
+  // occupancy and free entries
   assign count_next = count + CountBits'(incoming) - CountBits'(take);
 
-  // An empty list with a bypass shows the incoming entry, so that the packer can plan it in the cycle in which it arrives
+  // Show the incoming entry in an empty list with a bypass
   assign head_valid = stored | (BYPASS & any_incoming);
 
   if (BYPASS) begin : g_bypass
@@ -204,7 +206,7 @@ module ulmac_sdu_list
     assign head_entry = head;
   end
 
-  // Refill the head from storage, or from the input when storage runs dry
+  // Refill the head from storage or the input
   logic take_second;
   logic take_first;
 
@@ -243,7 +245,7 @@ module ulmac_sdu_list
     end
   end
 
-  // Move the read pointer through its own clock gate
+  // read pointer
   logic next_clk;
 
   ulmac_clock_gate next_gate (

@@ -129,7 +129,6 @@ module ulmac_packer_lte
   logic [WORD_BITS-1:0] fifo_data;
   logic                 data_valid;
   logic [WORD_BITS-1:0] data_word;
-
   logic                 merged_only;
 
   assign merged_only = merged_valid & !fifo_valid;

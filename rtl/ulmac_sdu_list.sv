@@ -47,7 +47,7 @@ module ulmac_sdu_list
   // verilator lint_on UNUSEDSIGNAL
 
   // incoming entries
-  // The planner puts a single entry on port 0.
+  // The planner puts a single entry on port 0, and an entry on port 1 is the second SDU of an allocation.
   logic [1:0]                 incoming;
   logic                       any_incoming;
   logic                       pair_incoming;
@@ -71,7 +71,7 @@ module ulmac_sdu_list
   kept_t            odd_in;
 
   assign first_kept = keep(first_in);
-  assign second_kept = keep(second_in);
+  assign second_kept = DATA_ONLY ? keep({LE_KIND_SDU, second_in[LE_KIND-1:0]}) : kept_t'(second_in);
   assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
   assign odd_in = ({KeptBits{write_odd}} & first_kept) | ({KeptBits{write_even}} & second_kept);
 

@@ -75,16 +75,28 @@ module ulmac_sdu_list
   assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
   assign odd_in = ({KeptBits{write_odd}} & first_kept) | ({KeptBits{write_even}} & second_kept);
 
-  always_ff @(posedge clk) begin
+  logic single_incoming;
+  logic write_clk;
+
+  assign single_incoming = any_incoming & !pair_incoming;
+
+  ulmac_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (any_incoming | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       write_hot <= DEPTH'(1);
       write_odd <= 1'b0;
       write_even <= 1'b1;
     end else begin
-      write_hot <= pair_incoming ? {write_hot[DEPTH-3:0], write_hot[DEPTH-1:DEPTH-2]} :
-                   any_incoming ? {write_hot[DEPTH-2:0], write_hot[DEPTH-1]} : write_hot;
-      write_odd <= write_odd ^ (any_incoming & !pair_incoming);
-      write_even <= write_even ^ (any_incoming & !pair_incoming);
+      write_hot <= ({DEPTH{pair_incoming}} & {write_hot[DEPTH-3:0], write_hot[DEPTH-1:DEPTH-2]}) |
+                   ({DEPTH{single_incoming}} & {write_hot[DEPTH-2:0], write_hot[DEPTH-1]});
+      write_odd <= write_odd ^ single_incoming;
+      write_even <= write_even ^ single_incoming;
     end
   end
 

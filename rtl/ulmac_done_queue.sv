@@ -6,7 +6,9 @@ module ulmac_done_queue
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [1:0]                  push,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][DONE_BITS-1:0]   push_record,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                        room,
   output logic                        done_valid,
   output logic [CHAN_BITS-1:0]        done_channel,
@@ -14,51 +16,113 @@ module ulmac_done_queue
   output logic [ADDR_BITS-1:0]        done_end_ptr
 );
 
-  localparam int PointerBits = $clog2(DONE_QUEUE_DEPTH);
   localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
+  localparam int RingWordBits = ADDR_BITS - LANE_BITS;
+  localparam int KeptBits = ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
+
+  typedef logic [KeptBits-1:0] kept_t;
+
+  // Wrap the end pointer as a record comes in
+  // A ring holds whole words, so only the upper bits of its size count.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic kept_t keep(input logic [DONE_BITS-1:0] value);
+    logic [RingWordBits-1:0] ring_words;
+    logic [ADDR_BITS-1:0]    end_offset;
+    logic [ADDR_BITS-1:0]    end_ptr;
+    ring_words = value[DN_RING_BYTES+LANE_BITS+:RingWordBits];
+    end_offset = value[DN_END+:ADDR_BITS];
+    end_ptr = end_offset;
+    if (end_offset[ADDR_BITS-1:LANE_BITS] >= ring_words) begin
+      end_ptr[ADDR_BITS-1:LANE_BITS] = end_offset[ADDR_BITS-1:LANE_BITS] - ring_words;
+    end
+    return {end_ptr, value[DN_INDEX+:DESC_INDEX_BITS], value[DN_CHANNEL+:CHAN_BITS]};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // records in issue order
-  logic [1:0]                                first_push;
-  logic [DONE_QUEUE_DEPTH-1:0][DONE_BITS-1:0] storage;
-  logic [PointerBits-1:0]                    write_pointer;
-  logic [PointerBits-1:0]                    read_pointer;
-  logic [CountBits-1:0]                      count;
-  logic                                      pop;
+  // A step's first done record is on port 0.
+  kept_t                        first_kept;
+  kept_t                        second_kept;
+  logic [1:0]                   pushes;
+  logic [DONE_QUEUE_DEPTH-1:0]  write_hot;
+  logic [DONE_QUEUE_DEPTH-1:0]  read_hot;
+  logic                         write_odd;
+  logic                         write_even;
+  logic [CountBits-1:0]         count;
+  logic [CountBits-1:0]         count_next;
+  logic                         pop;
+  kept_t                        even_in;
+  kept_t                        odd_in;
 
-  assign first_push = {1'b0, push[0]} + {1'b0, push[1]};
+  assign first_kept = keep(push_record[0]);
+  assign second_kept = keep(push_record[1]);
+  assign pushes = {1'b0, push[0]} + {1'b0, push[1]};
   assign pop = count != '0;
-
-  always_ff @(posedge clk) begin
-    if (push[0]) begin
-      storage[write_pointer] <= push_record[0];
-    end
-    if (push[1]) begin
-      storage[write_pointer + PointerBits'(push[0])] <= push_record[1];
-    end
-  end
+  assign count_next = count + CountBits'(pushes) - CountBits'(pop);
+  assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
+  assign odd_in = ({KeptBits{write_odd}} & first_kept) | ({KeptBits{write_even}} & second_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_hot <= DONE_QUEUE_DEPTH'(1);
+      read_hot <= DONE_QUEUE_DEPTH'(1);
+      write_odd <= 1'b0;
+      write_even <= 1'b1;
       count <= '0;
       room <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + PointerBits'(first_push);
-      read_pointer <= read_pointer + PointerBits'(pop);
-      count <= count + CountBits'(first_push) - CountBits'(pop);
-      room <= (count + CountBits'(first_push) - CountBits'(pop)) <= CountBits'(DONE_QUEUE_DEPTH - 2);
+      if (push[1]) begin
+        write_hot <= {write_hot[DONE_QUEUE_DEPTH-3:0], write_hot[DONE_QUEUE_DEPTH-1:DONE_QUEUE_DEPTH-2]};
+      end else if (push[0]) begin
+        write_hot <= {write_hot[DONE_QUEUE_DEPTH-2:0], write_hot[DONE_QUEUE_DEPTH-1]};
+        write_odd <= !write_odd;
+        write_even <= !write_even;
+      end
+      if (pop) begin
+        read_hot <= {read_hot[DONE_QUEUE_DEPTH-2:0], read_hot[DONE_QUEUE_DEPTH-1]};
+      end
+      count <= count_next;
+      room <= count_next <= CountBits'(DONE_QUEUE_DEPTH - 2);
     end
   end
 
-  // Wrap the end pointer at the ring size
-  logic [DONE_BITS-1:0] head;
-  logic [ADDR_BITS-1:0] end_offset;
-  logic [ADDR_BITS-1:0] ring_bytes;
+  // entries with live and free flags
+  // A free entry follows its write bus and a live one holds its record, so that no entry needs a hold select.
+  kept_t [DONE_QUEUE_DEPTH-1:0] storage;
+  logic  [DONE_QUEUE_DEPTH-1:0] live;
+  logic  [DONE_QUEUE_DEPTH-1:0] free;
 
-  assign head = storage[read_pointer];
-  assign end_offset = head[DN_END+:ADDR_BITS];
-  assign ring_bytes = head[DN_RING_BYTES+:ADDR_BITS];
+  for (genvar i = 0; i < DONE_QUEUE_DEPTH; i++) begin : g_entry
+    logic load;
+    logic leave;
+
+    assign load = (push[0] & write_hot[i]) | (push[1] & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH]);
+    assign leave = pop & read_hot[i];
+
+    always_ff @(posedge clk) begin
+      storage[i] <= ({KeptBits{free[i]}} & ((i % 2 == 0) ? even_in : odd_in)) | ({KeptBits{live[i]}} & storage[i]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[i] <= 1'b0;
+        free[i] <= 1'b1;
+      end else begin
+        live[i] <= (live[i] & !leave) | load;
+        free[i] <= (free[i] & !load) | leave;
+      end
+    end
+  end
+
+  // oldest record
+  kept_t head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DONE_QUEUE_DEPTH; i++) begin
+      head = head | ({KeptBits{read_hot[i]}} & storage[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,12 +132,10 @@ module ulmac_done_queue
     end
   end
 
+  // Load the event fields in every cycle
+  // They count only with done_valid, so they need no hold.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      done_channel <= head[DN_CHANNEL+:CHAN_BITS];
-      done_index <= head[DN_INDEX+:DESC_INDEX_BITS];
-      done_end_ptr <= (end_offset >= ring_bytes) ? end_offset - ring_bytes : end_offset;
-    end
+    {done_end_ptr, done_index, done_channel} <= head;
   end
 
 endmodule

@@ -14,68 +14,50 @@ module ulmac_output_fifo #(
   input  logic             pop
 );
 
-  localparam int Entries = DEPTH - 1;
-  localparam int PointerBits = $clog2(Entries);
-  localparam int CountBits = $clog2(Entries + 1);
-  localparam logic [PointerBits-1:0] LastIndex = PointerBits'(Entries - 1);
+  // Keep the oldest word in entry 0, which drives the output
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [DEPTH-1:0]            occupied;
+  logic                        take;
 
-  function automatic logic [PointerBits-1:0] advance(input logic [PointerBits-1:0] pointer);
-    return (pointer == LastIndex) ? '0 : pointer + 1'b1;
-  endfunction
-
-  // storage behind the head register
-  logic [Entries-1:0][WIDTH-1:0] storage;
-  logic [PointerBits-1:0]        read_pointer;
-  logic [PointerBits-1:0]        write_pointer;
-  logic [CountBits-1:0]          count;
-  logic                          head_free;
-  logic                          stored;
-  logic                          refill;
-  logic                          direct;
-  logic                          store;
-
-  assign head_free = !out_valid | pop;
-  assign stored = count != '0;
-  assign refill = head_free & stored;
-  assign direct = head_free & !stored & push;
-  assign store = push & !direct;
-
-  always_ff @(posedge clk) begin
-    if (store) begin
-      storage[write_pointer] <= push_data;
-    end
-  end
+  assign out_valid = occupied[0];
+  assign out_data = entries[0];
+  assign take = pop & occupied[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (refill) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (store) begin
-        write_pointer <= advance(write_pointer);
-      end
-      count <= count + CountBits'(store) - CountBits'(refill);
+      occupied <= '0;
+    end else if (push & !take) begin
+      occupied <= {occupied[DEPTH-2:0], 1'b1};
+    end else if (take & !push) begin
+      occupied <= {1'b0, occupied[DEPTH-1:1]};
     end
   end
 
-  // head register drives the output
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (head_free) begin
-      out_valid <= stored | push;
-    end
-  end
+  // Move the words down on a pop and load the free entries with the push
+  // A free entry behind the head loads the push data even without a push, which
+  // keeps the push out of the select of every bit. The head loads only a pushed
+  // word, so that its data stays put while the output is not valid.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic from_above;
+    logic keep;
+    logic load;
 
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      out_data <= storage[read_pointer];
-    end else if (direct) begin
-      out_data <= push_data;
+    if (i == DEPTH - 1) begin : g_top
+      assign from_above = 1'b0;
+    end else begin : g_inner
+      assign from_above = take & occupied[i+1];
+    end
+
+    if (i == 0) begin : g_head
+      assign keep = !from_above & (occupied[0] ? !take : !push);
+    end else begin : g_rest
+      assign keep = !take & occupied[i];
+    end
+
+    assign load = !from_above & !keep;
+
+    always_ff @(posedge clk) begin
+      entries[i] <= ({WIDTH{load}} & push_data) | ({WIDTH{from_above}} & entries[(i + 1) % DEPTH]) | ({WIDTH{keep}} & entries[i]);
     end
   end
 

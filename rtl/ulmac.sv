@@ -367,6 +367,7 @@ module ulmac
   ulmac_lte_port u_lte_port (
     .clk_core        (clk_core),
     .rst_n           (lte_port_rst_n),
+    .scan_en         (scan_en),
     .lte_grant_valid (lte_grant_valid),
     .lte_grant_data  (lte_grant_data),
     .grant_ready_int (lte_grant_ready_int),

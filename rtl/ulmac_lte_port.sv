@@ -5,6 +5,7 @@ module ulmac_lte_port
 (
   input  logic                     clk_core,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     lte_grant_valid,
   input  logic [63:0]              lte_grant_data,
   output logic                     lte_grant_ready,
@@ -29,6 +30,9 @@ module ulmac_lte_port
 
   localparam int GrantCredits = 4;
   localparam int CreditBits = $clog2(GrantCredits + 1);
+  localparam int GrantEntries = GrantCredits - 1;
+  localparam int WordEntries = LTE_PORT_DEPTH - 1;
+  localparam int WordBits = WORD_BITS + 1 + HARQ_BITS + TB_SLOT_BITS;
 
   // Spend a credit per grant taken at the port and get it back when the scheduler lets the grant go
   logic [CreditBits-1:0] credits;
@@ -48,44 +52,161 @@ module ulmac_lte_port
     end
   end
 
-  // The skid buffer cannot overflow, since each grant in it holds a credit
-  ulmac_output_fifo #(
-    .DEPTH (GrantCredits),
-    .WIDTH (64)
-  ) grant_fifo (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .push      (grant_push),
-    .push_data (lte_grant_data),
-    .out_valid (grant_valid_int),
-    .out_data  (grant_data_int),
-    .pop       (grant_ready_int)
+  // Grant skid buffer, a head register with three gated entries behind it
+  // It cannot overflow, since each grant in it holds a credit.
+  logic                                grant_head_free;
+  logic [GrantEntries-1:0]             grant_read;
+  logic [GrantEntries-1:0]             grant_write;
+  logic [$clog2(GrantEntries+1)-1:0]   grant_count;
+  logic                                grant_refill;
+  logic                                grant_direct;
+  logic                                grant_store;
+  logic [GrantEntries-1:0][63:0]       grant_entry;
+  logic [63:0]                         grant_next;
+
+  assign grant_head_free = !grant_valid_int | grant_ready_int;
+  assign grant_refill = grant_head_free & (grant_count != '0);
+  assign grant_direct = grant_head_free & (grant_count == '0) & grant_push;
+  assign grant_store = grant_push & !grant_direct;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      grant_read <= GrantEntries'(1);
+      grant_write <= GrantEntries'(1);
+      grant_count <= '0;
+      grant_valid_int <= 1'b0;
+    end else begin
+      if (grant_refill) begin
+        grant_read <= {grant_read[GrantEntries-2:0], grant_read[GrantEntries-1]};
+      end
+      if (grant_store) begin
+        grant_write <= {grant_write[GrantEntries-2:0], grant_write[GrantEntries-1]};
+      end
+      grant_count <= grant_count + ($clog2(GrantEntries+1))'(grant_store) - ($clog2(GrantEntries+1))'(grant_refill);
+      if (grant_head_free) begin
+        grant_valid_int <= (grant_count != '0) | grant_push;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < GrantEntries; i++) begin : g_grant_entry
+    logic entry_clk;
+
+    ulmac_clock_gate gate (
+      .clk         (clk_core),
+      .enable      (grant_store & grant_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      grant_entry[i] <= lte_grant_data;
+    end
+  end
+
+  // Refill the head from the oldest entry, or straight from the port when the entries are empty
+  always_comb begin
+    grant_next = {64{!grant_refill}} & lte_grant_data;
+    for (int i = 0; i < GrantEntries; i++) begin
+      grant_next = grant_next | ({64{grant_refill & grant_read[i]}} & grant_entry[i]);
+    end
+  end
+
+  logic grant_head_clk;
+
+  ulmac_clock_gate grant_head_gate (
+    .clk         (clk_core),
+    .enable      (grant_refill | grant_direct),
+    .test_enable (scan_en),
+    .gated_clk   (grant_head_clk)
   );
 
-  // Word FIFO towards the port, one credit back per word sent
-  logic port_pop;
-  logic fifo_last;
+  always_ff @(posedge grant_head_clk) begin
+    grant_data_int <= grant_next;
+  end
 
-  assign port_pop = lte_tb_valid & lte_tb_ready;
+  // Word FIFO towards the port, a head register with three gated entries behind it
+  logic                                word_head_free;
+  logic [WordEntries-1:0]              word_read;
+  logic [WordEntries-1:0]              word_write;
+  logic [$clog2(WordEntries+1)-1:0]    word_count;
+  logic                                word_refill;
+  logic                                word_direct;
+  logic                                word_store;
+  logic [WordBits-1:0]                 word_in;
+  logic [WordEntries-1:0][WordBits-1:0] word_entry;
+  logic [WordBits-1:0]                 word_next;
+  logic                                head_last;
 
-  ulmac_output_fifo #(
-    .DEPTH (LTE_PORT_DEPTH),
-    .WIDTH (WORD_BITS + 1 + HARQ_BITS + TB_SLOT_BITS)
-  ) word_fifo (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .push      (lte_word_valid),
-    .push_data ({lte_word_slot, lte_word_harq, lte_word_last, lte_word_data}),
-    .out_valid (lte_tb_valid),
-    .out_data  ({lte_tb_slot, lte_tb_harq, fifo_last, lte_tb_data}),
-    .pop       (lte_tb_ready)
+  assign word_in = {lte_word_slot, lte_word_harq, lte_word_last, lte_word_data};
+  assign word_head_free = !lte_tb_valid | lte_tb_ready;
+  assign word_refill = word_head_free & (word_count != '0);
+  assign word_direct = word_head_free & (word_count == '0) & lte_word_valid;
+  assign word_store = lte_word_valid & !word_direct;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      word_read <= WordEntries'(1);
+      word_write <= WordEntries'(1);
+      word_count <= '0;
+      lte_tb_valid <= 1'b0;
+    end else begin
+      if (word_refill) begin
+        word_read <= {word_read[WordEntries-2:0], word_read[WordEntries-1]};
+      end
+      if (word_store) begin
+        word_write <= {word_write[WordEntries-2:0], word_write[WordEntries-1]};
+      end
+      word_count <= word_count + ($clog2(WordEntries+1))'(word_store) - ($clog2(WordEntries+1))'(word_refill);
+      if (word_head_free) begin
+        lte_tb_valid <= (word_count != '0) | lte_word_valid;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < WordEntries; i++) begin : g_word_entry
+    logic entry_clk;
+
+    ulmac_clock_gate gate (
+      .clk         (clk_core),
+      .enable      (word_store & word_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_entry[i] <= word_in;
+    end
+  end
+
+  always_comb begin
+    word_next = {WordBits{!word_refill}} & word_in;
+    for (int i = 0; i < WordEntries; i++) begin
+      word_next = word_next | ({WordBits{word_refill & word_read[i]}} & word_entry[i]);
+    end
+  end
+
+  logic word_head_clk;
+
+  ulmac_clock_gate word_head_gate (
+    .clk         (clk_core),
+    .enable      (word_refill | word_direct),
+    .test_enable (scan_en),
+    .gated_clk   (word_head_clk)
   );
+
+  always_ff @(posedge word_head_clk) begin
+    {lte_tb_slot, lte_tb_harq, head_last, lte_tb_data} <= word_next;
+  end
 
   // Hold last low without a word, since the head register has no reset.
-  assign lte_tb_last = lte_tb_valid & fifo_last;
+  assign lte_tb_last = lte_tb_valid & head_last;
 
   // Return word credits and pulse when the port accepts the first word of a block
+  logic port_pop;
   logic first_word;
+
+  assign port_pop = lte_tb_valid & lte_tb_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -95,7 +216,7 @@ module ulmac_lte_port
     end else begin
       lte_credit <= port_pop;
       if (port_pop) begin
-        first_word <= fifo_last;
+        first_word <= head_last;
       end
       block_start <= port_pop & first_word;
     end

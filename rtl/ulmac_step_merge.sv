@@ -44,13 +44,6 @@ module ulmac_step_merge
     end
   end
 
-  // gather capture
-  logic [WORD_BITS-1:0] gathered;
-
-  always_ff @(posedge clk) begin
-    gathered <= gat;
-  end
-
   // captured step
   logic                     merge_valid;
   logic                     merge_word_end;
@@ -69,7 +62,7 @@ module ulmac_step_merge
         for (int j = 0; j < WORD_BYTES; j++) begin
           logic [5:0] index;
           index = 6'(j) - merge_header[g][GEN_BASE+:6];
-          if (index < 6'(merge_header[g][GEN_COUNT+:2])) begin
+          if (merge_valid && (index < 6'(merge_header[g][GEN_COUNT+:2]))) begin
             generated[8*j+:8] = generated[8*j+:8] | merge_header[g][GEN_BYTES+8*index[1:0]+:8];
           end
         end
@@ -77,18 +70,27 @@ module ulmac_step_merge
     end
   end
 
-  // Merge the steps of one word
-  logic [WORD_BITS-1:0] partial;
+  // Gather the steps of one word in one register
+  // The gather bus is zero in every cycle that carries no step's gather, so the
+  // register takes the bus on top of the open word without looking at the stages.
+  // Reset closes the word, and the bus is zero then too.
+  // Register whether the word stays open a cycle ahead, so that its select costs no gate per bit.
+  logic [WORD_BITS-1:0] gathered;
+  logic                 word_open;
 
-  assign word_data = partial | gathered | generated;
+  assign word_data = gathered | generated;
   assign word_valid = merge_valid & merge_word_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partial <= '0;
-    end else if (merge_valid) begin
-      partial <= merge_word_end ? '0 : word_data;
+      word_open <= 1'b0;
+    end else begin
+      word_open <= !(stage_valid[Stages-2] & stage_info[Stages-2][InfoBits-1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    gathered <= gat | ({WORD_BITS{word_open}} & word_data);
   end
 
 endmodule

@@ -14,51 +14,86 @@ module ulmac_output_fifo #(
   input  logic             pop
 );
 
-  // Keep the oldest word in entry 0, which drives the output
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [DEPTH-1:0]            occupied;
-  logic                        take;
+  localparam int Entries = DEPTH - 1;
 
-  assign out_valid = occupied[0];
-  assign out_data = entries[0];
-  assign take = pop & occupied[0];
+  // entries behind the head register, written and read in turn
+  logic [Entries-1:0][WIDTH-1:0] storage;
+  logic [Entries-1:0]            write_at;
+  logic [Entries-1:0]            write_not;
+  logic [Entries-1:0]            read_at;
+  logic [Entries:0]              filled;
+  logic                          head_free;
+  logic                          stored;
+  logic                          refill;
+  logic                          direct;
+  logic                          store;
 
+  assign head_free = !out_valid | pop;
+  assign stored = filled[0];
+  assign refill = head_free & stored;
+  assign direct = head_free & !stored & push;
+  assign store = push & !direct;
+
+  // Keep the write pointer in both polarities, so that each entry's write and hold selects
+  // come from separate flops and a bit costs one AND-OR gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
-    end else if (push & !take) begin
-      occupied <= {occupied[DEPTH-2:0], 1'b1};
-    end else if (take & !push) begin
-      occupied <= {1'b0, occupied[DEPTH-1:1]};
+      write_at <= Entries'(1);
+      write_not <= ~Entries'(1);
+      read_at <= Entries'(1);
+      filled <= '0;
+    end else begin
+      if (store) begin
+        write_at <= {write_at[Entries-2:0], write_at[Entries-1]};
+        write_not <= {write_not[Entries-2:0], write_not[Entries-1]};
+      end
+      if (refill) begin
+        read_at <= {read_at[Entries-2:0], read_at[Entries-1]};
+      end
+      if (store & !refill) begin
+        filled <= {filled[Entries-1:0], 1'b1};
+      end else if (refill & !store) begin
+        filled <= {1'b0, filled[Entries:1]};
+      end
     end
   end
 
-  // Move the words down on a pop and load the free entries with the push
-  // A free entry behind the head loads the push data even without a push, which
-  // keeps the push out of the select of every bit. The head loads only a pushed
-  // word, so that its data stays put while the output is not valid.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic from_above;
-    logic keep;
+  // Write every push at the write pointer, which moves on only when the word stays behind the head
+  for (genvar i = 0; i < Entries; i++) begin : g_entry
     logic load;
+    logic keep;
 
-    if (i == DEPTH - 1) begin : g_top
-      assign from_above = 1'b0;
-    end else begin : g_inner
-      assign from_above = take & occupied[i+1];
-    end
-
-    if (i == 0) begin : g_head
-      assign keep = !from_above & (occupied[0] ? !take : !push);
-    end else begin : g_rest
-      assign keep = !take & occupied[i];
-    end
-
-    assign load = !from_above & !keep;
+    assign load = push & write_at[i];
+    assign keep = !push | write_not[i];
 
     always_ff @(posedge clk) begin
-      entries[i] <= ({WIDTH{load}} & push_data) | ({WIDTH{from_above}} & entries[(i + 1) % DEPTH]) | ({WIDTH{keep}} & entries[i]);
+      storage[i] <= ({WIDTH{load}} & push_data) | ({WIDTH{keep}} & storage[i]);
     end
+  end
+
+  // head register drives the output
+  logic head_keep;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_keep = !refill & !direct;
+
+  always_comb begin
+    head_next = ({WIDTH{direct}} & push_data) | ({WIDTH{head_keep}} & out_data);
+    for (int i = 0; i < Entries; i++) begin
+      head_next = head_next | ({WIDTH{refill & read_at[i]}} & storage[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (head_free) begin
+      out_valid <= stored | push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= head_next;
   end
 
 endmodule

@@ -116,6 +116,34 @@ module ulmac_word_planner
     return setting;
   endfunction
 
+  // Leave out of the stored items the bits that follow from others: a word's low bit is its
+  // bank's low bit, ring sizes are whole words, the first subheader byte has bit 7 clear, and
+  // without subheaders only SDUs have spans, which are shorter than 128 words.
+  function automatic item_t trimmed(input item_t item);
+    item_t result;
+    result = item;
+    result.first_bank[0] = 1'b0;
+    result.head_late_bank[0] = 1'b0;
+    result.next_late_bank[0] = 1'b0;
+    result.ring_first_bank[0] = 1'b0;
+    result.header[7] = 1'b0;
+    result.done[DN_RING_BYTES+:LANE_BITS] = '0;
+    if (!SUBHEADERS) begin
+      result.span[BLOCK_WORD_BITS-1:7] = '0;
+    end
+    return result;
+  endfunction
+
+  function automatic item_t restored(input item_t item);
+    item_t result;
+    result = item;
+    result.first_bank[0] = item.first_word[0];
+    result.head_late_bank[0] = item.head_late_word[0];
+    result.next_late_bank[0] = item.next_late_word[0];
+    result.ring_first_bank[0] = item.ring_first[0];
+    return result;
+  endfunction
+
   // entry fields
   logic [1:0]                  entry_kind;
   logic [LEN_BITS-1:0]         length;
@@ -282,7 +310,6 @@ module ulmac_word_planner
   // item ring, the current item at the head
   item_t [QueueDepth-1:0] queue;
   logic [1:0]             head;
-  logic [1:0]             back;
   logic [2:0]             count;
   logic                   have_current;
   logic                   have_following;
@@ -360,8 +387,8 @@ module ulmac_word_planner
   bank_t x_after_bank;
   logic  x_split;
 
-  assign current = queue[head];
-  assign following = queue[head+2'd1];
+  assign current = restored(queue[head]);
+  assign following = restored(queue[head+2'd1]);
   assign x_sdu = !current.is_end;
   assign x_data = x_sdu & (!phase_start | current.data_in_start);
   assign x_first = phase_start ? current.data_lane : data_lane;
@@ -629,20 +656,38 @@ module ulmac_word_planner
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
-  always_ff @(posedge clk) begin
-    if (entry_take & entry_item) begin
-      queue[back] <= fresh;
+  // Keep the back in both polarities, so that each entry's write and hold selects come from
+  // separate signals and a bit costs one AND-OR gate.
+  logic [QueueDepth-1:0] back_at;
+  logic [QueueDepth-1:0] back_not;
+  logic                  item_take;
+
+  assign item_take = entry_take & entry_item;
+
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
+    logic load;
+    logic keep;
+
+    assign load = item_take & back_at[i];
+    assign keep = !item_take | back_not[i];
+
+    always_ff @(posedge clk) begin
+      queue[i] <= ({$bits(item_t){load}} & trimmed(fresh)) | ({$bits(item_t){keep}} & trimmed(queue[i]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
-      back <= '0;
+      back_at <= QueueDepth'(1);
+      back_not <= ~QueueDepth'(1);
       count <= '0;
     end else begin
       head <= head + consumed;
-      back <= back + 2'(push);
+      if (push) begin
+        back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
+        back_not <= {back_not[QueueDepth-2:0], back_not[QueueDepth-1]};
+      end
       count <= count - 3'(consumed) + 3'(push);
     end
   end

@@ -67,11 +67,23 @@ module ulmac_bank_arbiter
     for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
       logic [ROW_BITS-1:0] half;
       logic [ROW_BITS-1:0] row;
+      logic [ROW_BITS:0]   borrow;
 
-      // Divide the word less its bank by six exactly, a multiple of three times 171 modulo 256
+      // Divide the word less its bank by six exactly
       // A word and its bank have the same parity, so halving both first keeps the quotient.
+      // The half is three times the row, so the row follows bit by bit from the bottom as
+      // the half less twice the row, which is the product by 171 modulo 256 without a multiplier.
       assign half = step_slot_word[p][s][ROW_BITS:1] - ROW_BITS'(step_slot_bank[p][s][BANK_BITS-1:1]);
-      assign row = half * ROW_BITS'(171);
+
+      always_comb begin
+        borrow[0] = 1'b0;
+        for (int i = 0; i < ROW_BITS; i++) begin
+          logic twice;
+          twice = (i == 0) ? 1'b0 : row[i-1];
+          row[i] = half[i] ^ twice ^ borrow[i];
+          borrow[i+1] = (!half[i] & (twice | borrow[i])) | (twice & borrow[i]);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -235,20 +235,24 @@ module ulmac_word_planner
   end
 
   // last source word, for the next SDU's shared word
-  logic [6:0] source_words;
-  word_t      room;
-  word_t      last_source_word;
+  logic [6:0]                 source_words;
+  word_t                      ring_words;
+  logic [WORD_INDEX_BITS:0]   past_word;
+  logic                       past_wrap;
+  word_t                      last_source_word;
 
   assign source_words = 7'(({1'b0, length} + 12'(offset) - 12'd1) >> LANE_BITS);
-  assign room = ring_last - word;
-  assign last_source_word = (11'(source_words) <= room) ? word + 11'(source_words) : ring_first + 11'(source_words) - room - 1'b1;
+  assign ring_words = ring_last - ring_first + 1'b1;
+  assign past_word = {1'b0, word} + (WORD_INDEX_BITS+1)'(source_words);
+  assign past_wrap = past_word > {1'b0, ring_last};
+  assign last_source_word = past_wrap ? word_t'(past_word) - ring_words : word_t'(past_word);
 
   // ring byte after the SDU, before the wrap
   logic [ADDR_BITS-1:0] end_offset;
   logic [ADDR_BITS-1:0] ring_bytes;
 
   assign end_offset = {word - ring_first, 5'b0} + 16'(offset) + 16'(length);
-  assign ring_bytes = {ring_last - ring_first + 1'b1, 5'b0};
+  assign ring_bytes = {ring_words, 5'b0};
 
   // end entry span
   logic [BLOCK_WORD_BITS-1:0] end_span;
@@ -521,10 +525,11 @@ module ulmac_word_planner
   end
 
   // Mark the source words the rotators already hold
+  // A word's low bit is its bank's low bit, so the tags keep and compare only the upper bits.
   logic [3:0] candidate_read;
 
   for (genvar c = 0; c < 4; c++) begin : g_candidate_read
-    assign candidate_read[c] = !(tag_valid[candidate[c].bank] && (tag_word[candidate[c].bank] == candidate[c].word));
+    assign candidate_read[c] = !(tag_valid[candidate[c].bank] && (tag_word[candidate[c].bank][WORD_INDEX_BITS-1:1] == candidate[c].word[WORD_INDEX_BITS-1:1]));
   end
 
   // Pack the used source words into the three slots
@@ -644,8 +649,8 @@ module ulmac_word_planner
   logic fast_early_read;
   logic fast_late_read;
 
-  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank] == word));
-  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank] == fast_head_late_word));
+  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]));
+  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank][WORD_INDEX_BITS-1:1] == fast_head_late_word[WORD_INDEX_BITS-1:1]));
 
   // queue update
   logic [1:0] consumed;
@@ -835,7 +840,7 @@ module ulmac_word_planner
   logic [NUM_BANKS-1:0] tag_written;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_tag
-    assign tag_written[b] = wr_next_valid & (tag_word[b] == wr_next_word);
+    assign tag_written[b] = wr_next_valid & (wr_next_word[0] == 1'(b % 2)) & (tag_word[b][WORD_INDEX_BITS-1:1] == wr_next_word[WORD_INDEX_BITS-1:1]);
   end
 
   always_ff @(posedge clk) begin
@@ -847,7 +852,9 @@ module ulmac_word_planner
   end
 
   always_ff @(posedge clk) begin
-    tag_word <= tag_next_word;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      tag_word[b] <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
+    end
   end
 
   // step register

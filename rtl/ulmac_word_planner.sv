@@ -830,7 +830,9 @@ module ulmac_word_planner
     end
   end
 
-  // Record the word each rotator will hold after a read
+  // Record the word each rotator will hold after a step
+  // A slot without a read uses the word that its rotator already holds, so every used slot can
+  // load its word into the record, and only the valid flag waits for the compare.
   logic [NUM_BANKS-1:0]  tag_read;
   logic [NUM_BANKS-1:0]  tag_fast;
   logic [NUM_BANKS-1:0]  tag_fast_written;
@@ -856,8 +858,8 @@ module ulmac_word_planner
           end
         end else if (have_current) begin
           for (int s = 0; s < NUM_SLOTS; s++) begin
-            if (slot[s].used && slot_read[s] && (slot[s].bank == bank_t'(b))) begin
-              tag_read[b] = 1'b1;
+            if (slot[s].used && (slot[s].bank == bank_t'(b))) begin
+              tag_read[b] = slot_read[s];
               tag_next_word[b] = slot[s].word;
             end
           end

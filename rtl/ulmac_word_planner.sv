@@ -697,46 +697,6 @@ module ulmac_word_planner
     end
   end
 
-  // Count the words left in the current piece with one decrement behind the choice of the start
-  logic                       words_load;
-  logic [BLOCK_WORD_BITS-1:0] words_base;
-  logic                       words_less;
-
-  always_comb begin
-    words_load = 1'b0;
-    words_base = current.span;
-    words_less = 1'b1;
-    if (loop_enable) begin
-      if (fast_step) begin
-        words_load = 1'b1;
-        words_base = BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]);
-      end else if (have_current) begin
-        if (case_split) begin
-          words_load = phase_start;
-          words_less = 1'b0;
-        end else if (case_header) begin
-          words_load = 1'b1;
-        end else if (case_continue | (case_pad & !x_ends)) begin
-          words_load = 1'b1;
-          words_base = phase_start ? current.span : words_left;
-        end else if ((tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero)) begin
-          words_load = 1'b1;
-          words_base = following.span;
-        end else if (tail_part) begin
-          words_load = 1'b1;
-          words_base = following.span;
-          words_less = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (words_load) begin
-      words_left <= words_base - BLOCK_WORD_BITS'(words_less);
-    end
-  end
-
   // Advance the current item's position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -749,6 +709,7 @@ module ulmac_word_planner
         header_tail <= 1'b0;
         data_lane <= '0;
         data_early <= fast_rotation != '0;
+        words_left <= BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]) - 1'b1;
         words_left_zero <= fast_tail[11:LANE_BITS] == 7'd1;
         early_word <= fast_head_late_word;
         early_bank <= fast_head_late_bank;
@@ -773,6 +734,7 @@ module ulmac_word_planner
           late_bank <= x_late_bank;
           header_tail <= 1'b0;
           if (phase_start) begin
+            words_left <= current.span;
             words_left_zero <= current.span_zero;
           end
         end else if (case_header) begin
@@ -784,6 +746,7 @@ module ulmac_word_planner
           late_word <= current.head_late_word;
           late_bank <= current.head_late_bank;
           header_tail <= current.header_straddle;
+          words_left <= current.span - 1'b1;
           words_left_zero <= current.span_one;
         end else if (case_continue) begin
           phase_start <= 1'b0;
@@ -794,20 +757,24 @@ module ulmac_word_planner
             early_bank <= current.head_late_bank;
             late_word <= current.next_late_word;
             late_bank <= current.next_late_bank;
+            words_left <= current.span - 1'b1;
             words_left_zero <= current.span_one;
           end else begin
             early_word <= late_word;
             early_bank <= late_bank;
             late_word <= x_after_word;
             late_bank <= x_after_bank;
+            words_left <= words_left - 1'b1;
             words_left_zero <= words_left_one;
           end
         end else if (case_pad & !x_ends) begin
           phase_start <= 1'b0;
           data_lane <= '0;
+          words_left <= (phase_start ? current.span : words_left) - 1'b1;
           words_left_zero <= phase_start ? current.span_one : words_left_one;
         end else if ((tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero)) begin
           phase_start <= 1'b0;
+          words_left <= following.span - 1'b1;
           words_left_zero <= following.span_one;
           data_lane <= tail_header ? following.data_lane : 5'd0;
           data_early <= tail_header ? following.head_early : following.rotation_nonzero;
@@ -818,6 +785,7 @@ module ulmac_word_planner
           late_bank <= tail_header ? following.head_late_bank : following.next_late_bank;
         end else if (tail_part) begin
           phase_start <= 1'b0;
+          words_left <= following.span;
           words_left_zero <= following.span_zero;
           data_lane <= following.data_lane;
           data_early <= following.head_early;
@@ -831,8 +799,9 @@ module ulmac_word_planner
   end
 
   // Record the word each rotator will hold after a step
-  // A slot without a read uses the word that its rotator already holds, so every used slot can
-  // load its word into the record, and only the valid flag waits for the compare.
+  // A source word without a read is the word that its rotator already holds, so every used
+  // source word can load the record, and only the valid flag waits for the compare. The used
+  // source words all get slots, in distinct banks, so the record skips the slot packing.
   logic [NUM_BANKS-1:0]  tag_read;
   logic [NUM_BANKS-1:0]  tag_fast;
   logic [NUM_BANKS-1:0]  tag_fast_written;
@@ -857,10 +826,10 @@ module ulmac_word_planner
             tag_next_word[b] = fast_head_late_word;
           end
         end else if (have_current) begin
-          for (int s = 0; s < NUM_SLOTS; s++) begin
-            if (slot[s].used && (slot[s].bank == bank_t'(b))) begin
-              tag_read[b] = slot_read[s];
-              tag_next_word[b] = slot[s].word;
+          for (int c = 0; c < 4; c++) begin
+            if (candidate[c].used && (candidate[c].bank == bank_t'(b))) begin
+              tag_read[b] = candidate_read[c];
+              tag_next_word[b] = candidate[c].word;
             end
           end
         end

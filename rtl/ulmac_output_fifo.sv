@@ -15,19 +15,13 @@ module ulmac_output_fifo #(
 );
 
   localparam int Entries = DEPTH - 1;
-  localparam int PointerBits = $clog2(Entries);
-  localparam int CountBits = $clog2(Entries + 1);
-  localparam logic [PointerBits-1:0] LastIndex = PointerBits'(Entries - 1);
 
-  function automatic logic [PointerBits-1:0] advance(input logic [PointerBits-1:0] pointer);
-    return (pointer == LastIndex) ? '0 : pointer + 1'b1;
-  endfunction
-
-  // storage behind the head register
+  // entries behind the head register, written and read in turn
   logic [Entries-1:0][WIDTH-1:0] storage;
-  logic [PointerBits-1:0]        read_pointer;
-  logic [PointerBits-1:0]        write_pointer;
-  logic [CountBits-1:0]          count;
+  logic [Entries-1:0]            write_at;
+  logic [Entries-1:0]            write_not;
+  logic [Entries-1:0]            read_at;
+  logic [Entries:0]              filled;
   logic                          head_free;
   logic                          stored;
   logic                          refill;
@@ -35,34 +29,61 @@ module ulmac_output_fifo #(
   logic                          store;
 
   assign head_free = !out_valid | pop;
-  assign stored = count != '0;
+  assign stored = filled[0];
   assign refill = head_free & stored;
   assign direct = head_free & !stored & push;
   assign store = push & !direct;
 
+  // Keep the write pointer in both polarities, so that each entry's write and hold selects
+  // come from separate flops and a bit costs one AND-OR gate.
   always_ff @(posedge clk) begin
-    if (store) begin
-      storage[write_pointer] <= push_data;
+    if (!rst_n) begin
+      write_at <= Entries'(1);
+      write_not <= ~Entries'(1);
+      read_at <= Entries'(1);
+      filled <= '0;
+    end else begin
+      if (store) begin
+        write_at <= {write_at[Entries-2:0], write_at[Entries-1]};
+        write_not <= {write_not[Entries-2:0], write_not[Entries-1]};
+      end
+      if (refill) begin
+        read_at <= {read_at[Entries-2:0], read_at[Entries-1]};
+      end
+      if (store & !refill) begin
+        filled <= {filled[Entries-1:0], 1'b1};
+      end else if (refill & !store) begin
+        filled <= {1'b0, filled[Entries:1]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (refill) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (store) begin
-        write_pointer <= advance(write_pointer);
-      end
-      count <= count + CountBits'(store) - CountBits'(refill);
+  // Write every push at the write pointer, which moves on only when the word stays behind the head
+  for (genvar i = 0; i < Entries; i++) begin : g_entry
+    logic load;
+    logic keep;
+
+    assign load = push & write_at[i];
+    assign keep = !push | write_not[i];
+
+    always_ff @(posedge clk) begin
+      storage[i] <= ({WIDTH{load}} & push_data) | ({WIDTH{keep}} & storage[i]);
     end
   end
 
   // head register drives the output
+  logic head_keep;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_keep = !refill & !direct;
+
+  always_comb begin
+    head_next = ({WIDTH{direct}} & push_data) | ({WIDTH{head_keep}} & out_data);
+    for (int i = 0; i < Entries; i++) begin
+      head_next = head_next | ({WIDTH{refill & read_at[i]}} & storage[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -72,11 +93,7 @@ module ulmac_output_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      out_data <= storage[read_pointer];
-    end else if (direct) begin
-      out_data <= push_data;
-    end
+    out_data <= head_next;
   end
 
 endmodule

@@ -116,6 +116,34 @@ module ulmac_word_planner
     return setting;
   endfunction
 
+  // Leave out of the stored items the bits that follow from others: a word's low bit is its
+  // bank's low bit, ring sizes are whole words, the first subheader byte has bit 7 clear, and
+  // without subheaders only SDUs have spans, which are shorter than 128 words.
+  function automatic item_t trimmed(input item_t item);
+    item_t result;
+    result = item;
+    result.first_bank[0] = 1'b0;
+    result.head_late_bank[0] = 1'b0;
+    result.next_late_bank[0] = 1'b0;
+    result.ring_first_bank[0] = 1'b0;
+    result.header[7] = 1'b0;
+    result.done[DN_RING_BYTES+:LANE_BITS] = '0;
+    if (!SUBHEADERS) begin
+      result.span[BLOCK_WORD_BITS-1:7] = '0;
+    end
+    return result;
+  endfunction
+
+  function automatic item_t restored(input item_t item);
+    item_t result;
+    result = item;
+    result.first_bank[0] = item.first_word[0];
+    result.head_late_bank[0] = item.head_late_word[0];
+    result.next_late_bank[0] = item.next_late_word[0];
+    result.ring_first_bank[0] = item.ring_first[0];
+    return result;
+  endfunction
+
   // entry fields
   logic [1:0]                  entry_kind;
   logic [LEN_BITS-1:0]         length;
@@ -207,20 +235,24 @@ module ulmac_word_planner
   end
 
   // last source word, for the next SDU's shared word
-  logic [6:0] source_words;
-  word_t      room;
-  word_t      last_source_word;
+  logic [6:0]                 source_words;
+  word_t                      ring_words;
+  logic [WORD_INDEX_BITS:0]   past_word;
+  logic                       past_wrap;
+  word_t                      last_source_word;
 
   assign source_words = 7'(({1'b0, length} + 12'(offset) - 12'd1) >> LANE_BITS);
-  assign room = ring_last - word;
-  assign last_source_word = (11'(source_words) <= room) ? word + 11'(source_words) : ring_first + 11'(source_words) - room - 1'b1;
+  assign ring_words = ring_last - ring_first + 1'b1;
+  assign past_word = {1'b0, word} + (WORD_INDEX_BITS+1)'(source_words);
+  assign past_wrap = past_word > {1'b0, ring_last};
+  assign last_source_word = past_wrap ? word_t'(past_word) - ring_words : word_t'(past_word);
 
   // ring byte after the SDU, before the wrap
   logic [ADDR_BITS-1:0] end_offset;
   logic [ADDR_BITS-1:0] ring_bytes;
 
   assign end_offset = {word - ring_first, 5'b0} + 16'(offset) + 16'(length);
-  assign ring_bytes = {ring_last - ring_first + 1'b1, 5'b0};
+  assign ring_bytes = {ring_words, 5'b0};
 
   // end entry span
   logic [BLOCK_WORD_BITS-1:0] end_span;
@@ -282,7 +314,6 @@ module ulmac_word_planner
   // item ring, the current item at the head
   item_t [QueueDepth-1:0] queue;
   logic [1:0]             head;
-  logic [1:0]             back;
   logic [2:0]             count;
   logic                   have_current;
   logic                   have_following;
@@ -360,8 +391,8 @@ module ulmac_word_planner
   bank_t x_after_bank;
   logic  x_split;
 
-  assign current = queue[head];
-  assign following = queue[head+2'd1];
+  assign current = restored(queue[head]);
+  assign following = restored(queue[head+2'd1]);
   assign x_sdu = !current.is_end;
   assign x_data = x_sdu & (!phase_start | current.data_in_start);
   assign x_first = phase_start ? current.data_lane : data_lane;
@@ -494,10 +525,11 @@ module ulmac_word_planner
   end
 
   // Mark the source words the rotators already hold
+  // A word's low bit is its bank's low bit, so the tags keep and compare only the upper bits.
   logic [3:0] candidate_read;
 
   for (genvar c = 0; c < 4; c++) begin : g_candidate_read
-    assign candidate_read[c] = !(tag_valid[candidate[c].bank] && (tag_word[candidate[c].bank] == candidate[c].word));
+    assign candidate_read[c] = !(tag_valid[candidate[c].bank] && (tag_word[candidate[c].bank][WORD_INDEX_BITS-1:1] == candidate[c].word[WORD_INDEX_BITS-1:1]));
   end
 
   // Pack the used source words into the three slots
@@ -617,8 +649,8 @@ module ulmac_word_planner
   logic fast_early_read;
   logic fast_late_read;
 
-  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank] == word));
-  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank] == fast_head_late_word));
+  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]));
+  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank][WORD_INDEX_BITS-1:1] == fast_head_late_word[WORD_INDEX_BITS-1:1]));
 
   // queue update
   logic [1:0] consumed;
@@ -629,20 +661,38 @@ module ulmac_word_planner
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
-  always_ff @(posedge clk) begin
-    if (entry_take & entry_item) begin
-      queue[back] <= fresh;
+  // Keep the back in both polarities, so that each entry's write and hold selects come from
+  // separate signals and a bit costs one AND-OR gate.
+  logic [QueueDepth-1:0] back_at;
+  logic [QueueDepth-1:0] back_not;
+  logic                  item_take;
+
+  assign item_take = entry_take & entry_item;
+
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
+    logic load;
+    logic keep;
+
+    assign load = item_take & back_at[i];
+    assign keep = !item_take | back_not[i];
+
+    always_ff @(posedge clk) begin
+      queue[i] <= ({$bits(item_t){load}} & trimmed(fresh)) | ({$bits(item_t){keep}} & trimmed(queue[i]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
-      back <= '0;
+      back_at <= QueueDepth'(1);
+      back_not <= ~QueueDepth'(1);
       count <= '0;
     end else begin
       head <= head + consumed;
-      back <= back + 2'(push);
+      if (push) begin
+        back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
+        back_not <= {back_not[QueueDepth-2:0], back_not[QueueDepth-1]};
+      end
       count <= count - 3'(consumed) + 3'(push);
     end
   end
@@ -748,7 +798,10 @@ module ulmac_word_planner
     end
   end
 
-  // Record the word each rotator will hold after a read
+  // Record the word each rotator will hold after a step
+  // A source word without a read is the word that its rotator already holds, so every used
+  // source word can load the record, and only the valid flag waits for the compare. The used
+  // source words all get slots, in distinct banks, so the record skips the slot packing.
   logic [NUM_BANKS-1:0]  tag_read;
   logic [NUM_BANKS-1:0]  tag_fast;
   logic [NUM_BANKS-1:0]  tag_fast_written;
@@ -773,10 +826,10 @@ module ulmac_word_planner
             tag_next_word[b] = fast_head_late_word;
           end
         end else if (have_current) begin
-          for (int s = 0; s < NUM_SLOTS; s++) begin
-            if (slot[s].used && slot_read[s] && (slot[s].bank == bank_t'(b))) begin
-              tag_read[b] = 1'b1;
-              tag_next_word[b] = slot[s].word;
+          for (int c = 0; c < 4; c++) begin
+            if (candidate[c].used && (candidate[c].bank == bank_t'(b))) begin
+              tag_read[b] = candidate_read[c];
+              tag_next_word[b] = candidate[c].word;
             end
           end
         end
@@ -790,7 +843,7 @@ module ulmac_word_planner
   logic [NUM_BANKS-1:0] tag_written;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_tag
-    assign tag_written[b] = wr_next_valid & (tag_word[b] == wr_next_word);
+    assign tag_written[b] = wr_next_valid & (wr_next_word[0] == 1'(b % 2)) & (tag_word[b][WORD_INDEX_BITS-1:1] == wr_next_word[WORD_INDEX_BITS-1:1]);
   end
 
   always_ff @(posedge clk) begin
@@ -802,7 +855,9 @@ module ulmac_word_planner
   end
 
   always_ff @(posedge clk) begin
-    tag_word <= tag_next_word;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      tag_word[b] <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
+    end
   end
 
   // step register

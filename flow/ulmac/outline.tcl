@@ -1,7 +1,9 @@
 # Top level outline
 
 source $::env(TOP_FLOW_DIR)/row.tcl
+set ::top_outline_step 1
 set plan [row_plan]
+set ::top_outline_step 0
 set dbu [dict get $plan dbu]
 set margin [dict get $plan margin]
 set die_width [dict get $plan die_width]

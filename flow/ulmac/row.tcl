@@ -20,12 +20,28 @@ proc lef_size {file_name dbu} {
   return [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 }
 
+if {![info exists ::top_outline_step]} {
+  set ::top_outline_step 0
+}
+
 # Width of the shared region, in database units
 # The region is sized from the synthesized netlist like the bank outline: the
 # area of the shared logic, with every flop counted as the scan flop that
 # replaces it and synthesis buffers left out, over the target utilization and
-# the narrow revision's height, so that both revisions share one row.
+# the narrow revision's height, so that both revisions share one row. The
+# outline measures it and keeps the figure in the results, since the
+# floorplan removes unused cells before the later steps plan the row again.
 proc shared_width {plan_height site} {
+  set record $::env(RESULTS_DIR)/shared_width.txt
+  if {!$::top_outline_step} {
+    if {![file exists $record]} {
+      utl::error FLW 915 "Row plan: no $record from the outline step"
+    }
+    set file [open $record r]
+    set width [string trim [read $file]]
+    close $file
+    return $width
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [master_size SDFHx1_ASAP7_75t_R] scan_width scan_height
@@ -51,6 +67,9 @@ proc shared_width {plan_height site} {
   set width [expr {$site * int(ceil($width / $site))}]
   puts [format "Row plan: shared logic %.1f um2 with %d flops, region %.3f um wide at %.0f%%" \
     [expr {$area / $dbu / $dbu}] $flops [expr {double($width) / $dbu}] [expr {100.0 * $::env(TOP_SHARED_UTILIZATION)}]]
+  set file [open $record w]
+  puts $file $width
+  close $file
   return $width
 }
 

@@ -239,15 +239,15 @@ Register              Per        Meaning
 ``queue``             leg        up to three grants ``{stamp, slot, harq, tb_bytes}``, the oldest being planned
 ``ready``             leg        ``*_grant_ready``
 ``stamp``             shared     order number of the next accepted grant
-``count``, ``head``   channel    window occupancy, 0 to 16, and the position of its oldest length
-``entry``             channel    16 lengths
-``len0`` to ``len3``  channel    the four lengths from the head, and ``pair`` = ``len0`` + ``len1``
+``count``             channel    window occupancy, 0 to 16
+``entry``             channel    the lengths behind ``len1``, 14 slots in two banks of 7 by slot parity, with the slot of window position 2 (``head``) and of position ``count`` (``tail``)
+``len0``, ``len1``    channel    the two lengths from the head, and ``pair`` = ``len0`` + ``len1``
 ``own_ptr``           channel    ring byte of the oldest unowned PDU
 ``own_index``         channel    descriptor index of the oldest unowned PDU, modulo 128
 ``take``              leg        the take event
 ``active``            leg        a block is open
-``room``              leg        *S* minus the subheaders and SDUs taken for NR, *S* − 1 minus the SDUs taken with full subheaders for LTE
-``room_two``          leg        ``room`` − 2, and for NR also ``room_four`` and ``room_five``, kept so that every fit is a plain compare
+``room``              leg        the longest PDU that fits with a short subheader: *S* − 2 minus the subheaders and SDUs taken for NR, *S* − 1 minus the SDUs taken with full subheaders for LTE
+``start_room``        leg        ``room`` for the grant that heads the queue in this cycle
 ``sdu_count``         leg        SDUs in the open block
 ``last``              leg        full subheader size of the last SDU taken in an LTE block, 0 before the first
 ``passed``            leg        channels passed over in the open block
@@ -280,13 +280,13 @@ Planner cycle
 In each cycle a leg computes the following from registered state.
 
 1. Space. ``in_flight`` is the number of valid entries in ``record`` and ``list_entry``, the entries the leg made in the last two cycles. The leg has space for one entry when ``list_space`` is above ``in_flight`` and for two when it is above ``in_flight`` plus one. You must provide ``list_space`` so that it counts an entry from the cycle after the one in which ``list_write`` showed it.
-2. Start. With no block open, a grant in the queue, space for one entry, and ``unstarted`` low or ``block_start`` high, the leg starts a block. The block entry goes into ``record`` port 0, ``room`` becomes *S* (NR) or *S* − 1 (LTE), and ``sdu_count`` and ``last`` become zero. ``passed`` is already zero, because a close clears it.
-3. Choice. A channel is served when it is enabled, the leg is allowed, it is not discarding, and either the other leg is not allowed, this leg is primary, or ``split_active`` is high. A channel waits for a refill when it is served, not in ``passed``, its ``count`` is zero, and ``chan_waiting`` is high or an append names it in this cycle. A channel is eligible when it waits for a refill, or when it is served, not in ``passed``, its ``count`` is not zero and its ``len0`` fits ``room``, or in the cycle that starts a block the ``room`` that the block starts with. The best eligible channel is the one with *B* above zero, then the lower ``priority``, then the lower number.
+2. Start. With no block open, a grant in the queue, space for one entry, and ``unstarted`` low or ``block_start`` high, the leg starts a block. The block entry goes into ``record`` port 0, ``room`` becomes ``start_room``, *S* − 2 (NR) or *S* − 1 (LTE), and ``sdu_count`` and ``last`` become zero. ``passed`` is already zero, because a close clears it.
+3. Choice. A channel is served when it is enabled, the leg is allowed, it is not discarding, and either the other leg is not allowed, this leg is primary, or ``split_active`` is high. A channel waits for a refill when it is served, not in ``passed``, its ``count`` is zero, and ``chan_waiting`` is high or an append names it in this cycle. A channel is eligible when it waits for a refill, or when it is served, not in ``passed``, its ``count`` is not zero and its ``len0`` fits ``room``, or in the cycle that starts a block ``start_room``. The best eligible channel is the one with *B* above zero, then the lower ``priority``, then the lower number.
 4. Allocation on ``choice``, when it is valid. The leg requests the chosen channel when the channel is served and not passed over, its ``count`` is not zero, the leg has space for one entry, and an LTE block holds fewer than 32 SDUs. Otherwise the allocation does nothing, and the channel is not passed over. A request offers the head if ``len0`` fits, both if also ``count`` is at least 2, ``pair`` fits, *B* − ``len0`` is above zero or *B* is not, the leg has space for two entries and an LTE block holds at most 30 SDUs, and the second alone if ``count`` is at least 2 and ``len1`` fits.
 5. Ownership. The windows resolve both requests in the same cycle, each channel on its own. When both legs request one channel, the primary leg gets the head if it offers it, and then the other leg gets the second PDU if it offers it alone. In every other case a leg gets both if it offers both and otherwise the head if it offers it. A leg that requests, gets nothing and finds that its ``len0`` does not fit passes the channel over, even when it yields the head. A leg that yields the head and has a second PDU that does not fit also passes the channel over.
 6. Close. With a block open, space for one entry, and either an LTE block at 32 SDUs or no eligible channel while ``choice`` is not valid, the leg closes the block. The end entry goes into ``record`` port 0 and the grant leaves the queue.
 
-Fits follow the interface rules. For NR, one PDU of length *L* fits when *L* + 2 (or + 3 above 255) is at most ``room``, and two fit when the sum of both is at most ``room``. For LTE, one fits when *L* is at most ``room``, and two fit when ``pair`` plus the full subheader of the first is at most ``room``. ``room`` falls by *L* plus its subheader, 2 or 3 bytes with the step above 255 for NR and above 127 for LTE.
+Fits follow the interface rules. For NR, one PDU of length *L* fits when *L* (or *L* + 1 above 255) is at most ``room``, and two fit when ``pair`` + 2, plus 1 for each of them above 255, is at most ``room``. For LTE, one fits when *L* is at most ``room``, and two fit when ``pair`` plus the full subheader of the first is at most ``room``. ``room`` falls by *L* plus its subheader, 2 or 3 bytes with the step above 255 for NR and above 127 for LTE.
 
 At the end of the cycle:
 
@@ -309,12 +309,12 @@ A cancel applies when the leg got PDUs while *B* was above zero and *B* minus th
 Windows
 ~~~~~~~
 
-At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` to ``len3`` and ``pair`` are loaded with the new head lengths, taken from the appends of the same cycle when the window held too few lengths. A discarding channel gets ``count`` and ``head`` of zero, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
+At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0``, ``len1`` and ``pair`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
 
 Entries
 ~~~~~~~
 
-An SDU record holds the ring byte and the index of its PDU. The first PDU a leg gets starts at ``own_ptr`` with index ``own_index``, or at ``own_ptr`` + ``len0`` with index ``own_index`` + 1 when it is the second PDU of the window. A second PDU follows the first. In the next cycle the entry stage adds ``ring_base`` to the ring word, fills ``ring_first`` and ``ring_last``, and loads ``list_entry``. So ``list_write`` shows an entry two cycles after the cycle that made it, in order, and ``in_flight`` counts it until then. The ``lcid`` is the leg's LCID of the channel in the allocation cycle. The end entry's ``count`` is ``sdu_count`` modulo 64, and its ``remainder`` is ``room`` for NR and ``room`` + ``last`` for LTE, which gives *S* − 1 for an empty LTE block.
+An SDU record holds the ring byte and the index of its PDU. The first PDU a leg gets starts at ``own_ptr`` with index ``own_index``, or at ``own_ptr`` + ``len0`` with index ``own_index`` + 1 when it is the second PDU of the window. A second PDU follows the first. In the next cycle the entry stage adds ``ring_base`` to the ring word, fills ``ring_first`` and ``ring_last``, and loads ``list_entry``. So ``list_write`` shows an entry two cycles after the cycle that made it, in order, and ``in_flight`` counts it until then. The ``lcid`` is the leg's LCID of the channel in the allocation cycle. The end entry's ``count`` is ``sdu_count`` modulo 64, and its ``remainder`` is ``room`` + 2 for NR and ``room`` + ``last`` for LTE, which gives *S* − 1 for an empty LTE block.
 
 Timing of a block
 ~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        allowed,
   input  logic [NUM_CHANNELS-1:0]                        allowed_other,
   input  logic [NUM_CHANNELS-1:0]                        primary,
-  input  logic [NUM_CHANNELS-1:0][3:0]                   channel_priority,
+  input  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0]      ahead,
   input  logic [NUM_CHANNELS-1:0][5:0]                   lcid,
   input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
@@ -26,24 +26,23 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        split_active,
   input  logic [NUM_CHANNELS-1:0]                        chan_discard,
   input  logic [NUM_CHANNELS-1:0]                        chan_waiting,
-  input  logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] window_count,
+  input  logic [NUM_CHANNELS-1:0]                        has_one,
+  input  logic [NUM_CHANNELS-1:0]                        has_two,
   input  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_head,
-  input  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_second,
-  input  logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]         window_pair,
   input  logic [NUM_CHANNELS-1:0]                        appending,
-  output logic [NUM_CHANNELS-1:0]                        req,
+  output logic                                           req,
   output logic [NUM_CHANNELS-1:0]                        req_select,
   output logic [CHAN_BITS-1:0]                           req_channel,
-  output logic [NUM_CHANNELS-1:0]                        want_head,
-  output logic [NUM_CHANNELS-1:0]                        want_two,
-  output logic [NUM_CHANNELS-1:0]                        want_second,
-  output logic [LEN_BITS-1:0]                            head_length,
-  output logic [LEN_BITS-1:0]                            second_length,
-  output logic [PAIR_BITS-1:0]                           pair_length,
-  input  logic [NUM_CHANNELS-1:0]                        got_head,
-  input  logic [NUM_CHANNELS-1:0]                        got_two,
-  input  logic [NUM_CHANNELS-1:0]                        got_second,
-  input  logic [NUM_CHANNELS-1:0]                        yield_head,
+  output logic                                           want_head,
+  output logic                                           want_two,
+  output logic                                           want_second,
+  input  logic [LEN_BITS-1:0]                            head_length,
+  input  logic [LEN_BITS-1:0]                            second_length,
+  input  logic [PAIR_BITS-1:0]                           pair_length,
+  input  logic                                           got_head,
+  input  logic                                           got_two,
+  input  logic                                           got_second,
+  input  logic                                           yield_head,
   input  logic [ADDR_BITS-1:0]                           first_ptr,
   input  logic [ADDR_BITS-1:0]                           second_ptr,
   input  logic [DESC_INDEX_BITS-1:0]                     first_index,
@@ -66,7 +65,7 @@ module ulmac_planner
   // block state
   logic                         active;
   room_t                        room;
-  room_t                        room_two;
+  room_t                        start_room;
   logic [COUNT_BITS-1:0]        sdu_count;
   logic [1:0]                   last_subheader;
   logic [NUM_CHANNELS-1:0]      passed;
@@ -108,109 +107,60 @@ module ulmac_planner
     end
   end
 
-  // Derive the start thresholds from the grant that heads the queue in the next cycle, the close picking the popped one last
-  room_t start_room;
-  room_t start_two;
-  room_t [1:0] next_room;
-  room_t [1:0] next_two;
+  // Keep room as the longest PDU that fits with a short subheader, so that each fit is one compare
+  localparam int RoomOffset = IsLte ? 1 : 2;
 
-  for (genvar i = 0; i < 2; i++) begin : g_next
-    assign next_room[i] = IsLte ? room_t'(next_bytes[i]) - room_t'(1) : room_t'(next_bytes[i]);
-    assign next_two[i] = IsLte ? room_t'(next_bytes[i]) - room_t'(3) : room_t'(next_bytes[i]) - room_t'(2);
-  end
+  logic [GRANT_BYTES_BITS-1:0] start_bytes;
+
+  assign start_bytes = grant_pop ? next_bytes[1] : next_bytes[0];
 
   always_ff @(posedge clk) begin
-    start_room <= grant_pop ? next_room[1] : next_room[0];
-    start_two <= grant_pop ? next_two[1] : next_two[0];
+    start_room <= room_t'(start_bytes) - room_t'(RoomOffset);
   end
-
 
   // channel flags from registered state
   logic [NUM_CHANNELS-1:0] serve;
-  logic [NUM_CHANNELS-1:0] has_one;
-  logic [NUM_CHANNELS-1:0] has_two;
   logic [NUM_CHANNELS-1:0] long_head;
-  logic [NUM_CHANNELS-1:0] long_second;
   logic [NUM_CHANNELS-1:0] positive;
-  logic [NUM_CHANNELS-1:0] above_head;
 
   assign serve = enable & allowed & ~chan_discard & (~allowed_other | primary | split_active);
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
-    assign has_one[c] = (window_count[c] != '0);
-    assign has_two[c] = (window_count[c][WINDOW_COUNT_BITS-1:1] != '0);
-    assign long_head[c] = window_head[c] > ShortLimit;
-    assign long_second[c] = window_second[c] > ShortLimit;
+    assign long_head[c] = ~IsLte & (window_head[c] > ShortLimit);
     assign positive[c] = ~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]);
-    assign above_head[c] = above(bucket[c], PAIR_BITS'(window_head[c]));
   end
 
-  // Check every channel's head lengths against the registered room thresholds, ahead of any channel select
+  // Check every channel's head against the open block's room, or the grant's when the block starts
+  room_t                   head_room;
   logic [NUM_CHANNELS-1:0] fit_head;
-  logic [NUM_CHANNELS-1:0] fit_second;
-  logic [NUM_CHANNELS-1:0] fit_pair;
-  logic [NUM_CHANNELS-1:0] fit_start;
 
-  if (IsLte) begin : g_lte_fit
-    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-      assign fit_head[c] = at_most(PAIR_BITS'(window_head[c]), room);
-      assign fit_second[c] = at_most(PAIR_BITS'(window_second[c]), room);
-      assign fit_pair[c] = at_most(window_pair[c], room_two) & ~(long_head[c] & equal(window_pair[c], room_two));
-      assign fit_start[c] = at_most(PAIR_BITS'(window_head[c]), start_room);
-    end
-  end else begin : g_nr_fit
-    room_t room_four;
-    room_t room_five;
+  assign head_room = active ? room : start_room;
 
-    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-      assign fit_head[c] = at_most(PAIR_BITS'(window_head[c]), room_two) & ~(long_head[c] & equal(PAIR_BITS'(window_head[c]), room_two));
-      assign fit_second[c] = at_most(PAIR_BITS'(window_second[c]), room_two) & ~(long_second[c] & equal(PAIR_BITS'(window_second[c]), room_two));
-      assign fit_start[c] = at_most(PAIR_BITS'(window_head[c]), start_two) & ~(long_head[c] & equal(PAIR_BITS'(window_head[c]), start_two));
-
-      always_comb begin
-        case ({long_head[c], long_second[c]})
-          2'b00:   fit_pair[c] = at_most(window_pair[c], room_four);
-          2'b11:   fit_pair[c] = at_most(window_pair[c], room_five) & ~equal(window_pair[c], room_five);
-          default: fit_pair[c] = at_most(window_pair[c], room_five);
-        endcase
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (starting) begin
-        room_four <= start_room - room_t'(4);
-        room_five <= start_room - room_t'(5);
-      end else begin
-        room_four <= advance(room_four);
-        room_five <= advance(room_five);
-      end
-    end
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit
+    assign fit_head[c] = fits(PAIR_BITS'(window_head[c]), head_room, long_head[c]);
   end
 
   // Rank the servable channels whose head fits, and those waiting for a refill, which the allocation skips
+  logic [NUM_CHANNELS-1:0] open;
   logic [NUM_CHANNELS-1:0] eligible;
   logic [NUM_CHANNELS-1:0] refill;
-  logic [NUM_CHANNELS-1:0][4:0] key;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_choice
-    assign key[c] = {~positive[c], channel_priority[c]};
-    assign refill[c] = serve[c] & ~passed[c] & ~has_one[c] & (chan_waiting[c] | appending[c]);
-    assign eligible[c] = (serve[c] & ~passed[c] & has_one[c] & (active ? fit_head[c] : fit_start[c])) | refill[c];
-  end
+  assign open = serve & ~passed & has_one;
+  assign refill = serve & ~passed & ~has_one & (chan_waiting | appending);
+  assign eligible = (open & fit_head) | refill;
 
   logic [NUM_CHANNELS-1:0] winner;
   logic                    found;
   logic                    found_open;
   logic [CHAN_BITS-1:0]    winner_channel;
 
+  // Channel i goes before channel j on its bucket, then on the priority order given by ahead
   always_comb begin
     for (int i = 0; i < NUM_CHANNELS; i++) begin
       winner[i] = eligible[i];
       for (int j = 0; j < NUM_CHANNELS; j++) begin
-        if (j < i) begin
-          winner[i] = winner[i] & (~eligible[j] | (key[i] < key[j]));
-        end else if (j > i) begin
-          winner[i] = winner[i] & (~eligible[j] | (key[i] <= key[j]));
+        if (j != i) begin
+          winner[i] = winner[i] & (~eligible[j] | (positive[i] & ~positive[j]) | (~(positive[i] ^ positive[j]) & ahead[i][j]));
         end
       end
     end
@@ -225,47 +175,29 @@ module ulmac_planner
 
   assign found = |eligible;
   assign choice_valid = choice_found & ~choice_cancel;
-  assign found_open = |(serve & ~passed & has_one & fit_head);
+  assign found_open = |(open & fit_head);
 
-  // Request the chosen channel on its own flags, so the windows decide each channel without a select
-  logic full;
-  logic limit_one;
-  logic limit_two;
-
-  assign full = IsLte & (sdu_count == COUNT_BITS'(LTE_MAX_SDUS));
-  assign limit_one = ~IsLte | (sdu_count < COUNT_BITS'(LTE_MAX_SDUS));
-  assign limit_two = ~IsLte | (sdu_count < COUNT_BITS'(LTE_MAX_SDUS - 1));
-  assign req = {NUM_CHANNELS{choice_valid & space_one & limit_one}} & choice_select & serve & ~passed & has_one;
-  assign want_head = req & fit_head;
-  assign want_two = {NUM_CHANNELS{space_two & limit_two}} & want_head & has_two & fit_pair & (~positive | above_head);
-  assign want_second = req & has_two & fit_second;
-  assign req_select = choice_select;
-  assign req_channel = choice_channel;
-
-  // Read the chosen channel's data for the room, the records and the bucket
-  logic       long_first;
-  logic       long_next;
+  // Read the chosen channel's flags, bucket and LCID
+  logic       chosen_open;
+  logic       chosen_fit;
+  logic       chosen_two;
   logic [5:0] lcid_chosen;
   logic       positive_chosen;
   bucket_t    bucket_chosen;
   bucket_t    increment_chosen;
 
   always_comb begin
-    head_length = '0;
-    second_length = '0;
-    pair_length = '0;
-    long_first = 1'b0;
-    long_next = 1'b0;
+    chosen_open = 1'b0;
+    chosen_fit = 1'b0;
+    chosen_two = 1'b0;
     lcid_chosen = '0;
     positive_chosen = 1'b0;
     bucket_chosen = '0;
     increment_chosen = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      head_length = head_length | ({LEN_BITS{choice_select[c]}} & window_head[c]);
-      second_length = second_length | ({LEN_BITS{choice_select[c]}} & window_second[c]);
-      pair_length = pair_length | ({PAIR_BITS{choice_select[c]}} & window_pair[c]);
-      long_first = long_first | (choice_select[c] & long_head[c]);
-      long_next = long_next | (choice_select[c] & long_second[c]);
+      chosen_open = chosen_open | (choice_select[c] & open[c]);
+      chosen_fit = chosen_fit | (choice_select[c] & fit_head[c]);
+      chosen_two = chosen_two | (choice_select[c] & has_two[c]);
       lcid_chosen = lcid_chosen | ({6{choice_select[c]}} & lcid[c]);
       positive_chosen = positive_chosen | (choice_select[c] & positive[c]);
       bucket_chosen = bucket_chosen | bucket_t'({BUCKET_BITS{choice_select[c]}} & bucket[c]);
@@ -273,21 +205,45 @@ module ulmac_planner
     end
   end
 
+  // Fit the second PDU and the pair of the chosen channel, the pair with the first one's full subheader
+  logic  long_first;
+  logic  long_next;
+  logic  strict_next;
+  logic  fit_second;
+  logic  fit_pair;
+  room_t pair_room;
+
+  assign long_first = head_length > ShortLimit;
+  assign long_next = second_length > ShortLimit;
+  assign strict_next = ~IsLte & long_next;
+  assign pair_room = room - room_t'(2) - room_t'(long_first) - room_t'(strict_next);
+  assign fit_second = fits(PAIR_BITS'(second_length), room, strict_next);
+  assign fit_pair = fits(pair_length, pair_room, 1'b0);
+
+  // Request the chosen channel, so that the windows resolve both legs on their chosen channels
+  logic full;
+  logic limit_one;
+  logic limit_two;
+
+  assign full = IsLte & (sdu_count == COUNT_BITS'(LTE_MAX_SDUS));
+  assign limit_one = ~IsLte | (sdu_count < COUNT_BITS'(LTE_MAX_SDUS));
+  assign limit_two = ~IsLte | (sdu_count < COUNT_BITS'(LTE_MAX_SDUS - 1));
+  assign req = choice_valid & space_one & limit_one & chosen_open;
+  assign want_head = req & chosen_fit;
+  assign want_two = space_two & limit_two & want_head & chosen_two & fit_pair & (~positive_chosen | above(bucket_chosen, PAIR_BITS'(head_length)));
+  assign want_second = req & chosen_two & fit_second;
+  assign req_select = choice_select;
+  assign req_channel = choice_channel;
+
   // outcome
-  logic took_head;
-  logic took_two;
-  logic took_second;
   logic took;
   logic cancel;
   logic closing;
-  logic [NUM_CHANNELS-1:0] pass_now;
+  logic pass_now;
 
-  assign took_head = |got_head;
-  assign took_two = |got_two;
-  assign took_second = |got_second;
-  assign took = took_head | took_two | took_second;
-  assign pass_now = req & ((yield_head & has_two & ~fit_second) | (~fit_head & ~(yield_head & has_two)));
-  assign cancel = |(positive & got_head & ~above_head) | (positive_chosen & ((took_two & ~above(bucket_chosen, pair_length)) | (took_second & ~above(bucket_chosen, PAIR_BITS'(second_length)))));
+  assign took = got_head | got_two | got_second;
+  assign pass_now = req & ((yield_head & chosen_two & ~fit_second) | (~chosen_fit & ~(yield_head & chosen_two)));
+  assign cancel = positive_chosen & ((got_head & ~above(bucket_chosen, PAIR_BITS'(head_length))) | (got_two & ~above(bucket_chosen, pair_length)) | (got_second & ~above(bucket_chosen, PAIR_BITS'(second_length))));
   // Keep the block open while a channel waits for a refill, also after a cancel dropped the choice of it
   assign closing = active & space_one & (full | (~found_open & ~choice_valid & ~(|refill)));
   assign grant_pop = closing;
@@ -320,7 +276,7 @@ module ulmac_planner
       if (closing) begin
         passed <= '0;
       end else begin
-        passed <= passed | pass_now;
+        passed <= passed | ({NUM_CHANNELS{pass_now}} & choice_select);
       end
 
       choice_found <= (starting | (active & ~closing)) & found;
@@ -336,19 +292,19 @@ module ulmac_planner
 
     if (starting) begin
       room <= start_room;
-      room_two <= start_two;
       sdu_count <= '0;
       last_subheader <= '0;
     end else begin
-      room <= advance(room);
-      room_two <= advance(room_two);
-      if (took_two) begin
+      if (got_two) begin
+        room <= room - room_t'(pair_length) - room_t'(extra_pair);
         sdu_count <= sdu_count + COUNT_BITS'(2);
         last_subheader <= long_next ? 2'd3 : 2'd2;
-      end else if (took_head) begin
+      end else if (got_head) begin
+        room <= room - room_t'(head_length) - room_t'(extra_head);
         sdu_count <= sdu_count + COUNT_BITS'(1);
         last_subheader <= long_first ? 2'd3 : 2'd2;
-      end else if (took_second) begin
+      end else if (got_second) begin
+        room <= room - room_t'(second_length) - room_t'(extra_second);
         sdu_count <= sdu_count + COUNT_BITS'(1);
         last_subheader <= long_next ? 2'd3 : 2'd2;
       end
@@ -370,10 +326,12 @@ module ulmac_planner
   bucket_t after_head;
   bucket_t after_second;
   bucket_t after_pair;
+  bucket_t after;
 
   assign after_head = bucket_chosen + increment_chosen - bucket_t'(head_length);
   assign after_second = bucket_chosen + increment_chosen - bucket_t'(second_length);
   assign after_pair = bucket_chosen + increment_chosen - bucket_t'(pair_length);
+  assign after = got_two ? after_pair : (got_head ? after_head : after_second);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -384,25 +342,21 @@ module ulmac_planner
   end
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
-    logic [16:0]                   fill_amount;
-    bucket_t                       headroom;
-    logic signed [BUCKET_BITS+1:0] excess_one;
-    logic signed [BUCKET_BITS+1:0] excess_two;
+    logic [17:0]                   fill_amount;
+    logic signed [BUCKET_BITS:0]   headroom;
     logic                          short;
     bucket_t                       plus;
 
-    // Check both fill sizes against the headroom, so that fill_double only picks a result
-    assign fill_amount = fill_double ? {pbr[c], 1'b0} : {1'b0, pbr[c]};
-    assign headroom = bucket_t'(bsd[c]) - bucket_t'(bucket[c]);
-    assign excess_one = $signed({3'b000, bsd[c]}) - $signed({{2{bucket[c][BUCKET_BITS-1]}}, bucket[c]}) - $signed({7'b0, pbr[c]});
-    assign excess_two = $signed({3'b000, bsd[c]}) - $signed({{2{bucket[c][BUCKET_BITS-1]}}, bucket[c]}) - $signed({6'b0, pbr[c], 1'b0});
-    assign short = fill_double ? excess_two[BUCKET_BITS+1] : excess_one[BUCKET_BITS+1];
+    // Cap the fill at the headroom below BSD, which is negative when BSD was lowered under the bucket
+    assign fill_amount = fill_double ? {1'b0, pbr[c], 1'b0} : {2'b00, pbr[c]};
+    assign headroom = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]});
+    assign short = headroom < $signed({4'b0000, fill_amount});
     assign plus = bucket_t'(bucket[c]) + (apply ? bucket_t'(increment[c]) : bucket_t'(0));
 
     always_ff @(posedge clk) begin
       if (fill) begin
         if (short) begin
-          increment[c] <= headroom;
+          increment[c] <= headroom[BUCKET_BITS-1:0];
         end else begin
           increment[c] <= BUCKET_BITS'(fill_amount);
         end
@@ -412,12 +366,8 @@ module ulmac_planner
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bucket[c] <= '0;
-      end else if (positive[c] & got_two[c]) begin
-        bucket[c] <= after_pair;
-      end else if (positive[c] & got_head[c]) begin
-        bucket[c] <= after_head;
-      end else if (positive[c] & got_second[c]) begin
-        bucket[c] <= after_second;
+      end else if (choice_select[c] & positive[c] & took) begin
+        bucket[c] <= after;
       end else begin
         bucket[c] <= plus;
       end
@@ -431,7 +381,7 @@ module ulmac_planner
   logic [LIST_ENTRY_BITS-1:0] second_entry;
   logic [GRANT_BYTES_BITS-1:0] remainder;
 
-  assign remainder = IsLte ? GRANT_BYTES_BITS'(room + room_t'(last_subheader)) : GRANT_BYTES_BITS'(room);
+  assign remainder = IsLte ? GRANT_BYTES_BITS'(room + room_t'(last_subheader)) : GRANT_BYTES_BITS'(room + room_t'(2));
   assign block_entry = {LE_KIND_BLOCK, (LIST_ENTRY_BITS-2-GRANT_FIELD_BITS)'(0), grant};
   assign end_entry = {LE_KIND_END, (LIST_ENTRY_BITS-2-COUNT_BITS-GRANT_BYTES_BITS)'(0), remainder, sdu_count};
   assign first_entry = {LE_KIND_SDU, choice_channel, first_index, lcid_chosen, (2*WORD_INDEX_BITS)'(0), first_ptr, head_length};
@@ -447,8 +397,8 @@ module ulmac_planner
       rec_second <= 1'b0;
     end else begin
       rec_valid[0] <= rec_first;
-      rec_valid[1] <= took_two;
-      rec_second <= took_second;
+      rec_valid[1] <= got_two;
+      rec_second <= got_second;
     end
   end
 
@@ -469,30 +419,35 @@ module ulmac_planner
   assign record[0] = rec_second ? rec_entry[1] : rec_entry[0];
   assign record[1] = rec_entry[1];
 
+  // Look up the ring of the recorded channel once, since both SDU records of a cycle name the same channel
+  logic [CHAN_BITS-1:0]       rec_channel;
+  logic [WORD_INDEX_BITS-1:0] base;
+  logic [WORD_INDEX_BITS-1:0] size;
+  logic [WORD_INDEX_BITS-1:0] last;
+
+  assign rec_channel = rec_entry[1][LE_CHANNEL+:CHAN_BITS];
+
+  always_comb begin
+    base = '0;
+    size = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      base = base | ({WORD_INDEX_BITS{rec_channel == CHAN_BITS'(c)}} & ring_base[c]);
+      size = size | ({WORD_INDEX_BITS{rec_channel == CHAN_BITS'(c)}} & ring_size[c]);
+    end
+  end
+
+  assign last = base + size - WORD_INDEX_BITS'(1);
+
   // Turn the ring byte of an SDU into global words
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [CHAN_BITS-1:0]       channel;
-    logic [WORD_INDEX_BITS-1:0] base;
-    logic [WORD_INDEX_BITS-1:0] size;
     logic [LIST_ENTRY_BITS-1:0] entry;
-
-    assign channel = record[p][LE_CHANNEL+:CHAN_BITS];
-
-    always_comb begin
-      base = '0;
-      size = '0;
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        base = base | ({WORD_INDEX_BITS{channel == CHAN_BITS'(c)}} & ring_base[c]);
-        size = size | ({WORD_INDEX_BITS{channel == CHAN_BITS'(c)}} & ring_size[c]);
-      end
-    end
 
     always_comb begin
       entry = record[p];
       if (record[p][LE_KIND+:2] == LE_KIND_SDU) begin
         entry[LE_WORD+:WORD_INDEX_BITS] = record[p][LE_WORD+:WORD_INDEX_BITS] + base;
         entry[LE_RING_FIRST+:WORD_INDEX_BITS] = base;
-        entry[LE_RING_LAST+:WORD_INDEX_BITS] = base + size - WORD_INDEX_BITS'(1);
+        entry[LE_RING_LAST+:WORD_INDEX_BITS] = last;
       end
     end
 
@@ -509,26 +464,11 @@ module ulmac_planner
     end
   end
 
-  // length at most a room threshold
-  function automatic logic at_most(input logic [PAIR_BITS-1:0] length, input room_t threshold);
-    at_most = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:PAIR_BITS]) | (length <= threshold[PAIR_BITS-1:0]));
-  endfunction
-
-  function automatic logic equal(input logic [PAIR_BITS-1:0] length, input room_t threshold);
-    equal = (threshold[ROOM_BITS-1:PAIR_BITS] == '0) & (length == threshold[PAIR_BITS-1:0]);
-  endfunction
-
-  // room threshold after the SDUs taken in this cycle
-  function automatic room_t advance(input room_t threshold);
-    if (took_two) begin
-      advance = threshold - room_t'(pair_length) - room_t'(extra_pair);
-    end else if (took_head) begin
-      advance = threshold - room_t'(head_length) - room_t'(extra_head);
-    end else if (took_second) begin
-      advance = threshold - room_t'(second_length) - room_t'(extra_second);
-    end else begin
-      advance = threshold;
-    end
+  // length fits a room threshold, with one byte more when strict
+  function automatic logic fits(input logic [PAIR_BITS-1:0] length, input room_t threshold, input logic strict);
+    logic below;
+    below = strict ? (length < threshold[PAIR_BITS-1:0]) : (length <= threshold[PAIR_BITS-1:0]);
+    fits = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:PAIR_BITS]) | below);
   endfunction
 
   // bucket stays above zero after a length

@@ -147,25 +147,39 @@ module ulmac_scheduler
     .fill_double (fill_double)
   );
 
+  // Order channels of equal bucket state by priority, then by number, once for both legs
+  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;
+
+  for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_ahead_row
+    for (genvar j = 0; j < NUM_CHANNELS; j++) begin : g_ahead
+      if (j < i) begin : g_later
+        assign ahead[i][j] = ~ahead[j][i];
+      end else if (j > i) begin : g_earlier
+        assign ahead[i][j] = (channel_priority[i] <= channel_priority[j]);
+      end else begin : g_self
+        assign ahead[i][j] = 1'b1;
+      end
+    end
+  end
+
   // windows and ownership
-  logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] window_count;
+  logic [NUM_CHANNELS-1:0]                        has_one;
+  logic [NUM_CHANNELS-1:0]                        has_two;
   logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_head;
-  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_second;
-  logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]         window_pair;
   logic [NUM_CHANNELS-1:0]                        appending;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       req;
   logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       req_select;
   logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]          req_channel;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_head;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_two;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_second;
+  logic [NUM_PACKERS-1:0]                         req;
+  logic [NUM_PACKERS-1:0]                         want_head;
+  logic [NUM_PACKERS-1:0]                         want_two;
+  logic [NUM_PACKERS-1:0]                         want_second;
   logic [NUM_PACKERS-1:0][LEN_BITS-1:0]           head_length;
   logic [NUM_PACKERS-1:0][LEN_BITS-1:0]           second_length;
   logic [NUM_PACKERS-1:0][PAIR_BITS-1:0]          pair_length;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_head;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_two;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_second;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       yield_head;
+  logic [NUM_PACKERS-1:0]                         got_head;
+  logic [NUM_PACKERS-1:0]                         got_two;
+  logic [NUM_PACKERS-1:0]                         got_second;
+  logic [NUM_PACKERS-1:0]                         yield_head;
   logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]          first_ptr;
   logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]          second_ptr;
   logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]    first_index;
@@ -184,14 +198,13 @@ module ulmac_scheduler
     .ring_empty         (ring_empty),
     .chan_discard       (chan_discard),
     .primary_lte        (primary_lte),
-    .window_count       (window_count),
+    .has_one            (has_one),
+    .has_two            (has_two),
     .window_head        (window_head),
-    .window_second      (window_second),
-    .window_pair        (window_pair),
     .appending          (appending),
+    .select             (req_select),
+    .channel            (req_channel),
     .req                (req),
-    .req_select         (req_select),
-    .req_channel        (req_channel),
     .want_head          (want_head),
     .want_two           (want_two),
     .want_second        (want_second),
@@ -241,7 +254,7 @@ module ulmac_scheduler
       .allowed          (allowed[l]),
       .allowed_other    (allowed[1-l]),
       .primary          (primary[l]),
-      .channel_priority (channel_priority),
+      .ahead            (ahead),
       .lcid             (lcid[l]),
       .pbr              (pbr),
       .bsd              (bsd),
@@ -252,10 +265,9 @@ module ulmac_scheduler
       .split_active     (split_active),
       .chan_discard     (chan_discard),
       .chan_waiting     (chan_waiting),
-      .window_count     (window_count),
+      .has_one          (has_one),
+      .has_two          (has_two),
       .window_head      (window_head),
-      .window_second    (window_second),
-      .window_pair      (window_pair),
       .appending        (appending),
       .req              (req[l]),
       .req_select       (req_select[l]),

@@ -16,24 +16,23 @@ module ulmac_windows
   input  logic [NUM_CHANNELS-1:0]                             ring_empty,
   input  logic [NUM_CHANNELS-1:0]                             chan_discard,
   input  logic [NUM_CHANNELS-1:0]                             primary_lte,
-  output logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0]      window_count,
+  output logic [NUM_CHANNELS-1:0]                             has_one,
+  output logic [NUM_CHANNELS-1:0]                             has_two,
   output logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]               window_head,
-  output logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]               window_second,
-  output logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]              window_pair,
   output logic [NUM_CHANNELS-1:0]                             appending,
-  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            req,
-  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            req_select,
-  input  logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]               req_channel,
-  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            want_head,
-  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            want_two,
-  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            want_second,
-  input  logic [NUM_PACKERS-1:0][LEN_BITS-1:0]                head_length,
-  input  logic [NUM_PACKERS-1:0][LEN_BITS-1:0]                second_length,
-  input  logic [NUM_PACKERS-1:0][PAIR_BITS-1:0]               pair_length,
-  output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            got_head,
-  output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            got_two,
-  output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            got_second,
-  output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            yield_head,
+  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]            select,
+  input  logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]               channel,
+  input  logic [NUM_PACKERS-1:0]                              req,
+  input  logic [NUM_PACKERS-1:0]                              want_head,
+  input  logic [NUM_PACKERS-1:0]                              want_two,
+  input  logic [NUM_PACKERS-1:0]                              want_second,
+  output logic [NUM_PACKERS-1:0][LEN_BITS-1:0]                head_length,
+  output logic [NUM_PACKERS-1:0][LEN_BITS-1:0]                second_length,
+  output logic [NUM_PACKERS-1:0][PAIR_BITS-1:0]               pair_length,
+  output logic [NUM_PACKERS-1:0]                              got_head,
+  output logic [NUM_PACKERS-1:0]                              got_two,
+  output logic [NUM_PACKERS-1:0]                              got_second,
+  output logic [NUM_PACKERS-1:0]                              yield_head,
   output logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]               first_ptr,
   output logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]               second_ptr,
   output logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]         first_index,
@@ -43,23 +42,57 @@ module ulmac_windows
   output logic [NUM_PACKERS-1:0][LEN_BITS:0]                  take_bytes
 );
 
-  // window state
-  logic [NUM_CHANNELS-1:0][WINDOW_DEPTH-1:0][LEN_BITS-1:0] entry;
-  logic [NUM_CHANNELS-1:0][WINDOW_POS_BITS-1:0]            head;
-  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]                  own_ptr;
-  logic [NUM_CHANNELS-1:0][DESC_INDEX_BITS-1:0]            own_index;
+  // The first two lengths and their sum sit in registers, the other 14 in a ring of two banks
+  localparam int RingSlots = WINDOW_DEPTH - 2;
+  localparam int BankSlots = RingSlots / 2;
+  localparam int SlotBits = $clog2(BankSlots);
+
+  logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] count;
+  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_second;
+  logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]         window_pair;
+  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]         own_ptr;
+  logic [NUM_CHANNELS-1:0][DESC_INDEX_BITS-1:0]   own_index;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
+    assign has_one[c] = (count[c] != '0);
+    assign has_two[c] = (count[c][WINDOW_COUNT_BITS-1:1] != '0);
+  end
+
+  // Read the chosen channel of each leg
+  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]       chosen_ptr;
+  logic [NUM_PACKERS-1:0][WORD_INDEX_BITS-1:0] chosen_size;
+  logic                                        chosen_primary_lte;
+
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_read
+    always_comb begin
+      head_length[l] = '0;
+      second_length[l] = '0;
+      pair_length[l] = '0;
+      chosen_ptr[l] = '0;
+      chosen_size[l] = '0;
+      first_index[l] = '0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        head_length[l] = head_length[l] | ({LEN_BITS{select[l][c]}} & window_head[c]);
+        second_length[l] = second_length[l] | ({LEN_BITS{select[l][c]}} & window_second[c]);
+        pair_length[l] = pair_length[l] | ({PAIR_BITS{select[l][c]}} & window_pair[c]);
+        chosen_ptr[l] = chosen_ptr[l] | ({ADDR_BITS{select[l][c]}} & own_ptr[c]);
+        chosen_size[l] = chosen_size[l] | ({WORD_INDEX_BITS{select[l][c]}} & ring_size[c]);
+        first_index[l] = first_index[l] | ({DESC_INDEX_BITS{select[l][c]}} & own_index[c]);
+      end
+    end
+  end
+
+  assign chosen_primary_lte = |(select[PACKER_NR] & primary_lte);
 
   // Give the head to the primary leg and the next PDU to the other leg when both request one channel
-  logic [NUM_CHANNELS-1:0]                  shared;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] is_primary;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] took;
-  logic [NUM_PACKERS-1:0]                   took_any;
-  logic [NUM_PACKERS-1:0]                   two_any;
-  logic [NUM_PACKERS-1:0]                   second_any;
+  logic                   shared;
+  logic [NUM_PACKERS-1:0] is_primary;
+  logic [NUM_PACKERS-1:0] took;
+  logic [NUM_PACKERS-1:0] past_both;
 
-  assign shared = req[PACKER_NR] & req[PACKER_LTE];
-  assign is_primary[PACKER_NR] = shared & ~primary_lte;
-  assign is_primary[PACKER_LTE] = shared & primary_lte;
+  assign shared = req[PACKER_NR] & req[PACKER_LTE] & (channel[PACKER_NR] == channel[PACKER_LTE]);
+  assign is_primary[PACKER_NR] = shared & ~chosen_primary_lte;
+  assign is_primary[PACKER_LTE] = shared & chosen_primary_lte;
   assign yield_head[PACKER_NR] = is_primary[PACKER_LTE] & want_head[PACKER_LTE];
   assign yield_head[PACKER_LTE] = is_primary[PACKER_NR] & want_head[PACKER_NR];
 
@@ -68,73 +101,53 @@ module ulmac_windows
     assign got_two[l] = ~yield_head[l] & ~is_primary[l] & want_two[l];
     assign got_head[l] = ~yield_head[l] & want_head[l] & (is_primary[l] | ~want_two[l]);
     assign took[l] = got_head[l] | got_two[l] | got_second[l];
-    assign took_any[l] = |took[l];
-    assign two_any[l] = |got_two[l];
-    assign second_any[l] = |got_second[l];
   end
 
-  // Advance each channel's ring byte past its head PDU and past its first two PDUs
-  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0] past_one;
-  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0] past_two;
+  // A channel that both legs take from loses two PDUs
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_past
+    assign past_both[l] = got_two[l] | (shared & took[PACKER_NR] & took[PACKER_LTE]);
+  end
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_advance
+  // Advance the chosen channel's ring byte past its head PDU and past its first two PDUs
+  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]       next_ptr;
+  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] next_index;
+
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_advance
     logic [ADDR_BITS:0]   ring_bytes;
     logic [ADDR_BITS-1:0] sum_one;
     logic [ADDR_BITS-1:0] sum_two;
     logic [ADDR_BITS:0]   wrap_one;
     logic [ADDR_BITS:0]   wrap_two;
+    logic [ADDR_BITS-1:0] past_two;
 
-    assign ring_bytes = {1'b0, ring_size[c], 5'd0};
-    assign sum_one = own_ptr[c] + ADDR_BITS'(window_head[c]);
-    assign sum_two = own_ptr[c] + ADDR_BITS'(window_pair[c]);
-    assign wrap_one = {1'b0, own_ptr[c]} + (ADDR_BITS+1)'(window_head[c]) - ring_bytes;
-    assign wrap_two = {1'b0, own_ptr[c]} + (ADDR_BITS+1)'(window_pair[c]) - ring_bytes;
-    assign past_one[c] = wrap_one[ADDR_BITS] ? sum_one : wrap_one[ADDR_BITS-1:0];
-    assign past_two[c] = wrap_two[ADDR_BITS] ? sum_two : wrap_two[ADDR_BITS-1:0];
+    assign ring_bytes = {1'b0, chosen_size[l], 5'd0};
+    assign sum_one = chosen_ptr[l] + ADDR_BITS'(head_length[l]);
+    assign sum_two = chosen_ptr[l] + ADDR_BITS'(pair_length[l]);
+    assign wrap_one = {1'b0, chosen_ptr[l]} + (ADDR_BITS+1)'(head_length[l]) - ring_bytes;
+    assign wrap_two = {1'b0, chosen_ptr[l]} + (ADDR_BITS+1)'(pair_length[l]) - ring_bytes;
+    assign second_ptr[l] = wrap_one[ADDR_BITS] ? sum_one : wrap_one[ADDR_BITS-1:0];
+    assign past_two = wrap_two[ADDR_BITS] ? sum_two : wrap_two[ADDR_BITS-1:0];
+    assign first_ptr[l] = chosen_ptr[l];
+    assign next_ptr[l] = past_both[l] ? past_two : second_ptr[l];
+    assign next_index[l] = first_index[l] + (past_both[l] ? DESC_INDEX_BITS'(2) : DESC_INDEX_BITS'(1));
   end
-
-  // ring byte and index of the PDUs a leg gets
-  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_pointer
-    logic [ADDR_BITS-1:0]       base_ptr;
-    logic [ADDR_BITS-1:0]       next_ptr;
-    logic [DESC_INDEX_BITS-1:0] base_index;
-
-    always_comb begin
-      base_ptr = '0;
-      next_ptr = '0;
-      base_index = '0;
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        base_ptr = base_ptr | ({ADDR_BITS{req_select[l][c]}} & own_ptr[c]);
-        next_ptr = next_ptr | ({ADDR_BITS{req_select[l][c]}} & past_one[c]);
-        base_index = base_index | ({DESC_INDEX_BITS{req_select[l][c]}} & own_index[c]);
-      end
-    end
-
-    assign first_ptr[l] = base_ptr;
-    assign second_ptr[l] = next_ptr;
-    assign first_index[l] = base_index;
-  end
-
-  // lengths behind the second, kept so that the pair sums start from registers
-  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0] window_third;
-  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0] window_fourth;
 
   // take events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_valid <= '0;
     end else begin
-      take_valid <= took_any;
+      take_valid <= took;
     end
   end
 
   for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_take
     always_ff @(posedge clk) begin
-      take_channel[l] <= req_channel[l];
-      take_count[l] <= two_any[l] ? 2'd2 : 2'd1;
-      if (two_any[l]) begin
+      take_channel[l] <= channel[l];
+      take_count[l] <= got_two[l] ? 2'd2 : 2'd1;
+      if (got_two[l]) begin
         take_bytes[l] <= pair_length[l];
-      end else if (second_any[l]) begin
+      end else if (got_second[l]) begin
         take_bytes[l] <= {1'b0, second_length[l]};
       end else begin
         take_bytes[l] <= {1'b0, head_length[l]};
@@ -177,33 +190,51 @@ module ulmac_windows
     end
 
     // removals
+    logic hit_nr;
+    logic hit_lte;
     logic remove_two;
     logic remove_one;
 
-    assign remove_two = got_two[PACKER_NR][c] | got_two[PACKER_LTE][c] | (took[PACKER_NR][c] & took[PACKER_LTE][c]);
-    assign remove_one = (took[PACKER_NR][c] | took[PACKER_LTE][c]) & ~remove_two;
+    assign hit_nr = select[PACKER_NR][c] & took[PACKER_NR];
+    assign hit_lte = select[PACKER_LTE][c] & took[PACKER_LTE];
+    assign remove_two = (select[PACKER_NR][c] & past_both[PACKER_NR]) | (select[PACKER_LTE][c] & past_both[PACKER_LTE]);
+    assign remove_one = (hit_nr | hit_lte) & ~remove_two;
+
+    // Keep the ring head at window position 2 and the write slot at the position of count
+    logic [SlotBits-1:0] head_slot;
+    logic                head_odd;
+    logic [SlotBits-1:0] tail_slot;
+    logic                tail_odd;
+    logic [1:0][BankSlots-1:0][LEN_BITS-1:0] bank;
+
+    // Read window positions 2 and 3, one from each bank
+    logic [SlotBits-1:0] even_read;
+    logic [LEN_BITS-1:0] even_value;
+    logic [LEN_BITS-1:0] odd_value;
+    logic [LEN_BITS-1:0] third;
+    logic [LEN_BITS-1:0] fourth;
+
+    assign even_read = (head_odd && (head_slot == SlotBits'(BankSlots - 1))) ? '0 : head_slot + SlotBits'(head_odd);
+    assign even_value = bank[0][even_read];
+    assign odd_value = bank[1][head_slot];
+    assign third = head_odd ? odd_value : even_value;
+    assign fourth = head_odd ? even_value : odd_value;
 
     // Lengths that can become the head after removing up to two PDUs, appends included
-    logic [WINDOW_COUNT_BITS-1:0]          count;
-    logic [WINDOW_POS_BITS-1:0]            tail;
-    logic [5:0][LEN_BITS-1:0]              stored;
-    logic [5:0][LEN_BITS-1:0]              upcoming;
-    logic [2:0][PAIR_BITS-1:0]             upcoming_pair;
+    logic [3:0][LEN_BITS-1:0]  stored;
+    logic [3:0][LEN_BITS-1:0]  upcoming;
+    logic [2:0][PAIR_BITS-1:0] upcoming_pair;
 
-    assign count = window_count[c];
-    assign tail = head[c] + count[WINDOW_POS_BITS-1:0];
     assign stored[0] = window_head[c];
     assign stored[1] = window_second[c];
-    assign stored[2] = window_third[c];
-    assign stored[3] = window_fourth[c];
-    assign stored[4] = entry[c][head[c]+WINDOW_POS_BITS'(4)];
-    assign stored[5] = entry[c][head[c]+WINDOW_POS_BITS'(5)];
+    assign stored[2] = third;
+    assign stored[3] = fourth;
 
-    for (genvar i = 0; i < 6; i++) begin : g_sequence
+    for (genvar i = 0; i < 4; i++) begin : g_sequence
       if (i == 0) begin : g_first
-        assign upcoming[i] = (count > WINDOW_COUNT_BITS'(i)) ? stored[i] : add_first;
+        assign upcoming[i] = (count[c] > WINDOW_COUNT_BITS'(i)) ? stored[i] : add_first;
       end else begin : g_later
-        assign upcoming[i] = (count > WINDOW_COUNT_BITS'(i)) ? stored[i] : ((count == WINDOW_COUNT_BITS'(i)) ? add_first : add_second);
+        assign upcoming[i] = (count[c] > WINDOW_COUNT_BITS'(i)) ? stored[i] : ((count[c] == WINDOW_COUNT_BITS'(i)) ? add_first : add_second);
       end
     end
 
@@ -212,71 +243,79 @@ module ulmac_windows
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        head[c] <= '0;
-        window_count[c] <= '0;
-        own_ptr[c] <= '0;
-        own_index[c] <= '0;
-      end else begin
-        if (chan_discard[c]) begin
-          head[c] <= '0;
-          window_count[c] <= '0;
-        end else if (remove_two) begin
-          head[c] <= head[c] + WINDOW_POS_BITS'(2);
-          window_count[c] <= count + WINDOW_COUNT_BITS'(added) - WINDOW_COUNT_BITS'(2);
-        end else if (remove_one) begin
-          head[c] <= head[c] + WINDOW_POS_BITS'(1);
-          window_count[c] <= count + WINDOW_COUNT_BITS'(added) - WINDOW_COUNT_BITS'(1);
-        end else begin
-          window_count[c] <= count + WINDOW_COUNT_BITS'(added);
-        end
-
-        if (chan_discard[c] && ring_empty[c]) begin
-          own_ptr[c] <= '0;
-          own_index[c] <= '0;
-        end else if (remove_two) begin
-          own_ptr[c] <= past_two[c];
-          own_index[c] <= own_index[c] + DESC_INDEX_BITS'(2);
-        end else if (remove_one) begin
-          own_ptr[c] <= past_one[c];
-          own_index[c] <= own_index[c] + DESC_INDEX_BITS'(1);
-        end
-      end
-    end
-
-    // head lengths
-    always_ff @(posedge clk) begin
       if (remove_two) begin
         window_head[c] <= upcoming[2];
         window_second[c] <= upcoming[3];
-        window_third[c] <= upcoming[4];
-        window_fourth[c] <= upcoming[5];
         window_pair[c] <= upcoming_pair[2];
       end else if (remove_one) begin
         window_head[c] <= upcoming[1];
         window_second[c] <= upcoming[2];
-        window_third[c] <= upcoming[3];
-        window_fourth[c] <= upcoming[4];
         window_pair[c] <= upcoming_pair[1];
       end else begin
         window_head[c] <= upcoming[0];
         window_second[c] <= upcoming[1];
-        window_third[c] <= upcoming[2];
-        window_fourth[c] <= upcoming[3];
         window_pair[c] <= upcoming_pair[0];
       end
     end
 
-    // appended lengths
     always_ff @(posedge clk) begin
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if ((added != 2'd0) && (tail == WINDOW_POS_BITS'(i))) begin
-          entry[c][i] <= add_first;
-        end else if ((added == 2'd2) && (tail + WINDOW_POS_BITS'(1) == WINDOW_POS_BITS'(i))) begin
-          entry[c][i] <= add_second;
+      if (!rst_n || chan_discard[c]) begin
+        count[c] <= '0;
+        {head_slot, head_odd} <= '0;
+        {tail_slot, tail_odd} <= {SlotBits'(BankSlots - 1), 1'b0};
+      end else begin
+        count[c] <= count[c] + WINDOW_COUNT_BITS'(added) - WINDOW_COUNT_BITS'({remove_two, remove_one});
+        {head_slot, head_odd} <= step(head_slot, head_odd, {remove_two, remove_one});
+        {tail_slot, tail_odd} <= step(tail_slot, tail_odd, added);
+      end
+    end
+
+    // Write the appends at the tail, the first into the bank of the tail slot
+    logic [SlotBits-1:0]      even_write;
+    logic [1:0]               write;
+    logic [1:0][LEN_BITS-1:0] write_length;
+
+    assign even_write = (tail_odd && (tail_slot == SlotBits'(BankSlots - 1))) ? '0 : tail_slot + SlotBits'(tail_odd);
+    assign write[0] = tail_odd ? (added == 2'd2) : (added != 2'd0);
+    assign write[1] = tail_odd ? (added != 2'd0) : (added == 2'd2);
+    assign write_length[0] = tail_odd ? add_second : add_first;
+    assign write_length[1] = tail_odd ? add_first : add_second;
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < BankSlots; i++) begin
+        if (write[0] && (even_write == SlotBits'(i))) begin
+          bank[0][i] <= write_length[0];
+        end
+        if (write[1] && (tail_slot == SlotBits'(i))) begin
+          bank[1][i] <= write_length[1];
         end
       end
     end
+
+    // ownership pointers
+    always_ff @(posedge clk) begin
+      if (!rst_n || (chan_discard[c] && ring_empty[c])) begin
+        own_ptr[c] <= '0;
+        own_index[c] <= '0;
+      end else if (hit_nr) begin
+        own_ptr[c] <= next_ptr[PACKER_NR];
+        own_index[c] <= next_index[PACKER_NR];
+      end else if (hit_lte) begin
+        own_ptr[c] <= next_ptr[PACKER_LTE];
+        own_index[c] <= next_index[PACKER_LTE];
+      end
+    end
   end
+
+  // Step a slot pointer by one or two within the ring
+  function automatic logic [SlotBits:0] step(input logic [SlotBits-1:0] slot, input logic odd, input logic [1:0] amount);
+    logic [SlotBits-1:0] next_slot;
+    next_slot = (slot == SlotBits'(BankSlots - 1)) ? '0 : slot + SlotBits'(1);
+    case (amount)
+      2'd1:    step = {odd ? next_slot : slot, ~odd};
+      2'd2:    step = {next_slot, odd};
+      default: step = {slot, odd};
+    endcase
+  endfunction
 
 endmodule

@@ -241,7 +241,7 @@ Register              Per        Meaning
 ``stamp``             shared     order number of the next accepted grant
 ``count``             channel    window occupancy, 0 to 16
 ``entry``             channel    the lengths behind ``len1``, 14 slots in two banks of 7 by slot parity, with the slot of window position 2 (``head``) and of position ``count`` (``tail``)
-``len0``, ``len1``    channel    the two lengths from the head, and ``pair`` = ``len0`` + ``len1``
+``len0``, ``len1``    channel    the two lengths from the head, whose sum is called ``pair``
 ``own_ptr``           channel    ring byte of the oldest unowned PDU
 ``own_index``         channel    descriptor index of the oldest unowned PDU, modulo 128
 ``take``              leg        the take event
@@ -253,7 +253,7 @@ Register              Per        Meaning
 ``passed``            leg        channels passed over in the open block
 ``choice``            leg        valid bit and channel
 ``bucket``            leg x ch   *B*, signed
-``increment``         leg x ch   pending fill
+``increment``         leg x ch   pending fill, loaded only in a fill cycle
 ``apply``             leg        ``increment`` is added in this cycle
 ``record``            leg        up to two entries, port 0 the older
 ``list_entry``        leg        the ``list_write`` and ``list_entry`` outputs
@@ -309,7 +309,7 @@ A cancel applies when the leg got PDUs while *B* was above zero and *B* minus th
 Windows
 ~~~~~~~
 
-At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0``, ``len1`` and ``pair`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
+At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` and ``len1`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. Each ``entry`` slot loads through its own clock gate, and so do each channel's ``own_ptr`` and ``own_index`` and each leg's increments. The gates take ``scan_en`` as their test enable. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
 
 Entries
 ~~~~~~~

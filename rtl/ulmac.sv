@@ -286,6 +286,7 @@ module ulmac
   ulmac_scheduler u_scheduler (
     .clk_core            (clk_core),
     .rst_n               (shared_rst_n),
+    .scan_en             (scan_en),
     .nr_grant_valid      (nr_grant_valid),
     .nr_grant_data       (nr_grant_data),
     .lte_grant_valid     (lte_grant_valid_int),

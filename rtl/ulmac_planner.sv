@@ -7,6 +7,7 @@ module ulmac_planner
 ) (
   input  logic                                           clk,
   input  logic                                           rst_n,
+  input  logic                                           scan_en,
   input  logic                                           grant_valid,
   input  logic [GRANT_FIELD_BITS-1:0]                    grant,
   input  logic [1:0][GRANT_BYTES_BITS-1:0]               next_bytes,
@@ -110,12 +111,13 @@ module ulmac_planner
   // Keep room as the longest PDU that fits with a short subheader, so that each fit is one compare
   localparam int RoomOffset = IsLte ? 1 : 2;
 
-  logic [GRANT_BYTES_BITS-1:0] start_bytes;
+  room_t [1:0] next_room;
 
-  assign start_bytes = grant_pop ? next_bytes[1] : next_bytes[0];
+  assign next_room[0] = room_t'(next_bytes[0]) - room_t'(RoomOffset);
+  assign next_room[1] = room_t'(next_bytes[1]) - room_t'(RoomOffset);
 
   always_ff @(posedge clk) begin
-    start_room <= room_t'(start_bytes) - room_t'(RoomOffset);
+    start_room <= grant_pop ? next_room[1] : next_room[0];
   end
 
   // channel flags from registered state
@@ -211,14 +213,14 @@ module ulmac_planner
   logic  strict_next;
   logic  fit_second;
   logic  fit_pair;
-  room_t pair_room;
+  room_t pair_left;
 
   assign long_first = head_length > ShortLimit;
   assign long_next = second_length > ShortLimit;
   assign strict_next = ~IsLte & long_next;
-  assign pair_room = room - room_t'(2) - room_t'(long_first) - room_t'(strict_next);
+  assign pair_left = room - room_t'(head_length) - room_t'(second_length) - room_t'(2) - room_t'(long_first) - room_t'(strict_next);
   assign fit_second = fits(PAIR_BITS'(second_length), room, strict_next);
-  assign fit_pair = fits(pair_length, pair_room, 1'b0);
+  assign fit_pair = ~pair_left[ROOM_BITS-1];
 
   // Request the chosen channel, so that the windows resolve both legs on their chosen channels
   logic full;
@@ -326,12 +328,15 @@ module ulmac_planner
   bucket_t after_head;
   bucket_t after_second;
   bucket_t after_pair;
+  bucket_t after_none;
   bucket_t after;
 
+  // Steer the outcome into the chosen channel's value only, so that the late outcome drives one bucket's inputs
   assign after_head = bucket_chosen + increment_chosen - bucket_t'(head_length);
   assign after_second = bucket_chosen + increment_chosen - bucket_t'(second_length);
   assign after_pair = bucket_chosen + increment_chosen - bucket_t'(pair_length);
-  assign after = got_two ? after_pair : (got_head ? after_head : after_second);
+  assign after_none = bucket_chosen + increment_chosen;
+  assign after = got_two ? after_pair : (got_head ? after_head : (got_second ? after_second : after_none));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,6 +345,16 @@ module ulmac_planner
       apply <= fill;
     end
   end
+
+  // Load the increments only in a fill cycle, through one clock gate
+  logic fill_clk;
+
+  ulmac_clock_gate fill_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
     logic [17:0]                   fill_amount;
@@ -353,20 +368,18 @@ module ulmac_planner
     assign short = headroom < $signed({4'b0000, fill_amount});
     assign plus = bucket_t'(bucket[c]) + (apply ? bucket_t'(increment[c]) : bucket_t'(0));
 
-    always_ff @(posedge clk) begin
-      if (fill) begin
-        if (short) begin
-          increment[c] <= headroom[BUCKET_BITS-1:0];
-        end else begin
-          increment[c] <= BUCKET_BITS'(fill_amount);
-        end
+    always_ff @(posedge fill_clk) begin
+      if (short) begin
+        increment[c] <= headroom[BUCKET_BITS-1:0];
+      end else begin
+        increment[c] <= BUCKET_BITS'(fill_amount);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bucket[c] <= '0;
-      end else if (choice_select[c] & positive[c] & took) begin
+      end else if (choice_select[c] & positive[c]) begin
         bucket[c] <= after;
       end else begin
         bucket[c] <= plus;

@@ -5,6 +5,7 @@ module ulmac_scheduler
 (
   input  logic                                                 clk_core,
   input  logic                                                 rst_n,
+  input  logic                                                 scan_en,
   input  logic                                                 nr_grant_valid,
   input  logic [GRANT_BITS-1:0]                                nr_grant_data,
   input  logic                                                 lte_grant_valid,
@@ -187,6 +188,7 @@ module ulmac_scheduler
   ulmac_windows u_windows (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .app_direct_valid   (app_direct_valid),
     .app_direct_channel (app_direct_channel),
     .app_direct_length  (app_direct_length),
@@ -246,6 +248,7 @@ module ulmac_scheduler
     ) u_planner (
       .clk              (clk_core),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .grant_valid      (grant_valid[l]),
       .grant            (grant[l]),
       .next_bytes       (grant_next_bytes[l]),

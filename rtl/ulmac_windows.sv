@@ -5,6 +5,7 @@ module ulmac_windows
 (
   input  logic                                                clk,
   input  logic                                                rst_n,
+  input  logic                                                scan_en,
   input  logic                                                app_direct_valid,
   input  logic [CHAN_BITS-1:0]                                app_direct_channel,
   input  logic [LEN_BITS-1:0]                                 app_direct_length,
@@ -42,14 +43,13 @@ module ulmac_windows
   output logic [NUM_PACKERS-1:0][LEN_BITS:0]                  take_bytes
 );
 
-  // The first two lengths and their sum sit in registers, the other 14 in a ring of two banks
+  // The first two lengths sit in registers, the other 14 in a ring of two banks
   localparam int RingSlots = WINDOW_DEPTH - 2;
   localparam int BankSlots = RingSlots / 2;
   localparam int SlotBits = $clog2(BankSlots);
 
   logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] count;
   logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_second;
-  logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]         window_pair;
   logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]         own_ptr;
   logic [NUM_CHANNELS-1:0][DESC_INDEX_BITS-1:0]   own_index;
 
@@ -67,14 +67,12 @@ module ulmac_windows
     always_comb begin
       head_length[l] = '0;
       second_length[l] = '0;
-      pair_length[l] = '0;
       chosen_ptr[l] = '0;
       chosen_size[l] = '0;
       first_index[l] = '0;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         head_length[l] = head_length[l] | ({LEN_BITS{select[l][c]}} & window_head[c]);
         second_length[l] = second_length[l] | ({LEN_BITS{select[l][c]}} & window_second[c]);
-        pair_length[l] = pair_length[l] | ({PAIR_BITS{select[l][c]}} & window_pair[c]);
         chosen_ptr[l] = chosen_ptr[l] | ({ADDR_BITS{select[l][c]}} & own_ptr[c]);
         chosen_size[l] = chosen_size[l] | ({WORD_INDEX_BITS{select[l][c]}} & ring_size[c]);
         first_index[l] = first_index[l] | ({DESC_INDEX_BITS{select[l][c]}} & own_index[c]);
@@ -82,15 +80,21 @@ module ulmac_windows
     end
   end
 
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_pair
+    assign pair_length[l] = PAIR_BITS'(head_length[l]) + PAIR_BITS'(second_length[l]);
+  end
+
   assign chosen_primary_lte = |(select[PACKER_NR] & primary_lte);
 
   // Give the head to the primary leg and the next PDU to the other leg when both request one channel
+  logic                   same;
   logic                   shared;
   logic [NUM_PACKERS-1:0] is_primary;
   logic [NUM_PACKERS-1:0] took;
   logic [NUM_PACKERS-1:0] past_both;
 
-  assign shared = req[PACKER_NR] & req[PACKER_LTE] & (channel[PACKER_NR] == channel[PACKER_LTE]);
+  assign same = (channel[PACKER_NR] == channel[PACKER_LTE]);
+  assign shared = req[PACKER_NR] & req[PACKER_LTE] & same;
   assign is_primary[PACKER_NR] = shared & ~chosen_primary_lte;
   assign is_primary[PACKER_LTE] = shared & chosen_primary_lte;
   assign yield_head[PACKER_NR] = is_primary[PACKER_LTE] & want_head[PACKER_LTE];
@@ -108,6 +112,15 @@ module ulmac_windows
     assign past_both[l] = got_two[l] | (shared & took[PACKER_NR] & took[PACKER_LTE]);
   end
 
+  // Count what both legs take from each leg's chosen channel, also when only the other leg requested it
+  logic [NUM_PACKERS-1:0] lose_one;
+  logic [NUM_PACKERS-1:0] lose_two;
+
+  assign lose_one[PACKER_NR] = took[PACKER_NR] | (same & took[PACKER_LTE]);
+  assign lose_one[PACKER_LTE] = took[PACKER_LTE] | (same & took[PACKER_NR]);
+  assign lose_two[PACKER_NR] = past_both[PACKER_NR] | (same & past_both[PACKER_LTE]);
+  assign lose_two[PACKER_LTE] = past_both[PACKER_LTE] | (same & past_both[PACKER_NR]);
+
   // Advance the chosen channel's ring byte past its head PDU and past its first two PDUs
   logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]       next_ptr;
   logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] next_index;
@@ -122,14 +135,14 @@ module ulmac_windows
 
     assign ring_bytes = {1'b0, chosen_size[l], 5'd0};
     assign sum_one = chosen_ptr[l] + ADDR_BITS'(head_length[l]);
-    assign sum_two = chosen_ptr[l] + ADDR_BITS'(pair_length[l]);
+    assign sum_two = chosen_ptr[l] + ADDR_BITS'(head_length[l]) + ADDR_BITS'(second_length[l]);
     assign wrap_one = {1'b0, chosen_ptr[l]} + (ADDR_BITS+1)'(head_length[l]) - ring_bytes;
-    assign wrap_two = {1'b0, chosen_ptr[l]} + (ADDR_BITS+1)'(pair_length[l]) - ring_bytes;
+    assign wrap_two = {1'b0, chosen_ptr[l]} + (ADDR_BITS+1)'(head_length[l]) + (ADDR_BITS+1)'(second_length[l]) - ring_bytes;
     assign second_ptr[l] = wrap_one[ADDR_BITS] ? sum_one : wrap_one[ADDR_BITS-1:0];
     assign past_two = wrap_two[ADDR_BITS] ? sum_two : wrap_two[ADDR_BITS-1:0];
     assign first_ptr[l] = chosen_ptr[l];
-    assign next_ptr[l] = past_both[l] ? past_two : second_ptr[l];
-    assign next_index[l] = first_index[l] + (past_both[l] ? DESC_INDEX_BITS'(2) : DESC_INDEX_BITS'(1));
+    assign next_ptr[l] = lose_two[l] ? past_two : (lose_one[l] ? second_ptr[l] : chosen_ptr[l]);
+    assign next_index[l] = first_index[l] + DESC_INDEX_BITS'({lose_two[l], lose_one[l] & ~lose_two[l]});
   end
 
   // take events
@@ -190,15 +203,11 @@ module ulmac_windows
     end
 
     // removals
-    logic hit_nr;
-    logic hit_lte;
     logic remove_two;
     logic remove_one;
 
-    assign hit_nr = select[PACKER_NR][c] & took[PACKER_NR];
-    assign hit_lte = select[PACKER_LTE][c] & took[PACKER_LTE];
-    assign remove_two = (select[PACKER_NR][c] & past_both[PACKER_NR]) | (select[PACKER_LTE][c] & past_both[PACKER_LTE]);
-    assign remove_one = (hit_nr | hit_lte) & ~remove_two;
+    assign remove_two = (select[PACKER_NR][c] & lose_two[PACKER_NR]) | (select[PACKER_LTE][c] & lose_two[PACKER_LTE]);
+    assign remove_one = ((select[PACKER_NR][c] & lose_one[PACKER_NR]) | (select[PACKER_LTE][c] & lose_one[PACKER_LTE])) & ~remove_two;
 
     // Keep the ring head at window position 2 and the write slot at the position of count
     logic [SlotBits-1:0] head_slot;
@@ -220,43 +229,48 @@ module ulmac_windows
     assign third = head_odd ? odd_value : even_value;
     assign fourth = head_odd ? even_value : odd_value;
 
-    // Lengths that can become the head after removing up to two PDUs, appends included
-    logic [3:0][LEN_BITS-1:0]  stored;
-    logic [3:0][LEN_BITS-1:0]  upcoming;
-    logic [2:0][PAIR_BITS-1:0] upcoming_pair;
+    // Select the new head lengths from the held lengths and the appends, on the count and the removals
+    logic                          keep;
+    logic [4:0]                    above;
+    logic [3:0]                    equal;
+    logic [4:0]                    head_from;
+    logic [4:0]                    second_from;
+    logic [4:0][LEN_BITS-1:0]      head_source;
+    logic [4:0][LEN_BITS-1:0]      second_source;
 
-    assign stored[0] = window_head[c];
-    assign stored[1] = window_second[c];
-    assign stored[2] = third;
-    assign stored[3] = fourth;
+    assign keep = ~remove_one & ~remove_two;
 
-    for (genvar i = 0; i < 4; i++) begin : g_sequence
-      if (i == 0) begin : g_first
-        assign upcoming[i] = (count[c] > WINDOW_COUNT_BITS'(i)) ? stored[i] : add_first;
-      end else begin : g_later
-        assign upcoming[i] = (count[c] > WINDOW_COUNT_BITS'(i)) ? stored[i] : ((count[c] == WINDOW_COUNT_BITS'(i)) ? add_first : add_second);
-      end
+    for (genvar i = 0; i < 4; i++) begin : g_count
+      assign above[i] = (count[c] > WINDOW_COUNT_BITS'(i));
+      assign equal[i] = (count[c] == WINDOW_COUNT_BITS'(i));
     end
 
-    for (genvar i = 0; i < 3; i++) begin : g_pair
-      assign upcoming_pair[i] = PAIR_BITS'(upcoming[i]) + PAIR_BITS'(upcoming[i+1]);
-    end
+    assign above[4] = 1'b0;
+    assign head_source = {add_second, add_first, third, window_second[c], window_head[c]};
+    assign second_source = {add_second, add_first, fourth, third, window_second[c]};
+    assign head_from[0] = keep & above[0];
+    assign head_from[1] = remove_one & above[1];
+    assign head_from[2] = remove_two & above[2];
+    assign head_from[3] = (keep & equal[0]) | (remove_one & equal[1]) | (remove_two & equal[2]);
+    assign head_from[4] = (remove_one & ~above[0]) | (remove_two & ~above[1]);
+    assign second_from[0] = keep & above[1];
+    assign second_from[1] = remove_one & above[2];
+    assign second_from[2] = remove_two & above[3];
+    assign second_from[3] = (keep & equal[1]) | (remove_one & equal[2]) | (remove_two & equal[3]);
+    assign second_from[4] = (keep & ~above[0]) | (remove_one & ~above[1]) | (remove_two & ~above[2]);
 
     always_ff @(posedge clk) begin
-      if (remove_two) begin
-        window_head[c] <= upcoming[2];
-        window_second[c] <= upcoming[3];
-        window_pair[c] <= upcoming_pair[2];
-      end else if (remove_one) begin
-        window_head[c] <= upcoming[1];
-        window_second[c] <= upcoming[2];
-        window_pair[c] <= upcoming_pair[1];
-      end else begin
-        window_head[c] <= upcoming[0];
-        window_second[c] <= upcoming[1];
-        window_pair[c] <= upcoming_pair[0];
-      end
+      window_head[c] <= pick(head_from, head_source);
+      window_second[c] <= pick(second_from, second_source);
     end
+
+    // Add the appends to the count ahead of the removals, which come late in the cycle
+    logic [WINDOW_COUNT_BITS-1:0]      count_more;
+    logic [1:0][WINDOW_COUNT_BITS-1:0] count_less;
+
+    assign count_more = count[c] + WINDOW_COUNT_BITS'(added);
+    assign count_less[0] = count_more - WINDOW_COUNT_BITS'(1);
+    assign count_less[1] = count_more - WINDOW_COUNT_BITS'(2);
 
     always_ff @(posedge clk) begin
       if (!rst_n || chan_discard[c]) begin
@@ -264,13 +278,13 @@ module ulmac_windows
         {head_slot, head_odd} <= '0;
         {tail_slot, tail_odd} <= {SlotBits'(BankSlots - 1), 1'b0};
       end else begin
-        count[c] <= count[c] + WINDOW_COUNT_BITS'(added) - WINDOW_COUNT_BITS'({remove_two, remove_one});
+        count[c] <= remove_two ? count_less[1] : (remove_one ? count_less[0] : count_more);
         {head_slot, head_odd} <= step(head_slot, head_odd, {remove_two, remove_one});
         {tail_slot, tail_odd} <= step(tail_slot, tail_odd, added);
       end
     end
 
-    // Write the appends at the tail, the first into the bank of the tail slot
+    // Write the appends at the tail through one clock gate per slot, the first into the bank of the tail slot
     logic [SlotBits-1:0]      even_write;
     logic [1:0]               write;
     logic [1:0][LEN_BITS-1:0] write_length;
@@ -281,31 +295,57 @@ module ulmac_windows
     assign write_length[0] = tail_odd ? add_second : add_first;
     assign write_length[1] = tail_odd ? add_first : add_second;
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < BankSlots; i++) begin
-        if (write[0] && (even_write == SlotBits'(i))) begin
-          bank[0][i] <= write_length[0];
-        end
-        if (write[1] && (tail_slot == SlotBits'(i))) begin
-          bank[1][i] <= write_length[1];
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      for (genvar i = 0; i < BankSlots; i++) begin : g_slot
+        logic slot_clk;
+
+        ulmac_clock_gate slot_gate (
+          .clk         (clk),
+          .enable      (write[b] & ((b == 0) ? (even_write == SlotBits'(i)) : (tail_slot == SlotBits'(i)))),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          bank[b][i] <= write_length[b];
         end
       end
     end
 
-    // ownership pointers
-    always_ff @(posedge clk) begin
-      if (!rst_n || (chan_discard[c] && ring_empty[c])) begin
+    // Load the ownership pointers of a chosen channel through a clock gate, cleared at reset and once a discarded ring is empty
+    logic clear;
+    logic own_clk;
+
+    assign clear = ~rst_n | (chan_discard[c] & ring_empty[c]);
+
+    ulmac_clock_gate own_gate (
+      .clk         (clk),
+      .enable      (clear | select[PACKER_NR][c] | select[PACKER_LTE][c]),
+      .test_enable (scan_en),
+      .gated_clk   (own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+      if (clear) begin
         own_ptr[c] <= '0;
         own_index[c] <= '0;
-      end else if (hit_nr) begin
+      end else if (select[PACKER_NR][c]) begin
         own_ptr[c] <= next_ptr[PACKER_NR];
         own_index[c] <= next_index[PACKER_NR];
-      end else if (hit_lte) begin
+      end else begin
         own_ptr[c] <= next_ptr[PACKER_LTE];
         own_index[c] <= next_index[PACKER_LTE];
       end
     end
   end
+
+  // one-hot select
+  function automatic logic [LEN_BITS-1:0] pick(input logic [4:0] from, input logic [4:0][LEN_BITS-1:0] source);
+    pick = '0;
+    for (int i = 0; i < 5; i++) begin
+      pick = pick | ({LEN_BITS{from[i]}} & source[i]);
+    end
+  endfunction
 
   // Step a slot pointer by one or two within the ring
   function automatic logic [SlotBits:0] step(input logic [SlotBits-1:0] slot, input logic odd, input logic [1:0] amount);

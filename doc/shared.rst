@@ -252,9 +252,9 @@ Register              Per        Meaning
 ``last``              leg        full subheader size of the last SDU taken in an LTE block, 0 before the first
 ``passed``            leg        channels passed over in the open block
 ``choice``            leg        valid bit and channel
-``bucket``            leg x ch   *B*, signed
-``increment``         leg x ch   pending fill, loaded only in a fill cycle
-``apply``             leg        ``increment`` is added in this cycle
+``bucket``            leg x ch   *B*, signed, before the take recorded in ``taken``
+``taken``             leg        the channel and length sum of the last cycle's take from a bucket above zero
+``apply``             leg        a fill is applied in this cycle, and whether it adds 2 ``PBR``
 ``record``            leg        up to two entries, port 0 the older
 ``list_entry``        leg        the ``list_write`` and ``list_entry`` outputs
 ``started``           leg        a block started in the previous cycle, counted in ``NR_BLOCKS`` or ``LTE_BLOCKS``
@@ -272,7 +272,7 @@ A grant is taken when it is valid and ``ready`` is high. A taken grant with a ba
 Bucket fills
 ~~~~~~~~~~~~
 
-A counter on the registered ``LCP_TICK`` ticks once every ``LCP_TICK`` cycles and does not tick while it is zero. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In a fill cycle each leg computes ``increment`` = min(*k* ``PBR``, ``BSD`` − *B*) from the registered *B* of every channel, with *k* = 1 or 2. In the next cycle ``apply`` is high and every *B* gains its ``increment``. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
+A counter on the registered ``LCP_TICK`` ticks once every ``LCP_TICK`` cycles and does not tick while it is zero. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copies of ``PBR`` and ``BSD`` over the fill cycle, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
 
 Planner cycle
 ~~~~~~~~~~~~~
@@ -298,18 +298,19 @@ Register       New value
 ``passed``     cleared at a close, otherwise gains the chosen channel when it is passed over
 ``choice``     the best eligible channel, valid if the leg starts or has a block open without closing, a channel is eligible, and no cancel applies
 ``room``       as above for the PDUs the leg got. ``sdu_count`` and ``last`` follow them
-``bucket``     for the chosen channel, when the leg got PDUs and *B* was above zero: *B* plus the applied increment minus their lengths. For every other channel: *B* plus the applied increment
+``bucket``     the applied fill, and for the channel in ``taken`` also the loss of its recorded bytes
+``taken``      the chosen channel and the length sum of the PDUs the leg got, when *B* was above zero
 ``record``     the block or end entry, or one entry for each PDU the leg got, the older on port 0
 ``take``       the channel, the number of PDUs and their length sum, valid when the leg got a PDU
 ``drain``      the best eligible channel, if there is one
 =============  ================================================================================================
 
-A cancel applies when the leg got PDUs while *B* was above zero and *B* minus their lengths is zero or less. It drops the choice made in the same cycle, so the next cycle does no allocation and the choice is made again on the new bucket.
+Every decision takes *B* of the channel in ``taken`` as its ``bucket`` less the recorded bytes, so a take reaches the ranking and the next allocation at once, while its subtraction from the register waits a cycle and stays off the ownership path. A cancel applies when the leg got PDUs while *B* was above zero and *B* minus their lengths is zero or less. It drops the choice made in the same cycle, so the next cycle does no allocation and the choice is made again on the new bucket.
 
 Windows
 ~~~~~~~
 
-At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` and ``len1`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. Each ``entry`` slot loads through its own clock gate, and so do each channel's ``own_ptr`` and ``own_index`` and each leg's increments. The gates take ``scan_en`` as their test enable. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
+At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` and ``len1`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. Each ``entry`` slot loads through its own clock gate, and so do each channel's ``own_ptr`` and ``own_index`` and the schedulers' copies of ``PBR`` and ``BSD``. The gates take ``scan_en`` as their test enable. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
 
 Entries
 ~~~~~~~

@@ -76,8 +76,10 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      choice_select;
   logic [CHAN_BITS-1:0]         choice_channel;
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] bucket;
-  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] increment;
+  logic [NUM_CHANNELS-1:0]      taken_select;
+  logic [PAIR_BITS-1:0]         taken_bytes;
   logic                         apply;
+  logic                         apply_double;
   logic                         started;
 
   // entries not yet counted in list_space
@@ -124,12 +126,13 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0] serve;
   logic [NUM_CHANNELS-1:0] long_head;
   logic [NUM_CHANNELS-1:0] positive;
+  logic                    positive_taken;
 
   assign serve = enable & allowed & ~chan_discard & (~allowed_other | primary | split_active);
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
     assign long_head[c] = ~IsLte & (window_head[c] > ShortLimit);
-    assign positive[c] = ~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]);
+    assign positive[c] = taken_select[c] ? positive_taken : (~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]));
   end
 
   // Check every channel's head against the open block's room, or the grant's when the block starts
@@ -183,29 +186,39 @@ module ulmac_planner
   logic       chosen_open;
   logic       chosen_fit;
   logic       chosen_two;
+  logic       chosen_taken;
   logic [5:0] lcid_chosen;
-  logic       positive_chosen;
   bucket_t    bucket_chosen;
-  bucket_t    increment_chosen;
 
   always_comb begin
     chosen_open = 1'b0;
     chosen_fit = 1'b0;
     chosen_two = 1'b0;
+    chosen_taken = 1'b0;
     lcid_chosen = '0;
-    positive_chosen = 1'b0;
     bucket_chosen = '0;
-    increment_chosen = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       chosen_open = chosen_open | (choice_select[c] & open[c]);
       chosen_fit = chosen_fit | (choice_select[c] & fit_head[c]);
       chosen_two = chosen_two | (choice_select[c] & has_two[c]);
+      chosen_taken = chosen_taken | (choice_select[c] & taken_select[c]);
       lcid_chosen = lcid_chosen | ({6{choice_select[c]}} & lcid[c]);
-      positive_chosen = positive_chosen | (choice_select[c] & positive[c]);
       bucket_chosen = bucket_chosen | bucket_t'({BUCKET_BITS{choice_select[c]}} & bucket[c]);
-      increment_chosen = increment_chosen | bucket_t'({BUCKET_BITS{choice_select[c] & apply}} & increment[c]);
     end
   end
+
+  // Check that the chosen bucket, less a take still pending on it, stays above zero after a length
+  logic [PAIR_BITS-1:0] pending;
+  logic                 positive_chosen;
+  logic                 above_head;
+  logic                 above_second;
+  logic                 above_pair;
+
+  assign pending = chosen_taken ? taken_bytes : '0;
+  assign positive_chosen = stays(bucket_chosen, pending, '0);
+  assign above_head = stays(bucket_chosen, pending, PAIR_BITS'(head_length));
+  assign above_second = stays(bucket_chosen, pending, PAIR_BITS'(second_length));
+  assign above_pair = stays(bucket_chosen, pending, pair_length);
 
   // Fit the second PDU and the pair of the chosen channel, the pair with the first one's full subheader
   logic  long_first;
@@ -232,7 +245,7 @@ module ulmac_planner
   assign limit_two = ~IsLte | (sdu_count < COUNT_BITS'(LTE_MAX_SDUS - 1));
   assign req = choice_valid & space_one & limit_one & chosen_open;
   assign want_head = req & chosen_fit;
-  assign want_two = space_two & limit_two & want_head & chosen_two & fit_pair & (~positive_chosen | above(bucket_chosen, PAIR_BITS'(head_length)));
+  assign want_two = space_two & limit_two & want_head & chosen_two & fit_pair & (~positive_chosen | above_head);
   assign want_second = req & chosen_two & fit_second;
   assign req_select = choice_select;
   assign req_channel = choice_channel;
@@ -245,7 +258,7 @@ module ulmac_planner
 
   assign took = got_head | got_two | got_second;
   assign pass_now = req & ((yield_head & chosen_two & ~fit_second) | (~chosen_fit & ~(yield_head & chosen_two)));
-  assign cancel = positive_chosen & ((got_head & ~above(bucket_chosen, PAIR_BITS'(head_length))) | (got_two & ~above(bucket_chosen, pair_length)) | (got_second & ~above(bucket_chosen, PAIR_BITS'(second_length))));
+  assign cancel = positive_chosen & ((got_head & ~above_head) | (got_two & ~above_pair) | (got_second & ~above_second));
   // Keep the block open while a channel waits for a refill, also after a cancel dropped the choice of it
   assign closing = active & space_one & (full | (~found_open & ~choice_valid & ~(|refill)));
   assign grant_pop = closing;
@@ -324,65 +337,87 @@ module ulmac_planner
     end
   end
 
-  // Compute each fill increment from the registered bucket and add it in the next cycle
-  bucket_t after_head;
-  bucket_t after_second;
-  bucket_t after_pair;
-  bucket_t after_none;
-  bucket_t after;
+  // Record what a take subtracts from the chosen bucket and subtract it in the next cycle
+  logic [PAIR_BITS-1:0] take_bytes;
 
-  // Steer the outcome into the chosen channel's value only, so that the late outcome drives one bucket's inputs
-  assign after_head = bucket_chosen + increment_chosen - bucket_t'(head_length);
-  assign after_second = bucket_chosen + increment_chosen - bucket_t'(second_length);
-  assign after_pair = bucket_chosen + increment_chosen - bucket_t'(pair_length);
-  assign after_none = bucket_chosen + increment_chosen;
-  assign after = got_two ? after_pair : (got_head ? after_head : (got_second ? after_second : after_none));
+  assign take_bytes = got_two ? pair_length : (got_head ? PAIR_BITS'(head_length) : PAIR_BITS'(second_length));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken_select <= '0;
+    end else begin
+      taken_select <= choice_select & {NUM_CHANNELS{positive_chosen & took}};
+    end
+    taken_bytes <= take_bytes;
+  end
+
+  // Apply a fill in the cycle after the fill cycle, with the PBR and BSD that the scheduler holds from it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       apply <= 1'b0;
+      apply_double <= 1'b0;
     end else begin
       apply <= fill;
+      apply_double <= fill_double;
     end
   end
 
-  // Load the increments only in a fill cycle, through one clock gate
-  logic fill_clk;
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] plus;
+  logic [NUM_CHANNELS-1:0]                  capped;
 
-  ulmac_clock_gate fill_gate (
-    .clk         (clk),
-    .enable      (fill),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
+    logic [17:0]                 fill_amount;
+    logic signed [BUCKET_BITS:0] sum;
+    logic signed [BUCKET_BITS:0] over;
+
+    // Compare the fill with BSD apart from the sum, so that the cap does not wait for the adder
+    assign fill_amount = apply_double ? {1'b0, pbr[c], 1'b0} : {2'b00, pbr[c]};
+    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({4'b0000, fill_amount});
+    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({4'b0000, fill_amount});
+    assign capped[c] = over[BUCKET_BITS];
+    assign plus[c] = !apply ? bucket[c] : (capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0]);
+  end
+
+  // Subtract a pending take after the fill of the same cycle, from the taken channel's own values
+  bucket_t     bucket_taken;
+  logic [15:0] pbr_taken;
+  logic [19:0] bsd_taken;
+  logic        capped_taken;
+  bucket_t     plus_taken;
+  bucket_t     fill_taken;
+  bucket_t     cap_taken;
+  bucket_t     keep_taken;
+
+  always_comb begin
+    bucket_taken = '0;
+    pbr_taken = '0;
+    bsd_taken = '0;
+    capped_taken = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      bucket_taken = bucket_taken | bucket_t'({BUCKET_BITS{taken_select[c]}} & bucket[c]);
+      pbr_taken = pbr_taken | ({16{taken_select[c]}} & pbr[c]);
+      bsd_taken = bsd_taken | ({20{taken_select[c]}} & bsd[c]);
+      capped_taken = capped_taken | (taken_select[c] & capped[c]);
+    end
+  end
+
+  logic [17:0] fill_amount_taken;
+
+  assign fill_amount_taken = apply_double ? {1'b0, pbr_taken, 1'b0} : {2'b00, pbr_taken};
+  assign fill_taken = bucket_taken + bucket_t'(fill_amount_taken) - bucket_t'(taken_bytes);
+  assign cap_taken = bucket_t'(bsd_taken) - bucket_t'(taken_bytes);
+  assign keep_taken = bucket_taken - bucket_t'(taken_bytes);
+  assign plus_taken = !apply ? keep_taken : (capped_taken ? cap_taken : fill_taken);
+  assign positive_taken = above(bucket_taken, taken_bytes);
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
-    logic [17:0]                   fill_amount;
-    logic signed [BUCKET_BITS:0]   headroom;
-    logic                          short;
-    bucket_t                       plus;
-
-    // Cap the fill at the headroom below BSD, which is negative when BSD was lowered under the bucket
-    assign fill_amount = fill_double ? {1'b0, pbr[c], 1'b0} : {2'b00, pbr[c]};
-    assign headroom = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]});
-    assign short = headroom < $signed({4'b0000, fill_amount});
-    assign plus = bucket_t'(bucket[c]) + (apply ? bucket_t'(increment[c]) : bucket_t'(0));
-
-    always_ff @(posedge fill_clk) begin
-      if (short) begin
-        increment[c] <= headroom[BUCKET_BITS-1:0];
-      end else begin
-        increment[c] <= BUCKET_BITS'(fill_amount);
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bucket[c] <= '0;
-      end else if (choice_select[c] & positive[c]) begin
-        bucket[c] <= after;
+      end else if (taken_select[c]) begin
+        bucket[c] <= plus_taken;
       end else begin
-        bucket[c] <= plus;
+        bucket[c] <= plus[c];
       end
     end
   end
@@ -487,6 +522,13 @@ module ulmac_planner
   // bucket stays above zero after a length
   function automatic logic above(input bucket_t value, input logic [PAIR_BITS-1:0] length);
     above = ~value[BUCKET_BITS-1] & ((|value[BUCKET_BITS-2:PAIR_BITS]) | (value[PAIR_BITS-1:0] > length));
+  endfunction
+
+  // bucket stays above zero after a pending take and a length
+  function automatic logic stays(input bucket_t value, input logic [PAIR_BITS-1:0] earlier, input logic [PAIR_BITS-1:0] length);
+    logic signed [BUCKET_BITS:0] left;
+    left = $signed({value[BUCKET_BITS-1], value}) - $signed({1'b0, 8'd0, earlier}) - $signed({1'b0, 8'd0, length});
+    stays = ~left[BUCKET_BITS] & (|left[BUCKET_BITS-1:0]);
   endfunction
 
 endmodule

@@ -72,8 +72,6 @@ module ulmac_scheduler
     channel_priority <= cfg_priority;
     nr_lcid <= cfg_nr_lcid;
     lte_lcid <= cfg_lte_lcid;
-    pbr <= cfg_pbr;
-    bsd <= cfg_bsd;
     lcp_tick <= cfg_lcp_tick;
   end
 
@@ -147,6 +145,21 @@ module ulmac_scheduler
     .fill        (fill),
     .fill_double (fill_double)
   );
+
+  // Hold PBR and BSD over a fill cycle, because the planners apply the fill in the next cycle with the values of the fill cycle
+  logic bucket_cfg_clk;
+
+  ulmac_clock_gate bucket_cfg_gate (
+    .clk         (clk_core),
+    .enable      (~fill),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_cfg_clk)
+  );
+
+  always_ff @(posedge bucket_cfg_clk) begin
+    pbr <= cfg_pbr;
+    bsd <= cfg_bsd;
+  end
 
   // Order channels of equal bucket state by priority, then by number, once for both legs
   logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;

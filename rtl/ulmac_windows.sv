@@ -142,7 +142,7 @@ module ulmac_windows
     assign past_two = wrap_two[ADDR_BITS] ? sum_two : wrap_two[ADDR_BITS-1:0];
     assign first_ptr[l] = chosen_ptr[l];
     assign next_ptr[l] = lose_two[l] ? past_two : (lose_one[l] ? second_ptr[l] : chosen_ptr[l]);
-    assign next_index[l] = first_index[l] + DESC_INDEX_BITS'({lose_two[l], lose_one[l] & ~lose_two[l]});
+    assign next_index[l] = lose_two[l] ? first_index[l] + DESC_INDEX_BITS'(2) : (lose_one[l] ? first_index[l] + DESC_INDEX_BITS'(1) : first_index[l]);
   end
 
   // take events
@@ -224,8 +224,15 @@ module ulmac_windows
     logic [LEN_BITS-1:0] fourth;
 
     assign even_read = (head_odd && (head_slot == SlotBits'(BankSlots - 1))) ? '0 : head_slot + SlotBits'(head_odd);
-    assign even_value = bank[0][even_read];
-    assign odd_value = bank[1][head_slot];
+
+    always_comb begin
+      even_value = '0;
+      odd_value = '0;
+      for (int i = 0; i < BankSlots; i++) begin
+        even_value = even_value | ({LEN_BITS{even_read == SlotBits'(i)}} & bank[0][i]);
+        odd_value = odd_value | ({LEN_BITS{head_slot == SlotBits'(i)}} & bank[1][i]);
+      end
+    end
     assign third = head_odd ? odd_value : even_value;
     assign fourth = head_odd ? even_value : odd_value;
 

@@ -262,7 +262,7 @@ Register              Per        Meaning
 ``drain``             leg        ``drain_valid`` and ``drain_channel``
 ====================  =========  ==================================================================================
 
-The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
+The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``entry`` slot, each channel's ``own_ptr`` and ``own_index``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
 
 Grant input
 ~~~~~~~~~~~
@@ -310,7 +310,7 @@ Every decision takes *B* of the channel in ``taken`` as its ``bucket`` less the 
 Windows
 ~~~~~~~
 
-At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` and ``len1`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. Each ``entry`` slot loads through its own clock gate, and so do each channel's ``own_ptr`` and ``own_index`` and the schedulers' copies of ``PBR`` and ``BSD``. The gates take ``scan_en`` as their test enable. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
+At the end of each cycle a channel loses the PDUs that both legs got from it, at most two, and gains its appends, at most two, behind the lengths it holds. ``head``, ``count``, ``own_ptr`` (wrapping at 32 ``ring_size``) and ``own_index`` advance past the lost PDUs, and ``len0`` and ``len1`` are loaded with the new head lengths, read from the two ``entry`` slots from ``head`` or taken from the appends of the same cycle when the window held too few lengths. Appends are written at ``tail``, which moves only with appends, so every write and both reads address one slot in each bank. A discarding channel gets ``count`` of zero and its ``head`` and ``tail`` slots return to their reset values, and also ``own_ptr`` and ``own_index`` of zero once its ring is empty. At most one append source may name a channel in a cycle.
 
 Entries
 ~~~~~~~

@@ -5,6 +5,7 @@ module ulmac_grant_input
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        grant_valid,
   output logic                        grant_ready,
   input  logic [GRANT_BITS-1:0]       grant_data,
@@ -38,12 +39,27 @@ module ulmac_grant_input
   assign occupancy_next = occupancy - {1'b0, pop} + {1'b0, accept};
   assign incoming = {stamp, grant_data[GR_RESERVED-1:0]};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < Depth; i++) begin
-      if (accept && (pop ? (occupancy == 2'(i + 1)) : (occupancy == 2'(i)))) begin
+  // Load each entry through a clock gate, with the new grant or the one behind it
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
+    logic arrive;
+    logic entry_clk;
+
+    assign arrive = accept & (pop ? (occupancy == 2'(i + 1)) : (occupancy == 2'(i)));
+
+    ulmac_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (arrive | (pop & (i < Depth - 1))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i == Depth - 1) begin : g_last
+      always_ff @(posedge entry_clk) begin
         entry[i] <= incoming;
-      end else if (pop && (i < Depth - 1)) begin
-        entry[i] <= entry[(i+1)%Depth];
+      end
+    end else begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= arrive ? incoming : entry[i+1];
       end
     end
   end

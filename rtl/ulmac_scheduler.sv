@@ -96,6 +96,7 @@ module ulmac_scheduler
   ulmac_grant_input u_nr_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .grant_valid (nr_grant_valid),
     .grant_ready (nr_grant_ready),
     .grant_data  (nr_grant_data),
@@ -112,6 +113,7 @@ module ulmac_scheduler
   ulmac_grant_input u_lte_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .grant_valid (lte_grant_valid),
     .grant_ready (lte_grant_ready),
     .grant_data  (lte_grant_data),

@@ -262,7 +262,7 @@ Register              Per        Meaning
 ``drain``             leg        ``drain_valid`` and ``drain_channel``
 ====================  =========  ==================================================================================
 
-The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``entry`` slot, each channel's ``own_ptr`` and ``own_index``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
+The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``entry`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
 
 Grant input
 ~~~~~~~~~~~

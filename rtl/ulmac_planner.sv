@@ -362,7 +362,7 @@ module ulmac_planner
     end
   end
 
-  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] plus;
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled;
   logic [NUM_CHANNELS-1:0]                  capped;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
@@ -375,7 +375,7 @@ module ulmac_planner
     assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({4'b0000, fill_amount});
     assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({4'b0000, fill_amount});
     assign capped[c] = over[BUCKET_BITS];
-    assign plus[c] = !apply ? bucket[c] : (capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0]);
+    assign filled[c] = capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
   end
 
   // Subtract a pending take after the fill of the same cycle, from the taken channel's own values
@@ -410,14 +410,24 @@ module ulmac_planner
   assign plus_taken = !apply ? keep_taken : (capped_taken ? cap_taken : fill_taken);
   assign positive_taken = above(bucket_taken, taken_bytes);
 
+  // Load a bucket through a clock gate only when it is filled or loses a take
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
-    always_ff @(posedge clk) begin
+    logic bucket_clk;
+
+    ulmac_clock_gate bucket_gate (
+      .clk         (clk),
+      .enable      (~rst_n | apply | taken_select[c]),
+      .test_enable (scan_en),
+      .gated_clk   (bucket_clk)
+    );
+
+    always_ff @(posedge bucket_clk) begin
       if (!rst_n) begin
         bucket[c] <= '0;
       end else if (taken_select[c]) begin
         bucket[c] <= plus_taken;
       end else begin
-        bucket[c] <= plus[c];
+        bucket[c] <= filled[c];
       end
     end
   end

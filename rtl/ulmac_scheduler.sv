@@ -5,6 +5,7 @@ module ulmac_scheduler
 (
   input  logic                                                 clk_core,
   input  logic                                                 rst_n,
+  input  logic                                                 scan_en,
   input  logic                                                 nr_grant_valid,
   input  logic [GRANT_BITS-1:0]                                nr_grant_data,
   input  logic                                                 lte_grant_valid,
@@ -71,8 +72,6 @@ module ulmac_scheduler
     channel_priority <= cfg_priority;
     nr_lcid <= cfg_nr_lcid;
     lte_lcid <= cfg_lte_lcid;
-    pbr <= cfg_pbr;
-    bsd <= cfg_bsd;
     lcp_tick <= cfg_lcp_tick;
   end
 
@@ -97,6 +96,7 @@ module ulmac_scheduler
   ulmac_grant_input u_nr_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .grant_valid (nr_grant_valid),
     .grant_ready (nr_grant_ready),
     .grant_data  (nr_grant_data),
@@ -113,6 +113,7 @@ module ulmac_scheduler
   ulmac_grant_input u_lte_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .grant_valid (lte_grant_valid),
     .grant_ready (lte_grant_ready),
     .grant_data  (lte_grant_data),
@@ -147,25 +148,54 @@ module ulmac_scheduler
     .fill_double (fill_double)
   );
 
+  // Hold PBR and BSD over a fill cycle, because the planners apply the fill in the next cycle with the values of the fill cycle
+  logic bucket_cfg_clk;
+
+  ulmac_clock_gate bucket_cfg_gate (
+    .clk         (clk_core),
+    .enable      (~fill),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_cfg_clk)
+  );
+
+  always_ff @(posedge bucket_cfg_clk) begin
+    pbr <= cfg_pbr;
+    bsd <= cfg_bsd;
+  end
+
+  // Order channels of equal bucket state by priority, then by number, once for both legs
+  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;
+
+  for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_ahead_row
+    for (genvar j = 0; j < NUM_CHANNELS; j++) begin : g_ahead
+      if (j < i) begin : g_later
+        assign ahead[i][j] = ~ahead[j][i];
+      end else if (j > i) begin : g_earlier
+        assign ahead[i][j] = (channel_priority[i] <= channel_priority[j]);
+      end else begin : g_self
+        assign ahead[i][j] = 1'b1;
+      end
+    end
+  end
+
   // windows and ownership
-  logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] window_count;
+  logic [NUM_CHANNELS-1:0]                        has_one;
+  logic [NUM_CHANNELS-1:0]                        has_two;
   logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_head;
-  logic [NUM_CHANNELS-1:0][LEN_BITS-1:0]          window_second;
-  logic [NUM_CHANNELS-1:0][PAIR_BITS-1:0]         window_pair;
   logic [NUM_CHANNELS-1:0]                        appending;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       req;
   logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       req_select;
   logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]          req_channel;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_head;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_two;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       want_second;
+  logic [NUM_PACKERS-1:0]                         req;
+  logic [NUM_PACKERS-1:0]                         want_head;
+  logic [NUM_PACKERS-1:0]                         want_two;
+  logic [NUM_PACKERS-1:0]                         want_second;
   logic [NUM_PACKERS-1:0][LEN_BITS-1:0]           head_length;
   logic [NUM_PACKERS-1:0][LEN_BITS-1:0]           second_length;
   logic [NUM_PACKERS-1:0][PAIR_BITS-1:0]          pair_length;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_head;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_two;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       got_second;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]       yield_head;
+  logic [NUM_PACKERS-1:0]                         got_head;
+  logic [NUM_PACKERS-1:0]                         got_two;
+  logic [NUM_PACKERS-1:0]                         got_second;
+  logic [NUM_PACKERS-1:0]                         yield_head;
   logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]          first_ptr;
   logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]          second_ptr;
   logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]    first_index;
@@ -173,6 +203,7 @@ module ulmac_scheduler
   ulmac_windows u_windows (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .app_direct_valid   (app_direct_valid),
     .app_direct_channel (app_direct_channel),
     .app_direct_length  (app_direct_length),
@@ -184,14 +215,13 @@ module ulmac_scheduler
     .ring_empty         (ring_empty),
     .chan_discard       (chan_discard),
     .primary_lte        (primary_lte),
-    .window_count       (window_count),
+    .has_one            (has_one),
+    .has_two            (has_two),
     .window_head        (window_head),
-    .window_second      (window_second),
-    .window_pair        (window_pair),
     .appending          (appending),
+    .select             (req_select),
+    .channel            (req_channel),
     .req                (req),
-    .req_select         (req_select),
-    .req_channel        (req_channel),
     .want_head          (want_head),
     .want_two           (want_two),
     .want_second        (want_second),
@@ -233,6 +263,7 @@ module ulmac_scheduler
     ) u_planner (
       .clk              (clk_core),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .grant_valid      (grant_valid[l]),
       .grant            (grant[l]),
       .next_bytes       (grant_next_bytes[l]),
@@ -241,7 +272,7 @@ module ulmac_scheduler
       .allowed          (allowed[l]),
       .allowed_other    (allowed[1-l]),
       .primary          (primary[l]),
-      .channel_priority (channel_priority),
+      .ahead            (ahead),
       .lcid             (lcid[l]),
       .pbr              (pbr),
       .bsd              (bsd),
@@ -252,10 +283,9 @@ module ulmac_scheduler
       .split_active     (split_active),
       .chan_discard     (chan_discard),
       .chan_waiting     (chan_waiting),
-      .window_count     (window_count),
+      .has_one          (has_one),
+      .has_two          (has_two),
       .window_head      (window_head),
-      .window_second    (window_second),
-      .window_pair      (window_pair),
       .appending        (appending),
       .req              (req[l]),
       .req_select       (req_select[l]),

@@ -91,7 +91,7 @@ Second review
    * - S2
      - An LTE block with many SDUs deadlocks, because the SDU list fills while the header waits for more subheaders and the data waits for the header.
      - high
-     - An LTE block holds at most 32 SDUs, and the LTE SDU list holds 48 entries. The planner closes the block with legal padding at 32.
+     - An LTE block holds at most 32 SDUs, and the planner closes the block with legal padding at 32. The header builder takes the entries at the LTE SDU list's write ports, so the header completes once the end entry is written. The list holds 30 entries. When a block's data waits for the header at its first SDU, the data planner has taken the block entry and four SDU entries, and the list takes the other 29.
      - ``lte_many``
    * - S3
      - A leg without grants stops the other leg, because a PDU for a full channel holds the single PDCP input.

@@ -64,9 +64,13 @@ module ulmac_packers
     .take       (nr_head_take)
   );
 
+  // Size the LTE list for a block whose data stops at its first SDU to wait for the header
+  // The list then takes up to 29 entries, the block's 32 SDU entries and end entry less the four items that the data planner queues. The depth is even for the two write buses.
+  localparam int LteListDepth = 30;
+
   // The LTE header builder reads the entries at the list's write ports, so the list keeps only the data planner's fields
   ulmac_sdu_list #(
-    .DEPTH     (LTE_LIST_DEPTH),
+    .DEPTH     (LteListDepth),
     .BYPASS    (1'b1),
     .DATA_ONLY (1'b1)
   ) lte_list (

@@ -56,15 +56,7 @@ module ulmac_regfile
   localparam logic [1:0] RESP_SLVERR = 2'd2;
   localparam logic [1:0] RESP_DECERR = 2'd3;
   localparam logic [31:0] ID_VALUE = 32'h554C_4D43;
-
-  // channel register storage
-  logic [11:0][7:0] ctrl_q;
-  logic [11:0][12:0] lcid_q;
-  logic [11:0][15:0] pbr_q;
-  logic [11:0][19:0] bsd_q;
-  logic [11:0][26:0] ring_q;
-  logic [11:0][19:0] thresh_q;
-  logic [15:0] tick_q;
+  localparam int NumFields = 6;
 
   // held write address and data
   logic aw_held;
@@ -74,21 +66,8 @@ module ulmac_regfile
   logic [3:0] w_strb;
   logic busy;
 
-  // read and write decode
   logic read_go;
   logic write_go;
-  logic [31:0] read_value;
-  logic [1:0] read_resp;
-  logic [1:0] write_resp;
-  logic [31:0] write_old;
-  logic [31:0] write_new;
-
-  // channel decode of both addresses
-  logic read_is_channel;
-  logic [3:0] read_channel;
-  logic write_is_channel;
-  logic [3:0] write_channel;
-  logic ring_ok;
 
   assign axi_awready = rst_n & ~aw_held;
   assign axi_wready = rst_n & ~w_held;
@@ -98,10 +77,32 @@ module ulmac_regfile
   assign read_go = axi_arvalid & axi_arready;
   assign write_go = rst_n & ~busy & ~axi_arvalid & aw_held & w_held;
 
-  assign read_is_channel = (axi_araddr >= 12'h100) & (axi_araddr < 12'h280);
-  assign read_channel = 4'(axi_araddr[9:5] - 5'd8);
-  assign write_is_channel = (aw_addr >= 12'h100) & (aw_addr < 12'h280);
-  assign write_channel = 4'(aw_addr[9:5] - 5'd8);
+  // One decode serves both, since a write goes only in a cycle without a read
+  logic [11:0] addr;
+  logic is_channel;
+  logic [3:0] channel;
+  logic [2:0] field;
+  logic [11:0] channel_hit;
+
+  assign addr = axi_arvalid ? axi_araddr : aw_addr;
+  assign is_channel = (addr >= 12'h100) & (addr < 12'h280);
+  assign channel = 4'(addr[9:5] - 5'd8);
+  assign field = addr[4:2];
+
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
+      channel_hit[c] = is_channel & (channel == 4'(c));
+    end
+  end
+
+  // channel register storage
+  logic [11:0][7:0] ctrl_q;
+  logic [11:0][10:0] lcid_q;
+  logic [11:0][15:0] pbr_q;
+  logic [11:0][19:0] bsd_q;
+  logic [11:0][21:0] ring_q;
+  logic [11:0][19:0] thresh_q;
+  logic [15:0] tick_q;
 
   // core state reads zero while the core is in reset
   logic core_live;
@@ -109,23 +110,33 @@ module ulmac_regfile
   assign core_live = ~st_core_reset;
 
   // read mux
+  logic [31:0] channel_value;
+  logic [31:0] read_value;
+  logic [1:0] read_resp;
+
   always_comb begin
-    read_value = '0;
-    read_resp = RESP_OKAY;
-    if (read_is_channel) begin
-      case (axi_araddr[4:2])
-        3'd0: read_value = {24'd0, ctrl_q[read_channel]};
-        3'd1: read_value = {19'd0, lcid_q[read_channel]};
-        3'd2: read_value = {16'd0, pbr_q[read_channel]};
-        3'd3: read_value = {12'd0, bsd_q[read_channel]};
-        3'd4: read_value = {5'd0, ring_q[read_channel]};
-        3'd5: read_value = {12'd0, thresh_q[read_channel]};
-        3'd6: read_value = {32{core_live}} & {12'd0, st_backlog[read_channel]};
-        default: read_value = {32{core_live}} & {st_empty[read_channel], st_room[read_channel], 11'd0, st_free_words[read_channel], st_stored[read_channel]};
+    channel_value = '0;
+    for (int c = 0; c < 12; c++) begin
+      logic [31:0] entry;
+      case (field)
+        3'd0: entry = {24'd0, ctrl_q[c]};
+        3'd1: entry = {19'd0, lcid_q[c][10:6], 2'd0, lcid_q[c][5:0]};
+        3'd2: entry = {16'd0, pbr_q[c]};
+        3'd3: entry = {12'd0, bsd_q[c]};
+        3'd4: entry = {5'd0, ring_q[c][21:11], 5'd0, ring_q[c][10:0]};
+        3'd5: entry = {12'd0, thresh_q[c]};
+        3'd6: entry = {32{core_live}} & {12'd0, st_backlog[c]};
+        default: entry = {32{core_live}} & {st_empty[c], st_room[c], 11'd0, st_free_words[c], st_stored[c]};
       endcase
+      channel_value = channel_value | ({32{channel_hit[c]}} & entry);
     end
-    else begin
-      case (axi_araddr)
+  end
+
+  always_comb begin
+    read_value = channel_value;
+    read_resp = RESP_OKAY;
+    if (!is_channel) begin
+      case (addr)
         12'h000: read_value = ID_VALUE;
         12'h004: read_value = {12'd0, 4'(NUM_CHANNELS), 4'd0, 4'(NUM_BANKS), 3'd0, 5'(PREFETCH_DEPTH)};
         12'h008: read_value = {16'd0, tick_q};
@@ -140,40 +151,28 @@ module ulmac_regfile
     end
   end
 
-  // old value of the written register
-  always_comb begin
-    write_old = '0;
-    if (write_is_channel) begin
-      case (aw_addr[4:2])
-        3'd0: write_old = {24'd0, ctrl_q[write_channel]};
-        3'd1: write_old = {19'd0, lcid_q[write_channel]};
-        3'd2: write_old = {16'd0, pbr_q[write_channel]};
-        3'd3: write_old = {12'd0, bsd_q[write_channel]};
-        3'd4: write_old = {5'd0, ring_q[write_channel]};
-        3'd5: write_old = {12'd0, thresh_q[write_channel]};
-        default: write_old = '0;
-      endcase
-    end
-    else begin
-      write_old = {16'd0, tick_q};
-    end
-  end
+  // Merge the strobed bytes into the old value, which the read mux gives for every writable register
+  logic [31:0] write_new;
 
-  // merge strobed bytes
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      write_new[8*lane +: 8] = w_strb[lane] ? w_data[8*lane +: 8] : write_old[8*lane +: 8];
+      write_new[8*lane +: 8] = w_strb[lane] ? w_data[8*lane +: 8] : read_value[8*lane +: 8];
     end
   end
 
   // check a ring change
-  assign ring_ok = ~cfg_enable[write_channel] & st_empty[write_channel] & (write_new[26:16] >= 11'd66) & ({1'b0, write_new[10:0]} + {1'b0, write_new[26:16]} <= 12'd1536);
+  logic ring_ok;
+
+  assign ring_ok = ~cfg_enable[channel] & st_empty[channel] & (write_new[26:16] >= 11'd66) &
+                   ({1'b0, write_new[10:0]} + {1'b0, write_new[26:16]} <= 12'd1536);
 
   // write response
+  logic [1:0] write_resp;
+
   always_comb begin
     write_resp = RESP_OKAY;
-    if (write_is_channel) begin
-      case (aw_addr[4:2])
+    if (is_channel) begin
+      case (field)
         3'd4: write_resp = ring_ok ? RESP_OKAY : RESP_SLVERR;
         3'd6: write_resp = RESP_SLVERR;
         3'd7: write_resp = RESP_SLVERR;
@@ -181,7 +180,7 @@ module ulmac_regfile
       endcase
     end
     else begin
-      case (aw_addr)
+      case (addr)
         12'h008: write_resp = RESP_OKAY;
         12'h000: write_resp = RESP_SLVERR;
         12'h004: write_resp = RESP_SLVERR;
@@ -257,49 +256,63 @@ module ulmac_regfile
     end
   end
 
-  // register writes
-  always_ff @(posedge clk_reg) begin
-    if (!rst_n) begin
-      ctrl_q <= '0;
-      lcid_q <= '0;
-      pbr_q <= '0;
-      bsd_q <= '0;
-      ring_q <= '0;
-      thresh_q <= '0;
-      tick_q <= '0;
+  // Load every register from the one merged write value, cleared in reset
+  logic write_okay;
+  logic [31:0] write_value;
+
+  assign write_okay = write_go & (write_resp == RESP_OKAY);
+  assign write_value = {32{rst_n}} & write_new;
+
+  for (genvar c = 0; c < 12; c++) begin : g_channel
+    logic [NumFields-1:0] enable;
+
+    for (genvar f = 0; f < NumFields; f++) begin : g_field
+      assign enable[f] = ~rst_n | (write_okay & channel_hit[c] & (field == 3'(f)));
     end
-    else if (write_go & (write_resp == RESP_OKAY)) begin
-      if (write_is_channel) begin
-        case (aw_addr[4:2])
-          3'd0: ctrl_q[write_channel] <= write_new[7:0];
-          3'd1: lcid_q[write_channel] <= {write_new[12:8], 2'd0, write_new[5:0]};
-          3'd2: pbr_q[write_channel] <= write_new[15:0];
-          3'd3: bsd_q[write_channel] <= write_new[19:0];
-          3'd4: ring_q[write_channel] <= {write_new[26:16], 5'd0, write_new[10:0]};
-          default: thresh_q[write_channel] <= write_new[19:0];
-        endcase
+
+    always_ff @(posedge clk_reg) begin
+      if (enable[0]) begin
+        ctrl_q[c] <= write_value[7:0];
       end
-      else begin
-        tick_q <= write_new[15:0];
+      if (enable[1]) begin
+        lcid_q[c] <= {write_value[12:8], write_value[5:0]};
       end
+      if (enable[2]) begin
+        pbr_q[c] <= write_value[15:0];
+      end
+      if (enable[3]) begin
+        bsd_q[c] <= write_value[19:0];
+      end
+      if (enable[4]) begin
+        ring_q[c] <= {write_value[26:16], write_value[10:0]};
+      end
+      if (enable[5]) begin
+        thresh_q[c] <= write_value[19:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (~rst_n | (write_okay & ~is_channel)) begin
+      tick_q <= write_value[15:0];
     end
   end
 
   // configuration fields
   always_comb begin
-    for (int channel = 0; channel < 12; channel++) begin
-      cfg_enable[channel] = ctrl_q[channel][0];
-      cfg_nr_allowed[channel] = ctrl_q[channel][1];
-      cfg_lte_allowed[channel] = ctrl_q[channel][2];
-      cfg_primary_lte[channel] = ctrl_q[channel][3];
-      cfg_priority[channel] = ctrl_q[channel][7:4];
-      cfg_nr_lcid[channel] = lcid_q[channel][5:0];
-      cfg_lte_lcid[channel] = lcid_q[channel][12:8];
-      cfg_pbr[channel] = pbr_q[channel];
-      cfg_bsd[channel] = bsd_q[channel];
-      cfg_ring_base[channel] = ring_q[channel][10:0];
-      cfg_ring_size[channel] = ring_q[channel][26:16];
-      cfg_thresh[channel] = thresh_q[channel];
+    for (int c = 0; c < 12; c++) begin
+      cfg_enable[c] = ctrl_q[c][0];
+      cfg_nr_allowed[c] = ctrl_q[c][1];
+      cfg_lte_allowed[c] = ctrl_q[c][2];
+      cfg_primary_lte[c] = ctrl_q[c][3];
+      cfg_priority[c] = ctrl_q[c][7:4];
+      cfg_nr_lcid[c] = lcid_q[c][5:0];
+      cfg_lte_lcid[c] = lcid_q[c][10:6];
+      cfg_pbr[c] = pbr_q[c];
+      cfg_bsd[c] = bsd_q[c];
+      cfg_ring_base[c] = ring_q[c][10:0];
+      cfg_ring_size[c] = ring_q[c][21:11];
+      cfg_thresh[c] = thresh_q[c];
     end
   end
 

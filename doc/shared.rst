@@ -42,7 +42,7 @@ Pointer           Meaning
 ================  ====================================================================================
 ``wr_ptr``        ring byte where the next PDU starts
 ``rel_ptr``       ring byte where the oldest unreleased PDU starts
-``used_words``    words from the word of ``rel_ptr`` up to and including the word of ``wr_ptr`` − 1
+``free_words``    ``size`` less the words from the word of ``rel_ptr`` up to and including the word of ``wr_ptr`` − 1
 ``wr_index``      descriptor index of the next PDU
 ``rel_index``     descriptor index of the oldest unreleased PDU
 ``own_index``     descriptor index of the oldest unowned PDU (a copy, updated from the take events)
@@ -50,7 +50,7 @@ Pointer           Meaning
 ``fetch_index``   descriptor index of the next PDU to be claimed for the window (directly or by prefetch)
 ================  ====================================================================================
 
-Indices count modulo 256 so that 128 stored PDUs and an empty ring differ. Free words are ``size`` − ``used_words``. A channel has room when it is enabled, has at least 65 free words and holds fewer than 128 PDUs. A channel is split-active when its backlog (bytes of PDUs from ``own_index`` to ``wr_index``) is above ``cfg_thresh`` or it has no room.
+Indices count modulo 256 so that 128 stored PDUs and an empty ring differ. A ring that holds no PDU and has a zero ``wr_ptr`` holds no words, so ``free_words`` is set to ``size`` whenever the pointers return to zero or the ring state takes over ``cfg_ring_size``. A channel has room when it is enabled, has at least 65 free words and holds fewer than 128 PDUs. A channel is split-active when its backlog (bytes of PDUs from ``own_index`` to ``wr_index``) is above ``cfg_thresh`` or it has no room.
 
 Write side
 ----------
@@ -80,11 +80,11 @@ Commit (input to ring)  Width  Meaning
 Ring state
 ~~~~~~~~~~
 
-On a commit, the ring state advances ``wr_ptr`` by the length, adds the new words to ``used_words``, adds the length to the backlog and advances ``wr_index``. If the window has fewer than 16 PDUs and ``win_index`` = ``fetch_index`` = ``wr_index``, the length goes straight to the window (a direct append) and both indices advance. Otherwise the PDU waits in the descriptor ring for a prefetch engine.
+On a commit, the ring state advances ``wr_ptr`` by the length, takes the new words from ``free_words``, adds the length to the backlog and advances ``wr_index``. If the window has fewer than 16 PDUs and ``win_index`` = ``fetch_index`` = ``wr_index``, the length goes straight to the window (a direct append) and both indices advance. Otherwise the PDU waits in the descriptor ring for a prefetch engine.
 
-A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag.
+A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
-Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind leave ``used_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset.
+Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each configured base come from one shared divider, which serves the channel whose ``cfg_ring_base`` changed in the cycle before. A register write changes one channel at a time, and a register reset sets every base to zero, whose location needs no divider.
 
 ========================  ============  ==========================================================================
 Ring state to others      Width         Meaning

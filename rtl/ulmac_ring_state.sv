@@ -66,23 +66,69 @@ module ulmac_ring_state
 
   localparam int IndexBits = DESC_INDEX_BITS + 1;
   localparam int RoomWords = 65;
+  localparam int BacklogBits = ADDR_BITS;
+  localparam int MarginBits = BacklogBits + 2;
 
   // configuration copies, with cfg_enable registered in chan_discard
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_base;
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_size;
-  logic [NUM_CHANNELS-1:0][19:0]                thresh;
+  logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
+  logic [NUM_CHANNELS-1:0]                      thresh_high;
 
+  // A backlog fits the ring's bytes, so a threshold from 2^16 up only needs its high bits flagged
   always_ff @(posedge clk) begin
     cfg_base <= cfg_ring_base;
     cfg_size <= cfg_ring_size;
-    thresh <= cfg_thresh;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      thresh[c] <= cfg_thresh[c][BacklogBits-1:0];
+      thresh_high[c] <= |cfg_thresh[c][19:BacklogBits];
+    end
+  end
+
+  // Locate each configured base, where a register write moves one channel at a time and a register reset moves all to zero
+  logic [NUM_CHANNELS-1:0]                      cfg_moved;
+  logic [NUM_CHANNELS-1:0]                      cfg_zero;
+  logic [NUM_CHANNELS-1:0]                      moved_pick;
+  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]       cfg_bank;
+  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]        cfg_row;
+  logic [NUM_CHANNELS-1:0]                      taken_over;
+  logic [WORD_INDEX_BITS-1:0]                   moved_base;
+  logic [BANK_BITS-1:0]                         moved_bank;
+  logic [ROW_BITS-1:0]                          moved_row;
+
+  always_comb begin
+    moved_base = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      cfg_zero[c] = cfg_base[c] == '0;
+      moved_pick[c] = cfg_moved[c] & ~cfg_zero[c];
+      moved_base = moved_base | ({WORD_INDEX_BITS{moved_pick[c]}} & cfg_base[c]);
+    end
+  end
+
+  ulmac_store_location base_location (
+    .number (moved_base),
+    .bank   (moved_bank),
+    .row    (moved_row)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      cfg_moved[c] <= cfg_ring_base[c] != cfg_base[c];
+      if (cfg_zero[c]) begin
+        cfg_bank[c] <= '0;
+        cfg_row[c] <= '0;
+      end else if (cfg_moved[c]) begin
+        cfg_bank[c] <= moved_bank;
+        cfg_row[c] <= moved_row;
+      end
+    end
   end
 
   // per-channel state
   logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]       rel_ptr;
   logic [NUM_CHANNELS-1:0][IndexBits-1:0]       rel_index;
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] used_words;
-  logic [NUM_CHANNELS-1:0][19:0]                backlog;
+  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] free_words;
+  logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     backlog;
   logic [NUM_CHANNELS-1:0][1:0]                 discard_age;
   logic [NUM_CHANNELS-1:0][DESC_PER_CHANNEL-1:0] sent;
   logic [NUM_CHANNELS-1:0][NUM_PACKERS-1:0]     done_pending;
@@ -384,6 +430,96 @@ module ulmac_ring_state
     apply_last <= range_last;
   end
 
+  // Sum four terms in carry-save form, plus two for the terms given inverted
+  function automatic logic [MarginBits-1:0] sum_four(
+    input logic [MarginBits-1:0] a,
+    input logic [MarginBits-1:0] b,
+    input logic [MarginBits-1:0] c,
+    input logic [MarginBits-1:0] d
+  );
+    logic [MarginBits-1:0] partial_sum;
+    logic [MarginBits-1:0] partial_carry;
+    logic [MarginBits-1:0] sum;
+    logic [MarginBits-1:0] carry;
+
+    partial_sum = a ^ b ^ c;
+    partial_carry = {(a[MarginBits-2:0] & b[MarginBits-2:0]) | (a[MarginBits-2:0] & c[MarginBits-2:0]) |
+                     (b[MarginBits-2:0] & c[MarginBits-2:0]), 1'b1};
+    sum = partial_sum ^ partial_carry ^ d;
+    carry = {(partial_sum[MarginBits-2:0] & partial_carry[MarginBits-2:0]) |
+             (partial_sum[MarginBits-2:0] & d[MarginBits-2:0]) |
+             (partial_carry[MarginBits-2:0] & d[MarginBits-2:0]), 1'b1};
+    return sum + carry;
+  endfunction
+
+  // Update the backlog in three shared units, for the channel of each held take and for a commit to a third channel
+  logic [NUM_CHANNELS-1:0] second_hit;
+  logic [NUM_CHANNELS-1:0] commit_alone;
+  logic [BacklogBits-1:0]  first_old;
+  logic [BacklogBits-1:0]  first_limit;
+  logic                    first_high;
+  logic [BacklogBits-1:0]  second_old;
+  logic [BacklogBits-1:0]  second_limit;
+  logic                    second_high;
+  logic [BacklogBits-1:0]  alone_old;
+  logic                    first_both;
+  logic                    first_commit;
+  logic                    second_commit;
+
+  assign second_hit = taken_hit[1] & ~taken_hit[0];
+  assign commit_alone = commit_hit & ~taken_hit[0] & ~taken_hit[1];
+  assign first_both = |(taken_hit[0] & taken_hit[1]);
+  assign first_commit = |(taken_hit[0] & commit_hit);
+  assign second_commit = |(second_hit & commit_hit);
+
+  always_comb begin
+    first_old = '0;
+    first_limit = '0;
+    first_high = 1'b0;
+    second_old = '0;
+    second_limit = '0;
+    second_high = 1'b0;
+    alone_old = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      first_old = first_old | ({BacklogBits{taken_hit[0][c]}} & backlog[c]);
+      first_limit = first_limit | ({BacklogBits{taken_hit[0][c]}} & thresh[c]);
+      first_high = first_high | (taken_hit[0][c] & thresh_high[c]);
+      second_old = second_old | ({BacklogBits{second_hit[c]}} & backlog[c]);
+      second_limit = second_limit | ({BacklogBits{second_hit[c]}} & thresh[c]);
+      second_high = second_high | (second_hit[c] & thresh_high[c]);
+      alone_old = alone_old | ({BacklogBits{commit_alone[c]}} & backlog[c]);
+    end
+  end
+
+  logic [MarginBits-1:0]  first_take;
+  logic [MarginBits-1:0]  first_other;
+  logic [MarginBits-1:0]  second_take;
+  logic [MarginBits-1:0]  first_length;
+  logic [MarginBits-1:0]  second_length;
+  logic [BacklogBits-1:0] first_backlog;
+  logic [BacklogBits-1:0] second_backlog;
+  logic [BacklogBits-1:0] alone_backlog;
+  logic [MarginBits-1:0]  first_margin;
+  logic [MarginBits-1:0]  second_margin;
+  logic                   first_over;
+  logic                   second_over;
+
+  assign first_take = ~MarginBits'(taken_bytes[0]);
+  assign first_other = ~MarginBits'({12{first_both}} & taken_bytes[1]);
+  assign second_take = ~MarginBits'(taken_bytes[1]);
+  assign first_length = MarginBits'({LEN_BITS{first_commit}} & commit_length);
+  assign second_length = MarginBits'({LEN_BITS{second_commit}} & commit_length);
+
+  assign first_backlog = BacklogBits'(sum_four(MarginBits'(first_old), first_length, first_take, first_other));
+  assign second_backlog = BacklogBits'(sum_four(MarginBits'(second_old), second_length, second_take, '1));
+  assign alone_backlog = alone_old + BacklogBits'(commit_length);
+
+  // Compare the backlog less the held takes with the threshold by the sign of their difference
+  assign first_margin = sum_four(MarginBits'(first_old), first_take, first_other, ~MarginBits'(first_limit));
+  assign second_margin = sum_four(MarginBits'(second_old), second_take, ~MarginBits'(second_limit), '1);
+  assign first_over = ~first_high & ~first_margin[MarginBits-1];
+  assign second_over = ~second_high & ~second_margin[MarginBits-1];
+
   // Stage 3 is applied in each channel below
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
@@ -399,10 +535,8 @@ module ulmac_ring_state
     logic [IndexBits-1:0]        take_step;
     logic [IndexBits-1:0]        win_next;
     logic [IndexBits-1:0]        stored;
-    logic [WORD_INDEX_BITS-1:0]  free_words;
     logic                        room_now;
-    logic [BANK_BITS-1:0]        location_bank;
-    logic [ROW_BITS-1:0]         location_row;
+    logic                        over_thresh;
 
     assign empty = wr_index[c] == rel_index[c];
     assign zero = chan_discard[c] & ~writing[c] & ((empty & ~claimed[c]) | (apply_valid & apply_zero & (apply_channel == CHAN_BITS'(c))));
@@ -434,16 +568,13 @@ module ulmac_ring_state
       end
     end
 
-    // ring placement
-    ulmac_store_location base_location (
-      .number (ring_base[c]),
-      .bank   (location_bank),
-      .row    (location_row)
-    );
-
+    // Follow the base's location one cycle behind the base
     always_ff @(posedge clk) begin
-      base_bank[c] <= location_bank;
-      base_row[c] <= location_row;
+      taken_over[c] <= takeover;
+      if (taken_over[c]) begin
+        base_bank[c] <= cfg_bank[c];
+        base_row[c] <= cfg_row[c];
+      end
       if (takeover) begin
         ring_base[c] <= cfg_base[c];
         ring_size[c] <= cfg_size[c];
@@ -456,7 +587,6 @@ module ulmac_ring_state
         wr_ptr[c] <= '0;
         rel_ptr[c] <= '0;
         win_ptr[c] <= '0;
-        used_words[c] <= '0;
         wr_index[c] <= '0;
         rel_index[c] <= '0;
         own_index[c] <= '0;
@@ -476,12 +606,20 @@ module ulmac_ring_state
         end else if (leave_hit & ~direct_before) begin
           win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
         end
-        used_words[c] <= used_words[c] + ({WORD_INDEX_BITS{accept}} & WORD_INDEX_BITS'(commit_words)) -
-                         ({WORD_INDEX_BITS{release_hit}} & apply_words);
         wr_index[c] <= wr_index[c] + IndexBits'(accept);
         own_index[c] <= own_index[c] + take_step;
         win_index[c] <= win_next;
         fetch_index[c] <= leave_hit ? win_next : fetch_index[c] + request_step + IndexBits'(direct_hit);
+      end
+    end
+
+    // Free words start from the ring size, as an empty ring with a zero pointer holds no words
+    always_ff @(posedge clk) begin
+      if (!rst_n | zero | takeover) begin
+        free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
+      end else begin
+        free_words[c] <= free_words[c] - ({WORD_INDEX_BITS{accept}} & WORD_INDEX_BITS'(commit_words)) +
+                         ({WORD_INDEX_BITS{release_hit}} & apply_words);
       end
     end
 
@@ -496,56 +634,21 @@ module ulmac_ring_state
       end
     end
 
-    // Sum the backlog's four terms in carry-save form so that only one carry chain remains
-    logic [19:0] commit_term;
-    logic [19:0] take_term_0;
-    logic [19:0] take_term_1;
-    logic [19:0] partial_sum;
-    logic [19:0] partial_carry;
-    logic [19:0] backlog_sum;
-    logic [19:0] backlog_carry;
-
-    assign commit_term = {20{accept}} & 20'(commit_length);
-    assign take_term_0 = ~({20{taken_hit[0][c]}} & 20'(taken_bytes[0]));
-    assign take_term_1 = ~({20{taken_hit[1][c]}} & 20'(taken_bytes[1]));
-    assign partial_sum = backlog[c] ^ commit_term ^ take_term_0;
-    assign partial_carry = {(backlog[c][18:0] & commit_term[18:0]) | (backlog[c][18:0] & take_term_0[18:0]) |
-                            (commit_term[18:0] & take_term_0[18:0]), 1'b1};
-    assign backlog_sum = partial_sum ^ partial_carry ^ take_term_1;
-    assign backlog_carry = {(partial_sum[18:0] & partial_carry[18:0]) | (partial_sum[18:0] & take_term_1[18:0]) |
-                            (partial_carry[18:0] & take_term_1[18:0]), 1'b1};
-
     // backlog of unowned bytes
     always_ff @(posedge clk) begin
       if (!rst_n | chan_discard[c]) begin
         backlog[c] <= '0;
-      end else begin
-        backlog[c] <= backlog_sum + backlog_carry;
+      end else if (taken_hit[0][c]) begin
+        backlog[c] <= first_backlog;
+      end else if (second_hit[c]) begin
+        backlog[c] <= second_backlog;
+      end else if (commit_alone[c]) begin
+        backlog[c] <= alone_backlog;
       end
     end
 
-    // Compare the backlog less the held takes with the threshold by the sign of their difference
-    logic [21:0] split_backlog;
-    logic [21:0] split_term_0;
-    logic [21:0] split_term_1;
-    logic [21:0] split_limit;
-    logic [21:0] split_partial_sum;
-    logic [21:0] split_partial_carry;
-    logic [21:0] split_sum;
-    logic [21:0] split_carry;
-    logic [21:0] split_margin;
-
-    assign split_backlog = 22'(backlog[c]);
-    assign split_term_0 = ~22'({12{taken_hit[0][c]}} & taken_bytes[0]);
-    assign split_term_1 = ~22'({12{taken_hit[1][c]}} & taken_bytes[1]);
-    assign split_limit = ~22'(thresh[c]);
-    assign split_partial_sum = split_backlog ^ split_term_0 ^ split_term_1;
-    assign split_partial_carry = {(split_backlog[20:0] & split_term_0[20:0]) | (split_backlog[20:0] & split_term_1[20:0]) |
-                                  (split_term_0[20:0] & split_term_1[20:0]), 1'b1};
-    assign split_sum = split_partial_sum ^ split_partial_carry ^ split_limit;
-    assign split_carry = {(split_partial_sum[20:0] & split_partial_carry[20:0]) | (split_partial_sum[20:0] & split_limit[20:0]) |
-                          (split_partial_carry[20:0] & split_limit[20:0]), 1'b1};
-    assign split_margin = split_sum + split_carry;
+    assign over_thresh = taken_hit[0][c] ? first_over :
+                         second_hit[c] ? second_over : ~thresh_high[c] & (backlog[c] > thresh[c]);
 
     // sent flags
     always_ff @(posedge clk) begin
@@ -580,8 +683,7 @@ module ulmac_ring_state
 
     // status
     assign stored = wr_index[c] - rel_index[c];
-    assign free_words = ring_size[c] - used_words[c];
-    assign room_now = ~chan_discard[c] & (free_words >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
+    assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -595,17 +697,19 @@ module ulmac_ring_state
         st_free_words[c] <= '0;
       end else begin
         room[c] <= room_now;
-        split_active[c] <= ~room_now | ~split_margin[21];
+        split_active[c] <= ~room_now | over_thresh;
         chan_waiting[c] <= ~chan_discard[c] & (wr_index[c] != win_index[c]);
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];
         starved[c] <= ~chan_discard[c] & (win_index[c] == own_index[c]) & (wr_index[c] != win_index[c]);
         st_stored[c] <= stored;
-        st_free_words[c] <= free_words;
+        st_free_words[c] <= free_words[c];
       end
     end
   end
 
-  assign st_backlog = backlog;
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_backlog
+    assign st_backlog[c] = 20'(backlog[c]);
+  end
 
 endmodule

@@ -368,15 +368,14 @@ module ulmac_pdu_input
     end
   end
 
+  // The banks take the data field only with WR_FIRST and WR_MID, so it follows the head beat without a hold
   always_ff @(posedge clk) begin
+    bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
     if (wr_next_valid) begin
       bcast[BC_WR_BANK+:BANK_BITS] <= bank;
       bcast[BC_WR_ROW+:ROW_BITS] <= row;
       bcast[BC_WR_KIND+:2] <= write_kind;
       bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
-    end
-    if (beat_store) begin
-      bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
     end
     if (dw_next_valid) begin
       bcast[BC_DW_BANK+:BANK_BITS] <= desc_bank;

@@ -58,7 +58,7 @@ Write side
 PDU input
 ~~~~~~~~~
 
-The PDU input has a two-entry skid buffer on the port. At the first beat of a PDU for a channel with room, it reads ``wr_ptr`` and ``wr_index``, and then issues broadcasts, one per cycle, in the broadcast register:
+The PDU input has a two-entry skid buffer on the port, which holds the data of each beat behind clock gates and the other fields in plain registers. At the first beat of a PDU for a channel with room, it reads ``wr_ptr`` and ``wr_index``, and then issues broadcasts, one per cycle, in the broadcast register:
 
 1. ``WR_MREAD`` of the word of ``wr_ptr``, if ``wr_ptr`` mod 32 is not zero, followed by one idle cycle.
 2. ``WR_FIRST`` of that word with the first beat (offset *o* = ``wr_ptr`` mod 32), or ``WR_MID`` with *o* = 0.

@@ -231,6 +231,7 @@ module ulmac
   ulmac_write_side u_write_side (
     .clk_core           (clk_core),
     .rst_n              (shared_rst_n),
+    .scan_en            (scan_en),
     .pdcp_valid         (pdcp_valid),
     .pdcp_data          (pdcp_data),
     .pdcp_first         (pdcp_first),

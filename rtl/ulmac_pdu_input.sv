@@ -5,6 +5,7 @@ module ulmac_pdu_input
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          scan_en,
   input  logic                                          pdcp_valid,
   output logic                                          pdcp_ready,
   input  logic [WORD_BITS-1:0]                          pdcp_data,
@@ -41,13 +42,13 @@ module ulmac_pdu_input
   output logic [31:0]                                   pdu_drops
 );
 
-  localparam int BeatBits = WORD_BITS + 2 + LANE_BITS + CHAN_BITS;
+  localparam int TagBits = 2 + LANE_BITS + CHAN_BITS;
   localparam int CountBits = 6;
 
   // port skid buffer
   logic                   head_valid;
   logic                   head_pop;
-  logic [BeatBits-1:0]    head;
+  logic [TagBits-1:0]     head_tag;
   logic [WORD_BITS-1:0]   head_data;
   logic                   head_first;
   logic                   head_last;
@@ -55,23 +56,26 @@ module ulmac_pdu_input
   logic [CHAN_BITS-1:0]   head_lcid;
 
   ulmac_skid_buffer #(
-    .WIDTH (BeatBits)
+    .WIDTH     (WORD_BITS),
+    .TAG_WIDTH (TagBits)
   ) port_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pdcp_valid),
     .in_ready  (pdcp_ready),
-    .in_data   ({pdcp_lcid, pdcp_bytes, pdcp_last, pdcp_first, pdcp_data}),
+    .in_data   (pdcp_data),
+    .in_tag    ({pdcp_lcid, pdcp_bytes, pdcp_last, pdcp_first}),
     .out_valid (head_valid),
     .out_pop   (head_pop),
-    .out_data  (head)
+    .out_data  (head_data),
+    .out_tag   (head_tag)
   );
 
-  assign head_data = head[WORD_BITS-1:0];
-  assign head_first = head[WORD_BITS];
-  assign head_last = head[WORD_BITS+1];
-  assign head_bytes = head[WORD_BITS+2+:LANE_BITS];
-  assign head_lcid = head[WORD_BITS+2+LANE_BITS+:CHAN_BITS];
+  assign head_first = head_tag[0];
+  assign head_last = head_tag[1];
+  assign head_bytes = head_tag[2+:LANE_BITS];
+  assign head_lcid = head_tag[2+LANE_BITS+:CHAN_BITS];
 
   // framing state
   typedef enum logic [2:0] {

@@ -1,22 +1,27 @@
 // Two-entry skid buffer
 
 module ulmac_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int TAG_WIDTH = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             out_valid,
-  input  logic             out_pop,
-  output logic [WIDTH-1:0] out_data
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [WIDTH-1:0]     in_data,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 out_valid,
+  input  logic                 out_pop,
+  output logic [WIDTH-1:0]     out_data,
+  output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             accept;
-  logic             head_free;
+  logic                 spare_valid;
+  logic [WIDTH-1:0]     spare_data;
+  logic [TAG_WIDTH-1:0] spare_tag;
+  logic                 accept;
+  logic                 head_free;
 
   // Hold ready low in reset and whenever the spare entry is taken
   assign in_ready = rst_n & ~spare_valid;
@@ -36,15 +41,41 @@ module ulmac_skid_buffer #(
   // Refill the head from the spare entry first
   always_ff @(posedge clk) begin
     if (head_free) begin
-      out_data <= spare_valid ? spare_data : in_data;
+      out_tag <= spare_valid ? spare_tag : in_tag;
     end
   end
 
   // Load the spare entry on every accepted beat, since it counts only when the head stays full
   always_ff @(posedge clk) begin
     if (accept) begin
-      spare_data <= in_data;
+      spare_tag <= in_tag;
     end
+  end
+
+  // Hold the wide data behind clock gates on the same loads
+  logic head_clk;
+  logic spare_clk;
+
+  ulmac_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  ulmac_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

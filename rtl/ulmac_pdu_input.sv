@@ -238,22 +238,59 @@ module ulmac_pdu_input
   assign step_word = at_last ? '0 : word + 1'b1;
   assign step_last = ~at_last & (step_word == last_word);
 
+  // Gate the registers that load on a single event
+  logic start_clk;
+  logic prepare_clk;
+  logic data_write_clk;
+  logic desc_write_clk;
+
+  ulmac_clock_gate start_gate (
+    .clk         (clk),
+    .enable      (beat_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  ulmac_clock_gate prepare_gate (
+    .clk         (clk),
+    .enable      (prepare),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  ulmac_clock_gate data_write_gate (
+    .clk         (clk),
+    .enable      (wr_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_write_clk)
+  );
+
+  ulmac_clock_gate desc_write_gate (
+    .clk         (clk),
+    .enable      (dw_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (desc_write_clk)
+  );
+
   // PDU parameters
+  always_ff @(posedge start_clk) begin
+    channel <= head_lcid;
+    channel_select <= lcid_select;
+    offset <= sel_ptr[LANE_BITS-1:0];
+    last_word <= sel_size - 1'b1;
+    wrap_bank <= sel_base_bank;
+    wrap_row <= sel_base_row;
+    index <= sel_index;
+    base <= sel_base;
+    start_ptr <= sel_ptr;
+  end
+
   always_ff @(posedge clk) begin
     if (beat_start) begin
-      channel <= head_lcid;
-      channel_select <= lcid_select;
-      offset <= sel_ptr[LANE_BITS-1:0];
       word <= sel_ptr[ADDR_BITS-1:LANE_BITS];
-      last_word <= sel_size - 1'b1;
       at_last <= sel_ptr[ADDR_BITS-1:LANE_BITS] == (sel_size - 1'b1);
       bank <= sel_bank;
       row <= sel_row;
-      wrap_bank <= sel_base_bank;
-      wrap_row <= sel_base_row;
-      index <= sel_index;
-      base <= sel_base;
-      start_ptr <= sel_ptr;
       beats <= '0;
       first_write <= 1'b1;
     end else if (beat_store) begin
@@ -284,12 +321,10 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prepare) begin
-      desc_addr <= {base, 5'b00000} + start_ptr;
-      desc_bank <= location_bank;
-      desc_row <= location_row;
-    end
+  always_ff @(posedge prepare_clk) begin
+    desc_addr <= {base, 5'b00000} + start_ptr;
+    desc_bank <= location_bank;
+    desc_row <= location_row;
   end
 
   // Finish the PDU at its last beat
@@ -319,6 +354,15 @@ module ulmac_pdu_input
 
   assign finish_load = beat_store & head_last;
 
+  logic finish_clk;
+
+  ulmac_clock_gate finish_gate (
+    .clk         (clk),
+    .enable      (finish_load),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
@@ -331,15 +375,13 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish_load) begin
-      finish_channel <= channel;
-      finish_length <= last_length;
-      finish_words <= last_words;
-      finish_ptr <= {end_next_word ? step_word : word, end_sum[LANE_BITS-1:0]};
-      finish_bank <= end_next_word ? step_bank : bank;
-      finish_row <= end_next_word ? step_row : row;
-    end
+  always_ff @(posedge finish_clk) begin
+    finish_channel <= channel;
+    finish_length <= last_length;
+    finish_words <= last_words;
+    finish_ptr <= {end_next_word ? step_word : word, end_sum[LANE_BITS-1:0]};
+    finish_bank <= end_next_word ? step_bank : bank;
+    finish_row <= end_next_word ? step_row : row;
   end
 
   // Set the descriptor's top bit for even parity over the word
@@ -375,17 +417,19 @@ module ulmac_pdu_input
   // The banks take the data field only with WR_FIRST and WR_MID, so it follows the head beat without a hold
   always_ff @(posedge clk) begin
     bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
-    if (wr_next_valid) begin
-      bcast[BC_WR_BANK+:BANK_BITS] <= bank;
-      bcast[BC_WR_ROW+:ROW_BITS] <= row;
-      bcast[BC_WR_KIND+:2] <= write_kind;
-      bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
-    end
-    if (dw_next_valid) begin
-      bcast[BC_DW_BANK+:BANK_BITS] <= desc_bank;
-      bcast[BC_DW_ROW+:ROW_BITS] <= desc_row;
-      bcast[BC_DW_DATA+:DESC_BITS] <= {^desc_fields, desc_fields};
-    end
+  end
+
+  always_ff @(posedge data_write_clk) begin
+    bcast[BC_WR_BANK+:BANK_BITS] <= bank;
+    bcast[BC_WR_ROW+:ROW_BITS] <= row;
+    bcast[BC_WR_KIND+:2] <= write_kind;
+    bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
+  end
+
+  always_ff @(posedge desc_write_clk) begin
+    bcast[BC_DW_BANK+:BANK_BITS] <= desc_bank;
+    bcast[BC_DW_ROW+:ROW_BITS] <= desc_row;
+    bcast[BC_DW_DATA+:DESC_BITS] <= {^desc_fields, desc_fields};
   end
 
   // Commit to the ring state, with the channel also decoded so that the ring state's update starts from flops
@@ -401,15 +445,13 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dw_next_valid) begin
-      commit_channel <= finish_channel;
-      commit_length <= finish_length;
-      commit_words <= finish_words;
-      commit_ptr <= finish_ptr;
-      commit_bank <= finish_bank;
-      commit_row <= finish_row;
-    end
+  always_ff @(posedge desc_write_clk) begin
+    commit_channel <= finish_channel;
+    commit_length <= finish_length;
+    commit_words <= finish_words;
+    commit_ptr <= finish_ptr;
+    commit_bank <= finish_bank;
+    commit_row <= finish_row;
   end
 
   // Hold a channel's next PDU until its commit shows in room

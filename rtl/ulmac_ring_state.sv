@@ -5,6 +5,7 @@ module ulmac_ring_state
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
   input  logic [NUM_CHANNELS-1:0]                                cfg_enable,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]           cfg_ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]           cfg_ring_size,
@@ -673,11 +674,19 @@ module ulmac_ring_state
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (done_hit[l][c]) begin
-          done_last[c][l] <= done_index[l];
-          done_end[c][l] <= done_end_ptr[l];
-        end
+      // Load the last done behind a clock gate, since every channel takes the same fields
+      logic done_clk;
+
+      ulmac_clock_gate done_gate (
+        .clk         (clk),
+        .enable      (done_hit[l][c]),
+        .test_enable (scan_en),
+        .gated_clk   (done_clk)
+      );
+
+      always_ff @(posedge done_clk) begin
+        done_last[c][l] <= done_index[l];
+        done_end[c][l] <= done_end_ptr[l];
       end
     end
 

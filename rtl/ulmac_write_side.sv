@@ -159,6 +159,7 @@ module ulmac_write_side
   ulmac_ring_state ring_state (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_ring_base      (cfg_ring_base),
     .cfg_ring_size      (cfg_ring_size),

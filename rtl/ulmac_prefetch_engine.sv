@@ -7,6 +7,7 @@ module ulmac_prefetch_engine
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_en,
   input  logic                                         drain_valid,
   input  logic [CHAN_BITS-1:0]                         drain_channel,
   input  logic [NUM_CHANNELS-1:0]                      other_claim,
@@ -270,7 +271,8 @@ module ulmac_prefetch_engine
   logic                 sum_two;
   logic [LEN_BITS:0]    sum_bytes;
   logic [LEN_BITS-1:0]  sum_first;
-  logic [1:0][DESC_BITS-1:0] sum_desc;
+  logic [1:0][ADDR_BITS-1:0] sum_addr;
+  logic [1:0]                sum_bad;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,8 +286,12 @@ module ulmac_prefetch_engine
     sum_two <= return_1;
     sum_bytes <= {1'b0, app_length[0]} + ({LEN_BITS+1{return_1}} & {1'b0, app_length[1]});
     sum_first <= app_length[0];
-    sum_desc[0] <= returned[DR_DESC+:DESC_BITS];
-    sum_desc[1] <= returned[DRET_SLOT_BITS+DR_DESC+:DESC_BITS];
+    // Check the channel and parity at once, since the channel stays until every check is done
+    for (int k = 0; k < NUM_PF_POPS; k++) begin
+      sum_addr[k] <= returned[k*DRET_SLOT_BITS+DR_DESC+DESC_ADDR_LSB+:ADDR_BITS];
+      sum_bad[k] <= (returned[k*DRET_SLOT_BITS+DR_DESC+DESC_CHAN_LSB+:CHAN_BITS] != channel) |
+                    (^returned[k*DRET_SLOT_BITS+DR_DESC+:DESC_BITS]);
+    end
   end
 
   // Advance a ring pointer with wrap
@@ -420,8 +426,6 @@ module ulmac_prefetch_engine
       request_index <= sel_fetch[DESC_INDEX_BITS-1:0];
       pop_index <= sel_fetch[DESC_INDEX_BITS-1:0];
       ptr <= sel_ptr;
-      base_addr <= {sel_base, 5'b00000};
-      ring_bytes <= {sel_size, 5'b00000};
     end else begin
       avail <= avail + IndexBits'(queued_hit) - IndexBits'(request_step);
       space <= space + SpaceBits'(take_step) - SpaceBits'(pop_step) - SpaceBits'(direct_hit);
@@ -441,8 +445,6 @@ module ulmac_prefetch_engine
       request_bank <= location_bank;
       request_row <= location_row;
       pop_bank <= location_bank;
-      wrap_bank <= first_bank;
-      wrap_row <= first_row;
     end else begin
       if (request_1) begin
         request_bank <= request_bank_2;
@@ -457,6 +459,34 @@ module ulmac_prefetch_engine
         pop_bank <= pop_bank_1;
       end
     end
+  end
+
+  // Gate the ring's base, size and first location, which load once per channel
+  logic start_clk;
+  logic load_clk;
+
+  ulmac_clock_gate start_gate (
+    .clk         (clk),
+    .enable      (in_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  ulmac_clock_gate load_gate (
+    .clk         (clk),
+    .enable      (state == Load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    base_addr <= {sel_base, 5'b00000};
+    ring_bytes <= {sel_size, 5'b00000};
+  end
+
+  always_ff @(posedge load_clk) begin
+    wrap_bank <= first_bank;
+    wrap_row <= first_row;
   end
 
   // prefetch fields of the command bus
@@ -486,7 +516,8 @@ module ulmac_prefetch_engine
   logic                      check_valid;
   logic                      check_two;
   logic [1:0][ADDR_BITS-1:0] check_ptr;
-  logic [1:0][DESC_BITS-1:0] check_desc;
+  logic [1:0][ADDR_BITS-1:0] check_addr;
+  logic [1:0]                check_flagged;
   logic [1:0]                check_bad;
 
   always_ff @(posedge clk) begin
@@ -501,14 +532,13 @@ module ulmac_prefetch_engine
     check_two <= sum_two;
     check_ptr[0] <= ptr;
     check_ptr[1] <= ring_add(ptr, {1'b0, sum_first}, ring_bytes);
-    check_desc <= sum_desc;
+    check_addr <= sum_addr;
+    check_flagged <= sum_bad;
   end
 
   always_comb begin
     for (int k = 0; k < NUM_PF_POPS; k++) begin
-      check_bad[k] = (check_desc[k][DESC_CHAN_LSB+:CHAN_BITS] != channel) |
-                     (check_desc[k][DESC_ADDR_LSB+:ADDR_BITS] != base_addr + check_ptr[k]) |
-                     (^check_desc[k]);
+      check_bad[k] = check_flagged[k] | (check_addr[k] != base_addr + check_ptr[k]);
     end
   end
 

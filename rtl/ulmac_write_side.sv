@@ -226,6 +226,7 @@ module ulmac_write_side
     ) engine (
       .clk                (clk_core),
       .rst_n              (rst_n),
+      .scan_en            (scan_en),
       .drain_valid        (drain_valid[e]),
       .drain_channel      (drain_channel[e]),
       .other_claim        (engine_claim[1-e]),

@@ -308,47 +308,80 @@ module ulmac_ring_state
   end
 
   // Stage 1: find the released range of each leg and of a discard
-  logic [DESC_INDEX_BITS-1:0]                  range_low;
-  logic [DESC_PER_CHANNEL-1:0]                 from_low;
-  logic [NUM_PACKERS-1:0][DESC_PER_CHANNEL-1:0] leg_mask;
+  localparam int FlagGroups = DESC_PER_CHANNEL / 8;
+
   logic [NUM_PACKERS-1:0]                      leg_ready;
   logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] leg_distance;
-  logic [IndexBits-1:0]                        owned;
-  logic [DESC_PER_CHANNEL-1:0]                 owned_mask;
   logic                                        discard_ready;
   logic                                        pick_leg;
   logic                                        release_any;
 
+  // Check a range of sent flags by groups of eight, with the partial groups at its two ends
+  function automatic logic range_sent(
+    input logic [DESC_PER_CHANNEL-1:0] flags,
+    input logic [FlagGroups-1:0]       group_sent,
+    input logic [DESC_INDEX_BITS-1:0]  low,
+    input logic [DESC_INDEX_BITS-1:0]  last
+  );
+    logic [3:0]            low_group;
+    logic [3:0]            last_group;
+    logic [7:0]            low_flags;
+    logic [7:0]            last_flags;
+    logic [7:0]            low_mask;
+    logic [7:0]            last_mask;
+    logic [FlagGroups-1:0] between;
+    logic                  forward;
+    logic                  ends_sent;
+
+    low_group = low[DESC_INDEX_BITS-1:3];
+    last_group = last[DESC_INDEX_BITS-1:3];
+    low_flags = flags[8*low_group+:8];
+    last_flags = flags[8*last_group+:8];
+    forward = last >= low;
+    for (int j = 0; j < 8; j++) begin
+      low_mask[j] = 3'(j) >= low[2:0];
+      last_mask[j] = 3'(j) <= last[2:0];
+    end
+    for (int g = 0; g < FlagGroups; g++) begin
+      if (forward) begin
+        between[g] = (4'(g) > low_group) & (4'(g) < last_group);
+      end else begin
+        between[g] = (4'(g) > low_group) | (4'(g) < last_group);
+      end
+    end
+
+    // Both ends in one group cover the bits between them, or all but those between them after a wrap
+    if (low_group == last_group) begin
+      ends_sent = &(low_flags | ~(forward ? (low_mask & last_mask) : (low_mask | last_mask)));
+    end else begin
+      ends_sent = (&(low_flags | ~low_mask)) & (&(last_flags | ~last_mask));
+    end
+    return ends_sent & (&(group_sent | ~between));
+  endfunction
+
+  logic [DESC_INDEX_BITS-1:0]                  range_low;
+  logic [FlagGroups-1:0]                       group_sent;
+  logic [IndexBits-1:0]                        owned;
+  logic [DESC_INDEX_BITS-1:0]                  owned_last;
+
   assign range_low = snap_rel[DESC_INDEX_BITS-1:0];
   assign owned = snap_own - snap_rel;
+  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : snap_own[DESC_INDEX_BITS-1:0] - 1'b1;
 
   always_comb begin
-    for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-      from_low[k] = DESC_INDEX_BITS'(k) >= range_low;
+    for (int g = 0; g < FlagGroups; g++) begin
+      group_sent[g] = &snap_sent[8*g+:8];
     end
-
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-        if (snap_last[l] < range_low) begin
-          leg_mask[l][k] = from_low[k] | (DESC_INDEX_BITS'(k) <= snap_last[l]);
-        end else begin
-          leg_mask[l][k] = from_low[k] & (DESC_INDEX_BITS'(k) <= snap_last[l]);
-        end
-      end
-      leg_ready[l] = snap_pending[l] & (&(snap_sent | ~leg_mask[l]));
+      leg_ready[l] = snap_pending[l] & range_sent(snap_sent, group_sent, range_low, snap_last[l]);
+    end
+    discard_ready = snap_discard & ((owned == '0) | range_sent(snap_sent, group_sent, range_low, owned_last));
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_PACKERS; l++) begin
       leg_distance[l] = snap_last[l] - range_low;
     end
-
-    for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-      if (owned[DESC_INDEX_BITS]) begin
-        owned_mask[k] = 1'b1;
-      end else if (snap_own[DESC_INDEX_BITS-1:0] >= range_low) begin
-        owned_mask[k] = from_low[k] & (DESC_INDEX_BITS'(k) < snap_own[DESC_INDEX_BITS-1:0]);
-      end else begin
-        owned_mask[k] = from_low[k] | (DESC_INDEX_BITS'(k) < snap_own[DESC_INDEX_BITS-1:0]);
-      end
-    end
-    discard_ready = snap_discard & (&(snap_sent | ~owned_mask));
   end
 
   // Form both candidate indices beside the choice

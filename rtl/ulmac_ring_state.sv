@@ -191,6 +191,10 @@ module ulmac_ring_state
     end
   end
 
+  // The committing channel's next index, shared by all channels
+  logic [IndexBits-1:0] commit_next;
+
+  assign commit_next = commit_wr + 1'b1;
   assign commit_discard = |(commit_hit & chan_discard);
   assign commit_window = commit_win[4:0] - commit_own[4:0];
   assign commit_window_full = commit_window == 5'(WINDOW_DEPTH);
@@ -572,7 +576,8 @@ module ulmac_ring_state
     logic                        room_now;
     logic                        over_thresh;
 
-    assign empty = wr_index[c] == rel_index[c];
+    assign stored = wr_index[c] - rel_index[c];
+    assign empty = stored == '0;
     assign zero = chan_discard[c] & ~writing[c] & ((empty & ~claimed[c]) | (apply_valid & apply_zero & (apply_channel == CHAN_BITS'(c))));
     assign takeover = empty & (wr_ptr[c] == '0) & ~writing[c];
     assign accept = commit_hit[c] & ~chan_discard[c];
@@ -640,7 +645,9 @@ module ulmac_ring_state
         end else if (leave_hit & ~direct_before) begin
           win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
         end
-        wr_index[c] <= wr_index[c] + IndexBits'(accept);
+        if (accept) begin
+          wr_index[c] <= commit_next;
+        end
         own_index[c] <= own_index[c] + take_step;
         win_index[c] <= win_next;
         fetch_index[c] <= leave_hit ? win_next : fetch_index[c] + request_step + IndexBits'(direct_hit);
@@ -724,7 +731,6 @@ module ulmac_ring_state
     end
 
     // status
-    assign stored = wr_index[c] - rel_index[c];
     assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin

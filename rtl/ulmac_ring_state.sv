@@ -558,6 +558,28 @@ module ulmac_ring_state
   assign first_over = ~first_high & ~first_margin[MarginBits-1];
   assign second_over = ~second_high & ~second_margin[MarginBits-1];
 
+  // Update the free words in two shared adders, for the committing channel and for the released one
+  logic [WORD_INDEX_BITS-1:0] commit_old_free;
+  logic [WORD_INDEX_BITS-1:0] release_old_free;
+  logic                       release_same;
+  logic [WORD_INDEX_BITS-1:0] commit_free;
+  logic [WORD_INDEX_BITS-1:0] release_free;
+
+  always_comb begin
+    commit_old_free = '0;
+    release_old_free = '0;
+    release_same = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      commit_old_free = commit_old_free | ({WORD_INDEX_BITS{commit_hit[c]}} & free_words[c]);
+      release_old_free = release_old_free | ({WORD_INDEX_BITS{apply_channel == CHAN_BITS'(c)}} & free_words[c]);
+      release_same = release_same | (commit_hit[c] & (apply_channel == CHAN_BITS'(c)));
+    end
+  end
+
+  assign commit_free = commit_old_free - WORD_INDEX_BITS'(commit_words) +
+                       ({WORD_INDEX_BITS{apply_valid & ~apply_zero & release_same}} & apply_words);
+  assign release_free = release_old_free + apply_words;
+
   // Stage 3 is applied in each channel below
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
@@ -658,9 +680,10 @@ module ulmac_ring_state
     always_ff @(posedge clk) begin
       if (!rst_n | zero | takeover) begin
         free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
-      end else begin
-        free_words[c] <= free_words[c] - ({WORD_INDEX_BITS{accept}} & WORD_INDEX_BITS'(commit_words)) +
-                         ({WORD_INDEX_BITS{release_hit}} & apply_words);
+      end else if (accept) begin
+        free_words[c] <= commit_free;
+      end else if (release_hit) begin
+        free_words[c] <= release_free;
       end
     end
 

@@ -629,17 +629,44 @@ module ulmac_ring_state
       end
     end
 
-    // Follow the base's location one cycle behind the base
+    // Load the ring, its base's location one cycle later and the word of wr_ptr behind clock gates
+    logic ring_clk;
+    logic location_clk;
+    logic write_clk;
+
+    ulmac_clock_gate ring_gate (
+      .clk         (clk),
+      .enable      (takeover),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    ulmac_clock_gate location_gate (
+      .clk         (clk),
+      .enable      (taken_over[c]),
+      .test_enable (scan_en),
+      .gated_clk   (location_clk)
+    );
+
+    ulmac_clock_gate write_gate (
+      .clk         (clk),
+      .enable      (accept | takeover | zero),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     always_ff @(posedge clk) begin
       taken_over[c] <= takeover;
-      if (taken_over[c]) begin
-        base_bank[c] <= cfg_bank[c];
-        base_row[c] <= cfg_row[c];
-      end
-      if (takeover) begin
-        ring_base[c] <= cfg_base[c];
-        ring_size[c] <= cfg_size[c];
-      end
+    end
+
+    always_ff @(posedge ring_clk) begin
+      ring_base[c] <= cfg_base[c];
+      ring_size[c] <= cfg_size[c];
+    end
+
+    always_ff @(posedge location_clk) begin
+      base_bank[c] <= cfg_bank[c];
+      base_row[c] <= cfg_row[c];
     end
 
     // pointers and indices
@@ -688,14 +715,9 @@ module ulmac_ring_state
     end
 
     // word of wr_ptr
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        wr_bank[c] <= commit_bank;
-        wr_row[c] <= commit_row;
-      end else if (takeover | zero) begin
-        wr_bank[c] <= base_bank[c];
-        wr_row[c] <= base_row[c];
-      end
+    always_ff @(posedge write_clk) begin
+      wr_bank[c] <= accept ? commit_bank : base_bank[c];
+      wr_row[c] <= accept ? commit_row : base_row[c];
     end
 
     // backlog of unowned bytes

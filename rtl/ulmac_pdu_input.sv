@@ -285,7 +285,16 @@ module ulmac_pdu_input
     start_ptr <= sel_ptr;
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  ulmac_clock_gate word_gate (
+    .clk         (clk),
+    .enable      (beat_start | beat_store),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (beat_start) begin
       word <= sel_ptr[ADDR_BITS-1:LANE_BITS];
       at_last <= sel_ptr[ADDR_BITS-1:LANE_BITS] == (sel_size - 1'b1);
@@ -293,7 +302,7 @@ module ulmac_pdu_input
       row <= sel_row;
       beats <= '0;
       first_write <= 1'b1;
-    end else if (beat_store) begin
+    end else begin
       word <= step_word;
       at_last <= step_last;
       bank <= step_bank;

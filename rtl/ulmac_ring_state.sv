@@ -115,13 +115,22 @@ module ulmac_ring_state
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       cfg_moved[c] <= cfg_ring_base[c] != cfg_base[c];
-      if (cfg_zero[c]) begin
-        cfg_bank[c] <= '0;
-        cfg_row[c] <= '0;
-      end else if (cfg_moved[c]) begin
-        cfg_bank[c] <= moved_bank;
-        cfg_row[c] <= moved_row;
-      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_base
+    logic base_clk;
+
+    ulmac_clock_gate base_gate (
+      .clk         (clk),
+      .enable      (cfg_zero[c] | cfg_moved[c]),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      cfg_bank[c] <= {BANK_BITS{~cfg_zero[c]}} & moved_bank;
+      cfg_row[c] <= {ROW_BITS{~cfg_zero[c]}} & moved_row;
     end
   end
 
@@ -674,7 +683,6 @@ module ulmac_ring_state
       if (!rst_n | zero) begin
         wr_ptr[c] <= '0;
         rel_ptr[c] <= '0;
-        win_ptr[c] <= '0;
         wr_index[c] <= '0;
         rel_index[c] <= '0;
         own_index[c] <= '0;
@@ -688,18 +696,32 @@ module ulmac_ring_state
           rel_ptr[c] <= apply_ptr;
           rel_index[c] <= apply_rel;
         end
-        // Keep the pointer of a direct append that the leaving engine has not seen yet
-        if (direct_hit) begin
-          win_ptr[c] <= commit_ptr;
-        end else if (leave_hit & ~direct_before) begin
-          win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
-        end
         if (accept) begin
           wr_index[c] <= commit_next;
         end
         own_index[c] <= own_index[c] + take_step;
         win_index[c] <= win_next;
         fetch_index[c] <= leave_hit ? win_next : fetch_index[c] + request_step + IndexBits'(direct_hit);
+      end
+    end
+
+    // Keep the pointer of a direct append that the leaving engine has not seen yet
+    logic window_clk;
+
+    ulmac_clock_gate window_gate (
+      .clk         (clk),
+      .enable      (~rst_n | zero | direct_hit | (leave_hit & ~direct_before)),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (!rst_n | zero) begin
+        win_ptr[c] <= '0;
+      end else if (direct_hit) begin
+        win_ptr[c] <= commit_ptr;
+      end else begin
+        win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
       end
     end
 
@@ -721,14 +743,23 @@ module ulmac_ring_state
     end
 
     // backlog of unowned bytes
-    always_ff @(posedge clk) begin
+    logic backlog_clk;
+
+    ulmac_clock_gate backlog_gate (
+      .clk         (clk),
+      .enable      (~rst_n | chan_discard[c] | taken_hit[0][c] | second_hit[c] | commit_alone[c]),
+      .test_enable (scan_en),
+      .gated_clk   (backlog_clk)
+    );
+
+    always_ff @(posedge backlog_clk) begin
       if (!rst_n | chan_discard[c]) begin
         backlog[c] <= '0;
       end else if (taken_hit[0][c]) begin
         backlog[c] <= first_backlog;
       end else if (second_hit[c]) begin
         backlog[c] <= second_backlog;
-      end else if (commit_alone[c]) begin
+      end else begin
         backlog[c] <= alone_backlog;
       end
     end

@@ -125,6 +125,7 @@ module ulmac
   ulmac_regfile u_regfile (
     .clk_reg             (clk_reg),
     .rst_n               (reg_rst_n),
+    .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),

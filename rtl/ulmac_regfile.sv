@@ -5,6 +5,7 @@ module ulmac_regfile
 (
   input  logic                    clk_reg,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    axi_awvalid,
   output logic                    axi_awready,
@@ -263,39 +264,63 @@ module ulmac_regfile
   assign write_okay = write_go & (write_resp == RESP_OKAY);
   assign write_value = {32{rst_n}} & write_new;
 
+  // Gate each register's clock on its write and on reset. CH_CTRL stays on hold muxes, because the
+  // four-state reset check cannot clock a gated flop and the channel enables must be known there.
   for (genvar c = 0; c < 12; c++) begin : g_channel
     logic [NumFields-1:0] enable;
+    logic [NumFields-1:1] gated_clk;
 
     for (genvar f = 0; f < NumFields; f++) begin : g_field
       assign enable[f] = ~rst_n | (write_okay & channel_hit[c] & (field == 3'(f)));
+    end
+
+    for (genvar f = 1; f < NumFields; f++) begin : g_gate
+      ulmac_clock_gate field_gate (
+        .clk         (clk_reg),
+        .enable      (enable[f]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk[f])
+      );
     end
 
     always_ff @(posedge clk_reg) begin
       if (enable[0]) begin
         ctrl_q[c] <= write_value[7:0];
       end
-      if (enable[1]) begin
-        lcid_q[c] <= {write_value[12:8], write_value[5:0]};
-      end
-      if (enable[2]) begin
-        pbr_q[c] <= write_value[15:0];
-      end
-      if (enable[3]) begin
-        bsd_q[c] <= write_value[19:0];
-      end
-      if (enable[4]) begin
-        ring_q[c] <= {write_value[26:16], write_value[10:0]};
-      end
-      if (enable[5]) begin
-        thresh_q[c] <= write_value[19:0];
-      end
+    end
+
+    always_ff @(posedge gated_clk[1]) begin
+      lcid_q[c] <= {write_value[12:8], write_value[5:0]};
+    end
+
+    always_ff @(posedge gated_clk[2]) begin
+      pbr_q[c] <= write_value[15:0];
+    end
+
+    always_ff @(posedge gated_clk[3]) begin
+      bsd_q[c] <= write_value[19:0];
+    end
+
+    always_ff @(posedge gated_clk[4]) begin
+      ring_q[c] <= {write_value[26:16], write_value[10:0]};
+    end
+
+    always_ff @(posedge gated_clk[5]) begin
+      thresh_q[c] <= write_value[19:0];
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (~rst_n | (write_okay & ~is_channel)) begin
-      tick_q <= write_value[15:0];
-    end
+  logic tick_clk;
+
+  ulmac_clock_gate tick_gate (
+    .clk         (clk_reg),
+    .enable      (~rst_n | (write_okay & ~is_channel)),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    tick_q <= write_value[15:0];
   end
 
   // configuration fields

@@ -726,12 +726,21 @@ module ulmac_ring_state
     end
 
     // Free words start from the ring size, as an empty ring with a zero pointer holds no words
-    always_ff @(posedge clk) begin
+    logic free_clk;
+
+    ulmac_clock_gate free_gate (
+      .clk         (clk),
+      .enable      (~rst_n | zero | takeover | accept | release_hit),
+      .test_enable (scan_en),
+      .gated_clk   (free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
       if (!rst_n | zero | takeover) begin
         free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
       end else if (accept) begin
         free_words[c] <= commit_free;
-      end else if (release_hit) begin
+      end else begin
         free_words[c] <= release_free;
       end
     end

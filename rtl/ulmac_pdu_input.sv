@@ -238,7 +238,7 @@ module ulmac_pdu_input
   assign step_word = at_last ? '0 : word + 1'b1;
   assign step_last = ~at_last & (step_word == last_word);
 
-  // Gate the registers that load on a single event
+  // Gate single-event loads
   logic start_clk;
   logic prepare_clk;
   logic data_write_clk;
@@ -423,7 +423,7 @@ module ulmac_pdu_input
     end
   end
 
-  // The banks take the data field only with WR_FIRST and WR_MID, so it follows the head beat without a hold
+  // Load the data field in every cycle, since the banks take it only with WR_FIRST and WR_MID
   always_ff @(posedge clk) begin
     bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
   end

@@ -461,7 +461,7 @@ module ulmac_prefetch_engine
     end
   end
 
-  // Gate the ring's base, size and first location, which load once per channel
+  // Gate per-channel ring fields
   logic start_clk;
   logic load_clk;
 

@@ -78,7 +78,7 @@ module ulmac_regfile
   assign read_go = axi_arvalid & axi_arready;
   assign write_go = rst_n & ~busy & ~axi_arvalid & aw_held & w_held;
 
-  // One decode serves both, since a write goes only in a cycle without a read
+  // Decode one address for both, since a write goes only in a cycle without a read
   logic [11:0] addr;
   logic is_channel;
   logic [3:0] channel;
@@ -96,7 +96,7 @@ module ulmac_regfile
     end
   end
 
-  // channel register storage
+  // channel registers
   logic [11:0][7:0] ctrl_q;
   logic [11:0][10:0] lcid_q;
   logic [11:0][15:0] pbr_q;
@@ -257,7 +257,7 @@ module ulmac_regfile
     end
   end
 
-  // Load every register from the one merged write value, cleared in reset
+  // Clear the shared write value in reset
   logic write_okay;
   logic [31:0] write_value;
 

@@ -76,7 +76,7 @@ module ulmac_ring_state
   logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
   logic [NUM_CHANNELS-1:0]                      thresh_high;
 
-  // A backlog fits the ring's bytes, so a threshold from 2^16 up only needs its high bits flagged
+  // Flag thresholds from 2^16 up, which no backlog reaches
   always_ff @(posedge clk) begin
     cfg_base <= cfg_ring_base;
     cfg_size <= cfg_ring_size;
@@ -86,7 +86,7 @@ module ulmac_ring_state
     end
   end
 
-  // Locate each configured base, where a register write moves one channel at a time and a register reset moves all to zero
+  // Locate the configured bases with one divider, as a write moves one base and a register reset moves all to zero
   logic [NUM_CHANNELS-1:0]                      cfg_moved;
   logic [NUM_CHANNELS-1:0]                      cfg_zero;
   logic [NUM_CHANNELS-1:0]                      moved_pick;
@@ -200,7 +200,7 @@ module ulmac_ring_state
     end
   end
 
-  // The committing channel's next index, shared by all channels
+  // committing channel's next index
   logic [IndexBits-1:0] commit_next;
 
   assign commit_next = commit_wr + 1'b1;
@@ -638,7 +638,7 @@ module ulmac_ring_state
       end
     end
 
-    // Load the ring, its base's location one cycle later and the word of wr_ptr behind clock gates
+    // Gate the ring, its base location and the word of wr_ptr
     logic ring_clk;
     logic location_clk;
     logic write_clk;

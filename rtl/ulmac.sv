@@ -125,6 +125,7 @@ module ulmac
   ulmac_regfile u_regfile (
     .clk_reg             (clk_reg),
     .rst_n               (reg_rst_n),
+    .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),
@@ -231,6 +232,7 @@ module ulmac
   ulmac_write_side u_write_side (
     .clk_core           (clk_core),
     .rst_n              (shared_rst_n),
+    .scan_en            (scan_en),
     .pdcp_valid         (pdcp_valid),
     .pdcp_data          (pdcp_data),
     .pdcp_first         (pdcp_first),

@@ -5,6 +5,7 @@ module ulmac_pdu_input
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          scan_en,
   input  logic                                          pdcp_valid,
   output logic                                          pdcp_ready,
   input  logic [WORD_BITS-1:0]                          pdcp_data,
@@ -41,13 +42,13 @@ module ulmac_pdu_input
   output logic [31:0]                                   pdu_drops
 );
 
-  localparam int BeatBits = WORD_BITS + 2 + LANE_BITS + CHAN_BITS;
+  localparam int TagBits = 2 + LANE_BITS + CHAN_BITS;
   localparam int CountBits = 6;
 
   // port skid buffer
   logic                   head_valid;
   logic                   head_pop;
-  logic [BeatBits-1:0]    head;
+  logic [TagBits-1:0]     head_tag;
   logic [WORD_BITS-1:0]   head_data;
   logic                   head_first;
   logic                   head_last;
@@ -55,23 +56,26 @@ module ulmac_pdu_input
   logic [CHAN_BITS-1:0]   head_lcid;
 
   ulmac_skid_buffer #(
-    .WIDTH (BeatBits)
+    .WIDTH     (WORD_BITS),
+    .TAG_WIDTH (TagBits)
   ) port_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pdcp_valid),
     .in_ready  (pdcp_ready),
-    .in_data   ({pdcp_lcid, pdcp_bytes, pdcp_last, pdcp_first, pdcp_data}),
+    .in_data   (pdcp_data),
+    .in_tag    ({pdcp_lcid, pdcp_bytes, pdcp_last, pdcp_first}),
     .out_valid (head_valid),
     .out_pop   (head_pop),
-    .out_data  (head)
+    .out_data  (head_data),
+    .out_tag   (head_tag)
   );
 
-  assign head_data = head[WORD_BITS-1:0];
-  assign head_first = head[WORD_BITS];
-  assign head_last = head[WORD_BITS+1];
-  assign head_bytes = head[WORD_BITS+2+:LANE_BITS];
-  assign head_lcid = head[WORD_BITS+2+LANE_BITS+:CHAN_BITS];
+  assign head_first = head_tag[0];
+  assign head_last = head_tag[1];
+  assign head_bytes = head_tag[2+:LANE_BITS];
+  assign head_lcid = head_tag[2+LANE_BITS+:CHAN_BITS];
 
   // framing state
   typedef enum logic [2:0] {
@@ -234,25 +238,71 @@ module ulmac_pdu_input
   assign step_word = at_last ? '0 : word + 1'b1;
   assign step_last = ~at_last & (step_word == last_word);
 
+  // Gate single-event loads
+  logic start_clk;
+  logic prepare_clk;
+  logic data_write_clk;
+  logic desc_write_clk;
+
+  ulmac_clock_gate start_gate (
+    .clk         (clk),
+    .enable      (beat_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  ulmac_clock_gate prepare_gate (
+    .clk         (clk),
+    .enable      (prepare),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  ulmac_clock_gate data_write_gate (
+    .clk         (clk),
+    .enable      (wr_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_write_clk)
+  );
+
+  ulmac_clock_gate desc_write_gate (
+    .clk         (clk),
+    .enable      (dw_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (desc_write_clk)
+  );
+
   // PDU parameters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
+    channel <= head_lcid;
+    channel_select <= lcid_select;
+    offset <= sel_ptr[LANE_BITS-1:0];
+    last_word <= sel_size - 1'b1;
+    wrap_bank <= sel_base_bank;
+    wrap_row <= sel_base_row;
+    index <= sel_index;
+    base <= sel_base;
+    start_ptr <= sel_ptr;
+  end
+
+  logic word_clk;
+
+  ulmac_clock_gate word_gate (
+    .clk         (clk),
+    .enable      (beat_start | beat_store),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (beat_start) begin
-      channel <= head_lcid;
-      channel_select <= lcid_select;
-      offset <= sel_ptr[LANE_BITS-1:0];
       word <= sel_ptr[ADDR_BITS-1:LANE_BITS];
-      last_word <= sel_size - 1'b1;
       at_last <= sel_ptr[ADDR_BITS-1:LANE_BITS] == (sel_size - 1'b1);
       bank <= sel_bank;
       row <= sel_row;
-      wrap_bank <= sel_base_bank;
-      wrap_row <= sel_base_row;
-      index <= sel_index;
-      base <= sel_base;
-      start_ptr <= sel_ptr;
       beats <= '0;
       first_write <= 1'b1;
-    end else if (beat_store) begin
+    end else begin
       word <= step_word;
       at_last <= step_last;
       bank <= step_bank;
@@ -280,12 +330,10 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prepare) begin
-      desc_addr <= {base, 5'b00000} + start_ptr;
-      desc_bank <= location_bank;
-      desc_row <= location_row;
-    end
+  always_ff @(posedge prepare_clk) begin
+    desc_addr <= {base, 5'b00000} + start_ptr;
+    desc_bank <= location_bank;
+    desc_row <= location_row;
   end
 
   // Finish the PDU at its last beat
@@ -315,6 +363,15 @@ module ulmac_pdu_input
 
   assign finish_load = beat_store & head_last;
 
+  logic finish_clk;
+
+  ulmac_clock_gate finish_gate (
+    .clk         (clk),
+    .enable      (finish_load),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
@@ -327,15 +384,13 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish_load) begin
-      finish_channel <= channel;
-      finish_length <= last_length;
-      finish_words <= last_words;
-      finish_ptr <= {end_next_word ? step_word : word, end_sum[LANE_BITS-1:0]};
-      finish_bank <= end_next_word ? step_bank : bank;
-      finish_row <= end_next_word ? step_row : row;
-    end
+  always_ff @(posedge finish_clk) begin
+    finish_channel <= channel;
+    finish_length <= last_length;
+    finish_words <= last_words;
+    finish_ptr <= {end_next_word ? step_word : word, end_sum[LANE_BITS-1:0]};
+    finish_bank <= end_next_word ? step_bank : bank;
+    finish_row <= end_next_word ? step_row : row;
   end
 
   // Set the descriptor's top bit for even parity over the word
@@ -368,21 +423,22 @@ module ulmac_pdu_input
     end
   end
 
+  // Load the data field in every cycle, since the banks take it only with WR_FIRST and WR_MID
   always_ff @(posedge clk) begin
-    if (wr_next_valid) begin
-      bcast[BC_WR_BANK+:BANK_BITS] <= bank;
-      bcast[BC_WR_ROW+:ROW_BITS] <= row;
-      bcast[BC_WR_KIND+:2] <= write_kind;
-      bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
-    end
-    if (beat_store) begin
-      bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
-    end
-    if (dw_next_valid) begin
-      bcast[BC_DW_BANK+:BANK_BITS] <= desc_bank;
-      bcast[BC_DW_ROW+:ROW_BITS] <= desc_row;
-      bcast[BC_DW_DATA+:DESC_BITS] <= {^desc_fields, desc_fields};
-    end
+    bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
+  end
+
+  always_ff @(posedge data_write_clk) begin
+    bcast[BC_WR_BANK+:BANK_BITS] <= bank;
+    bcast[BC_WR_ROW+:ROW_BITS] <= row;
+    bcast[BC_WR_KIND+:2] <= write_kind;
+    bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
+  end
+
+  always_ff @(posedge desc_write_clk) begin
+    bcast[BC_DW_BANK+:BANK_BITS] <= desc_bank;
+    bcast[BC_DW_ROW+:ROW_BITS] <= desc_row;
+    bcast[BC_DW_DATA+:DESC_BITS] <= {^desc_fields, desc_fields};
   end
 
   // Commit to the ring state, with the channel also decoded so that the ring state's update starts from flops
@@ -398,15 +454,13 @@ module ulmac_pdu_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dw_next_valid) begin
-      commit_channel <= finish_channel;
-      commit_length <= finish_length;
-      commit_words <= finish_words;
-      commit_ptr <= finish_ptr;
-      commit_bank <= finish_bank;
-      commit_row <= finish_row;
-    end
+  always_ff @(posedge desc_write_clk) begin
+    commit_channel <= finish_channel;
+    commit_length <= finish_length;
+    commit_words <= finish_words;
+    commit_ptr <= finish_ptr;
+    commit_bank <= finish_bank;
+    commit_row <= finish_row;
   end
 
   // Hold a channel's next PDU until its commit shows in room

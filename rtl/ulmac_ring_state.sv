@@ -5,6 +5,7 @@ module ulmac_ring_state
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
   input  logic [NUM_CHANNELS-1:0]                                cfg_enable,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]           cfg_ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]           cfg_ring_size,
@@ -66,23 +67,78 @@ module ulmac_ring_state
 
   localparam int IndexBits = DESC_INDEX_BITS + 1;
   localparam int RoomWords = 65;
+  localparam int BacklogBits = ADDR_BITS;
+  localparam int MarginBits = BacklogBits + 2;
 
   // configuration copies, with cfg_enable registered in chan_discard
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_base;
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_size;
-  logic [NUM_CHANNELS-1:0][19:0]                thresh;
+  logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
+  logic [NUM_CHANNELS-1:0]                      thresh_high;
 
+  // Flag thresholds from 2^16 up, which no backlog reaches
   always_ff @(posedge clk) begin
     cfg_base <= cfg_ring_base;
     cfg_size <= cfg_ring_size;
-    thresh <= cfg_thresh;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      thresh[c] <= cfg_thresh[c][BacklogBits-1:0];
+      thresh_high[c] <= |cfg_thresh[c][19:BacklogBits];
+    end
+  end
+
+  // Locate the configured bases with one divider, as a write moves one base and a register reset moves all to zero
+  logic [NUM_CHANNELS-1:0]                      cfg_moved;
+  logic [NUM_CHANNELS-1:0]                      cfg_zero;
+  logic [NUM_CHANNELS-1:0]                      moved_pick;
+  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]       cfg_bank;
+  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]        cfg_row;
+  logic [NUM_CHANNELS-1:0]                      taken_over;
+  logic [WORD_INDEX_BITS-1:0]                   moved_base;
+  logic [BANK_BITS-1:0]                         moved_bank;
+  logic [ROW_BITS-1:0]                          moved_row;
+
+  always_comb begin
+    moved_base = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      cfg_zero[c] = cfg_base[c] == '0;
+      moved_pick[c] = cfg_moved[c] & ~cfg_zero[c];
+      moved_base = moved_base | ({WORD_INDEX_BITS{moved_pick[c]}} & cfg_base[c]);
+    end
+  end
+
+  ulmac_store_location base_location (
+    .number (moved_base),
+    .bank   (moved_bank),
+    .row    (moved_row)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      cfg_moved[c] <= cfg_ring_base[c] != cfg_base[c];
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_base
+    logic base_clk;
+
+    ulmac_clock_gate base_gate (
+      .clk         (clk),
+      .enable      (cfg_zero[c] | cfg_moved[c]),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      cfg_bank[c] <= {BANK_BITS{~cfg_zero[c]}} & moved_bank;
+      cfg_row[c] <= {ROW_BITS{~cfg_zero[c]}} & moved_row;
+    end
   end
 
   // per-channel state
   logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]       rel_ptr;
   logic [NUM_CHANNELS-1:0][IndexBits-1:0]       rel_index;
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] used_words;
-  logic [NUM_CHANNELS-1:0][19:0]                backlog;
+  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] free_words;
+  logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     backlog;
   logic [NUM_CHANNELS-1:0][1:0]                 discard_age;
   logic [NUM_CHANNELS-1:0][DESC_PER_CHANNEL-1:0] sent;
   logic [NUM_CHANNELS-1:0][NUM_PACKERS-1:0]     done_pending;
@@ -144,6 +200,10 @@ module ulmac_ring_state
     end
   end
 
+  // committing channel's next index
+  logic [IndexBits-1:0] commit_next;
+
+  assign commit_next = commit_wr + 1'b1;
   assign commit_discard = |(commit_hit & chan_discard);
   assign commit_window = commit_win[4:0] - commit_own[4:0];
   assign commit_window_full = commit_window == 5'(WINDOW_DEPTH);
@@ -261,47 +321,80 @@ module ulmac_ring_state
   end
 
   // Stage 1: find the released range of each leg and of a discard
-  logic [DESC_INDEX_BITS-1:0]                  range_low;
-  logic [DESC_PER_CHANNEL-1:0]                 from_low;
-  logic [NUM_PACKERS-1:0][DESC_PER_CHANNEL-1:0] leg_mask;
+  localparam int FlagGroups = DESC_PER_CHANNEL / 8;
+
   logic [NUM_PACKERS-1:0]                      leg_ready;
   logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] leg_distance;
-  logic [IndexBits-1:0]                        owned;
-  logic [DESC_PER_CHANNEL-1:0]                 owned_mask;
   logic                                        discard_ready;
   logic                                        pick_leg;
   logic                                        release_any;
 
+  // Check a range of sent flags by groups of eight, with the partial groups at its two ends
+  function automatic logic range_sent(
+    input logic [DESC_PER_CHANNEL-1:0] flags,
+    input logic [FlagGroups-1:0]       group_sent,
+    input logic [DESC_INDEX_BITS-1:0]  low,
+    input logic [DESC_INDEX_BITS-1:0]  last
+  );
+    logic [3:0]            low_group;
+    logic [3:0]            last_group;
+    logic [7:0]            low_flags;
+    logic [7:0]            last_flags;
+    logic [7:0]            low_mask;
+    logic [7:0]            last_mask;
+    logic [FlagGroups-1:0] between;
+    logic                  forward;
+    logic                  ends_sent;
+
+    low_group = low[DESC_INDEX_BITS-1:3];
+    last_group = last[DESC_INDEX_BITS-1:3];
+    low_flags = flags[8*low_group+:8];
+    last_flags = flags[8*last_group+:8];
+    forward = last >= low;
+    for (int j = 0; j < 8; j++) begin
+      low_mask[j] = 3'(j) >= low[2:0];
+      last_mask[j] = 3'(j) <= last[2:0];
+    end
+    for (int g = 0; g < FlagGroups; g++) begin
+      if (forward) begin
+        between[g] = (4'(g) > low_group) & (4'(g) < last_group);
+      end else begin
+        between[g] = (4'(g) > low_group) | (4'(g) < last_group);
+      end
+    end
+
+    // Both ends in one group cover the bits between them, or all but those between them after a wrap
+    if (low_group == last_group) begin
+      ends_sent = &(low_flags | ~(forward ? (low_mask & last_mask) : (low_mask | last_mask)));
+    end else begin
+      ends_sent = (&(low_flags | ~low_mask)) & (&(last_flags | ~last_mask));
+    end
+    return ends_sent & (&(group_sent | ~between));
+  endfunction
+
+  logic [DESC_INDEX_BITS-1:0]                  range_low;
+  logic [FlagGroups-1:0]                       group_sent;
+  logic [IndexBits-1:0]                        owned;
+  logic [DESC_INDEX_BITS-1:0]                  owned_last;
+
   assign range_low = snap_rel[DESC_INDEX_BITS-1:0];
   assign owned = snap_own - snap_rel;
+  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : snap_own[DESC_INDEX_BITS-1:0] - 1'b1;
 
   always_comb begin
-    for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-      from_low[k] = DESC_INDEX_BITS'(k) >= range_low;
+    for (int g = 0; g < FlagGroups; g++) begin
+      group_sent[g] = &snap_sent[8*g+:8];
     end
-
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-        if (snap_last[l] < range_low) begin
-          leg_mask[l][k] = from_low[k] | (DESC_INDEX_BITS'(k) <= snap_last[l]);
-        end else begin
-          leg_mask[l][k] = from_low[k] & (DESC_INDEX_BITS'(k) <= snap_last[l]);
-        end
-      end
-      leg_ready[l] = snap_pending[l] & (&(snap_sent | ~leg_mask[l]));
+      leg_ready[l] = snap_pending[l] & range_sent(snap_sent, group_sent, range_low, snap_last[l]);
+    end
+    discard_ready = snap_discard & ((owned == '0) | range_sent(snap_sent, group_sent, range_low, owned_last));
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_PACKERS; l++) begin
       leg_distance[l] = snap_last[l] - range_low;
     end
-
-    for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
-      if (owned[DESC_INDEX_BITS]) begin
-        owned_mask[k] = 1'b1;
-      end else if (snap_own[DESC_INDEX_BITS-1:0] >= range_low) begin
-        owned_mask[k] = from_low[k] & (DESC_INDEX_BITS'(k) < snap_own[DESC_INDEX_BITS-1:0]);
-      end else begin
-        owned_mask[k] = from_low[k] | (DESC_INDEX_BITS'(k) < snap_own[DESC_INDEX_BITS-1:0]);
-      end
-    end
-    discard_ready = snap_discard & (&(snap_sent | ~owned_mask));
   end
 
   // Form both candidate indices beside the choice
@@ -384,6 +477,118 @@ module ulmac_ring_state
     apply_last <= range_last;
   end
 
+  // Sum four terms in carry-save form, plus two for the terms given inverted
+  function automatic logic [MarginBits-1:0] sum_four(
+    input logic [MarginBits-1:0] a,
+    input logic [MarginBits-1:0] b,
+    input logic [MarginBits-1:0] c,
+    input logic [MarginBits-1:0] d
+  );
+    logic [MarginBits-1:0] partial_sum;
+    logic [MarginBits-1:0] partial_carry;
+    logic [MarginBits-1:0] sum;
+    logic [MarginBits-1:0] carry;
+
+    partial_sum = a ^ b ^ c;
+    partial_carry = {(a[MarginBits-2:0] & b[MarginBits-2:0]) | (a[MarginBits-2:0] & c[MarginBits-2:0]) |
+                     (b[MarginBits-2:0] & c[MarginBits-2:0]), 1'b1};
+    sum = partial_sum ^ partial_carry ^ d;
+    carry = {(partial_sum[MarginBits-2:0] & partial_carry[MarginBits-2:0]) |
+             (partial_sum[MarginBits-2:0] & d[MarginBits-2:0]) |
+             (partial_carry[MarginBits-2:0] & d[MarginBits-2:0]), 1'b1};
+    return sum + carry;
+  endfunction
+
+  // Update the backlog in three shared units, for the channel of each held take and for a commit to a third channel
+  logic [NUM_CHANNELS-1:0] second_hit;
+  logic [NUM_CHANNELS-1:0] commit_alone;
+  logic [BacklogBits-1:0]  first_old;
+  logic [BacklogBits-1:0]  first_limit;
+  logic                    first_high;
+  logic [BacklogBits-1:0]  second_old;
+  logic [BacklogBits-1:0]  second_limit;
+  logic                    second_high;
+  logic [BacklogBits-1:0]  alone_old;
+  logic                    first_both;
+  logic                    first_commit;
+  logic                    second_commit;
+
+  assign second_hit = taken_hit[1] & ~taken_hit[0];
+  assign commit_alone = commit_hit & ~taken_hit[0] & ~taken_hit[1];
+  assign first_both = |(taken_hit[0] & taken_hit[1]);
+  assign first_commit = |(taken_hit[0] & commit_hit);
+  assign second_commit = |(second_hit & commit_hit);
+
+  always_comb begin
+    first_old = '0;
+    first_limit = '0;
+    first_high = 1'b0;
+    second_old = '0;
+    second_limit = '0;
+    second_high = 1'b0;
+    alone_old = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      first_old = first_old | ({BacklogBits{taken_hit[0][c]}} & backlog[c]);
+      first_limit = first_limit | ({BacklogBits{taken_hit[0][c]}} & thresh[c]);
+      first_high = first_high | (taken_hit[0][c] & thresh_high[c]);
+      second_old = second_old | ({BacklogBits{second_hit[c]}} & backlog[c]);
+      second_limit = second_limit | ({BacklogBits{second_hit[c]}} & thresh[c]);
+      second_high = second_high | (second_hit[c] & thresh_high[c]);
+      alone_old = alone_old | ({BacklogBits{commit_alone[c]}} & backlog[c]);
+    end
+  end
+
+  logic [MarginBits-1:0]  first_take;
+  logic [MarginBits-1:0]  first_other;
+  logic [MarginBits-1:0]  second_take;
+  logic [MarginBits-1:0]  first_length;
+  logic [MarginBits-1:0]  second_length;
+  logic [BacklogBits-1:0] first_backlog;
+  logic [BacklogBits-1:0] second_backlog;
+  logic [BacklogBits-1:0] alone_backlog;
+  logic [MarginBits-1:0]  first_margin;
+  logic [MarginBits-1:0]  second_margin;
+  logic                   first_over;
+  logic                   second_over;
+
+  assign first_take = ~MarginBits'(taken_bytes[0]);
+  assign first_other = ~MarginBits'({12{first_both}} & taken_bytes[1]);
+  assign second_take = ~MarginBits'(taken_bytes[1]);
+  assign first_length = MarginBits'({LEN_BITS{first_commit}} & commit_length);
+  assign second_length = MarginBits'({LEN_BITS{second_commit}} & commit_length);
+
+  assign first_backlog = BacklogBits'(sum_four(MarginBits'(first_old), first_length, first_take, first_other));
+  assign second_backlog = BacklogBits'(sum_four(MarginBits'(second_old), second_length, second_take, '1));
+  assign alone_backlog = alone_old + BacklogBits'(commit_length);
+
+  // Compare the backlog less the held takes with the threshold by the sign of their difference
+  assign first_margin = sum_four(MarginBits'(first_old), first_take, first_other, ~MarginBits'(first_limit));
+  assign second_margin = sum_four(MarginBits'(second_old), second_take, ~MarginBits'(second_limit), '1);
+  assign first_over = ~first_high & ~first_margin[MarginBits-1];
+  assign second_over = ~second_high & ~second_margin[MarginBits-1];
+
+  // Update the free words in two shared adders, for the committing channel and for the released one
+  logic [WORD_INDEX_BITS-1:0] commit_old_free;
+  logic [WORD_INDEX_BITS-1:0] release_old_free;
+  logic                       release_same;
+  logic [WORD_INDEX_BITS-1:0] commit_free;
+  logic [WORD_INDEX_BITS-1:0] release_free;
+
+  always_comb begin
+    commit_old_free = '0;
+    release_old_free = '0;
+    release_same = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      commit_old_free = commit_old_free | ({WORD_INDEX_BITS{commit_hit[c]}} & free_words[c]);
+      release_old_free = release_old_free | ({WORD_INDEX_BITS{apply_channel == CHAN_BITS'(c)}} & free_words[c]);
+      release_same = release_same | (commit_hit[c] & (apply_channel == CHAN_BITS'(c)));
+    end
+  end
+
+  assign commit_free = commit_old_free - WORD_INDEX_BITS'(commit_words) +
+                       ({WORD_INDEX_BITS{apply_valid & ~apply_zero & release_same}} & apply_words);
+  assign release_free = release_old_free + apply_words;
+
   // Stage 3 is applied in each channel below
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
@@ -399,12 +604,11 @@ module ulmac_ring_state
     logic [IndexBits-1:0]        take_step;
     logic [IndexBits-1:0]        win_next;
     logic [IndexBits-1:0]        stored;
-    logic [WORD_INDEX_BITS-1:0]  free_words;
     logic                        room_now;
-    logic [BANK_BITS-1:0]        location_bank;
-    logic [ROW_BITS-1:0]         location_row;
+    logic                        over_thresh;
 
-    assign empty = wr_index[c] == rel_index[c];
+    assign stored = wr_index[c] - rel_index[c];
+    assign empty = stored == '0;
     assign zero = chan_discard[c] & ~writing[c] & ((empty & ~claimed[c]) | (apply_valid & apply_zero & (apply_channel == CHAN_BITS'(c))));
     assign takeover = empty & (wr_ptr[c] == '0) & ~writing[c];
     assign accept = commit_hit[c] & ~chan_discard[c];
@@ -434,20 +638,44 @@ module ulmac_ring_state
       end
     end
 
-    // ring placement
-    ulmac_store_location base_location (
-      .number (ring_base[c]),
-      .bank   (location_bank),
-      .row    (location_row)
+    // Gate the ring, its base location and the word of wr_ptr
+    logic ring_clk;
+    logic location_clk;
+    logic write_clk;
+
+    ulmac_clock_gate ring_gate (
+      .clk         (clk),
+      .enable      (takeover),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    ulmac_clock_gate location_gate (
+      .clk         (clk),
+      .enable      (taken_over[c]),
+      .test_enable (scan_en),
+      .gated_clk   (location_clk)
+    );
+
+    ulmac_clock_gate write_gate (
+      .clk         (clk),
+      .enable      (accept | takeover | zero),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
     );
 
     always_ff @(posedge clk) begin
-      base_bank[c] <= location_bank;
-      base_row[c] <= location_row;
-      if (takeover) begin
-        ring_base[c] <= cfg_base[c];
-        ring_size[c] <= cfg_size[c];
-      end
+      taken_over[c] <= takeover;
+    end
+
+    always_ff @(posedge ring_clk) begin
+      ring_base[c] <= cfg_base[c];
+      ring_size[c] <= cfg_size[c];
+    end
+
+    always_ff @(posedge location_clk) begin
+      base_bank[c] <= cfg_bank[c];
+      base_row[c] <= cfg_row[c];
     end
 
     // pointers and indices
@@ -455,8 +683,6 @@ module ulmac_ring_state
       if (!rst_n | zero) begin
         wr_ptr[c] <= '0;
         rel_ptr[c] <= '0;
-        win_ptr[c] <= '0;
-        used_words[c] <= '0;
         wr_index[c] <= '0;
         rel_index[c] <= '0;
         own_index[c] <= '0;
@@ -470,82 +696,85 @@ module ulmac_ring_state
           rel_ptr[c] <= apply_ptr;
           rel_index[c] <= apply_rel;
         end
-        // Keep the pointer of a direct append that the leaving engine has not seen yet
-        if (direct_hit) begin
-          win_ptr[c] <= commit_ptr;
-        end else if (leave_hit & ~direct_before) begin
-          win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
+        if (accept) begin
+          wr_index[c] <= commit_next;
         end
-        used_words[c] <= used_words[c] + ({WORD_INDEX_BITS{accept}} & WORD_INDEX_BITS'(commit_words)) -
-                         ({WORD_INDEX_BITS{release_hit}} & apply_words);
-        wr_index[c] <= wr_index[c] + IndexBits'(accept);
         own_index[c] <= own_index[c] + take_step;
         win_index[c] <= win_next;
         fetch_index[c] <= leave_hit ? win_next : fetch_index[c] + request_step + IndexBits'(direct_hit);
       end
     end
 
-    // word of wr_ptr
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        wr_bank[c] <= commit_bank;
-        wr_row[c] <= commit_row;
-      end else if (takeover | zero) begin
-        wr_bank[c] <= base_bank[c];
-        wr_row[c] <= base_row[c];
+    // Keep the pointer of a direct append that the leaving engine has not seen yet
+    logic window_clk;
+
+    ulmac_clock_gate window_gate (
+      .clk         (clk),
+      .enable      (~rst_n | zero | direct_hit | (leave_hit & ~direct_before)),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (!rst_n | zero) begin
+        win_ptr[c] <= '0;
+      end else if (direct_hit) begin
+        win_ptr[c] <= commit_ptr;
+      end else begin
+        win_ptr[c] <= engine_leave_ptr[engine_leave[1] & engine_claim[1][c]];
       end
     end
 
-    // Sum the backlog's four terms in carry-save form so that only one carry chain remains
-    logic [19:0] commit_term;
-    logic [19:0] take_term_0;
-    logic [19:0] take_term_1;
-    logic [19:0] partial_sum;
-    logic [19:0] partial_carry;
-    logic [19:0] backlog_sum;
-    logic [19:0] backlog_carry;
+    // Free words start from the ring size, as an empty ring with a zero pointer holds no words
+    logic free_clk;
 
-    assign commit_term = {20{accept}} & 20'(commit_length);
-    assign take_term_0 = ~({20{taken_hit[0][c]}} & 20'(taken_bytes[0]));
-    assign take_term_1 = ~({20{taken_hit[1][c]}} & 20'(taken_bytes[1]));
-    assign partial_sum = backlog[c] ^ commit_term ^ take_term_0;
-    assign partial_carry = {(backlog[c][18:0] & commit_term[18:0]) | (backlog[c][18:0] & take_term_0[18:0]) |
-                            (commit_term[18:0] & take_term_0[18:0]), 1'b1};
-    assign backlog_sum = partial_sum ^ partial_carry ^ take_term_1;
-    assign backlog_carry = {(partial_sum[18:0] & partial_carry[18:0]) | (partial_sum[18:0] & take_term_1[18:0]) |
-                            (partial_carry[18:0] & take_term_1[18:0]), 1'b1};
+    ulmac_clock_gate free_gate (
+      .clk         (clk),
+      .enable      (~rst_n | zero | takeover | accept | release_hit),
+      .test_enable (scan_en),
+      .gated_clk   (free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      if (!rst_n | zero | takeover) begin
+        free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
+      end else if (accept) begin
+        free_words[c] <= commit_free;
+      end else begin
+        free_words[c] <= release_free;
+      end
+    end
+
+    // word of wr_ptr
+    always_ff @(posedge write_clk) begin
+      wr_bank[c] <= accept ? commit_bank : base_bank[c];
+      wr_row[c] <= accept ? commit_row : base_row[c];
+    end
 
     // backlog of unowned bytes
-    always_ff @(posedge clk) begin
+    logic backlog_clk;
+
+    ulmac_clock_gate backlog_gate (
+      .clk         (clk),
+      .enable      (~rst_n | chan_discard[c] | taken_hit[0][c] | second_hit[c] | commit_alone[c]),
+      .test_enable (scan_en),
+      .gated_clk   (backlog_clk)
+    );
+
+    always_ff @(posedge backlog_clk) begin
       if (!rst_n | chan_discard[c]) begin
         backlog[c] <= '0;
+      end else if (taken_hit[0][c]) begin
+        backlog[c] <= first_backlog;
+      end else if (second_hit[c]) begin
+        backlog[c] <= second_backlog;
       end else begin
-        backlog[c] <= backlog_sum + backlog_carry;
+        backlog[c] <= alone_backlog;
       end
     end
 
-    // Compare the backlog less the held takes with the threshold by the sign of their difference
-    logic [21:0] split_backlog;
-    logic [21:0] split_term_0;
-    logic [21:0] split_term_1;
-    logic [21:0] split_limit;
-    logic [21:0] split_partial_sum;
-    logic [21:0] split_partial_carry;
-    logic [21:0] split_sum;
-    logic [21:0] split_carry;
-    logic [21:0] split_margin;
-
-    assign split_backlog = 22'(backlog[c]);
-    assign split_term_0 = ~22'({12{taken_hit[0][c]}} & taken_bytes[0]);
-    assign split_term_1 = ~22'({12{taken_hit[1][c]}} & taken_bytes[1]);
-    assign split_limit = ~22'(thresh[c]);
-    assign split_partial_sum = split_backlog ^ split_term_0 ^ split_term_1;
-    assign split_partial_carry = {(split_backlog[20:0] & split_term_0[20:0]) | (split_backlog[20:0] & split_term_1[20:0]) |
-                                  (split_term_0[20:0] & split_term_1[20:0]), 1'b1};
-    assign split_sum = split_partial_sum ^ split_partial_carry ^ split_limit;
-    assign split_carry = {(split_partial_sum[20:0] & split_partial_carry[20:0]) | (split_partial_sum[20:0] & split_limit[20:0]) |
-                          (split_partial_carry[20:0] & split_limit[20:0]), 1'b1};
-    assign split_margin = split_sum + split_carry;
+    assign over_thresh = taken_hit[0][c] ? first_over :
+                         second_hit[c] ? second_over : ~thresh_high[c] & (backlog[c] > thresh[c]);
 
     // sent flags
     always_ff @(posedge clk) begin
@@ -570,18 +799,24 @@ module ulmac_ring_state
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (done_hit[l][c]) begin
-          done_last[c][l] <= done_index[l];
-          done_end[c][l] <= done_end_ptr[l];
-        end
+      // Load the last done behind a clock gate, since every channel takes the same fields
+      logic done_clk;
+
+      ulmac_clock_gate done_gate (
+        .clk         (clk),
+        .enable      (done_hit[l][c]),
+        .test_enable (scan_en),
+        .gated_clk   (done_clk)
+      );
+
+      always_ff @(posedge done_clk) begin
+        done_last[c][l] <= done_index[l];
+        done_end[c][l] <= done_end_ptr[l];
       end
     end
 
     // status
-    assign stored = wr_index[c] - rel_index[c];
-    assign free_words = ring_size[c] - used_words[c];
-    assign room_now = ~chan_discard[c] & (free_words >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
+    assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -595,17 +830,19 @@ module ulmac_ring_state
         st_free_words[c] <= '0;
       end else begin
         room[c] <= room_now;
-        split_active[c] <= ~room_now | ~split_margin[21];
+        split_active[c] <= ~room_now | over_thresh;
         chan_waiting[c] <= ~chan_discard[c] & (wr_index[c] != win_index[c]);
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];
         starved[c] <= ~chan_discard[c] & (win_index[c] == own_index[c]) & (wr_index[c] != win_index[c]);
         st_stored[c] <= stored;
-        st_free_words[c] <= free_words;
+        st_free_words[c] <= free_words[c];
       end
     end
   end
 
-  assign st_backlog = backlog;
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_backlog
+    assign st_backlog[c] = 20'(backlog[c]);
+  end
 
 endmodule

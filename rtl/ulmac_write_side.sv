@@ -5,6 +5,7 @@ module ulmac_write_side
 (
   input  logic                                                clk_core,
   input  logic                                                rst_n,
+  input  logic                                                scan_en,
   input  logic                                                pdcp_valid,
   input  logic [WORD_BITS-1:0]                                pdcp_data,
   input  logic                                                pdcp_first,
@@ -118,6 +119,7 @@ module ulmac_write_side
   ulmac_pdu_input pdu_input (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .pdcp_valid     (pdcp_valid),
     .pdcp_ready     (pdcp_ready),
     .pdcp_data      (pdcp_data),
@@ -157,6 +159,7 @@ module ulmac_write_side
   ulmac_ring_state ring_state (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_ring_base      (cfg_ring_base),
     .cfg_ring_size      (cfg_ring_size),
@@ -223,6 +226,7 @@ module ulmac_write_side
     ) engine (
       .clk                (clk_core),
       .rst_n              (rst_n),
+      .scan_en            (scan_en),
       .drain_valid        (drain_valid[e]),
       .drain_channel      (drain_channel[e]),
       .other_claim        (engine_claim[1-e]),

@@ -33,6 +33,7 @@ Cycle model
 - the ring state's direct appends, take events, done events and the release scan of one channel per cycle
 - both prefetch engines, with ``PREFETCH_DEPTH`` entries per bank, two requests and two pops a cycle, the pop from the second cycle after the request, and the window room check
 - both planners, with the choice and allocation stages, one or two SDUs a cycle, the bucket rule and the cancelled choice, and the ownership rule for two legs on one channel
+- the SDU lists of 16 entries for NR and 30 for LTE, each word planner's queue of four SDU and end entries, and the LTE header built from the entries as the planner writes them
 - the word planners, with steps of at most two SDU pieces and three bank slots, two rotations per slot and the held word in each bank
 - the bank arbiter, which issues the write first and then the older block's step, so a collision costs the later step one cycle
 - the NR output, and the LTE data stream, header, output aligner and port region
@@ -43,7 +44,6 @@ Where the pages leave a size or an order open, the model assumes the values belo
 ===============================================  ===============================================================
 Open point                                       Model
 ===============================================  ===============================================================
-NR SDU list size                                 48 entries, as for LTE
 buffer between the LTE packer and its aligner    10 words, counted from the issue of the step that completes them
 output ports                                     ``*_tb_ready`` always high
 a new PDU of the channel just written            starts without a bubble, as if the input bypassed its own commit
@@ -64,7 +64,7 @@ Run the figures and the self-test from the repository's top directory:
    python3 model/run_figures.py
    python3 tests/test_model.py
 
-The figures take about 10 seconds on two processes, and each prints as a ``FIGURE name value`` line. The self-test checks the MAC builders and parsers against blocks typed from the format rules, the functional reference's ownership, room and drop rules, and one cycle-model run, and it prints ``PASS`` or ``FAIL`` for each check.
+The figures take about 10 seconds on two processes, and each prints as a ``FIGURE name value`` line. The self-test checks the MAC builders and parsers against blocks typed from the format rules, the functional reference's ownership, room and drop rules, and two cycle-model runs. The second sends an LTE block of a 2047-byte SDU and 31 one-byte SDUs, which must finish with the 30-entry LTE list and never finish with 28 entries. The self-test prints ``PASS`` or ``FAIL`` for each check.
 
 Workloads
 ---------
@@ -89,12 +89,12 @@ LTE latency, 16 SDUs                             16          at most 14  ``laten
 words per 1000 cycles, 12 rings, 1000 cycles     1295        1950        ``words_per_kcycle_12ch_1000``
 words per 1000 cycles, 12 rings, 500 cycles      1890        1950        ``words_per_kcycle_12ch_500``
 the same for seeds 1 to 5                        1814-1890   1950        ``words_per_kcycle_12ch_500_seeds1to5``
-words per 1000 cycles, 4 rings, 1000 cycles      1669        1950        ``words_per_kcycle_4ch_1000``
-words per 1000 cycles, 4 rings, 500 cycles       1936        1950        ``words_per_kcycle_4ch_500``
+words per 1000 cycles, 4 rings, 1000 cycles      1750        1950        ``words_per_kcycle_4ch_1000``
+words per 1000 cycles, 4 rings, 500 cycles       1920        1950        ``words_per_kcycle_4ch_500``
 shortest streaming PDU, NR alone                 26 bytes    64 bytes    ``stream_min_bytes_nr_depth*``
 shortest streaming PDU, LTE alone                28 bytes    64 bytes    ``stream_min_bytes_lte_depth*``
 shortest streaming PDU, both legs, split bearer  none        64 bytes    ``stream_min_bytes_split_depth*``
-worst leg rate, split bearer, 64 to 1500 bytes   0.864                   ``stream_split_worst_rate_64up_depth*``
+worst leg rate, split bearer, 64 to 1500 bytes   0.933                   ``stream_split_worst_rate_64up_depth*``
 input rate, 100-byte and 1500-byte PDUs          17.3, 30.3              ``input_bytes_per_cycle_*`` (bytes per cycle)
 blocks with wrong bytes, PDUs that trickle in    98 of 100   0           ``trickle_bad_blocks_as_planned``
 the same, held word forgotten on a write         0 of 100    0           ``trickle_bad_blocks_forget_word``, ``_bank``
@@ -108,9 +108,9 @@ Figures that miss the plan
 
 **LTE latency.** The LTE leg takes 15 cycles to its first word with few SDUs and 16 with 16 SDUs, against the 14 that the interface page promises. The shared logic page itself adds three cycles to the NR leg's 12 (the grant's hop, the output's hop and the header), which gives 15. With 16 SDUs the planner needs eight allocation cycles at two SDUs a cycle, so the end entry, and with it the header, is ready one cycle after the first data word.
 
-**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 3.6% of their cycles, mostly to bank collisions with the input's writes and with the other leg (about one per segment start, as planned), and 1 to 2% of their words are padding at the ends of blocks. Over the first 500 cycles that gives 1890, or 1936 with 4 rings and larger blocks of data.
+**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 3.6% of their cycles, mostly to bank collisions with the input's writes and with the other leg (about one per segment start, as planned), and 1 to 2% of their words are padding at the ends of blocks. Over the first 500 cycles that gives 1890, or 1920 with 4 rings and larger blocks of data.
 
-**Split bearer streaming.** With both legs on one split bearer, neither leg streams at one word per cycle at every length, at any depth. The legs take alternate PDUs when they allocate in the same cycle, so consecutive SDUs of one leg are not adjacent in the ring. A word that holds the end of one SDU and the start of the next then often needs four bank slots and takes two steps, and the two legs' reads collide in nearby banks. The loss depends on how the lengths fall on word boundaries. It is nil at 64, 96 and 512 bytes and 14% at 160 bytes. Below 32 bytes the one-PDU-per-leg rule for a shared channel limits each leg further.
+**Split bearer streaming.** With both legs on one split bearer, neither leg streams at one word per cycle at every length, at any depth. The legs take alternate PDUs when they allocate in the same cycle, so consecutive SDUs of one leg are not adjacent in the ring. A word that holds the end of one SDU and the start of the next then often needs four bank slots and takes two steps, and the two legs' reads collide in nearby banks. The loss depends on how the lengths fall on word boundaries. It is nil at 64, 96 and 512 bytes and 7% at 160 bytes. Below 32 bytes the one-PDU-per-leg rule for a shared channel limits each leg further.
 
 **Single-leg streaming.** One leg alone streams down to 26 bytes (NR) and 28 bytes (LTE), which is better than the 64 bytes expected at depth 8. Below that, a word with three SDU pieces takes two steps. The depth does not matter, because six banks with one entry each already cover two pops a cycle at a two-cycle latency, and the window's room and the limit of two pops a cycle bind first.
 

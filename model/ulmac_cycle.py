@@ -26,7 +26,8 @@ POP_LAND = 4
 
 # queues
 GRANT_QUEUE = 3
-LIST_ENTRIES = 48
+LIST_ENTRIES = {NR: 16, LTE: 30}
+ITEM_QUEUE = 4
 LTE_DATA_WORDS = 10
 
 # step limits
@@ -220,6 +221,7 @@ class Packer:
         self.offset = 0
         self.pos = 0
         self.end_seen = False
+        self.items = 0
         self.held = [None] * NUM_BANKS
         self.step = None
         self.word = None
@@ -531,10 +533,15 @@ class CycleModel:
         for planner in self.planners:
             packer = self.packers[planner.leg]
             for _ in range(2):
-                if not planner.writes or len(packer.entries) >= LIST_ENTRIES:
+                if not planner.writes or len(packer.entries) >= LIST_ENTRIES[planner.leg]:
                     break
                 kind, item = planner.writes.popleft()
                 packer.entries.append((self.t + 1, kind, item))
+
+                # The LTE header builder reads the entries at the list's write ports
+                if planner.leg == LTE and kind == "end":
+                    item.header = lte_header([(sdu.lcid, sdu.length) for sdu in item.sdus], item.tb_bytes)
+                    self.lte_aligner.append((self.t + 2, item))
 
     # prefetch engines
 
@@ -616,20 +623,21 @@ class CycleModel:
                 packer.pos = 0
                 packer.end_seen = False
                 packer.word = None
+            elif packer.items == ITEM_QUEUE:
+                return
             elif kind == "sdu":
+                packer.items += 1
                 if packer.leg == NR:
                     packer.segments.append(("gen", 0, nr_subheader(item.lcid, item.length)))
                 packer.segments.append(("sdu", item.length, item))
             else:
                 block = item
+                packer.items += 1
                 if block is packer.block:
                     packer.end_seen = True
                 if packer.leg == NR and block is packer.block and block.used < block.tb_bytes:
                     padding = bytes([NR_PADDING_LCID]) + bytes(block.tb_bytes - block.used - 1)
                     packer.segments.append(("gen", 0, padding))
-                if packer.leg == LTE:
-                    block.header = lte_header([(sdu.lcid, sdu.length) for sdu in block.sdus], block.tb_bytes)
-                    self.lte_aligner.append((self.t + 1, block))
             packer.entries.popleft()
 
     def _plan_step(self, packer):
@@ -639,6 +647,7 @@ class CycleModel:
         limit = packer.limit()
         if limit is not None and packer.pos >= limit:
             packer.block = None
+            packer.items = 0
             packer.finished += 1
             self._absorb(packer)
             if packer.block is None:
@@ -687,6 +696,7 @@ class CycleModel:
             pieces.add(sdu)
             if packer.offset + count == length:
                 step.done.append(sdu)
+                packer.items -= 1
             self._advance(packer, count, length)
 
         step.completes = packer.pos == word_end and limit is not None or packer.pos == WORD_BYTES * (word + 1)
@@ -694,6 +704,7 @@ class CycleModel:
             return
         if packer.pos == word_end and limit is not None and packer.pos == limit:
             packer.block = None
+            packer.items = 0
             step.finishes = True
         packer.step = step
 

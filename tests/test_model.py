@@ -6,6 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
+import ulmac_cycle
 from ulmac_cycle import CycleModel
 from ulmac_mac import (build_lte_block, build_nr_block, lte_fits, parse_lte_block,
                        parse_nr_block)
@@ -141,6 +142,29 @@ def test_cycle_model_latency_and_bytes():
     assert model.bad_blocks == 0
     assert [len(model.blocks_done[leg]) for leg in (NR, LTE)] == [1, 1]
     assert model.first_word[NR][0][1] == 12
+
+
+# A 2047-byte SDU stops the LTE data at the buffer, so the header needs all 29 entries behind
+# the word planner's queue in the list: 30 entries finish the block and 28 never do.
+def test_cycle_model_lte_list_depth():
+    depth = ulmac_cycle.LIST_ENTRIES[LTE]
+    finished = {}
+    try:
+        for entries in (28, 30):
+            ulmac_cycle.LIST_ENTRIES[LTE] = entries
+            configs = [ChannelConfig(enable=True, lte_allowed=True, lte_lcid=1, ring_base=0, ring_size=512)]
+            model = CycleModel(configs + [ChannelConfig() for _ in range(11)])
+            assert model.preload(0, bytes(k & 0xFF for k in range(2047)))
+            for k in range(31):
+                assert model.preload(0, bytes([k]))
+            pending = [10000]
+            model.grant_source[LTE] = lambda m: pending.pop() if pending else None
+            model.run(2000)
+            assert model.bad_blocks == 0
+            finished[entries] = [len(block.sdus) for block in model.blocks_done[LTE]]
+    finally:
+        ulmac_cycle.LIST_ENTRIES[LTE] = depth
+    assert finished == {28: [], 30: [32]}, finished
 
 
 def main():

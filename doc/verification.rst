@@ -10,7 +10,7 @@ Each run is one entry of the bench's plusargs in the design description, and sig
 
    signoff run signoff/ulmac.toml --only design,bench
 
-A run prints its progress with the cycle count in brackets, and an ``ERROR`` line for each failed check. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going after 400,000 cycles. The bench reads no file and writes none.
+A run prints its progress with the cycle count in brackets, and an ``ERROR`` line for each failed check. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going after 400,000 cycles. Another ends a run in which a leg holds an accepted grant whose block has not finished and its output has offered no word for 4,000 cycles, which is how a deadlock shows. In the passing runs such a wait lasts at most 30 cycles. Both print ``BENCH FAIL`` with the grants still queued and, for each open block, its size, the cycle of its grant and the words already out. A run whose blocks are not out within the time its step allows ends in the same way, since later checks read the finished blocks. The bench reads no file and writes none.
 
 ================================  ===================================================================
 File                              Contents
@@ -95,8 +95,8 @@ The numbers in the last column are the findings of the design review.
      - Each SDU carries its own PDU's bytes.
      - S1
    * - ``lte_many``
-     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready.
-     - 32 SDUs and then padding, no deadlock, exact blocks.
+     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles.
+     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks.
      - S2
    * - ``room``
      - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move. The source offers only channels with room.

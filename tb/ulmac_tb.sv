@@ -11,6 +11,7 @@ module ulmac_tb;
   localparam int WINDOW_CYCLES = 500;
   localparam int LATENCY_LIMIT = 14;
   localparam int GRANTS_HELD = 4;
+  localparam int STALL_CYCLES = 4000;
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
   localparam int STOPPED = 2;
@@ -464,6 +465,38 @@ module ulmac_tb;
     end
   endfunction
 
+  // Blocks granted and not yet out, and grants still at the ports
+  function automatic string open_blocks();
+    string text = $sformatf("%0d NR and %0d LTE grants queued", nr_grants.pending() + int'(nr_grant_valid),
+                            lte_grants.pending() + int'(lte_grant_valid));
+    for (int leg = 0; leg < 2; leg++) begin
+      if (expected[leg].size() == 0) text = {text, $sformatf(", no %s block open", leg_name(leg))};
+      foreach (expected[leg][i]) begin
+        ulmac_block block = expected[leg][i];
+        text = {text, $sformatf(", %s block of %0d bytes granted at cycle %0d with %0d of %0d words out",
+                                leg_name(leg), block.size, block.grant_cycle, block.words, block.expected_words)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Stop a run in which a leg holds an open block and offers no word for STALL_CYCLES cycles
+  int idle_cycles[2];
+
+  always @(posedge clk_core) begin
+    for (int leg = 0; leg < 2; leg++) begin
+      logic valid;
+      valid = leg == NR ? nr_tb_valid : lte_tb_valid;
+      if (!checking || !rst_core_n || expected[leg].size() == 0 || valid) idle_cycles[leg] = 0;
+      else idle_cycles[leg]++;
+      if (idle_cycles[leg] == STALL_CYCLES) begin
+        fail($sformatf("watchdog: %s output offered no word for %0d cycles: %s", leg_name(leg), STALL_CYCLES,
+                       open_blocks()));
+        finish_run();
+      end
+    end
+  end
+
   // Ready and valid outputs stay low while the core is in reset
   function automatic void check_core_reset_outputs();
     if ((core_low_edges >= 4 || (core_high_edges > 0 && core_high_edges <= 2 && core_last_low_run >= 3))
@@ -662,15 +695,15 @@ module ulmac_tb;
     pdcp.send_request(lcid, length, aborted);
   endtask
 
+  // End the run when the blocks are not out in time, since later checks read the finished blocks
   task automatic wait_blocks(int timeout = 30000);
     longint start = now;
     while (nr_grants.pending() > 0 || lte_grants.pending() > 0 || nr_grant_valid || lte_grant_valid
            || expected[NR].size() > 0 || expected[LTE].size() > 0) begin
       tick();
       if (now - start > timeout) begin
-        fail($sformatf("blocks not finished after %0d cycles: %0d NR and %0d LTE grants queued, %0d NR and %0d LTE blocks open",
-                       timeout, nr_grants.pending(), lte_grants.pending(), expected[NR].size(), expected[LTE].size()));
-        return;
+        fail($sformatf("blocks not finished after %0d cycles: %s", timeout, open_blocks()));
+        finish_run();
       end
     end
   endtask
@@ -1013,7 +1046,7 @@ module ulmac_tb;
     fork
       begin
         #(period_ns * watchdog_cycles);
-        fail($sformatf("watchdog: %s still running after %0d cycles", test, watchdog_cycles));
+        fail($sformatf("watchdog: %s still running after %0d cycles: %s", test, watchdog_cycles, open_blocks()));
         finish_run();
       end
     join_none

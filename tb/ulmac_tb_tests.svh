@@ -375,6 +375,18 @@
   // ---------------------------------------------------------------------------
   // LTE blocks with many SDUs
 
+  // The last LTE blocks each hold 32 SDUs, the first of the given length
+  task automatic check_full_lte_blocks(int blocks, int first_length);
+    for (int k = finished[LTE].size() - blocks; k < finished[LTE].size(); k++) begin
+      ulmac_block block = finished[LTE][k];
+      int length = -1;
+      if (block.claims.size() > 0) length = sb.pdus[block.claims[0].channel].items[block.claims[0].index].length;
+      if (block.claims.size() != LTE_MAX_SDUS || length != first_length)
+        fail($sformatf("LTE block of %0d bytes holds %0d SDUs, the first of %0d bytes; expected %0d, the first of %0d",
+                       block.size, block.claims.size(), length, LTE_MAX_SDUS, first_length));
+    end
+  endtask
+
   task automatic test_lte_many();
     reg_write(REG_LCP_TICK, 1);
     configure_channel(0, NR_ONLY, 0, 512);
@@ -426,6 +438,53 @@
     grant(LTE, 16000);
     grant(LTE, 16000);
     wait_blocks();
+
+    // An SDU longer than the LTE data buffer ahead of 31 one-byte SDUs leaves 29 entries in the
+    // LTE list while the data waits for the header, so a shallower list deadlocks here.
+    $display("[%0d] lte_many: LTE block of a 2047-byte SDU and 31 one-byte SDUs", now);
+    send(6, 2047);
+    for (int i = 0; i < 31; i++) send(6, 1);
+    tick(30);
+    grant(LTE, 10000);
+    wait_blocks();
+    check_full_lte_blocks(1, 2047);
+
+    // back to back, the second block's entries arriving while the first is sent
+    $display("[%0d] lte_many: two LTE blocks back to back, each of 300 bytes and 31 one-byte SDUs", now);
+    for (int b = 0; b < 2; b++) begin
+      send(6, 300);
+      for (int i = 0; i < 31; i++) send(6, 1);
+    end
+    tick(30);
+    grant(LTE, 3000);
+    grant(LTE, 3000);
+    wait_blocks();
+    check_full_lte_blocks(2, 300);
+
+    // the one-byte SDUs from a second channel
+    $display("[%0d] lte_many: LTE block of a 2047-byte SDU and one-byte SDUs of another channel", now);
+    send(6, 2047);
+    for (int i = 0; i < 40; i++) send(7, 1);
+    tick(30);
+    grant(LTE, 10000);
+    wait_blocks();
+    check_full_lte_blocks(1, 2047);
+    grant(LTE, 16000);
+    wait_blocks();
+
+    // three such blocks with the LTE output ready in about 30% of cycles
+    $display("[%0d] lte_many: three LTE blocks of a 2047-byte SDU and 31 one-byte SDUs, LTE ready 30%%", now);
+    for (int b = 0; b < 3; b++) begin
+      send(6, 2047);
+      for (int i = 0; i < 31; i++) send(6, 1);
+    end
+    tick(30);
+    lte_sink.mode = RANDOM;
+    lte_sink.ready_percent = 30;
+    for (int b = 0; b < 3; b++) grant(LTE, 2200);
+    wait_blocks();
+    check_full_lte_blocks(3, 2047);
+    lte_sink.mode = ALWAYS;
     sb.predict[NR] = 0;
     sb.predict[LTE] = 0;
 

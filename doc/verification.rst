@@ -165,3 +165,10 @@ The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, again
 The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
 
 At commit 1af30ca the twelve runs take 7.0 s of simulation together (``rtl_simulation_s``). The coverage check stops on the failing ``latency`` run at both levels. In scratch copies with that run left out, or passing under a raised limit, the bank reached 98.3% of its lines and 97.1% of its branches, and the top 98.9% and 98.4%, with no exclusion. The bank's one point not reached, two pops of one command in the same bank, cannot come from the shared logic. The runs are in ``runs/coverage.rst``.
+
+At commit 531535e the ``lte_many`` run fills the LTE SDU list as deeply as any block can. The bench still passes 11 of its 12 runs, and ``latency`` fails only for LTE with 16 SDUs, at 18 cycles against 14. The twelve runs simulate 175,404 cycles together, against 172,148 before, and took 15.0 s of simulation (``rtl_simulation_s``) on a loaded machine, where the bench before the change took 13.0 s. The workload run prints ``FIGURE words_per_kcycle 1930``. In a scratch copy of the project whose LTE list has 28 entries, ``lte_many`` ends on the deadlock watchdog in its first worst-case block::
+
+   ERROR cycle 8856: watchdog: LTE output offered no word for 4000 cycles: 0 NR and 0 LTE grants queued, no NR block open, LTE block of 10000 bytes granted at cycle 4857 with 0 of 313 words out
+   BENCH FAIL
+
+``ring_fill`` deadlocks there too. With the 30 entries of the RTL both runs pass. The runs are in ``runs/lte_list_depth.rst``.

@@ -10,7 +10,7 @@ Each run is one entry of the bench's plusargs in the design description, and sig
 
    signoff run signoff/ulmac.toml --only design,bench
 
-A run prints its progress with the cycle count in brackets, and an ``ERROR`` line for each failed check. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going after 400,000 cycles. The bench reads no file and writes none.
+A run prints its progress with the cycle count in brackets, and an ``ERROR`` line for each failed check. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going after 400,000 cycles. Another ends a run in which a leg holds an accepted grant whose block has not finished and its output has offered no word for 4,000 cycles, which is how a deadlock shows. In the passing runs such a wait lasts at most 30 cycles. Both print ``BENCH FAIL`` with the grants still queued and, for each open block, its size, the cycle of its grant and the words already out. A run whose blocks are not out within the time its step allows ends in the same way, since later checks read the finished blocks. The bench reads no file and writes none.
 
 ================================  ===================================================================
 File                              Contents
@@ -95,8 +95,8 @@ The numbers in the last column are the findings of the design review.
      - Each SDU carries its own PDU's bytes.
      - S1
    * - ``lte_many``
-     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready.
-     - 32 SDUs and then padding, no deadlock, exact blocks.
+     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles.
+     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks.
      - S2
    * - ``room``
      - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move. The source offers only channels with room.
@@ -165,3 +165,10 @@ The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, again
 The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
 
 At commit 1af30ca the twelve runs take 7.0 s of simulation together (``rtl_simulation_s``). The coverage check stops on the failing ``latency`` run at both levels. In scratch copies with that run left out, or passing under a raised limit, the bank reached 98.3% of its lines and 97.1% of its branches, and the top 98.9% and 98.4%, with no exclusion. The bank's one point not reached, two pops of one command in the same bank, cannot come from the shared logic. The runs are in ``runs/coverage.rst``.
+
+At commit 531535e the ``lte_many`` run fills the LTE SDU list as deeply as any block can. The bench still passes 11 of its 12 runs, and ``latency`` fails only for LTE with 16 SDUs, at 18 cycles against 14. The twelve runs simulate 175,404 cycles together, against 172,148 before, and took 15.0 s of simulation (``rtl_simulation_s``) on a loaded machine, where the bench before the change took 13.0 s. The workload run prints ``FIGURE words_per_kcycle 1930``. In a scratch copy of the project whose LTE list has 28 entries, ``lte_many`` ends on the deadlock watchdog in its first worst-case block::
+
+   ERROR cycle 8856: watchdog: LTE output offered no word for 4000 cycles: 0 NR and 0 LTE grants queued, no NR block open, LTE block of 10000 bytes granted at cycle 4857 with 0 of 313 words out
+   BENCH FAIL
+
+``ring_fill`` deadlocks there too. With the 30 entries of the RTL both runs pass. The runs are in ``runs/lte_list_depth.rst``.

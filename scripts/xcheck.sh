@@ -20,6 +20,34 @@ for model in "$platform/verilog/fakeram_256x128.v" "$platform/verilog/fakeram7_2
   models+=("$work/$(basename "$model")")
 done
 
+# Write whole words in the SRAM copies. The kit's models OR the data into the old word, and since
+# memory starts unknown, every zero bit written would stay unknown and corrupt each read.
+for model in "$work/fakeram_256x128.v" "$work/fakeram7_256x32.v"; do
+  sed -i 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$model"
+  if ! grep -q 'mem\[addr_in\] <= wd_in;' "$model"; then
+    echo "xcheck: write statement not found in $model"
+    exit 1
+  fi
+done
+
+# Drive each cell's delayed_* nets from its pins. The timing checks in the specify blocks were their
+# only drivers, and an undriven delayed_CLK leaves every clock gate output, and every flop behind it, unknown.
+cells=$work/asap7sc7p5t_SEQ_RVT_TT_220101.v
+perl -i -pe 'next if /__bar/;
+  if (/^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;/) {
+    $_ .= join "", map { (my $pin = $_) =~ s/^delayed_//; "\tassign $_ = $pin;\n" } split /\s*,\s*/, $1;
+  }' "$cells"
+
+# check that the clock gate reads its pins
+gate=$(sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$cells")
+for pin in ENA SE CLK; do
+  if ! grep -q "assign delayed_$pin = $pin;" <<<"$gate"; then
+    echo "xcheck: delayed_$pin of ICGx1_ASAP7_75t_R has no driver in $cells"
+    exit 1
+  fi
+done
+echo "xcheck: driving the delayed pins of $(grep -c 'assign delayed_' "$cells") cell inputs"
+
 # declare the kit cells as black boxes for elaboration
 cat > "$work/blackboxes.v" <<'CELLS'
 (* blackbox *) module fakeram_256x128(output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk, input ce_in); endmodule

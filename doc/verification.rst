@@ -112,6 +112,19 @@ What the bench leaves to other checks
 
 Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains, which the scan flush below does on the bank's netlist.
 
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sh`` looks for registers that leave reset unknown and reach a port. You run it with::
+
+   make xcheck
+
+The script elaborates the RTL with Yosys into plain Verilog and simulates it in Icarus with copies of the kit's models of the clock gate and the SRAMs under ``build/xcheck``. It changes two things in the copies. Each ``delayed_*`` net of a cell is driven from its pin, because the specify blocks that Icarus cannot read were their only drivers, and without them every register behind a clock gate stays unknown. Each SRAM write stores the data word, where the kit's models OR it into the old word and so leave every written zero unknown.
+
+The bench ``tb/ulmac_xcheck_tb.sv`` holds both resets for 8 core cycles and then checks, in every cycle from the release on, that no ready, valid or ``last`` output, no ``pdcp_room`` bit, no AXI response and no ``scan_out`` bit is unknown, and that ``*_tb_harq`` and ``*_tb_slot`` are known while their ``valid`` is high. It programs channel 0 for NR and channel 3 as a split bearer led by LTE, with ``LCP_TICK``, ``CH_PBR``, ``CH_BSD`` and a split threshold of 100 bytes. It then sends 13 PDUs, one of them to a disabled channel, and four grants on each leg, with the LTE output ready two cycles in three. The run ends once all eight blocks are out, or with an error after 1000 cycles. It also fails unless ``pdcp_room`` showed room on exactly channels 0 and 3. The first 20 unknown outputs are printed by name and cycle, and the last line is ``XCHECK PASS`` or ``XCHECK FAIL``. The simulation takes about 3 s.
+
+At commit 33c939d the check fails from cycle 196 on, because the planners' choice registers are unknown while a leg has no block and the windows use that choice without the request. A scratch copy that clears the choice outside a block passes, and a copy without the reset of the planner's ``active`` register fails at cycle 4. The runs are in ``runs/xcheck.rst``.
+
 Scan flush
 ----------
 

@@ -21,12 +21,12 @@ The check covers the control outputs, the AXI responses and ``scan_out``. Data o
 Clock gates and traffic
 -----------------------
 
-The check strips the specify blocks from its copy of the kit's cell models, and those blocks were the only drivers of the ``delayed_ENA``, ``delayed_SE`` and ``delayed_CLK`` nets of ``ICGx1_ASAP7_75t_R``. The gated clock was therefore unknown, and so was every register behind a clock gate, while the bench of 64 idle cycles still passed. A probe four cycles after the reset release, on the RTL of commit 33c939d, shows the backlog register of channel 0, which loads its reset through ``backlog_gate``:
+The check strips the specify blocks from its copy of the kit's cell models, and those blocks were the only drivers of the ``delayed_ENA``, ``delayed_SE`` and ``delayed_CLK`` nets of ``ICGx1_ASAP7_75t_R``. The gated clock was therefore unknown, and so was every register behind a clock gate, while the bench of 64 idle cycles still passed. A scratch probe, added to the bench of 64 idle cycles on the RTL of commit 33c939d, prints the backlog register of channel 0 four cycles after the reset release. That register loads its reset through ``backlog_gate``. With the models copied as before, and then with the delayed pins driven, it printed:
 
 .. code-block:: text
 
-   kit model as copied before:   backlog_gate.gated_clk of channel 0 = x, backlog of channel 0 = xxxx
-   delayed pins driven:          backlog_gate.gated_clk of channel 0 = 1, backlog of channel 0 = 0000
+   PROBE 4 cycles after release: backlog_gate.gated_clk of channel 0 = x, backlog of channel 0 = xxxx
+   PROBE 4 cycles after release: backlog_gate.gated_clk of channel 0 = 1, backlog of channel 0 = 0000
 
 The script now assigns each ``delayed_*`` net from its pin in the copy and stops if the clock gate's three nets have no driver. It also makes the SRAM copies write the data word. The kit's models OR the data into the old word, so every zero written into a memory that starts unknown stayed unknown.
 
@@ -41,7 +41,7 @@ The bench now enables channel 0 for NR and channel 3 as a split bearer led by LT
    XCHECK cycle 1000: NR 2 blocks in 17 words, LTE 0 blocks in 0 words, room seen 000000001001
    XCHECK FAIL: 804 cycles with unknown control outputs, 2 errors
 
-The unknown value starts in the planners. ``start_room`` is loaded in every cycle from the grant queue's head entry, which holds no grant yet, so ``fit_head``, ``winner`` and then ``choice_select`` and ``choice_channel`` are unknown while a leg has no block. The LTE planner's choice turns unknown at cycle 138, once channel 3 holds a PDU. ``ulmac_windows`` uses the choice without the request in ``remove_one``, in the enable of ``own_gate`` and in ``same``. So the NR leg's first take at cycle 173 makes the window count, ``own_ptr`` and ``own_index`` unknown, and the unknown value reaches the SRAM addresses and both ports. In silicon the choice is one channel or none, and no path was found where a stale choice changes state, but the check cannot pass until the choice is known. A scratch copy that clears the choice outside a block (``winner`` and ``winner_channel`` ANDed with ``starting | active``) passes:
+The unknown value starts in the planners. ``start_room`` is loaded in every cycle from the grant queue's head entry, which holds no grant yet, so ``fit_head``, ``winner`` and then ``choice_select`` and ``choice_channel`` are unknown while a leg has no block. The LTE planner's choice turns unknown at cycle 138, once channel 3 holds a PDU. ``ulmac_windows`` uses the choice without the request in ``remove_one``, in the enable of ``own_gate`` and in ``same``. So an NR take at cycle 173 makes the window count, ``own_ptr`` and ``own_index`` unknown, and the unknown value reaches the SRAM addresses and both ports. In silicon the choice is one channel or none, and no path was found where a stale choice changes state, but the check cannot pass until the choice is known. A scratch copy that clears the choice outside a block (``winner`` and ``winner_channel`` ANDed with ``starting | active``) passes:
 
 .. code-block:: text
 

@@ -1,5 +1,13 @@
 # Placement timing repair
 
+# Give scan_en and test_mode nine cycles of setup in the flow
+# Sign-off holds both in each mode. The flow leaves them free for the hold
+# repair of the shift paths, and they change only between shift and capture,
+# at the pace of the 10 ns shift clock. Without this, repair spends its time
+# on the scan enable's fanout to every scan flop. Hold stays on the same edge.
+set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+
 # Repair setup once the cells are legal
 # The buses and the LTE leg cross hundreds of um of the top, and their wires
 # are only sized and buffered here, so that the placement figures show

@@ -155,3 +155,45 @@ What failed or was not run
 - The narrow revision was not placed, and its scan order was not reused.
 - The widened run's SDC had no input delay on the reset pins, and its netlist is the first synthesis.
 - ``check_power_grid`` passed for VDD and VSS only on a copy of the widened run that was legalized without its regions and given ``global_connect``. No drop analysis was run.
+
+Leaner shared logic, first placement on a derived row
+-----------------------------------------------------
+
+After the first pass of area work on every group of the shared logic (commit 33c939d), the flow's synthesis of the top gives 153,716 cells with 27,399 flops, against 255,358 and 31,057 before. The row plan now sizes the shared region from the netlist (``flow/ulmac/row.tcl``), and this run was the first to use it. Global placement ran without its timing and routability modes, to keep the run short, and the setup repair after detailed placement was stopped, because it spent its time on the scan enable's fanout (fixed in ``place_repair.tcl`` since). You repeat the run from the repository's root with:
+
+.. code-block:: sh
+
+   make -f flow/top.mk top-place rev=base GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+The tool's lines:
+
+.. code-block:: text
+
+   Row plan: shared logic 20395.5 um2 with 26006 flops, region 339.120 um wide at 55%
+   Top outline: die 0 0 1165.000 139.590, core 1.080 1.080 1163.920 138.510
+   [INFO RSZ-0026] Removed 18798 buffers.
+   Scan swap: 27003 flops now scan flops, 6 registers without scan
+   Top regions: shared (415.830 1.080) to (755.106 123.660) um holds 130382 cells, 20163.3 um2, 48.5% of its area
+   Design area 116556 um^2 73% utilization.
+
+The die is 1165.0 by 139.6 um, 8.3 to 1, against about 6 to 1. An earlier attempt with the timing and routability modes on did not converge: after 2,820 iterations the overflow stood at 0.63 and had been rising since iteration 1,300. The same attempt showed that the row plan measured the shared logic differently at the outline (351.3 um) and at the later steps (347.5 um), because the floorplan removes unused cells in between; the outline now records its figure and the later steps read it.
+
+Setup at the slow corner, read on the resized global placement (``3_4_place_resized.odb``) with placement parasitics, scan_en and test_mode held low, before any setup repair:
+
+=================================  ===========  ==============  ===========================================================
+Unit with the endpoint             Endpoints    Worst (ps)      Start of the worst path
+                                   failing
+=================================  ===========  ==============  ===========================================================
+``u_scheduler/u_windows``          1,218        -1549.1         planner ``req_select``, through ownership
+``u_packers/lte_packer``           3,689        -1327.3         PDU input's skid buffer tag, through ``wr_next_*``
+``u_scheduler/g_planner``          917          -1261.2         planner ``req_select``
+``u_scheduler/u_nr_grant``         121          -1086.9         prefetch engine ``app_channel``
+``u_packers/nr_packer``            2,792        -928.5          PDU input's skid buffer tag, through ``wr_next_*``
+``u_bank0``                        8            -846.2          the banks' reset register, by its fanout
+``u_lte_port``                     239          -768.2          the banks' reset register
+``u_regfile``                      1,227        -621.8          ``axi_arvalid``, into the channel registers' gates
+``u_packers/arbiter``              263          -597.1          PDU input's skid buffer tag
+``u_write_side/ring_state``        1,084        -345.1          the release snapshot
+=================================  ===========  ==============  ===========================================================
+
+The worst slack is -1549.1 ps and the total -5,064 ns. Part of it is fanout that repair buffers, but three paths are structural and need RTL changes: sequence ownership into the windows, the next write's bank and row (``wr_next_*``) from the PDU input into the packers' word planners and arbiter within one cycle, and the application of descriptor returns to the grant queues' heads.

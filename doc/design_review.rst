@@ -144,7 +144,7 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T1
      - The shared logic synthesizes to 255,358 cells with 31,057 flip-flops (commit b91084a), sixteen times the plan's 16,000. The shared region of the planned row would be 542% full, and the free core of the whole die is smaller than the cells, so the top cannot be placed (MPL-0065) in either revision.
      - high
-     - None yet. The state that the plan itself implies (16-length windows for 12 channels, release flags for 1,536 descriptors, two SDU lists, output FIFOs with credits for a 10-cycle loop, the LTE header store) is already about 20,000 flip-flops. The choices are to move the lists and FIFOs into SRAM macros, to plan a larger shared region with a longer or taller die, or to reduce the per-channel state. Each changes the architecture and needs its own review.
+     - Partly fixed. The plan's 18 SRAMs stay, so no SRAM macro was added at the top. Every group of the shared logic was reworked for area with the same function and ports: storage behind clock gates instead of hold logic, heads at fixed positions instead of wide read selects, one channel's update at a time, fields at their specified widths. The LTE SDU list went from 48 to 30 entries, the least that cannot deadlock. The top then synthesizes to 153,716 cells with 27,399 flip-flops (commit 33c939d). The row plan now sizes the shared region from the netlist at 55%, so the row grows by what the logic needs: 339 um of shared region and a die of 1165 by 140 um, 8.3 to 1 against about 6 to 1. The cell limit of 32,000 stays open. The state that the plan itself implies (16-length windows for 12 channels, release flags for 1,536 descriptors, two SDU lists, output FIFOs with credits, the LTE header store, the register file) is about 14,000 flip-flops before any logic, so the planned 16,000 cells cannot hold it.
      - top floorplan run, cell count record
    * - T2
      - The LTE leg reaches its first word 15 cycles after the grant with 1 or 3 SDUs and 26 with 16, against 14. Registering the SDU lists' outputs for timing cost one cycle on both legs, and the LTE header needs every SDU entry before it can complete.

@@ -248,14 +248,14 @@ Register              Per        Meaning
 ``take``              leg        the take event
 ``active``            leg        a block is open
 ``room``              leg        the longest PDU that fits with a short subheader: *S* − 2 minus the subheaders and SDUs taken for NR, *S* − 1 minus the SDUs taken with full subheaders for LTE
-``start_room``        leg        ``room`` for the grant that heads the queue in this cycle
+``start_room``        leg        ``room`` for the two oldest grants in the queue, and whether the last cycle closed a block, which picks the one that heads the queue in this cycle
 ``sdu_count``         leg        SDUs in the open block
 ``last``              leg        full subheader size of the last SDU taken in an LTE block, 0 before the first
 ``passed``            leg        channels passed over in the open block
 ``choice``            leg        valid bit and channel
 ``bucket``            leg x ch   *B*, signed, before the take recorded in ``taken``
 ``taken``             leg        the channel and length sum of the last cycle's take from a bucket above zero
-``apply``             leg        a fill is applied in this cycle, and whether it adds 2 ``PBR``
+``apply``             leg        a fill is applied in this cycle
 ``record``            leg        up to two entries, port 0 the older
 ``list_entry``        leg        the ``list_write`` and ``list_entry`` outputs
 ``started``           leg        a block started in the previous cycle, counted in ``NR_BLOCKS`` or ``LTE_BLOCKS``
@@ -263,7 +263,7 @@ Register              Per        Meaning
 ``drain``             leg        ``drain_valid`` and ``drain_channel``
 ====================  =========  ==================================================================================
 
-The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``entry`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
+The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``entry`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``, the one of ``PBR`` held as the fill amount. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
 
 Grant input
 ~~~~~~~~~~~
@@ -273,7 +273,7 @@ A grant is taken when it is valid and ``ready`` is high. A taken grant with a ba
 Bucket fills
 ~~~~~~~~~~~~
 
-A counter on the registered ``LCP_TICK`` ticks once every ``LCP_TICK`` cycles and does not tick while it is zero. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copies of ``PBR`` and ``BSD`` over the fill cycle, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
+A counter on the registered ``LCP_TICK`` ticks once every ``LCP_TICK`` cycles and does not tick while it is zero. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copy of ``BSD`` over the fill cycle, and turn their copy of ``PBR`` into the fill amount at its end by doubling it for a fill of 2 ``PBR``, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
 
 Planner cycle
 ~~~~~~~~~~~~~

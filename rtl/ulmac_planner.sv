@@ -18,10 +18,9 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        primary,
   input  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0]      ahead,
   input  logic [NUM_CHANNELS-1:0][5:0]                   lcid,
-  input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
+  input  logic [NUM_CHANNELS-1:0][16:0]                  fill_amount,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
-  input  logic                                           fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -79,7 +78,6 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      taken_select;
   logic [PAIR_BITS-1:0]         taken_bytes;
   logic                         apply;
-  logic                         apply_double;
   logic                         started;
 
   // entries not yet counted in list_space
@@ -114,13 +112,19 @@ module ulmac_planner
   localparam int RoomOffset = IsLte ? 1 : 2;
 
   room_t [1:0] next_room;
+  room_t [1:0] start_rooms;
+  logic        popped;
 
   assign next_room[0] = room_t'(next_bytes[0]) - room_t'(RoomOffset);
   assign next_room[1] = room_t'(next_bytes[1]) - room_t'(RoomOffset);
 
+  // Register the room of both possible queue heads and pick one after the pop, which comes late in the cycle
   always_ff @(posedge clk) begin
-    start_room <= grant_pop ? next_room[1] : next_room[0];
+    start_rooms <= next_room;
+    popped <= grant_pop;
   end
+
+  assign start_room = popped ? start_rooms[1] : start_rooms[0];
 
   // channel flags from registered state
   logic [NUM_CHANNELS-1:0] serve;
@@ -135,15 +139,17 @@ module ulmac_planner
     assign positive[c] = taken_select[c] ? positive_taken : (~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]));
   end
 
-  // Check every channel's head against the open block's room, or the grant's when the block starts
-  room_t                   head_room;
+  // Check every channel's head against the open block's room and against the grant's, which counts when the block starts
+  logic [NUM_CHANNELS-1:0] fit_room;
+  logic [NUM_CHANNELS-1:0] fit_start;
   logic [NUM_CHANNELS-1:0] fit_head;
 
-  assign head_room = active ? room : start_room;
-
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit
-    assign fit_head[c] = fits(PAIR_BITS'(window_head[c]), head_room, long_head[c]);
+    assign fit_room[c] = fits(PAIR_BITS'(window_head[c]), room, long_head[c]);
+    assign fit_start[c] = fits(PAIR_BITS'(window_head[c]), start_room, long_head[c]);
   end
+
+  assign fit_head = active ? fit_room : fit_start;
 
   // Rank the servable channels whose head fits, and those waiting for a refill, which the allocation skips
   logic [NUM_CHANNELS-1:0] open;
@@ -180,7 +186,7 @@ module ulmac_planner
 
   assign found = |eligible;
   assign choice_valid = choice_found & ~choice_cancel;
-  assign found_open = |(open & fit_head);
+  assign found_open = |(open & fit_room);
 
   // Read the chosen channel's flags, bucket and LCID
   logic       chosen_open;
@@ -199,7 +205,7 @@ module ulmac_planner
     bucket_chosen = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       chosen_open = chosen_open | (choice_select[c] & open[c]);
-      chosen_fit = chosen_fit | (choice_select[c] & fit_head[c]);
+      chosen_fit = chosen_fit | (choice_select[c] & fit_room[c]);
       chosen_two = chosen_two | (choice_select[c] & has_two[c]);
       chosen_taken = chosen_taken | (choice_select[c] & taken_select[c]);
       lcid_chosen = lcid_chosen | ({6{choice_select[c]}} & lcid[c]);
@@ -351,14 +357,12 @@ module ulmac_planner
     taken_bytes <= take_bytes;
   end
 
-  // Apply a fill in the cycle after the fill cycle, with the PBR and BSD that the scheduler holds from it
+  // Apply a fill in the cycle after the fill cycle, with the amount and BSD that the scheduler holds from it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply <= 1'b0;
-      apply_double <= 1'b0;
     end else begin
       apply <= fill;
-      apply_double <= fill_double;
     end
   end
 
@@ -366,21 +370,19 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]                  capped;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
-    logic [17:0]                 fill_amount;
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
     // Compare the fill with BSD apart from the sum, so that the cap does not wait for the adder
-    assign fill_amount = apply_double ? {1'b0, pbr[c], 1'b0} : {2'b00, pbr[c]};
-    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({4'b0000, fill_amount});
-    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({4'b0000, fill_amount});
+    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({5'b00000, fill_amount[c]});
+    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({5'b00000, fill_amount[c]});
     assign capped[c] = over[BUCKET_BITS];
     assign filled[c] = capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
   end
 
   // Subtract a pending take after the fill of the same cycle, from the taken channel's own values
   bucket_t     bucket_taken;
-  logic [15:0] pbr_taken;
+  logic [16:0] amount_taken;
   logic [19:0] bsd_taken;
   logic        capped_taken;
   bucket_t     plus_taken;
@@ -390,21 +392,18 @@ module ulmac_planner
 
   always_comb begin
     bucket_taken = '0;
-    pbr_taken = '0;
+    amount_taken = '0;
     bsd_taken = '0;
     capped_taken = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       bucket_taken = bucket_taken | bucket_t'({BUCKET_BITS{taken_select[c]}} & bucket[c]);
-      pbr_taken = pbr_taken | ({16{taken_select[c]}} & pbr[c]);
+      amount_taken = amount_taken | ({17{taken_select[c]}} & fill_amount[c]);
       bsd_taken = bsd_taken | ({20{taken_select[c]}} & bsd[c]);
       capped_taken = capped_taken | (taken_select[c] & capped[c]);
     end
   end
 
-  logic [17:0] fill_amount_taken;
-
-  assign fill_amount_taken = apply_double ? {1'b0, pbr_taken, 1'b0} : {2'b00, pbr_taken};
-  assign fill_taken = bucket_taken + bucket_t'(fill_amount_taken) - bucket_t'(taken_bytes);
+  assign fill_taken = bucket_taken + bucket_t'(amount_taken) - bucket_t'(taken_bytes);
   assign cap_taken = bucket_t'(bsd_taken) - bucket_t'(taken_bytes);
   assign keep_taken = bucket_taken - bucket_t'(taken_bytes);
   assign plus_taken = !apply ? keep_taken : (capped_taken ? cap_taken : fill_taken);

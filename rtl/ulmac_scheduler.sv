@@ -60,7 +60,7 @@ module ulmac_scheduler
   logic [NUM_CHANNELS-1:0][3:0]    channel_priority;
   logic [NUM_CHANNELS-1:0][5:0]    nr_lcid;
   logic [NUM_CHANNELS-1:0][4:0]    lte_lcid;
-  logic [NUM_CHANNELS-1:0][15:0]   pbr;
+  logic [NUM_CHANNELS-1:0][16:0]   fill_amount;
   logic [NUM_CHANNELS-1:0][19:0]   bsd;
   logic [15:0]                     lcp_tick;
 
@@ -148,7 +148,7 @@ module ulmac_scheduler
     .fill_double (fill_double)
   );
 
-  // Hold PBR and BSD over a fill cycle, because the planners apply the fill in the next cycle with the values of the fill cycle
+  // Hold BSD over a fill cycle, because the planners apply the fill in the next cycle with the values of the fill cycle
   logic bucket_cfg_clk;
 
   ulmac_clock_gate bucket_cfg_gate (
@@ -159,8 +159,23 @@ module ulmac_scheduler
   );
 
   always_ff @(posedge bucket_cfg_clk) begin
-    pbr <= cfg_pbr;
     bsd <= cfg_bsd;
+  end
+
+  // Double the held PBR at the end of a fill cycle that adds two, so that the planners add the fill amount as it is
+  logic amount_clk;
+
+  ulmac_clock_gate amount_gate (
+    .clk         (clk_core),
+    .enable      (~fill | fill_double),
+    .test_enable (scan_en),
+    .gated_clk   (amount_clk)
+  );
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_amount
+    always_ff @(posedge amount_clk) begin
+      fill_amount[c] <= fill ? {fill_amount[c][15:0], 1'b0} : {1'b0, cfg_pbr[c]};
+    end
   end
 
   // Order channels of equal bucket state by priority, then by number, once for both legs
@@ -274,10 +289,9 @@ module ulmac_scheduler
       .primary          (primary[l]),
       .ahead            (ahead),
       .lcid             (lcid[l]),
-      .pbr              (pbr),
+      .fill_amount      (fill_amount),
       .bsd              (bsd),
       .fill             (fill),
-      .fill_double      (fill_double),
       .ring_base        (ring_base),
       .ring_size        (ring_size),
       .split_active     (split_active),

@@ -273,7 +273,7 @@ A grant is taken when it is valid and ``ready`` is high. A taken grant with a ba
 Bucket fills
 ~~~~~~~~~~~~
 
-A counter on the registered ``LCP_TICK`` ticks once every ``LCP_TICK`` cycles and does not tick while it is zero. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copy of ``BSD`` over the fill cycle, and turn their copy of ``PBR`` into the fill amount at its end by doubling it for a fill of 2 ``PBR``, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
+A counter ticks once every ``LCP_TICK`` cycles and does not tick while ``LCP_TICK`` is zero. The scheduler registers ``LCP_TICK`` as the last count of a period, ``LCP_TICK`` − 1, and whether it is zero, so the counter compares without a subtraction. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copy of ``BSD`` over the fill cycle, and turn their copy of ``PBR`` into the fill amount at its end by doubling it for a fill of 2 ``PBR``, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
 
 Planner cycle
 ~~~~~~~~~~~~~

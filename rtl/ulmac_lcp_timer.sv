@@ -3,7 +3,8 @@
 module ulmac_lcp_timer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [15:0] lcp_tick,
+  input  logic        lcp_on,
+  input  logic [15:0] lcp_last,
   output logic        fill,
   output logic        fill_double
 );
@@ -12,14 +13,14 @@ module ulmac_lcp_timer (
   logic [15:0] count;
   logic        tick;
 
-  assign tick = (lcp_tick != '0) & (count >= lcp_tick - 16'd1);
+  assign tick = lcp_on & (count >= lcp_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (tick) begin
       count <= '0;
-    end else if (lcp_tick != '0) begin
+    end else if (lcp_on) begin
       count <= count + 16'd1;
     end
   end

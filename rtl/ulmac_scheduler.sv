@@ -62,7 +62,8 @@ module ulmac_scheduler
   logic [NUM_CHANNELS-1:0][4:0]    lte_lcid;
   logic [NUM_CHANNELS-1:0][16:0]   fill_amount;
   logic [NUM_CHANNELS-1:0][19:0]   bsd;
-  logic [15:0]                     lcp_tick;
+  logic                            lcp_on;
+  logic [15:0]                     lcp_last;
 
   always_ff @(posedge clk_core) begin
     enable <= cfg_enable;
@@ -72,7 +73,9 @@ module ulmac_scheduler
     channel_priority <= cfg_priority;
     nr_lcid <= cfg_nr_lcid;
     lte_lcid <= cfg_lte_lcid;
-    lcp_tick <= cfg_lcp_tick;
+    // Keep LCP_TICK as the last count of a period, so that the timer compares without a subtraction
+    lcp_on <= (cfg_lcp_tick != '0);
+    lcp_last <= cfg_lcp_tick - 16'd1;
   end
 
   // Stamp grants from one counter, LTE first when both legs accept in one cycle
@@ -143,7 +146,8 @@ module ulmac_scheduler
   ulmac_lcp_timer u_timer (
     .clk         (clk_core),
     .rst_n       (rst_n),
-    .lcp_tick    (lcp_tick),
+    .lcp_on      (lcp_on),
+    .lcp_last    (lcp_last),
     .fill        (fill),
     .fill_double (fill_double)
   );

@@ -156,6 +156,11 @@ The first synthesis and placement of both levels showed the faults below. Each i
      - high
      - A write to a held word clears the packer's record of it, so the next use reads again.
      - ``visibility``, packer unit bench
+   * - T5
+     - After reset, a leg with no open block still chose a channel from its grant queue's unset head, and the windows take the choice without a valid, so the stale choice reached the window count, the ownership pointer and the SRAM addresses (found by the four-state check once it enabled two channels, commit 5d76613).
+     - high
+     - The planner clears its choice while no block is open.
+     - ``make xcheck``
    * - T4
      - The sustained workload reaches 1900 words per 1000 cycles against 1950. About 3.6% of cycles go to bank collisions at segment starts and to words that need a fourth slot when SDUs of different rings meet.
      - medium

@@ -307,9 +307,12 @@ module ulmac_planner
     end
   end
 
+  // Clear the choice while no block is open
+  // The windows take the choice without a valid, and the start room behind it
+  // is unset until the first grant, so an idle leg must choose no channel.
   always_ff @(posedge clk) begin
-    choice_select <= winner;
-    choice_channel <= winner_channel;
+    choice_select <= winner & {NUM_CHANNELS{starting | active}};
+    choice_channel <= winner_channel & {CHAN_BITS{starting | active}};
 
     if (starting) begin
       room <= start_room;

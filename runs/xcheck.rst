@@ -56,3 +56,5 @@ A scratch copy without the reset of the planner's ``active`` register fails, bot
    XCHECK FAIL: 996 cycles with unknown control outputs, 2 errors
 
 A passing simulation takes 2.8 s, and a failing one 4.1 s.
+
+The planner now clears its choice while no block is open (commit fdc5c7e, design review T5), the same change as the scratch copy. ``make xcheck`` on that commit passes with the same two lines as the scratch copy above.

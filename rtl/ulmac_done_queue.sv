@@ -5,6 +5,7 @@ module ulmac_done_queue
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  push,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][DONE_BITS-1:0]   push_record,
@@ -86,32 +87,25 @@ module ulmac_done_queue
     end
   end
 
-  // entries with live and free flags
-  // A free entry follows its write bus and a live one holds its record, so that no entry needs a hold select.
+  // Load each entry through its own clock gate
   kept_t [DONE_QUEUE_DEPTH-1:0] storage;
-  logic  [DONE_QUEUE_DEPTH-1:0] live;
-  logic  [DONE_QUEUE_DEPTH-1:0] free;
 
   for (genvar i = 0; i < DONE_QUEUE_DEPTH; i++) begin : g_entry
-    logic load;
-    logic leave;
+    logic  entry_clk;
+    kept_t value;
 
-    assign load = (push[0] & write_hot[i]) | (push[1] & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH]);
-    assign leave = pop & read_hot[i];
+    ulmac_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      ((push[0] & write_hot[i]) | (push[1] & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      storage[i] <= ({KeptBits{free[i]}} & ((i % 2 == 0) ? even_in : odd_in)) | ({KeptBits{live[i]}} & storage[i]);
+    always_ff @(posedge entry_clk) begin
+      value <= (i % 2 == 0) ? even_in : odd_in;
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        live[i] <= 1'b0;
-        free[i] <= 1'b1;
-      end else begin
-        live[i] <= (live[i] & !leave) | load;
-        free[i] <= (free[i] & !load) | leave;
-      end
-    end
+    assign storage[i] = value;
   end
 
   // oldest record

@@ -7,6 +7,7 @@ module ulmac_output_fifo #(
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -19,7 +20,6 @@ module ulmac_output_fifo #(
   // entries behind the head register, written and read in turn
   logic [Entries-1:0][WIDTH-1:0] storage;
   logic [Entries-1:0]            write_at;
-  logic [Entries-1:0]            write_not;
   logic [Entries-1:0]            read_at;
   logic [Entries:0]              filled;
   logic                          head_free;
@@ -34,18 +34,14 @@ module ulmac_output_fifo #(
   assign direct = head_free & !stored & push;
   assign store = push & !direct;
 
-  // Keep the write pointer in both polarities, so that each entry's write and hold selects
-  // come from separate flops and a bit costs one AND-OR gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_at <= Entries'(1);
-      write_not <= ~Entries'(1);
       read_at <= Entries'(1);
       filled <= '0;
     end else begin
       if (store) begin
         write_at <= {write_at[Entries-2:0], write_at[Entries-1]};
-        write_not <= {write_not[Entries-2:0], write_not[Entries-1]};
       end
       if (refill) begin
         read_at <= {read_at[Entries-2:0], read_at[Entries-1]};
@@ -60,28 +56,43 @@ module ulmac_output_fifo #(
 
   // Write every push at the write pointer, which moves on only when the word stays behind the head
   for (genvar i = 0; i < Entries; i++) begin : g_entry
-    logic load;
-    logic keep;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
-    assign load = push & write_at[i];
-    assign keep = !push | write_not[i];
+    ulmac_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (push & write_at[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      storage[i] <= ({WIDTH{load}} & push_data) | ({WIDTH{keep}} & storage[i]);
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign storage[i] = value;
+  end
+
+  // Refill the head from the oldest entry, or straight from the input when no entry is stored
+  logic [WIDTH-1:0] head_next;
+  logic             head_clk;
+
+  always_comb begin
+    head_next = {WIDTH{!stored}} & push_data;
+    for (int i = 0; i < Entries; i++) begin
+      head_next = head_next | ({WIDTH{stored & read_at[i]}} & storage[i]);
     end
   end
 
-  // head register drives the output
-  logic head_keep;
-  logic [WIDTH-1:0] head_next;
+  ulmac_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (refill | direct),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  assign head_keep = !refill & !direct;
-
-  always_comb begin
-    head_next = ({WIDTH{direct}} & push_data) | ({WIDTH{head_keep}} & out_data);
-    for (int i = 0; i < Entries; i++) begin
-      head_next = head_next | ({WIDTH{refill & read_at[i]}} & storage[i]);
-    end
+  always_ff @(posedge head_clk) begin
+    out_data <= head_next;
   end
 
   always_ff @(posedge clk) begin
@@ -90,10 +101,6 @@ module ulmac_output_fifo #(
     end else if (head_free) begin
       out_valid <= stored | push;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    out_data <= head_next;
   end
 
 endmodule

@@ -45,6 +45,7 @@ module ulmac_packer_lte
   ) planner (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .entry_valid        (entry_valid),
     .entry              (entry),
     .entry_take         (entry_take),
@@ -90,6 +91,7 @@ module ulmac_packer_lte
   ulmac_done_queue done_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (step_done_valid & {2{issue}}),
     .push_record  (step_done),
     .room         (done_room),
@@ -141,6 +143,7 @@ module ulmac_packer_lte
   ) fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (merged_valid & (fifo_valid | !data_take)),
     .push_data (merged_data),
     .out_valid (fifo_valid),

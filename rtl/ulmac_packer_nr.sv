@@ -5,6 +5,7 @@ module ulmac_packer_nr
 (
   input  logic                                                        clk,
   input  logic                                                        rst_n,
+  input  logic                                                        scan_en,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
   output logic                                                        entry_take,
@@ -47,6 +48,7 @@ module ulmac_packer_nr
   ) planner (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .entry_valid        (entry_valid),
     .entry              (entry),
     .entry_take         (entry_take),
@@ -92,6 +94,7 @@ module ulmac_packer_nr
   ulmac_done_queue done_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (step_done_valid & {2{issue}}),
     .push_record  (step_done),
     .room         (done_room),
@@ -136,6 +139,7 @@ module ulmac_packer_nr
   ) fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (word_valid),
     .push_data ({word_tb_slot, word_harq, word_last, word_data}),
     .out_valid (tb_valid),

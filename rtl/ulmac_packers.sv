@@ -96,6 +96,7 @@ module ulmac_packers
   ulmac_packer_nr nr_packer (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .entry_valid        (nr_head_valid),
     .entry              (nr_head_entry),
     .entry_take         (nr_head_take),

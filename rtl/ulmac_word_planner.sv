@@ -8,6 +8,7 @@ module ulmac_word_planner
 (
   input  logic                                                        clk,
   input  logic                                                        rst_n,
+  input  logic                                                        scan_en,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
   output logic                                                        entry_take,
@@ -661,37 +662,38 @@ module ulmac_word_planner
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
-  // Keep the back in both polarities, so that each entry's write and hold selects come from
-  // separate signals and a bit costs one AND-OR gate.
   logic [QueueDepth-1:0] back_at;
-  logic [QueueDepth-1:0] back_not;
   logic                  item_take;
 
   assign item_take = entry_take & entry_item;
 
   for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
-    logic load;
-    logic keep;
+    logic  item_clk;
+    item_t value;
 
-    assign load = item_take & back_at[i];
-    assign keep = !item_take | back_not[i];
+    ulmac_clock_gate item_gate (
+      .clk         (clk),
+      .enable      (item_take & back_at[i]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      queue[i] <= ({$bits(item_t){load}} & trimmed(fresh)) | ({$bits(item_t){keep}} & trimmed(queue[i]));
+    always_ff @(posedge item_clk) begin
+      value <= trimmed(fresh);
     end
+
+    assign queue[i] = value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       back_at <= QueueDepth'(1);
-      back_not <= ~QueueDepth'(1);
       count <= '0;
     end else begin
       head <= head + consumed;
       if (push) begin
         back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
-        back_not <= {back_not[QueueDepth-2:0], back_not[QueueDepth-1]};
       end
       count <= count - 3'(consumed) + 3'(push);
     end

@@ -19,24 +19,16 @@ module ulmac_done_queue
 
   localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
   localparam int RingWordBits = ADDR_BITS - LANE_BITS;
-  localparam int KeptBits = ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
+  localparam int KeptBits = RingWordBits + ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
 
   typedef logic [KeptBits-1:0] kept_t;
 
-  // Wrap the end pointer as a record comes in
+  // Keep the ring size with each record, so that the end pointer wraps as the record leaves
   // A ring holds whole words, so only the upper bits of its size count.
   // verilator lint_off UNUSEDSIGNAL
   function automatic kept_t keep(input logic [DONE_BITS-1:0] value);
-    logic [RingWordBits-1:0] ring_words;
-    logic [ADDR_BITS-1:0]    end_offset;
-    logic [ADDR_BITS-1:0]    end_ptr;
-    ring_words = value[DN_RING_BYTES+LANE_BITS+:RingWordBits];
-    end_offset = value[DN_END+:ADDR_BITS];
-    end_ptr = end_offset;
-    if (end_offset[ADDR_BITS-1:LANE_BITS] >= ring_words) begin
-      end_ptr[ADDR_BITS-1:LANE_BITS] = end_offset[ADDR_BITS-1:LANE_BITS] - ring_words;
-    end
-    return {end_ptr, value[DN_INDEX+:DESC_INDEX_BITS], value[DN_CHANNEL+:CHAN_BITS]};
+    return {value[DN_RING_BYTES+LANE_BITS+:RingWordBits], value[DN_END+:ADDR_BITS], value[DN_INDEX+:DESC_INDEX_BITS],
+            value[DN_CHANNEL+:CHAN_BITS]};
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
@@ -126,10 +118,25 @@ module ulmac_done_queue
     end
   end
 
+  // Wrap the end pointer of the oldest record
+  logic [RingWordBits-1:0] ring_words;
+  logic [ADDR_BITS-1:0]    end_offset;
+  logic [ADDR_BITS-1:0]    end_ptr;
+
+  assign {ring_words, end_offset} = head[KeptBits-1:DESC_INDEX_BITS+CHAN_BITS];
+
+  always_comb begin
+    end_ptr = end_offset;
+    if (end_offset[ADDR_BITS-1:LANE_BITS] >= ring_words) begin
+      end_ptr[ADDR_BITS-1:LANE_BITS] = end_offset[ADDR_BITS-1:LANE_BITS] - ring_words;
+    end
+  end
+
   // Load the event fields in every cycle
   // They count only with done_valid, so they need no hold.
   always_ff @(posedge clk) begin
-    {done_end_ptr, done_index, done_channel} <= head;
+    done_end_ptr <= end_ptr;
+    {done_index, done_channel} <= head[DESC_INDEX_BITS+CHAN_BITS-1:0];
   end
 
 endmodule

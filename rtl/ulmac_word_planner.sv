@@ -82,24 +82,36 @@ module ulmac_word_planner
     logic [NUM_ROTATIONS-1:0][ROTATION_BITS-1:0] rotation;
   } candidate_t;
 
+  // Add two residues modulo 3, each one-hot
+  function automatic logic [2:0] residue_sum(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] sum;
+    sum[0] = (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1]);
+    sum[1] = (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]);
+    sum[2] = (a[0] & b[2]) | (a[2] & b[0]) | (a[1] & b[1]);
+    return sum;
+  endfunction
+
+  // Find the bank of a global word, which is the word modulo 6
+  // Each bit pair is a base-4 digit, and 4 is 1 modulo 3, so the residue modulo 3 is the sum of
+  // the digits' residues. A tree of one-hot residues keeps this a few gates deep.
   function automatic bank_t bank_of(input word_t word);
-    logic [4:0] digits;
-    logic [1:0] residue;
-    bank_t      bank;
-    digits = 5'(word[1:0]) + 5'(word[3:2]) + 5'(word[5:4]) + 5'(word[7:6]) + 5'(word[9:8]) + 5'(word[10]);
-    case (digits)
-      5'd0, 5'd3, 5'd6, 5'd9, 5'd12, 5'd15: residue = 2'd0;
-      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16: residue = 2'd1;
-      default: residue = 2'd2;
-    endcase
-    case ({residue, word[0]})
-      3'b000: bank = 3'd0;
-      3'b011: bank = 3'd1;
-      3'b100: bank = 3'd2;
-      3'b001: bank = 3'd3;
-      3'b010: bank = 3'd4;
-      default: bank = 3'd5;
-    endcase
+    logic [5:0][2:0] digit;
+    logic [2:0]      residue;
+    logic            odd;
+    bank_t           bank;
+    for (int d = 0; d < 6; d++) begin
+      logic [1:0] value;
+      value = (d == 5) ? {1'b0, word[10]} : word[2*d+:2];
+      digit[d][0] = (value == 2'd0) | (value == 2'd3);
+      digit[d][1] = value == 2'd1;
+      digit[d][2] = value == 2'd2;
+    end
+    residue = residue_sum(residue_sum(residue_sum(digit[0], digit[1]), residue_sum(digit[2], digit[3])),
+                          residue_sum(digit[4], digit[5]));
+    odd = word[0];
+    bank[0] = odd;
+    bank[1] = (residue[2] & !odd) | (residue[0] & odd);
+    bank[2] = (residue[1] & !odd) | (residue[2] & odd);
     return bank;
   endfunction
 
@@ -172,7 +184,9 @@ module ulmac_word_planner
   logic [TB_SLOT_BITS-1:0]     block_tb_slot;
   logic [BLOCK_WORD_BITS-1:0]  block_last_word;
   logic [GRANT_BYTES_BITS-1:0] position;
-  word_t                       previous_last_word;
+  logic [WORD_INDEX_BITS:0]    previous_past_word;
+  word_t                       previous_ring_last;
+  word_t                       previous_ring_words;
   logic                        previous_sdu;
 
   // subheader placement
@@ -236,17 +250,20 @@ module ulmac_word_planner
   end
 
   // last source word, for the next SDU's shared word
-  logic [6:0]                 source_words;
-  word_t                      ring_words;
-  logic [WORD_INDEX_BITS:0]   past_word;
-  logic                       past_wrap;
-  word_t                      last_source_word;
+  logic [6:0]               source_words;
+  word_t                    ring_words;
+  logic [WORD_INDEX_BITS:0] past_word;
 
   assign source_words = 7'(({1'b0, length} + 12'(offset) - 12'd1) >> LANE_BITS);
   assign ring_words = ring_last - ring_first + 1'b1;
   assign past_word = {1'b0, word} + (WORD_INDEX_BITS+1)'(source_words);
-  assign past_wrap = past_word > {1'b0, ring_last};
-  assign last_source_word = past_wrap ? word_t'(past_word) - ring_words : word_t'(past_word);
+
+  // Wrap the previous SDU's last source word in the cycle after its entry, off the entry's path
+  logic  previous_wrap;
+  word_t previous_last_word;
+
+  assign previous_wrap = previous_past_word > {1'b0, previous_ring_last};
+  assign previous_last_word = previous_wrap ? word_t'(previous_past_word) - previous_ring_words : word_t'(previous_past_word);
 
   // ring byte after the SDU, before the wrap
   logic [ADDR_BITS-1:0] end_offset;
@@ -348,7 +365,9 @@ module ulmac_word_planner
         end
         LE_KIND_SDU: begin
           position <= position + GRANT_BYTES_BITS'(header_count) + GRANT_BYTES_BITS'(length);
-          previous_last_word <= last_source_word;
+          previous_past_word <= past_word;
+          previous_ring_last <= ring_last;
+          previous_ring_words <= ring_words;
         end
         default: begin
         end
@@ -632,10 +651,11 @@ module ulmac_word_planner
   rotation_t                  fast_early_range;
   rotation_t                  fast_late_range;
 
+  // Decide the head and the span from the entry alone, since the header takes at most three lanes
   assign fast_rotation = 5'(header_count) - offset;
-  assign fast_head_early = 5'(header_count) < fast_rotation;
+  assign fast_head_early = offset > 5'(header_count);
   assign fast_tail = {1'b0, length} + 12'(header_count) - 12'd1;
-  assign fast_span_zero = fast_tail[11:LANE_BITS] == '0;
+  assign fast_span_zero = SUBHEADERS ? ((length[10:8] == 3'd0) && (length[7:0] <= 8'd30)) : ((length != '0) && (length <= LEN_BITS'(32)));
   assign fast_end_late = fast_tail[LANE_BITS-1:0] >= fast_rotation;
   assign fast_head_late_word = fast_head_early ? second_word : word;
   assign fast_head_late_bank = fast_head_early ? second_bank : first_bank;
@@ -700,13 +720,24 @@ module ulmac_word_planner
   end
 
   // Advance the current item's position
-  always_ff @(posedge clk) begin
+  // The loop state is clocked only in cycles that step, so the late fast-step decision drives one gate
+  // enable, and the registered have_current chooses between the fast step and the loop.
+  logic state_clk;
+
+  ulmac_clock_gate state_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (loop_enable & (fast_step | have_current))),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       phase_start <= 1'b1;
       header_tail <= 1'b0;
       block_word <= '0;
-    end else if (loop_enable) begin
-      if (fast_step) begin
+    end else begin
+      if (!have_current) begin
         phase_start <= fast_span_zero;
         header_tail <= 1'b0;
         data_lane <= '0;
@@ -720,7 +751,7 @@ module ulmac_word_planner
         if (fast_word_end) begin
           block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
         end
-      end else if (have_current) begin
+      end else begin
         if (loop_word_end) begin
           block_word <= (block_word == current.last_word) ? '0 : block_word + 1'b1;
         end
@@ -803,38 +834,38 @@ module ulmac_word_planner
   // Record the word each rotator will hold after a step
   // A source word without a read is the word that its rotator already holds, so every used
   // source word can load the record, and only the valid flag waits for the compare. The used
-  // source words all get slots, in distinct banks, so the record skips the slot packing.
+  // source words get distinct banks, so the word selects are exclusive and skip the slot
+  // packing, and a clock gate takes the late step decision.
   logic [NUM_BANKS-1:0]  tag_read;
   logic [NUM_BANKS-1:0]  tag_fast;
   logic [NUM_BANKS-1:0]  tag_fast_written;
+  logic [NUM_BANKS-1:0]  tag_load;
   word_t [NUM_BANKS-1:0] tag_next_word;
 
   always_comb begin
     tag_read = '0;
     tag_fast = '0;
     tag_fast_written = '0;
-    tag_next_word = tag_word;
-    if (loop_enable) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (fast_step) begin
-          if (fast_head_early && (first_bank == bank_t'(b))) begin
-            tag_fast[b] = 1'b1;
-            tag_fast_written[b] = wr_next_valid && (word == wr_next_word);
-            tag_next_word[b] = word;
-          end
-          if (fast_late && (fast_head_late_bank == bank_t'(b))) begin
-            tag_fast[b] = 1'b1;
-            tag_fast_written[b] = wr_next_valid && (fast_head_late_word == wr_next_word);
-            tag_next_word[b] = fast_head_late_word;
-          end
-        end else if (have_current) begin
-          for (int c = 0; c < 4; c++) begin
-            if (candidate[c].used && (candidate[c].bank == bank_t'(b))) begin
-              tag_read[b] = candidate_read[c];
-              tag_next_word[b] = candidate[c].word;
-            end
-          end
-        end
+    tag_load = '0;
+    tag_next_word = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic fast_early_at;
+      logic fast_late_at;
+      logic fast_at;
+      fast_early_at = !have_current & fast_head_early & (first_bank == bank_t'(b));
+      fast_late_at = !have_current & fast_late & (fast_head_late_bank == bank_t'(b));
+      fast_at = loop_enable & fast_step & (fast_early_at | fast_late_at);
+      tag_fast[b] = fast_at;
+      tag_fast_written[b] = fast_at & wr_next_valid & ((fast_early_at & (word == wr_next_word)) |
+                                                       (fast_late_at & (fast_head_late_word == wr_next_word)));
+      tag_load[b] = fast_at;
+      tag_next_word[b] = ({WORD_INDEX_BITS{fast_early_at}} & word) | ({WORD_INDEX_BITS{fast_late_at}} & fast_head_late_word);
+      for (int c = 0; c < 4; c++) begin
+        logic loop_at;
+        loop_at = have_current & candidate[c].used & (candidate[c].bank == bank_t'(b));
+        tag_read[b] = tag_read[b] | (loop_enable & loop_at & candidate_read[c]);
+        tag_load[b] = tag_load[b] | (loop_enable & loop_at);
+        tag_next_word[b] = tag_next_word[b] | ({WORD_INDEX_BITS{loop_at}} & candidate[c].word);
       end
     end
   end
@@ -856,10 +887,22 @@ module ulmac_word_planner
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      tag_word[b] <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_tag_word
+    logic  tag_clk;
+    word_t value;
+
+    ulmac_clock_gate tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      value <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
     end
+
+    assign tag_word[b] = value;
   end
 
   // step register
@@ -873,7 +916,7 @@ module ulmac_word_planner
 
   always_ff @(posedge clk) begin
     if (loop_enable) begin
-      if (fast_step) begin
+      if (!have_current) begin
         step_slot_valid <= {1'b0, fast_head_early & fast_late, 1'b1};
         step_slot_read <= {1'b0, fast_late_read, fast_head_early ? fast_early_read : fast_late_read};
         step_slot_bank[0] <= fast_head_early ? first_bank : fast_head_late_bank;

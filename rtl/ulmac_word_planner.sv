@@ -331,7 +331,7 @@ module ulmac_word_planner
 
   // item ring, the current item at the head
   item_t [QueueDepth-1:0] queue;
-  logic [1:0]             head;
+  logic [QueueDepth-1:0]  head_hot;
   logic [2:0]             count;
   logic                   have_current;
   logic                   have_following;
@@ -411,8 +411,21 @@ module ulmac_word_planner
   bank_t x_after_bank;
   logic  x_split;
 
-  assign current = restored(queue[head]);
-  assign following = restored(queue[head+2'd1]);
+  // Read the current and following items with selects straight from the one-hot head
+  item_t head_item;
+  item_t next_item;
+
+  always_comb begin
+    head_item = '0;
+    next_item = '0;
+    for (int i = 0; i < QueueDepth; i++) begin
+      head_item = head_item | ({$bits(item_t){head_hot[i]}} & queue[i]);
+      next_item = next_item | ({$bits(item_t){head_hot[(i + QueueDepth - 1) % QueueDepth]}} & queue[i]);
+    end
+  end
+
+  assign current = restored(head_item);
+  assign following = restored(next_item);
   assign x_sdu = !current.is_end;
   assign x_data = x_sdu & (!phase_start | current.data_in_start);
   assign x_first = phase_start ? current.data_lane : data_lane;
@@ -707,11 +720,15 @@ module ulmac_word_planner
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      head_hot <= QueueDepth'(1);
       back_at <= QueueDepth'(1);
       count <= '0;
     end else begin
-      head <= head + consumed;
+      if (consumed[1]) begin
+        head_hot <= {head_hot[QueueDepth-3:0], head_hot[QueueDepth-1:QueueDepth-2]};
+      end else if (consumed[0]) begin
+        head_hot <= {head_hot[QueueDepth-2:0], head_hot[QueueDepth-1]};
+      end
       if (push) begin
         back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
       end

@@ -129,6 +129,20 @@ module ulmac_word_planner
     return setting;
   endfunction
 
+  // Count words down without an adder cell
+  // Synthesis merges subtractions that feed one select into a single subtractor behind it, so each
+  // operand of the words-left select gets its own decrement, ahead of the late select.
+  function automatic logic [BLOCK_WORD_BITS-1:0] less_one(input logic [BLOCK_WORD_BITS-1:0] value);
+    logic [BLOCK_WORD_BITS-1:0] result;
+    logic                       borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < BLOCK_WORD_BITS; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow = borrow & !value[i];
+    end
+    return result;
+  endfunction
+
   // Leave out of the stored items the bits that follow from others: a word's low bit is its
   // bank's low bit, ring sizes are whole words, the first subheader byte has bit 7 clear, and
   // without subheaders only SDUs have spans, which are shorter than 128 words.
@@ -222,6 +236,7 @@ module ulmac_word_planner
   bank_t ring_first_bank;
   logic  at_ring_last;
   logic  before_ring_last;
+  word_t word_after;
   word_t second_word;
   bank_t second_bank;
   word_t third_word;
@@ -232,7 +247,8 @@ module ulmac_word_planner
   assign ring_first_bank = bank_of(ring_first);
   assign at_ring_last = word == ring_last;
   assign before_ring_last = (word + 1'b1) == ring_last;
-  assign second_word = at_ring_last ? ring_first : word + 1'b1;
+  assign word_after = word + 1'b1;
+  assign second_word = at_ring_last ? ring_first : word_after;
   assign second_bank = at_ring_last ? ring_first_bank : next_bank(first_bank);
   assign head_early = header_end[LANE_BITS-1:0] < rotation;
 
@@ -680,11 +696,21 @@ module ulmac_word_planner
   assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
   // Read the fast step's words unless the rotators hold them
-  logic fast_early_read;
-  logic fast_late_read;
+  // Every bank compares its record with each word the step may use, beside the bank lookups
+  logic                 fast_early_read;
+  logic                 fast_late_read;
+  logic [NUM_BANKS-1:0] word_held;
+  logic [NUM_BANKS-1:0] after_held;
+  logic [NUM_BANKS-1:0] ring_first_held;
 
-  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]));
-  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank][WORD_INDEX_BITS-1:1] == fast_head_late_word[WORD_INDEX_BITS-1:1]));
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fast_held
+    assign word_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]);
+    assign after_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == word_after[WORD_INDEX_BITS-1:1]);
+    assign ring_first_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == ring_first[WORD_INDEX_BITS-1:1]);
+  end
+
+  assign fast_early_read = !word_held[first_bank];
+  assign fast_late_read = !(fast_head_early ? (at_ring_last ? ring_first_held[ring_first_bank] : after_held[next_bank(first_bank)]) : word_held[first_bank]);
 
   // queue update
   logic [1:0] consumed;
@@ -732,11 +758,21 @@ module ulmac_word_planner
       if (push) begin
         back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
       end
-      count <= count - 3'(consumed) + 3'(push);
+      // The fast step runs only without a current item, when nothing is consumed, so its late
+      // decision reaches only the idle case.
+      count <= have_current ? count - 3'(consumed) + 3'(item_take) : 3'(push);
     end
   end
 
   // Advance the current item's position
+  logic [BLOCK_WORD_BITS-1:0] current_span_less;
+  logic [BLOCK_WORD_BITS-1:0] following_span_less;
+  logic [BLOCK_WORD_BITS-1:0] words_left_less;
+
+  assign current_span_less = less_one(current.span);
+  assign following_span_less = less_one(following.span);
+  assign words_left_less = less_one(words_left);
+
   // The loop state is clocked only in cycles that step, so the late fast-step decision drives one gate
   // enable, and the registered have_current chooses between the fast step and the loop.
   logic state_clk;
@@ -759,7 +795,7 @@ module ulmac_word_planner
         header_tail <= 1'b0;
         data_lane <= '0;
         data_early <= fast_rotation != '0;
-        words_left <= BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]) - 1'b1;
+        words_left <= less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
         words_left_zero <= fast_tail[11:LANE_BITS] == 7'd1;
         early_word <= fast_head_late_word;
         early_bank <= fast_head_late_bank;
@@ -796,7 +832,7 @@ module ulmac_word_planner
           late_word <= current.head_late_word;
           late_bank <= current.head_late_bank;
           header_tail <= current.header_straddle;
-          words_left <= current.span - 1'b1;
+          words_left <= current_span_less;
           words_left_zero <= current.span_one;
         end else if (case_continue) begin
           phase_start <= 1'b0;
@@ -807,24 +843,24 @@ module ulmac_word_planner
             early_bank <= current.head_late_bank;
             late_word <= current.next_late_word;
             late_bank <= current.next_late_bank;
-            words_left <= current.span - 1'b1;
+            words_left <= current_span_less;
             words_left_zero <= current.span_one;
           end else begin
             early_word <= late_word;
             early_bank <= late_bank;
             late_word <= x_after_word;
             late_bank <= x_after_bank;
-            words_left <= words_left - 1'b1;
+            words_left <= words_left_less;
             words_left_zero <= words_left_one;
           end
         end else if (case_pad & !x_ends) begin
           phase_start <= 1'b0;
           data_lane <= '0;
-          words_left <= (phase_start ? current.span : words_left) - 1'b1;
+          words_left <= phase_start ? current_span_less : words_left_less;
           words_left_zero <= phase_start ? current.span_one : words_left_one;
         end else if ((tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero)) begin
           phase_start <= 1'b0;
-          words_left <= following.span - 1'b1;
+          words_left <= following_span_less;
           words_left_zero <= following.span_one;
           data_lane <= tail_header ? following.data_lane : 5'd0;
           data_early <= tail_header ? following.head_early : following.rotation_nonzero;

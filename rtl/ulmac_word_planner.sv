@@ -773,6 +773,76 @@ module ulmac_word_planner
   assign following_span_less = less_one(following.span);
   assign words_left_less = less_one(words_left);
 
+  // Choose the loop state of the next step with exclusive selects
+  // The step cases exclude each other, and no field but the words left of a split piece is read
+  // again before the next item starts, so each field is an AND-OR of the cases that set it.
+  logic                       go_split;
+  logic                       go_header;
+  logic                       go_continue;
+  logic                       go_pad;
+  logic                       go_follow;
+  logic                       go_part;
+  logic                       loop_phase_start;
+  logic                       loop_header_tail;
+  lane_t                      loop_data_lane;
+  logic                       loop_data_early;
+  logic [BLOCK_WORD_BITS-1:0] loop_words_left;
+  logic                       loop_words_left_zero;
+  word_t                      loop_early_word;
+  bank_t                      loop_early_bank;
+  word_t                      loop_late_word;
+  bank_t                      loop_late_bank;
+
+  assign go_split = case_split;
+  assign go_header = case_header;
+  assign go_continue = case_continue;
+  assign go_pad = case_pad & !x_ends;
+  assign go_follow = (tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero);
+  assign go_part = tail_part;
+
+  always_comb begin
+    logic [BLOCK_WORD_BITS-1:0] piece_words_left;
+    logic                       piece_words_left_zero;
+    piece_words_left = phase_start ? current_span_less : words_left_less;
+    piece_words_left_zero = phase_start ? current.span_one : words_left_one;
+
+    loop_phase_start = !(go_split | go_header | go_continue | go_pad | go_follow | go_part);
+    loop_header_tail = (go_header & current.header_straddle) | (go_follow & tail_header & following.header_straddle);
+    loop_data_lane = ({LANE_BITS{go_split}} & current.rotation) | ({LANE_BITS{go_header}} & current.data_lane) |
+                     ({LANE_BITS{(go_follow & tail_header) | go_part}} & following.data_lane);
+    loop_data_early = (go_header & current.head_early) | (go_continue & current.rotation_nonzero) |
+                      (go_follow & (tail_header ? following.head_early : following.rotation_nonzero)) |
+                      (go_part & following.head_early);
+
+    loop_words_left = ({BLOCK_WORD_BITS{go_split}} & (phase_start ? current.span : words_left)) |
+                      ({BLOCK_WORD_BITS{go_header}} & current_span_less) |
+                      ({BLOCK_WORD_BITS{go_continue | go_pad}} & piece_words_left) |
+                      ({BLOCK_WORD_BITS{go_follow}} & following_span_less) |
+                      ({BLOCK_WORD_BITS{go_part}} & following.span);
+    loop_words_left_zero = (go_split & (phase_start ? current.span_zero : words_left_zero)) |
+                           (go_header & current.span_one) |
+                           ((go_continue | go_pad) & piece_words_left_zero) |
+                           (go_follow & following.span_one) |
+                           (go_part & following.span_zero);
+
+    loop_early_word = ({WORD_INDEX_BITS{go_split}} & x_early_word) | ({WORD_INDEX_BITS{go_header}} & current.first_word) |
+                      ({WORD_INDEX_BITS{go_continue}} & (phase_start ? current.head_late_word : late_word)) |
+                      ({WORD_INDEX_BITS{go_follow}} & (tail_header ? following.first_word : following.head_late_word)) |
+                      ({WORD_INDEX_BITS{go_part}} & following.first_word);
+    loop_early_bank = ({BANK_BITS{go_split}} & x_early_bank) | ({BANK_BITS{go_header}} & current.first_bank) |
+                      ({BANK_BITS{go_continue}} & (phase_start ? current.head_late_bank : late_bank)) |
+                      ({BANK_BITS{go_follow}} & (tail_header ? following.first_bank : following.head_late_bank)) |
+                      ({BANK_BITS{go_part}} & following.first_bank);
+    loop_late_word = ({WORD_INDEX_BITS{go_split}} & x_late_word) | ({WORD_INDEX_BITS{go_header}} & current.head_late_word) |
+                     ({WORD_INDEX_BITS{go_continue}} & (phase_start ? current.next_late_word : x_after_word)) |
+                     ({WORD_INDEX_BITS{go_follow}} & (tail_header ? following.head_late_word : following.next_late_word)) |
+                     ({WORD_INDEX_BITS{go_part}} & following.head_late_word);
+    loop_late_bank = ({BANK_BITS{go_split}} & x_late_bank) | ({BANK_BITS{go_header}} & current.head_late_bank) |
+                     ({BANK_BITS{go_continue}} & (phase_start ? current.next_late_bank : x_after_bank)) |
+                     ({BANK_BITS{go_follow}} & (tail_header ? following.head_late_bank : following.next_late_bank)) |
+                     ({BANK_BITS{go_part}} & following.head_late_bank);
+  end
+
   // The loop state is clocked only in cycles that step, so the late fast-step decision drives one gate
   // enable, and the registered have_current chooses between the fast step and the loop.
   logic state_clk;
@@ -808,78 +878,16 @@ module ulmac_word_planner
         if (loop_word_end) begin
           block_word <= (block_word == current.last_word) ? '0 : block_word + 1'b1;
         end
-        phase_start <= 1'b1;
-        header_tail <= 1'b0;
-        if (case_split) begin
-          phase_start <= 1'b0;
-          data_lane <= current.rotation;
-          data_early <= 1'b0;
-          early_word <= x_early_word;
-          early_bank <= x_early_bank;
-          late_word <= x_late_word;
-          late_bank <= x_late_bank;
-          header_tail <= 1'b0;
-          if (phase_start) begin
-            words_left <= current.span;
-            words_left_zero <= current.span_zero;
-          end
-        end else if (case_header) begin
-          phase_start <= 1'b0;
-          data_lane <= current.data_lane;
-          data_early <= current.head_early;
-          early_word <= current.first_word;
-          early_bank <= current.first_bank;
-          late_word <= current.head_late_word;
-          late_bank <= current.head_late_bank;
-          header_tail <= current.header_straddle;
-          words_left <= current_span_less;
-          words_left_zero <= current.span_one;
-        end else if (case_continue) begin
-          phase_start <= 1'b0;
-          data_lane <= '0;
-          data_early <= current.rotation_nonzero;
-          if (phase_start) begin
-            early_word <= current.head_late_word;
-            early_bank <= current.head_late_bank;
-            late_word <= current.next_late_word;
-            late_bank <= current.next_late_bank;
-            words_left <= current_span_less;
-            words_left_zero <= current.span_one;
-          end else begin
-            early_word <= late_word;
-            early_bank <= late_bank;
-            late_word <= x_after_word;
-            late_bank <= x_after_bank;
-            words_left <= words_left_less;
-            words_left_zero <= words_left_one;
-          end
-        end else if (case_pad & !x_ends) begin
-          phase_start <= 1'b0;
-          data_lane <= '0;
-          words_left <= phase_start ? current_span_less : words_left_less;
-          words_left_zero <= phase_start ? current.span_one : words_left_one;
-        end else if ((tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero)) begin
-          phase_start <= 1'b0;
-          words_left <= following_span_less;
-          words_left_zero <= following.span_one;
-          data_lane <= tail_header ? following.data_lane : 5'd0;
-          data_early <= tail_header ? following.head_early : following.rotation_nonzero;
-          header_tail <= tail_header & following.header_straddle;
-          early_word <= tail_header ? following.first_word : following.head_late_word;
-          early_bank <= tail_header ? following.first_bank : following.head_late_bank;
-          late_word <= tail_header ? following.head_late_word : following.next_late_word;
-          late_bank <= tail_header ? following.head_late_bank : following.next_late_bank;
-        end else if (tail_part) begin
-          phase_start <= 1'b0;
-          words_left <= following.span;
-          words_left_zero <= following.span_zero;
-          data_lane <= following.data_lane;
-          data_early <= following.head_early;
-          early_word <= following.first_word;
-          early_bank <= following.first_bank;
-          late_word <= following.head_late_word;
-          late_bank <= following.head_late_bank;
-        end
+        phase_start <= loop_phase_start;
+        header_tail <= loop_header_tail;
+        data_lane <= loop_data_lane;
+        data_early <= loop_data_early;
+        words_left <= loop_words_left;
+        words_left_zero <= loop_words_left_zero;
+        early_word <= loop_early_word;
+        early_bank <= loop_early_bank;
+        late_word <= loop_late_word;
+        late_bank <= loop_late_bank;
       end
     end
   end

@@ -34,15 +34,25 @@ module ulmac_output_fifo #(
   assign direct = head_free & !stored & push;
   assign store = push & !direct;
 
+  // Move the write pointer through a clock gate, since the pop can arrive late in the cycle
+  logic write_clk;
+
+  ulmac_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (store | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_at <= rst_n ? {write_at[Entries-2:0], write_at[Entries-1]} : Entries'(1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_at <= Entries'(1);
       read_at <= Entries'(1);
       filled <= '0;
     end else begin
-      if (store) begin
-        write_at <= {write_at[Entries-2:0], write_at[Entries-1]};
-      end
       if (refill) begin
         read_at <= {read_at[Entries-2:0], read_at[Entries-1]};
       end

@@ -91,14 +91,11 @@ module ulmac_word_planner
     return sum;
   endfunction
 
-  // Find the bank of a global word, which is the word modulo 6
-  // Each bit pair is a base-4 digit, and 4 is 1 modulo 3, so the residue modulo 3 is the sum of
-  // the digits' residues. A tree of one-hot residues keeps this a few gates deep.
-  function automatic bank_t bank_of(input word_t word);
+  // Find a global word modulo 3, one-hot
+  // Each bit pair is a base-4 digit, and 4 is 1 modulo 3, so the residue is the sum of the
+  // digits' residues. A tree of one-hot residues keeps this a few gates deep.
+  function automatic logic [2:0] residue_of(input word_t word);
     logic [5:0][2:0] digit;
-    logic [2:0]      residue;
-    logic            odd;
-    bank_t           bank;
     for (int d = 0; d < 6; d++) begin
       logic [1:0] value;
       value = (d == 5) ? {1'b0, word[10]} : word[2*d+:2];
@@ -106,8 +103,29 @@ module ulmac_word_planner
       digit[d][1] = value == 2'd1;
       digit[d][2] = value == 2'd2;
     end
-    residue = residue_sum(residue_sum(residue_sum(digit[0], digit[1]), residue_sum(digit[2], digit[3])),
-                          residue_sum(digit[4], digit[5]));
+    return residue_sum(residue_sum(residue_sum(digit[0], digit[1]), residue_sum(digit[2], digit[3])),
+                       residue_sum(digit[4], digit[5]));
+  endfunction
+
+  // Find the bank of a global word, which is the word modulo 6, as a number and one-hot
+  function automatic logic [NUM_BANKS-1:0] bank_hot_of(input word_t word);
+    logic [2:0]           residue;
+    logic [NUM_BANKS-1:0] hot;
+    residue = residue_of(word);
+    hot[0] = residue[0] & !word[0];
+    hot[1] = residue[1] & word[0];
+    hot[2] = residue[2] & !word[0];
+    hot[3] = residue[0] & word[0];
+    hot[4] = residue[1] & !word[0];
+    hot[5] = residue[2] & word[0];
+    return hot;
+  endfunction
+
+  function automatic bank_t bank_of(input word_t word);
+    logic [2:0] residue;
+    logic       odd;
+    bank_t      bank;
+    residue = residue_of(word);
     odd = word[0];
     bank[0] = odd;
     bank[1] = (residue[2] & !odd) | (residue[0] & odd);
@@ -232,7 +250,9 @@ module ulmac_word_planner
   end
 
   // source words at the head of the SDU
-  bank_t first_bank;
+  bank_t                first_bank;
+  logic [NUM_BANKS-1:0] first_hot;
+  logic [NUM_BANKS-1:0] ring_first_hot;
   bank_t ring_first_bank;
   logic  at_ring_last;
   logic  before_ring_last;
@@ -245,6 +265,8 @@ module ulmac_word_planner
 
   assign first_bank = bank_of(word);
   assign ring_first_bank = bank_of(ring_first);
+  assign first_hot = bank_hot_of(word);
+  assign ring_first_hot = bank_hot_of(ring_first);
   assign at_ring_last = word == ring_last;
   assign before_ring_last = (word + 1'b1) == ring_last;
   assign word_after = word + 1'b1;
@@ -709,8 +731,14 @@ module ulmac_word_planner
     assign ring_first_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == ring_first[WORD_INDEX_BITS-1:1]);
   end
 
-  assign fast_early_read = !word_held[first_bank];
-  assign fast_late_read = !(fast_head_early ? (at_ring_last ? ring_first_held[ring_first_bank] : after_held[next_bank(first_bank)]) : word_held[first_bank]);
+  // The word after another sits in the next bank, so its one-hot bank is a rotation.
+  logic [NUM_BANKS-1:0] after_hot;
+  logic [NUM_BANKS-1:0] fast_late_hot;
+
+  assign after_hot = {first_hot[NUM_BANKS-2:0], first_hot[NUM_BANKS-1]};
+  assign fast_late_hot = fast_head_early ? (at_ring_last ? ring_first_hot : after_hot) : first_hot;
+  assign fast_early_read = !(|(first_hot & word_held));
+  assign fast_late_read = !(fast_head_early ? (at_ring_last ? |(ring_first_hot & ring_first_held) : |(after_hot & after_held)) : |(first_hot & word_held));
 
   // queue update
   logic [1:0] consumed;
@@ -913,8 +941,8 @@ module ulmac_word_planner
       logic fast_early_at;
       logic fast_late_at;
       logic fast_at;
-      fast_early_at = !have_current & fast_head_early & (first_bank == bank_t'(b));
-      fast_late_at = !have_current & fast_late & (fast_head_late_bank == bank_t'(b));
+      fast_early_at = !have_current & fast_head_early & first_hot[b];
+      fast_late_at = !have_current & fast_late & fast_late_hot[b];
       fast_at = loop_enable & fast_step & (fast_early_at | fast_late_at);
       tag_fast[b] = fast_at;
       tag_fast_written[b] = fast_at & wr_next_valid & ((fast_early_at & (word == wr_next_word)) |

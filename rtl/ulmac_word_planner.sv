@@ -718,7 +718,7 @@ module ulmac_word_planner
   assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
   // Read the fast step's words unless the rotators hold them
-  // Every bank compares its record with each word the step may use, beside the bank lookups
+  // Each bank compares its record with every word that the step may use, beside the bank lookups.
   logic                 fast_early_read;
   logic                 fast_late_read;
   logic [NUM_BANKS-1:0] word_held;
@@ -871,8 +871,9 @@ module ulmac_word_planner
                      ({BANK_BITS{go_part}} & following.head_late_bank);
   end
 
-  // The loop state is clocked only in cycles that step, so the late fast-step decision drives one gate
-  // enable, and the registered have_current chooses between the fast step and the loop.
+  // Clock the loop state only in cycles that step
+  // The late fast-step decision then drives one gate enable, and the registered have_current
+  // chooses between the fast step and the loop.
   logic state_clk;
 
   ulmac_clock_gate state_gate (

@@ -8,6 +8,7 @@ module ulmac_word_planner
 (
   input  logic                                                        clk,
   input  logic                                                        rst_n,
+  input  logic                                                        scan_en,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
   output logic                                                        entry_take,
@@ -81,24 +82,54 @@ module ulmac_word_planner
     logic [NUM_ROTATIONS-1:0][ROTATION_BITS-1:0] rotation;
   } candidate_t;
 
+  // Add two residues modulo 3, each one-hot
+  function automatic logic [2:0] residue_sum(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] sum;
+    sum[0] = (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1]);
+    sum[1] = (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]);
+    sum[2] = (a[0] & b[2]) | (a[2] & b[0]) | (a[1] & b[1]);
+    return sum;
+  endfunction
+
+  // Find a global word modulo 3, one-hot
+  // Each bit pair is a base-4 digit, and 4 is 1 modulo 3, so the residue is the sum of the
+  // digits' residues. A tree of one-hot residues keeps this a few gates deep.
+  function automatic logic [2:0] residue_of(input word_t word);
+    logic [5:0][2:0] digit;
+    for (int d = 0; d < 6; d++) begin
+      logic [1:0] value;
+      value = (d == 5) ? {1'b0, word[10]} : word[2*d+:2];
+      digit[d][0] = (value == 2'd0) | (value == 2'd3);
+      digit[d][1] = value == 2'd1;
+      digit[d][2] = value == 2'd2;
+    end
+    return residue_sum(residue_sum(residue_sum(digit[0], digit[1]), residue_sum(digit[2], digit[3])),
+                       residue_sum(digit[4], digit[5]));
+  endfunction
+
+  // Find the bank of a global word, which is the word modulo 6, as a number and one-hot
+  function automatic logic [NUM_BANKS-1:0] bank_hot_of(input word_t word);
+    logic [2:0]           residue;
+    logic [NUM_BANKS-1:0] hot;
+    residue = residue_of(word);
+    hot[0] = residue[0] & !word[0];
+    hot[1] = residue[1] & word[0];
+    hot[2] = residue[2] & !word[0];
+    hot[3] = residue[0] & word[0];
+    hot[4] = residue[1] & !word[0];
+    hot[5] = residue[2] & word[0];
+    return hot;
+  endfunction
+
   function automatic bank_t bank_of(input word_t word);
-    logic [4:0] digits;
-    logic [1:0] residue;
+    logic [2:0] residue;
+    logic       odd;
     bank_t      bank;
-    digits = 5'(word[1:0]) + 5'(word[3:2]) + 5'(word[5:4]) + 5'(word[7:6]) + 5'(word[9:8]) + 5'(word[10]);
-    case (digits)
-      5'd0, 5'd3, 5'd6, 5'd9, 5'd12, 5'd15: residue = 2'd0;
-      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16: residue = 2'd1;
-      default: residue = 2'd2;
-    endcase
-    case ({residue, word[0]})
-      3'b000: bank = 3'd0;
-      3'b011: bank = 3'd1;
-      3'b100: bank = 3'd2;
-      3'b001: bank = 3'd3;
-      3'b010: bank = 3'd4;
-      default: bank = 3'd5;
-    endcase
+    residue = residue_of(word);
+    odd = word[0];
+    bank[0] = odd;
+    bank[1] = (residue[2] & !odd) | (residue[0] & odd);
+    bank[2] = (residue[1] & !odd) | (residue[2] & odd);
     return bank;
   endfunction
 
@@ -114,6 +145,20 @@ module ulmac_word_planner
     setting[RT_LO+:LANE_BITS] = low;
     setting[RT_HI+:LANE_BITS] = high;
     return setting;
+  endfunction
+
+  // Count words down without an adder cell
+  // Synthesis merges subtractions that feed one select into a single subtractor behind it, so each
+  // operand of the words-left select gets its own decrement, ahead of the late select.
+  function automatic logic [BLOCK_WORD_BITS-1:0] less_one(input logic [BLOCK_WORD_BITS-1:0] value);
+    logic [BLOCK_WORD_BITS-1:0] result;
+    logic                       borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < BLOCK_WORD_BITS; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow = borrow & !value[i];
+    end
+    return result;
   endfunction
 
   // Leave out of the stored items the bits that follow from others: a word's low bit is its
@@ -171,7 +216,9 @@ module ulmac_word_planner
   logic [TB_SLOT_BITS-1:0]     block_tb_slot;
   logic [BLOCK_WORD_BITS-1:0]  block_last_word;
   logic [GRANT_BYTES_BITS-1:0] position;
-  word_t                       previous_last_word;
+  logic [WORD_INDEX_BITS:0]    previous_past_word;
+  word_t                       previous_ring_last;
+  word_t                       previous_ring_words;
   logic                        previous_sdu;
 
   // subheader placement
@@ -203,10 +250,13 @@ module ulmac_word_planner
   end
 
   // source words at the head of the SDU
-  bank_t first_bank;
+  bank_t                first_bank;
+  logic [NUM_BANKS-1:0] first_hot;
+  logic [NUM_BANKS-1:0] ring_first_hot;
   bank_t ring_first_bank;
   logic  at_ring_last;
   logic  before_ring_last;
+  word_t word_after;
   word_t second_word;
   bank_t second_bank;
   word_t third_word;
@@ -215,9 +265,12 @@ module ulmac_word_planner
 
   assign first_bank = bank_of(word);
   assign ring_first_bank = bank_of(ring_first);
+  assign first_hot = bank_hot_of(word);
+  assign ring_first_hot = bank_hot_of(ring_first);
   assign at_ring_last = word == ring_last;
   assign before_ring_last = (word + 1'b1) == ring_last;
-  assign second_word = at_ring_last ? ring_first : word + 1'b1;
+  assign word_after = word + 1'b1;
+  assign second_word = at_ring_last ? ring_first : word_after;
   assign second_bank = at_ring_last ? ring_first_bank : next_bank(first_bank);
   assign head_early = header_end[LANE_BITS-1:0] < rotation;
 
@@ -235,17 +288,20 @@ module ulmac_word_planner
   end
 
   // last source word, for the next SDU's shared word
-  logic [6:0]                 source_words;
-  word_t                      ring_words;
-  logic [WORD_INDEX_BITS:0]   past_word;
-  logic                       past_wrap;
-  word_t                      last_source_word;
+  logic [6:0]               source_words;
+  word_t                    ring_words;
+  logic [WORD_INDEX_BITS:0] past_word;
 
   assign source_words = 7'(({1'b0, length} + 12'(offset) - 12'd1) >> LANE_BITS);
   assign ring_words = ring_last - ring_first + 1'b1;
   assign past_word = {1'b0, word} + (WORD_INDEX_BITS+1)'(source_words);
-  assign past_wrap = past_word > {1'b0, ring_last};
-  assign last_source_word = past_wrap ? word_t'(past_word) - ring_words : word_t'(past_word);
+
+  // Wrap the previous SDU's last source word in the cycle after its entry, off the entry's path
+  logic  previous_wrap;
+  word_t previous_last_word;
+
+  assign previous_wrap = previous_past_word > {1'b0, previous_ring_last};
+  assign previous_last_word = previous_wrap ? word_t'(previous_past_word) - previous_ring_words : word_t'(previous_past_word);
 
   // ring byte after the SDU, before the wrap
   logic [ADDR_BITS-1:0] end_offset;
@@ -313,7 +369,7 @@ module ulmac_word_planner
 
   // item ring, the current item at the head
   item_t [QueueDepth-1:0] queue;
-  logic [1:0]             head;
+  logic [QueueDepth-1:0]  head_hot;
   logic [2:0]             count;
   logic                   have_current;
   logic                   have_following;
@@ -347,7 +403,9 @@ module ulmac_word_planner
         end
         LE_KIND_SDU: begin
           position <= position + GRANT_BYTES_BITS'(header_count) + GRANT_BYTES_BITS'(length);
-          previous_last_word <= last_source_word;
+          previous_past_word <= past_word;
+          previous_ring_last <= ring_last;
+          previous_ring_words <= ring_words;
         end
         default: begin
         end
@@ -391,8 +449,21 @@ module ulmac_word_planner
   bank_t x_after_bank;
   logic  x_split;
 
-  assign current = restored(queue[head]);
-  assign following = restored(queue[head+2'd1]);
+  // Read the current and following items with selects straight from the one-hot head
+  item_t head_item;
+  item_t next_item;
+
+  always_comb begin
+    head_item = '0;
+    next_item = '0;
+    for (int i = 0; i < QueueDepth; i++) begin
+      head_item = head_item | ({$bits(item_t){head_hot[i]}} & queue[i]);
+      next_item = next_item | ({$bits(item_t){head_hot[(i + QueueDepth - 1) % QueueDepth]}} & queue[i]);
+    end
+  end
+
+  assign current = restored(head_item);
+  assign following = restored(next_item);
   assign x_sdu = !current.is_end;
   assign x_data = x_sdu & (!phase_start | current.data_in_start);
   assign x_first = phase_start ? current.data_lane : data_lane;
@@ -631,10 +702,11 @@ module ulmac_word_planner
   rotation_t                  fast_early_range;
   rotation_t                  fast_late_range;
 
+  // Decide the head and the span from the entry alone, since the header takes at most three lanes
   assign fast_rotation = 5'(header_count) - offset;
-  assign fast_head_early = 5'(header_count) < fast_rotation;
+  assign fast_head_early = offset > 5'(header_count);
   assign fast_tail = {1'b0, length} + 12'(header_count) - 12'd1;
-  assign fast_span_zero = fast_tail[11:LANE_BITS] == '0;
+  assign fast_span_zero = SUBHEADERS ? ((length[10:8] == 3'd0) && (length[7:0] <= 8'd30)) : ((length != '0) && (length <= LEN_BITS'(32)));
   assign fast_end_late = fast_tail[LANE_BITS-1:0] >= fast_rotation;
   assign fast_head_late_word = fast_head_early ? second_word : word;
   assign fast_head_late_bank = fast_head_early ? second_bank : first_bank;
@@ -646,11 +718,27 @@ module ulmac_word_planner
   assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
   // Read the fast step's words unless the rotators hold them
-  logic fast_early_read;
-  logic fast_late_read;
+  // Each bank compares its record with every word that the step may use, beside the bank lookups.
+  logic                 fast_early_read;
+  logic                 fast_late_read;
+  logic [NUM_BANKS-1:0] word_held;
+  logic [NUM_BANKS-1:0] after_held;
+  logic [NUM_BANKS-1:0] ring_first_held;
 
-  assign fast_early_read = !(tag_valid[first_bank] && (tag_word[first_bank][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]));
-  assign fast_late_read = !(tag_valid[fast_head_late_bank] && (tag_word[fast_head_late_bank][WORD_INDEX_BITS-1:1] == fast_head_late_word[WORD_INDEX_BITS-1:1]));
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_fast_held
+    assign word_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == word[WORD_INDEX_BITS-1:1]);
+    assign after_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == word_after[WORD_INDEX_BITS-1:1]);
+    assign ring_first_held[b] = tag_valid[b] && (tag_word[b][WORD_INDEX_BITS-1:1] == ring_first[WORD_INDEX_BITS-1:1]);
+  end
+
+  // The word after another sits in the next bank, so its one-hot bank is a rotation.
+  logic [NUM_BANKS-1:0] after_hot;
+  logic [NUM_BANKS-1:0] fast_late_hot;
+
+  assign after_hot = {first_hot[NUM_BANKS-2:0], first_hot[NUM_BANKS-1]};
+  assign fast_late_hot = fast_head_early ? (at_ring_last ? ring_first_hot : after_hot) : first_hot;
+  assign fast_early_read = !(|(first_hot & word_held));
+  assign fast_late_read = !(fast_head_early ? (at_ring_last ? |(ring_first_hot & ring_first_held) : |(after_hot & after_held)) : |(first_hot & word_held));
 
   // queue update
   logic [1:0] consumed;
@@ -661,55 +749,152 @@ module ulmac_word_planner
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
-  // Keep the back in both polarities, so that each entry's write and hold selects come from
-  // separate signals and a bit costs one AND-OR gate.
   logic [QueueDepth-1:0] back_at;
-  logic [QueueDepth-1:0] back_not;
   logic                  item_take;
 
   assign item_take = entry_take & entry_item;
 
   for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
-    logic load;
-    logic keep;
+    logic  item_clk;
+    item_t value;
 
-    assign load = item_take & back_at[i];
-    assign keep = !item_take | back_not[i];
+    ulmac_clock_gate item_gate (
+      .clk         (clk),
+      .enable      (item_take & back_at[i]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      queue[i] <= ({$bits(item_t){load}} & trimmed(fresh)) | ({$bits(item_t){keep}} & trimmed(queue[i]));
+    always_ff @(posedge item_clk) begin
+      value <= trimmed(fresh);
     end
+
+    assign queue[i] = value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      head_hot <= QueueDepth'(1);
       back_at <= QueueDepth'(1);
-      back_not <= ~QueueDepth'(1);
       count <= '0;
     end else begin
-      head <= head + consumed;
+      if (consumed[1]) begin
+        head_hot <= {head_hot[QueueDepth-3:0], head_hot[QueueDepth-1:QueueDepth-2]};
+      end else if (consumed[0]) begin
+        head_hot <= {head_hot[QueueDepth-2:0], head_hot[QueueDepth-1]};
+      end
       if (push) begin
         back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
-        back_not <= {back_not[QueueDepth-2:0], back_not[QueueDepth-1]};
       end
-      count <= count - 3'(consumed) + 3'(push);
+      // The fast step runs only without a current item, when nothing is consumed, so its late
+      // decision reaches only the idle case.
+      count <= have_current ? count - 3'(consumed) + 3'(item_take) : 3'(push);
     end
   end
 
   // Advance the current item's position
-  always_ff @(posedge clk) begin
+  logic [BLOCK_WORD_BITS-1:0] current_span_less;
+  logic [BLOCK_WORD_BITS-1:0] following_span_less;
+  logic [BLOCK_WORD_BITS-1:0] words_left_less;
+
+  assign current_span_less = less_one(current.span);
+  assign following_span_less = less_one(following.span);
+  assign words_left_less = less_one(words_left);
+
+  // Choose the loop state of the next step with exclusive selects
+  // The step cases exclude each other, and no field but the words left of a split piece is read
+  // again before the next item starts, so each field is an AND-OR of the cases that set it.
+  logic                       go_split;
+  logic                       go_header;
+  logic                       go_continue;
+  logic                       go_pad;
+  logic                       go_follow;
+  logic                       go_part;
+  logic                       loop_phase_start;
+  logic                       loop_header_tail;
+  lane_t                      loop_data_lane;
+  logic                       loop_data_early;
+  logic [BLOCK_WORD_BITS-1:0] loop_words_left;
+  logic                       loop_words_left_zero;
+  word_t                      loop_early_word;
+  bank_t                      loop_early_bank;
+  word_t                      loop_late_word;
+  bank_t                      loop_late_bank;
+
+  assign go_split = case_split;
+  assign go_header = case_header;
+  assign go_continue = case_continue;
+  assign go_pad = case_pad & !x_ends;
+  assign go_follow = (tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero);
+  assign go_part = tail_part;
+
+  always_comb begin
+    logic [BLOCK_WORD_BITS-1:0] piece_words_left;
+    logic                       piece_words_left_zero;
+    piece_words_left = phase_start ? current_span_less : words_left_less;
+    piece_words_left_zero = phase_start ? current.span_one : words_left_one;
+
+    loop_phase_start = !(go_split | go_header | go_continue | go_pad | go_follow | go_part);
+    loop_header_tail = (go_header & current.header_straddle) | (go_follow & tail_header & following.header_straddle);
+    loop_data_lane = ({LANE_BITS{go_split}} & current.rotation) | ({LANE_BITS{go_header}} & current.data_lane) |
+                     ({LANE_BITS{(go_follow & tail_header) | go_part}} & following.data_lane);
+    loop_data_early = (go_header & current.head_early) | (go_continue & current.rotation_nonzero) |
+                      (go_follow & (tail_header ? following.head_early : following.rotation_nonzero)) |
+                      (go_part & following.head_early);
+
+    loop_words_left = ({BLOCK_WORD_BITS{go_split}} & (phase_start ? current.span : words_left)) |
+                      ({BLOCK_WORD_BITS{go_header}} & current_span_less) |
+                      ({BLOCK_WORD_BITS{go_continue | go_pad}} & piece_words_left) |
+                      ({BLOCK_WORD_BITS{go_follow}} & following_span_less) |
+                      ({BLOCK_WORD_BITS{go_part}} & following.span);
+    loop_words_left_zero = (go_split & (phase_start ? current.span_zero : words_left_zero)) |
+                           (go_header & current.span_one) |
+                           ((go_continue | go_pad) & piece_words_left_zero) |
+                           (go_follow & following.span_one) |
+                           (go_part & following.span_zero);
+
+    loop_early_word = ({WORD_INDEX_BITS{go_split}} & x_early_word) | ({WORD_INDEX_BITS{go_header}} & current.first_word) |
+                      ({WORD_INDEX_BITS{go_continue}} & (phase_start ? current.head_late_word : late_word)) |
+                      ({WORD_INDEX_BITS{go_follow}} & (tail_header ? following.first_word : following.head_late_word)) |
+                      ({WORD_INDEX_BITS{go_part}} & following.first_word);
+    loop_early_bank = ({BANK_BITS{go_split}} & x_early_bank) | ({BANK_BITS{go_header}} & current.first_bank) |
+                      ({BANK_BITS{go_continue}} & (phase_start ? current.head_late_bank : late_bank)) |
+                      ({BANK_BITS{go_follow}} & (tail_header ? following.first_bank : following.head_late_bank)) |
+                      ({BANK_BITS{go_part}} & following.first_bank);
+    loop_late_word = ({WORD_INDEX_BITS{go_split}} & x_late_word) | ({WORD_INDEX_BITS{go_header}} & current.head_late_word) |
+                     ({WORD_INDEX_BITS{go_continue}} & (phase_start ? current.next_late_word : x_after_word)) |
+                     ({WORD_INDEX_BITS{go_follow}} & (tail_header ? following.head_late_word : following.next_late_word)) |
+                     ({WORD_INDEX_BITS{go_part}} & following.head_late_word);
+    loop_late_bank = ({BANK_BITS{go_split}} & x_late_bank) | ({BANK_BITS{go_header}} & current.head_late_bank) |
+                     ({BANK_BITS{go_continue}} & (phase_start ? current.next_late_bank : x_after_bank)) |
+                     ({BANK_BITS{go_follow}} & (tail_header ? following.head_late_bank : following.next_late_bank)) |
+                     ({BANK_BITS{go_part}} & following.head_late_bank);
+  end
+
+  // Clock the loop state only in cycles that step
+  // The late fast-step decision then drives one gate enable, and the registered have_current
+  // chooses between the fast step and the loop.
+  logic state_clk;
+
+  ulmac_clock_gate state_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (loop_enable & (fast_step | have_current))),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       phase_start <= 1'b1;
       header_tail <= 1'b0;
       block_word <= '0;
-    end else if (loop_enable) begin
-      if (fast_step) begin
+    end else begin
+      if (!have_current) begin
         phase_start <= fast_span_zero;
         header_tail <= 1'b0;
         data_lane <= '0;
         data_early <= fast_rotation != '0;
-        words_left <= BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]) - 1'b1;
+        words_left <= less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
         words_left_zero <= fast_tail[11:LANE_BITS] == 7'd1;
         early_word <= fast_head_late_word;
         early_bank <= fast_head_late_bank;
@@ -718,82 +903,20 @@ module ulmac_word_planner
         if (fast_word_end) begin
           block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
         end
-      end else if (have_current) begin
+      end else begin
         if (loop_word_end) begin
           block_word <= (block_word == current.last_word) ? '0 : block_word + 1'b1;
         end
-        phase_start <= 1'b1;
-        header_tail <= 1'b0;
-        if (case_split) begin
-          phase_start <= 1'b0;
-          data_lane <= current.rotation;
-          data_early <= 1'b0;
-          early_word <= x_early_word;
-          early_bank <= x_early_bank;
-          late_word <= x_late_word;
-          late_bank <= x_late_bank;
-          header_tail <= 1'b0;
-          if (phase_start) begin
-            words_left <= current.span;
-            words_left_zero <= current.span_zero;
-          end
-        end else if (case_header) begin
-          phase_start <= 1'b0;
-          data_lane <= current.data_lane;
-          data_early <= current.head_early;
-          early_word <= current.first_word;
-          early_bank <= current.first_bank;
-          late_word <= current.head_late_word;
-          late_bank <= current.head_late_bank;
-          header_tail <= current.header_straddle;
-          words_left <= current.span - 1'b1;
-          words_left_zero <= current.span_one;
-        end else if (case_continue) begin
-          phase_start <= 1'b0;
-          data_lane <= '0;
-          data_early <= current.rotation_nonzero;
-          if (phase_start) begin
-            early_word <= current.head_late_word;
-            early_bank <= current.head_late_bank;
-            late_word <= current.next_late_word;
-            late_bank <= current.next_late_bank;
-            words_left <= current.span - 1'b1;
-            words_left_zero <= current.span_one;
-          end else begin
-            early_word <= late_word;
-            early_bank <= late_bank;
-            late_word <= x_after_word;
-            late_bank <= x_after_bank;
-            words_left <= words_left - 1'b1;
-            words_left_zero <= words_left_one;
-          end
-        end else if (case_pad & !x_ends) begin
-          phase_start <= 1'b0;
-          data_lane <= '0;
-          words_left <= (phase_start ? current.span : words_left) - 1'b1;
-          words_left_zero <= phase_start ? current.span_one : words_left_one;
-        end else if ((tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero)) begin
-          phase_start <= 1'b0;
-          words_left <= following.span - 1'b1;
-          words_left_zero <= following.span_one;
-          data_lane <= tail_header ? following.data_lane : 5'd0;
-          data_early <= tail_header ? following.head_early : following.rotation_nonzero;
-          header_tail <= tail_header & following.header_straddle;
-          early_word <= tail_header ? following.first_word : following.head_late_word;
-          early_bank <= tail_header ? following.first_bank : following.head_late_bank;
-          late_word <= tail_header ? following.head_late_word : following.next_late_word;
-          late_bank <= tail_header ? following.head_late_bank : following.next_late_bank;
-        end else if (tail_part) begin
-          phase_start <= 1'b0;
-          words_left <= following.span;
-          words_left_zero <= following.span_zero;
-          data_lane <= following.data_lane;
-          data_early <= following.head_early;
-          early_word <= following.first_word;
-          early_bank <= following.first_bank;
-          late_word <= following.head_late_word;
-          late_bank <= following.head_late_bank;
-        end
+        phase_start <= loop_phase_start;
+        header_tail <= loop_header_tail;
+        data_lane <= loop_data_lane;
+        data_early <= loop_data_early;
+        words_left <= loop_words_left;
+        words_left_zero <= loop_words_left_zero;
+        early_word <= loop_early_word;
+        early_bank <= loop_early_bank;
+        late_word <= loop_late_word;
+        late_bank <= loop_late_bank;
       end
     end
   end
@@ -801,38 +924,38 @@ module ulmac_word_planner
   // Record the word each rotator will hold after a step
   // A source word without a read is the word that its rotator already holds, so every used
   // source word can load the record, and only the valid flag waits for the compare. The used
-  // source words all get slots, in distinct banks, so the record skips the slot packing.
+  // source words get distinct banks, so the word selects are exclusive and skip the slot
+  // packing, and a clock gate takes the late step decision.
   logic [NUM_BANKS-1:0]  tag_read;
   logic [NUM_BANKS-1:0]  tag_fast;
   logic [NUM_BANKS-1:0]  tag_fast_written;
+  logic [NUM_BANKS-1:0]  tag_load;
   word_t [NUM_BANKS-1:0] tag_next_word;
 
   always_comb begin
     tag_read = '0;
     tag_fast = '0;
     tag_fast_written = '0;
-    tag_next_word = tag_word;
-    if (loop_enable) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (fast_step) begin
-          if (fast_head_early && (first_bank == bank_t'(b))) begin
-            tag_fast[b] = 1'b1;
-            tag_fast_written[b] = wr_next_valid && (word == wr_next_word);
-            tag_next_word[b] = word;
-          end
-          if (fast_late && (fast_head_late_bank == bank_t'(b))) begin
-            tag_fast[b] = 1'b1;
-            tag_fast_written[b] = wr_next_valid && (fast_head_late_word == wr_next_word);
-            tag_next_word[b] = fast_head_late_word;
-          end
-        end else if (have_current) begin
-          for (int c = 0; c < 4; c++) begin
-            if (candidate[c].used && (candidate[c].bank == bank_t'(b))) begin
-              tag_read[b] = candidate_read[c];
-              tag_next_word[b] = candidate[c].word;
-            end
-          end
-        end
+    tag_load = '0;
+    tag_next_word = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic fast_early_at;
+      logic fast_late_at;
+      logic fast_at;
+      fast_early_at = !have_current & fast_head_early & first_hot[b];
+      fast_late_at = !have_current & fast_late & fast_late_hot[b];
+      fast_at = loop_enable & fast_step & (fast_early_at | fast_late_at);
+      tag_fast[b] = fast_at;
+      tag_fast_written[b] = fast_at & wr_next_valid & ((fast_early_at & (word == wr_next_word)) |
+                                                       (fast_late_at & (fast_head_late_word == wr_next_word)));
+      tag_load[b] = fast_at;
+      tag_next_word[b] = ({WORD_INDEX_BITS{fast_early_at}} & word) | ({WORD_INDEX_BITS{fast_late_at}} & fast_head_late_word);
+      for (int c = 0; c < 4; c++) begin
+        logic loop_at;
+        loop_at = have_current & candidate[c].used & (candidate[c].bank == bank_t'(b));
+        tag_read[b] = tag_read[b] | (loop_enable & loop_at & candidate_read[c]);
+        tag_load[b] = tag_load[b] | (loop_enable & loop_at);
+        tag_next_word[b] = tag_next_word[b] | ({WORD_INDEX_BITS{loop_at}} & candidate[c].word);
       end
     end
   end
@@ -854,10 +977,22 @@ module ulmac_word_planner
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      tag_word[b] <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_tag_word
+    logic  tag_clk;
+    word_t value;
+
+    ulmac_clock_gate tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      value <= {tag_next_word[b][WORD_INDEX_BITS-1:1], 1'(b % 2)};
     end
+
+    assign tag_word[b] = value;
   end
 
   // step register
@@ -871,7 +1006,7 @@ module ulmac_word_planner
 
   always_ff @(posedge clk) begin
     if (loop_enable) begin
-      if (fast_step) begin
+      if (!have_current) begin
         step_slot_valid <= {1'b0, fast_head_early & fast_late, 1'b1};
         step_slot_read <= {1'b0, fast_late_read, fast_head_early ? fast_early_read : fast_late_read};
         step_slot_bank[0] <= fast_head_early ? first_bank : fast_head_late_bank;

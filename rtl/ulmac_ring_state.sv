@@ -242,22 +242,20 @@ module ulmac_ring_state
     app_direct_ptr <= commit_ptr;
   end
 
-  // release pipeline, stage 0: pick a channel and copy its state
+  // Release pipeline, stage 1: read the scanned channel and find the released range of each leg and of a discard
   logic [CHAN_BITS-1:0]                          scan_channel;
   logic [NUM_CHANNELS-1:0]                       scan_hit;
   logic [NUM_CHANNELS-1:0]                       claimed;
   logic [NUM_CHANNELS-1:0]                       settled;
-  logic                                          snap_valid;
-  logic [CHAN_BITS-1:0]                          snap_channel;
-  logic [DESC_PER_CHANNEL-1:0]                   snap_sent;
-  logic [IndexBits-1:0]                          snap_rel;
-  logic [IndexBits-1:0]                          snap_own;
-  logic [WORD_INDEX_BITS-1:0]                    snap_rel_word;
-  logic [WORD_INDEX_BITS-1:0]                    snap_size;
-  logic [NUM_PACKERS-1:0]                        snap_pending;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]   snap_last;
-  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]         snap_end;
-  logic                                          snap_discard;
+  logic [DESC_PER_CHANNEL-1:0]                   scan_sent;
+  logic [IndexBits-1:0]                          scan_rel;
+  logic [IndexBits-1:0]                          scan_own;
+  logic [WORD_INDEX_BITS-1:0]                    scan_rel_word;
+  logic [WORD_INDEX_BITS-1:0]                    scan_size;
+  logic [NUM_PACKERS-1:0]                        scan_pending;
+  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]   scan_last;
+  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]         scan_end;
+  logic                                          scan_discard;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -270,57 +268,34 @@ module ulmac_ring_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_channel <= '0;
-      snap_valid <= 1'b0;
     end else begin
       scan_channel <= (scan_channel == CHAN_BITS'(NUM_CHANNELS - 1)) ? '0 : scan_channel + 1'b1;
-      snap_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [DESC_PER_CHANNEL-1:0]                 pick_sent;
-    logic [IndexBits-1:0]                        pick_rel;
-    logic [IndexBits-1:0]                        pick_own;
-    logic [WORD_INDEX_BITS-1:0]                  pick_rel_word;
-    logic [WORD_INDEX_BITS-1:0]                  pick_size;
-    logic [NUM_PACKERS-1:0]                      pick_pending;
-    logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] pick_last;
-    logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]       pick_end;
-    logic                                        pick_discard;
-
-    pick_sent = '0;
-    pick_rel = '0;
-    pick_own = '0;
-    pick_rel_word = '0;
-    pick_size = '0;
-    pick_pending = '0;
-    pick_last = '0;
-    pick_end = '0;
-    pick_discard = 1'b0;
+  always_comb begin
+    scan_sent = '0;
+    scan_rel = '0;
+    scan_own = '0;
+    scan_rel_word = '0;
+    scan_size = '0;
+    scan_pending = '0;
+    scan_last = '0;
+    scan_end = '0;
+    scan_discard = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      pick_sent = pick_sent | ({DESC_PER_CHANNEL{scan_hit[c]}} & sent[c]);
-      pick_rel = pick_rel | ({IndexBits{scan_hit[c]}} & rel_index[c]);
-      pick_own = pick_own | ({IndexBits{scan_hit[c]}} & own_index[c]);
-      pick_rel_word = pick_rel_word | ({WORD_INDEX_BITS{scan_hit[c]}} & rel_ptr[c][ADDR_BITS-1:LANE_BITS]);
-      pick_size = pick_size | ({WORD_INDEX_BITS{scan_hit[c]}} & ring_size[c]);
-      pick_pending = pick_pending | ({NUM_PACKERS{scan_hit[c]}} & done_pending[c]);
-      pick_last = pick_last | ({NUM_PACKERS*DESC_INDEX_BITS{scan_hit[c]}} & done_last[c]);
-      pick_end = pick_end | ({NUM_PACKERS*ADDR_BITS{scan_hit[c]}} & done_end[c]);
-      pick_discard = pick_discard | (scan_hit[c] & settled[c] & ~claimed[c]);
+      scan_sent = scan_sent | ({DESC_PER_CHANNEL{scan_hit[c]}} & sent[c]);
+      scan_rel = scan_rel | ({IndexBits{scan_hit[c]}} & rel_index[c]);
+      scan_own = scan_own | ({IndexBits{scan_hit[c]}} & own_index[c]);
+      scan_rel_word = scan_rel_word | ({WORD_INDEX_BITS{scan_hit[c]}} & rel_ptr[c][ADDR_BITS-1:LANE_BITS]);
+      scan_size = scan_size | ({WORD_INDEX_BITS{scan_hit[c]}} & ring_size[c]);
+      scan_pending = scan_pending | ({NUM_PACKERS{scan_hit[c]}} & done_pending[c]);
+      scan_last = scan_last | ({NUM_PACKERS*DESC_INDEX_BITS{scan_hit[c]}} & done_last[c]);
+      scan_end = scan_end | ({NUM_PACKERS*ADDR_BITS{scan_hit[c]}} & done_end[c]);
+      scan_discard = scan_discard | (scan_hit[c] & settled[c] & ~claimed[c]);
     end
-    snap_channel <= scan_channel;
-    snap_sent <= pick_sent;
-    snap_rel <= pick_rel;
-    snap_own <= pick_own;
-    snap_rel_word <= pick_rel_word;
-    snap_size <= pick_size;
-    snap_pending <= pick_pending;
-    snap_last <= pick_last;
-    snap_end <= pick_end;
-    snap_discard <= pick_discard;
   end
 
-  // Stage 1: find the released range of each leg and of a discard
   localparam int FlagGroups = DESC_PER_CHANNEL / 8;
 
   logic [NUM_PACKERS-1:0]                      leg_ready;
@@ -377,23 +352,23 @@ module ulmac_ring_state
   logic [IndexBits-1:0]                        owned;
   logic [DESC_INDEX_BITS-1:0]                  owned_last;
 
-  assign range_low = snap_rel[DESC_INDEX_BITS-1:0];
-  assign owned = snap_own - snap_rel;
-  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : snap_own[DESC_INDEX_BITS-1:0] - 1'b1;
+  assign range_low = scan_rel[DESC_INDEX_BITS-1:0];
+  assign owned = scan_own - scan_rel;
+  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : scan_own[DESC_INDEX_BITS-1:0] - 1'b1;
 
   always_comb begin
     for (int g = 0; g < FlagGroups; g++) begin
-      group_sent[g] = &snap_sent[8*g+:8];
+      group_sent[g] = &scan_sent[8*g+:8];
     end
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_ready[l] = snap_pending[l] & range_sent(snap_sent, group_sent, range_low, snap_last[l]);
+      leg_ready[l] = scan_pending[l] & range_sent(scan_sent, group_sent, range_low, scan_last[l]);
     end
-    discard_ready = snap_discard & ((owned == '0) | range_sent(snap_sent, group_sent, range_low, owned_last));
+    discard_ready = scan_discard & ((owned == '0) | range_sent(scan_sent, group_sent, range_low, owned_last));
   end
 
   always_comb begin
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_distance[l] = snap_last[l] - range_low;
+      leg_distance[l] = scan_last[l] - range_low;
     end
   end
 
@@ -402,13 +377,13 @@ module ulmac_ring_state
 
   always_comb begin
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_next[l] = snap_rel + IndexBits'(leg_distance[l]) + 1'b1;
+      leg_next[l] = scan_rel + IndexBits'(leg_distance[l]) + 1'b1;
     end
   end
 
   // Release to the farther leg when both are ready
   assign pick_leg = leg_ready[1] & (~leg_ready[0] | (leg_distance[1] > leg_distance[0]));
-  assign release_any = snap_valid & (discard_ready | (|leg_ready));
+  assign release_any = discard_ready | (|leg_ready);
 
   logic                                        range_valid;
   logic                                        range_zero;
@@ -430,13 +405,13 @@ module ulmac_ring_state
 
   always_ff @(posedge clk) begin
     range_zero <= discard_ready;
-    range_channel <= snap_channel;
+    range_channel <= scan_channel;
     range_rel <= leg_next[pick_leg];
-    range_end <= snap_end[pick_leg];
-    range_old_word <= snap_rel_word;
-    range_size <= snap_size;
+    range_end <= scan_end[pick_leg];
+    range_old_word <= scan_rel_word;
+    range_size <= scan_size;
     range_clear <= leg_ready;
-    range_last <= snap_last;
+    range_last <= scan_last;
   end
 
   // Stage 2: count the words left behind, where an end at the ring's end counts as its last word

@@ -8,7 +8,7 @@ Every unit works on ``clk_core`` and resets synchronously on the core reset from
 Configuration
 -------------
 
-The register file drives the configuration below from ``clk_reg`` registers. ``clk_reg`` is synchronous to ``clk_core``, so each consumer registers the fields it uses once on ``clk_core`` and uses that copy. Ring base and size are taken over by the ring state only while the channel is disabled and its ring is empty, so a register reset never moves a ring that still holds data.
+The register file drives the configuration below from ``clk_reg`` registers. ``clk_reg`` is synchronous to ``clk_core``, and every path between the two is timed in one ``clk_core`` period. The schedulers register the fields they use once on ``clk_core`` and use these copies. The write side uses ``cfg_enable``, ``cfg_ring_size`` and ``cfg_thresh`` straight from the register file and keeps a copy of ``cfg_ring_base`` only to see which base a register write changed. Ring base and size are taken over by the ring state only while the channel is disabled and its ring is empty, so a register reset never moves a ring that still holds data.
 
 ====================  ==============  ===============================================
 Signal                Width           Meaning
@@ -28,7 +28,7 @@ Signal                Width           Meaning
 ``cfg_lcp_tick``      16              ``LCP_TICK``
 ====================  ==============  ===============================================
 
-Status goes the other way, from ``clk_core`` registers: ``st_backlog`` (12 x 20), ``st_stored`` (12 x 8), ``st_free_words`` (12 x 11), ``st_room`` (12), ``st_empty`` (12), ``st_pdu_drops`` (32), ``st_grant_errors_nr`` and ``st_grant_errors_lte`` (16 each), ``st_nr_blocks`` and ``st_lte_blocks`` (32 each), ``st_desc_errors`` (32) and ``st_core_reset``.
+Status goes the other way, from the ``clk_core`` registers that hold the state: ``st_backlog`` (12 x 20), ``st_stored`` (12 x 8), ``st_free_words`` (12 x 11), ``st_room`` (12), ``st_empty`` (12), ``st_pdu_drops`` (32), ``st_grant_errors_nr`` and ``st_grant_errors_lte`` (16 each), ``st_nr_blocks`` and ``st_lte_blocks`` (32 each), ``st_desc_errors`` (32) and ``st_core_reset``. ``st_stored`` is the one formed by logic, as ``wr_index`` − ``rel_index``.
 
 Channel state
 -------------

@@ -70,19 +70,20 @@ module ulmac_ring_state
   localparam int BacklogBits = ADDR_BITS;
   localparam int MarginBits = BacklogBits + 2;
 
-  // configuration copies, with cfg_enable registered in chan_discard
+  // Keep a copy of the bases only, whose changes start the divider below
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_base;
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_size;
   logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
   logic [NUM_CHANNELS-1:0]                      thresh_high;
 
-  // Flag thresholds from 2^16 up, which no backlog reaches
   always_ff @(posedge clk) begin
     cfg_base <= cfg_ring_base;
-    cfg_size <= cfg_ring_size;
+  end
+
+  // Flag thresholds from 2^16 up, which no backlog reaches
+  always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      thresh[c] <= cfg_thresh[c][BacklogBits-1:0];
-      thresh_high[c] <= |cfg_thresh[c][19:BacklogBits];
+      thresh[c] = cfg_thresh[c][BacklogBits-1:0];
+      thresh_high[c] = |cfg_thresh[c][19:BacklogBits];
     end
   end
 
@@ -645,7 +646,7 @@ module ulmac_ring_state
 
     always_ff @(posedge ring_clk) begin
       ring_base[c] <= cfg_base[c];
-      ring_size[c] <= cfg_size[c];
+      ring_size[c] <= cfg_ring_size[c];
     end
 
     always_ff @(posedge location_clk) begin
@@ -712,7 +713,7 @@ module ulmac_ring_state
 
     always_ff @(posedge free_clk) begin
       if (!rst_n | zero | takeover) begin
-        free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
+        free_words[c] <= takeover ? cfg_ring_size[c] : ring_size[c];
       end else if (accept) begin
         free_words[c] <= commit_free;
       end else begin
@@ -791,6 +792,8 @@ module ulmac_ring_state
     end
 
     // status
+    assign st_stored[c] = stored;
+    assign st_free_words[c] = free_words[c];
     assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin
@@ -801,8 +804,6 @@ module ulmac_ring_state
         ring_empty[c] <= 1'b1;
         backlogged[c] <= 1'b0;
         starved[c] <= 1'b0;
-        st_stored[c] <= '0;
-        st_free_words[c] <= '0;
       end else begin
         room[c] <= room_now;
         split_active[c] <= ~room_now | over_thresh;
@@ -810,8 +811,6 @@ module ulmac_ring_state
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];
         starved[c] <= ~chan_discard[c] & (win_index[c] == own_index[c]) & (wr_index[c] != win_index[c]);
-        st_stored[c] <= stored;
-        st_free_words[c] <= free_words[c];
       end
     end
   end

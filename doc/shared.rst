@@ -8,7 +8,7 @@ Every unit works on ``clk_core`` and resets synchronously on the core reset from
 Configuration
 -------------
 
-The register file drives the configuration below from ``clk_reg`` registers. ``clk_reg`` is synchronous to ``clk_core``, and every path between the two is timed in one ``clk_core`` period. The schedulers register the fields they use once on ``clk_core`` and use these copies. The write side uses ``cfg_enable``, ``cfg_ring_size`` and ``cfg_thresh`` straight from the register file and keeps a copy of ``cfg_ring_base`` only to see which base a register write changed. Ring base and size are taken over by the ring state only while the channel is disabled and its ring is empty, so a register reset never moves a ring that still holds data.
+The register file drives the configuration below from ``clk_reg`` registers. ``clk_reg`` is synchronous to ``clk_core``, and every path between the two is timed in one ``clk_core`` period. The schedulers register the fields they use once on ``clk_core`` and use these copies. The write side uses ``cfg_enable``, ``cfg_ring_base``, ``cfg_ring_size`` and ``cfg_thresh`` straight from the register file. Ring base and size are taken over by the ring state only while the channel is disabled and its ring is empty, so a register reset never moves a ring that still holds data.
 
 ====================  ==============  ===============================================
 Signal                Width           Meaning
@@ -84,7 +84,7 @@ On a commit, the ring state advances ``wr_ptr`` by the length, takes the new wor
 
 A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
-Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each configured base come from one shared divider, which serves the channel whose ``cfg_ring_base`` changed in the cycle before. A register write changes one channel at a time, and a register reset sets every base to zero, whose location needs no divider.
+Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel, and in each cycle the divider serves the lowest marked channel. A channel has no room from the cycle in which it takes over a new base other than zero until the divider has served it. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
 
 ========================  ============  ==========================================================================
 Ring state to others      Width         Meaning

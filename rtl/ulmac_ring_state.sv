@@ -70,14 +70,8 @@ module ulmac_ring_state
   localparam int BacklogBits = ADDR_BITS;
   localparam int MarginBits = BacklogBits + 2;
 
-  // Keep a copy of the bases only, whose changes start the divider below
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_base;
   logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
   logic [NUM_CHANNELS-1:0]                      thresh_high;
-
-  always_ff @(posedge clk) begin
-    cfg_base <= cfg_ring_base;
-  end
 
   // Flag thresholds from 2^16 up, which no backlog reaches
   always_comb begin
@@ -87,51 +81,68 @@ module ulmac_ring_state
     end
   end
 
-  // Locate the configured bases with one divider, as a write moves one base and a register reset moves all to zero
-  logic [NUM_CHANNELS-1:0]                      cfg_moved;
-  logic [NUM_CHANNELS-1:0]                      cfg_zero;
-  logic [NUM_CHANNELS-1:0]                      moved_pick;
-  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]       cfg_bank;
-  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]        cfg_row;
-  logic [NUM_CHANNELS-1:0]                      taken_over;
-  logic [WORD_INDEX_BITS-1:0]                   moved_base;
-  logic [BANK_BITS-1:0]                         moved_bank;
-  logic [ROW_BITS-1:0]                          moved_row;
+  // Locate a changed base in one divider, lowest channel first, while the channel has no room
+  logic [NUM_CHANNELS-1:0]                      takeover;
+  logic [NUM_CHANNELS-1:0]                      base_changed;
+  logic [NUM_CHANNELS-1:0]                      base_stale;
+  logic [NUM_CHANNELS-1:0]                      base_zero;
+  logic [NUM_CHANNELS-1:0]                      stale_waiting;
+  logic [NUM_CHANNELS-1:0]                      stale_pick;
+  logic [WORD_INDEX_BITS-1:0]                   stale_base;
+  logic [BANK_BITS-1:0]                         stale_bank;
+  logic [ROW_BITS-1:0]                          stale_row;
 
   always_comb begin
-    moved_base = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      cfg_zero[c] = cfg_base[c] == '0;
-      moved_pick[c] = cfg_moved[c] & ~cfg_zero[c];
-      moved_base = moved_base | ({WORD_INDEX_BITS{moved_pick[c]}} & cfg_base[c]);
+      base_changed[c] = takeover[c] & (cfg_ring_base[c] != ring_base[c]);
+      base_zero[c] = ring_base[c] == '0;
+    end
+  end
+
+  assign stale_waiting = base_stale & ~base_zero;
+
+  // Hold back room from a new base other than zero until the divider has located it
+  logic [NUM_CHANNELS-1:0] base_owed;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      base_owed[c] = (base_changed[c] & (|cfg_ring_base[c])) | stale_waiting[c];
+    end
+  end
+  assign stale_pick = stale_waiting & ~(stale_waiting - 1'b1);
+
+  always_comb begin
+    stale_base = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      stale_base = stale_base | ({WORD_INDEX_BITS{stale_pick[c]}} & ring_base[c]);
     end
   end
 
   ulmac_store_location base_location (
-    .number (moved_base),
-    .bank   (moved_bank),
-    .row    (moved_row)
+    .number (stale_base),
+    .bank   (stale_bank),
+    .row    (stale_row)
   );
 
+  // Leave the stale marks without reset, since a core reset must not lose a location that is still owed
   always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      cfg_moved[c] <= cfg_ring_base[c] != cfg_base[c];
-    end
+    base_stale <= base_changed | (base_stale & ~base_zero & ~stale_pick);
   end
 
+  // Load a zero base's location in every cycle, so that a register reset needs no divider
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_base
     logic base_clk;
 
     ulmac_clock_gate base_gate (
       .clk         (clk),
-      .enable      (cfg_zero[c] | cfg_moved[c]),
+      .enable      (base_zero[c] | stale_pick[c]),
       .test_enable (scan_en),
       .gated_clk   (base_clk)
     );
 
     always_ff @(posedge base_clk) begin
-      cfg_bank[c] <= {BANK_BITS{~cfg_zero[c]}} & moved_bank;
-      cfg_row[c] <= {ROW_BITS{~cfg_zero[c]}} & moved_row;
+      base_bank[c] <= {BANK_BITS{~base_zero[c]}} & stale_bank;
+      base_row[c] <= {ROW_BITS{~base_zero[c]}} & stale_row;
     end
   end
 
@@ -569,7 +580,6 @@ module ulmac_ring_state
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
     logic                        zero;
-    logic                        takeover;
     logic                        accept;
     logic                        direct_hit;
     logic                        leave_hit;
@@ -586,7 +596,7 @@ module ulmac_ring_state
     assign stored = wr_index[c] - rel_index[c];
     assign empty = stored == '0;
     assign zero = chan_discard[c] & ~writing[c] & ((empty & ~claimed[c]) | (apply_valid & apply_zero & (apply_channel == CHAN_BITS'(c))));
-    assign takeover = empty & (wr_ptr[c] == '0) & ~writing[c];
+    assign takeover[c] = empty & (wr_ptr[c] == '0) & ~writing[c];
     assign accept = commit_hit[c] & ~chan_discard[c];
     assign direct_hit = commit_hit[c] & direct;
     assign leave_hit = (engine_leave[0] & engine_claim[0][c]) | (engine_leave[1] & engine_claim[1][c]);
@@ -614,44 +624,27 @@ module ulmac_ring_state
       end
     end
 
-    // Gate the ring, its base location and the word of wr_ptr
+    // Gate the ring and the word of wr_ptr
     logic ring_clk;
-    logic location_clk;
     logic write_clk;
 
     ulmac_clock_gate ring_gate (
       .clk         (clk),
-      .enable      (takeover),
+      .enable      (takeover[c]),
       .test_enable (scan_en),
       .gated_clk   (ring_clk)
     );
 
-    ulmac_clock_gate location_gate (
-      .clk         (clk),
-      .enable      (taken_over[c]),
-      .test_enable (scan_en),
-      .gated_clk   (location_clk)
-    );
-
     ulmac_clock_gate write_gate (
       .clk         (clk),
-      .enable      (accept | takeover | zero),
+      .enable      (accept | takeover[c] | zero),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge clk) begin
-      taken_over[c] <= takeover;
-    end
-
     always_ff @(posedge ring_clk) begin
-      ring_base[c] <= cfg_base[c];
+      ring_base[c] <= cfg_ring_base[c];
       ring_size[c] <= cfg_ring_size[c];
-    end
-
-    always_ff @(posedge location_clk) begin
-      base_bank[c] <= cfg_bank[c];
-      base_row[c] <= cfg_row[c];
     end
 
     // pointers and indices
@@ -706,14 +699,14 @@ module ulmac_ring_state
 
     ulmac_clock_gate free_gate (
       .clk         (clk),
-      .enable      (~rst_n | zero | takeover | accept | release_hit),
+      .enable      (~rst_n | zero | takeover[c] | accept | release_hit),
       .test_enable (scan_en),
       .gated_clk   (free_clk)
     );
 
     always_ff @(posedge free_clk) begin
-      if (!rst_n | zero | takeover) begin
-        free_words[c] <= takeover ? cfg_ring_size[c] : ring_size[c];
+      if (!rst_n | zero | takeover[c]) begin
+        free_words[c] <= takeover[c] ? cfg_ring_size[c] : ring_size[c];
       end else if (accept) begin
         free_words[c] <= commit_free;
       end else begin
@@ -794,7 +787,7 @@ module ulmac_ring_state
     // status
     assign st_stored[c] = stored;
     assign st_free_words[c] = free_words[c];
-    assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
+    assign room_now = ~chan_discard[c] & ~base_owed[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -405,7 +405,6 @@ module ulmac_ring_state
   logic [WORD_INDEX_BITS-1:0]                  range_old_word;
   logic [WORD_INDEX_BITS-1:0]                  range_size;
   logic [NUM_PACKERS-1:0]                      range_clear;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] range_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,8 +421,10 @@ module ulmac_ring_state
     range_end <= scan_end[pick_leg];
     range_old_word <= scan_rel_word;
     range_size <= scan_size;
-    range_clear <= leg_ready;
-    range_last <= scan_last;
+    // Keep a leg's last done valid when a newer one arrives after the scan, in place of comparing the indices
+    for (int l = 0; l < NUM_PACKERS; l++) begin
+      range_clear[l] <= leg_ready[l] & ~(|(done_hit[l] & scan_hit));
+    end
   end
 
   // Stage 2: count the words left behind, where an end at the ring's end counts as its last word
@@ -444,7 +445,6 @@ module ulmac_ring_state
   logic [ADDR_BITS-1:0]                        apply_ptr;
   logic [WORD_INDEX_BITS-1:0]                  apply_words;
   logic [NUM_PACKERS-1:0]                      apply_clear;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] apply_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -460,8 +460,9 @@ module ulmac_ring_state
     apply_rel <= range_rel;
     apply_ptr <= {end_word_wrapped, range_end[LANE_BITS-1:0]};
     apply_words <= left_words;
-    apply_clear <= range_clear;
-    apply_last <= range_last;
+    for (int l = 0; l < NUM_PACKERS; l++) begin
+      apply_clear[l] <= range_clear[l] & ~(done_valid[l] & (done_channel[l] == range_channel));
+    end
   end
 
   // Sum four terms in carry-save form, plus two for the terms given inverted
@@ -763,7 +764,7 @@ module ulmac_ring_state
           done_pending[c][l] <= 1'b0;
         end else if (done_hit[l][c]) begin
           done_pending[c][l] <= 1'b1;
-        end else if (release_hit & apply_clear[l] & (done_last[c][l] == apply_last[l])) begin
+        end else if (release_hit & apply_clear[l]) begin
           done_pending[c][l] <= 1'b0;
         end
       end

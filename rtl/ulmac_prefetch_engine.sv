@@ -29,7 +29,6 @@ module ulmac_prefetch_engine
   input  logic [CHAN_BITS-1:0]                         queued_channel,
   input  logic                                         app_direct_valid,
   input  logic [CHAN_BITS-1:0]                         app_direct_channel,
-  input  logic [ADDR_BITS-1:0]                         app_direct_ptr,
   input  logic [NUM_PACKERS-1:0]                       take_valid,
   input  logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]        take_channel,
   input  logic [NUM_PACKERS-1:0][1:0]                  take_count,
@@ -431,9 +430,9 @@ module ulmac_prefetch_engine
       space <= space + SpaceBits'(take_step) - SpaceBits'(pop_step) - SpaceBits'(direct_hit);
       request_index <= request_index + DESC_INDEX_BITS'(request_step) + DESC_INDEX_BITS'(direct_hit);
       pop_index <= pop_index + DESC_INDEX_BITS'(pop_step) + DESC_INDEX_BITS'(direct_hit);
-      // Take a direct append's end from the commit rather than adding its length
+      // Take a direct append's end from win_ptr, which the commit has just loaded, rather than adding its length
       if (direct_hit) begin
-        ptr <= app_direct_ptr;
+        ptr <= sel_ptr;
       end else if (sum_valid) begin
         ptr <= ring_add(ptr, sum_bytes, ring_bytes);
       end

@@ -56,7 +56,6 @@ module ulmac_ring_state
   output logic                                                   app_direct_valid,
   output logic [CHAN_BITS-1:0]                                   app_direct_channel,
   output logic [LEN_BITS-1:0]                                    app_direct_length,
-  output logic [ADDR_BITS-1:0]                                   app_direct_ptr,
   output logic [NUM_CHANNELS-1:0]                                ring_empty,
   output logic [NUM_CHANNELS-1:0]                                split_active,
   output logic [NUM_CHANNELS-1:0]                                chan_waiting,
@@ -251,7 +250,6 @@ module ulmac_ring_state
     queued_channel <= commit_channel;
     app_direct_channel <= commit_channel;
     app_direct_length <= commit_length;
-    app_direct_ptr <= commit_ptr;
   end
 
   // Release pipeline, stage 1: read the scanned channel and find the released range of each leg and of a discard

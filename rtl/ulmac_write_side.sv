@@ -77,7 +77,6 @@ module ulmac_write_side
   logic                                           commit_drop;
   logic                                           queued_valid;
   logic [CHAN_BITS-1:0]                           queued_channel;
-  logic [ADDR_BITS-1:0]                           app_direct_ptr;
 
   // PDU input to the ring state and the engines
   logic                                           dw_next_valid;
@@ -210,7 +209,6 @@ module ulmac_write_side
     .app_direct_valid   (app_direct_valid),
     .app_direct_channel (app_direct_channel),
     .app_direct_length  (app_direct_length),
-    .app_direct_ptr     (app_direct_ptr),
     .ring_empty         (ring_empty),
     .split_active       (split_active),
     .chan_waiting       (chan_waiting),
@@ -248,7 +246,6 @@ module ulmac_write_side
       .queued_channel     (queued_channel),
       .app_direct_valid   (app_direct_valid),
       .app_direct_channel (app_direct_channel),
-      .app_direct_ptr     (app_direct_ptr),
       .take_valid         (take_valid),
       .take_channel       (take_channel),
       .take_count         (take_count),

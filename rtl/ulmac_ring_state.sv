@@ -269,17 +269,19 @@ module ulmac_ring_state
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      scan_hit[c] = scan_channel == CHAN_BITS'(c);
       claimed[c] = engine_claim[0][c] | engine_claim[1][c];
       settled[c] = chan_discard[c] & (&discard_age[c]);
     end
   end
 
+  // Keep the scanned channel in one-hot form as well, since its select drives every bit of the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_channel <= '0;
+      scan_hit <= NUM_CHANNELS'(1);
     end else begin
       scan_channel <= (scan_channel == CHAN_BITS'(NUM_CHANNELS - 1)) ? '0 : scan_channel + 1'b1;
+      scan_hit <= {scan_hit[NUM_CHANNELS-2:0], scan_hit[NUM_CHANNELS-1]};
     end
   end
 

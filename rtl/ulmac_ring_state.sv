@@ -56,7 +56,6 @@ module ulmac_ring_state
   output logic                                                   app_direct_valid,
   output logic [CHAN_BITS-1:0]                                   app_direct_channel,
   output logic [LEN_BITS-1:0]                                    app_direct_length,
-  output logic [ADDR_BITS-1:0]                                   app_direct_ptr,
   output logic [NUM_CHANNELS-1:0]                                ring_empty,
   output logic [NUM_CHANNELS-1:0]                                split_active,
   output logic [NUM_CHANNELS-1:0]                                chan_waiting,
@@ -70,67 +69,79 @@ module ulmac_ring_state
   localparam int BacklogBits = ADDR_BITS;
   localparam int MarginBits = BacklogBits + 2;
 
-  // configuration copies, with cfg_enable registered in chan_discard
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_base;
-  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0] cfg_size;
   logic [NUM_CHANNELS-1:0][BacklogBits-1:0]     thresh;
   logic [NUM_CHANNELS-1:0]                      thresh_high;
 
   // Flag thresholds from 2^16 up, which no backlog reaches
-  always_ff @(posedge clk) begin
-    cfg_base <= cfg_ring_base;
-    cfg_size <= cfg_ring_size;
+  always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      thresh[c] <= cfg_thresh[c][BacklogBits-1:0];
-      thresh_high[c] <= |cfg_thresh[c][19:BacklogBits];
+      thresh[c] = cfg_thresh[c][BacklogBits-1:0];
+      thresh_high[c] = |cfg_thresh[c][19:BacklogBits];
     end
   end
 
-  // Locate the configured bases with one divider, as a write moves one base and a register reset moves all to zero
-  logic [NUM_CHANNELS-1:0]                      cfg_moved;
-  logic [NUM_CHANNELS-1:0]                      cfg_zero;
-  logic [NUM_CHANNELS-1:0]                      moved_pick;
-  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]       cfg_bank;
-  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]        cfg_row;
-  logic [NUM_CHANNELS-1:0]                      taken_over;
-  logic [WORD_INDEX_BITS-1:0]                   moved_base;
-  logic [BANK_BITS-1:0]                         moved_bank;
-  logic [ROW_BITS-1:0]                          moved_row;
+  // Locate a changed base in one divider, lowest channel first, while the channel has no room
+  logic [NUM_CHANNELS-1:0]                      takeover;
+  logic [NUM_CHANNELS-1:0]                      base_changed;
+  logic [NUM_CHANNELS-1:0]                      base_stale;
+  logic [NUM_CHANNELS-1:0]                      base_zero;
+  logic [NUM_CHANNELS-1:0]                      stale_waiting;
+  logic [NUM_CHANNELS-1:0]                      stale_pick;
+  logic [WORD_INDEX_BITS-1:0]                   stale_base;
+  logic [BANK_BITS-1:0]                         stale_bank;
+  logic [ROW_BITS-1:0]                          stale_row;
 
   always_comb begin
-    moved_base = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      cfg_zero[c] = cfg_base[c] == '0;
-      moved_pick[c] = cfg_moved[c] & ~cfg_zero[c];
-      moved_base = moved_base | ({WORD_INDEX_BITS{moved_pick[c]}} & cfg_base[c]);
+      base_changed[c] = takeover[c] & (cfg_ring_base[c] != ring_base[c]);
+      base_zero[c] = ring_base[c] == '0;
+    end
+  end
+
+  assign stale_waiting = base_stale & ~base_zero;
+
+  // Hold back room from a new base other than zero until the divider has located it
+  logic [NUM_CHANNELS-1:0] base_owed;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      base_owed[c] = (base_changed[c] & (|cfg_ring_base[c])) | stale_waiting[c];
+    end
+  end
+  assign stale_pick = stale_waiting & ~(stale_waiting - 1'b1);
+
+  always_comb begin
+    stale_base = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      stale_base = stale_base | ({WORD_INDEX_BITS{stale_pick[c]}} & ring_base[c]);
     end
   end
 
   ulmac_store_location base_location (
-    .number (moved_base),
-    .bank   (moved_bank),
-    .row    (moved_row)
+    .number (stale_base),
+    .bank   (stale_bank),
+    .row    (stale_row)
   );
 
+  // Leave the stale marks without reset, since a core reset must not lose a location that is still owed
   always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      cfg_moved[c] <= cfg_ring_base[c] != cfg_base[c];
-    end
+    base_stale <= base_changed | (base_stale & ~base_zero & ~stale_pick);
   end
 
+  // Load a zero base's location in every cycle, so that a register reset needs no divider
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_base
     logic base_clk;
 
     ulmac_clock_gate base_gate (
       .clk         (clk),
-      .enable      (cfg_zero[c] | cfg_moved[c]),
+      .enable      (base_zero[c] | stale_pick[c]),
       .test_enable (scan_en),
       .gated_clk   (base_clk)
     );
 
     always_ff @(posedge base_clk) begin
-      cfg_bank[c] <= {BANK_BITS{~cfg_zero[c]}} & moved_bank;
-      cfg_row[c] <= {ROW_BITS{~cfg_zero[c]}} & moved_row;
+      base_bank[c] <= {BANK_BITS{~base_zero[c]}} & stale_bank;
+      base_row[c] <= {ROW_BITS{~base_zero[c]}} & stale_row;
     end
   end
 
@@ -239,88 +250,64 @@ module ulmac_ring_state
     queued_channel <= commit_channel;
     app_direct_channel <= commit_channel;
     app_direct_length <= commit_length;
-    app_direct_ptr <= commit_ptr;
   end
 
-  // release pipeline, stage 0: pick a channel and copy its state
+  // Release pipeline, stage 1: read the scanned channel and find the released range of each leg and of a discard
   logic [CHAN_BITS-1:0]                          scan_channel;
   logic [NUM_CHANNELS-1:0]                       scan_hit;
   logic [NUM_CHANNELS-1:0]                       claimed;
   logic [NUM_CHANNELS-1:0]                       settled;
-  logic                                          snap_valid;
-  logic [CHAN_BITS-1:0]                          snap_channel;
-  logic [DESC_PER_CHANNEL-1:0]                   snap_sent;
-  logic [IndexBits-1:0]                          snap_rel;
-  logic [IndexBits-1:0]                          snap_own;
-  logic [WORD_INDEX_BITS-1:0]                    snap_rel_word;
-  logic [WORD_INDEX_BITS-1:0]                    snap_size;
-  logic [NUM_PACKERS-1:0]                        snap_pending;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]   snap_last;
-  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]         snap_end;
-  logic                                          snap_discard;
+  logic [DESC_PER_CHANNEL-1:0]                   scan_sent;
+  logic [IndexBits-1:0]                          scan_rel;
+  logic [IndexBits-1:0]                          scan_own;
+  logic [WORD_INDEX_BITS-1:0]                    scan_rel_word;
+  logic [WORD_INDEX_BITS-1:0]                    scan_size;
+  logic [NUM_PACKERS-1:0]                        scan_pending;
+  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]   scan_last;
+  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]         scan_end;
+  logic                                          scan_discard;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      scan_hit[c] = scan_channel == CHAN_BITS'(c);
       claimed[c] = engine_claim[0][c] | engine_claim[1][c];
       settled[c] = chan_discard[c] & (&discard_age[c]);
     end
   end
 
+  // Keep the scanned channel in one-hot form as well, since its select drives every bit of the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_channel <= '0;
-      snap_valid <= 1'b0;
+      scan_hit <= NUM_CHANNELS'(1);
     end else begin
       scan_channel <= (scan_channel == CHAN_BITS'(NUM_CHANNELS - 1)) ? '0 : scan_channel + 1'b1;
-      snap_valid <= 1'b1;
+      scan_hit <= {scan_hit[NUM_CHANNELS-2:0], scan_hit[NUM_CHANNELS-1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [DESC_PER_CHANNEL-1:0]                 pick_sent;
-    logic [IndexBits-1:0]                        pick_rel;
-    logic [IndexBits-1:0]                        pick_own;
-    logic [WORD_INDEX_BITS-1:0]                  pick_rel_word;
-    logic [WORD_INDEX_BITS-1:0]                  pick_size;
-    logic [NUM_PACKERS-1:0]                      pick_pending;
-    logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] pick_last;
-    logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]       pick_end;
-    logic                                        pick_discard;
-
-    pick_sent = '0;
-    pick_rel = '0;
-    pick_own = '0;
-    pick_rel_word = '0;
-    pick_size = '0;
-    pick_pending = '0;
-    pick_last = '0;
-    pick_end = '0;
-    pick_discard = 1'b0;
+  always_comb begin
+    scan_sent = '0;
+    scan_rel = '0;
+    scan_own = '0;
+    scan_rel_word = '0;
+    scan_size = '0;
+    scan_pending = '0;
+    scan_last = '0;
+    scan_end = '0;
+    scan_discard = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      pick_sent = pick_sent | ({DESC_PER_CHANNEL{scan_hit[c]}} & sent[c]);
-      pick_rel = pick_rel | ({IndexBits{scan_hit[c]}} & rel_index[c]);
-      pick_own = pick_own | ({IndexBits{scan_hit[c]}} & own_index[c]);
-      pick_rel_word = pick_rel_word | ({WORD_INDEX_BITS{scan_hit[c]}} & rel_ptr[c][ADDR_BITS-1:LANE_BITS]);
-      pick_size = pick_size | ({WORD_INDEX_BITS{scan_hit[c]}} & ring_size[c]);
-      pick_pending = pick_pending | ({NUM_PACKERS{scan_hit[c]}} & done_pending[c]);
-      pick_last = pick_last | ({NUM_PACKERS*DESC_INDEX_BITS{scan_hit[c]}} & done_last[c]);
-      pick_end = pick_end | ({NUM_PACKERS*ADDR_BITS{scan_hit[c]}} & done_end[c]);
-      pick_discard = pick_discard | (scan_hit[c] & settled[c] & ~claimed[c]);
+      scan_sent = scan_sent | ({DESC_PER_CHANNEL{scan_hit[c]}} & sent[c]);
+      scan_rel = scan_rel | ({IndexBits{scan_hit[c]}} & rel_index[c]);
+      scan_own = scan_own | ({IndexBits{scan_hit[c]}} & own_index[c]);
+      scan_rel_word = scan_rel_word | ({WORD_INDEX_BITS{scan_hit[c]}} & rel_ptr[c][ADDR_BITS-1:LANE_BITS]);
+      scan_size = scan_size | ({WORD_INDEX_BITS{scan_hit[c]}} & ring_size[c]);
+      scan_pending = scan_pending | ({NUM_PACKERS{scan_hit[c]}} & done_pending[c]);
+      scan_last = scan_last | ({NUM_PACKERS*DESC_INDEX_BITS{scan_hit[c]}} & done_last[c]);
+      scan_end = scan_end | ({NUM_PACKERS*ADDR_BITS{scan_hit[c]}} & done_end[c]);
+      scan_discard = scan_discard | (scan_hit[c] & settled[c] & ~claimed[c]);
     end
-    snap_channel <= scan_channel;
-    snap_sent <= pick_sent;
-    snap_rel <= pick_rel;
-    snap_own <= pick_own;
-    snap_rel_word <= pick_rel_word;
-    snap_size <= pick_size;
-    snap_pending <= pick_pending;
-    snap_last <= pick_last;
-    snap_end <= pick_end;
-    snap_discard <= pick_discard;
   end
 
-  // Stage 1: find the released range of each leg and of a discard
   localparam int FlagGroups = DESC_PER_CHANNEL / 8;
 
   logic [NUM_PACKERS-1:0]                      leg_ready;
@@ -377,23 +364,23 @@ module ulmac_ring_state
   logic [IndexBits-1:0]                        owned;
   logic [DESC_INDEX_BITS-1:0]                  owned_last;
 
-  assign range_low = snap_rel[DESC_INDEX_BITS-1:0];
-  assign owned = snap_own - snap_rel;
-  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : snap_own[DESC_INDEX_BITS-1:0] - 1'b1;
+  assign range_low = scan_rel[DESC_INDEX_BITS-1:0];
+  assign owned = scan_own - scan_rel;
+  assign owned_last = owned[DESC_INDEX_BITS] ? range_low - 1'b1 : scan_own[DESC_INDEX_BITS-1:0] - 1'b1;
 
   always_comb begin
     for (int g = 0; g < FlagGroups; g++) begin
-      group_sent[g] = &snap_sent[8*g+:8];
+      group_sent[g] = &scan_sent[8*g+:8];
     end
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_ready[l] = snap_pending[l] & range_sent(snap_sent, group_sent, range_low, snap_last[l]);
+      leg_ready[l] = scan_pending[l] & range_sent(scan_sent, group_sent, range_low, scan_last[l]);
     end
-    discard_ready = snap_discard & ((owned == '0) | range_sent(snap_sent, group_sent, range_low, owned_last));
+    discard_ready = scan_discard & ((owned == '0) | range_sent(scan_sent, group_sent, range_low, owned_last));
   end
 
   always_comb begin
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_distance[l] = snap_last[l] - range_low;
+      leg_distance[l] = scan_last[l] - range_low;
     end
   end
 
@@ -402,13 +389,13 @@ module ulmac_ring_state
 
   always_comb begin
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      leg_next[l] = snap_rel + IndexBits'(leg_distance[l]) + 1'b1;
+      leg_next[l] = scan_rel + IndexBits'(leg_distance[l]) + 1'b1;
     end
   end
 
   // Release to the farther leg when both are ready
   assign pick_leg = leg_ready[1] & (~leg_ready[0] | (leg_distance[1] > leg_distance[0]));
-  assign release_any = snap_valid & (discard_ready | (|leg_ready));
+  assign release_any = discard_ready | (|leg_ready);
 
   logic                                        range_valid;
   logic                                        range_zero;
@@ -418,7 +405,6 @@ module ulmac_ring_state
   logic [WORD_INDEX_BITS-1:0]                  range_old_word;
   logic [WORD_INDEX_BITS-1:0]                  range_size;
   logic [NUM_PACKERS-1:0]                      range_clear;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] range_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -430,13 +416,15 @@ module ulmac_ring_state
 
   always_ff @(posedge clk) begin
     range_zero <= discard_ready;
-    range_channel <= snap_channel;
+    range_channel <= scan_channel;
     range_rel <= leg_next[pick_leg];
-    range_end <= snap_end[pick_leg];
-    range_old_word <= snap_rel_word;
-    range_size <= snap_size;
-    range_clear <= leg_ready;
-    range_last <= snap_last;
+    range_end <= scan_end[pick_leg];
+    range_old_word <= scan_rel_word;
+    range_size <= scan_size;
+    // Keep a leg's last done valid when a newer one arrives after the scan, in place of comparing the indices
+    for (int l = 0; l < NUM_PACKERS; l++) begin
+      range_clear[l] <= leg_ready[l] & ~(|(done_hit[l] & scan_hit));
+    end
   end
 
   // Stage 2: count the words left behind, where an end at the ring's end counts as its last word
@@ -457,7 +445,6 @@ module ulmac_ring_state
   logic [ADDR_BITS-1:0]                        apply_ptr;
   logic [WORD_INDEX_BITS-1:0]                  apply_words;
   logic [NUM_PACKERS-1:0]                      apply_clear;
-  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] apply_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -473,8 +460,9 @@ module ulmac_ring_state
     apply_rel <= range_rel;
     apply_ptr <= {end_word_wrapped, range_end[LANE_BITS-1:0]};
     apply_words <= left_words;
-    apply_clear <= range_clear;
-    apply_last <= range_last;
+    for (int l = 0; l < NUM_PACKERS; l++) begin
+      apply_clear[l] <= range_clear[l] & ~(done_valid[l] & (done_channel[l] == range_channel));
+    end
   end
 
   // Sum four terms in carry-save form, plus two for the terms given inverted
@@ -593,7 +581,6 @@ module ulmac_ring_state
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
     logic                        zero;
-    logic                        takeover;
     logic                        accept;
     logic                        direct_hit;
     logic                        leave_hit;
@@ -610,7 +597,7 @@ module ulmac_ring_state
     assign stored = wr_index[c] - rel_index[c];
     assign empty = stored == '0;
     assign zero = chan_discard[c] & ~writing[c] & ((empty & ~claimed[c]) | (apply_valid & apply_zero & (apply_channel == CHAN_BITS'(c))));
-    assign takeover = empty & (wr_ptr[c] == '0) & ~writing[c];
+    assign takeover[c] = empty & (wr_ptr[c] == '0) & ~writing[c];
     assign accept = commit_hit[c] & ~chan_discard[c];
     assign direct_hit = commit_hit[c] & direct;
     assign leave_hit = (engine_leave[0] & engine_claim[0][c]) | (engine_leave[1] & engine_claim[1][c]);
@@ -638,44 +625,27 @@ module ulmac_ring_state
       end
     end
 
-    // Gate the ring, its base location and the word of wr_ptr
+    // Gate the ring and the word of wr_ptr
     logic ring_clk;
-    logic location_clk;
     logic write_clk;
 
     ulmac_clock_gate ring_gate (
       .clk         (clk),
-      .enable      (takeover),
+      .enable      (takeover[c]),
       .test_enable (scan_en),
       .gated_clk   (ring_clk)
     );
 
-    ulmac_clock_gate location_gate (
-      .clk         (clk),
-      .enable      (taken_over[c]),
-      .test_enable (scan_en),
-      .gated_clk   (location_clk)
-    );
-
     ulmac_clock_gate write_gate (
       .clk         (clk),
-      .enable      (accept | takeover | zero),
+      .enable      (accept | takeover[c] | zero),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge clk) begin
-      taken_over[c] <= takeover;
-    end
-
     always_ff @(posedge ring_clk) begin
-      ring_base[c] <= cfg_base[c];
-      ring_size[c] <= cfg_size[c];
-    end
-
-    always_ff @(posedge location_clk) begin
-      base_bank[c] <= cfg_bank[c];
-      base_row[c] <= cfg_row[c];
+      ring_base[c] <= cfg_ring_base[c];
+      ring_size[c] <= cfg_ring_size[c];
     end
 
     // pointers and indices
@@ -730,14 +700,14 @@ module ulmac_ring_state
 
     ulmac_clock_gate free_gate (
       .clk         (clk),
-      .enable      (~rst_n | zero | takeover | accept | release_hit),
+      .enable      (~rst_n | zero | takeover[c] | accept | release_hit),
       .test_enable (scan_en),
       .gated_clk   (free_clk)
     );
 
     always_ff @(posedge free_clk) begin
-      if (!rst_n | zero | takeover) begin
-        free_words[c] <= takeover ? cfg_size[c] : ring_size[c];
+      if (!rst_n | zero | takeover[c]) begin
+        free_words[c] <= takeover[c] ? cfg_ring_size[c] : ring_size[c];
       end else if (accept) begin
         free_words[c] <= commit_free;
       end else begin
@@ -794,7 +764,7 @@ module ulmac_ring_state
           done_pending[c][l] <= 1'b0;
         end else if (done_hit[l][c]) begin
           done_pending[c][l] <= 1'b1;
-        end else if (release_hit & apply_clear[l] & (done_last[c][l] == apply_last[l])) begin
+        end else if (release_hit & apply_clear[l]) begin
           done_pending[c][l] <= 1'b0;
         end
       end
@@ -816,7 +786,9 @@ module ulmac_ring_state
     end
 
     // status
-    assign room_now = ~chan_discard[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
+    assign st_stored[c] = stored;
+    assign st_free_words[c] = free_words[c];
+    assign room_now = ~chan_discard[c] & ~base_owed[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -826,8 +798,6 @@ module ulmac_ring_state
         ring_empty[c] <= 1'b1;
         backlogged[c] <= 1'b0;
         starved[c] <= 1'b0;
-        st_stored[c] <= '0;
-        st_free_words[c] <= '0;
       end else begin
         room[c] <= room_now;
         split_active[c] <= ~room_now | over_thresh;
@@ -835,8 +805,6 @@ module ulmac_ring_state
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];
         starved[c] <= ~chan_discard[c] & (win_index[c] == own_index[c]) & (wr_index[c] != win_index[c]);
-        st_stored[c] <= stored;
-        st_free_words[c] <= free_words[c];
       end
     end
   end

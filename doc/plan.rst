@@ -61,7 +61,7 @@ shared region                  *S*
 gap                            3
 ``u_bank3`` to ``u_bank5``     3 x *W*
 two channels                   2 x 4
-east margin                    4
+east margin                    3.28
 =============================  ==========
 
 *W* is the bank width, and *S* the width that the shared logic needs. The plan gave the shared region 45 um, which holds about 16,000 cells. The row plan (``flow/ulmac/row.tcl``) now derives *S* from the synthesized netlist like the bank outline: the area of the shared logic, with every flip-flop counted as the scan flip-flop that replaces it and synthesis buffers left out, over 55% and over the narrow revision's height below the north strip. Both revisions then share one row. With *W* near 132 um and *S* at 45 um the row would be about 840 um. A top-level strip of about 16 um along the north edge carries the clock spine, the reset pipeline, the scan links and the LTE leg, because over the partitions the top has only M7, which is vertical. With the planned shared region the die would be about 840 by 134 um, close to 6:1. The shared logic is larger than planned (design review T1), so the row grows by the difference, and the die's aspect ratio with it. The bank outline is derived from the first synthesis for 42% utilization, measured as the area of standard cells (scan flip-flops and taps included) and macros over the core on the placed database after placement repair. The narrow revision moves the south edge up by 8% of the die height and shortens every bank by the same amount, which puts the narrow bank near 46%, within its 48% limit.

@@ -197,3 +197,36 @@ Unit with the endpoint             Endpoints    Worst (ps)      Start of the wor
 =================================  ===========  ==============  ===========================================================
 
 The worst slack is -1549.1 ps and the total -5,064 ns. Part of it is fanout that repair buffers, but three paths are structural and need RTL changes: sequence ownership into the windows, the next write's bank and row (``wr_next_*``) from the PDU input into the packers' word planners and arbiter within one cycle, and the application of descriptor returns to the grant queues' heads.
+
+Placement with setup repair
+---------------------------
+
+The same flow on commit ffbccbb (the first area pass, the scheduler's registered start rooms and the planner's cleared choice), with the scan enable given nine cycles in the flow, ran through detailed placement and setup repair in 45 minutes on 8 threads. The repair after detailed placement took 18 minutes and stopped on its own:
+
+.. code-block:: text
+
+   Row plan: shared logic 20467.5 um2 with 26057 flops, region 340.362 um wide at 55%
+   Top outline: die 0 0 1166.296 139.590, core 1.080 1.080 1165.216 138.510
+   [INFO RSZ-0094] Found 13191 endpoints with setup violations.
+   Top cells: 146801 standard cells besides 5511 taps, 27622 of them flops, 30972 buffers and inverters, 6 banks
+   Top region shared: 142803 cells, 22280.8 um2 of cells and taps in 41747.3 um2, 53.4%
+   Top region lte_port: 4925 cells, 780.8 um2 of cells and taps in 1068.7 um2, 73.1%
+   worst slack min 6.0
+   Top timing, slow corner, scan_en and test_mode held low
+   worst slack max -636.4
+   tns max -2967125.2
+
+=========================================  ==========================
+Figure                                     Placed and repaired
+=========================================  ==========================
+Die (um)                                   1166.3 x 139.6, 8.4 to 1
+Standard cells besides taps                146,801
+Flops, all scan flops                      27,622
+Shared region utilization                  53.4%
+LTE port region utilization                73.1%
+Worst setup slack, slow (ps)               -636.4
+Total negative slack (ns)                  -2,967
+Worst hold slack, fast, ideal clocks (ps)  6.0
+=========================================  ==========================
+
+The worst paths end in the windows (``count`` and ``window_head``), through the planner's choice and sequence ownership, and at the register file's channel gates on ``clk_reg`` (-607.8 ps, from the AXI address decode). The picture is ``ulmac_place_lean.png``: the shared region between ``u_bank2`` and ``u_bank3`` is about half full, and its north-east corner is nearly empty.

@@ -201,7 +201,7 @@ The worst slack is -1549.1 ps and the total -5,064 ns. Part of it is fanout that
 Placement with setup repair
 ---------------------------
 
-The same flow on commit ffbccbb (the first area pass, the scheduler's registered start rooms and the planner's cleared choice), with the scan enable given nine cycles in the flow, ran through detailed placement and setup repair in 45 minutes on 8 threads. The repair after detailed placement took 18 minutes and stopped on its own:
+The same flow on commit ffbccbb (the first area pass, the scheduler's registered start rooms and the planner's cleared choice), with the scan enable given nine cycles in the flow, ran through detailed placement and setup repair on 8 threads. Detailed placement with its repair took 18 minutes and stopped on its own:
 
 .. code-block:: text
 

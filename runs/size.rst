@@ -37,9 +37,11 @@ Group                           Before (cells)      After (cells)
 Sum                             185,203 (30,618 ff) 97,743 (26,100 ff)
 ==============================  ==================  ==================
 
-The flow's own synthesis of the whole top gave 153,716 cells with 27,399 flops at commit 33c939d, midway through the rework. The flops are now about a quarter of the cells and more than a third of the area, and most of them hold state that the specification fixes: the 2,112 bits of the length windows, the 1,536 sent flags, the output FIFOs, the SDU lists, the LTE header store and the register file.
+The flow's own synthesis of the whole top gave 153,716 cells with 27,399 flops at commit 33c939d, midway through the rework, and 134,399 cells with 26,468 flops (18,759 um2) on the RTL of commit 1b3e534. The row plan then asks for a shared region of 316.4 um and a die of 1141.4 by 139.6 um, 8.2 to 1. The flops are now about a quarter of the cells and more than a third of the area, and most of them hold state that the specification fixes: the 2,112 bits of the length windows, the 1,536 sent flags, the output FIFOs, the SDU lists, the LTE header store and the register file.
 
 Total
 -----
 
-At depth 8 the design holds 6 x 26,755 + 255,358 = 415,888 cells against the planned 166,000, 151% over. The banks are within 7% of their estimate. The difference is the shared logic, whose state alone (windows, per-descriptor sent flags, SDU lists, output FIFOs, the LTE header store and the register file) is about 31,000 flip-flops. The design is neither padded nor cut to reach the estimate, and the size check stays open in the pending list.
+At depth 8, on the RTL of commit 1b3e534, the design holds 6 x 26,755 + 134,399 = 294,929 cells against the planned 166,000, 78% over. The banks are within 7% of their estimate. The difference is the shared logic, which is 8.4 times its estimate of 16,000 and 2.8 times the sign-off bar of 48,000 (1.5 times the locked 32,000). The design is neither padded nor cut to reach the estimate, and the size check stays open in the pending list.
+
+At commit b91084a, before the area rework, the total was 6 x 26,755 + 255,358 = 415,888 cells.

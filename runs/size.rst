@@ -37,7 +37,7 @@ Group                           Before (cells)      After (cells)
 Sum                             185,203 (30,618 ff) 97,743 (26,100 ff)
 ==============================  ==================  ==================
 
-The flow's own synthesis of the whole top gave 153,716 cells with 27,399 flops at commit 33c939d, midway through the rework, and 134,399 cells with 26,468 flops (18,759 um2) on the RTL of commit 1b3e534. The row plan then asks for a shared region of 316.4 um and a die of 1141.4 by 139.6 um, 8.2 to 1. The flops are now about a quarter of the cells and more than a third of the area, and most of them hold state that the specification fixes: the 2,112 bits of the length windows, the 1,536 sent flags, the output FIFOs, the SDU lists, the LTE header store and the register file.
+The flow's own synthesis of the whole top gave 153,716 cells with 27,399 flops at commit 33c939d, midway through the rework, and 134,399 cells with 26,468 flops (18,759 um2) on the RTL of commit 1b3e534. The row plan then asks for a shared region of 316.4 um and a die of 1141.4 by 139.6 um, 8.2 to 1. The flops are now about a fifth of the cells and two fifths of the area, and most of them hold state that the specification fixes: the 2,112 bits of the length windows, the 1,536 sent flags, the output FIFOs, the SDU lists, the LTE header store and the register file.
 
 Total
 -----

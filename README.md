@@ -1,54 +1,54 @@
 # Dibble-ULMAC
 
-Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-bearer dual connectivity. Ciphered PDCP PDUs arrive on a 256-bit valid/ready stream and are written byte-aligned into a six-bank segment store. Logical channel prioritization, a split unit and sequence ownership decide which leg sends each PDU, and two packers build NR and LTE MAC transport blocks at one 32-byte word per cycle each. The block targets 983.04 MHz in ASAP7 as six hardened bank partitions beside the shared logic in a 6:1 strip, with a narrow revision 8% shorter from the south built from the same netlist.
+Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-bearer dual connectivity. Ciphered PDCP PDUs arrive on a 256-bit valid/ready stream and are written byte-aligned into a six-bank segment store. Logical channel prioritization, a split unit and sequence ownership decide which leg sends each PDU, and two packers build NR and LTE MAC transport blocks at one 32-byte word per cycle each. The block targets 983.04 MHz in ASAP7 as six hardened bank partitions beside the shared logic in a strip of about 6:1, with a narrow revision 8% shorter from the south built from the same netlist.
 
 ![Placed bank partition, base revision](runs/ulmac_bank_place.png)
 
-The picture is the placed bank partition (run 4 of `runs/ulmac_bank_place.rst`): the two data SRAMs hang from the north edge with their pin edges facing the mux column between them, and the descriptor SRAM sits at the east.
+The picture is the placed bank partition (run 4 of `runs/ulmac_bank_place.rst`): the two data SRAMs hang from the north edge with their pin edges facing the mux column between them, and the descriptor SRAM sits at the east. The routed bank is in `runs/ulmac_bank_route.png` and the placed top in `runs/ulmac_place_lean.png`.
 
 ## Status
 
-The design is not signed off. This is the trial netlist: the specification, the reference and ownership models, the full RTL of both levels, the testbench, the constraints and the flow through placement. No level has been routed, and no `signoff run` beyond `--only` and `--early` has been made.
+The design is not signed off. The trial netlist is in place at both levels, and the first full pass has begun: the bank partition has been taken to GDS in the base revision and judged by `signoff run` with every check. The top level is placed but not yet taken further. Figures below name the run and commit that made them; the README itself describes commit BASE_COMMIT.
 
-Closed at this commit:
+Closed:
 
 - the specification, with the design review table, the reference model and two Murphi models of sequence ownership
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
-- the testbench, twelve runs written from the specification, and the four-state reset check
-- the bank partition placed in both revisions at 42.7% and 46% utilization, worst setup slack -1.5 ps and -30.9 ps at the slow corner, with scan stitched in one order for both revisions
-- `signoff run --early` on both levels: lock, sdc, constrained and exceptions pass on the placed bank and on the top's synthesized netlist (`SIGNOFF PARTIAL`)
-- the floorplan check and the chain-order comparison of both revisions, and CI, which passed in a fresh clone in 14.5 minutes at commit fdd9575
+- a first area pass over every group of the shared logic, with the same function and the same ports between groups: the plain count fell from 185,203 to 97,743 cells and the flow's synthesis of the top from 255,358 to 134,399 (`runs/size.rst`)
+- the row plan sizes the shared region from the synthesized netlist, so the top can be placed: placed and repaired at commit ffbccbb (`runs/ulmac_place.rst`)
+- the testbench, twelve runs written from the specification, with the LTE list's worst case in `lte_many`; the four-state check with traffic on two channels, which found and now passes the fix of design review T5
+- the bank partition routed and finished in the base revision: no router marker, and `signoff run` passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
+- the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`)
+- CI, which passed in a fresh clone in 10.6 minutes at commit 613aecf
 
 Open, each with its figure in `signoff/pending`:
 
-- The shared logic is 255,358 cells against the plan's 16,000 and does not fit the planned row, so the top level cannot be placed (design review T1, `runs/ulmac_place.rst`, `runs/size.rst`).
-- The testbench passes 11 of 12 runs. The `latency` run fails: the LTE leg reaches its first word in 15 cycles (26 with 16 SDUs) against 14 (design review T2).
-- The workload figure is 1934 words per 1000 cycles against 1950 (design review T4).
-- The narrow bank's global route overflows by 68.
-- Timing of the shared logic is estimated at -13 to -134 ps per group before placement (unplaced, no wires), and the top was not timed on a placeable floorplan.
-- Mutants and coverage are not run. The mutants check needs every bench run to pass on the unmutated RTL.
-- Clock trees, routing, GDS, hand-off views, IR drop, DRC and LVS are not built yet.
+- Size and shape: the top synthesizes to 134,399 cells against a bar of 48,000, and its shared region needs 316 um, so the die is 1141 by 140 um, 8.2 to 1 against about 6 to 1 (design review T1). The state that the plan fixes is about 14,000 flip-flops before any logic.
+- Top timing: -636.4 ps at the slow corner after placement and repair, through sequence ownership into the windows, through the next write's bank into the packers' planners, and from the AXI decode into the register file's gates.
+- Latency: LTE reaches its first word 18 cycles after the grant with 16 SDUs, against 14 (14 with 1 or 3 SDUs, NR 13). The list ports take two entries a leg a cycle, so a 16-SDU block's end entry cannot come sooner (design review T2).
+- The workload figure is 1932 words per 1000 cycles against 1950 (design review T4).
+- Coverage, mutants and the gate-level runs are not judged while the latency run fails. A scratch coverage run without it reached 98.9% of lines and 98.4% of branches.
+- The bank misses setup by 166.3 ps on its feedthroughs, whose west pins lie beside the west SRAM with no rows for their port buffers; slew exceeds Liberty's limit on 16 pins. Both need the bank floorplan changed.
+- The narrow bank is routed through global route only, the top has no clock tree or routing, and flat timing, skew across the hierarchy and the IR drop of both levels together are not run. The RTL is not frozen.
 
 ## Targets
 
-Each figure names the run and the commit that made it. Figures from the reference model are not in this table, and the one unplaced estimate says so.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank -1.5 ps base and -30.9 ps narrow after placement; top not placeable; shared logic -13 to -134 ps per group unplaced | `runs/ulmac_bank_place.rst` run 5, d8c16a2 |
-| Hold at FF | no negative slack | not run (ideal clocks, bank SRAM `wd_in` -6 ps) | bank run 4 |
-| Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff --early`: sdc, constrained and exceptions pass | bank early run, a642a2e placement |
-| Core-clock skew across the hierarchy | 100 ps | not run, no clock tree | |
-| Sustained throughput | at least 1950 words per 1000 cycles | 1934 | bench `workload`, b91084a |
-| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 15, 15, 26 (1, 3, 16 SDUs) | bench `latency`, b91084a |
-| Partition utilization | 42% base, at most 48% narrow | 42.7%, 46% | floorplan check, bank run 5 |
-| SLVT share | at most 28% of cells | 0% in the bank (LVT and RVT only) | bank run 4 |
-| Channels between partitions | at most 12 um | 4.104 um in the planned top floorplan | `runs/ulmac_place.rst` |
-| Routing layers | partitions M6, top M7 | M6 and M7 set, the bank's checked | floorplan check |
-| Static IR drop | 2% per rail (1% per level) | not run | |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 415,888 (26,755 a bank at depth 8, 255,358 at the top) | `runs/size.rst`, b91084a |
-| Aspect | about 6:1 | planned row 883.8 by 141.8 um (6.2:1), but the top's logic does not fit it | `runs/ulmac_place.rst` |
-| Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans | `runs/ulmac_place.rst` |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank routed -166.3 ps (feedthroughs; register paths -47.7 ps); top placed and repaired -636.4 ps | `runs/ulmac_bank_route.rst` (bank flow at 55cf0d6 on the RTL of d8c16a2); `runs/ulmac_place.rst`, ffbccbb |
+| Hold at FF | no negative slack | bank routed +6.2 ps; top placed +6.0 ps with ideal clocks | same |
+| Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off run |
+| Core-clock skew | 100 ps | bank 62.8 ps; across the hierarchy not run | bank sign-off run |
+| Sustained throughput | at least 1950 words per 1000 cycles | 1932 | bench `workload`, 1b3e534 |
+| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 14, 14, 18 (1, 3, 16 SDUs) | bench `latency`, 1b3e534 |
+| Partition utilization | 42% base, at most 48% narrow | 42.7% and 46% placed; 45.7% routed base | floorplan check, bank run 5; bank sign-off run |
+| SLVT share | at most 28% of cells | 0% in the bank (LVT and RVT only); the top maps to the same two | bank run 4, `flow/ulmac/config.mk` |
+| Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
+| Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off run |
+| Static IR drop | 2% per rail (1% per level) | bank 0.53%; top not run | bank sign-off run |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 294,929 (26,755 a bank, 134,399 at the top) | `runs/size.rst`, RTL of 1b3e534 |
+| Aspect | about 6:1 | 1141.4 by 139.6 um, 8.2 to 1 | `runs/size.rst`, RTL of 1b3e534 |
+| Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
 
 ## Building
 
@@ -63,7 +63,9 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
 | `make floorplan-check` | the floorplan and scan check on the placed base bank |
-| `make top-floorplan rev=base` | the top flow through floorplan (it stops at macro placement today) |
+| `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
+| `make scan-flush-bank` | the scan flush of the routed bank's netlist |
+| `scripts/group_cells.sh MODULE` | a plain cell count of one module of the RTL |
 
 The test command that CI runs is `bash .ci/run`, which calls `make ci`.
 

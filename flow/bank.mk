@@ -15,6 +15,10 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=$(rev) \
   NUM_CORES=$(BANK_NUM_CORES) rev=$(rev)
 
+# From the clock tree on, the flow reads route.mk, which adds to config.mk
+BANK_ROUTE_CONFIG := $(BANK_FLOW)/route.mk
+BANK_ORFS_ROUTE = $(BANK_ORFS) DESIGN_CONFIG=$(BANK_ROUTE_CONFIG)
+
 # Stage inputs, hashed by content
 BANK_REPO_DIR := $(BANK_ROOT)
 include $(BANK_FLOW)/sources.mk
@@ -25,9 +29,12 @@ BANK_FLOORPLAN_INPUTS = $(BANK_RESULTS)/1_synth.inputs $(BANK_COMMON) \
 BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.inputs $(BANK_COMMON) $(addprefix $(BANK_FLOW)/,scan_stitch.tcl place_repair.tcl) \
   $(if $(filter narrow,$(rev)),$(BANK_ROOT)/build/flow/ulmac_bank_base/scan_order.txt)
 BANK_GLOBAL_ROUTE_INPUTS = $(BANK_RESULTS)/3_place.inputs $(BANK_FLOW)/global_route.tcl $(BANK_FLOW)/pictures.tcl
-BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.inputs $(BANK_COMMON)
-BANK_ROUTE_INPUTS = $(BANK_RESULTS)/4_cts.inputs $(BANK_COMMON)
-BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_route.inputs $(BANK_COMMON)
+BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
+  $(addprefix $(BANK_FLOW)/,cts_pre.tcl cts_post.tcl)
+BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG)
+BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG)
+BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_route.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
+  $(BANK_FLOW)/final_report.tcl
 
 # Run a stage unless the hash of its inputs matches the stamp beside its output
 # $(1) stamp name, $(2) input files, $(3) command
@@ -44,7 +51,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-route bank-finish bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-finish bank-clean
 
 # Synthesize once, in the base revision
 ifeq ($(rev),base)
@@ -79,13 +86,18 @@ bank-global-route: bank-place
 	  $(BANK_ORFS) run RUN_SCRIPT=$(BANK_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=3_6_global_route)
 
 bank-cts: bank-place
-	$(call bank_stage,4_cts,$(BANK_CTS_INPUTS),$(BANK_ORFS) do-cts)
+	$(call bank_stage,4_cts,$(BANK_CTS_INPUTS),$(BANK_ORFS_ROUTE) do-cts)
 
-bank-route: bank-cts
-	$(call bank_stage,5_route,$(BANK_ROUTE_INPUTS),$(BANK_ORFS) do-route)
+# Global route with repair, to be judged before detailed routing
+bank-grt: bank-cts
+	$(call bank_stage,5_1_grt,$(BANK_GRT_INPUTS),$(BANK_ORFS_ROUTE) do-5_1_grt)
+
+bank-route: bank-grt
+	$(call bank_stage,5_route,$(BANK_ROUTE_INPUTS),\
+	  $(BANK_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 bank-finish: bank-route
-	$(call bank_stage,6_final,$(BANK_FINISH_INPUTS),$(BANK_ORFS) do-finish)
+	$(call bank_stage,6_final,$(BANK_FINISH_INPUTS),$(BANK_ORFS_ROUTE) do-finish do-gds)
 
 bank-clean:
 	rm -rf $(BANK_WORK)

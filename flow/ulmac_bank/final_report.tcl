@@ -1,0 +1,20 @@
+# Bank timing at each corner after routing
+
+# Annotate each corner with the extracted parasitics
+# The stock report reads the SPEF once, for the first corner only.
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Report setup and hold at each corner
+foreach scene {slow fast} {
+  puts "Bank timing, corner $scene"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 5 -digits 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 5 -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+report_design_area

@@ -31,10 +31,12 @@ BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.inputs $(BANK_COMMON) $(addprefi
 BANK_GLOBAL_ROUTE_INPUTS = $(BANK_RESULTS)/3_place.inputs $(BANK_FLOW)/global_route.tcl $(BANK_FLOW)/pictures.tcl
 BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
   $(addprefix $(BANK_FLOW)/,cts_pre.tcl cts_post.tcl)
-BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG)
+BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) $(BANK_FLOW)/fastroute.tcl
 BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG)
+BANK_VIEWS := $(BANK_ROOT)/build/flow/ulmac_$(rev)/bank_views
+BANK_VIEWS_INPUTS = $(BANK_RESULTS)/6_final.inputs $(BANK_FLOW)/func.sdc $(BANK_FLOW)/views.tcl
 BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_route.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
-  $(BANK_FLOW)/final_report.tcl
+  $(addprefix $(BANK_FLOW)/,final_report.tcl route_picture.tcl)
 
 # Run a stage unless the hash of its inputs matches the stamp beside its output
 # $(1) stamp name, $(2) input files, $(3) command
@@ -51,7 +53,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-finish bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-finish bank-views bank-clean
 
 # Synthesize once, in the base revision
 ifeq ($(rev),base)
@@ -98,6 +100,19 @@ bank-route: bank-grt
 
 bank-finish: bank-route
 	$(call bank_stage,6_final,$(BANK_FINISH_INPUTS),$(BANK_ORFS_ROUTE) do-finish do-gds)
+
+# Write the bank's abstract and one timing model a corner from the routed bank
+# Each corner needs a session of its own, or the fast model takes the slow
+# corner's clock-to-output.
+bank-views: bank-finish
+	$(call bank_stage,7_views,$(BANK_VIEWS_INPUTS),\
+	  mkdir -p $(BANK_VIEWS) && \
+	  sed '/set_driving_cell/d' $(BANK_FLOW)/func.sdc > $(BANK_VIEWS)/bank_views.sdc && \
+	  for corner in slow typical fast; do \
+	    BANK_VIEW_CORNER=$$corner BANK_VIEWS=$(BANK_VIEWS) $(BANK_ORFS_ROUTE) run \
+	      RUN_SCRIPT=$(BANK_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner && \
+	    test -s $(BANK_VIEWS)/ulmac_bank_$$corner.lib || exit 1; \
+	  done)
 
 bank-clean:
 	rm -rf $(BANK_WORK)

@@ -85,6 +85,13 @@ detailed_placement
 # carries the path.
 set ::clock_tree_built 1
 source $::env(BANK_SDC_FILE)
+
+# Give scan_en nine cycles of setup
+# Sign-off holds it in both modes. The flow leaves it free for the hold repair
+# of the shift paths, and it changes only between shift and capture, at the
+# pace of the 10 ns shift clock. Its hold stays on the same edge.
+set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

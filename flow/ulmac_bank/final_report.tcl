@@ -18,3 +18,8 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_clock_skew -digits 1
 report_design_area
+
+# Save a picture of the routed bank
+if {[ord::openroad_gui_compiled]} {
+  gui::show "source $::env(BANK_FLOW_DIR)/route_picture.tcl" false
+}

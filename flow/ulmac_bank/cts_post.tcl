@@ -34,9 +34,12 @@ while {[llength $pending]} {
 puts "Bank clock tree: [llength $leaves] register leaves below $::bank_sram_clock_net"
 
 # Give each SRAM clock pin a leaf buffer of its own
-# The new buffer copies the register leaf buffer nearest to the pin and shares
-# its input, so that the SRAM is clocked with the registers. It stands just
-# outside the SRAM's pin edge, where detailed placement will legalize it.
+# The new buffer copies the register leaf buffer nearest to the pin and hangs
+# on the register tree's root net, two levels above that leaf. Its long wire
+# to the SRAM then makes up for the level it skips and delays every register
+# alike. On the leaf's own input net, it held four leaves 45 to 60 ps behind
+# the others. The buffer stands just outside the SRAM's pin edge, where
+# detailed placement will legalize it.
 set clearance [expr {2 * $dbu}]
 set index 0
 foreach pin $::bank_sram_clock_pins {
@@ -68,7 +71,8 @@ foreach pin $::bank_sram_clock_pins {
   set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set level [[[$nearest findITerm A] getNet] getFirstOutput]
+  [$buffer findITerm A] connect [[[$level getInst] findITerm A] getNet]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

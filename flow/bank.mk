@@ -35,7 +35,8 @@ BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFI
 BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG)
 BANK_VIEWS := $(BANK_ROOT)/build/flow/ulmac_$(rev)/bank_views
 BANK_VIEWS_INPUTS = $(BANK_RESULTS)/6_final.inputs $(BANK_FLOW)/func.sdc $(BANK_FLOW)/views.tcl
-BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_route.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
+BANK_NAMES_INPUTS = $(BANK_RESULTS)/5_route.inputs $(BANK_FLOW)/scan_names.tcl
+BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_4_names.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
   $(addprefix $(BANK_FLOW)/,final_report.tcl route_picture.tcl)
 
 # Run a stage unless the hash of its inputs matches the stamp beside its output
@@ -53,7 +54,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-finish bank-views bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-names bank-finish bank-views bank-clean
 
 # Synthesize once, in the base revision
 ifeq ($(rev),base)
@@ -98,7 +99,13 @@ bank-route: bank-grt
 	$(call bank_stage,5_route,$(BANK_ROUTE_INPUTS),\
 	  $(BANK_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-bank-finish: bank-route
+# Give the scan port buffers and nets names that the SPEF keeps
+bank-names: bank-route
+	$(call bank_stage,5_4_names,$(BANK_NAMES_INPUTS),\
+	  $(BANK_ORFS_ROUTE) run RUN_SCRIPT=$(BANK_FLOW)/scan_names.tcl RUN_LOG_NAME_STEM=5_4_names && \
+	  grep -q "Bank scan names: wrote" $(BANK_WORK)/logs/asap7/ulmac_bank/$(rev)/5_4_names.log)
+
+bank-finish: bank-names
 	$(call bank_stage,6_final,$(BANK_FINISH_INPUTS),$(BANK_ORFS_ROUTE) do-finish do-gds)
 
 # Write the bank's abstract and one timing model a corner from the routed bank

@@ -17,6 +17,14 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Scan flops replace the plain ones after synthesis, and the chains are
+# stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every register for a scan flop after synthesis and stitches eight chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/ulmac_bank/func.sdc"]

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the slow corner with scan flops, clock gates, 5% derates and uncertainty, and ideal clocks before the tree. Records of the runs are beside this file. No run has reached detailed routing yet, so there is no DRC count.
+Each row is one run that decided something. Slack is at the slow corner with scan flops, clock gates, 5% derates and uncertainty, and ideal clocks before the tree. Records of the runs are beside this file. Only the base bank has reached detailed routing, and its router ended with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,42 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 68
      - 6,489
      - ``ulmac_bank_place.rst``
+   * - bank base route 2, stock layer adjustment
+     - a349e6a
+     - global route (GRT-0116)
+     - -26.1 after the tree
+     - not read
+     - +9.8 after the tree
+     - 65
+     - 6,707 before repair
+     - ``ulmac_bank_route.rst``
+   * - bank base route 3, adjustment 0.15 on M3 to M6
+     - not committed
+     - global route
+     - -128.2
+     - -53,818.4
+     - -41.0
+     - 0
+     - 7,136
+     - ``ulmac_bank_route.rst``
+   * - bank base route 4, port buffers at their pins
+     - 44b1335
+     - global route
+     - -150.9
+     - -13,993.5
+     - +8.7
+     - 0
+     - 7,129
+     - ``ulmac_bank_route.rst``
+   * - bank base route 5, SRAM clocks on the root net
+     - 8fe2255, 7adabe8
+     - GDS and sign-off
+     - -166.3
+     - -18,851.0
+     - +6.2
+     - 0
+     - 7,027
+     - ``ulmac_bank_route.rst``
    * - top base, planned row
      - c98ed63
      - floorplan (MPL-0065)

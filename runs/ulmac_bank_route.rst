@@ -1,0 +1,311 @@
+Bank clock tree and routing, base
+=================================
+
+The placed base bank of commit d8c16a2 (run 5 in ``ulmac_bank_place.rst``)
+was taken through clock tree synthesis, global and detailed routing, fill,
+the final report and the GDS, and its abstract and timing views were written
+from the routed database. Synthesis, floorplan and placement were not run
+again. The narrow revision was not routed.
+
+You repeat the run from the repository's root:
+
+.. code-block:: sh
+
+   make -f flow/bank.mk bank-views rev=base
+   signoff run signoff/ulmac_bank.toml --out build/signoff/ulmac_bank -j 4
+
+The stages from the clock tree on read ``flow/ulmac_bank/route.mk``, which
+includes ``config.mk`` and adds the hooks, so that a change to them leaves
+the stamps of synthesis and placement standing. A change to ``route.mk``
+itself runs the clock tree again.
+
+=============  ==========================================================
+Target         Stage
+=============  ==========================================================
+bank-cts       clock tree, then timing repair with the budgets set on it
+bank-grt       global route with repair, judged before detailed routing
+bank-route     detailed route and fill cells
+bank-names     renames the scan port buffers and nets
+bank-finish    final report, extraction and GDS
+bank-views     abstract and one timing model a corner, into
+               ``build/flow/ulmac_base/bank_views/``
+=============  ==========================================================
+
+Clock tree
+----------
+
+The clock tree hooks follow the sign-off notes for ASAP7. Before the tree,
+``cts_pre.tcl`` estimates clock wires on M5 and takes the three SRAM clock
+pins off ``clk_core``. After it, ``cts_post.tcl`` gives each SRAM a leaf
+buffer of its own on the register tree, sets ``::clock_tree_built``, sources
+the SDC from ``BANK_SDC_FILE`` and runs ``repair_timing`` and
+``detailed_placement`` at both corners with a hold margin of 10 ps.
+
+The tree builder put the 25 clock gates on its macro tree and the 282
+ungated registers on a register tree, and balanced the two with nine delay
+buffers:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 25 sinks.
+   [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 282 sinks.
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 9 delay buffers
+
+In the first run the SRAM clock pins went straight onto the nearest register
+leaf net, 20 to 57 um from its driver. They were then clocked 22 to 36 ps
+after the registers' mean, and hold repair after the tree inserted 3,216
+buffers. A copy of the nearest leaf buffer on that leaf's input net gave
+3,083. On the root net of the register tree, the copy's long wire to its
+SRAM makes up for the level that it skips:
+
+.. code-block:: text
+
+   Bank clock tree: desc_sram/macro clk on clkbuf_sram_0, a copy of clkbuf_leaf_8_clk_core_regs, 57.3 um away
+   worst slack max -113.1
+   worst slack min -44.6
+   [INFO RSZ-0032] Inserted 1967 hold buffers.
+   worst slack max -0.7
+   tns max -1.0
+   worst slack min 9.8
+
+At global route the SRAMs were clocked 16 to 22 ps ahead of the registers'
+mean of 346 ps at the slow corner.
+
+Global route
+------------
+
+With the platform's layer adjustment of 0.25, global routing ended with
+overflow after 30 rounds:
+
+.. code-block:: text
+
+   M3              439826        219562           49.92%             0 /  3 / 14
+   M4              337203        149263           44.27%             1 /  1 / 20
+   M6              257923        112270           43.53%             1 /  0 / 17
+   Total          1731314        746308           43.11%             3 /  6 / 65
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congested cells lay where the outer side's nets leave the west edge, in
+the 5.4 um channel west of the west SRAM and over that SRAM on M6. The
+platform's ``FASTROUTE_TCL`` is read at the floorplan only, so
+``fastroute.tcl`` is sourced before global routing and sets 0.15 on M3 to
+M6. The overflow was then 0, with 36% of the resources used.
+
+Global route timing
+-------------------
+
+The first routed run missed setup by 128 ps at global route, with 1,108
+failing endpoints:
+
+======================================  =========  =========  ============
+Paths                                   Endpoints  Worst      Total
+======================================  =========  =========  ============
+feedthroughs, port to port              459        -128.2 ps  -13.2 ns
+``scan_en`` to scan and gate enables    604        -127.2 ps  -39.7 ns
+other paths from inputs                 45         -59.6 ps   -0.9 ns
+======================================  =========  =========  ============
+
+Register to register paths all met. Two causes were fixed:
+
+- ``scan_en`` is held constant in both sign-off modes, but the flow leaves it
+  free for the hold repair of the shift paths. After the SDC, ``cts_post.tcl``
+  now gives it a multicycle path of nine cycles for setup and keeps hold on
+  the same edge. This exception is the flow's alone.
+- Placement had left 1,313 input port buffers beside the logic they feed, so
+  that the outside BUFx2 drove the long wire. ``cts_pre.tcl`` moves each to
+  its pin before the tree. Setup repair after the tree then closed.
+
+The feedthroughs still miss at global route. The worst, from ``gat_lte_i[240]``
+on the west edge to ``gat_lte_o[240]`` on the east edge:
+
+.. code-block:: text
+
+        1   21.7  181.6   95.3  800.9 ^ gat_lte_i[240] (in)
+        1   11.6   80.6   72.1  873.1 ^ input955/Y (BUFx2_ASAP7_75t_L)
+        1   23.4   48.8   54.7  927.7 ^ _0079_/Y (OR2x6_ASAP7_75t_L)
+        1    5.5   32.1  110.8 1038.5 ^ output2257/Y (BUFx3_ASAP7_75t_L)
+                                -153.8   slack (VIOLATED)
+
+The west data SRAM stands 5.4 um from the west edge, between 34.6 and
+118.6 um in height, and the channel beside it has no rows. Of the 1,299 west
+pins, about 850 lie beside the SRAM on M6, so their port buffers can stand
+no nearer than its east side, 24 um from the pin, and 513 of the 1,313 input
+buffers ended more than 10 um from their pins. Each such port net crosses the
+SRAM on M6, where the feedthroughs compete for tracks, and the outside BUFx2
+drives about 22 fF. Setup repair at global route reached -71.9 ps, and the
+rerouting after hold repair took it back to -153.8 ps.
+
+Detailed route and finish
+-------------------------
+
+The router cleared all markers in eight rounds:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18207.
+   [INFO DRT-0199]   Number of violations = 4074.
+   [INFO DRT-0199]   Number of violations = 3628.
+   [INFO DRT-0199]   Number of violations = 399.
+   [INFO DRT-0199]   Number of violations = 43.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+Placement named the scan port buffers and their nets after the ports, as in
+``scan_in[0]_inner``. OpenROAD writes such a net unescaped in the SPEF and
+cannot read it back, so the first sign-off run timed 32 nets without
+parasitics and showed a hold miss of 9 ps on ``scan_in[7]``, and its power
+run stopped:
+
+.. code-block:: text
+
+   fail SS: 32 of 29711 loaded nets have no or partial parasitics (unrouted or open?): scan_in[0]_inner, ...
+   error run: the parasitics do not fit the layout (net scan_out\[3\]_buffer not found)
+
+``scan_names.tcl`` renames them to ``scan_in_0_inner`` and so on between
+routing and the final report. With the names fixed, the final report's
+worst hold is +6.2 ps.
+
+A repair of slew and hold on the routed database with its own parasitics,
+followed by an incremental detailed route, was tried and stopped: the router
+reported 671,616 markers at half of its first round, at 16 GB. It is not
+part of the flow.
+
+The SRAMs are black boxes in the GDS:
+
+.. code-block:: text
+
+   [WARNING] LEF Cell 'fakeram7_256x32' ignored. Matches GDS_ALLOW_EMPTY.
+   [WARNING] LEF Cell 'fakeram_256x128' ignored. Matches GDS_ALLOW_EMPTY.
+
+Results
+-------
+
+Timing is at the slow corner for setup and the fast corner for hold, with
+5% derates, 10% on the SRAMs and the SDC's uncertainty. The flow's figures
+use its own parasitics, the estimate before global route, the global route
+after it, and the extraction at the end.
+
+==================  ======  ============  ==========  ============  ===========
+Stage               Time    WNS (ps)      TNS (ps)    Hold (ps)     Util.
+==================  ======  ============  ==========  ============  ===========
+Placed (run 5)      4:40    -1.5          -14.9       not repaired  42%
+Clock tree          2:27    -0.7          -1.0        +9.8          44%
+Global route        9:34    -153.8        -13,139.5   +5.2          46%
+Detailed route      49:36   not timed     not timed   not timed     46%
+Final report        3:32    -166.3        -18,851.0   +6.2          46%
+==================  ======  ============  ==========  ============  ===========
+
+Utilization is ``report_design_area``, at the clock tree before the repair
+that follows it. Fill cells took 10 s, the renaming
+step and the GDS merge about 10 s each, and the three timing views 3 min 18 s
+in all. The router's final count of markers was 0, and its peak memory
+14.5 GB.
+
+Sign-off
+--------
+
+``signoff run`` judged the routed base bank with every check but ``drc`` in
+``build/signoff/ulmac_bank``, and ``drc`` alone in
+``build/signoff/ulmac_bank_drc``, where it took 6 min 37 s. The full run took
+13 min 16 s at ``-j 4``.
+
+=============  ==========  ==========================================================
+Check          Verdict     Figures and items
+=============  ==========  ==========================================================
+lock           PASS
+design         PASS        14 of 14
+bench          OPEN        the latency run, as at the top level
+coverage       OPEN        stops at the failing latency run
+mutants        OPEN        not run, for the same reason
+gatesim        OPEN        22 of 24, the latency run on both netlists
+size           PASS        25,205 synthesized cells, 21,005 logic cells of 50,000
+equiv          PASS        6 of 6, with ``scan_en`` held low
+rtl            PASS        6 of 6
+structure      PASS        6 of 6
+crossings      PASS        2 of 2
+placement      PASS        28,281 placed cells, utilization 45.7%
+macros         PASS        11 of 11
+grid           PASS        7 of 7
+routing        PASS        no router marker, 392,580 um of wire
+antenna        N/A         ASAP7 has no antenna rules
+power          PASS        21.48 mW, 15.50 mW of it in the SRAMs
+ir             PASS        0.53% (3.71 mV) against 1.0%
+lvs            PASS        7 of 7, SRAMs as black boxes
+drc            PASS        no judged marker; 14,159 markers in 12 rules that stock
+                           blocks break too; the deck ran on 37 of 182 windows
+corners        PASS        11 of 11
+parasitics     PASS        3 of 3
+slack          FAIL        setup -166.3 ps (SS), -92.3 ps (TT), -50.6 ps (FF) on
+                           feedthroughs, and -47.7 ps (SS) into the capture logic;
+                           hold +6.2 ps (FF)
+clocks         PASS        latency 321.6 ps (SS), skew 62.8 ps, slew 25.9 ps,
+                           port skew 42.5 ps
+electrical     FAIL        slew, 16 pins over 320 ps at SS, worst 365 ps
+sdc            PASS        20 of 20
+constrained    PASS        19 of 19
+exceptions     PASS        3 of 3
+=============  ==========  ==========================================================
+
+The checks ``frozen``, ``rebuilt``, ``levels``, ``goals`` and ``faults``
+have nothing to judge, and ``record`` wrote ``runs/signoff.csv``. Each
+failing item stands in ``signoff/pending`` with its figure and cause. The
+SRAMs have a typical view only, so paths through them are estimates.
+
+The sign-off slack agrees with the flow's final report to the tenth of a
+picosecond for setup (-166.3 ps), and hold is +6.2 ps in both.
+
+Runs
+----
+
+=====  ==================================================  ==========  ==========  ========
+Run    Change                                              CTS WNS     GRT WNS     Hold
+                                                           (ps)        (ps)        buffers
+=====  ==================================================  ==========  ==========  ========
+1      SRAM clock pins on the nearest register leaf net    -26.2       not run     3,216
+2      SRAM clock buffers on a level-one net               -26.1       overflow    3,083
+3      layer adjustment 0.15 on M3 to M6                   -26.1       -128.2      3,083
+4      input port buffers at their pins, ``scan_en``       -6.3        -150.9      3,078
+       multicycle in the flow
+5      SRAM clock buffers on the root net                  -0.7        -153.8      1,967
+=====  ==================================================  ==========  ==========  ========
+
+The CTS figures of runs 1 to 3 are the ``scan_en`` paths to one clock gate's
+test enable, which sign-off never times. In run 3 the worst hold at global
+route was -41.0 ps, at ``capture/desc_row[7]``. Four register leaves on the
+east side, 8 to 11, were clocked 45 to 61 ps after the mean there, and in
+run 5 leaves 8 to 10 still came 47 ps after it. The clock net that feeds them
+crosses the east data SRAM.
+
+Open points
+-----------
+
+- The feedthroughs miss setup, as the table of sign-off items shows. The
+  fix lies in the floorplan: the west pins beside the west SRAM need rows for
+  their port buffers between the pins and the SRAM, or pins where the SRAMs
+  are not. Pins and SRAM places are shared with the narrow revision and
+  the top, so this is not a flow setting.
+- Slew at the inputs of output buffers and of a few capture registers
+  exceeds the Liberty limit of 320 ps after detailed routing. The flow has
+  no working repair after detailed routing yet.
+- ``scan_stitch.tcl`` should name the scan port buffers without brackets at
+  the next placement, after which ``bank-names`` can go.
+- The top's flow still writes the bank's views from the placed bank. See the
+  note on ``flow/top.mk`` below.
+
+The top's views
+---------------
+
+``make bank-views rev=base`` writes ``ulmac_bank.lef`` and
+``ulmac_bank_slow.lib``, ``_typical.lib`` and ``_fast.lib`` from the routed
+bank into ``build/flow/ulmac_base/bank_views/``, the paths that
+``signoff/ulmac.toml`` reads, one corner in each OpenROAD session, from the
+SDC without ``set_driving_cell``. Their clock-to-output on ``scan_out[0]``
+at the smallest load and slew is 369.6 ps slow, 276.9 ps typical and
+222.8 ps fast. The top's ``top-bank-views`` target in ``flow/top.mk`` still
+writes the same files from the placed bank whenever its own stamp is out of
+date. For the routed views to stand, ``top-bank-views`` should depend on
+``bank-views`` and no longer write the files, and ``TOP_VIEWS_INPUTS``
+should hash the bank's ``7_views.inputs`` stamp in place of
+``3_place.odb``.

@@ -36,9 +36,8 @@ puts "Bank clock tree: [llength $leaves] register leaves below $::bank_sram_cloc
 # Give each SRAM clock pin a leaf buffer of its own
 # The new buffer copies the register leaf buffer nearest to the pin and hangs
 # on the register tree's root net, two levels above that leaf. Its long wire
-# to the SRAM then makes up for the level it skips and delays every register
-# alike. On the leaf's own input net, it held four leaves 45 to 60 ps behind
-# the others. The buffer stands just outside the SRAM's pin edge, where
+# to the SRAM then makes up for the level it skips, and its load delays every
+# register alike. The buffer stands just outside the SRAM's pin edge, where
 # detailed placement will legalize it.
 set clearance [expr {2 * $dbu}]
 set index 0

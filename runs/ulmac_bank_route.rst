@@ -208,8 +208,11 @@ Sign-off
 
 ``signoff run`` judged the routed base bank with every check but ``drc`` in
 ``build/signoff/ulmac_bank``, and ``drc`` alone in
-``build/signoff/ulmac_bank_drc``, where it took 6 min 37 s. The full run took
-13 min 16 s at ``-j 4``.
+``build/signoff/ulmac_bank_drc``, where it took 6 min 37 s. The run of the
+other checks took 11 min 40 s at ``-j 4`` and ended with
+``SIGNOFF PARTIAL``, since ``drc`` was left to its own run. Every failing
+item is on the pending list, so with ``drc`` passing the bank is open, not
+failed.
 
 =============  ==========  ==========================================================
 Check          Verdict     Figures and items
@@ -237,12 +240,12 @@ drc            PASS        no judged marker; 14,159 markers in 12 rules that sto
                            blocks break too; the deck ran on 37 of 182 windows
 corners        PASS        11 of 11
 parasitics     PASS        3 of 3
-slack          FAIL        setup -166.3 ps (SS), -92.3 ps (TT), -50.6 ps (FF) on
+slack          OPEN        setup -166.3 ps (SS), -92.3 ps (TT), -50.6 ps (FF) on
                            feedthroughs, and -47.7 ps (SS) into the capture logic;
                            hold +6.2 ps (FF)
 clocks         PASS        latency 321.6 ps (SS), skew 62.8 ps, slew 25.9 ps,
                            port skew 42.5 ps
-electrical     FAIL        slew, 16 pins over 320 ps at SS, worst 365 ps
+electrical     OPEN        slew, 16 pins over 320 ps at SS, worst 365 ps
 sdc            PASS        20 of 20
 constrained    PASS        19 of 19
 exceptions     PASS        3 of 3
@@ -250,7 +253,7 @@ exceptions     PASS        3 of 3
 
 The checks ``frozen``, ``rebuilt``, ``levels``, ``goals`` and ``faults``
 have nothing to judge, and ``record`` wrote ``runs/signoff.csv``. Each
-failing item stands in ``signoff/pending`` with its figure and cause. The
+open item stands in ``signoff/pending`` with its figure and cause. The
 SRAMs have a typical view only, so paths through them are estimates.
 
 The sign-off slack agrees with the flow's final report to the tenth of a

@@ -106,6 +106,15 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 0
      - 7,027
      - ``ulmac_bank_route.rst``
+   * - bank narrow route 5, same scripts
+     - c7f9bf2
+     - GDS, no sign-off
+     - -147.5
+     - -15,089.2
+     - +3.1
+     - 0
+     - 7,056
+     - ``ulmac_bank_route.rst``
    * - top base, planned row
      - c98ed63
      - floorplan (MPL-0065)

@@ -5,7 +5,8 @@ The placed base bank of commit d8c16a2 (run 5 in ``ulmac_bank_place.rst``)
 was taken through clock tree synthesis, global and detailed routing, fill,
 the final report and the GDS, and its abstract and timing views were written
 from the routed database. Synthesis, floorplan and placement were not run
-again. The narrow revision was not routed.
+again. The narrow revision followed with the same scripts, as its last
+section describes.
 
 You repeat the run from the repository's root:
 
@@ -280,6 +281,44 @@ route was -41.0 ps, at ``capture/desc_row[7]``. Four register leaves on the
 east side, 8 to 11, were clocked 45 to 61 ps after the mean there, and in
 run 5 leaves 8 to 10 still came 47 ps after it. The clock net that feeds them
 crosses the east data SRAM.
+
+Narrow revision
+---------------
+
+The narrow revision's stamps did not match, so its synthesis copy,
+floorplan and placement ran again from the same scripts and gave the
+placement of run 5 in ``ulmac_bank_place.rst`` (-30.9 ps, TNS -1962.4 ps).
+With the hooks of the base run:
+
+==================  ======  ============  ==========  ============  ===========
+Stage               Time    WNS (ps)      TNS (ps)    Hold (ps)     Util.
+==================  ======  ============  ==========  ============  ===========
+Clock tree          2:20    -1.7          -8.7        +9.9          48%
+Global route        7:57    -117.0        not read    +10.0         50%
+==================  ======  ============  ==========  ============  ===========
+
+Hold repair after the tree inserted 2,374 buffers and 469 more at global
+route, and the hold figures are those at the end of each repair.
+Utilization is read before the repair after the tree, as in the base run. Global routing had no overflow:
+
+.. code-block:: text
+
+   M4              334048        153505           45.95%             0 /  0 /  0
+   M6              267806        139082           51.93%             0 /  0 /  0
+
+Setup repair at global route started at -140.1 ps on 800 endpoints and
+ended at -107.4 ps on 106, all feedthroughs, as in the base revision.
+Detailed routing took 52 min 45 s and ended with no marker, and the final
+report took 2 min 29 s:
+
+==================  ======  ============  ==========  ============  ===========
+Stage               Time    WNS (ps)      TNS (ps)    Hold (ps)     Util.
+==================  ======  ============  ==========  ============  ===========
+Final report        2:29    -147.5        -15,089.2   +3.1          50%
+==================  ======  ============  ==========  ============  ===========
+
+Its GDS and views were written, but sign-off was not run on the narrow
+revision.
 
 Open points
 -----------

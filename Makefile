@@ -14,8 +14,9 @@ include $(ROOT)/flow/bank.mk
 include $(ROOT)/flow/top.mk
 
 # Checks that run on every landing; the two flows run side by side
+# CI takes the top's bank views from the placed bank, to stay short
 ci: lock model-test xcheck bench
-	$(MAKE) --no-print-directory -j2 ci-bank ci-top
+	$(MAKE) --no-print-directory -j2 ci-bank ci-top TOP_BANK_SOURCE=placed
 
 ci-bank: floorplan-check early-bank
 
@@ -67,7 +68,8 @@ chain-compare:
 early-bank: bank-place
 	$(SIGNOFF) run signoff/ulmac_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_early
 
-# The top's views come from the placed bank
+# The top's views come from the placed bank with TOP_BANK_SOURCE = placed,
+# else from the routed bank (flow/top.mk)
 top-bank-views: bank-place
 
 early-top: top-synth top-bank-views

@@ -24,10 +24,10 @@ include $(TOP_FLOW)/sources.mk
 TOP_COMMON = $(TOP_CONFIG) $(TOP_FLOW)/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_FLOW)/sources.mk $(TOP_COMMON)
 TOP_VIEWS_INPUTS = $(TOP_BANK_PLACED) $(TOP_ROOT)/flow/ulmac_bank/func.sdc $(TOP_FLOW)/bank_views.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.inputs $(TOP_VIEWS)/views.inputs $(TOP_COMMON) \
+TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.inputs $(TOP_BANK_STAMP) $(TOP_COMMON) \
   $(addprefix $(TOP_FLOW)/,row.tcl outline.tcl pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/ulmac_bank/scan_swap.tcl \
-  $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/bank_views/views.inputs)
+  $(if $(filter narrow,$(rev)),$(call top_bank_stamp,base))
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) \
   $(addprefix $(TOP_FLOW)/,scan_stitch.tcl regions_lift.tcl regions_restore.tcl place_repair.tcl) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_order.txt)
@@ -65,10 +65,24 @@ top-synth:
 	  cp $(addprefix $(TOP_BASE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc) $(TOP_RESULTS)/)
 endif
 
-# Write the bank's abstract and one timing model a corner from its placed database
+# Bank views of this revision
+# The routed bank's views come from bank-views in flow/bank.mk. With
+# TOP_BANK_SOURCE = placed, the views are written here from the placed bank
+# instead, so that the top can start before the bank is routed (CI does). Both
+# write the same folder, so each removes the other's stamp, and a later run
+# from the other source writes the views again.
+TOP_BANK_SOURCE ?= routed
+top_bank_stamp = $(if $(filter placed,$(TOP_BANK_SOURCE)),$(TOP_ROOT)/build/flow/ulmac_$(1)/bank_views/views.inputs,\
+  $(TOP_ROOT)/build/flow/ulmac_bank_$(1)/results/asap7/ulmac_bank/$(1)/7_views.inputs)
+TOP_BANK_STAMP = $(call top_bank_stamp,$(rev))
+
 # Each corner needs a session of its own, or the fast model takes the slow
 # corner's clock-to-output.
 top-bank-views:
+	@case "$(TOP_BANK_SOURCE)" in placed|routed) ;; \
+	  *) echo "top-bank-views: TOP_BANK_SOURCE must be placed or routed, not $(TOP_BANK_SOURCE)"; exit 1;; esac
+ifeq ($(TOP_BANK_SOURCE),placed)
+	@rm -f $(TOP_ROOT)/build/flow/ulmac_bank_$(rev)/results/asap7/ulmac_bank/$(rev)/7_views.inputs
 	$(call top_stage,$(TOP_VIEWS)/views.inputs,$(TOP_VIEWS_INPUTS),\
 	  sed '/set_driving_cell/d' $(TOP_ROOT)/flow/ulmac_bank/func.sdc > $(TOP_VIEWS)/bank_views.sdc && \
 	  for corner in slow fast typical; do \
@@ -76,6 +90,10 @@ top-bank-views:
 	      TOP_BANK_PLACED=$(TOP_BANK_PLACED) RUN_LOG_NAME_STEM=0_bank_views_$$corner && \
 	    test -s $(TOP_VIEWS)/ulmac_bank_$$corner.lib || exit 1; \
 	  done)
+else
+	@rm -f $(TOP_VIEWS)/views.inputs
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/bank.mk bank-views rev=$(rev)
+endif
 
 # The narrow revision starts from the base netlist and the base outline
 ifeq ($(rev),base)

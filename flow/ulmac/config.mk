@@ -20,8 +20,9 @@ export SYNTH_BLACKBOXES = ulmac_bank
 export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
 
 # Bank views of this revision
-# The abstract and the timing models come from the placed, unrouted bank
-# (bank_views.tcl), so every figure that uses them is an estimate.
+# The abstract and the timing models come from the routed bank (bank-views in
+# flow/bank.mk), or from the placed bank with TOP_BANK_SOURCE = placed
+# (bank_views.tcl), whose figures are estimates.
 export TOP_BANK_VIEWS = $(TOP_REPO_DIR)/build/flow/ulmac_$(rev)/bank_views
 export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/ulmac_bank.lef
 export TOP_BASE_BANK_LEF = $(TOP_REPO_DIR)/build/flow/ulmac_base/bank_views/ulmac_bank.lef

@@ -72,3 +72,17 @@ Two more copies were edited by hand in a scratch folder. In the first, the descr
    SCAN FLUSH FAIL
 
 In the second, an ``INVx1`` was put into one link of chain 0. The trace found chain 0 no longer inverting, and the flush passed with that expectation, which shows that the inversions come from the netlist and not from the chain lengths.
+
+Routed bank
+-----------
+
+``make scan-flush-bank`` on the routed base bank's ``6_final.odb`` (the database that the bank's sign-off run judged, ``runs/ulmac_bank_route.rst``) passes:
+
+.. code-block:: text
+
+   scan_flush: chain 0, 337 flops, inverting, one out after 337 shifts, 1063 bits checked, 0 mismatches
+   scan_flush: chain 1, 338 flops, not inverting, one out after 338 shifts, 1062 bits checked, 0 mismatches
+   scan_flush: chain 7, 338 flops, not inverting, one out after 338 shifts, 1062 bits checked, 0 mismatches
+   SCAN FLUSH PASS
+
+Chains 2 to 6 print the same kind of line, chain 4 inverting. The run took 64 s.

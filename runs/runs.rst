@@ -133,3 +133,30 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 133,568
      - ``ulmac_place.rst``
+   * - top base, derived row, timing and routability modes on
+     - RTL of 1b3e534 before the second passes (integration of 05:58)
+     - global placement, stopped (overflow 0.63 at iteration 2,820)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``ulmac_place.rst``
+   * - top base, derived row, 339 um shared region
+     - 33c939d
+     - global placement and resizing, before setup repair
+     - -1549.1
+     - -5,063,975
+     - not read
+     - not run
+     - 20,163 of cells in the shared region
+     - ``ulmac_place.rst``
+   * - top base, derived row, 340 um, with setup repair
+     - ffbccbb
+     - detailed placement and repair
+     - -636.4
+     - -2,967,125
+     - +6.0
+     - not run
+     - 22,281 of cells and taps in the shared region
+     - ``ulmac_place.rst``

@@ -134,7 +134,7 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 133,568
      - ``ulmac_place.rst``
    * - top base, derived row, timing and routability modes on
-     - RTL of 1b3e534 before the second passes (integration of 05:58)
+     - a trial merge of the first area commits, not kept
      - global placement, stopped (overflow 0.63 at iteration 2,820)
      - not read
      - not read

@@ -149,7 +149,7 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T2
      - The LTE leg reaches its first word 15 cycles after the grant with 1 or 3 SDUs and 26 with 16, against 14. Registering the SDU lists' outputs for timing cost one cycle on both legs, and the LTE header needs every SDU entry before it can complete.
      - high
-     - Partly fixed. The LTE list hands an incoming entry straight to the packer, and the header builder takes the entries at the list's write ports, two a cycle. The LTE leg now reaches its first word in 14 cycles with 1 or 3 SDUs and 18 with 16. The rest stays open. A trace of the 16-SDU block shows the planner allocating two SDUs a cycle from the second cycle after the grant, and the SDU list taking two entries a leg a cycle, so the block entry, 16 SDU entries and the end entry cannot all be written before the twelfth cycle. The packers need four cycles from the end entry to the first word, so the floor with the present ports is 17 cycles. Meeting 14 needs wider list ports or takes of four PDUs, which change the ports between the scheduler and the packers.
+     - Partly fixed. The LTE list hands an incoming entry straight to the packer, and the header builder takes the entries at the list's write ports, two a cycle. The LTE leg now reaches its first word in 14 cycles with 1 or 3 SDUs and 18 with 16. The rest stays open. A trace of the 16-SDU block shows the planner allocating two SDUs a cycle from the second cycle after the grant, and the SDU list taking two entries a leg a cycle, so the block entry, the 16 SDU entries and the end entry, written from the fourth cycle on, put the end entry 13 cycles after the grant at the earliest. The packers need four cycles from the end entry to the first word, so the floor with the present ports is 17 cycles. Meeting 14 needs wider list ports or takes of four PDUs, which change the ports between the scheduler and the packers.
      - ``latency``
    * - T3
      - A packer could reuse a held word after the PDU input merged a new PDU into it, and send the old bytes (found by the reference model).

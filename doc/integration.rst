@@ -36,4 +36,4 @@ The block is fed at its M9 supply pins. The top level carries M7, M8 and M9 stra
 Views
 -----
 
-The hand-off views of both revisions are built by ``make`` into ``build/handoff/REV/``: GDS, LEF abstract, Liberty timing models at the slow and fast corners, the netlist, SPEF and the SDC of each mode. Views that rest on the fakeram SRAMs, whose Liberty has a typical corner only, are estimates at the SRAM pins.
+The block's own hand-off views (GDS, LEF abstract, Liberty timing models, netlist, SPEF and the SDC of each mode) are not built yet, because the top level has not been routed. The bank partition's views are: ``make -f flow/bank.mk bank-views rev=base`` writes its LEF abstract and one Liberty model a corner (slow, typical, fast) from the routed bank into ``build/flow/ulmac_base/bank_views/``, each corner in an OpenROAD session of its own and from the SDC without ``set_driving_cell``, and ``rev=narrow`` does the same for the narrow revision. The top reads them. Views that rest on the fakeram SRAMs, whose Liberty has a typical corner only, are estimates at the SRAM pins.

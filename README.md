@@ -63,6 +63,8 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
 | `make floorplan-check` | the floorplan and scan check on the placed base bank |
+| `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, GDS and its views for the top |
+| `signoff run signoff/ulmac_bank.toml` | the bank's sign-off; `-D rev=narrow` for the narrow revision |
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
 | `make scan-flush-bank` | the scan flush of the routed bank's netlist |
 | `scripts/group_cells.sh MODULE` | a plain cell count of one module of the RTL |

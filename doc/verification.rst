@@ -175,7 +175,7 @@ LTE (cycles)       15     15     26
 
 The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. The bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
 
-The scan flush passes on the netlists of the placed base bank and of the bank after its clock tree, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The final bank netlist is not built yet. The runs are in ``runs/scan_flush.rst``.
+The scan flush passes on the netlists of the placed base bank, of the bank after its clock tree and of the routed bank, on all eight chains of 337 and 338 flops, and fails on the swapped copies. The runs are in ``runs/scan_flush.rst``.
 
 At commit 1af30ca the twelve runs take 7.0 s of simulation together (``rtl_simulation_s``). The coverage check stops on the failing ``latency`` run at both levels. In scratch copies with that run left out, or passing under a raised limit, the bank reached 98.3% of its lines and 97.1% of its branches, and the top 98.9% and 98.4%, with no exclusion. The bank's one point not reached, two pops of one command in the same bank, cannot come from the shared logic. The runs are in ``runs/coverage.rst``.
 
@@ -185,3 +185,5 @@ At commit 531535e the ``lte_many`` run fills the LTE SDU list as deeply as any b
    BENCH FAIL
 
 ``ring_fill`` deadlocks there too. With the 30 entries of the RTL both runs pass. The runs are in ``runs/lte_list_depth.rst``.
+
+At commit 1b3e534, after the area passes over the shared logic, the bench again passes 11 of its 12 runs on both levels. ``latency`` fails only for LTE with 16 SDUs, at 18 cycles against 14 (NR 13, 13, 13 and LTE 14, 14, 18 for 1, 3 and 16 SDUs), and the workload run prints ``FIGURE words_per_kcycle 1932``. ``make xcheck`` passes there.

@@ -317,8 +317,20 @@ Stage               Time    WNS (ps)      TNS (ps)    Hold (ps)     Util.
 Final report        2:29    -147.5        -15,089.2   +3.1          50%
 ==================  ======  ============  ==========  ============  ===========
 
-Its GDS and views were written, but sign-off was not run on the narrow
-revision.
+Its GDS and views were written. ``signoff run signoff/ulmac_bank.toml -D rev=narrow --record``
+then judged it with every check, drc included, and ended ``SIGNOFF OPEN``:
+21 checks pass and nothing fails. The open items are the ones of the base
+revision, on the same pending rows:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.14747 ns (at least 0), gat_lte_i[229] to gat_lte_o[229]; 662 of 1307 endpoints miss, by 13.34 ns in all
+   fail setup/func/SS: -0.054994 ns (at least 0), bcast_i[13] to capture/beat_gate/latch_gate/ENA; 125 of 5747 endpoints miss, by 1.715 ns in all
+   fail slew/func/SS: 15 pins over; worst output1347/A 0.3785 ns (at most 0.32), output1450/A 0.3719 ns (at most 0.32)
+   SIGNOFF OPEN ulmac_bank-narrow (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, slack, electrical
+
+Hold is +3.1 ps, power 21.62 mW, and the deck ran on 36 of the die's 168
+windows with no judged marker. Its figures are in ``runs/signoff.csv``.
 
 Open points
 -----------

@@ -108,7 +108,7 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - ``ulmac_bank_route.rst``
    * - bank narrow route 5, same scripts
      - c7f9bf2
-     - GDS, no sign-off
+     - GDS and sign-off (OPEN)
      - -147.5
      - -15,089.2
      - +3.1

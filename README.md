@@ -17,7 +17,7 @@ Closed:
 - a first area pass over every group of the shared logic, with the same function and the same ports between groups: the plain count fell from 185,203 to 97,743 cells and the flow's synthesis of the top from 255,358 to 134,399 (`runs/size.rst`)
 - the row plan sizes the shared region from the synthesized netlist, so the top can be placed: placed and repaired at commit ffbccbb (`runs/ulmac_place.rst`)
 - the testbench, twelve runs written from the specification, with the LTE list's worst case in `lte_many`; the four-state check with traffic on two channels, which found and now passes the fix of design review T5
-- the bank partition routed and finished in the base revision: no router marker, and `signoff run` passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
+- the bank partition routed and finished in both revisions: no router marker in either, and `signoff run` ends OPEN on both, with nothing failed; on the base revision it passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`)
 - CI, which passed in a fresh clone in 10.6 minutes at commit 613aecf
 
@@ -29,7 +29,7 @@ Open, each with its figure in `signoff/pending`:
 - The workload figure is 1932 words per 1000 cycles against 1950 (design review T4).
 - Coverage, mutants and the gate-level runs are not judged while the latency run fails. A scratch coverage run without it reached 98.9% of lines and 98.4% of branches.
 - The bank misses setup by 166.3 ps on its feedthroughs, whose west pins lie beside the west SRAM with no rows for their port buffers; slew exceeds Liberty's limit on 16 pins. Both need the bank floorplan changed.
-- The narrow bank is routed through global route only, the top has no clock tree or routing, and flat timing, skew across the hierarchy and the IR drop of both levels together are not run. The RTL is not frozen.
+- The top has no clock tree or routing, and flat timing, skew across the hierarchy and the IR drop of both levels together are not run. The RTL is not frozen.
 
 ## Targets
 

@@ -17,7 +17,7 @@ Closed:
 - a first area pass over every group of the shared logic, with the same function and the same ports between groups: the plain count fell from 185,203 to 97,743 cells and the flow's synthesis of the top from 255,358 to 134,399 (`runs/size.rst`)
 - the row plan sizes the shared region from the synthesized netlist, so the top can be placed: placed and repaired at commit ffbccbb (`runs/ulmac_place.rst`)
 - the testbench, twelve runs written from the specification, with the LTE list's worst case in `lte_many`; the four-state check with traffic on two channels, which found and now passes the fix of design review T5
-- the bank partition routed and finished in both revisions: no router marker in either, and `signoff run` ends OPEN on both, with nothing failed; on the base revision it passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
+- the bank partition routed and finished in both revisions: no router marker in either. `signoff run` fails nothing on either: the narrow revision's full run ends SIGNOFF OPEN, and the base revision's ends SIGNOFF PARTIAL with drc judged in a run of its own, which passes. On the base revision it passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`)
 - CI, which passed in a fresh clone in 10.6 minutes at commit 613aecf
 

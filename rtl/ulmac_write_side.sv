@@ -113,7 +113,15 @@ module ulmac_write_side
 
   assign pdcp_room = room;
   assign st_room = room;
-  assign st_empty = ring_empty;
+
+  // Derive the status empty bit from the status count
+  // The count comes straight from the ring state, while ring_empty is a cycle
+  // later, so a status read could see no PDU stored and the ring not empty.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      st_empty[c] = st_stored[c] == '0;
+    end
+  end
 
   ulmac_pdu_input pdu_input (
     .clk            (clk_core),

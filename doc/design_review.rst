@@ -161,6 +161,11 @@ The first synthesis and placement of both levels showed the faults below. Each i
      - high
      - The planner clears its choice while no block is open.
      - ``make xcheck``
+   * - T6
+     - A ``CH_STATUS`` read could show no PDU stored and the ring not empty, because the status count came straight from the ring state and the empty bit a cycle later. Once the empty bit follows the count, a read that meets a core reset still returns 00000000. The resets run passes at the sign-off seed and fails at Verilator seeds 5, 6, 14 and 15 of 1 to 16 (commit 8aca4ca).
+     - medium
+     - Partly fixed: the status empty bit is derived from the status count. What a status read during a core reset returns is open in the specification and the RTL.
+     - ``resets``
    * - T4
      - The sustained workload reaches 1900 words per 1000 cycles against 1950. About 3.6% of cycles go to bank collisions at segment starts and to words that need a fourth slot when SDUs of different rings meet.
      - medium

@@ -8,7 +8,7 @@ The picture is the placed bank partition (run 4 of `runs/ulmac_bank_place.rst`):
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels, and the first full pass has begun: the bank partition has been taken to GDS in the base revision and judged by `signoff run` with every check. The top level is placed but not yet taken further. Figures below name the run and commit that made them; the README itself describes commit BASE_COMMIT.
+The design is not signed off. The trial netlist is in place at both levels, and the first full pass has begun: the bank partition has been taken to GDS in both revisions and judged by `signoff run` with every check. The top level is placed but not yet taken further. Figures below name the run and commit that made them; the README itself describes the design at commit 2ff4e3c.
 
 Closed:
 
@@ -19,7 +19,7 @@ Closed:
 - the testbench, twelve runs written from the specification, with the LTE list's worst case in `lte_many`; the four-state check with traffic on two channels, which found and now passes the fix of design review T5
 - the bank partition routed and finished in both revisions: no router marker in either. `signoff run` fails nothing on either: the narrow revision's full run ends SIGNOFF OPEN, and the base revision's ends SIGNOFF PARTIAL with drc judged in a run of its own, which passes. On the base revision it passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`)
-- CI, which passed in a fresh clone in 10.6 minutes at commit 613aecf
+- CI, which passed in a fresh clone in 10.9 minutes at commit 3713820
 
 Open, each with its figure in `signoff/pending`:
 
@@ -27,6 +27,7 @@ Open, each with its figure in `signoff/pending`:
 - Top timing: -636.4 ps at the slow corner after placement and repair, through sequence ownership into the windows, through the next write's bank into the packers' planners, and from the AXI decode into the register file's gates.
 - Latency: LTE reaches its first word 18 cycles after the grant with 16 SDUs, against 14 (14 with 1 or 3 SDUs, NR 13). The list ports take two entries a leg a cycle, so a 16-SDU block's end entry cannot come sooner (design review T2).
 - The workload figure is 1932 words per 1000 cycles against 1950 (design review T4).
+- The resets run passes at the sign-off seed but fails at 4 of 16 other Verilator seeds: a status read that meets a core reset returns all zeros (design review T6).
 - Coverage, mutants and the gate-level runs are not judged while the latency run fails. A scratch coverage run without it reached 98.9% of lines and 98.4% of branches.
 - The bank misses setup by 166.3 ps on its feedthroughs, whose west pins lie beside the west SRAM with no rows for their port buffers; slew exceeds Liberty's limit on 16 pins. Both need the bank floorplan changed.
 - The top has no clock tree or routing, and flat timing, skew across the hierarchy and the IR drop of both levels together are not run. The RTL is not frozen.

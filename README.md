@@ -19,7 +19,7 @@ Closed:
 - the testbench, twelve runs written from the specification, with the LTE list's worst case in `lte_many`; the four-state check with traffic on two channels, which found and now passes the fix of design review T5
 - the bank partition routed and finished in both revisions: no router marker in either. `signoff run` fails nothing on either: the narrow revision's full run ends SIGNOFF OPEN, and the base revision's ends SIGNOFF PARTIAL with drc judged in a run of its own, which passes. On the base revision it passes lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir (0.53%), lvs, drc, corners, parasitics, clocks (skew 62.8 ps), sdc, constrained and exceptions (`runs/ulmac_bank_route.rst`)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`)
-- CI, which passed in a fresh clone in 10.9 minutes at commit 3713820
+- CI, which passed in a fresh clone with an empty HOME in 10.6 minutes at commit 801e6a7 (and in 10.9 minutes at 3713820)
 
 Open, each with its figure in `signoff/pending`:
 

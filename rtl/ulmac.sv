@@ -212,6 +212,7 @@ module ulmac
   logic [3:0]              header_write;
   logic [1:0][3:0][67:0]   list_entry;
   logic                    lte_grant_valid_int;
+  logic                    lte_grant_good_int;
   logic [63:0]             lte_grant_data_int;
   logic                    lte_grant_ready_int;
   logic [1:0]              lte_grant_credit;
@@ -303,6 +304,7 @@ module ulmac
     .nr_grant_valid      (nr_grant_valid),
     .nr_grant_data       (nr_grant_data),
     .lte_grant_valid     (lte_grant_valid_int),
+    .lte_grant_good      (lte_grant_good_int),
     .lte_grant_data      (lte_grant_data_int),
     .cfg_enable          (cfg_enable),
     .cfg_nr_allowed      (cfg_nr_allowed),
@@ -397,6 +399,7 @@ module ulmac
     .lte_tb_ready    (lte_tb_ready),
     .lte_grant_ready (lte_grant_ready),
     .grant_valid_int (lte_grant_valid_int),
+    .grant_good_int  (lte_grant_good_int),
     .grant_data_int  (lte_grant_data_int),
     .lte_credit      (lte_credit),
     .block_start     (block_start[PACKER_LTE]),

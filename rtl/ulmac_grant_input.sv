@@ -10,6 +10,7 @@ module ulmac_grant_input
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        grant_valid,
+  input  logic                        grant_good,
   output logic                        grant_ready,
   input  logic [GRANT_BITS-1:0]       grant_data,
   input  logic [STAMP_BITS-1:0]       stamp,
@@ -25,33 +26,36 @@ module ulmac_grant_input
   localparam int Depth = 3;
 
   // Register the port's word and its check first when it comes straight from a pin, so that the port's path ends there
+  // Without the stage the port region has checked the grant, and grant_good marks a valid grant that passed.
+  logic                   ready_copy;
   logic                   take;
-  logic                   bad_port;
   logic                   arrived;
-  logic                   bad;
   logic [GR_RESERVED-1:0] word;
 
-  assign take = grant_valid & grant_ready;
-  assign bad_port = (grant_data[GR_BYTES+:GRANT_BYTES_BITS] == '0) | (|grant_data[GRANT_BITS-1:GR_RESERVED]);
+  assign take = grant_valid & ready_copy;
 
   if (PORT_STAGE) begin : g_stage
+    logic bad_port;
+
+    assign bad_port = (grant_data[GR_BYTES+:GRANT_BYTES_BITS] == '0) | (|grant_data[GRANT_BITS-1:GR_RESERVED]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         arrived <= 1'b0;
+        accept <= 1'b0;
       end else begin
         arrived <= take;
+        accept <= take & ~bad_port;
       end
-      bad <= bad_port;
       word <= grant_data[GR_RESERVED-1:0];
     end
   end else begin : g_direct
     assign arrived = take;
-    assign bad = bad_port;
+    assign accept = grant_good & ready_copy;
     assign word = grant_data[GR_RESERVED-1:0];
   end
 
-  assign accept = arrived & ~bad;
-  assign discard = arrived & bad;
+  assign discard = arrived & ~accept;
 
   // queue, a ring of three entries behind one-hot read and write pointers
   // A pop only moves the read pointer, so the close that pops reaches no entry.
@@ -97,6 +101,7 @@ module ulmac_grant_input
 
   // Count a discarded grant one cycle later, off the port's path
   // With the port stage, a grant taken in this cycle holds a place until it leaves the stage.
+  // Keep a copy of ready for the take, since the port's copy goes a long way.
   logic       counted;
   logic [2:0] held_next;
 
@@ -105,16 +110,30 @@ module ulmac_grant_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
-      grant_ready <= 1'b0;
       counted <= 1'b0;
       errors <= '0;
     end else begin
       occupancy <= occupancy_next;
-      grant_ready <= (held_next < 3'(Depth));
       counted <= discard;
       if (counted) begin
         errors <= errors + 16'd1;
       end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_ready <= 1'b0;
+    end else begin
+      grant_ready <= (held_next < 3'(Depth));
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_copy <= 1'b0;
+    end else begin
+      ready_copy <= (held_next < 3'(Depth));
     end
   end
 

@@ -10,6 +10,7 @@ module ulmac_lte_port
   input  logic [63:0]              lte_grant_data,
   output logic                     lte_grant_ready,
   output logic                     grant_valid_int,
+  output logic                     grant_good_int,
   output logic [63:0]              grant_data_int,
   input  logic                     grant_ready_int,
   input  logic [1:0]               grant_credit,
@@ -71,6 +72,12 @@ module ulmac_lte_port
     end
   end
 
+  // Check each grant at the pin
+  // The scheduler takes the result from the head register, so that no logic of the check follows the strip.
+  logic grant_good_in;
+
+  assign grant_good_in = (lte_grant_data[GR_BYTES+:GRANT_BYTES_BITS] != '0) & !(|lte_grant_data[GRANT_BITS-1:GR_RESERVED]);
+
   // Grant skid buffer, a head register with three gated entries behind it
   // It cannot overflow, since each grant in it holds a credit. So a taken grant always finds the entry at the write
   // pointer free, and that entry loads it even when the grant goes straight to the head.
@@ -83,7 +90,9 @@ module ulmac_lte_port
   logic                                grant_direct;
   logic                                grant_store;
   logic [GrantEntries-1:0][63:0]       grant_entry;
+  logic [GrantEntries-1:0]             grant_entry_good;
   logic [63:0]                         grant_next;
+  logic                                grant_next_good;
 
   assign grant_head_free = !grant_valid_int | grant_ready_int;
   assign grant_stored = grant_count != '0;
@@ -97,6 +106,7 @@ module ulmac_lte_port
       grant_write <= GrantEntries'(1);
       grant_count <= '0;
       grant_valid_int <= 1'b0;
+      grant_good_int <= 1'b0;
     end else begin
       if (grant_refill) begin
         grant_read <= {grant_read[GrantEntries-2:0], grant_read[GrantEntries-1]};
@@ -107,6 +117,7 @@ module ulmac_lte_port
       grant_count <= grant_count + ($clog2(GrantEntries+1))'(grant_store) - ($clog2(GrantEntries+1))'(grant_refill);
       if (grant_head_free) begin
         grant_valid_int <= grant_stored | grant_push;
+        grant_good_int <= grant_next_good;
       end
     end
   end
@@ -123,6 +134,7 @@ module ulmac_lte_port
 
     always_ff @(posedge entry_clk) begin
       grant_entry[i] <= lte_grant_data;
+      grant_entry_good[i] <= grant_good_in;
     end
   end
 
@@ -130,8 +142,10 @@ module ulmac_lte_port
   // The selects come from registers, and the scheduler's late ready reaches only the head's clock gate.
   always_comb begin
     grant_next = {64{!grant_stored}} & lte_grant_data;
+    grant_next_good = !grant_stored & grant_push & grant_good_in;
     for (int i = 0; i < GrantEntries; i++) begin
       grant_next = grant_next | ({64{grant_stored & grant_read[i]}} & grant_entry[i]);
+      grant_next_good = grant_next_good | (grant_stored & grant_read[i] & grant_entry_good[i]);
     end
   end
 

@@ -9,6 +9,7 @@ module ulmac_scheduler
   input  logic                                                 nr_grant_valid,
   input  logic [GRANT_BITS-1:0]                                nr_grant_data,
   input  logic                                                 lte_grant_valid,
+  input  logic                                                 lte_grant_good,
   input  logic [GRANT_BITS-1:0]                                lte_grant_data,
   input  logic [NUM_CHANNELS-1:0]                              cfg_enable,
   input  logic [NUM_CHANNELS-1:0]                              cfg_nr_allowed,
@@ -80,7 +81,11 @@ module ulmac_scheduler
   end
 
   // Stamp grants from one counter, LTE first when both legs accept in one cycle
+  // The accepts come late, so they only select among counts worked out from the register.
   logic [STAMP_BITS-1:0]               stamp;
+  logic [STAMP_BITS-1:0]               stamp_one;
+  logic [STAMP_BITS-1:0]               stamp_two;
+  logic [STAMP_BITS-1:0]               stamp_nr;
   logic [NUM_PACKERS-1:0]              accept;
   logic                                lte_discard;
   logic [NUM_PACKERS-1:0]              grant_valid;
@@ -88,15 +93,24 @@ module ulmac_scheduler
   logic [NUM_PACKERS-1:0][GRANT_FIELD_BITS-1:0] grant;
   logic [NUM_PACKERS-1:0][1:0][ROOM_BITS-1:0]        grant_next_room;
 
+  assign stamp_one = stamp + STAMP_BITS'(1);
+  assign stamp_two = stamp + STAMP_BITS'(2);
+  assign stamp_nr = accept[PACKER_LTE] ? stamp_one : stamp;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stamp <= '0;
     end else begin
-      stamp <= stamp + STAMP_BITS'(accept[PACKER_NR]) + STAMP_BITS'(accept[PACKER_LTE]);
+      case (accept)
+        2'b11: stamp <= stamp_two;
+        2'b01, 2'b10: stamp <= stamp_one;
+        default: stamp <= stamp;
+      endcase
     end
   end
 
-  // Both legs' grants reach the checks one cycle after their ports took them, the NR one through the port stage
+  // Both legs' grants reach the queues one cycle after their ports took them, the NR one through the port stage
+  // The LTE port region checks its grant before the strip, and the NR input checks its own in the port stage.
   ulmac_grant_input #(
     .ROOM_OFFSET (2),
     .PORT_STAGE  (1'b1)
@@ -105,9 +119,10 @@ module ulmac_scheduler
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .grant_valid (nr_grant_valid),
+    .grant_good  (1'b0),
     .grant_ready (nr_grant_ready),
     .grant_data  (nr_grant_data),
-    .stamp       (stamp + STAMP_BITS'(accept[PACKER_LTE])),
+    .stamp       (stamp_nr),
     .accept      (accept[PACKER_NR]),
     .discard     (),
     .pop         (grant_pop[PACKER_NR]),
@@ -124,6 +139,7 @@ module ulmac_scheduler
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .grant_valid (lte_grant_valid),
+    .grant_good  (lte_grant_good),
     .grant_ready (lte_grant_ready),
     .grant_data  (lte_grant_data),
     .stamp       (stamp),

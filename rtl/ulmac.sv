@@ -214,6 +214,7 @@ module ulmac
   logic                    lte_grant_valid_int;
   logic                    lte_grant_good_int;
   logic [63:0]             lte_grant_data_int;
+  logic [18:0]             lte_grant_room_int;
   logic                    lte_grant_ready_int;
   logic [1:0]              lte_grant_credit;
 
@@ -306,6 +307,7 @@ module ulmac
     .lte_grant_valid     (lte_grant_valid_int),
     .lte_grant_good      (lte_grant_good_int),
     .lte_grant_data      (lte_grant_data_int),
+    .lte_grant_room      (lte_grant_room_int),
     .cfg_enable          (cfg_enable),
     .cfg_nr_allowed      (cfg_nr_allowed),
     .cfg_lte_allowed     (cfg_lte_allowed),
@@ -401,6 +403,7 @@ module ulmac
     .grant_valid_int (lte_grant_valid_int),
     .grant_good_int  (lte_grant_good_int),
     .grant_data_int  (lte_grant_data_int),
+    .grant_room_int  (lte_grant_room_int),
     .lte_credit      (lte_credit),
     .block_start     (block_start[PACKER_LTE]),
     .lte_tb_valid    (lte_tb_valid),

@@ -13,6 +13,7 @@ module ulmac_grant_input
   input  logic                        grant_good,
   output logic                        grant_ready,
   input  logic [GRANT_BITS-1:0]       grant_data,
+  input  logic [ROOM_BITS-1:0]        grant_room,
   input  logic [STAMP_BITS-1:0]       stamp,
   output logic                        accept,
   output logic                        discard,
@@ -26,7 +27,8 @@ module ulmac_grant_input
   localparam int Depth = 3;
 
   // Register the port's word and its check first when it comes straight from a pin, so that the port's path ends there
-  // Without the stage the port region has checked the grant, and grant_good marks a valid grant that passed.
+  // Without the stage the port region has checked the grant and worked out its room, and grant_good marks a valid
+  // grant that passed.
   logic                   ready_copy;
   logic                   take;
   logic                   arrived;
@@ -63,10 +65,8 @@ module ulmac_grant_input
   logic [Depth-1:0]                       read_at;
   logic [Depth-1:0]                       write_at;
   logic [1:0]                             occupancy;
-  logic [1:0]                             occupancy_next;
   logic [GRANT_FIELD_BITS-1:0]            incoming;
 
-  assign occupancy_next = occupancy - {1'b0, pop} + {1'b0, accept};
   assign incoming = {stamp, word};
 
   always_ff @(posedge clk) begin
@@ -100,20 +100,13 @@ module ulmac_grant_input
   end
 
   // Count a discarded grant one cycle later, off the port's path
-  // With the port stage, a grant taken in this cycle holds a place until it leaves the stage.
-  // Keep a copy of ready for the take, since the port's copy goes a long way.
-  logic       counted;
-  logic [2:0] held_next;
-
-  assign held_next = 3'(occupancy_next) + 3'(PORT_STAGE & take);
+  logic counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= '0;
       counted <= 1'b0;
       errors <= '0;
     end else begin
-      occupancy <= occupancy_next;
       counted <= discard;
       if (counted) begin
         errors <= errors + 16'd1;
@@ -121,11 +114,35 @@ module ulmac_grant_input
     end
   end
 
+  // Work out the occupancy and ready with and without the planner's pop, which comes last, and let the pop pick
+  // With the port stage, a grant taken in this cycle holds a place until it leaves the stage. The outcomes are kept,
+  // since synthesis would otherwise fold the pop back into the sum. Ready keeps a copy for the take, since the
+  // port's copy goes a long way.
+  (* keep *) logic [1:0] occupancy_held;
+  (* keep *) logic [1:0] occupancy_popped;
+  (* keep *) logic       ready_held;
+  (* keep *) logic       ready_popped;
+  logic [2:0]            held;
+
+  assign occupancy_held = occupancy + 2'(accept);
+  assign occupancy_popped = occupancy - 2'd1 + 2'(accept);
+  assign held = 3'(occupancy_held) + 3'(PORT_STAGE & take);
+  assign ready_held = held < 3'(Depth);
+  assign ready_popped = held <= 3'(Depth);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= pop ? occupancy_popped : occupancy_held;
+    end
+  end
+
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_ready <= 1'b0;
     end else begin
-      grant_ready <= (held_next < 3'(Depth));
+      grant_ready <= pop ? ready_popped : ready_held;
     end
   end
 
@@ -133,7 +150,7 @@ module ulmac_grant_input
     if (!rst_n) begin
       ready_copy <= 1'b0;
     end else begin
-      ready_copy <= (held_next < 3'(Depth));
+      ready_copy <= pop ? ready_popped : ready_held;
     end
   end
 
@@ -156,7 +173,12 @@ module ulmac_grant_input
   logic [ROOM_BITS-1:0] head_room;
   logic [ROOM_BITS-1:0] second_room;
 
-  assign incoming_room = ROOM_BITS'(word[GR_BYTES+:GRANT_BYTES_BITS]) - ROOM_BITS'(ROOM_OFFSET);
+  if (PORT_STAGE) begin : g_stage_room
+    assign incoming_room = ROOM_BITS'(word[GR_BYTES+:GRANT_BYTES_BITS]) - ROOM_BITS'(ROOM_OFFSET);
+  end else begin : g_direct_room
+    assign incoming_room = grant_room;
+  end
+
   assign head_room = ROOM_BITS'(head[GR_BYTES+:GRANT_BYTES_BITS]) - ROOM_BITS'(ROOM_OFFSET);
   assign second_room = ROOM_BITS'(second[GR_BYTES+:GRANT_BYTES_BITS]) - ROOM_BITS'(ROOM_OFFSET);
   assign next_room[0] = (accept && (occupancy == 2'd0)) ? incoming_room : head_room;

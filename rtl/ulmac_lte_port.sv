@@ -12,6 +12,7 @@ module ulmac_lte_port
   output logic                     grant_valid_int,
   output logic                     grant_good_int,
   output logic [63:0]              grant_data_int,
+  output logic [ROOM_BITS-1:0]     grant_room_int,
   input  logic                     grant_ready_int,
   input  logic [1:0]               grant_credit,
   input  logic                     lte_word_valid,
@@ -30,6 +31,7 @@ module ulmac_lte_port
 );
 
   localparam int GrantCredits = 4;
+  localparam int RoomOffset = 1;
   localparam int CreditBits = $clog2(GrantCredits + 1);
   localparam int GrantEntries = GrantCredits - 1;
   localparam int WordEntries = LTE_PORT_DEPTH - 1;
@@ -158,53 +160,68 @@ module ulmac_lte_port
     .gated_clk   (grant_head_clk)
   );
 
+  // Register the head's room, tb_bytes less the LTE offset, beside the grant, so that no adder follows the strip
   always_ff @(posedge grant_head_clk) begin
     grant_data_int <= grant_next;
+    grant_room_int <= ROOM_BITS'(grant_next[GR_BYTES+:GRANT_BYTES_BITS]) - ROOM_BITS'(RoomOffset);
   end
 
   // Word FIFO towards the port, a head register with three gated entries behind it
   // The packers' word crosses the north strip and the port's ready comes late, so neither reaches a select of the
   // wide registers. A free head and the free entry at the write pointer load the incoming bus whether or not it
   // carries a word, and only the valid bit and the pointers decide whether the word counts.
+  localparam int WordCountBits = $clog2(WordEntries + 1);
+
   logic                                word_head_free;
   logic [WordEntries-1:0]              word_read;
   logic [WordEntries-1:0]              word_write;
-  logic [$clog2(WordEntries+1)-1:0]    word_count;
+  logic [WordEntries-1:0]              write_before;
+  logic [WordCountBits-1:0]            word_count;
+  logic [WordCountBits-1:0]            count_before;
+  logic                                word_arrived;
+  logic                                word_added;
+  logic                                head_held;
   logic                                word_stored;
   logic                                word_full;
   logic                                word_refill;
-  logic                                word_direct;
-  logic                                word_store;
+  logic                                word_wait;
   logic [WordBits-1:0]                 word_in;
   logic [WordEntries-1:0][WordBits-1:0] word_entry;
   logic [WordBits-1:0]                 word_next;
   logic                                head_last;
 
+  // Count the last cycle's word in now
+  // The packers' valid crosses the whole strip, so it only goes into registers: whether a word arrived, and whether
+  // it went into an entry. The count and the write pointer are kept as they were before that word, and the port's
+  // valid as the head held it without that word.
+  assign word_count = count_before + WordCountBits'(word_added);
+  assign word_write = word_added ? {write_before[WordEntries-2:0], write_before[WordEntries-1]} : write_before;
+  assign lte_tb_valid = head_held | word_arrived;
+
   assign word_in = {lte_word_slot, lte_word_harq, lte_word_last, lte_word_data};
   assign word_head_free = !lte_tb_valid | lte_tb_ready;
   assign word_stored = word_count != '0;
-  assign word_full = word_count == ($clog2(WordEntries+1))'(WordEntries);
+  assign word_full = word_count == WordCountBits'(WordEntries);
   assign word_refill = word_head_free & word_stored;
-  assign word_direct = word_head_free & !word_stored & lte_word_valid;
-  assign word_store = lte_word_valid & !word_direct;
+  assign word_wait = word_stored | !word_head_free;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       word_read <= WordEntries'(1);
-      word_write <= WordEntries'(1);
-      word_count <= '0;
-      lte_tb_valid <= 1'b0;
+      write_before <= WordEntries'(1);
+      count_before <= '0;
+      head_held <= 1'b0;
+      word_arrived <= 1'b0;
+      word_added <= 1'b0;
     end else begin
       if (word_refill) begin
         word_read <= {word_read[WordEntries-2:0], word_read[WordEntries-1]};
       end
-      if (word_store) begin
-        word_write <= {word_write[WordEntries-2:0], word_write[WordEntries-1]};
-      end
-      word_count <= word_count + ($clog2(WordEntries+1))'(word_store) - ($clog2(WordEntries+1))'(word_refill);
-      if (word_head_free) begin
-        lte_tb_valid <= word_stored | lte_word_valid;
-      end
+      write_before <= word_write;
+      count_before <= word_count - WordCountBits'(word_refill);
+      head_held <= word_head_free ? word_stored : lte_tb_valid;
+      word_arrived <= lte_word_valid;
+      word_added <= lte_word_valid & word_wait;
     end
   end
 
@@ -214,7 +231,7 @@ module ulmac_lte_port
 
     ulmac_clock_gate gate (
       .clk         (clk_core),
-      .enable      (word_write[i] & !word_full & (word_stored | !word_head_free)),
+      .enable      (word_write[i] & !word_full & word_wait),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -11,6 +11,7 @@ module ulmac_scheduler
   input  logic                                                 lte_grant_valid,
   input  logic                                                 lte_grant_good,
   input  logic [GRANT_BITS-1:0]                                lte_grant_data,
+  input  logic [ROOM_BITS-1:0]                                 lte_grant_room,
   input  logic [NUM_CHANNELS-1:0]                              cfg_enable,
   input  logic [NUM_CHANNELS-1:0]                              cfg_nr_allowed,
   input  logic [NUM_CHANNELS-1:0]                              cfg_lte_allowed,
@@ -81,10 +82,11 @@ module ulmac_scheduler
   end
 
   // Stamp grants from one counter, LTE first when both legs accept in one cycle
-  // The accepts come late, so they only select among counts worked out from the register.
+  // The accepts come late, so they only select among counts worked out from the register. The counts are kept,
+  // since synthesis would otherwise fold the accepts back into the adders.
   logic [STAMP_BITS-1:0]               stamp;
-  logic [STAMP_BITS-1:0]               stamp_one;
-  logic [STAMP_BITS-1:0]               stamp_two;
+  (* keep *) logic [STAMP_BITS-1:0]    stamp_one;
+  (* keep *) logic [STAMP_BITS-1:0]    stamp_two;
   logic [STAMP_BITS-1:0]               stamp_nr;
   logic [NUM_PACKERS-1:0]              accept;
   logic                                lte_discard;
@@ -110,7 +112,7 @@ module ulmac_scheduler
   end
 
   // Both legs' grants reach the queues one cycle after their ports took them, the NR one through the port stage
-  // The LTE port region checks its grant before the strip, and the NR input checks its own in the port stage.
+  // The LTE port region checks its grant and works out its room before the strip, and the NR input does both itself.
   ulmac_grant_input #(
     .ROOM_OFFSET (2),
     .PORT_STAGE  (1'b1)
@@ -122,6 +124,7 @@ module ulmac_scheduler
     .grant_good  (1'b0),
     .grant_ready (nr_grant_ready),
     .grant_data  (nr_grant_data),
+    .grant_room  ('0),
     .stamp       (stamp_nr),
     .accept      (accept[PACKER_NR]),
     .discard     (),
@@ -142,6 +145,7 @@ module ulmac_scheduler
     .grant_good  (lte_grant_good),
     .grant_ready (lte_grant_ready),
     .grant_data  (lte_grant_data),
+    .grant_room  (lte_grant_room),
     .stamp       (stamp),
     .accept      (accept[PACKER_LTE]),
     .discard     (lte_discard),

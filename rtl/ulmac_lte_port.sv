@@ -31,11 +31,11 @@ module ulmac_lte_port
 );
 
   localparam int GrantCredits = 4;
-  localparam int RoomOffset = 1;
   localparam int CreditBits = $clog2(GrantCredits + 1);
   localparam int GrantEntries = GrantCredits - 1;
   localparam int WordEntries = LTE_PORT_DEPTH - 1;
   localparam int WordBits = WORD_BITS + 1 + HARQ_BITS + TB_SLOT_BITS;
+  localparam int RoomOffset = 1;
 
   // Spend a credit per grant taken at the port and get it back when the scheduler lets the grant go
   // The port's valid and the returned credits arrive late, so both only select among counts worked out from the register.

@@ -82,11 +82,14 @@ module ulmac_scheduler
   end
 
   // Stamp grants from one counter, LTE first when both legs accept in one cycle
-  // The accepts come late, so they only select among counts worked out from the register. The counts are kept,
+  // The NR accept comes from the port stage's register and the LTE accept from the far end of the strip, so the NR
+  // accept picks among counts worked out from the register and the LTE accept picks last. The counts are kept,
   // since synthesis would otherwise fold the accepts back into the adders.
   logic [STAMP_BITS-1:0]               stamp;
   (* keep *) logic [STAMP_BITS-1:0]    stamp_one;
   (* keep *) logic [STAMP_BITS-1:0]    stamp_two;
+  (* keep *) logic [STAMP_BITS-1:0]    stamp_after_nr;
+  (* keep *) logic [STAMP_BITS-1:0]    stamp_after_both;
   logic [STAMP_BITS-1:0]               stamp_nr;
   logic [NUM_PACKERS-1:0]              accept;
   logic                                lte_discard;
@@ -97,17 +100,15 @@ module ulmac_scheduler
 
   assign stamp_one = stamp + STAMP_BITS'(1);
   assign stamp_two = stamp + STAMP_BITS'(2);
+  assign stamp_after_nr = accept[PACKER_NR] ? stamp_one : stamp;
+  assign stamp_after_both = accept[PACKER_NR] ? stamp_two : stamp_one;
   assign stamp_nr = accept[PACKER_LTE] ? stamp_one : stamp;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stamp <= '0;
     end else begin
-      case (accept)
-        2'b11: stamp <= stamp_two;
-        2'b01, 2'b10: stamp <= stamp_one;
-        default: stamp <= stamp;
-      endcase
+      stamp <= accept[PACKER_LTE] ? stamp_after_both : stamp_after_nr;
     end
   end
 

@@ -129,7 +129,7 @@ Schedulers
 Grant input
 ~~~~~~~~~~~
 
-Each leg has a grant input with a queue of three grants: the one being planned and two behind it. The NR input first registers the port's word, together with the check of ``tb_bytes`` and the reserved bits, in a port stage, so no path starts at an NR grant pin and ends beyond that register. The LTE grant reaches its input through the LTE port region, which registers it at the port in the same way. So both legs' grants reach their queues one cycle after their ports took them. A grant is stamped with an 8-bit order number from a counter shared by both legs, which the packers use to decide which leg's block is older. When grants of both legs reach their queues in one cycle, the LTE grant takes the older number. If the LTE skid buffer held a grant longer because the queue was full, the numbers can differ from the order in which the ports accepted the grants. Grants with ``tb_bytes`` of zero or a reserved bit set are counted and discarded.
+Each leg has a grant input with a queue of three grants: the one being planned and two behind it. The NR input first registers the port's word, together with the check of ``tb_bytes`` and the reserved bits, in a port stage, so no path starts at an NR grant pin and ends beyond that register. The LTE grant reaches its input through the LTE port region, which registers it at the port in the same way. The port region also checks the grant and works out its room before it registers it, and sends both beside the word, so that only the accept follows the long wire to the scheduler. So both legs' grants reach their queues one cycle after their ports took them. A grant is stamped with an 8-bit order number from a counter shared by both legs, which the packers use to decide which leg's block is older. When grants of both legs reach their queues in one cycle, the LTE grant takes the older number. If the LTE skid buffer held a grant longer because the queue was full, the numbers can differ from the order in which the ports accepted the grants. Grants with ``tb_bytes`` of zero or a reserved bit set are counted and discarded.
 
 A leg holds at most four accepted grants whose blocks have not started. For NR the queue of three does this, because ``nr_grant_ready`` counts a grant in the port stage as queued and the leg plans the next block only once the block before it has started, so at most one planned block waits to start. For LTE the grants in the skid buffer also count, so the LTE port region keeps its own count in credits, as described under Packers.
 
@@ -191,7 +191,7 @@ When the step that holds an SDU's last byte is issued, the packer queues a done 
 
 The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
 
-The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
+The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The packers' valid crosses the whole strip, so it goes only into two registers, which record that a word arrived and whether it went into an entry. The count and the write pointer take that word in during the next cycle, and ``lte_tb_valid`` is the OR of the head's own valid register and the arrival. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
 
 A block starts when its port accepts its first word, with ``*_tb_valid`` and ``*_tb_ready`` high. The NR packer registers this at its output FIFO and the LTE port region at the west end, and each sends a one-cycle pulse on its bit of ``block_start`` to the scheduler in the next cycle. The scheduler therefore counts a block as started one cycle after the interface does, which errs on the safe side for the grant limit.
 
@@ -203,6 +203,16 @@ Signal                   Width  From, to                   Meaning
 ``block_start``          2      NR packer, LTE port        bit *L* pulses in the cycle after leg *L*'s port accepted
                                 region, to the scheduler   the first word of a block
 ``lte_grant_credit``     2      scheduler to LTE port      grant credits returned, 0 to 2
+                                region
+``lte_grant_valid_int``  1      LTE port region to the     a grant in the skid buffer's head
+                                scheduler
+``lte_grant_good_int``   1      LTE port region to the     the grant in the head is valid, with ``tb_bytes`` above
+                                scheduler                  zero and no reserved bit set
+``lte_grant_data_int``   64     LTE port region to the     the grant's word
+                                scheduler
+``lte_grant_room_int``   19     LTE port region to the     the grant's ``tb_bytes`` − 1, the LTE ``room`` of a
+                                scheduler                  block that starts with it
+``lte_grant_ready_int``  1      scheduler to LTE port      the LTE queue has room for a grant
                                 region
 =======================  =====  =========================  =========================================================
 
@@ -275,7 +285,7 @@ The configuration fields are registered once on ``clk_core``, and the schedulers
 Grant input
 ~~~~~~~~~~~
 
-A grant is taken when it is valid and ``ready`` is high. For NR the taken word and its check go into the port stage, and the steps below act on the stage in the next cycle. For LTE they act on the word from the port region in the cycle in which it is taken. A taken grant with a bad word counts in the leg's error counter and goes no further. A good one is accepted into the queue at the write pointer, with ``stamp`` as its order number, or ``stamp`` + 1 for an NR grant accepted in the same cycle as an LTE grant. ``stamp`` advances by the grants accepted. When the planner closes a block, the read pointer moves on, and no entry moves. ``ready`` is high in the next cycle when the queue then holds fewer than three grants, counting a grant that enters the NR port stage. It is low in the first cycle after reset.
+A grant is taken when it is valid and ``ready`` is high. For NR the taken word and its check go into the port stage, and the steps below act on the stage in the next cycle. For LTE they act on the word from the port region in the cycle in which it is taken, with the check and the room that the port region registered beside it. A taken grant with a bad word counts in the leg's error counter and goes no further. A good one is accepted into the queue at the write pointer, with ``stamp`` as its order number, or ``stamp`` + 1 for an NR grant accepted in the same cycle as an LTE grant. ``stamp`` advances by the grants accepted. When the planner closes a block, the read pointer moves on, and no entry moves. ``ready`` is high in the next cycle when the queue then holds fewer than three grants, counting a grant that enters the NR port stage. It is low in the first cycle after reset.
 
 Bucket fills
 ~~~~~~~~~~~~

@@ -129,7 +129,7 @@ Schedulers
 Grant input
 ~~~~~~~~~~~
 
-Each leg has a grant input with a queue of three grants: the one being planned and two behind it. The NR input first registers the port's word, together with the check of ``tb_bytes`` and the reserved bits, in a port stage, so no path starts at an NR grant pin and ends beyond that register. The LTE grant reaches its input through the LTE port region, which registers it at the port in the same way. The port region also checks the grant and works out its room before it registers it, and sends both beside the word, so that only the accept follows the long wire to the scheduler. So both legs' grants reach their queues one cycle after their ports took them. A grant is stamped with an 8-bit order number from a counter shared by both legs, which the packers use to decide which leg's block is older. When grants of both legs reach their queues in one cycle, the LTE grant takes the older number. If the LTE skid buffer held a grant longer because the queue was full, the numbers can differ from the order in which the ports accepted the grants. Grants with ``tb_bytes`` of zero or a reserved bit set are counted and discarded.
+Each leg has a grant input with a queue of three grants: the one being planned and two behind it. The NR input first registers the port's word, together with the check of ``tb_bytes`` and the reserved bits, in a port stage, so no path starts at an NR grant pin and ends beyond that register. The LTE grant reaches its input through the LTE port region, which registers it at the port in the same way. The port region also checks the grant and works out its room before it registers it, and sends both beside the word, so that behind the long wire to the scheduler only the accept is left to form. So both legs' grants reach their queues one cycle after their ports took them. A grant is stamped with an 8-bit order number from a counter shared by both legs, which the packers use to decide which leg's block is older. When grants of both legs reach their queues in one cycle, the LTE grant takes the older number. If the LTE skid buffer held a grant longer because the queue was full, the numbers can differ from the order in which the ports accepted the grants. Grants with ``tb_bytes`` of zero or a reserved bit set are counted and discarded.
 
 A leg holds at most four accepted grants whose blocks have not started. For NR the queue of three does this, because ``nr_grant_ready`` counts a grant in the port stage as queued and the leg plans the next block only once the block before it has started, so at most one planned block waits to start. For LTE the grants in the skid buffer also count, so the LTE port region keeps its own count in credits, as described under Packers.
 

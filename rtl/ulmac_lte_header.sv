@@ -29,21 +29,19 @@ module ulmac_lte_header
   localparam int Blocks = (StoreBytes + 15) / 16;
 
   // entries in order
-  // The ports carry a block entry, SDU entries and an end entry in this order, from port 0 upward. A block
-  // entry comes on port 0, because the block before it ended in an earlier cycle: its header had to be
-  // complete before its first word could leave.
+  // A block or end entry comes alone on port 0, and SDU entries fill the ports from port 0 upward. So the
+  // end entry finds the block's subheaders written, and only its own byte is placed in its cycle.
   logic [3:0] sdu;
-  logic [3:0] end_at;
   logic [3:0] last_sdu;
   logic       block_entry;
   logic       any_sdu_now;
   logic       end_entry;
 
   assign block_entry = write[0] & (entry[0][LE_KIND+:2] == LE_KIND_BLOCK);
+  assign end_entry = write[0] & (entry[0][LE_KIND+:2] == LE_KIND_END);
 
   for (genvar p = 0; p < 4; p++) begin : g_kind
     assign sdu[p] = write[p] & (entry[p][LE_KIND+:2] == LE_KIND_SDU);
-    assign end_at[p] = write[p] & (entry[p][LE_KIND+:2] == LE_KIND_END);
     if (p < 3) begin : g_inner
       assign last_sdu[p] = sdu[p] & !sdu[p+1];
     end else begin : g_outer
@@ -52,7 +50,6 @@ module ulmac_lte_header
   end
 
   assign any_sdu_now = sdu[0] | sdu[1] | sdu[2] | sdu[3];
-  assign end_entry = |end_at;
 
   // full subheaders of the SDU entries and where they start in this cycle's bytes
   logic [3:0][LEN_BITS-1:0] length;
@@ -91,65 +88,66 @@ module ulmac_lte_header
   end
 
   // header state of the open block
+  // The end entry returns the offset and the SDU flag to zero, so the next block's bytes start afresh
+  // without waiting for its block entry, which would steer every lane and byte enable.
   logic [6:0]  offset;
   logic [6:0]  last_offset;
   logic [4:0]  last_lcid;
   logic        any_sdu;
   logic [15:0] data_bytes;
-  logic [6:0]  base;
-  logic        block_sdu;
-
-  // A block entry starts the bytes of its block afresh
-  assign base = block_entry ? 7'd0 : offset;
-  assign block_sdu = (any_sdu & !block_entry) | any_sdu_now;
 
   // Close with a compact last subheader and front padding, or with the padding subheader
+  // The compact subheader takes the place of the first byte of the last full one.
   logic [GRANT_BYTES_BITS-1:0] remainder;
-  logic                        small_remainder;
   logic                        compact;
-  logic                        compact_late;
   logic [1:0]                  front;
-  logic [6:0]                  last_position;
   logic [6:0]                  header_end;
   logic [6:0]                  header_length;
 
-  always_comb begin
-    remainder = '0;
-    for (int p = 0; p < 4; p++) begin
-      remainder = remainder | ({GRANT_BYTES_BITS{end_at[p]}} & entry[p][LE_REMAINDER+:GRANT_BYTES_BITS]);
-    end
-  end
-
-  assign small_remainder = remainder < GRANT_BYTES_BITS'(3);
-  assign compact = block_sdu & small_remainder;
-  assign compact_late = compact & !any_sdu_now;
+  assign remainder = entry[0][LE_REMAINDER+:GRANT_BYTES_BITS];
+  assign compact = any_sdu & (remainder < GRANT_BYTES_BITS'(3));
   assign front = compact ? remainder[1:0] : 2'd0;
-  assign last_position = any_sdu_now ? base + 7'(last_start) : last_offset;
-  assign header_end = compact ? last_position + 7'd1 : base + 7'(sdu_bytes) + 7'd1;
+  assign header_end = (compact ? last_offset : offset) + 7'd1;
   assign header_length = header_end + 7'(front);
 
   // Place the bytes written in this cycle straight into their lanes within sixteen bytes
-  // A byte's lane is the write position plus its place among the cycle's bytes, so the lanes come from sums
-  // beside the subheaders rather than from a rotation behind them. A compact subheader in the cycle of its SDU
-  // overwrites the first byte of the full one, and the rest of the full one lies beyond the header's end. A
-  // compact subheader of an earlier SDU is written alone, at its own place.
+  // A byte's lane is the write position plus its place among the cycle's bytes, so the lanes come from
+  // one-hot places beside the subheaders, turned by the offset's one-hot lane, rather than from a rotation
+  // behind them. The end entry's byte goes to the lane of the offset or of the last offset, both registers.
   localparam int ChunkBytes = 16;
 
-  logic [6:0]                 position;
-  logic [3:0]                 end_index;
-  logic [7:0]                 end_byte;
-  logic [3:0][3:0]            sdu_lane;
-  logic [3:0]                 end_lane;
-  logic [ChunkBytes-1:0][7:0] placed;
-  logic [ChunkBytes-1:0]      upper_lanes;
+  typedef logic [ChunkBytes-1:0] lanes_t;
 
-  assign end_index = compact ? last_start : sdu_bytes;
-  assign end_byte = compact ? {3'b000, compact_late ? last_lcid : last_lcid_now} : {3'b000, LTE_LCID_PADDING};
-  assign position = compact_late ? last_offset : base;
-  assign end_lane = base[3:0] + end_index;
+  // Turn a one-hot place by a one-hot offset, modulo the chunk
+  function automatic lanes_t turn(input lanes_t place, input lanes_t by);
+    lanes_t result;
+
+    result = '0;
+    for (int j = 0; j < ChunkBytes; j++) begin
+      for (int v = 0; v < ChunkBytes; v++) begin
+        result[j] = result[j] | (place[v] & by[(j - v + ChunkBytes) % ChunkBytes]);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [7:0]                 end_byte;
+  lanes_t                     offset_hot;
+  lanes_t [3:0]               place_hot;
+  lanes_t [3:0]               sdu_lane;
+  lanes_t                     end_lane;
+  logic [ChunkBytes-1:0][7:0] placed;
+
+  assign end_byte = compact ? {3'b000, last_lcid} : {3'b000, LTE_LCID_PADDING};
+  assign offset_hot = lanes_t'(1) << offset[3:0];
+  assign end_lane = compact ? lanes_t'(1) << last_offset[3:0] : offset_hot;
+  assign place_hot[0] = lanes_t'(1);
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
-    assign sdu_lane[p] = base[3:0] + start[p];
+    if (p < 3) begin : g_next
+      assign place_hot[p+1] = !sdu[p] ? place_hot[p] : long_length[p] ? place_hot[p] << 3 : place_hot[p] << 2;
+    end
+    assign sdu_lane[p] = turn(place_hot[p], offset_hot);
   end
 
   always_comb begin
@@ -157,47 +155,59 @@ module ulmac_lte_header
       placed[j] = '0;
       for (int p = 0; p < 4; p++) begin
         for (int i = 0; i < 3; i++) begin
-          if ((i < 2 || long_length[p]) && (sdu_lane[p] + 4'(i) == 4'(j))) begin
-            placed[j] = placed[j] | ({8{sdu[p]}} & subheader[p][i]);
+          if (i < 2 || long_length[p]) begin
+            placed[j] = placed[j] | ({8{sdu[p] & sdu_lane[p][(j - i + ChunkBytes) % ChunkBytes]}} & subheader[p][i]);
           end
         end
       end
-      if (end_entry && (end_lane == 4'(j))) begin
-        placed[j] = end_byte;
-      end
-      if (compact_late) begin
-        placed[j] = (end_entry && (last_offset[3:0] == 4'(j))) ? end_byte : '0;
-      end
-      upper_lanes[j] = 4'(j) >= position[3:0];
+      placed[j] = placed[j] | ({8{end_entry & end_lane[j]}} & end_byte);
     end
   end
 
   // Write each byte through its own clock gate
   // A write covers all sixteen bytes from its position. The bytes past the chunk are written again by later
   // entries before they become part of the header, or lie beyond its end, so no byte count reaches the enables.
-  logic [Blocks-1:0]          block_hit;
+  // A write starts at the offset, and a compact subheader also starts one at the last offset. The write
+  // from the offset then lies beyond the header's end, so it needs no cancel, and the enables of both
+  // positions come from registers.
   logic [StoreBytes-1:0][7:0] store;
   logic                       store_write;
+  logic                       write_last;
+  logic [Blocks-1:0]          offset_block;
+  logic [Blocks-1:0]          last_block;
+  logic [ChunkBytes-1:0]      offset_upper;
+  logic [ChunkBytes-1:0]      last_upper;
 
   assign store_write = any_sdu_now | end_entry;
+  assign write_last = end_entry & compact;
 
   for (genvar b = 0; b < Blocks; b++) begin : g_block
-    assign block_hit[b] = position[6:4] == 3'(b);
+    assign offset_block[b] = offset[6:4] == 3'(b);
+    assign last_block[b] = last_offset[6:4] == 3'(b);
   end
+
+  assign offset_upper = {ChunkBytes{1'b1}} << offset[3:0];
+  assign last_upper = {ChunkBytes{1'b1}} << last_offset[3:0];
 
   for (genvar s = 0; s < StoreBytes; s++) begin : g_byte
     localparam int Block = s / 16;
     localparam int Lane = s % 16;
 
+    logic       offset_enable;
+    logic       last_enable;
     logic       byte_enable;
     logic       byte_clk;
     logic [7:0] value;
 
     if (Block == 0) begin : g_first
-      assign byte_enable = store_write & upper_lanes[Lane] & block_hit[Block];
+      assign offset_enable = offset_upper[Lane] & offset_block[Block];
+      assign last_enable = last_upper[Lane] & last_block[Block];
     end else begin : g_later
-      assign byte_enable = store_write & (upper_lanes[Lane] ? block_hit[Block] : block_hit[Block-1]);
+      assign offset_enable = offset_upper[Lane] ? offset_block[Block] : offset_block[Block-1];
+      assign last_enable = last_upper[Lane] ? last_block[Block] : last_block[Block-1];
     end
+
+    assign byte_enable = (store_write & offset_enable) | (write_last & last_enable);
 
     ulmac_clock_gate byte_gate (
       .clk         (clk),
@@ -254,7 +264,7 @@ module ulmac_lte_header
   end
 
   always_ff @(posedge last_clk) begin
-    last_offset <= base + 7'(last_start);
+    last_offset <= offset + 7'(last_start);
     last_lcid <= last_lcid_now;
   end
 
@@ -285,9 +295,20 @@ module ulmac_lte_header
   assign third_carry = {(first_carry[14:0] & second_sum[14:0]) | (first_carry[14:0] & second_carry[14:0]) |
                         (second_sum[14:0] & second_carry[14:0]), 1'b0};
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset <= '0;
+      any_sdu <= 1'b0;
+    end else if (end_entry) begin
+      offset <= '0;
+      any_sdu <= 1'b0;
+    end else if (any_sdu_now) begin
+      offset <= offset + 7'(sdu_bytes);
+      any_sdu <= 1'b1;
+    end
+  end
+
   always_ff @(posedge open_clk) begin
-    offset <= base + 7'(sdu_bytes);
-    any_sdu <= any_sdu_now;
     data_bytes <= third_sum + third_carry;
     has_data <= (!block_entry & has_data) | (|sdu_data);
   end

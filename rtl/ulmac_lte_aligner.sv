@@ -54,8 +54,6 @@ module ulmac_lte_aligner
   logic [1:0]                 current_header_words;
   logic                       current_header_phase;
   logic                       current_final;
-  logic [LANE_BITS-1:0]       current_shift;
-  logic [LANE_BITS-1:0]       current_keep;
 
   assign current_index = {BLOCK_WORD_BITS{active}} & word_index;
   assign current_last_word = active ? block_last_word : last_word;
@@ -63,8 +61,6 @@ module ulmac_lte_aligner
   assign current_header_words = active ? block_header_words : header_words;
   assign current_header_phase = active ? header_phase : header_words != 2'd0;
   assign current_final = active ? final_word : last_word == '0;
-  assign current_shift = active ? shift : header_shift;
-  assign current_keep = active ? shift_keep : ~header_shift;
 
   // Decide whether a word goes out in this cycle
   logic ready_next;
@@ -73,6 +69,7 @@ module ulmac_lte_aligner
   logic emit;
   logic load;
   logic header_done;
+  logic idle_tail;
   logic from_tail;
 
   assign ready_next = header_ready & !header_held & (!active | final_word);
@@ -89,7 +86,30 @@ module ulmac_lte_aligner
   // The select repeats the load's decision from registers alone, for the cycles in which the register loads,
   // because it steers every bit of the register.
   assign release_header = (load & (header_words == 2'd0)) | header_done;
-  assign from_tail = active ? ready_next : !((credits != '0) & (header_words == 2'd0) & (!has_data | data_valid));
+  assign idle_tail = !((credits != '0) & (header_words == 2'd0) & (!has_data | data_valid));
+  assign from_tail = active ? ready_next : idle_tail;
+
+  // Copy the block flag for each group of four lanes
+  // The flag steers the rotator and the lane selects of every byte, so each group forms its own selects from
+  // a copy. Keep the copies, since synthesis merges equal registers back into one.
+  localparam int LaneGroups = WORD_BYTES / 4;
+
+  logic [LaneGroups-1:0]                 active_copy;
+  logic [LaneGroups-1:0][LANE_BITS-1:0]  group_shift;
+  logic [LaneGroups-1:0][LANE_BITS-1:0]  group_keep;
+  logic [LaneGroups-1:0][WORD_BYTES-1:0] group_front;
+  logic [LaneGroups-1:0]                 group_phase;
+  logic [LaneGroups-1:0]                 group_need;
+  logic [LaneGroups-1:0]                 group_from_tail;
+
+  for (genvar c = 0; c < LaneGroups; c++) begin : g_group
+    assign group_shift[c] = active_copy[c] ? shift : header_shift;
+    assign group_keep[c] = active_copy[c] ? shift_keep : ~header_shift;
+    assign group_front[c] = ~({WORD_BYTES{1'b1}} << group_shift[c]);
+    assign group_phase[c] = active_copy[c] ? header_phase : header_words != 2'd0;
+    assign group_need[c] = !group_phase[c] & (active_copy[c] ? data_left != '0 : has_data);
+    assign group_from_tail[c] = active_copy[c] ? ready_next : idle_tail;
+  end
 
   // Rotate the data word up by the shift
   logic [LANE_BITS:0][WORD_BYTES-1:0][7:0] stage;
@@ -102,7 +122,7 @@ module ulmac_lte_aligner
     for (genvar j = 0; j < WORD_BYTES; j++) begin : g_lane
       localparam int From = (j - (1 << k) + WORD_BYTES) % WORD_BYTES;
 
-      assign stage[k+1][j] = ({8{current_shift[k]}} & stage[k][From]) | ({8{current_keep[k]}} & stage[k][j]);
+      assign stage[k+1][j] = ({8{group_shift[j/4][k]}} & stage[k][From]) | ({8{group_keep[j/4][k]}} & stage[k][j]);
     end
   end
 
@@ -119,10 +139,13 @@ module ulmac_lte_aligner
   logic [WORD_BYTES-1:0][7:0] header_lanes;
   logic [WORD_BYTES-1:0][7:0] joined;
 
-  assign front_lanes = ~({WORD_BYTES{1'b1}} << current_shift);
-  assign header_select = {WORD_BYTES{current_header_phase}} | ({WORD_BYTES{!active}} & front_lanes);
-  assign previous_select = {WORD_BYTES{!current_header_phase & active & previous_data}} & front_lanes;
-  assign rotated_select = {WORD_BYTES{need_data}} & ~front_lanes;
+  for (genvar j = 0; j < WORD_BYTES; j++) begin : g_select
+    assign front_lanes[j] = group_front[j/4][j];
+    assign header_select[j] = group_phase[j/4] | (!active_copy[j/4] & front_lanes[j]);
+    assign previous_select[j] = !group_phase[j/4] & active_copy[j/4] & previous_data & front_lanes[j];
+    assign rotated_select[j] = group_need[j/4] & !front_lanes[j];
+  end
+
   assign header_lanes = header_word;
 
   for (genvar j = 0; j < WORD_BYTES; j++) begin : g_join
@@ -135,7 +158,15 @@ module ulmac_lte_aligner
 
   assign active_next = (load & !(start & emit & current_final)) | (active & !(emit & current_final));
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_copy <= '0;
+    end else begin
+      active_copy <= {LaneGroups{active_next}};
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       header_held <= 1'b0;
@@ -215,7 +246,9 @@ module ulmac_lte_aligner
   );
 
   always_ff @(posedge previous_clk) begin
-    previous <= from_tail ? tail_word : rotated;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      previous[j] <= group_from_tail[j/4] ? tail_word[8*j+:8] : rotated[j];
+    end
     previous_data <= from_tail | need_data;
   end
 

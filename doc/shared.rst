@@ -86,7 +86,7 @@ On a commit, the ring state advances ``wr_ptr`` by the length, takes the new wor
 
 A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
-Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
+Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The done queues register the channel in one-hot form (``done_select``, zero without an event) and the index twice, in binary and decoded by group of eight and within the group (``done_group``, ``done_low``), so that the ring state matches the event without a compare. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
 
 ========================  ============  ==========================================================================
 Ring state to others      Width         Meaning

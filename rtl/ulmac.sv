@@ -220,10 +220,11 @@ module ulmac
   logic [1:0][6:0]         list_space;
   logic [134:0]            slots_nr;
   logic [134:0]            slots_lte;
-  logic [1:0]              done_valid;
-  logic [1:0][3:0]         done_channel;
+  logic [1:0][11:0]        done_select;
   logic [1:0][6:0]         done_index;
   logic [1:0][15:0]        done_end_ptr;
+  logic [1:0][15:0]        done_group;
+  logic [1:0][7:0]         done_low;
   logic                    lte_word_valid;
   logic [255:0]            lte_word_data;
   logic                    lte_word_last;
@@ -258,10 +259,11 @@ module ulmac
     .take_channel       (take_channel),
     .take_count         (take_count),
     .take_bytes         (take_bytes),
-    .done_valid         (done_valid),
-    .done_channel       (done_channel),
+    .done_select        (done_select),
     .done_index         (done_index),
     .done_end_ptr       (done_end_ptr),
+    .done_group         (done_group),
+    .done_low           (done_low),
     .drain_valid        (drain_valid),
     .drain_channel      (drain_channel),
     .dret_nr            (dret_nr),
@@ -365,12 +367,13 @@ module ulmac
     .nr_block_start (block_start[PACKER_NR]),
     .slots_nr       (slots_nr),
     .slots_lte      (slots_lte),
-    .done_valid     (done_valid),
-    .done_channel   (done_channel),
+    .done_select    (done_select),
     .done_index     (done_index),
     .done_end_ptr   (done_end_ptr),
     .nr_tb_valid    (nr_tb_valid),
     .nr_tb_data     (nr_tb_data),
+    .done_group     (done_group),
+    .done_low       (done_low),
     .nr_tb_last     (nr_tb_last),
     .nr_tb_harq     (nr_tb_harq),
     .nr_tb_slot     (nr_tb_slot),

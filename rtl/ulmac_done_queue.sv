@@ -3,18 +3,20 @@
 module ulmac_done_queue
   import ulmac_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic [1:0]                  push,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic [1:0]                     push_valid,
+  input  logic                           issue,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [1:0][DONE_BITS-1:0]   push_record,
+  input  logic [1:0][DONE_BITS-1:0]      push_record,
   // verilator lint_on UNUSEDSIGNAL
-  output logic                        room,
-  output logic                        done_valid,
-  output logic [CHAN_BITS-1:0]        done_channel,
-  output logic [DESC_INDEX_BITS-1:0]  done_index,
-  output logic [ADDR_BITS-1:0]        done_end_ptr
+  output logic                           room,
+  output logic [NUM_CHANNELS-1:0]        done_select,
+  output logic [DESC_INDEX_BITS-1:0]     done_index,
+  output logic [DESC_PER_CHANNEL/8-1:0]  done_group,
+  output logic [7:0]                     done_low,
+  output logic [ADDR_BITS-1:0]           done_end_ptr
 );
 
   localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
@@ -40,25 +42,31 @@ module ulmac_done_queue
   logic [DONE_QUEUE_DEPTH-1:0]  read_hot;
   logic                         write_odd;
   logic                         write_even;
+  logic [1:0]                   push;
   logic [CountBits-1:0]         count;
   logic [CountBits-1:0]         count_kept;
-  logic [CountBits-1:0]         count_next;
+  logic [CountBits-1:0]         count_pushed;
+  logic                         room_kept;
+  logic                         room_pushed;
   logic                         pop;
   kept_t                        even_in;
   kept_t                        odd_in;
 
   assign first_kept = keep(push_record[0]);
   assign second_kept = keep(push_record[1]);
+  assign push = push_valid & {2{issue}};
   assign pop = count != '0;
 
-  // Count the pushes last, since they follow the arbiter's late issue
+  // Form the count and room with and without the step's records, and let the arbiter's late issue pick
   assign count_kept = count - CountBits'(pop);
+  assign room_kept = count_kept <= CountBits'(DONE_QUEUE_DEPTH - 2);
+  assign room_pushed = count_pushed <= CountBits'(DONE_QUEUE_DEPTH - 2);
 
   always_comb begin
-    case (push)
-      2'b00:   count_next = count_kept;
-      2'b11:   count_next = count_kept + CountBits'(2);
-      default: count_next = count_kept + CountBits'(1);
+    case (push_valid)
+      2'b00:   count_pushed = count_kept;
+      2'b11:   count_pushed = count_kept + CountBits'(2);
+      default: count_pushed = count_kept + CountBits'(1);
     endcase
   end
   assign even_in = ({KeptBits{write_even}} & first_kept) | ({KeptBits{write_odd}} & second_kept);
@@ -83,8 +91,8 @@ module ulmac_done_queue
       if (pop) begin
         read_hot <= {read_hot[DONE_QUEUE_DEPTH-2:0], read_hot[DONE_QUEUE_DEPTH-1]};
       end
-      count <= count_next;
-      room <= count_next <= CountBits'(DONE_QUEUE_DEPTH - 2);
+      count <= issue ? count_pushed : count_kept;
+      room <= issue ? room_pushed : room_kept;
     end
   end
 
@@ -119,11 +127,14 @@ module ulmac_done_queue
     end
   end
 
+  // Decode the event's channel into the register, so that the ring state matches it without a compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid <= 1'b0;
+      done_select <= '0;
     end else begin
-      done_valid <= pop;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        done_select[c] <= pop & (head[CHAN_BITS-1:0] == CHAN_BITS'(c));
+      end
     end
   end
 
@@ -141,11 +152,21 @@ module ulmac_done_queue
     end
   end
 
-  // Load the event fields in every cycle
-  // They count only with done_valid, so they need no hold.
+  // Load the event fields in every cycle, the index also decoded by group of eight and within the group
+  // They count only with a channel selected, so they need no hold.
+  logic [DESC_INDEX_BITS-1:0] head_index;
+
+  assign head_index = head[DESC_INDEX_BITS+CHAN_BITS-1:CHAN_BITS];
+
   always_ff @(posedge clk) begin
     done_end_ptr <= end_ptr;
-    {done_index, done_channel} <= head[DESC_INDEX_BITS+CHAN_BITS-1:0];
+    done_index <= head_index;
+    for (int g = 0; g < DESC_PER_CHANNEL / 8; g++) begin
+      done_group[g] <= head_index[DESC_INDEX_BITS-1:3] == (DESC_INDEX_BITS-3)'(g);
+    end
+    for (int j = 0; j < 8; j++) begin
+      done_low[j] <= head_index[2:0] == 3'(j);
+    end
   end
 
 endmodule

@@ -24,9 +24,10 @@ module ulmac_ring_state
   input  logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]                  take_channel,
   input  logic [NUM_PACKERS-1:0][2:0]                            take_count,
   input  logic [NUM_PACKERS-1:0][12:0]                           take_bytes,
-  input  logic [NUM_PACKERS-1:0]                                 done_valid,
-  input  logic [NUM_PACKERS-1:0][CHAN_BITS-1:0]                  done_channel,
+  input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]               done_select,
   input  logic [NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0]            done_index,
+  input  logic [NUM_PACKERS-1:0][DESC_PER_CHANNEL/8-1:0]         done_group,
+  input  logic [NUM_PACKERS-1:0][7:0]                            done_low,
   input  logic [NUM_PACKERS-1:0][ADDR_BITS-1:0]                  done_end_ptr,
   input  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]               engine_claim,
   input  logic [NUM_PACKERS-1:0][1:0]                            engine_requests,
@@ -179,18 +180,18 @@ module ulmac_ring_state
   logic [NUM_CHANNELS-1:0][NUM_PACKERS-1:0][DESC_INDEX_BITS-1:0] done_last;
   logic [NUM_CHANNELS-1:0][NUM_PACKERS-1:0][ADDR_BITS-1:0]       done_end;
 
-  // Decode the events of the cycle, where the input has decoded its commit already
+  // Decode the events of the cycle, where the input and the done queues have decoded their channels already
   logic [NUM_CHANNELS-1:0]                  commit_hit;
   logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] take_hit;
   logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] done_hit;
 
   assign commit_hit = commit_select;
+  assign done_hit = done_select;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int l = 0; l < NUM_PACKERS; l++) begin
         take_hit[l][c] = take_valid[l] & (take_channel[l] == CHAN_BITS'(c));
-        done_hit[l][c] = done_valid[l] & (done_channel[l] == CHAN_BITS'(c));
       end
     end
   end
@@ -233,14 +234,12 @@ module ulmac_ring_state
   assign direct_select = commit_hit & aligned & ~discarding;
   assign direct = |direct_select;
 
-  // Clear the sent flag of the committed index, read through the commit's second select, and decode
-  // each done's flag in two levels, by group of eight and within the group
+  // Clear the sent flag of the committed index, read through the commit's second select. The done queues
+  // give each done's flag in two levels, by group of eight and within the group.
   localparam int FlagGroups = DESC_PER_CHANNEL / 8;
 
-  logic [DESC_INDEX_BITS-1:0]             clear_index;
-  logic [DESC_PER_CHANNEL-1:0]            commit_slot;
-  logic [NUM_PACKERS-1:0][FlagGroups-1:0] done_group;
-  logic [NUM_PACKERS-1:0][7:0]            done_low;
+  logic [DESC_INDEX_BITS-1:0]  clear_index;
+  logic [DESC_PER_CHANNEL-1:0] commit_slot;
 
   always_comb begin
     clear_index = '0;
@@ -249,14 +248,6 @@ module ulmac_ring_state
     end
     for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
       commit_slot[k] = clear_index == DESC_INDEX_BITS'(k);
-    end
-    for (int l = 0; l < NUM_PACKERS; l++) begin
-      for (int g = 0; g < FlagGroups; g++) begin
-        done_group[l][g] = done_index[l][DESC_INDEX_BITS-1:3] == 4'(g);
-      end
-      for (int j = 0; j < 8; j++) begin
-        done_low[l][j] = done_index[l][2:0] == 3'(j);
-      end
     end
   end
 
@@ -297,7 +288,8 @@ module ulmac_ring_state
   logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]  size_next;
   logic [NUM_PACKERS-1:0]                        read_done;
   logic [NUM_PACKERS-1:0]                        read_flag_done;
-  logic [NUM_PACKERS-1:0][FlagGroups-1:0]        read_done_group;
+  logic [DESC_PER_CHANNEL-1:0]                   read_held;
+  logic [NUM_PACKERS-1:0][DESC_PER_CHANNEL-1:0]  read_done_flags;
   logic [DESC_PER_CHANNEL-1:0]                   read_sent;
   logic [IndexBits-1:0]                          read_rel;
   logic [DESC_INDEX_BITS-1:0]                    read_leg_rel;
@@ -326,6 +318,7 @@ module ulmac_ring_state
   logic [NUM_CHANNELS-1:0]                 read_index_hit;
   logic [NUM_CHANNELS-1:0]                 read_leg_hit;
   logic [NUM_CHANNELS-1:0]                 read_end_hit;
+  logic [NUM_CHANNELS-1:0]                 read_done_hit;
   logic [SentCopies-1:0][NUM_CHANNELS-1:0] read_sent_hit;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -341,10 +334,12 @@ module ulmac_ring_state
       read_index_hit <= NUM_CHANNELS'(2);
       read_leg_hit <= NUM_CHANNELS'(2);
       read_end_hit <= NUM_CHANNELS'(2);
+      read_done_hit <= NUM_CHANNELS'(2);
     end else begin
       read_index_hit <= {read_index_hit[NUM_CHANNELS-2:0], read_index_hit[NUM_CHANNELS-1]};
       read_leg_hit <= {read_leg_hit[NUM_CHANNELS-2:0], read_leg_hit[NUM_CHANNELS-1]};
       read_end_hit <= {read_end_hit[NUM_CHANNELS-2:0], read_end_hit[NUM_CHANNELS-1]};
+      read_done_hit <= {read_done_hit[NUM_CHANNELS-2:0], read_done_hit[NUM_CHANNELS-1]};
     end
   end
 
@@ -359,7 +354,7 @@ module ulmac_ring_state
   end
 
   always_comb begin
-    read_sent = '0;
+    read_held = '0;
     read_rel = '0;
     read_leg_rel = '0;
     read_own = '0;
@@ -372,16 +367,16 @@ module ulmac_ring_state
     read_zero = 1'b0;
     for (int l = 0; l < NUM_PACKERS; l++) begin
       read_done[l] = |(done_hit[l] & read_leg_hit);
-      read_flag_done[l] = |(done_hit[l] & read_hit);
+      read_flag_done[l] = |(done_hit[l] & read_done_hit);
 
-      // Apply the read match to the done's flag group only, which keeps it off the 128 flag loads
-      for (int g = 0; g < FlagGroups; g++) begin
-        read_done_group[l][g] = read_flag_done[l] & done_group[l][g];
+      // Decode the done's flag beside the read, so that the read match only gates it
+      for (int k = 0; k < DESC_PER_CHANNEL; k++) begin
+        read_done_flags[l][k] = done_group[l][k/8] & done_low[l][k%8];
       end
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int g = 0; g < SentCopies; g++) begin
-        read_sent[32*g+:32] = read_sent[32*g+:32] | ({32{read_sent_hit[g][c]}} & sent[c][32*g+:32]);
+        read_held[32*g+:32] = read_held[32*g+:32] | ({32{read_sent_hit[g][c]}} & sent[c][32*g+:32]);
       end
       read_rel = read_rel | ({IndexBits{read_index_hit[c]}} & rel_index[c]);
       read_leg_rel = read_leg_rel | ({DESC_INDEX_BITS{read_leg_hit[c]}} & rel_index[c][DESC_INDEX_BITS-1:0]);
@@ -394,10 +389,9 @@ module ulmac_ring_state
       read_discard = read_discard | (read_hit[c] & settled[c] & ~claimed[c]);
       read_zero = read_zero | (read_hit[c] & zeroing[c]);
     end
+    read_sent = read_held;
     for (int l = 0; l < NUM_PACKERS; l++) begin
-      for (int g = 0; g < FlagGroups; g++) begin
-        read_sent[8*g+:8] = read_sent[8*g+:8] | ({8{read_done_group[l][g]}} & done_low[l]);
-      end
+      read_sent = read_sent | ({DESC_PER_CHANNEL{read_flag_done[l]}} & read_done_flags[l]);
       read_pending[l] = read_pending[l] | read_flag_done[l];
       if (read_done[l]) begin
         read_last[l] = done_index[l];
@@ -461,10 +455,22 @@ module ulmac_ring_state
     end
   end
 
+  // Check each group of flags for every pair of the legs' read matches, so that the late matches only pick a result
+  logic [FlagGroups-1:0][3:0] group_choices;
+
+  always_comb begin
+    for (int g = 0; g < FlagGroups; g++) begin
+      group_choices[g][0] = &read_held[8*g+:8];
+      group_choices[g][1] = &(read_held[8*g+:8] | read_done_flags[0][8*g+:8]);
+      group_choices[g][2] = &(read_held[8*g+:8] | read_done_flags[1][8*g+:8]);
+      group_choices[g][3] = &(read_held[8*g+:8] | read_done_flags[0][8*g+:8] | read_done_flags[1][8*g+:8]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     scan_sent <= read_sent;
     for (int g = 0; g < FlagGroups; g++) begin
-      scan_groups[g] <= &read_sent[8*g+:8];
+      scan_groups[g] <= group_choices[g][read_flag_done];
     end
     scan_rel_top <= read_rel[DESC_INDEX_BITS];
     scan_low <= read_rel[2:0];

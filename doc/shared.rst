@@ -69,7 +69,7 @@ The PDU input loads the port's pins straight into a port register in every cycle
 
 The offset *o* stays the same for the whole PDU, and words wrap from the ring's last word to its first. The data field of the broadcast carries the beat only with ``WR_FIRST`` and ``WR_MID``, the kinds that the banks take it with, and follows the port's head beat in other cycles. In the cycle after its last write is in the broadcast register, the input writes the descriptor (``{parity, channel, length, base*32 + wr_ptr}``, where ``parity`` makes the number of ones in the 32-bit word even) in the ``dw`` fields of the broadcast and sends the commit below to the ring state. A dropped PDU issues no broadcast and no commit, and a PDU abandoned midway leaves its bytes in free space.
 
-The input gives the word planners and the bank arbiter the data bank and row of the broadcast it is loading in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
+The input gives the word planners and the bank arbiter the data bank and row of the broadcast it is loading in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The arbiter takes the data bank from a one-hot copy of its own (``wr_next_bank_hot``), which meets the steps' decoded banks in an AND instead of a compare. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
 
 ======================  =====  ===============================================
 Commit (input to ring)  Width  Meaning

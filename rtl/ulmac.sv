@@ -186,6 +186,7 @@ module ulmac
   logic [32:0]             pf_lte;
   logic                    wr_next_valid;
   logic [2:0]              wr_next_bank;
+  logic [5:0]              wr_next_bank_hot;
   logic [7:0]              wr_next_row;
   logic                    app_direct_valid;
   logic [3:0]              app_direct_channel;
@@ -222,9 +223,9 @@ module ulmac
   logic [134:0]            slots_lte;
   logic [1:0][11:0]        done_select;
   logic [1:0][6:0]         done_index;
-  logic [1:0][15:0]        done_end_ptr;
   logic [1:0][15:0]        done_group;
   logic [1:0][7:0]         done_low;
+  logic [1:0][15:0]        done_end_ptr;
   logic                    lte_word_valid;
   logic [255:0]            lte_word_data;
   logic                    lte_word_last;
@@ -261,9 +262,9 @@ module ulmac
     .take_bytes         (take_bytes),
     .done_select        (done_select),
     .done_index         (done_index),
-    .done_end_ptr       (done_end_ptr),
     .done_group         (done_group),
     .done_low           (done_low),
+    .done_end_ptr       (done_end_ptr),
     .drain_valid        (drain_valid),
     .drain_channel      (drain_channel),
     .dret_nr            (dret_nr),
@@ -275,6 +276,7 @@ module ulmac
     .pf_lte             (pf_lte),
     .wr_next_valid      (wr_next_valid),
     .wr_next_bank       (wr_next_bank),
+    .wr_next_bank_hot   (wr_next_bank_hot),
     .wr_next_row        (wr_next_row),
     .app_direct_valid   (app_direct_valid),
     .app_direct_channel (app_direct_channel),
@@ -359,7 +361,8 @@ module ulmac
     .gat_nr         (gat_nr),
     .gat_lte        (gat_lte),
     .wr_next_valid  (wr_next_valid),
-    .wr_next_bank   (wr_next_bank),
+    .wr_next_bank     (wr_next_bank),
+    .wr_next_bank_hot (wr_next_bank_hot),
     .wr_next_row    (wr_next_row),
     .nr_tb_ready    (nr_tb_ready),
     .lte_credit     (lte_credit),
@@ -369,11 +372,11 @@ module ulmac
     .slots_lte      (slots_lte),
     .done_select    (done_select),
     .done_index     (done_index),
+    .done_group     (done_group),
+    .done_low       (done_low),
     .done_end_ptr   (done_end_ptr),
     .nr_tb_valid    (nr_tb_valid),
     .nr_tb_data     (nr_tb_data),
-    .done_group     (done_group),
-    .done_low       (done_low),
     .nr_tb_last     (nr_tb_last),
     .nr_tb_harq     (nr_tb_harq),
     .nr_tb_slot     (nr_tb_slot),

@@ -7,7 +7,7 @@ module ulmac_bank_arbiter
   input  logic                                                                          rst_n,
   input  logic                                                                          scan_en,
   input  logic                                                                          wr_next_valid,
-  input  logic [BANK_BITS-1:0]                                                          wr_next_bank,
+  input  logic [NUM_BANKS-1:0]                                                          wr_next_bank_hot,
   input  logic [NUM_PACKERS-1:0]                                                        step_valid,
   input  logic [NUM_PACKERS-1:0]                                                        step_ready,
   input  logic [NUM_PACKERS-1:0][STAMP_BITS-1:0]                                        step_stamp,
@@ -21,7 +21,9 @@ module ulmac_bank_arbiter
 );
 
   // banks that each step reads
+  // Decode the steps' banks, which are ready early, so that the write's one-hot bank meets them in an AND.
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] reads;
+  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] written;
   logic [NUM_PACKERS-1:0]                write_clash;
   logic [NUM_PACKERS-1:0]                ready;
 
@@ -29,13 +31,15 @@ module ulmac_bank_arbiter
     assign reads[p] = step_slot_valid[p] & step_slot_read[p];
 
     always_comb begin
-      write_clash[p] = 1'b0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (wr_next_valid && reads[p][s] && (step_slot_bank[p][s] == wr_next_bank)) begin
-          write_clash[p] = 1'b1;
+        written[p][s] = 1'b0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          written[p][s] = written[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_next_bank_hot[b]);
         end
       end
     end
+
+    assign write_clash[p] = wr_next_valid & (|written[p]);
 
     assign ready[p] = step_valid[p] & step_ready[p] & !write_clash[p];
   end

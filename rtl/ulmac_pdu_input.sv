@@ -27,6 +27,7 @@ module ulmac_pdu_input
   output logic [BCAST_BITS-1:0]                         bcast,
   output logic                                          wr_next_valid,
   output logic [BANK_BITS-1:0]                          wr_next_bank,
+  output logic [NUM_BANKS-1:0]                          wr_next_bank_hot,
   output logic [ROW_BITS-1:0]                           wr_next_row,
   output logic                                          dw_next_valid,
   output logic [BANK_BITS-1:0]                          dw_next_bank,
@@ -337,9 +338,10 @@ module ulmac_pdu_input
     end
   end
 
-  // Copy the bank for the packers' compares
+  // Copy the bank for the packers' compares, and once more in one-hot form for the bank arbiter
   // Keep both registers, since synthesis merges equal registers back into one.
   logic [BANK_BITS-1:0] next_bank;
+  logic [NUM_BANKS-1:0] next_bank_hot;
 
   (* keep *) always_ff @(posedge word_clk) begin
     bank <= beat_start ? sel_bank : step_bank;
@@ -347,6 +349,12 @@ module ulmac_pdu_input
 
   (* keep *) always_ff @(posedge word_clk) begin
     next_bank <= beat_start ? sel_bank : step_bank;
+  end
+
+  always_ff @(posedge word_clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      next_bank_hot[b] <= (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
+    end
   end
 
   // Locate the descriptor in the cycle after the start
@@ -519,6 +527,7 @@ module ulmac_pdu_input
                       (first_write & (offset != '0)) ? WR_FIRST : WR_MID;
 
   assign wr_next_bank = next_bank;
+  assign wr_next_bank_hot = next_bank_hot;
   assign wr_next_row = row;
   assign dw_next_bank = desc_bank;
 

@@ -5,7 +5,7 @@ The shared logic sits in the top level, in the middle of the row. It frames the 
 
 Every unit works on ``clk_core`` and resets synchronously on the core reset from ``ulmac_reset_sync``. Signals between units are registered at the sender unless a table says otherwise. Channel arrays are packed, channel *c* at index *c*.
 
-Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits, the planners' choice, take, offset and room have one per group of selects, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored flag, the phase and the list writes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
+Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits, the planners' choice, take, offset and room have one per group of selects, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored flag, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
 
 Configuration
 -------------
@@ -69,7 +69,7 @@ The PDU input loads the port's pins straight into a port register in every cycle
 
 The offset *o* stays the same for the whole PDU, and words wrap from the ring's last word to its first. The data field of the broadcast carries the beat only with ``WR_FIRST`` and ``WR_MID``, the kinds that the banks take it with, and follows the port's head beat in other cycles. In the cycle after its last write is in the broadcast register, the input writes the descriptor (``{parity, channel, length, base*32 + wr_ptr}``, where ``parity`` makes the number of ones in the 32-bit word even) in the ``dw`` fields of the broadcast and sends the commit below to the ring state. A dropped PDU issues no broadcast and no commit, and a PDU abandoned midway leaves its bytes in free space.
 
-The input gives the word planners and the bank arbiter the data bank and row of the broadcast it is loading in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
+The input gives the word planners and the bank arbiter the data bank and row of the broadcast it is loading in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The arbiter takes the data bank from a one-hot copy of its own (``wr_next_bank_hot``), which meets the steps' decoded banks in an AND instead of a compare. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
 
 ======================  =====  ===============================================
 Commit (input to ring)  Width  Meaning
@@ -86,7 +86,7 @@ On a commit, the ring state advances ``wr_ptr`` by the length, takes the new wor
 
 A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
-Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
+Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The done queues register the channel in one-hot form (``done_select``, zero without an event) and the index twice, in binary and decoded by group of eight and within the group (``done_group``, ``done_low``), so that the ring state matches the event without a compare. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
 
 ========================  ============  ==========================================================================
 Ring state to others      Width         Meaning
@@ -189,7 +189,7 @@ The packer keeps, for each bank, the global word that its rotator there holds. A
 
 When the step that holds an SDU's last byte is issued, the packer queues a done event with the channel, the index and the ring byte after the SDU's last byte. One step can finish two SDUs, with the first event on port 0, so the events leave through a four-entry queue, one a cycle, and a step that would overflow the queue waits. Each entry of the queue loads through its own clock gate. A later done event only delays the release, which is safe.
 
-The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
+The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It relies on the block and end entries coming alone on port 0, and it returns its write offset to zero at the end entry, so that the lanes and byte enables of every write follow from its own registers. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
 
 The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The packers' valid crosses the whole strip, so it goes only into two registers, which record that a word arrived and whether it went into an entry. The count and the write pointer take that word in during the next cycle, and ``lte_tb_valid`` is the OR of the head's own valid register and the arrival. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
 

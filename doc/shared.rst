@@ -262,6 +262,7 @@ Register              Per        Meaning
 ``offset``            leg        the PDUs that the leg took in the last cycle from the channel that the cursor now holds
 ``stale``             leg        the other leg took from that channel in the last cycle, or it was discarding
 ``bucket``            leg x ch   *B*, signed, before the take recorded in ``taken``
+``filled``            leg x ch   the ``bucket`` that the fill of the last cycle sets, before the take recorded in ``taken``
 ``taken``             leg        the channel and length sum of the last cycle's take from a bucket above zero
 ``apply``             leg        a fill is applied in this cycle
 ``list_entry``        leg        the ``list_write`` and ``list_entry`` outputs, four ports
@@ -270,7 +271,7 @@ Register              Per        Meaning
 ``drain``             leg        ``drain_valid`` and ``drain_channel``
 ====================  =========  ==================================================================================
 
-The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``ring`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, each grant in a ``queue``, and the copies of ``PBR`` and ``BSD``, the one of ``PBR`` held as the fill amount. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
+The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``ring`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, ``filled`` and each grant in a ``queue``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
 
 Grant input
 ~~~~~~~~~~~
@@ -280,7 +281,7 @@ A grant is taken when it is valid and ``ready`` is high. For NR the taken word a
 Bucket fills
 ~~~~~~~~~~~~
 
-A counter ticks once every ``LCP_TICK`` cycles and does not tick while ``LCP_TICK`` is zero. The scheduler registers ``LCP_TICK`` as the last count of a period, ``LCP_TICK`` − 1, and whether it is zero, so the counter compares without a subtraction. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In the cycle after a fill cycle ``apply`` is high, and each leg sets every ``bucket`` to min(``bucket`` + *k* ``PBR``, ``BSD``), with *k* = 1 or 2. The schedulers hold their copy of ``BSD`` over the fill cycle, and turn their copy of ``PBR`` into the fill amount at its end by doubling it for a fill of 2 ``PBR``, so the fill uses the values of the fill cycle. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
+A counter ticks once every ``LCP_TICK`` cycles and does not tick while ``LCP_TICK`` is zero. The scheduler registers ``LCP_TICK`` as the last count of a period, ``LCP_TICK`` − 1, and whether it is zero, so the counter compares without a subtraction. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In a fill cycle each leg forms min(*B* + *k* ``PBR``, ``BSD``), with *k* = 1 or 2, for every channel in ``filled``, where *B* is ``bucket`` less the take that ``taken`` records. No fill is applied in a fill cycle, so that take is the only change to *B* before the fill. In the next cycle ``apply`` is high, and each leg sets every ``bucket`` to ``filled``. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
 
 Planner cycle
 ~~~~~~~~~~~~~

@@ -18,9 +18,10 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        primary,
   input  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0]      ahead,
   input  logic [NUM_CHANNELS-1:0][5:0]                   lcid,
-  input  logic [NUM_CHANNELS-1:0][16:0]                  fill_amount,
+  input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
+  input  logic                                           fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -138,14 +139,17 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0] has_one;
   logic [NUM_CHANNELS-1:0] long_head;
   logic [NUM_CHANNELS-1:0] positive;
-  logic                    positive_taken;
 
   assign serve = enable & allowed & ~chan_discard & (~allowed_other | primary | split_active);
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
     assign has_one[c] = (window_count[c] != '0);
     assign long_head[c] = ~IsLte & (window_length[c][0] > ShortLimit);
-    assign positive[c] = taken_select[c] ? positive_taken : (~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]));
+  end
+
+  // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
+    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(taken_bytes));
   end
 
   // Check every channel's head against the open block's room and against the grant's, which counts when the block starts
@@ -185,15 +189,18 @@ module ulmac_planner
   logic [CHAN_BITS-1:0]    winner_channel;
 
   // Channel i goes before channel j on its bucket, then on the priority order given by ahead
-  always_comb begin
-    for (int i = 0; i < NUM_CHANNELS; i++) begin
-      winner[i] = eligible[i];
-      for (int j = 0; j < NUM_CHANNELS; j++) begin
-        if (j != i) begin
-          winner[i] = winner[i] & (~eligible[j] | (positive[i] & ~positive[j]) | (~(positive[i] ^ positive[j]) & ahead[i][j]));
-        end
-      end
-    end
+  // A channel above zero loses only to one above zero ahead of it, and one at or below zero loses to any channel above
+  // zero and to any eligible one ahead of it. The second test needs no bucket, so it is ready before the buckets' compares.
+  logic [NUM_CHANNELS-1:0] leading;
+  logic [NUM_CHANNELS-1:0] beaten_leading;
+  logic [NUM_CHANNELS-1:0] beaten_eligible;
+
+  assign leading = eligible & positive;
+
+  for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_rank
+    assign beaten_leading[i] = |(leading & ~ahead[i]);
+    assign beaten_eligible[i] = |(eligible & ~ahead[i]);
+    assign winner[i] = eligible[i] & (positive[i] ? ~beaten_leading[i] : (~(|leading) & ~beaten_eligible[i]));
   end
 
   always_comb begin
@@ -216,9 +223,9 @@ module ulmac_planner
   bucket_t                      read_bucket;
   logic                         read_taken;
 
-  // next value of every bucket
+  // Buckets as this cycle's fill leaves them
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled;
-  bucket_t                                  plus_taken;
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] updated;
 
   always_comb begin
     read_length = '0;
@@ -237,7 +244,7 @@ module ulmac_planner
       read_index = read_index | ({DESC_INDEX_BITS{ring_select[c]}} & own_index[c]);
       read_base = read_base | ({WORD_INDEX_BITS{ring_select[c]}} & ring_base[c]);
       read_size = read_size | ({WORD_INDEX_BITS{ring_select[c]}} & ring_size[c]);
-      read_bucket = read_bucket | bucket_t'({BUCKET_BITS{bucket_select[c]}} & (apply ? filled[c] : bucket[c]));
+      read_bucket = read_bucket | bucket_t'({BUCKET_BITS{bucket_select[c]}} & updated[c]);
       read_taken = read_taken | (choice_select[c] & taken_select[c]);
     end
   end
@@ -339,7 +346,7 @@ module ulmac_planner
     cursor_base <= read_base;
     cursor_last <= read_last;
     cursor_index <= read_index;
-    cursor_bucket <= read_taken ? plus_taken : read_bucket;
+    cursor_bucket <= read_bucket - (read_taken ? bucket_t'(taken_bytes) : '0);
   end
 
   // Allocation on the cursor
@@ -755,46 +762,52 @@ module ulmac_planner
     end
   end
 
-  logic [NUM_CHANNELS-1:0] capped;
+  // Fill every bucket in the fill cycle, after the take that the bucket still holds, and apply the result in the next
+  // Fills are two cycles apart, so no fill is applied in a fill cycle, and the pending take is all that changes the bucket.
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled_next;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
+    logic signed [BUCKET_BITS:0] pending;
+    logic signed [BUCKET_BITS:0] amount;
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
-    // Compare the fill with BSD apart from the sum, so that the cap does not wait for the adder
-    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({5'b00000, fill_amount[c]});
-    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({5'b00000, fill_amount[c]});
-    assign capped[c] = over[BUCKET_BITS];
-    assign filled[c] = capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
+    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(taken_bytes) : '0;
+    assign amount = fill_double ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
+    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
+    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
+    assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
   end
 
-  // Subtract a pending take after the fill of the same cycle, from the taken channel's own values
-  bucket_t     bucket_taken;
-  logic [16:0] amount_taken;
-  logic [19:0] bsd_taken;
-  logic        capped_taken;
-  bucket_t     fill_taken;
-  bucket_t     cap_taken;
-  bucket_t     keep_taken;
+  logic filled_clk;
+
+  ulmac_clock_gate filled_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .test_enable (scan_en),
+    .gated_clk   (filled_clk)
+  );
+
+  always_ff @(posedge filled_clk) begin
+    filled <= filled_next;
+  end
+
+  // Subtract a pending take after the fill of the same cycle
+  bucket_t                                  updated_taken;
+  bucket_t                                  plus_taken;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
+    assign updated[c] = apply ? filled[c] : bucket[c];
+  end
 
   always_comb begin
-    bucket_taken = '0;
-    amount_taken = '0;
-    bsd_taken = '0;
-    capped_taken = 1'b0;
+    updated_taken = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      bucket_taken = bucket_taken | bucket_t'({BUCKET_BITS{taken_pick[c]}} & bucket[c]);
-      amount_taken = amount_taken | ({17{taken_pick[c]}} & fill_amount[c]);
-      bsd_taken = bsd_taken | ({20{taken_pick[c]}} & bsd[c]);
-      capped_taken = capped_taken | (taken_pick[c] & capped[c]);
+      updated_taken = updated_taken | bucket_t'({BUCKET_BITS{taken_pick[c]}} & updated[c]);
     end
   end
 
-  assign fill_taken = bucket_taken + bucket_t'(amount_taken) - bucket_t'(taken_bytes);
-  assign cap_taken = bucket_t'(bsd_taken) - bucket_t'(taken_bytes);
-  assign keep_taken = bucket_taken - bucket_t'(taken_bytes);
-  assign plus_taken = !apply ? keep_taken : (capped_taken ? cap_taken : fill_taken);
-  assign positive_taken = above(bucket_taken, RawBits'(taken_bytes));
+  assign plus_taken = updated_taken - bucket_t'(taken_bytes);
 
   // Load a bucket through a clock gate only when it is filled or loses a take
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket

@@ -61,7 +61,7 @@ module ulmac_scheduler
   logic [NUM_CHANNELS-1:0][3:0]    channel_priority;
   logic [NUM_CHANNELS-1:0][5:0]    nr_lcid;
   logic [NUM_CHANNELS-1:0][4:0]    lte_lcid;
-  logic [NUM_CHANNELS-1:0][16:0]   fill_amount;
+  logic [NUM_CHANNELS-1:0][15:0]   pbr;
   logic [NUM_CHANNELS-1:0][19:0]   bsd;
   logic                            lcp_on;
   logic [15:0]                     lcp_last;
@@ -74,6 +74,8 @@ module ulmac_scheduler
     channel_priority <= cfg_priority;
     nr_lcid <= cfg_nr_lcid;
     lte_lcid <= cfg_lte_lcid;
+    pbr <= cfg_pbr;
+    bsd <= cfg_bsd;
     // Keep LCP_TICK as the last count of a period, so that the timer compares without a subtraction
     lcp_on <= (cfg_lcp_tick != '0);
     lcp_last <= cfg_lcp_tick - 16'd1;
@@ -157,36 +159,6 @@ module ulmac_scheduler
     .fill        (fill),
     .fill_double (fill_double)
   );
-
-  // Hold BSD over a fill cycle, because the planners apply the fill in the next cycle with the values of the fill cycle
-  logic bucket_cfg_clk;
-
-  ulmac_clock_gate bucket_cfg_gate (
-    .clk         (clk_core),
-    .enable      (~fill),
-    .test_enable (scan_en),
-    .gated_clk   (bucket_cfg_clk)
-  );
-
-  always_ff @(posedge bucket_cfg_clk) begin
-    bsd <= cfg_bsd;
-  end
-
-  // Double the held PBR at the end of a fill cycle that adds two, so that the planners add the fill amount as it is
-  logic amount_clk;
-
-  ulmac_clock_gate amount_gate (
-    .clk         (clk_core),
-    .enable      (~fill | fill_double),
-    .test_enable (scan_en),
-    .gated_clk   (amount_clk)
-  );
-
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_amount
-    always_ff @(posedge amount_clk) begin
-      fill_amount[c] <= fill ? {fill_amount[c][15:0], 1'b0} : {1'b0, cfg_pbr[c]};
-    end
-  end
 
   // Order channels of equal bucket state by priority, then by number, once for both legs
   logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;
@@ -291,9 +263,10 @@ module ulmac_scheduler
       .primary          (primary[l]),
       .ahead            (ahead),
       .lcid             (lcid[l]),
-      .fill_amount      (fill_amount),
+      .pbr              (pbr),
       .bsd              (bsd),
       .fill             (fill),
+      .fill_double      (fill_double),
       .ring_base        (ring_base),
       .ring_size        (ring_size),
       .split_active     (split_active),

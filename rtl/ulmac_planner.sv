@@ -152,14 +152,68 @@ module ulmac_planner
     assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(taken_bytes));
   end
 
+  // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
+  // Synthesis maps a compare whose result leaves the module, or looks short inside it, as a ripple through every bit.
+  // Keep each group's result, so that a ripple spans at most four bits and then the groups.
+  localparam int RoomAt = 0;
+  localparam int StartAt = RoomAt + NUM_CHANNELS;
+  localparam int AppendAt = StartAt + NUM_CHANNELS;
+  localparam int CursorAt = AppendAt + NUM_CHANNELS;
+  localparam int NowAt = CursorAt + 8;
+  localparam int AloneAt = NowAt + 4;
+  localparam int AboveAt = AloneAt + 5;
+  localparam int Compares = AboveAt + 9;
+
+  logic [Compares-1:0][CostBits-1:0] compare_left;
+  logic [Compares-1:0][CostBits-1:0] compare_right;
+  logic [Compares-1:0]               compare_less;
+  logic [Compares-1:0]               compare_same;
+
+  for (genvar n = 0; n < Compares; n++) begin : g_compare
+    localparam int Width = (n < CursorAt) ? LEN_BITS : (n < AloneAt) ? CostBits : (n < AboveAt) ? LEN_BITS : RawBits;
+    localparam int Groups = (Width + 3) / 4;
+
+    (* keep *) logic [Groups-1:0] group_less;
+    (* keep *) logic [Groups-1:0] group_same;
+
+    always_comb begin
+      for (int g = 0; g < Groups; g++) begin
+        group_less[g] = 1'b0;
+        group_same[g] = 1'b1;
+        for (int b = 4 * g; b < 4 * g + 4 && b < Width; b++) begin
+          group_less[g] = (~compare_left[n][b] & compare_right[n][b]) | (~(compare_left[n][b] ^ compare_right[n][b]) & group_less[g]);
+          group_same[g] = group_same[g] & ~(compare_left[n][b] ^ compare_right[n][b]);
+        end
+      end
+    end
+
+    logic less;
+
+    always_comb begin
+      less = 1'b0;
+      for (int g = 0; g < Groups; g++) begin
+        less = group_less[g] | (group_same[g] & less);
+      end
+    end
+
+    assign compare_less[n] = less;
+    assign compare_same[n] = &group_same;
+  end
+
   // Check every channel's head against the open block's room and against the grant's, which counts when the block starts
   logic [NUM_CHANNELS-1:0] fit_room;
   logic [NUM_CHANNELS-1:0] fit_start;
   logic [NUM_CHANNELS-1:0] fit_head;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit
-    assign fit_room[c] = fits_one(window_length[c][0], rank_room, long_head[c]);
-    assign fit_start[c] = fits_one(window_length[c][0], start_room, long_head[c]);
+    assign compare_left[RoomAt+c] = CostBits'(window_length[c][0]);
+    assign compare_right[RoomAt+c] = CostBits'(rank_room[LEN_BITS-1:0]);
+    assign compare_left[StartAt+c] = CostBits'(window_length[c][0]);
+    assign compare_right[StartAt+c] = CostBits'(start_room[LEN_BITS-1:0]);
+    assign fit_room[c] = ~rank_room[ROOM_BITS-1] & ((|rank_room[ROOM_BITS-2:LEN_BITS]) | compare_less[RoomAt+c] |
+                                                   (compare_same[RoomAt+c] & ~long_head[c]));
+    assign fit_start[c] = ~start_room[ROOM_BITS-1] & ((|start_room[ROOM_BITS-2:LEN_BITS]) | compare_less[StartAt+c] |
+                                                     (compare_same[StartAt+c] & ~long_head[c]));
   end
 
   assign fit_head = active ? fit_room : fit_start;
@@ -167,11 +221,18 @@ module ulmac_planner
   // A refill that arrives in this cycle counts only when its first length fits
   logic [NUM_CHANNELS-1:0] fit_append;
 
+  room_t append_room;
+
+  assign append_room = active ? rank_room : start_room;
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit_append
     logic long_append;
 
     assign long_append = ~IsLte & (append_first[c] > ShortLimit);
-    assign fit_append[c] = fits_one(append_first[c], active ? rank_room : start_room, long_append);
+    assign compare_left[AppendAt+c] = CostBits'(append_first[c]);
+    assign compare_right[AppendAt+c] = CostBits'(append_room[LEN_BITS-1:0]);
+    assign fit_append[c] = ~append_room[ROOM_BITS-1] & ((|append_room[ROOM_BITS-2:LEN_BITS]) | compare_less[AppendAt+c] |
+                                                       (compare_same[AppendAt+c] & ~long_append));
   end
 
   // Rank the servable channels whose head fits, and those waiting for a refill, which the allocation skips
@@ -376,19 +437,29 @@ module ulmac_planner
 
   // Compare with both rooms, and pick by the offset, which is known at the start of the cycle
   for (genvar k = 0; k < 8; k++) begin : g_cursor_fit
-    assign cursor_fits[k] = fits(cursor_fit[k], room_prev);
+    assign compare_left[CursorAt+k] = CostBits'(cursor_fit[k]);
+    assign compare_right[CursorAt+k] = CostBits'(room_prev[CostBits-1:0]);
+    assign cursor_fits[k] = ~room_prev[ROOM_BITS-1] & ((|room_prev[ROOM_BITS-2:CostBits]) | compare_less[CursorAt+k] |
+                                                      compare_same[CursorAt+k]);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cursor_fit_now
-    assign fits_now[k] = fits(cursor_fit[k], room);
+    assign compare_left[NowAt+k] = CostBits'(cursor_fit[k]);
+    assign compare_right[NowAt+k] = CostBits'(room[CostBits-1:0]);
+    assign fits_now[k] = ~room[ROOM_BITS-1] & ((|room[ROOM_BITS-2:CostBits]) | compare_less[NowAt+k] | compare_same[NowAt+k]);
   end
 
   for (genvar k = 1; k <= 5; k++) begin : g_alone
-    assign alone_fits[k] = fits_one(cursor_length[k], room, ~IsLte & cursor_long[k]);
+    assign compare_left[AloneAt+k-1] = CostBits'(cursor_length[k]);
+    assign compare_right[AloneAt+k-1] = CostBits'(room[LEN_BITS-1:0]);
+    assign alone_fits[k] = ~room[ROOM_BITS-1] & ((|room[ROOM_BITS-2:LEN_BITS]) | compare_less[AloneAt+k-1] |
+                                               (compare_same[AloneAt+k-1] & (IsLte | ~cursor_long[k])));
   end
 
   for (genvar k = 0; k <= 8; k++) begin : g_above
-    assign above_at[k] = above(cursor_bucket, cursor_raw[k]);
+    assign compare_left[AboveAt+k] = CostBits'(cursor_raw[k]);
+    assign compare_right[AboveAt+k] = CostBits'(cursor_bucket[RawBits-1:0]);
+    assign above_at[k] = ~cursor_bucket[BUCKET_BITS-1] & ((|cursor_bucket[BUCKET_BITS-2:RawBits]) | compare_less[AboveAt+k]);
   end
 
   // Align the cursor at the offset
@@ -933,18 +1004,6 @@ module ulmac_planner
     fourth = compress(second[1], cost[6], cost[7]);
     fifth = compress(third[0], third[1], fourth[0]);
     reduce = compress(fifth[0], fifth[1], fourth[1]);
-  endfunction
-
-  // length fits a room threshold
-  function automatic logic fits(input logic [CostBits-1:0] length, input room_t threshold);
-    fits = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:CostBits]) | (length <= threshold[CostBits-1:0]));
-  endfunction
-
-  // one length fits a room threshold, with one byte more when strict
-  function automatic logic fits_one(input logic [LEN_BITS-1:0] length, input room_t threshold, input logic strict);
-    logic below;
-    below = strict ? (length < threshold[LEN_BITS-1:0]) : (length <= threshold[LEN_BITS-1:0]);
-    fits_one = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:LEN_BITS]) | below);
   endfunction
 
   // bucket stays above zero after a length

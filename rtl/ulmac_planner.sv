@@ -528,8 +528,11 @@ module ulmac_planner
   assign req_cursor = cursor_valid & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] & limit_ok[0];
   assign want_cursor[0] = req_cursor & fit_at[0];
 
+  // Offer PDU j on its own flags
+  // Each flag that holds for PDU j holds for every PDU before it, since the sums grow along the run and the count, the
+  // space and the SDU limit are compared with a growing j. So no offer waits for the ones before it.
   for (genvar j = 1; j < 4; j++) begin : g_want
-    assign want_cursor[j] = want_cursor[j-1] & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
+    assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
   end
 
   // Allocate the head alone straight from the choice when no cursor is ready, as in the first allocation of a block

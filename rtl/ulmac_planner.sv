@@ -250,18 +250,15 @@ module ulmac_planner
   logic [CHAN_BITS-1:0]    winner_channel;
 
   // Channel i goes before channel j on its bucket, then on the priority order given by ahead
-  // A channel above zero loses only to one above zero ahead of it, and one at or below zero loses to any channel above
-  // zero and to any eligible one ahead of it. The second test needs no bucket, so it is ready before the buckets' compares.
-  logic [NUM_CHANNELS-1:0] leading;
-  logic [NUM_CHANNELS-1:0] beaten_leading;
-  logic [NUM_CHANNELS-1:0] beaten_eligible;
-
-  assign leading = eligible & positive;
-
-  for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_rank
-    assign beaten_leading[i] = |(leading & ~ahead[i]);
-    assign beaten_eligible[i] = |(eligible & ~ahead[i]);
-    assign winner[i] = eligible[i] & (positive[i] ? ~beaten_leading[i] : (~(|leading) & ~beaten_eligible[i]));
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      winner[i] = eligible[i];
+      for (int j = 0; j < NUM_CHANNELS; j++) begin
+        if (j != i) begin
+          winner[i] = winner[i] & (~eligible[j] | (positive[i] & ~positive[j]) | (~(positive[i] ^ positive[j]) & ahead[i][j]));
+        end
+      end
+    end
   end
 
   always_comb begin

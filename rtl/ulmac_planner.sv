@@ -18,9 +18,10 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        primary,
   input  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0]      ahead,
   input  logic [NUM_CHANNELS-1:0][5:0]                   lcid,
-  input  logic [NUM_CHANNELS-1:0][16:0]                  fill_amount,
+  input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
+  input  logic                                           fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -138,14 +139,65 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0] has_one;
   logic [NUM_CHANNELS-1:0] long_head;
   logic [NUM_CHANNELS-1:0] positive;
-  logic                    positive_taken;
 
   assign serve = enable & allowed & ~chan_discard & (~allowed_other | primary | split_active);
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
     assign has_one[c] = (window_count[c] != '0);
     assign long_head[c] = ~IsLte & (window_length[c][0] > ShortLimit);
-    assign positive[c] = taken_select[c] ? positive_taken : (~bucket[c][BUCKET_BITS-1] & (|bucket[c][BUCKET_BITS-2:0]));
+  end
+
+  // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
+    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(taken_bytes));
+  end
+
+  // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
+  // Synthesis maps a compare whose result leaves the module, or looks short inside it, as a ripple through every bit.
+  // Keep each group's result, so that a ripple spans at most four bits and then the groups.
+  localparam int RoomAt = 0;
+  localparam int StartAt = RoomAt + NUM_CHANNELS;
+  localparam int AppendAt = StartAt + NUM_CHANNELS;
+  localparam int CursorAt = AppendAt + NUM_CHANNELS;
+  localparam int NowAt = CursorAt + 8;
+  localparam int AloneAt = NowAt + 4;
+  localparam int AboveAt = AloneAt + 5;
+  localparam int Compares = AboveAt + 9;
+
+  logic [Compares-1:0][CostBits-1:0] compare_left;
+  logic [Compares-1:0][CostBits-1:0] compare_right;
+  logic [Compares-1:0]               compare_less;
+  logic [Compares-1:0]               compare_same;
+
+  for (genvar n = 0; n < Compares; n++) begin : g_compare
+    localparam int Width = (n < CursorAt) ? LEN_BITS : (n < AloneAt) ? CostBits : (n < AboveAt) ? LEN_BITS : RawBits;
+    localparam int Groups = (Width + 3) / 4;
+
+    (* keep *) logic [Groups-1:0] group_less;
+    (* keep *) logic [Groups-1:0] group_same;
+
+    always_comb begin
+      for (int g = 0; g < Groups; g++) begin
+        group_less[g] = 1'b0;
+        group_same[g] = 1'b1;
+        for (int b = 4 * g; b < 4 * g + 4 && b < Width; b++) begin
+          group_less[g] = (~compare_left[n][b] & compare_right[n][b]) | (~(compare_left[n][b] ^ compare_right[n][b]) & group_less[g]);
+          group_same[g] = group_same[g] & ~(compare_left[n][b] ^ compare_right[n][b]);
+        end
+      end
+    end
+
+    logic less;
+
+    always_comb begin
+      less = 1'b0;
+      for (int g = 0; g < Groups; g++) begin
+        less = group_less[g] | (group_same[g] & less);
+      end
+    end
+
+    assign compare_less[n] = less;
+    assign compare_same[n] = &group_same;
   end
 
   // Check every channel's head against the open block's room and against the grant's, which counts when the block starts
@@ -154,8 +206,14 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0] fit_head;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit
-    assign fit_room[c] = fits_one(window_length[c][0], rank_room, long_head[c]);
-    assign fit_start[c] = fits_one(window_length[c][0], start_room, long_head[c]);
+    assign compare_left[RoomAt+c] = CostBits'(window_length[c][0]);
+    assign compare_right[RoomAt+c] = CostBits'(rank_room[LEN_BITS-1:0]);
+    assign compare_left[StartAt+c] = CostBits'(window_length[c][0]);
+    assign compare_right[StartAt+c] = CostBits'(start_room[LEN_BITS-1:0]);
+    assign fit_room[c] = ~rank_room[ROOM_BITS-1] & ((|rank_room[ROOM_BITS-2:LEN_BITS]) | compare_less[RoomAt+c] |
+                                                   (compare_same[RoomAt+c] & ~long_head[c]));
+    assign fit_start[c] = ~start_room[ROOM_BITS-1] & ((|start_room[ROOM_BITS-2:LEN_BITS]) | compare_less[StartAt+c] |
+                                                     (compare_same[StartAt+c] & ~long_head[c]));
   end
 
   assign fit_head = active ? fit_room : fit_start;
@@ -163,11 +221,18 @@ module ulmac_planner
   // A refill that arrives in this cycle counts only when its first length fits
   logic [NUM_CHANNELS-1:0] fit_append;
 
+  room_t append_room;
+
+  assign append_room = active ? rank_room : start_room;
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fit_append
     logic long_append;
 
     assign long_append = ~IsLte & (append_first[c] > ShortLimit);
-    assign fit_append[c] = fits_one(append_first[c], active ? rank_room : start_room, long_append);
+    assign compare_left[AppendAt+c] = CostBits'(append_first[c]);
+    assign compare_right[AppendAt+c] = CostBits'(append_room[LEN_BITS-1:0]);
+    assign fit_append[c] = ~append_room[ROOM_BITS-1] & ((|append_room[ROOM_BITS-2:LEN_BITS]) | compare_less[AppendAt+c] |
+                                                       (compare_same[AppendAt+c] & ~long_append));
   end
 
   // Rank the servable channels whose head fits, and those waiting for a refill, which the allocation skips
@@ -216,9 +281,9 @@ module ulmac_planner
   bucket_t                      read_bucket;
   logic                         read_taken;
 
-  // next value of every bucket
+  // Buckets as this cycle's fill leaves them
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled;
-  bucket_t                                  plus_taken;
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] updated;
 
   always_comb begin
     read_length = '0;
@@ -237,7 +302,7 @@ module ulmac_planner
       read_index = read_index | ({DESC_INDEX_BITS{ring_select[c]}} & own_index[c]);
       read_base = read_base | ({WORD_INDEX_BITS{ring_select[c]}} & ring_base[c]);
       read_size = read_size | ({WORD_INDEX_BITS{ring_select[c]}} & ring_size[c]);
-      read_bucket = read_bucket | bucket_t'({BUCKET_BITS{bucket_select[c]}} & (apply ? filled[c] : bucket[c]));
+      read_bucket = read_bucket | bucket_t'({BUCKET_BITS{bucket_select[c]}} & updated[c]);
       read_taken = read_taken | (choice_select[c] & taken_select[c]);
     end
   end
@@ -339,7 +404,7 @@ module ulmac_planner
     cursor_base <= read_base;
     cursor_last <= read_last;
     cursor_index <= read_index;
-    cursor_bucket <= read_taken ? plus_taken : read_bucket;
+    cursor_bucket <= read_bucket - (read_taken ? bucket_t'(taken_bytes) : '0);
   end
 
   // Allocation on the cursor
@@ -369,19 +434,29 @@ module ulmac_planner
 
   // Compare with both rooms, and pick by the offset, which is known at the start of the cycle
   for (genvar k = 0; k < 8; k++) begin : g_cursor_fit
-    assign cursor_fits[k] = fits(cursor_fit[k], room_prev);
+    assign compare_left[CursorAt+k] = CostBits'(cursor_fit[k]);
+    assign compare_right[CursorAt+k] = CostBits'(room_prev[CostBits-1:0]);
+    assign cursor_fits[k] = ~room_prev[ROOM_BITS-1] & ((|room_prev[ROOM_BITS-2:CostBits]) | compare_less[CursorAt+k] |
+                                                      compare_same[CursorAt+k]);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cursor_fit_now
-    assign fits_now[k] = fits(cursor_fit[k], room);
+    assign compare_left[NowAt+k] = CostBits'(cursor_fit[k]);
+    assign compare_right[NowAt+k] = CostBits'(room[CostBits-1:0]);
+    assign fits_now[k] = ~room[ROOM_BITS-1] & ((|room[ROOM_BITS-2:CostBits]) | compare_less[NowAt+k] | compare_same[NowAt+k]);
   end
 
   for (genvar k = 1; k <= 5; k++) begin : g_alone
-    assign alone_fits[k] = fits_one(cursor_length[k], room, ~IsLte & cursor_long[k]);
+    assign compare_left[AloneAt+k-1] = CostBits'(cursor_length[k]);
+    assign compare_right[AloneAt+k-1] = CostBits'(room[LEN_BITS-1:0]);
+    assign alone_fits[k] = ~room[ROOM_BITS-1] & ((|room[ROOM_BITS-2:LEN_BITS]) | compare_less[AloneAt+k-1] |
+                                               (compare_same[AloneAt+k-1] & (IsLte | ~cursor_long[k])));
   end
 
   for (genvar k = 0; k <= 8; k++) begin : g_above
-    assign above_at[k] = above(cursor_bucket, cursor_raw[k]);
+    assign compare_left[AboveAt+k] = CostBits'(cursor_raw[k]);
+    assign compare_right[AboveAt+k] = CostBits'(cursor_bucket[RawBits-1:0]);
+    assign above_at[k] = ~cursor_bucket[BUCKET_BITS-1] & ((|cursor_bucket[BUCKET_BITS-2:RawBits]) | compare_less[AboveAt+k]);
   end
 
   // Align the cursor at the offset
@@ -450,8 +525,11 @@ module ulmac_planner
   assign req_cursor = cursor_valid & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] & limit_ok[0];
   assign want_cursor[0] = req_cursor & fit_at[0];
 
+  // Offer PDU j on its own flags
+  // Each flag that holds for PDU j holds for every PDU before it, since the sums grow along the run and the count, the
+  // space and the SDU limit are compared with a growing j. So no offer waits for the ones before it.
   for (genvar j = 1; j < 4; j++) begin : g_want
-    assign want_cursor[j] = want_cursor[j-1] & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
+    assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
   end
 
   // Allocate the head alone straight from the choice when no cursor is ready, as in the first allocation of a block
@@ -755,46 +833,52 @@ module ulmac_planner
     end
   end
 
-  logic [NUM_CHANNELS-1:0] capped;
+  // Fill every bucket in the fill cycle, after the take that the bucket still holds, and apply the result in the next
+  // Fills are two cycles apart, so no fill is applied in a fill cycle, and the pending take is all that changes the bucket.
+  logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled_next;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
+    logic signed [BUCKET_BITS:0] pending;
+    logic signed [BUCKET_BITS:0] amount;
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
-    // Compare the fill with BSD apart from the sum, so that the cap does not wait for the adder
-    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + $signed({5'b00000, fill_amount[c]});
-    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - $signed({5'b00000, fill_amount[c]});
-    assign capped[c] = over[BUCKET_BITS];
-    assign filled[c] = capped[c] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
+    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(taken_bytes) : '0;
+    assign amount = fill_double ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
+    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
+    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
+    assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
   end
 
-  // Subtract a pending take after the fill of the same cycle, from the taken channel's own values
-  bucket_t     bucket_taken;
-  logic [16:0] amount_taken;
-  logic [19:0] bsd_taken;
-  logic        capped_taken;
-  bucket_t     fill_taken;
-  bucket_t     cap_taken;
-  bucket_t     keep_taken;
+  logic filled_clk;
+
+  ulmac_clock_gate filled_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .test_enable (scan_en),
+    .gated_clk   (filled_clk)
+  );
+
+  always_ff @(posedge filled_clk) begin
+    filled <= filled_next;
+  end
+
+  // Subtract a pending take after the fill of the same cycle
+  bucket_t                                  updated_taken;
+  bucket_t                                  plus_taken;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
+    assign updated[c] = apply ? filled[c] : bucket[c];
+  end
 
   always_comb begin
-    bucket_taken = '0;
-    amount_taken = '0;
-    bsd_taken = '0;
-    capped_taken = 1'b0;
+    updated_taken = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      bucket_taken = bucket_taken | bucket_t'({BUCKET_BITS{taken_pick[c]}} & bucket[c]);
-      amount_taken = amount_taken | ({17{taken_pick[c]}} & fill_amount[c]);
-      bsd_taken = bsd_taken | ({20{taken_pick[c]}} & bsd[c]);
-      capped_taken = capped_taken | (taken_pick[c] & capped[c]);
+      updated_taken = updated_taken | bucket_t'({BUCKET_BITS{taken_pick[c]}} & updated[c]);
     end
   end
 
-  assign fill_taken = bucket_taken + bucket_t'(amount_taken) - bucket_t'(taken_bytes);
-  assign cap_taken = bucket_t'(bsd_taken) - bucket_t'(taken_bytes);
-  assign keep_taken = bucket_taken - bucket_t'(taken_bytes);
-  assign plus_taken = !apply ? keep_taken : (capped_taken ? cap_taken : fill_taken);
-  assign positive_taken = above(bucket_taken, RawBits'(taken_bytes));
+  assign plus_taken = updated_taken - bucket_t'(taken_bytes);
 
   // Load a bucket through a clock gate only when it is filled or loses a take
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
@@ -920,18 +1004,6 @@ module ulmac_planner
     fourth = compress(second[1], cost[6], cost[7]);
     fifth = compress(third[0], third[1], fourth[0]);
     reduce = compress(fifth[0], fifth[1], fourth[1]);
-  endfunction
-
-  // length fits a room threshold
-  function automatic logic fits(input logic [CostBits-1:0] length, input room_t threshold);
-    fits = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:CostBits]) | (length <= threshold[CostBits-1:0]));
-  endfunction
-
-  // one length fits a room threshold, with one byte more when strict
-  function automatic logic fits_one(input logic [LEN_BITS-1:0] length, input room_t threshold, input logic strict);
-    logic below;
-    below = strict ? (length < threshold[LEN_BITS-1:0]) : (length <= threshold[LEN_BITS-1:0]);
-    fits_one = ~threshold[ROOM_BITS-1] & ((|threshold[ROOM_BITS-2:LEN_BITS]) | below);
   endfunction
 
   // bucket stays above zero after a length

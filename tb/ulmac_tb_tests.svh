@@ -1045,10 +1045,10 @@
   // same-bank starts
 
   // Put the next PDU of a channel at its ring base
-  task automatic restart_ring(int c, int ctrl, int base);
+  task automatic restart_ring(int c, int ctrl, int base, int size = 256);
     disable_channel(c);
     tick(10);
-    configure_channel(c, ctrl, base, 256);
+    configure_channel(c, ctrl, base, size);
   endtask
 
   task automatic test_collision();
@@ -1107,9 +1107,103 @@
     end
     $display("[%0d] collision: largest cost of a same-bank start is %0d cycles", now, worst);
     drain();
+    check_queued_grant();
+    drain();
     check_disjoint_banks();
     drain();
     quiet_check("after the collision runs");
+  endtask
+
+  // An NR grant queued behind a long block of its leg is accepted about 190 cycles before an LTE grant whose block
+  // starts beside it. That is more than half the range of the 8-bit order number, so numbers that advanced with the
+  // cycles instead of the accepted grants would make the LTE block the older one.
+  localparam int QUEUED_RING_WORDS = 320;
+  localparam int QUEUED_LONG_PDUS = 3;
+
+  // Store three long PDUs for the long NR block and one for the block behind it, and one for LTE, each ring in bank 0
+  task automatic fill_queued_rings(bit [1:0] legs);
+    if (legs[NR]) begin
+      restart_ring(0, NR_ONLY, 0, QUEUED_RING_WORDS);
+      repeat (QUEUED_LONG_PDUS + 1) send(0, MAX_PDU_BYTES);
+    end
+    if (legs[LTE]) begin
+      restart_ring(6, LTE_ONLY, 600);
+      send(6, MAX_PDU_BYTES);
+    end
+    tick(30);
+  endtask
+
+  // Grant NR the long block and the one queued behind it, and LTE one block the given cycles later, and return the
+  // cycles from each leg's first grant to each of its words
+  task automatic grant_queued(bit [1:0] legs, int delay, output longint cycles[2][]);
+    fork
+      if (legs[NR]) begin
+        grant(NR, QUEUED_LONG_PDUS * (MAX_PDU_BYTES + 3));
+        grant(NR, MAX_PDU_BYTES + 3);
+      end
+      if (legs[LTE]) begin
+        tick(delay);
+        grant(LTE, MAX_PDU_BYTES + 3);
+      end
+    join
+    wait_blocks();
+    if (legs[NR]) begin
+      ulmac_block long_block = finished[NR][finished[NR].size() - 2];
+      ulmac_block queued_block = last_block(NR);
+      cycles[NR] = new[long_block.expected_words + queued_block.expected_words];
+      foreach (long_block.word_cycle[k]) cycles[NR][k] = long_block.word_cycle[k] - long_block.grant_cycle;
+      foreach (queued_block.word_cycle[k])
+        cycles[NR][long_block.expected_words + k] = queued_block.word_cycle[k] - long_block.grant_cycle;
+    end
+    if (legs[LTE]) begin
+      ulmac_block block = last_block(LTE);
+      cycles[LTE] = new[block.expected_words];
+      foreach (cycles[LTE][k]) cycles[LTE][k] = block.word_cycle[k] - block.grant_cycle;
+    end
+  endtask
+
+  // The older block wins a bank that both legs read, however long ago its grant came. The queued NR block is the
+  // older, so NR loses no cycle against its time alone, while the LTE block starts in each bank beside it.
+  task automatic check_queued_grant();
+    longint solo[2][];
+    longint both[2][];
+    longint queued_first;
+    int start;
+    int lost[2] = '{0, 0};
+    $display("[%0d] collision: NR block queued behind %0d long PDUs, LTE granted as it starts", now, QUEUED_LONG_PDUS);
+
+    // time each leg alone
+    for (int leg = 0; leg < 2; leg++) begin
+      fill_queued_rings(2'b01 << leg);
+      grant_queued(2'b01 << leg, 0, both);
+      solo[leg] = both[leg];
+    end
+    queued_first = last_block(NR).first_cycle - finished[NR][finished[NR].size() - 2].grant_cycle;
+    start = int'(queued_first - solo[LTE][0]);
+    $display("[%0d] collision: queued NR block starts %0d cycles after the NR grant, LTE block %0d after its own", now,
+             queued_first, solo[LTE][0]);
+
+    // start the LTE block in each bank beside the queued NR block
+    for (int d = start - 6; d <= start + 5; d++) begin
+      longint gap;
+      longint cost[2];
+      fill_queued_rings(2'b11);
+      grant_queued(2'b11, d, both);
+      gap = last_block(LTE).grant_cycle - last_block(NR).grant_cycle;
+      for (int leg = 0; leg < 2; leg++) cost[leg] = both[leg][both[leg].size() - 1] - solo[leg][solo[leg].size() - 1];
+      $display("[%0d] collision: LTE granted %0d cycles after the queued NR grant costs NR %0d and LTE %0d cycles", now,
+               gap, cost[NR], cost[LTE]);
+      foreach (both[NR][k]) begin
+        if (both[NR][k] != solo[NR][k]) begin
+          fail($sformatf("NR word %0d came %0d cycles after the NR grant, %0d alone, with LTE granted %0d cycles after the older queued NR grant",
+                         k, both[NR][k], solo[NR][k], gap));
+          break;
+        end
+      end
+      for (int leg = 0; leg < 2; leg++) if (cost[leg] > 0) lost[leg]++;
+    end
+    $display("[%0d] collision: NR lost cycles in %0d and LTE in %0d of 12 grant pairs", now, lost[NR], lost[LTE]);
+    if (lost[NR] == 0 && lost[LTE] == 0) fail("no grant pair put both legs in one bank at once");
   endtask
 
   // Store word w lies in bank w mod 6, so a PDU of at most 96 bytes at the base of a ring based in bank 0 stays in

@@ -44,9 +44,7 @@ module ulmac_windows
   logic                        chosen_primary_lte;
   logic [NUM_PACKERS-1:0]      is_primary;
   logic [NUM_PACKERS-1:0]      took;
-  logic [NUM_PACKERS-1:0][4:0] leg_shift;
-  logic [4:0]                  both_shift;
-  logic                        own_from_nr;
+  (* keep *) logic             own_from_nr;
 
   assign shared = req[PACKER_NR] & req[PACKER_LTE] & (channel[PACKER_NR] == channel[PACKER_LTE]);
   assign chosen_primary_lte = |(select[PACKER_NR] & primary_lte);
@@ -72,41 +70,74 @@ module ulmac_windows
     assign taken_from[l] = select[l] & {NUM_CHANNELS{took[l]}};
   end
 
-  // Shift for each way the legs can share a channel
-  // Decode the shifts from want and offer_second alone and pick the case after them, because the requests arrive
-  // last in the cycle. The decode relies on want being a run from the head, as the planner builds it.
-  logic [4:0] nr_alone;
-  logic [4:0] nr_first;
-  logic [4:0] nr_yield;
-  logic [4:0] lte_alone;
-  logic [4:0] lte_first;
-  logic [4:0] lte_yield;
-  logic [4:0] both_alone;
-  logic [4:0] both_nr_first;
-  logic [4:0] both_lte_first;
+  // Shift of each leg, as sums of early weights times late terms of want
+  // A leg's weights hold its shift when it alone selects its channel. The NR leg's weights hold the shift of both
+  // legs when both select one channel, and the LTE leg's weights then go unused. The sums rely on want being a run
+  // from the head, as the planner builds it.
+  logic       both_select;
   logic [2:0] share_case;
-  logic [3:0] want_nr;
-  logic [3:0] want_lte;
+  logic [5:0] nr_case;
+  logic       lte_alone;
+  logic       lte_yield;
+  logic       lte_first;
 
-  assign want_nr = want[PACKER_NR];
-  assign want_lte = want[PACKER_LTE];
-  assign nr_alone = one_hot(want_nr);
-  assign nr_first = one_hot({3'b000, want_nr[0]});
-  assign nr_yield = want_lte[0] ? one_hot({3'b000, offer_second[PACKER_NR]}) : one_hot(want_nr);
-  assign lte_alone = one_hot(want_lte);
-  assign lte_first = one_hot({3'b000, want_lte[0]});
-  assign lte_yield = want_nr[0] ? one_hot({3'b000, offer_second[PACKER_LTE]}) : one_hot(want_lte);
-  assign both_alone = one_hot(({4{~want_lte[0]}} & want_nr) | ({4{~want_nr[0]}} & want_lte) | {2'b00, {2{want_nr[0] & want_lte[0]}}});
-  assign both_nr_first = want_nr[0] ? one_hot({2'b00, offer_second[PACKER_LTE], 1'b1}) : one_hot(want_lte);
-  assign both_lte_first = want_lte[0] ? one_hot({2'b00, offer_second[PACKER_NR], 1'b1}) : one_hot(want_nr);
+  assign both_select = |(select[PACKER_NR] & select[PACKER_LTE]);
   assign share_case = {is_primary[PACKER_LTE], is_primary[PACKER_NR], ~shared};
+  assign nr_case = {{3{both_select}} & share_case, {3{~both_select}} & share_case};
+  assign lte_alone = share_case[0];
+  assign lte_yield = share_case[1];
+  assign lte_first = share_case[2];
 
-  assign leg_shift[PACKER_NR] = ({5{share_case[0]}} & nr_alone) | ({5{share_case[1]}} & nr_first) | ({5{share_case[2]}} & nr_yield);
-  assign leg_shift[PACKER_LTE] = ({5{share_case[0]}} & lte_alone) | ({5{share_case[1]}} & lte_yield) | ({5{share_case[2]}} & lte_first);
-  assign both_shift = ({5{share_case[0]}} & both_alone) | ({5{share_case[1]}} & both_nr_first) | ({5{share_case[2]}} & both_lte_first);
+  // late terms
+  // Keep the terms, the weights and the partial sums below as nets of their own. Synthesis maps the module with
+  // every input at the start of the cycle, and without them it builds the sums with want further from the registers.
+  localparam int Terms = 7;
+  localparam int RunHot = 0;
+  localparam int RunFree = 2;
+  localparam int Head = 4;
+  localparam int HeadsBoth = 6;
+
+  (* keep *) logic [Terms-1:0][4:0]                    term;
+  (* keep *) logic [NUM_PACKERS-1:0][Terms-1:0][4:0]   leg_weight;
+
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_term
+    assign term[RunHot+l] = one_hot(want[l]);
+    assign term[RunFree+l] = one_hot(want[l]) & {5{~want[NUM_PACKERS-1-l][0]}};
+    assign term[Head+l] = {5{want[l][0]}};
+  end
+
+  assign term[HeadsBoth] = {5{want[PACKER_NR][0] & want[PACKER_LTE][0]}};
+
+  // NR weights: alone, first or yield on its own channel, or the free, NR first or LTE first share of both
+  assign leg_weight[PACKER_NR][RunHot+PACKER_NR] = {5{nr_case[0]}} | {4'b0000, nr_case[1]};
+  assign leg_weight[PACKER_NR][RunHot+PACKER_LTE] = '0;
+  assign leg_weight[PACKER_NR][RunFree+PACKER_NR] = {5{nr_case[2] | nr_case[3] | nr_case[5]}};
+  assign leg_weight[PACKER_NR][RunFree+PACKER_LTE] = {5{nr_case[3] | nr_case[4]}};
+  assign leg_weight[PACKER_NR][Head+PACKER_NR] = {2'b00, nr_case[4] & offer_second[PACKER_LTE],
+                                                  nr_case[1] | (nr_case[4] & ~offer_second[PACKER_LTE]), 1'b0};
+  assign leg_weight[PACKER_NR][Head+PACKER_LTE] = {2'b00, nr_case[5] & offer_second[PACKER_NR],
+                                                   (nr_case[2] & offer_second[PACKER_NR]) | (nr_case[5] & ~offer_second[PACKER_NR]),
+                                                   nr_case[2] & ~offer_second[PACKER_NR]};
+  assign leg_weight[PACKER_NR][HeadsBoth] = {2'b00, nr_case[3], 2'b00};
+
+  // LTE weights: alone, yield or first
+  assign leg_weight[PACKER_LTE][RunHot+PACKER_NR] = '0;
+  assign leg_weight[PACKER_LTE][RunHot+PACKER_LTE] = {5{lte_alone}} | {4'b0000, lte_first};
+  assign leg_weight[PACKER_LTE][RunFree+PACKER_NR] = '0;
+  assign leg_weight[PACKER_LTE][RunFree+PACKER_LTE] = {5{lte_yield}};
+  assign leg_weight[PACKER_LTE][Head+PACKER_NR] = {3'b000, lte_yield & offer_second[PACKER_LTE], lte_yield & ~offer_second[PACKER_LTE]};
+  assign leg_weight[PACKER_LTE][Head+PACKER_LTE] = {3'b000, lte_first, 1'b0};
+  assign leg_weight[PACKER_LTE][HeadsBoth] = '0;
 
   // Ring byte from the NR leg unless the LTE leg got the second PDU
-  assign own_from_nr = took[PACKER_NR] & ~got_second[PACKER_LTE];
+  // This is the NR leg's take without a second PDU for the LTE leg, written as a sum in the same way.
+  (* keep *) logic [2:0] own_weight;
+
+  assign own_weight[0] = share_case[0] | (share_case[1] & ~offer_second[PACKER_LTE]);
+  assign own_weight[1] = share_case[2];
+  assign own_weight[2] = share_case[2] & offer_second[PACKER_NR];
+  assign own_from_nr = (want[PACKER_NR][0] & own_weight[0]) | (want[PACKER_NR][0] & ~want[PACKER_LTE][0] & own_weight[1]) |
+                       (want[PACKER_LTE][0] & own_weight[2]);
 
   // per channel state
   logic [NUM_CHANNELS-1:0][HeadSlots-1:0][LEN_BITS-1:0] head;
@@ -146,21 +177,33 @@ module ulmac_windows
       end
     end
 
-    // Pick the shift by the legs that select the channel
-    logic       select_nr;
-    logic       select_lte;
-    logic       from_nr;
-    logic       from_lte;
-    logic [4:0] shift;
+    // Weigh the late terms by the legs that select the channel
+    // A channel that no leg selects keeps its window and adds the appends.
+    logic                            select_nr;
+    logic                            select_lte;
+    logic                            by_lte;
+    logic                            from_nr;
+    logic                            from_lte;
+    (* keep *) logic [Terms-1:0][4:0] weight;
+    logic [4:0]                      shift;
 
     assign select_nr = select[PACKER_NR][c];
     assign select_lte = select[PACKER_LTE][c];
+    assign by_lte = select_lte & ~select_nr;
     assign from_nr = taken_from[PACKER_NR][c];
     assign from_lte = taken_from[PACKER_LTE][c];
-    assign shift = ({5{select_nr & ~select_lte}} & leg_shift[PACKER_NR]) |
-                   ({5{select_lte & ~select_nr}} & leg_shift[PACKER_LTE]) |
-                   ({5{select_nr & select_lte}} & both_shift) |
-                   {4'b0000, ~select_nr & ~select_lte};
+
+    for (genvar t = 0; t < Terms; t++) begin : g_weight
+      assign weight[t] = ({5{select_nr}} & leg_weight[PACKER_NR][t]) | ({5{by_lte}} & leg_weight[PACKER_LTE][t]);
+    end
+
+    // Add the products in three groups and then the groups, which keeps the sum two gates deep
+    (* keep *) logic [2:0][4:0] shift_part;
+
+    assign shift_part[0] = (term[0] & weight[0]) | (term[1] & weight[1]) | (term[2] & weight[2]);
+    assign shift_part[1] = (term[3] & weight[3]) | (term[4] & weight[4]) | (term[5] & weight[5]);
+    assign shift_part[2] = (term[6] & weight[6]) | {4'b0000, ~select_nr & ~select_lte};
+    assign shift = shift_part[0] | shift_part[1] | shift_part[2];
 
     // Read window positions 8 to 11 from the ring, which refill the head when PDUs leave
     // The ring head and tail are one-hot slot pointers, so that every read and write select is a rotation.
@@ -210,14 +253,17 @@ module ulmac_windows
     end
 
     // Add the appends to the count ahead of the removals, which come late in the cycle
+    // Reset and discard clear the candidates rather than the registers, so that the shift stays the last select.
+    logic                              reset;
     logic [WINDOW_COUNT_BITS-1:0]      count_more;
     logic [4:0][WINDOW_COUNT_BITS-1:0] count_less;
     logic [WINDOW_COUNT_BITS-1:0]      count_next;
 
+    assign reset = ~rst_n | chan_discard[c];
     assign count_more = held_count + WINDOW_COUNT_BITS'(added);
 
     for (genvar m = 0; m < 5; m++) begin : g_less
-      assign count_less[m] = count_more - WINDOW_COUNT_BITS'(m);
+      assign count_less[m] = reset ? '0 : count_more - WINDOW_COUNT_BITS'(m);
     end
 
     assign count_next = ({WINDOW_COUNT_BITS{shift[0]}} & count_less[0]) | ({WINDOW_COUNT_BITS{shift[1]}} & count_less[1]) |
@@ -227,29 +273,30 @@ module ulmac_windows
     // Copy the count for the window's own view
     // Keep both registers, since synthesis merges equal registers back into one.
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || chan_discard[c]) begin
-        count[c] <= '0;
-      end else begin
-        count[c] <= count_next;
-      end
+      count[c] <= count_next;
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || chan_discard[c]) begin
-        held_count <= '0;
-      end else begin
-        held_count <= count_next;
-      end
+      held_count <= count_next;
+    end
+
+    // Move the ring head with the PDUs lost and the tail with the appends
+    slot_t [4:0] ring_after;
+
+    for (genvar m = 0; m < 5; m++) begin : g_ring_after
+      assign ring_after[m] = reset ? rotate(slot_t'(1), 0) : rotate(ring_head, m);
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || chan_discard[c]) begin
-        ring_head <= rotate(slot_t'(1), 0);
+      ring_head <= ({RingSlots{shift[0]}} & ring_after[0]) | ({RingSlots{shift[1]}} & ring_after[1]) |
+                   ({RingSlots{shift[2]}} & ring_after[2]) | ({RingSlots{shift[3]}} & ring_after[3]) |
+                   ({RingSlots{shift[4]}} & ring_after[4]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
         ring_tail <= rotate(slot_t'(1), RingSlots - HeadSlots);
       end else begin
-        ring_head <= ({RingSlots{shift[0]}} & ring_head) | ({RingSlots{shift[1]}} & rotate(ring_head, 1)) |
-                     ({RingSlots{shift[2]}} & rotate(ring_head, 2)) | ({RingSlots{shift[3]}} & rotate(ring_head, 3)) |
-                     ({RingSlots{shift[4]}} & rotate(ring_head, 4));
         ring_tail <= (added == 2'd2) ? rotate(ring_tail, 2) : ((added == 2'd1) ? rotate(ring_tail, 1) : ring_tail);
       end
     end
@@ -287,14 +334,20 @@ module ulmac_windows
     // Advance the ownership pointers past the lengths taken, cleared at reset and once a discarded ring is empty
     // When both legs take, the leg with the second PDU gives the ring byte, since only an allocation on the cursor
     // can get it.
+    // The clear zeroes the index candidates and the ring byte selects, so that the shift stays the last select.
     logic                             clear;
     logic                             own_clk;
     logic                             discarded;
+    logic                             ptr_nr;
+    logic                             ptr_lte;
     logic [4:0][DESC_INDEX_BITS-1:0]  index_after;
 
     for (genvar m = 0; m < 5; m++) begin : g_index
-      assign index_after[m] = own_index[c] + DESC_INDEX_BITS'(m);
+      assign index_after[m] = clear ? '0 : own_index[c] + DESC_INDEX_BITS'(m);
     end
+
+    assign ptr_nr = ~clear & select_nr & own_from_nr;
+    assign ptr_lte = ~clear & ~(select_nr & own_from_nr);
 
     // Clear also in the first cycle after a discard. A discard ends only where the ring state zeroes its pointers,
     // and for a channel enabled again that is the cycle in which a release empties the ring, before ring_empty shows it.
@@ -312,13 +365,8 @@ module ulmac_windows
     );
 
     always_ff @(posedge own_clk) begin
-      if (clear) begin
-        own_ptr[c] <= '0;
-        own_index[c] <= '0;
-      end else begin
-        own_ptr[c] <= (select_nr & own_from_nr) ? pick(shift, next_ptr[PACKER_NR]) : pick(shift, next_ptr[PACKER_LTE]);
-        own_index[c] <= pick_index(shift, index_after);
-      end
+      own_ptr[c] <= ({ADDR_BITS{ptr_nr}} & pick(shift, next_ptr[PACKER_NR])) | ({ADDR_BITS{ptr_lte}} & pick(shift, next_ptr[PACKER_LTE]));
+      own_index[c] <= pick_index(shift, index_after);
     end
   end
 

@@ -73,7 +73,7 @@ module ulmac_windows
   // Shift of each leg, as sums of early weights times late terms of want
   // A leg's weights hold its shift when it alone selects its channel. The NR leg's weights hold the shift of both
   // legs when both select one channel, and the LTE leg's weights then go unused. The sums rely on want being a run
-  // from the head, as the planner builds it.
+  // from the head and on each select being one-hot or zero, as the planner builds them.
   logic       both_select;
   logic [2:0] share_case;
   logic [5:0] nr_case;

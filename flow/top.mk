@@ -37,7 +37,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_order.txt)
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/pictures.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
-  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl cts_repair.tcl)
+  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
   $(addprefix $(TOP_FLOW)/,fastroute.tcl grt_repair.tcl)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG)

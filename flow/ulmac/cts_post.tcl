@@ -734,6 +734,9 @@ update_clock_arrivals
 report_tree final
 puts "Top clock tree: [llength [get_cells -quiet *_delay_*]] delay buffers in the tree"
 
+# Stitch the scan chains again by clock leaf
+source $::env(TOP_FLOW_DIR)/scan_reorder.tcl
+
 # Keep the tree before timing repair
 save_progress 4_1_tree
 

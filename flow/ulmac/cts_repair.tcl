@@ -20,7 +20,15 @@ report_tns -min -digits 1
 # Setup is repaired after global routing only. After the tree, each of
 # its iterations took about 30 s, and the bound, which holds for each
 # endpoint, let it run past 30 iterations with 117 endpoints to go.
-repair_timing_helper -hold
+# TOP_HOLD_REPAIR = 0 leaves hold unrepaired, for a run that is judged at
+# global route only. Hold repair on about 24,000 endpoints did not finish
+# within an hour.
+if {$::env(TOP_HOLD_REPAIR)} {
+  source $::env(TOP_FLOW_DIR)/hold_chains.tcl
+  repair_timing_helper -hold
+} else {
+  puts "Top repair: hold repair skipped (TOP_HOLD_REPAIR = 0)"
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

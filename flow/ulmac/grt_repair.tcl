@@ -13,7 +13,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Repair setup for a bounded number of iterations, then hold
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS)
-repair_timing_helper -hold
+if {$::env(TOP_HOLD_REPAIR)} {
+  repair_timing_helper -hold
+} else {
+  puts "Top repair: hold repair skipped (TOP_HOLD_REPAIR = 0)"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

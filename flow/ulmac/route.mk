@@ -33,6 +33,7 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 1
 export SKIP_LAST_GASP = 1
 export TOP_SETUP_REPAIR_ITERATIONS = 20
+export TOP_HOLD_REPAIR ?= 1
 
 
 # Global route

@@ -37,7 +37,8 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_order.txt)
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/pictures.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
-  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl)
+  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl) \
+  $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_leaf_order.txt)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
   $(addprefix $(TOP_FLOW)/,fastroute.tcl grt_repair.tcl)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG)
@@ -133,7 +134,13 @@ top-place-report: top-place
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_7_place_report)
 
 # Clock tree with its balance against the banks, and bounded repair
+# The narrow revision restitches its scan chains in the base revision's order
+ifeq ($(rev),base)
 top-cts: top-place
+else
+top-cts: top-place
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk top-cts rev=base
+endif
 	$(call top_stage,$(TOP_RESULTS)/4_cts.inputs,$(TOP_CTS_INPUTS),$(TOP_ORFS_ROUTE) do-cts)
 
 # Repeat the repair after the tree on the tree that top-cts kept

@@ -8,6 +8,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export TOP_SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
 
 # Clock tree
+# The base revision writes the chain order by clock leaf, and the narrow
+# revision stitches its chains in that order, so that both ship one netlist.
+export TOP_SCAN_LEAF_ORDER = $(TOP_REPO_DIR)/build/flow/ulmac_base/scan_leaf_order.txt
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

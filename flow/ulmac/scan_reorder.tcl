@@ -154,15 +154,40 @@ proc leaf_changes {flops} {
   return $changes
 }
 
+# Take the base revision's order in the narrow revision
+# Its leaves differ, but both revisions must ship one netlist.
+if {[info exists ::env(TOP_SCAN_ORDER_WRITE)] && $::env(TOP_SCAN_ORDER_WRITE)} {
+  set order_file [open $::env(TOP_SCAN_LEAF_ORDER) w]
+  dict for {k entry} $order {
+    foreach inst [leaf_order [lindex $entry 1]] {
+      puts $order_file "$k [$inst getName]"
+    }
+  }
+  close $order_file
+  puts "Scan reorder: wrote the order by leaf to $::env(TOP_SCAN_LEAF_ORDER)"
+}
+set given [dict create]
+set order_file [open $::env(TOP_SCAN_LEAF_ORDER) r]
+while {[gets $order_file line] >= 0} {
+  set k [lindex [split $line " "] 0]
+  set name [string range $line [expr {[string length $k] + 1}] end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 954 "Scan reorder: $name in the order file is no instance of this netlist"
+  }
+  dict lappend given $k $inst
+}
+close $order_file
+
 # Stitch each chain again in the new order
 # Repair buffers that fed only a scan input are left without loads and are
 # removed with their nets.
 set removed 0
 dict for {k entry} $order {
   lassign $entry source flops
-  set reordered [leaf_order $flops]
-  if {[llength $reordered] != [llength $flops]} {
-    utl::error FLW 952 "Scan reorder: chain $k has [llength $flops] flops, the new order [llength $reordered]"
+  set reordered [dict get $given $k]
+  if {[lsort [lmap inst $reordered {$inst getName}]] ne [lsort [lmap inst $flops {$inst getName}]]} {
+    utl::error FLW 952 "Scan reorder: chain $k holds other flops than its order in $::env(TOP_SCAN_LEAF_ORDER)"
   }
   set previous $source
   set bank_input [$first_bank findITerm "scan_in\[$k\]"]

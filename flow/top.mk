@@ -62,7 +62,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-bank-views top-floorplan top-place top-place-report \
-  top-cts top-cts-repair top-grt top-grt-picture top-route top-finish top-clean
+  top-cts top-cts-repair top-grt top-grt-diag top-grt-picture top-route top-finish top-clean
 
 # Synthesize once, in the base revision
 # yosys-slang passes the bank's genvars as parameters of its black box, which
@@ -151,6 +151,10 @@ top-cts-repair:
 # Global route with bounded repair, to be judged before detailed routing
 top-grt: top-cts
 	$(call top_stage,$(TOP_RESULTS)/5_1_grt.inputs,$(TOP_GRT_INPUTS),$(TOP_ORFS_ROUTE) do-5_1_grt)
+
+# Route the kept tree with few congestion iterations, for the map and report
+top-grt-diag:
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/grt_diag.tcl RUN_LOG_NAME_STEM=5_1_grt_diag
 
 # Save the congestion map of the global route, or of its failure
 top-grt-picture:

@@ -25,7 +25,7 @@ report_tns -min -digits 1
 # within an hour.
 if {$::env(TOP_HOLD_REPAIR)} {
   source $::env(TOP_FLOW_DIR)/hold_chains.tcl
-  repair_timing_helper -hold
+  repair_timing_helper -hold -max_iterations $::env(TOP_HOLD_REPAIR_ITERATIONS)
 } else {
   puts "Top repair: hold repair skipped (TOP_HOLD_REPAIR = 0)"
 }

@@ -1,0 +1,32 @@
+# Top level global route for diagnosis
+
+# Route the kept tree with few congestion iterations and keep the overflow
+# The stock stage ran its 30 extra iterations and then took the non-default
+# rules off one clock net of the LTE port region at a time, each with 30
+# more, and was stopped after two hours. This route stops after three and
+# keeps what it found, for the congestion map and the report.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(TOP_FLOW_DIR)/fastroute.tcl
+global_route -congestion_iterations 3 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_diag.rpt
+
+# Sum the overflow of the reported cells in strips of 25 um along the die
+set strips [dict create]
+set total 0
+set report [open $::env(REPORTS_DIR)/congestion_diag.rpt r]
+while {[gets $report line] >= 0} {
+  if {[regexp {overflow:(\d+)} $line -> overflow]} {
+    set pending $overflow
+  } elseif {[regexp {bbox = \(([0-9.]+),} $line -> x]} {
+    dict incr strips [expr {int($x / 25.0) * 25}] $pending
+    incr total $pending
+  }
+}
+close $report
+foreach strip [lsort -integer [dict keys $strips]] {
+  puts [format "Top global route: overflow %6d in x %4d to %4d um" [dict get $strips $strip] $strip [expr {$strip + 25}]]
+}
+puts "Top global route: overflow $total in the reported cells"
+
+gui::show "source $::env(TOP_FLOW_DIR)/grt_heatmap.tcl" false

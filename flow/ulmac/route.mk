@@ -8,6 +8,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export TOP_SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
 
 # Clock tree
+# The base revision writes the chain order by clock leaf, and the narrow
+# revision stitches its chains in that order, so that both ship one netlist.
+export TOP_SCAN_LEAF_ORDER = $(TOP_REPO_DIR)/build/flow/ulmac_base/scan_leaf_order.txt
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -33,6 +36,13 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 1
 export SKIP_LAST_GASP = 1
 export TOP_SETUP_REPAIR_ITERATIONS = 20
+export TOP_HOLD_REPAIR ?= 1
+
+# Hold repair after the bulk chains stops after this many iterations. On the
+# tree of 052d09b it took the chains' -64.1 ns to -36.6 ns in its first 640
+# iterations and to -34.4 ns in the next 170, on endpoints whose setup slack
+# leaves no room.
+export TOP_HOLD_REPAIR_ITERATIONS = 700
 
 
 # Global route

@@ -76,4 +76,4 @@ The partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins
 Test
 ----
 
-Full scan uses SDFH flip-flops, swapped in and stitched by location with the project's own script. Each bank has eight chain segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` on its north edge, and the top links them through the north strip into eight chains between its own ``scan_in[7:0]`` and ``scan_out[7:0]``. The chain order of each level is computed once, from the base revision's placement, and reused for the narrow revision, so that both revisions ship the same netlist. Clock gates are ICG cells whose test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizers and, with ``scan_en``, holds the SRAMs disabled during shift.
+Full scan uses SDFH flip-flops, swapped in and stitched by location with the project's own script. Each bank has eight chain segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` on its north edge, and the top links them through the north strip into eight chains between its own ``scan_in[7:0]`` and ``scan_out[7:0]``. The chain order of each level is computed once, from the base revision's placement, and reused for the narrow revision, so that both revisions ship the same netlist. At the top, the clock tree stage of the base revision then restitches each chain leaf by leaf of the built tree, with the ``clk_reg`` leaves together, so that most links join registers of one leaf net and share their clock path down to it. The narrow revision stitches its chains in that order too. Clock gates are ICG cells whose test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizers and, with ``scan_en``, holds the SRAMs disabled during shift.

@@ -95,8 +95,8 @@ The numbers in the last column are the findings of the design review.
      - Each SDU carries its own PDU's bytes. A block granted 14 cycles or more after a PDU's last beat takes it, or a block planned earlier has.
      - S1
    * - ``lte_many``
-     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles.
-     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks.
+     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles. Three pairs of LTE blocks granted together, of 28 to 32 SDUs of 129 to 200 bytes behind up to two shorter ones, whose headers of 84 to 97 bytes put a low or high length byte, an LCID byte, the compact subheader or the padding subheader at byte 83 of the subheaders, with R of 0, 1, 2, 3, 4 and 6.
+     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.
      - S2
    * - ``room``
      - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move. The source offers only channels with room.

@@ -41,6 +41,7 @@ package ulmac_scoreboard_pkg;
     int expected_words;
     int bubbles;
     byte unsigned image[];
+    byte unsigned head[];
     longint word_cycle[];
     int meaningful_words;
     claim_t claims[$];

@@ -12,6 +12,7 @@ module ulmac_tb;
   localparam int LATENCY_LIMIT = 14;
   localparam int GRANTS_HELD = 4;
   localparam int STALL_CYCLES = 4000;
+  localparam int HEAD_BYTES = 128;
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
   localparam int STOPPED = 2;
@@ -399,6 +400,7 @@ module ulmac_tb;
   function automatic void finish_block(int leg, ulmac_block block);
     sb.check_block(leg, block.grant_cycle, block.size, block.image, block.meaningful_words, block.claims);
     check_split(block);
+    block.head = new[block.size < HEAD_BYTES ? block.size : HEAD_BYTES](block.image);
     block.image.delete();
     finished[leg].push_back(block);
   endfunction

@@ -639,6 +639,7 @@
     wait_blocks();
     check_full_lte_blocks(3, 2047);
     lte_sink.mode = ALWAYS;
+    check_long_lte_headers();
     sb.predict[NR] = 0;
     sb.predict[LTE] = 0;
 
@@ -651,6 +652,80 @@
     tick(6000);
     drain();
     quiet_check("after the many-SDU runs");
+  endtask
+
+  // Headers of 84 bytes and more, in pairs of LTE blocks granted together, so that the second header is
+  // written while the first block goes out. Counted from the first subheader, byte 83 holds in turn a low
+  // length byte, an LCID byte with E set, a high length byte, the compact subheader, the padding
+  // subheader and a low length byte again, with R of 6, 1, 2, 0, 4 and 3.
+  task automatic check_long_lte_headers();
+    int shorts[6] = '{0, 1, 2, 1, 1, 0};
+    int counts[6] = '{32, 30, 31, 29, 28, 32};
+    int remainders[6] = '{6, 1, 2, 0, 4, 3};
+    for (int pair = 0; pair < 3; pair++) begin
+      int first = sb.pdus[6].items.size();
+      int sizes[2];
+      int header_bytes[2];
+
+      // Send the SDUs of both blocks, short subheaders first
+      for (int k = 0; k < 2; k++) begin
+        int b = 2 * pair + k;
+        int payload = 0;
+        header_bytes[k] = 1;
+        for (int i = 0; i < counts[b]; i++) begin
+          int length = i < shorts[b] ? $urandom_range(127, 20) : $urandom_range(200, 129);
+          send(6, length);
+          payload += length;
+          if (i < counts[b] - 1) header_bytes[k] += lte_subheader_bytes(length);
+        end
+        sizes[k] = header_bytes[k] + payload + remainders[b];
+        if (remainders[b] >= 3) header_bytes[k] += 3;
+        else header_bytes[k] += remainders[b];
+      end
+      $display("[%0d] lte_many: LTE headers of %0d and %0d bytes back to back", now, header_bytes[0], header_bytes[1]);
+      tick(30);
+      if (pair == 2) begin
+        lte_sink.mode = RANDOM;
+        lte_sink.ready_percent = 50;
+      end
+      grant(LTE, sizes[0]);
+      grant(LTE, sizes[1]);
+      wait_blocks();
+      lte_sink.mode = ALWAYS;
+
+      // Compare every header byte with the layout of the SDUs sent
+      for (int k = 0; k < 2; k++) begin
+        int b = 2 * pair + k;
+        ulmac_block block = finished[LTE][finished[LTE].size() - 2 + k];
+        int lcids[$];
+        int lengths[$];
+        int offsets[$];
+        byte unsigned image[];
+        string problem;
+        for (int i = 0; i < counts[b]; i++) begin
+          lcids.push_back(default_lcid(LTE, 6));
+          lengths.push_back(sb.pdus[6].items[first + i].length);
+        end
+        first += counts[b];
+        problem = layout_block(LTE, sizes[k], lcids, lengths, image, offsets);
+        if (problem != "") begin
+          fail($sformatf("long LTE header %0d does not fit its block: %s", b, problem));
+          continue;
+        end
+        if (block.size != sizes[k] || block.claims.size() != counts[b]) begin
+          fail($sformatf("LTE block of %0d bytes holds %0d SDUs, expected %0d in %0d bytes", block.size,
+                         block.claims.size(), counts[b], sizes[k]));
+          continue;
+        end
+        for (int j = 0; j < offsets[0]; j++) begin
+          if (block.head[j] != image[j]) begin
+            fail($sformatf("LTE block of %0d SDUs with R of %0d: header byte %0d is %02x, the layout gives %02x",
+                           counts[b], remainders[b], j, block.head[j], image[j]));
+            break;
+          end
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------

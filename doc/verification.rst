@@ -79,8 +79,8 @@ The numbers in the last column are the findings of the design review.
      - Every window full and refilled by both prefetch engines with ``DESC_ERRORS`` at zero. Free words, PDU count, room and backlog of each ring when full. Byte-for-byte data after every wrap.
      - 5, P2
    * - ``split``
-     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel.
-     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block.
+     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel. A bearer's 29th PDU since its ring was set, and then its 53rd after an NR-only channel has sent 53 PDUs, held by the stopped LTE output while NR sends the three PDUs after it.
+     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block. ``CH_STATUS`` counts all four held PDUs until LTE sends the first.
      - 6, 7, P2
    * - ``collision``
      - Two rings whose first word is in bank 0, one 2047-byte PDU on each, grants from 6 cycles apart to 6 cycles apart the other way. Then twelve rings of 66 words, six for NR based in bank 0 and six for LTE based in bank 3, each put back at its base by a core reset and given one PDU, of 20 to 96 bytes for NR and 65 to 69 bytes for LTE. The LTE grant comes from 20 cycles before to 8 cycles after the NR grant.

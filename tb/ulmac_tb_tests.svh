@@ -978,7 +978,17 @@
     nr_grants.gap_percent = 0;
     drain();
     check_split_passed();
-    check_release_order();
+    check_release_order(28);
+
+    // Send 53 PDUs through an NR-only channel first, so that another channel has sent its PDU of index 52
+    // while the bearer's PDU of that index waits
+    $display("[%0d] split: channel 6 sends 53 PDUs on NR", now);
+    configure_channel(6, NR_ONLY, 1184, 96);
+    for (int i = 0; i < 53; i++) send(6, 1);
+    tick(30);
+    grant(NR, 53 * 3);
+    wait_blocks();
+    check_release_order(52);
     quiet_check("after the split runs");
   endtask
 
@@ -1017,24 +1027,24 @@
     drain();
   endtask
 
-  // LTE takes the bearer's PDU at descriptor index 28 and holds it behind its stopped output while NR sends
+  // LTE takes the bearer's PDU at a descriptor index and holds it behind its stopped output while NR sends
   // the three PDUs after it. The ring releases PDUs in index order, so all four stay stored until LTE sends.
-  task automatic check_release_order();
+  task automatic check_release_order(int index);
     int status;
     longint start;
-    $display("[%0d] split: NR sends three PDUs behind the one that the stopped LTE output holds", now);
+    $display("[%0d] split: NR sends three PDUs behind the one at index %0d that the stopped LTE output holds", now, index);
     configure_channel(7, SPLIT_NR, 1024, 160, 0, 0);
 
-    // move the ring's indices to 28
-    for (int i = 0; i < 28; i++) send(7, 1);
+    // move the ring's indices
+    for (int i = 0; i < index; i++) send(7, 1);
     tick(30);
-    grant(NR, 28 * 3);
+    grant(NR, index * 3);
     wait_blocks();
     tick(30);
     reg_read(channel_reg(7, CH_STATUS), status);
-    if (status[7:0] != 0) fail($sformatf("channel 7 holds %0d PDUs after NR sent all 28", status[7:0]));
+    if (status[7:0] != 0) fail($sformatf("channel 7 holds %0d PDUs after NR sent all %0d", status[7:0], index));
 
-    // LTE takes index 28 alone and stops, NR takes 29 to 31
+    // LTE takes the index alone and stops, NR takes the three after it
     send(7, 2000);
     send(7, 8);
     send(7, 8);
@@ -1050,8 +1060,8 @@
     tick(60);
     reg_read(channel_reg(7, CH_STATUS), status);
     if (status[7:0] != 4)
-      fail($sformatf("channel 7 holds %0d PDUs while LTE has sent none of the one at index 28, expected 4 with the three after it",
-                     status[7:0]));
+      fail($sformatf("channel 7 holds %0d PDUs while LTE has sent none of the one at index %0d, expected 4 with the three after it",
+                     status[7:0], index));
     lte_sink.mode = ALWAYS;
     wait_blocks();
     drain();

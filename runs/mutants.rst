@@ -232,6 +232,13 @@ Mutant 99 is the ring-empty term of the windows' pointer clear again. The window
 
 CI's draw at 3fc1dbe, with the new step, left survivors 24 and 99 only: 29 of 30 over all modules (96.7%) and 19 of 20 in control logic (95%).
 
+Survivor 7 of the draw at 1953e9d
+---------------------------------
+
+Mutant 7 holds ``store_write`` at 1 in the write enable of LTE header store byte 64 (``ulmac_lte_header.sv:210``). It stays a survivor with the bench of c9f463e, in which all twelve runs pass with it on.
+
+The mutant loads byte 64 with lane 0 of the cycle's bytes in every cycle in which the write offset lies from 49 to 64, also when no entry is written, and so with zero. The offset leaves zero only with a block's SDU entries, returns to zero with its end entry, and moves only in a cycle that writes. Each write covers the sixteen bytes from the offset, so the next write after such a cycle, an SDU entry or at the latest the end entry, starts at the same offset and writes byte 64 with the value that the RTL gives it. Until then the byte lies at or beyond the write offset of an unfinished header. The aligner reads a header only after ``header_ready`` rises with the end entry, and it lets the previous block's header go once its last whole word is out, which comes before the next block's first entry, so no header word is read while the byte differs. A read of the previous header at that time would also meet the new block's first 49 subheader bytes, which the RTL writes there with or without the mutant, and the back-to-back steps of ``lte_many`` would fail on the unmutated RTL. Bytes past a header's end never reach the port, since the aligner fills those lanes of the tail word with SDU data. The mutant therefore changes no port. It is not proved equivalent.
+
 Run time
 --------
 

@@ -79,8 +79,8 @@ The numbers in the last column are the findings of the design review.
      - Every window full and refilled by both prefetch engines with ``DESC_ERRORS`` at zero. Free words, PDU count, room and backlog of each ring when full. Byte-for-byte data after every wrap.
      - 5, P2
    * - ``split``
-     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel.
-     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block.
+     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel. A bearer's 29th PDU since its ring was set, and then its 53rd after an NR-only channel has sent 53 PDUs, held by the stopped LTE output while NR sends the three PDUs after it.
+     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block. ``CH_STATUS`` counts all four held PDUs until LTE sends the first.
      - 6, 7, P2
    * - ``collision``
      - Two rings whose first word is in bank 0, one 2047-byte PDU on each, grants from 6 cycles apart to 6 cycles apart the other way. Then, from the same bases, an NR block that waits behind a block of three 2047-byte PDUs, with LTE granted 186 to 197 cycles after it, so that the LTE block starts in each bank beside the waiting one. Then twelve rings of 66 words, six for NR based in bank 0 and six for LTE based in bank 3, each put back at its base by a core reset and given one PDU, of 20 to 96 bytes for NR and 65 to 69 bytes for LTE. The LTE grant comes from 20 cycles before to 8 cycles after the NR grant.
@@ -95,8 +95,8 @@ The numbers in the last column are the findings of the design review.
      - Each SDU carries its own PDU's bytes. A block granted 14 cycles or more after a PDU's last beat takes it, or a block planned earlier has.
      - S1
    * - ``lte_many``
-     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles.
-     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks.
+     - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles. Three pairs of LTE blocks granted together, of 28 to 32 SDUs of 129 to 200 bytes behind up to two shorter ones, whose headers of 84 to 97 bytes put a low or high length byte, an LCID byte, the compact subheader or the padding subheader at byte 83 of the subheaders, with R of 0, 1, 2, 3, 4 and 6.
+     - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.
      - S2
    * - ``room``
      - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move. The source offers only channels with room.

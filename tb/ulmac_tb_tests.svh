@@ -639,6 +639,7 @@
     wait_blocks();
     check_full_lte_blocks(3, 2047);
     lte_sink.mode = ALWAYS;
+    check_long_lte_headers();
     sb.predict[NR] = 0;
     sb.predict[LTE] = 0;
 
@@ -651,6 +652,80 @@
     tick(6000);
     drain();
     quiet_check("after the many-SDU runs");
+  endtask
+
+  // Headers of 84 bytes and more, in pairs of LTE blocks granted together, so that the second header is
+  // written while the first block goes out. Counted from the first subheader, byte 83 holds in turn a low
+  // length byte, an LCID byte with E set, a high length byte, the compact subheader, the padding
+  // subheader and a low length byte again, with R of 6, 1, 2, 0, 4 and 3.
+  task automatic check_long_lte_headers();
+    int shorts[6] = '{0, 1, 2, 1, 1, 0};
+    int counts[6] = '{32, 30, 31, 29, 28, 32};
+    int remainders[6] = '{6, 1, 2, 0, 4, 3};
+    for (int pair = 0; pair < 3; pair++) begin
+      int first = sb.pdus[6].items.size();
+      int sizes[2];
+      int header_bytes[2];
+
+      // Send the SDUs of both blocks, short subheaders first
+      for (int k = 0; k < 2; k++) begin
+        int b = 2 * pair + k;
+        int payload = 0;
+        header_bytes[k] = 1;
+        for (int i = 0; i < counts[b]; i++) begin
+          int length = i < shorts[b] ? $urandom_range(127, 20) : $urandom_range(200, 129);
+          send(6, length);
+          payload += length;
+          if (i < counts[b] - 1) header_bytes[k] += lte_subheader_bytes(length);
+        end
+        sizes[k] = header_bytes[k] + payload + remainders[b];
+        if (remainders[b] >= 3) header_bytes[k] += 3;
+        else header_bytes[k] += remainders[b];
+      end
+      $display("[%0d] lte_many: LTE headers of %0d and %0d bytes back to back", now, header_bytes[0], header_bytes[1]);
+      tick(30);
+      if (pair == 2) begin
+        lte_sink.mode = RANDOM;
+        lte_sink.ready_percent = 50;
+      end
+      grant(LTE, sizes[0]);
+      grant(LTE, sizes[1]);
+      wait_blocks();
+      lte_sink.mode = ALWAYS;
+
+      // Compare every header byte with the layout of the SDUs sent
+      for (int k = 0; k < 2; k++) begin
+        int b = 2 * pair + k;
+        ulmac_block block = finished[LTE][finished[LTE].size() - 2 + k];
+        int lcids[$];
+        int lengths[$];
+        int offsets[$];
+        byte unsigned image[];
+        string problem;
+        for (int i = 0; i < counts[b]; i++) begin
+          lcids.push_back(default_lcid(LTE, 6));
+          lengths.push_back(sb.pdus[6].items[first + i].length);
+        end
+        first += counts[b];
+        problem = layout_block(LTE, sizes[k], lcids, lengths, image, offsets);
+        if (problem != "") begin
+          fail($sformatf("long LTE header %0d does not fit its block: %s", b, problem));
+          continue;
+        end
+        if (block.size != sizes[k] || block.claims.size() != counts[b]) begin
+          fail($sformatf("LTE block of %0d bytes holds %0d SDUs, expected %0d in %0d bytes", block.size,
+                         block.claims.size(), counts[b], sizes[k]));
+          continue;
+        end
+        for (int j = 0; j < offsets[0]; j++) begin
+          if (block.head[j] != image[j]) begin
+            fail($sformatf("LTE block of %0d SDUs with R of %0d: header byte %0d is %02x, the layout gives %02x",
+                           counts[b], remainders[b], j, block.head[j], image[j]));
+            break;
+          end
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -903,7 +978,17 @@
     nr_grants.gap_percent = 0;
     drain();
     check_split_passed();
-    check_release_order();
+    check_release_order(28);
+
+    // Send 53 PDUs through an NR-only channel first, so that another channel has sent its PDU of index 52
+    // while the bearer's PDU of that index waits
+    $display("[%0d] split: channel 6 sends 53 PDUs on NR", now);
+    configure_channel(6, NR_ONLY, 1184, 96);
+    for (int i = 0; i < 53; i++) send(6, 1);
+    tick(30);
+    grant(NR, 53 * 3);
+    wait_blocks();
+    check_release_order(52);
     quiet_check("after the split runs");
   endtask
 
@@ -942,24 +1027,24 @@
     drain();
   endtask
 
-  // LTE takes the bearer's PDU at descriptor index 28 and holds it behind its stopped output while NR sends
+  // LTE takes the bearer's PDU at a descriptor index and holds it behind its stopped output while NR sends
   // the three PDUs after it. The ring releases PDUs in index order, so all four stay stored until LTE sends.
-  task automatic check_release_order();
+  task automatic check_release_order(int index);
     int status;
     longint start;
-    $display("[%0d] split: NR sends three PDUs behind the one that the stopped LTE output holds", now);
+    $display("[%0d] split: NR sends three PDUs behind the one at index %0d that the stopped LTE output holds", now, index);
     configure_channel(7, SPLIT_NR, 1024, 160, 0, 0);
 
-    // move the ring's indices to 28
-    for (int i = 0; i < 28; i++) send(7, 1);
+    // move the ring's indices
+    for (int i = 0; i < index; i++) send(7, 1);
     tick(30);
-    grant(NR, 28 * 3);
+    grant(NR, index * 3);
     wait_blocks();
     tick(30);
     reg_read(channel_reg(7, CH_STATUS), status);
-    if (status[7:0] != 0) fail($sformatf("channel 7 holds %0d PDUs after NR sent all 28", status[7:0]));
+    if (status[7:0] != 0) fail($sformatf("channel 7 holds %0d PDUs after NR sent all %0d", status[7:0], index));
 
-    // LTE takes index 28 alone and stops, NR takes 29 to 31
+    // LTE takes the index alone and stops, NR takes the three after it
     send(7, 2000);
     send(7, 8);
     send(7, 8);
@@ -975,8 +1060,8 @@
     tick(60);
     reg_read(channel_reg(7, CH_STATUS), status);
     if (status[7:0] != 4)
-      fail($sformatf("channel 7 holds %0d PDUs while LTE has sent none of the one at index 28, expected 4 with the three after it",
-                     status[7:0]));
+      fail($sformatf("channel 7 holds %0d PDUs while LTE has sent none of the one at index %0d, expected 4 with the three after it",
+                     status[7:0], index));
     lte_sink.mode = ALWAYS;
     wait_blocks();
     drain();

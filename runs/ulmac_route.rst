@@ -423,3 +423,104 @@ The tree stage of this flow (the scripts of the merge 70e66e5) ran once more on 
          1020 |       0 |    1643 |            0 |    +0.1% | -208.228 | -295698.562 | u_packers/lte_packer/aligner/block_tb_slot[10]$_DFFE_PP_/SI
 
 Against the placed views on the placement of 71d529e, setup after the tree improved from -651.6 to -430.7 ps and hold from -320.2 ps and -730 ns to -223.7 ps and -334 ns, but 23,757 endpoints still missed hold at a margin of 10 ps. Hold repair mended 38 ns in 1,020 iterations with 1,643 buffers and was stopped. The repair's worst endpoint was a scan input of the LTE aligner. How the rest of the misses split between scan links, the clk_core to clk_reg paths and the banks was not read on this run.
+
+Clock tree and global route at 052d09b
+--------------------------------------
+
+The tree stage ran on the top placed at 052d09b (``ulmac_place.rst``, section "Placement at 052d09b") with the signed-off base bank's views, on 4 threads, with hold repair off (``TOP_HOLD_REPAIR=0``). It took 28.5 minutes and 12.9 GB and wrote ``4_cts.odb``:
+
+.. code-block:: text
+
+   Top clock tree: pass 1, clk_core registers at 1706.3 to 2159.1 ps (p1 1713.4, p99 2115.5), 2589 delay buffers up to 1955.3 ps
+   Top clock tree: pass 2, clk_core registers at 1898.9 to 2155.8 ps (p1 1909.9, p99 2112.1), 689 delay buffers up to 1955.3 ps
+   Top clock tree: final, slow, clk_core registers p1 1107.2 ps, p99 1280.3 ps, 173.1 ps apart
+   Top clock tree: final, fast, clk_core registers p1 718.5 ps, p99 895.7 ps, 177.2 ps apart
+   Top clock tree: 3428 delay buffers in the tree
+   worst slack max -464.6
+   tns max -1287549.5
+   worst slack min -239.4
+   tns min -473089.8
+
+On the placement of ac7496b the same scripts balanced the registers to 28.2 ps. On this one about 4% of the registers arrive above the balance target, the arrival of the latest 5%, and a delay buffer can only delay the others. Most of them sit behind the clock gates of wide registers, each with a small tree of its own: the LTE aligner's ``previous`` register (16 leaves), the LTE port's word entries and the PDU input's broadcast register. A trial that moved such gates up their clock path by their lateness (34 gates, 147.6 ps each by the estimate) left the registers as far apart (p99 2132.4 against 2115.5 ps before the first pass), and it was taken out again.
+
+Hold by kind
+~~~~~~~~~~~~
+
+On the kept tree of ac7496b, of the section before, the hold misses at the fast corner split as follows (a path search of every endpoint below 0 ps):
+
+=================================  =========  ==========  ===========
+From, to                           Endpoints  Total (ns)  Worst (ps)
+=================================  =========  ==========  ===========
+Register to register, SI           8,643      -107.5      -223.7
+Register file to register, D       1,147      -83.2       -107.7
+Register to register, D            2,408      -33.0       -171.4
+Register file to register, SI      390        -39.5       -115.7
+Input to register                  327        -24.7       -176.3
+Input to LTE port register         278        -23.9       -98.9
+Register to register file, SI      389        -19.3       -70.4
+Other                              735        -3.3        -110.3
+=================================  =========  ==========  ===========
+
+A scan flop's clock-to-output at the fast corner is 29 ps, its hold time 7.5 ps and the hold uncertainty 8 ps, so a link between two flops keeps about 13 ps only where their clocks share the path down to one leaf. Placement stitched the chains by location before the tree existed, and 20,293 of the links joined registers of different leaves, where the derate on the unshared part of a tree of this depth takes more than that.
+
+Scan order by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_reorder.tcl`` now restitches each chain after the balance: the top's flops of a chain follow each other leaf by leaf, in the order of each leaf's first flop in the placed chain, and the ``clk_reg`` leaves of a chain stand together, so that a chain crosses between the two clocks twice. A reset synchronizer's second stage stays right behind its first. The base revision writes the order to ``scan_leaf_order.txt`` and the narrow revision stitches in it, so both keep one netlist. Read back, the order gave the same leaf changes, and an order file naming no flop of the netlist stopped the stage (``FLW-0954``).
+
+====================================  ==============  ==================
+On the kept tree of ac7496b           Placed order    Order by leaf
+====================================  ==============  ==================
+Links between leaves                  20,293          3,287
+Scan inputs below 0 ps of hold        10,243          959
+Scan inputs below 10 ps               17,435          2,087
+Their need to 10 ps (ns)              351.4           28.9
+Hold, worst and total                 -223.7, -334.4  -215.7, -171.3
+====================================  ==============  ==================
+
+Hold chains
+~~~~~~~~~~~
+
+``hold_chains.tcl`` then sizes, from one timing update, a chain of BUFx2 (12 ps at the fast corner, 26 ps at the slow one) for every register input under the 10 ps margin, as far as its setup slack allows with 40 ps left, and inserts all of them before the flow's hold repair. Sizing every chain before the first insertion matters: with the queries between the insertions, each query timed the design again. On the tree of 052d09b with the order by leaf:
+
+.. code-block:: text
+
+   worst slack min -236.4
+   tns min -269362.6
+   Hold chains: 6201 endpoints under 10 ps
+   Hold chains: 25058 buffers on 5546 endpoints, 1344 endpoints with too little setup for a full chain
+   worst slack min -170.5
+   tns min -64097.4
+   worst slack max -473.6
+   tns max -1439535.6
+   [INFO RSZ-0046] Found 3599 endpoints with hold violations.
+
+The chains, their legalization and the timing after them took about a quarter of an hour. The flow's hold repair then mended 29.4 ns in 770 iterations, to -34.7 ns, on endpoints whose setup leaves no room, such as ``u_packers/lte_packer/header/header_words[1]`` at -137.1 ps all along. Its iteration bound holds for each endpoint and did not stop it, so the run was stopped and wrote no database. The repair is now bounded by the share of buffers it may add (``TOP_HOLD_REPAIR_BUFFERS``, 0.5% of the instances). The 25,058 chain buffers add 15% to the top's cells. The register file to register paths, whose two clocks share no path, missed by 72 ps on average on the tree of ac7496b, which takes five or six buffers each. Setup lost 84 ns of total slack to the chains and none at its worst path.
+
+Global route
+~~~~~~~~~~~~
+
+The stock global route stage ran on the tree without hold repair, on 4 threads. Its pin access took 1,369 s. Global routing then ran its 30 extra iterations, took the non-default rule off one clock net of the LTE port region, ran 30 more, and so on, and it was stopped after two hours without a database. ``top-grt-diag`` (``grt_diag.tcl``) routes the same database with three congestion iterations and keeps the overflow:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1708279        872795           51.09%            14 /  1 / 31769
+   M3             2501185        904996           36.18%             1 / 37 / 30127
+   M4             1993064        962220           48.28%            13 /  1 / 12541
+   M5             1884483        275242           14.61%             1 / 29 / 13205
+   M6             1265418        588437           46.50%            17 /  0 / 13562
+   M7             1242677         25679            2.07%             0 / 11 / 3402
+   Total         10595106       3629369           34.26%            46 / 79 / 104606
+   [INFO GRT-0018] Total wirelength: 2496738 um
+   Top global route: overflow  32050 in x 1125 to 1150 um
+   Top global route: overflow   7681 in x    0 to   25 um
+   Top global route: overflow      1 in x  575 to  600 um
+
+The report lists 20,000 congested cells, 56,754 of their 59,860 units of overflow in cells with no capacity, and all of them within 150 um of the die's ends. The shared region is busy (60 to 90% in the map) but routes. Two causes show in the nets of the worst cells:
+
+- The chain ends. The outer banks' gather and descriptor return inputs (``gat_nr_i``, ``gat_lte_i``, ``dret_nr_i``, ``dret_lte_i``, 644 pins a bank) are tied low at the top. u_bank5's face the east edge, where the margin of 2.2 um beside the core edge holds no tie cell, so the placer put their TIELO cells into the north strip's east end, at x 1161 to 1165 um, and each net runs down the margin and across cells that the bank fills. u_bank0's face the LTE port region.
+- The LTE port region. Its word entries (three of 256 bits) are fed from repeaters in the north strip over u_bank0, such as ``wire5752`` at (116.2, 123.7) um driving four loads at x 1.4 to 5.8 um, and the region's 10 um column has too few vertical tracks for them, so routes spill over u_bank0, where the top has no horizontal layer.
+
+The map is ``ulmac_grt_congestion.png``. A chain-end input on the bank, which its own logic would use to ignore the outer chain pins, would leave one tie a bank end in place of 644. Rows for the ties beside the outer pins, and a wider LTE port region or its word entries moved east under the strip, are the floorplan's alternatives. None of them was run.

@@ -311,21 +311,21 @@ Fits follow the interface rules. For NR, one PDU of length *L* fits when *L* (or
 
 Every outcome of the allocation, the new ``room``, ``sdu_count`` and take bytes for each possible run, is worked out beside the allocation from registers, and the PDUs that the windows give pick one of them. At the end of the cycle:
 
-=============  ================================================================================================
-Register       New value
-=============  ================================================================================================
-``active``     set at a start, cleared at a close
-``unstarted``  set at a start, otherwise cleared when ``block_start`` is high
-``passed``     cleared at a close, otherwise gains the allocated channel when it is passed over
-``choice``     the best eligible channel, valid if the leg starts or has a block open without closing, a channel is eligible, and no cancel applies
-``cursor``     as in step 4, valid if ``choice`` was valid and the leg has a block open without closing and no cancel applies
-``room``       as above for the PDUs the leg got. ``sdu_count`` and ``last`` follow them
-``bucket``     the applied fill, and for the channel in ``taken`` also the loss of its recorded bytes
-``taken``      the allocated channel and the length sum of the PDUs the leg got, when *B* was above zero
-``list_entry`` the block or end entry on port 0, or one entry for each PDU the leg got, the oldest on port 0
-``take``       the channel, the number of PDUs and their length sum, valid when the leg got a PDU
-``drain``      the best eligible channel, if there is one
-=============  ================================================================================================
+==============  ================================================================================================
+Register        New value
+==============  ================================================================================================
+``active``      set at a start, cleared at a close
+``unstarted``   set at a start, otherwise cleared when ``block_start`` is high
+``passed``      cleared at a close, otherwise gains the allocated channel when it is passed over
+``choice``      the best eligible channel, valid if the leg starts or has a block open without closing, a channel is eligible, and no cancel applies
+``cursor``      as in step 4, valid if ``choice`` was valid and the leg has a block open without closing and no cancel applies
+``room``        as above for the PDUs the leg got. ``sdu_count`` and ``last`` follow them
+``bucket``      the applied fill, and for the channel in ``taken`` also the loss of its recorded bytes
+``taken``       the allocated channel and the length sum of the PDUs the leg got, when *B* was above zero
+``list_entry``  the block or end entry on port 0, or one entry for each PDU the leg got, the oldest on port 0
+``take``        the channel, the number of PDUs and their length sum, valid when the leg got a PDU
+``drain``       the best eligible channel, if there is one
+==============  ================================================================================================
 
 Every decision takes *B* of the channel in ``taken`` as its ``bucket`` less the recorded bytes, so a take reaches the ranking and the next allocation at once, while its subtraction from the register waits a cycle and stays off the ownership path. The cursor holds *B* with the take of the cycle before when it was above zero. A cancel applies when the leg got PDUs while *B* was above zero and *B* minus their lengths is zero or less, or when it got the second PDU alone while *B* was above zero. It drops the choice made in the same cycle, so the next cycle does no allocation and the choice is made again on the new bucket.
 

@@ -166,12 +166,12 @@ Results
 
 At commit b91084a the bench passes 11 of its 12 runs on the RTL of both levels, and the twelve runs take 43 s of simulation together. The ``latency`` run fails and stays in as a listed miss:
 
-=================  =====  =====  ======
-First word after   1 SDU  3 SDUs 16 SDUs
-=================  =====  =====  ======
-NR (cycles)        13     13     13
-LTE (cycles)       15     15     26
-=================  =====  =====  ======
+=================  =====  ======  =======
+First word after   1 SDU  3 SDUs  16 SDUs
+=================  =====  ======  =======
+NR (cycles)        13     13      13
+LTE (cycles)       15     15      26
+=================  =====  ======  =======
 
 The limit is 14. The workload run prints ``FIGURE words_per_kcycle 1934``, against the goal of at least 1950, which the sign-off goal judges. The bench has not run on a netlist. A mutants run at b91084a stopped before drawing, because every run must pass on the unmutated RTL and the latency run does not.
 

@@ -358,3 +358,30 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 25,154 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - top base at 052d09b, clock tree with hold repair off, diagnostic global route
+     - 052d09b
+     - clock tree, global route with three congestion iterations
+     - -464.6
+     - -1,287,550
+     - -239.4
+     - 104,606
+     - not read
+     - ``ulmac_route.rst``
+   * - top base at 052d09b, scan order by leaf and hold chains on the kept tree, hold repair stopped
+     - 052d09b
+     - clock tree and hold chains; hold repair stopped after 880 iterations
+     - -473.6
+     - -1,439,536
+     - -137.1
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base at f30eb6f, seventh round of depth work
+     - f30eb6f
+     - detailed placement and repair
+     - -287.9
+     - -613,885
+     - +2.6
+     - not run
+     - 26,116 of cells and taps in the shared region
+     - ``ulmac_place.rst``

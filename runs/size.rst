@@ -26,16 +26,16 @@ Area rework of the shared logic
 
 Every group of the shared logic was then reworked for area, with the same function and the same ports between groups (design review T1). The plain count of ``scripts/group_cells.sh`` (the group's RTL mapped with ``dfflibmap`` and ``abc`` to the RVT cells at the slow corner, no buffers) gives, before and after, at commits 1af30ca and 1b3e534:
 
-==============================  ==================  ==================
-Group                           Before (cells)      After (cells)
-==============================  ==================  ==================
-``ulmac_write_side``            40,042 (7,127 ff)   29,175 (6,019 ff)
-``ulmac_regfile``               7,610 (1,263 ff)    3,236 (1,263 ff)
-``ulmac_scheduler``             51,442 (6,066 ff)   28,266 (4,927 ff)
-``ulmac_packers``               79,959 (14,773 ff)  34,533 (12,498 ff)
-``ulmac_lte_port``              6,150 (1,389 ff)    2,533 (1,393 ff)
-Sum                             185,203 (30,618 ff) 97,743 (26,100 ff)
-==============================  ==================  ==================
+==============================  ===================  ==================
+Group                           Before (cells)       After (cells)
+==============================  ===================  ==================
+``ulmac_write_side``            40,042 (7,127 ff)    29,175 (6,019 ff)
+``ulmac_regfile``               7,610 (1,263 ff)     3,236 (1,263 ff)
+``ulmac_scheduler``             51,442 (6,066 ff)    28,266 (4,927 ff)
+``ulmac_packers``               79,959 (14,773 ff)   34,533 (12,498 ff)
+``ulmac_lte_port``              6,150 (1,389 ff)     2,533 (1,393 ff)
+Sum                             185,203 (30,618 ff)  97,743 (26,100 ff)
+==============================  ===================  ==================
 
 The flow's own synthesis of the whole top gave 153,716 cells with 27,399 flops at commit 33c939d, midway through the rework, and 134,399 cells with 26,468 flops (18,759 um2) on the RTL of commit 1b3e534. The row plan then asks for a shared region of 316.4 um and a die of 1141.4 by 139.6 um, 8.2 to 1. The flops are now about a fifth of the cells and two fifths of the area, and most of them hold state that the specification fixes: the 2,112 bits of the length windows, the 1,536 sent flags, the output FIFOs, the SDU lists, the LTE header store and the register file.
 

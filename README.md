@@ -4,40 +4,41 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit 052d09b, with its shared region at 62%, is in `runs/ulmac_place_region62.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit f30eb6f is in `runs/ulmac_place_f30eb6f.png`, and the congestion map of its first global route, on the tree of 052d09b, in `runs/ulmac_grt_congestion.png`.
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed and its flow is scripted to GDS, but it misses setup by 277.6 ps after placement, in the shared logic, so it has not been routed. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 3fc1dbe, where CI last passed. Its RTL is that of 052d09b, whose top was placed.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built and it has been globally routed once, but it misses setup by 287.9 ps after placement, in the shared logic, and its global route overflows at both ends of the die, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit CI_COMMIT, where CI last passed. Its RTL is that of f30eb6f, whose top was placed.
 
 Closed:
 
 - the specification, with the design review table, the reference model and two Murphi models of sequence ownership; `make model` passes with the pipeline model rewritten for takes of up to four PDUs (four runs, up to 7.4 million states)
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
-- the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other
+- the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks
 - coverage and mutants in CI: coverage 99.07% of lines and 98.69% of branches at the top, 98.31% and 97.14% in the bank (CI at 3fc1dbe); the mutant draws of CI at 3fc1dbe are in the table below, and survivor 101 of the top, a false bank clash between NR's first and LTE's third slot, is caught by the collision run (six of 29 trials fail with it)
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one at 9337867 with +5.4 ps of setup and +2.4 ps of hold (SS), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
+- the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`)
 - CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 18 minutes at commit 3fc1dbe (and at 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -277.6 ps at the slow corner after placement and repair at 052d09b, against a placement goal of -51 ps; -300.7 ps at 71d529e. The planners, the windows, the ring state, the prefetch engines and the packers were reworked for logic depth and load, with the bench's figures unchanged, and the shared region is now planned at 62% of its cells in place of 55%. The worst paths still run from the planners' cursor through ripple compares and serial repeater chains into the windows, the LTE grant's wire from the port region costs about 480 ps, and in one placement the LTE port region's paths from the packers carried about a nanosecond of repeaters (`runs/ulmac_place.rst`). A tree compare in the planner placed at -271.2 ps but failed the bench as Yosys reads it, and was taken out. Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
-- Size and shape: the top synthesizes to 168,966 cells at 052d09b against a bar of 48,000, mostly from the four-SDU planners; its shared region at 62% needs 343 um, so the die is 1168 by 140 um, 8.4 to 1 against about 6 to 1 (design review T1).
+- Top timing: -287.9 ps and -614 ns at the slow corner after placement and repair at f30eb6f, against a placement goal of -51 ps; -277.6 ps and -782 ns at 052d09b. That round took the LTE grant's check off its wire from the port region, moved the planners' bucket compares and fill a cycle ahead, shortened the windows' shift decode and the LTE header's byte enables, and made the done events and the write bank one-hot. Unplaced, the scheduler's worst went from -170 to about -70 ps, but placed, the repeaters on its paths grew by as much as the logic fell. The worst path now runs from the LTE planner's fill flag `apply` through twelve serial repeaters and a ripple of MAJ cells into the buckets (`runs/ulmac_place.rst`). Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
+- Size and shape: the top synthesizes to 176,089 cells at f30eb6f against a bar of 48,000 (168,966 at 052d09b), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 357 um, so the die is 1182 by 140 um, 8.5 to 1 against about 6 to 1 (design review T1).
 - The workload figure is 1912 words per 1000 cycles against 1950 (design review T4). It was 1932 before the merges of 4288490, and 1924 with only the register file's two-cycle write, which changes no core logic but shifts the bench's random draws.
-- The top has no routing, GDS or sign-off run. The clock tree stage now balances the register trees with delay chains: on the placement of 71d529e the clk_core registers stand 35.0 ps apart between p1 and p99 at SS and 98.0 ps at FF (418 ps without), with 3,832 delay buffers. Hold after the tree still misses on about 25,500 endpoints, from the placed bank views, which leave out the bank's insertion, from the clk_core to clk_reg paths, which share no clock path, and from the fast corner's spread. With the routed bank's views on a later placement, hold after the tree was -223.7 ps and -334 ns on 23,757 endpoints. Hold repair did not finish in either run, so the stage wrote no database (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- The top has no detailed routing, GDS or sign-off run. On the placement of 052d09b the clock tree stage wrote its database with hold repair off, but about 4% of the registers, behind the clock gates of wide registers, stayed above the balance target, so the clk_core registers spread over 173 ps between p1 and p99 (28.2 ps on the placement of ac7496b). With the scan order by leaf and bulk hold chains (25,058 buffers on 5,546 endpoints, `hold_chains.tcl`) hold went from -269.4 to -64.1 ns, and the flow's hold repair then took it to -34.7 ns in 770 iterations on endpoints without setup room before it was stopped; it is now bounded by the buffers it may add. The register file's paths into clk_core, whose clocks share no path, need five or six buffers each. The stock global route did not finish in two hours; a diagnostic route with three congestion iterations left 104,606 units of overflow, all within 150 um of the die's ends, from the outer banks' 644 tied chain inputs each, whose tie cells stand in the north strip's corner, and from the LTE port region's 10 um column (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - The narrow bank's worst register hold at SS is +2.4 ps, under the 4 to 6 ps by which flat timing across the hierarchy reads a block's hold worse than the block alone.
-- Mutant survivors: CI's draw at 3fc1dbe leaves 24 and 99 at the top (a register file gate's clock inverted, and channel 2's ring-empty flag stuck at 0) and 1, 23 and 101 in the bank, all argued in `runs/mutants.rst` to change no port; none is proved equivalent. Survivor 21 of the draw at 052d09b is caught by a new step of the `ring_fill` run.
+- Mutant survivors: MUTANT_SURVIVORS
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -277.6 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, 052d09b |
-| Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +1.3 ps with ideal clocks | same |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -287.9 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, f30eb6f |
+| Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +2.6 ps with ideal clocks; after the tree of 052d09b, the hold chains and 770 iterations of repair -137.1 ps and -34.7 ns | same; `runs/ulmac_route.rst` |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy not measured on a finished top tree | bank sign-off runs |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1912 | bench `workload`, CI at 3fc1dbe |
@@ -45,12 +46,13 @@ Open, each with its figure in `signoff/pending`:
 | Coverage | 90% of lines and branches | top 99.07% and 98.69%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 3fc1dbe |
 | Mutants | the limits' bars | top 29 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at 3fc1dbe |
 | Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.77% narrow; top 25.93% of the synthesized cells, 20.1% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 052d09b |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.77% narrow; top 26.39% of the synthesized cells, 21.0% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, f30eb6f |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
+| Global route overflow | none before detailed routing | top 104,606 units after three congestion iterations, all within 150 um of the die's ends | `make -f flow/top.mk top-grt-diag`, `runs/ulmac_route.rst`, tree of 052d09b |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 168,966 = 320,196 | bank sign-off run; top synthesis at 052d09b |
-| Aspect | about 6:1 | 1167.7 by 139.6 um, 8.4 to 1 | top floorplan at 052d09b |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 176,089 = 327,319 | bank sign-off run; top synthesis at f30eb6f |
+| Aspect | about 6:1 | 1181.6 by 139.6 um, 8.5 to 1 | top floorplan at f30eb6f |
 | Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
 
 ## Building
@@ -72,6 +74,8 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
 | `make -f flow/top.mk top-finish rev=base` | the top flow through clock tree, global route (`top-grt`, judged with `top-grt-picture`), detailed route and GDS |
 | `make -f flow/top.mk top-cts-repair rev=base` | the repair after the clock tree again, on the tree that `top-cts` kept |
+| `make -f flow/top.mk top-grt-diag rev=base` | a global route of the clock tree stage's database with three congestion iterations, its overflow by strip along the die and its congestion map |
+| `make -f flow/top.mk top-grt rev=base TOP_HOLD_REPAIR=0` | the top flow through global route with hold left unrepaired after the tree and after global routing, for a run judged at global route |
 | `make own-checks rev=base` | flat timing, core-clock skew, the IR sum, clock-path slew and the SLVT share across both levels, on the final layouts |
 | `make scan-flush-bank` | the scan flush of the routed bank's netlist |
 | `scripts/group_cells.sh MODULE` | a plain cell count of one module of the RTL |

@@ -233,6 +233,7 @@
     sb.predict[NR] = 0;
     sb.predict[LTE] = 0;
     check_fill_rate();
+    check_bucket_edge();
 
     drain();
     quiet_check("after the latency runs");
@@ -293,6 +294,61 @@
     if (lead < lead_low || lead > lead_high || later != 4 || block.claims.size() != 38)
       fail($sformatf("NR block took %0d SDUs of channel 0, then %0d of channel 1, of %0d; a bucket filled %0d to %0d times by %0d gives %0d to %0d of channel 0 first",
                      lead, later, block.claims.size(), fills_low, fills_high, PBR, lead_low, lead_high));
+    reg_write(REG_LCP_TICK, 1);
+  endtask
+
+  // A bucket set to the sum of the first four lengths of a run reaches exactly zero after the fourth SDU. The channel
+  // then gives way to one of higher priority whose bucket is at zero, since a bucket at zero is not above zero.
+  task automatic check_bucket_edge();
+    int lengths[8] = '{64, 100, 200, 300, 150, 120, 90, 80};
+    int bucket = 0;
+    int left;
+    int lead = 0;
+    int rest;
+    bit same;
+    ulmac_block block;
+    int expected[$];
+    int channels[$];
+    string text = "";
+
+    // fill the bucket up to the first four lengths, then stop the fills
+    for (int i = 0; i < 4; i++) bucket += lengths[i];
+    $display("[%0d] latency: bucket of %0d bytes for a run of %0d SDUs", now, bucket, $size(lengths));
+    reg_write(channel_reg(0, CH_PBR), 'hFFFF);
+    reg_write(channel_reg(0, CH_BSD), bucket);
+    tick(20);
+    reg_write(REG_LCP_TICK, 0);
+    tick(10);
+
+    // Count the SDUs taken while the bucket is above zero, then the other channel and the rest
+    left = bucket;
+    while (lead < $size(lengths) && left > 0) begin
+      left -= lengths[lead];
+      lead++;
+    end
+    rest = $size(lengths) - lead;
+    for (int i = 0; i < lead; i++) expected.push_back(0);
+    for (int i = 0; i < 4; i++) expected.push_back(1);
+    for (int i = 0; i < rest; i++) expected.push_back(0);
+
+    foreach (lengths[i]) send(0, lengths[i]);
+    for (int i = 0; i < 4; i++) send(1, 200);
+    tick(30);
+    grant(NR, 3000);
+    wait_blocks();
+    block = last_block(NR);
+    foreach (block.claims[i]) begin
+      channels.push_back(block.claims[i].channel);
+      text = {text, $sformatf(" %0d", block.claims[i].channel)};
+    end
+    same = channels.size() == expected.size();
+    foreach (channels[i]) begin
+      if (same && channels[i] != expected[i]) same = 0;
+    end
+    $display("[%0d] latency: NR block took SDUs of channels%s", now, text);
+    if (!same)
+      fail($sformatf("NR block took SDUs of channels%s; a bucket of %0d gives %0d SDUs of channel 0, then 4 of channel 1, then %0d of channel 0",
+                     text, bucket, lead, rest));
     reg_write(REG_LCP_TICK, 1);
   endtask
 

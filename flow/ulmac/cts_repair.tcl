@@ -16,16 +16,16 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Repair hold
-# Setup is repaired after global routing only. After the tree, each of
-# its iterations took about 30 s, and the bound, which holds for each
-# endpoint, let it run past 30 iterations with 117 endpoints to go.
-# TOP_HOLD_REPAIR = 0 leaves hold unrepaired, for a run that is judged at
-# global route only. Hold repair on about 24,000 endpoints did not finish
-# within an hour.
+# Repair hold with two rounds of chains, each sized on fresh timing
+# Setup is repaired after global routing only. After the tree, each of its
+# iterations took about 30 s. After one round of chains on the tree of
+# 052d09b, the flow's hold repair took -64.1 to -34.1 ns in 880 iterations
+# on endpoints whose setup leaves no room, and neither its iteration nor its
+# buffer bound stopped it. TOP_HOLD_REPAIR = 0 leaves hold unrepaired, for a
+# run that is judged at global route only.
 if {$::env(TOP_HOLD_REPAIR)} {
   source $::env(TOP_FLOW_DIR)/hold_chains.tcl
-  repair_timing_helper -hold -max_iterations $::env(TOP_HOLD_REPAIR_ITERATIONS)
+  source $::env(TOP_FLOW_DIR)/hold_chains.tcl
 } else {
   puts "Top repair: hold repair skipped (TOP_HOLD_REPAIR = 0)"
 }

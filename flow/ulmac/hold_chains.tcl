@@ -13,7 +13,7 @@ proc hold_endpoints {margin} {
   set worst [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 200000 \
-        -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+        -endpoint_path_count 1 -slack_max $margin] {
       set pin [$path pin]
       set slack [expr {[$path slack] * 1e12}]
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
@@ -61,15 +61,17 @@ dict for {pin slack} $endpoints {
 
 # Insert the chains beside their registers
 set added 0
-set index 0
 set done 0
+if {![info exists ::hold_chain_index]} {
+  set ::hold_chain_index 0
+}
 foreach chain $chains {
   lassign $chain pin iterm count
   lassign [[$iterm getInst] getLocation] x y
   set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $chain_cell -load_pins $pin -location $location \
-      -buffer_name hold_chain_[incr index] -net_name hold_chain
+      -buffer_name hold_chain_[incr ::hold_chain_index] -net_name hold_chain
   }
   incr added $count
   if {[incr done] % 1000 == 0} {

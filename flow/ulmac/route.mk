@@ -38,11 +38,6 @@ export SKIP_LAST_GASP = 1
 export TOP_SETUP_REPAIR_ITERATIONS = 20
 export TOP_HOLD_REPAIR ?= 1
 
-# Hold repair after the bulk chains stops after this many iterations. On the
-# tree of 052d09b it took the chains' -64.1 ns to -36.6 ns in its first 640
-# iterations and to -34.4 ns in the next 170, on endpoints whose setup slack
-# leaves no room.
-export TOP_HOLD_REPAIR_ITERATIONS = 700
 
 
 # Global route

@@ -239,6 +239,32 @@ Mutant 7 holds ``store_write`` at 1 in the write enable of LTE header store byte
 
 The mutant loads byte 64 with lane 0 of the cycle's bytes in every cycle in which the write offset lies from 49 to 64, also when no entry is written, and so with zero. The offset leaves zero only with a block's SDU entries, returns to zero with its end entry, and moves only in a cycle that writes. Each write covers the sixteen bytes from the offset, so the next write after such a cycle, an SDU entry or at the latest the end entry, starts at the same offset and writes byte 64 with the value that the RTL gives it. Until then the byte lies at or beyond the write offset of an unfinished header. The aligner reads a header only after ``header_ready`` rises with the end entry, and it lets the previous block's header go once its last whole word is out, which comes before the next block's first entry, so no header word is read while the byte differs. A read of the previous header at that time would also meet the new block's first 49 subheader bytes, which the RTL writes there with or without the mutant, and the back-to-back steps of ``lte_many`` would fail on the unmutated RTL. Bytes past a header's end never reach the port, since the aligner fills those lanes of the tail word with SDU data. The mutant therefore changes no port. It is not proved equivalent.
 
+Top-level draw at f30eb6f
+-------------------------
+
+The RTL of f30eb6f drew new mutants. A run on the bench of that commit (``signoff run signoff/ulmac.toml --only mutants -j 2``, 1,508 s) passed both bars and left six survivors:
+
+===  =======  ==================================================================================================  ==========================
+N    Draw     Mutant                                                                                              Now
+===  =======  ==================================================================================================  ==========================
+6    all      ``store_write`` stuck at 1 in the enable of LTE header store byte 64 (``ulmac_lte_header.sv:210``)  argued above as mutant 7
+9    all      ``read_sent_hit[18]`` stuck at 1 for bit 20 of group 1 in the ring state's release check            caught by ``split``
+24   all      clock pin of a register file field gate inverted (``ulmac_clock_gate.sv:10``)                       argued as before
+98   control  the write-offset term of LTE header byte 83's enable stuck at 1                                     caught by ``lte_many``
+99   control  one term of bit group 1 of the NR planner's ``above_at[4]`` compare inverted                        caught by ``latency``
+101  control  ``ring_empty[2]`` stuck at 0 (``ulmac_ring_state.sv:1014``)                                         argued before as 99
+===  =======  ==================================================================================================  ==========================
+
+Three steps were added to the bench for them, each seen to fail with its mutant on the mutated model of the draw and to pass without:
+
+- ``lte_many`` grants pairs of LTE blocks of 28 to 32 SDUs of 129 to 200 bytes, so that headers of 84 to 97 bytes are written while the previous block goes out, and compares every header byte at the port with the scoreboard's layout. With mutant 98: ``ERROR cycle 9819: LTE block of 5501 bytes granted at cycle 9624: subheader before byte 84 gives length zero``.
+- ``split`` repeats its release order step at descriptor index 52, behind 53 short PDUs on another channel. With mutant 9: ``ERROR cycle 28087: channel 7 holds 0 PDUs while LTE has sent none of the one at index 52, expected 4 with the three after it``.
+- ``latency`` sets a bucket of exactly the first four lengths of a channel (664 bytes) and checks that the NR block takes four of its SDUs, then four of the lower channel, then four more. With mutant 99: ``ERROR cycle 11346: NR block took SDUs of channels 0 0 0 0 0 1 1 1 1 0 0 0; a bucket of 664 gives 4 SDUs of channel 0, then 4 of channel 1, then 4 of channel 0``.
+
+A draw on an earlier branch, 104, held the LTE accept at 1 where it picks the scheduler's ``stamp`` count, so the order numbers advanced every cycle. ``collision`` now grants an LTE block 186 to 197 cycles after an older queued NR block on the same banks and checks that every NR word comes as many cycles after its grant as with NR alone. With mutant 104: ``ERROR cycle 8746: NR word 186 came 200 cycles after the NR grant, 199 alone, with LTE granted 186 cycles after the older queued NR grant``.
+
+CI_DRAW_SENTENCE
+
 Run time
 --------
 

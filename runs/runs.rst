@@ -367,12 +367,12 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 104,606
      - not read
      - ``ulmac_route.rst``
-   * - top base at 052d09b, scan order by leaf and hold chains on the kept tree, hold repair stopped
+   * - top base at 052d09b, scan order by leaf and two rounds of hold chains on the kept tree
      - 052d09b
-     - clock tree and hold chains; hold repair stopped after 880 iterations
-     - -473.6
-     - -1,439,536
-     - -137.1
+     - clock tree and hold chains, ``4_1_cts.odb`` written
+     - -473.3
+     - -1,441,385
+     - -170.5
      - not run
      - not read
      - ``ulmac_route.rst``

@@ -481,7 +481,7 @@ Hold, worst and total                 -223.7, -334.4  -215.7, -171.3
 Hold chains
 ~~~~~~~~~~~
 
-``hold_chains.tcl`` then sizes, from one timing update, a chain of BUFx2 (12 ps at the fast corner, 26 ps at the slow one) for every register input under the 10 ps margin, as far as its setup slack allows with 40 ps left, and inserts all of them before the flow's hold repair. Sizing every chain before the first insertion matters: with the queries between the insertions, each query timed the design again. On the tree of 052d09b with the order by leaf:
+``hold_chains.tcl`` sizes, from one timing update, a chain of BUFx2 (12 ps at the fast corner, 26 ps at the slow one) for every register input under the 10 ps margin, as far as its setup slack allows with 40 ps left, and inserts all of them. Sizing every chain before the first insertion matters: with the queries between the insertions, each query timed the design again. The first runs gave the path search its limit in seconds where it reads ps, so they chained only the inputs below 0 ps, although their lines say 10 ps:
 
 .. code-block:: text
 
@@ -491,11 +491,23 @@ Hold chains
    Hold chains: 25058 buffers on 5546 endpoints, 1344 endpoints with too little setup for a full chain
    worst slack min -170.5
    tns min -64097.4
-   worst slack max -473.6
-   tns max -1439535.6
    [INFO RSZ-0046] Found 3599 endpoints with hold violations.
 
-The chains, their legalization and the timing after them took about a quarter of an hour. The flow's hold repair then mended 29.4 ns in 770 iterations, to -34.7 ns, on endpoints whose setup leaves no room, such as ``u_packers/lte_packer/header/header_words[1]`` at -137.1 ps all along. Its iteration bound holds for each endpoint and did not stop it, so the run was stopped and wrote no database. The repair is now bounded by the share of buffers it may add (``TOP_HOLD_REPAIR_BUFFERS``, 0.5% of the instances). The 25,058 chain buffers add 15% to the top's cells. The register file to register paths, whose two clocks share no path, missed by 72 ps on average on the tree of ac7496b, which takes five or six buffers each. Setup lost 84 ns of total slack to the chains and none at its worst path.
+The flow's hold repair then mended 30.0 ns in 880 iterations, to -34.1 ns, on endpoints whose setup leaves no room, such as ``u_packers/lte_packer/header/header_words[1]`` at -137.1 ps all along. Neither its iteration bound, which holds for each endpoint, nor a bound on its buffers (``-max_buffer_percent 0.5``) stopped it, and it was stopped by hand. The stage therefore runs two rounds of chains instead, each on fresh timing, and leaves the rest. With the margin in ps, on the tree of 052d09b with the order by leaf (``top-cts-repair``, 828 s on 4 threads after loading):
+
+.. code-block:: text
+
+   Hold chains: 9090 endpoints under 10 ps
+   Hold chains: 27820 buffers on 8308 endpoints, 1467 endpoints with too little setup for a full chain
+   Hold chains: 1213 endpoints under 10 ps
+   Hold chains: 199 buffers on 191 endpoints, 1006 endpoints with too little setup for a full chain
+   worst slack min -170.5
+   tns min -63769.6
+   worst slack max -473.3
+   tns max -1441384.6
+   Design area 125868 um^2 79% utilization.
+
+The stage wrote ``4_1_cts.odb`` with hold at -170.5 ps and -63.8 ns, left on about 1,000 inputs whose setup slack has no room for a chain, where the short path needs its delay on its own branch. The 28,019 chain buffers add 16% to the top's cells. The register file to register paths, whose two clocks share no path, missed by 72 ps on average on the tree of ac7496b, which takes five or six buffers each. Setup lost 85 ns of total slack to the chains and none at its worst path.
 
 Global route
 ~~~~~~~~~~~~

@@ -15,7 +15,7 @@ Closed:
 - the specification, with the design review table, the reference model and two Murphi models of sequence ownership; `make model` passes with the pipeline model rewritten for takes of up to four PDUs (four runs, up to 7.4 million states)
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
-- the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks
+- the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
 - coverage and mutants in CI: coverage 99.07% of lines and 98.69% of branches at the top, 98.31% and 97.14% in the bank (CI at 3fc1dbe); the mutant draws of CI at 3fc1dbe are in the table below, and survivor 101 of the top, a false bank clash between NR's first and LTE's third slot, is caught by the collision run (six of 29 trials fail with it)
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one at 9337867 with +5.4 ps of setup and +2.4 ps of hold (SS), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
@@ -28,7 +28,7 @@ Open, each with its figure in `signoff/pending`:
 - Top timing: -287.9 ps and -614 ns at the slow corner after placement and repair at f30eb6f, against a placement goal of -51 ps; -277.6 ps and -782 ns at 052d09b. That round took the LTE grant's check off its wire from the port region, moved the planners' bucket compares and fill a cycle ahead, shortened the windows' shift decode and the LTE header's byte enables, and made the done events and the write bank one-hot. Unplaced, the scheduler's worst went from -170 to about -70 ps, but placed, the repeaters on its paths grew by as much as the logic fell. The worst path now runs from the LTE planner's fill flag `apply` through twelve serial repeaters and a ripple of MAJ cells into the buckets (`runs/ulmac_place.rst`). Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
 - Size and shape: the top synthesizes to 176,089 cells at f30eb6f against a bar of 48,000 (168,966 at 052d09b), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 357 um, so the die is 1182 by 140 um, 8.5 to 1 against about 6 to 1 (design review T1).
 - The workload figure is 1912 words per 1000 cycles against 1950 (design review T4). It was 1932 before the merges of 4288490, and 1924 with only the register file's two-cycle write, which changes no core logic but shifts the bench's random draws.
-- The top has no detailed routing, GDS or sign-off run. On the placement of 052d09b the clock tree stage wrote its database with hold repair off, but about 4% of the registers, behind the clock gates of wide registers, stayed above the balance target, so the clk_core registers spread over 173 ps between p1 and p99 (28.2 ps on the placement of ac7496b). With the scan order by leaf and bulk hold chains (25,058 buffers on 5,546 endpoints, `hold_chains.tcl`) hold went from -269.4 to -64.1 ns, and the flow's hold repair then took it to -34.7 ns in 770 iterations on endpoints without setup room before it was stopped; it is now bounded by the buffers it may add. The register file's paths into clk_core, whose clocks share no path, need five or six buffers each. The stock global route did not finish in two hours; a diagnostic route with three congestion iterations left 104,606 units of overflow, all within 150 um of the die's ends, from the outer banks' 644 tied chain inputs each, whose tie cells stand in the north strip's corner, and from the LTE port region's 10 um column (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- The top has no detailed routing, GDS or sign-off run. On the placement of 052d09b the clock tree stage wrote its database with hold repair off, but about 4% of the registers, behind the clock gates of wide registers, stayed above the balance target, so the clk_core registers spread over 173 ps between p1 and p99 (28.2 ps on the placement of ac7496b). With the scan order by leaf and two rounds of bulk hold chains (28,019 buffers, `hold_chains.tcl`), hold went from -269.4 to -63.8 ns and the stage wrote its database; about 1,000 inputs have no setup room for a chain, and the flow's hold repair, tried on them first, ran 880 iterations to -34.1 ns without stopping on its bounds. The register file's paths into clk_core, whose clocks share no path, need five or six buffers each. The stock global route did not finish in two hours; a diagnostic route with three congestion iterations left 104,606 units of overflow, all within 150 um of the die's ends, from the outer banks' 644 tied chain inputs each, whose tie cells stand in the north strip's corner, and from the LTE port region's 10 um column (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - The narrow bank's worst register hold at SS is +2.4 ps, under the 4 to 6 ps by which flat timing across the hierarchy reads a block's hold worse than the block alone.
 - Mutant survivors: MUTANT_SURVIVORS
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
@@ -38,7 +38,7 @@ Open, each with its figure in `signoff/pending`:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -287.9 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, f30eb6f |
-| Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +2.6 ps with ideal clocks; after the tree of 052d09b, the hold chains and 770 iterations of repair -137.1 ps and -34.7 ns | same; `runs/ulmac_route.rst` |
+| Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +2.6 ps with ideal clocks; after the tree of 052d09b and the hold chains -170.5 ps and -63.8 ns | same; `runs/ulmac_route.rst` |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy not measured on a finished top tree | bank sign-off runs |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1912 | bench `workload`, CI at 3fc1dbe |

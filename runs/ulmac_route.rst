@@ -535,4 +535,14 @@ The report lists 20,000 congested cells, 56,754 of their 59,860 units of overflo
 - The chain ends. The outer banks' gather and descriptor return inputs (``gat_nr_i``, ``gat_lte_i``, ``dret_nr_i``, ``dret_lte_i``, 644 pins a bank) are tied low at the top. u_bank5's face the east edge, where the margin of 2.2 um beside the core edge holds no tie cell, so the placer put their TIELO cells into the north strip's east end, at x 1161 to 1165 um, and each net runs down the margin and across cells that the bank fills. u_bank0's face the LTE port region.
 - The LTE port region. Its word entries (three of 256 bits) are fed from repeaters in the north strip over u_bank0, such as ``wire5752`` at (116.2, 123.7) um driving four loads at x 1.4 to 5.8 um, and the region's 10 um column has too few vertical tracks for them, so routes spill over u_bank0, where the top has no horizontal layer.
 
-The map is ``ulmac_grt_congestion.png``. A chain-end input on the bank, which its own logic would use to ignore the outer chain pins, would leave one tie a bank end in place of 644. Rows for the ties beside the outer pins, and a wider LTE port region or its word entries moved east under the strip, are the floorplan's alternatives. None of them was run.
+The same route of the tree with the scan order by leaf and the hold chains (``4_1_cts.odb`` of the section above, copied to ``4_cts.odb``) left more:
+
+.. code-block:: text
+
+   Total         10595106       4044672           38.17%            48 / 91 / 136048
+   [INFO GRT-0018] Total wirelength: 2797456 um
+   Top global route: overflow   7914 in x    0 to   25 um
+   Top global route: overflow     62 in x  150 to  175 um
+   Top global route: overflow  24943 in x 1125 to 1150 um
+
+The 28,019 chain buffers raised the demand by 11%, and some overflow, 40 to 70 units in each strip of 25 um, now also lies in the north strip over the western banks. The map is ``ulmac_grt_congestion.png``, of the route without the chains. A chain-end input on the bank, which its own logic would use to ignore the outer chain pins, would leave one tie a bank end in place of 644. Rows for the ties beside the outer pins, and a wider LTE port region or its word entries moved east under the strip, are the floorplan's alternatives. None of them was run.

@@ -176,3 +176,23 @@ The first synthesis and placement of both levels showed the faults below. Each i
      - high
      - Fixed. The windows also clear ``own_ptr`` and ``own_index`` in the first cycle after a discard ends.
      - ``resets``
+   * - T8
+     - The outer banks' gather and descriptor return inputs, 644 pins a bank end, are tied low at the top. At the east end the margin beside u_bank5 holds no tie cell, so the placer put the ties into the north strip's corner, and their nets, with the LTE port region's at the west end, gave a diagnostic global route of the top 104,606 units of overflow, all within 150 um of the die's ends (tree of 052d09b).
+     - high
+     - Open. A chain-end input on the bank that makes its own logic ignore the outer chain pins would leave one tie a bank end; rows for the ties beside the outer pins are the floorplan's alternative.
+     - ``top-grt-diag`` run
+   * - T9
+     - The LTE port region's column of 10 um holds three word entries of 256 bits, fed from repeaters in the north strip, and has too few vertical tracks for them, so routes spill over u_bank0, where the top has no horizontal layer (same run as T8).
+     - high
+     - Open. A wider region, or the word entries moved east under the strip, is needed.
+     - ``top-grt-diag`` run
+   * - T10
+     - ``clk_core`` and ``clk_reg`` enter at pins of their own, so their trees share no path and the derate on about 0.7 ns of latency at the fast corner counts in full on each crossing. The register file's configuration registers into the core missed hold by 72 ps on average, 1,147 of them (tree of ac7496b).
+     - medium
+     - Hold chains of five or six buffers each on the core side, inserted after the tree. Short trees on both sides at the register file would need fewer.
+     - tree stage, ``hold_chains.tcl``
+   * - T11
+     - The registers behind the clock gates of wide registers (the LTE aligner's ``previous``, the LTE port's word entries) arrive later than the balance target of the top's register tree, so about 4% of the registers stay late and the clk_core registers spread over 173 ps between p1 and p99 (tree of 052d09b), where the tree of ac7496b came to 28.2 ps.
+     - medium
+     - Open. Moving such gates up their clock path by estimate did not narrow the spread.
+     - tree stage

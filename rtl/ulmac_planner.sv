@@ -88,7 +88,7 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      taken_pick;
   logic [NUM_CHANNELS-1:0]      taken_load;
   logic [TakeBytesBits-1:0]   taken_bytes;
-  logic                         apply;
+  logic [NUM_CHANNELS-1:0]      apply;
   logic                         started;
 
   // Count the entries of the last cycle, which list_space does not count yet
@@ -825,11 +825,14 @@ module ulmac_planner
   end
 
   // Apply a fill in the cycle after the fill cycle, with the amount and BSD that the scheduler holds from it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply <= 1'b0;
-    end else begin
-      apply <= fill;
+  // Keep one copy of the flag for each channel, since each selects a whole bucket, and synthesis would merge them.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        apply[c] <= 1'b0;
+      end else begin
+        apply[c] <= fill;
+      end
     end
   end
 
@@ -868,7 +871,7 @@ module ulmac_planner
   bucket_t                                  plus_taken;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
-    assign updated[c] = apply ? filled[c] : bucket[c];
+    assign updated[c] = apply[c] ? filled[c] : bucket[c];
   end
 
   always_comb begin
@@ -886,7 +889,7 @@ module ulmac_planner
 
     ulmac_clock_gate bucket_gate (
       .clk         (clk),
-      .enable      (~rst_n | apply | taken_load[c]),
+      .enable      (~rst_n | apply[c] | taken_load[c]),
       .test_enable (scan_en),
       .gated_clk   (bucket_clk)
     );

@@ -263,7 +263,7 @@ Three steps were added to the bench for them, each seen to fail with its mutant 
 
 A draw on an earlier branch, 104, held the LTE accept at 1 where it picks the scheduler's ``stamp`` count, so the order numbers advanced every cycle. ``collision`` now grants an LTE block 186 to 197 cycles after an older queued NR block on the same banks and checks that every NR word comes as many cycles after its grant as with NR alone. With mutant 104: ``ERROR cycle 8746: NR word 186 came 200 cycles after the NR grant, 199 alone, with LTE granted 186 cycles after the older queued NR grant``.
 
-CI's draw at 28677d1, with the three steps, left survivors 6, 24 and 101 at the top: 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%). The bank's draw is unchanged, with survivors 1, 23 and 101.
+CI's draws at 28677d1 and at 5cd4e28, with the three steps, left survivors 6, 24 and 101 at the top: 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95%). The bank's draw is unchanged, with survivors 1, 23 and 101.
 
 Run time
 --------

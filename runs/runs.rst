@@ -385,3 +385,12 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,116 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - top base at 5cd4e28, one copy of the fill flag a channel
+     - 5cd4e28
+     - detailed placement and repair
+     - -285.1
+     - -566,984
+     - +2.6
+     - not run
+     - 26,169 of cells and taps in the shared region
+     - ``ulmac_place.rst``

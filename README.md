@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built and it has been globally routed once, but it misses setup by 287.9 ps after placement, in the shared logic, and its global route overflows at both ends of the die, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 28677d1, where CI last passed. Its RTL is that of f30eb6f, whose top was placed.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built and it has been globally routed once, but it misses setup by 285.1 ps after placement, in the shared logic, and its global route overflows at both ends of the die, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5cd4e28, where CI last passed, and whose top was placed.
 
 Closed:
 
@@ -16,43 +16,43 @@ Closed:
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
-- coverage and mutants in CI: coverage 99.09% of lines and 98.71% of branches at the top, 98.31% and 97.14% in the bank (CI at 28677d1); the mutant draws of CI at 28677d1 are in the table below, and the survivors 9, 98 and 99 of the draw at f30eb6f are caught by new steps of the `split`, `lte_many` and `latency` runs (`runs/mutants.rst`)
+- coverage and mutants in CI: coverage 99.09% of lines and 98.71% of branches at the top, 98.31% and 97.14% in the bank (CI at 5cd4e28); the mutant draws of CI at 5cd4e28 are in the table below, and the survivors 9, 98 and 99 of the draw at f30eb6f are caught by new steps of the `split`, `lte_many` and `latency` runs (`runs/mutants.rst`)
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one at 9337867 with +5.4 ps of setup and +2.4 ps of hold (SS), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 21 minutes at commit 28677d1 (and at 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 22 minutes at commit 5cd4e28 (and at 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -287.9 ps and -614 ns at the slow corner after placement and repair at f30eb6f, against a placement goal of -51 ps; -277.6 ps and -782 ns at 052d09b. That round took the LTE grant's check off its wire from the port region, moved the planners' bucket compares and fill a cycle ahead, shortened the windows' shift decode and the LTE header's byte enables, and made the done events and the write bank one-hot. Unplaced, the scheduler's worst went from -170 to about -70 ps, but placed, the repeaters on its paths grew by as much as the logic fell. The worst path now runs from the LTE planner's fill flag `apply` through twelve serial repeaters and a ripple of MAJ cells into the buckets (`runs/ulmac_place.rst`). Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
-- Size and shape: the top synthesizes to 176,089 cells at f30eb6f against a bar of 48,000 (168,966 at 052d09b), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 357 um, so the die is 1182 by 140 um, 8.5 to 1 against about 6 to 1 (design review T1).
+- Top timing: -285.1 ps and -567 ns at the slow corner after placement and repair at 5cd4e28, against a placement goal of -51 ps; -287.9 ps and -614 ns at f30eb6f, -277.6 ps and -782 ns at 052d09b. That round took the LTE grant's check off its wire from the port region, moved the planners' bucket compares and fill a cycle ahead, shortened the windows' shift decode and the LTE header's byte enables, and made the done events and the write bank one-hot. Unplaced, the scheduler's worst went from -170 to about -70 ps, but placed, the repeaters on its paths grew by as much as the logic fell. At f30eb6f the worst path ran from the LTE planner's fill flag `apply` through twelve serial repeaters, and 5cd4e28 gives each channel its own copy of it; the worst path now runs from the scheduler's `fill_double` through the planners' fill into `filled` (`runs/ulmac_place.rst`). Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
+- Size and shape: the top synthesizes to 176,709 cells at 5cd4e28 against a bar of 48,000 (168,966 at 052d09b), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 357 um, so the die is 1182 by 140 um, 8.5 to 1 against about 6 to 1 (design review T1).
 - The workload figure is 1912 words per 1000 cycles against 1950 (design review T4). It was 1932 before the merges of 4288490, and 1924 with only the register file's two-cycle write, which changes no core logic but shifts the bench's random draws.
 - The top has no detailed routing, GDS or sign-off run. On the placement of 052d09b the clock tree stage wrote its database with hold repair off, but about 4% of the registers, behind the clock gates of wide registers, stayed above the balance target, so the clk_core registers spread over 173 ps between p1 and p99 (28.2 ps on the placement of ac7496b). With the scan order by leaf and two rounds of bulk hold chains (28,019 buffers, `hold_chains.tcl`), hold went from -269.4 to -63.8 ns and the stage wrote its database; about 1,000 inputs have no setup room for a chain, and the flow's hold repair, tried on them first, ran 880 iterations to -34.1 ns without stopping on its bounds. The register file's paths into clk_core, whose clocks share no path, need five or six buffers each. The stock global route did not finish in two hours; a diagnostic route with three congestion iterations left 104,606 units of overflow (136,048 with the hold chains), nearly all within 150 um of the die's ends, from the outer banks' 644 tied chain inputs each, whose tie cells stand in the north strip's corner, and from the LTE port region's 10 um column (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - The narrow bank's worst register hold at SS is +2.4 ps, under the 4 to 6 ps by which flat timing across the hierarchy reads a block's hold worse than the block alone.
-- Mutant survivors: CI's draw at 28677d1 leaves 6, 24 and 101 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted, and channel 2's ring-empty flag stuck at 0) and 1, 23 and 101 in the bank, all argued in `runs/mutants.rst` to change no port; none is proved equivalent.
+- Mutant survivors: CI's draw at 5cd4e28 leaves 6, 24 and 101 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted, and channel 2's ring-empty flag stuck at 0) and 1, 23 and 101 in the bank, all argued in `runs/mutants.rst` to change no port; none is proved equivalent.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -287.9 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, f30eb6f |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -285.1 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, 5cd4e28 |
 | Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +2.6 ps with ideal clocks; after the tree of 052d09b and the hold chains -170.5 ps and -63.8 ns | same; `runs/ulmac_route.rst` |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy not measured on a finished top tree | bank sign-off runs |
-| Sustained throughput | at least 1950 words per 1000 cycles | 1912 | bench `workload`, CI at 28677d1 |
-| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 28677d1 |
-| Coverage | 90% of lines and branches | top 99.09% and 98.71%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 28677d1 |
-| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at 28677d1 |
+| Sustained throughput | at least 1950 words per 1000 cycles | 1912 | bench `workload`, CI at 5cd4e28 |
+| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 5cd4e28 |
+| Coverage | 90% of lines and branches | top 99.09% and 98.71%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 5cd4e28 |
+| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at 5cd4e28 |
 | Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.77% narrow; top 26.39% of the synthesized cells, 21.0% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, f30eb6f |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.77% narrow; top 25.32% of the synthesized cells, 20.1% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 5cd4e28 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 104,606 units after three congestion iterations, all within 150 um of the die's ends | `make -f flow/top.mk top-grt-diag`, `runs/ulmac_route.rst`, tree of 052d09b |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 176,089 = 327,319 | bank sign-off run; top synthesis at f30eb6f |
-| Aspect | about 6:1 | 1181.6 by 139.6 um, 8.5 to 1 | top floorplan at f30eb6f |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 176,709 = 327,939 | bank sign-off run; top synthesis at 5cd4e28 |
+| Aspect | about 6:1 | 1182.0 by 139.6 um, 8.5 to 1 | top floorplan at 5cd4e28 |
 | Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
 
 ## Building

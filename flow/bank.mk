@@ -44,7 +44,9 @@ BANK_CLOSE_INPUTS = $(BANK_RESULTS)/5_6_vt.inputs $(BANK_COMMON) $(BANK_ROUTE_CO
   $(addprefix $(BANK_FLOW)/,close.tcl fastroute.tcl)
 BANK_LATE_SWAP_INPUTS = $(BANK_RESULTS)/5_7_close.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
   $(BANK_FLOW)/late_swap.tcl
-BANK_FINISH_INPUTS = $(BANK_RESULTS)/5_8_late_swap.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
+BANK_HOLD_INPUTS = $(BANK_RESULTS)/5_8_late_swap.inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
+  $(BANK_FLOW)/hold_swap.tcl
+BANK_FINISH_INPUTS = $(BANK_RESULTS)/$(BANK_FINISH_FROM).inputs $(BANK_COMMON) $(BANK_ROUTE_CONFIG) \
   $(addprefix $(BANK_FLOW)/,final_report.tcl route_picture.tcl)
 
 # Run a stage unless the hash of its inputs matches the stamp beside its output
@@ -63,7 +65,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-names bank-eco bank-vt bank-close bank-late-swap bank-finish bank-views bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-global-route bank-cts bank-grt bank-route bank-names bank-eco bank-vt bank-close bank-late-swap bank-hold bank-finish bank-views bank-clean
 
 # Synthesize once, in the base revision
 ifeq ($(rev),base)
@@ -154,12 +156,27 @@ bank-late-swap: bank-close
 	  $(BANK_ORFS_ROUTE) $(BANK_LATE_SETTINGS) run RUN_SCRIPT=$(BANK_FLOW)/late_swap.tcl RUN_LOG_NAME_STEM=5_8_late_swap && \
 	  grep -q "Bank late swap: wrote" $(BANK_WORK)/logs/asap7/ulmac_bank/$(rev)/5_8_late_swap.log,$(BANK_LATE_SETTINGS))
 
+# Slow the flops and cells of short capture paths by threshold, with no
+# routing, so that hold keeps the margin that flat timing takes
+# The narrow bank alone runs it, since its worst hold at sign-off was
+# +2.4 ps at SS. The base bank finishes from the late swaps, as before.
+ifeq ($(rev),narrow)
+BANK_FINISH_FROM = 5_9_hold
+bank-hold: bank-late-swap
+	$(call bank_stage,5_9_hold,$(BANK_HOLD_INPUTS),\
+	  $(BANK_ORFS_ROUTE) $(BANK_LATE_SETTINGS) run RUN_SCRIPT=$(BANK_FLOW)/hold_swap.tcl RUN_LOG_NAME_STEM=5_9_hold && \
+	  grep -q "Bank hold: wrote" $(BANK_WORK)/logs/asap7/ulmac_bank/$(rev)/5_9_hold.log,$(BANK_LATE_SETTINGS))
+else
+BANK_FINISH_FROM = 5_8_late_swap
+bank-hold: bank-late-swap
+endif
+
 # Finish the closed bank
 # The bank takes no metal fill, so the swapped database stands in for the
 # fill step, which would copy 5_route.odb.
-bank-finish: bank-late-swap
+bank-finish: bank-hold
 	$(call bank_stage,6_final,$(BANK_FINISH_INPUTS),\
-	  cp $(BANK_RESULTS)/5_8_late_swap.odb $(BANK_RESULTS)/6_1_fill.odb && \
+	  cp $(BANK_RESULTS)/$(BANK_FINISH_FROM).odb $(BANK_RESULTS)/6_1_fill.odb && \
 	  $(BANK_ORFS_ROUTE) $(BANK_LATE_SETTINGS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds,$(BANK_LATE_SETTINGS))
 
 # Write the bank's abstract and one timing model a corner from the routed bank

@@ -30,9 +30,9 @@ ulmac_bank-narrow,core_area_um2,13979.3
 ulmac_bank-narrow,die_area_um2,14496.8
 ulmac_bank-narrow,excepted_endpoints,1299
 ulmac_bank-narrow,exceptions,3
-ulmac_bank-narrow,hold_slack_ns,0.002404
+ulmac_bank-narrow,hold_slack_ns,0.008698
 ulmac_bank-narrow,period_ns,1.01725
-ulmac_bank-narrow,power_mw,21.048
+ulmac_bank-narrow,power_mw,21.0438
 ulmac_bank-narrow,setup_slack_ns,0.005428
 ulmac_bank-narrow,synth_cells,25205
 ulmac_bank-narrow,timed_endpoints,13450

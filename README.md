@@ -69,7 +69,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
 | `make floorplan-check` | the floorplan and scan check on the placed base bank |
-| `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session |
+| `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS |
 | `signoff run signoff/ulmac_bank.toml` | the bank's sign-off; `-D rev=narrow` for the narrow revision |
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
 | `make -f flow/top.mk top-finish rev=base` | the top flow through clock tree, global route (`top-grt`, judged with `top-grt-picture`), detailed route and GDS |

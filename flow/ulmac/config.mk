@@ -75,7 +75,11 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Row sum from west to east, in um, around six banks of the bank's own width
-export TOP_LTE_REGION = 10
+# The LTE port region's word entries are fed from the north strip, and with
+# 10 um its column had too few vertical tracks for them at global route. Its
+# east side holds a column for u_bank0's tie cells.
+export TOP_LTE_REGION = 16
+export TOP_TIE_COLUMN = 2.16
 export TOP_CHANNEL = 4
 export TOP_SHARED_GAP = 3
 # The shared region's width follows the synthesized shared logic (row.tcl).
@@ -83,10 +87,12 @@ export TOP_SHARED_GAP = 3
 # came out 2 ps better at 71d529e and 10 ps better at 6e38d5e, and the total
 # 47 ns better and 57 ns worse.
 export TOP_SHARED_UTILIZATION = 0.62
-# The east margin is the bank grid's halo and the core margin, so that no
-# sliver of core is left beside u_bank5 for the power grid to fill. With 4 um
-# the grid stopped on a 0.6 um channel there (PDN-0179) on some row widths.
-export TOP_EAST_MARGIN = 3.28
+# The east margin holds the bank grid's halo, the core margin and rows of
+# 6.5 um for u_bank5's tie cells. With only the halo and the core margin, the
+# placer put those ties into the north strip's corner, and their nets
+# overflowed the global route there. With 4 um the grid stopped on a 0.6 um
+# channel (PDN-0179) on some row widths, and rows under 5 um get no taps.
+export TOP_EAST_MARGIN = 8.68
 
 # Height above and below the banks, in um
 # The strip over the banks carries the clock spine, the reset pipeline, the

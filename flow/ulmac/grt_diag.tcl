@@ -5,8 +5,12 @@
 # rules off one clock net of the LTE port region at a time, each with 30
 # more, and was stopped after two hours. This route stops after three and
 # keeps what it found, for the congestion map and the report.
+# Route the placed database instead when TOP_GRT_DIAG_STAGE names it
+# The tree and its hold chains add about a tenth to the demand, but the
+# placement alone shows where the floorplan runs short of tracks.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set stage [expr {[info exists ::env(TOP_GRT_DIAG_STAGE)] ? $::env(TOP_GRT_DIAG_STAGE) : "4_cts"}]
+load_design $stage.odb $stage.sdc
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 global_route -congestion_iterations 3 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_diag.rpt

@@ -12,6 +12,9 @@ set bank_top [expr {[dict get $plan bank_y] + [dict get $plan height]}]
 # The placers keep every other cell out of a region too. Buffers that repair
 # adds later join the region that they sit in (regions_lift.tcl).
 proc make_region {name x_min y_min x_max y_max insts} {
+  if {[llength $insts] == 0} {
+    utl::error FLW 918 "Top regions: no cells found for region $name"
+  }
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -71,19 +74,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the bank that a tie cell drives
+proc tie_bank {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return [[$load getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
 # Sort the logic into the LTE port and the shared logic
 # The LTE port goes to the west end. Everything else of the top's own logic,
 # the shared units, the register file, the reset synchronizers and pipeline
-# and the gather ORs, goes to the middle. Tie cells stay beside the bank pins
+# and the gather ORs, goes to the middle. The outer banks' chain inputs at
+# the die's ends, about 650 a bank, are tied low: their tie cells go to a
+# column beside the bank's outer edge. Other tie cells stay beside the pins
 # that they drive.
 set lte_port {}
 set shared {}
+set ties_west {}
+set ties_east {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[string match TIE* [$master getName]]} {
+    switch -- [tie_bank $inst] {
+      u_bank0 {lappend ties_west $inst}
+      u_bank5 {lappend ties_east $inst}
+    }
     continue
   }
-  if {[string match TIE* [$master getName]]} {
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   if {[lsearch -exact [concat {*}[dict values $bank_resets]] $inst] >= 0} {
@@ -96,8 +122,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Fence the LTE port between the west edge and u_bank0
-make_region lte_port [$core xMin] [$core yMin] [expr {[dict get $plan lte_east] - $halo}] [$core yMax] $lte_port
+# Fence the LTE port between the west edge and the tie column beside u_bank0
+set tie_column [expr {round($::env(TOP_TIE_COLUMN) * $dbu)}]
+set lte_east [expr {[dict get $plan lte_east] - $halo}]
+make_region lte_port [$core xMin] [$core yMin] [expr {$lte_east - $tie_column}] [$core yMax] $lte_port
+
+# Fence the outer banks' tie cells in columns beside their outer edges
+make_region ties_west [expr {$lte_east - $tie_column}] [$core yMin] $lte_east [$core yMax] $ties_west
+set bank5_east [expr {[lindex [dict get $plan bank_x] 5] + [dict get $plan width] + $halo}]
+make_region ties_east $bank5_east [$core yMin] [$core xMax] [$core yMax] $ties_east
 
 # Fence the shared logic between u_bank2 and u_bank3, below the north strip
 # The strip above stays free for the clock spine, the reset pipeline, the

@@ -33,7 +33,7 @@ Plan review
    * - 4
      - An 8 um LTE port region cannot hold the LTE output FIFO of about 10 entries.
      - high
-     - The output FIFO stays in the shared region. The 10 um west region holds the port registers and four-entry skid buffers.
+     - The output FIFO stays in the shared region. The west region holds the port registers and four-entry skid buffers, at 16 um since T9.
      - top placement with the region in the floorplan check, ``lte_ready``
    * - 5
      - A ring counted in bytes overwrites unsent data when a PDU's last word is written whole over the oldest unsent word.

@@ -53,7 +53,7 @@ The row is the sum of its parts, from west to east:
 =============================  ==========
 Part                           Width (um)
 =============================  ==========
-LTE port region                10
+LTE port region                16
 ``u_bank0`` to ``u_bank2``     3 x *W*
 two channels                   2 x 4
 gap                            3
@@ -61,10 +61,10 @@ shared region                  *S*
 gap                            3
 ``u_bank3`` to ``u_bank5``     3 x *W*
 two channels                   2 x 4
-east margin                    3.28
+east margin                    8.68
 =============================  ==========
 
-*W* is the bank width, and *S* the width that the shared logic needs. The plan gave the shared region 45 um, which holds about 16,000 cells. The row plan (``flow/ulmac/row.tcl``) now derives *S* from the synthesized netlist like the bank outline: the area of the shared logic, with every flip-flop counted as the scan flip-flop that replaces it and synthesis buffers left out, over 55% and over the narrow revision's height below the north strip. Both revisions then share one row. With *W* near 132 um and *S* at 45 um the row would be about 840 um. A top-level strip of about 16 um along the north edge carries the clock spine, the reset pipeline, the scan links and the LTE leg, because over the partitions the top has only M7, which is vertical. With the planned shared region the die would be about 840 by 134 um, close to 6:1. The shared logic is larger than planned (design review T1), so the row grows by the difference, and the die's aspect ratio with it. The bank outline is derived from the first synthesis for 42% utilization, measured as the area of standard cells (scan flip-flops and taps included) and macros over the core on the placed database after placement repair. The narrow revision moves the south edge up by 8% of the die height and shortens every bank by the same amount, which puts the narrow bank near 46%, within its 48% limit.
+*W* is the bank width, and *S* the width that the shared logic needs. The outer banks' chain inputs at the die's ends are tied low, about 650 pins a bank, and their tie cells stand in columns beside the bank's outer edge: 2.16 um at the east side of the LTE port region, and rows of 6.5 um in the east margin. The LTE port region is 16 um wide, in place of the plan's 10 um, because its word entries are fed from the north strip and need the vertical tracks. The plan gave the shared region 45 um, which holds about 16,000 cells. The row plan (``flow/ulmac/row.tcl``) now derives *S* from the synthesized netlist like the bank outline: the area of the shared logic, with every flip-flop counted as the scan flip-flop that replaces it and synthesis buffers left out, over 55% and over the narrow revision's height below the north strip. Both revisions then share one row. With *W* near 132 um and *S* at 45 um the row would be about 840 um. A top-level strip of about 16 um along the north edge carries the clock spine, the reset pipeline, the scan links and the LTE leg, because over the partitions the top has only M7, which is vertical. With the planned shared region the die would be about 840 by 134 um, close to 6:1. The shared logic is larger than planned (design review T1), so the row grows by the difference, and the die's aspect ratio with it. The bank outline is derived from the first synthesis for 42% utilization, measured as the area of standard cells (scan flip-flops and taps included) and macros over the core on the placed database after placement repair. The narrow revision moves the south edge up by 8% of the die height and shortens every bank by the same amount, which puts the narrow bank near 46%, within its 48% limit.
 
 The west banks are placed R0 and the east banks MY, so that the bank's east edge (its inner side, in its own frame) always faces the shared region. Inside a bank the two data SRAMs hang from the north edge with their pin edges facing each other, and the write aligner and the rotators fill the column between them. The descriptor SRAM and the prefetch buffers sit beside them, and the lower rows carry the buses and the remaining logic. Every bus signal enters and leaves a bank at the same height on M4 or M6, within 100 um of the north edge, so that neighbours connect across the channels in straight lines in both revisions.
 

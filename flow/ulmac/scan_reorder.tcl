@@ -121,11 +121,16 @@ proc leaf_order {flops} {
       dict set seconds [$inst getName] "${head}1${tail}"
     }
   }
+  # Skip a second stage that comes up on its own leaf, since it follows its first
+  set behind [dict create]
+  foreach second [dict values $seconds] {
+    dict set behind $second 1
+  }
   set placed [dict create]
   set result {}
   foreach leaf $leaf_list {
     foreach member [dict get $leaves $leaf] {
-      if {[dict exists $placed [$member getName]]} {
+      if {[dict exists $placed [$member getName]] || [dict exists $behind [$member getName]]} {
         continue
       }
       dict set placed [$member getName] 1

@@ -186,8 +186,10 @@ module ulmac
   logic [32:0]             pf_lte;
   logic                    wr_next_valid;
   logic [2:0]              wr_next_bank;
-  logic [5:0]              wr_next_bank_hot;
   logic [7:0]              wr_next_row;
+  logic [5:0]              wr_lead_hot;
+  logic [5:0]              wr_yield_hot;
+  logic                    wr_hold;
   logic                    app_direct_valid;
   logic [3:0]              app_direct_channel;
   logic [10:0]             app_direct_length;
@@ -278,8 +280,10 @@ module ulmac
     .pf_lte             (pf_lte),
     .wr_next_valid      (wr_next_valid),
     .wr_next_bank       (wr_next_bank),
-    .wr_next_bank_hot   (wr_next_bank_hot),
     .wr_next_row        (wr_next_row),
+    .wr_lead_hot        (wr_lead_hot),
+    .wr_yield_hot       (wr_yield_hot),
+    .wr_hold            (wr_hold),
     .app_direct_valid   (app_direct_valid),
     .app_direct_channel (app_direct_channel),
     .app_direct_length  (app_direct_length),
@@ -365,9 +369,11 @@ module ulmac
     .gat_nr         (gat_nr),
     .gat_lte        (gat_lte),
     .wr_next_valid  (wr_next_valid),
-    .wr_next_bank     (wr_next_bank),
-    .wr_next_bank_hot (wr_next_bank_hot),
+    .wr_next_bank   (wr_next_bank),
     .wr_next_row    (wr_next_row),
+    .wr_lead_hot    (wr_lead_hot),
+    .wr_yield_hot   (wr_yield_hot),
+    .wr_hold        (wr_hold),
     .nr_tb_ready    (nr_tb_ready),
     .lte_credit     (lte_credit),
     .list_space     (list_space),

@@ -6,8 +6,8 @@ module ulmac_bank_arbiter
   input  logic                                                                          clk,
   input  logic                                                                          rst_n,
   input  logic                                                                          scan_en,
-  input  logic                                                                          wr_next_valid,
-  input  logic [NUM_BANKS-1:0]                                                          wr_next_bank_hot,
+  input  logic [NUM_BANKS-1:0]                                                          wr_lead_hot,
+  input  logic [NUM_BANKS-1:0]                                                          wr_yield_hot,
   input  logic [NUM_PACKERS-1:0]                                                        step_valid,
   input  logic [NUM_PACKERS-1:0]                                                        step_ready,
   input  logic [NUM_PACKERS-1:0][STAMP_BITS-1:0]                                        step_stamp,
@@ -17,14 +17,19 @@ module ulmac_bank_arbiter
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][WORD_INDEX_BITS-1:0]                    step_slot_word,
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][NUM_ROTATIONS-1:0][ROTATION_BITS-1:0]   step_slot_rotation,
   output logic [NUM_PACKERS-1:0]                                                        issue,
+  output logic                                                                          wr_hold,
   output logic [NUM_PACKERS-1:0][NUM_SLOTS*SLOT_BITS-1:0]                               slots
 );
 
   // banks that each step reads
-  // Decode the steps' banks, which are ready early, so that the write's one-hot bank meets them in an AND.
+  // Decode the steps' banks, which are ready early, so that the writes' one-hot banks meet them in an AND.
+  // A step waits for the banks of the leading writes, and the input's write waits for the banks of the ready steps.
+  // The input never offers both kinds at once, so neither decision waits for the other.
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] reads;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] written;
+  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] yielded;
   logic [NUM_PACKERS-1:0]                write_clash;
+  logic [NUM_PACKERS-1:0]                write_yield;
   logic [NUM_PACKERS-1:0]                ready;
 
   for (genvar p = 0; p < NUM_PACKERS; p++) begin : g_ready
@@ -33,16 +38,22 @@ module ulmac_bank_arbiter
     always_comb begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
         written[p][s] = 1'b0;
+        yielded[p][s] = 1'b0;
         for (int b = 0; b < NUM_BANKS; b++) begin
-          written[p][s] = written[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_next_bank_hot[b]);
+          written[p][s] = written[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_lead_hot[b]);
+          yielded[p][s] = yielded[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_yield_hot[b]);
         end
       end
     end
 
-    assign write_clash[p] = wr_next_valid & (|written[p]);
+    assign write_clash[p] = |written[p];
+    assign write_yield[p] = step_valid[p] & step_ready[p] & (|yielded[p]);
 
     assign ready[p] = step_valid[p] & step_ready[p] & !write_clash[p];
   end
+
+  // Hold the input's write for a ready step in its bank, even one that then loses the bank to the other packer
+  assign wr_hold = |write_yield;
 
   // reads of both packers in one bank
   logic packer_clash;

@@ -15,8 +15,10 @@ module ulmac_packers
   input  logic [WORD_BITS-1:0]                                   gat_lte,
   input  logic                                                   wr_next_valid,
   input  logic [BANK_BITS-1:0]                                   wr_next_bank,
-  input  logic [NUM_BANKS-1:0]                                   wr_next_bank_hot,
   input  logic [ROW_BITS-1:0]                                    wr_next_row,
+  input  logic [NUM_BANKS-1:0]                                   wr_lead_hot,
+  input  logic [NUM_BANKS-1:0]                                   wr_yield_hot,
+  output logic                                                   wr_hold,
   output logic [NUM_SLOTS*SLOT_BITS-1:0]                         slots_nr,
   output logic [NUM_SLOTS*SLOT_BITS-1:0]                         slots_lte,
   output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0]               done_select,
@@ -178,8 +180,8 @@ module ulmac_packers
     .clk                (clk_core),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .wr_next_valid      (wr_next_valid),
-    .wr_next_bank_hot   (wr_next_bank_hot),
+    .wr_lead_hot        (wr_lead_hot),
+    .wr_yield_hot       (wr_yield_hot),
     .step_valid         (step_valid),
     .step_ready         (step_ready),
     .step_stamp         (step_stamp),
@@ -189,6 +191,7 @@ module ulmac_packers
     .step_slot_word     (step_slot_word),
     .step_slot_rotation (step_slot_rotation),
     .issue              (issue),
+    .wr_hold            (wr_hold),
     .slots              (slots)
   );
 

@@ -24,11 +24,13 @@ module ulmac_pdu_input
   input  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]        base_bank,
   input  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]         base_row,
   input  logic                                          commit_drop,
+  input  logic                                          wr_hold,
   output logic [BCAST_BITS-1:0]                         bcast,
   output logic                                          wr_next_valid,
   output logic [BANK_BITS-1:0]                          wr_next_bank,
-  output logic [NUM_BANKS-1:0]                          wr_next_bank_hot,
   output logic [ROW_BITS-1:0]                           wr_next_row,
+  output logic [NUM_BANKS-1:0]                          wr_lead_hot,
+  output logic [NUM_BANKS-1:0]                          wr_yield_hot,
   output logic                                          dw_next_valid,
   output logic [BANK_BITS-1:0]                          dw_next_bank,
   output logic                                          commit_valid,
@@ -269,7 +271,6 @@ module ulmac_pdu_input
   // Gate single-event loads
   logic start_clk;
   logic prepare_clk;
-  logic data_write_clk;
   logic desc_write_clk;
 
   ulmac_clock_gate start_gate (
@@ -284,13 +285,6 @@ module ulmac_pdu_input
     .enable      (prepare),
     .test_enable (scan_en),
     .gated_clk   (prepare_clk)
-  );
-
-  ulmac_clock_gate data_write_gate (
-    .clk         (clk),
-    .enable      (wr_next_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_write_clk)
   );
 
   ulmac_clock_gate desc_write_gate (
@@ -338,10 +332,11 @@ module ulmac_pdu_input
     end
   end
 
-  // Copy the bank for the packers' compares, and once more in one-hot form for the bank arbiter
+  // Copy the bank for the packers' compares, and once more in one-hot form for the arbiter's bank flags
   // Keep both registers, since synthesis merges equal registers back into one.
   logic [BANK_BITS-1:0] next_bank;
   logic [NUM_BANKS-1:0] next_bank_hot;
+  logic [NUM_BANKS-1:0] loaded_bank_hot;
 
   (* keep *) always_ff @(posedge word_clk) begin
     bank <= beat_start ? sel_bank : step_bank;
@@ -351,10 +346,14 @@ module ulmac_pdu_input
     next_bank <= beat_start ? sel_bank : step_bank;
   end
 
-  always_ff @(posedge word_clk) begin
+  always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      next_bank_hot[b] <= (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
+      loaded_bank_hot[b] = (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
     end
+  end
+
+  always_ff @(posedge word_clk) begin
+    next_bank_hot <= loaded_bank_hot;
   end
 
   // Locate the descriptor in the cycle after the start
@@ -518,39 +517,113 @@ module ulmac_pdu_input
   assign desc_fields = {finish_channel, finish_length, desc_addr};
 
   // Write towards the banks
-  logic           write_merge_read;
-  logic [1:0]     write_kind;
+  logic       merge_read;
+  logic [1:0] write_kind;
 
-  assign write_merge_read = state == MergeRead;
-  assign write_kind = write_merge_read ? WR_MREAD :
+  assign merge_read = state == MergeRead;
+  assign write_kind = merge_read ? WR_MREAD :
                       flush_pending ? WR_FLUSH :
                       (first_write & (offset != '0)) ? WR_FIRST : WR_MID;
 
   assign wr_next_bank = next_bank;
-  assign wr_next_bank_hot = next_bank_hot;
   assign wr_next_row = row;
   assign dw_next_bank = desc_bank;
+
+  // Hold a data write that a packer's read needs the bank for in a skid register
+  // The skid's write goes before the next one and so delays every write behind it by a cycle until the input
+  // pauses. A merge read never waits, since its merge needs the idle cycle before the first write, and it
+  // overtakes a write in the skid, which always belongs to the PDU before it and so to another word.
+  logic                 skid_valid;
+  logic                 skid_load;
+  logic                 skid_valid_next;
+  logic                 skid_clk;
+  logic [BANK_BITS-1:0] skid_bank;
+  logic [ROW_BITS-1:0]  skid_row;
+  logic [1:0]           skid_kind;
+  logic [LANE_BITS-1:0] skid_offset;
+  logic [WORD_BITS-1:0] skid_data;
+  logic [NUM_BANKS-1:0] skid_hot;
+
+  assign skid_load = wr_hold | (skid_valid & wr_next_valid & ~merge_read);
+  assign skid_valid_next = wr_hold | (skid_valid & wr_next_valid);
+
+  ulmac_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_bank <= bank;
+    skid_row <= row;
+    skid_kind <= write_kind;
+    skid_offset <= offset;
+    skid_data <= head_data;
+    skid_hot <= next_bank_hot;
+  end
+
+  // Tell the arbiter which banks the writes of the next cycle take
+  // Reads give way to a merge read and to the skid's write. The input's write gives way to reads only while the
+  // skid is free, and the late hold picks between the two outcomes at the registers' inputs.
+  logic [NUM_BANKS-1:0] hot_after;
+  logic [NUM_BANKS-1:0] merge_lead;
+  logic [NUM_BANKS-1:0] kept_lead;
+
+  assign hot_after = (beat_start | beat_store) ? loaded_bank_hot : next_bank_hot;
+  assign merge_lead = {NUM_BANKS{state_next == MergeRead}} & hot_after;
+  assign kept_lead = {NUM_BANKS{skid_valid & wr_next_valid}} & (merge_read ? skid_hot : next_bank_hot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_lead_hot <= '0;
+      wr_yield_hot <= '0;
+    end else begin
+      wr_lead_hot <= merge_lead | (wr_hold ? next_bank_hot : kept_lead);
+      wr_yield_hot <= {NUM_BANKS{(flush_next | store_next) & ~skid_valid_next}} & hot_after;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bcast[BC_WR_VALID] <= 1'b0;
       bcast[BC_DW_VALID] <= 1'b0;
     end else begin
-      bcast[BC_WR_VALID] <= wr_next_valid;
+      bcast[BC_WR_VALID] <= skid_valid | (wr_next_valid & ~wr_hold);
       bcast[BC_DW_VALID] <= dw_next_valid;
     end
   end
 
   // Load the data field in every cycle, since the banks take it only with WR_FIRST and WR_MID
   always_ff @(posedge clk) begin
-    bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
+    bcast[BC_WR_DATA+:WORD_BITS] <= skid_valid ? skid_data : head_data;
   end
 
+  logic skid_write;
+  logic data_write_clk;
+
+  assign skid_write = skid_valid & ~merge_read;
+
+  ulmac_clock_gate data_write_gate (
+    .clk         (clk),
+    .enable      (wr_next_valid | skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_write_clk)
+  );
+
   always_ff @(posedge data_write_clk) begin
-    bcast[BC_WR_BANK+:BANK_BITS] <= bank;
-    bcast[BC_WR_ROW+:ROW_BITS] <= row;
-    bcast[BC_WR_KIND+:2] <= write_kind;
-    bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
+    bcast[BC_WR_BANK+:BANK_BITS] <= skid_write ? skid_bank : bank;
+    bcast[BC_WR_ROW+:ROW_BITS] <= skid_write ? skid_row : row;
+    bcast[BC_WR_KIND+:2] <= skid_write ? skid_kind : write_kind;
+    bcast[BC_WR_OFFSET+:LANE_BITS] <= skid_write ? skid_offset : offset;
   end
 
   always_ff @(posedge desc_write_clk) begin

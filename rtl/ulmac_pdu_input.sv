@@ -529,14 +529,18 @@ module ulmac_pdu_input
   assign wr_next_row = row;
   assign dw_next_bank = desc_bank;
 
-  // Hold a data write that a packer's read needs the bank for in a skid register
-  // The skid's write goes before the next one and so delays every write behind it by a cycle until the input
-  // pauses. A merge read never waits, since its merge needs the idle cycle before the first write, and it
-  // overtakes a write in the skid, which always belongs to the PDU before it and so to another word.
+  // Hold the input's access in a skid register while a packer's read needs its bank
+  // The skid's access goes before the next one and so delays every access behind it by a cycle until the input
+  // pauses. A merge read that waits makes the first write wait too, since the merge needs an idle cycle between
+  // them. A merge read that comes while the skid is full goes first, because the skid then holds the last write
+  // of the PDU before it, which is another channel's word.
   logic                 skid_valid;
   logic                 skid_load;
   logic                 skid_valid_next;
   logic                 skid_clk;
+  logic                 first_held;
+  logic                 first_force;
+  logic                 hold;
   logic [BANK_BITS-1:0] skid_bank;
   logic [ROW_BITS-1:0]  skid_row;
   logic [1:0]           skid_kind;
@@ -544,8 +548,10 @@ module ulmac_pdu_input
   logic [WORD_BITS-1:0] skid_data;
   logic [NUM_BANKS-1:0] skid_hot;
 
-  assign skid_load = wr_hold | (skid_valid & wr_next_valid & ~merge_read);
-  assign skid_valid_next = wr_hold | (skid_valid & wr_next_valid);
+  assign first_force = first_held & wr_next_valid;
+  assign hold = wr_hold | first_force;
+  assign skid_load = hold | (skid_valid & wr_next_valid & ~merge_read);
+  assign skid_valid_next = hold | (skid_valid & wr_next_valid);
 
   ulmac_clock_gate skid_gate (
     .clk         (clk),
@@ -557,8 +563,10 @@ module ulmac_pdu_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
+      first_held <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
+      first_held <= (wr_hold & merge_read) | (first_held & ~wr_next_valid);
     end
   end
 
@@ -571,24 +579,32 @@ module ulmac_pdu_input
     skid_hot <= next_bank_hot;
   end
 
-  // Tell the arbiter which banks the writes of the next cycle take
-  // Reads give way to a merge read and to the skid's write. The input's write gives way to reads only while the
-  // skid is free, and the late hold picks between the two outcomes at the registers' inputs.
+  // Tell the arbiter which banks the accesses of the next cycle take
+  // Reads give way to the skid's access and to a merge read that overtakes it. The input's access gives way to
+  // reads only while the skid is free. Both outcomes of the late hold are worked out, and the hold picks one at
+  // the registers' inputs.
   logic [NUM_BANKS-1:0] hot_after;
-  logic [NUM_BANKS-1:0] merge_lead;
-  logic [NUM_BANKS-1:0] kept_lead;
+  logic [NUM_BANKS-1:0] merge_hot;
+  logic                 kept;
+  logic [NUM_BANKS-1:0] kept_hot;
+  logic [NUM_BANKS-1:0] free_hot;
 
   assign hot_after = (beat_start | beat_store) ? loaded_bank_hot : next_bank_hot;
-  assign merge_lead = {NUM_BANKS{state_next == MergeRead}} & hot_after;
-  assign kept_lead = {NUM_BANKS{skid_valid & wr_next_valid}} & (merge_read ? skid_hot : next_bank_hot);
+  assign merge_hot = {NUM_BANKS{state_next == MergeRead}} & hot_after;
+  assign kept = first_force | (skid_valid & wr_next_valid);
+  assign kept_hot = (skid_valid & merge_read) ? skid_hot : next_bank_hot;
+  assign free_hot = {NUM_BANKS{(state_next == MergeRead) | flush_next | store_next}} & hot_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_lead_hot <= '0;
       wr_yield_hot <= '0;
+    end else if (wr_hold) begin
+      wr_lead_hot <= next_bank_hot | merge_hot;
+      wr_yield_hot <= '0;
     end else begin
-      wr_lead_hot <= merge_lead | (wr_hold ? next_bank_hot : kept_lead);
-      wr_yield_hot <= {NUM_BANKS{(flush_next | store_next) & ~skid_valid_next}} & hot_after;
+      wr_lead_hot <= kept ? (kept_hot | merge_hot) : '0;
+      wr_yield_hot <= kept ? '0 : free_hot;
     end
   end
 
@@ -597,7 +613,7 @@ module ulmac_pdu_input
       bcast[BC_WR_VALID] <= 1'b0;
       bcast[BC_DW_VALID] <= 1'b0;
     end else begin
-      bcast[BC_WR_VALID] <= skid_valid | (wr_next_valid & ~wr_hold);
+      bcast[BC_WR_VALID] <= skid_valid | (wr_next_valid & ~hold);
       bcast[BC_DW_VALID] <= dw_next_valid;
     end
   end

@@ -248,9 +248,12 @@ class Engine:
 
 
 class CycleModel:
-    def __init__(self, configs, prefetch_depth=12, lcp_tick=0, forget_on_write=False):
+    def __init__(self, configs, prefetch_depth=12, lcp_tick=0, forget_on_write=False, write_skid=True):
         self.t = 0
         self.forget_on_write = forget_on_write
+        self.write_skid = write_skid
+        self.skid = None
+        self.first_held = False
         self.configs = configs
         self.prefetch_depth = prefetch_depth
         self.lcp_tick = lcp_tick
@@ -354,6 +357,7 @@ class CycleModel:
             return None, dw_bank
         return self._input_data((kind, ch, word, desc, k)), None
 
+    # the input's access of this cycle, with its bank; the store changes only once the arbiter lets it go
     def _input_data(self, op):
         kind, ch, word, desc, k = op
         if kind == "idle":
@@ -369,10 +373,13 @@ class CycleModel:
             if self.forget_on_write == "bank" or self.forget_on_write and kind != "mread" and held[0] == global_word:
                 packer.held[bank] = None
 
+        return (kind, ch, global_word, desc, k, bank)
+
+    def _store_write(self, access):
+        kind, ch, global_word, desc, k, _ = access
         if kind != "mread":
             self.last_write[global_word] = self.t + SRAM_ACCESS
             self.writes_at[self.t + SRAM_ACCESS].append((ch, global_word, desc, k))
-        return bank
 
     def _write_word(self, ch, global_word, desc, k):
         offset = desc.ptr % WORD_BYTES
@@ -719,15 +726,53 @@ class CycleModel:
         steps = [packer for packer in self.packers if packer.step is not None]
         return sorted(steps, key=lambda packer: (packer.step.block.stamp, packer.leg))
 
-    def _issue(self, write_bank):
-        busy = set() if write_bank is None else {write_bank}
+    def _step_banks(self, packer):
+        return {record.word % NUM_BANKS for record in packer.step.reads}
+
+    def _step_ready(self, packer):
+        return not (packer.step.completes and packer.leg == LTE and packer.data_words >= LTE_DATA_WORDS)
+
+    # Decide which access of the input goes to the banks. The skid's access goes first, unless a merge read
+    # overtakes it, and otherwise the input's access waits in the skid while a ready step reads its bank. A merge
+    # read that waits makes the first write behind it wait as well. Without the skid every access goes first.
+    def _arbitrate_write(self, access):
+        merge_read = access is not None and access[0] == "mread"
+        if not self.write_skid:
+            if access is not None:
+                self._store_write(access)
+            return set() if access is None else {access[5]}
+        if self.skid is not None:
+            lead = {self.skid[5]}
+            if merge_read:
+                lead.add(access[5])
+                self._store_write(access)
+            else:
+                self._store_write(self.skid)
+                self.skid = access
+            return lead
+        if access is None:
+            return set()
+        if self.first_held:
+            self.first_held = False
+            self.skid = access
+            return set()
+        waiting = [packer for packer in self.packers if packer.step is not None]
+        if any(access[5] in self._step_banks(packer) and self._step_ready(packer) for packer in waiting):
+            self.skid = access
+            self.first_held = merge_read
+        else:
+            self._store_write(access)
+        return set()
+
+    def _issue(self, access):
+        busy = self._arbitrate_write(access)
         for packer in self._older_first():
             step = packer.step
-            banks = {record.word % NUM_BANKS for record in step.reads}
+            banks = self._step_banks(packer)
             if banks & busy:
                 self.collisions[packer.leg] += 1
                 continue
-            if step.completes and packer.leg == LTE and packer.data_words >= LTE_DATA_WORDS:
+            if not self._step_ready(packer):
                 continue
             busy |= banks
             packer.step = None
@@ -841,9 +886,9 @@ class CycleModel:
         self._start_blocks()
         self._plan()
         self._write_lists()
-        write_bank, dw_bank = self._input_cycle()
+        access, dw_bank = self._input_cycle()
         self._engines(dw_bank)
-        self._issue(write_bank)
+        self._issue(access)
         for packer in self.packers:
             self._plan_step(packer)
         self._outputs()

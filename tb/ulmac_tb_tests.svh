@@ -1252,6 +1252,8 @@
     drain();
     check_disjoint_banks();
     drain();
+    check_write_beside_read();
+    drain();
     quiet_check("after the collision runs");
   endtask
 
@@ -1430,6 +1432,54 @@
       end
     end
     $display("[%0d] collision: %0d legs of 29 grant pairs on disjoint banks lost a cycle", now, lost);
+  endtask
+
+  // NR streams a long PDU from bank 0 on while the input writes another at a beat a cycle into an LTE ring that
+  // also starts in bank 0, first at a word boundary and then behind a short PDU, so that a merge read comes first.
+  // The input starts one cycle later in each run, which sweeps its writes twice through the phases of the reads.
+  // A write waits for a read of its bank, so NR loses no cycle against its time alone.
+  localparam int BESIDE_RUNS = 12;
+
+  task automatic check_write_beside_read();
+    longint solo;
+    int lost = 0;
+    $display("[%0d] collision: NR reads a long PDU while the input writes one into another ring", now);
+    restart_ring(0, NR_ONLY, 0);
+    send(0, MAX_PDU_BYTES);
+    tick(30);
+    grant(NR, MAX_PDU_BYTES + 3);
+    wait_blocks();
+    solo = last_block(NR).last_cycle - last_block(NR).grant_cycle;
+    $display("[%0d] collision: NR alone takes %0d cycles from grant to last word", now, solo);
+
+    for (int lead = 0; lead <= 100; lead += 100) begin
+      for (int d = 0; d < BESIDE_RUNS; d++) begin
+        longint cost;
+        restart_ring(0, NR_ONLY, 0);
+        restart_ring(6, LTE_ONLY, 600);
+        if (lead > 0) send(6, lead);
+        send(0, MAX_PDU_BYTES);
+        tick(30);
+        fork
+          grant(NR, MAX_PDU_BYTES + 3);
+          begin
+            tick(d);
+            send(6, MAX_PDU_BYTES);
+          end
+        join
+        wait_blocks();
+        cost = last_block(NR).last_cycle - last_block(NR).grant_cycle - solo;
+        if (cost != 0) begin
+          fail($sformatf("NR lost %0d cycles to the input's writes, started %0d cycles after the grant behind %0d bytes",
+                         cost, d, lead));
+          lost++;
+        end
+        grant(LTE, 2 * MAX_PDU_BYTES);
+        wait_blocks();
+      end
+    end
+    $display("[%0d] collision: %0d of %0d runs with the input writing beside NR's reads lost a cycle", now, lost,
+             2 * BESIDE_RUNS);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -34,6 +34,7 @@ module ulmac_pdu_source (
   int stall_limit;
   int abort_limit;
   int pdus_sent;
+  int cooldown;
 
   // start values
   initial begin
@@ -53,6 +54,7 @@ module ulmac_pdu_source (
     stall_limit = 0;
     abort_limit = 20000;
     pdus_sent = 0;
+    cooldown = COOLDOWN_CYCLES;
     foreach (cooldown_until[c]) cooldown_until[c] = 0;
   end
 
@@ -165,7 +167,7 @@ module ulmac_pdu_source (
         bit aborted;
         busy = 1;
         send_random(channel, $urandom_range(maximum_length, minimum_length), aborted);
-        cooldown_until[channel] = now + COOLDOWN_CYCLES;
+        cooldown_until[channel] = now + cooldown;
         busy = 0;
       end else begin
         @(posedge clk_core);

@@ -169,8 +169,8 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T4
      - The sustained workload reaches 1912 words per 1000 cycles against 1950 (bench at b3183f6). About 3.6% of cycles go to bank collisions at segment starts and to words that need a fourth slot when SDUs of different rings meet.
      - medium
-     - Open.
-     - ``workload``
+     - Partly fixed. Reads now go before the PDU input's writes, which wait a cycle in a skid register, and the bench gives 1948. In the 500-cycle window the legs still lose five cycles to writes that wait in the skid while the input streams behind them, and one to the other leg, and 21 of the 995 words are padding.
+     - ``workload``, ``collision``
    * - T7
      - A channel disabled while a leg still owns some of its PDUs, and enabled again before they are sent, later sent wrong bytes. Its discard ends in the cycle in which the release empties the ring, but ``ring_empty`` rises two cycles later, so the windows never saw the discard and the empty ring together and kept the old ownership pointers (found by a mutant probe and by the pipeline model as ``RULE_CLEAR_AT_DISCARD_END``).
      - high

@@ -35,7 +35,7 @@ Cycle model
 - both planners, with the choice and allocation stages, one or two SDUs a cycle, the bucket rule and the cancelled choice, and the ownership rule for two legs on one channel
 - the SDU lists of 16 entries for NR and 30 for LTE, each word planner's queue of four SDU and end entries, and the LTE header built from the entries as the planner writes them
 - the word planners, with steps of at most two SDU pieces and three bank slots, two rotations per slot and the held word in each bank
-- the bank arbiter, which issues the write first and then the older block's step, so a collision costs the later step one cycle
+- the bank arbiter, which issues the older block's step first and lets the input's access wait a cycle in a skid when a ready step reads its bank, while the skid's access and a merge read go before any step, so a collision with a write costs a step one cycle only when the skid is full
 - the NR output, and the LTE data stream, header, output aligner and port region
 - the bytes themselves, so that every block that leaves is compared with the MAC builders
 
@@ -86,11 +86,11 @@ Figure                                           Model       Target      Name in
 NR latency, 1, 3 and 16 SDUs                     12, 12, 12  12          ``latency_nr_*``
 LTE latency, 1 and 3 SDUs                        15, 15      at most 14  ``latency_lte_1sdu``, ``latency_lte_3sdu``
 LTE latency, 16 SDUs                             16          at most 14  ``latency_lte_16sdu``
-words per 1000 cycles, 12 rings, 1000 cycles     1295        1950        ``words_per_kcycle_12ch_1000``
-words per 1000 cycles, 12 rings, 500 cycles      1890        1950        ``words_per_kcycle_12ch_500``
-the same for seeds 1 to 5                        1814-1890   1950        ``words_per_kcycle_12ch_500_seeds1to5``
+words per 1000 cycles, 12 rings, 1000 cycles     1343        1950        ``words_per_kcycle_12ch_1000``
+words per 1000 cycles, 12 rings, 500 cycles      1914        1950        ``words_per_kcycle_12ch_500``
+the same for seeds 1 to 5                        1824-1914   1950        ``words_per_kcycle_12ch_500_seeds1to5``
 words per 1000 cycles, 4 rings, 1000 cycles      1750        1950        ``words_per_kcycle_4ch_1000``
-words per 1000 cycles, 4 rings, 500 cycles       1920        1950        ``words_per_kcycle_4ch_500``
+words per 1000 cycles, 4 rings, 500 cycles       1948        1950        ``words_per_kcycle_4ch_500``
 shortest streaming PDU, NR alone                 26 bytes    64 bytes    ``stream_min_bytes_nr_depth*``
 shortest streaming PDU, LTE alone                28 bytes    64 bytes    ``stream_min_bytes_lte_depth*``
 shortest streaming PDU, both legs, split bearer  none        64 bytes    ``stream_min_bytes_split_depth*``
@@ -98,7 +98,7 @@ worst leg rate, split bearer, 64 to 1500 bytes   0.933                   ``strea
 input rate, 100-byte and 1500-byte PDUs          17.3, 30.3              ``input_bytes_per_cycle_*`` (bytes per cycle)
 blocks with wrong bytes, PDUs that trickle in    98 of 100   0           ``trickle_bad_blocks_as_planned``
 the same, held word forgotten on a write         0 of 100    0           ``trickle_bad_blocks_forget_word``, ``_bank``
-words per 1000 cycles, held word forgotten       1890, 1838  1950        ``words_per_kcycle_12ch_500_forget_*``
+words per 1000 cycles, held word forgotten       1914, 1850  1950        ``words_per_kcycle_12ch_500_forget_*``
 ===============================================  ==========  ==========  =============================================
 
 Every streaming figure is the same at ``PREFETCH_DEPTH`` 8, 12 and 16, and the workload figure is the same at 8 and 12.
@@ -108,10 +108,10 @@ Figures that miss the plan
 
 **LTE latency.** The LTE leg takes 15 cycles to its first word with few SDUs and 16 with 16 SDUs, against the 14 that the interface page promises. The shared logic page itself adds three cycles to the NR leg's 12 (the grant's hop, the output's hop and the header), which gives 15. With 16 SDUs the planner needs eight allocation cycles at two SDUs a cycle, so the end entry, and with it the header, is ready one cycle after the first data word.
 
-**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 3.6% of their cycles, mostly to bank collisions with the input's writes and with the other leg (about one per segment start, as planned), and 1 to 2% of their words are padding at the ends of blocks. Over the first 500 cycles that gives 1890, or 1920 with 4 rings and larger blocks of data.
+**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 2.4% of their cycles, mostly to bank collisions with the other leg and with writes that wait in the input's skid, and 1 to 2% of their words are padding at the ends of blocks. Over the first 500 cycles that gives 1914, or 1948 with 4 rings and larger blocks of data. With the write always first, as the arbiter had it before the skid (``write_skid=False``), the legs lost about 3.6% and the figures were 1890 and 1920.
 
 **Split bearer streaming.** With both legs on one split bearer, neither leg streams at one word per cycle at every length, at any depth. The legs take alternate PDUs when they allocate in the same cycle, so consecutive SDUs of one leg are not adjacent in the ring. A word that holds the end of one SDU and the start of the next then often needs four bank slots and takes two steps, and the two legs' reads collide in nearby banks. The loss depends on how the lengths fall on word boundaries. It is nil at 64, 96 and 512 bytes and 7% at 160 bytes. Below 32 bytes the one-PDU-per-leg rule for a shared channel limits each leg further.
 
 **Single-leg streaming.** One leg alone streams down to 26 bytes (NR) and 28 bytes (LTE), which is better than the 64 bytes expected at depth 8. Below that, a word with three SDU pieces takes two steps. The depth does not matter, because six banks with one entry each already cover two pops a cycle at a two-cycle latency, and the window's room and the limit of two pops a cycle bind first.
 
-**Held words.** When PDUs arrive slowly, a packer still holds the word in which its last SDU ended, and the PDU input then merges the next PDU into that word. The shared logic page lets the packer use its held copy, which lacks the new bytes, so 98 of 100 blocks in the trickle run carry wrong bytes. The model offers two fixes. If a packer forgets a held word when the input writes that word (``forget_on_write=True``), every block is right and the workload figure stays at 1890. If it forgets the held word of a bank on every access of the input to that bank (``forget_on_write="bank"``), every block is right too, but the workload figure falls to 1838, because streams then read many words twice and collide more often.
+**Held words.** When PDUs arrive slowly, a packer still holds the word in which its last SDU ended, and the PDU input then merges the next PDU into that word. The shared logic page lets the packer use its held copy, which lacks the new bytes, so 98 of 100 blocks in the trickle run carry wrong bytes. The model offers two fixes. If a packer forgets a held word when the input writes that word (``forget_on_write=True``), every block is right and the workload figure stays at 1914. If it forgets the held word of a bank on every access of the input to that bank (``forget_on_write="bank"``), every block is right too, but the workload figure falls to 1850, because streams then read many words twice and collide more often.

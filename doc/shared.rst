@@ -67,9 +67,28 @@ The PDU input loads the port's pins straight into a port register in every cycle
 3. ``WR_MID`` of each following word with each following beat.
 4. ``WR_FLUSH`` of one more word, if the last beat's bytes spill over the last word written.
 
-The offset *o* stays the same for the whole PDU, and words wrap from the ring's last word to its first. The data field of the broadcast carries the beat only with ``WR_FIRST`` and ``WR_MID``, the kinds that the banks take it with, and follows the port's head beat in other cycles. In the cycle after its last write is in the broadcast register, the input writes the descriptor (``{parity, channel, length, base*32 + wr_ptr}``, where ``parity`` makes the number of ones in the 32-bit word even) in the ``dw`` fields of the broadcast and sends the commit below to the ring state. A dropped PDU issues no broadcast and no commit, and a PDU abandoned midway leaves its bytes in free space.
+The offset *o* stays the same for the whole PDU, and words wrap from the ring's last word to its first. The data field of the broadcast carries the beat only with ``WR_FIRST`` and ``WR_MID``, the kinds that the banks take it with, and follows the port's head beat in other cycles. In the cycle after it offers its last write, the input writes the descriptor (``{parity, channel, length, base*32 + wr_ptr}``, where ``parity`` makes the number of ones in the 32-bit word even) in the ``dw`` fields of the broadcast and sends the commit below to the ring state. A dropped PDU issues no broadcast and no commit, and a PDU abandoned midway leaves its bytes in free space.
 
-The input gives the word planners and the bank arbiter the data bank and row of the broadcast it is loading in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The arbiter takes the data bank from a one-hot copy of its own (``wr_next_bank_hot``), which meets the steps' decoded banks in an AND instead of a compare. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
+The input gives the word planners the data bank and row of the access it offers in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
+
+A packer's read goes before the input's access to the same bank. The bank arbiter raises ``wr_hold`` when a ready step reads the bank of the access that the input offers while its skid register is free, and the input then loads the access into the skid instead of the broadcast register. From the next cycle on the skid's access goes to the banks before any read, and each access that the input offers behind it takes its place in the skid, so the input's accesses reach the banks one cycle late until the input pauses. The input itself never waits for the arbiter, and ``pdcp_ready`` is the same as without the skid.
+
+A merge read is handled apart. When the skid is full, the merge read goes first, because the skid then holds the last write of the PDU before it, which lies in another channel's word. When the merge read itself waits in the skid, the first write behind it waits in the skid too, so that the merge keeps its idle cycle before the first write. A write therefore reaches its bank at most two cycles later than without the skid, and so at most one cycle after the commit of its PDU, while a packer's first read of a PDU is on the bus five cycles after the commit at the earliest.
+
+The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access, as before. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
+
+The input sends the arbiter the banks of the next cycle's accesses from registers, as one-hot masks.
+
+======================  =====  ===============================================================================
+Signal                  Width  Meaning
+======================  =====  ===============================================================================
+``wr_lead_hot``         6      banks of the skid's access and of a merge read that goes before it, which reads
+                               give way to
+``wr_yield_hot``        6      bank of the input's access while the skid is free, which gives way to reads
+``wr_hold``             1      from the arbiter: a ready step reads the bank in ``wr_yield_hot``
+======================  =====  ===============================================================================
+
+The two masks are never both nonzero, and ``wr_hold`` picks the next value of each from two that the input works out beforehand.
 
 ======================  =====  ===============================================
 Commit (input to ring)  Width  Meaning
@@ -181,7 +200,7 @@ Packers
 
 Each packer reads its leg's SDU list and turns each block into words. The NR list holds 16 entries and the LTE list 32. The LTE list is deep enough for any block, because the header builder takes the entries at the list's write ports and so completes the header once the planner has written the end entry. In the worst case the data of a block of 32 SDUs fills the eight words of the data FIFO within its first SDU and waits for the header. The data planner has then taken the block entry and queued four SDU entries, so the list takes the other 28 SDU entries and the end entry. That makes 29 entries, and the LTE list has 32 because a list writes its entries over four buses, one for each position modulo four, so its depth is a multiple of four. The previous block's entries have left the list by then, since the data planner takes entries in order. A list takes up to four entries a cycle, on the ports from port 0 upward, loads each entry through its own clock gate, and shows its oldest entry from a head register. An empty LTE list hands an incoming entry to its packer in the cycle in which ``list_write`` shows it. The LTE list keeps only the fields that its data planner reads and looks the ring words up per channel, because every SDU of one channel in the list has the same ring. Each packer plans one step per cycle. Its planner prepares up to four SDU and end entries ahead, in registers that load through clock gates. It reads the current and the following entry through eight copies of its one-hot queue head, each of which selects one slice of the fields, so that no register drives the selects of a whole entry. A step covers a range of lanes of one output word and holds at most two SDU pieces, at most three bank slots, and any generated bytes (subheaders, the LTE header, padding). A word with a third SDU piece, or whose pieces need a fourth slot or two words of one bank, takes another step. Each piece reads at most two source words. A source word that the packer's rotator in that bank already holds is used without a read, and one word can serve two pieces through the rotator's two rotations.
 
-The step register goes to the bank arbiter. In each cycle the arbiter issues a step unless one of its reads needs a bank that the PDU input's write (``wr_next_bank``) or the older packer's issued step uses, and an issued step is loaded into the packer's command register. A step that is not issued waits for the next cycle. A packer's steps issue in order. The issue comes late, after the write's bank, so each command register and each step register loads through one clock gate on it rather than through a select on every field.
+The step register goes to the bank arbiter. In each cycle the arbiter issues a step unless one of its reads needs a bank in ``wr_lead_hot`` or a bank that the older packer's issued step uses, and an issued step is loaded into the packer's command register. A ready step whose read needs the bank in ``wr_yield_hot`` holds the input's access with ``wr_hold``, also when it then loses that bank to the older packer. A step that is not issued waits for the next cycle. A packer's steps issue in order. The issue comes late, after the steps' banks, so each command register and each step register loads through one clock gate on it rather than through a select on every field.
 
 The generated bytes and the step's word-end and last flags follow the command through a five-cycle delay line. The merge register captures the gather bus and ORs it onto the open word, and it takes a step's generated bytes one cycle before the step's gathered word. Gathered lanes outside every rotation range are zero, and the bus is zero in cycles that carry no gather, so the merge is an OR and needs neither a lane mask nor a second register for the open word. A completed word enters the output FIFO. A packer issues a step that completes a word only when the output FIFO has room for every word in flight.
 

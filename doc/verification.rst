@@ -83,8 +83,8 @@ The numbers in the last column are the findings of the design review.
      - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block. ``CH_STATUS`` counts all four held PDUs until LTE sends the first.
      - 6, 7, P2
    * - ``collision``
-     - Two rings whose first word is in bank 0, one 2047-byte PDU on each, grants from 6 cycles apart to 6 cycles apart the other way. Then, from the same bases, an NR block that waits behind a block of three 2047-byte PDUs, with LTE granted 186 to 197 cycles after it, so that the LTE block starts in each bank beside the waiting one. Then twelve rings of 66 words, six for NR based in bank 0 and six for LTE based in bank 3, each put back at its base by a core reset and given one PDU, of 20 to 96 bytes for NR and 65 to 69 bytes for LTE. The LTE grant comes from 20 cycles before to 8 cycles after the NR grant.
-     - The leg granted first loses no cycle, and the other loses at most one, against each leg alone. The waiting NR block stays the older however late LTE is granted, so every NR word comes as many cycles after the first NR grant as with NR alone. Where the rings keep the legs in different banks, every word of both legs comes as many cycles after its grant as with the leg alone.
+     - Two rings whose first word is in bank 0, one 2047-byte PDU on each, grants from 6 cycles apart to 6 cycles apart the other way. Then, from the same bases, an NR block that waits behind a block of three 2047-byte PDUs, with LTE granted 186 to 197 cycles after it, so that the LTE block starts in each bank beside the waiting one. Then twelve rings of 66 words, six for NR based in bank 0 and six for LTE based in bank 3, each put back at its base by a core reset and given one PDU, of 20 to 96 bytes for NR and 65 to 69 bytes for LTE. The LTE grant comes from 20 cycles before to 8 cycles after the NR grant. Last, NR reads a 2047-byte PDU from bank 0 on while the input writes another into an LTE ring based in bank 0, first from a word boundary and then behind a 100-byte PDU, so that a merge read comes first, with the first beat offered 0 to 11 cycles after the NR grant.
+     - The leg granted first loses no cycle, and the other loses at most one, against each leg alone. The waiting NR block stays the older however late LTE is granted, so every NR word comes as many cycles after the first NR grant as with NR alone. Where the rings keep the legs in different banks, every word of both legs comes as many cycles after its grant as with the leg alone. NR loses no cycle to the input's writes and merge reads, which wait for its reads.
      - 8
    * - ``lte_pad``
      - LTE grants of L to L+5 bytes for L of 1, 100, 127, 128, 129, 1000 and 2047, NR grants of L+1 to L+5 for L of 1, 100, 254, 255, 256, 1000 and 2047, blocks of 1 to 3 bytes, a channel whose next PDU does not fit, and 262143-byte grants on both legs.

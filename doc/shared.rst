@@ -75,9 +75,9 @@ A packer's read goes before the input's access to the same bank. The bank arbite
 
 A merge read is handled apart. When the skid is full, the merge read goes first, because the skid then holds the last write of the PDU before it, which lies in another channel's word. When the merge read itself waits in the skid, the first write behind it waits in the skid too, so that the merge keeps its idle cycle before the first write. A write therefore reaches its bank at most two cycles later than without the skid, and so at most one cycle after the commit of its PDU, while a packer's first read of a PDU is on the bus five cycles after the commit at the earliest.
 
-The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access, as before. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
+The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
 
-The input sends the arbiter the banks of the next cycle's accesses from registers, as one-hot masks.
+The input sends the arbiter the banks of the cycle's accesses as one-hot masks. Unlike most signals between units, they are not registered, but each comes through two gates from registers of the input, so they are ready as early as the steps' decoded banks.
 
 ======================  =====  ===============================================================================
 Signal                  Width  Meaning
@@ -88,7 +88,7 @@ Signal                  Width  Meaning
 ``wr_hold``             1      from the arbiter: a ready step reads the bank in ``wr_yield_hot``
 ======================  =====  ===============================================================================
 
-The two masks are never both nonzero, and ``wr_hold`` picks the next value of each from two that the input works out beforehand.
+The two masks are never both nonzero, so a step's issue never waits for ``wr_hold``, nor ``wr_hold`` for an issue.
 
 ======================  =====  ===============================================
 Commit (input to ring)  Width  Meaning

@@ -336,7 +336,6 @@ module ulmac_pdu_input
   // Keep both registers, since synthesis merges equal registers back into one.
   logic [BANK_BITS-1:0] next_bank;
   logic [NUM_BANKS-1:0] next_bank_hot;
-  logic [NUM_BANKS-1:0] loaded_bank_hot;
 
   (* keep *) always_ff @(posedge word_clk) begin
     bank <= beat_start ? sel_bank : step_bank;
@@ -346,14 +345,10 @@ module ulmac_pdu_input
     next_bank <= beat_start ? sel_bank : step_bank;
   end
 
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      loaded_bank_hot[b] = (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
-    end
-  end
-
   always_ff @(posedge word_clk) begin
-    next_bank_hot <= loaded_bank_hot;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      next_bank_hot[b] <= (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
+    end
   end
 
   // Locate the descriptor in the cycle after the start
@@ -536,7 +531,6 @@ module ulmac_pdu_input
   // of the PDU before it, which is another channel's word.
   logic                 skid_valid;
   logic                 skid_load;
-  logic                 skid_valid_next;
   logic                 skid_clk;
   logic                 first_held;
   logic                 first_force;
@@ -551,7 +545,6 @@ module ulmac_pdu_input
   assign first_force = first_held & wr_next_valid;
   assign hold = wr_hold | first_force;
   assign skid_load = hold | (skid_valid & wr_next_valid & ~merge_read);
-  assign skid_valid_next = hold | (skid_valid & wr_next_valid);
 
   ulmac_clock_gate skid_gate (
     .clk         (clk),
@@ -565,7 +558,7 @@ module ulmac_pdu_input
       skid_valid <= 1'b0;
       first_held <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
+      skid_valid <= hold | (skid_valid & wr_next_valid);
       first_held <= (wr_hold & merge_read) | (first_held & ~wr_next_valid);
     end
   end
@@ -579,34 +572,11 @@ module ulmac_pdu_input
     skid_hot <= next_bank_hot;
   end
 
-  // Tell the arbiter which banks the accesses of the next cycle take
+  // Tell the arbiter which banks this cycle's accesses take, from registers only
   // Reads give way to the skid's access and to a merge read that overtakes it. The input's access gives way to
-  // reads only while the skid is free. Both outcomes of the late hold are worked out, and the hold picks one at
-  // the registers' inputs.
-  logic [NUM_BANKS-1:0] hot_after;
-  logic [NUM_BANKS-1:0] merge_hot;
-  logic                 kept;
-  logic [NUM_BANKS-1:0] kept_hot;
-  logic [NUM_BANKS-1:0] free_hot;
-
-  assign hot_after = (beat_start | beat_store) ? loaded_bank_hot : next_bank_hot;
-  assign merge_hot = {NUM_BANKS{state_next == MergeRead}} & hot_after;
-  assign kept = first_force | (skid_valid & wr_next_valid);
-  assign kept_hot = (skid_valid & merge_read) ? skid_hot : next_bank_hot;
-  assign free_hot = {NUM_BANKS{(state_next == MergeRead) | flush_next | store_next}} & hot_after;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_lead_hot <= '0;
-      wr_yield_hot <= '0;
-    end else if (wr_hold) begin
-      wr_lead_hot <= next_bank_hot | merge_hot;
-      wr_yield_hot <= '0;
-    end else begin
-      wr_lead_hot <= kept ? (kept_hot | merge_hot) : '0;
-      wr_yield_hot <= kept ? '0 : free_hot;
-    end
-  end
+  // reads only while the skid is free.
+  assign wr_lead_hot = {NUM_BANKS{skid_valid}} & (skid_hot | ({NUM_BANKS{merge_read}} & next_bank_hot));
+  assign wr_yield_hot = {NUM_BANKS{wr_next_valid & ~skid_valid}} & next_bank_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

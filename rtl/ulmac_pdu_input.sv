@@ -24,11 +24,13 @@ module ulmac_pdu_input
   input  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]        base_bank,
   input  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]         base_row,
   input  logic                                          commit_drop,
+  input  logic                                          wr_hold,
   output logic [BCAST_BITS-1:0]                         bcast,
   output logic                                          wr_next_valid,
   output logic [BANK_BITS-1:0]                          wr_next_bank,
-  output logic [NUM_BANKS-1:0]                          wr_next_bank_hot,
   output logic [ROW_BITS-1:0]                           wr_next_row,
+  output logic [NUM_BANKS-1:0]                          wr_lead_hot,
+  output logic [NUM_BANKS-1:0]                          wr_yield_hot,
   output logic                                          dw_next_valid,
   output logic [BANK_BITS-1:0]                          dw_next_bank,
   output logic                                          commit_valid,
@@ -269,7 +271,6 @@ module ulmac_pdu_input
   // Gate single-event loads
   logic start_clk;
   logic prepare_clk;
-  logic data_write_clk;
   logic desc_write_clk;
 
   ulmac_clock_gate start_gate (
@@ -284,13 +285,6 @@ module ulmac_pdu_input
     .enable      (prepare),
     .test_enable (scan_en),
     .gated_clk   (prepare_clk)
-  );
-
-  ulmac_clock_gate data_write_gate (
-    .clk         (clk),
-    .enable      (wr_next_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_write_clk)
   );
 
   ulmac_clock_gate desc_write_gate (
@@ -338,7 +332,7 @@ module ulmac_pdu_input
     end
   end
 
-  // Copy the bank for the packers' compares, and once more in one-hot form for the bank arbiter
+  // Copy the bank for the packers' compares, and once more in one-hot form for the arbiter's bank flags
   // Keep both registers, since synthesis merges equal registers back into one.
   logic [BANK_BITS-1:0] next_bank;
   logic [NUM_BANKS-1:0] next_bank_hot;
@@ -518,39 +512,104 @@ module ulmac_pdu_input
   assign desc_fields = {finish_channel, finish_length, desc_addr};
 
   // Write towards the banks
-  logic           write_merge_read;
-  logic [1:0]     write_kind;
+  logic       merge_read;
+  logic [1:0] write_kind;
 
-  assign write_merge_read = state == MergeRead;
-  assign write_kind = write_merge_read ? WR_MREAD :
+  assign merge_read = state == MergeRead;
+  assign write_kind = merge_read ? WR_MREAD :
                       flush_pending ? WR_FLUSH :
                       (first_write & (offset != '0)) ? WR_FIRST : WR_MID;
 
   assign wr_next_bank = next_bank;
-  assign wr_next_bank_hot = next_bank_hot;
   assign wr_next_row = row;
   assign dw_next_bank = desc_bank;
+
+  // Hold the input's access in a skid register while a packer's read needs its bank
+  // The skid's access goes before the next one and so delays every access behind it by a cycle until the input
+  // pauses. A merge read that waits makes the first write wait too, since the merge needs an idle cycle between
+  // them. A merge read that comes while the skid is full goes first, because the skid then holds the last write
+  // of the PDU before it, which is another channel's word.
+  logic                 skid_valid;
+  logic                 skid_load;
+  logic                 skid_clk;
+  logic                 first_held;
+  logic                 first_force;
+  logic                 hold;
+  logic [BANK_BITS-1:0] skid_bank;
+  logic [ROW_BITS-1:0]  skid_row;
+  logic [1:0]           skid_kind;
+  logic [LANE_BITS-1:0] skid_offset;
+  logic [WORD_BITS-1:0] skid_data;
+  logic [NUM_BANKS-1:0] skid_hot;
+
+  assign first_force = first_held & wr_next_valid;
+  assign hold = wr_hold | first_force;
+  assign skid_load = hold | (skid_valid & wr_next_valid & ~merge_read);
+
+  ulmac_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      first_held <= 1'b0;
+    end else begin
+      skid_valid <= hold | (skid_valid & wr_next_valid);
+      first_held <= (wr_hold & merge_read) | (first_held & ~wr_next_valid);
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_bank <= bank;
+    skid_row <= row;
+    skid_kind <= write_kind;
+    skid_offset <= offset;
+    skid_data <= head_data;
+    skid_hot <= next_bank_hot;
+  end
+
+  // Tell the arbiter which banks this cycle's accesses take, from registers only
+  // Reads give way to the skid's access and to a merge read that overtakes it. The input's access gives way to
+  // reads only while the skid is free.
+  assign wr_lead_hot = {NUM_BANKS{skid_valid}} & (skid_hot | ({NUM_BANKS{merge_read}} & next_bank_hot));
+  assign wr_yield_hot = {NUM_BANKS{wr_next_valid & ~skid_valid}} & next_bank_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bcast[BC_WR_VALID] <= 1'b0;
       bcast[BC_DW_VALID] <= 1'b0;
     end else begin
-      bcast[BC_WR_VALID] <= wr_next_valid;
+      bcast[BC_WR_VALID] <= skid_valid | (wr_next_valid & ~hold);
       bcast[BC_DW_VALID] <= dw_next_valid;
     end
   end
 
   // Load the data field in every cycle, since the banks take it only with WR_FIRST and WR_MID
   always_ff @(posedge clk) begin
-    bcast[BC_WR_DATA+:WORD_BITS] <= head_data;
+    bcast[BC_WR_DATA+:WORD_BITS] <= skid_valid ? skid_data : head_data;
   end
 
+  logic skid_write;
+  logic data_write_clk;
+
+  assign skid_write = skid_valid & ~merge_read;
+
+  ulmac_clock_gate data_write_gate (
+    .clk         (clk),
+    .enable      (wr_next_valid | skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_write_clk)
+  );
+
   always_ff @(posedge data_write_clk) begin
-    bcast[BC_WR_BANK+:BANK_BITS] <= bank;
-    bcast[BC_WR_ROW+:ROW_BITS] <= row;
-    bcast[BC_WR_KIND+:2] <= write_kind;
-    bcast[BC_WR_OFFSET+:LANE_BITS] <= offset;
+    bcast[BC_WR_BANK+:BANK_BITS] <= skid_write ? skid_bank : bank;
+    bcast[BC_WR_ROW+:ROW_BITS] <= skid_write ? skid_row : row;
+    bcast[BC_WR_KIND+:2] <= skid_write ? skid_kind : write_kind;
+    bcast[BC_WR_OFFSET+:LANE_BITS] <= skid_write ? skid_offset : offset;
   end
 
   always_ff @(posedge desc_write_clk) begin

@@ -179,13 +179,13 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T8
      - The outer banks' gather and descriptor return inputs, 644 pins a bank end, are tied low at the top. At the east end the margin beside u_bank5 holds no tie cell, so the placer put the ties into the north strip's corner, and their nets, with the LTE port region's at the west end, gave a diagnostic global route of the top 104,606 units of overflow, all within 150 um of the die's ends (tree of 052d09b).
      - high
-     - Open. A chain-end input on the bank that makes its own logic ignore the outer chain pins would leave one tie a bank end; rows for the ties beside the outer pins are the floorplan's alternative.
-     - ``top-grt-diag`` run
+     - Fixed in the floorplan. The ties stand in columns beside the outer banks' outer edges, 2.16 um at the east side of the LTE port region and rows of 6.5 um in an east margin of 8.68 um. A diagnostic route of the placement then left 1,228 units of overflow in place of 53,947, none at the die's ends, and the stock global route stage of the tree with hold chains ended without overflow (e1e6dd3 and bf7bbd7 on the RTL of 5cd4e28).
+     - ``top-grt-diag`` and ``top-grt`` runs
    * - T9
      - The LTE port region's column of 10 um holds three word entries of 256 bits, fed from repeaters in the north strip, and has too few vertical tracks for them, so routes spill over u_bank0, where the top has no horizontal layer (same run as T8).
      - high
-     - Open. A wider region, or the word entries moved east under the strip, is needed.
-     - ``top-grt-diag`` run
+     - Fixed in the floorplan. The region is 16 um wide, and the same runs as T8 show no overflow at the west end.
+     - ``top-grt-diag`` and ``top-grt`` runs
    * - T10
      - ``clk_core`` and ``clk_reg`` enter at pins of their own, so their trees share no path and the derate on about 0.7 ns of latency at the fast corner counts in full on each crossing. The register file's configuration registers into the core missed hold by 72 ps on average, 1,147 of them (tree of ac7496b).
      - medium
@@ -194,5 +194,5 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T11
      - The registers behind the clock gates of wide registers (the LTE aligner's ``previous``, the LTE port's word entries) arrive later than the balance target of the top's register tree, so about 4% of the registers stay late and the clk_core registers spread over 173 ps between p1 and p99 (tree of 052d09b), where the tree of ac7496b came to 28.2 ps.
      - medium
-     - Open. Moving such gates up their clock path by estimate did not narrow the spread.
+     - Not seen on the floorplan of e1e6dd3. There the clk_core registers spread over 28.0 ps between p1 and p99 at SS and 37.8 ps at FF, with the same tree scripts. The cause of the earlier spread was not found, so the finding stays open until a tree of the final netlist shows the same.
      - tree stage

@@ -11,11 +11,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Take the non-default rule off the clock gates' own trees
-# The tree builder gives the top two levels below each of the 543 clock gates
+# The tree builder gives the two nets below each of the 543 clock gates
 # double spacing. With them, the router took the rule off one such net at a
-# time, each followed by its extra iterations, and did not finish. These nets
-# run a few um inside the shared region. The trunks of clk_core and clk_reg
-# keep their rule.
+# time, each followed by its extra iterations, and did not finish. The gates
+# and their registers stand in the shared and LTE port regions. The trunks of
+# clk_core and clk_reg keep their rule.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![regexp {_clk_(core|reg)$} [$net getName]]} {

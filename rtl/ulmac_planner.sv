@@ -21,7 +21,7 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
-  input  logic                                           fill_double,
+  input  logic [NUM_CHANNELS-1:0]                        fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -847,7 +847,7 @@ module ulmac_planner
     logic signed [BUCKET_BITS:0] over;
 
     assign pending = taken_load[c] ? (BUCKET_BITS+1)'(taken_bytes) : '0;
-    assign amount = fill_double ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
+    assign amount = fill_double[c] ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
     assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
     assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
     assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];

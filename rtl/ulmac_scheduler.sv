@@ -169,8 +169,8 @@ module ulmac_scheduler
   end
 
   // bucket fills
-  logic fill;
-  logic fill_double;
+  logic                                    fill;
+  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] fill_double;
 
   ulmac_lcp_timer u_timer (
     .clk         (clk_core),
@@ -287,7 +287,7 @@ module ulmac_scheduler
       .pbr              (pbr),
       .bsd              (bsd),
       .fill             (fill),
-      .fill_double      (fill_double),
+      .fill_double      (fill_double[l]),
       .ring_base        (ring_base),
       .ring_size        (ring_size),
       .split_active     (split_active),

@@ -34,6 +34,7 @@
   "rtl/ulmac_sram_desc.sv",
   "rtl/ulmac_step_merge.sv",
   "rtl/ulmac_store_location.sv",
+  "rtl/ulmac_window_shift.sv",
   "rtl/ulmac_windows.sv",
   "rtl/ulmac_word_planner.sv",
   "rtl/ulmac_write_aligner.sv",

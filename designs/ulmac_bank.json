@@ -52,6 +52,7 @@
    "rtl/ulmac_skid_buffer.sv",
    "rtl/ulmac_step_merge.sv",
    "rtl/ulmac_store_location.sv",
+   "rtl/ulmac_window_shift.sv",
    "rtl/ulmac_windows.sv",
    "rtl/ulmac_word_planner.sv",
    "rtl/ulmac_write_side.sv",

@@ -185,7 +185,6 @@ module ulmac_windows
     logic                            from_nr;
     logic                            from_lte;
     (* keep *) logic [Terms-1:0][4:0] weight;
-    logic [4:0]                      shift;
 
     assign select_nr = select[PACKER_NR][c];
     assign select_lte = select[PACKER_LTE][c];
@@ -203,7 +202,23 @@ module ulmac_windows
     assign shift_part[0] = (term[0] & weight[0]) | (term[1] & weight[1]) | (term[2] & weight[2]);
     assign shift_part[1] = (term[3] & weight[3]) | (term[4] & weight[4]) | (term[5] & weight[5]);
     assign shift_part[2] = (term[6] & weight[6]) | {4'b0000, ~select_nr & ~select_lte};
-    assign shift = shift_part[0] | shift_part[1] | shift_part[2];
+
+    // Add the groups once for each group of loads
+    // The shift comes late and selects over a hundred bits. Each copy is a module instance of its own, since synthesis
+    // merges equal logic within a module, and drives two head slots, a ring byte select or the count and index.
+    localparam int Copies = 7;
+    localparam int Position = 4;
+    localparam int OwnerNr = 5;
+    localparam int OwnerLte = 6;
+
+    logic [Copies-1:0][4:0] shift;
+
+    for (genvar g = 0; g < Copies; g++) begin : g_shift
+      ulmac_window_shift u_shift (
+        .part  (shift_part),
+        .shift (shift[g])
+      );
+    end
 
     // Read window positions 8 to 11 from the ring, which refill the head when PDUs leave
     // The ring head and tail are one-hot slot pointers, so that every read and write select is a rotation.
@@ -245,10 +260,12 @@ module ulmac_windows
     end
 
     for (genvar j = 0; j < HeadSlots; j++) begin : g_head
+      localparam int Group = j / 2;
+
       always_ff @(posedge clk) begin
-        head[c][j] <= ({LEN_BITS{shift[0]}} & view[j]) | ({LEN_BITS{shift[1]}} & view[j+1]) |
-                      ({LEN_BITS{shift[2]}} & view[j+2]) | ({LEN_BITS{shift[3]}} & view[j+3]) |
-                      ({LEN_BITS{shift[4]}} & view[j+4]);
+        head[c][j] <= ({LEN_BITS{shift[Group][0]}} & view[j]) | ({LEN_BITS{shift[Group][1]}} & view[j+1]) |
+                      ({LEN_BITS{shift[Group][2]}} & view[j+2]) | ({LEN_BITS{shift[Group][3]}} & view[j+3]) |
+                      ({LEN_BITS{shift[Group][4]}} & view[j+4]);
       end
     end
 
@@ -266,9 +283,11 @@ module ulmac_windows
       assign count_less[m] = reset ? '0 : count_more - WINDOW_COUNT_BITS'(m);
     end
 
-    assign count_next = ({WINDOW_COUNT_BITS{shift[0]}} & count_less[0]) | ({WINDOW_COUNT_BITS{shift[1]}} & count_less[1]) |
-                        ({WINDOW_COUNT_BITS{shift[2]}} & count_less[2]) | ({WINDOW_COUNT_BITS{shift[3]}} & count_less[3]) |
-                        ({WINDOW_COUNT_BITS{shift[4]}} & count_less[4]);
+    assign count_next = ({WINDOW_COUNT_BITS{shift[Position][0]}} & count_less[0]) |
+                        ({WINDOW_COUNT_BITS{shift[Position][1]}} & count_less[1]) |
+                        ({WINDOW_COUNT_BITS{shift[Position][2]}} & count_less[2]) |
+                        ({WINDOW_COUNT_BITS{shift[Position][3]}} & count_less[3]) |
+                        ({WINDOW_COUNT_BITS{shift[Position][4]}} & count_less[4]);
 
     // Copy the count for the window's own view
     // Keep both registers, since synthesis merges equal registers back into one.
@@ -288,9 +307,9 @@ module ulmac_windows
     end
 
     always_ff @(posedge clk) begin
-      ring_head <= ({RingSlots{shift[0]}} & ring_after[0]) | ({RingSlots{shift[1]}} & ring_after[1]) |
-                   ({RingSlots{shift[2]}} & ring_after[2]) | ({RingSlots{shift[3]}} & ring_after[3]) |
-                   ({RingSlots{shift[4]}} & ring_after[4]);
+      ring_head <= ({RingSlots{shift[Position][0]}} & ring_after[0]) | ({RingSlots{shift[Position][1]}} & ring_after[1]) |
+                   ({RingSlots{shift[Position][2]}} & ring_after[2]) | ({RingSlots{shift[Position][3]}} & ring_after[3]) |
+                   ({RingSlots{shift[Position][4]}} & ring_after[4]);
     end
 
     always_ff @(posedge clk) begin
@@ -365,8 +384,9 @@ module ulmac_windows
     );
 
     always_ff @(posedge own_clk) begin
-      own_ptr[c] <= ({ADDR_BITS{ptr_nr}} & pick(shift, next_ptr[PACKER_NR])) | ({ADDR_BITS{ptr_lte}} & pick(shift, next_ptr[PACKER_LTE]));
-      own_index[c] <= pick_index(shift, index_after);
+      own_ptr[c] <= ({ADDR_BITS{ptr_nr}} & pick(shift[OwnerNr], next_ptr[PACKER_NR])) |
+                    ({ADDR_BITS{ptr_lte}} & pick(shift[OwnerLte], next_ptr[PACKER_LTE]));
+      own_index[c] <= pick_index(shift[Position], index_after);
     end
   end
 

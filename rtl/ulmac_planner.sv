@@ -87,8 +87,10 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      taken_select;
   logic [NUM_CHANNELS-1:0]      taken_pick;
   logic [NUM_CHANNELS-1:0]      taken_load;
-  logic [TakeBytesBits-1:0]   taken_bytes;
-  logic [NUM_CHANNELS-1:0]      apply;
+  logic [1:0][TakeBytesBits-1:0] compare_bytes;
+  logic [TakeBytesBits-1:0]     taken_bytes;
+  logic [TakeBytesBits-1:0]     pending_bytes;
+  logic [1:0][NUM_CHANNELS-1:0] apply;
   logic                         started;
 
   // Count the entries of the last cycle, which list_space does not count yet
@@ -149,7 +151,7 @@ module ulmac_planner
 
   // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
-    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(taken_bytes));
+    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/2)]));
   end
 
   // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
@@ -787,7 +789,6 @@ module ulmac_planner
     end
     take_channel <= req_channel;
     take_count <= taken_number;
-    take_bytes <= bytes_taken;
   end
 
   // Record what a take subtracts from the chosen bucket and subtract it in the next cycle
@@ -820,18 +821,35 @@ module ulmac_planner
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the take's bytes for each half of the bucket compares, for the cursor and for the fill
+  // The fill's copy also gives the take event its bytes. A register of its own would be placed near the ring state,
+  // with the late sum of the take on its long input.
+  for (genvar h = 0; h < 2; h++) begin : g_compare_bytes
+    (* keep *) always_ff @(posedge clk) begin
+      compare_bytes[h] <= bytes_taken;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     taken_bytes <= bytes_taken;
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    pending_bytes <= bytes_taken;
+  end
+
+  assign take_bytes = pending_bytes;
+
   // Apply a fill in the cycle after the fill cycle, with the amount and BSD that the scheduler holds from it
-  // Keep one copy of the flag for each channel, since each selects a whole bucket, and synthesis would merge them.
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        apply[c] <= 1'b0;
-      end else begin
-        apply[c] <= fill;
+  // Keep two copies of the flag for each channel, one for each half of the bucket, since synthesis would merge them.
+  for (genvar h = 0; h < 2; h++) begin : g_apply_half
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
+      (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          apply[h][c] <= 1'b0;
+        end else begin
+          apply[h][c] <= fill;
+        end
       end
     end
   end
@@ -846,7 +864,7 @@ module ulmac_planner
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
-    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(taken_bytes) : '0;
+    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(pending_bytes) : '0;
     assign amount = fill_double[c] ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
     assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
     assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
@@ -871,7 +889,8 @@ module ulmac_planner
   bucket_t                                  plus_taken;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
-    assign updated[c] = apply[c] ? filled[c] : bucket[c];
+    assign updated[c][10:0] = apply[0][c] ? filled[c][10:0] : bucket[c][10:0];
+    assign updated[c][BUCKET_BITS-1:11] = apply[1][c] ? filled[c][BUCKET_BITS-1:11] : bucket[c][BUCKET_BITS-1:11];
   end
 
   always_comb begin
@@ -889,7 +908,7 @@ module ulmac_planner
 
     ulmac_clock_gate bucket_gate (
       .clk         (clk),
-      .enable      (~rst_n | apply[c] | taken_load[c]),
+      .enable      (~rst_n | apply[0][c] | taken_load[c]),
       .test_enable (scan_en),
       .gated_clk   (bucket_clk)
     );

@@ -94,7 +94,9 @@ module ulmac_planner
   logic                         started;
 
   // Count the entries of the last cycle, which list_space does not count yet
+  // Compare list_space with every count first and pick by the count, so that no adder or compare follows the writes.
   logic [2:0]                   in_flight;
+  logic [7:0]                   space_above;
   logic [3:0]                   space;
 
   always_comb begin
@@ -104,8 +106,12 @@ module ulmac_planner
     end
   end
 
+  for (genvar m = 0; m < 8; m++) begin : g_space_above
+    assign space_above[m] = list_space > LIST_SPACE_BITS'(m);
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_space
-    assign space[j] = list_space > LIST_SPACE_BITS'(in_flight) + LIST_SPACE_BITS'(j);
+    assign space[j] = space_above[in_flight + 3'(j)];
   end
 
   // Start a block only once the port has taken the previous block's first word, so the leg plans one block ahead
@@ -573,8 +579,14 @@ module ulmac_planner
     assign next_ptr[j] = (fast && (j == 1)) ? next_fast : next_cursor[j];
   end
 
+  // Add both bases alongside the wrap compare, which then only selects
+  (* keep *) logic [3:0][ADDR_BITS-1:0] global_plain;
+  (* keep *) logic [3:0][ADDR_BITS-1:0] global_wrap;
+
   for (genvar j = 0; j < 4; j++) begin : g_global
-    assign global_at[j] = (wrapped[j] ? cursor_global_wrap : cursor_global) + ADDR_BITS'(raw_at[j]);
+    assign global_plain[j] = cursor_global + ADDR_BITS'(raw_at[j]);
+    assign global_wrap[j] = cursor_global_wrap + ADDR_BITS'(raw_at[j]);
+    assign global_at[j] = wrapped[j] ? global_wrap[j] : global_plain[j];
   end
 
   // Bucket of the chosen channel as the ranking sees it, for an allocation straight from the choice

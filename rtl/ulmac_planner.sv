@@ -79,7 +79,7 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      passed;
   logic                         choice_valid;
   logic [NUM_CHANNELS-1:0]      choice_select;
-  logic [1:0][NUM_CHANNELS-1:0] length_select;
+  logic [3:0][NUM_CHANNELS-1:0] length_select;
   logic [NUM_CHANNELS-1:0]      ring_select;
   logic [NUM_CHANNELS-1:0]      bucket_select;
   logic [CHAN_BITS-1:0]         choice_channel;
@@ -303,8 +303,10 @@ module ulmac_planner
     read_bucket = '0;
     read_taken = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      read_length[3:0] = read_length[3:0] | ({4*LEN_BITS{length_select[0][c]}} & window_length[c][3:0]);
-      read_length[7:4] = read_length[7:4] | ({4*LEN_BITS{length_select[1][c]}} & window_length[c][7:4]);
+      read_length[1:0] = read_length[1:0] | ({2*LEN_BITS{length_select[0][c]}} & window_length[c][1:0]);
+      read_length[3:2] = read_length[3:2] | ({2*LEN_BITS{length_select[1][c]}} & window_length[c][3:2]);
+      read_length[5:4] = read_length[5:4] | ({2*LEN_BITS{length_select[2][c]}} & window_length[c][5:4]);
+      read_length[7:6] = read_length[7:6] | ({2*LEN_BITS{length_select[3][c]}} & window_length[c][7:6]);
       read_count = read_count | ({WINDOW_COUNT_BITS{length_select[0][c]}} & window_count[c]);
       read_ptr = read_ptr | ({ADDR_BITS{ring_select[c]}} & own_ptr[c]);
       read_index = read_index | ({DESC_INDEX_BITS{ring_select[c]}} & own_index[c]);
@@ -759,7 +761,7 @@ module ulmac_planner
     choice_select <= choice_next;
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_length_select
+  for (genvar h = 0; h < 4; h++) begin : g_length_select
     (* keep *) always_ff @(posedge clk) begin
       length_select[h] <= choice_next;
     end

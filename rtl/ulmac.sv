@@ -64,7 +64,9 @@ module ulmac
   // resets
   logic core_rst_n;
   logic reg_rst_n;
-  logic shared_rst_n;
+  logic write_rst_n;
+  logic scheduler_rst_n;
+  logic packers_rst_n;
   logic lte_port_rst_n;
   logic [5:0] bank_rst_n;
 
@@ -86,7 +88,15 @@ module ulmac
   // The copies are kept apart, since synthesis would otherwise merge them into one register that
   // drives the whole strip. The floorplan places each bank's copy above the bank's reset pin.
   (* keep *) always_ff @(posedge clk_core) begin
-    shared_rst_n <= core_rst_n;
+    write_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    scheduler_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    packers_rst_n <= core_rst_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
@@ -246,7 +256,7 @@ module ulmac
 
   ulmac_write_side u_write_side (
     .clk_core           (clk_core),
-    .rst_n              (shared_rst_n),
+    .rst_n              (write_rst_n),
     .scan_en            (scan_en),
     .pdcp_valid         (pdcp_valid),
     .pdcp_data          (pdcp_data),
@@ -304,7 +314,7 @@ module ulmac
 
   ulmac_scheduler u_scheduler (
     .clk_core            (clk_core),
-    .rst_n               (shared_rst_n),
+    .rst_n               (scheduler_rst_n),
     .scan_en             (scan_en),
     .nr_grant_valid      (nr_grant_valid),
     .nr_grant_data       (nr_grant_data),
@@ -357,7 +367,7 @@ module ulmac
 
   ulmac_packers u_packers (
     .clk_core       (clk_core),
-    .rst_n          (shared_rst_n),
+    .rst_n          (packers_rst_n),
     .scan_en        (scan_en),
     .list_write     (list_write),
     .header_write   (header_write),

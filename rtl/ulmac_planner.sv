@@ -21,7 +21,7 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
-  input  logic                                           fill_double,
+  input  logic [NUM_CHANNELS-1:0]                        fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -79,7 +79,7 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      passed;
   logic                         choice_valid;
   logic [NUM_CHANNELS-1:0]      choice_select;
-  logic [1:0][NUM_CHANNELS-1:0] length_select;
+  logic [3:0][NUM_CHANNELS-1:0] length_select;
   logic [NUM_CHANNELS-1:0]      ring_select;
   logic [NUM_CHANNELS-1:0]      bucket_select;
   logic [CHAN_BITS-1:0]         choice_channel;
@@ -87,12 +87,16 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      taken_select;
   logic [NUM_CHANNELS-1:0]      taken_pick;
   logic [NUM_CHANNELS-1:0]      taken_load;
-  logic [TakeBytesBits-1:0]   taken_bytes;
-  logic [NUM_CHANNELS-1:0]      apply;
+  logic [1:0][TakeBytesBits-1:0] compare_bytes;
+  logic [TakeBytesBits-1:0]     taken_bytes;
+  logic [TakeBytesBits-1:0]     pending_bytes;
+  logic [1:0][NUM_CHANNELS-1:0] apply;
   logic                         started;
 
   // Count the entries of the last cycle, which list_space does not count yet
+  // Compare list_space with every count first and pick by the count, so that no adder or compare follows the writes.
   logic [2:0]                   in_flight;
+  logic [7:0]                   space_above;
   logic [3:0]                   space;
 
   always_comb begin
@@ -102,8 +106,12 @@ module ulmac_planner
     end
   end
 
+  for (genvar m = 0; m < 8; m++) begin : g_space_above
+    assign space_above[m] = list_space > LIST_SPACE_BITS'(m);
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_space
-    assign space[j] = list_space > LIST_SPACE_BITS'(in_flight) + LIST_SPACE_BITS'(j);
+    assign space[j] = space_above[in_flight + 3'(j)];
   end
 
   // Start a block only once the port has taken the previous block's first word, so the leg plans one block ahead
@@ -149,7 +157,7 @@ module ulmac_planner
 
   // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
-    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(taken_bytes));
+    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/2)]));
   end
 
   // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
@@ -295,8 +303,10 @@ module ulmac_planner
     read_bucket = '0;
     read_taken = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      read_length[3:0] = read_length[3:0] | ({4*LEN_BITS{length_select[0][c]}} & window_length[c][3:0]);
-      read_length[7:4] = read_length[7:4] | ({4*LEN_BITS{length_select[1][c]}} & window_length[c][7:4]);
+      read_length[1:0] = read_length[1:0] | ({2*LEN_BITS{length_select[0][c]}} & window_length[c][1:0]);
+      read_length[3:2] = read_length[3:2] | ({2*LEN_BITS{length_select[1][c]}} & window_length[c][3:2]);
+      read_length[5:4] = read_length[5:4] | ({2*LEN_BITS{length_select[2][c]}} & window_length[c][5:4]);
+      read_length[7:6] = read_length[7:6] | ({2*LEN_BITS{length_select[3][c]}} & window_length[c][7:6]);
       read_count = read_count | ({WINDOW_COUNT_BITS{length_select[0][c]}} & window_count[c]);
       read_ptr = read_ptr | ({ADDR_BITS{ring_select[c]}} & own_ptr[c]);
       read_index = read_index | ({DESC_INDEX_BITS{ring_select[c]}} & own_index[c]);
@@ -571,8 +581,14 @@ module ulmac_planner
     assign next_ptr[j] = (fast && (j == 1)) ? next_fast : next_cursor[j];
   end
 
+  // Add both bases alongside the wrap compare, which then only selects
+  (* keep *) logic [3:0][ADDR_BITS-1:0] global_plain;
+  (* keep *) logic [3:0][ADDR_BITS-1:0] global_wrap;
+
   for (genvar j = 0; j < 4; j++) begin : g_global
-    assign global_at[j] = (wrapped[j] ? cursor_global_wrap : cursor_global) + ADDR_BITS'(raw_at[j]);
+    assign global_plain[j] = cursor_global + ADDR_BITS'(raw_at[j]);
+    assign global_wrap[j] = cursor_global_wrap + ADDR_BITS'(raw_at[j]);
+    assign global_at[j] = wrapped[j] ? global_wrap[j] : global_plain[j];
   end
 
   // Bucket of the chosen channel as the ranking sees it, for an allocation straight from the choice
@@ -745,7 +761,7 @@ module ulmac_planner
     choice_select <= choice_next;
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_length_select
+  for (genvar h = 0; h < 4; h++) begin : g_length_select
     (* keep *) always_ff @(posedge clk) begin
       length_select[h] <= choice_next;
     end
@@ -787,7 +803,6 @@ module ulmac_planner
     end
     take_channel <= req_channel;
     take_count <= taken_number;
-    take_bytes <= bytes_taken;
   end
 
   // Record what a take subtracts from the chosen bucket and subtract it in the next cycle
@@ -820,18 +835,35 @@ module ulmac_planner
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the take's bytes for each half of the bucket compares, for the cursor and for the fill
+  // The fill's copy also gives the take event its bytes. A register of its own would be placed near the ring state,
+  // with the late sum of the take on its long input.
+  for (genvar h = 0; h < 2; h++) begin : g_compare_bytes
+    (* keep *) always_ff @(posedge clk) begin
+      compare_bytes[h] <= bytes_taken;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     taken_bytes <= bytes_taken;
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    pending_bytes <= bytes_taken;
+  end
+
+  assign take_bytes = pending_bytes;
+
   // Apply a fill in the cycle after the fill cycle, with the amount and BSD that the scheduler holds from it
-  // Keep one copy of the flag for each channel, since each selects a whole bucket, and synthesis would merge them.
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        apply[c] <= 1'b0;
-      end else begin
-        apply[c] <= fill;
+  // Keep two copies of the flag for each channel, one for each half of the bucket, since synthesis would merge them.
+  for (genvar h = 0; h < 2; h++) begin : g_apply_half
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
+      (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          apply[h][c] <= 1'b0;
+        end else begin
+          apply[h][c] <= fill;
+        end
       end
     end
   end
@@ -846,8 +878,8 @@ module ulmac_planner
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
-    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(taken_bytes) : '0;
-    assign amount = fill_double ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
+    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(pending_bytes) : '0;
+    assign amount = fill_double[c] ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
     assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
     assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
     assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
@@ -871,7 +903,8 @@ module ulmac_planner
   bucket_t                                  plus_taken;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
-    assign updated[c] = apply[c] ? filled[c] : bucket[c];
+    assign updated[c][10:0] = apply[0][c] ? filled[c][10:0] : bucket[c][10:0];
+    assign updated[c][BUCKET_BITS-1:11] = apply[1][c] ? filled[c][BUCKET_BITS-1:11] : bucket[c][BUCKET_BITS-1:11];
   end
 
   always_comb begin
@@ -889,7 +922,7 @@ module ulmac_planner
 
     ulmac_clock_gate bucket_gate (
       .clk         (clk),
-      .enable      (~rst_n | apply[c] | taken_load[c]),
+      .enable      (~rst_n | apply[0][c] | taken_load[c]),
       .test_enable (scan_en),
       .gated_clk   (bucket_clk)
     );

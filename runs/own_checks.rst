@@ -199,3 +199,21 @@ The same check after the bank's threshold and closing stages (final netlists of 
    vt-share: pass .../ulmac/base/1_2_yosys.v: 167648 standard cells (LVT 35630, RVT 88579, SLVT 43439, SRAM 0), 6 macros, SLVT 25.91% against at most 28%
 
 The top's placed cells at a32effd are 20.4% SLVT.
+
+Clock-path slew of the routed bank
+----------------------------------
+
+``make clock-slew`` still prints NOT JUDGED, since neither level's SDC sets a clock-path transition limit. To give that decision its figures, the script's method (every pin that the timer marks as a clock pin, read as ``slew_max``) was run on each routed bank alone, one corner and mode a single-threaded ``sta`` session, from ``6_final.v`` and ``6_final.spef`` with all three thresholds loaded, outside the make target. The narrow figures are of its final database with the hold stage. Func and shift gave the same worst pins. In ps:
+
+======  =======  =======================================  ========  =======  ========
+Bank    Corner   Worst clock pin                          Flop CLK  ICG CLK  SRAM clk
+======  =======  =======================================  ========  =======  ========
+base    slow     143.1 ``clkbuf_0_clk_core/A``            29.0      35.1     23.1
+base    typical  97.4 ``clkbuf_0_clk_core/A``             23.2      30.8     18.0
+base    fast     88.6 ``clkbuf_leaf_14_clk_core_regs/A``  20.8      29.4     15.7
+narrow  slow     138.6 ``clkbuf_0_clk_core/A``            25.8      37.2     23.3
+narrow  typical  94.5 ``clkbuf_0_clk_core/A``             21.8      32.5     18.0
+narrow  fast     89.3 ``clkbuf_sram_1/A``                 20.7      30.9     15.6
+======  =======  =======================================  ========  =======  ========
+
+The root buffer's input takes its slew from the SDC's driving cell on ``clk_core`` and the port's wire, so at the top it follows the top's own driver. The Liberty files limit the clock buffers', flops' and clock gates' inputs to 320 ps, and the SRAMs' clock pins to 227 ps. Narrow at typical, 21.8 ps at the flops, equals sign-off's own ``clocks`` item ``slew/func/TT``.

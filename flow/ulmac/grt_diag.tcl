@@ -1,18 +1,21 @@
 # Top level global route for diagnosis
 
-# Route the kept tree with few congestion iterations and keep the overflow
-# The stock stage ran its 30 extra iterations and then took the non-default
-# rules off one clock net of the LTE port region at a time, each with 30
-# more, and was stopped after two hours. This route stops after three and
-# keeps what it found, for the congestion map and the report.
-# Route the placed database instead when TOP_GRT_DIAG_STAGE names it
+# Load the kept tree, or the placed database when TOP_GRT_DIAG_STAGE names it
 # The tree and its hold chains add about a tenth to the demand, but the
 # placement alone shows where the floorplan runs short of tracks.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(TOP_GRT_DIAG_STAGE)] ? $::env(TOP_GRT_DIAG_STAGE) : "4_cts"}]
 load_design $stage.odb $stage.sdc
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
-global_route -congestion_iterations 3 -allow_congestion -verbose \
+
+# Route with few congestion iterations and keep the overflow
+# The stock stage ran its 30 extra iterations and then took the non-default
+# rules off one clock net of the LTE port region at a time, each with 30
+# more, and was stopped after two hours. This route stops after three, or
+# after TOP_GRT_DIAG_ITERATIONS, and keeps what it found, for the congestion
+# map and the report.
+set iterations [expr {[info exists ::env(TOP_GRT_DIAG_ITERATIONS)] ? $::env(TOP_GRT_DIAG_ITERATIONS) : 3}]
+global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_diag.rpt
 
 # Sum the overflow of the reported cells in strips of 25 um along the die

@@ -49,20 +49,27 @@ proc serpentine {entries} {
 
 # Keep each reset synchronizer's two stages next to each other
 # A chain link from the first stage to anything but its second stage would
-# give the asynchronous pin a second path out of the synchronizer.
-proc join_stages {order flops} {
-  foreach name $order {
-    if {![regexp {^(.*reset_sync/stage_q\\?\[)0(\\?\].*)$} $name -> head tail]} {
-      continue
+# give the asynchronous pin a second path out of the synchronizer. The second
+# stage may lie in another chain's band, so it leaves that chain and follows
+# its first stage.
+proc join_stages {orders flops} {
+  dict for {k order} $orders {
+    foreach name $order {
+      if {![regexp {^(.*reset_sync/stage_q\\?\[)0(\\?\].*)$} $name -> head tail]} {
+        continue
+      }
+      set second "${head}1${tail}"
+      if {![dict exists $flops $second]} {
+        utl::error FLW 941 "Scan stitch: no second stage for $name"
+      }
+      dict for {j other} $orders {
+        dict set orders $j [lsearch -all -inline -not -exact $other $second]
+      }
+      set joined [dict get $orders $k]
+      dict set orders $k [linsert $joined [expr {[lsearch -exact $joined $name] + 1}] $second]
     }
-    set second "${head}1${tail}"
-    if {![dict exists $flops $second]} {
-      utl::error FLW 941 "Scan stitch: no second stage for $name"
-    }
-    set order [lsearch -all -inline -not -exact $order $second]
-    set order [linsert $order [expr {[lsearch -exact $order $name] + 1}] $second]
   }
-  return $order
+  return $orders
 }
 
 # Order the flops by location, in the base revision only
@@ -77,10 +84,14 @@ if {[info exists ::env(TOP_SCAN_ORDER_WRITE)] && $::env(TOP_SCAN_ORDER_WRITE)} {
   }
   set entries [lsort -real -decreasing -index 2 $entries]
   set total [llength $entries]
-  set order_file [open $::env(TOP_SCAN_ORDER) w]
+  set orders [dict create]
   for {set k 0} {$k < $chains} {incr k} {
     set share [lrange $entries [expr {$k * $total / $chains}] [expr {($k + 1) * $total / $chains - 1}]]
-    set order [join_stages [serpentine $share] $flops]
+    dict set orders $k [serpentine $share]
+  }
+  set orders [join_stages $orders $flops]
+  set order_file [open $::env(TOP_SCAN_ORDER) w]
+  dict for {k order} $orders {
     foreach name $order {
       puts $order_file "$k $name"
     }

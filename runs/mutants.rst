@@ -327,3 +327,20 @@ Mutant 1 sets the NR read flag during a core reset, so in the first cycle after 
 Mutant 23 turns the gated clock of that entry into the inverted core clock while its enable is held. The entry then takes the SRAM's descriptor word at the falling edge of the cycle in which the push lands instead of at the next rising edge. The SRAM output changes only at rising edges, and the entry is popped at the earliest in the following cycle, so without delays the same value is stored and read. The register file's gates differ, because their enables follow AXI inputs that may change between edges, which is how the top's mutant 23 was caught. No port-level step can show this mutant in a simulation without delays. It is a half-cycle path, which timing sign-off covers.
 
 Mutant 101 gives ``read_third`` the value 0. The read pointer takes ``read_third`` only when both pop slots of one prefetch engine name this bank in one cycle. An engine's second pop is the descriptor after its first, whose bank ``step_bank`` in ``ulmac_prefetch_engine.sv`` sets one bank further on, or to the ring's first bank after index 127. Descriptor 127 lies one bank after descriptor 0, since 127 mod 6 is 1, so the two pops of a cycle never name one bank and the mutant is equivalent in the design. The bank's proof cannot show this, since the bank's command inputs are free.
+
+CI at 48fa9c1
+-------------
+
+CI in a fresh clone with an empty HOME passed at 48fa9c1, with the PDU input's write skid and the register copies of round 8, in 23.5 minutes. The top's draw caught 28 of 30 mutants (1 set aside by rule and redrawn) and 20 of 20 in control logic (1 set aside). The bank's draw caught 28 of 30 (2 proved equivalent) and 19 of 20 in control logic. Coverage reached 99.10% of lines and 98.73% of branches at the top, and 98.31% and 97.14% in the bank. The survivors are of the kinds argued above:
+
+===  =====  =======  ==================================================================================================
+N    Level  Draw     Mutant
+===  =====  =======  ==================================================================================================
+7    top    all      ``store_write`` stuck at 1 in the enable of LTE header store byte 64 (``ulmac_lte_header.sv:210``)
+24   top    all      clock pin of a register file gate inverted (``ulmac_clock_gate.sv:10``)
+1    bank   all      ``read`` of the capture resets to 01 instead of 00 (``ulmac_bank_capture.sv:119``)
+23   bank   all      clock pin of the gate of prefetch entry 6 of engine 0 inverted (``ulmac_clock_gate.sv:10``)
+101  bank   control  ``read_second == LastEntry`` stuck at 1 in ``read_third`` of engine 1's prefetch buffer
+===  =====  =======  ==================================================================================================
+
+None of them is proved equivalent.

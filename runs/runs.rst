@@ -394,3 +394,57 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,169 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - top base, tie columns and a 16 um LTE port region, on the RTL of 5cd4e28
+     - e1e6dd3
+     - detailed placement and repair
+     - -277.6
+     - -602,801
+     - +4.5
+     - 1,228 (diagnostic route of the placement, three iterations)
+     - 26,223 of cells and taps in the shared region
+     - ``ulmac_route.rst``
+   * - the same, clock tree with scan order by leaf and hold chains
+     - 023f3a3
+     - clock tree and hold chains
+     - -471.4
+     - -1,207,173
+     - -94.5
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - the same tree, stock global route stage, no hold repair
+     - bf7bbd7
+     - global route; setup repair stopped by hand after 67 minutes
+     - -601.1 before repair, -470.3 when stopped
+     - -1,898,986 before repair
+     - -129.7
+     - 0
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, register copies of round 8 (branch placements)
+     - 15b038c
+     - detailed placement and repair
+     - -263.5
+     - -387,626
+     - not read
+     - not run
+     - not read
+     - ``ulmac_place.rst``
+   * - top base, merged RTL with the write skid and the register copies
+     - 5042012
+     - detailed placement and repair
+     - -290.7
+     - -521,173
+     - +4.7
+     - not run
+     - 26,467 of cells and taps in the shared region
+     - ``ulmac_place.rst``
+   * - top narrow, tie columns
+     - e1e6dd3
+     - global placement diverged (overflow 0.229); legalization stopped after 27 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - ``ulmac_route.rst``

@@ -4,11 +4,11 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit f30eb6f is in `runs/ulmac_place_f30eb6f.png`, and the congestion map of its first global route, on the tree of 052d09b, in `runs/ulmac_grt_congestion.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit 5042012 is in `runs/ulmac_place_5042012.png`, and the congestion map of a global route without overflow, on the tree of bf7bbd7, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built and it has been globally routed once, but it misses setup by 285.1 ps after placement, in the shared logic, and its global route overflows at both ends of the die, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5cd4e28, where CI last passed, and whose top was placed.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built, and the stock global route stage routed it without overflow, but it misses setup by 290.7 ps after placement, in the shared logic, and by about 470 ps after the tree, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5042012, whose RTL is that of 48fa9c1, where CI last passed, and whose top was placed.
 
 Closed:
 
@@ -21,16 +21,18 @@ Closed:
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 22 minutes at commit 5cd4e28 (and at 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
+- the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
+- the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 23.5 minutes at commit 48fa9c1 (and at 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -285.1 ps and -567 ns at the slow corner after placement and repair at 5cd4e28, against a placement goal of -51 ps; -287.9 ps and -614 ns at f30eb6f, -277.6 ps and -782 ns at 052d09b. That round took the LTE grant's check off its wire from the port region, moved the planners' bucket compares and fill a cycle ahead, shortened the windows' shift decode and the LTE header's byte enables, and made the done events and the write bank one-hot. Unplaced, the scheduler's worst went from -170 to about -70 ps, but placed, the repeaters on its paths grew by as much as the logic fell. At f30eb6f the worst path ran from the LTE planner's fill flag `apply` through twelve serial repeaters, and 5cd4e28 gives each channel its own copy of it; the worst path now runs from the scheduler's `fill_double` through the planners' fill into `filled` (`runs/ulmac_place.rst`). Synthesis with ABC's area script led unplaced but placed 450 ps behind, and was not merged.
-- Size and shape: the top synthesizes to 176,709 cells at 5cd4e28 against a bar of 48,000 (168,966 at 052d09b), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 357 um, so the die is 1182 by 140 um, 8.5 to 1 against about 6 to 1 (design review T1).
-- The workload figure is 1912 words per 1000 cycles against 1950 (design review T4). It was 1932 before the merges of 4288490, and 1924 with only the register file's two-cycle write, which changes no core logic but shifts the bench's random draws.
-- The top has no detailed routing, GDS or sign-off run. On the placement of 052d09b the clock tree stage wrote its database with hold repair off, but about 4% of the registers, behind the clock gates of wide registers, stayed above the balance target, so the clk_core registers spread over 173 ps between p1 and p99 (28.2 ps on the placement of ac7496b). With the scan order by leaf and two rounds of bulk hold chains (28,019 buffers, `hold_chains.tcl`), hold went from -269.4 to -63.8 ns and the stage wrote its database; about 1,000 inputs have no setup room for a chain, and the flow's hold repair, tried on them first, ran 880 iterations to -34.1 ns without stopping on its bounds. The register file's paths into clk_core, whose clocks share no path, need five or six buffers each. The stock global route did not finish in two hours; a diagnostic route with three congestion iterations left 104,606 units of overflow (136,048 with the hold chains), nearly all within 150 um of the die's ends, from the outer banks' 644 tied chain inputs each, whose tie cells stand in the north strip's corner, and from the LTE port region's 10 um column (`runs/ulmac_route.rst`). The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
-- The narrow bank's worst register hold at SS is +2.4 ps, under the 4 to 6 ps by which flat timing across the hierarchy reads a block's hold worse than the block alone.
-- Mutant survivors: CI's draw at 5cd4e28 leaves 6, 24 and 101 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted, and channel 2's ring-empty flag stuck at 0) and 1, 23 and 101 in the bank, all argued in `runs/mutants.rst` to change no port; none is proved equivalent.
+- Top timing: -290.7 ps and -521 ns at the slow corner after placement and repair at 5042012, against a placement goal of -51 ps (-285.1 ps and -567 ns at 5cd4e28 on the floorplan before). Kept register copies of the fill flag, `apply`, the take's bytes, the length select, the windows' shift and the core reset took the worst placed slack of 5cd4e28's floorplan from -285.1 to -263.5 ps and the total from -567 to -388 ns (`runs/ulmac_place.rst`). Merged with the PDU input's write skid on the new floorplan, whose die is 15 um longer, the worst came to -290.7 ps. After the tree of bf7bbd7 setup is -471.4 ps, and at global route -601.1 ps before repair; the stage's bounded setup repair had not finished after 50 minutes (`runs/ulmac_route.rst`).
+- Size and shape: the top synthesizes to 177,638 cells at 48fa9c1 against a bar of 48,000 (176,709 at 5cd4e28), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 361 um, so the die is 1197.3 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1).
+- The workload figure is 1948 words per 1000 cycles against 1950 (design review T4), 1912 before the PDU input's writes waited for reads in a skid register. The legs still lose five cycles in the window to writes that wait in the skid while the input streams behind them, and one to each other. The `room` run offers a channel again only 12 cycles after its last PDU, where the other runs wait 8: the bench's PDU source counts cycles, not the PDUs in flight that the interface asks a source to allow for, and with 8 cycles the run failed its stall limit at seed 1 with the skid, and on the RTL before it at seeds 31, 32, 40 and 46.
+- The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top's global placement diverged on the floorplan of e1e6dd3 (overflow 0.229), and its legalization was stopped after 27 minutes. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- Mutant survivors: CI's draw at 48fa9c1 leaves 7 and 24 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank, all argued in `runs/mutants.rst` to change no port; none is proved equivalent.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
 ## Targets

@@ -217,3 +217,18 @@ narrow  fast     89.3 ``clkbuf_sram_1/A``                 20.7      30.9     15.
 ======  =======  =======================================  ========  =======  ========
 
 The root buffer's input takes its slew from the SDC's driving cell on ``clk_core`` and the port's wire, so at the top it follows the top's own driver. The Liberty files limit the clock buffers', flops' and clock gates' inputs to 320 ps, and the SRAMs' clock pins to 227 ps. Narrow at typical, 21.8 ps at the flops, equals sign-off's own ``clocks`` item ``slew/func/TT``.
+
+Core-clock skew on the tree of 023f3a3
+--------------------------------------
+
+``make hier-skew`` ran on the top's clock tree with the hold chains, on the floorplan of e1e6dd3 and the RTL of 5cd4e28, with the routed base bank. The top's netlist came from ``4_cts.odb`` and its parasitics from an estimate of the placement with the clock wires on M5 (``estimate_parasitics -placement -spef_file``), both written outside the make target:
+
+.. code-block:: text
+
+   hier-skew: FAIL slow func every logic cell has a timing model ({INVx4_ASAP7_75t_SL (154)} {OR2x2_ASAP7_75t_SL (2446)} {BUFx8_ASAP7_75t_SL (5)} {CKINVDCx5p33_ASAP7_75t_SL (40)} {INVx3_ASAP7_75t_SL (193)} {CKINVDCx8_ASAP7_75t_SL (5)})
+   hier-skew: FAIL slow func 13442 loaded drivers without full parasitics, at most 10 ({axi_wdata[27]} ...)
+   hier-skew: pass slow func 0 registers of clk_core with no propagated arrival ()
+   hier-skew: FAIL slow func skew 193.3 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[19]$_DFF_P_/CLK at 711.6 ps to u_write_side/pdu_input/port_data[179]$_DFF_P_/CLK at 904.9 ps
+   hier-skew: FAIL fast func skew 188.7 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[45]$_DFF_P_/CLK at 416.3 ps to u_write_side/pdu_input/port_data[179]$_DFF_P_/CLK at 605.1 ps
+
+The skew is 193.3 ps at SS and 188.7 ps at FF, in place of 581.1 and 419.6 ps on the first tree, but the figure is not a full one. Six kinds of SLVT cell that the top uses, 2,843 instances, have no timing model in the libraries that the check loads, and the estimate leaves 13,442 drivers without full parasitics. The cause of the missing models was not looked into. The tree stage itself put the bank pins 3.7 ps apart and the top's registers 28.0 ps apart between p1 and p99, and the banks' insertion from their views 1.6 ps after the registers' mean. Here u_bank0's registers arrive about 190 ps before the top's latest. The two readings were not reconciled.

@@ -15,12 +15,19 @@ source $::env(TOP_FLOW_DIR)/fastroute.tcl
 # after TOP_GRT_DIAG_ITERATIONS, and keeps what it found, for the congestion
 # map and the report.
 set iterations [expr {[info exists ::env(TOP_GRT_DIAG_ITERATIONS)] ? $::env(TOP_GRT_DIAG_ITERATIONS) : 3}]
+file delete -force $::env(REPORTS_DIR)/congestion_diag.rpt
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_diag.rpt
 
 # Sum the overflow of the reported cells in strips of 25 um along the die
+# The router writes no report when it leaves no congestion, and an older
+# report from an earlier route must not be read in its place.
 set strips [dict create]
 set total 0
+if {![file exists $::env(REPORTS_DIR)/congestion_diag.rpt]} {
+  set report [open $::env(REPORTS_DIR)/congestion_diag.rpt w]
+  close $report
+}
 set report [open $::env(REPORTS_DIR)/congestion_diag.rpt r]
 while {[gets $report line] >= 0} {
   if {[regexp {overflow:(\d+)} $line -> overflow]} {

@@ -17,7 +17,7 @@ Closed:
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
 - coverage and mutants in CI: coverage 99.09% of lines and 98.71% of branches at the top, 98.31% and 97.14% in the bank (CI at 5cd4e28); the mutant draws of CI at 5cd4e28 are in the table below, and the survivors 9, 98 and 99 of the draw at f30eb6f are caught by new steps of the `split`, `lte_many` and `latency` runs (`runs/mutants.rst`)
-- the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one at 9337867 with +5.4 ps of setup and +2.4 ps of hold (SS), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
+- the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`)
@@ -39,22 +39,22 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -285.1 ps | bank `signoff run --record` at 2937141 and 9337867 (`runs/signoff.csv`); `runs/ulmac_place.rst`, 5cd4e28 |
-| Hold | no negative slack | bank +7.0 ps base (FF), +2.4 ps narrow (SS); top placed +2.6 ps with ideal clocks; after the tree of 052d09b and the hold chains -170.5 ps and -63.8 ns | same; `runs/ulmac_route.rst` |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -290.7 ps; after the tree of 023f3a3 -471.4 ps | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, 5042012; `runs/ulmac_route.rst` |
+| Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +4.7 ps with ideal clocks; after the tree of 023f3a3 and the hold chains -94.5 ps and -7.1 ns | same; `runs/ulmac_route.rst` |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
-| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy not measured on a finished top tree | bank sign-off runs |
-| Sustained throughput | at least 1950 words per 1000 cycles | 1912 | bench `workload`, CI at 5cd4e28 |
-| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 5cd4e28 |
-| Coverage | 90% of lines and branches | top 99.09% and 98.71%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 5cd4e28 |
-| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at 5cd4e28 |
+| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy 193.3 ps on the tree of 023f3a3 with estimated top parasitics and six kinds of SLVT cell unmodelled (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
+| Sustained throughput | at least 1950 words per 1000 cycles | 1948 | bench `workload`, CI at 48fa9c1 |
+| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 48fa9c1 |
+| Coverage | 90% of lines and branches | top 99.10% and 98.73%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 48fa9c1 |
+| Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 48fa9c1 |
 | Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.77% narrow; top 25.32% of the synthesized cells, 20.1% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 5cd4e28 |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 26.24% of the synthesized cells, 21.3% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 5042012 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
-| Global route overflow | none before detailed routing | top 104,606 units after three congestion iterations, all within 150 um of the die's ends | `make -f flow/top.mk top-grt-diag`, `runs/ulmac_route.rst`, tree of 052d09b |
+| Global route overflow | none before detailed routing | top 0 in the stock global route stage and in a diagnostic route with 30 iterations, on the tree with hold chains (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `runs/ulmac_route.rst`, bf7bbd7 |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 176,709 = 327,939 | bank sign-off run; top synthesis at 5cd4e28 |
-| Aspect | about 6:1 | 1182.0 by 139.6 um, 8.5 to 1 | top floorplan at 5cd4e28 |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 177,638 = 328,868 | bank sign-off run; top synthesis at 48fa9c1 |
+| Aspect | about 6:1 | 1197.3 by 139.6 um, 8.6 to 1 | top floorplan at 5042012 |
 | Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
 
 ## Building

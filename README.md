@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built, and the stock global route stage routed it without overflow, but it misses setup by 290.7 ps after placement, in the shared logic, and by about 470 ps after the tree, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5042012, whose RTL is that of 48fa9c1, where CI last passed, and whose top was placed.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built, and the stock global route stage routed it without overflow, but it misses setup by 290.7 ps after placement, in the shared logic, and by 470 to 750 ps after the tree, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5042012, whose RTL is that of 48fa9c1, where CI last passed, and whose top was placed.
 
 Closed:
 
@@ -28,7 +28,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -290.7 ps and -521 ns at the slow corner after placement and repair at 5042012, against a placement goal of -51 ps (-285.1 ps and -567 ns at 5cd4e28 on the floorplan before). Kept register copies of the fill flag, `apply`, the take's bytes, the length select, the windows' shift and the core reset took the worst placed slack of 5cd4e28's floorplan from -285.1 to -263.5 ps and the total from -567 to -388 ns (`runs/ulmac_place.rst`). Merged with the PDU input's write skid on the new floorplan, whose die is 15 um longer, the worst came to -290.7 ps. After the tree of bf7bbd7 setup is -471.4 ps, and at global route -601.1 ps before repair; the stage's bounded setup repair had not finished after 50 minutes (`runs/ulmac_route.rst`).
+- Top timing: -290.7 ps and -521 ns at the slow corner after placement and repair at 5042012, against a placement goal of -51 ps (-285.1 ps and -567 ns at 5cd4e28 on the floorplan before). Kept register copies of the fill flag, `apply`, the take's bytes, the length select, the windows' shift and the core reset took the worst placed slack of 5cd4e28's floorplan from -285.1 to -263.5 ps and the total from -567 to -388 ns (`runs/ulmac_place.rst`). Merged with the PDU input's write skid on the new floorplan, whose die is 15 um longer, the worst came to -290.7 ps. On the floorplan's first tree (bf7bbd7, RTL of 5cd4e28) setup is -471.4 ps, and at global route -601.1 ps before repair; the stage's bounded setup repair reached -470.3 ps in 67 minutes and was stopped by hand. On the tree of 5042012 setup is -750.3 ps before any repair, worst on the PDU input's broadcast to u_bank5, still an unbuffered wire at that stage, and hold after the chains -123.0 ps and -13.3 ns (`runs/ulmac_route.rst`).
 - Size and shape: the top synthesizes to 177,638 cells at 48fa9c1 against a bar of 48,000 (176,709 at 5cd4e28), mostly from the four-SDU planners and the timing work; its shared region at 62% needs 361 um, so the die is 1197.3 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1).
 - The workload figure is 1948 words per 1000 cycles against 1950 (design review T4), 1912 before the PDU input's writes waited for reads in a skid register. The legs still lose five cycles in the window to writes that wait in the skid while the input streams behind them, and one to each other. The `room` run offers a channel again only 12 cycles after its last PDU, where the other runs wait 8: the bench's PDU source counts cycles, not the PDUs in flight that the interface asks a source to allow for, and with 8 cycles the run failed its stall limit at seed 1 with the skid, and on the RTL before it at seeds 31, 32, 40 and 46.
 - The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top's global placement diverged on the floorplan of e1e6dd3 (overflow 0.229), and its legalization was stopped after 27 minutes. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).

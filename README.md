@@ -24,7 +24,7 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 23.5 minutes at commit 48fa9c1 (and at 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 23.5 minutes at commit 48fa9c1, the last change to RTL and bench, and in 22 minutes at b5fff25, the last change to the flow (and at 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 

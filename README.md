@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built, and the stock global route stage routed it without overflow, but it misses setup by 290.7 ps after placement, in the shared logic, and by 470 to 750 ps after the tree, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5042012, whose RTL is that of 48fa9c1, where CI last passed, and whose top was placed.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed, its clock tree is built, and the stock global route stage routed it without overflow, but it misses setup by 290.7 ps after placement, in the shared logic, and by 470 to 750 ps after the tree, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 5042012, whose RTL is that of 48fa9c1, where CI passed, and whose top was placed; CI passed again at b5fff25, whose later changes are records.
 
 Closed:
 
@@ -51,7 +51,7 @@ Open, each with its figure in `signoff/pending`:
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 26.24% of the synthesized cells, 21.3% of the placed ones | `make vt-share`, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 5042012 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
-| Global route overflow | none before detailed routing | top 0 in the stock global route stage and in a diagnostic route with 30 iterations, on the tree with hold chains (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `runs/ulmac_route.rst`, bf7bbd7 |
+| Global route overflow | none before detailed routing | top 0 in the stock global route stage (tree of bf7bbd7) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
 | Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 177,638 = 328,868 | bank sign-off run; top synthesis at 48fa9c1 |
 | Aspect | about 6:1 | 1197.3 by 139.6 um, 8.6 to 1 | top floorplan at 5042012 |

@@ -231,4 +231,15 @@ Core-clock skew on the tree of 023f3a3
    hier-skew: FAIL slow func skew 193.3 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[19]$_DFF_P_/CLK at 711.6 ps to u_write_side/pdu_input/port_data[179]$_DFF_P_/CLK at 904.9 ps
    hier-skew: FAIL fast func skew 188.7 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[45]$_DFF_P_/CLK at 416.3 ps to u_write_side/pdu_input/port_data[179]$_DFF_P_/CLK at 605.1 ps
 
-The skew is 193.3 ps at SS and 188.7 ps at FF, in place of 581.1 and 419.6 ps on the first tree, but the figure is not a full one. Six kinds of SLVT cell that the top uses, 2,843 instances, have no timing model in the libraries that the check loads, and the estimate leaves 13,442 drivers without full parasitics. The cause of the missing models was not looked into. The tree stage itself put the bank pins 3.7 ps apart and the top's registers 28.0 ps apart between p1 and p99, and the banks' insertion from their views 1.6 ps after the registers' mean. Here u_bank0's registers arrive about 190 ps before the top's latest. The two readings were not reconciled.
+The skew is 193.3 ps at SS and 188.7 ps at FF, in place of 581.1 and 419.6 ps on the first tree, but the figure is not a full one. Six kinds of SLVT cell that the top uses, 2,843 instances, have no timing model in the libraries that the check loads, and the estimate leaves 13,442 drivers without full parasitics. The tree stage itself put the bank pins 3.7 ps apart and the top's registers 28.0 ps apart between p1 and p99, and the banks' insertion from their views 1.6 ps after the registers' mean. Here u_bank0's registers arrive about 190 ps before the top's latest. The two readings were not reconciled.
+
+The missing models came from the library list. The check takes each corner's libraries from the bank's flow, which maps to LVT and RVT only, while the bank's threshold stage and the top use SLVT cells too. ``scripts/flat_sessions.sh`` and ``scripts/ir_sum.sh`` now ask that flow for all three thresholds. Run again on the same inputs, every cell has a model:
+
+.. code-block:: text
+
+   hier-skew: pass slow func every logic cell has a timing model ()
+   hier-skew: FAIL slow func 19202 loaded drivers without full parasitics, at most 10 ({axi_wdata[27]} {axi_wdata[28]} {axi_wdata[29]} {axi_wdata[30]} {axi_wdata[31]} test_mode)
+   hier-skew: FAIL slow func skew 275.4 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[19]$_DFF_P_/CLK at 711.6 ps to u_write_side/pdu_input/port_data[207]$_DFF_P_/CLK at 987.0 ps
+   hier-skew: FAIL fast func skew 250.7 ps (at most 100), from u_bank0/g_packer[1].prefetch/desc_return[45]$_DFF_P_/CLK at 416.3 ps to u_write_side/pdu_input/port_data[207]$_DFF_P_/CLK at 667.0 ps
+
+The skew reads 275.4 ps at SS and 250.7 ps at FF. With the SLVT cells now timed, 19,202 loaded drivers lack full parasitics in the estimate, so the figure still stands for no layout, and the check fails on that count as it should. The top's registers arrive at most 987.0 ps here against 1,141.0 ps in the tree stage's own report, which points at clock nets without parasitics in the estimate. The check is to be read on a routed top.

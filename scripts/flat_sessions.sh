@@ -13,9 +13,11 @@ jobs=${FLAT_JOBS:-2}
 mkdir -p "$out"
 
 # Take each corner's libraries from the bank's flow, which names no bank view
+# The bank maps to LVT and RVT only, but its threshold stage and the top use
+# SLVT cells as well, so the list names all three.
 lib_list() {
   make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$FLAT_LIB_CONFIG" \
-    WORK_HOME="$out/orfs" "print-$1" | sed "s/^$1: //"
+    ASAP7_USE_VT="LVT RVT SLVT" WORK_HOME="$out/orfs" "print-$1" | sed "s/^$1: //"
 }
 slow_libs=$(lib_list SLOW_LIB_FILES)
 fast_libs=$(lib_list FAST_LIB_FILES)

@@ -19,7 +19,7 @@ if [ ! -s "$IR_ODB" ]; then
 elif [ -n "$power" ]; then
   libs=$(for name in TC_NLDM_LIB_FILES ADDITIONAL_LIBS; do
     make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$IR_LIB_CONFIG" \
-      WORK_HOME="$IR_OUT/orfs" "print-$name" | sed "s/^$name: //"
+      ASAP7_USE_VT="LVT RVT SLVT" WORK_HOME="$IR_OUT/orfs" "print-$name" | sed "s/^$name: //"
   done)
   echo "ir-sum: solving the top's rails in $IR_ODB"
   IR_LIBS="$libs" IR_BANK_POWER_W=$power /usr/bin/time -f "ir-sum: top analysis took %e s, peak %M kB" \

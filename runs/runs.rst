@@ -448,3 +448,30 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - not read
      - ``ulmac_route.rst``
+   * - top base, timing-driven global placement, repair buffers kept
+     - 5042012
+     - global placement stopped by hand at iteration 1,970 (overflow 0.37 to 0.50)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - ``ulmac_place.rst``
+   * - top base, timing-driven global placement, repair buffers taken out
+     - 5042012
+     - detailed placement and repair
+     - -223.6
+     - -359,145
+     - +1.8
+     - not run
+     - 26,324 of cells and taps in the shared region
+     - ``ulmac_place.rst``
+   * - top narrow, target density 0.77
+     - 5042012
+     - detailed placement and repair
+     - -311.2
+     - -708,931
+     - +4.3
+     - not run
+     - 26,698 of cells and taps in the shared region
+     - ``ulmac_place.rst``

@@ -103,23 +103,34 @@ export TOP_SOUTH_MARGIN = 1.62
 export TOP_SOUTH_CUT = 0.08
 
 # Placement
-# Global placement runs without its timing and routability modes. With both
-# on, it diverged and fell back to an overflow of 0.19 after 13 minutes, and
-# its virtual repair buffered the scan_in nets, which the scan stitch reads
-# as port to bank. With the timing mode alone, the placer crashed (signal 11)
-# in its first timing-driven step, virtual or not. Setup repair after
-# detailed placement does the timing.
+# Global placement is timing-driven, and the buffers of its repair are taken
+# out again after each timing step. Kept, they joined no region, and the
+# overflow of the area outside the regions swung between 0.37 and 0.50 for
+# 1,300 iterations until the run was stopped. Timing-driven with the repair
+# taken out, the placed top came to -223.6 ps against -290.7 ps without the
+# timing mode (runs/ulmac_place.rst). The routability mode stays off: with
+# both modes on, an earlier run diverged and fell back to an overflow of
+# 0.19 after 13 minutes.
 # With the row plan at 55%, at a target density of 0.60 the region's
 # placement diverged and fell back to an overflow of 0.175
 # and then 0.230, after which legalization ran for over half an hour. At 0.70
 # it converged.
 export PLACE_DENSITY = 0.70
 
+# The narrow revision puts the same cells into a shared region 9% shorter,
+# 66% full where the base one is 60%, and at 0.70 its global placement
+# diverged and fell back to an overflow of 0.229. Its target keeps the
+# base's ratio of target to use.
+ifeq ($(rev),narrow)
+export PLACE_DENSITY = 0.77
+endif
+
 # Stop the global placement at an overflow of 0.15. The shared region's
 # placement diverged near 0.11 in one run and fell back to an overflow of
 # 0.223, after which legalization did not finish in half an hour.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 

@@ -95,8 +95,13 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 # bound of one core period, without clock latency, so that its path stays
 # short and visible.
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$reg_outside 0 [get_ports rst_reg_n]
+
+# Give the reset pins their clocks without a reference pin
+# After the tree, a reference pin puts the registers' mean latency into the
+# input delay, which -ignore_clock_latency leaves in, and the bound then
+# failed by 376.6 ps on the tree of 5042012.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 
 # The synchronizer's first stage settles any hold miss on the reset pin, so

@@ -18,11 +18,8 @@ module ulmac_pdu_source (
 
   localparam realtime DRIVE_DELAY = 0.1;
 
-  // A channel is offered again only after its room has caught up with the last PDU
-  localparam int COOLDOWN_CYCLES = 8;
-
   bit taken;
-  longint cooldown_until[CHANNELS];
+  longint last_beat[CHANNELS];
 
   // settings of the automatic source
   bit automatic_on;
@@ -34,7 +31,6 @@ module ulmac_pdu_source (
   int stall_limit;
   int abort_limit;
   int pdus_sent;
-  int cooldown;
 
   // start values
   initial begin
@@ -54,8 +50,7 @@ module ulmac_pdu_source (
     stall_limit = 0;
     abort_limit = 20000;
     pdus_sent = 0;
-    cooldown = COOLDOWN_CYCLES;
-    foreach (cooldown_until[c]) cooldown_until[c] = 0;
+    foreach (last_beat[c]) last_beat[c] = -ROOM_LAG_CYCLES;
   end
 
   // sample the handshake
@@ -101,6 +96,7 @@ module ulmac_pdu_source (
       bit last = b == beats - 1;
       for (int j = 0; j < 32 && 32 * b + j < data.size(); j++) word[8 * j +: 8] = data[32 * b + j];
       send_beat(b == 0, last, last ? data.size() % 32 : 0, lcid, word, aborted);
+      if (last && !aborted && lcid < CHANNELS) last_beat[lcid] = now;
       if (!last && gap_percent > 0 && $urandom_range(99) < gap_percent) begin
         @(posedge clk_core);
         #(DRIVE_DELAY);
@@ -120,11 +116,12 @@ module ulmac_pdu_source (
     send_pdu(lcid, data, aborted);
   endtask
 
-  // Pick a channel that has room and no PDU in flight
+  // Pick a channel that has room and no PDU in flight. A beat offered now is sampled at the next edge together
+  // with the room now in view, so that edge must lie ROOM_LAG_CYCLES or more after the channel's last beat.
   function automatic int pick_channel(longint cycle);
     int candidates[$];
     for (int c = 0; c < CHANNELS; c++) begin
-      if (channel_mask[c] && pdcp_room[c] && cycle >= cooldown_until[c]) candidates.push_back(c);
+      if (channel_mask[c] && pdcp_room[c] && cycle + 1 >= last_beat[c] + ROOM_LAG_CYCLES) candidates.push_back(c);
     end
     if (candidates.size() == 0) return -1;
     return candidates[$urandom_range(candidates.size() - 1)];
@@ -167,7 +164,6 @@ module ulmac_pdu_source (
         bit aborted;
         busy = 1;
         send_random(channel, $urandom_range(maximum_length, minimum_length), aborted);
-        cooldown_until[channel] = now + cooldown;
         busy = 0;
       end else begin
         @(posedge clk_core);

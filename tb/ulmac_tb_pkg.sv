@@ -14,6 +14,9 @@ package ulmac_tb_pkg;
   localparam int MIN_RING_WORDS = 66;
   localparam int MAX_GRANT_BYTES = 262143;
 
+  // pdcp_room sampled this many edges after the edge that takes a PDU's last beat accounts for the PDU
+  localparam int ROOM_LAG_CYCLES = 16;
+
   // global registers
   localparam int REG_ID = 'h000;
   localparam int REG_PARAMS = 'h004;

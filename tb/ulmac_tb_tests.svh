@@ -1126,19 +1126,11 @@
   // ---------------------------------------------------------------------------
   // one leg without grants
 
-  localparam int ROOM_COOLDOWN_CYCLES = 12;
-
   task automatic test_room();
     longint earlier;
     bit room_fell;
-    int usual_cooldown = pdcp.cooldown;
     reg_write(REG_LCP_TICK, 1);
     pdcp.stall_limit = 12;
-
-    // Offer a channel again only 12 cycles after its last PDU, since here its commit reaches pdcp_room up to
-    // 10 cycles after the last beat. The rings run full in this run, so a PDU offered on the stale room of the
-    // PDU before it would wait for a release and fail the stall limit.
-    pdcp.cooldown = ROOM_COOLDOWN_CYCLES;
 
     // an LTE-only channel without grants does not stop NR
     $display("[%0d] room: LTE grants stopped while NR channels keep moving", now);
@@ -1187,7 +1179,6 @@
     set_feed(NR, 500, 3000);
     tick(1000);
     drain();
-    pdcp.cooldown = usual_cooldown;
     quiet_check("after the room runs");
   endtask
 

@@ -256,6 +256,34 @@ module ulmac_tb;
   longint core_release_cycle;
   logic [11:0] room_history[4];
 
+  // room after each PDU
+  typedef struct {
+    int channel;
+    int serial;
+    longint due;
+  } room_check_t;
+
+  // a PDU that left room showing while blocks open at its check may have released PDUs of its channel
+  typedef struct {
+    int channel;
+    int serial;
+    longint due;
+    int size;
+    longint bytes;
+    int pdus;
+    int first_block[2];
+    int end_block[2];
+  } room_recheck_t;
+
+  room_check_t room_checks[$];
+  room_recheck_t room_rechecks[$];
+  longint channel_last_beat[CHANNELS];
+  bit clean_beats[3];
+  logic [11:0] room_seen;
+  longint room_fall_edge[CHANNELS];
+  int room_takes;
+  int room_lag_seen;
+
   // first transfers after a reset
   longint first_grant_cycle[2];
   longint first_beat_cycle;
@@ -320,6 +348,12 @@ module ulmac_tb;
       first_grant_cycle[leg] = -1;
     end
     foreach (stored_bytes[c]) stored_bytes[c] = 0;
+    foreach (channel_last_beat[c]) channel_last_beat[c] = -ROOM_LAG_CYCLES;
+    foreach (clean_beats[i]) clean_beats[i] = 0;
+    foreach (room_fall_edge[c]) room_fall_edge[c] = -1;
+    room_seen = '0;
+    room_takes = 0;
+    room_lag_seen = 0;
     foreach (room_history[i]) room_history[i] = '1;
   end
 
@@ -331,6 +365,7 @@ module ulmac_tb;
     int count;
     if (!(pdcp_valid && pdcp_ready)) return;
     if (first_beat_cycle < 0) first_beat_cycle = now;
+    note_clean_beat();
     if (pdcp_first) begin
       if (in_pdu) sb.fragment_dropped();
       in_pdu = 1;
@@ -348,6 +383,122 @@ module ulmac_tb;
       if (pdu_lcid < CHANNELS && pdu_bytes.size() <= MAX_PDU_BYTES) stored_bytes[pdu_lcid] += pdu_bytes.size();
       sb.pdu_framed(pdu_lcid, pdu_bytes, pdu_first_cycle, now);
       in_pdu = 0;
+      if (pdu_lcid < CHANNELS) begin
+        if (clean_beats[0] && clean_beats[1] && clean_beats[2] && pdu_bytes.size() <= MAX_PDU_BYTES)
+          room_checks.push_back('{pdu_lcid, sb.serial[pdu_lcid] - 1, now + ROOM_LAG_CYCLES});
+        channel_last_beat[pdu_lcid] = now;
+      end
+    end
+  endfunction
+
+  // The input holds at most two beats ahead of the one it takes. The bound on room holds for a PDU whose last
+  // beat and the two beats before it start no PDU that could wait at the head for room, for the commit of an
+  // earlier PDU of its channel, or behind an unfinished PDU.
+  function automatic void note_clean_beat();
+    bit clean = 1;
+    if (pdcp_first && pdcp_lcid < CHANNELS)
+      clean = !in_pdu && pdcp_room[pdcp_lcid] && now >= channel_last_beat[pdcp_lcid] + ROOM_LAG_CYCLES;
+    else if (pdcp_first) clean = !in_pdu;
+    clean_beats[2] = clean_beats[1];
+    clean_beats[1] = clean_beats[0];
+    clean_beats[0] = clean;
+  endfunction
+
+  // Bytes and PDUs of a channel that no block has taken and that pdcp_room must account for by now, or -1 bytes
+  // while the channel or its PDUs are uncertain
+  function automatic void settled_contents(int c, output longint bytes, output int pdus);
+    bytes = 0;
+    pdus = 0;
+    if (!sb.enabled[c] || sb.settled_from[c] > now || sb.unsent_pdus(c) < 0) begin
+      bytes = -1;
+      return;
+    end
+    foreach (sb.pdus[c].items[i]) begin
+      ulmac_pdu pdu = sb.pdus[c].items[i];
+      if (pdu.owner >= 0 || pdu.lost || pdu.last_cycle > now - ROOM_LAG_CYCLES) continue;
+      bytes += pdu.length;
+      pdus++;
+    end
+  endfunction
+
+  function automatic bit room_left(int free_words, int pdus);
+    return free_words >= ROOM_WORDS && pdus < RING_DESCRIPTORS;
+  endfunction
+
+  function automatic void room_failed(int c, int serial, int free_words, int pdus);
+    fail($sformatf("channel %0d shows room %0d cycles after the last beat of serial %0d, with at most %0d free words and at least %0d PDUs stored",
+                   c, ROOM_LAG_CYCLES, serial, free_words, pdus));
+  endfunction
+
+  // Room must be gone ROOM_LAG_CYCLES after the last beat of a PDU that leaves too few free words or descriptors.
+  // Blocks still open then may have released PDUs already, so the check waits for them and counts their PDUs out.
+  function automatic void check_room();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (room_seen[c] && !pdcp_room[c]) room_fall_edge[c] = now;
+    end
+    room_seen = pdcp_room;
+    while (room_checks.size() > 0 && room_checks[0].due <= now) begin
+      room_check_t item = room_checks.pop_front();
+      room_recheck_t later;
+      int c = item.channel;
+      longint last_beat = item.due - ROOM_LAG_CYCLES;
+      int size = (shadow_value(channel_reg(c, CH_RING)) >> 16) & 'h7FF;
+      longint bytes;
+      int pdus;
+      int free_words;
+      bit open = 0;
+      if (item.due != now || core_release_cycle > last_beat) continue;
+      settled_contents(c, bytes, pdus);
+      if (bytes < 0) continue;
+      free_words = size - int'((bytes + 31) / 32);
+      for (int leg = 0; leg < 2; leg++) begin
+        if (sb.allowed[leg][c] && expected[leg].size() > 0) open = 1;
+      end
+      if (!open && !room_left(free_words, pdus)) begin
+        if (pdcp_room[c]) room_failed(c, item.serial, free_words, pdus);
+        else if (room_fall_edge[c] > last_beat) begin
+          room_takes++;
+          if (room_fall_edge[c] - last_beat > room_lag_seen) room_lag_seen = int'(room_fall_edge[c] - last_beat);
+        end
+      end
+      if (!open || !pdcp_room[c] || room_left(free_words, pdus)) continue;
+      later.channel = c;
+      later.serial = item.serial;
+      later.due = item.due;
+      later.size = size;
+      later.bytes = bytes;
+      later.pdus = pdus;
+      for (int leg = 0; leg < 2; leg++) begin
+        later.first_block[leg] = finished[leg].size();
+        later.end_block[leg] = sb.allowed[leg][c] ? finished[leg].size() + expected[leg].size() : finished[leg].size();
+      end
+      room_rechecks.push_back(later);
+    end
+    recheck_room();
+  endfunction
+
+  // Take out the PDUs that the blocks open at the check went on to carry, once those blocks are out
+  function automatic void recheck_room();
+    while (room_rechecks.size() > 0) begin
+      room_recheck_t item = room_rechecks[0];
+      int c = item.channel;
+      longint bytes = item.bytes;
+      int pdus = item.pdus;
+      int free_words;
+      if (finished[NR].size() < item.end_block[NR] || finished[LTE].size() < item.end_block[LTE]) return;
+      void'(room_rechecks.pop_front());
+      for (int leg = 0; leg < 2; leg++) begin
+        for (int k = item.first_block[leg]; k < item.end_block[leg]; k++) begin
+          foreach (finished[leg][k].claims[i]) begin
+            claim_t taken = finished[leg][k].claims[i];
+            if (taken.channel != c || sb.pdus[c].items[taken.index].last_cycle > item.due - ROOM_LAG_CYCLES) continue;
+            bytes -= sb.pdus[c].items[taken.index].length;
+            pdus--;
+          end
+        end
+      end
+      free_words = item.size - int'((bytes + 31) / 32);
+      if (!room_left(free_words, pdus)) room_failed(c, item.serial, free_words, pdus);
     end
   endfunction
 
@@ -529,6 +680,8 @@ module ulmac_tb;
     sb.count(sb.drops, 0, 1);
     sb.counter_may_restart(sb.drops, 1);
     in_pdu = 0;
+    room_checks.delete();
+    room_rechecks.delete();
     sb.core_reset_started();
   endfunction
 
@@ -555,6 +708,7 @@ module ulmac_tb;
     end
     if (checking && rst_core_n) begin
       watch_input();
+      check_room();
       watch_grant(NR, nr_grant_valid && nr_grant_ready, nr_grant_data);
       watch_grant(LTE, lte_grant_valid && lte_grant_ready, lte_grant_data);
       watch_output(NR, nr_tb_valid, nr_tb_ready, nr_tb_data, nr_tb_last, nr_tb_harq, nr_tb_slot);
@@ -1099,6 +1253,9 @@ module ulmac_tb;
   end
 
   task automatic finish_run();
+    if (room_takes > 0)
+      $display("[%0d] %0d PDUs took the room of their channel, and pdcp_room fell at most %0d edges after the last beat (bound %0d)",
+               now, room_takes, room_lag_seen, ROOM_LAG_CYCLES);
     $display("[%0d] %s finished with %0d errors", now, test, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

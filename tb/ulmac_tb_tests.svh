@@ -1128,6 +1128,7 @@
 
   task automatic test_room();
     longint earlier;
+    longint start;
     bit room_fell;
     reg_write(REG_LCP_TICK, 1);
     pdcp.stall_limit = 12;
@@ -1178,6 +1179,24 @@
       fail($sformatf("LTE sent only %0d SDUs while NR had no grants", sb.sdu_count[LTE][7] + sb.sdu_count[LTE][8] - earlier));
     set_feed(NR, 500, 3000);
     tick(1000);
+    drain();
+
+    // One-beat PDUs over six channels keep the input on its slowest path, a merge for each PDU behind two
+    // others, while the LTE-only channels run out of room
+    $display("[%0d] room: one-beat PDUs back to back, LTE grants stopped", now);
+    start_source(12'h1F8, 1, 31);
+    set_feed(NR, 500, 3000);
+    start = now;
+    while ((pdcp_room[3] || pdcp_room[7] || pdcp_room[8]) && now - start < 8000) tick();
+    if (pdcp_room[3] || pdcp_room[7] || pdcp_room[8])
+      fail($sformatf("LTE-only channels show room %b without LTE grants", {pdcp_room[8], pdcp_room[7], pdcp_room[3]}));
+
+    // Short LTE grants now and then free a few PDUs at a time, so that their room comes and goes
+    $display("[%0d] room: short LTE grants now and then", now);
+    lte_grants.gap_percent = 98;
+    set_feed(LTE, 40, 200);
+    tick(4000);
+    lte_grants.gap_percent = 0;
     drain();
     quiet_check("after the room runs");
   endtask

@@ -96,8 +96,8 @@ Second review
    * - S3
      - A leg without grants stops the other leg, because a PDU for a full channel holds the single PDCP input.
      - high
-     - ``pdcp_room`` shows, for each channel, whether a PDU of 2047 bytes fits. A source that offers only PDUs with room never stalls the input.
-     - ``room``
+     - ``pdcp_room`` shows, for each channel, whether a PDU of 2047 bytes fits, and accounts for a PDU by the 16th edge after its last beat. A source that offers only PDUs with room, and offers a channel again only from that edge on, never stalls the input. The bench's source follows this rule in every run, and a bench monitor fails when room still shows at that edge after a PDU that took it.
+     - ``room``, room monitor in every run
    * - S4
      - Stitching scan by location gives the two revisions different netlists.
      - medium

@@ -126,6 +126,11 @@ Specification
      - medium
      - Each done event carries the ring byte after the PDU. For each channel and leg the last done index and its end are kept, and a channel is released up to a leg's last done PDU once every PDU before it is sent.
      - ``split``, ``ring_fill``
+   * - P3
+     - The interface says that a PDU becomes visible to the legs at most 12 cycles after its last beat is accepted. That holds behind an idle input. With two beats waiting in the input ahead of it, as in the ``room`` run's back-to-back one-beat PDUs, the PDU's commit reaches the ring state 14 cycles after its last beat (measured while the room lag was specified).
+     - medium
+     - Open. The bound behind a busy input is to be derived from the input's queue as the room lag was, stated in the interface, and checked by the scoreboard, whose visibility limit is 16 cycles.
+     - not yet covered
 
 Trial netlist
 -------------

@@ -19,7 +19,7 @@ File                              Contents
 ``tb/ulmac_tb_tests.svh``         the runs, included by the top
 ``tb/ulmac_tb_pkg.sv``            register map, MAC PDU layout and parsers for NR and LTE
 ``tb/ulmac_scoreboard.sv``        PDU store, ownership and order, closing rule, LCP prediction, counters
-``tb/ulmac_pdu_source.sv``        PDCP source, by hand or automatic with the room rule
+``tb/ulmac_pdu_source.sv``        PDCP source, by hand or automatic with the room rule and the room lag
 ``tb/ulmac_grant_source.sv``      grant source for one leg
 ``tb/ulmac_tb_sink.sv``           transport block sink, always ready, random or stopped
 ``tb/ulmac_axi_master.sv``        AXI4-Lite master on ``clk_reg`` with protocol checks
@@ -99,8 +99,8 @@ The numbers in the last column are the findings of the design review.
      - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.
      - S2
    * - ``room``
-     - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move. The source offers only channels with room.
-     - No beat waits more than 12 cycles. The stopped channel loses its room and the other leg keeps sending.
+     - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move, then one-beat PDUs back to back over six channels while three LTE-only channels fill and short LTE grants drain them. The source offers a channel only while it shows room and from the 16th edge after its last beat to that channel on.
+     - No beat waits more than 12 cycles. The stopped channel loses its room and the other leg keeps sending. In every run, a monitor fails when ``pdcp_room`` still shows room 16 edges after the last beat of a PDU that took it.
      - S3
    * - ``resets``
      - The register map, then each reset alone and both together at 8 cycles in mid-traffic, a PDU, grants and a read offered from the release, a core or register reset in each cycle of a ``CH_CTRL`` write, a core reset from 6 ``clk_reg`` cycles before to 9 after the start of a ``CH_STATUS`` read, and resets of random length at random times.

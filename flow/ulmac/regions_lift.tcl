@@ -46,3 +46,30 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Top regions: lifted [dict size $::top_regions] regions for legalization, $added new cells join them"
+
+# Move cells that repair left over a bank into the strip above it
+# Timing repair places a long wire's buffers along the wire, and one over
+# u_bank0 lay too far from any free row for the legalizer (DPL-0036).
+set moved 0
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend banks [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  foreach bank $banks {
+    if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
+      $inst setLocation [$cell xMin] [$bank yMax]
+      incr moved
+      break
+    }
+  }
+}
+puts "Top regions: moved $moved cells from over the banks into the strip above them"

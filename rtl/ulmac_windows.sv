@@ -203,23 +203,6 @@ module ulmac_windows
     assign shift_part[1] = (term[3] & weight[3]) | (term[4] & weight[4]) | (term[5] & weight[5]);
     assign shift_part[2] = (term[6] & weight[6]) | {4'b0000, ~select_nr & ~select_lte};
 
-    // Add the groups once for each group of loads
-    // The shift comes late and selects over a hundred bits. Each copy is a module instance of its own, since synthesis
-    // merges equal logic within a module, and drives two head slots, a ring byte select or the count and index.
-    localparam int Copies = 7;
-    localparam int Position = 4;
-    localparam int OwnerNr = 5;
-    localparam int OwnerLte = 6;
-
-    logic [Copies-1:0][4:0] shift;
-
-    for (genvar g = 0; g < Copies; g++) begin : g_shift
-      ulmac_window_shift u_shift (
-        .part  (shift_part),
-        .shift (shift[g])
-      );
-    end
-
     // Read window positions 8 to 11 from the ring, which refill the head when PDUs leave
     // The ring head and tail are one-hot slot pointers, so that every read and write select is a rotation.
     slot_t                                   ring_head;
@@ -259,13 +242,24 @@ module ulmac_windows
       end
     end
 
+    // Shift each head slot through a pick of its own
+    // The shift comes late and selects over a hundred bits. Each pick is a module instance, which adds the shift parts
+    // once for its own loads and keeps the select two gates deep behind them, since synthesis would otherwise merge
+    // the copies and fold the select into the logic in front of it.
     for (genvar j = 0; j < HeadSlots; j++) begin : g_head
-      localparam int Group = j / 2;
+      logic [LEN_BITS-1:0] shifted;
+
+      ulmac_window_shift #(
+        .WIDTH   (LEN_BITS),
+        .CHOICES (5)
+      ) u_pick (
+        .part   (shift_part),
+        .choice (view[j+4:j]),
+        .picked (shifted)
+      );
 
       always_ff @(posedge clk) begin
-        head[c][j] <= ({LEN_BITS{shift[Group][0]}} & view[j]) | ({LEN_BITS{shift[Group][1]}} & view[j+1]) |
-                      ({LEN_BITS{shift[Group][2]}} & view[j+2]) | ({LEN_BITS{shift[Group][3]}} & view[j+3]) |
-                      ({LEN_BITS{shift[Group][4]}} & view[j+4]);
+        head[c][j] <= shifted;
       end
     end
 
@@ -283,12 +277,6 @@ module ulmac_windows
       assign count_less[m] = reset ? '0 : count_more - WINDOW_COUNT_BITS'(m);
     end
 
-    assign count_next = ({WINDOW_COUNT_BITS{shift[Position][0]}} & count_less[0]) |
-                        ({WINDOW_COUNT_BITS{shift[Position][1]}} & count_less[1]) |
-                        ({WINDOW_COUNT_BITS{shift[Position][2]}} & count_less[2]) |
-                        ({WINDOW_COUNT_BITS{shift[Position][3]}} & count_less[3]) |
-                        ({WINDOW_COUNT_BITS{shift[Position][4]}} & count_less[4]);
-
     // Copy the count for the window's own view
     // Keep both registers, since synthesis merges equal registers back into one.
     (* keep *) always_ff @(posedge clk) begin
@@ -299,19 +287,30 @@ module ulmac_windows
       held_count <= count_next;
     end
 
-    // Move the ring head with the PDUs lost and the tail with the appends
-    slot_t [4:0] ring_after;
+    // Move the ring head with the PDUs lost, in one pick with the count
+    slot_t [4:0]                                 ring_after;
+    logic [4:0][RingSlots+WINDOW_COUNT_BITS-1:0] position_after;
+    slot_t                                       ring_next;
 
     for (genvar m = 0; m < 5; m++) begin : g_ring_after
       assign ring_after[m] = reset ? rotate(slot_t'(1), 0) : rotate(ring_head, m);
+      assign position_after[m] = {ring_after[m], count_less[m]};
     end
+
+    ulmac_window_shift #(
+      .WIDTH   (RingSlots + WINDOW_COUNT_BITS),
+      .CHOICES (5)
+    ) u_position (
+      .part   (shift_part),
+      .choice (position_after),
+      .picked ({ring_next, count_next})
+    );
 
     always_ff @(posedge clk) begin
-      ring_head <= ({RingSlots{shift[Position][0]}} & ring_after[0]) | ({RingSlots{shift[Position][1]}} & ring_after[1]) |
-                   ({RingSlots{shift[Position][2]}} & ring_after[2]) | ({RingSlots{shift[Position][3]}} & ring_after[3]) |
-                   ({RingSlots{shift[Position][4]}} & ring_after[4]);
+      ring_head <= ring_next;
     end
 
+    // Move the ring tail with the appends
     always_ff @(posedge clk) begin
       if (reset) begin
         ring_tail <= rotate(slot_t'(1), RingSlots - HeadSlots);
@@ -360,6 +359,9 @@ module ulmac_windows
     logic                             ptr_nr;
     logic                             ptr_lte;
     logic [4:0][DESC_INDEX_BITS-1:0]  index_after;
+    logic [DESC_INDEX_BITS-1:0]       index_next;
+    logic [2:0][9:0]                  own_part;
+    logic [ADDR_BITS-1:0]             ptr_next;
 
     for (genvar m = 0; m < 5; m++) begin : g_index
       assign index_after[m] = clear ? '0 : own_index[c] + DESC_INDEX_BITS'(m);
@@ -367,6 +369,29 @@ module ulmac_windows
 
     assign ptr_nr = ~clear & select_nr & own_from_nr;
     assign ptr_lte = ~clear & ~(select_nr & own_from_nr);
+
+    // Pick the ring byte from both legs' pointers at once, with the shift parts split by the leg that gives it
+    for (genvar k = 0; k < 3; k++) begin : g_own_part
+      assign own_part[k] = {shift_part[k] & {5{ptr_lte}}, shift_part[k] & {5{ptr_nr}}};
+    end
+
+    ulmac_window_shift #(
+      .WIDTH   (ADDR_BITS),
+      .CHOICES (10)
+    ) u_ptr (
+      .part   (own_part),
+      .choice ({next_ptr[PACKER_LTE], next_ptr[PACKER_NR]}),
+      .picked (ptr_next)
+    );
+
+    ulmac_window_shift #(
+      .WIDTH   (DESC_INDEX_BITS),
+      .CHOICES (5)
+    ) u_index (
+      .part   (shift_part),
+      .choice (index_after),
+      .picked (index_next)
+    );
 
     // Clear also in the first cycle after a discard. A discard ends only where the ring state zeroes its pointers,
     // and for a channel enabled again that is the cycle in which a release empties the ring, before ring_empty shows it.
@@ -384,9 +409,8 @@ module ulmac_windows
     );
 
     always_ff @(posedge own_clk) begin
-      own_ptr[c] <= ({ADDR_BITS{ptr_nr}} & pick(shift[OwnerNr], next_ptr[PACKER_NR])) |
-                    ({ADDR_BITS{ptr_lte}} & pick(shift[OwnerLte], next_ptr[PACKER_LTE]));
-      own_index[c] <= pick_index(shift[Position], index_after);
+      own_ptr[c] <= ptr_next;
+      own_index[c] <= index_next;
     end
   end
 
@@ -399,22 +423,6 @@ module ulmac_windows
   function automatic slot_t rotate(input slot_t slot, input int amount);
     for (int i = 0; i < RingSlots; i++) begin
       rotate[(i + amount) % RingSlots] = slot[i];
-    end
-  endfunction
-
-  // one-hot select of a descriptor index
-  function automatic logic [DESC_INDEX_BITS-1:0] pick_index(input logic [4:0] from, input logic [4:0][DESC_INDEX_BITS-1:0] source);
-    pick_index = '0;
-    for (int i = 0; i < 5; i++) begin
-      pick_index = pick_index | ({DESC_INDEX_BITS{from[i]}} & source[i]);
-    end
-  endfunction
-
-  // one-hot select of a ring byte
-  function automatic logic [ADDR_BITS-1:0] pick(input logic [4:0] from, input logic [4:0][ADDR_BITS-1:0] source);
-    pick = '0;
-    for (int i = 0; i < 5; i++) begin
-      pick = pick | ({ADDR_BITS{from[i]}} & source[i]);
     end
   endfunction
 

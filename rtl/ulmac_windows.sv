@@ -242,24 +242,30 @@ module ulmac_windows
       end
     end
 
-    // Shift each head slot through a pick of its own
+    // Shift each pair of head slots through a pick of its own
     // The shift comes late and selects over a hundred bits. Each pick is a module instance, which adds the shift parts
     // once for its own loads and keeps the select two gates deep behind them, since synthesis would otherwise merge
-    // the copies and fold the select into the logic in front of it.
-    for (genvar j = 0; j < HeadSlots; j++) begin : g_head
-      logic [LEN_BITS-1:0] shifted;
+    // the copies and fold the select into the logic in front of it. Pairs keep the shift parts to seven loads.
+    for (genvar g = 0; g < HeadSlots / 2; g++) begin : g_head
+      logic [4:0][2*LEN_BITS-1:0] choice;
+      logic [2*LEN_BITS-1:0]      shifted;
+
+      for (genvar s = 0; s < 5; s++) begin : g_choice
+        assign choice[s] = {view[2*g+1+s], view[2*g+s]};
+      end
 
       ulmac_window_shift #(
-        .WIDTH   (LEN_BITS),
+        .WIDTH   (2 * LEN_BITS),
         .CHOICES (5)
       ) u_pick (
         .part   (shift_part),
-        .choice (view[j+4:j]),
+        .choice (choice),
         .picked (shifted)
       );
 
       always_ff @(posedge clk) begin
-        head[c][j] <= shifted;
+        head[c][2*g] <= shifted[LEN_BITS-1:0];
+        head[c][2*g+1] <= shifted[2*LEN_BITS-1:LEN_BITS];
       end
     end
 
@@ -287,24 +293,13 @@ module ulmac_windows
       held_count <= count_next;
     end
 
-    // Move the ring head with the PDUs lost, in one pick with the count
-    slot_t [4:0]                                 ring_after;
-    logic [4:0][RingSlots+WINDOW_COUNT_BITS-1:0] position_after;
-    slot_t                                       ring_next;
+    // Move the ring head with the PDUs lost, picked below with the count and the index
+    slot_t [4:0] ring_after;
+    slot_t       ring_next;
 
     for (genvar m = 0; m < 5; m++) begin : g_ring_after
       assign ring_after[m] = reset ? rotate(slot_t'(1), 0) : rotate(ring_head, m);
-      assign position_after[m] = {ring_after[m], count_less[m]};
     end
-
-    ulmac_window_shift #(
-      .WIDTH   (RingSlots + WINDOW_COUNT_BITS),
-      .CHOICES (5)
-    ) u_position (
-      .part   (shift_part),
-      .choice (position_after),
-      .picked ({ring_next, count_next})
-    );
 
     always_ff @(posedge clk) begin
       ring_head <= ring_next;
@@ -384,13 +379,22 @@ module ulmac_windows
       .picked (ptr_next)
     );
 
+    // Pick the count, the ring head and the index in one module
+    localparam int PositionBits = DESC_INDEX_BITS + RingSlots + WINDOW_COUNT_BITS;
+
+    logic [4:0][PositionBits-1:0] position_after;
+
+    for (genvar m = 0; m < 5; m++) begin : g_position
+      assign position_after[m] = {index_after[m], ring_after[m], count_less[m]};
+    end
+
     ulmac_window_shift #(
-      .WIDTH   (DESC_INDEX_BITS),
+      .WIDTH   (PositionBits),
       .CHOICES (5)
-    ) u_index (
+    ) u_position (
       .part   (shift_part),
-      .choice (index_after),
-      .picked (index_next)
+      .choice (position_after),
+      .picked ({index_next, ring_next, count_next})
     );
 
     // Clear also in the first cycle after a discard. A discard ends only where the ring state zeroes its pointers,

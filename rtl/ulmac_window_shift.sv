@@ -2,9 +2,10 @@
 
 module ulmac_window_shift #(
   parameter int WIDTH = 11,
-  parameter int CHOICES = 5
+  parameter int CHOICES = 5,
+  parameter int PARTS = 3
 ) (
-  input  logic [2:0][CHOICES-1:0]       part,
+  input  logic [PARTS-1:0][CHOICES-1:0] part,
   input  logic [CHOICES-1:0][WIDTH-1:0] choice,
   output logic [WIDTH-1:0]              picked
 );
@@ -12,7 +13,12 @@ module ulmac_window_shift #(
   // Add the parts of the shift
   logic [CHOICES-1:0] shift;
 
-  assign shift = part[0] | part[1] | part[2];
+  always_comb begin
+    shift = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      shift = shift | part[p];
+    end
+  end
 
   // Pick the choice that the shift names
   always_comb begin

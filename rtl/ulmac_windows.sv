@@ -355,7 +355,7 @@ module ulmac_windows
     logic                             ptr_lte;
     logic [4:0][DESC_INDEX_BITS-1:0]  index_after;
     logic [DESC_INDEX_BITS-1:0]       index_next;
-    logic [2:0][9:0]                  own_part;
+    logic [9:0]                       own_shift;
     logic [ADDR_BITS-1:0]             ptr_next;
 
     for (genvar m = 0; m < 5; m++) begin : g_index
@@ -365,16 +365,17 @@ module ulmac_windows
     assign ptr_nr = ~clear & select_nr & own_from_nr;
     assign ptr_lte = ~clear & ~(select_nr & own_from_nr);
 
-    // Pick the ring byte from both legs' pointers at once, with the shift parts split by the leg that gives it
-    for (genvar k = 0; k < 3; k++) begin : g_own_part
-      assign own_part[k] = {shift_part[k] & {5{ptr_lte}}, shift_part[k] & {5{ptr_nr}}};
-    end
+    // Pick the ring byte from both legs' pointers at once, with the shift split by the leg that gives it
+    // Add the shift parts here, so that the pointers from the planner pass two gates in the pick.
+    assign own_shift = {(shift_part[0] | shift_part[1] | shift_part[2]) & {5{ptr_lte}},
+                        (shift_part[0] | shift_part[1] | shift_part[2]) & {5{ptr_nr}}};
 
     ulmac_window_shift #(
       .WIDTH   (ADDR_BITS),
-      .CHOICES (10)
+      .CHOICES (10),
+      .PARTS   (1)
     ) u_ptr (
-      .part   (own_part),
+      .part   (own_shift),
       .choice ({next_ptr[PACKER_LTE], next_ptr[PACKER_NR]}),
       .picked (ptr_next)
     );

@@ -1,14 +1,12 @@
 // Bucket fill timer
 
-module ulmac_lcp_timer
-  import ulmac_pkg::*;
-(
-  input  logic                                     clk,
-  input  logic                                     rst_n,
-  input  logic                                     lcp_on,
-  input  logic [15:0]                              lcp_last,
-  output logic                                     fill,
-  output logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] fill_double
+module ulmac_lcp_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        lcp_on,
+  input  logic [15:0] lcp_last,
+  output logic        fill,
+  output logic        doubling
 );
 
   // period counter
@@ -44,18 +42,7 @@ module ulmac_lcp_timer
     end
   end
 
-  // Copy the double flag for each bucket of each leg
-  // Keep every copy, since each selects a whole fill amount and synthesis would merge them back into one.
-  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_leg
-    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_double
-      (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          fill_double[l][c] <= 1'b0;
-        end else begin
-          fill_double[l][c] <= ~fill & tick & held;
-        end
-      end
-    end
-  end
+  // Announce a fill that merges a held tick, one cycle ahead, so that its amount is registered
+  assign doubling = ~fill & tick & held;
 
 endmodule

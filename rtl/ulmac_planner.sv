@@ -18,10 +18,9 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0]                        primary,
   input  logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0]      ahead,
   input  logic [NUM_CHANNELS-1:0][5:0]                   lcid,
-  input  logic [NUM_CHANNELS-1:0][15:0]                  pbr,
+  input  logic [NUM_CHANNELS-1:0][16:0]                  fill_amount,
   input  logic [NUM_CHANNELS-1:0][19:0]                  bsd,
   input  logic                                           fill,
-  input  logic [NUM_CHANNELS-1:0]                        fill_double,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
@@ -87,10 +86,11 @@ module ulmac_planner
   logic [NUM_CHANNELS-1:0]      taken_select;
   logic [NUM_CHANNELS-1:0]      taken_pick;
   logic [NUM_CHANNELS-1:0]      taken_load;
-  logic [1:0][TakeBytesBits-1:0] compare_bytes;
+  logic [NUM_CHANNELS-1:0]      taken_fill;
+  logic [3:0][TakeBytesBits-1:0] compare_bytes;
   logic [TakeBytesBits-1:0]     taken_bytes;
-  logic [TakeBytesBits-1:0]     pending_bytes;
-  logic [1:0][NUM_CHANNELS-1:0] apply;
+  logic [1:0][TakeBytesBits-1:0] pending_bytes;
+  logic [2:0][NUM_CHANNELS-1:0] apply;
   logic                         started;
 
   // Count the entries of the last cycle, which list_space does not count yet
@@ -142,6 +142,15 @@ module ulmac_planner
 
   assign start_room = room_t'(popped ? start_rooms[1] : start_rooms[0]);
 
+  // Mark the long lengths of every window ahead of the read, so that the counts of long lengths start with the read
+  (* keep *) logic [NUM_CHANNELS-1:0][7:0] window_long;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_window_long
+    for (genvar k = 0; k < 8; k++) begin : g_length
+      assign window_long[c][k] = window_length[c][k] > ShortLimit;
+    end
+  end
+
   // channel flags from registered state
   logic [NUM_CHANNELS-1:0] serve;
   logic [NUM_CHANNELS-1:0] has_one;
@@ -152,12 +161,13 @@ module ulmac_planner
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
     assign has_one[c] = (window_count[c] != '0);
-    assign long_head[c] = ~IsLte & (window_length[c][0] > ShortLimit);
+    assign long_head[c] = ~IsLte & window_long[c][0];
   end
 
   // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
+  // Each copy of the take's bytes serves a quarter of the channels.
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
-    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/2)]));
+    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/4)]));
   end
 
   // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
@@ -244,13 +254,19 @@ module ulmac_planner
   end
 
   // Rank the servable channels whose head fits, and those waiting for a refill, which the allocation skips
-  logic [NUM_CHANNELS-1:0] open;
-  logic [NUM_CHANNELS-1:0] eligible;
-  logic [NUM_CHANNELS-1:0] refill;
+  // The refill flags and the first refill length come late from the windows. Keep the terms from registers, so that
+  // synthesis does not put the late flags at the start of the ranking.
+  logic [NUM_CHANNELS-1:0]            open;
+  (* keep *) logic [NUM_CHANNELS-1:0] open_fit;
+  (* keep *) logic [NUM_CHANNELS-1:0] empty;
+  logic [NUM_CHANNELS-1:0]            eligible;
+  logic [NUM_CHANNELS-1:0]            refill;
 
   assign open = serve & ~passed & has_one;
-  assign refill = serve & ~passed & ~has_one & ((chan_waiting & ~appending) | (appending & fit_append));
-  assign eligible = (open & fit_head) | refill;
+  assign open_fit = open & fit_head;
+  assign empty = serve & ~passed & ~has_one;
+  assign refill = empty & ((chan_waiting & ~appending) | (appending & fit_append));
+  assign eligible = open_fit | refill;
 
   logic [NUM_CHANNELS-1:0] winner;
   logic                    found;
@@ -258,13 +274,26 @@ module ulmac_planner
   logic [CHAN_BITS-1:0]    winner_channel;
 
   // Channel i goes before channel j on its bucket, then on the priority order given by ahead
+  // Keep the order of each pair, which comes from registers, so that the late eligible flags only gate it.
+  (* keep *) logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] beats;
+
+  for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_beats_row
+    for (genvar j = 0; j < NUM_CHANNELS; j++) begin : g_beats
+      if (j < i) begin : g_later
+        assign beats[i][j] = ~beats[j][i];
+      end else if (j > i) begin : g_earlier
+        assign beats[i][j] = (positive[i] & ~positive[j]) | (~(positive[i] ^ positive[j]) & ahead[i][j]);
+      end else begin : g_self
+        assign beats[i][j] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < NUM_CHANNELS; i++) begin
       winner[i] = eligible[i];
       for (int j = 0; j < NUM_CHANNELS; j++) begin
-        if (j != i) begin
-          winner[i] = winner[i] & (~eligible[j] | (positive[i] & ~positive[j]) | (~(positive[i] ^ positive[j]) & ahead[i][j]));
-        end
+        winner[i] = winner[i] & (~eligible[j] | beats[i][j]);
       end
     end
   end
@@ -281,6 +310,7 @@ module ulmac_planner
 
   // Read the chosen channel's window, pointers and ring
   logic [7:0][LEN_BITS-1:0]     read_length;
+  logic [7:0]                   read_long;
   logic [WINDOW_COUNT_BITS-1:0] read_count;
   logic [ADDR_BITS-1:0]         read_ptr;
   logic [DESC_INDEX_BITS-1:0]   read_index;
@@ -292,9 +322,11 @@ module ulmac_planner
   // Buckets as this cycle's fill leaves them
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled;
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] updated;
+  bucket_t                                  plus_taken;
 
   always_comb begin
     read_length = '0;
+    read_long = '0;
     read_count = '0;
     read_ptr = '0;
     read_index = '0;
@@ -307,6 +339,10 @@ module ulmac_planner
       read_length[3:2] = read_length[3:2] | ({2*LEN_BITS{length_select[1][c]}} & window_length[c][3:2]);
       read_length[5:4] = read_length[5:4] | ({2*LEN_BITS{length_select[2][c]}} & window_length[c][5:4]);
       read_length[7:6] = read_length[7:6] | ({2*LEN_BITS{length_select[3][c]}} & window_length[c][7:6]);
+      read_long[1:0] = read_long[1:0] | ({2{length_select[0][c]}} & window_long[c][1:0]);
+      read_long[3:2] = read_long[3:2] | ({2{length_select[1][c]}} & window_long[c][3:2]);
+      read_long[5:4] = read_long[5:4] | ({2{length_select[2][c]}} & window_long[c][5:4]);
+      read_long[7:6] = read_long[7:6] | ({2{length_select[3][c]}} & window_long[c][7:6]);
       read_count = read_count | ({WINDOW_COUNT_BITS{length_select[0][c]}} & window_count[c]);
       read_ptr = read_ptr | ({ADDR_BITS{ring_select[c]}} & own_ptr[c]);
       read_index = read_index | ({DESC_INDEX_BITS{ring_select[c]}} & own_index[c]);
@@ -325,15 +361,10 @@ module ulmac_planner
 
   // Sum the costs of the first eight PDUs from the head
   // fit[k] is what PDU k needs with all PDUs before it, and full[k] the bytes that PDUs 0 to k-1 take from room.
-  logic [7:0]                  read_long;
   logic [8:0][4:0]             long_count;
   logic [8:1][RawBits-1:0]     read_raw;
   logic [8:1][CostBits-1:0]    read_full;
   logic [7:0][CostBits-1:0]    read_fit;
-
-  for (genvar k = 0; k < 8; k++) begin : g_long
-    assign read_long[k] = read_length[k] > ShortLimit;
-  end
 
   // Count the long lengths ahead of each PDU as one sum each, so that no count waits for the one before it
   always_comb begin
@@ -378,6 +409,7 @@ module ulmac_planner
   end
 
   // The cursor holds the chosen channel's window from the cycle before the allocation
+  // A chosen channel with a pending take is the taken channel, whose bucket after the take is already worked out.
   logic                                cursor_valid;
   logic [NUM_CHANNELS-1:0]             cursor_select;
   logic [CHAN_BITS-1:0]                cursor_channel;
@@ -414,7 +446,7 @@ module ulmac_planner
     cursor_base <= read_base;
     cursor_last <= read_last;
     cursor_index <= read_index;
-    cursor_bucket <= read_bucket - (read_taken ? bucket_t'(taken_bytes) : '0);
+    cursor_bucket <= read_taken ? plus_taken : read_bucket;
   end
 
   // Allocation on the cursor
@@ -617,23 +649,29 @@ module ulmac_planner
   assign cancel = took & (fast ? (positive_fast & ~stays(bucket_now, pending_now, read_length[0])) :
                                  (positive_cursor & (got_second | ~pick1(taken_count, above_from))));
   // Keep the block open while a channel waits for a refill
-  assign closing = active & space[0] & (full | (~found_open & ~(|refill) & ~offer_second));
+  // Keep the terms from registers, so that only the late refill flags pass through the close.
+  (* keep *) logic close_full;
+  (* keep *) logic close_idle;
+
+  assign close_full = active & space[0] & full;
+  assign close_idle = active & space[0] & ~found_open & ~offer_second;
+  assign closing = close_full | (close_idle & ~(|refill));
   assign grant_pop = closing;
 
   // Room, count and bytes after the PDUs taken
   // Every outcome comes from registers alongside the allocation, and the windows' answer, late in the cycle, only
   // picks one of them.
-  // Keep the counts apart from the take's select, so that synthesis does not fold them into one incrementer behind it.
-  room_t                         room_second;
-  room_t                         room_fast;
-  logic [4:1][ROOM_BITS-1:0]     room_after;
-  (* keep *) logic [4:1][COUNT_BITS-1:0] count_after;
-  logic [4:1][TakeBytesBits-1:0] bytes_after;
-  room_t                         room_hold;
-  logic [COUNT_BITS-1:0]         count_hold;
-  room_t                         room_first;
-  logic [TakeBytesBits-1:0]      bytes_first;
-  logic                          long_first;
+  // Keep the outcomes apart from the take's select, so that synthesis does not fold the select into their adders.
+  (* keep *) room_t                         room_second;
+  room_t                                    room_fast;
+  (* keep *) logic [4:1][ROOM_BITS-1:0]     room_after;
+  (* keep *) logic [4:1][COUNT_BITS-1:0]    count_after;
+  (* keep *) logic [4:1][TakeBytesBits-1:0] bytes_after;
+  (* keep *) room_t                         room_hold;
+  (* keep *) logic [COUNT_BITS-1:0]         count_hold;
+  (* keep *) room_t                         room_first;
+  (* keep *) logic [TakeBytesBits-1:0]      bytes_first;
+  (* keep *) logic                          long_first;
   logic                          took_first;
   room_t                         room_next;
   logic [COUNT_BITS-1:0]         count_next;
@@ -806,7 +844,7 @@ module ulmac_planner
   end
 
   // Record what a take subtracts from the chosen bucket and subtract it in the next cycle
-  // Copy the take for the taken values and the bucket loads
+  // Copy the take for the taken values, the bucket loads and the fills
   logic [NUM_CHANNELS-1:0] taken_next;
 
   assign taken_next = req_select & {NUM_CHANNELS{(fast ? positive_fast : positive_cursor) & took}};
@@ -835,12 +873,20 @@ module ulmac_planner
     end
   end
 
-  // Copy the take's bytes for each half of the bucket compares, for the cursor and for the fill
-  // The fill's copy also gives the take event its bytes. A register of its own would be placed near the ring state,
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_fill <= '0;
+    end else begin
+      taken_fill <= taken_next;
+    end
+  end
+
+  // Copy the take's bytes for each quarter of the bucket compares, for the cursor and for each half of the fills
+  // The first fill copy also gives the take event its bytes. A register of its own would be placed near the ring state,
   // with the late sum of the take on its long input.
-  for (genvar h = 0; h < 2; h++) begin : g_compare_bytes
+  for (genvar q = 0; q < 4; q++) begin : g_compare_bytes
     (* keep *) always_ff @(posedge clk) begin
-      compare_bytes[h] <= bytes_taken;
+      compare_bytes[q] <= bytes_taken;
     end
   end
 
@@ -848,15 +894,17 @@ module ulmac_planner
     taken_bytes <= bytes_taken;
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    pending_bytes <= bytes_taken;
+  for (genvar h = 0; h < 2; h++) begin : g_pending_bytes
+    (* keep *) always_ff @(posedge clk) begin
+      pending_bytes[h] <= bytes_taken;
+    end
   end
 
-  assign take_bytes = pending_bytes;
+  assign take_bytes = pending_bytes[0];
 
   // Apply a fill in the cycle after the fill cycle, with the amount and BSD that the scheduler holds from it
-  // Keep two copies of the flag for each channel, one for each half of the bucket, since synthesis would merge them.
-  for (genvar h = 0; h < 2; h++) begin : g_apply_half
+  // Keep three copies of the flag for each channel, one for each third of the bucket, since synthesis would merge them.
+  for (genvar h = 0; h < 3; h++) begin : g_apply_third
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_apply
       (* keep *) always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -878,8 +926,8 @@ module ulmac_planner
     logic signed [BUCKET_BITS:0] sum;
     logic signed [BUCKET_BITS:0] over;
 
-    assign pending = taken_load[c] ? (BUCKET_BITS+1)'(pending_bytes) : '0;
-    assign amount = fill_double[c] ? (BUCKET_BITS+1)'({pbr[c], 1'b0}) : (BUCKET_BITS+1)'(pbr[c]);
+    assign pending = taken_fill[c] ? (BUCKET_BITS+1)'(pending_bytes[c/(NUM_CHANNELS/2)]) : '0;
+    assign amount = (BUCKET_BITS+1)'(fill_amount[c]);
     assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
     assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
     assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
@@ -899,12 +947,12 @@ module ulmac_planner
   end
 
   // Subtract a pending take after the fill of the same cycle
-  bucket_t                                  updated_taken;
-  bucket_t                                  plus_taken;
+  bucket_t updated_taken;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_updated
-    assign updated[c][10:0] = apply[0][c] ? filled[c][10:0] : bucket[c][10:0];
-    assign updated[c][BUCKET_BITS-1:11] = apply[1][c] ? filled[c][BUCKET_BITS-1:11] : bucket[c][BUCKET_BITS-1:11];
+    assign updated[c][6:0] = apply[0][c] ? filled[c][6:0] : bucket[c][6:0];
+    assign updated[c][13:7] = apply[1][c] ? filled[c][13:7] : bucket[c][13:7];
+    assign updated[c][BUCKET_BITS-1:14] = apply[2][c] ? filled[c][BUCKET_BITS-1:14] : bucket[c][BUCKET_BITS-1:14];
   end
 
   always_comb begin
@@ -914,7 +962,35 @@ module ulmac_planner
     end
   end
 
-  assign plus_taken = updated_taken - bucket_t'(taken_bytes);
+  // Subtract in a parallel prefix tree of five levels
+  // Synthesis sees the registers ahead of the subtraction as early and maps it as a ripple through every bit. Keep each
+  // level's generate so that the carries take five steps. The carry in of the subtraction enters bit 0.
+  localparam int PrefixLevels = 5;
+
+  (* keep *) logic [PrefixLevels:0][BUCKET_BITS-1:0] take_generate;
+  logic [PrefixLevels:0][BUCKET_BITS-1:0]            take_propagate;
+  bucket_t                                           take_inverse;
+
+  assign take_inverse = ~bucket_t'(taken_bytes);
+  assign take_generate[0] = (updated_taken & take_inverse) | {{(BUCKET_BITS-1){1'b0}}, updated_taken[0] | take_inverse[0]};
+  assign take_propagate[0] = updated_taken ^ take_inverse;
+
+  for (genvar v = 1; v <= PrefixLevels; v++) begin : g_take_level
+    for (genvar i = 0; i < BUCKET_BITS; i++) begin : g_bit
+      localparam int Span = 1 << (v - 1);
+      localparam int Below = (i / (2 * Span)) * (2 * Span) + Span - 1;
+
+      if ((i % (2 * Span)) >= Span) begin : g_merge
+        assign take_generate[v][i] = take_generate[v-1][i] | (take_propagate[v-1][i] & take_generate[v-1][Below]);
+        assign take_propagate[v][i] = take_propagate[v-1][i] & take_propagate[v-1][Below];
+      end else begin : g_pass
+        assign take_generate[v][i] = take_generate[v-1][i];
+        assign take_propagate[v][i] = take_propagate[v-1][i];
+      end
+    end
+  end
+
+  assign plus_taken = take_propagate[0] ^ {take_generate[PrefixLevels][BUCKET_BITS-2:0], 1'b1};
 
   // Load a bucket through a clock gate only when it is filled or loses a take
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bucket
@@ -1003,11 +1079,12 @@ module ulmac_planner
     assign header_write = '0;
   end
 
+  // Test the close last, since it comes late and a block never starts and closes in one cycle
   always_ff @(posedge clk) begin
-    if (starting) begin
-      list_entry[0] <= block_entry;
-    end else if (closing) begin
+    if (closing) begin
       list_entry[0] <= end_entry;
+    end else if (starting) begin
+      list_entry[0] <= block_entry;
     end else begin
       list_entry[0] <= first_entry;
     end

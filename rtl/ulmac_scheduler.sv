@@ -63,8 +63,6 @@ module ulmac_scheduler
   logic [NUM_CHANNELS-1:0][3:0]    channel_priority;
   logic [NUM_CHANNELS-1:0][5:0]    nr_lcid;
   logic [NUM_CHANNELS-1:0][4:0]    lte_lcid;
-  logic [NUM_CHANNELS-1:0][15:0]   pbr;
-  logic [NUM_CHANNELS-1:0][19:0]   bsd;
   logic                            lcp_on;
   logic [15:0]                     lcp_last;
 
@@ -76,8 +74,6 @@ module ulmac_scheduler
     channel_priority <= cfg_priority;
     nr_lcid <= cfg_nr_lcid;
     lte_lcid <= cfg_lte_lcid;
-    pbr <= cfg_pbr;
-    bsd <= cfg_bsd;
     // Keep LCP_TICK as the last count of a period, so that the timer compares without a subtraction
     lcp_on <= (cfg_lcp_tick != '0);
     lcp_last <= cfg_lcp_tick - 16'd1;
@@ -169,17 +165,35 @@ module ulmac_scheduler
   end
 
   // bucket fills
-  logic                                    fill;
-  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0] fill_double;
+  logic fill;
+  logic doubling;
 
   ulmac_lcp_timer u_timer (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .lcp_on      (lcp_on),
-    .lcp_last    (lcp_last),
-    .fill        (fill),
-    .fill_double (fill_double)
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .lcp_on   (lcp_on),
+    .lcp_last (lcp_last),
+    .fill     (fill),
+    .doubling (doubling)
   );
+
+  // Register each fill's amount and BSD per leg from the configuration, so that the fill adds from registers
+  // The registers see PBR and BSD as the configuration copies do, and the amount doubles with the fill that the timer
+  // announces. Keep both legs' copies, which synthesis would merge into one.
+  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0][16:0] fill_amount;
+  logic [NUM_PACKERS-1:0][NUM_CHANNELS-1:0][19:0] bsd;
+
+  for (genvar l = 0; l < NUM_PACKERS; l++) begin : g_fill_leg
+    (* keep *) always_ff @(posedge clk_core) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        fill_amount[l][c] <= doubling ? {cfg_pbr[c], 1'b0} : {1'b0, cfg_pbr[c]};
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      bsd[l] <= cfg_bsd;
+    end
+  end
 
   // Order channels of equal bucket state by priority, then by number, once for both legs
   logic [NUM_CHANNELS-1:0][NUM_CHANNELS-1:0] ahead;
@@ -284,10 +298,9 @@ module ulmac_scheduler
       .primary          (primary[l]),
       .ahead            (ahead),
       .lcid             (lcid[l]),
-      .pbr              (pbr),
-      .bsd              (bsd),
+      .fill_amount      (fill_amount[l]),
+      .bsd              (bsd[l]),
       .fill             (fill),
-      .fill_double      (fill_double[l]),
       .ring_base        (ring_base),
       .ring_size        (ring_size),
       .split_active     (split_active),

@@ -5,7 +5,7 @@ The shared logic sits in the top level, in the middle of the row. It frames the 
 
 Every unit works on ``clk_core`` and resets synchronously on the core reset from ``ulmac_reset_sync``. Signals between units are registered at the sender unless a table says otherwise. Channel arrays are packed, channel *c* at index *c*.
 
-Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits, the planners' choice, take, offset and room have one per group of selects and their fill flag ``apply`` two per channel, the timer's double fill flag has one per channel of each leg, the core reset has one per unit, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored flag, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
+Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits, the planners' choice, take, offset and room have one per group of selects and their fill flag ``apply`` three per channel, the fill amount and ``BSD`` have one per leg, the core reset has one per unit, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored flag, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
 
 Configuration
 -------------
@@ -310,7 +310,7 @@ A grant is taken when it is valid and ``ready`` is high. For NR the taken word a
 Bucket fills
 ~~~~~~~~~~~~
 
-A counter ticks once every ``LCP_TICK`` cycles and does not tick while ``LCP_TICK`` is zero. The scheduler registers ``LCP_TICK`` as the last count of a period, ``LCP_TICK`` − 1, and whether it is zero, so the counter compares without a subtraction. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. In a fill cycle each leg forms min(*B* + *k* ``PBR``, ``BSD``), with *k* = 1 or 2, for every channel in ``filled``, where *B* is ``bucket`` less the take that ``taken`` records. No fill is applied in a fill cycle, so that take is the only change to *B* before the fill. In the next cycle ``apply`` is high, and each leg sets every ``bucket`` to ``filled``. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
+A counter ticks once every ``LCP_TICK`` cycles and does not tick while ``LCP_TICK`` is zero. The scheduler registers ``LCP_TICK`` as the last count of a period, ``LCP_TICK`` − 1, and whether it is zero, so the counter compares without a subtraction. A tick in a cycle without a fill sets a fill for the next cycle. A tick in a fill cycle is held, and in the next cycle the held tick sets a fill for the cycle after, together with a tick of that next cycle if there is one, which makes it a fill of 2 ``PBR``. Fills are therefore at least two cycles apart. The scheduler registers each leg's fill amount, ``PBR`` or 2 ``PBR``, from the configuration in the cycle before the fill, when the timer already knows whether the fill merges a held tick. In a fill cycle each leg forms min(*B* + *k* ``PBR``, ``BSD``), with *k* = 1 or 2, for every channel in ``filled``, where *B* is ``bucket`` less the take that ``taken`` records. No fill is applied in a fill cycle, so that take is the only change to *B* before the fill. In the next cycle ``apply`` is high, and each leg sets every ``bucket`` to ``filled``. A take of the fill cycle is still recorded in ``taken`` and comes off after the cap. The result is min(*B* + *k* ``PBR``, ``BSD``) applied in the fill cycle before that cycle's takes, and the choice stage sees it two cycles after the fill.
 
 Planner cycle
 ~~~~~~~~~~~~~

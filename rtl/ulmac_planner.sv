@@ -164,13 +164,7 @@ module ulmac_planner
     assign long_head[c] = ~IsLte & window_long[c][0];
   end
 
-  // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
-  // Each copy of the take's bytes serves a quarter of the channels.
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
-    assign positive[c] = above(bucket[c], {RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/4)]));
-  end
-
-  // Compares of lengths with rooms and of sums with the bucket, in four-bit groups
+  // Compares of lengths with rooms, and of sums and takes with buckets, in four-bit groups
   // Synthesis maps a compare whose result leaves the module, or looks short inside it, as a ripple through every bit.
   // Keep each group's result, so that a ripple spans at most four bits and then the groups.
   localparam int RoomAt = 0;
@@ -180,7 +174,8 @@ module ulmac_planner
   localparam int NowAt = CursorAt + 8;
   localparam int AloneAt = NowAt + 4;
   localparam int AboveAt = AloneAt + 5;
-  localparam int Compares = AboveAt + 9;
+  localparam int PositiveAt = AboveAt + 9;
+  localparam int Compares = PositiveAt + NUM_CHANNELS;
 
   logic [Compares-1:0][CostBits-1:0] compare_left;
   logic [Compares-1:0][CostBits-1:0] compare_right;
@@ -216,6 +211,14 @@ module ulmac_planner
 
     assign compare_less[n] = less;
     assign compare_same[n] = &group_same;
+  end
+
+  // Compare each bucket with the pending take apart, so that the taken channel needs no select ahead of its compare
+  // Each copy of the take's bytes serves a quarter of the channels.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_positive
+    assign compare_left[PositiveAt+c] = CostBits'({RawBits{taken_select[c]}} & RawBits'(compare_bytes[c/(NUM_CHANNELS/4)]));
+    assign compare_right[PositiveAt+c] = CostBits'(bucket[c][RawBits-1:0]);
+    assign positive[c] = ~bucket[c][BUCKET_BITS-1] & ((|bucket[c][BUCKET_BITS-2:RawBits]) | compare_less[PositiveAt+c]);
   end
 
   // Check every channel's head against the open block's room and against the grant's, which counts when the block starts
@@ -638,7 +641,7 @@ module ulmac_planner
 
   // outcome
   logic       took;
-  logic [4:0] taken_count;
+  (* keep *) logic [4:0] taken_count;
   logic       cancel;
   logic       closing;
   logic       pass_now;
@@ -672,12 +675,18 @@ module ulmac_planner
   (* keep *) room_t                         room_first;
   (* keep *) logic [TakeBytesBits-1:0]      bytes_first;
   (* keep *) logic                          long_first;
-  logic                          took_first;
-  room_t                         room_next;
-  logic [COUNT_BITS-1:0]         count_next;
-  logic [TakeBytesBits-1:0]      bytes_taken;
-  logic                          long_last;
-  logic [2:0]                    taken_number;
+  (* keep *) logic                          took_first;
+  (* keep *) room_t                         room_one;
+  (* keep *) room_t                         room_more;
+  (* keep *) logic [COUNT_BITS-1:0]         count_one;
+  (* keep *) logic [COUNT_BITS-1:0]         count_more;
+  (* keep *) logic [TakeBytesBits-1:0]      bytes_one;
+  (* keep *) logic [TakeBytesBits-1:0]      bytes_more;
+  room_t                                    room_next;
+  logic [COUNT_BITS-1:0]                    count_next;
+  logic [TakeBytesBits-1:0]                 bytes_taken;
+  logic                                     long_last;
+  logic [2:0]                               taken_number;
 
   assign room_fast = room - room_t'(read_length[0]) - room_t'(2) - room_t'(read_long[0]);
   assign room_second = room - room_t'(length_at[1]) - room_t'(2) - room_t'(long_at[1]);
@@ -698,22 +707,29 @@ module ulmac_planner
   assign long_first = fast ? read_long[0] : long_at[0];
   assign took_first = taken_count[1] & ~got_second;
 
+  // Pick among the outcomes of one PDU at most and among those of more, then merge the two
+  // Keep the picks and both halves, so that synthesis gives each a level of its own and not a chain behind the answer.
   always_comb begin
-    room_next = ({ROOM_BITS{taken_count[0]}} & room_hold) | ({ROOM_BITS{got_second}} & room_second) |
-                ({ROOM_BITS{took_first}} & room_first);
-    count_next = {COUNT_BITS{taken_count[0]}} & count_hold;
-    bytes_taken = ({TakeBytesBits{got_second}} & TakeBytesBits'(length_at[1])) |
-                  ({TakeBytesBits{took_first}} & bytes_first);
+    room_one = ({ROOM_BITS{taken_count[0]}} & room_hold) | ({ROOM_BITS{got_second}} & room_second) |
+               ({ROOM_BITS{took_first}} & room_first);
+    count_one = ({COUNT_BITS{taken_count[0]}} & count_hold) | ({COUNT_BITS{taken_count[1]}} & count_after[1]);
+    bytes_one = ({TakeBytesBits{got_second}} & TakeBytesBits'(length_at[1])) |
+                ({TakeBytesBits{took_first}} & bytes_first);
+    room_more = '0;
+    count_more = '0;
+    bytes_more = '0;
     long_last = (got_second & long_at[1]) | (took_first & long_first);
-    for (int n = 1; n <= 4; n++) begin
-      count_next = count_next | ({COUNT_BITS{taken_count[n]}} & count_after[n]);
-    end
     for (int n = 2; n <= 4; n++) begin
-      room_next = room_next | ({ROOM_BITS{taken_count[n]}} & room_after[n]);
-      bytes_taken = bytes_taken | ({TakeBytesBits{taken_count[n]}} & bytes_after[n]);
+      room_more = room_more | ({ROOM_BITS{taken_count[n]}} & room_after[n]);
+      count_more = count_more | ({COUNT_BITS{taken_count[n]}} & count_after[n]);
+      bytes_more = bytes_more | ({TakeBytesBits{taken_count[n]}} & bytes_after[n]);
       long_last = long_last | (taken_count[n] & long_at[n-1]);
     end
   end
+
+  assign room_next = room_one | room_more;
+  assign count_next = count_one | count_more;
+  assign bytes_taken = bytes_one | bytes_more;
 
   // The windows give a leading run of PDUs, so the count follows from the one-hot length of the run
   assign taken_number = {taken_count[4], taken_count[2] | taken_count[3], taken_count[1] | taken_count[3]};
@@ -920,17 +936,97 @@ module ulmac_planner
   // Fills are two cycles apart, so no fill is applied in a fill cycle, and the pending take is all that changes the bucket.
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled_next;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
-    logic signed [BUCKET_BITS:0] pending;
-    logic signed [BUCKET_BITS:0] amount;
-    logic signed [BUCKET_BITS:0] sum;
-    logic signed [BUCKET_BITS:0] over;
+  // Each sum is a row of 3:2 compressors and a prefix tree of kept levels, since synthesis would map it as a ripple.
+  // The cap needs only the sign of BSD less the sum, from two rows of compressors and a tree of the carries into the
+  // sign. The negations' ones enter as the carries in of the rows.
+  localparam int FillBits = BUCKET_BITS + 1;
+  localparam int FillLevels = 5;
 
-    assign pending = taken_fill[c] ? (BUCKET_BITS+1)'(pending_bytes[c/(NUM_CHANNELS/2)]) : '0;
-    assign amount = (BUCKET_BITS+1)'(fill_amount[c]);
-    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
-    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
-    assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
+    logic [FillBits-1:0] level;
+    logic [FillBits-1:0] pending;
+    logic [FillBits-1:0] amount;
+    logic [FillBits-1:0] limit;
+    logic [FillBits-1:0] sum_bits;
+    logic [FillBits-1:0] sum_carries;
+    logic [FillBits-1:0] left_bits;
+    logic [FillBits-1:0] left_carries;
+    logic [FillBits-1:0] over_bits;
+    logic [FillBits-1:0] over_carries;
+    logic [BUCKET_BITS-1:0] sum;
+    logic                   over;
+
+    assign level = {bucket[c][BUCKET_BITS-1], bucket[c]};
+    assign pending = taken_fill[c] ? FillBits'(pending_bytes[c/(NUM_CHANNELS/2)]) : '0;
+    assign amount = FillBits'(fill_amount[c]);
+    assign limit = FillBits'(bsd[c]);
+
+    // bucket less pending plus amount
+    assign sum_bits = level ^ ~pending ^ amount;
+    assign sum_carries = {(level[FillBits-2:0] & ~pending[FillBits-2:0]) | (level[FillBits-2:0] & amount[FillBits-2:0]) |
+                          (~pending[FillBits-2:0] & amount[FillBits-2:0]), 1'b1};
+
+    // BSD less bucket plus pending less amount
+    assign left_bits = limit ^ pending ^ ~level;
+    assign left_carries = {(limit[FillBits-2:0] & pending[FillBits-2:0]) | (limit[FillBits-2:0] & ~level[FillBits-2:0]) |
+                           (pending[FillBits-2:0] & ~level[FillBits-2:0]), 1'b1};
+    assign over_bits = left_bits ^ left_carries ^ ~amount;
+    assign over_carries = {(left_bits[FillBits-2:0] & left_carries[FillBits-2:0]) |
+                           (left_bits[FillBits-2:0] & ~amount[FillBits-2:0]) |
+                           (left_carries[FillBits-2:0] & ~amount[FillBits-2:0]), 1'b1};
+
+    // prefix tree of the sum
+    (* keep *) logic [FillLevels:0][BUCKET_BITS-1:0] sum_generate;
+    logic [FillLevels:0][BUCKET_BITS-1:0]            sum_propagate;
+
+    assign sum_generate[0] = sum_bits[BUCKET_BITS-1:0] & sum_carries[BUCKET_BITS-1:0];
+    assign sum_propagate[0] = sum_bits[BUCKET_BITS-1:0] ^ sum_carries[BUCKET_BITS-1:0];
+
+    for (genvar v = 1; v <= FillLevels; v++) begin : g_sum_level
+      for (genvar i = 0; i < BUCKET_BITS; i++) begin : g_bit
+        localparam int Span = 1 << (v - 1);
+        localparam int Below = (i / (2 * Span)) * (2 * Span) + Span - 1;
+
+        if ((i % (2 * Span)) >= Span) begin : g_merge
+          assign sum_generate[v][i] = sum_generate[v-1][i] | (sum_propagate[v-1][i] & sum_generate[v-1][Below]);
+          assign sum_propagate[v][i] = sum_propagate[v-1][i] & sum_propagate[v-1][Below];
+        end else begin : g_pass
+          assign sum_generate[v][i] = sum_generate[v-1][i];
+          assign sum_propagate[v][i] = sum_propagate[v-1][i];
+        end
+      end
+    end
+
+    assign sum = sum_propagate[0] ^ {sum_generate[FillLevels][BUCKET_BITS-2:0], 1'b0};
+
+    // carry tree into the sign
+    for (genvar v = 0; v <= FillLevels; v++) begin : g_over_level
+      localparam int Nodes = (BUCKET_BITS + (1 << v) - 1) >> v;
+
+      (* keep *) logic [Nodes-1:0] node_generate;
+      logic [Nodes-1:0]            node_propagate;
+
+      if (v == 0) begin : g_leaf
+        assign node_generate = over_bits[BUCKET_BITS-1:0] & over_carries[BUCKET_BITS-1:0];
+        assign node_propagate = over_bits[BUCKET_BITS-1:0] ^ over_carries[BUCKET_BITS-1:0];
+      end else begin : g_inner
+        localparam int Lower = (BUCKET_BITS + (1 << (v - 1)) - 1) >> (v - 1);
+
+        for (genvar k = 0; k < Nodes; k++) begin : g_node
+          if (2 * k + 1 < Lower) begin : g_merge
+            assign node_generate[k] = g_over_level[v-1].node_generate[2*k+1] |
+                                      (g_over_level[v-1].node_propagate[2*k+1] & g_over_level[v-1].node_generate[2*k]);
+            assign node_propagate[k] = g_over_level[v-1].node_propagate[2*k+1] & g_over_level[v-1].node_propagate[2*k];
+          end else begin : g_pass
+            assign node_generate[k] = g_over_level[v-1].node_generate[2*k];
+            assign node_propagate[k] = g_over_level[v-1].node_propagate[2*k];
+          end
+        end
+      end
+    end
+
+    assign over = over_bits[BUCKET_BITS] ^ over_carries[BUCKET_BITS] ^ g_over_level[FillLevels].node_generate[0];
+    assign filled_next[c] = over ? BUCKET_BITS'(bsd[c]) : sum;
   end
 
   logic filled_clk;
@@ -1117,11 +1213,6 @@ module ulmac_planner
     fourth = compress(second[1], cost[6], cost[7]);
     fifth = compress(third[0], third[1], fourth[0]);
     reduce = compress(fifth[0], fifth[1], fourth[1]);
-  endfunction
-
-  // bucket stays above zero after a length
-  function automatic logic above(input bucket_t value, input logic [RawBits-1:0] length);
-    above = ~value[BUCKET_BITS-1] & ((|value[BUCKET_BITS-2:RawBits]) | (value[RawBits-1:0] > length));
   endfunction
 
   // bucket stays above zero after a pending take and a length

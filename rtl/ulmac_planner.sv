@@ -412,7 +412,6 @@ module ulmac_planner
   end
 
   // The cursor holds the chosen channel's window from the cycle before the allocation
-  // A chosen channel with a pending take is the taken channel, whose bucket after the take is already worked out.
   logic                                cursor_valid;
   logic [NUM_CHANNELS-1:0]             cursor_select;
   logic [CHAN_BITS-1:0]                cursor_channel;
@@ -429,7 +428,7 @@ module ulmac_planner
   logic [WORD_INDEX_BITS-1:0]          cursor_base;
   logic [WORD_INDEX_BITS-1:0]          cursor_last;
   logic [DESC_INDEX_BITS-1:0]          cursor_index;
-  bucket_t                             cursor_bucket;
+  logic [2:0][BUCKET_BITS-1:0]         cursor_bucket;
   logic [2:0]                          offset;
   logic                                stale;
 
@@ -449,7 +448,14 @@ module ulmac_planner
     cursor_base <= read_base;
     cursor_last <= read_last;
     cursor_index <= read_index;
-    cursor_bucket <= read_taken ? plus_taken : read_bucket;
+  end
+
+  // Copy the cursor's bucket for each third of its compares
+  // A chosen channel with a pending take is the taken channel, whose bucket after the take is already worked out.
+  for (genvar g = 0; g < 3; g++) begin : g_cursor_bucket
+    (* keep *) always_ff @(posedge clk) begin
+      cursor_bucket[g] <= read_taken ? plus_taken : read_bucket;
+    end
   end
 
   // Allocation on the cursor
@@ -500,8 +506,9 @@ module ulmac_planner
 
   for (genvar k = 0; k <= 8; k++) begin : g_above
     assign compare_left[AboveAt+k] = CostBits'(cursor_raw[k]);
-    assign compare_right[AboveAt+k] = CostBits'(cursor_bucket[RawBits-1:0]);
-    assign above_at[k] = ~cursor_bucket[BUCKET_BITS-1] & ((|cursor_bucket[BUCKET_BITS-2:RawBits]) | compare_less[AboveAt+k]);
+    assign compare_right[AboveAt+k] = CostBits'(cursor_bucket[k/3][RawBits-1:0]);
+    assign above_at[k] = ~cursor_bucket[k/3][BUCKET_BITS-1] & ((|cursor_bucket[k/3][BUCKET_BITS-2:RawBits]) |
+                                                          compare_less[AboveAt+k]);
   end
 
   // Align the cursor at the offset
@@ -936,97 +943,17 @@ module ulmac_planner
   // Fills are two cycles apart, so no fill is applied in a fill cycle, and the pending take is all that changes the bucket.
   logic [NUM_CHANNELS-1:0][BUCKET_BITS-1:0] filled_next;
 
-  // Each sum is a row of 3:2 compressors and a prefix tree of kept levels, since synthesis would map it as a ripple.
-  // The cap needs only the sign of BSD less the sum, from two rows of compressors and a tree of the carries into the
-  // sign. The negations' ones enter as the carries in of the rows.
-  localparam int FillBits = BUCKET_BITS + 1;
-  localparam int FillLevels = 5;
-
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
-    logic [FillBits-1:0] level;
-    logic [FillBits-1:0] pending;
-    logic [FillBits-1:0] amount;
-    logic [FillBits-1:0] limit;
-    logic [FillBits-1:0] sum_bits;
-    logic [FillBits-1:0] sum_carries;
-    logic [FillBits-1:0] left_bits;
-    logic [FillBits-1:0] left_carries;
-    logic [FillBits-1:0] over_bits;
-    logic [FillBits-1:0] over_carries;
-    logic [BUCKET_BITS-1:0] sum;
-    logic                   over;
+    logic signed [BUCKET_BITS:0] pending;
+    logic signed [BUCKET_BITS:0] amount;
+    logic signed [BUCKET_BITS:0] sum;
+    logic signed [BUCKET_BITS:0] over;
 
-    assign level = {bucket[c][BUCKET_BITS-1], bucket[c]};
-    assign pending = taken_fill[c] ? FillBits'(pending_bytes[c/(NUM_CHANNELS/2)]) : '0;
-    assign amount = FillBits'(fill_amount[c]);
-    assign limit = FillBits'(bsd[c]);
-
-    // bucket less pending plus amount
-    assign sum_bits = level ^ ~pending ^ amount;
-    assign sum_carries = {(level[FillBits-2:0] & ~pending[FillBits-2:0]) | (level[FillBits-2:0] & amount[FillBits-2:0]) |
-                          (~pending[FillBits-2:0] & amount[FillBits-2:0]), 1'b1};
-
-    // BSD less bucket plus pending less amount
-    assign left_bits = limit ^ pending ^ ~level;
-    assign left_carries = {(limit[FillBits-2:0] & pending[FillBits-2:0]) | (limit[FillBits-2:0] & ~level[FillBits-2:0]) |
-                           (pending[FillBits-2:0] & ~level[FillBits-2:0]), 1'b1};
-    assign over_bits = left_bits ^ left_carries ^ ~amount;
-    assign over_carries = {(left_bits[FillBits-2:0] & left_carries[FillBits-2:0]) |
-                           (left_bits[FillBits-2:0] & ~amount[FillBits-2:0]) |
-                           (left_carries[FillBits-2:0] & ~amount[FillBits-2:0]), 1'b1};
-
-    // prefix tree of the sum
-    (* keep *) logic [FillLevels:0][BUCKET_BITS-1:0] sum_generate;
-    logic [FillLevels:0][BUCKET_BITS-1:0]            sum_propagate;
-
-    assign sum_generate[0] = sum_bits[BUCKET_BITS-1:0] & sum_carries[BUCKET_BITS-1:0];
-    assign sum_propagate[0] = sum_bits[BUCKET_BITS-1:0] ^ sum_carries[BUCKET_BITS-1:0];
-
-    for (genvar v = 1; v <= FillLevels; v++) begin : g_sum_level
-      for (genvar i = 0; i < BUCKET_BITS; i++) begin : g_bit
-        localparam int Span = 1 << (v - 1);
-        localparam int Below = (i / (2 * Span)) * (2 * Span) + Span - 1;
-
-        if ((i % (2 * Span)) >= Span) begin : g_merge
-          assign sum_generate[v][i] = sum_generate[v-1][i] | (sum_propagate[v-1][i] & sum_generate[v-1][Below]);
-          assign sum_propagate[v][i] = sum_propagate[v-1][i] & sum_propagate[v-1][Below];
-        end else begin : g_pass
-          assign sum_generate[v][i] = sum_generate[v-1][i];
-          assign sum_propagate[v][i] = sum_propagate[v-1][i];
-        end
-      end
-    end
-
-    assign sum = sum_propagate[0] ^ {sum_generate[FillLevels][BUCKET_BITS-2:0], 1'b0};
-
-    // carry tree into the sign
-    for (genvar v = 0; v <= FillLevels; v++) begin : g_over_level
-      localparam int Nodes = (BUCKET_BITS + (1 << v) - 1) >> v;
-
-      (* keep *) logic [Nodes-1:0] node_generate;
-      logic [Nodes-1:0]            node_propagate;
-
-      if (v == 0) begin : g_leaf
-        assign node_generate = over_bits[BUCKET_BITS-1:0] & over_carries[BUCKET_BITS-1:0];
-        assign node_propagate = over_bits[BUCKET_BITS-1:0] ^ over_carries[BUCKET_BITS-1:0];
-      end else begin : g_inner
-        localparam int Lower = (BUCKET_BITS + (1 << (v - 1)) - 1) >> (v - 1);
-
-        for (genvar k = 0; k < Nodes; k++) begin : g_node
-          if (2 * k + 1 < Lower) begin : g_merge
-            assign node_generate[k] = g_over_level[v-1].node_generate[2*k+1] |
-                                      (g_over_level[v-1].node_propagate[2*k+1] & g_over_level[v-1].node_generate[2*k]);
-            assign node_propagate[k] = g_over_level[v-1].node_propagate[2*k+1] & g_over_level[v-1].node_propagate[2*k];
-          end else begin : g_pass
-            assign node_generate[k] = g_over_level[v-1].node_generate[2*k];
-            assign node_propagate[k] = g_over_level[v-1].node_propagate[2*k];
-          end
-        end
-      end
-    end
-
-    assign over = over_bits[BUCKET_BITS] ^ over_carries[BUCKET_BITS] ^ g_over_level[FillLevels].node_generate[0];
-    assign filled_next[c] = over ? BUCKET_BITS'(bsd[c]) : sum;
+    assign pending = taken_fill[c] ? (BUCKET_BITS+1)'(pending_bytes[c/(NUM_CHANNELS/2)]) : '0;
+    assign amount = (BUCKET_BITS+1)'(fill_amount[c]);
+    assign sum = $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) - pending + amount;
+    assign over = $signed({2'b00, bsd[c]}) - $signed({bucket[c][BUCKET_BITS-1], bucket[c]}) + pending - amount;
+    assign filled_next[c] = over[BUCKET_BITS] ? BUCKET_BITS'(bsd[c]) : sum[BUCKET_BITS-1:0];
   end
 
   logic filled_clk;

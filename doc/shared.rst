@@ -77,7 +77,7 @@ A merge read is handled apart. When the skid is full, the merge read goes first,
 
 The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
 
-The input sends the arbiter the banks of the cycle's accesses as one-hot masks. Unlike most signals between units, they are not registered, but each comes through two gates from registers of the input, so they are ready as early as the steps' decoded banks.
+The input sends the arbiter the banks of the cycle's accesses as one-hot masks. Unlike most signals between units, they are not registered, but each comes through two gates from registers of the input, so they are ready as early as the steps' read banks, which the word planners register in one-hot form.
 
 ======================  =====  ===============================================================================
 Signal                  Width  Meaning

@@ -14,6 +14,7 @@ module ulmac_bank_arbiter
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                         step_slot_valid,
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                         step_slot_read,
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][BANK_BITS-1:0]                          step_slot_bank,
+  input  logic [NUM_PACKERS-1:0][NUM_BANKS-1:0]                                         step_read_hot,
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][WORD_INDEX_BITS-1:0]                    step_slot_word,
   input  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][NUM_ROTATIONS-1:0][ROTATION_BITS-1:0]   step_slot_rotation,
   output logic [NUM_PACKERS-1:0]                                                        issue,
@@ -21,60 +22,47 @@ module ulmac_bank_arbiter
   output logic [NUM_PACKERS-1:0][NUM_SLOTS*SLOT_BITS-1:0]                               slots
 );
 
-  // banks that each step reads
-  // Decode the steps' banks, which are ready early, so that the writes' one-hot banks meet them in an AND.
-  // A step waits for the banks of the leading writes, and the input's write waits for the banks of the ready steps.
-  // The input never offers both kinds at once, so neither decision waits for the other.
-  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] reads;
-  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] written;
-  logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0] yielded;
-  logic [NUM_PACKERS-1:0]                write_clash;
-  logic [NUM_PACKERS-1:0]                write_yield;
-  logic [NUM_PACKERS-1:0]                ready;
+  // Check each step's read banks against the writes' banks and the other packer's reads
+  // The planners register the read banks in one-hot form, and the writes' one-hot banks come from registers, so
+  // each check is an AND and an OR from flops. A step waits for the banks of the leading writes, and the
+  // input's write waits for the banks of the ready steps. The input never offers both kinds at once, so
+  // neither decision waits for the other.
+  logic [NUM_PACKERS-1:0] write_clash;
+  logic [NUM_PACKERS-1:0] write_yield;
+  logic [NUM_PACKERS-1:0] ready;
+  logic                   packer_clash;
 
   for (genvar p = 0; p < NUM_PACKERS; p++) begin : g_ready
-    assign reads[p] = step_slot_valid[p] & step_slot_read[p];
-
-    always_comb begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        written[p][s] = 1'b0;
-        yielded[p][s] = 1'b0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          written[p][s] = written[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_lead_hot[b]);
-          yielded[p][s] = yielded[p][s] | (reads[p][s] & (step_slot_bank[p][s] == BANK_BITS'(b)) & wr_yield_hot[b]);
-        end
-      end
-    end
-
-    assign write_clash[p] = |written[p];
-    assign write_yield[p] = step_valid[p] & step_ready[p] & (|yielded[p]);
-
+    assign write_clash[p] = |(step_read_hot[p] & wr_lead_hot);
+    assign write_yield[p] = step_valid[p] & step_ready[p] & (|(step_read_hot[p] & wr_yield_hot));
     assign ready[p] = step_valid[p] & step_ready[p] & !write_clash[p];
   end
 
   // Hold the input's write for a ready step in its bank, even one that then loses the bank to the other packer
   assign wr_hold = |write_yield;
 
-  // reads of both packers in one bank
-  logic packer_clash;
-
-  always_comb begin
-    packer_clash = 1'b0;
-    for (int i = 0; i < NUM_SLOTS; i++) begin
-      for (int j = 0; j < NUM_SLOTS; j++) begin
-        if (reads[PACKER_NR][i] && reads[PACKER_LTE][j] && (step_slot_bank[PACKER_NR][i] == step_slot_bank[PACKER_LTE][j])) begin
-          packer_clash = 1'b1;
-        end
-      end
-    end
-  end
+  assign packer_clash = |(step_read_hot[PACKER_NR] & step_read_hot[PACKER_LTE]);
 
   // Give the bank to the older block, NR on equal stamps
-  logic [STAMP_BITS-1:0] stamp_gap;
+  // The stamps wrap, so the older block is the one whose distance to the other is below half the range. The
+  // distance's sign is its top bits' difference and the borrow of the lower bits, which comes from a compare
+  // of two kept groups rather than from a ripple.
+  localparam int LowBits = 4;
+
+  logic [STAMP_BITS-2:0] lte_low;
+  logic [STAMP_BITS-2:0] nr_low;
+  (* keep *) logic       low_less;
+  (* keep *) logic       high_less;
+  (* keep *) logic       high_same;
   logic                  nr_first;
 
-  assign stamp_gap = step_stamp[PACKER_LTE] - step_stamp[PACKER_NR];
-  assign nr_first = !stamp_gap[STAMP_BITS-1];
+  assign lte_low = step_stamp[PACKER_LTE][STAMP_BITS-2:0];
+  assign nr_low = step_stamp[PACKER_NR][STAMP_BITS-2:0];
+  assign low_less = lte_low[LowBits-1:0] < nr_low[LowBits-1:0];
+  assign high_less = lte_low[STAMP_BITS-2:LowBits] < nr_low[STAMP_BITS-2:LowBits];
+  assign high_same = lte_low[STAMP_BITS-2:LowBits] == nr_low[STAMP_BITS-2:LowBits];
+  assign nr_first = !(step_stamp[PACKER_LTE][STAMP_BITS-1] ^ step_stamp[PACKER_NR][STAMP_BITS-1] ^
+                      (high_less | (high_same & low_less)));
   assign issue[PACKER_NR] = ready[PACKER_NR] & (nr_first | !ready[PACKER_LTE] | !packer_clash);
   assign issue[PACKER_LTE] = ready[PACKER_LTE] & (!nr_first | !ready[PACKER_NR] | !packer_clash);
 

@@ -100,6 +100,7 @@ module ulmac_packers
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                          step_slot_valid;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                          step_slot_read;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][BANK_BITS-1:0]                           step_slot_bank;
+  logic [NUM_PACKERS-1:0][NUM_BANKS-1:0]                                          step_read_hot;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][WORD_INDEX_BITS-1:0]                     step_slot_word;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][NUM_ROTATIONS-1:0][ROTATION_BITS-1:0]    step_slot_rotation;
   logic [NUM_PACKERS-1:0][NUM_SLOTS*SLOT_BITS-1:0]                                slots;
@@ -122,6 +123,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid[PACKER_NR]),
     .step_slot_read     (step_slot_read[PACKER_NR]),
     .step_slot_bank     (step_slot_bank[PACKER_NR]),
+    .step_read_hot      (step_read_hot[PACKER_NR]),
     .step_slot_word     (step_slot_word[PACKER_NR]),
     .step_slot_rotation (step_slot_rotation[PACKER_NR]),
     .gat                (gat_nr),
@@ -159,6 +161,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid[PACKER_LTE]),
     .step_slot_read     (step_slot_read[PACKER_LTE]),
     .step_slot_bank     (step_slot_bank[PACKER_LTE]),
+    .step_read_hot      (step_read_hot[PACKER_LTE]),
     .step_slot_word     (step_slot_word[PACKER_LTE]),
     .step_slot_rotation (step_slot_rotation[PACKER_LTE]),
     .gat                (gat_lte),
@@ -188,6 +191,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid),
     .step_slot_read     (step_slot_read),
     .step_slot_bank     (step_slot_bank),
+    .step_read_hot      (step_read_hot),
     .step_slot_word     (step_slot_word),
     .step_slot_rotation (step_slot_rotation),
     .issue              (issue),

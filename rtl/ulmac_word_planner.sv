@@ -21,6 +21,7 @@ module ulmac_word_planner
   output logic [NUM_SLOTS-1:0]                                        step_slot_valid,
   output logic [NUM_SLOTS-1:0]                                        step_slot_read,
   output logic [NUM_SLOTS-1:0][BANK_BITS-1:0]                         step_slot_bank,
+  output logic [NUM_BANKS-1:0]                                        step_read_hot,
   output logic [NUM_SLOTS-1:0][WORD_INDEX_BITS-1:0]                   step_slot_word,
   output logic [NUM_SLOTS-1:0][NUM_ROTATIONS-1:0][ROTATION_BITS-1:0]  step_slot_rotation,
   output logic                                                        step_word_end,
@@ -751,6 +752,12 @@ module ulmac_word_planner
   assign fast_early_read = !(|(first_hot & word_held));
   assign fast_late_read = !(fast_head_early ? (at_ring_last ? |(ring_first_hot & ring_first_held) : |(after_hot & after_held)) : |(first_hot & word_held));
 
+  // Mark the banks that the fast step reads, the early word in slot 0 and the late word in slot 0 or 1
+  logic [NUM_BANKS-1:0] fast_read_hot;
+
+  assign fast_read_hot = ({NUM_BANKS{fast_head_early & fast_early_read}} & first_hot) |
+                         ({NUM_BANKS{(!fast_head_early | fast_late) & fast_late_read}} & fast_late_hot);
+
   // Work out the queue update of a step ahead of the issue
   // The issue comes late from the arbiter, so each queue register selects between its value after a
   // step and its held value, and the issue reaches no other gate of the update.
@@ -1100,6 +1107,8 @@ module ulmac_word_planner
   end
 
   // Load the step fields through a clock gate, so that the late issue drives no hold on them
+  // The banks that the step reads go beside the slots in one-hot form, so that the arbiter's bank checks start
+  // from flops. In the loop they are the tags' read flags, which mark the same banks.
   logic step_clk;
 
   ulmac_clock_gate step_gate (
@@ -1117,6 +1126,7 @@ module ulmac_word_planner
       step_slot_word[0] <= fast_head_early ? word : fast_head_late_word;
       step_slot_rotation[0] <= {16'b0, fast_head_early ? fast_early_range : fast_late_range};
       step_slot_bank[1] <= fast_head_late_bank;
+      step_read_hot <= fast_read_hot;
       step_slot_word[1] <= fast_head_late_word;
       step_slot_rotation[1] <= {16'b0, fast_late_range};
       step_word_end <= fast_word_end;
@@ -1136,6 +1146,7 @@ module ulmac_word_planner
         step_slot_word[s] <= slot[s].word;
         step_slot_rotation[s] <= slot[s].rotation;
       end
+      step_read_hot <= tag_read;
       step_word_end <= loop_word_end;
       step_last <= SUBHEADERS & loop_word_end & (block_word == current.last_word);
       step_stamp <= current.stamp;

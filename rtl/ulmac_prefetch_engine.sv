@@ -130,14 +130,12 @@ module ulmac_prefetch_engine
 
   // events of the claimed channel
   logic                 in_start;
-  logic                 in_serve;
   logic                 tracking;
   logic                 direct_hit;
   logic                 queued_hit;
   logic [2:0]           take_step;
 
   assign in_start = state == Start;
-  assign in_serve = state == Serve;
   assign tracking = (state != Idle) & ~in_start;
   assign direct_hit = tracking & app_direct_valid & (app_direct_channel == channel);
   assign queued_hit = tracking & queued_valid & (queued_channel == channel);
@@ -258,7 +256,6 @@ module ulmac_prefetch_engine
   logic [NUM_BANKS-1:0] offer_0;
   logic [NUM_BANKS-1:0] offer_1;
 
-  assign serve_ok = in_serve & ~channel_off;
   assign offer_0 = {NUM_BANKS{serve_ok & (avail != '0)}} & request_hot_0 & credit_free;
   assign offer_1 = {NUM_BANKS{(|offer_0) & (avail > IndexBits'(1))}} & request_hot_1 & credit_free;
   assign request_banks = offer_0 | offer_1;
@@ -273,7 +270,7 @@ module ulmac_prefetch_engine
   logic                 pop_1;
   logic [1:0]           pop_step;
 
-  assign pop_0 = in_serve & ~channel_off & (ready_entries != '0) & (space != '0);
+  assign pop_0 = serve_ok & (ready_entries != '0) & (space != '0);
   assign pop_1 = pop_0 & (ready_entries > QueueBits'(1)) & (space > SpaceBits'(1));
   assign pop_step = 2'(pop_0) + 2'(pop_1);
 
@@ -293,12 +290,13 @@ module ulmac_prefetch_engine
   end
 
   // Copy the valid flags for the appends
-  // Keep the copies and the flags, since synthesis merges equal registers back into one.
+  // Keep the copies and the flags, since synthesis merges equal registers back into one. The first flag
+  // takes the channel going off from the same terms as channel_off, so the append's valid leaves a flop.
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       app_return <= '0;
     end else begin
-      app_return <= {dret[DRET_SLOT_BITS+DR_VALID], dret[DR_VALID]};
+      app_return <= {dret[DRET_SLOT_BITS+DR_VALID], dret[DR_VALID] & ~(|(channel_select & discard_next))};
     end
   end
 
@@ -306,7 +304,7 @@ module ulmac_prefetch_engine
   assign return_1 = returned[DRET_SLOT_BITS+DR_VALID];
   assign return_step = 2'(return_0) + 2'(return_1);
 
-  assign app_valid = app_return[0] & ~channel_off;
+  assign app_valid = app_return[0];
   assign app_count = {app_return[1], ~app_return[1]};
   assign app_length[0] = returned[DR_DESC+DESC_LEN_LSB+:LEN_BITS];
   assign app_length[1] = returned[DRET_SLOT_BITS+DR_DESC+DESC_LEN_LSB+:LEN_BITS];
@@ -452,6 +450,16 @@ module ulmac_prefetch_engine
 
   always_ff @(posedge clk) begin
     channel_off <= |(channel_select & discard_next);
+  end
+
+  // Register the serve state without a channel going off from the next state and the same terms as channel_off,
+  // so that the offers and pops start from one flop rather than from a decode of the state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_ok <= 1'b0;
+    end else begin
+      serve_ok <= (state_next == Serve) & ~(|(channel_select & discard_next));
+    end
   end
 
   // Locate the request index, the index after it and the channel's index 0. The index after it wraps

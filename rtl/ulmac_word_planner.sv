@@ -35,7 +35,7 @@ module ulmac_word_planner
 );
 
   localparam int QueueDepth = 4;
-  localparam int HeadCopies = 8;
+  localparam int HeadCopies = 16;
 
   typedef logic [WORD_INDEX_BITS-1:0] word_t;
   typedef logic [BANK_BITS-1:0] bank_t;

@@ -158,11 +158,14 @@ module ulmac_lte_aligner
 
   assign active_next = (load & !(start & emit & current_final)) | (active & !(emit & current_final));
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active_copy <= '0;
-    end else begin
-      active_copy <= {LaneGroups{active_next}};
+  // Give each copy a process of its own, since synthesis merges the bits of one process into a single flop
+  for (genvar c = 0; c < LaneGroups; c++) begin : g_active_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active_copy[c] <= 1'b0;
+      end else begin
+        active_copy[c] <= active_next;
+      end
     end
   end
 

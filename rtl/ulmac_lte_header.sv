@@ -169,10 +169,11 @@ module ulmac_lte_header
   // entries before they become part of the header, or lie beyond its end, so no byte count reaches the enables.
   // A write starts at the offset, and a compact subheader also starts one at the last offset. The write
   // from the offset then lies beyond the header's end, so it needs no cancel, and the enables of both
-  // positions come from registers.
+  // positions come from registers. The write flags and each byte's position enables are kept, so that the
+  // late flags meet the enables in one AND-OR gate at each clock gate.
   logic [StoreBytes-1:0][7:0] store;
-  logic                       store_write;
-  logic                       write_last;
+  (* keep *) logic            store_write;
+  (* keep *) logic            write_last;
   logic [Blocks-1:0]          offset_block;
   logic [Blocks-1:0]          last_block;
   logic [ChunkBytes-1:0]      offset_upper;
@@ -193,11 +194,11 @@ module ulmac_lte_header
     localparam int Block = s / 16;
     localparam int Lane = s % 16;
 
-    logic       offset_enable;
-    logic       last_enable;
-    logic       byte_enable;
-    logic       byte_clk;
-    logic [7:0] value;
+    (* keep *) logic offset_enable;
+    (* keep *) logic last_enable;
+    logic            byte_enable;
+    logic            byte_clk;
+    logic [7:0]      value;
 
     if (Block == 0) begin : g_first
       assign offset_enable = offset_upper[Lane] & offset_block[Block];

@@ -78,6 +78,7 @@ module ulmac_pdu_input
   logic                   buffer_ready;
   logic                   head_valid;
   logic                   head_pop;
+  logic                   head_free;
   logic [TagBits-1:0]     head_tag;
   logic [WORD_BITS-1:0]   head_data;
   logic                   head_first;
@@ -141,15 +142,43 @@ module ulmac_pdu_input
   logic [BANK_BITS-1:0]        desc_bank;
   logic [ROW_BITS-1:0]         desc_row;
 
-  // Decode the channel of a first beat
+  // Decode the channel of a first beat a cycle ahead, from the beat that the skid buffer's head takes next
+  // The decode goes into registers that follow the head, one for the beat's checks and two for the ring reads,
+  // so that no decode or wide select load sits behind the head's tag. The spare entry's channel is kept
+  // decoded beside the buffer's own copy.
   logic [NUM_CHANNELS-1:0] lcid_select;
+  logic [NUM_CHANNELS-1:0] lcid_pointer;
+  logic [NUM_CHANNELS-1:0] lcid_ring;
+  logic [NUM_CHANNELS-1:0] port_select;
+  logic [NUM_CHANNELS-1:0] spare_select;
+  logic [NUM_CHANNELS-1:0] next_select;
   logic                    lcid_open;
   logic                    lcid_room;
   logic                    lcid_held;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      lcid_select[c] = head_lcid == CHAN_BITS'(c);
+      port_select[c] = port_tag[2+LANE_BITS+:CHAN_BITS] == CHAN_BITS'(c);
+    end
+  end
+
+  assign next_select = ~buffer_ready ? spare_select : port_select;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (head_free) begin
+      lcid_select <= next_select;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (head_free) begin
+      lcid_pointer <= next_select;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (head_free) begin
+      lcid_ring <= next_select;
     end
   end
 
@@ -176,14 +205,14 @@ module ulmac_pdu_input
     sel_base_bank = '0;
     sel_base_row = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      sel_ptr = sel_ptr | ({ADDR_BITS{lcid_select[c]}} & wr_ptr[c]);
-      sel_bank = sel_bank | ({BANK_BITS{lcid_select[c]}} & wr_bank[c]);
-      sel_row = sel_row | ({ROW_BITS{lcid_select[c]}} & wr_row[c]);
-      sel_index = sel_index | ({DESC_INDEX_BITS{lcid_select[c]}} & wr_index[c]);
-      sel_base = sel_base | ({WORD_INDEX_BITS{lcid_select[c]}} & ring_base[c]);
-      sel_size = sel_size | ({WORD_INDEX_BITS{lcid_select[c]}} & ring_size[c]);
-      sel_base_bank = sel_base_bank | ({BANK_BITS{lcid_select[c]}} & base_bank[c]);
-      sel_base_row = sel_base_row | ({ROW_BITS{lcid_select[c]}} & base_row[c]);
+      sel_ptr = sel_ptr | ({ADDR_BITS{lcid_pointer[c]}} & wr_ptr[c]);
+      sel_bank = sel_bank | ({BANK_BITS{lcid_pointer[c]}} & wr_bank[c]);
+      sel_row = sel_row | ({ROW_BITS{lcid_pointer[c]}} & wr_row[c]);
+      sel_index = sel_index | ({DESC_INDEX_BITS{lcid_pointer[c]}} & wr_index[c]);
+      sel_base = sel_base | ({WORD_INDEX_BITS{lcid_ring[c]}} & ring_base[c]);
+      sel_size = sel_size | ({WORD_INDEX_BITS{lcid_ring[c]}} & ring_size[c]);
+      sel_base_bank = sel_base_bank | ({BANK_BITS{lcid_ring[c]}} & base_bank[c]);
+      sel_base_row = sel_base_row | ({ROW_BITS{lcid_ring[c]}} & base_row[c]);
     end
   end
 
@@ -436,7 +465,6 @@ module ulmac_pdu_input
   // Predict the head beat of the next cycle from the skid buffer's ports, with a copy of the
   // framing bits of its spare entry, which the buffer keeps inside
   logic accept;
-  logic head_free;
   logic spare_first;
   logic spare_last;
   logic spare_full;
@@ -453,6 +481,7 @@ module ulmac_pdu_input
       spare_first <= port_first;
       spare_last <= port_last;
       spare_full <= port_bytes == '0;
+      spare_select <= port_select;
     end
   end
 
@@ -553,12 +582,39 @@ module ulmac_pdu_input
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // Copy the skid's valid flag once per half of the data bits, whose select it drives
+  // Keep the copies and the flag, since synthesis merges equal registers back into one. The late hold reaches
+  // every copy through the wire along the data bits, so more copies would move that wire in front of them.
+  localparam int DataGroup = 128;
+  localparam int DataGroups = WORD_BITS / DataGroup;
+
+  logic                  skid_next;
+  logic [DataGroups-1:0] skid_data_valid;
+
+  assign skid_next = hold | (skid_valid & wr_next_valid);
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+    end
+  end
+
+  for (genvar g = 0; g < DataGroups; g++) begin : g_skid_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_data_valid[g] <= 1'b0;
+      end else begin
+        skid_data_valid[g] <= skid_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       first_held <= 1'b0;
     end else begin
-      skid_valid <= hold | (skid_valid & wr_next_valid);
       first_held <= (wr_hold & merge_read) | (first_held & ~wr_next_valid);
     end
   end
@@ -589,8 +645,10 @@ module ulmac_pdu_input
   end
 
   // Load the data field in every cycle, since the banks take it only with WR_FIRST and WR_MID
-  always_ff @(posedge clk) begin
-    bcast[BC_WR_DATA+:WORD_BITS] <= skid_valid ? skid_data : head_data;
+  for (genvar g = 0; g < DataGroups; g++) begin : g_data
+    always_ff @(posedge clk) begin
+      bcast[BC_WR_DATA+g*DataGroup+:DataGroup] <= skid_data_valid[g] ? skid_data[g*DataGroup+:DataGroup] : head_data[g*DataGroup+:DataGroup];
+    end
   end
 
   logic skid_write;

@@ -50,10 +50,10 @@ module ulmac_packers
   // SDU lists
   logic                       nr_head_valid;
   logic [LIST_ENTRY_BITS-1:0] nr_head_entry;
-  logic                       nr_head_take;
+  logic                       nr_head_room;
   logic                       lte_head_valid;
   logic [LIST_ENTRY_BITS-1:0] lte_head_entry;
-  logic                       lte_head_take;
+  logic                       lte_head_room;
 
   ulmac_sdu_list #(
     .DEPTH     (NR_LIST_DEPTH),
@@ -68,7 +68,7 @@ module ulmac_packers
     .space      (list_space[PACKER_NR]),
     .head_valid (nr_head_valid),
     .head_entry (nr_head_entry),
-    .take       (nr_head_take)
+    .room       (nr_head_room)
   );
 
   // Size the LTE list for a block whose data stops at its first SDU to wait for the header
@@ -89,7 +89,7 @@ module ulmac_packers
     .space      (list_space[PACKER_LTE]),
     .head_valid (lte_head_valid),
     .head_entry (lte_head_entry),
-    .take       (lte_head_take)
+    .room       (lte_head_room)
   );
 
   // steps to the arbiter
@@ -111,7 +111,7 @@ module ulmac_packers
     .scan_en            (scan_en),
     .entry_valid        (nr_head_valid),
     .entry              (nr_head_entry),
-    .entry_take         (nr_head_take),
+    .entry_room         (nr_head_room),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),
@@ -149,7 +149,7 @@ module ulmac_packers
     .list_entry         (list_entry[PACKER_LTE]),
     .entry_valid        (lte_head_valid),
     .entry              (lte_head_entry),
-    .entry_take         (lte_head_take),
+    .entry_room         (lte_head_room),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),

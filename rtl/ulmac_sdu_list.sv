@@ -16,7 +16,7 @@ module ulmac_sdu_list
   output logic [LIST_SPACE_BITS-1:0]      space,
   output logic                            head_valid,
   output logic [LIST_ENTRY_BITS-1:0]      head_entry,
-  input  logic                            take
+  input  logic                            room
 );
 
   localparam int CountBits = $clog2(DEPTH + 1);
@@ -215,6 +215,7 @@ module ulmac_sdu_list
   logic [LIST_SPACE_BITS-1:0] space_kept;
   logic [LIST_SPACE_BITS-1:0] space_taken;
   logic                       empty;
+  logic                       empty_next;
   logic                       single;
   logic                       deep;
   logic                       stored;
@@ -232,48 +233,61 @@ module ulmac_sdu_list
     end
   end
 
+  // Take the head as the planner does, a block entry always and an SDU or end entry while its queue has room
+  // The list forms the take from the head it shows and the planner's room, which comes from the planner's count
+  // register, rather than waiting for the planner's take to come back through the planner.
+  logic take;
+
+  assign take = head_valid & ((head_entry[LE_KIND+:2] == LE_KIND_BLOCK) | room);
+
   // occupancy and free entries
-  // The packer's take comes late, through the bypass and its planner, so it only selects between two counts.
+  // The take still comes late, through the bypass, so it only selects between two counts.
   assign count_kept = count + CountBits'(incoming);
   assign count_taken = count_kept - CountBits'(1);
   assign count_next = take ? count_taken : count_kept;
   assign space_kept = LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_kept);
   assign space_taken = LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_taken);
   assign stored_next = take ? (count_taken != '0) : (count_kept != '0);
+  assign empty_next = take ? (count_taken == '0) : (count_kept == '0);
 
   // Show the incoming entry in an empty list with a bypass
   assign head_valid = stored | (BYPASS & any_incoming);
+
+  // Refill the head from storage or the input, or with the second input when the bypass hands over the first
+  logic [LIST_ENTRY_BITS-1:0] head_refill;
+
+  assign head_refill = deep ? next_stored : first_in;
+  assign head_load = empty | take;
 
   if (BYPASS) begin : g_bypass
     localparam int Group = 17;
     localparam int Groups = LIST_ENTRY_BITS / Group;
 
     logic [Groups-1:0] entry_stored;
+    logic [Groups-1:0] entry_empty;
 
-    // Copy the stored flag per group of head bits
-    // Keep the copies and the flag, since synthesis merges equal registers back into one.
+    // Copy the stored and empty flags per group of head bits
+    // Keep the copies and the flags, since synthesis merges equal registers back into one. The late take
+    // then meets each group's own copy of the empty flag in the handover select.
     for (genvar g = 0; g < Groups; g++) begin : g_entry_stored
       (* keep *) always_ff @(posedge clk) begin
         if (!rst_n) begin
           entry_stored[g] <= 1'b0;
+          entry_empty[g] <= 1'b1;
         end else begin
           entry_stored[g] <= stored_next;
+          entry_empty[g] <= empty_next;
         end
       end
 
       assign head_entry[g*Group+:Group] = ({Group{entry_stored[g]}} & head[g*Group+:Group]) |
-                                          ({Group{empty}} & first_in[g*Group+:Group]);
+                                          ({Group{entry_empty[g]}} & first_in[g*Group+:Group]);
+      assign head_next[g*Group+:Group] = (entry_empty[g] & take) ? second_in[g*Group+:Group] : head_refill[g*Group+:Group];
     end
   end else begin : g_direct
     assign head_entry = head;
+    assign head_next = head_refill;
   end
-
-  // Refill the head from storage or the input, or with the second input when the bypass hands over the first
-  logic [LIST_ENTRY_BITS-1:0] head_refill;
-
-  assign head_refill = deep ? next_stored : first_in;
-  assign head_next = (BYPASS & empty & take) ? second_in : head_refill;
-  assign head_load = empty | take;
 
   ulmac_clock_gate head_gate (
     .clk         (clk),
@@ -295,7 +309,7 @@ module ulmac_sdu_list
       space <= LIST_SPACE_BITS'(DEPTH);
     end else begin
       count <= count_next;
-      empty <= take ? (count_taken == '0) : (count_kept == '0);
+      empty <= empty_next;
       single <= take ? (count_taken == CountBits'(1)) : (count_kept == CountBits'(1));
       deep <= take ? (count_taken > CountBits'(1)) : (count_kept > CountBits'(1));
       space <= take ? space_taken : space_kept;

@@ -11,7 +11,7 @@ module ulmac_word_planner
   input  logic                                                        scan_en,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
-  output logic                                                        entry_take,
+  output logic                                                        entry_room,
   input  logic                                                        wr_next_valid,
   input  logic [WORD_INDEX_BITS-1:0]                                  wr_next_word,
   input  logic [BANK_BITS-1:0]                                        wr_next_bank,
@@ -378,12 +378,14 @@ module ulmac_word_planner
   logic                   have_current;
   logic                   have_following;
   logic                   entry_item;
+  logic                   entry_take;
   logic                   loop_enable;
 
   assign have_current = count != '0;
   assign have_following = count > 3'd1;
   assign entry_item = entry_kind != LE_KIND_BLOCK;
-  assign entry_take = entry_valid & (!entry_item | (count != 3'(QueueDepth)));
+  assign entry_room = count != 3'(QueueDepth);
+  assign entry_take = entry_valid & (!entry_item | entry_room);
   assign loop_enable = !step_valid | step_issue;
 
   // Track the prep state along the entries

@@ -5,7 +5,7 @@ The shared logic sits in the top level, in the middle of the row. It frames the 
 
 Every unit works on ``clk_core`` and resets synchronously on the core reset from ``ulmac_reset_sync``. Signals between units are registered at the sender unless a table says otherwise. Channel arrays are packed, channel *c* at index *c*.
 
-Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits, the planners' choice, take, offset and room have one per group of selects, their fill flag ``apply`` three per channel and the cursor's *B* three, the fill amount and ``BSD`` have one per leg, the core reset has one per unit, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored flag, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
+Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits and its skid flag one per 128, the PDU input decodes the channel of the beat that its skid buffer's head takes next into three registers, one for the beat's checks and one for each half of the ring reads, the planners' choice, take, offset and room have one per group of selects, their fill flag ``apply`` three per channel and the cursor's *B* three, the fill amount and ``BSD`` have one per leg, the core reset has one per unit, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored and empty flags, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
 
 Configuration
 -------------
@@ -77,7 +77,7 @@ A merge read is handled apart. When the skid is full, the merge read goes first,
 
 The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
 
-The input sends the arbiter the banks of the cycle's accesses as one-hot masks. Unlike most signals between units, they are not registered, but each comes through two gates from registers of the input, so they are ready as early as the steps' decoded banks.
+The input sends the arbiter the banks of the cycle's accesses as one-hot masks. Unlike most signals between units, they are not registered, but each comes through two gates from registers of the input, so they are ready as early as the steps' read banks, which the word planners register in one-hot form.
 
 ======================  =====  ===============================================================================
 Signal                  Width  Meaning
@@ -198,7 +198,7 @@ end (2)    ``count`` 6 (SDUs in the block), ``remainder`` 18 (bytes left: NR *S*
 Packers
 -------
 
-Each packer reads its leg's SDU list and turns each block into words. The NR list holds 16 entries and the LTE list 32. The LTE list is deep enough for any block, because the header builder takes the entries at the list's write ports and so completes the header once the planner has written the end entry. In the worst case the data of a block of 32 SDUs fills the eight words of the data FIFO within its first SDU and waits for the header. The data planner has then taken the block entry and queued four SDU entries, so the list takes the other 28 SDU entries and the end entry. That makes 29 entries, and the LTE list has 32 because a list writes its entries over four buses, one for each position modulo four, so its depth is a multiple of four. The previous block's entries have left the list by then, since the data planner takes entries in order. A list takes up to four entries a cycle, on the ports from port 0 upward, loads each entry through its own clock gate, and shows its oldest entry from a head register. An empty LTE list hands an incoming entry to its packer in the cycle in which ``list_write`` shows it. The LTE list keeps only the fields that its data planner reads and looks the ring words up per channel, because every SDU of one channel in the list has the same ring. Each packer plans one step per cycle. Its planner prepares up to four SDU and end entries ahead, in registers that load through clock gates. It reads the current and the following entry through eight copies of its one-hot queue head, each of which selects one slice of the fields, so that no register drives the selects of a whole entry. A step covers a range of lanes of one output word and holds at most two SDU pieces, at most three bank slots, and any generated bytes (subheaders, the LTE header, padding). A word with a third SDU piece, or whose pieces need a fourth slot or two words of one bank, takes another step. Each piece reads at most two source words. A source word that the packer's rotator in that bank already holds is used without a read, and one word can serve two pieces through the rotator's two rotations.
+Each packer reads its leg's SDU list and turns each block into words. The NR list holds 16 entries and the LTE list 32. The LTE list is deep enough for any block, because the header builder takes the entries at the list's write ports and so completes the header once the planner has written the end entry. In the worst case the data of a block of 32 SDUs fills the eight words of the data FIFO within its first SDU and waits for the header. The data planner has then taken the block entry and queued four SDU entries, so the list takes the other 28 SDU entries and the end entry. That makes 29 entries, and the LTE list has 32 because a list writes its entries over four buses, one for each position modulo four, so its depth is a multiple of four. The previous block's entries have left the list by then, since the data planner takes entries in order. A list takes up to four entries a cycle, on the ports from port 0 upward, loads each entry through its own clock gate, and shows its oldest entry from a head register. An empty LTE list hands an incoming entry to its packer in the cycle in which ``list_write`` shows it. The LTE list keeps only the fields that its data planner reads and looks the ring words up per channel, because every SDU of one channel in the list has the same ring. Each packer plans one step per cycle. Its planner prepares up to four SDU and end entries ahead, in registers that load through clock gates. It reads the current and the following entry through sixteen copies of its one-hot queue head, each of which selects one slice of the fields, so that no register drives the selects of a whole entry. A step covers a range of lanes of one output word and holds at most two SDU pieces, at most three bank slots, and any generated bytes (subheaders, the LTE header, padding). A word with a third SDU piece, or whose pieces need a fourth slot or two words of one bank, takes another step. Each piece reads at most two source words. A source word that the packer's rotator in that bank already holds is used without a read, and one word can serve two pieces through the rotator's two rotations.
 
 The step register goes to the bank arbiter. In each cycle the arbiter issues a step unless one of its reads needs a bank in ``wr_lead_hot`` or a bank that the older packer's issued step uses, and an issued step is loaded into the packer's command register. A ready step whose read needs the bank in ``wr_yield_hot`` holds the input's access with ``wr_hold``, also when it then loses that bank to the older packer. A step that is not issued waits for the next cycle. A packer's steps issue in order. The issue comes late, after the steps' banks, so each command register and each step register loads through one clock gate on it rather than through a select on every field.
 

@@ -50,10 +50,10 @@ module ulmac_packers
   // SDU lists
   logic                       nr_head_valid;
   logic [LIST_ENTRY_BITS-1:0] nr_head_entry;
-  logic                       nr_head_take;
+  logic                       nr_head_room;
   logic                       lte_head_valid;
   logic [LIST_ENTRY_BITS-1:0] lte_head_entry;
-  logic                       lte_head_take;
+  logic                       lte_head_room;
 
   ulmac_sdu_list #(
     .DEPTH     (NR_LIST_DEPTH),
@@ -68,7 +68,7 @@ module ulmac_packers
     .space      (list_space[PACKER_NR]),
     .head_valid (nr_head_valid),
     .head_entry (nr_head_entry),
-    .take       (nr_head_take)
+    .room       (nr_head_room)
   );
 
   // Size the LTE list for a block whose data stops at its first SDU to wait for the header
@@ -89,7 +89,7 @@ module ulmac_packers
     .space      (list_space[PACKER_LTE]),
     .head_valid (lte_head_valid),
     .head_entry (lte_head_entry),
-    .take       (lte_head_take)
+    .room       (lte_head_room)
   );
 
   // steps to the arbiter
@@ -100,6 +100,7 @@ module ulmac_packers
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                          step_slot_valid;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0]                                          step_slot_read;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][BANK_BITS-1:0]                           step_slot_bank;
+  logic [NUM_PACKERS-1:0][NUM_BANKS-1:0]                                          step_read_hot;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][WORD_INDEX_BITS-1:0]                     step_slot_word;
   logic [NUM_PACKERS-1:0][NUM_SLOTS-1:0][NUM_ROTATIONS-1:0][ROTATION_BITS-1:0]    step_slot_rotation;
   logic [NUM_PACKERS-1:0][NUM_SLOTS*SLOT_BITS-1:0]                                slots;
@@ -110,7 +111,7 @@ module ulmac_packers
     .scan_en            (scan_en),
     .entry_valid        (nr_head_valid),
     .entry              (nr_head_entry),
-    .entry_take         (nr_head_take),
+    .entry_room         (nr_head_room),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),
@@ -122,6 +123,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid[PACKER_NR]),
     .step_slot_read     (step_slot_read[PACKER_NR]),
     .step_slot_bank     (step_slot_bank[PACKER_NR]),
+    .step_read_hot      (step_read_hot[PACKER_NR]),
     .step_slot_word     (step_slot_word[PACKER_NR]),
     .step_slot_rotation (step_slot_rotation[PACKER_NR]),
     .gat                (gat_nr),
@@ -147,7 +149,7 @@ module ulmac_packers
     .list_entry         (list_entry[PACKER_LTE]),
     .entry_valid        (lte_head_valid),
     .entry              (lte_head_entry),
-    .entry_take         (lte_head_take),
+    .entry_room         (lte_head_room),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),
@@ -159,6 +161,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid[PACKER_LTE]),
     .step_slot_read     (step_slot_read[PACKER_LTE]),
     .step_slot_bank     (step_slot_bank[PACKER_LTE]),
+    .step_read_hot      (step_read_hot[PACKER_LTE]),
     .step_slot_word     (step_slot_word[PACKER_LTE]),
     .step_slot_rotation (step_slot_rotation[PACKER_LTE]),
     .gat                (gat_lte),
@@ -188,6 +191,7 @@ module ulmac_packers
     .step_slot_valid    (step_slot_valid),
     .step_slot_read     (step_slot_read),
     .step_slot_bank     (step_slot_bank),
+    .step_read_hot      (step_read_hot),
     .step_slot_word     (step_slot_word),
     .step_slot_rotation (step_slot_rotation),
     .issue              (issue),

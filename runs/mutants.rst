@@ -344,3 +344,20 @@ N    Level  Draw     Mutant
 ===  =====  =======  ==================================================================================================
 
 None of them is proved equivalent.
+
+CI at 7f4c4b1
+-------------
+
+CI in a fresh clone with an empty HOME passed at 7f4c4b1, with the timing round 9 of the planners, the windows, the write side and the packers, and the bench's source paced by the room lag, in 20.2 minutes. The top's draw caught 28 of 30 mutants and 20 of 20 in control logic, and the bank's draw 28 of 30 and 19 of 20. Coverage reached 99.23% of lines and 98.85% of branches at the top, and 98.31% and 97.14% in the bank. The survivors are of the kinds argued above. The top's draw numbers its mutants anew, since the LTE header changed:
+
+===  =====  =======  ==================================================================================================
+N    Level  Draw     Mutant
+===  =====  =======  ==================================================================================================
+6    top    all      ``store_write`` stuck at 1 in the enable of LTE header store byte 64 (``ulmac_lte_header.sv:211``), as mutant 7 of 1953e9d
+25   top    all      clock pin of a register file gate inverted (``ulmac_clock_gate.sv:10``), as mutant 24 of 48fa9c1
+1    bank   all      ``read`` of the capture resets to 01 instead of 00 (``ulmac_bank_capture.sv:119``)
+23   bank   all      clock pin of the gate of prefetch entry 6 of engine 0 inverted (``ulmac_clock_gate.sv:10``)
+101  bank   control  ``read_second == LastEntry`` stuck at 1 in ``read_third`` of engine 1's prefetch buffer
+===  =====  =======  ==================================================================================================
+
+The argument for mutant 6 was made on the header before its write flags were kept per group. The store write's meaning is unchanged, but the argument was not repeated on the new RTL. None of the survivors is proved equivalent.

@@ -4,7 +4,10 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 rev ?= base
-TOP_NUM_CORES := 8
+# The top runs on 4 threads. On 8, timing-driven global placement of the
+# merged netlist of 7f4c4b1 stopped with signal 11 in its first timing step,
+# and on 4 it ran through.
+TOP_NUM_CORES := 4
 TOP_FLOW := $(TOP_ROOT)/flow/ulmac
 TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_WORK := $(TOP_ROOT)/build/flow/ulmac_$(rev)

@@ -475,3 +475,40 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,698 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - top base, tree and stock global route of the timing-driven placement
+     - 5042012
+     - global route; setup repair stopped by hand after 77 iterations
+     - -480.6 after the tree, -953.5 at global route before repair, -573.6 when stopped
+     - -1,022,189 after the tree
+     - -99.8
+     - 0
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, merged timing round 9, timing-driven placement on 8 threads
+     - 7f4c4b1
+     - global placement stopped by signal 11 in its first timing step
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - ``ulmac_place.rst``
+   * - top base, merged timing round 9, timing-driven placement on 4 threads
+     - 7f4c4b1
+     - detailed placement and repair
+     - -167.0
+     - -263,569
+     - +3.4
+     - not run
+     - 26,802 of cells and taps in the shared region
+     - ``ulmac_place.rst``
+   * - top base, merged timing round 9, without the timing mode
+     - 7f4c4b1
+     - detailed placement and repair
+     - -240.4
+     - -458,739
+     - +1.5
+     - not run
+     - not read
+     - ``ulmac_place.rst``
+

@@ -45,3 +45,5 @@ Total
 At depth 8, on the RTL of commit 1b3e534, the design holds 6 x 26,755 + 134,399 = 294,929 cells against the planned 166,000, 78% over. The banks are within 7% of their estimate. The difference is the shared logic, which is 8.4 times its estimate of 16,000 and 2.8 times the sign-off bar of 48,000 (1.5 times the locked 32,000). The design is neither padded nor cut to reach the estimate, and the size check stays open in the pending list.
 
 At commit b91084a, before the area rework, the total was 6 x 26,755 + 255,358 = 415,888 cells.
+
+Since then the four-SDU planners and the timing rounds have added to the top. The flow's synthesis gives 177,638 cells (24,250 um2) at commit 48fa9c1 and 182,042 cells (24,736 um2) at 7f4c4b1, after timing round 9's register copies and its fill amounts registered per leg. With the signed-off banks, the design holds 6 x 25,205 + 182,042 = 333,272 cells at 7f4c4b1.

@@ -511,4 +511,13 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - not read
      - ``ulmac_place.rst``
+   * - top base, tree of the timing-driven placement
+     - 7f4c4b1
+     - clock tree and hold chains
+     - -669.4 before repair
+     - -811,992
+     - -262.4
+     - not run
+     - not read
+     - ``ulmac_route.rst``
 

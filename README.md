@@ -33,7 +33,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -167.0 ps and -264 ns at the slow corner after timing-driven placement and repair at 7f4c4b1, against a placement goal of -51 ps (-290.7 ps and -521 ns at 5042012). Timing round 9 reworked the planners' fill and bucket arithmetic, the windows' picks and the packers' and write side's fanout (-240.4 ps without the timing mode), and the timing mode gained 73.4 ps on top. The worst start groups lie between -167.0 and -134.2 ps: the windows' count into the planners' `cursor_valid`, the LTE port's reset register, the engines' append fields into `length_select`, the planners' `ring_select` into `own_ptr`, the take into `filled`, and the half-strip hops of the broadcast into u_bank0 and of the arbiter's slots into u_bank5, which need a register copy for each half of the strip (`runs/ulmac_place.rst`). On the tree of the timing-driven placement of 5042012 setup is -480.6 ps before repair and -953.5 ps at global route before its repair, whose bounded setup repair stood at -573.6 ps on a scan link that the flow times at the core clock, and was stopped (`runs/ulmac_route.rst`).
+- Top timing: -167.0 ps and -264 ns at the slow corner after timing-driven placement and repair at 7f4c4b1, against a placement goal of -51 ps (-290.7 ps and -521 ns at 5042012). Timing round 9 reworked the planners' fill and bucket arithmetic, the windows' picks and the packers' and write side's fanout (-240.4 ps without the timing mode), and the timing mode gained 73.4 ps on top. The worst start groups lie between -167.0 and -134.2 ps: the windows' count into the planners' `cursor_valid`, the LTE port's reset register, the engines' append fields into `length_select`, the planners' `ring_select` into `own_ptr`, the take into `filled`, and the half-strip hops of the broadcast into u_bank0 and of the arbiter's slots into u_bank5, which need a register copy for each half of the strip (`runs/ulmac_place.rst`). On the tree of the timing-driven placement of 5042012 setup is -480.6 ps before repair and -953.5 ps at global route before its repair, whose bounded setup repair stood at -573.6 ps on a scan link that the flow times at the core clock, and was stopped (`runs/ulmac_route.rst`). On the tree of 7f4c4b1 the clk_core registers spread over 134.1 ps at SS (design review T11, open again), setup is -669.4 ps before repair, and hold after 23,794 chain buffers -262.4 ps and -53.3 ns.
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
 - The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top is placed at 5042012 without the timing mode only. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).

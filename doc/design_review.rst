@@ -199,5 +199,5 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T11
      - The registers behind the clock gates of wide registers (the LTE aligner's ``previous``, the LTE port's word entries) arrive later than the balance target of the top's register tree, so about 4% of the registers stay late and the clk_core registers spread over 173 ps between p1 and p99 (tree of 052d09b), where the tree of ac7496b came to 28.2 ps.
      - medium
-     - Open. On the floorplan of e1e6dd3 the clk_core registers spread over 28.0 ps between p1 and p99 at SS, and 53.0 and 57.0 ps on the trees of 5042012, with the same tree scripts. On the tree of 7f4c4b1 they spread over 134.1 ps at SS, with a tail of registers about 400 ps behind the balance target from the tree builder's own result, and hold after the chains fell to -262.4 ps. The registers of the tail and the cause are not yet read.
+     - Open. On the floorplan of e1e6dd3 the clk_core registers spread over 28.0 ps between p1 and p99 at SS, and 53.0 and 57.0 ps on the trees of 5042012, with the same tree scripts. On the tree of 7f4c4b1 they spread over 134.1 ps at SS, with a tail of registers about 400 ps behind the balance target from the tree builder's own result, and hold after the chains fell to -262.4 ps. The tail is the registers behind the clock gates of the PDU input's skid and port buffer and of the LTE header's bytes, the latest at 1,506 ps against a median of 1,108 ps. Why the tree leaves those gated branches late on this netlist and not on 5042012's is not yet found.
      - tree stage

@@ -520,4 +520,13 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - not read
      - ``ulmac_route.rst``
+   * - top narrow, timing-driven placement, target density 0.77
+     - 7f4c4b1
+     - detailed placement and repair
+     - -166.2
+     - -350,738
+     - +5.2
+     - not run
+     - 26,843 of cells and taps in the shared region
+     - ``ulmac_place.rst``
 

@@ -4,7 +4,7 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit 7f4c4b1 is in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 5042012 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit 7f4c4b1 is in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 
@@ -20,7 +20,7 @@ Closed:
 - the sustained workload: 1970 words per 1000 cycles at the bench's seed against 1950, with the bench's PDU source paced by a specified room lag (below); over seeds 1 to 15 the figure averages 1939.3, so the goal is met at the run's seed by its traffic and not with margin (design review T4)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
-- the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode
+- the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
@@ -36,7 +36,7 @@ Open, each with its figure in `signoff/pending`:
 - Top timing: -167.0 ps and -264 ns at the slow corner after timing-driven placement and repair at 7f4c4b1, against a placement goal of -51 ps (-290.7 ps and -521 ns at 5042012). Timing round 9 reworked the planners' fill and bucket arithmetic, the windows' picks and the packers' and write side's fanout (-240.4 ps without the timing mode), and the timing mode gained 73.4 ps on top. The worst start groups lie between -167.0 and -134.2 ps: the windows' count into the planners' `cursor_valid`, the LTE port's reset register, the engines' append fields into `length_select`, the planners' `ring_select` into `own_ptr`, the take into `filled`, and the half-strip hops of the broadcast into u_bank0 and of the arbiter's slots into u_bank5, which need a register copy for each half of the strip (`runs/ulmac_place.rst`). On the tree of the timing-driven placement of 5042012 setup is -480.6 ps before repair and -953.5 ps at global route before its repair, whose bounded setup repair stood at -573.6 ps on a scan link that the flow times at the core clock, and was stopped (`runs/ulmac_route.rst`). On the tree of 7f4c4b1 the clk_core registers spread over 134.1 ps at SS (design review T11, open again), setup is -669.4 ps before repair, and hold after 23,794 chain buffers -262.4 ps and -53.3 ns.
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
-- The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top is placed at 5042012 without the timing mode only. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top is placed at 7f4c4b1 (-166.2 ps) but has no tree. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at 7f4c4b1 leaves 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank, all of kinds argued in `runs/mutants.rst` to change no port; none is proved equivalent, and the argument for the header's mutant was not repeated on the header as changed in round 9.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 

@@ -217,52 +217,26 @@ foreach root [list $core_root $reg_root] {
   puts "Top clock tree: $removed repeaters taken off [$root getName]"
 }
 
-# Hang the LTE port's leaves on the register tree's first level
-# The tree builder reaches the leaves of the sinks at the west edge from a
-# last level, through 600 um of repeaters, about 450 ps after the other
-# registers. A line from the nearest first level buffer reaches them with
-# the others. A leaf joins them if any of its sinks lies in the LTE region.
-set lte_edge [expr {$::env(TOP_LTE_REGION) + 2.0}]
-set lte_leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load getInst] ne $inst && [lindex [location $load] 0] < $lte_edge} {
-        lappend lte_leaves $inst
-        break
-      }
-    }
+# Hang the branches outside the shared region on the register tree's root
+# The builder puts each branch buffer of cts_pre.tcl on a leaf of the
+# register tree. A line from the root reaches it earlier, and the balancing
+# below delays it with the root's other branches.
+set root_output [$core_root findITerm Y]
+lassign [location $root_output] root_x root_y
+foreach side {west east} {
+  set buffer [$block findInst clk_core_$side]
+  if {$buffer eq "NULL"} {
+    continue
   }
-}
-if {[llength $lte_leaves]} {
-  set sum_y 0.0
-  foreach leaf $lte_leaves {
-    lassign [location [$leaf findITerm A]] x y
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set hub_y [expr {$sum_y / [llength $lte_leaves]}]
-  set nearest ""
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_1_*_clk_core [$inst getName]]} {
-      lassign [location [$inst findITerm Y]] x y
-      if {$nearest eq "" || $x < $nearest_x} {
-        set nearest $inst
-        set nearest_x $x
-        set nearest_y $y
-      }
-    }
-  }
-  set lte_net [clock_line clk_lte [[$nearest findITerm Y] getNet] \
-    [list [list $nearest_x $nearest_y] [list $lte_edge $nearest_y] [list $lte_edge $hub_y]]]
-  foreach leaf $lte_leaves {
-    set input [$leaf findITerm A]
-    set old_net [$input getNet]
-    $input disconnect
-    $input connect $lte_net
-    strip_unloaded $old_net
-  }
-  puts [format "Top clock tree: %d LTE leaves hung on %s at (%.1f, %.1f) um" \
-    [llength $lte_leaves] [$nearest getName] $nearest_x $nearest_y]
+  set input [$buffer findITerm A]
+  strip_repeaters $input
+  set old_net [$input getNet]
+  lassign [location $input] x y
+  set line_net [clock_line clk_core_${side}_line [$root_output getNet] [list [list $root_x $root_y] [list $x $y]]]
+  $input disconnect
+  $input connect $line_net
+  strip_unloaded $old_net
+  puts [format "Top clock tree: clk_core_%s hung on the root at (%.1f, %.1f) um" $side $root_x $root_y]
 }
 
 # Balance each register tree's branches

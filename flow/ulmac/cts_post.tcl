@@ -217,27 +217,25 @@ foreach root [list $core_root $reg_root] {
   puts "Top clock tree: $removed repeaters taken off [$root getName]"
 }
 
-# Hang the branches outside the shared region on the register tree's root
-# The builder puts each branch buffer of cts_pre.tcl on a leaf of the
+# Hang the LTE port's branch on the register tree's root
+# The builder puts the branch buffer of cts_pre.tcl on a leaf of the
 # register tree. A line from the root reaches it earlier, and the balancing
 # below delays it with the root's other branches.
 set root_output [$core_root findITerm Y]
 lassign [location $root_output] root_x root_y
-foreach side {west east} {
-  set buffer [$block findInst clk_core_$side]
-  if {$buffer eq "NULL"} {
-    continue
-  }
-  set input [$buffer findITerm A]
-  strip_repeaters $input
-  set old_net [$input getNet]
-  lassign [location $input] x y
-  set line_net [clock_line clk_core_${side}_line [$root_output getNet] [list [list $root_x $root_y] [list $x $y]]]
-  $input disconnect
-  $input connect $line_net
-  strip_unloaded $old_net
-  puts [format "Top clock tree: clk_core_%s hung on the root at (%.1f, %.1f) um" $side $root_x $root_y]
+set west_buffer [$block findInst clk_core_west]
+if {$west_buffer eq "NULL"} {
+  utl::error FLW 964 "Top clock tree: no branch buffer clk_core_west"
 }
+set west_input [$west_buffer findITerm A]
+strip_repeaters $west_input
+set old_net [$west_input getNet]
+lassign [location $west_input] west_x west_y
+set west_line [clock_line clk_core_west_line [$root_output getNet] [list [list $root_x $root_y] [list $west_x $west_y]]]
+$west_input disconnect
+$west_input connect $west_line
+strip_unloaded $old_net
+puts [format "Top clock tree: clk_core_west hung on the root at (%.1f, %.1f) um" $root_x $root_y]
 
 # Balance each register tree's branches
 # The builder takes every clock gate as a sink, so the registers behind a
@@ -466,6 +464,30 @@ dict for {side banks} $sides {
     }
     $pin connect [clock_buffer clk_${bank}_leaf BUFx24_ASAP7_75t_L $x [expr {$y + 1.0}] $net]
   }
+}
+
+# Hang each bank's reset register on its bank's leaf
+# The register stands beside the bank's reset pin, near the leaf over the
+# bank's clock pin. A chain of delay buffers for the bank's insertion brings
+# it to the register tree's target, as the reset register on the tree was.
+set reset_count [expr {int(round([bank_insertion slow] * 1e12 / $branch_step))}]
+foreach iterm $::top_reset_clock_pins {
+  lassign [location $iterm] x y
+  set nearest ""
+  foreach pin $::top_bank_clock_pins {
+    set distance [expr {abs([lindex [location $pin] 0] - $x)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $pin
+      set nearest_distance $distance
+    }
+  }
+  set net [$nearest getNet]
+  for {set i 0} {$i < $reset_count} {incr i} {
+    set net [clock_buffer clk_reset_delay_[incr ::top_delay_index] $delay_cell $x $y $net]
+  }
+  $iterm connect $net
+  puts [format "Top clock tree: %s hung on the leaf of %s through %d delay buffers" \
+    [[$iterm getInst] getName] [[$nearest getInst] getName] $reset_count]
 }
 
 # Build the port line of clk_reg beside clk_core's

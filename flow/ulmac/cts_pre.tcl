@@ -30,47 +30,48 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Move the sinks outside the shared region onto branches of their own
+# Move the sinks outside the shared region off the register net
 # The LTE port's registers and clock gates stand 400 um west of the shared
 # region, and the banks' reset registers in the strip over the banks. On the
 # register net, they stretched the builder's H-tree over the whole row, and
 # its branches ran west and back before they reached leaves in the shared
-# region, 400 ps after the median register at 7f4c4b1. A buffer at each end
-# of the shared region drives them, the builder gives each its own tree, and
-# cts_post.tcl hangs both on the register tree's root.
-set shared_box [dict get $::top_regions shared]
-lassign $shared_box type shared_x_min shared_y_min shared_x_max shared_y_max
-set core_net [[ord::get_db_block] findNet clk_core]
-set ::top_branch_buffers {}
-foreach side {west east} {
-  set x [expr {$side eq "west" ? $shared_x_min : $shared_x_max - round(3.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set y [expr {($shared_y_min + $shared_y_max) / 2}]
-  set sinks {}
-  foreach iterm [$core_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    lassign [$inst getLocation] sink_x sink_y
-    if {($side eq "west" && $sink_x < $shared_x_min) || ($side eq "east" && $sink_x >= $shared_x_max)} {
-      lappend sinks $iterm
-    }
-  }
-  if {![llength $sinks]} {
+# region, 400 ps after the median register at 7f4c4b1. The LTE port's sinks
+# move to a buffer at the shared region's west edge, for which the builder
+# makes a tree of its own, and cts_post.tcl hangs that buffer on the register
+# tree's root. The reset registers come off the clock net until cts_post.tcl
+# hangs each on its bank's leaf.
+set block [ord::get_db_block]
+lassign [dict get $::top_regions shared] type shared_x_min shared_y_min shared_x_max shared_y_max
+set core_net [$block findNet clk_core]
+set ::top_reset_clock_pins {}
+set west_sinks {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [[$inst getMaster] getType] ne "CORE"} {
     continue
   }
-  set name clk_core_$side
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $core_net
-  set branch_net [odb::dbNet_create [ord::get_db_block] $name]
-  $branch_net setSigType CLOCK
-  [$buffer findITerm Y] connect $branch_net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $branch_net
+  lassign [$inst getLocation] x y
+  if {$y >= $shared_y_max && ($x < $shared_x_min || $x >= $shared_x_max)} {
+    lappend ::top_reset_clock_pins $iterm
+  } elseif {$x < $shared_x_min} {
+    lappend west_sinks $iterm
+  } elseif {$x >= $shared_x_max} {
+    utl::error FLW 963 "Top clock tree: [$inst getName] stands east of the shared region"
   }
-  lappend ::top_branch_buffers $buffer
-  puts "Top clock tree: [llength $sinks] sinks $side of the shared region moved to $name"
 }
+foreach iterm $::top_reset_clock_pins {
+  $iterm disconnect
+  puts "Top clock tree: [[$iterm getInst] getName] taken off the clock net"
+}
+set west_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clk_core_west]
+$west_buffer setLocation $shared_x_min [expr {($shared_y_min + $shared_y_max) / 2}]
+$west_buffer setPlacementStatus PLACED
+[$west_buffer findITerm A] connect $core_net
+set west_net [odb::dbNet_create $block clk_core_west]
+$west_net setSigType CLOCK
+[$west_buffer findITerm Y] connect $west_net
+foreach iterm $west_sinks {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+puts "Top clock tree: [llength $west_sinks] sinks west of the shared region moved to clk_core_west"

@@ -122,57 +122,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Move the top's cells between LTE port registers into the LTE port
-# Synthesis leaves the inverter behind lte_port_rst_n's QN at the top. In the
-# shared region, it sent the reset 400 um east and back (1.1 ns at 7f4c4b1).
-# A top-level cell goes west when its driver and all its loads are there.
-proc lte_port_member {inst lte_names} {
-  return [expr {[string match u_lte_port/* [$inst getName]] || [dict exists $lte_names [$inst getName]]}]
-}
-set lte_names [dict create]
-foreach inst $lte_port {
-  dict set lte_names [$inst getName] 1
-}
-set moved 1
-while {$moved} {
-  set moved 0
-  set kept {}
-  foreach inst $shared {
-    if {[string first / [$inst getName]] >= 0} {
-      lappend kept $inst
-      continue
-    }
-    set inside 1
-    set inputs 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        incr inputs
-      }
-      foreach other [$net getITerms] {
-        if {$other eq $iterm || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
-          continue
-        }
-        if {![lte_port_member [$other getInst] $lte_names]} {
-          set inside 0
-        }
-      }
-    }
-    if {$inside && $inputs > 0} {
-      lappend lte_port $inst
-      dict set lte_names [$inst getName] 1
-      puts "Top regions: [$inst getName] joins the LTE port"
-      set moved 1
-    } else {
-      lappend kept $inst
-    }
-  }
-  set shared $kept
-}
-
 # Fence the LTE port between the west edge and the tie column beside u_bank0
 set tie_column [expr {round($::env(TOP_TIE_COLUMN) * $dbu)}]
 set lte_east [expr {[dict get $plan lte_east] - $halo}]

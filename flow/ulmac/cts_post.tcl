@@ -242,7 +242,10 @@ puts [format "Top clock tree: clk_core_west hung on the root at (%.1f, %.1f) um"
 # gate arrive later by the gate and its own tree, and those behind the
 # builder's repeaters in the west later still. Delay buffers go in front of
 # the early branches, each chain as high in the tree as the whole branch
-# allows, up to the arrival of the latest 5% of the clock's registers.
+# allows, up to the arrival of the latest 1% of the clock's registers. The
+# LTE port's gated registers, about 3% of them, came 90 ps after the median
+# on the tree of 7f4c4b1, and with the target at the latest 5% the registers
+# spread over 98.0 ps at SS; with the latest 1%, over 30.8 ps.
 proc clock_output {inst} {
   foreach name {Y GCLK} {
     set iterm [$inst findITerm $name]
@@ -369,7 +372,7 @@ proc delay_branches {net given prefix} {
 # it, and its delay grows by the wires that this adds.
 set delay_step 18.5
 set branch_step 21.0
-set balance_share 0.95
+set balance_share 0.99
 set balance_targets {}
 foreach pass {1 2} {
   global_connect

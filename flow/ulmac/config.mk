@@ -140,9 +140,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # tree went past 1,700 iterations on one path.
 export TNS_END_PERCENT = 5
 
-# The repair after placement stops after this many iterations. With SLVT at
-# 1455266, its worst slack stood still after about 1,500 of them.
+# Each pass of the repair after placement stops after this many iterations,
+# and the repair after this many passes (place_repair.tcl).
 export TOP_PLACE_REPAIR_ITERATIONS = 1500
+export TOP_PLACE_REPAIR_PASSES = 4
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/regions_lift.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_SCAN_CHAINS = 8

@@ -8,13 +8,26 @@
 set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 
-# Repair setup once the cells are legal
+# Repair setup in passes once the cells are legal
 # The buses and the LTE leg cross hundreds of um of the top, and their wires
 # are only sized and buffered here, so that the placement figures show
-# repaired paths.
+# repaired paths. A pass works on the worst 5% of the failing endpoints and
+# then ends. At 7f4c4b1 one pass left -167.0 ps, and a second pass on its
+# result reached -61.7 ps, since other endpoints came up as the worst were
+# mended. The repair stops after a pass that gains less than 5 ps.
 estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations $::env(TOP_PLACE_REPAIR_ITERATIONS)
-detailed_placement
+set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set pass 1} {$pass <= $::env(TOP_PLACE_REPAIR_PASSES)} {incr pass} {
+  repair_timing_helper -setup -max_iterations $::env(TOP_PLACE_REPAIR_ITERATIONS)
+  detailed_placement
+  estimate_parasitics -placement
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Placement repair: pass %d, worst slack %.1f ps" $pass $slack]
+  if {$slack - $last_slack < 5.0} {
+    break
+  }
+  set last_slack $slack
+}
 check_placement
 
 # Put the regions back and connect the supplies of the new buffers

@@ -530,3 +530,48 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 26,843 of cells and taps in the shared region
      - ``ulmac_place.rst``
 
+   * - top base, outer sinks off the register net, west and east branches
+     - 22ddff6 (placement of 7f4c4b1)
+     - clock tree and hold chains
+     - -692.7 before repair
+     - -684,641
+     - -119.5
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, LTE port alone on the west branch, reset registers on the banks' leaves
+     - 0a7cfd9 (placement of 7f4c4b1)
+     - clock tree and hold chains
+     - -681.9 before repair
+     - -674,764
+     - -127.6
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, tree balanced to the latest 1%
+     - 185983a (placement of 7f4c4b1)
+     - clock tree and hold chains
+     - -630.0 before repair
+     - -711,728
+     - -136.9
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top narrow, first tree
+     - 185983a (narrow placement of 7f4c4b1)
+     - clock tree and hold chains
+     - -529.8 before repair
+     - -1,078,240
+     - -117.6
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, repair in four passes
+     - b2bd59e (RTL of 7f4c4b1)
+     - detailed placement and repair
+     - -7.6
+     - -21.0
+     - +3.4
+     - not run
+     - 26,864.6 of cells and taps in the shared region
+     - ``ulmac_place.rst``

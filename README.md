@@ -4,11 +4,11 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The placed top of commit 7f4c4b1 is in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions, its clock tree is built, and the stock global route stage routes it without overflow, but it misses setup by 167.0 ps after placement, in the shared logic and the half-strip hops, so it has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit 7f4c4b1, the last change to RTL and bench, where CI passed and whose top was placed; CI passed again at 6051389, which adds the top flow's thread count, and the commits after it change only records.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions. With the setup repair after placement run in passes (b2bd59e), the base top places at -7.6 ps on the RTL of 7f4c4b1, within the placement goal of -51 ps. Its clock tree is built in both revisions, with the clk_core registers within 31.6 ps between p1 and p99 at SS, but setup after the tree stands at -489.5 ps before any repair there, and the top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit b2bd59e, the last change to the flow, where CI passed; its RTL and bench are those of 7f4c4b1, and the commits after it change only records.
 
 Closed:
 
@@ -16,10 +16,12 @@ Closed:
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
-- coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
+- coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1 and b2bd59e); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`, and CI at b2bd59e drew the same survivors. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the sustained workload: 1970 words per 1000 cycles at the bench's seed against 1950, with the bench's PDU source paced by a specified room lag (below); over seeds 1 to 15 the figure averages 1939.3, so the goal is met at the run's seed by its traffic and not with margin (design review T4)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
+- the placement goal of the base top: -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`)
+- the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own from the register tree's root, the banks' reset registers on their banks' leaves, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the clk_core registers lie within 31.6 ps between p1 and p99 at SS (134.1 ps on the tree of 7f4c4b1 before) and 77.5 ps at FF, and hold after the chains is -140.7 ps and -9.0 ns with 16,804 buffers (-262.4 ps and -53.3 ns with 23,794 before). The narrow top's first tree spreads them over 34.5 ps at SS (`runs/ulmac_route.rst`)
 - the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
@@ -29,14 +31,14 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: -167.0 ps and -264 ns at the slow corner after timing-driven placement and repair at 7f4c4b1, against a placement goal of -51 ps (-290.7 ps and -521 ns at 5042012). Timing round 9 reworked the planners' fill and bucket arithmetic, the windows' picks and the packers' and write side's fanout (-240.4 ps without the timing mode), and the timing mode gained 73.4 ps on top. The worst start groups lie between -167.0 and -134.2 ps: the windows' count into the planners' `cursor_valid`, the LTE port's reset register, the engines' append fields into `length_select`, the planners' `ring_select` into `own_ptr`, the take into `filled`, and the half-strip hops of the broadcast into u_bank0 and of the arbiter's slots into u_bank5, which need a register copy for each half of the strip (`runs/ulmac_place.rst`). On the tree of the timing-driven placement of 5042012 setup is -480.6 ps before repair and -953.5 ps at global route before its repair, whose bounded setup repair stood at -573.6 ps on a scan link that the flow times at the core clock, and was stopped (`runs/ulmac_route.rst`). On the tree of 7f4c4b1 the clk_core registers spread over 134.1 ps at SS (design review T11, open again), setup is -669.4 ps before repair, and hold after 23,794 chain buffers -262.4 ps and -53.3 ns.
+- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. The narrow top's placement with the repair in passes (RTL of 7f4c4b1) stood at -166.2 ps after the first pass and -87.0 ps after the second, and had not ended when this README was written; its goal is open. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in passes, it stood at -119.6 ps after the first pass (-167.0 ps for 7f4c4b1) and had not ended (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
-- The top has no detailed routing, GDS or sign-off run, since setup is far from met. The narrow top is placed at 7f4c4b1 (-166.2 ps) but has no tree. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at 7f4c4b1 leaves 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank, all of kinds argued in `runs/mutants.rst` to change no port; none is proved equivalent, and the argument for the header's mutant was not repeated on the header as changed in round 9.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
@@ -44,19 +46,19 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -167.0 ps; after the tree of the timing-driven placement of 5042012 -480.6 ps before repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, 7f4c4b1; `runs/ulmac_route.rst`, 5042012 |
-| Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks (7f4c4b1); after the tree of the timing-driven placement of 5042012 and the hold chains -99.8 ps and -6.2 ns | same; `runs/ulmac_route.rst` |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -166.2 ps (narrow, one repair pass); after the tree of the base placement -489.5 ps before repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 and 7f4c4b1; `runs/ulmac_route.rst`, 185983a |
+| Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree of the base placement and the hold chains -140.7 ps and -9.0 ns | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, 185983a |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
-| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
+| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 31.6 ps between p1 and p99 at SS, 77.5 ps at FF, on the tree of 185983a (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1970 at the bench's seed; 1939.3 on average over seeds 1 to 15 | bench `workload`, CI at 7f4c4b1; design review T4 |
 | Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
 | Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 22.6% of the placed ones | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, 7f4c4b1 |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
-| Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7 and of the timing-driven placement of 5042012) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
+| Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
 | Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 182,042 = 333,272 | bank sign-off run; top synthesis at 7f4c4b1 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |

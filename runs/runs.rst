@@ -575,3 +575,30 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,864.6 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - top base, tree of the placement with the repair in passes
+     - 185983a (placement of b2bd59e)
+     - clock tree and hold chains
+     - -489.5 before repair
+     - -333,025
+     - -140.7
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, stock global route of that tree, hold left to the chains
+     - 185983a (placement of b2bd59e)
+     - global route, bounded setup repair not ended
+     - -501.5 after repair_design, -267.3 after 80 repair iterations
+     - -579,784 after repair_design
+     - -113.2 before repair_design
+     - 0
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, merge of timing round 10, repair in passes (not ended)
+     - 8b7981b (branch)
+     - detailed placement, second pass done
+     - -71.3 after the second pass
+     - not read
+     - not read
+     - not run
+     - 24,939.6 synthesized, 29.64% SLVT
+     - ``ulmac_place.rst``

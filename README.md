@@ -35,7 +35,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. The narrow top's placement with the repair in passes (RTL of 7f4c4b1) stood at -166.2 ps after the first pass and -87.0 ps after the second, and had not ended when this README was written; its goal is open. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in passes, it stood at -119.6 ps after the first pass (-167.0 ps for 7f4c4b1) and had not ended (`runs/ulmac_place.rst`).
+- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. The narrow top's placement with the repair in passes (RTL of 7f4c4b1) stood at -166.2 ps after the first pass and -87.0 ps after the second, and had not ended when this README was written; its goal is open. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in passes, it stood at -119.6 and -71.3 ps after the first two passes (-167.0 and -63.2 ps for 7f4c4b1) and had not ended (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).

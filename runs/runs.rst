@@ -593,12 +593,21 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 0
      - not read
      - ``ulmac_route.rst``
-   * - top base, merge of timing round 10, repair in passes (not ended)
+   * - top base, merge of timing round 10, repair in four passes
      - 8b7981b (branch)
-     - detailed placement, second pass done
-     - -71.3 after the second pass
-     - not read
+     - detailed placement and repair
+     - -52.7
+     - -53.8
      - not read
      - not run
      - 24,939.6 synthesized, 29.64% SLVT
+     - ``ulmac_place.rst``
+   * - top narrow, repair in four passes
+     - b2bd59e (RTL of 7f4c4b1)
+     - detailed placement and repair
+     - -31.4
+     - -5,386
+     - +5.2
+     - not run
+     - 26,920.1 of cells and taps in the shared region
      - ``ulmac_place.rst``

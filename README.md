@@ -4,11 +4,11 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the narrow top placed the same way in `runs/ulmac_place_narrow_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions. With the setup repair after placement run in passes (b2bd59e), the base top places at -7.6 ps on the RTL of 7f4c4b1, within the placement goal of -51 ps. Its clock tree is built in both revisions, with the clk_core registers within 31.6 ps between p1 and p99 at SS, but setup after the tree stands at -489.5 ps before any repair there, and the top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit b2bd59e, the last change to the flow, where CI passed; its RTL and bench are those of 7f4c4b1, and the commits after it change only records.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions. With the setup repair after placement run in passes (b2bd59e), the base top places at -7.6 ps and the narrow top at -31.4 ps on the RTL of 7f4c4b1, both within the placement goal of -51 ps. Its clock tree is built in both revisions, with the clk_core registers within 31.6 ps between p1 and p99 at SS, but setup after the tree stands at -489.5 ps before any repair there, and the top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit b2bd59e, the last change to the flow, where CI passed; its RTL and bench are those of 7f4c4b1, and the commits after it change only records.
 
 Closed:
 
@@ -20,7 +20,7 @@ Closed:
 - the sustained workload: 1970 words per 1000 cycles at the bench's seed against 1950, with the bench's PDU source paced by a specified room lag (below); over seeds 1 to 15 the figure averages 1939.3, so the goal is met at the run's seed by its traffic and not with margin (design review T4)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
-- the placement goal of the base top: -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`)
+- the placement goal of both revisions of the top: the base top at -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`). The narrow top places at -31.4 ps and -5.4 ns with the same four passes (-166.2, -87.0, -64.0, -31.4 ps), hold +5.2 ps, 24.3% SLVT, picture `runs/ulmac_place_narrow_b2bd59e.png`
 - the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own from the register tree's root, the banks' reset registers on their banks' leaves, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the clk_core registers lie within 31.6 ps between p1 and p99 at SS (134.1 ps on the tree of 7f4c4b1 before) and 77.5 ps at FF, and hold after the chains is -140.7 ps and -9.0 ns with 16,804 buffers (-262.4 ps and -53.3 ns with 23,794 before). The narrow top's first tree spreads them over 34.5 ps at SS (`runs/ulmac_route.rst`)
 - the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps
@@ -35,7 +35,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. The narrow top's placement with the repair in passes (RTL of 7f4c4b1) stood at -166.2 ps after the first pass and -87.0 ps after the second, and had not ended when this README was written; its goal is open. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in passes, it stood at -119.6 and -71.3 ps after the first two passes (-167.0 and -63.2 ps for 7f4c4b1) and had not ended (`runs/ulmac_place.rst`).
+- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -166.2 ps (narrow, one repair pass); after the tree of the base placement -489.5 ps before repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 and 7f4c4b1; `runs/ulmac_route.rst`, 185983a |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree of the base placement -489.5 ps before repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 and 7f4c4b1; `runs/ulmac_route.rst`, 185983a |
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree of the base placement and the hold chains -140.7 ps and -9.0 ns | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, 185983a |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 31.6 ps between p1 and p99 at SS, 77.5 ps at FF, on the tree of 185983a (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
@@ -55,7 +55,7 @@ Open, each with its figure in `signoff/pending`:
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
 | Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |

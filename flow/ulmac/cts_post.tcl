@@ -6,6 +6,7 @@ source /opt/signoff/sdc.tcl
 # The flow sources this hook inside a procedure of its own.
 global block dbu spine_cell spine_step delay_cell delay_step leaf_step stage_delay
 global register_at balance_target branch_room group_room balance_count branch_step
+global balance_share balance_targets top_register_pins top_west_pins
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,10 +52,13 @@ proc pin_arrival {pin_name corner {clock clk_core}} {
 
 # Mean clock arrival at the top's registers of a clock, in ps
 # Clock gates and the banks are no sinks of the tree, as in the port budgets.
-proc register_mean {clock corner} {
+proc register_mean {clock corner {pins ""}} {
+  if {$pins eq ""} {
+    set pins $::top_register_pins
+  }
   set sum 0.0
   set count 0
-  foreach pin $::top_register_pins {
+  foreach pin $pins {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {[dict exists $arrivals $clock $corner]} {
       set sum [expr {$sum + [dict get $arrivals $clock $corner]}]
@@ -65,9 +69,12 @@ proc register_mean {clock corner} {
 }
 
 # First and 99th percentile of a clock's register arrivals, in ps
-proc register_spread {clock corner} {
+proc register_spread {clock corner {pins ""}} {
+  if {$pins eq ""} {
+    set pins $::top_register_pins
+  }
   set times {}
-  foreach pin $::top_register_pins {
+  foreach pin $pins {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {[dict exists $arrivals $clock $corner]} {
       lappend times [expr {[dict get $arrivals $clock $corner] * 1e12}]
@@ -193,15 +200,57 @@ proc report_tree {label} {
       puts [format "Top clock tree: %s, %s, %s registers p1 %.1f ps, p99 %.1f ps, %.1f ps apart" \
         $label $corner $clock $first $last [expr {$last - $first}]]
     }
+    if {[catch {register_mean clk_core $corner $::top_west_pins} west]} {
+      puts "Top clock tree: $label, $corner, LTE port registers not yet clocked"
+    } else {
+      lassign [register_spread clk_core $corner $::top_west_pins] first last
+      puts [format "Top clock tree: %s, %s, LTE port registers %.1f ps (%+.1f), p1 %.1f ps, p99 %.1f ps, %.1f ps apart" \
+        $label $corner $west [expr {$west - $core}] $first $last [expr {$last - $first}]]
+    }
   }
 }
 
+# Registers below a clock net, through buffers and clock gates
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output NULL
+    foreach name {Y GCLK} {
+      set candidate [$inst findITerm $name]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set output $candidate
+      }
+    }
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_sinks [$output getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Keep the LTE port's registers apart from the shared logic's
+set west_sinks {}
+foreach iterm [tree_sinks [[[$block findInst clk_core_west] findITerm Y] getNet]] {
+  dict set west_sinks $iterm 1
+}
 set ::top_register_pins {}
+set ::top_west_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {![string match ICG* [[[$pin instance] cell] name]] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend ::top_register_pins $pin
+    if {[dict exists $west_sinks [sta::sta_to_db_pin $pin]]} {
+      lappend ::top_west_pins $pin
+    } else {
+      lappend ::top_register_pins $pin
+    }
   }
 }
+puts "Top clock tree: [llength $::top_register_pins] registers in the shared logic, [llength $::top_west_pins] in the LTE port"
 
 # Take the tree builder's repeaters off both roots
 # They ran from the east pins at about 0.7 ps/um. Own lines of BUFx12f at
@@ -217,12 +266,14 @@ foreach root [list $core_root $reg_root] {
   puts "Top clock tree: $removed repeaters taken off [$root getName]"
 }
 
-# Hang the LTE port's branch on the register tree's root
+# Take the LTE port's branch off the register tree
 # The builder puts the branch buffer of cts_pre.tcl on a leaf of the
-# register tree. A line from the root reaches it earlier, and the balancing
-# below delays it with the root's other branches.
-set root_output [$core_root findITerm Y]
-lassign [location $root_output] root_x root_y
+# register tree. Hung on the tree's root by a line, its registers came 230 ps
+# after the shared logic's on the tree of b2bd59e, which gave every other
+# register 11 to 19 delay buffers below the root, on the part of its clock
+# path that it shares with no other register. The branch is fed from the
+# spine root by a line of its own once the spine is built, and balanced on
+# its own.
 set west_buffer [$block findInst clk_core_west]
 if {$west_buffer eq "NULL"} {
   utl::error FLW 964 "Top clock tree: no branch buffer clk_core_west"
@@ -230,12 +281,8 @@ if {$west_buffer eq "NULL"} {
 set west_input [$west_buffer findITerm A]
 strip_repeaters $west_input
 set old_net [$west_input getNet]
-lassign [location $west_input] west_x west_y
-set west_line [clock_line clk_core_west_line [$root_output getNet] [list [list $root_x $root_y] [list $west_x $west_y]]]
 $west_input disconnect
-$west_input connect $west_line
 strip_unloaded $old_net
-puts [format "Top clock tree: clk_core_west hung on the root at (%.1f, %.1f) um" $root_x $root_y]
 
 # Balance each register tree's branches
 # The builder takes every clock gate as a sink, so the registers behind a
@@ -374,37 +421,38 @@ set delay_step 18.5
 set branch_step 21.0
 set balance_share 0.99
 set balance_targets {}
-foreach pass {1 2} {
-  global_connect
-  detailed_placement
-  update_clock_arrivals
-  set register_at {}
-  foreach pin $::top_register_pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    foreach clock {clk_core clk_reg} {
-      if {[dict exists $arrivals $clock slow]} {
-        dict set register_at [sta::sta_to_db_pin $pin] [expr {[dict get $arrivals $clock slow] * 1e12}]
+proc balance_trees {trees} {
+  foreach pass {1 2} {
+    global_connect
+    detailed_placement
+    update_clock_arrivals
+    foreach {label clock root pins} $trees {
+      set ::register_at {}
+      foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals $clock slow]} {
+          dict set ::register_at [sta::sta_to_db_pin $pin] [expr {[dict get $arrivals $clock slow] * 1e12}]
+        }
       }
+      set root_net [[clock_output $root] getNet]
+      set times [lsort -real [lmap iterm [branch_registers $root_net] {dict get $::register_at $iterm}]]
+      set count [llength $times]
+      if {$pass == 1} {
+        dict set ::balance_targets $label [lindex $times [expr {int($count * $::balance_share)}]]
+      }
+      set ::balance_target [dict get $::balance_targets $label]
+      set ::branch_room {}
+      set ::group_room {}
+      set ::balance_count 0
+      set given [branch_room $root_net]
+      delay_branches $root_net $given ${label}_balance
+      puts [format "Top clock tree: pass %d, %s registers at %.1f to %.1f ps (p1 %.1f, p99 %.1f), %d delay buffers up to %.1f ps" \
+        $pass $label [lindex $times 0] [lindex $times end] [lindex $times [expr {int($count * 0.01)}]] \
+        [lindex $times [expr {int($count * 0.99)}]] $::balance_count $::balance_target]
     }
-  }
-  foreach clock {clk_core clk_reg} root [list $core_root $reg_root] {
-    set root_net [[$root findITerm Y] getNet]
-    set times [lsort -real [lmap iterm [branch_registers $root_net] {dict get $register_at $iterm}]]
-    set count [llength $times]
-    if {$pass == 1} {
-      dict set balance_targets $clock [lindex $times [expr {int($count * $balance_share)}]]
-    }
-    set balance_target [dict get $balance_targets $clock]
-    set branch_room {}
-    set group_room {}
-    set balance_count 0
-    set given [branch_room $root_net]
-    delay_branches $root_net $given ${clock}_balance
-    puts [format "Top clock tree: pass %d, %s registers at %.1f to %.1f ps (p1 %.1f, p99 %.1f), %d delay buffers up to %.1f ps" \
-      $pass $clock [lindex $times 0] [lindex $times end] [lindex $times [expr {int($count * 0.01)}]] \
-      [lindex $times [expr {int($count * 0.99)}]] $balance_count $balance_target]
   }
 }
+balance_trees [list clk_core clk_core $core_root $::top_register_pins clk_reg clk_reg $reg_root $::top_register_pins]
 
 # Build the port line of clk_core to the spine root
 # The root stands in the middle of the north strip, and a buffer right at
@@ -468,6 +516,14 @@ dict for {side banks} $sides {
     $pin connect [clock_buffer clk_${bank}_leaf BUFx24_ASAP7_75t_L $x [expr {$y + 1.0}] $net]
   }
 }
+
+# Feed the LTE port's branch from the spine root and balance it
+# Its line runs west along the strip and down to the branch buffer. The
+# trim below delays the whole branch to the registers' due time.
+lassign [location $west_input] west_x west_y
+$west_input connect [clock_line clk_core_west_line $spine_root \
+  [list [list $middle_x $strip_y] [list $west_x $strip_y] [list $west_x [expr {$west_y + 1.0}]]]]
+balance_trees [list lte clk_core $west_buffer $::top_west_pins]
 
 # Hang each bank's reset register on its bank's leaf
 # The register stands beside the bank's reset pin, near the leaf over the
@@ -719,6 +775,11 @@ foreach clock {clk_core clk_reg} root [list $core_root $reg_root] {
   }
   lappend trims $count
 }
+set count [delay_count [expr {$target - [register_mean clk_core slow $::top_west_pins]}]]
+if {$count} {
+  add_delay $west_input $count clk_core_west
+}
+lappend trims $count
 dict for {bank at} $bank_at {
   set count [bank_delay_count [expr {$latest - $at}]]
   if {$count} {
@@ -726,7 +787,7 @@ dict for {bank at} $bank_at {
   }
   lappend trims $count
 }
-puts "Top clock tree: trimmed with [join $trims {, }] delay buffers (clk_core, clk_reg, then each bank)"
+puts "Top clock tree: trimmed with [join $trims {, }] delay buffers (clk_core, clk_reg, the LTE port, then each bank)"
 global_connect
 detailed_placement
 update_clock_arrivals

@@ -36,10 +36,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # register net, they stretched the builder's H-tree over the whole row, and
 # its branches ran west and back before they reached leaves in the shared
 # region, 400 ps after the median register at 7f4c4b1. The LTE port's sinks
-# move to a buffer at the shared region's west edge, for which the builder
-# makes a tree of its own, and cts_post.tcl hangs that buffer on the register
-# tree's root. The reset registers come off the clock net until cts_post.tcl
-# hangs each on its bank's leaf.
+# move to a buffer amid them, for which the builder makes a tree of its own,
+# and cts_post.tcl feeds that buffer from the spine root. The reset registers
+# come off the clock net until cts_post.tcl hangs each on its bank's leaf.
 set block [ord::get_db_block]
 lassign [dict get $::top_regions shared] type shared_x_min shared_y_min shared_x_max shared_y_max
 set core_net [$block findNet clk_core]
@@ -63,8 +62,17 @@ foreach iterm $::top_reset_clock_pins {
   $iterm disconnect
   puts "Top clock tree: [[$iterm getInst] getName] taken off the clock net"
 }
+
+# Place the branch buffer amid the LTE port's sinks
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $west_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
 set west_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clk_core_west]
-$west_buffer setLocation $shared_x_min [expr {($shared_y_min + $shared_y_max) / 2}]
+$west_buffer setLocation [expr {round($sum_x / [llength $west_sinks])}] [expr {round($sum_y / [llength $west_sinks])}]
 $west_buffer setPlacementStatus PLACED
 [$west_buffer findITerm A] connect $core_net
 set west_net [odb::dbNet_create $block clk_core_west]

@@ -16,6 +16,39 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Buffer the scan links between banks
+source $::env(TOP_FLOW_DIR)/bank_links.tcl
+
+# Repair slew and capacitance on the built tree
+# The stage stitched the top's chains again by clock leaf, and the new links
+# are unbuffered. On the tree of b2bd59e this found 59 slew and 13
+# capacitance misses.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup in passes, as after placement
+# Placement saw ideal clocks. On the tree of b2bd59e setup fell from -7.6 ps
+# to -489.5 ps (TNS -333 ns), mostly by launch registers that the tree
+# reaches later than the capture registers and by the derates on the
+# divergent part of the tree, spread over thousands of endpoints that
+# the bounded repair after global routing does not reach.
+set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
+  set start [clock seconds]
+  repair_timing_helper -setup -repair_tns $::env(TOP_CTS_REPAIR_TNS_PERCENT) \
+    -max_iterations $::env(TOP_CTS_REPAIR_ITERATIONS)
+  detailed_placement
+  estimate_parasitics -placement
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Tree repair: pass %d, worst slack %.1f ps, TNS %.1f ns, %d s" $pass $slack \
+    [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}] [expr {[clock seconds] - $start}]]
+  if {$slack - $last_slack < 5.0} {
+    break
+  }
+  set last_slack $slack
+}
+
 # Repair hold with two rounds of chains, each sized on fresh timing
 # Setup is repaired after global routing only. After the tree, each of its
 # iterations took about 30 s. After one round of chains on the tree of

@@ -25,7 +25,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export CTS_SNAPSHOTS = 1
 
 # Timing repair
-# Hold is repaired after the tree, and setup and hold after global routing.
+# Setup is repaired after the tree in passes, each on the worst 5% of the
+# failing endpoints, as after placement, and hold after it. Setup and hold
+# are repaired again after global routing.
 # Setup repair works on the worst 1% of failing endpoints, takes no last
 # gasp, and stops after this many iterations. The netlist misses setup by
 # about 600 ps on paths that only the RTL can mend. The iteration bound
@@ -36,6 +38,9 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 1
 export SKIP_LAST_GASP = 1
 export TOP_SETUP_REPAIR_ITERATIONS = 20
+export TOP_CTS_REPAIR_PASSES = 4
+export TOP_CTS_REPAIR_ITERATIONS = 1500
+export TOP_CTS_REPAIR_TNS_PERCENT = 5
 export TOP_HOLD_REPAIR ?= 1
 
 

@@ -29,11 +29,15 @@ estimate_parasitics -placement
 
 # Repair setup in passes, as after placement
 # Placement saw ideal clocks. On the tree of b2bd59e setup fell from -7.6 ps
-# to -489.5 ps (TNS -333 ns), mostly by launch registers that the tree
-# reaches later than the capture registers and by the derates on the
-# divergent part of the tree, spread over thousands of endpoints that
-# the bounded repair after global routing does not reach.
+# to -489.5 ps (TNS -333 ns): launch registers that the tree reaches later
+# than the capture registers, and the derates on the part of the tree that
+# two registers do not share, cost thousands of endpoints 50 to 100 ps,
+# which the bounded repair after global routing does not reach. A pass that
+# gains less than 5 ps on the worst endpoint and less than a tenth of the
+# total ends the repair, since one endpoint can hold the worst slack while
+# the others are mended.
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set last_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set start [clock seconds]
   repair_timing_helper -setup -repair_tns $::env(TOP_CTS_REPAIR_TNS_PERCENT) \
@@ -41,17 +45,18 @@ for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   puts [format "Tree repair: pass %d, worst slack %.1f ps, TNS %.1f ns, %d s" $pass $slack \
-    [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}] [expr {[clock seconds] - $start}]]
-  if {$slack - $last_slack < 5.0} {
+    [expr {$total / 1000.0}] [expr {[clock seconds] - $start}]]
+  if {$slack - $last_slack < 5.0 && $total - $last_total < -0.1 * $last_total} {
     break
   }
   set last_slack $slack
+  set last_total $total
 }
 
 # Repair hold with two rounds of chains, each sized on fresh timing
-# Setup is repaired after global routing only. After the tree, each of its
-# iterations took about 30 s. After one round of chains on the tree of
+# After one round of chains on the tree of
 # 052d09b, the flow's hold repair took -64.1 to -34.1 ns in 880 iterations
 # on endpoints whose setup leaves no room, and neither its iteration nor its
 # buffer bound stopped it. TOP_HOLD_REPAIR = 0 leaves hold unrepaired, for a

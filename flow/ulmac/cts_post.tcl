@@ -683,11 +683,17 @@ dict for {bank at} $bank_at {
 # Start the register tree where its own depth meets the banks' insertion
 # The tree's root is fed from the point on the spine whose arrival, with a
 # line of the spine's buffers to the root, comes nearest the registers' due
-# time less the tree's own depth, and not after it.
+# time less the tree's own depth, and not after it. Points on the port line
+# ahead of the spine root are left out: fed from the port line's first
+# buffer, the registers shared 6 ps of derate with the banks' paths where
+# they had shared 44 ps.
 set root_due [expr {$target - $core_depth}]
 set root_place [location $root_input]
 set best ""
 foreach inst $spine_insts {
+  if {[string match clk_core_spine_* [$inst getName]] && $inst ne $spine_root_inst} {
+    continue
+  }
   set at [expr {[dict get $spine_at $inst] + [line_delay [distance [location [$inst findITerm Y]] $root_place]]}]
   if {$at <= $root_due + $stage_delay / 4 && ($best eq "" || $at > $best_at)} {
     set best $inst
@@ -767,6 +773,18 @@ foreach pin $::top_bank_clock_pins {
 }
 set latest [tcl::mathfunc::max {*}[dict values $bank_at]]
 set target [expr {[tcl::mathop::+ {*}[dict values $bank_at]] / [dict size $bank_at] + [bank_insertion slow] * 1e12}]
+
+# Delay the rest to the LTE port's registers where they come later
+# Their branch runs 600 um from the spine root, and its gated registers
+# stand behind trees of their own, so that only delay on the other paths
+# can meet them.
+set west_mean [register_mean clk_core slow $::top_west_pins]
+set bank_extra 0
+if {$west_mean > $target} {
+  set bank_extra [expr {int(round(($west_mean - $target) / $leaf_step))}]
+  set latest [expr {$latest + $bank_extra * $leaf_step}]
+  set target [expr {$target + $bank_extra * $leaf_step}]
+}
 set trims {}
 foreach clock {clk_core clk_reg} root [list $core_root $reg_root] {
   set count [delay_count [expr {$target - [register_mean $clock slow]}]]
@@ -775,7 +793,7 @@ foreach clock {clk_core clk_reg} root [list $core_root $reg_root] {
   }
   lappend trims $count
 }
-set count [delay_count [expr {$target - [register_mean clk_core slow $::top_west_pins]}]]
+set count [delay_count [expr {$target - $west_mean}]]
 if {$count} {
   add_delay $west_input $count clk_core_west
 }

@@ -3,9 +3,6 @@
 package ulmac_scoreboard_pkg;
   import ulmac_tb_pkg::*;
 
-  // A PDU whose last beat was accepted this many cycles before a grant is visible to its planner
-  localparam int VISIBLE_CYCLES = 16;
-
   typedef struct {
     int channel;
     int index;
@@ -230,7 +227,8 @@ package ulmac_scoreboard_pkg;
     endfunction
 
     // PDU input
-    function void pdu_framed(int channel, byte unsigned data[$], longint first_cycle, longint last_cycle);
+    // A PDU outside the room rule's condition has no visibility bound, since the input may have held it
+    function void pdu_framed(int channel, byte unsigned data[$], longint first_cycle, longint last_cycle, bit bounded);
       ulmac_pdu pdu;
       bit uncertain;
       if (channel >= CHANNELS || data.size() > MAX_PDU_BYTES) begin
@@ -250,6 +248,7 @@ package ulmac_scoreboard_pkg;
       foreach (data[i]) pdu.data[i] = data[i];
       pdu.first_cycle = first_cycle;
       pdu.last_cycle = last_cycle;
+      pdu.visible_cycle = bounded ? last_cycle + VISIBLE_CYCLES : 64'h7FFF_FFFF_FFFF;
       pdu.may_drop = uncertain;
       if (uncertain) count(drops, 0, 1);
       begin
@@ -408,7 +407,7 @@ package ulmac_scoreboard_pkg;
         for (int i = taken[leg][c] + 1; i < pdus[c].items.size(); i++) begin
           ulmac_pdu pdu = pdus[c].items[i];
           if (pdu.owner >= 0 || pdu.lost) continue;
-          if (pdu.may_drop || pdu.last_cycle + VISIBLE_CYCLES > grant_cycle) break;
+          if (pdu.may_drop || pdu.visible_cycle > grant_cycle) break;
           if (sdu_fits(leg, size, used, sdus, pdu.length))
             error($sformatf("%s block of %0d bytes closed with %0d SDUs, but serial %0d of channel %0d (%0d bytes) fits, leaving %0d bytes",
                             leg_name(leg), size, sdus, pdu.serial, c, pdu.length,

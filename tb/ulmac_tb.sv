@@ -380,20 +380,21 @@ module ulmac_tb;
     if (pdu_bytes.size() <= MAX_PDU_BYTES + 64)
       for (int j = 0; j < count; j++) pdu_bytes.push_back(pdcp_data[8 * j +: 8]);
     if (pdcp_last) begin
+      bit bounded = clean_beats[0] && clean_beats[1] && clean_beats[2];
       if (pdu_lcid < CHANNELS && pdu_bytes.size() <= MAX_PDU_BYTES) stored_bytes[pdu_lcid] += pdu_bytes.size();
-      sb.pdu_framed(pdu_lcid, pdu_bytes, pdu_first_cycle, now);
+      sb.pdu_framed(pdu_lcid, pdu_bytes, pdu_first_cycle, now, bounded);
       in_pdu = 0;
       if (pdu_lcid < CHANNELS) begin
-        if (clean_beats[0] && clean_beats[1] && clean_beats[2] && pdu_bytes.size() <= MAX_PDU_BYTES)
+        if (bounded && pdu_bytes.size() <= MAX_PDU_BYTES)
           room_checks.push_back('{pdu_lcid, sb.serial[pdu_lcid] - 1, now + ROOM_LAG_CYCLES});
         channel_last_beat[pdu_lcid] = now;
       end
     end
   endfunction
 
-  // The input holds at most two beats ahead of the one it takes. The bound on room holds for a PDU whose last
-  // beat and the two beats before it start no PDU that could wait at the head for room, for the commit of an
-  // earlier PDU of its channel, or behind an unfinished PDU.
+  // The input holds at most two beats ahead of the one it takes. The bounds on room and visibility hold for a PDU
+  // whose last beat and the two beats before it start no PDU that could wait at the head for room, for the commit
+  // of an earlier PDU of its channel, or behind an unfinished PDU.
   function automatic void note_clean_beat();
     bit clean = 1;
     if (pdcp_first && pdcp_lcid < CHANNELS)
@@ -1052,7 +1053,7 @@ module ulmac_tb;
         byte unsigned data[$];
         int length = i == 0 ? 30 : (i == 1 ? 300 : 20 + 7 * i);
         repeat (length) data.push_back($urandom);
-        own.pdu_framed(c, data, 50, 60);
+        own.pdu_framed(c, data, 50, 60, 1);
       end
     end
     own.cycle = 200;

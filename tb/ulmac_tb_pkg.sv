@@ -17,6 +17,11 @@ package ulmac_tb_pkg;
   // pdcp_room sampled this many edges after the edge that takes a PDU's last beat accounts for the PDU
   localparam int ROOM_LAG_CYCLES = 16;
 
+  // A grant accepted this many edges after the edge that takes a PDU's last beat takes the PDU into account,
+  // with two PDUs ahead of it in the input or with none
+  localparam int VISIBLE_CYCLES = 12;
+  localparam int VISIBLE_IDLE_CYCLES = 6;
+
   // global registers
   localparam int REG_ID = 'h000;
   localparam int REG_PARAMS = 'h004;
@@ -106,6 +111,7 @@ package ulmac_tb_pkg;
     byte unsigned data[];
     longint first_cycle;
     longint last_cycle;
+    longint visible_cycle;
     int owner = -1;
     bit may_drop;
     bit lost;

@@ -412,8 +412,8 @@
       wait_blocks();
     end
 
-    // Grant a PDU on an idle channel 2 to 19 cycles after its last beat. The PDU is visible 12 cycles
-    // after that beat, and a planner may see it two cycles late.
+    // Grant a PDU on an idle channel 2 to 19 cycles after its last beat, which the input takes with no other PDU
+    // ahead of it
     $display("[%0d] visibility: grants 2 to 19 cycles after the last beat of a PDU on an idle channel", now);
     for (int leg = 0; leg < 2; leg++) begin
       int c = leg == NR ? 1 : 7;
@@ -430,7 +430,7 @@
         gap = last_block(leg).grant_cycle - pdu.last_cycle;
         if (last_block(leg).claims.size() == 0) missed++;
         else if (first_taken < 0) first_taken = gap;
-        if (gap >= 14 && last_block(leg).claims.size() != 1)
+        if (gap >= VISIBLE_IDLE_CYCLES && last_block(leg).claims.size() != 1)
           fail($sformatf("%s grant accepted %0d cycles after the last beat of a PDU on an idle channel took %0d SDUs",
                          leg_name(leg), gap, last_block(leg).claims.size()));
         if (last_block(leg).claims.size() == 0) begin
@@ -443,8 +443,8 @@
     end
 
     // Repeat while both prefetch engines refill the windows of two long backlogs. The PDU may go out
-    // in a block still planned when it arrives, but the block granted 13 cycles after its last beat
-    // closes only once it has gone.
+    // in a block still planned when it arrives, but the block granted at the idle input's bound after
+    // its last beat closes only once it has gone.
     $display("[%0d] visibility: a PDU on an idle channel while two backlogs of 120 PDUs drain", now);
     configure_channel(0, NR_ONLY, 512, 256, 1);
     configure_channel(6, LTE_ONLY, 768, 256, 1);
@@ -462,7 +462,7 @@
       tick(4);
       send(c, 40);
       pdu = sb.pdus[c].items[sb.pdus[c].items.size() - 1];
-      while (now < pdu.last_cycle + 13) tick();
+      while (now < pdu.last_cycle + VISIBLE_IDLE_CYCLES - 2) tick();
       grant(leg, 100);
       wait_blocks();
       if (pdu.owner != leg)
@@ -474,8 +474,88 @@
       end
     end
     drain();
+    check_visibility_bounds();
     check_engine_return();
     quiet_check("after the visibility runs");
+  endtask
+
+  // A one-beat PDU waits longest when it starts inside its ring's partial word and ends in the next word, alone or
+  // behind two others of that kind. Grant its leg from two cycles before the bound to one cycle after it, with the
+  // PDUs ahead on channels of the other leg. A PDU that ends in the next word leaves its ring's write position
+  // inside a word again, so every ring stays that way once it has taken a short first PDU.
+  task automatic check_visibility_bounds();
+    int own_channel[2] = '{2, 3};
+    int other_channels[2][2] = '{'{3, 5}, '{2, 8}};
+    int ring_channels[4] = '{2, 8, 3, 5};
+    int offset[CHANNELS];
+    configure_channel(2, NR_ONLY, 1024, 128);
+    configure_channel(8, NR_ONLY, 1152, 128);
+    configure_channel(3, LTE_ONLY, 1280, 128);
+    configure_channel(5, LTE_ONLY, 1408, 128);
+    foreach (offset[c]) offset[c] = 0;
+    foreach (own_channel[leg]) begin
+      // Move each write position inside a word
+      foreach (ring_channels[i]) begin
+        int c = ring_channels[i];
+        if (offset[c] == 0) begin
+          offset[c] = $urandom_range(31, 1);
+          send(c, offset[c]);
+        end
+      end
+      drain();
+
+      for (int ahead = 0; ahead <= 2; ahead += 2) begin
+        int bound = ahead == 0 ? VISIBLE_IDLE_CYCLES : VISIBLE_CYCLES;
+        int first_taken = -1;
+        int last_missed = -1;
+        $display("[%0d] visibility: %s grants %0d to %0d cycles after a one-beat PDU behind %0d others", now,
+                 leg_name(leg), bound - 2, bound + 1, ahead);
+        for (int gap = bound - 2; gap <= bound + 1; gap++) begin
+          int channels[$];
+          ulmac_pdu sent[$];
+          ulmac_block block;
+          channels.delete();
+          sent.delete();
+          for (int i = 0; i < ahead; i++) channels.push_back(other_channels[leg][i]);
+          channels.push_back(own_channel[leg]);
+          tick(ROOM_LAG_CYCLES);
+
+          // PDUs back to back, each across a word boundary
+          foreach (channels[i]) begin
+            int c = channels[i];
+            int length = $urandom_range(32, 33 - offset[c]);
+            send(c, length);
+            offset[c] = (offset[c] + length) % 32;
+            sent.push_back(sb.pdus[c].items[sb.pdus[c].items.size() - 1]);
+          end
+          if (sent[ahead].last_cycle - sent[0].last_cycle != ahead ||
+              sent[ahead].visible_cycle != sent[ahead].last_cycle + VISIBLE_CYCLES)
+            fail($sformatf("the input took the last of %0d PDUs at cycle %0d and the first at %0d, not back to back under the room rule",
+                           ahead + 1, sent[ahead].last_cycle, sent[0].last_cycle));
+
+          // Queue the grant two edges ahead, as the source offers it from the next edge on
+          while (now < sent[ahead].last_cycle + gap - 2) tick();
+          grant(leg, 100);
+          wait_blocks();
+          block = last_block(leg);
+          if (block.grant_cycle - sent[ahead].last_cycle != gap)
+            fail($sformatf("%s grant accepted %0d cycles after the last beat, not %0d", leg_name(leg),
+                           block.grant_cycle - sent[ahead].last_cycle, gap));
+          if (block.claims.size() == 1 && first_taken < 0) first_taken = gap;
+          if (block.claims.size() == 0) begin
+            last_missed = gap;
+            if (gap >= bound)
+              fail($sformatf("%s block granted %0d cycles after the last beat of a one-beat PDU behind %0d others closed without it",
+                             leg_name(leg), gap, ahead));
+            grant(leg, 100);
+            wait_blocks();
+          end
+        end
+        $display("[%0d] visibility: %s took the PDU first from a grant %0d cycles after its last beat, and missed it last at %0d",
+                 now, leg_name(leg), first_taken, last_missed);
+      end
+      drain();
+    end
   endtask
 
   // The NR block takes 30 PDUs of a channel, passes it over and moves to another, so the prefetch engine

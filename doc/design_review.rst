@@ -129,8 +129,8 @@ Specification
    * - P3
      - The interface says that a PDU becomes visible to the legs at most 12 cycles after its last beat is accepted. That holds behind an idle input. With two beats waiting in the input ahead of it, as in the ``room`` run's back-to-back one-beat PDUs, the PDU's commit reaches the ring state 14 cycles after its last beat (measured while the room lag was specified).
      - medium
-     - Open. The bound behind a busy input is to be derived from the input's queue as the room lag was, stated in the interface, and checked by the scoreboard, whose visibility limit is 16 cycles.
-     - not yet covered
+     - Fixed in the interface. The input holds at most two beats ahead of the one it takes, and the framing spends at most four cycles on a beat, for a first beat that merges with the ring's partial tail. The first of two such PDUs ahead starts its framing no later than the cycle that ends at the last beat's edge, so a one-beat PDU behind them that ends in the next word finishes its framing at the 11th edge after its last beat, flushes that word and writes its descriptor, and is committed to the ring state at the 14th edge, against the 8th behind an idle input. The windows show the PDU as an append in the cycle that ends at the next edge. An idle planner starts a block at the second edge after the grant's edge and closes it empty at the third unless a window then shows a PDU or a refill, so a grant at the 12th edge still sees it. The interface now states that a grant accepted at the 12th edge after the last beat or later takes the PDU into account, and 6 behind an idle input, under the room lag's condition. The scoreboard holds every PDU under that condition to 12 in every run, and the ``visibility`` run grants both legs at and just before both bounds. With the bound set to 11 in a scratch copy, that run fails on each leg at its grant 11 cycles after the last beat, and with the idle bound set to 5 at its grant 5 cycles after.
+     - ``visibility``, closing rule in every run
 
 Trial netlist
 -------------

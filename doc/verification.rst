@@ -35,7 +35,7 @@ The checks below run all the time, in every run.
 - Each accepted grant gives one block of ``tb_bytes`` bytes in ceil(``tb_bytes``/32) words, in grant order, with the grant's ``harq`` and ``slot`` on every word, ``*_tb_last`` on the last word only, and zero bytes beyond ``tb_bytes``. A word that is offered stays unchanged until it is accepted. A refused grant gives no block.
 - A block is parsed, and every byte outside its SDUs is held to the layout rules: NR and LTE subheaders of the shortest form, the LTE compact subheader, one or two leading padding subheaders where R is 1 or 2, the closing ``0x1F`` and trailing zeros where R is 3 or more, and ``0x3F`` and zeros after the last NR SDU. An LTE block holds at most 32 SDUs.
 - Each SDU is found by its LCID and must equal, byte for byte, the next PDU of its channel that no leg has sent. Each PDU goes out exactly once, and each leg sends the PDUs of a channel in PDCP order. A PDU that both legs have passed over is an error, and so is a PDU that was never sent when the rings are drained at the end of a run.
-- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when its last beat was accepted 16 cycles before the grant. Split bearers are left out of this check.
+- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when the grant was accepted 12 cycles or more after its last beat, the interface's bound. A PDU that the input may have held for room, for the commit of its channel's previous PDU or behind an unfinished PDU is outside the bound's condition and left out, and so are split bearers.
 - A split bearer's other leg takes its PDUs only while the bearer's backlog is above ``CH_THRESH`` or its room is low.
 - A disabled channel's PDUs never go out in a block granted after the disable took effect.
 - A leg holds at most four accepted grants whose blocks have not started: one planned ahead, one in planning and two queued.
@@ -91,9 +91,9 @@ The numbers in the last column are the findings of the design review.
      - Exact blocks, including R of 0, 1, 2 and 3.
      - 9
    * - ``visibility``
-     - PDUs of 1 to 8 bytes that start inside the ring's partial tail, over store words of older PDUs, with the grant accepted from 3 cycles before to 8 cycles after the first beat. Both legs granted as PDUs of a split bearer arrive. A PDU on an idle channel granted 2 to 19 cycles after its last beat, alone and while both prefetch engines refill two backlogs of 120 PDUs.
-     - Each SDU carries its own PDU's bytes. A block granted 14 cycles or more after a PDU's last beat takes it, or a block planned earlier has.
-     - S1
+     - PDUs of 1 to 8 bytes that start inside the ring's partial tail, over store words of older PDUs, with the grant accepted from 3 cycles before to 8 cycles after the first beat. Both legs granted as PDUs of a split bearer arrive. A PDU on an idle channel granted 2 to 19 cycles after its last beat, alone and while both prefetch engines refill two backlogs of 120 PDUs. On each leg, a one-beat PDU that starts inside its ring's partial tail and ends in the next word, alone and behind two such PDUs for the other leg, granted from two cycles before the interface's bound to one cycle after it.
+     - Each SDU carries its own PDU's bytes. A block granted 6 cycles or more after the last beat of a PDU that had no other PDU ahead of it in the input takes it, or a block planned earlier has. A block granted 12 cycles or more after the last beat of the one-beat PDU behind two others takes it.
+     - S1, P3
    * - ``lte_many``
      - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles. Three pairs of LTE blocks granted together, of 28 to 32 SDUs of 129 to 200 bytes behind up to two shorter ones, whose headers of 84 to 97 bytes put a low or high length byte, an LCID byte, the compact subheader or the padding subheader at byte 83 of the subheaders, with R of 0, 1, 2, 3, 4 and 6.
      - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.

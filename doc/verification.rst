@@ -191,3 +191,10 @@ At commit 1b3e534, after the area passes over the shared logic, the bench again 
 At commit d1a97c5 the bench answers six of the eleven survivors of a scratch mutant draw, as ``runs/mutants.rst`` records. It still passes 11 of its 12 runs, and ``latency`` fails only for LTE with 16 SDUs, at 18 cycles. The twelve runs took 15.1 s of simulation together. The ``resets`` run fails at Verilator seeds 2, 6 and 13 of 1 to 16 on a ``CH_STATUS`` read during a core reset that returns ``00000000``, the open item of design review T6. The seeds differ from those before, because the new steps draw more random numbers.
 
 At commit 71c0754 all twelve runs pass on the RTL of both levels, and the twelve runs take 22.0 s of simulation at the top and 20.3 s in the bank (``rtl_simulation_s``). The ``collision`` run now also holds both legs to their times alone on rings in disjoint banks, which catches mutant 101 of the top's draw, and the ``resets`` run reads ``pdcp_ready`` at every edge around the end of a core reset. The top's draw catches 29 of 30 mutants and 20 of 20 in control logic, and coverage reaches 99.05% of lines and 98.56% of branches at the top (``runs/mutants.rst``, ``runs/coverage.rst``).
+
+At commit 215d1a8 the interface bounds the cycle from which a grant takes a new PDU into account (design review P3), and the scoreboard holds the closing rule to that bound of 12 cycles. All twelve runs pass on the RTL of both levels. A probe bound into a scratch copy of the bench, since the bench itself reaches no signal inside the design, followed every PDU from its last beat to its commit over all runs at Verilator seeds 1 to 24, which all pass. Of 230,026 PDUs offered under the room rule, none reached the ring state later than 14 cycles after its last beat, or 8 with no other PDU ahead of it. The ``visibility`` run's new steps take the PDU first from a grant 6 cycles after its last beat behind an idle input and 12 cycles behind two others, and miss it at 5 and 11, on both legs at every seed. In scratch copies with the bound set to 11 or the idle bound set to 5, the run fails on both legs. The first error of each copy is::
+
+   ERROR cycle 8235: NR block of 100 bytes closed with 0 SDUs, but serial 7 of channel 2 (32 bytes) fits, leaving 66 bytes
+   ERROR cycle 3738: NR grant accepted 5 cycles after the last beat of a PDU on an idle channel took 0 SDUs
+
+The twelve runs took 24.1 s of simulation at the top and 29.6 s in the bank (``rtl_simulation_s``) on a loaded machine, and the workload run prints ``FIGURE words_per_kcycle 1970`` as before.

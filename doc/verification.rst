@@ -35,7 +35,7 @@ The checks below run all the time, in every run.
 - Each accepted grant gives one block of ``tb_bytes`` bytes in ceil(``tb_bytes``/32) words, in grant order, with the grant's ``harq`` and ``slot`` on every word, ``*_tb_last`` on the last word only, and zero bytes beyond ``tb_bytes``. A word that is offered stays unchanged until it is accepted. A refused grant gives no block.
 - A block is parsed, and every byte outside its SDUs is held to the layout rules: NR and LTE subheaders of the shortest form, the LTE compact subheader, one or two leading padding subheaders where R is 1 or 2, the closing ``0x1F`` and trailing zeros where R is 3 or more, and ``0x3F`` and zeros after the last NR SDU. An LTE block holds at most 32 SDUs.
 - Each SDU is found by its LCID and must equal, byte for byte, the next PDU of its channel that no leg has sent. Each PDU goes out exactly once, and each leg sends the PDUs of a channel in PDCP order. A PDU that both legs have passed over is an error, and so is a PDU that was never sent when the rings are drained at the end of a run.
-- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when its last beat was accepted 16 cycles before the grant. Split bearers are left out of this check.
+- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when the grant was accepted 12 cycles or more after its last beat, the interface's bound. A PDU that the input may have held for room, for the commit of its channel's previous PDU or behind an unfinished PDU is outside the bound's condition and left out, and so are split bearers.
 - A split bearer's other leg takes its PDUs only while the bearer's backlog is above ``CH_THRESH`` or its room is low.
 - A disabled channel's PDUs never go out in a block granted after the disable took effect.
 - A leg holds at most four accepted grants whose blocks have not started: one planned ahead, one in planning and two queued.
@@ -91,9 +91,9 @@ The numbers in the last column are the findings of the design review.
      - Exact blocks, including R of 0, 1, 2 and 3.
      - 9
    * - ``visibility``
-     - PDUs of 1 to 8 bytes that start inside the ring's partial tail, over store words of older PDUs, with the grant accepted from 3 cycles before to 8 cycles after the first beat. Both legs granted as PDUs of a split bearer arrive. A PDU on an idle channel granted 2 to 19 cycles after its last beat, alone and while both prefetch engines refill two backlogs of 120 PDUs.
-     - Each SDU carries its own PDU's bytes. A block granted 14 cycles or more after a PDU's last beat takes it, or a block planned earlier has.
-     - S1
+     - PDUs of 1 to 8 bytes that start inside the ring's partial tail, over store words of older PDUs, with the grant accepted from 3 cycles before to 8 cycles after the first beat. Both legs granted as PDUs of a split bearer arrive. A PDU on an idle channel granted 2 to 19 cycles after its last beat, alone and while both prefetch engines refill two backlogs of 120 PDUs. On each leg, a one-beat PDU that starts inside its ring's partial tail and ends in the next word, alone and behind two such PDUs for the other leg, granted from two cycles before the interface's bound to one cycle after it.
+     - Each SDU carries its own PDU's bytes. A block granted 6 cycles or more after the last beat of a PDU that had no other PDU ahead of it in the input takes it, or a block planned earlier has. A block granted 12 cycles or more after the last beat of the one-beat PDU behind two others takes it.
+     - S1, P3
    * - ``lte_many``
      - 40 PDUs of 64 bytes and two LTE grants of 10000 bytes, 20 SDUs with R of 1 and 2, one-byte PDUs on both legs with 80 in one NR block, and small PDUs with random LTE ready. Then the blocks that fill the LTE SDU list deepest. One block of a 2047-byte SDU and 31 one-byte SDUs, two blocks of a 300-byte SDU and 31 one-byte SDUs back to back, a 2047-byte SDU followed by one-byte SDUs of a second channel, and three blocks of a 2047-byte SDU and 31 one-byte SDUs with the LTE output ready in 30% of cycles. Three pairs of LTE blocks granted together, of 28 to 32 SDUs of 129 to 200 bytes behind up to two shorter ones, whose headers of 84 to 97 bytes put a low or high length byte, an LCID byte, the compact subheader or the padding subheader at byte 83 of the subheaders, with R of 0, 1, 2, 3, 4 and 6.
      - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.
@@ -191,3 +191,10 @@ At commit 1b3e534, after the area passes over the shared logic, the bench again 
 At commit d1a97c5 the bench answers six of the eleven survivors of a scratch mutant draw, as ``runs/mutants.rst`` records. It still passes 11 of its 12 runs, and ``latency`` fails only for LTE with 16 SDUs, at 18 cycles. The twelve runs took 15.1 s of simulation together. The ``resets`` run fails at Verilator seeds 2, 6 and 13 of 1 to 16 on a ``CH_STATUS`` read during a core reset that returns ``00000000``, the open item of design review T6. The seeds differ from those before, because the new steps draw more random numbers.
 
 At commit 71c0754 all twelve runs pass on the RTL of both levels, and the twelve runs take 22.0 s of simulation at the top and 20.3 s in the bank (``rtl_simulation_s``). The ``collision`` run now also holds both legs to their times alone on rings in disjoint banks, which catches mutant 101 of the top's draw, and the ``resets`` run reads ``pdcp_ready`` at every edge around the end of a core reset. The top's draw catches 29 of 30 mutants and 20 of 20 in control logic, and coverage reaches 99.05% of lines and 98.56% of branches at the top (``runs/mutants.rst``, ``runs/coverage.rst``).
+
+At commit 215d1a8 the interface bounds the cycle from which a grant takes a new PDU into account (design review P3), and the scoreboard holds the closing rule to that bound of 12 cycles. All twelve runs pass on the RTL of both levels. A probe bound into a scratch copy of the bench, since the bench itself reaches no signal inside the design, followed every PDU from its last beat to its commit over all runs at Verilator seeds 1 to 24, which all pass. Of 230,026 PDUs offered under the room rule, none reached the ring state later than 14 cycles after its last beat, or 8 with no other PDU ahead of it. The ``visibility`` run's new steps take the PDU first from a grant 6 cycles after its last beat behind an idle input and 12 cycles behind two others, and miss it at 5 and 11, on both legs at every seed. In scratch copies with the bound set to 11 or the idle bound set to 5, the run fails on both legs. The first error of each copy is::
+
+   ERROR cycle 8235: NR block of 100 bytes closed with 0 SDUs, but serial 7 of channel 2 (32 bytes) fits, leaving 66 bytes
+   ERROR cycle 3738: NR grant accepted 5 cycles after the last beat of a PDU on an idle channel took 0 SDUs
+
+The twelve runs took 24.1 s of simulation at the top and 29.6 s in the bank (``rtl_simulation_s``) on a loaded machine, and the workload run prints ``FIGURE words_per_kcycle 1970`` as before.

@@ -35,13 +35,16 @@ estimate_parasitics -placement
 # which the bounded repair after global routing does not reach. A pass that
 # gains less than 5 ps on the worst endpoint and less than a tenth of the
 # total ends the repair, since one endpoint can hold the worst slack while
-# the others are mended.
+# the others are mended. The passes size, swap and clone but insert no
+# buffers: on the broadcast into the banks, whose nets reach all six, one
+# iteration with buffering took minutes on the tree of 0edab27 (7 in 20
+# minutes at u_bank5/bcast_i[122]), and without it about a second.
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set last_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set start [clock seconds]
   repair_timing_helper -setup -repair_tns $::env(TOP_CTS_REPAIR_TNS_PERCENT) \
-    -max_iterations $::env(TOP_CTS_REPAIR_ITERATIONS)
+    -max_iterations $::env(TOP_CTS_REPAIR_ITERATIONS) -skip_buffering
   detailed_placement
   estimate_parasitics -placement
   set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench coverage mutants floorplan-check early-bank early-top clean
+.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench coverage mutants formal floorplan-check early-bank early-top clean
 
 all: ci
 
@@ -54,6 +54,10 @@ coverage:
 mutants:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_mutants
 	$(SIGNOFF) run signoff/ulmac.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_mutants
+
+# Mutant miters and the proofs of their assumptions, outside CI
+formal:
+	bash formal/prove.sh
 
 # Floorplan and scan targets on the placed bank
 floorplan-check: bank-place

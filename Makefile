@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench coverage mutants formal floorplan-check early-bank early-top clean
+.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench coverage mutants formal formal-checks floorplan-check early-bank early-top clean
 
 all: ci
 
@@ -58,6 +58,10 @@ mutants:
 # Mutant miters and the proofs of their assumptions, outside CI
 formal:
 	bash formal/prove.sh
+
+# The bench with the proofs' assumptions asserted inside the design, after make bench
+formal-checks:
+	bash formal/bench_checks.sh
 
 # Floorplan and scan targets on the placed bank
 floorplan-check: bank-place

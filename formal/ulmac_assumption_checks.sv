@@ -3,6 +3,7 @@
 package ulmac_assumption_counts;
   int unsigned sdu_cycles;
   int unsigned sdu_held;
+  int unsigned nearest_release = 32'hFFFF_FFFF;
   int unsigned rotations;
   int unsigned holds;
   int unsigned double_pops;
@@ -28,7 +29,21 @@ module lte_header_check
     assign sdu[p] = write[p] & (entry[p][LE_KIND+:2] == LE_KIND_SDU);
   end
 
+  // Count the cycles since a header was last held
+  int unsigned free_cycles = 32'hFFFF_FFFF;
+
   always_ff @(posedge clk) begin
+    if (header_ready) begin
+      free_cycles <= 0;
+    end else if (free_cycles != 32'hFFFF_FFFF) begin
+      free_cycles <= free_cycles + 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & (|sdu) & !header_ready & (free_cycles < ulmac_assumption_counts::nearest_release)) begin
+      ulmac_assumption_counts::nearest_release = free_cycles;
+    end
     if (rst_n & (|sdu)) begin
       ulmac_assumption_counts::sdu_cycles++;
       if (header_ready) begin
@@ -43,8 +58,8 @@ module lte_header_check
 
   // Report the counts of every check once
   final begin
-    $display("CHECKS %0d SDU entry cycles, %0d of them while a header was held; %0d NR rotations, %0d from held words; %0d double pops; %0d direct appends while serving; %0d failures",
-             ulmac_assumption_counts::sdu_cycles, ulmac_assumption_counts::sdu_held,
+    $display("CHECKS %0d SDU entry cycles, %0d of them while a header was held, the nearest %0d cycles after the last cycle of one; %0d NR rotations, %0d from held words; %0d double pops; %0d direct appends while serving; %0d failures",
+             ulmac_assumption_counts::sdu_cycles, ulmac_assumption_counts::sdu_held, ulmac_assumption_counts::nearest_release + 1,
              ulmac_assumption_counts::rotations, ulmac_assumption_counts::holds,
              ulmac_assumption_counts::double_pops, ulmac_assumption_counts::direct_serves,
              ulmac_assumption_counts::failures);

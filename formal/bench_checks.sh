@@ -17,7 +17,7 @@ mkdir -p "$work"
 
 # list the RTL and bench files of the design, the RTL taken from $rtl
 mapfile -t files < <(python3 -c "
-import json, sys
+import json
 design = json.load(open('$root/designs/ulmac.json'))
 for path in design['files'] + design['bench']['files']:
     print(path.replace('rtl/', '$rtl/', 1) if path.startswith('rtl/') else '$root/' + path)

@@ -16,7 +16,7 @@ include $(ROOT)/flow/top.mk
 # Checks that run on every landing; the two flows and the coverage and
 # mutant runs go side by side once the bench passes
 # CI takes the top's bank views from the placed bank, to stay short
-ci: lock model-test xcheck bench
+ci: lock model-test xcheck formal bench
 	$(MAKE) --no-print-directory -j3 ci-bank ci-top ci-verify TOP_BANK_SOURCE=placed
 
 ci-bank: floorplan-check early-bank
@@ -55,7 +55,7 @@ mutants:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_mutants
 	$(SIGNOFF) run signoff/ulmac.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_mutants
 
-# Mutant miters and the proofs of their assumptions, outside CI
+# Mutant miters and the proofs of their assumptions
 formal:
 	bash formal/prove.sh
 

@@ -38,7 +38,14 @@ estimate_parasitics -placement
 # the others are mended. The passes size, swap and clone but insert no
 # buffers: on the broadcast into the banks, whose nets reach all six, one
 # iteration with buffering took minutes on the tree of 0edab27 (7 in 20
-# minutes at u_bank5/bcast_i[122]), and without it about a second.
+# minutes at u_bank5/bcast_i[122]), and without it about a second. Even so
+# the passes stalled again after 540 iterations, in the search for required
+# times, while the banks' inputs were among the worst endpoints, and the
+# narrow top's after 40 at u_bank5/cmd_lte_i[70]. The banks' inputs are
+# therefore left out of the passes, which the repair after global routing
+# then takes up. The exception goes once the passes end.
+set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == ulmac_bank" *] -filter "direction == input"]
+set_false_path -setup -to $bank_inputs
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set last_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
@@ -57,6 +64,10 @@ for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set last_slack $slack
   set last_total $total
 }
+unset_path_exceptions -setup -to $bank_inputs
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
 # Repair hold with two rounds of chains, each sized on fresh timing
 # After one round of chains on the tree of

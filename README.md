@@ -18,6 +18,7 @@ Closed:
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
 - coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1 and b2bd59e); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`, and CI at b2bd59e drew the same survivors. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the sustained workload: 1970 words per 1000 cycles at the bench's seed against 1950, with the bench's PDU source paced by a specified room lag (below); over seeds 1 to 15 the figure averages 1939.3, so the goal is met at the run's seed by its traffic and not with margin (design review T4)
+- the visibility bound (design review P3): the interface states that a grant accepted at the 12th edge after a PDU's last beat, or later, takes the PDU into account, 2 to 6 edges behind an idle input, derived from the PDU input's queue of three beats under the room lag's rule. The scoreboard holds the RTL to both bounds, the `visibility` run grants from two cycles before each bound to one after on both legs, and the check fails with either bound one cycle tighter. PDUs offered outside the room lag's rule have no bound and are not checked (`doc/verification.rst`, bench of fc8a824)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
 - the placement goal of both revisions of the top: the base top at -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`). The narrow top places at -31.4 ps and -5.4 ns with the same four passes (-166.2, -87.0, -64.0, -31.4 ps), hold +5.2 ps, 24.3% SLVT, picture `runs/ulmac_place_narrow_b2bd59e.png`
@@ -37,9 +38,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
-- The interface's visibility bound of 12 cycles after a PDU's last beat holds behind an idle input only; with two beats ahead a commit reaches the ring state 14 cycles after the last beat (design review P3, open).
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
-- Mutant survivors: CI's draw at 7f4c4b1 leaves 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank, all of kinds argued in `runs/mutants.rst` to change no port; none is proved equivalent, and the argument for the header's mutant was not repeated on the header as changed in round 9.
+- Mutant survivors: CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
 ## Targets
@@ -70,10 +70,12 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, model self-test, four-state check, bench on both levels, then side by side the bank flow through placement with the floorplan check, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
+| `make ci` | the landing checks: lock, model self-test, four-state check, mutant miters, bench on both levels, then side by side the bank flow through placement with the floorplan check, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
+| `make formal` | the mutant miters of `formal/`, each also run without its assumption, which must then fail (in CI) |
+| `make formal-checks` | the bench with the miters' assumptions asserted inside the design, after `make bench` |
 | `make model` | Murphi models of sequence ownership (outside CI) |
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |

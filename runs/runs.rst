@@ -586,11 +586,38 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - ``ulmac_route.rst``
    * - top base, stock global route of that tree, hold left to the chains
      - 185983a (placement of b2bd59e)
-     - global route, bounded setup repair not ended
-     - -501.5 after repair_design, -267.3 after 80 repair iterations
-     - -579,784 after repair_design
-     - -113.2 before repair_design
+     - global route with its bounded repair (97 iterations)
+     - -213.5 after repair, on the routed estimate
+     - -504,630
+     - -100.3, not repaired
      - 0
+     - 127,013, 77% of the core
+     - ``ulmac_route.rst``
+   * - top base, tree fed from the port line's first buffer
+     - ba9b3f5 (placement of b2bd59e)
+     - clock tree, stopped in its setup repair
+     - -482.7 before repair
+     - -297,231
+     - -151.1 before the chains
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, tree with the builder's insertion delay
+     - ba9b3f5 (placement of b2bd59e)
+     - clock tree, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, LTE port branch from the spine root
+     - 0edab27 (placement of b2bd59e)
+     - clock tree; setup repair stalled at 840 iterations and stopped
+     - -483.6 before repair, -103.7 at the stop
+     - -276,108 before repair, -182,048 at the stop
+     - -161.3 before the chains
+     - not run
      - not read
      - ``ulmac_route.rst``
    * - top base, merge of timing round 10, repair in four passes

@@ -43,9 +43,12 @@ estimate_parasitics -placement
 # times, while the banks' inputs were among the worst endpoints, and the
 # narrow top's after 40 at u_bank5/cmd_lte_i[70]. The banks' inputs are
 # therefore left out of the passes, which the repair after global routing
-# then takes up. The exception goes once the passes end.
+# then takes up, and the clock gates are not resized, since a gate moves
+# the clock of all its registers. Both go once the passes end.
 set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == ulmac_bank" *] -filter "direction == input"]
 set_false_path -setup -to $bank_inputs
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set_dont_touch $clock_gates
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set last_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
@@ -65,6 +68,7 @@ for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set last_total $total
 }
 unset_path_exceptions -setup -to $bank_inputs
+unset_dont_touch $clock_gates
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

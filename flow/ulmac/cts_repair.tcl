@@ -36,17 +36,10 @@ estimate_parasitics -placement
 # gains less than 5 ps on the worst endpoint and less than a tenth of the
 # total ends the repair, since one endpoint can hold the worst slack while
 # the others are mended. The passes size, swap and clone but insert no
-# buffers: on the broadcast into the banks, whose nets reach all six, one
-# iteration with buffering took minutes on the tree of 0edab27 (7 in 20
-# minutes at u_bank5/bcast_i[122]), and without it about a second. Even so
-# the passes stalled again after 540 iterations, in the search for required
-# times, while the banks' inputs were among the worst endpoints, and the
-# narrow top's after 40 at u_bank5/cmd_lte_i[70]. The banks' inputs are
-# therefore left out of the passes, which the repair after global routing
-# then takes up, and the clock gates are not resized, since a gate moves
-# the clock of all its registers. Both go once the passes end.
-set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == ulmac_bank" *] -filter "direction == input"]
-set_false_path -setup -to $bank_inputs
+# buffers: on the broadcast into the banks, whose nets reach all six, the
+# repair with buffering stalled on the tree of 0edab27 (7 iterations in 20
+# minutes at u_bank5/bcast_i[122]), and without it went on. The clock gates
+# keep their sizes, since a gate moves the clock of all its registers.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 set_dont_touch $clock_gates
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -67,11 +60,7 @@ for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set last_slack $slack
   set last_total $total
 }
-unset_path_exceptions -setup -to $bank_inputs
 unset_dont_touch $clock_gates
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
 
 # Repair hold with two rounds of chains, each sized on fresh timing
 # After one round of chains on the tree of

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions. With the setup repair after placement run in passes (b2bd59e), the base top places at -7.6 ps and the narrow top at -31.4 ps on the RTL of 7f4c4b1, both within the placement goal of -51 ps. Its clock tree is built in both revisions, with the clk_core registers within 31.6 ps between p1 and p99 at SS, but setup after the tree stands at -489.5 ps before any repair there, and the top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. This README describes the design at commit b2bd59e, the last change to the flow, where CI passed; its RTL and bench are those of 7f4c4b1, and the commits after it change only records.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions. On the tree of 0edab27 the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF, but setup after the tree is far from met, at -276.1 ns before any repair there. The setup repair after the tree now runs in passes, and each of its iterations takes about 14 s, most of it in the search that the reconvergence credit makes, so the passes take hours and none has ended yet. The stock global route of the earlier tree ended without overflow at -213.5 ps and -504.6 ns after its bounded repair. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269; the commits after it change only the tree's repair script, its settings and the records, which CI does not run. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
 
 Closed:
 
@@ -22,7 +22,8 @@ Closed:
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
 - the placement goal of both revisions of the top: the base top at -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`). The narrow top places at -31.4 ps and -5.4 ns with the same four passes (-166.2, -87.0, -64.0, -31.4 ps), hold +5.2 ps, 24.3% SLVT, picture `runs/ulmac_place_narrow_b2bd59e.png`
-- the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own from the register tree's root, the banks' reset registers on their banks' leaves, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the clk_core registers lie within 31.6 ps between p1 and p99 at SS (134.1 ps on the tree of 7f4c4b1 before) and 77.5 ps at FF, and hold after the chains is -140.7 ps and -9.0 ns with 16,804 buffers (-262.4 ps and -53.3 ns with 23,794 before). The narrow top's first tree spreads them over 34.5 ps at SS (`runs/ulmac_route.rst`)
+- the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own, fed from the spine root by a line and balanced alone, the banks' reset registers on their banks' leaves, the register tree is fed from the spine root, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the tree of 0edab27 puts the clk_core registers within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF (31.6 and 77.5 ps on the tree of 185983a, 134.1 ps at SS on the tree of 7f4c4b1 before), 76 ps earlier than before (956.8 ps at SS), and setup before any repair totals -276.1 ns against -313.1 ns. Hold after the chains is -140.7 ps and -9.0 ns with 16,804 buffers on the tree of 185983a (-262.4 ps and -53.3 ns with 23,794 before); the chains have not run on the tree of 0edab27. The narrow top's tree of 0edab27 spreads the registers over 30.0 ps at SS and 38.9 ps at FF (`runs/ulmac_route.rst`)
+- the scan links between banks: each bank's scan output drove the next bank's scan input with no cell between, and the link across the shared region took 886 ps of wire; after the tree, `bank_links.tcl` puts a buffer every 60 um on such links, 128 buffers on 40 links (0edab27, `runs/ulmac_route.rst`)
 - the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
@@ -36,7 +37,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after the tree: on the placement of b2bd59e, setup stands at -489.5 ps (TNS -333 ns) after the tree, before any repair there, since the flow repairs setup only after global routing; 718 endpoints have too little setup for a full hold chain (`runs/ulmac_route.rst`). The stock global route stage routed that tree without overflow (34.8% of the tracks, 2.72 m of wire); setup read -767.0 ps on its estimate, -501.5 ps after `repair_design`, and its bounded setup repair stood at -267.3 ps after 80 iterations when this README was written. Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
+- Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair, and -276.5 ps and -224.0 ns once `bank_links.tcl` has buffered the scan links between banks and `repair_design` 60 other nets. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The setup repair after the tree runs in passes without buffering, which stalled on the broadcast nets into the banks; even so an iteration takes about 14 s, against 1.3 s with the reconvergence credit off, and the base run stood at -105.8 ps and -190.3 ns over 4,118 endpoints after 60 iterations of its first pass when this README was written, with the banks' inputs left out. The stock global route of the tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair of 97 iterations, hold left to the chains at -100.3 ps (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
@@ -46,10 +47,10 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree of the base placement -489.5 ps before repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 and 7f4c4b1; `runs/ulmac_route.rst`, 185983a |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree of 0edab27 -483.6 ps and -276.1 ns before repair; global route of the tree of 185983a -213.5 ps and -504.6 ns after its bounded repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, 0edab27 and 185983a |
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree of the base placement and the hold chains -140.7 ps and -9.0 ns | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, 185983a |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
-| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 31.6 ps between p1 and p99 at SS, 77.5 ps at FF, on the tree of 185983a (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
+| Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1970 at the bench's seed; 1939.3 on average over seeds 1 to 15 | bench `workload`, CI at 7f4c4b1; design review T4 |
 | Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |

@@ -40,8 +40,14 @@ estimate_parasitics -placement
 # repair with buffering stalled on the tree of 0edab27 (7 iterations in 20
 # minutes at u_bank5/bcast_i[122]), and without it went on. The clock gates
 # keep their sizes, since a gate moves the clock of all its registers.
+# The passes run with the reconvergence credit off. With it, the search for
+# required times walks path tags kept apart for each clock path, and an
+# iteration took about 14 s on the tree of 0edab27; without it, about 0.3 s.
+# The repair then works against slack without the credit, which is the
+# pessimistic side, and the credit comes back once the passes end.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 set_dont_touch $clock_gates
+set ::sta_crpr_enabled 0
 set last_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set last_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
@@ -61,6 +67,10 @@ for {set pass 1} {$pass <= $::env(TOP_CTS_REPAIR_PASSES)} {incr pass} {
   set last_total $total
 }
 unset_dont_touch $clock_gates
+set ::sta_crpr_enabled 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
 # Repair hold with two rounds of chains, each sized on fresh timing
 # After one round of chains on the tree of

@@ -620,6 +620,15 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - not read
      - ``ulmac_route.rst``
+   * - top base, two setup passes with the reconvergence credit off, scratch script on that tree
+     - 0edab27 tree, scripts of 8aa273e
+     - clock tree and setup repair, no hold chains
+     - -149.8 (credit on)
+     - -100,000 (credit on)
+     - -158.6 before the chains
+     - not run
+     - 24.9% of 185,505 cells SLVT
+     - ``ulmac_route.rst``
    * - top base, merge of timing round 10, repair in four passes
      - 8b7981b (branch)
      - detailed placement and repair

@@ -16,7 +16,7 @@ Closed:
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
 - grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
-- coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1 and b2bd59e); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`, and CI at b2bd59e drew the same survivors. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
+- coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1, b2bd59e and b4ab269); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`, and CI at b2bd59e drew the same survivors. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the sustained workload: 1970 words per 1000 cycles at the bench's seed against 1950, with the bench's PDU source paced by a specified room lag (below); over seeds 1 to 15 the figure averages 1939.3, so the goal is met at the run's seed by its traffic and not with margin (design review T4)
 - the visibility bound (design review P3): the interface states that a grant accepted at the 12th edge after a PDU's last beat, or later, takes the PDU into account, 2 to 6 edges behind an idle input, derived from the PDU input's queue of three beats under the room lag's rule. The scoreboard holds the RTL to both bounds, the `visibility` run grants from two cycles before each bound to one after on both legs, and the check fails with either bound one cycle tighter. PDUs offered outside the room lag's rule have no bound and are not checked (`doc/verification.rst`, bench of fc8a824)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
@@ -33,14 +33,14 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair, and -276.5 ps and -224.0 ns once `bank_links.tcl` has buffered the scan links between banks and `repair_design` 60 other nets. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The setup repair after the tree runs in passes without buffering, which stalled on the broadcast nets into the banks; even so an iteration takes about 14 s, against 1.3 s with the reconvergence credit off, and the base run stood at -105.8 ps and -190.3 ns over 4,118 endpoints after 60 iterations of its first pass when this README was written, with the banks' inputs left out. The stock global route of the tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair of 97 iterations, hold left to the chains at -100.3 ps (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
-- Mutant survivors: CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
+- Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
 
 ## Targets

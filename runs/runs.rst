@@ -629,6 +629,24 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 24.9% of 185,505 cells SLVT
      - ``ulmac_route.rst``
+   * - top base, repair after the tree in the flow
+     - b7be1c6 (tree of 0edab27)
+     - clock tree, setup passes and hold chains
+     - -150.3
+     - -105,346
+     - -83.2
+     - not run
+     - 126,759, 77% of the core
+     - ``ulmac_route.rst``
+   * - top narrow, tree and repair after it
+     - b7be1c6 (tree of 0edab27)
+     - clock tree, setup passes and hold chains
+     - -171.0
+     - -229,174
+     - -95.3
+     - not run
+     - 118,584, 78% of the core
+     - ``ulmac_route.rst``
    * - top base, merge of timing round 10, repair in four passes
      - 8b7981b (branch)
      - detailed placement and repair

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions. On the tree of 0edab27 the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF, but setup after the tree is far from met, at -276.1 ns before any repair there. The setup repair after the tree now runs in passes, and each of its iterations takes about 14 s, most of it in the search that the reconvergence credit makes, so the passes take hours and none has ended yet. The stock global route of the earlier tree ended without overflow at -213.5 ps and -504.6 ns after its bounded repair. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269; the commits after it change only the tree's repair script, its settings and the records, which CI does not run. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269; the commits after it change only the tree's repair script, its settings and the records, which CI does not run. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
 
 Closed:
 
@@ -37,7 +37,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair, and -276.5 ps and -224.0 ns once `bank_links.tcl` has buffered the scan links between banks and `repair_design` 60 other nets. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The setup repair after the tree runs in passes without buffering, which stalled on the broadcast nets into the banks; even so an iteration takes about 14 s, against 1.3 s with the reconvergence credit off, and the base run stood at -105.8 ps and -190.3 ns over 4,118 endpoints after 60 iterations of its first pass when this README was written, with the banks' inputs left out. The stock global route of the tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair of 97 iterations, hold left to the chains at -100.3 ps (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
+- Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
@@ -47,8 +47,8 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree of 0edab27 -483.6 ps and -276.1 ns before repair; global route of the tree of 185983a -213.5 ps and -504.6 ns after its bounded repair | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, 0edab27 and 185983a |
-| Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree of the base placement and the hold chains -140.7 ps and -9.0 ns | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, 185983a |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
+| Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1970 at the bench's seed; 1939.3 on average over seeds 1 to 15 | bench `workload`, CI at 7f4c4b1; design review T4 |

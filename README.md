@@ -22,7 +22,7 @@ Closed:
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
 - the placement goal of both revisions of the top: the base top at -7.6 ps and -21.0 ps of TNS at the slow corner with scan flops, clock gates, OCV and uncertainty, five endpoints failing, on the RTL of 7f4c4b1 with the setup repair after placement run in four passes (flow of b2bd59e). One pass had left -167.0 ps, and the passes took it to -63.2, -29.9 and -7.6 ps, since other endpoints come up as the worst are mended. Hold with ideal clocks is +3.4 ps, and the repair's threshold swaps take the placed cells to 23.7% SLVT (`runs/ulmac_place.rst`). The narrow top places at -31.4 ps and -5.4 ns with the same four passes (-166.2, -87.0, -64.0, -31.4 ps), hold +5.2 ps, 24.3% SLVT, picture `runs/ulmac_place_narrow_b2bd59e.png`
-- the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own, fed from the spine root by a line and balanced alone, the banks' reset registers on their banks' leaves, the register tree is fed from the spine root, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the tree of 0edab27 puts the clk_core registers within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF (31.6 and 77.5 ps on the tree of 185983a, 134.1 ps at SS on the tree of 7f4c4b1 before), 76 ps earlier than before (956.8 ps at SS), and setup before any repair totals -276.1 ns against -313.1 ns. Hold after the chains is -140.7 ps and -9.0 ns with 16,804 buffers on the tree of 185983a (-262.4 ps and -53.3 ns with 23,794 before); the chains have not run on the tree of 0edab27. The narrow top's tree of 0edab27 spreads the registers over 30.0 ps at SS and 38.9 ps at FF (`runs/ulmac_route.rst`)
+- the top's clock tree spread (design review T11, improved): the LTE port's registers and clock gates hang on a branch of their own, fed from the spine root by a line and balanced alone, the banks' reset registers on their banks' leaves, the register tree is fed from the spine root, and the branches are balanced up to the latest 1% of the registers. On the placement of b2bd59e the tree of 0edab27 puts the clk_core registers within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF (31.6 and 77.5 ps on the tree of 185983a, 134.1 ps at SS on the tree of 7f4c4b1 before), 76 ps earlier than before (956.8 ps at SS), and setup before any repair totals -276.1 ns against -313.1 ns. Hold after its repair and chains is -83.2 ps and -2.6 ns with 15,335 chain buffers (-140.7 ps and -9.0 ns with 16,804 on the tree of 185983a, -262.4 ps and -53.3 ns with 23,794 before). The narrow top's tree of 0edab27 spreads the registers over 30.0 ps at SS and 38.9 ps at FF (`runs/ulmac_route.rst`)
 - the scan links between banks: each bank's scan output drove the next bank's scan input with no cell between, and the link across the shared region took 886 ps of wire; after the tree, `bank_links.tcl` puts a buffer every 60 um on such links, 128 buffers on 40 links (0edab27, `runs/ulmac_route.rst`)
 - the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps

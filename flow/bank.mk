@@ -194,3 +194,10 @@ bank-views: bank-finish
 
 bank-clean:
 	rm -rf $(BANK_WORK)
+
+# Thread counts of the stages that route or swap after the routing, as the
+# signed-off banks were built; a router's result depends on its thread count,
+# so these are pinned here and hashed into each stage's stamp. Private, so
+# that the stages before keep 8.
+bank-eco bank-vt bank-hold: private BANK_NUM_CORES = 4
+bank-close bank-late-swap bank-finish bank-views: private BANK_NUM_CORES = 2

@@ -138,21 +138,29 @@ module ulmac_grant_input
     end
   end
 
+  // Hold both readies high through reset and gate the port's copy with the reset, so that a pin refuses grants from
+  // the first edge of the reset and takes them again in the first cycle after it. The take needs no gate, since what
+  // it loads in reset is cleared or never read. The LTE queue faces the port region, which holds its grant in
+  // reset, so its ready goes out without the gate.
+  logic ready_port;
+
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_ready <= 1'b0;
+      ready_port <= 1'b1;
     end else begin
-      grant_ready <= pop ? ready_popped : ready_held;
+      ready_port <= pop ? ready_popped : ready_held;
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_copy <= 1'b0;
+      ready_copy <= 1'b1;
     end else begin
       ready_copy <= pop ? ready_popped : ready_held;
     end
   end
+
+  assign grant_ready = ready_port & (rst_n | !PORT_STAGE);
 
   assign head_valid = (occupancy != '0);
 

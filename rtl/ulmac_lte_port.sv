@@ -64,15 +64,20 @@ module ulmac_lte_port
   end
 
   // Ready stays high with a credit returned, two held, or one held and none spent
+  logic grant_ready_held;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       credits <= CreditBits'(GrantCredits);
-      lte_grant_ready <= 1'b0;
+      grant_ready_held <= 1'b1;
     end else begin
       credits <= grant_push ? credits_spent : credits_back;
-      lte_grant_ready <= (grant_credit != '0) | (credits > CreditBits'(1)) | ((credits == CreditBits'(1)) & !grant_push);
+      grant_ready_held <= (grant_credit != '0) | (credits > CreditBits'(1)) | ((credits == CreditBits'(1)) & !grant_push);
     end
   end
+
+  // Hold ready low in reset and raise it in the first cycle after
+  assign lte_grant_ready = rst_n & grant_ready_held;
 
   // Check each grant at the pin
   // The scheduler takes the result from the head register, so that no logic of the check follows the strip.
@@ -181,6 +186,7 @@ module ulmac_lte_port
   logic                                word_arrived;
   logic                                word_added;
   logic                                head_held;
+  logic                                word_shown;
   logic                                word_stored;
   logic                                word_full;
   logic                                word_refill;
@@ -196,10 +202,13 @@ module ulmac_lte_port
   // valid as the head held it without that word.
   assign word_count = count_before + WordCountBits'(word_added);
   assign word_write = word_added ? {write_before[WordEntries-2:0], write_before[WordEntries-1]} : write_before;
-  assign lte_tb_valid = head_held | word_arrived;
+  assign word_shown = head_held | word_arrived;
+
+  // Hold valid low in reset
+  assign lte_tb_valid = rst_n & word_shown;
 
   assign word_in = {lte_word_slot, lte_word_harq, lte_word_last, lte_word_data};
-  assign word_head_free = !lte_tb_valid | lte_tb_ready;
+  assign word_head_free = !word_shown | lte_tb_ready;
   assign word_stored = word_count != '0;
   assign word_full = word_count == WordCountBits'(WordEntries);
   assign word_refill = word_head_free & word_stored;
@@ -219,7 +228,7 @@ module ulmac_lte_port
       end
       write_before <= word_write;
       count_before <= word_count - WordCountBits'(word_refill);
-      head_held <= word_head_free ? word_stored : lte_tb_valid;
+      head_held <= word_head_free ? word_stored : word_shown;
       word_arrived <= lte_word_valid;
       word_added <= lte_word_valid & word_wait;
     end

@@ -22,13 +22,14 @@ module ulmac_output_fifo #(
   logic [Entries-1:0]            write_at;
   logic [Entries-1:0]            read_at;
   logic [Entries:0]              filled;
+  logic                          head_valid;
   logic                          head_free;
   logic                          stored;
   logic                          refill;
   logic                          direct;
   logic                          store;
 
-  assign head_free = !out_valid | pop;
+  assign head_free = !head_valid | pop;
   assign stored = filled[0];
   assign refill = head_free & stored;
   assign direct = head_free & !stored & push;
@@ -107,10 +108,13 @@ module ulmac_output_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      head_valid <= 1'b0;
     end else if (head_free) begin
-      out_valid <= stored | push;
+      head_valid <= stored | push;
     end
   end
+
+  // Hold valid low in reset, since the FIFO drives the NR port
+  assign out_valid = rst_n & head_valid;
 
 endmodule

@@ -69,6 +69,8 @@ module ulmac_regfile
 
   logic read_go;
   logic write_go;
+  logic read_answered;
+  logic write_answered;
 
   assign axi_awready = rst_n & ~aw_held;
   assign axi_wready = rst_n & ~w_held;
@@ -320,34 +322,38 @@ module ulmac_regfile
   // read response
   always_ff @(posedge clk_reg) begin
     if (!rst_n) begin
-      axi_rvalid <= 1'b0;
+      read_answered <= 1'b0;
       axi_rdata <= '0;
       axi_rresp <= RESP_OKAY;
     end
     else if (read_run) begin
-      axi_rvalid <= 1'b1;
+      read_answered <= 1'b1;
       axi_rdata <= read_value;
       axi_rresp <= read_resp;
     end
     else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      read_answered <= 1'b0;
     end
   end
 
   // write response
   always_ff @(posedge clk_reg) begin
     if (!rst_n) begin
-      axi_bvalid <= 1'b0;
+      write_answered <= 1'b0;
       axi_bresp <= RESP_OKAY;
     end
     else if (write_run) begin
-      axi_bvalid <= 1'b1;
+      write_answered <= 1'b1;
       axi_bresp <= write_resp;
     end
     else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      write_answered <= 1'b0;
     end
   end
+
+  // Hold both response valids low in reset, as the readies are
+  assign axi_rvalid = rst_n & read_answered;
+  assign axi_bvalid = rst_n & write_answered;
 
   // Clear the shared write value in reset
   logic write_okay;

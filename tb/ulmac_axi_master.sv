@@ -113,10 +113,16 @@ module ulmac_axi_master (
       low_edges = 0;
       high_edges++;
     end
-    if ((low_edges >= 4 || (high_edges > 0 && high_edges <= 2 && last_low_run >= 3))
+    // Hold the port's readies and valids low from the second edge after the pin falls (P+2) to the last edge of the
+    // reset (Q+1), and its readies high at the first edge after it (Q+2)
+    if ((low_edges >= 3 || (high_edges > 0 && high_edges <= 2 && last_low_run >= 3))
         && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
-      fail($sformatf("register port handshakes during its reset: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+      fail($sformatf("register port handshakes at edge %s of its reset: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+                     low_edges > 0 ? $sformatf("P+%0d", low_edges - 1) : $sformatf("Q+%0d", high_edges - 1),
                      axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    if (high_edges == 3 && last_low_run >= 3 && !(axi_awready && axi_wready && axi_arready))
+      fail($sformatf("register port not ready at edge Q+2, the first cycle after its reset: awready %0d wready %0d arready %0d",
+                     axi_awready, axi_wready, axi_arready));
 
     // The slave may show old responses until its reset arrives, so hold it to the rules only outside reset
     if (checking && rst_reg_n) begin
@@ -262,6 +268,33 @@ module ulmac_axi_master (
     response = r_response;
     data = r_value;
     axi_rready = 0;
+  endtask
+
+  // Leave the response of one write or read waiting with its ready low, for a reset to meet
+  task automatic hold_response(bit write_access, int address);
+    int cycles = 0;
+    axi_awaddr = address[11:0];
+    axi_araddr = address[11:0];
+    axi_wdata = 0;
+    axi_wstrb = 4'hF;
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awvalid = write_access;
+    axi_wvalid = write_access;
+    axi_arvalid = !write_access;
+    while (write_access ? !axi_bvalid : !axi_rvalid) begin
+      step();
+      cycles++;
+      if (axi_awvalid && aw_taken) axi_awvalid = 0;
+      if (axi_wvalid && w_taken) axi_wvalid = 0;
+      if (axi_arvalid && ar_taken) axi_arvalid = 0;
+      if (!rst_reg_n || cycles > TIMEOUT_CYCLES) begin
+        fail($sformatf("no %s response for %03x to hold", write_access ? "write" : "read", address));
+        timeouts++;
+        abort();
+        return;
+      end
+    end
   endtask
 
   // Two writes whose addresses both go out ahead of their data, the second address offered until it is taken

@@ -656,12 +656,27 @@ module ulmac_tb;
     end
   end
 
-  // Ready and valid outputs stay low while the core is in reset
+  // Ready and valid outputs stay low from the third edge after the pin falls (p+3) to the last edge of the reset
+  // (q+2), and every ready is high at the first edge after it (q+3)
   function automatic void check_core_reset_outputs();
-    if ((core_low_edges >= 4 || (core_high_edges > 0 && core_high_edges <= 2 && core_last_low_run >= 3))
-        && (pdcp_ready || nr_grant_ready || lte_grant_ready || nr_tb_valid || lte_tb_valid))
-      fail($sformatf("core ports handshake during reset: pdcp_ready %0d grant ready %0d/%0d tb_valid %0d/%0d",
-                     pdcp_ready, nr_grant_ready, lte_grant_ready, nr_tb_valid, lte_tb_valid));
+    string high = "";
+    string low = "";
+    string at;
+    if (core_low_edges >= 3 || (core_high_edges > 0 && core_high_edges <= 2 && core_last_low_run >= 3)) begin
+      at = core_low_edges > 0 ? $sformatf("p+%0d", core_low_edges) : $sformatf("q+%0d", core_high_edges);
+      if (pdcp_ready) high = {high, " pdcp_ready"};
+      if (nr_grant_ready) high = {high, " nr_grant_ready"};
+      if (lte_grant_ready) high = {high, " lte_grant_ready"};
+      if (nr_tb_valid) high = {high, " nr_tb_valid"};
+      if (lte_tb_valid) high = {high, " lte_tb_valid"};
+      if (high != "") fail($sformatf("core reset: high at edge %s, while the logic is in reset:%s", at, high));
+    end
+    if (core_high_edges == 3 && core_last_low_run >= 3) begin
+      if (!pdcp_ready) low = {low, " pdcp_ready"};
+      if (!nr_grant_ready) low = {low, " nr_grant_ready"};
+      if (!lte_grant_ready) low = {low, " lte_grant_ready"};
+      if (low != "") fail($sformatf("core reset: low at edge q+3, the first cycle after the reset:%s", low));
+    end
   endfunction
 
   // Drop every block in progress when the core reset pin falls

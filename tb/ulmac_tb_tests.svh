@@ -1584,14 +1584,14 @@
   // ---------------------------------------------------------------------------
   // resets
 
-  // Time from a reset release to the first grant and PDU beat accepted
+  // Grants and a PDU beat offered from a core reset's release must be taken at q+3, the first edge after the reset
   task automatic check_first_transfers(string which);
     longint start = now;
     while ((first_grant_cycle[NR] < 0 || first_grant_cycle[LTE] < 0 || first_beat_cycle < 0) && now - start < 40) tick();
     if (first_grant_cycle[NR] < 0 || first_grant_cycle[LTE] < 0 || first_beat_cycle < 0)
       fail($sformatf("after the %s, grants or beats offered from the release were not accepted", which));
-    else if (first_grant_cycle[NR] - core_release_cycle > 6 || first_grant_cycle[LTE] - core_release_cycle > 6
-             || first_beat_cycle - core_release_cycle > 10)
+    else if (first_grant_cycle[NR] - core_release_cycle != 3 || first_grant_cycle[LTE] - core_release_cycle != 3
+             || first_beat_cycle - core_release_cycle != 3)
       fail($sformatf("after the %s, first NR grant, LTE grant and beat at release + %0d, %0d, %0d", which,
                      first_grant_cycle[NR] - core_release_cycle, first_grant_cycle[LTE] - core_release_cycle,
                      first_beat_cycle - core_release_cycle));
@@ -1601,18 +1601,52 @@
                first_beat_cycle - core_release_cycle);
   endtask
 
-  // The core reset reaches the logic three edges after the pin, so pdcp_ready stays low for three edges after the
-  // pin rises and takes the beat offered since the release at the fourth.
+  function automatic string edge_after_release(longint cycle);
+    return cycle < 0 ? "never" : $sformatf("q+%0d", cycle - core_release_cycle);
+  endfunction
+
+  // The core reset reaches the logic three edges after the pin, at p+3, and leaves it at q+3, three edges after the
+  // pin's rise. Both legs hold a block with its output stalled, grants are offered on both legs from p+3 and a PDU beat
+  // from the pin's rise, and all three must be taken at q+3. The reset monitor holds every ready and valid low from
+  // p+3 to q+2.
   task automatic check_ready_at_core_release();
     int sdus_before = sb.sdu_count[NR][0];
     string trace = "";
     bit high_in_reset = 0;
-    $display("[%0d] resets: pdcp_ready at each edge around the end of a core reset", now);
+    longint start;
+    $display("[%0d] resets: core reset with both outputs stalled and grants offered from p+3", now);
+
+    // stall a block on each leg
+    nr_sink.mode = STOPPED;
+    lte_sink.mode = STOPPED;
+    grant(NR, 2000);
+    grant(LTE, 2000);
+    start = now;
+    while (!(nr_tb_valid && lte_tb_valid) && now - start < 400) tick();
+    if (!(nr_tb_valid && lte_tb_valid)) fail("blocks on both legs did not start before the core reset");
+    tick(4);
+
     fork
       begin
         pulse_core_reset(RESET_CYCLES, $urandom_range(1));
+        nr_sink.mode = ALWAYS;
+        lte_sink.mode = ALWAYS;
         send(0, 100);
       end
+
+      // Queue one grant per leg after edge p+1, so that the sources offer it from p+3 until it is taken
+      begin
+        wait (!rst_core_n);
+        repeat (2) @(posedge clk_core);
+        #(2 * DRIVE_DELAY);
+        grant(NR, 300);
+        grant(LTE, 300);
+        repeat (2) @(posedge clk_core);
+        if (!(nr_grant_valid && lte_grant_valid))
+          fail("grants not offered on both legs at edge p+3 of the core reset");
+      end
+
+      // trace pdcp_ready and the grant readies from the pin's fall to q+4
       begin
         wait (!rst_core_n);
         while (!rst_core_n) begin
@@ -1623,25 +1657,34 @@
           end
         end
         trace = {trace, " "};
-        for (int edge_count = 1; edge_count <= 5; edge_count++) begin
-          if (edge_count > 1) @(posedge clk_core);
-          trace = {trace, pdcp_ready ? "1" : "0"};
-          if (edge_count <= 3 && pdcp_ready)
-            fail($sformatf("pdcp_ready high at edge %0d after the core reset pin rose, while the logic is still in reset", edge_count));
-          if (edge_count == 4 && !pdcp_ready)
-            fail("pdcp_ready low at edge 4 after the core reset pin rose, the first cycle after the reset ends");
+        for (int edge_count = 0; edge_count <= 4; edge_count++) begin
+          if (edge_count > 0) @(posedge clk_core);
+          trace = {trace, $sformatf("%0d%0d%0d", pdcp_ready, nr_grant_ready, lte_grant_ready), edge_count < 4 ? "," : ""};
         end
       end
     join
-    $display("[%0d] resets: pdcp_ready at the edges with the pin low, then from the pin's rise: %s", now, trace);
+    $display("[%0d] resets: pdcp_ready at the edges with the pin low, then pdcp, NR and LTE grant ready at q to q+4: %s",
+             now, trace);
     if (high_in_reset) fail("pdcp_ready high while the core is in reset");
-    if (first_beat_cycle - core_release_cycle != 3)
-      fail($sformatf("beat offered from the core reset's release accepted %0d edges after the pin rose, expected at edge 4",
-                     first_beat_cycle - core_release_cycle + 1));
+    if (first_grant_cycle[NR] - core_release_cycle != 3 || first_grant_cycle[LTE] - core_release_cycle != 3
+        || first_beat_cycle - core_release_cycle != 3)
+      fail($sformatf("grants offered through the core reset and the beat offered from its release taken at NR %s, LTE %s, beat %s, expected all at q+3",
+                     edge_after_release(first_grant_cycle[NR]), edge_after_release(first_grant_cycle[LTE]),
+                     edge_after_release(first_beat_cycle)));
+    else
+      $display("[%0d] resets: NR grant, LTE grant and PDU beat taken at q+3", now);
     tick(30);
     grant(NR, 200);
     wait_blocks();
     if (sb.sdu_count[NR][0] != sdus_before + 1) fail("the PDU offered from the core reset's release was not sent");
+  endtask
+
+  // Leave a response of the register port waiting for a reset, from a read of ID or a refused write to it
+  task automatic hold_register_response(bit write_access);
+    while (access_pending) @(posedge clk_reg);
+    axi.hold_response(write_access, REG_ID);
+    if (!(write_access ? axi_bvalid : axi_rvalid))
+      fail($sformatf("no %s response waiting for the register reset", write_access ? "write" : "read"));
   endtask
 
   task automatic check_registers_kept();
@@ -1690,8 +1733,9 @@
     start_traffic();
     tick(1500);
 
-    // register reset alone, reading from the first cycle after it
-    $display("[%0d] resets: register reset alone in mid-traffic", now);
+    // register reset alone over a waiting write response, reading from the first cycle after it
+    $display("[%0d] resets: register reset alone in mid-traffic, with a write response waiting", now);
+    hold_register_response(1);
     pulse_register_reset(RESET_CYCLES, $urandom_range(1));
     start = now;
     reg_expect(REG_ID, ID_VALUE, "ID right after the register reset");
@@ -1712,8 +1756,9 @@
     start_traffic();
     tick(1500);
 
-    // both resets together at the shortest length
-    $display("[%0d] resets: both resets together", now);
+    // both resets together at the shortest length, over a waiting read response
+    $display("[%0d] resets: both resets together, with a read response waiting", now);
+    hold_register_response(0);
     fork
       pulse_core_reset(RESET_CYCLES, $urandom_range(1));
       pulse_register_reset(RESET_CYCLES, $urandom_range(1));

@@ -39,7 +39,7 @@ The checks below run all the time, in every run.
 - A split bearer's other leg takes its PDUs only while the bearer's backlog is above ``CH_THRESH`` or its room is low.
 - A disabled channel's PDUs never go out in a block granted after the disable took effect.
 - A leg holds at most four accepted grants whose blocks have not started: one planned ahead, one in planning and two queued.
-- While a domain is in reset, and in the first two edges after its pin rises, every ready and valid output of its ports is low.
+- Let p be the first edge that samples ``rst_core_n`` low and q the first that samples it high, and P and Q the same ``clk_reg`` edges for ``rst_reg_n``. Every ready and valid output of the core ports is low at each edge from p+3 to q+2, and every ready is high at q+3. The register port's readies and valids are low from P+2 to Q+1, and its readies are high at Q+2. The check runs from power-up on.
 - The AXI4-Lite slave answers only transactions that were accepted, and holds a response until it is taken.
 - At quiet points, ``PDU_DROPS``, ``GRANT_ERRORS``, ``NR_BLOCKS``, ``LTE_BLOCKS``, ``DESC_ERRORS``, ``STATUS``, ``CH_BACKLOG`` and ``CH_STATUS`` of every channel are compared with the scoreboard, and ``pdcp_room`` with the room bit.
 
@@ -103,8 +103,8 @@ The numbers in the last column are the findings of the design review.
      - No beat waits more than 12 cycles. The stopped channel loses its room and the other leg keeps sending. In every run, a monitor fails when ``pdcp_room`` still shows room 16 edges after the last beat of a PDU that took it.
      - S3
    * - ``resets``
-     - The register map, then each reset alone and both together at 8 cycles in mid-traffic, a PDU, grants and a read offered from the release, a core or register reset in each cycle of a ``CH_CTRL`` write, a core reset from 6 ``clk_reg`` cycles before to 9 after the start of a ``CH_STATUS`` read, and resets of random length at random times.
-     - Reset values, DECERR, SLVERR on read-only registers and refused ``CH_RING`` writes, byte strobes, address and data in either order, a read beside a write returning the old value, also for a read raised after the falling edge of ``clk_reg`` in the cycle in which a write of any register behind a clock gate completes, two writes whose addresses both go out before their data, every drop reason, refused grants, an LCID change, a disable with backlog, a disable while a leg owns a long PDU and 16 to 22 short ones with status reads until the ring is empty, a channel enabled again while a leg still owns 19 of its 30 PDUs and then given six new ones, the reset state of every ``CH_STATUS`` during a core reset, registers kept or cleared, and the first transfers after each reset. ``pdcp_ready`` is low at the three edges after the core reset pin rises and high at the fourth, which takes the first beat of a PDU offered from the release, and the PDU goes out intact.
+     - The register map, then each reset alone and both together at 8 cycles in mid-traffic, a PDU, grants and a read offered from the release, a write response and a read response held into a register reset, both legs stalled on a block through a core reset with grants offered from its third edge, a core or register reset in each cycle of a ``CH_CTRL`` write, a core reset from 6 ``clk_reg`` cycles before to 9 after the start of a ``CH_STATUS`` read, and resets of random length at random times.
+     - Reset values, DECERR, SLVERR on read-only registers and refused ``CH_RING`` writes, byte strobes, address and data in either order, a read beside a write returning the old value, also for a read raised after the falling edge of ``clk_reg`` in the cycle in which a write of any register behind a clock gate completes, two writes whose addresses both go out before their data, every drop reason, refused grants, an LCID change, a disable with backlog, a disable while a leg owns a long PDU and 16 to 22 short ones with status reads until the ring is empty, a channel enabled again while a leg still owns 19 of its 30 PDUs and then given six new ones, the reset state of every ``CH_STATUS`` during a core reset, registers kept or cleared, and the first transfers after each reset. ``pdcp_ready`` is low at the three edges after the core reset pin rises and high at the fourth. Grants held through the reset on both legs and the first beat of a PDU offered from the release are all taken at that fourth edge, after the reset in mid-traffic as well, and the PDU goes out intact.
      - P1
 
 What the bench leaves to other checks
@@ -121,7 +121,7 @@ Four-state reset check
 
 The script elaborates the RTL with Yosys into plain Verilog and simulates it in Icarus with copies of the kit's models of the clock gate and the SRAMs under ``build/xcheck``. It changes two things in the copies. Each ``delayed_*`` net of a cell is driven from its pin, because the specify blocks that Icarus cannot read were their only drivers, and without them every register behind a clock gate stays unknown. Each SRAM write stores the data word, where the kit's models OR it into the old word and so leave every written zero unknown.
 
-The bench ``tb/ulmac_xcheck_tb.sv`` holds both resets for 8 core cycles and then checks, in every cycle from the release on, that no ready, valid or ``last`` output, no ``pdcp_room`` bit, no AXI response and no ``scan_out`` bit is unknown, and that ``*_tb_harq`` and ``*_tb_slot`` are known while their ``valid`` is high. It programs channel 0 for NR and channel 3 as a split bearer led by LTE, with ``LCP_TICK``, ``CH_PBR``, ``CH_BSD`` and a split threshold of 100 bytes. It then sends 13 PDUs, one of them to a disabled channel, and four grants on each leg, with the LTE output ready two cycles in three. The run ends once all eight blocks are out, or with an error after 1000 cycles. It also fails unless ``pdcp_room`` showed room on exactly channels 0 and 3. The first 20 unknown outputs are printed by name and cycle, and the last line is ``XCHECK PASS`` or ``XCHECK FAIL``. The simulation takes about 3 s.
+The bench ``tb/ulmac_xcheck_tb.sv`` holds both resets for 8 core cycles. While they are held, every ready and valid output must be 0, not unknown, from edge p+3 of the core and edge P+2 of ``clk_reg`` on, so no power-up state can offer or take a transfer once the reset has reached the logic. After the release it checks, in every cycle, that no ready, valid or ``last`` output, no ``pdcp_room`` bit, no AXI response and no ``scan_out`` bit is unknown, and that ``*_tb_harq`` and ``*_tb_slot`` are known while their ``valid`` is high. It programs channel 0 for NR and channel 3 as a split bearer led by LTE, with ``LCP_TICK``, ``CH_PBR``, ``CH_BSD`` and a split threshold of 100 bytes. It then sends 13 PDUs, one of them to a disabled channel, and four grants on each leg, with the LTE output ready two cycles in three. The run ends once all eight blocks are out, or with an error after 1000 cycles. It also fails unless ``pdcp_room`` showed room on exactly channels 0 and 3. The first 20 such outputs are printed by name and cycle, and the last line is ``XCHECK PASS`` or ``XCHECK FAIL``. The simulation takes about 3 s.
 
 At commit 33c939d the check fails from cycle 196 on, because the planners' choice registers are unknown while a leg has no block and the windows use that choice without the request. A scratch copy that clears the choice outside a block passes, and a copy without the reset of the planner's ``active`` register fails at cycle 4. The runs are in ``runs/xcheck.rst``.
 

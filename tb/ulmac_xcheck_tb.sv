@@ -144,6 +144,38 @@ module ulmac_xcheck_tb;
     end
   end
 
+  // Hold every ready and valid low while its domain is in reset, whatever the registers held at power-up
+  // The core logic is in reset at edges p+3 to q+2 and the register logic at clk_reg edges P+2 to Q+1. Both
+  // windows show between the falling edges after core edges 3 and RESET_CYCLES + 2.
+  int reset_edges = 0;
+  int reset_failures = 0;
+
+  task automatic expect_low(input string name, input logic value);
+    if (value !== 1'b0) begin
+      reset_failures++;
+      if (reported < REPORTED_LINES) begin
+        reported++;
+        $display("XCHECK power-up reset, after core edge %0d: %s is %b, expected 0", reset_edges, name, value);
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    reset_edges++;
+    if (reset_edges >= 3 && reset_edges <= RESET_CYCLES + 2) begin
+      expect_low("pdcp_ready", pdcp_ready);
+      expect_low("nr_grant_ready", nr_grant_ready);
+      expect_low("lte_grant_ready", lte_grant_ready);
+      expect_low("nr_tb_valid", nr_tb_valid);
+      expect_low("lte_tb_valid", lte_tb_valid);
+      expect_low("axi_awready", axi_awready);
+      expect_low("axi_wready", axi_wready);
+      expect_low("axi_bvalid", axi_bvalid);
+      expect_low("axi_arready", axi_arready);
+      expect_low("axi_rvalid", axi_rvalid);
+    end
+  end
+
   // count blocks and the channels that showed room
   always @(posedge clk_core) begin
     if (checking) begin
@@ -308,11 +340,13 @@ module ulmac_xcheck_tb;
       $display("XCHECK ERROR: room seen on channels %b, expected 0 and 3", room_seen);
     end
 
-    if (failures == 0 && errors == 0) begin
-      $display("XCHECK PASS: no control output unknown in %0d cycles after reset", cycle);
+    if (failures == 0 && errors == 0 && reset_failures == 0) begin
+      $display("XCHECK PASS: every ready and valid low in the power-up reset, no control output unknown in %0d cycles after it",
+               cycle);
     end
     else begin
-      $display("XCHECK FAIL: %0d cycles with unknown control outputs, %0d errors", failures, errors);
+      $display("XCHECK FAIL: %0d ready or valid samples not low in the power-up reset, %0d cycles with unknown control outputs, %0d errors",
+               reset_failures, failures, errors);
     end
     $finish;
   endtask

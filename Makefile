@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench coverage mutants formal formal-checks floorplan-check early-bank early-top clean
+.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench throughput coverage mutants formal formal-checks floorplan-check early-bank early-top clean
 
 all: ci
 
@@ -46,6 +46,10 @@ xcheck:
 bench:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank
 	$(SIGNOFF) run signoff/ulmac.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac
+
+# Sustained workload at seeds 1 to 15 on two jobs, after make bench; fails when the mean misses the goal
+throughput:
+	THROUGHPUT_JOBS=2 bash scripts/throughput.sh
 
 coverage:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_coverage

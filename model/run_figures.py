@@ -16,7 +16,7 @@ from ulmac_model import LEG_NAMES, LTE, NR, NUM_CHANNELS, STORE_WORDS, ChannelCo
 SEED = 1
 WORKLOAD_GRANT = (4096, 16384)
 WORKLOAD_PDU = (64, 1500)
-WARM_UP = 32
+RUN_MARGIN = 60
 STREAM_SDUS = 32
 STREAM_LENGTHS = list(range(12, 65, 2)) + [72, 80, 96, 112, 128, 160, 200, 256, 300, 400, 512, 600, 800, 1000, 1200, 1500]
 DEPTHS = (8, 12, 16)
@@ -78,24 +78,22 @@ def workload(channels=12, cycles=1000, depth=12, seed=SEED, forget_on_write=Fals
             pass
     stored = sum(ch.used_words(ch.wr_ptr, ch.wr_index) for ch in model.channels)
 
-    # offer PDUs round robin to channels with room
-    turn = [0]
-
+    # offer PDUs to a channel with room, picked at random
     def source(m):
-        for k in range(channels):
-            c = (turn[0] + k) % channels
-            if m.channels[c].input_room():
-                turn[0] = c + 1
-                return c, pdu()
-        return None
+        candidates = [c for c in range(channels) if m.channels[c].input_room()]
+        if not candidates:
+            return None
+        return rng.choice(candidates), pdu()
 
     model.pdu_source = source
     for leg in (NR, LTE):
         model.grant_source[leg] = lambda m: rng.randint(*WORKLOAD_GRANT)
-    model.run(WARM_UP + cycles + 20)
+    model.run(cycles + RUN_MARGIN)
     assert model.bad_blocks == 0
 
-    window = range(WARM_UP, WARM_UP + cycles)
+    # count from the edge at which both outputs have accepted a word
+    start = max(model.accepted[leg][0][0] for leg in (NR, LTE))
+    window = range(start + 1, start + 1 + cycles)
     content = [sum(1 for t, c in model.accepted[leg] if c and t in window) for leg in (NR, LTE)]
     words = [sum(1 for t, _ in model.accepted[leg] if t in window) for leg in (NR, LTE)]
     return {
@@ -197,15 +195,16 @@ def main():
 
     # workload
     print(f"workload: seed {SEED}, PDUs {WORKLOAD_PDU[0]}..{WORKLOAD_PDU[1]} bytes, "
-          f"grants {WORKLOAD_GRANT[0]}..{WORKLOAD_GRANT[1]} bytes, window from cycle {WARM_UP}", flush=True)
+          f"grants {WORKLOAD_GRANT[0]}..{WORKLOAD_GRANT[1]} bytes, window after both first words", flush=True)
     for channels, cycles in ((12, 1000), (12, 500), (4, 1000), (4, 500)):
         result = workload(channels, cycles)
         print(f"  {channels} channels, {cycles} cycles: stored {result['stored']} words, "
               f"idle {result['idle']}, padding {result['padding']}, collisions {result['collisions']}, "
               f"extra steps {result['extra_steps']}", flush=True)
         figure(f"words_per_kcycle_{channels}ch_{cycles}", result["figure"])
-    seeds = [workload(12, 500, seed=seed)["figure"] for seed in range(1, 6)]
-    figure("words_per_kcycle_12ch_500_seeds1to5", f"{min(seeds)}..{max(seeds)}")
+    seeds = [workload(12, 500, seed=seed)["figure"] for seed in range(1, 16)]
+    figure("words_per_kcycle_12ch_500_seeds1to15", f"{min(seeds)}..{max(seeds)}")
+    figure("words_per_kcycle_12ch_500_seeds1to15_mean", f"{sum(seeds) / len(seeds):.1f}")
     figure("words_per_kcycle_12ch_500_depth8", workload(12, 500, depth=8)["figure"])
     figure("words_per_kcycle_12ch_500_forget_word", workload(12, 500, forget_on_write=True)["figure"])
     figure("words_per_kcycle_12ch_500_forget_bank", workload(12, 500, forget_on_write="bank")["figure"])

@@ -77,23 +77,23 @@
   // ---------------------------------------------------------------------------
   // workload
 
-  // The window is the 500 cycles after both outputs have accepted their first word, with both
-  // legs holding grants of 8 to 16 kB and the input refilling the store; the figure is per 1000 cycles.
+  // Twelve rings from a full store, both legs granted back to back; the figure is per 1000 cycles
   task automatic test_workload();
+    int ctrl[4] = '{NR_ONLY, LTE_ONLY, SPLIT_NR, SPLIT_LTE};
     int words = 0;
     int all_words = 0;
     longint start;
     longint first_word[2];
     int full_cycles = 0;
-    $display("[%0d] workload: fill eight rings of 192 words with PDUs of 64 to 1500 bytes", now);
-    reg_write(REG_LCP_TICK, 32);
-    for (int c = 0; c < 8; c++) begin
-      configure_channel(c, c < 4 ? NR_ONLY : LTE_ONLY, 192 * c, 192, c % 4);
-      reg_write(channel_reg(c, CH_PBR), 2000);
-      reg_write(channel_reg(c, CH_BSD), 20000);
+    $display("[%0d] workload: fill twelve rings of 128 words with PDUs of 64 to 1500 bytes", now);
+    reg_write(REG_LCP_TICK, 64);
+    for (int c = 0; c < 12; c++) begin
+      configure_channel(c, ctrl[c % 4], 128 * c, 128, c % 4, 4096);
+      reg_write(channel_reg(c, CH_PBR), 256);
+      reg_write(channel_reg(c, CH_BSD), 8192);
     end
     pdcp.stall_limit = 12;
-    start_source(12'h0FF, 64, 1500);
+    start_source(12'hFFF, 64, 1500);
     start = now;
     while (full_cycles < 20 && now - start < 10000) begin
       tick();
@@ -101,8 +101,8 @@
     end
     if (full_cycles < 20) fail("store never filled");
     $display("[%0d] workload: no enabled channel has room; grant both legs back to back", now);
-    set_feed(NR, 8192, 16384);
-    set_feed(LTE, 8192, 16384);
+    set_feed(NR, 4096, 16384);
+    set_feed(LTE, 4096, 16384);
     start = now;
     while ((finished[NR].size() == 0 && started_words(NR) == 0 || finished[LTE].size() == 0 && started_words(LTE) == 0)
            && now - start < 2000) tick();

@@ -174,7 +174,7 @@ The first synthesis and placement of both levels showed the faults below. Each i
    * - T4
      - The sustained workload reaches 1912 words per 1000 cycles against 1950 (bench at b3183f6). About 3.6% of cycles go to bank collisions at segment starts and to words that need a fourth slot when SDUs of different rings meet.
      - medium
-     - Partly fixed. Reads now go before the PDU input's writes, which wait a cycle in a skid register, and the bench gave 1948. In that 500-cycle window the legs lost five cycles to writes that wait in the skid while the input streams behind them, and one to the other leg, and 21 of the 995 words were padding. With the bench's source paced by the specified room lag (S3) the run's own seed gives 1970, with 12 words of padding, but over seeds 1 to 15 the figure averages 1939.3 with a spread of about 26 either way (1933.2 with the old pacing), so the goal is met at the run's seed by its traffic, not with margin.
+     - Open. Reads now go before the PDU input's writes, which wait a cycle in a skid register. On the sustained workload of the interface page the bench gives 1790 at its seed and a mean of 1847.7 over seeds 1 to 15 (``make throughput``), and the reference model a mean of 1852.0, against 1950. A store that is full under the room rule holds 982 of its 1536 words, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding.
      - ``workload``, ``collision``
    * - T7
      - A channel disabled while a leg still owns some of its PDUs, and enabled again before they are sent, later sent wrong bytes. Its discard ends in the cycle in which the release empties the ring, but ``ring_empty`` rises two cycles later, so the windows never saw the discard and the empty ring together and kept the old ownership pointers (found by a mutant probe and by the pipeline model as ``RULE_CLEAR_AT_DISCARD_END``).

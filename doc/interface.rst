@@ -41,7 +41,7 @@ Signal             Width  Dir    Description
 
 A PDU is 1 to 2047 bytes. Every beat but the last carries 32 bytes. A one-beat PDU has ``pdcp_first`` and ``pdcp_last`` both high. ``pdcp_ready`` does not depend on ``pdcp_valid`` in the same cycle.
 
-The input takes the first beat of a PDU for an enabled channel only when the channel has room, and holds ``pdcp_ready`` low until then. A PDU for a disabled channel, or for a channel of 12 or above, is taken at once and dropped. Room means that the channel is enabled, its data ring has 65 free words and its descriptor ring has a free entry. ``pdcp_room`` shows this for every channel, one cycle late. A source that offers only PDUs of channels with room, and that allows for the PDUs already in flight, never stalls the input behind a full channel. ``pdcp_ready`` may also fall for up to three cycles at the start and end of each PDU, while the input merges the PDU's first word with the ring's partial tail.
+For an enabled channel without room, the input takes up to three beats of a PDU and then holds ``pdcp_ready`` low until the channel has room. A PDU for a disabled channel, or for a channel of 12 or above, is taken at once and dropped. Room means that the channel is enabled, its data ring has 65 free words and its descriptor ring of 128 entries has a free entry. ``pdcp_room`` shows this for every channel, one cycle late. A source that offers only PDUs of channels with room, and that allows for the PDUs already in flight, never stalls the input behind a full channel. ``pdcp_ready`` may also fall for up to three cycles at the start and end of each PDU, while the input merges the PDU's first word with the ring's partial tail.
 
 A PDU is in flight until ``pdcp_room`` accounts for it. The value of ``pdcp_room`` sampled at the 16th edge after the edge that accepts a PDU's last beat, and at every later edge, includes the PDU's words and descriptor. You allow for the PDUs in flight when the first beat of a channel's next PDU is sampled no earlier than that 16th edge after the last beat of the channel's previous PDU, unless you know that the room suffices for both. The count is 6 to 10 cycles behind an idle input. It reaches 16 for a one-beat PDU that waits behind two others, each PDU starting inside its ring's partial tail. The bound holds as long as every PDU ahead of it was offered in the same way and ended with its last beat, since a PDU that waits in the input for room holds up the ones behind it.
 
@@ -72,7 +72,7 @@ Bits        Field       Meaning
 63:39       reserved    must be zero
 ==========  ==========  ============================================================
 
-A grant with ``tb_bytes`` of zero or a reserved bit set is accepted, counted in ``GRANT_ERRORS`` and discarded without a block. A leg plans one block ahead of the one it is sending, so it holds at most four accepted grants whose blocks have not started: the block planned next, the one being planned and two queued. ``*_grant_ready`` is low while it holds four.
+A grant with ``tb_bytes`` of zero or a reserved bit set is accepted, counted in ``GRANT_ERRORS`` and discarded without a block. A block starts when its port accepts its first word. A leg plans one block ahead of the one it is sending, so it holds at most four accepted grants whose blocks have not started: the block planned next, the one being planned and two queued. ``nr_grant_ready`` is high while the NR queue holds fewer than three grants, counting the one being planned and one accepted in the cycle before. ``lte_grant_ready`` is high while the LTE leg holds fewer than four grants whose blocks have not started, and it rises again three cycles after the port accepts a block's first word.
 
 Transport blocks
 ----------------
@@ -128,7 +128,7 @@ Choosing SDUs
 
 Each leg fills a block from the logical channels mapped to it, by logical channel prioritization. Each channel has a bucket *B* for each leg. Every ``LCP_TICK`` core cycles, *B* = min(*B* + ``PBR``, ``BSD``). A channel is served first while its *B* is above zero and then after all channels with *B* above zero. Among equals, the lower ``priority`` value goes first, and then the lower channel number. Taking an SDU while *B* is above zero subtracts its length from *B*, which may go below zero. Taking one while *B* is zero or less leaves *B* alone.
 
-A leg takes SDUs from the chosen channel in PDCP order while the next one fits. A channel whose next PDU does not fit is passed over for the rest of the block. The block closes when no channel that the leg may serve has a PDU that fits, or when an LTE block reaches 32 SDUs, and the rest of the block is padding. A channel whose window is being refilled counts as having PDUs, and the leg waits for them. A PDU is never segmented. The order follows the rule above when the stored PDUs and the buckets do not change while the block is planned. A PDU that arrives, or a bucket that is filled, while the leg plans a block may be taken into account up to two cycles late.
+A leg takes the SDUs of a channel in PDCP order. Before each SDU the leg ranks the channels again, so a channel whose *B* falls to zero or below gives way to channels whose *B* is above zero. A channel whose next PDU does not fit is passed over for the rest of the block. The block closes when no channel that the leg may serve has a PDU that fits, or when an LTE block reaches 32 SDUs, and the rest of the block is padding. A channel whose window is being refilled counts as having PDUs, and the leg waits for them. A PDU is never segmented. The order follows the rule above when the stored PDUs and the buckets do not change while the block is planned. A PDU that arrives, or a bucket that is filled, while the leg plans a block may be taken into account up to two cycles late.
 
 A leg may serve a channel when the channel is enabled and its ``CH_CTRL`` allows the leg. A split bearer allows both legs. It is served only by its primary leg until its backlog is above ``CH_THRESH`` or its rings cannot take a PDU of 2047 bytes, and then by both legs.
 
@@ -139,14 +139,16 @@ Timing
 
 With the store holding the data and no other traffic, the first word of a block is on the port, with ``*_tb_ready`` high, at most 14 cycles after the edge that accepts the grant. The figure counts the cycles from the edge that accepts the grant to the edge that accepts the first word.
 
-A leg that is granted back to back leaves no gap between its blocks when the store holds enough data. Each output moves one word per cycle. When reads of both legs, or a write and a read, need one bank in the same cycle, the write goes first, then the leg whose current block's grant was accepted earlier (NR when both were accepted in the same cycle), and the other waits one cycle.
+Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one.
+
+When a packer's read and a write of the PDU input need one bank in the same cycle, the read goes first and the write waits one cycle in a skid register. While a write waits there, its bank goes to it first, so a read waits only behind a write that has already waited, or behind the input's read of the partial word at the start of a PDU. When reads of both legs need one bank in the same cycle, the block whose grant entered its leg's queue first goes first, and the other waits one cycle. A grant enters its queue in the cycle after its port accepts it, and LTE goes first when both entered in the same cycle. An LTE grant that waits in the port region while the LTE queue is full enters it late.
 
 Register port
 -------------
 
-The AXI4-Lite slave has 12-bit addresses and 32-bit data, without ``AxPROT``. It handles one transaction at a time. The write address and write data may come in either order. When a read and a complete write are waiting in the same cycle, the read is served first and returns the value from before the write. A write starts at the first rising edge of ``clk_reg`` at which the slave holds both the address and the data, has no transaction in progress and is offered no read. It takes effect, and ``BVALID`` rises, at the next edge, and the slave takes no new write address or data before then. A read is answered one cycle after the edge that accepts its address: the slave reads the register at the next edge and raises ``RVALID`` there. ``ARREADY`` is low from an accepted read address or a started write until the response is accepted.
+The AXI4-Lite slave has 12-bit addresses and 32-bit data, without ``AxPROT``. It handles one transaction at a time. The write address and write data may come in either order. When a read and a complete write are waiting in the same cycle, the read is served first and returns the value from before the write. A write starts at the first ``clk_reg`` edge after the ones that accepted its address and its data at which the slave has no transaction in progress and is offered no read. It takes effect, and ``BVALID`` rises, at the next edge, and the slave takes no new write address or data before then. A read is answered one cycle after the edge that accepts its address: the slave reads the register at the next edge and raises ``RVALID`` there. ``ARREADY`` is low from an accepted read address or a started write until the response is accepted.
 
-``BRESP`` and ``RRESP`` are OKAY (0) for a completed access, SLVERR (2) for a write to a read-only register or a refused ``CH_RING`` write, which change nothing, and DECERR (3) for an address that holds no register, where a read returns zero. Byte strobes select the bytes written. Bits not listed read zero and ignore writes.
+``BRESP`` and ``RRESP`` are OKAY (0) for a completed access, SLVERR (2) for a write to a read-only register or a refused ``CH_RING`` write, which change nothing, and DECERR (3) for an address that holds no register, where a read returns zero. Byte strobes select the bytes written, and the refusal rule of ``CH_RING`` applies to the value that the write would leave in the register. Bits not listed read zero and ignore writes. In the channel registers the two lowest address bits are ignored, so an unaligned address reaches the aligned register. The registers below 0x100 decode every address bit, and an unaligned address there holds no register.
 
 =============  ==================  ======  ===============================================================
 Address        Name                Access  Fields
@@ -177,13 +179,14 @@ Offset   Name             Access  Fields
 0x1C     ``CH_STATUS``    RO      [7:0] stored PDUs not yet released, [18:8] free words, [30] room, [31] empty
 =======  ===============  ======  ============================================================================
 
-Every register resets to zero, except the read-only ones, which show the state. A split bearer has both NR and LTE allowed.
+Every register resets to zero, except the read-only ones, which show the state. A split bearer has both NR and LTE allowed. ``CH_STATUS`` describes the ring in use, which a register reset does not move while the ring holds PDUs. Its room bit trails its PDU and free-word counts by one core cycle, so a read can show room with fewer than 65 free words.
 
-The data ring of a channel is the store words from ``base`` to ``base`` + ``size`` − 1 (global word *w* of 0 to 1535). Rings must not overlap. A ``CH_RING`` write is refused with SLVERR unless the channel is disabled and its ring is empty, ``size`` is at least 66, and ``base`` + ``size`` is at most 1536. A ring is empty when it holds no PDU. A channel whose ring was emptied while it was disabled, and every channel after a core reset, starts writing at ``base``. Otherwise PDUs follow each other around the ring. The partial word at the write position counts as used, so an empty ring shows ``size`` − 1 free words unless its write position is on a word boundary.
+The data ring of a channel is the store words from ``base`` to ``base`` + ``size`` − 1 (global word *w* of 0 to 1535). Rings must not overlap. A ``CH_RING`` write is refused with SLVERR unless the channel is disabled and its ring is empty, ``size`` is at least 66, and ``base`` + ``size`` is at most 1536. A ring is empty when it holds no PDU. A PDU is released, and its words and descriptor freed, once its leg has issued the read of its last byte. A channel whose ring was emptied while it was disabled, and every channel after a core reset, starts writing at ``base``. Otherwise PDUs follow each other around the ring. The partial word at the write position counts as used, so an empty ring shows ``size`` − 1 free words unless its write position is on a word boundary.
 
 Changes while a channel has backlog:
 
-- Disabling a channel discards its unowned PDUs and drops new ones. PDUs that a leg owns are still sent. Once they are released, the ring is empty. Until then the channel stays out of service even if it is enabled again.
+- A change of the enable bit applies from the ``clk_core`` cycle after the edge at which ``BVALID`` rises. Disabling a channel discards its unowned PDUs and drops new ones. A PDU that the input has not committed by then is dropped and counted in ``PDU_DROPS``, even if its last beat was accepted before the write. Behind an idle input, a PDU is committed at the 4th edge after its last beat.
+- PDUs that a leg owns are still sent. Once they are released, the ring is empty. Until then the channel stays out of service even if it is enabled again, and a PDU for it is taken at once, dropped and counted, as for a disabled channel.
 - ``CH_LCID`` is read when a leg takes an SDU, so a change applies to SDUs taken afterwards.
 - ``CH_CTRL`` legs, primary and priority, ``CH_PBR``, ``CH_BSD`` and ``CH_THRESH`` apply to decisions made 8 core cycles or more after the write's response.
 
@@ -204,4 +207,16 @@ Hold ``scan_en`` and ``test_mode`` low in functional operation. In mode ``shift`
 Throughput
 ----------
 
-The sustained workload starts from a full store, in which no enabled channel has room, with both legs granted back to back and PDUs of 64 to 1500 bytes. Its figure is the number of words that both outputs accept per 1000 core cycles, over the 500 cycles after both outputs have accepted their first word. It counts only words that hold at least one byte of an SDU, of an SDU's subheader or of an LTE header that precedes an SDU, so a word of padding alone does not count. The goal is at least 1950.
+The goal is at least 1950 words per 1000 core cycles on the sustained workload below, as the mean over 15 draws of its random lengths and channels. The figure counts the words that both outputs accept in the 500 cycles after the edge at which the second of them accepts its first word, scaled to 1000 cycles. Only words that hold at least one byte of an SDU, of an SDU's subheader or of an LTE header that precedes an SDU count, so a word of padding alone does not.
+
+===============  ==========================================================================================
+Setting          Sustained workload
+===============  ==========================================================================================
+channels         all 12, channel *c* with a ring of 128 words from base 128 *c*
+kinds            by *c* mod 4: 0 NR only, 1 LTE only, 2 split bearer with NR primary, 3 split bearer with LTE primary, ``CH_THRESH`` 4096 bytes
+priorities       ``priority`` = *c* mod 4
+buckets          ``PBR`` 256 bytes, ``BSD`` 8192 bytes, ``LCP_TICK`` 64 cycles
+PDUs             64 to 1500 bytes, each length equally likely. The store starts full: without grants, the input is offered PDUs until no channel has room. From then on it is offered PDUs back to back, each for a channel picked at random among those with room, allowing for the PDUs in flight.
+grants           ``tb_bytes`` of 4096 to 16384, each size equally likely, offered to both legs whenever ``*_grant_ready`` is high from the full store on
+outputs          ``*_tb_ready`` always high
+===============  ==========================================================================================

@@ -64,14 +64,14 @@ Run the figures and the self-test from the repository's top directory:
    python3 model/run_figures.py
    python3 tests/test_model.py
 
-The figures take about 10 seconds on two processes, and each prints as a ``FIGURE name value`` line. The self-test checks the MAC builders and parsers against blocks typed from the format rules, the functional reference's ownership, room and drop rules, and two cycle-model runs. The second sends an LTE block of a 2047-byte SDU and 31 one-byte SDUs, which must finish with the 30-entry LTE list and never finish with 28 entries. The self-test prints ``PASS`` or ``FAIL`` for each check.
+The figures take about 13 seconds on two processes, and each prints as a ``FIGURE name value`` line. The self-test checks the MAC builders and parsers against blocks typed from the format rules, the functional reference's ownership, room and drop rules, and two cycle-model runs. The second sends an LTE block of a 2047-byte SDU and 31 one-byte SDUs, which must finish with the 30-entry LTE list and never finish with 28 entries. The self-test prints ``PASS`` or ``FAIL`` for each check.
 
 Workloads
 ---------
 
 The latency runs use one channel of 64-byte PDUs and a single grant that holds exactly 1, 3 or 16 SDUs.
 
-The sustained workload uses seed 1. Channels 0, 4 and 8 are NR only, 1, 5 and 9 LTE only, and the rest are split bearers with a threshold of 4096 bytes, primary NR for 2, 6 and 10 and primary LTE for 3, 7 and 11. Their priorities are the channel number mod 4, ``PBR`` is 256 bytes, ``BSD`` 8192 bytes and ``LCP_TICK`` 64 cycles. Each of the 12 rings has 128 words. The store starts full, meaning that every ring was filled with PDUs of 64 to 1500 bytes until it had no room. The input then offers such PDUs in turn to every channel with room, and both legs get grants of 4096 to 16384 bytes back to back. The window starts 32 cycles after the first grant. A second set of runs uses only channels 0 to 3, with rings of 384 words.
+The workload runs use the sustained workload and window of the interface page (Throughput), at seed 1 unless a figure names its seeds. The model's input counts a PDU against its channel's room as soon as the PDU is offered. A second set of runs uses only channels 0 to 3, with rings of 384 words, and two runs count 1000 cycles in place of 500.
 
 The streaming runs use one channel whose ring is the whole store, filled with PDUs of one length until it has no room (at most 128 PDUs). The input is idle. Every grant holds exactly 32 SDUs. A leg streams at a length when every cycle from its first to its last word of data delivers a word of data, and the shortest streaming length is the shortest one from which every longer length in the sweep (12 to 64 bytes in steps of 2, then up to 1500) streams.
 
@@ -86,11 +86,12 @@ Figure                                           Model       Target      Name in
 NR latency, 1, 3 and 16 SDUs                     12, 12, 12  12          ``latency_nr_*``
 LTE latency, 1 and 3 SDUs                        15, 15      at most 14  ``latency_lte_1sdu``, ``latency_lte_3sdu``
 LTE latency, 16 SDUs                             16          at most 14  ``latency_lte_16sdu``
-words per 1000 cycles, 12 rings, 1000 cycles     1343        1950        ``words_per_kcycle_12ch_1000``
-words per 1000 cycles, 12 rings, 500 cycles      1914        1950        ``words_per_kcycle_12ch_500``
-the same for seeds 1 to 5                        1824-1914   1950        ``words_per_kcycle_12ch_500_seeds1to5``
-words per 1000 cycles, 4 rings, 1000 cycles      1750        1950        ``words_per_kcycle_4ch_1000``
-words per 1000 cycles, 4 rings, 500 cycles       1948        1950        ``words_per_kcycle_4ch_500``
+sustained workload                               1904        1950        ``words_per_kcycle_12ch_500``
+the same, mean of seeds 1 to 15                  1852.0      1950        ``words_per_kcycle_12ch_500_seeds1to15_mean``
+the same, seeds 1 to 15                          1728-1954               ``words_per_kcycle_12ch_500_seeds1to15``
+the same over 1000 cycles                        1332                    ``words_per_kcycle_12ch_1000``
+4 rings of 384 words                             1952                    ``words_per_kcycle_4ch_500``
+4 rings of 384 words, 1000 cycles                1759                    ``words_per_kcycle_4ch_1000``
 shortest streaming PDU, NR alone                 26 bytes    64 bytes    ``stream_min_bytes_nr_depth*``
 shortest streaming PDU, LTE alone                28 bytes    64 bytes    ``stream_min_bytes_lte_depth*``
 shortest streaming PDU, both legs, split bearer  none        64 bytes    ``stream_min_bytes_split_depth*``
@@ -98,7 +99,7 @@ worst leg rate, split bearer, 64 to 1500 bytes   0.933                   ``strea
 input rate, 100-byte and 1500-byte PDUs          17.3, 30.3              ``input_bytes_per_cycle_*`` (bytes per cycle)
 blocks with wrong bytes, PDUs that trickle in    98 of 100   0           ``trickle_bad_blocks_as_planned``
 the same, held word forgotten on a write         0 of 100    0           ``trickle_bad_blocks_forget_word``, ``_bank``
-words per 1000 cycles, held word forgotten       1914, 1850  1950        ``words_per_kcycle_12ch_500_forget_*``
+sustained workload, held word forgotten          1904, 1828  1950        ``words_per_kcycle_12ch_500_forget_*``
 ===============================================  ==========  ==========  =============================================
 
 Every streaming figure is the same at ``PREFETCH_DEPTH`` 8, 12 and 16, and the workload figure is the same at 8 and 12.
@@ -108,10 +109,10 @@ Figures that miss the plan
 
 **LTE latency.** The LTE leg takes 15 cycles to its first word with few SDUs and 16 with 16 SDUs, against the 14 that the interface page promises. The shared logic page itself adds three cycles to the NR leg's 12 (the grant's hop, the output's hop and the header), which gives 15. With 16 SDUs the planner needs eight allocation cycles at two SDUs a cycle, so the end entry, and with it the header, is ready one cycle after the first data word.
 
-**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 2.4% of their cycles, mostly to bank collisions with the other leg and with writes that wait in the input's skid, and 1 to 2% of their words are padding at the ends of blocks. Over the first 500 cycles that gives 1914, or 1948 with 4 rings and larger blocks of data. With the write always first, as the arbiter had it before the skid (``write_skid=False``), the legs lost about 3.6% and the figures were 1890 and 1920.
+**Sustained workload.** The model does not reach 1950 words per 1000 cycles. It has two causes. First, a store that is full under the room rule holds only 982 of its 1536 words with 12 rings (1324 with 4 rings), and the input adds at most about 0.9 words a cycle. The two legs drain it within about 600 cycles and then send blocks of padding, so no 1000-cycle window from a full store can reach 1950. Second, even while data is stored, both legs together lose about 3% of their cycles, mostly to bank collisions with the other leg and with writes that wait in the input's skid, and 1 to 2% of their words are padding at the ends of blocks. Over the 500 cycles of the window that gives 1904 at seed 1 and a mean of 1852.0 over seeds 1 to 15, or 1952 with 4 rings and larger blocks of data.
 
 **Split bearer streaming.** With both legs on one split bearer, neither leg streams at one word per cycle at every length, at any depth. The legs take alternate PDUs when they allocate in the same cycle, so consecutive SDUs of one leg are not adjacent in the ring. A word that holds the end of one SDU and the start of the next then often needs four bank slots and takes two steps, and the two legs' reads collide in nearby banks. The loss depends on how the lengths fall on word boundaries. It is nil at 64, 96 and 512 bytes and 7% at 160 bytes. Below 32 bytes the one-PDU-per-leg rule for a shared channel limits each leg further.
 
 **Single-leg streaming.** One leg alone streams down to 26 bytes (NR) and 28 bytes (LTE), which is better than the 64 bytes expected at depth 8. Below that, a word with three SDU pieces takes two steps. The depth does not matter, because six banks with one entry each already cover two pops a cycle at a two-cycle latency, and the window's room and the limit of two pops a cycle bind first.
 
-**Held words.** When PDUs arrive slowly, a packer still holds the word in which its last SDU ended, and the PDU input then merges the next PDU into that word. The shared logic page lets the packer use its held copy, which lacks the new bytes, so 98 of 100 blocks in the trickle run carry wrong bytes. The model offers two fixes. If a packer forgets a held word when the input writes that word (``forget_on_write=True``), every block is right and the workload figure stays at 1914. If it forgets the held word of a bank on every access of the input to that bank (``forget_on_write="bank"``), every block is right too, but the workload figure falls to 1850, because streams then read many words twice and collide more often.
+**Held words.** When PDUs arrive slowly, a packer still holds the word in which its last SDU ended, and the PDU input then merges the next PDU into that word. The shared logic page lets the packer use its held copy, which lacks the new bytes, so 98 of 100 blocks in the trickle run carry wrong bytes. The model offers two fixes. If a packer forgets a held word when the input writes that word (``forget_on_write=True``), every block is right and the workload figure stays at 1904. If it forgets the held word of a bank on every access of the input to that bank (``forget_on_write="bank"``), every block is right too, but the workload figure falls to 1828, because streams then read many words twice and collide more often.

@@ -59,8 +59,8 @@ The numbers in the last column are the findings of the design review.
      - Checks
      - Covers
    * - ``workload``
-     - Eight rings of 192 words, four for each leg, filled with PDUs of 64 to 1500 bytes until no enabled channel has room. Both legs get grants of 8 to 16 kB back to back while the input keeps refilling the store.
-     - Prints ``FIGURE words_per_kcycle`` from the 500 cycles after both outputs have accepted their first word, counting words with an SDU, subheader or LTE header byte.
+     - The sustained workload of the interface page (Throughput).
+     - Prints ``FIGURE words_per_kcycle`` over the window of the interface page. No beat of the source waits 12 cycles or more.
      - 1, 8
    * - ``latency``
      - One channel for each leg holding more PDUs than fit, grants for 1, 3 and 16 SDUs. Three grants back to back on each leg. Twelve channels in two bucket classes and three priorities, the channels without fills with a large ``CH_BSD``. A bucket emptied to zero and filled at ``LCP_TICK`` 1 for about 300 cycles with a ``PBR`` of 4. A bucket set through ``CH_BSD`` to the sum of the first four of eight PDU lengths, with the fills then stopped.
@@ -111,6 +111,15 @@ What the bench leaves to other checks
 -------------------------------------
 
 Findings 3, 10 and 11 concern the floorplan and routing, and S4 the scan chain order, so the floorplan check and the run records cover them. The bank partition has no bench of its own and is tested where it stands, through the top. The bench does not shift the scan chains, which the scan flush below does on the bank's netlist.
+
+Throughput over seeds
+---------------------
+
+The goal of the interface page is a mean over 15 draws of the sustained workload, while sign-off reads the ``workload`` run at one seed. You run the workload at Verilator seeds 1 to 15, two at a time, with::
+
+   make throughput
+
+The target builds the bench in ``build/throughput`` with the cell models of the last ``make bench`` (``THROUGHPUT_MODELS`` names another file), prints each seed's figure and verdict, then the mean and the minimum, and fails when a run fails or the mean is under the goal of ``signoff/ulmac.limits.toml``. The fifteen runs take about 13 s of simulation together, and the build about 6 minutes on two jobs.
 
 Four-state reset check
 ----------------------
@@ -198,3 +207,14 @@ At commit 215d1a8 the interface bounds the cycle from which a grant takes a new 
    ERROR cycle 3738: NR grant accepted 5 cycles after the last beat of a PDU on an idle channel took 0 SDUs
 
 The twelve runs took 24.1 s of simulation at the top and 29.6 s in the bank (``rtl_simulation_s``) on a loaded machine, and the workload run prints ``FIGURE words_per_kcycle 1970`` as before.
+
+At commit 2566d6a the ``workload`` run drives the sustained workload of the interface page, twelve rings of 128 words, in place of eight rings of 192 words for the two legs alone. ``make throughput`` misses the goal:
+
+==========================  ================  ===============  =======
+Workload                    Seed 1            Seeds 1 to 15    Minimum
+==========================  ================  ===============  =======
+eight rings, before         1970              mean 1939.3      1892
+twelve rings (interface)    1790              mean 1847.7      1740
+==========================  ================  ===============  =======
+
+The reference model gives 1904 at its seed 1 and a mean of 1852.0 over seeds 1 to 15 for the same workload, and the causes are those of its page (Figures that miss the plan).

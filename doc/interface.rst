@@ -139,7 +139,7 @@ Timing
 
 With the store holding the data and no other traffic, the first word of a block is on the port, with ``*_tb_ready`` high, at most 14 cycles after the edge that accepts the grant. The figure counts the cycles from the edge that accepts the grant to the edge that accepts the first word.
 
-Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one.
+Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one. The next block can start later when it waits for a window to be refilled.
 
 When a packer's read and a write of the PDU input need one bank in the same cycle, the read goes first and the write waits one cycle in a skid register. While a write waits there, its bank goes to it first, so a read waits only behind a write that has already waited, or behind the input's read of the partial word at the start of a PDU. When reads of both legs need one bank in the same cycle, the block whose grant entered its leg's queue first goes first, and the other waits one cycle. A grant enters its queue in the cycle after its port accepts it, and LTE goes first when both entered in the same cycle. An LTE grant that waits in the port region while the LTE queue is full enters it late.
 

@@ -371,6 +371,13 @@ module ulmac_word_planner
     end
   end
 
+  // An end entry with nothing to pad is dropped as it is taken, since the word before it is already complete.
+  logic entry_end;
+  logic end_empty;
+
+  assign entry_end = entry_kind == LE_KIND_END;
+  assign end_empty = entry_end & fresh.empty;
+
   // item ring, the current item at the head
   item_t [QueueDepth-1:0]                queue;
   logic [HeadCopies-1:0][QueueDepth-1:0] head_hot;
@@ -510,19 +517,20 @@ module ulmac_word_planner
   logic case_full;
   logic case_tail;
   logic case_pad;
-  logic case_skip;
 
   assign case_split = x_sdu & x_split;
   assign case_header = x_sdu & phase_start & !current.data_in_start;
   assign case_continue = x_data & !x_split & !x_ends;
   assign case_full = x_data & !x_split & x_ends & current.end_full;
   assign case_tail = x_data & !x_split & x_ends & !current.end_full;
-  assign case_skip = !x_sdu & phase_start & current.empty;
-  assign case_pad = !x_sdu & !case_skip;
+  assign case_pad = !x_sdu;
 
   // following item in the same word
   logic  y_late;
   lane_t y_high;
+  logic  end_next;
+  logic  tail_end_queued;
+  logic  tail_end_entry;
   logic  tail_end;
   logic  tail_header;
   logic  tail_pair;
@@ -531,10 +539,21 @@ module ulmac_word_planner
 
   assign y_late = following.span_zero ? following.end_late : 1'b1;
   assign y_high = following.span_zero ? following.end_lane : 5'd31;
-  assign tail_end = case_tail & have_following & following.is_end;
+  assign end_next = have_current & !have_following & entry_valid & entry_end;
+  assign tail_end_queued = case_tail & have_following & following.is_end;
+  assign tail_end_entry = case_tail & end_next;
+  assign tail_end = tail_end_queued | tail_end_entry;
   assign tail_header = case_tail & have_following & !following.is_end & !following.data_in_start;
   assign tail_pair = case_tail & have_following & !following.is_end & following.data_in_start & pair_fit;
   assign tail_part = case_tail & have_following & !following.is_end & following.data_in_start & !pair_fit;
+
+  // Take the end entry straight from the list head when the queue holds no item behind the current one
+  // An end entry needs only the running position and the block, so its item is ready as early as the queue's.
+  // verilator lint_off UNUSEDSIGNAL
+  item_t behind;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign behind = end_next ? fresh : following;
 
   // Lay out the source words of the step
   rotation_t  x_early_range;
@@ -676,10 +695,10 @@ module ulmac_word_planner
   logic [1:0][GEN_BITS-1:0] loop_header;
   logic [1:0]            loop_done_valid;
 
-  assign loop_step = have_current & !case_skip;
+  assign loop_step = have_current;
   assign loop_word_end = case_header | case_continue | case_full | case_pad | tail_end | tail_header | (tail_pair & (!following.span_zero | following.end_full));
-  assign consume_two = (tail_end | tail_pair) & following.span_zero;
-  assign consume_one = !consume_two & (case_skip | case_full | case_tail | (case_pad & x_ends));
+  assign consume_two = (tail_end_queued | tail_pair) & following.span_zero;
+  assign consume_one = !consume_two & (case_full | case_tail | (case_pad & x_ends));
 
   always_comb begin
     loop_header = '0;
@@ -690,9 +709,9 @@ module ulmac_word_planner
         loop_header[0][GEN_BYTES+:24] = current.header;
       end
       if (tail_end | tail_header | tail_pair | tail_part) begin
-        loop_header[1][GEN_BASE+:6] = {1'b0, following.start};
-        loop_header[1][GEN_COUNT+:2] = following.header_count;
-        loop_header[1][GEN_BYTES+:24] = following.header;
+        loop_header[1][GEN_BASE+:6] = {1'b0, behind.start};
+        loop_header[1][GEN_COUNT+:2] = behind.header_count;
+        loop_header[1][GEN_BYTES+:24] = behind.header;
       end
     end
   end
@@ -727,6 +746,11 @@ module ulmac_word_planner
   assign fast_late = fast_span_zero ? fast_end_late : 1'b1;
   assign fast_high = fast_span_zero ? fast_tail[LANE_BITS-1:0] : 5'd31;
   assign fast_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (start_lane == '0) & !(fast_head_early & fast_late & at_ring_last);
+
+  // Pad and close an open word straight from an end entry in an idle packer
+  logic fast_close;
+
+  assign fast_close = !have_current & entry_take & entry_end & !fresh.empty;
   assign fast_word_end = !fast_span_zero | (&fast_tail[LANE_BITS-1:0]);
   assign fast_early_range = range_of(fast_rotation, 5'(header_count), fast_late ? fast_rotation - 1'b1 : fast_high);
   assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
@@ -766,19 +790,23 @@ module ulmac_word_planner
   logic [1:0] step_consumed;
   logic       item_take;
   logic       step_push;
+  logic       held_push;
+  logic       end_taken;
   logic       push;
   logic [2:0] step_count;
   logic [2:0] held_count;
 
   assign step_consumed = have_current ? {consume_two, consume_one} : 2'd0;
   assign item_take = entry_take & entry_item;
-  assign step_push = item_take & !(fast_ready & fast_span_zero);
-  assign push = loop_enable ? step_push : item_take;
+  assign end_taken = (fast_close | tail_end_entry) & fresh.span_zero;
+  assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !end_taken;
+  assign held_push = item_take & !end_empty;
+  assign push = loop_enable ? step_push : held_push;
 
   // The fast step runs only without a current item, when nothing is consumed, so its late
   // decision reaches only the idle case.
-  assign step_count = have_current ? count - 3'(step_consumed) + 3'(item_take) : 3'(step_push);
-  assign held_count = count + 3'(item_take);
+  assign step_count = have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push);
+  assign held_count = count + 3'(held_push);
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
@@ -841,11 +869,11 @@ module ulmac_word_planner
 
   // Advance the current item's position
   logic [BLOCK_WORD_BITS-1:0] current_span_less;
-  logic [BLOCK_WORD_BITS-1:0] following_span_less;
+  logic [BLOCK_WORD_BITS-1:0] behind_span_less;
   logic [BLOCK_WORD_BITS-1:0] words_left_less;
 
   assign current_span_less = less_one(current.span);
-  assign following_span_less = less_one(following.span);
+  assign behind_span_less = less_one(behind.span);
   assign words_left_less = less_one(words_left);
 
   // Choose the loop state of the next step with exclusive selects
@@ -872,7 +900,7 @@ module ulmac_word_planner
   assign go_header = case_header;
   assign go_continue = case_continue;
   assign go_pad = case_pad & !x_ends;
-  assign go_follow = (tail_end & !following.span_zero) | tail_header | (tail_pair & !following.span_zero);
+  assign go_follow = (tail_end & !behind.span_zero) | tail_header | (tail_pair & !behind.span_zero);
   assign go_part = tail_part;
 
   always_comb begin
@@ -892,12 +920,12 @@ module ulmac_word_planner
     loop_words_left = ({BLOCK_WORD_BITS{go_split}} & (loop_phase ? current.span : words_left)) |
                       ({BLOCK_WORD_BITS{go_header}} & current_span_less) |
                       ({BLOCK_WORD_BITS{go_continue | go_pad}} & piece_words_left) |
-                      ({BLOCK_WORD_BITS{go_follow}} & following_span_less) |
+                      ({BLOCK_WORD_BITS{go_follow}} & behind_span_less) |
                       ({BLOCK_WORD_BITS{go_part}} & following.span);
     loop_words_left_zero = (go_split & (phase_start ? current.span_zero : words_left_zero)) |
                            (go_header & current.span_one) |
                            ((go_continue | go_pad) & piece_words_left_zero) |
-                           (go_follow & following.span_one) |
+                           (go_follow & behind.span_one) |
                            (go_part & following.span_zero);
 
     loop_early_word = ({WORD_INDEX_BITS{go_split}} & x_early_word) | ({WORD_INDEX_BITS{go_header}} & current.first_word) |
@@ -925,14 +953,14 @@ module ulmac_word_planner
 
   ulmac_clock_gate state_gate (
     .clk         (clk),
-    .enable      (!rst_n | (loop_enable & (fast_ready | have_current))),
+    .enable      (!rst_n | (loop_enable & (fast_ready | fast_close | have_current))),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   logic phase_next;
 
-  assign phase_next = have_current ? loop_phase_start : fast_span_zero;
+  assign phase_next = have_current ? loop_phase_start : (entry_end ? fresh.span_zero : fast_span_zero);
 
   (* keep *) always_ff @(posedge state_clk) begin
     if (!rst_n) begin
@@ -977,13 +1005,13 @@ module ulmac_word_planner
         header_tail <= 1'b0;
         data_lane <= '0;
         data_early <= fast_rotation != '0;
-        words_left <= less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
-        words_left_zero <= fast_tail[11:LANE_BITS] == 7'd1;
+        words_left <= entry_end ? less_one(fresh.span) : less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
+        words_left_zero <= entry_end ? fresh.span_one : fast_tail[11:LANE_BITS] == 7'd1;
         early_word <= fast_head_late_word;
         early_bank <= fast_head_late_bank;
         late_word <= fast_head_early ? third_word : second_word;
         late_bank <= fast_head_early ? third_bank : second_bank;
-        if (fast_word_end) begin
+        if (fast_word_end | entry_end) begin
           block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
         end
       end else begin
@@ -1104,7 +1132,7 @@ module ulmac_word_planner
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else if (loop_enable) begin
-      step_valid <= fast_ready | loop_step;
+      step_valid <= fast_ready | fast_close | loop_step;
     end
   end
 
@@ -1122,23 +1150,23 @@ module ulmac_word_planner
 
   always_ff @(posedge step_clk) begin
     if (!have_current) begin
-      step_slot_valid <= {1'b0, fast_head_early & fast_late, 1'b1};
-      step_slot_read <= {1'b0, fast_late_read, fast_head_early ? fast_early_read : fast_late_read};
+      step_slot_valid <= {1'b0, fast_head_early & fast_late & !entry_end, !entry_end};
+      step_slot_read <= {1'b0, fast_late_read & !entry_end, (fast_head_early ? fast_early_read : fast_late_read) & !entry_end};
       step_slot_bank[0] <= fast_head_early ? first_bank : fast_head_late_bank;
       step_slot_word[0] <= fast_head_early ? word : fast_head_late_word;
       step_slot_rotation[0] <= {16'b0, fast_head_early ? fast_early_range : fast_late_range};
       step_slot_bank[1] <= fast_head_late_bank;
-      step_read_hot <= fast_read_hot;
+      step_read_hot <= entry_end ? '0 : fast_read_hot;
       step_slot_word[1] <= fast_head_late_word;
       step_slot_rotation[1] <= {16'b0, fast_late_range};
-      step_word_end <= fast_word_end;
-      step_last <= SUBHEADERS & fast_word_end & (block_word == fresh.last_word);
+      step_word_end <= fast_word_end | entry_end;
+      step_last <= SUBHEADERS & (fast_word_end | entry_end) & (block_word == fresh.last_word);
       step_stamp <= fresh.stamp;
       step_harq <= fresh.harq;
       step_tb_slot <= fresh.tb_slot;
-      step_header[0] <= SUBHEADERS ? {fresh.header, fresh.header_count, 6'd0} : '0;
+      step_header[0] <= SUBHEADERS ? {fresh.header, fresh.header_count, 1'b0, start_lane} : '0;
       step_header[1] <= '0;
-      step_done_valid <= {1'b0, fast_span_zero};
+      step_done_valid <= {1'b0, fast_span_zero & !entry_end};
       step_done[0] <= fresh.done;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin

@@ -234,9 +234,115 @@
     sb.predict[LTE] = 0;
     check_fill_rate();
     check_bucket_edge();
+    check_word_close();
 
     drain();
     quiet_check("after the latency runs");
+  endtask
+
+  // Store PDUs of one length in one channel, grant one block and return the cycles from grant to first word
+  task automatic grant_after_pdus(int leg, int c, int count, int length, int tb_bytes, output int latency);
+    ulmac_block block;
+    for (int i = 0; i < count; i++) send(c, length);
+    tick(30);
+    grant(leg, tb_bytes);
+    wait_blocks();
+    block = last_block(leg);
+    latency = int'(block.first_cycle - block.grant_cycle);
+    if (block.claims.size() != count)
+      fail($sformatf("%s block of %0d bytes holds %0d of %0d SDUs of %0d bytes", leg_name(leg), tb_bytes,
+                     block.claims.size(), count, length));
+  endtask
+
+  // Grant three NR blocks back to back and return the most idle cycles between two of them
+  task automatic grant_three_blocks(int count, int length, int tb_bytes, output int idle);
+    int first = finished[NR].size();
+    idle = 0;
+    for (int i = 0; i < 3 * count; i++) send(0, length);
+    tick(30);
+    for (int i = 0; i < 3; i++) grant(NR, tb_bytes);
+    wait_blocks();
+    for (int i = first; i < first + 3; i++) begin
+      ulmac_block block = finished[NR][i];
+      if (block.claims.size() != count)
+        fail($sformatf("NR block of %0d bytes holds %0d SDUs of %0d bytes, expected %0d", tb_bytes, block.claims.size(),
+                       length, count));
+      if (block.bubbles != 0)
+        fail($sformatf("NR block of %0d SDUs of %0d bytes left %0d idle cycles inside", count, length, block.bubbles));
+      if (i > first && block.first_cycle - finished[NR][i - 1].last_cycle - 1 > idle)
+        idle = int'(block.first_cycle - finished[NR][i - 1].last_cycle - 1);
+    end
+    $display("[%0d] latency: NR blocks of %0d SDUs of %0d bytes in %0d bytes, %0d idle cycles between", now, count,
+             length, tb_bytes, idle);
+  endtask
+
+  // Blocks that end at a word end, and words that close behind short SDUs
+  task automatic check_word_close();
+    int run_counts[4] = '{32, 16, 8, 8};
+    int run_lengths[4] = '{64, 64, 62, 126};
+    int run_sizes[4] = '{2112, 1056, 512, 1024};
+    int short_lengths[10] = '{1, 2, 3, 10, 16, 28, 29, 30, 31, 32};
+    int byte_counts[5] = '{2, 4, 8, 10, 16};
+    int eight_lengths[5] = '{1, 5, 16, 31, 342};
+    int latency;
+    int idle;
+    int worst;
+    $display("[%0d] latency: blocks that end at a word end and words behind short SDUs", now);
+    for (int c = 1; c < CHANNELS; c++) if (c != 6) disable_channel(c);
+    configure_channel(0, NR_ONLY, 0, 512);
+    configure_channel(6, LTE_ONLY, 768, 512);
+
+    // Grant NR blocks that end exactly at a word end back to back
+    foreach (run_counts[k]) begin
+      grant_three_blocks(run_counts[k], run_lengths[k], run_sizes[k], idle);
+      if (idle != 0)
+        fail($sformatf("NR left %0d idle cycles between blocks of %0d SDUs of %0d bytes", idle, run_counts[k],
+                       run_lengths[k]));
+    end
+
+    // Grant one PDU of 1 to 32 bytes, alone and with padding behind it
+    for (int leg = 0; leg < 2; leg++) begin
+      int c = leg == NR ? 0 : 6;
+      int header = leg == NR ? 2 : 1;
+      string name = leg == NR ? "nr" : "lte";
+      worst = 0;
+      foreach (short_lengths[i]) begin
+        for (int extra = 0; extra < 2; extra++) begin
+          int tb_bytes = short_lengths[i] + header + 37 * extra;
+          grant_after_pdus(leg, c, 1, short_lengths[i], tb_bytes, latency);
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("%s grant to first word took %0d cycles with one SDU of %0d bytes in %0d bytes",
+                           leg_name(leg), latency, short_lengths[i], tb_bytes));
+          if (latency > worst) worst = latency;
+        end
+      end
+      $display("FIGURE latency_%s_short %0d", name, worst);
+    end
+
+    // Print the first word of blocks of many short SDUs, which the packer takes from its list one entry a cycle
+    for (int leg = 0; leg < 2; leg++) begin
+      int c = leg == NR ? 0 : 6;
+      string name = leg == NR ? "nr" : "lte";
+      worst = 0;
+      foreach (byte_counts[i]) begin
+        int n = byte_counts[i];
+        grant_after_pdus(leg, c, n, 1, leg == NR ? 3 * n : 3 * n - 1, latency);
+        $display("[%0d] latency: %s block of %0d SDUs of 1 byte, first word after %0d cycles", now, leg_name(leg), n,
+                 latency);
+        if (latency > worst) worst = latency;
+      end
+      $display("FIGURE latency_%s_bytes %0d", name, worst);
+    end
+    worst = 0;
+    foreach (eight_lengths[i]) begin
+      int length = eight_lengths[i];
+      grant_after_pdus(LTE, 6, 8, length, 8 * length + 7 * lte_subheader_bytes(length) + 1, latency);
+      $display("[%0d] latency: LTE block of 8 SDUs of %0d bytes, first word after %0d cycles", now, length, latency);
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE latency_lte_eight %0d", worst);
+    grant_three_blocks(16, 30, 512, idle);
+    $display("FIGURE gap_nr_words %0d", idle);
   endtask
 
   // With LCP_TICK of 1 a bucket gains PBR in every cycle. A bucket emptied to zero and filled for a

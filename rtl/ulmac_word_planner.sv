@@ -746,14 +746,14 @@ module ulmac_word_planner
   assign fast_late = fast_span_zero ? fast_end_late : 1'b1;
   assign fast_high = fast_span_zero ? fast_tail[LANE_BITS-1:0] : 5'd31;
   assign fast_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (start_lane == '0) & !(fast_head_early & fast_late & at_ring_last);
+  assign fast_word_end = !fast_span_zero | (&fast_tail[LANE_BITS-1:0]);
+  assign fast_early_range = range_of(fast_rotation, 5'(header_count), fast_late ? fast_rotation - 1'b1 : fast_high);
+  assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
   // Pad and close an open word straight from an end entry in an idle packer
   logic fast_close;
 
   assign fast_close = !have_current & entry_take & entry_end & !fresh.empty;
-  assign fast_word_end = !fast_span_zero | (&fast_tail[LANE_BITS-1:0]);
-  assign fast_early_range = range_of(fast_rotation, 5'(header_count), fast_late ? fast_rotation - 1'b1 : fast_high);
-  assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
   // Read the fast step's words unless the rotators hold them
   // Each bank compares its record with every word that the step may use, beside the bank lookups.

@@ -41,9 +41,9 @@ Signal             Width  Dir    Description
 
 A PDU is 1 to 2047 bytes. Every beat but the last carries 32 bytes. A one-beat PDU has ``pdcp_first`` and ``pdcp_last`` both high. ``pdcp_ready`` does not depend on ``pdcp_valid`` in the same cycle.
 
-The input takes the first beat of a PDU for an enabled channel only when the channel has room, and holds ``pdcp_ready`` low until then. A PDU for a disabled channel, or for a channel of 12 or above, is taken at once and dropped. Room means that the channel is enabled, its data ring has 65 free words and its descriptor ring has a free entry. ``pdcp_room`` shows this for every channel, one cycle late. A source that offers only PDUs of channels with room, and that allows for the PDUs already in flight, never stalls the input behind a full channel. ``pdcp_ready`` may also fall for up to three cycles at the start and end of each PDU, while the input merges the PDU's first word with the ring's partial tail.
+The input takes the first beat of a PDU for an enabled channel only when the channel has room after the input's own PDUs of the channel that ``pdcp_room`` does not show yet, and holds ``pdcp_ready`` low until then. A PDU for a disabled channel, or for a channel of 12 or above, is taken at once and dropped. Room means that the channel is enabled, its data ring has 65 free words and its descriptor ring has a free entry. ``pdcp_room`` shows this for every channel, one cycle late. A source that offers only PDUs of channels with room, and that allows for the PDUs already in flight, never stalls the input behind a full channel. ``pdcp_ready`` may also fall for up to three cycles at the start and end of each PDU, while the input merges the PDU's first word with the ring's partial tail.
 
-A PDU is in flight until ``pdcp_room`` accounts for it. The value of ``pdcp_room`` sampled at the 16th edge after the edge that accepts a PDU's last beat, and at every later edge, includes the PDU's words and descriptor. You allow for the PDUs in flight when the first beat of a channel's next PDU is sampled no earlier than that 16th edge after the last beat of the channel's previous PDU, unless you know that the room suffices for both. The count is 6 to 10 cycles behind an idle input. It reaches 16 for a one-beat PDU that waits behind two others, each PDU starting inside its ring's partial tail. The bound holds as long as every PDU ahead of it was offered in the same way and ended with its last beat, since a PDU that waits in the input for room holds up the ones behind it.
+A PDU is in flight until ``pdcp_room`` accounts for it. The value of ``pdcp_room`` sampled at the 16th edge after the edge that accepts a PDU's last beat, and at every later edge, includes the PDU's words and descriptor. You allow for the PDUs in flight when the first beat of a channel's next PDU is sampled no earlier than that 16th edge after the last beat of the channel's previous PDU, unless you know that the room suffices for both. The count is 5 to 9 cycles behind an idle input. It reaches 15 for a one-beat PDU that waits behind two others, each PDU starting inside its ring's partial tail. The bound holds as long as every PDU ahead of it was offered in the same way and ended with its last beat, since a PDU that waits in the input for room holds up the ones behind it.
 
 The input drops a PDU, and counts it in ``PDU_DROPS``, when its channel is 12 or above or disabled, when it is longer than 2047 bytes, when a beat with ``pdcp_first`` arrives before the previous PDU's last beat (the unfinished PDU is dropped), or when a beat without ``pdcp_first`` arrives outside a PDU (each such beat is dropped and counts once). A dropped PDU is still accepted beat by beat.
 

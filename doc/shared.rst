@@ -52,7 +52,7 @@ Pointer           Meaning
 ``fetch_index``   descriptor index of the next PDU to be claimed for the window (directly or by prefetch)
 ================  ====================================================================================
 
-Indices count modulo 256 so that 128 stored PDUs and an empty ring differ. A ring that holds no PDU and has a zero ``wr_ptr`` holds no words, so ``free_words`` is set to ``size`` whenever the pointers return to zero or the ring state takes over ``cfg_ring_size``. A channel has room when it is enabled, has at least 65 free words and holds fewer than 128 PDUs. A channel is split-active when its backlog (bytes of PDUs from ``own_index`` to ``wr_index``) is above ``cfg_thresh`` or it has no room.
+Indices count modulo 256 so that 128 stored PDUs and an empty ring differ. A ring that holds no PDU and has a zero ``wr_ptr`` holds no words, so ``free_words`` is set to ``size`` whenever the pointers return to zero or the ring state takes over ``cfg_ring_size``. A channel has room when it is enabled, has at least 65 free words and holds fewer than 128 PDUs. ``room`` is registered from the channel's state, except that in the cycle of a commit it is formed from the state after the commit, so it shows a commit one cycle after it. ``spare_entry`` is formed the same way and shows that the channel holds at most 126 PDUs. A channel is split-active when its backlog (bytes of PDUs from ``own_index`` to ``wr_index``) is above ``cfg_thresh`` or it has no room.
 
 Write side
 ----------
@@ -69,11 +69,13 @@ The PDU input loads the port's pins straight into a port register in every cycle
 
 The offset *o* stays the same for the whole PDU, and words wrap from the ring's last word to its first. The data field of the broadcast carries the beat only with ``WR_FIRST`` and ``WR_MID``, the kinds that the banks take it with, and follows the port's head beat in other cycles. In the cycle after it offers its last write, the input writes the descriptor (``{parity, channel, length, base*32 + wr_ptr}``, where ``parity`` makes the number of ones in the 32-bit word even) in the ``dw`` fields of the broadcast and sends the commit below to the ring state. A dropped PDU issues no broadcast and no commit, and a PDU abandoned midway leaves its bytes in free space.
 
+The input does not wait for the ring state to take its own commits. A PDU is in finish from the cycle after its last write to its descriptor write, and then in commit for one cycle. The ring state shows the commit from the next cycle, and the next PDU of the same channel finishes no earlier than that, so a channel has at most one PDU in finish or in commit. When the first beat's channel has such a PDU, the input starts the new PDU at that PDU's end pointer, bank and row and at the next descriptor index. It then takes the first beat only when the channel's ``free_words`` are at least 65 plus that PDU's words and ``spare_entry`` shows a second free descriptor. ``room`` itself already counts every earlier commit.
+
 The input gives the word planners the data bank and row of the access it offers in the current cycle (``wr_next_valid``, ``wr_next_bank``, ``wr_next_row``) and gives the prefetch engines the bank of its descriptor write (``dw_next_valid``, ``dw_next_bank``). All of them come straight from registers of the input, so that other units can use them in the same cycle. The input decides one cycle ahead whether it will store its head beat, from the port register, the buffer's head and a copy of the framing bits of the buffer's spare entry, and loads both valid bits from registers one cycle ahead as well. ``st_pdu_drops`` counts a dropped PDU one cycle after the drop.
 
 A packer's read goes before the input's access to the same bank. The bank arbiter raises ``wr_hold`` when a ready step reads the bank of the access that the input offers while its skid register is free, and the input then loads the access into the skid instead of the broadcast register. From the next cycle on the skid's access goes to the banks before any read, and each access that the input offers behind it takes its place in the skid, so the input's accesses reach the banks one cycle late until the input pauses. The input itself never waits for the arbiter, and ``pdcp_ready`` is the same as without the skid.
 
-A merge read is handled apart. When the skid is full, the merge read goes first, because the skid then holds the last write of the PDU before it, which lies in another channel's word. When the merge read itself waits in the skid, the first write behind it waits in the skid too, so that the merge keeps its idle cycle before the first write. A write therefore reaches its bank at most two cycles later than without the skid, and so at most one cycle after the commit of its PDU, while a packer's first read of a PDU is on the bus five cycles after the commit at the earliest.
+A merge read is handled apart. When the skid is full, it holds the flush of the PDU before. The merge read goes first when that PDU is of another channel. When it is of the same channel, the flush is into the word that the merge reads, so the flush goes first and the merge read waits in the skid. When the merge read itself waits in the skid, the first write behind it waits in the skid too, so that the merge keeps its idle cycle before the first write. A write therefore reaches its bank at most two cycles later than without the skid, and so at most one cycle after the commit of its PDU, while a packer's first read of a PDU is on the bus five cycles after the commit at the earliest.
 
 The word planners compare their held words with ``wr_next_*`` in the cycle in which the input offers the access. A read of the same bank may still be issued in that cycle, ahead of the held write, but the planner made its record in an earlier cycle and drops it on the offer, and from the next cycle reads give way to the skid's bank until its write has gone.
 

@@ -35,7 +35,7 @@ The checks below run all the time, in every run.
 - Each accepted grant gives one block of ``tb_bytes`` bytes in ceil(``tb_bytes``/32) words, in grant order, with the grant's ``harq`` and ``slot`` on every word, ``*_tb_last`` on the last word only, and zero bytes beyond ``tb_bytes``. A word that is offered stays unchanged until it is accepted. A refused grant gives no block.
 - A block is parsed, and every byte outside its SDUs is held to the layout rules: NR and LTE subheaders of the shortest form, the LTE compact subheader, one or two leading padding subheaders where R is 1 or 2, the closing ``0x1F`` and trailing zeros where R is 3 or more, and ``0x3F`` and zeros after the last NR SDU. An LTE block holds at most 32 SDUs.
 - Each SDU is found by its LCID and must equal, byte for byte, the next PDU of its channel that no leg has sent. Each PDU goes out exactly once, and each leg sends the PDUs of a channel in PDCP order. A PDU that both legs have passed over is an error, and so is a PDU that was never sent when the rings are drained at the end of a run.
-- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when the grant was accepted 12 cycles or more after its last beat, the interface's bound. A PDU that the input may have held for room, for the commit of its channel's previous PDU or behind an unfinished PDU is outside the bound's condition and left out, and so are split bearers.
+- A block closes only when no channel that the leg may serve has a visible next PDU that fits. A PDU counts as visible when the grant was accepted 12 cycles or more after its last beat, the interface's bound. A PDU that the input may have held for room or behind an unfinished PDU is outside the bound's condition and left out, and so are split bearers. The bench takes a channel to have room when ``pdcp_room`` shows it 16 edges or more after the channel's last PDU, or sooner when the PDUs since its ring was last empty leave at least 65 words and a descriptor free.
 - A split bearer's other leg takes its PDUs only while the bearer's backlog is above ``CH_THRESH`` or its room is low.
 - A disabled channel's PDUs never go out in a block granted after the disable took effect.
 - A leg holds at most four accepted grants whose blocks have not started: one planned ahead, one in planning and two queued.
@@ -99,8 +99,8 @@ The numbers in the last column are the findings of the design review.
      - 32 SDUs and then padding, the long SDU first in each full block, no deadlock, exact blocks. Every header byte of the long headers against the layout of the SDUs sent.
      - S2
    * - ``room``
-     - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move, then one-beat PDUs back to back over six channels while three LTE-only channels fill and short LTE grants drain them. The source offers a channel only while it shows room and from the 16th edge after its last beat to that channel on.
-     - No beat waits more than 12 cycles. The stopped channel loses its room and the other leg keeps sending. In every run, a monitor fails when ``pdcp_room`` still shows room 16 edges after the last beat of a PDU that took it.
+     - LTE grants stopped while two NR channels move, then NR grants stopped while two LTE channels move, then one-beat PDUs back to back over six channels while three LTE-only channels fill and short LTE grants drain them. The source offers a channel only while it shows room and from the 16th edge after its last beat to that channel on. Then forty PDUs of 1 to 200 bytes and 24 of 100 bytes back to back on one NR channel with a ring of 384 words. Last, 128 one-byte PDUs back to back on an LTE-only channel without LTE grants, after which the source offers a 200-byte PDU for it if it shows room at the 16th edge, and then six PDUs for an NR channel.
+     - No beat waits more than 12 cycles. The stopped channel loses its room and the other leg keeps sending. ``pdcp_ready`` low for at most three cycles in a row and for at most three cycles for each PDU begun while the PDUs of one channel come back to back, and the 100-byte PDUs in at most seven cycles each. The LTE-only channel shows no room at the 16th edge, ``CH_STATUS`` reads 128 PDUs, and the NR channel's six PDUs enter within 1,000 cycles and go out within 3,000. In every run, a monitor fails when ``pdcp_room`` still shows room 16 edges after the last beat of a PDU that took it.
      - S3
    * - ``resets``
      - The register map, then each reset alone and both together at 8 cycles in mid-traffic, a PDU, grants and a read offered from the release, a core or register reset in each cycle of a ``CH_CTRL`` write, a core reset from 6 ``clk_reg`` cycles before to 9 after the start of a ``CH_STATUS`` read, and resets of random length at random times.

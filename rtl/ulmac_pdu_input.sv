@@ -15,6 +15,8 @@ module ulmac_pdu_input
   input  logic [CHAN_BITS-1:0]                          pdcp_lcid,
   input  logic [NUM_CHANNELS-1:0]                       chan_discard,
   input  logic [NUM_CHANNELS-1:0]                       room,
+  input  logic [NUM_CHANNELS-1:0]                       spare_entry,
+  input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]  free_words,
   input  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]        wr_ptr,
   input  logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]        wr_bank,
   input  logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]         wr_row,
@@ -143,18 +145,18 @@ module ulmac_pdu_input
   logic [ROW_BITS-1:0]         desc_row;
 
   // Decode the channel of a first beat a cycle ahead, from the beat that the skid buffer's head takes next
-  // The decode goes into registers that follow the head, one for the beat's checks and two for the ring reads,
-  // so that no decode or wide select load sits behind the head's tag. The spare entry's channel is kept
-  // decoded beside the buffer's own copy.
+  // The decode goes into registers that follow the head, one for the beat's checks, two for the ring reads
+  // and one for the free words, so that no decode or wide select load sits behind the head's tag. The spare
+  // entry's channel is kept decoded beside the buffer's own copy.
   logic [NUM_CHANNELS-1:0] lcid_select;
   logic [NUM_CHANNELS-1:0] lcid_pointer;
   logic [NUM_CHANNELS-1:0] lcid_ring;
+  logic [NUM_CHANNELS-1:0] lcid_free;
   logic [NUM_CHANNELS-1:0] port_select;
   logic [NUM_CHANNELS-1:0] spare_select;
   logic [NUM_CHANNELS-1:0] next_select;
   logic                    lcid_open;
   logic                    lcid_room;
-  logic                    lcid_held;
 
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -179,6 +181,12 @@ module ulmac_pdu_input
   (* keep *) always_ff @(posedge clk) begin
     if (head_free) begin
       lcid_ring <= next_select;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (head_free) begin
+      lcid_free <= next_select;
     end
   end
 
@@ -216,6 +224,17 @@ module ulmac_pdu_input
     end
   end
 
+  // Start a PDU behind the input's own PDU of its channel that the ring state has not taken yet, with the
+  // room that remains after it
+  logic                       follow_finish;
+  logic                       follow_commit;
+  logic                       lcid_follow;
+  logic                       follow_room;
+  logic [ADDR_BITS-1:0]       pdu_ptr;
+  logic [BANK_BITS-1:0]       pdu_bank;
+  logic [ROW_BITS-1:0]        pdu_row;
+  logic [DESC_INDEX_BITS-1:0] pdu_index;
+
   // Classify the head beat
   logic in_idle;
   logic in_write;
@@ -236,7 +255,7 @@ module ulmac_pdu_input
 
   assign beat_stray = in_idle & head_valid & ~head_first;
   assign beat_refused = in_idle & head_valid & head_first & ~lcid_open;
-  assign beat_start = in_idle & head_valid & head_first & lcid_open & lcid_room & ~lcid_held;
+  assign beat_start = in_idle & head_valid & head_first & lcid_open & lcid_room & (~lcid_follow | follow_room);
   // The PDU's own first beat is still at the head until its first write
   assign beat_own = ~head_first | first_write;
   assign beat_cut = in_write & head_valid & ~beat_own;
@@ -251,7 +270,7 @@ module ulmac_pdu_input
         if (beat_refused & ~head_last) begin
           state_next = Drop;
         end else if (beat_start) begin
-          state_next = (sel_ptr[LANE_BITS-1:0] != '0) ? MergeRead : Write;
+          state_next = (pdu_ptr[LANE_BITS-1:0] != '0) ? MergeRead : Write;
         end
       end
       MergeRead: begin
@@ -327,13 +346,13 @@ module ulmac_pdu_input
   always_ff @(posedge start_clk) begin
     channel <= head_lcid;
     channel_select <= lcid_select;
-    offset <= sel_ptr[LANE_BITS-1:0];
+    offset <= pdu_ptr[LANE_BITS-1:0];
     last_word <= sel_size - 1'b1;
     wrap_bank <= sel_base_bank;
     wrap_row <= sel_base_row;
-    index <= sel_index;
+    index <= pdu_index;
     base <= sel_base;
-    start_ptr <= sel_ptr;
+    start_ptr <= pdu_ptr;
   end
 
   logic word_clk;
@@ -347,9 +366,9 @@ module ulmac_pdu_input
 
   always_ff @(posedge word_clk) begin
     if (beat_start) begin
-      word <= sel_ptr[ADDR_BITS-1:LANE_BITS];
-      at_last <= sel_ptr[ADDR_BITS-1:LANE_BITS] == (sel_size - 1'b1);
-      row <= sel_row;
+      word <= pdu_ptr[ADDR_BITS-1:LANE_BITS];
+      at_last <= pdu_ptr[ADDR_BITS-1:LANE_BITS] == (sel_size - 1'b1);
+      row <= pdu_row;
       beats <= '0;
       first_write <= 1'b1;
     end else begin
@@ -367,16 +386,16 @@ module ulmac_pdu_input
   logic [NUM_BANKS-1:0] next_bank_hot;
 
   (* keep *) always_ff @(posedge word_clk) begin
-    bank <= beat_start ? sel_bank : step_bank;
+    bank <= beat_start ? pdu_bank : step_bank;
   end
 
   (* keep *) always_ff @(posedge word_clk) begin
-    next_bank <= beat_start ? sel_bank : step_bank;
+    next_bank <= beat_start ? pdu_bank : step_bank;
   end
 
   always_ff @(posedge word_clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      next_bank_hot[b] <= (beat_start ? sel_bank : step_bank) == BANK_BITS'(b);
+      next_bank_hot[b] <= (beat_start ? pdu_bank : step_bank) == BANK_BITS'(b);
     end
   end
 
@@ -410,6 +429,7 @@ module ulmac_pdu_input
   logic                     spill;
   logic                     end_next_word;
   logic [6:0]               last_words;
+  logic [7:0]               last_need;
 
   assign end_sum = {1'b0, offset} + beat_bytes;
   assign spill = end_sum > (CountBits+1)'(WORD_BYTES);
@@ -417,12 +437,16 @@ module ulmac_pdu_input
   assign last_length = {beats, 5'b00000} + LEN_BITS'(beat_bytes);
   assign last_words = 7'(beats) + 7'd1 + 7'(spill) - 7'(offset != '0);
 
+  // Free words that a PDU behind this one needs, the room's 65 on top of this PDU's words
+  assign last_need = 8'(beats) + 8'd66 + 8'(spill) - 8'(offset != '0);
+
   // Flush word, then descriptor write one cycle after the last data write
   logic                        flush_pending;
   logic                        finish_valid;
   logic [CHAN_BITS-1:0]        finish_channel;
   logic [LEN_BITS-1:0]         finish_length;
   logic [6:0]                  finish_words;
+  logic [7:0]                  finish_need;
   logic [ADDR_BITS-1:0]        finish_ptr;
   logic [BANK_BITS-1:0]        finish_bank;
   logic [ROW_BITS-1:0]         finish_row;
@@ -457,6 +481,7 @@ module ulmac_pdu_input
     finish_channel <= channel;
     finish_length <= last_length;
     finish_words <= last_words;
+    finish_need <= last_need;
     finish_ptr <= {end_next_word ? step_word : word, end_sum[LANE_BITS-1:0]};
     finish_bank <= end_next_word ? step_bank : bank;
     finish_row <= end_next_word ? step_row : row;
@@ -556,8 +581,10 @@ module ulmac_pdu_input
   // Hold the input's access in a skid register while a packer's read needs its bank
   // The skid's access goes before the next one and so delays every access behind it by a cycle until the input
   // pauses. A merge read that waits makes the first write wait too, since the merge needs an idle cycle between
-  // them. A merge read that comes while the skid is full goes first, because the skid then holds the last write
-  // of the PDU before it, which is another channel's word.
+  // them. A merge read that comes while the skid is full goes first, because the skid then holds the flush of
+  // the PDU before it, which is another channel's word. When that PDU is of the same channel, the flush is into
+  // the word that the merge reads, so the flush goes first and the merge read waits in the skid.
+  logic                 merge_ahead;
   logic                 skid_valid;
   logic                 skid_load;
   logic                 skid_clk;
@@ -571,9 +598,17 @@ module ulmac_pdu_input
   logic [WORD_BITS-1:0] skid_data;
   logic [NUM_BANKS-1:0] skid_hot;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_ahead <= 1'b0;
+    end else begin
+      merge_ahead <= (state_next == MergeRead) & ~(follow_finish & flush_pending);
+    end
+  end
+
   assign first_force = first_held & wr_next_valid;
   assign hold = wr_hold | first_force;
-  assign skid_load = hold | (skid_valid & wr_next_valid & ~merge_read);
+  assign skid_load = hold | (skid_valid & wr_next_valid & ~merge_ahead);
 
   ulmac_clock_gate skid_gate (
     .clk         (clk),
@@ -615,7 +650,7 @@ module ulmac_pdu_input
     if (!rst_n) begin
       first_held <= 1'b0;
     end else begin
-      first_held <= (wr_hold & merge_read) | (first_held & ~wr_next_valid);
+      first_held <= ((wr_hold | (skid_valid & ~merge_ahead)) & merge_read) | (first_held & ~wr_next_valid);
     end
   end
 
@@ -631,7 +666,7 @@ module ulmac_pdu_input
   // Tell the arbiter which banks this cycle's accesses take, from registers only
   // Reads give way to the skid's access and to a merge read that overtakes it. The input's access gives way to
   // reads only while the skid is free.
-  assign wr_lead_hot = {NUM_BANKS{skid_valid}} & (skid_hot | ({NUM_BANKS{merge_read}} & next_bank_hot));
+  assign wr_lead_hot = {NUM_BANKS{skid_valid}} & (skid_hot | ({NUM_BANKS{merge_ahead}} & next_bank_hot));
   assign wr_yield_hot = {NUM_BANKS{wr_next_valid & ~skid_valid}} & next_bank_hot;
 
   always_ff @(posedge clk) begin
@@ -654,7 +689,7 @@ module ulmac_pdu_input
   logic skid_write;
   logic data_write_clk;
 
-  assign skid_write = skid_valid & ~merge_read;
+  assign skid_write = skid_valid & ~merge_ahead;
 
   ulmac_clock_gate data_write_gate (
     .clk         (clk),
@@ -678,6 +713,7 @@ module ulmac_pdu_input
 
   // Commit to the ring state, with the channel also decoded so that the ring state's update starts from flops
   logic [NUM_CHANNELS-1:0] finish_select;
+  logic [7:0]              commit_need;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -698,38 +734,49 @@ module ulmac_pdu_input
     commit_channel <= finish_channel;
     commit_length <= finish_length;
     commit_words <= finish_words;
+    commit_need <= finish_need;
     commit_ptr <= finish_ptr;
     commit_bank <= finish_bank;
     commit_row <= finish_row;
   end
 
-  // Hold a channel's next PDU until its commit shows in room
-  logic                 settle_valid;
-  logic [CHAN_BITS-1:0] settle_channel;
-
+  // Mark the channel of the PDU in finish, from its start's decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_valid <= 1'b0;
+      finish_select <= '0;
     end else begin
-      settle_valid <= commit_valid;
+      finish_select <= ({NUM_CHANNELS{finish_load}} & channel_select) |
+                       ({NUM_CHANNELS{finish_valid & flush_pending}} & finish_select);
     end
   end
 
-  always_ff @(posedge clk) begin
-    settle_channel <= commit_channel;
+  // Take the ring position of the head's channel from its PDU in finish or in commit, which the ring state
+  // shows from the cycle after the commit. The input holds at most one such PDU of a channel, since the
+  // next one finishes no earlier than that cycle.
+  logic [WORD_INDEX_BITS-1:0] sel_free;
+  logic [7:0]                 follow_need;
+
+  assign follow_finish = |(lcid_select & finish_select);
+  assign follow_commit = |(lcid_select & commit_select);
+  assign lcid_follow = follow_finish | follow_commit;
+
+  assign pdu_ptr = follow_finish ? finish_ptr : (follow_commit ? commit_ptr : sel_ptr);
+  assign pdu_bank = follow_finish ? finish_bank : (follow_commit ? commit_bank : sel_bank);
+  assign pdu_row = follow_finish ? finish_row : (follow_commit ? commit_row : sel_row);
+  assign pdu_index = lcid_follow ? index + 1'b1 : sel_index;
+
+  // Check the room left behind that PDU, its words against the channel's free words and one more entry
+  always_comb begin
+    sel_free = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      sel_free = sel_free | ({WORD_INDEX_BITS{lcid_free[c]}} & free_words[c]);
+    end
   end
 
-  assign lcid_held = (finish_valid & (finish_channel == head_lcid)) |
-                     (commit_valid & (commit_channel == head_lcid)) |
-                     (settle_valid & (settle_channel == head_lcid));
+  assign follow_need = follow_commit ? commit_need : finish_need;
+  assign follow_room = |(lcid_select & spare_entry) & ((|sel_free[WORD_INDEX_BITS-1:8]) | (sel_free[7:0] >= follow_need));
 
   // Mark the channels whose ring must not move
-  always_comb begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      finish_select[c] = finish_valid & (finish_channel == CHAN_BITS'(c));
-    end
-  end
-
   assign writing = ({NUM_CHANNELS{in_idle & head_valid & head_first}} & lcid_select & ~chan_discard) |
                    ({NUM_CHANNELS{~in_idle & ~in_drop}} & channel_select) |
                    finish_select |

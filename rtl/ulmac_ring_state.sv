@@ -38,6 +38,7 @@ module ulmac_ring_state
   output logic [NUM_CHANNELS-1:0]                               discarding,
   output logic [NUM_CHANNELS-1:0]                               discard_next,
   output logic [NUM_CHANNELS-1:0]                               room,
+  output logic [NUM_CHANNELS-1:0]                               spare_entry,
   output logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]                wr_ptr,
   output logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]                wr_bank,
   output logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]                 wr_row,
@@ -760,6 +761,11 @@ module ulmac_ring_state
                        ({WORD_INDEX_BITS{apply_valid & ~apply_zero & release_same}} & apply_words);
   assign release_free = release_old_free + apply_words;
 
+  // Check the committing channel's room after the commit, so that room shows the commit a cycle after it
+  logic commit_room;
+
+  assign commit_room = commit_free >= WORD_INDEX_BITS'(RoomWords);
+
   // Stage 3 is applied in each channel below
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic                        empty;
@@ -779,6 +785,8 @@ module ulmac_ring_state
     logic [4:0]                  window_next;
     logic [IndexBits-1:0]        stored;
     logic                        room_now;
+    logic                        room_next;
+    logic                        spare_next;
     logic                        over_thresh;
 
     assign stored = wr_index[c] - rel_index[c];
@@ -1011,16 +1019,22 @@ module ulmac_ring_state
     assign st_free_words[c] = free_words[c];
     assign room_now = ~discarding[c] & ~base_owed[c] & (free_words[c] >= WORD_INDEX_BITS'(RoomWords)) & ~stored[DESC_INDEX_BITS];
 
+    // Count a commit's words and entry at once, and a release from the next cycle as before
+    assign room_next = accept ? ~base_owed[c] & commit_room & (stored < IndexBits'(DESC_PER_CHANNEL - 1)) : room_now;
+    assign spare_next = stored < (accept ? IndexBits'(DESC_PER_CHANNEL - 2) : IndexBits'(DESC_PER_CHANNEL - 1));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         room[c] <= 1'b0;
+        spare_entry[c] <= 1'b0;
         split_active[c] <= 1'b0;
         chan_waiting[c] <= 1'b0;
         ring_empty[c] <= 1'b1;
         backlogged[c] <= 1'b0;
         starved[c] <= 1'b0;
       end else begin
-        room[c] <= room_now;
+        room[c] <= room_next;
+        spare_entry[c] <= spare_next;
         split_active[c] <= ~room_now | over_thresh;
         chan_waiting[c] <= ~discarding[c] & (wr_index[c] != win_index[c]);
         ring_empty[c] <= empty;

@@ -66,6 +66,7 @@ module ulmac_write_side
   logic [NUM_CHANNELS-1:0]                        discarding;
   logic [NUM_CHANNELS-1:0]                        discard_next;
   logic [NUM_CHANNELS-1:0]                        room;
+  logic [NUM_CHANNELS-1:0]                        spare_entry;
   logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]         wr_ptr;
   logic [NUM_CHANNELS-1:0][BANK_BITS-1:0]         wr_bank;
   logic [NUM_CHANNELS-1:0][ROW_BITS-1:0]          wr_row;
@@ -151,6 +152,8 @@ module ulmac_write_side
     .pdcp_lcid      (pdcp_lcid),
     .chan_discard   (discarding),
     .room           (room),
+    .spare_entry    (spare_entry),
+    .free_words     (st_free_words),
     .wr_ptr         (wr_ptr),
     .wr_bank        (wr_bank),
     .wr_row         (wr_row),
@@ -218,6 +221,7 @@ module ulmac_write_side
     .discarding         (discarding),
     .discard_next       (discard_next),
     .room               (room),
+    .spare_entry        (spare_entry),
     .wr_ptr             (wr_ptr),
     .wr_bank            (wr_bank),
     .wr_row             (wr_row),

@@ -12,6 +12,8 @@ module ulmac_tb;
   localparam int LATENCY_LIMIT = 14;
   localparam int GRANTS_HELD = 4;
   localparam int STALL_CYCLES = 4000;
+  localparam int INPUT_STALL_CYCLES = 3;
+  localparam int INPUT_BEATS = 3;
   localparam int HEAD_BYTES = 128;
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
@@ -278,11 +280,22 @@ module ulmac_tb;
   room_check_t room_checks[$];
   room_recheck_t room_rechecks[$];
   longint channel_last_beat[CHANNELS];
+  int empty_serial[CHANNELS];
   bit clean_beats[3];
   logic [11:0] room_seen;
   longint room_fall_edge[CHANNELS];
   int room_takes;
   int room_lag_seen;
+
+  // stalls of the input while room suffices
+  bit stall_watch;
+  int stall_run;
+  int stall_run_seen;
+  int stall_credit;
+  int stall_total;
+  int stall_pdus;
+  bit stall_run_failed;
+  bit stall_credit_failed;
 
   // first transfers after a reset
   longint first_grant_cycle[2];
@@ -349,7 +362,9 @@ module ulmac_tb;
     end
     foreach (stored_bytes[c]) stored_bytes[c] = 0;
     foreach (channel_last_beat[c]) channel_last_beat[c] = -ROOM_LAG_CYCLES;
+    foreach (empty_serial[c]) empty_serial[c] = 0;
     foreach (clean_beats[i]) clean_beats[i] = 0;
+    stall_watch = 0;
     foreach (room_fall_edge[c]) room_fall_edge[c] = -1;
     room_seen = '0;
     room_takes = 0;
@@ -392,18 +407,79 @@ module ulmac_tb;
     end
   endfunction
 
+  // Whether a channel's ring takes one more PDU after every PDU since it was last known empty, which covers the
+  // PDUs that pdcp_room may not show yet. Those PDUs fill at most one word more than their bytes.
+  function automatic bit room_known(int c);
+    int size = (shadow_value(channel_reg(c, CH_RING)) >> 16) & 'h7FF;
+    longint bytes = 0;
+    int pdus = 0;
+    for (int i = empty_serial[c]; i < sb.pdus[c].items.size(); i++) begin
+      bytes += sb.pdus[c].items[i].length;
+      pdus++;
+    end
+    return size - int'((bytes + 62) / 32) >= ROOM_WORDS && pdus < RING_DESCRIPTORS;
+  endfunction
+
   // The input holds at most two beats ahead of the one it takes. The bounds on room and visibility hold for a PDU
-  // whose last beat and the two beats before it start no PDU that could wait at the head for room, for the commit
-  // of an earlier PDU of its channel, or behind an unfinished PDU.
+  // whose last beat and the two beats before it start no PDU that could wait at the head for room or behind an
+  // unfinished PDU. Room is known from pdcp_room 16 edges after the channel's last PDU, or sooner from the ring.
   function automatic void note_clean_beat();
     bit clean = 1;
     if (pdcp_first && pdcp_lcid < CHANNELS)
-      clean = !in_pdu && pdcp_room[pdcp_lcid] && now >= channel_last_beat[pdcp_lcid] + ROOM_LAG_CYCLES;
+      clean = !in_pdu && pdcp_room[pdcp_lcid]
+              && (now >= channel_last_beat[pdcp_lcid] + ROOM_LAG_CYCLES || room_known(pdcp_lcid));
     else if (pdcp_first) clean = !in_pdu;
     clean_beats[2] = clean_beats[1];
     clean_beats[1] = clean_beats[0];
     clean_beats[0] = clean;
   endfunction
+
+  // Hold the input to its stall bound while a run watches it. pdcp_ready may be low for three cycles at a time,
+  // and for three cycles for each PDU begun. A PDU's stall can show while up to two beats behind its first one
+  // are offered, so the credit of the PDUs in the input's three beat registers is kept.
+  function automatic void watch_stalls();
+    if (!stall_watch) return;
+    if (pdcp_valid && pdcp_ready && pdcp_first) begin
+      stall_pdus++;
+      stall_credit += INPUT_STALL_CYCLES;
+      if (stall_credit > INPUT_BEATS * INPUT_STALL_CYCLES) stall_credit = INPUT_BEATS * INPUT_STALL_CYCLES;
+    end
+    if (!(pdcp_valid && !pdcp_ready)) begin
+      stall_run = 0;
+      return;
+    end
+    stall_run++;
+    stall_total++;
+    stall_credit--;
+    if (stall_run > stall_run_seen) stall_run_seen = stall_run;
+    if (stall_run > INPUT_STALL_CYCLES && !stall_run_failed) begin
+      fail($sformatf("pdcp_ready low for more than %0d cycles in a row with a beat of channel %0d offered",
+                     INPUT_STALL_CYCLES, pdcp_lcid));
+      stall_run_failed = 1;
+    end
+    if (stall_credit < 0 && !stall_credit_failed) begin
+      fail($sformatf("pdcp_ready low for %0d cycles over the first %0d PDUs, more than %0d for each", stall_total,
+                     stall_pdus, INPUT_STALL_CYCLES));
+      stall_credit_failed = 1;
+    end
+  endfunction
+
+  task automatic start_stall_watch();
+    stall_run = 0;
+    stall_run_seen = 0;
+    stall_credit = 0;
+    stall_total = 0;
+    stall_pdus = 0;
+    stall_run_failed = 0;
+    stall_credit_failed = 0;
+    stall_watch = 1;
+  endtask
+
+  task automatic stop_stall_watch();
+    stall_watch = 0;
+    $display("[%0d] pdcp_ready low for %0d cycles over %0d PDUs, at most %0d in a row", now, stall_total, stall_pdus,
+             stall_run_seen);
+  endtask
 
   // Bytes and PDUs of a channel that no block has taken and that pdcp_room must account for by now, or -1 bytes
   // while the channel or its PDUs are uncertain
@@ -702,12 +778,16 @@ module ulmac_tb;
     end else begin
       if (core_low_edges > 0) begin
         core_release_cycle = now;
-        if (checking) sb.core_reset_done();
+        if (checking) begin
+          sb.core_reset_done();
+          foreach (empty_serial[c]) empty_serial[c] = sb.serial[c];
+        end
       end
       core_low_edges = 0;
       core_high_edges++;
     end
     if (checking && rst_core_n) begin
+      watch_stalls();
       watch_input();
       check_room();
       watch_grant(NR, nr_grant_valid && nr_grant_ready, nr_grant_data);
@@ -797,6 +877,7 @@ module ulmac_tb;
       fail($sformatf("write of %08x to %03x answered %0d, expected %0d", access_value, address, access_write_response,
                      access_expected_response));
     if (access_write_response == RESP_OKAY && writable_mask(address) != 0) shadow[address] = merged;
+    if (channel_register && offset == CH_RING && access_write_response == RESP_OKAY) empty_serial[channel] = sb.serial[channel];
     if (channel_register && offset == CH_CTRL)
       sb.ctrl_write_done(channel, shadow_value(address), access_write_response == RESP_OKAY);
     if (channel_register && offset == CH_LCID && access_write_response == RESP_OKAY) sb.lcid_written(channel, merged);
@@ -947,7 +1028,10 @@ module ulmac_tb;
       wait_blocks();
       tick(30);
       all_rings_empty(empty);
-      if (empty) break;
+      if (empty) begin
+        foreach (empty_serial[c]) empty_serial[c] = sb.serial[c];
+        break;
+      end
       if (now - start > timeout) begin
         fail("rings not empty after draining");
         break;

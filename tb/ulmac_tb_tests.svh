@@ -1278,7 +1278,99 @@
     tick(4000);
     lte_grants.gap_percent = 0;
     drain();
+    for (int c = 3; c <= 8; c++) disable_channel(c);
+    check_stall_bound();
+    check_descriptor_room();
     quiet_check("after the room runs");
+  endtask
+
+  // A source that knows the room suffices offers a channel's PDUs back to back
+  localparam int RATE_PDUS = 24;
+  localparam int RATE_BYTES = 100;
+
+  task automatic check_stall_bound();
+    int status;
+    longint start;
+    longint cycles;
+    int beats = (RATE_BYTES + 31) / 32;
+
+    // Forty PDUs of 1 to 200 bytes fit the ring of 384 words together
+    $display("[%0d] room: forty PDUs of one channel back to back", now);
+    configure_channel(1, NR_ONLY, 500, 384);
+    reg_read(channel_reg(1, CH_STATUS), status);
+    start_stall_watch();
+    for (int i = 0; i < 40; i++) send(1, $urandom_range(200, 1));
+    stop_stall_watch();
+    drain();
+
+    // PDUs of 100 bytes enter at four beats and at most three stall cycles each
+    $display("[%0d] room: %0d PDUs of %0d bytes back to back", now, RATE_PDUS, RATE_BYTES);
+    start_stall_watch();
+    start = now;
+    for (int i = 0; i < RATE_PDUS; i++) send(1, RATE_BYTES);
+    stop_stall_watch();
+    cycles = pdcp.last_beat[1] - start;
+    $display("[%0d] room: %0d bytes in %0d cycles, %0.1f bytes a cycle", now, RATE_PDUS * RATE_BYTES, cycles,
+             real'(RATE_PDUS * RATE_BYTES) / real'(cycles));
+    if (cycles > RATE_PDUS * (beats + INPUT_STALL_CYCLES))
+      fail($sformatf("%0d PDUs of %0d bytes took %0d cycles to enter, more than %0d", RATE_PDUS, RATE_BYTES, cycles,
+                     RATE_PDUS * (beats + INPUT_STALL_CYCLES)));
+    drain();
+    disable_channel(1);
+  endtask
+
+  // The descriptor ring's last entry goes to the 128th one-byte PDU, and its room must be gone 16 edges later,
+  // so that a source following the room rule sends the next PDUs to another channel while LTE has no grants
+  task automatic check_descriptor_room();
+    int status;
+    longint last_beat;
+    longint start;
+    longint earlier;
+    int framed;
+    bit offered;
+    bit done;
+    $display("[%0d] room: 128 one-byte PDUs fill a descriptor ring, LTE grants stopped", now);
+    configure_channel(1, LTE_ONLY, 300, 200);
+    configure_channel(0, NR_ONLY, 1000, 128);
+    reg_read(channel_reg(1, CH_STATUS), status);
+    set_feed(NR, 500, 3000);
+    for (int i = 0; i < RING_DESCRIPTORS; i++) send(1, 1);
+    last_beat = pdcp.last_beat[1];
+
+    // A beat offered now is sampled together with the room in view at the 16th edge after the last beat
+    while (now < last_beat + ROOM_LAG_CYCLES - 1) tick();
+    offered = pdcp_room[1];
+    if (offered) fail($sformatf("channel 1 shows room %0d edges after its 128th PDU", ROOM_LAG_CYCLES));
+    framed = sb.serial[0];
+    earlier = sb.sdu_count[NR][0];
+    done = 0;
+    fork
+      begin
+        if (offered) send(1, 200);
+        repeat (6) send(0, 100);
+        done = 1;
+      end
+    join_none
+    reg_read(channel_reg(1, CH_STATUS), status);
+    if (status[7:0] != RING_DESCRIPTORS || status[30])
+      fail($sformatf("channel 1 CH_STATUS reads %08x after 128 PDUs, expected 128 PDUs and no room", status));
+
+    // Channel 0's PDUs enter and go out on NR
+    start = now;
+    while (sb.serial[0] < framed + 6 && now - start < 1000) tick();
+    if (sb.serial[0] < framed + 6)
+      fail($sformatf("%0d of 6 PDUs of channel 0 entered in %0d cycles behind channel 1", sb.serial[0] - framed,
+                     now - start));
+    while (sb.sdu_count[NR][0] < earlier + 6 && now - start < 3000) tick();
+    if (sb.sdu_count[NR][0] < earlier + 6)
+      fail($sformatf("NR sent %0d of the 6 PDUs of channel 0 while LTE had no grants", sb.sdu_count[NR][0] - earlier));
+    $display("[%0d] room: NR sent %0d of the 6 PDUs of channel 0 within %0d cycles of the 16th edge", now,
+             sb.sdu_count[NR][0] - earlier, now - start);
+    set_feed(LTE, 500, 3000);
+    while (!done) tick();
+    drain();
+    disable_channel(0);
+    disable_channel(1);
   endtask
 
   // ---------------------------------------------------------------------------

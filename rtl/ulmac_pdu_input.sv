@@ -713,7 +713,6 @@ module ulmac_pdu_input
 
   // Commit to the ring state, with the channel also decoded so that the ring state's update starts from flops
   logic [NUM_CHANNELS-1:0] finish_select;
-  logic [7:0]              commit_need;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -734,30 +733,52 @@ module ulmac_pdu_input
     commit_channel <= finish_channel;
     commit_length <= finish_length;
     commit_words <= finish_words;
-    commit_need <= finish_need;
     commit_ptr <= finish_ptr;
     commit_bank <= finish_bank;
     commit_row <= finish_row;
   end
 
   // Mark the channel of the PDU in finish, from its start's decode
+  logic [NUM_CHANNELS-1:0] finish_select_next;
+
+  assign finish_select_next = ({NUM_CHANNELS{finish_load}} & channel_select) |
+                              ({NUM_CHANNELS{finish_valid & flush_pending}} & finish_select);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish_select <= '0;
     end else begin
-      finish_select <= ({NUM_CHANNELS{finish_load}} & channel_select) |
-                       ({NUM_CHANNELS{finish_valid & flush_pending}} & finish_select);
+      finish_select <= finish_select_next;
     end
   end
 
   // Take the ring position of the head's channel from its PDU in finish or in commit, which the ring state
   // shows from the cycle after the commit. The input holds at most one such PDU of a channel, since the
-  // next one finishes no earlier than that cycle.
+  // next one finishes no earlier than that cycle. Match the channels a cycle ahead, from the loads of the
+  // head's decode and of both selects, so that the match drives the ring position and the start from flops.
+  logic [NUM_CHANNELS-1:0]    lcid_next;
+  logic                       follow_commit_next;
   logic [WORD_INDEX_BITS-1:0] sel_free;
   logic [7:0]                 follow_need;
 
-  assign follow_finish = |(lcid_select & finish_select);
-  assign follow_commit = |(lcid_select & commit_select);
+  assign lcid_next = head_free ? next_select : lcid_select;
+  assign follow_commit_next = |(lcid_next & finish_select & {NUM_CHANNELS{~flush_pending}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_finish <= 1'b0;
+      follow_commit <= 1'b0;
+    end else begin
+      follow_finish <= |(lcid_next & finish_select_next);
+      follow_commit <= follow_commit_next;
+    end
+  end
+
+  // Register the free words that the channel needs behind such a PDU, its words and the room's 65
+  always_ff @(posedge clk) begin
+    follow_need <= (finish_load & ~follow_commit_next) ? last_need : finish_need;
+  end
+
   assign lcid_follow = follow_finish | follow_commit;
 
   assign pdu_ptr = follow_finish ? finish_ptr : (follow_commit ? commit_ptr : sel_ptr);
@@ -773,7 +794,6 @@ module ulmac_pdu_input
     end
   end
 
-  assign follow_need = follow_commit ? commit_need : finish_need;
   assign follow_room = |(lcid_select & spare_entry) & ((|sel_free[WORD_INDEX_BITS-1:8]) | (sel_free[7:0] >= follow_need));
 
   // Mark the channels whose ring must not move

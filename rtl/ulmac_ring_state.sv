@@ -762,9 +762,11 @@ module ulmac_ring_state
   assign release_free = release_old_free + apply_words;
 
   // Check the committing channel's room after the commit, so that room shows the commit a cycle after it
+  // Compare the free words before the commit, beside the adder, which leaves a release in the same cycle
+  // to the next cycle's room as any other release.
   logic commit_room;
 
-  assign commit_room = commit_free >= WORD_INDEX_BITS'(RoomWords);
+  assign commit_room = commit_old_free >= WORD_INDEX_BITS'(commit_words) + WORD_INDEX_BITS'(RoomWords);
 
   // Stage 3 is applied in each channel below
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel

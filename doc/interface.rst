@@ -179,7 +179,7 @@ Offset   Name             Access  Fields
 0x1C     ``CH_STATUS``    RO      [7:0] stored PDUs not yet released, [18:8] free words, [30] room, [31] empty
 =======  ===============  ======  ============================================================================
 
-Every register resets to zero, except the read-only ones, which show the state. A split bearer has both NR and LTE allowed. ``CH_STATUS`` describes the ring in use, which a register reset does not move while the ring holds PDUs. Its room bit trails its PDU and free-word counts by one core cycle, so a read can show room with fewer than 65 free words.
+Every register resets to zero, except the read-only ones, which show the state. A split bearer has both NR and LTE allowed. ``CH_STATUS`` describes the ring in use, which a register reset does not move while the ring holds PDUs. Its room bit changes with its PDU and free-word counts at a commit, and one core cycle after them at a release, so a read can show no room with 65 free words or more.
 
 The data ring of a channel is the store words from ``base`` to ``base`` + ``size`` − 1 (global word *w* of 0 to 1535). Rings must not overlap. A ``CH_RING`` write is refused with SLVERR unless the channel is disabled and its ring is empty, ``size`` is at least 66, and ``base`` + ``size`` is at most 1536. A ring is empty when it holds no PDU. A PDU is released, and its words and descriptor freed, once its leg has issued the read of its last byte. A channel whose ring was emptied while it was disabled, and every channel after a core reset, starts writing at ``base``. Otherwise PDUs follow each other around the ring. The partial word at the write position counts as used, so an empty ring shows ``size`` − 1 free words unless its write position is on a word boundary.
 

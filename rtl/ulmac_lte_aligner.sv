@@ -19,6 +19,7 @@ module ulmac_lte_aligner
   input  logic [WORD_BITS-1:0]            tail_word,
   output logic                            release_header,
   input  logic                            data_valid,
+  input  logic                            data_next,
   input  logic [WORD_BITS-1:0]            data_word,
   output logic                            data_take,
   input  logic                            credit,
@@ -72,7 +73,12 @@ module ulmac_lte_aligner
   logic idle_tail;
   logic from_tail;
 
-  assign ready_next = header_ready & !header_held & (!active | final_word);
+  // Hold an idle block whose header words would go out ahead of its data until the data stream has a word or
+  // merges one in this cycle, so that the first word that needs data follows the header words without a gap.
+  logic start_ok;
+
+  assign start_ok = (header_words == 2'd0) | !has_data | data_valid | data_next;
+  assign ready_next = header_ready & !header_held & (active ? final_word : start_ok);
   assign start = ready_next & !active;
   assign need_data = !current_header_phase & current_data;
   assign emit = (active | start) & (credits != '0) & (!need_data | data_valid);

@@ -118,6 +118,7 @@ module ulmac_packer_lte
 
   // merge of the data stream
   logic                 merged_valid;
+  logic                 merged_next;
   logic [WORD_BITS-1:0] merged_data;
 
   ulmac_step_merge #(
@@ -133,6 +134,7 @@ module ulmac_packer_lte
     .step_header   ('0),
     .gat           (gat),
     .word_valid    (merged_valid),
+    .word_next     (merged_next),
     .word_data     (merged_data),
     // verilator lint_off PINCONNECTEMPTY
     .word_last     (),
@@ -218,6 +220,7 @@ module ulmac_packer_lte
     .tail_word      (tail_word),
     .release_header (release_header),
     .data_valid     (data_valid),
+    .data_next      (merged_next),
     .data_word      (data_word),
     .data_take      (data_take),
     .credit         (credit),

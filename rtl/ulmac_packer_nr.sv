@@ -136,6 +136,9 @@ module ulmac_packer_nr
     .step_header   (step_header),
     .gat           (gat),
     .word_valid    (word_valid),
+    // verilator lint_off PINCONNECTEMPTY
+    .word_next     (),
+    // verilator lint_on PINCONNECTEMPTY
     .word_data     (word_data),
     .word_last     (word_last),
     .word_harq     (word_harq),

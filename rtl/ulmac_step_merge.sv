@@ -16,6 +16,7 @@ module ulmac_step_merge
   input  logic [1:0][GEN_BITS-1:0]      step_header,
   input  logic [WORD_BITS-1:0]          gat,
   output logic                          word_valid,
+  output logic                          word_next,
   output logic [WORD_BITS-1:0]          word_data,
   output logic                          word_last,
   output logic [HARQ_BITS-1:0]          word_harq,
@@ -84,6 +85,7 @@ module ulmac_step_merge
 
   assign word_data = gathered;
   assign word_valid = merge_valid & merge_word_end;
+  assign word_next = ahead_valid & ahead_word_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -237,6 +237,75 @@
 
     drain();
     quiet_check("after the latency runs");
+    check_lte_latency();
+  endtask
+
+  // Measure one LTE grant on the stored PDUs and check it against the latency limit
+  task automatic measure_lte_grant(int tb_bytes, int sdus, string name);
+    ulmac_block block;
+    int latency;
+    tick(30);
+    grant(LTE, tb_bytes);
+    wait_blocks();
+    block = last_block(LTE);
+    latency = int'(block.first_cycle - block.grant_cycle);
+    $display("FIGURE latency_lte_%s %0d", name, latency);
+    if (block.claims.size() != sdus)
+      fail($sformatf("LTE block of %0d bytes holds %0d SDUs, expected %0d", tb_bytes, block.claims.size(), sdus));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("LTE grant to first word took %0d cycles with %0d SDUs (%s)", latency, sdus, name));
+  endtask
+
+  // Grant to first word on LTE with many SDUs of one channel and with one SDU in each of many channels,
+  // and blocks whose header word goes ahead of the data
+  task automatic check_lte_latency();
+    int runs[3] = '{16, 17, 32};
+    $display("[%0d] latency: LTE grants on 64-byte PDUs of one channel", now);
+    reg_write(REG_LCP_TICK, 1);
+    for (int c = 0, base = 0; c < CHANNELS; c++) begin
+      int size = c == 6 ? 512 : 80;
+      configure_channel(c, LTE_ONLY, base, size, c % 4);
+      base += size;
+    end
+    sb.predict[LTE] = 1;
+
+    // a grant that holds exactly n PDUs of 64 bytes, with two more stored
+    foreach (runs[i]) begin
+      int n = runs[i];
+      for (int k = 0; k < n + 2; k++) send(6, 64);
+      measure_lte_grant(64 * n + 2 * (n - 1) + 1, n, $sformatf("64x%0d", n));
+      grant(LTE, 16000);
+      wait_blocks();
+    end
+
+    // one 300-byte PDU in each of k channels, in a grant that holds them all
+    $display("[%0d] latency: LTE grants on one 300-byte PDU in each of 1 to 12 channels", now);
+    for (int k = 1; k <= CHANNELS; k++) begin
+      for (int c = 0; c < k; c++) send(c, 300);
+      measure_lte_grant(303 * k - 2, k, $sformatf("channels_%0d", k));
+    end
+
+    // The header's first word needs no data, so it must wait until the data can follow without a gap
+    $display("[%0d] latency: LTE blocks whose first word is header alone", now);
+    for (int shape = 0; shape < 2; shape++) begin
+      int count = shape == 0 ? 12 : 13;
+      int length = shape == 0 ? 300 : 128;
+      ulmac_block block;
+      for (int k = 0; k < count; k++) send(6, length);
+      tick(30);
+      grant(LTE, (length + 3) * count - 2);
+      wait_blocks();
+      block = last_block(LTE);
+      $display("[%0d] latency: LTE block of %0d SDUs of %0d bytes sent %0d words in %0d cycles", now, count, length,
+               block.expected_words, block.last_cycle - block.first_cycle + 1);
+      if (block.last_cycle - block.first_cycle != block.expected_words - 1 || block.claims.size() != count)
+        fail($sformatf("LTE block of %0d SDUs of %0d bytes took %0d cycles for %0d words", count, length,
+                       block.last_cycle - block.first_cycle + 1, block.expected_words));
+    end
+    sb.predict[LTE] = 0;
+
+    drain();
+    quiet_check("after the LTE latency runs");
   endtask
 
   // With LCP_TICK of 1 a bucket gains PBR in every cycle. A bucket emptied to zero and filled for a

@@ -63,8 +63,8 @@ The numbers in the last column are the findings of the design review.
      - Prints ``FIGURE words_per_kcycle`` from the 500 cycles after both outputs have accepted their first word, counting words with an SDU, subheader or LTE header byte.
      - 1, 8
    * - ``latency``
-     - One channel for each leg holding more PDUs than fit, grants for 1, 3 and 16 SDUs. Three grants back to back on each leg. Twelve channels in two bucket classes and three priorities, the channels without fills with a large ``CH_BSD``. A bucket emptied to zero and filled at ``LCP_TICK`` 1 for about 300 cycles with a ``PBR`` of 4. A bucket set through ``CH_BSD`` to the sum of the first four of eight PDU lengths, with the fills then stopped.
-     - At most 14 cycles from grant to first word, printed as ``FIGURE latency_nr_1`` to ``latency_lte_16``. No idle cycle inside or between back-to-back blocks. Exact LCP choice. The filled channel gives as many 64-byte SDUs before a channel of higher priority as ``PBR`` in every cycle of the measured stretch allows. The channel whose bucket reaches exactly zero gives four SDUs, then a channel of higher priority at zero goes first, and then the rest of the run.
+     - One channel for each leg holding more PDUs than fit, grants for 1, 3 and 16 SDUs. Three grants back to back on each leg. Twelve channels in two bucket classes and three priorities, the channels without fills with a large ``CH_BSD``. A bucket emptied to zero and filled at ``LCP_TICK`` 1 for about 300 cycles with a ``PBR`` of 4. A bucket set through ``CH_BSD`` to the sum of the first four of eight PDU lengths, with the fills then stopped. LTE grants that hold exactly 16, 17 and 32 PDUs of 64 bytes of one channel, and one 300-byte PDU in each of 1 to 12 channels of ``priority`` *c* mod 4. LTE blocks of twelve 300-byte SDUs in 3634 bytes and thirteen 128-byte SDUs in 1701 bytes, whose first word is header alone.
+     - At most 14 cycles from grant to first word, printed as ``FIGURE latency_nr_1`` to ``latency_lte_16``, ``latency_lte_64x16`` to ``latency_lte_64x32`` and ``latency_lte_channels_1`` to ``latency_lte_channels_12``. No idle cycle inside or between back-to-back blocks, nor inside the blocks whose first word is header alone. Exact LCP choice. The filled channel gives as many 64-byte SDUs before a channel of higher priority as ``PBR`` in every cycle of the measured stretch allows. The channel whose bucket reaches exactly zero gives four SDUs, then a channel of higher priority at zero goes first, and then the rest of the run.
      - 2
    * - ``small_sdus``
      - A 4-byte PDU followed by 64-byte PDUs, then PDUs of 20 to 100 bytes on NR, LTE and split channels, with random ready on both outputs.

@@ -574,7 +574,8 @@ module ulmac_planner
   logic req_cursor;
   logic [3:0] want_cursor;
 
-  assign req_cursor = cursor_valid & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] & limit_ok[0];
+  assign req_cursor = cursor_valid & ~fast & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] &
+                      limit_ok[0];
   assign want_cursor[0] = req_cursor & fit_at[0];
 
   // Offer PDU j on its own flags
@@ -584,13 +585,14 @@ module ulmac_planner
     assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
   end
 
-  // Allocate the head alone straight from the choice when no cursor is ready, as in the first allocation of a block
+  // Allocate the head alone straight from the choice when no cursor holds the chosen channel, as in the first
+  // allocation of a block and after the choice has moved on to another channel
   logic fast;
   logic req_fast;
   logic fit_fast;
   logic positive_fast;
 
-  assign fast = choice_valid & ~cursor_valid & active;
+  assign fast = choice_valid & active & (~cursor_valid | ~(|(cursor_select & choice_select)));
   assign fit_fast = |(choice_select & fit_room);
   assign positive_fast = |(choice_select & positive);
   assign req_fast = fast & (|(choice_select & serve & ~passed & has_one)) & space[0] & limit_ok[0];
@@ -600,6 +602,63 @@ module ulmac_planner
   assign offer_second = req_cursor & avail[1] & alone_at;
   assign req_select = fast ? choice_select : cursor_select;
   assign req_channel = fast ? choice_channel : cursor_channel;
+
+  // Rank the channels once more without the requested one
+  // A request that takes every PDU of its channel, with nothing stored behind the window and no append in the
+  // cycle, leaves the channel without a PDU, so the next choice goes to the best other channel at once. Both
+  // rankings come from registered state, and the request only picks one at the end.
+  logic [NUM_CHANNELS-1:0] rest_eligible;
+  logic [NUM_CHANNELS-1:0] rest_winner;
+  logic [CHAN_BITS-1:0]    rest_channel;
+  logic                    rest_found;
+
+  assign rest_eligible = eligible & ~req_select;
+  assign rest_found = |rest_eligible;
+
+  always_comb begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      rest_winner[i] = rest_eligible[i];
+      for (int j = 0; j < NUM_CHANNELS; j++) begin
+        rest_winner[i] = rest_winner[i] & (~rest_eligible[j] | beats[i][j]);
+      end
+    end
+  end
+
+  always_comb begin
+    rest_channel = '0;
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      rest_channel = rest_channel | ({CHAN_BITS{rest_winner[i]}} & CHAN_BITS'(i));
+    end
+  end
+
+  // Flag the requests that take a whole window, from the count of each window
+  logic [NUM_CHANNELS-1:0][4:1] window_whole;
+  logic [4:1]                   request_whole;
+  logic                         emptying;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_whole
+    for (genvar m = 1; m <= 4; m++) begin : g_count
+      assign window_whole[c][m] = (window_count[c] == WINDOW_COUNT_BITS'(m)) & ~chan_waiting[c] & ~appending[c];
+    end
+  end
+
+  always_comb begin
+    request_whole = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      request_whole = request_whole | ({4{req_select[c]}} & window_whole[c]);
+    end
+  end
+
+  assign emptying = |(want & request_whole);
+
+  // Pick the ranking by the request
+  logic [NUM_CHANNELS-1:0] pick_select;
+  logic [CHAN_BITS-1:0]    pick_channel;
+  logic                    pick_found;
+
+  assign pick_select = emptying ? rest_winner : winner;
+  assign pick_channel = emptying ? rest_channel : winner_channel;
+  assign pick_found = emptying ? rest_found : found;
 
   // Ring byte after the head, for an allocation straight from the choice
   logic [ADDR_BITS-1:0]   next_fast;
@@ -656,8 +715,12 @@ module ulmac_planner
   assign took = got[0];
   assign taken_count = {got[3], got[2] & ~got[3], got[1] & ~got[2], got[0] & ~got[1], ~got[0]};
   assign pass_now = fast ? (req_fast & ~took & ~fit_fast) : (req_cursor & ~took & (~fit_at[0] | (yield_head & avail[1] & ~alone_at)));
-  assign cancel = took & (fast ? (positive_fast & ~stays(bucket_now, pending_now, read_length[0])) :
-                                 (positive_cursor & (got_second | ~pick1(taken_count, above_from))));
+
+  // Drop the choice when a take crosses the bucket to zero, or when a request that empties its window gets less than
+  // the whole window, since the choice then ranked the channel out while it still holds PDUs
+  assign cancel = (took & (fast ? (positive_fast & ~stays(bucket_now, pending_now, read_length[0])) :
+                                  (positive_cursor & (got_second | ~pick1(taken_count, above_from))))) |
+                  (emptying & (yield_head | (|(want & ~got))));
   // Keep the block open while a channel waits for a refill
   // Keep the terms from registers, so that only the late refill flags pass through the close.
   (* keep *) logic close_full;
@@ -763,7 +826,7 @@ module ulmac_planner
         passed <= passed | ({NUM_CHANNELS{pass_now}} & req_select);
       end
 
-      choice_valid <= (starting | (active & ~closing)) & found & ~cancel;
+      choice_valid <= (starting | (active & ~closing)) & pick_found & ~cancel;
       cursor_valid <= choice_valid & active & ~closing & ~cancel;
       started <= starting;
       blocks <= blocks + 32'(started);
@@ -804,10 +867,10 @@ module ulmac_planner
   // is unset until the first grant, so an idle leg must choose no channel.
   logic [NUM_CHANNELS-1:0] choice_next;
 
-  assign choice_next = winner & {NUM_CHANNELS{starting | active}};
+  assign choice_next = pick_select & {NUM_CHANNELS{starting | active}};
 
   always_ff @(posedge clk) begin
-    choice_channel <= winner_channel & {CHAN_BITS{starting | active}};
+    choice_channel <= pick_channel & {CHAN_BITS{starting | active}};
     sdu_count <= count_next;
 
     if (starting) begin
@@ -849,9 +912,9 @@ module ulmac_planner
     if (!rst_n) begin
       drain_valid <= 1'b0;
       drain_channel <= '0;
-    end else if (found) begin
+    end else if (pick_found) begin
       drain_valid <= 1'b1;
-      drain_channel <= winner_channel;
+      drain_channel <= pick_channel;
     end
   end
 

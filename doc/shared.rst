@@ -124,7 +124,7 @@ Ring state to others      Width         Meaning
 Prefetch engines
 ~~~~~~~~~~~~~~~~
 
-There is one engine for each packer's command and return buses. Engine *L* refills the window of ``drain_channel[L]``, the channel that leg *L*'s planner last chose, unless the other engine already serves it, the channel is disabled, or it has no descriptors beyond ``fetch_index``. For that channel it requests descriptors from ``fetch_index`` on, up to two a cycle, keeping at most ``PREFETCH_DEPTH`` requested and unpopped entries in each bank. It pops them in index order, at most two a cycle, while the window has room for the popped and returning entries, and it appends each returned length to the window. A request goes to a bank that neither the PDU input's descriptor write nor the NR engine uses in that cycle. The NR engine gives the LTE engine the banks it may request, from its credits, its window and the locations of its next two descriptors, before the descriptor write is taken into account. So a descriptor write to the NR engine's first bank also keeps the LTE engine off the NR engine's second bank in that cycle. An entry is popped only from the second cycle after its request. When an engine leaves a channel, it stops requesting and popping, waits for its returns, flushes its buffers and sets the channel's ``fetch_index`` back to ``win_index``. In that last cycle it already picks its next channel. An engine never serves a discarding channel. It leaves such a channel in the cycle in which ``chan_discard`` rises and drops its buffered and returning descriptors.
+There is one engine for each packer's command and return buses. Engine *L* refills the window of ``drain_channel[L]``, the channel that leg *L*'s planner last chose, unless the other engine already serves it, the channel is disabled, or it has no descriptors beyond ``fetch_index``. For that channel it requests descriptors from ``fetch_index`` on, up to two a cycle, keeping at most ``PREFETCH_DEPTH`` requested and unpopped entries in each bank. It pops them in index order, at most two a cycle, while the window has room for the popped and returning entries, counting the room that the take events of the same cycle report, and it appends each returned length to the window. A request goes to a bank that neither the PDU input's descriptor write nor the NR engine uses in that cycle. The NR engine gives the LTE engine the banks it may request, from its credits, its window and the locations of its next two descriptors, before the descriptor write is taken into account. So a descriptor write to the NR engine's first bank also keeps the LTE engine off the NR engine's second bank in that cycle. An entry is popped only from the second cycle after its request. When an engine leaves a channel, it stops requesting and popping, waits for its returns, flushes its buffers and sets the channel's ``fetch_index`` back to ``win_index``. In that last cycle it already picks its next channel. An engine never serves a discarding channel. It leaves such a channel in the cycle in which ``chan_discard`` rises and drops its buffered and returning descriptors.
 
 Each returned descriptor is checked against the channel, the expected ring address, which the engine tracks from the lengths, and its parity. A mismatch or an odd number of ones counts in ``st_desc_errors``, and the returned length is still used.
 
@@ -174,7 +174,7 @@ LCP and planners
 Each leg keeps a bucket for each channel and plans one block at a time, one block ahead of its port. It starts a block only once the port has accepted the first word of the block before it, which ``block_start`` reports. One block is sent while the next one is planned, and a planned block waits until the block before it has started. A block's plan has three stages:
 
 1. Choice. From registered state, the leg ranks the channels that it may serve, whose head PDU fits or whose window waits for a refill, and which it has not passed over in this block, as the interface specification orders them, and registers the best one.
-2. Cursor. In the next cycle the leg loads a cursor with the chosen channel's first eight lengths, their running sums with and without subheaders, the ring position of the head and the bucket. In the same cycle it allocates the head alone straight from the choice when no cursor holds the chosen channel, as in the first allocation of a block.
+2. Cursor. In the next cycle the leg loads a cursor with the chosen channel's first eight lengths, their running sums with and without subheaders, the ring position of the head and the bucket. In the same cycle it allocates the head alone straight from the choice when no cursor holds a PDU of the chosen channel, as in the first allocation of a block and after a refill.
 3. Allocation. From the cursor the leg takes up to four PDUs from the head that fit, one after the other. It takes each PDU after the first only while the bucket stays above zero, if the first was taken above zero. A chosen channel whose head does not fit is passed over for the rest of the block.
 
 A choice is made two cycles before the allocation from its cursor, so the leg's own allocations in between can change the buckets it ranked. To keep the order exact, an allocation that takes a bucket to zero or below cancels the choice made in the same cycle and the cursor loaded in it. A request that takes the whole window of a channel with nothing stored behind the window leaves the channel out of the choice made in the same cycle, so the leg moves to the next channel in the next cycle, straight from the choice. One channel with a single PDU therefore takes one cycle. If the windows give less than the whole window, the choice is cancelled. The block closes when no served channel's head fits, no channel waits for a refill and no second PDU is offered, or when an LTE block has 32 SDUs.
@@ -321,7 +321,7 @@ In each cycle a leg computes the following from registered state.
 2. Start. With no block open, a grant in the queue, space for one entry, and ``unstarted`` low or ``block_start`` high, the leg starts a block. The block entry goes to ``list_entry`` port 0, ``room`` becomes ``start_room``, *S* − 2 (NR) or *S* − 1 (LTE), and ``sdu_count`` and ``last`` become zero. ``passed`` is already zero, because a close clears it.
 3. Choice. A channel is served when it is enabled, the leg is allowed, it is not discarding, and either the other leg is not allowed, this leg is primary, or ``split_active`` is high. A channel waits for a refill when it is served, not in ``passed``, its ``count`` is zero, and either ``chan_waiting`` is high with no append for it in this cycle, or an append names it and its first appended length fits ``room``, or in the cycle that starts a block ``start_room``. A channel is eligible when it waits for a refill, or when it is served, not in ``passed``, its ``count`` is not zero and its head length fits the same threshold. The best eligible channel is the one with *B* above zero, then the lower ``priority``, then the lower number. The leg also ranks the eligible channels other than the one it requests in this cycle, and takes that ranking when its request offers every PDU of the channel's ``count`` (1 to 4), ``chan_waiting`` is low and no append names the channel.
 4. Cursor load. The cursor takes the chosen channel's window, ``own_ptr``, ``own_index``, ring and *B* as they stand in this cycle, before this cycle's takes. ``offset`` becomes the number of PDUs that the leg gets in this cycle from that channel, and ``stale`` is set when the other leg gets any of its PDUs in this cycle or it is discarding.
-5. Allocation from the choice, when ``choice`` is valid and the cursor is not valid or holds another channel. The leg requests the chosen channel when the channel is served and not passed over, its ``count`` is not zero, the leg has space for one entry, and an LTE block holds fewer than 32 SDUs. It offers the head if its length fits ``room``.
+5. Allocation from the choice, when ``choice`` is valid and the cursor is not valid, holds another channel or holds no PDU from ``offset`` on. The leg requests the chosen channel when the channel is served and not passed over, its ``count`` is not zero, the leg has space for one entry, and an LTE block holds fewer than 32 SDUs. It offers the head if its length fits ``room``.
 6. Allocation from the cursor, when the cursor is valid and not stale and there is no allocation from the choice. The allocation starts at PDU ``offset`` of the cursor. It compares the cursor's sums with ``room`` when ``offset`` is zero and with ``room_prev`` otherwise, since the sums then still hold the PDUs taken in the last cycle, which gives the same fits without a subtraction. The leg requests the channel on the conditions of step 5, with ``count`` above ``offset``, and offers PDU *j* of the run, *j* = 0 to 3, when the PDUs before it are offered, PDU *j* is in the window and fits with those before it, the leg has space for *j* + 1 entries, an LTE block then holds at most 32 SDUs, and, if *B* is above zero at the start of the run, *B* less the lengths before PDU *j* is above zero. It also offers the second PDU alone when it is in the window and fits ``room`` alone. When the leg took from the channel in the last cycle at or below zero and *B* in the cursor is above zero, a fill has come between, and the leg does not allocate in this cycle.
 7. Ownership. The windows resolve both requests in the same cycle, each channel on its own. When both legs request one channel, the primary leg gets the head if it offers it, and then the other leg gets the second PDU if it offers it alone. In every other case a leg gets the run it offers. A leg that requests, gets nothing and finds that its head does not fit passes the channel over, even when it yields the head. A leg that yields the head and has a second PDU that does not fit alone also passes the channel over.
 8. Close. With a block open, space for one entry, and either an LTE block at 32 SDUs or no served channel outside ``passed`` whose head fits ``room``, no channel waiting for a refill and no second PDU offered, the leg closes the block. The end entry goes to ``list_entry`` port 0 and the grant leaves the queue.

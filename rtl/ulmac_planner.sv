@@ -585,14 +585,14 @@ module ulmac_planner
     assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
   end
 
-  // Allocate the head alone straight from the choice when no cursor holds the chosen channel, as in the first
-  // allocation of a block and after the choice has moved on to another channel
+  // Allocate the head alone straight from the choice when no cursor holds the chosen channel with a PDU left, as in
+  // the first allocation of a block, after the choice has moved on to another channel and after a refill
   logic fast;
   logic req_fast;
   logic fit_fast;
   logic positive_fast;
 
-  assign fast = choice_valid & active & (~cursor_valid | ~(|(cursor_select & choice_select)));
+  assign fast = choice_valid & active & (~cursor_valid | ~(|(cursor_select & choice_select)) | ~avail[0]);
   assign fit_fast = |(choice_select & fit_room);
   assign positive_fast = |(choice_select & positive);
   assign req_fast = fast & (|(choice_select & serve & ~passed & has_one)) & space[0] & limit_ok[0];

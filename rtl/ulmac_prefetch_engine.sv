@@ -270,8 +270,12 @@ module ulmac_prefetch_engine
   logic                 pop_1;
   logic [1:0]           pop_step;
 
-  assign pop_0 = serve_ok & (ready_entries != '0) & (space != '0);
-  assign pop_1 = pop_0 & (ready_entries > QueueBits'(1)) & (space > SpaceBits'(1));
+  // Count the room that this cycle's take events report, which the window already holds
+  logic [SpaceBits-1:0] space_now;
+
+  assign space_now = space + SpaceBits'(take_step);
+  assign pop_0 = serve_ok & (ready_entries != '0) & (space_now != '0);
+  assign pop_1 = pop_0 & (ready_entries > QueueBits'(1)) & (space_now > SpaceBits'(1));
   assign pop_step = 2'(pop_0) + 2'(pop_1);
 
   // returns

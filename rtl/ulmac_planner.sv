@@ -571,6 +571,12 @@ module ulmac_planner
     assign more[j] = ~positive_cursor | above_from[j];
   end
 
+  // Take the choice instead when no cursor holds the chosen channel with a PDU left, as in the first allocation of a
+  // block, after the choice has moved on to another channel and after a refill
+  logic fast;
+
+  assign fast = choice_valid & active & (~cursor_valid | ~(|(cursor_select & choice_select)) | ~avail[0]);
+
   logic req_cursor;
   logic [3:0] want_cursor;
 
@@ -585,14 +591,11 @@ module ulmac_planner
     assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
   end
 
-  // Allocate the head alone straight from the choice when no cursor holds the chosen channel with a PDU left, as in
-  // the first allocation of a block, after the choice has moved on to another channel and after a refill
-  logic fast;
+  // Allocate the head alone straight from the choice
   logic req_fast;
   logic fit_fast;
   logic positive_fast;
 
-  assign fast = choice_valid & active & (~cursor_valid | ~(|(cursor_select & choice_select)) | ~avail[0]);
   assign fit_fast = |(choice_select & fit_room);
   assign positive_fast = |(choice_select & positive);
   assign req_fast = fast & (|(choice_select & serve & ~passed & has_one)) & space[0] & limit_ok[0];

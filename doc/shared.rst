@@ -208,7 +208,7 @@ The packer keeps, for each bank, the global word that its rotator there holds. A
 
 When the step that holds an SDU's last byte is issued, the packer queues a done event with the channel, the index and the ring byte after the SDU's last byte. One step can finish two SDUs, with the first event on port 0, so the events leave through a four-entry queue, one a cycle, and a step that would overflow the queue waits. Each entry of the queue loads through its own clock gate. A later done event only delays the release, which is safe.
 
-The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It relies on the block and end entries coming alone on port 0, and it returns its write offset to zero at the end entry, so that the lanes and byte enables of every write follow from its own registers. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. A block that begins with whole header words and has data waits until the data stream holds a word or merges one in that cycle, so that the first word with data follows the header words without a gap. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
+The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It relies on the block and end entries coming alone on port 0, and it returns its write offset to zero at the end entry, so that the lanes and byte enables of every write follow from its own registers. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The first word of a block that begins with whole header words and has data waits until the data stream holds a word or merges one in that cycle, so that the first word with data follows the header words without a gap. The block loads meanwhile. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
 
 The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The packers' valid crosses the whole strip, so it goes only into two registers, which record that a word arrived and whether it went into an entry. The count and the write pointer take that word in during the next cycle, and ``lte_tb_valid`` is the OR of the head's own valid register and the arrival. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
 

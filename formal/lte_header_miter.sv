@@ -10,7 +10,6 @@ module lte_header_miter
   input logic [3:0]                      write,
   input logic [3:0][LIST_ENTRY_BITS-1:0] entry,
   input logic                            data_valid,
-  input logic                            data_next,
   input logic [WORD_BITS-1:0]            data_word,
   input logic                            credit
 );
@@ -33,7 +32,6 @@ module lte_header_miter
       .write          (write),
       .entry          (entry),
       .data_valid     (data_valid),
-      .data_next      (data_next),
       .data_word      (data_word),
       .credit         (credit),
       .header_ready   (header_ready[m]),

@@ -10,7 +10,6 @@ module lte_header_side
   input  logic [3:0]                      write,
   input  logic [3:0][LIST_ENTRY_BITS-1:0] entry,
   input  logic                            data_valid,
-  input  logic                            data_next,
   input  logic [WORD_BITS-1:0]            data_word,
   input  logic                            credit,
   output logic                            header_ready,
@@ -78,6 +77,8 @@ module lte_header_side
   end
 
   // output aligner
+  // Tie data_next low. It only releases the first word of a block that begins with header words, and in that cycle
+  // the free data_valid releases the word alike and steers nothing else, so no behavior of the aligner is lost.
   ulmac_lte_aligner aligner (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -95,7 +96,7 @@ module lte_header_side
     .tail_word      (tail_word),
     .release_header (release_header),
     .data_valid     (data_valid),
-    .data_next      (data_next),
+    .data_next      (1'b0),
     .data_word      (data_word),
     .data_take      (data_take),
     .credit         (credit),

@@ -73,15 +73,17 @@ module ulmac_lte_aligner
   logic idle_tail;
   logic from_tail;
 
-  // Hold an idle block whose header words would go out ahead of its data until the data stream has a word or
-  // merges one in this cycle, so that the first word that needs data follows the header words without a gap.
-  logic start_ok;
+  logic lead_hold;
 
-  assign start_ok = (header_words == 2'd0) | !has_data | data_valid | data_next;
-  assign ready_next = header_ready & !header_held & (active ? final_word : start_ok);
+  assign ready_next = header_ready & !header_held & (!active | final_word);
   assign start = ready_next & !active;
   assign need_data = !current_header_phase & current_data;
-  assign emit = (active | start) & (credits != '0) & (!need_data | data_valid);
+
+  // Hold the first word of a block that begins with header words and has data until the data stream has a word or
+  // merges one in this cycle, so that the first word with data follows the header words without a gap. The block
+  // loads meanwhile, as it does without a credit.
+  assign lead_hold = current_header_phase & (current_index == '0) & current_data & !data_valid & !data_next;
+  assign emit = (active | start) & (credits != '0) & (!need_data | data_valid) & !lead_hold;
   assign load = ready_next & (!active | emit);
   assign header_done = emit & current_header_phase & (current_index[1:0] == current_header_words - 2'd1);
   assign data_take = emit & need_data;

@@ -77,6 +77,8 @@ module lte_header_side
   end
 
   // output aligner
+  // Tie data_next low. It only releases the first word of a block that begins with header words, and in that cycle
+  // the free data_valid releases the word alike and steers nothing else, so no behavior of the aligner is lost.
   ulmac_lte_aligner aligner (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -94,6 +96,7 @@ module lte_header_side
     .tail_word      (tail_word),
     .release_header (release_header),
     .data_valid     (data_valid),
+    .data_next      (1'b0),
     .data_word      (data_word),
     .data_take      (data_take),
     .credit         (credit),

@@ -211,6 +211,8 @@ module ulmac
   logic [11:0][10:0]       ring_size;
   logic [11:0]             ring_empty;
   logic [11:0]             split_active;
+  logic [11:0]             split_full;
+  logic [11:0][15:0]       split_wr_ptr;
   logic [11:0]             chan_discard;
   logic [11:0]             chan_waiting;
 
@@ -305,6 +307,8 @@ module ulmac
     .ring_size          (ring_size),
     .ring_empty         (ring_empty),
     .split_active       (split_active),
+    .split_full         (split_full),
+    .split_wr_ptr       (split_wr_ptr),
     .chan_discard       (chan_discard),
     .chan_waiting       (chan_waiting),
     .st_backlog         (st_backlog),
@@ -336,6 +340,7 @@ module ulmac
     .cfg_pbr             (cfg_pbr),
     .cfg_bsd             (cfg_bsd),
     .cfg_lcp_tick        (cfg_lcp_tick),
+    .cfg_thresh          (cfg_thresh),
     .app_direct_valid    (app_direct_valid),
     .app_direct_channel  (app_direct_channel),
     .app_direct_length   (app_direct_length),
@@ -347,6 +352,8 @@ module ulmac
     .ring_size           (ring_size),
     .ring_empty          (ring_empty),
     .split_active        (split_active),
+    .split_full          (split_full),
+    .split_wr_ptr        (split_wr_ptr),
     .chan_discard        (chan_discard),
     .chan_waiting        (chan_waiting),
     .block_start         (block_start),

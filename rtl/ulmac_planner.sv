@@ -24,6 +24,9 @@ module ulmac_planner
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_base,
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]   ring_size,
   input  logic [NUM_CHANNELS-1:0]                        split_active,
+  input  logic [NUM_CHANNELS-1:0]                        split_full,
+  input  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]         wr_ptr,
+  input  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]         thresh,
   input  logic [NUM_CHANNELS-1:0]                        chan_discard,
   input  logic [NUM_CHANNELS-1:0]                        chan_waiting,
   input  logic [NUM_CHANNELS-1:0][WINDOW_COUNT_BITS-1:0] window_count,
@@ -159,6 +162,25 @@ module ulmac_planner
 
   assign serve = enable & allowed & ~chan_discard & (~allowed_other | primary | split_active);
 
+  // Hold a split bearer on the other leg to its threshold PDU by PDU while its rings have room
+  // split_active lags a take by three cycles, so the cursor checks each PDU against the backlog that the
+  // write pointer and own_ptr give, and an allocation straight from the choice waits until no take is in flight.
+  logic [NUM_CHANNELS-1:0] threshold_only;
+  logic [NUM_CHANNELS-1:0] took_last;
+  logic [NUM_CHANNELS-1:0] settling;
+
+  assign threshold_only = allowed_other & ~primary & ~split_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took_last <= '0;
+      settling <= '0;
+    end else begin
+      took_last <= taken_self | taken_other;
+      settling <= taken_self | taken_other | took_last;
+    end
+  end
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_flags
     assign has_one[c] = (window_count[c] != '0);
     assign long_head[c] = ~IsLte & window_long[c][0];
@@ -175,7 +197,8 @@ module ulmac_planner
   localparam int AloneAt = NowAt + 4;
   localparam int AboveAt = AloneAt + 5;
   localparam int PositiveAt = AboveAt + 9;
-  localparam int Compares = PositiveAt + NUM_CHANNELS;
+  localparam int SplitAt = PositiveAt + NUM_CHANNELS;
+  localparam int Compares = SplitAt + 7;
 
   logic [Compares-1:0][CostBits-1:0] compare_left;
   logic [Compares-1:0][CostBits-1:0] compare_right;
@@ -450,6 +473,33 @@ module ulmac_planner
     cursor_index <= read_index;
   end
 
+  // Load the chosen channel's backlog less its threshold, counted from own_ptr to the write pointer
+  // own_ptr moves in the cycle of every take of either leg, so the margin holds each take before this cycle.
+  localparam int SplitBits = ADDR_BITS + 1;
+
+  logic [NUM_CHANNELS-1:0]     split_select;
+  logic [ADDR_BITS-1:0]        read_wr;
+  logic [ADDR_BITS-1:0]        read_thresh;
+  logic [SplitBits-1:0]        margin_plain;
+  logic [SplitBits-1:0]        margin_wrap;
+  logic [SplitBits-1:0]        cursor_margin;
+
+  always_comb begin
+    read_wr = '0;
+    read_thresh = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      read_wr = read_wr | ({ADDR_BITS{split_select[c]}} & wr_ptr[c]);
+      read_thresh = read_thresh | ({ADDR_BITS{split_select[c]}} & thresh[c]);
+    end
+  end
+
+  assign margin_plain = SplitBits'(read_wr) - SplitBits'(read_ptr) - SplitBits'(read_thresh);
+  assign margin_wrap = SplitBits'(read_wr) + SplitBits'({read_size, 5'd0}) - SplitBits'(read_ptr) - SplitBits'(read_thresh);
+
+  always_ff @(posedge clk) begin
+    cursor_margin <= (read_wr < read_ptr) ? margin_wrap : margin_plain;
+  end
+
   // Copy the cursor's bucket for each third of its compares
   // A chosen channel with a pending take is the taken channel, whose bucket after the take is already worked out.
   for (genvar g = 0; g < 3; g++) begin : g_cursor_bucket
@@ -548,6 +598,33 @@ module ulmac_planner
     end
   end
 
+  // Pass PDU k of the cursor while the PDUs ahead of it sum to less than the margin, so the backlog before its take
+  // stays above the threshold
+  logic [7:0] split_at;
+  logic [3:0] split_from;
+  logic       split_gate;
+  logic [3:0] split_ok;
+
+  assign split_at[0] = ~cursor_margin[SplitBits-1] & (|cursor_margin[SplitBits-2:0]);
+
+  for (genvar k = 1; k < 8; k++) begin : g_split
+    assign compare_left[SplitAt+k-1] = CostBits'(cursor_raw[k]);
+    assign compare_right[SplitAt+k-1] = CostBits'(cursor_margin[RawBits-1:0]);
+    assign split_at[k] = ~cursor_margin[SplitBits-1] & ((|cursor_margin[SplitBits-2:RawBits]) | compare_less[SplitAt+k-1]);
+  end
+
+  always_comb begin
+    split_from = '0;
+    for (int o = 0; o <= 4; o++) begin
+      for (int j = 0; j < 4; j++) begin
+        split_from[j] = split_from[j] | (offset_hot[o] & split_at[o+j]);
+      end
+    end
+  end
+
+  assign split_gate = |(cursor_select & threshold_only);
+  assign split_ok = ~{4{split_gate}} | split_from;
+
   assign positive_prev = |(cursor_select & taken_select);
   assign positive_cursor = positive_prev ? above_from[0] : above_at[0];
   assign unsettled = ~positive_prev & ~offset_hot[0] & above_at[0];
@@ -574,14 +651,15 @@ module ulmac_planner
   logic req_cursor;
   logic [3:0] want_cursor;
 
-  assign req_cursor = cursor_valid & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] & limit_ok[0];
+  assign req_cursor = cursor_valid & ~stale & ~unsettled & served_cursor & ~passed_cursor & avail[0] & space[0] & limit_ok[0] &
+                      split_ok[0];
   assign want_cursor[0] = req_cursor & fit_at[0];
 
   // Offer PDU j on its own flags
   // Each flag that holds for PDU j holds for every PDU before it, since the sums grow along the run and the count, the
   // space and the SDU limit are compared with a growing j. So no offer waits for the ones before it.
   for (genvar j = 1; j < 4; j++) begin : g_want
-    assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j];
+    assign want_cursor[j] = req_cursor & more[j] & avail[j] & fit_at[j] & space[j] & limit_ok[j] & split_ok[j];
   end
 
   // Allocate the head alone straight from the choice when no cursor is ready, as in the first allocation of a block
@@ -593,11 +671,11 @@ module ulmac_planner
   assign fast = choice_valid & ~cursor_valid & active;
   assign fit_fast = |(choice_select & fit_room);
   assign positive_fast = |(choice_select & positive);
-  assign req_fast = fast & (|(choice_select & serve & ~passed & has_one)) & space[0] & limit_ok[0];
+  assign req_fast = fast & (|(choice_select & serve & ~passed & has_one & ~(threshold_only & settling))) & space[0] & limit_ok[0];
 
   assign req = req_cursor | req_fast;
   assign want = fast ? {3'b000, req_fast & fit_fast} : want_cursor;
-  assign offer_second = req_cursor & avail[1] & alone_at;
+  assign offer_second = req_cursor & avail[1] & alone_at & split_ok[1];
   assign req_select = fast ? choice_select : cursor_select;
   assign req_channel = fast ? choice_channel : cursor_channel;
 
@@ -830,6 +908,10 @@ module ulmac_planner
 
   (* keep *) always_ff @(posedge clk) begin
     ring_select <= choice_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    split_select <= choice_next;
   end
 
   (* keep *) always_ff @(posedge clk) begin

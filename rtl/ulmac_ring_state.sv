@@ -60,6 +60,7 @@ module ulmac_ring_state
   output logic [LEN_BITS-1:0]                                    app_direct_length,
   output logic [NUM_CHANNELS-1:0]                                ring_empty,
   output logic [NUM_CHANNELS-1:0]                                split_active,
+  output logic [NUM_CHANNELS-1:0]                                split_full,
   output logic [NUM_CHANNELS-1:0]                                chan_waiting,
   output logic [NUM_CHANNELS-1:0][19:0]                          st_backlog,
   output logic [NUM_CHANNELS-1:0][7:0]                           st_stored,
@@ -1015,6 +1016,7 @@ module ulmac_ring_state
       if (!rst_n) begin
         room[c] <= 1'b0;
         split_active[c] <= 1'b0;
+        split_full[c] <= 1'b0;
         chan_waiting[c] <= 1'b0;
         ring_empty[c] <= 1'b1;
         backlogged[c] <= 1'b0;
@@ -1022,6 +1024,7 @@ module ulmac_ring_state
       end else begin
         room[c] <= room_now;
         split_active[c] <= ~room_now | over_thresh;
+        split_full[c] <= ~room_now;
         chan_waiting[c] <= ~discarding[c] & (wr_index[c] != win_index[c]);
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];

@@ -22,6 +22,7 @@ module ulmac_scheduler
   input  logic [NUM_CHANNELS-1:0][15:0]                        cfg_pbr,
   input  logic [NUM_CHANNELS-1:0][19:0]                        cfg_bsd,
   input  logic [15:0]                                          cfg_lcp_tick,
+  input  logic [NUM_CHANNELS-1:0][19:0]                        cfg_thresh,
   input  logic                                                 app_direct_valid,
   input  logic [CHAN_BITS-1:0]                                 app_direct_channel,
   input  logic [LEN_BITS-1:0]                                  app_direct_length,
@@ -33,6 +34,8 @@ module ulmac_scheduler
   input  logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]         ring_size,
   input  logic [NUM_CHANNELS-1:0]                              ring_empty,
   input  logic [NUM_CHANNELS-1:0]                              split_active,
+  input  logic [NUM_CHANNELS-1:0]                              split_full,
+  input  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]               split_wr_ptr,
   input  logic [NUM_CHANNELS-1:0]                              chan_discard,
   input  logic [NUM_CHANNELS-1:0]                              chan_waiting,
   input  logic [NUM_PACKERS-1:0][LIST_SPACE_BITS-1:0]          list_space,
@@ -65,6 +68,7 @@ module ulmac_scheduler
   logic [NUM_CHANNELS-1:0][4:0]    lte_lcid;
   logic                            lcp_on;
   logic [15:0]                     lcp_last;
+  logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0] thresh;
 
   always_ff @(posedge clk_core) begin
     enable <= cfg_enable;
@@ -77,6 +81,10 @@ module ulmac_scheduler
     // Keep LCP_TICK as the last count of a period, so that the timer compares without a subtraction
     lcp_on <= (cfg_lcp_tick != '0);
     lcp_last <= cfg_lcp_tick - 16'd1;
+    // Cap the split threshold at the largest 16-bit value, which no backlog reaches
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      thresh[c] <= (|cfg_thresh[c][19:ADDR_BITS]) ? '1 : cfg_thresh[c][ADDR_BITS-1:0];
+    end
   end
 
   // Stamp grants from one counter, LTE first when both legs accept in one cycle
@@ -304,6 +312,9 @@ module ulmac_scheduler
       .ring_base        (ring_base),
       .ring_size        (ring_size),
       .split_active     (split_active),
+      .split_full       (split_full),
+      .wr_ptr           (split_wr_ptr),
+      .thresh           (thresh),
       .chan_discard     (chan_discard),
       .chan_waiting     (chan_waiting),
       .window_count     (window_count),

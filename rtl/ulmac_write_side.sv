@@ -51,6 +51,8 @@ module ulmac_write_side
   output logic [NUM_CHANNELS-1:0][WORD_INDEX_BITS-1:0]        ring_size,
   output logic [NUM_CHANNELS-1:0]                             ring_empty,
   output logic [NUM_CHANNELS-1:0]                             split_active,
+  output logic [NUM_CHANNELS-1:0]                             split_full,
+  output logic [NUM_CHANNELS-1:0][ADDR_BITS-1:0]              split_wr_ptr,
   output logic [NUM_CHANNELS-1:0]                             chan_waiting,
   output logic [NUM_CHANNELS-1:0]                             chan_discard,
   output logic [NUM_CHANNELS-1:0][19:0]                       st_backlog,
@@ -127,6 +129,7 @@ module ulmac_write_side
   end
 
   assign pdcp_room = room;
+  assign split_wr_ptr = wr_ptr;
   assign st_room = room;
 
   // Derive the status empty bit from the status count
@@ -240,6 +243,7 @@ module ulmac_write_side
     .app_direct_length  (app_direct_length),
     .ring_empty         (ring_empty),
     .split_active       (split_active),
+    .split_full         (split_full),
     .chan_waiting       (chan_waiting),
     .st_backlog         (st_backlog),
     .st_stored          (st_stored),

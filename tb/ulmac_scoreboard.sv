@@ -6,6 +6,7 @@ package ulmac_scoreboard_pkg;
   typedef struct {
     int channel;
     int index;
+    int offset;
   } claim_t;
 
   // counter expected within a range, possibly restarted by a reset of either domain
@@ -42,8 +43,7 @@ package ulmac_scoreboard_pkg;
     longint word_cycle[];
     int meaningful_words;
     claim_t claims[$];
-    bit [CHANNELS-1:0] room_low;
-    int backlog[CHANNELS];
+    longint room_low_from[CHANNELS];
   endclass
 
   class ulmac_scoreboard;
@@ -438,6 +438,7 @@ package ulmac_scoreboard_pkg;
       foreach (sdus[i]) begin
         claim_t found;
         if (match_sdu(leg, image, sdus[i], grant_cycle, found)) begin
+          found.offset = sdus[i].offset;
           claims.push_back(found);
           if (!enabled[found.channel] && settled_from[found.channel] < grant_cycle)
             error($sformatf("%s block granted at cycle %0d took serial %0d of channel %0d, disabled before the grant",
@@ -478,6 +479,18 @@ package ulmac_scoreboard_pkg;
         ulmac_pdu pdu = pdus[channel].items[i];
         if (pdu.owner >= 0 || pdu.lost) continue;
         if (pdu.may_drop) return -1;
+        total += pdu.length;
+      end
+      return total;
+    endfunction
+
+    // Most bytes that a channel can hold unowned just before its PDU at index is taken, at a cycle before the bound
+    // PDUs are owned in PDCP order, so every earlier PDU is owned by then, and a PDU counts once its last beat is in.
+    function int backlog_before(int channel, int index, longint bound);
+      int total = 0;
+      for (int i = index; i < pdus[channel].items.size(); i++) begin
+        ulmac_pdu pdu = pdus[channel].items[i];
+        if (pdu.lost || pdu.last_cycle >= bound) continue;
         total += pdu.length;
       end
       return total;

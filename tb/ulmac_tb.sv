@@ -13,6 +13,7 @@ module ulmac_tb;
   localparam int GRANTS_HELD = 4;
   localparam int STALL_CYCLES = 4000;
   localparam int HEAD_BYTES = 128;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
   localparam int ALWAYS = 0;
   localparam int RANDOM = 1;
   localparam int STOPPED = 2;
@@ -255,6 +256,7 @@ module ulmac_tb;
   int core_high_edges;
   longint core_release_cycle;
   logic [11:0] room_history[4];
+  int split_checks;
 
   // room after each PDU
   typedef struct {
@@ -521,8 +523,10 @@ module ulmac_tb;
     block.slot = int'(data[38:23]);
     block.grant_cycle = now;
     block.expected_words = (tb_bytes + 31) / 32;
-    block.room_low = ~(room_history[0] & room_history[1] & room_history[2] & room_history[3]);
-    for (int c = 0; c < CHANNELS; c++) block.backlog[c] = sb.shared[c] ? sb.backlog_bytes(c) : -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit low = !(room_history[0][c] & room_history[1][c] & room_history[2][c] & room_history[3][c]);
+      block.room_low_from[c] = low ? now - 4 : NEVER;
+    end
     sb.count(sb.blocks[leg], 1, 1);
     expected[leg].push_back(block);
 
@@ -535,17 +539,27 @@ module ulmac_tb;
     end
   endfunction
 
-  // Split bearer rule: the other leg serves it only above its threshold or with its rings full
+  // Split bearer rule: the other leg takes each PDU only while the backlog before that take is above the threshold,
+  // or while the rings have no room
+  // An LTE block takes every SDU before its first word, and an NR block each SDU before the word of its first byte.
   function automatic void check_split(ulmac_block block);
     foreach (block.claims[i]) begin
-      int c = block.claims[i].channel;
+      claim_t taken = block.claims[i];
+      int c = taken.channel;
       int threshold;
+      int backlog;
+      longint bound;
       if (!sb.shared[c] || !sb.enabled[c] || !sb.allowed[NR][c] || !sb.allowed[LTE][c]) continue;
       if (block.leg == sb.primary[c] || sb.settled_from[c] > block.grant_cycle) continue;
+      bound = block.leg == LTE ? block.first_cycle : block.word_cycle[taken.offset / 32];
+      if (block.room_low_from[c] <= bound) continue;
       threshold = shadow_value(channel_reg(c, CH_THRESH)) & 'hFFFFF;
-      if (!block.room_low[c] && block.backlog[c] >= 0 && block.backlog[c] <= threshold)
-        fail($sformatf("%s took serial %0d of split channel %0d with a backlog of at most %0d bytes (threshold %0d) and room in its rings",
-                       leg_name(block.leg), sb.pdus[c].items[block.claims[i].index].serial, c, block.backlog[c], threshold));
+      backlog = sb.backlog_before(c, taken.index, bound);
+      split_checks++;
+      if (backlog <= threshold)
+        fail($sformatf("%s took serial %0d of split channel %0d (%0d bytes) with a backlog of at most %0d bytes before it (threshold %0d) and room in its rings",
+                       leg_name(block.leg), sb.pdus[c].items[taken.index].serial, c, sb.pdus[c].items[taken.index].length,
+                       backlog, threshold));
     end
   endfunction
 
@@ -579,7 +593,9 @@ module ulmac_tb;
 
     // planning window of blocks not yet started
     foreach (expected[leg][i]) begin
-      if (expected[leg][i].words == 0) expected[leg][i].room_low |= ~pdcp_room;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!pdcp_room[c] && expected[leg][i].room_low_from[c] == NEVER) expected[leg][i].room_low_from[c] = now;
+      end
     end
 
     if (!(valid && ready)) begin
@@ -596,11 +612,6 @@ module ulmac_tb;
       block.first_cycle = now;
       block.image = new[block.size];
       block.word_cycle = new[block.expected_words];
-      for (int c = 0; c < CHANNELS; c++) begin
-        int backlog = sb.shared[c] ? sb.backlog_bytes(c) : -1;
-        if (backlog < 0) block.backlog[c] = -1;
-        else if (block.backlog[c] >= 0 && backlog > block.backlog[c]) block.backlog[c] = backlog;
-      end
     end
     if (harq != block.harq || slot != block.slot)
       fail($sformatf("%s word %0d carries harq %0d slot %0d, the grant gave harq %0d slot %0d", leg_name(leg), k,

@@ -1125,7 +1125,59 @@
     grant(NR, 53 * 3);
     wait_blocks();
     check_release_order(52);
+    check_split_threshold();
     quiet_check("after the split runs");
+  endtask
+
+  // With NR ungranted, one LTE block of 6000 bytes may take the bearer's PDUs only while the backlog before each
+  // take is above 1000 bytes. NR then sends the rest. Rounds 17 and on store PDUs across the ring's end.
+  task automatic check_split_threshold();
+    int checks = split_checks;
+    int wanted = 0;
+    $display("[%0d] split: 17 rounds of 1146 bytes in PDUs of 20 to 120 bytes over a threshold of 1000 bytes", now);
+    disable_channel(1);
+    disable_channel(2);
+    configure_channel(0, SPLIT_NR, 0, 600, 0, 1000);
+    for (int round = 0; round < 17; round++) begin
+      int lengths[$];
+      int remaining = 1146;
+      int backlog = 1146;
+      int expected_sdus = 0;
+      int lte_sdus;
+      longint earlier = sb.sdu_count[LTE][0];
+
+      // draw lengths that add up to 1146 bytes
+      while (remaining > 120) begin
+        int length = $urandom_range(remaining - 20 < 120 ? remaining - 20 : 120, 20);
+        lengths.push_back(length);
+        remaining -= length;
+      end
+      lengths.push_back(remaining);
+      foreach (lengths[i]) begin
+        if (backlog <= 1000) break;
+        expected_sdus++;
+        backlog -= lengths[i];
+      end
+      wanted += expected_sdus;
+
+      // store them, grant LTE alone, then let NR send the rest
+      foreach (lengths[i]) send(0, lengths[i]);
+      tick(30);
+      grant(LTE, 6000);
+      wait_blocks();
+      lte_sdus = int'(sb.sdu_count[LTE][0] - earlier);
+      $display("[%0d] split: round %0d of %0d PDUs, LTE took %0d, expected %0d", now, round, lengths.size(), lte_sdus,
+               expected_sdus);
+      if (lte_sdus != expected_sdus)
+        fail($sformatf("LTE took %0d PDUs of the bearer in round %0d, but only %0d leave the backlog above 1000 bytes before their take",
+                       lte_sdus, round, expected_sdus));
+      grant(NR, 6000);
+      wait_blocks();
+    end
+    if (split_checks - checks < wanted)
+      fail($sformatf("the split rule checked %0d takes of the secondary leg, expected at least %0d", split_checks - checks, wanted));
+    $display("[%0d] split: the split rule checked %0d takes of the secondary leg", now, split_checks - checks);
+    drain();
   endtask
 
   // The NR leg takes the bearer's first PDU, cannot fit the second and passes the bearer over. The LTE

@@ -103,7 +103,7 @@ Ring state
 
 On a commit, the ring state advances ``wr_ptr`` by the length, takes the new words from ``free_words``, adds the length to the backlog and advances ``wr_index``. If the window has fewer than 16 PDUs and ``win_index`` = ``fetch_index`` = ``wr_index``, the length goes straight to the window (a direct append) and both indices advance. Each channel keeps this condition in a register, formed from the next values of its indices, so a commit needs no comparison of its own. Otherwise the PDU waits in the descriptor ring for a prefetch engine.
 
-A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and does not lag. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
+A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and is registered, so it holds a take from the third cycle after the planner's allocation. ``split_full`` registers its room half alone, in the same cycle as ``room``. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
 Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The done queues register the channel in one-hot form (``done_select``, zero without an event) and the index twice, in binary and decoded by group of eight and within the group (``done_group``, ``done_low``), so that the ring state matches the event without a compare. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
 
@@ -114,10 +114,11 @@ Ring state to others      Width         Meaning
 ``ring_size``             12 x 11       ring size in use
 ``ring_empty``            12            the channel holds no PDU
 ``split_active``          12            as defined above
+``split_full``            12            the channel has no room
 ``chan_discard``          12            as defined above, the windows clear the channel and stop handing it out
 ``chan_waiting``          12            the channel is not discarding and holds PDUs beyond its window (``wr_index`` differs from ``win_index``)
 ``room``                  12            as defined above, also ``pdcp_room``
-``wr_ptr``                12 x 16       to the PDU input
+``wr_ptr``                12 x 16       to the PDU input, and to the planners as ``split_wr_ptr``
 ``wr_index``              12 x 8        to the PDU input
 ========================  ============  ==========================================================================
 
@@ -287,9 +288,10 @@ Register              Per        Meaning
 ``last``              leg        full subheader size of the last SDU taken in an LTE block, 0 before the first
 ``passed``            leg        channels passed over in the open block
 ``choice``            leg        valid bit and channel
-``cursor``            leg        valid bit, channel, ``count``, the first eight lengths of the window and whether each is above the subheader step, the sums *raw* (lengths), *full* (lengths and subheaders) and *fit* (what each PDU needs with those before it), the ring position of the head, ``own_index``, the ring's first and last words and *B*
+``cursor``            leg        valid bit, channel, ``count``, the first eight lengths of the window and whether each is above the subheader step, the sums *raw* (lengths), *full* (lengths and subheaders) and *fit* (what each PDU needs with those before it), the ring position of the head, ``own_index``, the ring's first and last words, *B* and the split margin
 ``offset``            leg        the PDUs that the leg took in the last cycle from the channel that the cursor now holds
 ``stale``             leg        the other leg took from that channel in the last cycle, or it was discarding
+``settling``          leg        the channels that either leg took from in the last two cycles
 ``bucket``            leg x ch   *B*, signed, before the take recorded in ``taken``
 ``filled``            leg x ch   the ``bucket`` that the fill of the last cycle sets, before the take recorded in ``taken``
 ``taken``             leg        the channel and length sum of the last cycle's take from a bucket above zero
@@ -300,7 +302,7 @@ Register              Per        Meaning
 ``drain``             leg        ``drain_valid`` and ``drain_channel``
 ====================  =========  ==================================================================================
 
-The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``ring`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, ``filled`` and each grant in a ``queue``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
+The configuration fields are registered once on ``clk_core``, and the schedulers use only these copies. Registers that hold their value in most cycles load through clock gates, whose test enable is ``scan_en``: each ``ring`` slot, each channel's ``own_ptr`` and ``own_index``, each ``bucket``, ``filled`` and each grant in a ``queue``. ``ring_base``, ``ring_size``, ``ring_empty``, ``split_active``, ``split_full``, ``split_wr_ptr``, ``chan_discard``, ``chan_waiting``, the appends, ``list_space`` and ``block_start`` are used in the cycle in which they arrive.
 
 Grant input
 ~~~~~~~~~~~
@@ -320,9 +322,9 @@ In each cycle a leg computes the following from registered state.
 1. Space. ``in_flight`` is the number of entries that ``list_write`` shows, the entries the leg made in the last cycle. The leg has space for *j* entries when ``list_space`` is above ``in_flight`` plus *j* − 1. You must provide ``list_space`` so that it counts an entry from the cycle after the one in which ``list_write`` showed it.
 2. Start. With no block open, a grant in the queue, space for one entry, and ``unstarted`` low or ``block_start`` high, the leg starts a block. The block entry goes to ``list_entry`` port 0, ``room`` becomes ``start_room``, *S* − 2 (NR) or *S* − 1 (LTE), and ``sdu_count`` and ``last`` become zero. ``passed`` is already zero, because a close clears it.
 3. Choice. A channel is served when it is enabled, the leg is allowed, it is not discarding, and either the other leg is not allowed, this leg is primary, or ``split_active`` is high. A channel waits for a refill when it is served, not in ``passed``, its ``count`` is zero, and either ``chan_waiting`` is high with no append for it in this cycle, or an append names it and its first appended length fits ``room``, or in the cycle that starts a block ``start_room``. A channel is eligible when it waits for a refill, or when it is served, not in ``passed``, its ``count`` is not zero and its head length fits the same threshold. The best eligible channel is the one with *B* above zero, then the lower ``priority``, then the lower number.
-4. Cursor load. The cursor takes the chosen channel's window, ``own_ptr``, ``own_index``, ring and *B* as they stand in this cycle, before this cycle's takes. ``offset`` becomes the number of PDUs that the leg gets in this cycle from that channel, and ``stale`` is set when the other leg gets any of its PDUs in this cycle or it is discarding.
-5. Allocation from the choice, when ``choice`` is valid and the cursor is not. The leg requests the chosen channel when the channel is served and not passed over, its ``count`` is not zero, the leg has space for one entry, and an LTE block holds fewer than 32 SDUs. It offers the head if its length fits ``room``.
-6. Allocation from the cursor, when the cursor is valid and not stale. The allocation starts at PDU ``offset`` of the cursor. It compares the cursor's sums with ``room`` when ``offset`` is zero and with ``room_prev`` otherwise, since the sums then still hold the PDUs taken in the last cycle, which gives the same fits without a subtraction. The leg requests the channel on the conditions of step 5, with ``count`` above ``offset``, and offers PDU *j* of the run, *j* = 0 to 3, when the PDUs before it are offered, PDU *j* is in the window and fits with those before it, the leg has space for *j* + 1 entries, an LTE block then holds at most 32 SDUs, and, if *B* is above zero at the start of the run, *B* less the lengths before PDU *j* is above zero. It also offers the second PDU alone when it is in the window and fits ``room`` alone. When the leg took from the channel in the last cycle at or below zero and *B* in the cursor is above zero, a fill has come between, and the leg does not allocate in this cycle.
+4. Cursor load. The cursor takes the chosen channel's window, ``own_ptr``, ``own_index``, ring and *B* as they stand in this cycle, before this cycle's takes. ``offset`` becomes the number of PDUs that the leg gets in this cycle from that channel, and ``stale`` is set when the other leg gets any of its PDUs in this cycle or it is discarding. The split margin is the channel's backlog less ``CH_THRESH``, where the backlog is the distance in the ring from ``own_ptr`` to ``split_wr_ptr``. Because ``own_ptr`` moves in the cycle of each take, the margin holds every take of either leg before this cycle. The schedulers cap their copy of ``CH_THRESH`` at 65,535, which no backlog reaches.
+5. Allocation from the choice, when ``choice`` is valid and the cursor is not. The leg requests the chosen channel when the channel is served and not passed over, its ``count`` is not zero, the leg has space for one entry, and an LTE block holds fewer than 32 SDUs. It offers the head if its length fits ``room``. A split bearer that the leg serves only through its threshold, which is when the leg is not primary and ``split_full`` is low, is not requested while either leg took from it in the last two cycles (``settling``), since ``split_active`` does not hold those takes yet. The cursor allocates it in the next cycle instead.
+6. Allocation from the cursor, when the cursor is valid and not stale. The allocation starts at PDU ``offset`` of the cursor. It compares the cursor's sums with ``room`` when ``offset`` is zero and with ``room_prev`` otherwise, since the sums then still hold the PDUs taken in the last cycle, which gives the same fits without a subtraction. The leg requests the channel on the conditions of step 5, with ``count`` above ``offset``, and offers PDU *j* of the run, *j* = 0 to 3, when the PDUs before it are offered, PDU *j* is in the window and fits with those before it, the leg has space for *j* + 1 entries, an LTE block then holds at most 32 SDUs, and, if *B* is above zero at the start of the run, *B* less the lengths before PDU *j* is above zero. For a split bearer that the leg serves only through its threshold, PDU *j* also needs the lengths from the cursor's head up to it to sum to less than the split margin, so that the backlog before its take is above ``CH_THRESH``, and the leg does not request the channel when PDU ``offset`` fails this. It also offers the second PDU alone when it is in the window, fits ``room`` alone and passes the same margin check. When the leg took from the channel in the last cycle at or below zero and *B* in the cursor is above zero, a fill has come between, and the leg does not allocate in this cycle.
 7. Ownership. The windows resolve both requests in the same cycle, each channel on its own. When both legs request one channel, the primary leg gets the head if it offers it, and then the other leg gets the second PDU if it offers it alone. In every other case a leg gets the run it offers. A leg that requests, gets nothing and finds that its head does not fit passes the channel over, even when it yields the head. A leg that yields the head and has a second PDU that does not fit alone also passes the channel over.
 8. Close. With a block open, space for one entry, and either an LTE block at 32 SDUs or no served channel outside ``passed`` whose head fits ``room``, no channel waiting for a refill and no second PDU offered, the leg closes the block. The end entry goes to ``list_entry`` port 0 and the grant leaves the queue.
 

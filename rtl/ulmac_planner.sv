@@ -600,10 +600,12 @@ module ulmac_planner
 
   // Pass PDU k of the cursor while the PDUs ahead of it sum to less than the margin, so the backlog before its take
   // stays above the threshold
-  logic [7:0] split_at;
-  logic [3:0] split_from;
-  logic       split_gate;
-  logic [3:0] split_ok;
+  // Keep the flags, so that synthesis adds them to the request and the offers as one term each and leaves the late
+  // space and fit terms last.
+  logic [7:0]            split_at;
+  logic [3:0]            split_from;
+  logic                  split_gate;
+  (* keep *) logic [3:0] split_ok;
 
   assign split_at[0] = ~cursor_margin[SplitBits-1] & (|cursor_margin[SplitBits-2:0]);
 

@@ -591,7 +591,7 @@ module ulmac_tb;
     held_harq[leg] = harq;
     held_slot[leg] = slot;
 
-    // planning window of blocks not yet started
+    // first cycle of low room in each open block
     foreach (expected[leg][i]) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (!pdcp_room[c] && expected[leg][i].room_low_from[c] == NEVER) expected[leg][i].room_low_from[c] = now;

@@ -1130,7 +1130,7 @@
   endtask
 
   // With NR ungranted, one LTE block of 6000 bytes may take the bearer's PDUs only while the backlog before each
-  // take is above 1000 bytes. NR then sends the rest. Rounds 17 and on store PDUs across the ring's end.
+  // take is above 1000 bytes. NR then sends the rest. The 17th round stores PDUs across the ring's end.
   task automatic check_split_threshold();
     int checks = split_checks;
     int wanted = 0;
@@ -1169,7 +1169,7 @@
       $display("[%0d] split: round %0d of %0d PDUs, LTE took %0d, expected %0d", now, round, lengths.size(), lte_sdus,
                expected_sdus);
       if (lte_sdus != expected_sdus)
-        fail($sformatf("LTE took %0d PDUs of the bearer in round %0d, but only %0d leave the backlog above 1000 bytes before their take",
+        fail($sformatf("LTE took %0d PDUs of the bearer in round %0d, where %0d find the backlog above 1000 bytes before their take",
                        lte_sdus, round, expected_sdus));
       grant(NR, 6000);
       wait_blocks();

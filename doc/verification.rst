@@ -79,8 +79,8 @@ The numbers in the last column are the findings of the design review.
      - Every window full and refilled by both prefetch engines with ``DESC_ERRORS`` at zero. Free words, PDU count, room and backlog of each ring when full. Byte-for-byte data after every wrap.
      - 5, P2
    * - ``split``
-     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel. A bearer's 29th PDU since its ring was set, and then its 53rd after an NR-only channel has sent 53 PDUs, held by the stopped LTE output while NR sends the three PDUs after it. Last, 17 rounds on a bearer led by NR with a threshold of 1000 bytes and a ring of 600 words, each storing 1146 bytes in PDUs of 20 to 120 bytes and granting LTE 6000 bytes with no NR grant, before NR sends the rest. The 17th round stores across the ring's end.
-     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block. ``CH_STATUS`` counts all four held PDUs until LTE sends the first. In each of the 17 rounds LTE takes exactly the PDUs that find the backlog above 1000 bytes before their take.
+     - A split bearer with a threshold above its rings and no NR grants, first with 40-byte PDUs, then with PDUs of about 1000 bytes. Both legs on one bearer of 64-byte PDUs. A bearer under and then over a threshold of 3000 bytes. A bearer whose second PDU does not fit the NR block, taken by LTE while NR still plans from another channel. A bearer's 29th PDU since its ring was set, and then its 53rd after an NR-only channel has sent 53 PDUs, held by the stopped LTE output while NR sends the three PDUs after it. Last, 17 rounds on a bearer led by NR with a threshold of 1000 bytes and a ring of 600 words, each storing 1146 bytes in PDUs of 20 to 120 bytes and granting LTE 6000 bytes with no NR grant, before NR sends the rest. The 17th round stores across the ring's end. Then NR takes 8 of 32 such 40-byte PDUs, four a cycle, down to 960 bytes, with the LTE grant from 4 cycles before to 12 cycles after the NR grant.
+     - The bearer moves to LTE once its rings are full. Ownership over both legs. The other leg stays off while the bearer is under its threshold. A bearer that NR passed over stays out of the rest of its block. ``CH_STATUS`` counts all four held PDUs until LTE sends the first. In each of the 17 rounds LTE takes exactly the PDUs that find the backlog above 1000 bytes before their take. An LTE block that starts in the two cycles after NR's last take, before ``split_active`` holds it, takes nothing of the bearer.
      - 6, 7, P2
    * - ``collision``
      - Two rings whose first word is in bank 0, one 2047-byte PDU on each, grants from 6 cycles apart to 6 cycles apart the other way. Then, from the same bases, an NR block that waits behind a block of three 2047-byte PDUs, with LTE granted 186 to 197 cycles after it, so that the LTE block starts in each bank beside the waiting one. Then twelve rings of 66 words, six for NR based in bank 0 and six for LTE based in bank 3, each put back at its base by a core reset and given one PDU, of 20 to 96 bytes for NR and 65 to 69 bytes for LTE. The LTE grant comes from 20 cycles before to 8 cycles after the NR grant. Last, NR reads a 2047-byte PDU from bank 0 on while the input writes another into an LTE ring based in bank 0, first from a word boundary and then behind a 100-byte PDU, so that a merge read comes first, with the first beat offered 0 to 11 cycles after the NR grant.

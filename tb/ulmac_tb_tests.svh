@@ -1177,6 +1177,31 @@
     if (split_checks - checks < wanted)
       fail($sformatf("the split rule checked %0d takes of the secondary leg, expected at least %0d", split_checks - checks, wanted));
     $display("[%0d] split: the split rule checked %0d takes of the secondary leg", now, split_checks - checks);
+
+    // NR takes 8 of 32 PDUs of 40 bytes, four a cycle, and leaves 960 bytes with eight PDUs still in the window. LTE
+    // starts its block from 4 cycles before to 12 cycles after the NR grant, so that its first allocation also falls
+    // in the two cycles after NR's last take, before split_active holds it.
+    $display("[%0d] split: LTE starts a block as NR takes the bearer below its threshold of 1000 bytes", now);
+    checks = split_checks;
+    for (int d = -4; d <= 12; d++) begin
+      for (int i = 0; i < 32; i++) send(0, 40);
+      tick(30);
+      fork
+        begin
+          if (d < 0) tick(-d);
+          grant(NR, 8 * 42);
+        end
+        begin
+          if (d > 0) tick(d);
+          grant(LTE, 2000);
+        end
+      join
+      wait_blocks();
+      grant(NR, 2000);
+      wait_blocks();
+    end
+    if (split_checks == checks) fail("LTE took no PDU of the bearer while NR took it below its threshold");
+    $display("[%0d] split: LTE took %0d PDUs of the bearer around NR's takes", now, split_checks - checks);
     drain();
   endtask
 

@@ -61,6 +61,7 @@ module ulmac_ring_state
   output logic [LEN_BITS-1:0]                                    app_direct_length,
   output logic [NUM_CHANNELS-1:0]                                ring_empty,
   output logic [NUM_CHANNELS-1:0]                                split_active,
+  output logic [NUM_CHANNELS-1:0]                                split_full,
   output logic [NUM_CHANNELS-1:0]                                chan_waiting,
   output logic [NUM_CHANNELS-1:0][19:0]                          st_backlog,
   output logic [NUM_CHANNELS-1:0][7:0]                           st_stored,
@@ -1030,6 +1031,7 @@ module ulmac_ring_state
         room[c] <= 1'b0;
         spare_entry[c] <= 1'b0;
         split_active[c] <= 1'b0;
+        split_full[c] <= 1'b0;
         chan_waiting[c] <= 1'b0;
         ring_empty[c] <= 1'b1;
         backlogged[c] <= 1'b0;
@@ -1038,6 +1040,7 @@ module ulmac_ring_state
         room[c] <= room_next;
         spare_entry[c] <= spare_next;
         split_active[c] <= ~room_now | over_thresh;
+        split_full[c] <= ~room_now;
         chan_waiting[c] <= ~discarding[c] & (wr_index[c] != win_index[c]);
         ring_empty[c] <= empty;
         backlogged[c] <= wr_index[c] != fetch_index[c];

@@ -1300,7 +1300,84 @@
     grant(NR, 53 * 3);
     wait_blocks();
     check_release_order(52);
+    check_split_threshold();
     quiet_check("after the split runs");
+  endtask
+
+  // With NR ungranted, one LTE block of 6000 bytes may take the bearer's PDUs only while the backlog before each
+  // take is above 1000 bytes. NR then sends the rest. The 17th round stores PDUs across the ring's end.
+  task automatic check_split_threshold();
+    int checks = split_checks;
+    int wanted = 0;
+    $display("[%0d] split: 17 rounds of 1146 bytes in PDUs of 20 to 120 bytes over a threshold of 1000 bytes", now);
+    disable_channel(1);
+    disable_channel(2);
+    configure_channel(0, SPLIT_NR, 0, 600, 0, 1000);
+    for (int round = 0; round < 17; round++) begin
+      int lengths[$];
+      int remaining = 1146;
+      int backlog = 1146;
+      int expected_sdus = 0;
+      int lte_sdus;
+      longint earlier = sb.sdu_count[LTE][0];
+
+      // draw lengths that add up to 1146 bytes
+      while (remaining > 120) begin
+        int length = $urandom_range(remaining - 20 < 120 ? remaining - 20 : 120, 20);
+        lengths.push_back(length);
+        remaining -= length;
+      end
+      lengths.push_back(remaining);
+      foreach (lengths[i]) begin
+        if (backlog <= 1000) break;
+        expected_sdus++;
+        backlog -= lengths[i];
+      end
+      wanted += expected_sdus;
+
+      // store them, grant LTE alone, then let NR send the rest
+      foreach (lengths[i]) send(0, lengths[i]);
+      tick(30);
+      grant(LTE, 6000);
+      wait_blocks();
+      lte_sdus = int'(sb.sdu_count[LTE][0] - earlier);
+      $display("[%0d] split: round %0d of %0d PDUs, LTE took %0d, expected %0d", now, round, lengths.size(), lte_sdus,
+               expected_sdus);
+      if (lte_sdus != expected_sdus)
+        fail($sformatf("LTE took %0d PDUs of the bearer in round %0d, where %0d find the backlog above 1000 bytes before their take",
+                       lte_sdus, round, expected_sdus));
+      grant(NR, 6000);
+      wait_blocks();
+    end
+    if (split_checks - checks < wanted)
+      fail($sformatf("the split rule checked %0d takes of the secondary leg, expected at least %0d", split_checks - checks, wanted));
+    $display("[%0d] split: the split rule checked %0d takes of the secondary leg", now, split_checks - checks);
+
+    // NR takes 8 of 32 PDUs of 40 bytes, four a cycle, and leaves 960 bytes with eight PDUs still in the window. LTE
+    // starts its block from 4 cycles before to 12 cycles after the NR grant, so that its first allocation also falls
+    // in the two cycles after NR's last take, before split_active holds it.
+    $display("[%0d] split: LTE starts a block as NR takes the bearer below its threshold of 1000 bytes", now);
+    checks = split_checks;
+    for (int d = -4; d <= 12; d++) begin
+      for (int i = 0; i < 32; i++) send(0, 40);
+      tick(30);
+      fork
+        begin
+          if (d < 0) tick(-d);
+          grant(NR, 8 * 42);
+        end
+        begin
+          if (d > 0) tick(d);
+          grant(LTE, 2000);
+        end
+      join
+      wait_blocks();
+      grant(NR, 2000);
+      wait_blocks();
+    end
+    if (split_checks == checks) fail("LTE took no PDU of the bearer while NR took it below its threshold");
+    $display("[%0d] split: LTE took %0d PDUs of the bearer around NR's takes", now, split_checks - checks);
+    drain();
   endtask
 
   // The NR leg takes the bearer's first PDU, cannot fit the second and passes the bearer over. The LTE

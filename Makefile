@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench throughput coverage mutants formal formal-checks floorplan-check early-bank early-top clean
+.PHONY: all ci ci-bank ci-top ci-verify chain-compare lock model-test figures xcheck bench throughput latency-strict coverage mutants formal formal-checks floorplan-check early-bank early-top clean
 
 all: ci
 
@@ -50,6 +50,10 @@ bench:
 # Sustained workload at seeds 1 to 15 on two jobs, after make bench; fails when the mean misses the goal
 throughput:
 	THROUGHPUT_JOBS=2 bash scripts/throughput.sh
+
+# The latency run with the cases that still miss 14 cycles held to it, after make bench
+latency-strict:
+	LATENCY_JOBS=2 bash scripts/latency_strict.sh
 
 coverage:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_coverage

@@ -9,12 +9,6 @@ jobs=${THROUGHPUT_JOBS:-2}
 first_seed=${THROUGHPUT_FIRST_SEED:-1}
 last_seed=${THROUGHPUT_LAST_SEED:-15}
 
-# Take the kit's cell models from the signoff bench build
-if [[ ! -f $models ]]; then
-  echo "throughput: $models is missing; run make bench first"
-  exit 1
-fi
-
 # Read the goal from the limits
 goal=$(python3 -c "
 import tomllib
@@ -22,24 +16,8 @@ limits = tomllib.load(open('$root/signoff/ulmac.limits.toml', 'rb'))
 print(next(g['min'] for g in limits['goal'] if g['figure'] == 'bench_words_per_kcycle'))
 ")
 
-# list the RTL and bench files of the design
-mapfile -t files < <(python3 -c "
-import json
-design = json.load(open('$root/designs/ulmac.json'))
-for path in design['files'] + design['bench']['files']:
-    print('$root/' + path)
-")
-
 # Build the bench
-mkdir -p "$work"
-echo "throughput: building the bench in $work"
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe --prefix Vbench \
-  --top-module ulmac_tb -o bench --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
-  -I"$root/tb" -I"$root/rtl" "$models" "${files[@]}" > "$work/build.log" 2>&1 \
-  || { echo "throughput: verilator failed, see $work/build.log"; exit 1; }
-make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$work/compile.log" 2>&1 \
-  || { echo "throughput: compile failed, see $work/compile.log"; exit 1; }
+BENCH_WORK=$work BENCH_MODELS=$models BENCH_JOBS=$jobs bash "$root/scripts/bench_build.sh"
 
 # Run the workload at each seed
 run() {
@@ -68,6 +46,9 @@ figures = []
 failed = []
 for line in lines:
     match = re.match(r"seed (\d+): (\S+) words per 1000 cycles, (.*)$", line)
+    if not match:
+        print(f"throughput: FAIL, unread line: {line}")
+        sys.exit(1)
     if match.group(2) == "none" or match.group(3) != "BENCH PASS":
         failed.append(match.group(1))
     else:

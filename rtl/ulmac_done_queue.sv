@@ -19,7 +19,10 @@ module ulmac_done_queue
   output logic [ADDR_BITS-1:0]           done_end_ptr
 );
 
-  localparam int CountBits = $clog2(DONE_QUEUE_DEPTH + 1);
+  // Hold the events of a burst of steps that each finish two short SDUs, so that such steps do not wait for the
+  // release of one event a cycle before the block's first word.
+  localparam int Depth = 2 * DONE_QUEUE_DEPTH;
+  localparam int CountBits = $clog2(Depth + 1);
   localparam int RingWordBits = ADDR_BITS - LANE_BITS;
   localparam int KeptBits = RingWordBits + ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
 
@@ -38,8 +41,8 @@ module ulmac_done_queue
   // A step's first done record is on port 0.
   kept_t                        first_kept;
   kept_t                        second_kept;
-  logic [DONE_QUEUE_DEPTH-1:0]  write_hot;
-  logic [DONE_QUEUE_DEPTH-1:0]  read_hot;
+  logic [Depth-1:0]  write_hot;
+  logic [Depth-1:0]  read_hot;
   logic                         write_odd;
   logic                         write_even;
   logic [1:0]                   push;
@@ -59,8 +62,8 @@ module ulmac_done_queue
 
   // Form the count and room with and without the step's records, and let the arbiter's late issue pick
   assign count_kept = count - CountBits'(pop);
-  assign room_kept = count_kept <= CountBits'(DONE_QUEUE_DEPTH - 2);
-  assign room_pushed = count_pushed <= CountBits'(DONE_QUEUE_DEPTH - 2);
+  assign room_kept = count_kept <= CountBits'(Depth - 2);
+  assign room_pushed = count_pushed <= CountBits'(Depth - 2);
 
   always_comb begin
     case (push_valid)
@@ -74,22 +77,22 @@ module ulmac_done_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_hot <= DONE_QUEUE_DEPTH'(1);
-      read_hot <= DONE_QUEUE_DEPTH'(1);
+      write_hot <= Depth'(1);
+      read_hot <= Depth'(1);
       write_odd <= 1'b0;
       write_even <= 1'b1;
       count <= '0;
       room <= 1'b1;
     end else begin
       if (push[1]) begin
-        write_hot <= {write_hot[DONE_QUEUE_DEPTH-3:0], write_hot[DONE_QUEUE_DEPTH-1:DONE_QUEUE_DEPTH-2]};
+        write_hot <= {write_hot[Depth-3:0], write_hot[Depth-1:Depth-2]};
       end else if (push[0]) begin
-        write_hot <= {write_hot[DONE_QUEUE_DEPTH-2:0], write_hot[DONE_QUEUE_DEPTH-1]};
+        write_hot <= {write_hot[Depth-2:0], write_hot[Depth-1]};
         write_odd <= !write_odd;
         write_even <= !write_even;
       end
       if (pop) begin
-        read_hot <= {read_hot[DONE_QUEUE_DEPTH-2:0], read_hot[DONE_QUEUE_DEPTH-1]};
+        read_hot <= {read_hot[Depth-2:0], read_hot[Depth-1]};
       end
       count <= issue ? count_pushed : count_kept;
       room <= issue ? room_pushed : room_kept;
@@ -97,15 +100,15 @@ module ulmac_done_queue
   end
 
   // Load each entry through its own clock gate
-  kept_t [DONE_QUEUE_DEPTH-1:0] storage;
+  kept_t [Depth-1:0] storage;
 
-  for (genvar i = 0; i < DONE_QUEUE_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
     logic  entry_clk;
     kept_t value;
 
     ulmac_clock_gate entry_gate (
       .clk         (clk),
-      .enable      ((push[0] & write_hot[i]) | (push[1] & write_hot[(i + DONE_QUEUE_DEPTH - 1) % DONE_QUEUE_DEPTH])),
+      .enable      ((push[0] & write_hot[i]) | (push[1] & write_hot[(i + Depth - 1) % Depth])),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -122,7 +125,7 @@ module ulmac_done_queue
 
   always_comb begin
     head = '0;
-    for (int i = 0; i < DONE_QUEUE_DEPTH; i++) begin
+    for (int i = 0; i < Depth; i++) begin
       head = head | ({KeptBits{read_hot[i]}} & storage[i]);
     end
   end

@@ -51,9 +51,15 @@ module ulmac_packers
   logic                       nr_head_valid;
   logic [LIST_ENTRY_BITS-1:0] nr_head_entry;
   logic                       nr_head_room;
+  logic                       nr_later_valid;
+  logic [LIST_ENTRY_BITS-1:0] nr_later_entry;
+  logic                       nr_later_take;
   logic                       lte_head_valid;
   logic [LIST_ENTRY_BITS-1:0] lte_head_entry;
   logic                       lte_head_room;
+  logic                       lte_later_valid;
+  logic [LIST_ENTRY_BITS-1:0] lte_later_entry;
+  logic                       lte_later_take;
 
   ulmac_sdu_list #(
     .DEPTH     (NR_LIST_DEPTH),
@@ -68,7 +74,10 @@ module ulmac_packers
     .space      (list_space[PACKER_NR]),
     .head_valid (nr_head_valid),
     .head_entry (nr_head_entry),
-    .room       (nr_head_room)
+    .room       (nr_head_room),
+    .next_valid (nr_later_valid),
+    .next_entry (nr_later_entry),
+    .next_take  (nr_later_take)
   );
 
   // Size the LTE list for a block whose data stops at its first SDU to wait for the header
@@ -89,7 +98,10 @@ module ulmac_packers
     .space      (list_space[PACKER_LTE]),
     .head_valid (lte_head_valid),
     .head_entry (lte_head_entry),
-    .room       (lte_head_room)
+    .room       (lte_head_room),
+    .next_valid (lte_later_valid),
+    .next_entry (lte_later_entry),
+    .next_take  (lte_later_take)
   );
 
   // steps to the arbiter
@@ -112,6 +124,9 @@ module ulmac_packers
     .entry_valid        (nr_head_valid),
     .entry              (nr_head_entry),
     .entry_room         (nr_head_room),
+    .later_valid        (nr_later_valid),
+    .later_entry        (nr_later_entry),
+    .later_take         (nr_later_take),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),
@@ -150,6 +165,9 @@ module ulmac_packers
     .entry_valid        (lte_head_valid),
     .entry              (lte_head_entry),
     .entry_room         (lte_head_room),
+    .later_valid        (lte_later_valid),
+    .later_entry        (lte_later_entry),
+    .later_take         (lte_later_take),
     .wr_next_valid      (wr_next_valid),
     .wr_next_word       (wr_next_word),
     .wr_next_bank       (wr_next_bank),

@@ -16,7 +16,10 @@ module ulmac_sdu_list
   output logic [LIST_SPACE_BITS-1:0]      space,
   output logic                            head_valid,
   output logic [LIST_ENTRY_BITS-1:0]      head_entry,
-  input  logic                            room
+  input  logic                            room,
+  output logic                            next_valid,
+  output logic [LIST_ENTRY_BITS-1:0]      next_entry,
+  input  logic                            next_take
 );
 
   localparam int CountBits = $clog2(DEPTH + 1);
@@ -133,8 +136,11 @@ module ulmac_sdu_list
   // ring words by channel
   // Every SDU of a channel in the list has the same ring, because a ring changes only once it holds no PDU.
   kept_t                      next_kept;
+  kept_t                      third_kept;
   logic [LIST_ENTRY_BITS-1:0] next_stored;
+  logic [LIST_ENTRY_BITS-1:0] third_stored;
   logic [RingBits-1:0]        stored_ring;
+  logic [RingBits-1:0]        third_ring;
 
   if (DATA_ONLY) begin : g_ring
     logic [3:0][RingBits-1:0]              ring_words;
@@ -177,33 +183,40 @@ module ulmac_sdu_list
 
     always_comb begin
       stored_ring = '0;
+      third_ring = '0;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         stored_ring = stored_ring | ({RingBits{next_kept[KeptBits-2-:CHAN_BITS] == CHAN_BITS'(c)}} & ring[c]);
+        third_ring = third_ring | ({RingBits{third_kept[KeptBits-2-:CHAN_BITS] == CHAN_BITS'(c)}} & ring[c]);
       end
     end
   end else begin : g_no_ring
     assign stored_ring = '0;
+    assign third_ring = '0;
   end
 
   // Rebuild a full entry
-  always_comb begin
+  function automatic logic [LIST_ENTRY_BITS-1:0] rebuilt(input kept_t kept, input logic [RingBits-1:0] ring_words);
+    logic [LIST_ENTRY_BITS-1:0] value;
     if (!DATA_ONLY) begin
-      next_stored = LIST_ENTRY_BITS'(next_kept);
-    end else begin
-      next_stored = '0;
-      next_stored[LE_KIND+:2] = next_kept[KeptBits-1] ? LE_KIND_SDU : (next_kept[LEN_BITS-1] ? LE_KIND_BLOCK : LE_KIND_END);
-      next_stored[LE_CHANNEL+:CHAN_BITS] = next_kept[KeptBits-2-:CHAN_BITS];
-      next_stored[LE_INDEX+:DESC_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+WORD_INDEX_BITS+:DESC_INDEX_BITS];
-      next_stored[LE_WORD+:WORD_INDEX_BITS] = next_kept[LANE_BITS+LEN_BITS+:WORD_INDEX_BITS];
-      next_stored[LE_OFFSET+:LANE_BITS] = next_kept[LEN_BITS+:LANE_BITS];
-      next_stored[LE_LENGTH+:LEN_BITS] = next_kept[0+:LEN_BITS];
-      next_stored[LE_RING_FIRST+:WORD_INDEX_BITS] = stored_ring[0+:WORD_INDEX_BITS];
-      next_stored[LE_RING_LAST+:WORD_INDEX_BITS] = stored_ring[WORD_INDEX_BITS+:WORD_INDEX_BITS];
-      if (!next_kept[KeptBits-1]) begin
-        next_stored[LE_STAMP+:STAMP_BITS] = next_kept[0+:STAMP_BITS];
-      end
+      return LIST_ENTRY_BITS'(kept);
     end
-  end
+    value = '0;
+    value[LE_KIND+:2] = kept[KeptBits-1] ? LE_KIND_SDU : (kept[LEN_BITS-1] ? LE_KIND_BLOCK : LE_KIND_END);
+    value[LE_CHANNEL+:CHAN_BITS] = kept[KeptBits-2-:CHAN_BITS];
+    value[LE_INDEX+:DESC_INDEX_BITS] = kept[LANE_BITS+LEN_BITS+WORD_INDEX_BITS+:DESC_INDEX_BITS];
+    value[LE_WORD+:WORD_INDEX_BITS] = kept[LANE_BITS+LEN_BITS+:WORD_INDEX_BITS];
+    value[LE_OFFSET+:LANE_BITS] = kept[LEN_BITS+:LANE_BITS];
+    value[LE_LENGTH+:LEN_BITS] = kept[0+:LEN_BITS];
+    value[LE_RING_FIRST+:WORD_INDEX_BITS] = ring_words[0+:WORD_INDEX_BITS];
+    value[LE_RING_LAST+:WORD_INDEX_BITS] = ring_words[WORD_INDEX_BITS+:WORD_INDEX_BITS];
+    if (!kept[KeptBits-1]) begin
+      value[LE_STAMP+:STAMP_BITS] = kept[0+:STAMP_BITS];
+    end
+    return value;
+  endfunction
+
+  assign next_stored = rebuilt(next_kept, stored_ring);
+  assign third_stored = rebuilt(third_kept, third_ring);
 
   // head register
   // The occupancy is also kept as three exclusive flags, which drive the head's selects straight from flops.
@@ -218,6 +231,7 @@ module ulmac_sdu_list
   logic                       empty_next;
   logic                       single;
   logic                       deep;
+  logic                       deeper;
   logic                       stored;
   logic                       stored_next;
   logic [LIST_ENTRY_BITS-1:0] head;
@@ -225,13 +239,23 @@ module ulmac_sdu_list
   logic                       head_load;
   logic                       head_clk;
 
-  // Read the entry after the head
+  // Read the two entries after the head
   always_comb begin
     next_kept = '0;
+    third_kept = '0;
     for (int i = 0; i < DEPTH; i++) begin
       next_kept = next_kept | ({KeptBits{next_hot[i]}} & storage[i]);
+      third_kept = third_kept | ({KeptBits{next_hot[(i + DEPTH - 1) % DEPTH]}} & storage[i]);
     end
   end
+
+  // Hand the entry after the head over beside it
+  // The packer takes it only together with the head, and says so on next_take.
+  logic take_two;
+
+  assign next_valid = deep;
+  assign next_entry = next_stored;
+  assign take_two = take & next_take;
 
   // Take the head as the planner does, a block entry always and an SDU or end entry while its queue has room
   // The list forms the take from the head it shows and the planner's room, which comes from the planner's count
@@ -241,22 +265,28 @@ module ulmac_sdu_list
   assign take = head_valid & ((head_entry[LE_KIND+:2] == LE_KIND_BLOCK) | room);
 
   // occupancy and free entries
-  // The take still comes late, through the bypass, so it only selects between two counts.
+  // The take still comes late, through the bypass, so it only selects between three counts.
+  logic [CountBits-1:0]       count_two;
+  logic [LIST_SPACE_BITS-1:0] space_two;
+
   assign count_kept = count + CountBits'(incoming);
   assign count_taken = count_kept - CountBits'(1);
-  assign count_next = take ? count_taken : count_kept;
+  assign count_two = count_kept - CountBits'(2);
+  assign count_next = take_two ? count_two : (take ? count_taken : count_kept);
   assign space_kept = LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_kept);
   assign space_taken = LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_taken);
-  assign stored_next = take ? (count_taken != '0) : (count_kept != '0);
-  assign empty_next = take ? (count_taken == '0) : (count_kept == '0);
+  assign space_two = LIST_SPACE_BITS'(DEPTH) - LIST_SPACE_BITS'(count_two);
+  assign stored_next = take_two ? (count_two != '0) : (take ? (count_taken != '0) : (count_kept != '0));
+  assign empty_next = take_two ? (count_two == '0) : (take ? (count_taken == '0) : (count_kept == '0));
 
   // Show the incoming entry in an empty list with a bypass
   assign head_valid = stored | (BYPASS & any_incoming);
 
   // Refill the head from storage or the input, or with the second input when the bypass hands over the first
+  // After a take of two entries the new head is the third stored entry, or the first input behind exactly two.
   logic [LIST_ENTRY_BITS-1:0] head_refill;
 
-  assign head_refill = deep ? next_stored : first_in;
+  assign head_refill = take_two ? (deeper ? third_stored : first_in) : (deep ? next_stored : first_in);
   assign head_load = empty | take;
 
   if (BYPASS) begin : g_bypass
@@ -306,13 +336,15 @@ module ulmac_sdu_list
       empty <= 1'b1;
       single <= 1'b0;
       deep <= 1'b0;
+      deeper <= 1'b0;
       space <= LIST_SPACE_BITS'(DEPTH);
     end else begin
       count <= count_next;
       empty <= empty_next;
-      single <= take ? (count_taken == CountBits'(1)) : (count_kept == CountBits'(1));
-      deep <= take ? (count_taken > CountBits'(1)) : (count_kept > CountBits'(1));
-      space <= take ? space_taken : space_kept;
+      single <= take_two ? (count_two == CountBits'(1)) : (take ? (count_taken == CountBits'(1)) : (count_kept == CountBits'(1)));
+      deep <= take_two ? (count_two > CountBits'(1)) : (take ? (count_taken > CountBits'(1)) : (count_kept > CountBits'(1)));
+      deeper <= take_two ? (count_two > CountBits'(2)) : (take ? (count_taken > CountBits'(2)) : (count_kept > CountBits'(2)));
+      space <= take_two ? space_two : (take ? space_taken : space_kept);
     end
   end
 
@@ -335,7 +367,13 @@ module ulmac_sdu_list
   );
 
   always_ff @(posedge next_clk) begin
-    next_hot <= rst_n ? {next_hot[DEPTH-2:0], next_hot[DEPTH-1]} : DEPTH'(2);
+    if (!rst_n) begin
+      next_hot <= DEPTH'(2);
+    end else if (take_two) begin
+      next_hot <= {next_hot[DEPTH-3:0], next_hot[DEPTH-1:DEPTH-2]};
+    end else begin
+      next_hot <= {next_hot[DEPTH-2:0], next_hot[DEPTH-1]};
+    end
   end
 
 endmodule

@@ -12,6 +12,9 @@ module ulmac_word_planner
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
   output logic                                                        entry_room,
+  input  logic                                                        later_valid,
+  input  logic [LIST_ENTRY_BITS-1:0]                                  later_entry,
+  output logic                                                        later_take,
   input  logic                                                        wr_next_valid,
   input  logic [WORD_INDEX_BITS-1:0]                                  wr_next_word,
   input  logic [BANK_BITS-1:0]                                        wr_next_bank,
@@ -378,6 +381,112 @@ module ulmac_word_planner
   assign entry_end = entry_kind == LE_KIND_END;
   assign end_empty = entry_end & fresh.empty;
 
+  // later SDU entry, taken beside an SDU entry at the head
+  // Its lanes follow from the head entry's start lane and length alone, so its item costs a five-bit sum
+  // ahead of the same steps as the head's. It shares the head SDU's last source word exactly when both
+  // come from one channel and it starts in that word.
+  logic [LEN_BITS-1:0]      later_length;
+  lane_t                    later_offset;
+  word_t                    later_word;
+  word_t                    later_ring_first;
+  word_t                    later_ring_last;
+  logic [1:0]               later_header_count;
+  lane_t                    later_start;
+  logic [5:0]               later_header_end;
+  logic [11:0]              later_tail;
+  lane_t                    later_rotation;
+  logic                     later_head_early;
+  bank_t                    later_first_bank;
+  bank_t                    later_ring_first_bank;
+  logic                     later_at_ring_last;
+  word_t                    later_second_word;
+  bank_t                    later_second_bank;
+  word_t                    later_third_word;
+  bank_t                    later_third_bank;
+  logic [6:0]               later_source_words;
+  word_t                    later_ring_words;
+  logic [WORD_INDEX_BITS:0] later_past_word;
+  logic [WORD_INDEX_BITS:0] head_past_word;
+  item_t                    fresh_later;
+
+  assign later_length = later_entry[LE_LENGTH+:LEN_BITS];
+  assign later_offset = later_entry[LE_OFFSET+:LANE_BITS];
+  assign later_word = later_entry[LE_WORD+:WORD_INDEX_BITS];
+  assign later_ring_first = later_entry[LE_RING_FIRST+:WORD_INDEX_BITS];
+  assign later_ring_last = later_entry[LE_RING_LAST+:WORD_INDEX_BITS];
+  assign later_header_count = SUBHEADERS ? ((|later_length[10:8]) ? 2'd3 : 2'd2) : 2'd0;
+  assign later_start = start_lane + lane_t'(header_count) + length[LANE_BITS-1:0];
+  assign later_header_end = {1'b0, later_start} + 6'(later_header_count);
+  assign later_tail = {1'b0, later_length} + 12'(later_header_end) - 12'd1;
+  assign later_rotation = later_header_end[LANE_BITS-1:0] - later_offset;
+  assign later_head_early = later_header_end[LANE_BITS-1:0] < later_rotation;
+  assign later_first_bank = bank_of(later_word);
+  assign later_ring_first_bank = bank_of(later_ring_first);
+  assign later_at_ring_last = later_word == later_ring_last;
+  assign later_second_word = later_at_ring_last ? later_ring_first : later_word + 1'b1;
+  assign later_second_bank = later_at_ring_last ? later_ring_first_bank : next_bank(later_first_bank);
+  assign later_source_words = 7'(({1'b0, later_length} + 12'(later_offset) - 12'd1) >> LANE_BITS);
+  assign later_ring_words = later_ring_last - later_ring_first + 1'b1;
+  assign later_past_word = {1'b0, later_word} + (WORD_INDEX_BITS+1)'(later_source_words);
+  assign head_past_word = {1'b0, word} + (WORD_INDEX_BITS+1)'(source_words);
+
+  always_comb begin
+    if (later_at_ring_last) begin
+      later_third_word = later_ring_first + 1'b1;
+      later_third_bank = next_bank(later_ring_first_bank);
+    end else if ((later_word + 1'b1) == later_ring_last) begin
+      later_third_word = later_ring_first;
+      later_third_bank = later_ring_first_bank;
+    end else begin
+      later_third_word = later_word + 11'd2;
+      later_third_bank = next_bank(next_bank(later_first_bank));
+    end
+  end
+
+  always_comb begin
+    logic [5:0] header_low;
+    fresh_later = '0;
+    fresh_later.stamp = block_stamp;
+    fresh_later.harq = block_harq;
+    fresh_later.tb_slot = block_tb_slot;
+    fresh_later.last_word = block_last_word;
+    fresh_later.start = later_start;
+    fresh_later.header_count = later_header_count;
+    header_low = later_entry[LE_LCID+:6];
+    if (|later_length[10:8]) begin
+      fresh_later.header = {later_length[7:0], 5'b0, later_length[10:8], 2'b01, header_low};
+    end else begin
+      fresh_later.header = {8'b0, later_length[7:0], 2'b00, header_low};
+    end
+    fresh_later.data_lane = later_header_end[LANE_BITS-1:0];
+    fresh_later.data_in_start = !later_header_end[LANE_BITS];
+    fresh_later.header_straddle = later_header_end[LANE_BITS] & (|later_header_end[LANE_BITS-1:0]);
+    fresh_later.span = BLOCK_WORD_BITS'(later_tail[11:LANE_BITS]);
+    fresh_later.span_zero = later_tail[11:LANE_BITS] == '0;
+    fresh_later.span_one = later_tail[11:LANE_BITS] == 7'd1;
+    fresh_later.end_lane = later_tail[LANE_BITS-1:0];
+    fresh_later.end_full = &later_tail[LANE_BITS-1:0];
+    fresh_later.rotation = later_rotation;
+    fresh_later.rotation_nonzero = later_rotation != '0;
+    fresh_later.head_early = later_head_early;
+    fresh_later.end_late = later_tail[LANE_BITS-1:0] >= later_rotation;
+    fresh_later.first_word = later_word;
+    fresh_later.first_bank = later_first_bank;
+    fresh_later.head_late_word = later_head_early ? later_second_word : later_word;
+    fresh_later.head_late_bank = later_head_early ? later_second_bank : later_first_bank;
+    fresh_later.next_late_word = later_head_early ? later_third_word : later_second_word;
+    fresh_later.next_late_bank = later_head_early ? later_third_bank : later_second_bank;
+    fresh_later.ring_first = later_ring_first;
+    fresh_later.ring_first_bank = later_ring_first_bank;
+    fresh_later.ring_last = later_ring_last;
+    fresh_later.contiguous = (later_entry[LE_CHANNEL+:CHAN_BITS] == entry[LE_CHANNEL+:CHAN_BITS]) &&
+                             ({1'b0, later_word} == head_past_word);
+    fresh_later.done[DN_CHANNEL+:CHAN_BITS] = later_entry[LE_CHANNEL+:CHAN_BITS];
+    fresh_later.done[DN_INDEX+:DESC_INDEX_BITS] = later_entry[LE_INDEX+:DESC_INDEX_BITS];
+    fresh_later.done[DN_END+:ADDR_BITS] = {later_word - later_ring_first, 5'b0} + 16'(later_offset) + 16'(later_length);
+    fresh_later.done[DN_RING_BYTES+:ADDR_BITS] = {later_ring_words, 5'b0};
+  end
+
   // item ring, the current item at the head
   item_t [QueueDepth-1:0]                queue;
   logic [HeadCopies-1:0][QueueDepth-1:0] head_hot;
@@ -394,6 +503,10 @@ module ulmac_word_planner
   assign entry_room = count != 3'(QueueDepth);
   assign entry_take = entry_valid & (!entry_item | entry_room);
   assign loop_enable = !step_valid | step_issue;
+
+  // Take two SDU entries a cycle while the queue has room for both
+  assign later_take = entry_valid & (entry_kind == LE_KIND_SDU) & later_valid &
+                      (later_entry[LE_KIND+:2] == LE_KIND_SDU) & (count < 3'd3);
 
   // Track the prep state along the entries
   always_ff @(posedge clk) begin
@@ -415,10 +528,18 @@ module ulmac_word_planner
           position <= '0;
         end
         LE_KIND_SDU: begin
-          position <= position + GRANT_BYTES_BITS'(header_count) + GRANT_BYTES_BITS'(length);
-          previous_past_word <= past_word;
-          previous_ring_last <= ring_last;
-          previous_ring_words <= ring_words;
+          if (later_take) begin
+            position <= position + GRANT_BYTES_BITS'(header_count) + GRANT_BYTES_BITS'(length) +
+                        GRANT_BYTES_BITS'(later_header_count) + GRANT_BYTES_BITS'(later_length);
+            previous_past_word <= later_past_word;
+            previous_ring_last <= later_ring_last;
+            previous_ring_words <= later_ring_words;
+          end else begin
+            position <= position + GRANT_BYTES_BITS'(header_count) + GRANT_BYTES_BITS'(length);
+            previous_past_word <= past_word;
+            previous_ring_last <= ring_last;
+            previous_ring_words <= ring_words;
+          end
         end
         default: begin
         end
@@ -792,21 +913,28 @@ module ulmac_word_planner
   logic       step_push;
   logic       held_push;
   logic       end_taken;
-  logic       push;
   logic [2:0] step_count;
   logic [2:0] held_count;
 
-  assign step_consumed = have_current ? {consume_two, consume_one} : 2'd0;
+  // A fast step that finishes the head SDU beside a later entry leaves the head's item in its slot and moves the queue
+  // head past it, so that the later item's slot does not wait for the issue either.
+  logic       fast_pair;
+  logic [1:0] back_step;
+  logic [1:0] held_back_step;
+
+  assign fast_pair = fast_ready & fast_span_zero & later_take;
+  assign step_consumed = have_current ? {consume_two, consume_one} : {1'b0, fast_pair};
   assign item_take = entry_take & entry_item;
   assign end_taken = (fast_close | tail_end_entry) & fresh.span_zero;
   assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !end_taken;
   assign held_push = item_take & !end_empty;
-  assign push = loop_enable ? step_push : held_push;
+  assign back_step = 2'(step_push) + 2'(later_take) + 2'(fast_pair);
+  assign held_back_step = 2'(held_push) + 2'(later_take);
 
   // The fast step runs only without a current item, when nothing is consumed, so its late
   // decision reaches only the idle case.
-  assign step_count = have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push);
-  assign held_count = count + 3'(held_push);
+  assign step_count = (have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push)) + 3'(later_take);
+  assign held_count = count + 3'(held_push) + 3'(later_take);
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
   // Load the free slot at the back for every item entry taken, even one that the fast step finishes, so that the wide load does not wait for the arbiter.
@@ -816,15 +944,19 @@ module ulmac_word_planner
     logic  item_clk;
     item_t value;
 
+    logic  later_at;
+
+    assign later_at = later_take & back_at[(i + QueueDepth - 1) % QueueDepth];
+
     ulmac_clock_gate item_gate (
       .clk         (clk),
-      .enable      (item_take & back_at[i]),
+      .enable      ((item_take & back_at[i]) | later_at),
       .test_enable (scan_en),
       .gated_clk   (item_clk)
     );
 
     always_ff @(posedge item_clk) begin
-      value <= trimmed(fresh);
+      value <= later_at ? trimmed(fresh_later) : trimmed(fresh);
     end
 
     assign queue[i] = value;
@@ -835,9 +967,12 @@ module ulmac_word_planner
       back_at <= QueueDepth'(1);
       count <= '0;
     end else begin
-      if (push) begin
-        back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
-      end
+      case (loop_enable ? back_step : held_back_step)
+        2'd1: back_at <= {back_at[QueueDepth-2:0], back_at[QueueDepth-1]};
+        2'd2: back_at <= {back_at[QueueDepth-3:0], back_at[QueueDepth-1:QueueDepth-2]};
+        default: begin
+        end
+      endcase
       count <= loop_enable ? step_count : held_count;
     end
   end
@@ -848,7 +983,7 @@ module ulmac_word_planner
 
   ulmac_clock_gate head_gate (
     .clk         (clk),
-    .enable      (!rst_n | (loop_enable & have_current)),
+    .enable      (!rst_n | (loop_enable & (have_current | fast_pair))),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

@@ -64,7 +64,7 @@ The numbers in the last column are the findings of the design review.
      - 1, 8
    * - ``latency``
      - One channel for each leg holding more PDUs than fit, grants for 1, 3 and 16 SDUs. Three grants back to back on each leg. Twelve channels in two bucket classes and three priorities, the channels without fills with a large ``CH_BSD``. A bucket emptied to zero and filled at ``LCP_TICK`` 1 for about 300 cycles with a ``PBR`` of 4. A bucket set through ``CH_BSD`` to the sum of the first four of eight PDU lengths, with the fills then stopped. Three NR blocks back to back of 32, 16, 8 and 8 SDUs of 64, 64, 62 and 126 bytes that end exactly at a word end, and of 16 SDUs of 30 bytes. One PDU of 1 to 32 bytes on each leg, in a block that it fills and in one with padding behind it. Blocks of 2 to 16 one-byte SDUs on each leg, and LTE blocks of eight SDUs of 1 to 342 bytes.
-     - At most 14 cycles from grant to first word, printed as ``FIGURE latency_nr_1`` to ``latency_lte_16``. No idle cycle inside or between back-to-back blocks. Exact LCP choice. The filled channel gives as many 64-byte SDUs before a channel of higher priority as ``PBR`` in every cycle of the measured stretch allows. The channel whose bucket reaches exactly zero gives four SDUs, then a channel of higher priority at zero goes first, and then the rest of the run. No idle cycle between the blocks that end at a word end. At most 14 cycles to the first word behind one short SDU, printed as ``FIGURE latency_nr_short`` and ``latency_lte_short``. The blocks of many short SDUs and the blocks of 30-byte SDUs are only printed, as ``latency_nr_bytes``, ``latency_lte_bytes``, ``latency_lte_eight`` and ``gap_nr_words``.
+     - At most 14 cycles from grant to first word, printed as ``FIGURE latency_nr_1`` to ``latency_lte_16``. No idle cycle inside or between back-to-back blocks. Exact LCP choice. The filled channel gives as many 64-byte SDUs before a channel of higher priority as ``PBR`` in every cycle of the measured stretch allows. The channel whose bucket reaches exactly zero gives four SDUs, then a channel of higher priority at zero goes first, and then the rest of the run. No idle cycle between the blocks that end at a word end. At most 14 cycles to the first word behind one short SDU, printed as ``FIGURE latency_nr_short`` and ``latency_lte_short``. No idle cycle between the blocks of 30-byte SDUs, printed as ``gap_nr_words``. The blocks of many short SDUs, printed as ``latency_nr_bytes``, ``latency_lte_bytes`` and ``latency_lte_eight``, are held to the figures that the packers reach, each given in the run, and with ``+latency_strict`` to the limit of 14 cycles, which they do not yet meet.
      - 2
    * - ``small_sdus``
      - A 4-byte PDU followed by 64-byte PDUs, then PDUs of 20 to 100 bytes on NR, LTE and split channels, with random ready on both outputs.

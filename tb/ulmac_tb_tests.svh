@@ -276,6 +276,14 @@
              length, tb_bytes, idle);
   endtask
 
+  // Check a first word that the packers cannot yet bring within the limit against the figure they reach
+  // With +latency_strict the limit itself applies.
+  task automatic check_many_short(string text, int latency, int reached);
+    int bound = $test$plusargs("latency_strict") ? LATENCY_LIMIT : reached;
+    if (latency > bound)
+      fail($sformatf("%s grant to first word took %0d cycles, bound %0d", text, latency, bound));
+  endtask
+
   // Blocks that end at a word end, and words that close behind short SDUs
   task automatic check_word_close();
     int run_counts[4] = '{32, 16, 8, 8};
@@ -283,11 +291,14 @@
     int run_sizes[4] = '{2112, 1056, 512, 1024};
     int short_lengths[10] = '{1, 2, 3, 10, 16, 28, 29, 30, 31, 32};
     int byte_counts[5] = '{2, 4, 8, 10, 16};
+    int byte_reached[2][5] = '{'{15, 16, 18, 19, 19}, '{15, 17, 19, 20, 24}};
     int eight_lengths[5] = '{1, 5, 16, 31, 342};
+    int eight_reached[5] = '{19, 18, 15, 15, 13};
     int latency;
     int idle;
     int worst;
-    $display("[%0d] latency: blocks that end at a word end and words behind short SDUs", now);
+    $display("[%0d] latency: blocks that end at a word end and words behind short SDUs%s", now,
+             $test$plusargs("latency_strict") ? ", all of them held to the limit" : "");
     for (int c = 1; c < CHANNELS; c++) if (c != 6) disable_channel(c);
     configure_channel(0, NR_ONLY, 0, 512);
     configure_channel(6, LTE_ONLY, 768, 512);
@@ -319,7 +330,7 @@
       $display("FIGURE latency_%s_short %0d", name, worst);
     end
 
-    // Print the first word of blocks of many short SDUs, which the packer takes from its list one entry a cycle
+    // Grant blocks of many short SDUs, which take a step for every two SDUs of the first word
     for (int leg = 0; leg < 2; leg++) begin
       int c = leg == NR ? 0 : 6;
       string name = leg == NR ? "nr" : "lte";
@@ -329,6 +340,7 @@
         grant_after_pdus(leg, c, n, 1, leg == NR ? 3 * n : 3 * n - 1, latency);
         $display("[%0d] latency: %s block of %0d SDUs of 1 byte, first word after %0d cycles", now, leg_name(leg), n,
                  latency);
+        check_many_short($sformatf("%s block of %0d SDUs of 1 byte:", leg_name(leg), n), latency, byte_reached[leg][i]);
         if (latency > worst) worst = latency;
       end
       $display("FIGURE latency_%s_bytes %0d", name, worst);
@@ -338,11 +350,13 @@
       int length = eight_lengths[i];
       grant_after_pdus(LTE, 6, 8, length, 8 * length + 7 * lte_subheader_bytes(length) + 1, latency);
       $display("[%0d] latency: LTE block of 8 SDUs of %0d bytes, first word after %0d cycles", now, length, latency);
+      check_many_short($sformatf("LTE block of 8 SDUs of %0d bytes:", length), latency, eight_reached[i]);
       if (latency > worst) worst = latency;
     end
     $display("FIGURE latency_lte_eight %0d", worst);
     grant_three_blocks(16, 30, 512, idle);
     $display("FIGURE gap_nr_words %0d", idle);
+    if (idle != 0) fail($sformatf("NR left %0d idle cycles between blocks of 16 SDUs of 30 bytes", idle));
   endtask
 
   // With LCP_TICK of 1 a bucket gains PBR in every cycle. A bucket emptied to zero and filled for a

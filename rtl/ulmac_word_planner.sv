@@ -676,6 +676,12 @@ module ulmac_word_planner
 
   assign behind = end_next ? fresh : following;
 
+  // Close the word behind a pair of SDUs with an end entry at the list head that pads nothing in it
+  logic pair_end_entry;
+
+  assign pair_end_entry = tail_pair & following.span_zero & !following.end_full & (count == 3'd2) & entry_valid &
+                          entry_end & (fresh.header_count == 2'd0) & fresh.span_zero;
+
   // Lay out the source words of the step
   rotation_t  x_early_range;
   rotation_t  x_late_range;
@@ -817,7 +823,7 @@ module ulmac_word_planner
   logic [1:0]            loop_done_valid;
 
   assign loop_step = have_current;
-  assign loop_word_end = case_header | case_continue | case_full | case_pad | tail_end | tail_header | (tail_pair & (!following.span_zero | following.end_full));
+  assign loop_word_end = case_header | case_continue | case_full | case_pad | tail_end | tail_header | (tail_pair & (!following.span_zero | following.end_full)) | pair_end_entry;
   assign consume_two = (tail_end_queued | tail_pair) & following.span_zero;
   assign consume_one = !consume_two & (case_full | case_tail | (case_pad & x_ends));
 
@@ -925,7 +931,7 @@ module ulmac_word_planner
   assign fast_pair = fast_ready & fast_span_zero & later_take;
   assign step_consumed = have_current ? {consume_two, consume_one} : {1'b0, fast_pair};
   assign item_take = entry_take & entry_item;
-  assign end_taken = (fast_close | tail_end_entry) & fresh.span_zero;
+  assign end_taken = (fast_close | tail_end_entry | pair_end_entry) & fresh.span_zero;
   assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !end_taken;
   assign held_push = item_take & !end_empty;
   assign back_step = 2'(step_push) + 2'(later_take) + 2'(fast_pair);

@@ -249,6 +249,13 @@ module ulmac_sdu_list
     end
   end
 
+  // Take the head as the planner does, a block entry always and an SDU or end entry while its queue has room
+  // The list forms the take from the head it shows and the planner's room, which comes from the planner's count
+  // register, rather than waiting for the planner's take to come back through the planner.
+  logic take;
+
+  assign take = head_valid & ((head_entry[LE_KIND+:2] == LE_KIND_BLOCK) | room);
+
   // Hand the entry after the head over beside it
   // The packer takes it only together with the head, and says so on next_take.
   logic take_two;
@@ -256,13 +263,6 @@ module ulmac_sdu_list
   assign next_valid = deep;
   assign next_entry = next_stored;
   assign take_two = take & next_take;
-
-  // Take the head as the planner does, a block entry always and an SDU or end entry while its queue has room
-  // The list forms the take from the head it shows and the planner's room, which comes from the planner's count
-  // register, rather than waiting for the planner's take to come back through the planner.
-  logic take;
-
-  assign take = head_valid & ((head_entry[LE_KIND+:2] == LE_KIND_BLOCK) | room);
 
   // occupancy and free entries
   // The take still comes late, through the bypass, so it only selects between three counts.

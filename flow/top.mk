@@ -17,7 +17,11 @@ TOP_BASE_RESULTS := $(TOP_ROOT)/build/flow/ulmac_base/results/asap7/ulmac/base
 TOP_VIEWS := $(TOP_WORK)/bank_views
 TOP_BANK_PLACED := $(TOP_ROOT)/build/flow/ulmac_bank_$(rev)/results/asap7/ulmac_bank/$(rev)/3_place.odb
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run the flow with an unlimited stack. The timing-driven global placement
+# of the RTL of 6d65195 ended with signal 11 at 2 and 4 threads, in
+# repair_design's recursion over one net's buffer tree, 8,000 frames deep,
+# which overran the default stack of 8 MB.
+TOP_ORFS = prlimit --stack=unlimited $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(rev) \
   NUM_CORES=$(TOP_NUM_CORES) rev=$(rev)
 

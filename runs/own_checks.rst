@@ -16,7 +16,8 @@ hier-skew        spread of the core clock's arrival over the flip-flops of
                  the top and of all six banks, per corner, against 100 ps
 ir-sum           the bank's worst drop plus the top's drop at the bank's
                  supply pins, per rail, against 2% (1% per level)
-clock-slew       slew at every clock pin, where an SDC limits it
+clock-slew       slew at every clock pin against the SDC's limits, in
+                 each mode; a mode without a limit fails
 ===============  ==========================================================
 
 You run them from the repository's root once both levels are routed:
@@ -71,7 +72,8 @@ voltage per bank and rail.
 ``clock-slew`` evaluates each level's SDC for ``set_max_transition`` on
 clocks or on the design. Neither ``flow/ulmac/func.sdc`` nor
 ``flow/ulmac_bank/func.sdc`` sets one, nor either ``shift.sdc``, so the
-check prints that and ``NOT JUDGED``.
+check prints that and ``NOT JUDGED`` for both modes, and exits 1. A mode
+that neither level limits fails even when the other mode is judged.
 
 Agreement with sign-off
 -----------------------
@@ -112,7 +114,7 @@ hier-skew    top after its clock tree, before repair,     FAIL, 581.1 ps slow an
 ir-sum       placed top of the lean placement with the    FAIL, the top's share at the bank pins is 9.1 mV
              routed bank's sign-off figures               (1.30%) on VDD and 8.7 mV (1.24%) on VSS; the sums
                                                           are 1.75% and 1.77%, within 2%
-clock-slew   the committed SDC files                      NOT JUDGED, no clock transition limit
+clock-slew   the committed SDC files                      NOT JUDGED, no clock transition limit; FAIL
 ===========  ===========================================  ==================================================
 
 On the top after its clock tree, the flip-flops' arrivals at the slow corner
@@ -203,7 +205,7 @@ The top's placed cells at a32effd are 20.4% SLVT.
 Clock-path slew of the routed bank
 ----------------------------------
 
-``make clock-slew`` still prints NOT JUDGED, since neither level's SDC sets a clock-path transition limit. To give that decision its figures, the script's method (every pin that the timer marks as a clock pin, read as ``slew_max``) was run on each routed bank alone, one corner and mode a single-threaded ``sta`` session, from ``6_final.v`` and ``6_final.spef`` with all three thresholds loaded, outside the make target. The narrow figures are of its final database with the hold stage. Func and shift gave the same worst pins. In ps:
+``make clock-slew`` still prints NOT JUDGED and fails, since neither level's SDC sets a clock-path transition limit. To give that decision its figures, the script's method (every pin that the timer marks as a clock pin, read as ``slew_max``) was run on each routed bank alone, one corner and mode a single-threaded ``sta`` session, from ``6_final.v`` and ``6_final.spef`` with all three thresholds loaded, outside the make target. The narrow figures are of its final database with the hold stage. Func and shift gave the same worst pins. In ps:
 
 ======  =======  =======================================  ========  =======  ========
 Bank    Corner   Worst clock pin                          Flop CLK  ICG CLK  SRAM clk

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock path slew on the final layout, if the SDC limits it
+# Clock path slew on the final layout
 
 # Usage: clock_slew.sh with FLAT_* as for flat_sessions.sh, and
 # CLOCK_SLEW_BANK_SDC_func and _shift naming the bank's SDC of each mode.
@@ -9,6 +9,7 @@ modes="func shift"
 
 # Read each mode's limits from the top's and the bank's SDC
 limited=""
+unjudged=""
 for mode in $modes; do
   top_var=FLAT_SDC_$mode
   bank_var=CLOCK_SLEW_BANK_SDC_$mode
@@ -34,12 +35,23 @@ for mode in $modes; do
     limited+=" $mode"
   else
     echo "clock-slew: $mode: not judged, neither level limits clock slew in this mode"
+    unjudged+=" $mode"
   fi
 done
 
-# Judge nothing where nothing is limited
-if [ -z "$limited" ]; then
-  echo "clock-slew: NOT JUDGED, no SDC of either level sets a clock transition limit (set_max_transition)"
-  exit 0
+# Judge the limited modes
+status=0
+if [ -n "$limited" ]; then
+  bash "$here/flat_sessions.sh" "$here/clock_slew.tcl" "slow fast" "$limited"
+  status=$?
 fi
-exec bash "$here/flat_sessions.sh" "$here/clock_slew.tcl" "slow fast" "$limited"
+
+# Fail where a mode has no limit to judge against
+# A mode without a limit leaves its clock paths unchecked, so the check
+# fails there rather than pass on the other mode alone.
+if [ -n "$unjudged" ]; then
+  echo "clock-slew: NOT JUDGED in $(echo $unjudged | sed 's/ / and /g'), since no SDC of either level sets a clock transition limit (set_max_transition) there"
+  echo "clock-slew: FAIL"
+  exit 1
+fi
+exit $status

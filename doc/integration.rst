@@ -6,7 +6,7 @@ These notes are for you if you place Dibble-ULMAC in the chip. The block is a lo
 Clocks and resets
 -----------------
 
-Drive ``clk_core`` at 983.04 MHz and ``clk_reg`` at half that rate from the same clock controller, with the rising edges of ``clk_reg`` aligned to every other rising edge of ``clk_core`` at the block's pins. The block times every path between the two clocks as synchronous, so the controller must keep that alignment within the uncertainty that the SDC allows (30 ps for setup, 8 ps for hold). Clock the AXI4-Lite master from the same ``clk_reg``.
+Drive ``clk_core`` at 983.04 MHz and ``clk_reg`` at half that rate from the same clock controller, with the rising edges of ``clk_reg`` aligned to every other rising edge of ``clk_core`` at the block's pins. The block times every path between the two clocks as synchronous. The controller must keep each rising edge of ``clk_reg`` within 20 ps of its ``clk_core`` edge at the pins, early or late. The SDC budgets that offset on top of the 30 ps setup and 8 ps hold uncertainty of each clock, so the paths between the two clocks are timed with 50 ps for setup and 28 ps for hold. Clock the AXI4-Lite master from the same ``clk_reg``.
 
 Both resets may be asserted at any time and released at any time. The block synchronizes each one in its own domain. Hold each low for at least 8 ``clk_core`` cycles. Ports do not accept transfers while the logic behind them is in reset, and a transfer offered in the first cycles after the pin falls may be lost.
 

@@ -41,6 +41,17 @@ Clocking
 
 ``clk_core`` clocks everything except the register file. ``clk_reg`` comes from the chip's clock controller, which also clocks the AXI4-Lite master. Its rising edges fall on every other rising edge of ``clk_core`` at the ports, so the two clocks are synchronous and every path between them is timed, with one core period from a ``clk_reg`` launch to the next ``clk_core`` edge. The SDC declares ``clk_reg`` as a clock generated from ``clk_core`` at its port with a division of 2. There are no asynchronous clocks.
 
+The two clocks enter at pins of their own, so the controller's misalignment of the pins adds to the clocks' uncertainty, which covers jitter and the block's own variation. The offset has a budget of its own, 20 ps either way, a little more than one clock delay buffer of ASAP7 at the slow corner (about 18 ps), the finest step in which a controller built from the same cells can match its divided output to the undivided one. On a path between the two clocks the offset can fall against the check in either direction, so setup and hold each lose all of it:
+
+=====  ===========  ==========  =====
+Check  Uncertainty  Pin offset  Total
+=====  ===========  ==========  =====
+setup  30 ps        20 ps       50 ps
+hold   8 ps         20 ps       28 ps
+=====  ===========  ==========  =====
+
+The SDC sets the totals as inter-clock uncertainty from ``clk_reg`` to ``clk_core`` and back, and keeps 30 and 8 ps within each clock. A path from a ``clk_reg`` launch to the next ``clk_core`` edge thus has 967.25 ps before derates.
+
 Each reset pin is synchronized by two stages in its own domain (``ulmac_reset_sync``), and the core reset is then registered once more for each destination along the strip. All flip-flops reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins drive the logic directly during scan test.
 
 The clock enters at the east edge and runs to a root in the middle of the north strip. A balanced spine drops to each bank's clock pin (north edge, centre) and to the top's own sinks, which are delayed to match the bank's internal insertion delay. Skew must stay within 100 ps across the hierarchy. Inside a bank, the SRAM clock pins are disconnected before clock tree synthesis and joined to the register tree afterwards, so that the memories are clocked with the flip-flops that feed them. The ``clk_reg`` tree serves only the register file and is matched to ``clk_core`` there.

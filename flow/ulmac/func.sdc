@@ -13,6 +13,17 @@ create_generated_clock -name clk_reg -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 30 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
+# Pin offset between the two clocks
+# The clock controller may put a clk_reg edge up to 20 ps either side of its
+# clk_core edge at the pins. The offset is budgeted on top of the clocks' own
+# uncertainty on the crossings in both directions, and an inter-clock value
+# replaces the clock's own there, so it carries the sum.
+set pin_offset 20
+foreach {launch capture} {clk_reg clk_core clk_core clk_reg} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_offset}]
+}
+
 # Test controls
 # Sign-off holds scan_en and test_mode low in this mode. The flow leaves
 # scan_en free, so that shift paths through the scan flops get hold repair

@@ -80,6 +80,56 @@ chain-compare:
 	done
 	cmp build/chain_compare/base.txt build/chain_compare/narrow.txt && echo "chain-compare: both revisions have the same chain order"
 
+# Partition utilization of both revisions, on the placed and the final bank
+# It builds nothing, so that it can read another build's databases
+# (UTIL_BUILD). A missing database fails.
+UTIL_BUILD ?= $(ROOT)/build
+UTIL_REVISIONS ?= base narrow
+UTIL_STAGES ?= placed final
+.PHONY: utilization-check
+utilization-check:
+	@failed=0; \
+	for revision in $(UTIL_REVISIONS); do \
+	  for stage in $(UTIL_STAGES); do \
+	    case $$stage in placed) file=3_place;; final) file=6_final;; *) echo "utilization-check: no stage $$stage"; exit 1;; esac; \
+	    UTIL_ODB=$(UTIL_BUILD)/flow/ulmac_bank_$$revision/results/asap7/ulmac_bank/$$revision/$$file.odb \
+	      UTIL_REV=$$revision UTIL_STAGE=$$stage openroad -exit -no_init -no_splash scripts/check_utilization.tcl || failed=1; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "utilization-check: FAIL"; exit 1; fi; \
+	echo "utilization-check: PASS"
+
+# Pin locations of both revisions, at the bank and at the top
+# pin-compare builds both banks through placement and both tops' floorplans
+# on the placed bank's views, as CI does, and compares them.
+# pin-compare-run compares the databases of the stages named, and builds
+# nothing.
+PIN_BUILD ?= $(ROOT)/build
+PIN_BANK_STAGE ?= 3_place
+PIN_TOP_STAGE ?= 2_floorplan
+.PHONY: pin-compare pin-compare-run
+pin-compare:
+	$(MAKE) --no-print-directory bank-place rev=base
+	$(MAKE) --no-print-directory bank-place rev=narrow
+	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan rev=base TOP_BANK_SOURCE=placed
+	$(MAKE) --no-print-directory -f flow/top.mk top-floorplan rev=narrow TOP_BANK_SOURCE=placed
+	$(MAKE) --no-print-directory pin-compare-run
+
+pin-compare-run:
+	@failed=0; \
+	for level in bank top; do \
+	  case $$level in \
+	    bank) design=ulmac_bank; stage=$(PIN_BANK_STAGE);; \
+	    top) design=ulmac; stage=$(PIN_TOP_STAGE);; \
+	  esac; \
+	  PIN_LEVEL=$$level \
+	    PIN_BASE_ODB=$(PIN_BUILD)/flow/$${design}_base/results/asap7/$$design/base/$$stage.odb \
+	    PIN_NARROW_ODB=$(PIN_BUILD)/flow/$${design}_narrow/results/asap7/$$design/narrow/$$stage.odb \
+	    openroad -exit -no_init -no_splash scripts/pin_compare.tcl || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "pin-compare: FAIL"; exit 1; fi; \
+	echo "pin-compare: PASS at both levels"
+
 # Constraints and taps before routing
 early-bank: bank-place
 	$(SIGNOFF) run signoff/ulmac_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_early
@@ -155,3 +205,46 @@ vt-share:
 
 own-checks:
 	$(MAKE) --no-print-directory -k flat-timing hier-skew ir-sum clock-slew vt-share
+
+# Sign-off of both levels in both revisions, from the RTL to GDS
+# Each stage runs again when its inputs changed, so in a clean checkout this
+# builds everything: each bank through its repair, threshold and closing
+# ECOs to GDS and views, then each top through detailed routing to GDS on
+# the routed bank's views. A level that cannot be built or whose sign-off
+# fails stops the target there. A level left OPEN by its pending rows is
+# noted and the next level built, and the target fails at the end, since
+# only SIGNOFF PASS signs a level off. The own checks all run after the
+# levels, and any failure among them fails the target too.
+SIGNOFF_OPEN = build/signoff/open_levels.txt
+signoff_level = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) --out $(2) && \
+  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(2)/report.json) && \
+  echo "signoff: $(2) $$verdict" && { [ "$$verdict" = PASS ] || echo "$(2) $$verdict" >> $(SIGNOFF_OPEN); }
+.PHONY: signoff signoff-checks
+signoff: lock
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_OPEN)
+	$(MAKE) --no-print-directory -f flow/bank.mk bank-views rev=base
+	$(call signoff_level,signoff/ulmac_bank.toml -D rev=base,build/signoff/ulmac_bank)
+	$(MAKE) --no-print-directory -f flow/bank.mk bank-views rev=narrow
+	$(call signoff_level,signoff/ulmac_bank.toml -D rev=narrow,build/signoff/ulmac_bank_narrow)
+	$(MAKE) --no-print-directory -f flow/top.mk top-finish rev=base TOP_BANK_SOURCE=routed
+	$(call signoff_level,signoff/ulmac.toml -D rev=base,build/signoff/ulmac)
+	$(MAKE) --no-print-directory -f flow/top.mk top-finish rev=narrow TOP_BANK_SOURCE=routed
+	$(call signoff_level,signoff/ulmac.toml -D rev=narrow,build/signoff/ulmac_narrow)
+	$(MAKE) --no-print-directory signoff-checks
+	@if [ -s $(SIGNOFF_OPEN) ]; then echo "signoff: FAIL, not signed off:"; cat $(SIGNOFF_OPEN); exit 1; fi
+	@echo "signoff: every level SIGNOFF PASS and every own check passed"
+
+# Own checks on the final layouts of both levels and revisions
+# Every check runs, and the target fails if any failed.
+SIGNOFF_CHECKS = model-test xcheck formal chain-compare utilization-check \
+  "floorplan-check rev=base" "floorplan-check rev=narrow" \
+  "pin-compare-run PIN_BANK_STAGE=6_final PIN_TOP_STAGE=6_final" \
+  "own-checks rev=base" "own-checks rev=narrow"
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed, $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL in $${failed#, }"; exit 1; fi; \
+	echo "signoff-checks: PASS"

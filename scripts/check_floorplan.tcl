@@ -34,19 +34,20 @@ set die_east [um [$die xMax]]
 set die_west [um [$die xMin]]
 
 # Measure utilization: cells, taps and macros over the core
-set cell_area 0.0
-set macro_area 0.0
+source [file join [file dirname [info script]] utilization.tcl]
+set area [partition_area $block]
+set utilization [dict get $area percent]
+puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization [dict get $area cells] [dict get $area macros] [dict get $area core]]
+
+# Sort flops and macros
 set flops {}
 set plain_flops {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_SPACER"} {
-    set cell_area [expr {$cell_area + $area}]
   }
   if {[string match SDFH* [$master getName]]} {
     lappend flops $inst
@@ -54,10 +55,6 @@ foreach inst [$block getInsts] {
     lappend plain_flops $inst
   }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization $cell_area $macro_area $core_area]
 if {$revision eq "base"} {
   judge [expr {$utilization >= 41.0 && $utilization <= 43.0}] "base utilization within 42 +- 1%"
 } else {

@@ -38,6 +38,7 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
+- Narrow partition utilization, a miss: the narrow bank is 48.9% full on its final database by the plan's measure, against at most 48% (47.0% placed, 49.3% in the routed run's report). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
@@ -55,7 +56,7 @@ Open, each with its figure in `signoff/pending`:
 | Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
-| Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
+| Partition utilization | 42% base, at most 48% narrow | narrow missed: 48.9% on the final database by the plan's measure, and 49.3% in the routed run's report; placed 47.0%. Base 42.8% placed, 44.7% final | `make utilization-check`; final figures from the signed-off banks' cell areas in `runs/signoff.csv` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
@@ -81,6 +82,8 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
 | `make floorplan-check` | the floorplan and scan check on the placed base bank |
+| `make utilization-check` | the partition utilization of both revisions on the placed and the final bank databases, by the plan's measure; it builds nothing and fails on a missing database (`UTIL_BUILD` names another build folder) |
+| `make pin-compare` | both banks through placement and both tops' floorplans on the placed banks' views, then the pin locations of the two revisions compared at each level; `make pin-compare-run PIN_BANK_STAGE=6_final PIN_TOP_STAGE=6_final` compares other stages and builds nothing |
 | `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS |
 | `signoff run signoff/ulmac_bank.toml` | the bank's sign-off; `-D rev=narrow` for the narrow revision |
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
@@ -89,6 +92,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make -f flow/top.mk top-grt-diag rev=base` | a global route of the clock tree stage's database with three congestion iterations, its overflow by strip along the die and its congestion map |
 | `make -f flow/top.mk top-grt rev=base TOP_HOLD_REPAIR=0` | the top flow through global route with hold left unrepaired after the tree and after global routing, for a run judged at global route |
 | `make own-checks rev=base` | flat timing, core-clock skew, the IR sum, clock-path slew and the SLVT share across both levels, on the final layouts |
+| `make signoff` | the whole sign-off: both banks through their ECO and threshold stages to GDS and views, `signoff run` on each, both tops through detailed routing to GDS on the routed banks' views, `signoff run` on each, then every own check (`signoff-checks`: model self-test, four-state check, mutant miters, chain order, utilization, the floorplan check of both revisions, the pin comparison on the final layouts, and `make own-checks` in both revisions). In a clean checkout it builds every stage, and elsewhere each stage whose inputs are unchanged is skipped. It stops at the first level that cannot be built or whose sign-off fails. A level that its pending rows leave OPEN lets the next level build, and the target then fails at the end, as it does when any own check fails. The top has not been routed in detail, so the target cannot pass today. It takes many hours |
 | `make scan-flush-bank` | the scan flush of the routed bank's netlist |
 | `scripts/group_cells.sh MODULE` | a plain cell count of one module of the RTL |
 

@@ -64,7 +64,7 @@ Open, each with its figure in `signoff/pending`:
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
 | Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 182,042 = 333,272 | bank sign-off run; top synthesis at 7f4c4b1 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |
-| Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
+| Narrow revision pins | south in order, others unmoved | top: 755 north, west and east pins at identical places, 346 south pins in order at the same x, moved up 11.07 um with the edge; bank: 2,621 pins at identical places | `make pin-compare` at 5b6aca5, top floorplans on the placed banks' views, `runs/pin_compare.rst` |
 
 ## Building
 

@@ -20,6 +20,7 @@ ci: lock model-test xcheck formal bench
 	$(MAKE) --no-print-directory -j3 ci-bank ci-top ci-verify TOP_BANK_SOURCE=placed
 
 ci-bank: floorplan-check early-bank
+	$(MAKE) --no-print-directory floorplan-check rev=narrow
 
 ci-top: early-top
 

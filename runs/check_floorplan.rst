@@ -42,3 +42,35 @@ Chain order of the two revisions
    same chain order
 
 On the damaged database above, with one SI pin disconnected, the trace found 2,593 flops and the comparison failed. The final netlists of both revisions are not built yet, so the comparison runs on the placed databases.
+
+Utilization of both revisions, placed and final
+-----------------------------------------------
+
+``make utilization-check`` measures each bank's utilization as the plan does, the area of standard cells (taps, tie cells and every buffer included, fillers left out) and macros over the core, on the placed and on the final database of both revisions. The base revision's placed database is held to 42 +- 1%, which sizes its outline. Every other database is held to at most 48%, since the clock tree, repair, hold and ECO cells only add to the placed figure. The target builds nothing and fails on a missing database, and ``UTIL_BUILD`` points it at another build folder. ``make floorplan-check rev=narrow`` now runs in CI beside the base revision's check, and its utilization comes from the same procedure (``scripts/utilization.tcl``).
+
+At 5b6aca5, with the banks placed on 3 threads in this build:
+
+.. code-block:: text
+
+   check_utilization: base placed: utilization 42.80% (cells 3421.62 um2, macros 3160.08 um2, core 15377.23 um2)
+   check_utilization: base placed: PASS, 42.80% within 42 +- 1%
+   check_utilization: narrow placed: utilization 47.01% (cells 3411.02 um2, macros 3160.08 um2, core 13979.30 um2)
+   check_utilization: narrow placed: PASS, 47.01% at most 48%
+
+The final databases of this build were not built, so the final stage failed as missing in both revisions. The signed-off banks' cell areas in ``runs/signoff.csv`` give the final figures:
+
+========  ==============  ===========  ==============  ===========  =====
+Revision  Cells (um2)     SRAMs (um2)  Core (um2)      Utilization  Limit
+========  ==============  ===========  ==============  ===========  =====
+base      3,710.07        3,160.08     15,377.2        44.7%        48%
+narrow    3,668.74        3,160.08     13,979.3        48.9%        48%
+========  ==============  ===========  ==============  ===========  =====
+
+The narrow bank misses its limit on the final database by 0.9 points, about 120 um2 of cells, and its routed run's report prints 49.3%. The miss stands in ``signoff/pending``.
+
+To see the check fail on a bad input, a scratch copy of the placed narrow bank was given 500 unplaced BUFx16f cells (160.4 um2) and judged as a final database:
+
+.. code-block:: text
+
+   check_utilization: narrow final: utilization 48.15% (cells 3571.40 um2, macros 3160.08 um2, core 13979.30 um2)
+   check_utilization: narrow final: FAIL, 48.15% against at most 48%

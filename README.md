@@ -72,7 +72,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, model self-test, four-state check, mutant miters, bench on both levels, then side by side the bank flow through placement with the floorplan check, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
+| `make ci` | the landing checks: lock, model self-test, four-state check, mutant miters, bench on both levels, then side by side the bank flow through placement with the floorplan check of both revisions, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
@@ -81,7 +81,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make model` | Murphi models of sequence ownership (outside CI) |
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
-| `make floorplan-check` | the floorplan and scan check on the placed base bank |
+| `make floorplan-check` | the floorplan and scan check on the placed base bank; `rev=narrow` for the narrow bank |
 | `make utilization-check` | the partition utilization of both revisions on the placed and the final bank databases, by the plan's measure; it builds nothing and fails on a missing database (`UTIL_BUILD` names another build folder) |
 | `make pin-compare` | both banks through placement and both tops' floorplans on the placed banks' views, then the pin locations of the two revisions compared at each level; `make pin-compare-run PIN_BANK_STAGE=6_final PIN_TOP_STAGE=6_final` compares other stages and builds nothing |
 | `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS |

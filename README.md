@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269; the commits after it change only the tree's repair script, its settings and the records, which CI does not run. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269. The commits after it change the tree's repair script, its settings and the records, which CI does not run, and the top's SDC and the floorplan check of the narrow bank, which it does. CI has not run on those two, but their own steps pass: `signoff run --early` of the top and `make floorplan-check rev=narrow`. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
 
 Closed:
 
@@ -29,6 +29,9 @@ Closed:
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
+- the pin offset between `clk_reg` and `clk_core` at the block's pins: 20 ps either way, budgeted in the SDC on top of the 30 and 8 ps uncertainty on the crossings between the two clocks (50 and 28 ps), derived in the plan and required of the clock controller in the integration notes; the top's `signoff run --early` passes its sdc, constrained and exceptions checks with it
+- the pin comparison of the two revisions in the flow (`make pin-compare`): on the present floorplans the top's 755 north, west and east pins are at identical places and its 346 south pins in order, moved up 11.07 um with the south edge, and the bank's 2,621 pins are at identical places; a moved pin fails it (`runs/pin_compare.rst`)
+- `make signoff`, one target that builds both levels of both revisions from a clean checkout to GDS, the bank's ECOs included, runs `signoff run` on each and then every own check; it stops at the first level that cannot be built or fails, and since the top has not been routed in detail it cannot pass today
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`). The flat checks load all three thresholds' libraries, where they had left 2,843 of the top's SLVT cells untimed
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns

@@ -2,10 +2,6 @@
 
 # Usage: openroad -exit -no_init scripts/pin_compare.tcl with PIN_BASE_ODB,
 # PIN_NARROW_ODB and PIN_LEVEL (a name for the report) in the environment.
-# Positions count from the die's north-west corner, where both revisions of
-# a level meet. North, west and east pins must keep their boxes and layers
-# exactly. South pins must keep their west-to-east order and their height
-# above the south edge, which moves up in the narrow revision.
 
 set level $::env(PIN_LEVEL)
 set failures 0
@@ -21,10 +17,11 @@ proc judge {ok what} {
 }
 
 # Read one database and list its signal pins
-# Each entry is NAME {EDGE X Y BOXES}, with X and Y the first box's centre
-# from the die's north-west corner and BOXES every box as LAYER and corners
-# from that corner, in database units. EDGE is the die edge nearest to the
-# first box. Unplaced pins get the edge "none".
+# Positions count from the die's north-west corner, where both revisions of
+# a level meet, since the narrow revision moves only the south edge. Each
+# entry is NAME {EDGE X Y BOXES}, with X and Y the first box's centre and
+# BOXES every box as LAYER and corners, in database units. EDGE is the die
+# edge nearest to the first box, or "none" for an unplaced pin.
 proc read_pins {file} {
   global level
   if {![file readable $file]} {

@@ -57,16 +57,16 @@ At 5b6aca5, with the banks placed on 3 threads in this build:
    check_utilization: narrow placed: utilization 47.01% (cells 3411.02 um2, macros 3160.08 um2, core 13979.30 um2)
    check_utilization: narrow placed: PASS, 47.01% at most 48%
 
-The final databases of this build were not built, so the final stage failed as missing in both revisions. The signed-off banks' cell areas in ``runs/signoff.csv`` give the final figures:
+The final databases of this build were not built, so the final stage failed as missing in both revisions. The signed-off banks' cell areas in ``runs/signoff.csv`` leave the taps out (the base bank's 3,710.07 um2 against 3,708.18 um2 of logic cells and 74.80 um2 of taps in the rebuilt base bank after its threshold stage), so the final figures below add the taps of the placed banks of this build:
 
-========  ==============  ===========  ==============  ===========  =====
-Revision  Cells (um2)     SRAMs (um2)  Core (um2)      Utilization  Limit
-========  ==============  ===========  ==============  ===========  =====
-base      3,710.07        3,160.08     15,377.2        44.7%        48%
-narrow    3,668.74        3,160.08     13,979.3        48.9%        48%
-========  ==============  ===========  ==============  ===========  =====
+========  ===========  ==========  ===========  ==========  ============  ===========  =====
+Revision  Cells (um2)  Taps (um2)  SRAMs (um2)  Core (um2)  Without taps  Utilization  Limit
+========  ===========  ==========  ===========  ==========  ============  ===========  =====
+base      3,710.07     74.80       3,160.08     15,377.2    44.68%        45.16%       48%
+narrow    3,668.74     70.13       3,160.08     13,979.3    48.85%        49.35%       48%
+========  ===========  ==========  ===========  ==========  ============  ===========  =====
 
-The narrow bank misses its limit on the final database by 0.9 points, about 120 um2 of cells, and its routed run's report prints 49.3%. The miss stands in ``signoff/pending``.
+Both agree with the routed runs' own reports (45.2% and 49.3%), and the rebuilt base bank measures 45.15% after its repair and threshold stages (``5_6_vt.odb``), before the closing ECO. The narrow bank misses its limit on the final database by 1.35 points, about 190 um2 of cells. The miss stands in ``signoff/pending``.
 
 To see the check fail on a bad input, a scratch copy of the placed narrow bank was given 500 unplaced BUFx16f cells (160.4 um2) and judged as a final database:
 

@@ -41,7 +41,7 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
-- Narrow partition utilization, a miss: the narrow bank is 48.9% full on its final database by the plan's measure, against at most 48% (47.0% placed, 49.3% in the routed run's report). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
+- Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`:
 | Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
-| Partition utilization | 42% base, at most 48% narrow | narrow missed: 48.9% on the final database by the plan's measure, and 49.3% in the routed run's report; placed 47.0%. Base 42.8% placed, 44.7% final | `make utilization-check`; final figures from the signed-off banks' cell areas in `runs/signoff.csv` |
+| Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269; the commits after it change only the tree's repair script, its settings and the records, which CI does not run. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
+The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269. The commits after it change the tree's repair script, its settings and the records, which CI does not run, and the top's SDC and the floorplan check of the narrow bank, which it does. CI has not run on those two, but their own steps pass: `signoff run --early` of the top and `make floorplan-check rev=narrow`. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
 
 Closed:
 
@@ -28,6 +28,9 @@ Closed:
 - the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
+- the pin offset between `clk_reg` and `clk_core` at the block's pins: 20 ps either way, budgeted in the SDC on top of the 30 and 8 ps uncertainty on the crossings between the two clocks (50 and 28 ps), derived in the plan and required of the clock controller in the integration notes; the top's `signoff run --early` passes its sdc, constrained and exceptions checks with it
+- the pin comparison of the two revisions in the flow (`make pin-compare`): on the present floorplans the top's 755 north, west and east pins are at identical places and its 346 south pins in order, moved up 11.07 um with the south edge, and the bank's 2,621 pins are at identical places; a moved pin fails it (`runs/pin_compare.rst`)
+- `make signoff`, one target that builds both levels of both revisions from a clean checkout to GDS, the bank's ECOs included, runs `signoff run` on each and then every own check; it stops at the first level that cannot be built or fails, and since the top has not been routed in detail it cannot pass today
 - the project's own checks across the hierarchy, each seen to fail on a bad input: flat timing, core-clock skew, the IR drop of both levels added, clock-path slew and the SLVT share (`make own-checks`, `runs/own_checks.rst`). The flat checks load all three thresholds' libraries, where they had left 2,843 of the top's SLVT cells untimed
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
@@ -37,8 +40,9 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
+- Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
 - Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
-- The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check stands not judged (`runs/own_checks.rst`).
+- The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
 - Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1790 words per 1000 cycles at its seed, and `make throughput` a mean of 1847.7 over seeds 1 to 15 (1740 to 1938), against 1950. The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
 - The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
@@ -49,13 +53,13 @@ Open, each with its figure in `signoff/pending`:
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
-| Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets | bank `signoff run`: sdc, constrained and exceptions pass | bank sign-off runs |
+| Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | 1790 at the bench's seed; mean 1847.7 over seeds 1 to 15 (missed) | bench `workload` and `make throughput` at 2566d6a; design review T4 |
 | Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
-| Partition utilization | 42% base, at most 48% narrow | base placed 42.8%, narrow placed 47%; routed 45.2% and 49.3% | floorplan check; bank sign-off runs |
+| Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
@@ -63,7 +67,7 @@ Open, each with its figure in `signoff/pending`:
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
 | Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 182,042 = 333,272 | bank sign-off run; top synthesis at 7f4c4b1 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |
-| Narrow revision pins | south in order, others unmoved | 755 north, west and east pins at identical places, 346 south pins in order, on the planned floorplans of b91084a | `runs/ulmac_place.rst` |
+| Narrow revision pins | south in order, others unmoved | top: 755 north, west and east pins at identical places, 346 south pins in order at the same x, moved up 11.07 um with the edge; bank: 2,621 pins at identical places | `make pin-compare` at 5b6aca5, top floorplans on the placed banks' views, `runs/pin_compare.rst` |
 
 ## Building
 
@@ -71,7 +75,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, model self-test, four-state check, mutant miters, bench on both levels, then side by side the bank flow through placement with the floorplan check, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
+| `make ci` | the landing checks: lock, model self-test, four-state check, mutant miters, bench on both levels, then side by side the bank flow through placement with the floorplan check of both revisions, top synthesis with `signoff run --early` on both levels, and coverage and mutants of both levels |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make throughput` | the sustained workload at seeds 1 to 15, after `make bench`; fails when the mean is under the goal |
@@ -81,7 +85,9 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make model` | Murphi models of sequence ownership (outside CI) |
 | `make figures` | the reference model's figures |
 | `make bank-place rev=base` | the bank flow through placement; `rev=narrow` for the narrow revision |
-| `make floorplan-check` | the floorplan and scan check on the placed base bank |
+| `make floorplan-check` | the floorplan and scan check on the placed base bank; `rev=narrow` for the narrow bank |
+| `make utilization-check` | the partition utilization of both revisions on the placed and the final bank databases, by the plan's measure; it builds nothing and fails on a missing database (`UTIL_BUILD` names another build folder) |
+| `make pin-compare` | both banks through placement and both tops' floorplans on the placed banks' views, then the pin locations of the two revisions compared at each level; `make pin-compare-run PIN_BANK_STAGE=6_final PIN_TOP_STAGE=6_final` compares other stages and builds nothing |
 | `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS |
 | `signoff run signoff/ulmac_bank.toml` | the bank's sign-off; `-D rev=narrow` for the narrow revision |
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
@@ -90,6 +96,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make -f flow/top.mk top-grt-diag rev=base` | a global route of the clock tree stage's database with three congestion iterations, its overflow by strip along the die and its congestion map |
 | `make -f flow/top.mk top-grt rev=base TOP_HOLD_REPAIR=0` | the top flow through global route with hold left unrepaired after the tree and after global routing, for a run judged at global route |
 | `make own-checks rev=base` | flat timing, core-clock skew, the IR sum, clock-path slew and the SLVT share across both levels, on the final layouts |
+| `make signoff` | the whole sign-off: both banks through their ECO and threshold stages to GDS and views, `signoff run` on each, both tops through detailed routing to GDS on the routed banks' views, `signoff run` on each, then every own check (`signoff-checks`: model self-test, four-state check, mutant miters, chain order, utilization, the floorplan check of both revisions, the pin comparison on the final layouts, and `make own-checks` in both revisions). In a clean checkout it builds every stage, and elsewhere each stage whose inputs are unchanged is skipped. It stops at the first level that cannot be built or whose sign-off fails. A level that its pending rows leave OPEN lets the next level build, and the target then fails at the end, as it does when any own check fails. The top has not been routed in detail, so the target cannot pass today. It takes many hours |
 | `make scan-flush-bank` | the scan flush of the routed bank's netlist |
 | `scripts/group_cells.sh MODULE` | a plain cell count of one module of the RTL |
 

@@ -46,4 +46,4 @@ At depth 8, on the RTL of commit 1b3e534, the design holds 6 x 26,755 + 134,399 
 
 At commit b91084a, before the area rework, the total was 6 x 26,755 + 255,358 = 415,888 cells.
 
-Since then the four-SDU planners and the timing rounds have added to the top. The flow's synthesis gives 177,638 cells (24,250 um2) at commit 48fa9c1 and 182,042 cells (24,736 um2) at 7f4c4b1, after timing round 9's register copies and its fill amounts registered per leg. With the signed-off banks, the design holds 6 x 25,205 + 182,042 = 333,272 cells at 7f4c4b1.
+Since then the four-SDU planners and the timing rounds have added to the top. The flow's synthesis gives 177,638 cells (24,250 um2) at commit 48fa9c1 and 182,042 cells (24,736 um2) at 7f4c4b1, after timing round 9's register copies and its fill amounts registered per leg. With the signed-off banks, the design holds 6 x 25,205 + 182,042 = 333,272 cells at 7f4c4b1. The repairs of the reset handshakes, the PDU input, latency, gaps and the split threshold take the top to 195,665 cells (26,244 um2) on the RTL of df91da3, most of the growth in the packers' two-entry hand-over and the planners' split margin (``rtl_repairs.rst``), and 6 x 25,205 + 195,665 = 346,895 cells in all.

@@ -14,7 +14,8 @@ Closed:
 
 - the specification, with the design review table, the reference model and two Murphi models of sequence ownership; `make model` passes with the pipeline model rewritten for takes of up to four PDUs (four runs, up to 7.4 million states)
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
-- grant-to-first-word latency: both legs reach their first word in 13 cycles with 1, 3 and 16 SDUs, against 14. The planners keep a cursor of eight head lengths a leg and take up to four PDUs a cycle, and the packers take four SDU list entries a leg a cycle (design review T2)
+- the repairs of the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 and passes on that of df91da3 (`runs/rtl_repairs.rst`): every ready and valid output is low from the third core edge (second `clk_reg` edge) of a reset and the grant readies are high in the first cycle after it; the input starts a channel's next PDU behind its own uncommitted one, stalls at most three cycles at each end of a PDU and shows a burst in `pdcp_room` by the 16th edge; back-to-back NR blocks that end at a word end, blocks of 30-byte SDUs and LTE blocks whose first word is header alone leave no idle cycle; the secondary leg of a split bearer stops at the SDU that takes the backlog to `CH_THRESH`
+- grant-to-first-word latency in the cases of the interface's bound that the design meets: 13 cycles with 1, 3 and 16 SDUs on NR and 13, 13 and 12 on LTE, 14 behind one short SDU on either leg, 13 or 14 with 16 or 17 PDUs of one LTE channel and with one PDU in each of 1 to 7 LTE channels (`latency` run). The planners rank the next channel while allocating the current one, and the packers take two SDU list entries a cycle (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
 - coverage and mutants in CI: coverage 99.23% of lines and 98.85% of branches at the top, 98.31% and 97.14% in the bank (CI at 7f4c4b1, b2bd59e and b4ab269); the mutant draws of CI at 7f4c4b1 are in the table below and in `runs/mutants.rst`, and CI at b2bd59e drew the same survivors. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the visibility bound (design review P3): the interface states that a grant accepted at the 12th edge after a PDU's last beat, or later, takes the PDU into account, 2 to 6 edges behind an idle input, derived from the PDU input's queue of three beats under the room lag's rule. The scoreboard holds the RTL to both bounds, the `visibility` run grants from two cycles before each bound to one after on both legs, and the check fails with either bound one cycle tighter. PDUs offered outside the room lag's rule have no bound and are not checked (`doc/verification.rst`, bench of fc8a824)
@@ -41,11 +42,11 @@ Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
-- Size and shape: the top synthesizes to 182,042 cells at 7f4c4b1 against a bar of 48,000, mostly from the four-SDU planners and the timing work; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.98% SLVT against at most 28%.
+- Grant to first word misses 14 cycles in 20 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 2 to 16 one-byte SDUs take 15 to 19 cycles, LTE blocks of 2 to 16 one-byte SDUs 15 to 23, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle (`runs/rtl_repairs.rst`, RTL of df91da3).
+- Size and shape: the top synthesizes to 195,665 cells on the RTL of df91da3 (182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 28.06% SLVT against at most 28% (27.98% at 7f4c4b1); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
 - Mutant survivors: CI's draw at b4ab269 leaves a control survivor at the top that the draw at 7f4c4b1 caught, mutant 102 (the ring state's `app_direct_valid` inverted in `direct_before` of channel 9), since the bench of fc8a824 holds only PDUs under the room lag's rule to the visibility bound; it has no better test yet. CI's draw at 7f4c4b1, and the draws at the present RTL, leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 1, 23 and 101 in the bank. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
-- Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1790 words per 1000 cycles at its seed, and `make throughput` a mean of 1847.7 over seeds 1 to 15 (1740 to 1938), against 1950. The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
-- The bank's ECO and threshold stamps record 4 cores, its closing, late swap, finish and views stamps 2, and the other bank stages 8, so a default `make` runs the bank again from the ECO on. Run the bank's last stages with `BANK_NUM_CORES=2 -o bank-vt`.
+- Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1766 words per 1000 cycles at its seed, and `make throughput` a mean of 1850.0 over seeds 1 to 15 (1738 to 1940), against 1950, on the RTL of df91da3 (1790 and 1847.7 on that of 7f4c4b1). The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
 
 ## Targets
 
@@ -55,17 +56,17 @@ Open, each with its figure in `signoff/pending`:
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
-| Sustained throughput | at least 1950 words per 1000 cycles | 1790 at the bench's seed; mean 1847.7 over seeds 1 to 15 (missed) | bench `workload` and `make throughput` at 2566d6a; design review T4 |
-| Grant to first word | at most 14 cycles | NR 13, 13, 13; LTE 13, 13, 13 (1, 3, 16 SDUs) | bench `latency`, CI at 7f4c4b1 |
+| Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of df91da3; design review T4 |
+| Grant to first word | at most 14 cycles | missed in 20 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 behind one short SDU; NR 15 to 19 and LTE 15 to 23 with 2 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of df91da3, `runs/rtl_repairs.rst` |
 | Coverage | 90% of lines and branches | top 99.23% and 98.85%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 7f4c4b1 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control; bank 28 of 30, 19 of 20 | CI at 7f4c4b1 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.98% of the synthesized cells, 23.7% of the placed ones (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 28.06% of the synthesized cells on the RTL of df91da3 (27.98% at 7f4c4b1), 23.7% of the placed ones at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 182,042 = 333,272 | bank sign-off run; top synthesis at 7f4c4b1 |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 195,665 = 346,895 | bank sign-off run; top synthesis on the RTL of df91da3 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |
 | Narrow revision pins | south in order, others unmoved | top: 755 north, west and east pins at identical places, 346 south pins in order at the same x, moved up 11.07 um with the edge; bank: 2,621 pins at identical places | `make pin-compare` at 5b6aca5, top floorplans on the placed banks' views, `runs/pin_compare.rst` |
 

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The trial netlist is in place at both levels. The bank partition has been through the first full pass to GDS, and `signoff run` ends `SIGNOFF PASS` in both revisions. The top level is placed in both revisions within the placement goal of -51 ps: -7.6 ps in the base revision and -31.4 ps in the narrow one, on the RTL of 7f4c4b1 with the setup repair after placement run in passes (b2bd59e). Its clock tree is built in both revisions, and the flow now repairs setup after the tree in passes. On the tree of 0edab27 with the repair of b7be1c6 the base top stands at -150.3 ps and -105.3 ns of setup and -83.2 ps of hold after the tree, the narrow top at -171.0 ps and -229.2 ns; the clk_core registers lie within 29.2 ps between p1 and p99 at SS and 33.2 ps at FF. Setup is still far from the start of detailed routing. The top has not been routed in detail. The RTL is not frozen. Figures below name the run and commit that made them. CI passed at b4ab269. The commits after it change the tree's repair script, its settings and the records, which CI does not run, and the top's SDC and the floorplan check of the narrow bank, which it does. CI has not run on those two, but their own steps pass: `signoff run --early` of the top and `make floorplan-check rev=narrow`. The RTL is that of 7f4c4b1, and the bench that of fc8a824.
+The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and the base bank repeated the figures of its signed-off stages exactly. The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL shows that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which miss by 450 to 563 ps after global placement; the outputs need reset copies of their own. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at da95165; the commits after it change documents and records only.
 
 Closed:
 

@@ -8,6 +8,7 @@ module ulmac_grant_input
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        out_rst_n,
   input  logic                        scan_en,
   input  logic                        grant_valid,
   input  logic                        grant_good,
@@ -160,7 +161,7 @@ module ulmac_grant_input
     end
   end
 
-  assign grant_ready = ready_port & (rst_n | !PORT_STAGE);
+  assign grant_ready = ready_port & (out_rst_n | !PORT_STAGE);
 
   assign head_valid = (occupancy != '0);
 

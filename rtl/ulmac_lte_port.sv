@@ -5,6 +5,7 @@ module ulmac_lte_port
 (
   input  logic                     clk_core,
   input  logic                     rst_n,
+  input  logic                     out_rst_n,
   input  logic                     scan_en,
   input  logic                     lte_grant_valid,
   input  logic [63:0]              lte_grant_data,
@@ -77,7 +78,7 @@ module ulmac_lte_port
   end
 
   // Hold ready low in reset and raise it in the first cycle after
-  assign lte_grant_ready = rst_n & grant_ready_held;
+  assign lte_grant_ready = out_rst_n & grant_ready_held;
 
   // Check each grant at the pin
   // The scheduler takes the result from the head register, so that no logic of the check follows the strip.
@@ -205,7 +206,7 @@ module ulmac_lte_port
   assign word_shown = head_held | word_arrived;
 
   // Hold valid low in reset
-  assign lte_tb_valid = rst_n & word_shown;
+  assign lte_tb_valid = out_rst_n & word_shown;
 
   assign word_in = {lte_word_slot, lte_word_harq, lte_word_last, lte_word_data};
   assign word_head_free = !word_shown | lte_tb_ready;

@@ -7,6 +7,7 @@ module ulmac_output_fifo #(
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             out_rst_n,
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -115,6 +116,6 @@ module ulmac_output_fifo #(
   end
 
   // Hold valid low in reset, since the FIFO drives the NR port
-  assign out_valid = rst_n & head_valid;
+  assign out_valid = out_rst_n & head_valid;
 
 endmodule

@@ -166,6 +166,7 @@ module ulmac_packer_lte
   ) fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .out_rst_n (rst_n),
     .scan_en   (scan_en),
     .push      (merged_valid & (fifo_valid | !data_take)),
     .push_data (merged_data),

@@ -5,6 +5,7 @@ module ulmac_packer_nr
 (
   input  logic                                                        clk,
   input  logic                                                        rst_n,
+  input  logic                                                        out_rst_n,
   input  logic                                                        scan_en,
   input  logic                                                        entry_valid,
   input  logic [LIST_ENTRY_BITS-1:0]                                  entry,
@@ -160,6 +161,7 @@ module ulmac_packer_nr
   ) fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .out_rst_n (out_rst_n),
     .scan_en   (scan_en),
     .push      (word_valid),
     .push_data ({word_tb_slot, word_harq, word_last, word_data}),

@@ -5,6 +5,7 @@ module ulmac_packers
 (
   input  logic                                                   clk_core,
   input  logic                                                   rst_n,
+  input  logic                                                   nr_out_rst_n,
   input  logic                                                   scan_en,
   input  logic [NUM_PACKERS-1:0][3:0]                            list_write,
   input  logic [3:0]                                             header_write,
@@ -120,6 +121,7 @@ module ulmac_packers
   ulmac_packer_nr nr_packer (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .out_rst_n          (nr_out_rst_n),
     .scan_en            (scan_en),
     .entry_valid        (nr_head_valid),
     .entry              (nr_head_entry),

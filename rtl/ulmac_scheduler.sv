@@ -5,6 +5,7 @@ module ulmac_scheduler
 (
   input  logic                                                 clk_core,
   input  logic                                                 rst_n,
+  input  logic                                                 nr_grant_rst_n,
   input  logic                                                 scan_en,
   input  logic                                                 nr_grant_valid,
   input  logic [GRANT_BITS-1:0]                                nr_grant_data,
@@ -126,6 +127,7 @@ module ulmac_scheduler
   ) u_nr_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .out_rst_n   (nr_grant_rst_n),
     .scan_en     (scan_en),
     .grant_valid (nr_grant_valid),
     .grant_good  (1'b0),
@@ -147,6 +149,7 @@ module ulmac_scheduler
   ) u_lte_grant (
     .clk         (clk_core),
     .rst_n       (rst_n),
+    .out_rst_n   (rst_n),
     .scan_en     (scan_en),
     .grant_valid (lte_grant_valid),
     .grant_good  (lte_grant_good),

@@ -115,7 +115,8 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact [concat {*}[dict values $bank_resets]] $inst] >= 0} {
     continue
   }
-  if {[string match u_lte_port/* [$inst getName]] || [string match lte_port_rst_n* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_lte_port/* $name] || [string match lte_port_rst_n* $name] || [string match lte_out_rst_n* $name]} {
     lappend lte_port $inst
   } else {
     lappend shared $inst

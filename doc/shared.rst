@@ -213,11 +213,11 @@ When the step that holds an SDU's last byte is issued, the packer queues a done 
 
 The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It relies on the block and end entries coming alone on port 0, and it returns its write offset to zero at the end entry, so that the lanes and byte enables of every write follow from its own registers. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The first word of a block that begins with whole header words and has data waits until the data stream holds a word or merges one in that cycle, so that the first word with data follows the header words without a gap. The block loads meanwhile. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
 
-The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The packers' valid crosses the whole strip, so it goes only into two registers, which record that a word arrived and whether it went into an entry. The count and the write pointer take that word in during the next cycle, and ``lte_tb_valid`` is the OR of the head's own valid register and the arrival, gated with the region's reset. The NR FIFO's valid is likewise its register gated with the packers' reset, so neither port offers a word while its unit is in reset. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
+The NR FIFO drives the south port. Each output FIFO keeps its oldest word in the register that drives its output and writes the words behind it in turn into its other entries. The head register and every entry load through their own clock gates. The LTE FIFO sends words along the north strip to the LTE port region at the west end, which holds four words, a port register and three entries behind clock gates, and returns word credits. The LTE grant goes the other way through a four-entry skid buffer of the same form in the same region. The port's ready, the scheduler's ready and the word that crosses the north strip arrive late, so they reach only the clock gates, the valid bits and the pointers, never the selects of the wide registers. The packers' valid crosses the whole strip, so it goes only into two registers, which record that a word arrived and whether it went into an entry. The count and the write pointer take that word in during the next cycle, and ``lte_tb_valid`` is the OR of the head's own valid register and the arrival, gated with a copy of the core reset that drives only the port's gates. The NR FIFO's valid is likewise its register gated with a copy of its own, so neither port offers a word while its unit is in reset. Each such copy is registered in the same cycle as its unit's reset, and drives one or two gates beside the pins, since a unit's own copy stands among thousands of flops. The free port register of the word FIFO loads the packers' bus whether or not it carries a word, and so does the free entry at the write pointer while a word would wait. The valid bit decides whether the word counts. A taken grant is written into the entry at the write pointer in every case, since the credits keep that entry free.
 
 A block starts when its port accepts its first word, with ``*_tb_valid`` and ``*_tb_ready`` high. The NR packer registers this at its output FIFO and the LTE port region at the west end, and each sends a one-cycle pulse on its bit of ``block_start`` to the scheduler in the next cycle. The scheduler therefore counts a block as started one cycle after the interface does, which errs on the safe side for the grant limit.
 
-The LTE port region accepts a grant only while the leg holds fewer than four. It keeps four grant credits, spends one for each grant that the port accepts, and gets one back for each LTE grant that leaves the scheduler's count, either because its block started or because the grant was discarded. The scheduler registers the credits it returns on ``lte_grant_credit``, in the cycle after the ``block_start`` pulse or the discard. ``lte_grant_ready`` comes from a register, gated with the region's reset, and is high when credits are left after the grant and the returns of the cycle. The register resets high, so the port takes a grant in the first cycle after reset. So after the port accepts a block's first word, the credit lets ``lte_grant_ready`` rise three cycles later. The skid buffer cannot overflow, because each grant in it holds a credit.
+The LTE port region accepts a grant only while the leg holds fewer than four. It keeps four grant credits, spends one for each grant that the port accepts, and gets one back for each LTE grant that leaves the scheduler's count, either because its block started or because the grant was discarded. The scheduler registers the credits it returns on ``lte_grant_credit``, in the cycle after the ``block_start`` pulse or the discard. ``lte_grant_ready`` comes from a register, gated with the region's output copy of the reset, and is high when credits are left after the grant and the returns of the cycle. The register resets high, so the port takes a grant in the first cycle after reset. So after the port accepts a block's first word, the credit lets ``lte_grant_ready`` rise three cycles later. The skid buffer cannot overflow, because each grant in it holds a credit.
 
 =======================  =====  =========================  =========================================================
 Signal                   Width  From, to                   Meaning
@@ -309,7 +309,7 @@ The configuration fields are registered once on ``clk_core``, and the schedulers
 Grant input
 ~~~~~~~~~~~
 
-A grant is taken when it is valid and ``ready`` is high. For NR the taken word and its check go into the port stage, and the steps below act on the stage in the next cycle. For LTE they act on the word from the port region in the cycle in which it is taken, with the check and the room that the port region registered beside it. A taken grant with a bad word counts in the leg's error counter and goes no further. A good one is accepted into the queue at the write pointer, with ``stamp`` as its order number, or ``stamp`` + 1 for an NR grant accepted in the same cycle as an LTE grant. ``stamp`` advances by the grants accepted. When the planner closes a block, the read pointer moves on, and no entry moves. ``ready`` is high in the next cycle when the queue then holds fewer than three grants, counting a grant that enters the NR port stage. It resets high, so a grant can be taken in the first cycle after reset. ``nr_grant_ready`` is this register gated with the scheduler's reset, so the pin refuses grants while the scheduler is in reset.
+A grant is taken when it is valid and ``ready`` is high. For NR the taken word and its check go into the port stage, and the steps below act on the stage in the next cycle. For LTE they act on the word from the port region in the cycle in which it is taken, with the check and the room that the port region registered beside it. A taken grant with a bad word counts in the leg's error counter and goes no further. A good one is accepted into the queue at the write pointer, with ``stamp`` as its order number, or ``stamp`` + 1 for an NR grant accepted in the same cycle as an LTE grant. ``stamp`` advances by the grants accepted. When the planner closes a block, the read pointer moves on, and no entry moves. ``ready`` is high in the next cycle when the queue then holds fewer than three grants, counting a grant that enters the NR port stage. It resets high, so a grant can be taken in the first cycle after reset. ``nr_grant_ready`` is this register gated with a copy of the core reset of its own, registered with the scheduler's, so the pin refuses grants while the scheduler is in reset.
 
 Bucket fills
 ~~~~~~~~~~~~

@@ -665,3 +665,21 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,920.1 of cells and taps in the shared region
      - ``ulmac_place.rst``
+   * - bank base, rebuilt from an empty build folder with the thread counts pinned per stage
+     - 6eccabc
+     - GDS and views, then ``signoff run``
+     - +6.1 (late swap stage, as signed off)
+     - not read
+     - +3.0 (FF, late swap stage)
+     - 0
+     - not read
+     - ``ulmac_bank_route.rst``
+   * - top base, repaired RTL, global placement with the stack unlimited
+     - 1b02494 (RTL of df91da3)
+     - detailed placement, repair stopped in its first pass
+     - -445.4 (at ``lte_tb_last``, reset-gated output)
+     - not read
+     - not run
+     - not run
+     - 26,244 synthesized, 28.06% SLVT
+     - ``ulmac_place.rst``

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and the base bank repeated the figures of its signed-off stages exactly. The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL showed that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which missed by 450 to 563 ps after global placement. Since 6ff8533 those outputs are gated with reset copies of their own, registered in the same cycle as their units' copies; the bench and the four-state check pass on it, and the top is being placed again on it. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at da95165. Of the commits after it, 6ff8533 changes RTL (the output reset copies) and the LTE port region's membership in the floorplan, and the rest change documents and records only.
+The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and the base bank repeated the figures of its signed-off stages exactly. The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL showed that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which missed by 450 to 563 ps after global placement. Since 6ff8533 those outputs are gated with reset copies of their own, registered in the same cycle as their units' copies, and the bench and the four-state check pass on it. Placed again, the NR outputs meet and the three LTE outputs still miss by 388 to 511 ps, since the LTE copy's inverter falls outside the LTE port region. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at da95165. Of the commits after it, 6ff8533 changes RTL (the output reset copies) and the LTE port region's membership in the floorplan, and the rest change documents and records only.
 
 Closed:
 
@@ -42,7 +42,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
-- The reset gating of the five outputs named above put each unit's reset register on an output path, and the placement of df91da3 read them at -450.7 to -563.2 ps after global placement (`runs/ulmac_place.rst`). The reset copies of 6ff8533 are not yet placed.
+- The reset gating of the five outputs named above put each unit's reset register on an output path, and the placement of df91da3 read them at -450.7 to -563.2 ps after global placement. With the reset copies of 6ff8533 the two NR outputs meet (+292.4 and +339.6 ps on the resized database), but the three LTE outputs still miss (-387.5 to -511.0 ps): the LTE copy sits in the LTE port region while the inverter behind it is a cell of the top in the shared region. The copy belongs inside the LTE port region's module (`runs/ulmac_place.rst`).
 - Grant to first word misses 14 cycles in 20 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 2 to 16 one-byte SDUs take 15 to 19 cycles, LTE blocks of 2 to 16 one-byte SDUs 15 to 23, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle (`runs/rtl_repairs.rst`, RTL of df91da3).
 - Size and shape: the top synthesizes to 195,665 cells on the RTL of df91da3 (182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 28.06% SLVT against at most 28% (27.98% at 7f4c4b1); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and both repeated the figures of their signed-off stages exactly. On the rebuilt base bank `signoff run` passed every check but `record`, which failed only on the bench's figures that the repaired RTL and bench moved; those were renewed with `--only bench --record` in both revisions (`runs/ulmac_bank_route.rst`). The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL showed that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which missed by 450 to 563 ps after global placement. Since 6ff8533 those outputs are gated with reset copies of their own, registered in the same cycle as their units' copies, and the bench and the four-state check pass on it. Placed again, the NR outputs meet and the three LTE outputs still miss by 388 to 511 ps, since the LTE copy's inverter falls outside the LTE port region. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 6ff8533, the last change to RTL, bench and flow (the output reset copies), and at da95165 before it; the commits after 6ff8533 change documents and records only.
+The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and both repeated the figures of their signed-off stages exactly. On the rebuilt base bank `signoff run` passed every check but `record`, which failed only on the bench's figures that the repaired RTL and bench moved; those were renewed with `--only bench --record` in both revisions, and the rebuilt narrow bank then ended `SIGNOFF PASS` with every check, `record` included (`runs/ulmac_bank_route.rst`). A whole base run after the renewal was not made. The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL showed that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which missed by 450 to 563 ps after global placement. Since 6ff8533 those outputs are gated with reset copies of their own, registered in the same cycle as their units' copies, and the bench and the four-state check pass on it. Placed again, the NR outputs meet and the three LTE outputs still miss by 388 to 511 ps, since the LTE copy's inverter falls outside the LTE port region. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 6ff8533, the last change to RTL, bench and flow (the output reset copies), and at da95165 before it; the commits after 6ff8533 change documents and records only.
 
 Closed:
 

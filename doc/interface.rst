@@ -139,7 +139,7 @@ Timing
 
 With the store holding the data and no other traffic, the first word of a block is on the port, with ``*_tb_ready`` high, at most 14 cycles after the edge that accepts the grant. The figure counts the cycles from the edge that accepts the grant to the edge that accepts the first word. The design does not yet meet this bound in three kinds of block: blocks of two or more SDUs of a few bytes (up to 19 cycles on NR and 23 on LTE with 16 one-byte SDUs, 15 to 18 on LTE with eight SDUs of up to 31 bytes), an LTE block of many PDUs of one channel (14 cycles with 17, 23 with 32), and an LTE block with SDUs of 8 or more channels (7 plus the number of channels).
 
-Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one. The next block can start later when it waits for a window to be refilled.
+Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one. After a block that holds SDUs shorter than 64 bytes, the next block can start later, while the leg waits for a window to be refilled.
 
 When a packer's read and a write of the PDU input need one bank in the same cycle, the read goes first and the write waits one cycle in a skid register. While a write waits there, its bank goes to it first, so a read waits only behind a write that has already waited, or behind the input's read of the partial word at the start of a PDU. When reads of both legs need one bank in the same cycle, the block whose grant entered its leg's queue first goes first, and the other waits one cycle. A grant enters its queue in the cycle after its port accepts it, and LTE goes first when both entered in the same cycle. An LTE grant that waits in the port region while the LTE queue is full enters it late.
 
@@ -185,7 +185,7 @@ The data ring of a channel is the store words from ``base`` to ``base`` + ``size
 
 Changes while a channel has backlog:
 
-- A change of the enable bit applies from the ``clk_core`` cycle after the edge at which ``BVALID`` rises. Disabling a channel discards its unowned PDUs and drops new ones. A PDU that the input has not committed by then is dropped and counted in ``PDU_DROPS``, even if its last beat was accepted before the write. Behind an idle input, a PDU is committed at the 4th edge after its last beat.
+- A change of the enable bit applies from the ``clk_core`` cycle after the edge at which ``BVALID`` rises. Disabling a channel discards its unowned PDUs and drops new ones. A PDU that the input has not committed by then is dropped and counted in ``PDU_DROPS``, even if its last beat was accepted before the write. Behind an idle input, a PDU is committed at the 3rd or 4th edge after its last beat.
 - PDUs that a leg owns are still sent. Once they are released, the ring is empty. Until then the channel stays out of service even if it is enabled again, and a PDU for it is taken at once, dropped and counted, as for a disabled channel.
 - ``CH_LCID`` is read when a leg takes an SDU, so a change applies to SDUs taken afterwards.
 - ``CH_CTRL`` legs, primary and priority, ``CH_PBR``, ``CH_BSD`` and ``CH_THRESH`` apply to decisions made 8 core cycles or more after the write's response.

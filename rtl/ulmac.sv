@@ -70,7 +70,6 @@ module ulmac
   logic lte_port_rst_n;
   logic nr_grant_rst_n;
   logic nr_tb_rst_n;
-  logic lte_out_rst_n;
   logic [5:0] bank_rst_n;
 
   ulmac_reset_sync u_core_reset_sync (
@@ -106,19 +105,16 @@ module ulmac
     lte_port_rst_n <= core_rst_n;
   end
 
-  // Give the reset-gated readies and valids of the NR and LTE ports copies of their own
+  // Give the reset-gated readies and valids of the NR ports copies of their own
   // A unit's copy drives thousands of flops and stands among them, and on the way to a pin it took 450 to 560 ps
   // more than the output budget leaves. These copies drive one or two gates each and can stand beside the pins.
+  // The LTE port keeps its copy inside its own region.
   (* keep *) always_ff @(posedge clk_core) begin
     nr_grant_rst_n <= core_rst_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
     nr_tb_rst_n <= core_rst_n;
-  end
-
-  (* keep *) always_ff @(posedge clk_core) begin
-    lte_out_rst_n <= core_rst_n;
   end
 
   for (genvar b = 0; b < 6; b++) begin : g_bank_reset
@@ -437,7 +433,7 @@ module ulmac
   ulmac_lte_port u_lte_port (
     .clk_core        (clk_core),
     .rst_n           (lte_port_rst_n),
-    .out_rst_n       (lte_out_rst_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .lte_grant_valid (lte_grant_valid),
     .lte_grant_data  (lte_grant_data),

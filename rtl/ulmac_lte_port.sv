@@ -5,7 +5,7 @@ module ulmac_lte_port
 (
   input  logic                     clk_core,
   input  logic                     rst_n,
-  input  logic                     out_rst_n,
+  input  logic                     core_rst_n,
   input  logic                     scan_en,
   input  logic                     lte_grant_valid,
   input  logic [63:0]              lte_grant_data,
@@ -37,6 +37,14 @@ module ulmac_lte_port
   localparam int WordEntries = LTE_PORT_DEPTH - 1;
   localparam int WordBits = WORD_BITS + 1 + HARQ_BITS + TB_SLOT_BITS;
   localparam int RoomOffset = 1;
+
+  // Register the reset copy that gates the output valid and ready
+  // It lives in this module so that the flop and its output inverter are placed with the port, beside the pins.
+  logic out_rst_n;
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    out_rst_n <= core_rst_n;
+  end
 
   // Spend a credit per grant taken at the port and get it back when the scheduler lets the grant go
   // The port's valid and the returned credits arrive late, so both only select among counts worked out from the register.

@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match u_lte_port/* $name] || [string match lte_port_rst_n* $name] || [string match lte_out_rst_n* $name]} {
+  if {[string match u_lte_port/* $name] || [string match lte_port_rst_n* $name]} {
     lappend lte_port $inst
   } else {
     lappend shared $inst

@@ -5,7 +5,7 @@ The shared logic sits in the top level, in the middle of the row. It frames the 
 
 Every unit works on ``clk_core`` and resets synchronously on the core reset from ``ulmac_reset_sync``. Signals between units are registered at the sender unless a table says otherwise. Channel arrays are packed, channel *c* at index *c*.
 
-Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits and its skid flag one per 128, the PDU input decodes the channel of the beat that its skid buffer's head takes next into three registers, one for the beat's checks and one for each half of the ring reads, the planners' choice, take, offset and room have one per group of selects, their fill flag ``apply`` three per channel and the cursor's *B* three, the fill amount and ``BSD`` have one per leg, the core reset has one per unit, and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored and empty flags, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
+Where one register would steer a wide data path or feed distant units, the RTL keeps several equal copies of it, and each copy drives one group of the loads. The PDU input's spare flag has one copy per 32 data bits and its skid flag one per 128, the PDU input decodes the channel of the beat that its skid buffer's head takes next into three registers, one for the beat's checks and one for each half of the ring reads, the planners' choice, take, offset and room have one per group of selects, their fill flag ``apply`` three per channel and the cursor's *B* three, the fill amount and ``BSD`` have one per leg, the core reset has one per unit and one beside each group of reset-gated outputs (``pdcp_ready``, ``nr_grant_ready``, ``nr_tb_valid``, and the LTE port's ready and valid), and the windows, the prefetch engines, the LTE list, the word planners and the LTE header builder have their own copies of the count, the append flags and channel, the stored and empty flags, the phase and the list writes. The LTE aligner keeps a copy of its block flag for each group of four lanes. Every copy and its original carry the ``keep`` attribute, since synthesis merges equal registers. If you change the logic in front of such a register, change it for every copy.
 
 Configuration
 -------------

@@ -275,6 +275,7 @@ module ulmac
   ulmac_write_side u_write_side (
     .clk_core           (clk_core),
     .rst_n              (write_rst_n),
+    .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .pdcp_valid         (pdcp_valid),
     .pdcp_data          (pdcp_data),

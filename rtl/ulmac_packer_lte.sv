@@ -160,13 +160,17 @@ module ulmac_packer_lte
   assign data_valid = fifo_valid | merged_valid;
   assign data_word = ({WORD_BITS{fifo_valid}} & fifo_data) | ({WORD_BITS{merged_only}} & merged_data);
 
+  // Leave the FIFO's valid ungated by reset
+  // It feeds the aligner, not a pin: the LTE port gates its own outputs, and everything that a
+  // valid in the first cycle of a reset could change is cleared at the same edge. Gated, it put the
+  // packers' reset tree on the aligner's data path.
   ulmac_output_fifo #(
     .DEPTH (LTE_FIFO_DEPTH),
     .WIDTH (WORD_BITS)
   ) fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .out_rst_n (rst_n),
+    .out_rst_n (1'b1),
     .scan_en   (scan_en),
     .push      (merged_valid & (fifo_valid | !data_take)),
     .push_data (merged_data),

@@ -5,6 +5,7 @@ module ulmac_pdu_input
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          core_rst_n,
   input  logic                                          scan_en,
   input  logic                                          pdcp_valid,
   output logic                                          pdcp_ready,
@@ -534,8 +535,17 @@ module ulmac_pdu_input
     end
   end
 
+  // Register the reset copy that gates the ready output
+  // The write side's reset is buffered across the whole unit and reaches this gate too late for the
+  // output budget. This copy drives one gate and is placed beside it, with the same timing as rst_n.
+  logic ready_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    ready_rst_n <= core_rst_n;
+  end
+
   // Hold ready low in reset and raise it in the first cycle after, as the port's reset rule asks
-  assign pdcp_ready = rst_n & ready_q;
+  assign pdcp_ready = ready_rst_n & ready_q;
 
   // Decide a cycle ahead whether the next cycle stores its head beat, so that the write outputs
   // come from registers. The terms are those of a stored beat, taken from the next cycle's state.

@@ -5,6 +5,7 @@ module ulmac_write_side
 (
   input  logic                                                clk_core,
   input  logic                                                rst_n,
+  input  logic                                                core_rst_n,
   input  logic                                                scan_en,
   input  logic                                                pdcp_valid,
   input  logic [WORD_BITS-1:0]                                pdcp_data,
@@ -145,6 +146,7 @@ module ulmac_write_side
   ulmac_pdu_input pdu_input (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .pdcp_valid     (pdcp_valid),
     .pdcp_ready     (pdcp_ready),

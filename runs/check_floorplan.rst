@@ -68,6 +68,20 @@ narrow    3,668.74     70.13       3,160.08     13,979.3    48.85%        49.35%
 
 Both agree with the routed runs' own reports (45.2% and 49.3%), and the rebuilt base bank measures 45.15% after its repair and threshold stages (``5_6_vt.odb``), before the closing ECO. The narrow bank misses its limit on the final database by 1.35 points, about 190 um2 of cells. The miss stands in ``signoff/pending``.
 
+Where the narrow bank's growth after placement goes, counted by instance name and master in ``3_place.odb`` and ``6_final.odb`` of the signed-off narrow bank (an OpenROAD script outside the repository, fillers and decaps left out):
+
+==========================================  ===========  ===========
+Cells                                       Placed       Final
+==========================================  ===========  ===========
+Logic                                       2,778.1 um2  2,781.1 um2
+Buffers and inverters of synthesis, repair  562.8 um2    582.6 um2
+Clock tree (273 BUFx24 of 435 cells)        0            140.6 um2
+Hold buffers (2,256 BUFx2)                  0            164.5 um2
+Taps                                        70.1 um2     70.1 um2
+==========================================  ===========  ===========
+
+Most hold buffers sit on the SRAM inputs, which need about 50 ps of hold at every corner. Delay cells in place of chains of BUFx2, and a tree of smaller buffers, are the two levers, but neither alone frees the 190 um2: the hold buffers are 164.5 um2 together, and a tree of BUFx12f in place of BUFx24 would save about 48 um2. Neither was tried, since both mean closing and signing off the narrow bank again.
+
 To see the check fail on a bad input, a scratch copy of the placed narrow bank was given 500 unplaced BUFx16f cells (160.4 um2) and judged as a final database:
 
 .. code-block:: text

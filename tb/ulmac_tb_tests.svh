@@ -757,10 +757,23 @@
   // leaves the channel with PDUs still queued. The next block serves the channel first and the engine
   // comes back, with no PDU stored in between and the channel's PDUs the last ones stored.
   task automatic check_engine_return();
+    int errors;
+    int errors_before;
     $display("[%0d] visibility: the NR prefetch engine leaves each channel and comes back to it", now);
     for (int c = 0; c < CHANNELS; c++) disable_channel(c);
+
+    // Point the LTE prefetch at channel 0 with one LTE block
+    // The LTE engine keeps serving the channel that the LTE planner chose last, also once that channel is NR only,
+    // and an LTE engine on the other channel keeps the NR engine from leaving. Channel 0 is never the other one.
+    configure_channel(0, LTE_ONLY, 1024, 128);
+    send(0, 10);
+    grant(LTE, 100);
+    wait_blocks();
+    disable_channel(0);
+    reg_read(REG_DESC_ERRORS, errors_before);
+
     for (int c = 0; c < CHANNELS; c++) begin
-      int other = (c + 6) % CHANNELS;
+      int other = c == 11 ? 10 : 11;
       int first_block = 2 + 15;
       configure_channel(other, NR_ONLY, 1024, 128, 1);
       configure_channel(c, NR_ONLY, 1280, 128, 0);
@@ -775,6 +788,13 @@
       wait_blocks();
       grant(NR, 2000);
       wait_blocks();
+
+      // Check the returned descriptors' addresses
+      reg_read(REG_DESC_ERRORS, errors);
+      if (errors != errors_before)
+        fail($sformatf("DESC_ERRORS went from %0d to %0d while the NR prefetch engine left channel %0d and came back to it",
+                       errors_before, errors, c));
+      errors_before = errors;
       disable_channel(c);
       disable_channel(other);
     end

@@ -24,15 +24,16 @@ module ulmac_done_queue
   localparam int Depth = 2 * DONE_QUEUE_DEPTH;
   localparam int CountBits = $clog2(Depth + 1);
   localparam int RingWordBits = ADDR_BITS - LANE_BITS;
-  localparam int KeptBits = RingWordBits + ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
+  localparam int KeptBits = 1 + RingWordBits + ADDR_BITS + DESC_INDEX_BITS + CHAN_BITS;
 
   typedef logic [KeptBits-1:0] kept_t;
 
   // Keep the ring size with each record, so that the end pointer wraps as the record leaves
-  // A ring holds whole words, so only the upper bits of its size count.
+  // A ring holds whole words, so only the upper bits of its size count. A record also keeps whether it marks
+  // the index before its own.
   // verilator lint_off UNUSEDSIGNAL
-  function automatic kept_t keep(input logic [DONE_BITS-1:0] value);
-    return {value[DN_RING_BYTES+LANE_BITS+:RingWordBits], value[DN_END+:ADDR_BITS], value[DN_INDEX+:DESC_INDEX_BITS],
+  function automatic kept_t keep(input logic [DONE_BITS-1:0] value, input logic pair);
+    return {pair, value[DN_RING_BYTES+LANE_BITS+:RingWordBits], value[DN_END+:ADDR_BITS], value[DN_INDEX+:DESC_INDEX_BITS],
             value[DN_CHANNEL+:CHAN_BITS]};
   endfunction
   // verilator lint_on UNUSEDSIGNAL
@@ -55,9 +56,19 @@ module ulmac_done_queue
   kept_t                        even_in;
   kept_t                        odd_in;
 
-  assign first_kept = keep(push_record[0]);
-  assign second_kept = keep(push_record[1]);
-  assign push = push_valid & {2{issue}};
+  // Join the two records of a step that finishes consecutive SDUs of one channel within one group of eight
+  // The ring state sets the sent flag of every index that the low mask marks, so one event with the second
+  // record's index and end pointer and two low bits releases both SDUs.
+  logic       joined;
+  logic [1:0] push_valid_joined;
+
+  assign joined = (&push_valid) & (push_record[0][DN_CHANNEL+:CHAN_BITS] == push_record[1][DN_CHANNEL+:CHAN_BITS]) &
+                  (push_record[1][DN_INDEX+:DESC_INDEX_BITS] == push_record[0][DN_INDEX+:DESC_INDEX_BITS] + 1'b1) &
+                  (push_record[1][DN_INDEX+:3] != 3'd0);
+  assign push_valid_joined = {push_valid[1] & !joined, push_valid[0]};
+  assign first_kept = joined ? keep(push_record[1], 1'b1) : keep(push_record[0], 1'b0);
+  assign second_kept = keep(push_record[1], 1'b0);
+  assign push = push_valid_joined & {2{issue}};
   assign pop = count != '0;
 
   // Form the count and room with and without the step's records, and let the arbiter's late issue pick
@@ -66,7 +77,7 @@ module ulmac_done_queue
   assign room_pushed = count_pushed <= CountBits'(Depth - 2);
 
   always_comb begin
-    case (push_valid)
+    case (push_valid_joined)
       2'b00:   count_pushed = count_kept;
       2'b11:   count_pushed = count_kept + CountBits'(2);
       default: count_pushed = count_kept + CountBits'(1);
@@ -146,7 +157,7 @@ module ulmac_done_queue
   logic [ADDR_BITS-1:0]    end_offset;
   logic [ADDR_BITS-1:0]    end_ptr;
 
-  assign {ring_words, end_offset} = head[KeptBits-1:DESC_INDEX_BITS+CHAN_BITS];
+  assign {ring_words, end_offset} = head[KeptBits-2:DESC_INDEX_BITS+CHAN_BITS];
 
   always_comb begin
     end_ptr = end_offset;
@@ -156,10 +167,12 @@ module ulmac_done_queue
   end
 
   // Load the event fields in every cycle, the index also decoded by group of eight and within the group
-  // They count only with a channel selected, so they need no hold.
+  // They count only with a channel selected, so they need no hold. A joined event also marks the index before.
   logic [DESC_INDEX_BITS-1:0] head_index;
+  logic                       head_pair;
 
   assign head_index = head[DESC_INDEX_BITS+CHAN_BITS-1:CHAN_BITS];
+  assign head_pair = head[KeptBits-1];
 
   always_ff @(posedge clk) begin
     done_end_ptr <= end_ptr;
@@ -168,7 +181,7 @@ module ulmac_done_queue
       done_group[g] <= head_index[DESC_INDEX_BITS-1:3] == (DESC_INDEX_BITS-3)'(g);
     end
     for (int j = 0; j < 8; j++) begin
-      done_low[j] <= head_index[2:0] == 3'(j);
+      done_low[j] <= (head_index[2:0] == 3'(j)) | (head_pair & (head_index[2:0] == 3'(j + 1)));
     end
   end
 

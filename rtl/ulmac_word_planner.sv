@@ -222,6 +222,8 @@ module ulmac_word_planner
   logic [HARQ_BITS-1:0]        block_harq;
   logic [TB_SLOT_BITS-1:0]     block_tb_slot;
   logic [BLOCK_WORD_BITS-1:0]  block_last_word;
+  lane_t                       block_last_lane;
+  logic                        block_full;
   logic [GRANT_BYTES_BITS-1:0] position;
   logic [WORD_INDEX_BITS:0]    previous_past_word;
   word_t                       previous_ring_last;
@@ -334,7 +336,7 @@ module ulmac_word_planner
     fresh.start = start_lane;
     if (entry_kind == LE_KIND_END) begin
       fresh.is_end = 1'b1;
-      fresh.empty = !pad && (start_lane == '0);
+      fresh.empty = !pad && ((start_lane == '0) || block_full);
       fresh.header_count = {1'b0, pad};
       fresh.header = {16'b0, 2'b00, NR_LCID_PADDING};
       fresh.span = end_span;
@@ -525,6 +527,7 @@ module ulmac_word_planner
           block_harq <= entry[LE_HARQ+:HARQ_BITS];
           block_tb_slot <= entry[LE_SLOT+:TB_SLOT_BITS];
           block_last_word <= BLOCK_WORD_BITS'((tb_bytes - 1'b1) >> LANE_BITS);
+          block_last_lane <= lane_t'(tb_bytes - 1'b1);
           position <= '0;
         end
         LE_KIND_SDU: begin
@@ -859,8 +862,13 @@ module ulmac_word_planner
   logic                       fast_late;
   lane_t                      fast_high;
   logic                       fast_word_end;
+  logic                       fast_full;
+  logic                       last_word_open;
   rotation_t                  fast_early_range;
   rotation_t                  fast_late_range;
+
+  // Close the block's last word with the SDU that ends at the block's last byte, since no SDU can follow it
+  assign last_word_open = block_word == block_last_word;
 
   // Decide the head and the span from the entry alone, since the header takes at most three lanes
   assign fast_rotation = 5'(header_count) - offset;
@@ -873,7 +881,8 @@ module ulmac_word_planner
   assign fast_late = fast_span_zero ? fast_end_late : 1'b1;
   assign fast_high = fast_span_zero ? fast_tail[LANE_BITS-1:0] : 5'd31;
   assign fast_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (start_lane == '0) & !(fast_head_early & fast_late & at_ring_last);
-  assign fast_word_end = !fast_span_zero | (&fast_tail[LANE_BITS-1:0]);
+  assign fast_full = SUBHEADERS & fast_span_zero & last_word_open & (fast_tail[LANE_BITS-1:0] == block_last_lane);
+  assign fast_word_end = !fast_span_zero | (&fast_tail[LANE_BITS-1:0]) | fast_full;
   assign fast_early_range = range_of(fast_rotation, 5'(header_count), fast_late ? fast_rotation - 1'b1 : fast_high);
   assign fast_late_range = range_of(fast_rotation, fast_head_early ? fast_rotation : 5'(header_count), fast_high);
 
@@ -882,10 +891,67 @@ module ulmac_word_planner
 
   assign fast_close = !have_current & entry_take & entry_end & !fresh.empty;
 
+  // Step short SDUs straight from the list in an idle NR packer, also away from lane 0
+  // A short step takes the head SDU when it lies in one source word and ends in the open output word, so that a
+  // block of short SDUs does not pass through the item queue before its first steps. It also takes the later SDU
+  // when that one lies in the same source word or the next and ends in the word, the same word through the
+  // second rotation and the next one through slot 1. When only the later SDU's subheader reaches the word's end,
+  // the step writes it and closes the word, and the later item enters the queue with its data still to go, as
+  // after a step that ends in a subheader. Each SDU is shorter than a word, so its subheader takes two lanes. The
+  // conditions use narrow sums of their own, and the lanes come from the items built for the queue.
+  logic [5:0] head_source_end;
+  logic [5:0] head_lane_end;
+  logic       short_head;
+  logic [5:0] later_source_end;
+  logic [6:0] later_lane_end;
+  logic       short_later;
+  logic       short_ready;
+  logic       short_pair;
+  logic       short_cross;
+  logic       short_two;
+  logic       short_header;
+  logic       short_part;
+  lane_t      short_high;
+  logic       short_full;
+  logic       short_word_end;
+  rotation_t  short_head_range;
+  rotation_t  short_later_range;
+
+  assign head_source_end = 6'(offset) + 6'(length[LANE_BITS-1:0]);
+  assign head_lane_end = 6'(start_lane) + 6'(length[LANE_BITS-1:0]) + 6'd2;
+  assign short_head = SUBHEADERS & (length[LEN_BITS-1:LANE_BITS] == '0) & (head_source_end <= 6'd32) &
+                      (head_lane_end <= 6'd32);
+  assign later_source_end = 6'(later_offset) + 6'(later_length[LANE_BITS-1:0]);
+  assign later_lane_end = 7'(head_lane_end) + 7'(later_length[LANE_BITS-1:0]) + 7'd2;
+  assign short_later = (later_length[LEN_BITS-1:LANE_BITS] == '0) & (later_source_end <= 6'd32) & (later_lane_end <= 7'd32);
+  assign short_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (start_lane != '0) & short_head;
+  assign short_pair = short_ready & later_take & short_later & (later_word == word);
+  assign short_cross = short_ready & later_take & short_later & (later_word == word_after) & !at_ring_last;
+  assign short_two = short_pair | short_cross;
+  assign short_header = short_ready & later_take & !fresh_later.data_in_start;
+  assign short_part = short_ready & later_take & !short_two;
+  assign short_high = short_two ? fresh_later.end_lane : fresh.end_lane;
+  assign short_full = last_word_open & (short_high == block_last_lane);
+  assign short_word_end = short_header | (&short_high) | short_full;
+  assign short_head_range = range_of(fresh.rotation, fresh.data_lane, fresh.end_lane);
+  assign short_later_range = range_of(fresh_later.rotation, fresh_later.data_lane, fresh_later.end_lane);
+
+  // Drop the end entry of a block whose last word a step from the list already closed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_full <= 1'b0;
+    end else if (entry_take & (entry_kind == LE_KIND_BLOCK)) begin
+      block_full <= 1'b0;
+    end else if (loop_enable & ((fast_ready & fast_full) | (short_ready & short_full))) begin
+      block_full <= 1'b1;
+    end
+  end
+
   // Read the fast step's words unless the rotators hold them
   // Each bank compares its record with every word that the step may use, beside the bank lookups.
   logic                 fast_early_read;
   logic                 fast_late_read;
+  logic                 after_read;
   logic [NUM_BANKS-1:0] word_held;
   logic [NUM_BANKS-1:0] after_held;
   logic [NUM_BANKS-1:0] ring_first_held;
@@ -903,6 +969,7 @@ module ulmac_word_planner
   assign after_hot = {first_hot[NUM_BANKS-2:0], first_hot[NUM_BANKS-1]};
   assign fast_late_hot = fast_head_early ? (at_ring_last ? ring_first_hot : after_hot) : first_hot;
   assign fast_early_read = !(|(first_hot & word_held));
+  assign after_read = !(|(after_hot & after_held));
   assign fast_late_read = !(fast_head_early ? (at_ring_last ? |(ring_first_hot & ring_first_held) : |(after_hot & after_held)) : |(first_hot & word_held));
 
   // Mark the banks that the fast step reads, the early word in slot 0 and the late word in slot 0 or 1
@@ -928,18 +995,23 @@ module ulmac_word_planner
   logic [1:0] back_step;
   logic [1:0] held_back_step;
 
-  assign fast_pair = fast_ready & fast_span_zero & later_take;
+  // A short step of two SDUs leaves neither item in the queue, and one that leaves the later entry moves the
+  // queue head past the head's item as the fast step does.
+  logic later_push;
+
+  assign fast_pair = (fast_ready & fast_span_zero & later_take) | short_part;
+  assign later_push = later_take & !short_two;
   assign step_consumed = have_current ? {consume_two, consume_one} : {1'b0, fast_pair};
   assign item_take = entry_take & entry_item;
   assign end_taken = (fast_close | tail_end_entry | pair_end_entry) & fresh.span_zero;
-  assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !end_taken;
+  assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !short_ready & !end_taken;
   assign held_push = item_take & !end_empty;
-  assign back_step = 2'(step_push) + 2'(later_take) + 2'(fast_pair);
+  assign back_step = 2'(step_push) + 2'(later_push) + 2'(fast_pair);
   assign held_back_step = 2'(held_push) + 2'(later_take);
 
   // The fast step runs only without a current item, when nothing is consumed, so its late
   // decision reaches only the idle case.
-  assign step_count = (have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push)) + 3'(later_take);
+  assign step_count = (have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push)) + 3'(later_push);
   assign held_count = count + 3'(held_push) + 3'(later_take);
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
@@ -1094,14 +1166,14 @@ module ulmac_word_planner
 
   ulmac_clock_gate state_gate (
     .clk         (clk),
-    .enable      (!rst_n | (loop_enable & (fast_ready | fast_close | have_current))),
+    .enable      (!rst_n | (loop_enable & (fast_ready | fast_close | short_ready | have_current))),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   logic phase_next;
 
-  assign phase_next = have_current ? loop_phase_start : (entry_end ? fresh.span_zero : fast_span_zero);
+  assign phase_next = have_current ? loop_phase_start : (entry_end ? fresh.span_zero : short_ready ? !short_header : fast_span_zero);
 
   (* keep *) always_ff @(posedge state_clk) begin
     if (!rst_n) begin
@@ -1142,7 +1214,18 @@ module ulmac_word_planner
       header_tail <= 1'b0;
       block_word <= '0;
     end else begin
-      if (!have_current) begin
+      if (!have_current & short_header) begin
+        header_tail <= fresh_later.header_straddle;
+        data_lane <= fresh_later.data_lane;
+        data_early <= fresh_later.head_early;
+        words_left <= less_one(fresh_later.span);
+        words_left_zero <= fresh_later.span_one;
+        early_word <= fresh_later.first_word;
+        early_bank <= fresh_later.first_bank;
+        late_word <= fresh_later.head_late_word;
+        late_bank <= fresh_later.head_late_bank;
+        block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
+      end else if (!have_current) begin
         header_tail <= 1'b0;
         data_lane <= '0;
         data_early <= fast_rotation != '0;
@@ -1152,7 +1235,7 @@ module ulmac_word_planner
         early_bank <= fast_head_late_bank;
         late_word <= fast_head_early ? third_word : second_word;
         late_bank <= fast_head_early ? third_bank : second_bank;
-        if (fast_word_end | entry_end) begin
+        if (short_ready ? short_word_end : (fast_word_end | entry_end)) begin
           block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
         end
       end else begin
@@ -1203,14 +1286,21 @@ module ulmac_word_planner
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic fast_early_at;
       logic fast_late_at;
+      logic short_at;
+      logic cross_at;
       logic fast_at;
       fast_early_at = !have_current & fast_head_early & first_hot[b];
       fast_late_at = !have_current & fast_late & fast_late_hot[b];
-      fast_at = fast_ready & (fast_early_at | fast_late_at);
+      short_at = short_ready & first_hot[b];
+      cross_at = short_cross & after_hot[b];
+      fast_at = (fast_ready & (fast_early_at | fast_late_at)) | short_at | cross_at;
       tag_fast[b] = fast_at;
-      tag_fast_written[b] = fast_at & wr_next_valid & ((fast_early_at & word_written) | (fast_late_at & fast_late_written));
+      tag_fast_written[b] = fast_at & wr_next_valid & ((fast_early_at & word_written) | (fast_late_at & fast_late_written) |
+                                                        (short_at & word_written) | (cross_at & after_written));
       tag_load[b] = fast_at;
-      tag_next_word[b] = ({WORD_INDEX_BITS{fast_early_at}} & word) | ({WORD_INDEX_BITS{fast_late_at}} & fast_head_late_word);
+      tag_next_word[b] = ({WORD_INDEX_BITS{fast_early_at | short_at}} & word) |
+                         ({WORD_INDEX_BITS{fast_late_at & !short_ready}} & fast_head_late_word) |
+                         ({WORD_INDEX_BITS{cross_at}} & word_after);
       for (int c = 0; c < 4; c++) begin
         logic loop_at;
         loop_at = have_current & candidate[c].used & (candidate[c].bank == bank_t'(b));
@@ -1273,7 +1363,7 @@ module ulmac_word_planner
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else if (loop_enable) begin
-      step_valid <= fast_ready | fast_close | loop_step;
+      step_valid <= fast_ready | fast_close | short_ready | loop_step;
     end
   end
 
@@ -1291,24 +1381,31 @@ module ulmac_word_planner
 
   always_ff @(posedge step_clk) begin
     if (!have_current) begin
-      step_slot_valid <= {1'b0, fast_head_early & fast_late & !entry_end, !entry_end};
-      step_slot_read <= {1'b0, fast_late_read & !entry_end, (fast_head_early ? fast_early_read : fast_late_read) & !entry_end};
+      // The slot 0 word of a fast step is the entry's own word, which a short step reads as well.
+      // A short step's later SDU in the next word goes in slot 1, where a fast step puts its late word.
+      step_slot_valid <= {1'b0, (fast_head_early & fast_late & !entry_end & !short_ready) | short_cross, !entry_end};
+      step_slot_read <= {1'b0, (short_cross ? after_read : fast_late_read) & !entry_end,
+                         ((fast_head_early | short_ready) ? fast_early_read : fast_late_read) & !entry_end};
       step_slot_bank[0] <= fast_head_early ? first_bank : fast_head_late_bank;
       step_slot_word[0] <= fast_head_early ? word : fast_head_late_word;
-      step_slot_rotation[0] <= {16'b0, fast_head_early ? fast_early_range : fast_late_range};
-      step_slot_bank[1] <= fast_head_late_bank;
-      step_read_hot <= entry_end ? '0 : fast_read_hot;
-      step_slot_word[1] <= fast_head_late_word;
-      step_slot_rotation[1] <= {16'b0, fast_late_range};
-      step_word_end <= fast_word_end | entry_end;
-      step_last <= SUBHEADERS & (fast_word_end | entry_end) & (block_word == fresh.last_word);
+      step_slot_rotation[0] <= short_ready ? {short_pair ? short_later_range : 16'b0, short_head_range} :
+                                             {16'b0, fast_head_early ? fast_early_range : fast_late_range};
+      step_slot_bank[1] <= short_cross ? second_bank : fast_head_late_bank;
+      step_read_hot <= entry_end ? '0 : (short_ready ? ({NUM_BANKS{fast_early_read}} & first_hot) |
+                                                       ({NUM_BANKS{short_cross & after_read}} & after_hot) : fast_read_hot);
+      step_slot_word[1] <= short_cross ? second_word : fast_head_late_word;
+      step_slot_rotation[1] <= {16'b0, short_cross ? short_later_range : fast_late_range};
+      step_word_end <= short_ready ? short_word_end : (fast_word_end | entry_end);
+      step_last <= SUBHEADERS & (short_ready ? short_word_end : (fast_word_end | entry_end)) &
+                   (block_word == fresh.last_word);
       step_stamp <= fresh.stamp;
       step_harq <= fresh.harq;
       step_tb_slot <= fresh.tb_slot;
       step_header[0] <= SUBHEADERS ? {fresh.header, fresh.header_count, 1'b0, start_lane} : '0;
-      step_header[1] <= '0;
-      step_done_valid <= {1'b0, fast_span_zero & !entry_end};
+      step_header[1] <= (short_two | short_header) ? {fresh_later.header, fresh_later.header_count, 1'b0, fresh_later.start} : '0;
+      step_done_valid <= short_ready ? {short_two, 1'b1} : {1'b0, fast_span_zero & !entry_end};
       step_done[0] <= fresh.done;
+      step_done[1] <= fresh_later.done;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
         step_slot_valid[s] <= slot[s].used;

@@ -46,6 +46,9 @@ module ulmac_packer_lte
   logic                      step_word_end;
   logic [1:0]                step_done_valid;
   logic [1:0][DONE_BITS-1:0] step_done;
+  logic                      close_ready;
+  logic                      word_close;
+  logic                      merge_close_ready;
 
   ulmac_word_planner #(
     .SUBHEADERS (1'b0)
@@ -64,6 +67,8 @@ module ulmac_packer_lte
     .wr_next_bank       (wr_next_bank),
     .wr_next_third      (wr_next_third),
     .step_issue         (issue),
+    .close_ready        (close_ready),
+    .word_close         (word_close),
     .step_valid         (step_valid),
     .step_slot_valid    (step_slot_valid),
     .step_slot_read     (step_slot_read),
@@ -84,6 +89,7 @@ module ulmac_packer_lte
   );
 
   // Count data FIFO room left after the words in flight
+  // A close without a step ends a word as well, so it takes a credit.
   localparam int CreditBits = $clog2(LTE_FIFO_DEPTH + 1);
 
   logic [CreditBits-1:0] credits;
@@ -91,7 +97,8 @@ module ulmac_packer_lte
   logic                  credit_take;
   logic                  done_room;
 
-  assign credit_take = issue & step_word_end;
+  assign credit_take = (issue & step_word_end) | word_close;
+  assign close_ready = (credits != '0) & (step_valid | merge_close_ready);
 
   // Select the new count by the late issue
   always_ff @(posedge clk) begin
@@ -133,6 +140,8 @@ module ulmac_packer_lte
     .clk           (clk),
     .rst_n         (rst_n),
     .issue         (issue),
+    .close         (word_close),
+    .close_ready   (merge_close_ready),
     .step_word_end (step_word_end),
     .step_last     (1'b0),
     .step_harq     ('0),

@@ -68,6 +68,10 @@ module ulmac_packer_nr
     .wr_next_bank       (wr_next_bank),
     .wr_next_third      (wr_next_third),
     .step_issue         (issue),
+    .close_ready        (1'b0),
+    // verilator lint_off PINCONNECTEMPTY
+    .word_close         (),
+    // verilator lint_on PINCONNECTEMPTY
     .step_valid         (step_valid),
     .step_slot_valid    (step_slot_valid),
     .step_slot_read     (step_slot_read),
@@ -136,6 +140,10 @@ module ulmac_packer_nr
     .clk           (clk),
     .rst_n         (rst_n),
     .issue         (issue),
+    .close         (1'b0),
+    // verilator lint_off PINCONNECTEMPTY
+    .close_ready   (),
+    // verilator lint_on PINCONNECTEMPTY
     .step_word_end (step_word_end),
     .step_last     (step_last),
     .step_harq     (step_harq),

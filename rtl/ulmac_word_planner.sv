@@ -20,6 +20,8 @@ module ulmac_word_planner
   input  logic [BANK_BITS-1:0]                                        wr_next_bank,
   input  logic [WORD_INDEX_BITS-2:0]                                  wr_next_third,
   input  logic                                                        step_issue,
+  input  logic                                                        close_ready,
+  output logic                                                        word_close,
   output logic                                                        step_valid,
   output logic [NUM_SLOTS-1:0]                                        step_slot_valid,
   output logic [NUM_SLOTS-1:0]                                        step_slot_read,
@@ -164,6 +166,18 @@ module ulmac_word_planner
     for (int i = 0; i < BLOCK_WORD_BITS; i++) begin
       result[i] = value[i] ^ borrow;
       borrow = borrow & !value[i];
+    end
+    return result;
+  endfunction
+
+  // Count words up without an adder cell, for the same reason
+  function automatic logic [BLOCK_WORD_BITS-1:0] plus_one(input logic [BLOCK_WORD_BITS-1:0] value);
+    logic [BLOCK_WORD_BITS-1:0] result;
+    logic                       carry;
+    carry = 1'b1;
+    for (int i = 0; i < BLOCK_WORD_BITS; i++) begin
+      result[i] = value[i] ^ carry;
+      carry = carry & value[i];
     end
     return result;
   endfunction
@@ -550,6 +564,21 @@ module ulmac_word_planner
     end
   end
 
+  // Copy the start lane for the short steps' sums, so that they do not load the lanes of the items' spans
+  // Keep the copy, since synthesis merges equal registers back into one.
+  lane_t short_start;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (entry_take) begin
+      if (entry_kind == LE_KIND_BLOCK) begin
+        short_start <= '0;
+      end else if (entry_kind == LE_KIND_SDU) begin
+        short_start <= later_take ? later_start + lane_t'(later_header_count) + later_length[LANE_BITS-1:0] :
+                                    start_lane + lane_t'(header_count) + length[LANE_BITS-1:0];
+      end
+    end
+  end
+
   // loop state of the current item
   logic                       phase_start;
   logic                       word_phase;
@@ -891,14 +920,20 @@ module ulmac_word_planner
 
   assign fast_close = !have_current & entry_take & entry_end & !fresh.empty;
 
-  // Step short SDUs straight from the list in an idle NR packer, also away from lane 0
+  // Close the open word of an LTE data stream without a step while its last step is still on its way to the merge
+  // The merge then ends the word with that step, so the word does not wait for a step of its own behind it.
+  assign word_close = !SUBHEADERS & loop_enable & fast_close & close_ready;
+
+  // Step short SDUs straight from the list in an idle packer, also away from lane 0
   // A short step takes the head SDU when it lies in one source word and ends in the open output word, so that a
   // block of short SDUs does not pass through the item queue before its first steps. It also takes the later SDU
   // when that one lies in the same source word or the next and ends in the word, the same word through the
   // second rotation and the next one through slot 1. When only the later SDU's subheader reaches the word's end,
   // the step writes it and closes the word, and the later item enters the queue with its data still to go, as
-  // after a step that ends in a subheader. Each SDU is shorter than a word, so its subheader takes two lanes. The
-  // conditions use narrow sums of their own, and the lanes come from the items built for the queue.
+  // after a step that ends in a subheader. Each SDU is shorter than a word, so an NR subheader takes two lanes.
+  // The conditions use narrow sums of their own, and the lanes come from the items built for the queue.
+  localparam int ShortHeader = SUBHEADERS ? 2 : 0;
+
   logic [5:0] head_source_end;
   logic [5:0] head_lane_end;
   logic       short_head;
@@ -911,28 +946,30 @@ module ulmac_word_planner
   logic       short_two;
   logic       short_header;
   logic       short_part;
-  lane_t      short_high;
   logic       short_full;
+  logic       head_word_end;
+  logic       later_word_end;
   logic       short_word_end;
   rotation_t  short_head_range;
   rotation_t  short_later_range;
 
   assign head_source_end = 6'(offset) + 6'(length[LANE_BITS-1:0]);
-  assign head_lane_end = 6'(start_lane) + 6'(length[LANE_BITS-1:0]) + 6'd2;
-  assign short_head = SUBHEADERS & (length[LEN_BITS-1:LANE_BITS] == '0) & (head_source_end <= 6'd32) &
-                      (head_lane_end <= 6'd32);
+  assign head_lane_end = 6'(short_start) + 6'(length[LANE_BITS-1:0]) + 6'(ShortHeader);
+  assign short_head = (length[LEN_BITS-1:LANE_BITS] == '0) & (head_source_end <= 6'd32) & (head_lane_end <= 6'd32);
   assign later_source_end = 6'(later_offset) + 6'(later_length[LANE_BITS-1:0]);
-  assign later_lane_end = 7'(head_lane_end) + 7'(later_length[LANE_BITS-1:0]) + 7'd2;
+  assign later_lane_end = 7'(head_lane_end) + 7'(later_length[LANE_BITS-1:0]) + 7'(ShortHeader);
   assign short_later = (later_length[LEN_BITS-1:LANE_BITS] == '0) & (later_source_end <= 6'd32) & (later_lane_end <= 7'd32);
-  assign short_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (start_lane != '0) & short_head;
+  assign short_ready = !have_current & entry_take & (entry_kind == LE_KIND_SDU) & (short_start != '0) & short_head;
   assign short_pair = short_ready & later_take & short_later & (later_word == word);
   assign short_cross = short_ready & later_take & short_later & (later_word == word_after) & !at_ring_last;
   assign short_two = short_pair | short_cross;
   assign short_header = short_ready & later_take & !fresh_later.data_in_start;
   assign short_part = short_ready & later_take & !short_two;
-  assign short_high = short_two ? fresh_later.end_lane : fresh.end_lane;
-  assign short_full = last_word_open & (short_high == block_last_lane);
-  assign short_word_end = short_header | (&short_high) | short_full;
+  assign short_full = SUBHEADERS & last_word_open &
+                      ((short_two ? fresh_later.end_lane : fresh.end_lane) == block_last_lane);
+  assign short_word_end = short_header | (short_two ? later_word_end : head_word_end);
+  assign head_word_end = (&fresh.end_lane) | (SUBHEADERS & last_word_open & (fresh.end_lane == block_last_lane));
+  assign later_word_end = (&fresh_later.end_lane) | (SUBHEADERS & last_word_open & (fresh_later.end_lane == block_last_lane));
   assign short_head_range = range_of(fresh.rotation, fresh.data_lane, fresh.end_lane);
   assign short_later_range = range_of(fresh_later.rotation, fresh_later.data_lane, fresh_later.end_lane);
 
@@ -983,7 +1020,8 @@ module ulmac_word_planner
   // step and its held value, and the issue reaches no other gate of the update.
   logic [1:0] step_consumed;
   logic       item_take;
-  logic       step_push;
+  logic       loop_push;
+  logic       idle_push;
   logic       held_push;
   logic       end_taken;
   logic [2:0] step_count;
@@ -1004,14 +1042,16 @@ module ulmac_word_planner
   assign step_consumed = have_current ? {consume_two, consume_one} : {1'b0, fast_pair};
   assign item_take = entry_take & entry_item;
   assign end_taken = (fast_close | tail_end_entry | pair_end_entry) & fresh.span_zero;
-  assign step_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !short_ready & !end_taken;
+  assign loop_push = item_take & !end_empty & !end_taken;
+  assign idle_push = item_take & !end_empty & !(fast_ready & fast_span_zero) & !short_ready & !end_taken;
   assign held_push = item_take & !end_empty;
-  assign back_step = 2'(step_push) + 2'(later_push) + 2'(fast_pair);
+  assign back_step = have_current ? 2'(loop_push) + 2'(later_take) : 2'(idle_push) + 2'(later_push) + 2'(fast_pair);
   assign held_back_step = 2'(held_push) + 2'(later_take);
 
-  // The fast step runs only without a current item, when nothing is consumed, so its late
-  // decision reaches only the idle case.
-  assign step_count = (have_current ? count - 3'(step_consumed) + 3'(step_push) : 3'(step_push)) + 3'(later_push);
+  // The fast and short steps run only without a current item, when nothing is consumed, so their late
+  // decisions reach only the idle case.
+  assign step_count = have_current ? count - 3'(step_consumed) + 3'(loop_push) + 3'(later_take) :
+                                     3'(idle_push) + 3'(later_push);
   assign held_count = count + 3'(held_push) + 3'(later_take);
 
   // Items stay in place and the head moves, so a consumed item costs no wide shift
@@ -1173,7 +1213,9 @@ module ulmac_word_planner
 
   logic phase_next;
 
-  assign phase_next = have_current ? loop_phase_start : (entry_end ? fresh.span_zero : short_ready ? !short_header : fast_span_zero);
+  // An idle planner steps away from lane 0 only with a short step, so the lane picks between the fast and short cases.
+  assign phase_next = have_current ? loop_phase_start :
+                      (entry_end ? fresh.span_zero : (short_start != '0) ? !short_header : fast_span_zero);
 
   (* keep *) always_ff @(posedge state_clk) begin
     if (!rst_n) begin
@@ -1209,39 +1251,69 @@ module ulmac_word_planner
     end
   end
 
+  // Count the later SDU's words behind the one that its subheader closes, for each first data lane it can have
+  // Its subheader ends at the word's end or in the next word's lanes 0 to 2, so the counts follow from its length
+  // alone, and the lane only picks one.
+  logic [3:0][BLOCK_WORD_BITS-1:0] later_rest;
+  logic [3:0]                      later_rest_zero;
+
+  for (genvar d = 0; d < 4; d++) begin : g_later_rest
+    assign later_rest[d] = BLOCK_WORD_BITS'(({1'b0, later_length} + 12'(d) - 12'd1) >> LANE_BITS);
+    assign later_rest_zero[d] = ({1'b0, later_length} + 12'(d)) <= 12'd32;
+  end
+
+  // Count the open word one cycle after the step that ends it
+  // A step's word end is among its latest decisions, so it loads a flag, and the count adds the flagged word
+  // when it is read.
+  logic                       word_pending;
+  logic                       word_wrap;
+  logic [BLOCK_WORD_BITS-1:0] block_word_kept;
+  logic                       idle_word_end;
+
+  assign block_word = word_pending ? (word_wrap ? '0 : plus_one(block_word_kept)) : block_word_kept;
+  assign idle_word_end = entry_end | ((short_start != '0) ? short_word_end : fast_word_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_pending <= 1'b0;
+      word_wrap <= 1'b0;
+      block_word_kept <= '0;
+    end else begin
+      block_word_kept <= block_word;
+      word_pending <= loop_enable & (have_current ? loop_word_end : ((fast_ready | fast_close | short_ready) & idle_word_end));
+      word_wrap <= have_current ? (block_word == current.last_word) : last_word_open;
+    end
+  end
+
   always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       header_tail <= 1'b0;
-      block_word <= '0;
     end else begin
-      if (!have_current & short_header) begin
-        header_tail <= fresh_later.header_straddle;
-        data_lane <= fresh_later.data_lane;
-        data_early <= fresh_later.head_early;
-        words_left <= less_one(fresh_later.span);
-        words_left_zero <= fresh_later.span_one;
-        early_word <= fresh_later.first_word;
-        early_bank <= fresh_later.first_bank;
-        late_word <= fresh_later.head_late_word;
-        late_bank <= fresh_later.head_late_bank;
-        block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
-      end else if (!have_current) begin
-        header_tail <= 1'b0;
-        data_lane <= '0;
-        data_early <= fast_rotation != '0;
-        words_left <= entry_end ? less_one(fresh.span) : less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
-        words_left_zero <= entry_end ? fresh.span_one : fast_tail[11:LANE_BITS] == 7'd1;
-        early_word <= fast_head_late_word;
-        early_bank <= fast_head_late_bank;
-        late_word <= fast_head_early ? third_word : second_word;
-        late_bank <= fast_head_early ? third_bank : second_bank;
-        if (short_ready ? short_word_end : (fast_word_end | entry_end)) begin
-          block_word <= (block_word == fresh.last_word) ? '0 : block_word + 1'b1;
+      if (!have_current) begin
+        // Leave the later item behind its subheader after a short step that ends in it
+        // Away from lane 0 an idle SDU entry makes a short step, and the loop state matters after it only when the
+        // later item stays behind its subheader, so the lane picks the state rather than the late step decision.
+        header_tail <= short_header & fresh_later.header_straddle;
+        if ((short_start != '0) & !entry_end) begin
+          data_lane <= fresh_later.data_lane;
+          data_early <= fresh_later.head_early;
+          words_left <= later_rest[fresh_later.data_lane[1:0]];
+          words_left_zero <= later_rest_zero[fresh_later.data_lane[1:0]];
+          early_word <= fresh_later.first_word;
+          early_bank <= fresh_later.first_bank;
+          late_word <= fresh_later.head_late_word;
+          late_bank <= fresh_later.head_late_bank;
+        end else begin
+          data_lane <= '0;
+          data_early <= fast_rotation != '0;
+          words_left <= entry_end ? less_one(fresh.span) : less_one(BLOCK_WORD_BITS'(fast_tail[11:LANE_BITS]));
+          words_left_zero <= entry_end ? fresh.span_one : fast_tail[11:LANE_BITS] == 7'd1;
+          early_word <= fast_head_late_word;
+          early_bank <= fast_head_late_bank;
+          late_word <= fast_head_early ? third_word : second_word;
+          late_bank <= fast_head_early ? third_bank : second_bank;
         end
       end else begin
-        if (loop_word_end) begin
-          block_word <= (block_word == current.last_word) ? '0 : block_word + 1'b1;
-        end
         header_tail <= loop_header_tail;
         data_lane <= loop_data_lane;
         data_early <= loop_data_early;
@@ -1363,7 +1435,7 @@ module ulmac_word_planner
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else if (loop_enable) begin
-      step_valid <= fast_ready | fast_close | short_ready | loop_step;
+      step_valid <= fast_ready | (fast_close & !word_close) | short_ready | loop_step;
     end
   end
 
@@ -1397,7 +1469,7 @@ module ulmac_word_planner
       step_slot_rotation[1] <= {16'b0, short_cross ? short_later_range : fast_late_range};
       step_word_end <= short_ready ? short_word_end : (fast_word_end | entry_end);
       step_last <= SUBHEADERS & (short_ready ? short_word_end : (fast_word_end | entry_end)) &
-                   (block_word == fresh.last_word);
+                   last_word_open;
       step_stamp <= fresh.stamp;
       step_harq <= fresh.harq;
       step_tb_slot <= fresh.tb_slot;

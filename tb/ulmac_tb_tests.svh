@@ -366,9 +366,9 @@
     int run_sizes[4] = '{2112, 1056, 512, 1024};
     int short_lengths[10] = '{1, 2, 3, 10, 16, 28, 29, 30, 31, 32};
     int byte_counts[5] = '{2, 4, 8, 10, 16};
-    int byte_reached[2][5] = '{'{14, 15, 17, 18, 18}, '{15, 16, 18, 19, 22}};
+    int byte_reached[2][5] = '{'{14, 15, 17, 18, 18}, '{14, 15, 17, 18, 21}};
     int eight_lengths[5] = '{1, 5, 16, 31, 342};
-    int eight_reached[5] = '{18, 18, 15, 15, 13};
+    int eight_reached[5] = '{17, 18, 15, 15, 13};
     int latency;
     int idle;
     int worst;

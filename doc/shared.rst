@@ -107,7 +107,7 @@ On a commit, the ring state advances ``wr_ptr`` by the length, takes the new wor
 
 A leg's take events (below) advance ``own_index`` at once. The ring state registers them and subtracts their bytes from the backlog one cycle later, so ``st_backlog`` can lag a take by a cycle. ``split_active`` compares the backlog less the registered takes with ``cfg_thresh`` and is registered, so it holds a take from the third cycle after the planner's allocation. ``split_full`` registers its room half alone, in the same cycle as ``room``. The backlog never exceeds the 49,152 bytes of the store, so the ring state keeps it in 16 bits and flags a threshold of 65,536 or more as never reached. Three shared adders update it, one for the channel of each leg's registered take and one for a commit to any other channel.
 
-Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The done queues register the channel in one-hot form (``done_select``, zero without an event) and the index twice, in binary and decoded by group of eight and within the group (``done_group``, ``done_low``), so that the ring state matches the event without a compare. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
+Release follows the packers' done events. A done event names a channel, a descriptor index and the ring byte just after that PDU's last byte. The done queues register the channel in one-hot form (``done_select``, zero without an event) and the index twice, in binary and decoded by group of eight and within the group (``done_group``, ``done_low``), so that the ring state matches the event without a compare. An event can also cover the PDU just before its own in the same group of eight. ``done_low`` then marks both, and the ring state sets the sent flag of every index that it marks. The ring state keeps a sent flag for each of the 128 descriptors of each channel, and for each channel and leg the last done index and its end pointer. Each leg's last done index has a valid bit, which a done event sets and which clears when ``rel_index`` moves past that index or the indices return to zero. In each cycle the ring state examines one channel in turn. It reads the channel's fields into registers one cycle ahead, with the done events of that cycle and a takeover of the ring size applied, and compares the ends of each range there, so the check in the next cycle sees the same values that a read in its own cycle would. A channel whose indices return to zero in the read cycle releases nothing. If a leg's last done index is valid, lies between ``rel_index`` and ``wr_index``, and every PDU from ``rel_index`` to it is sent, it releases them all at once: ``rel_index`` moves past that index, ``rel_ptr`` becomes its end pointer, and the words that ``rel_ptr`` left behind return to ``free_words``. A channel is discarding (``chan_discard``) from the cycle in which its registered ``cfg_enable`` is low until its ring is empty, even if it is enabled again in between. A discarding channel has no room, takes no commit (the PDU input counts the PDU as dropped), gets no append and is never offered to a leg. It stays discarding, with its pointers and indices unchanged, while the PDU input is writing a PDU to it. The schedulers get ``chan_discard`` from registers of their own, apart from the copy that the write side uses. The take events of both legs from one cycle are applied together, and the schedulers stop serving a channel in the cycle in which their own registered ``cfg_enable`` is low. The ring state counts a discarding channel's unowned PDUs as sent only from the second cycle of the discard, so a take event still on its way is counted first. Its unowned PDUs count as sent, with ``wr_ptr`` as the end of the last one, so once every owned PDU is done the whole ring is released. Its backlog reads zero. When a discarding channel holds no PDU, its pointers and indices return to zero. The ring state takes over ``cfg_ring_base`` and ``cfg_ring_size`` in every cycle in which the channel holds no PDU, its ``wr_ptr`` is zero and the PDU input is not writing to it. That covers a ring emptied while disabled and every ring after a core reset. The bank and row of each base in use come from one shared divider. When the ring state takes over a base that differs from the one in use, it marks the channel. In each cycle it picks the lowest marked channel that is not being located already and registers its base, and in the next cycle the divider locates that base and loads its bank and row. A pick whose base changes in the same cycle is dropped, and the channel stays marked. A channel has no room from the cycle in which it takes over a new base other than zero until its location is loaded. A base of zero needs no divider, so the bases that a register reset sets to zero are located at once.
 
 ========================  ============  ==========================================================================
 Ring state to others      Width         Meaning
@@ -201,15 +201,17 @@ end (2)    ``count`` 6 (SDUs in the block), ``remainder`` 18 (bytes left: NR *S*
 Packers
 -------
 
-Each packer reads its leg's SDU list and turns each block into words. The NR list holds 16 entries and the LTE list 32. The LTE list is deep enough for any block, because the header builder takes the entries at the list's write ports and so completes the header once the planner has written the end entry. In the worst case the data of a block of 32 SDUs fills the eight words of the data FIFO within its first SDU and waits for the header. The data planner has then taken the block entry and queued four SDU entries, so the list takes the other 28 SDU entries and the end entry. That makes 29 entries, and the LTE list has 32 because a list writes its entries over four buses, one for each position modulo four, so its depth is a multiple of four. The previous block's entries have left the list by then, since the data planner takes entries in order. A list takes up to four entries a cycle, on the ports from port 0 upward, loads each entry through its own clock gate, and shows its oldest entry from a head register. Beside the head it shows the stored entry behind it, and the packer can take both in one cycle. An empty LTE list hands an incoming entry to its packer in the cycle in which ``list_write`` shows it. The LTE list keeps only the fields that its data planner reads and looks the ring words up per channel, because every SDU of one channel in the list has the same ring. Each packer plans one step per cycle. Its planner prepares up to four SDU and end entries ahead, in registers that load through clock gates. It takes two entries in one cycle when both are SDU entries and its queue has room for two. The second entry's lanes follow from the first's start lane and length, and it shares the first's last source word only when both come from one channel and it starts in that word. It reads the current and the following entry through sixteen copies of its one-hot queue head, each of which selects one slice of the fields, so that no register drives the selects of a whole entry. A step that finishes an SDU inside a word also closes the word when the end entry follows, whether the planner already holds the end entry or the list shows it at its head. A step that finishes two SDUs inside a word closes it when the list shows an end entry at its head that pads nothing in that word. An idle planner pads and closes an open word straight from an end entry at the list's head. An end entry that leaves nothing to pad, because the last SDU ends at a word end, is dropped as the planner takes it and costs no step. A step covers a range of lanes of one output word and holds at most two SDU pieces, at most three bank slots, and any generated bytes (subheaders, the LTE header, padding). A word with a third SDU piece, or whose pieces need a fourth slot or two words of one bank, takes another step. Each piece reads at most two source words. A source word that the packer's rotator in that bank already holds is used without a read, and one word can serve two pieces through the rotator's two rotations.
+Each packer reads its leg's SDU list and turns each block into words. The NR list holds 16 entries and the LTE list 32. The LTE list is deep enough for any block, because the header builder takes the entries at the list's write ports and so completes the header once the planner has written the end entry. In the worst case the data of a block of 32 SDUs fills the eight words of the data FIFO within its first SDU and waits for the header. The data planner has then taken the block entry and queued four SDU entries, so the list takes the other 28 SDU entries and the end entry. That makes 29 entries, and the LTE list has 32 because a list writes its entries over four buses, one for each position modulo four, so its depth is a multiple of four. The previous block's entries have left the list by then, since the data planner takes entries in order. A list takes up to four entries a cycle, on the ports from port 0 upward, loads each entry through its own clock gate, and shows its oldest entry from a head register. Beside the head it shows the stored entry behind it, and the packer can take both in one cycle. An empty LTE list hands an incoming entry to its packer in the cycle in which ``list_write`` shows it. The LTE list keeps only the fields that its data planner reads and looks the ring words up per channel, because every SDU of one channel in the list has the same ring. Each packer plans one step per cycle. Its planner prepares up to four SDU and end entries ahead, in registers that load through clock gates. It takes two entries in one cycle when both are SDU entries and its queue has room for two. The second entry's lanes follow from the first's start lane and length, and it shares the first's last source word only when both come from one channel and it starts in that word. It reads the current and the following entry through sixteen copies of its one-hot queue head, each of which selects one slice of the fields, so that no register drives the selects of a whole entry. A step that finishes an SDU inside a word also closes the word when the end entry follows, whether the planner already holds the end entry or the list shows it at its head. A step that finishes two SDUs inside a word closes it when the list shows an end entry at its head that pads nothing in that word. An idle planner pads and closes an open word straight from an end entry at the list's head. An end entry that leaves nothing to pad, because the last SDU ends at a word end or at the block's last byte, is dropped as the planner takes it and costs no step. A step covers a range of lanes of one output word and holds at most two SDU pieces, at most three bank slots, and any generated bytes (subheaders, the LTE header, padding). A word with a third SDU piece, or whose pieces need a fourth slot or two words of one bank, takes another step. Each piece reads at most two source words. A source word that the packer's rotator in that bank already holds is used without a read, and one word can serve two pieces through the rotator's two rotations.
+
+An idle planner, with no item queued, also steps SDU entries straight from the list. At lane 0 it takes the SDU at the head alone. At another lane it takes the head SDU when it has at most 31 bytes, lies in one source word and ends in the open word (a short step). A short step also takes the SDU behind the head when that one has at most 31 bytes, lies in the same source word or in the next one and ends in the word, through the slot's second rotation or through slot 1. On NR, when only the later SDU's subheader reaches the word's end, the short step writes that subheader and closes the word, and the later SDU's item enters the queue with its data still to go. Otherwise the later entry enters the queue as usual. A block of short SDUs therefore steps two SDUs a cycle from its second step on, without passing them through the queue. An NR step that ends an SDU at the block's last byte closes the word, since no SDU can follow.
 
 The step register goes to the bank arbiter. In each cycle the arbiter issues a step unless one of its reads needs a bank in ``wr_lead_hot`` or a bank that the older packer's issued step uses, and an issued step is loaded into the packer's command register. A ready step whose read needs the bank in ``wr_yield_hot`` holds the input's access with ``wr_hold``, also when it then loses that bank to the older packer. A step that is not issued waits for the next cycle. A packer's steps issue in order. The issue comes late, after the steps' banks, so each command register and each step register loads through one clock gate on it rather than through a select on every field.
 
-The generated bytes and the step's word-end and last flags follow the command through a five-cycle delay line. The merge register captures the gather bus and ORs it onto the open word, and it takes a step's generated bytes one cycle before the step's gathered word. Gathered lanes outside every rotation range are zero, and the bus is zero in cycles that carry no gather, so the merge is an OR and needs neither a lane mask nor a second register for the open word. A completed word enters the output FIFO. A packer issues a step that completes a word only when the output FIFO has room for every word in flight.
+The generated bytes and the step's word-end and last flags follow the command through a five-cycle delay line. The merge register captures the gather bus and ORs it onto the open word, and it takes a step's generated bytes one cycle before the step's gathered word. Gathered lanes outside every rotation range are zero, and the bus is zero in cycles that carry no gather, so the merge is an OR and needs neither a lane mask nor a second register for the open word. A completed word enters the output FIFO. A packer issues a step that completes a word only when the output FIFO has room for every word in flight. An idle LTE data planner that takes an end entry with a word open closes the word without a step of its own when the word's last step is issued in the same cycle or is at least two cycles from the merge, and the data FIFO has room for a word. The merge then sets that step's word-end flag, so the word completes with its last data.
 
 The packer keeps, for each bank, the global word that its rotator there holds. An access of the PDU input to that very word (``wr_next_valid`` with ``wr_next_bank`` and ``wr_next_row``) clears the record, because the input may have merged new PDU bytes into the held word, and the next use of the word reads it again. A clear wins over a use of the held word in the same cycle, and only a read sets the record.
 
-When the step that holds an SDU's last byte is issued, the packer queues a done event with the channel, the index and the ring byte after the SDU's last byte. One step can finish two SDUs, with the first event on port 0, so the events leave through an eight-entry queue, one a cycle, and a step that would overflow the queue waits. The queue holds the events of the steps that finish two short SDUs each before a block's first word. Each entry of the queue loads through its own clock gate. A later done event only delays the release, which is safe.
+When the step that holds an SDU's last byte is issued, the packer queues a done event with the channel, the index and the ring byte after the SDU's last byte. One step can finish two SDUs, with the first event on port 0, so the events leave through an eight-entry queue, one a cycle, and a step that would overflow the queue waits. When the step's two SDUs are of one channel, follow each other and lie in one group of eight descriptors, the queue keeps them as one event with the second one's index and end pointer. The queue holds the events of the steps that finish two short SDUs each before a block's first word. Each entry of the queue loads through its own clock gate. A later done event only delays the release, which is safe.
 
 The NR packer emits each SDU's subheader before its bytes, and after the end entry a padding byte ``0x3F`` and zeros up to ``tb_bytes``. The LTE packer starts reading the SDUs' data as soon as their entries arrive, into a data stream that starts at offset 0. Its header builder takes the same entries at the list's write ports, up to four a cycle, and completes the header in the cycle after the end entry. It relies on the block and end entries coming alone on port 0, and it returns its write offset to zero at the end entry, so that the lanes and byte enables of every write follow from its own registers. It writes the subheaders two bytes into its store, so that the front padding for an *R* of 1 or 2 is a choice of where to start reading. An output aligner then shifts the data stream by the header length, puts the header in front and zero padding behind, and completes the block. An idle aligner loads a block and sends its first word in the cycle after the end entry, taking the word's header bytes straight from the store. The first word of a block that begins with whole header words and has data waits until the data stream holds a word or merges one in that cycle, so that the first word with data follows the header words without a gap. The block loads meanwhile. The aligner keeps the header's last partial word in its previous-word register, which a second read port of the store fills as the block loads, so it lets the header go once the header's whole words have left. That happens by the cycle in which the port takes the block's first word, and the next block's entries come at least three cycles after it.
 
@@ -241,7 +243,7 @@ Signal                   Width  From, to                   Meaning
 Latency
 -------
 
-The NR leg reaches the first word in 13 cycles when its grant is accepted into an idle leg with data stored. The LTE leg's grant crosses the north strip in the LTE port region's register, which takes the place of the NR port stage. Its output needs one more cycle to cross the strip, and it gains one because its list hands the first SDU entry to the packer in the cycle in which it arrives. So it also reaches the first word in 13 cycles when the header is complete before the first data word is merged. The planners take up to four SDUs a cycle, which is what keeps a block of 16 SDUs within the same 13 cycles in the bench's latency run. A block whose first word holds the end of a short SDU reaches the first word in 14 cycles, since the word closes only with the end entry or the next SDU. A step holds at most two SDU pieces, and the rotator gives two rotations of one source word, so a first word of many one-byte SDUs takes a step for every two of them. The first word of a block of 2, 4, 8, 10 and 16 one-byte SDUs takes 15, 16, 18, 19 and 19 cycles on NR and 15, 16, 18, 19 and 23 on LTE. On NR it stays at 19 cycles from *n* = 11 on, because the first word ends in the eleventh SDU's subheader.
+The NR leg reaches the first word in 13 cycles when its grant is accepted into an idle leg with data stored. The LTE leg's grant crosses the north strip in the LTE port region's register, which takes the place of the NR port stage. Its output needs one more cycle to cross the strip, and it gains one because its list hands the first SDU entry to the packer in the cycle in which it arrives. So it also reaches the first word in 13 cycles when the header is complete before the first data word is merged. The planners take up to four SDUs a cycle, which is what keeps a block of 16 SDUs within the same 13 cycles in the bench's latency run. A block whose first word holds the end of a short SDU and padding behind it reaches the first word in 14 cycles on NR, since the word closes only with the end entry or the next SDU, and in 13 when the SDU ends at the block's last byte. On LTE it takes 13 cycles, because the data word closes with the end entry without a step of its own. A step holds at most two SDU pieces, and the rotator gives two rotations of one source word, so a first word of many one-byte SDUs takes a step for every two of them. The NR list shows the first SDU entry alone in the cycle of the first step, so that SDU takes a step of its own, and short steps take the others two a cycle. The first word of a block of 2, 4, 8, 10 and 16 one-byte SDUs takes 14, 15, 17, 18 and 18 cycles on NR, and it stays at 18 cycles from *n* = 10 on, because the first word ends in the eleventh SDU's subheader. On LTE the first data word closes only with the end entry, which the planner writes one cycle after its last allocation, and the first word takes 14, 15, 17, 18 and 21 cycles.
 
 =====  ===========================================================
 Cycle  NR step

@@ -49,6 +49,7 @@ module ulmac_packer_lte
   logic                      close_ready;
   logic                      word_close;
   logic                      merge_close_ready;
+  logic                      close_taken;
 
   ulmac_word_planner #(
     .SUBHEADERS (1'b0)
@@ -89,7 +90,7 @@ module ulmac_packer_lte
   );
 
   // Count data FIFO room left after the words in flight
-  // A close without a step ends a word as well, so it takes a credit.
+  // A close without a step ends a word as well, so it takes a credit in the cycle in which it reaches the merge.
   localparam int CreditBits = $clog2(LTE_FIFO_DEPTH + 1);
 
   logic [CreditBits-1:0] credits;
@@ -97,8 +98,17 @@ module ulmac_packer_lte
   logic                  credit_take;
   logic                  done_room;
 
-  assign credit_take = (issue & step_word_end) | word_close;
+  assign credit_take = (issue & step_word_end) | close_taken;
   assign close_ready = (credits != '0) & (step_valid | merge_close_ready);
+
+  // Register the close towards the merge, so that the late issue, which the close's decision includes, ends in one flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_taken <= 1'b0;
+    end else begin
+      close_taken <= word_close;
+    end
+  end
 
   // Select the new count by the late issue
   always_ff @(posedge clk) begin
@@ -140,7 +150,7 @@ module ulmac_packer_lte
     .clk           (clk),
     .rst_n         (rst_n),
     .issue         (issue),
-    .close         (word_close),
+    .close         (close_taken),
     .close_ready   (merge_close_ready),
     .step_word_end (step_word_end),
     .step_last     (1'b0),

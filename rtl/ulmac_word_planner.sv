@@ -922,7 +922,10 @@ module ulmac_word_planner
 
   // Close the open word of an LTE data stream without a step while its last step is still on its way to the merge
   // The merge then ends the word with that step, so the word does not wait for a step of its own behind it.
-  assign word_close = !SUBHEADERS & loop_enable & fast_close & close_ready;
+  logic close_now;
+
+  assign close_now = !SUBHEADERS & fast_close & close_ready;
+  assign word_close = loop_enable & close_now;
 
   // Step short SDUs straight from the list in an idle packer, also away from lane 0
   // A short step takes the head SDU when it lies in one source word and ends in the open output word, so that a
@@ -945,7 +948,6 @@ module ulmac_word_planner
   logic       short_cross;
   logic       short_two;
   logic       short_header;
-  logic       short_part;
   logic       short_full;
   logic       head_word_end;
   logic       later_word_end;
@@ -964,7 +966,6 @@ module ulmac_word_planner
   assign short_cross = short_ready & later_take & short_later & (later_word == word_after) & !at_ring_last;
   assign short_two = short_pair | short_cross;
   assign short_header = short_ready & later_take & !fresh_later.data_in_start;
-  assign short_part = short_ready & later_take & !short_two;
   assign short_full = SUBHEADERS & last_word_open &
                       ((short_two ? fresh_later.end_lane : fresh.end_lane) == block_last_lane);
   assign short_word_end = short_header | (short_two ? later_word_end : head_word_end);
@@ -1033,11 +1034,11 @@ module ulmac_word_planner
   logic [1:0] back_step;
   logic [1:0] held_back_step;
 
-  // A short step of two SDUs leaves neither item in the queue, and one that leaves the later entry moves the
-  // queue head past the head's item as the fast step does.
+  // A short step moves the queue head past the head's item as the fast step does, whether or not it leaves the
+  // later entry in the queue, so that its late pairing decision reaches only the back of the queue.
   logic later_push;
 
-  assign fast_pair = (fast_ready & fast_span_zero & later_take) | short_part;
+  assign fast_pair = (fast_ready & fast_span_zero & later_take) | short_ready;
   assign later_push = later_take & !short_two;
   assign step_consumed = have_current ? {consume_two, consume_one} : {1'b0, fast_pair};
   assign item_take = entry_take & entry_item;
@@ -1435,7 +1436,7 @@ module ulmac_word_planner
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else if (loop_enable) begin
-      step_valid <= fast_ready | (fast_close & !word_close) | short_ready | loop_step;
+      step_valid <= fast_ready | (fast_close & !close_now) | short_ready | loop_step;
     end
   end
 

@@ -137,7 +137,7 @@ Sequence ownership gives every PDU to exactly one leg, and each leg sends its PD
 Timing
 ~~~~~~
 
-With the store holding the data and no other traffic, the first word of a block is on the port, with ``*_tb_ready`` high, at most 14 cycles after the edge that accepts the grant. The figure counts the cycles from the edge that accepts the grant to the edge that accepts the first word. The design does not yet meet this bound in three kinds of block: blocks of two or more SDUs of a few bytes (up to 19 cycles on NR and 23 on LTE with 16 one-byte SDUs, 15 to 18 on LTE with eight SDUs of up to 31 bytes), an LTE block of many PDUs of one channel (14 cycles with 17, 23 with 32), and an LTE block with SDUs of 8 or more channels (7 plus the number of channels).
+With the store holding the data and no other traffic, the first word of a block is on the port, with ``*_tb_ready`` high, at most 14 cycles after the edge that accepts the grant. The figure counts the cycles from the edge that accepts the grant to the edge that accepts the first word. The design does not yet meet this bound in three kinds of block: blocks of four or more SDUs of a few bytes (15 to 18 cycles on NR and 15 to 21 on LTE with 4 to 16 one-byte SDUs, 15 to 18 on LTE with eight SDUs of up to 31 bytes), an LTE block of many PDUs of one channel (14 cycles with 17, 23 with 32), and an LTE block with SDUs of 8 or more channels (7 plus the number of channels).
 
 Each output moves one word per cycle. A leg starts to plan a block when its port accepts the first word of the block before it. A leg that is granted back to back, with the store holding enough data, therefore leaves no gap after a block of 14 words or more, and a shorter block of *n* words leaves up to 14 − *n* idle cycles before the next one. After a block that holds SDUs shorter than 64 bytes, the next block can start later, while the leg waits for a window to be refilled.
 

@@ -87,6 +87,36 @@ On 2b05229 the run failed with 50 errors in these checks (a scratch copy of the 
 
 Still over 14 cycles: blocks of two or more one-byte SDUs (15 to 19 on NR, 15 to 23 on LTE), LTE blocks of eight SDUs of 1 to 31 bytes (15 to 18), 32 PDUs of one channel (23), and 8 to 12 LTE channels (15 to 19). A step rotates at most two SDUs of one source word, and the read rotator is a bank module; the planner allocates at most four PDUs and one channel a cycle, so 32 PDUs need eight cycles and twelve channels twelve. The ``latency`` run holds these cases to the figures above, so that none gets slower, and ``make latency-strict`` runs it with ``+latency_strict``, which holds them to 14 cycles and fails on these 20 cases at df91da3.
 
+Short SDUs at b746ca8
+~~~~~~~~~~~~~~~~~~~~~
+
+The word planners now step short SDUs straight from the SDU list when no item is queued: a step takes the head SDU and the one behind it when that one lies in the same or the next source word and ends in the open word, and a step that writes only the later SDU's subheader up to the word's end closes the word. A step that ends an SDU at the block's last byte closes the word, and the end entry behind it is dropped. An idle LTE planner that takes an end entry marks the word's last step, still in the merge's delay line, as the word's end instead of issuing a step of its own. The done queue joins a step's two records into one event when they are consecutive SDUs of one channel in one group of eight, which the ring state already decodes as two sent flags. Traced cycle by cycle in the bench, the first SDU of an NR block reached the list head alone, and the second then waited a cycle in the planner's item queue before its step.
+
+==================================================  =========================  =========================
+Case                                                df91da3                    b746ca8
+==================================================  =========================  =========================
+NR, n one-byte SDUs, n = 2, 4, 8, 10, 16            15, 16, 18, 19, 19         14, 15, 17, 18, 18
+LTE, n one-byte SDUs, n = 2, 4, 8, 10, 16           15, 16, 18, 19, 23         14, 15, 17, 18, 21
+LTE, eight SDUs of 1, 5, 16, 31, 342 bytes          18, 18, 15, 15, 13         17, 18, 15, 15, 13
+One short SDU, NR and LTE                           14, 14                     14, 13
+==================================================  =========================  =========================
+
+Every other figure of the ``latency`` run is unchanged, and so is the workload run's 1766 words per 1000 cycles. ``make latency-strict`` on b746ca8 fails on 18 cases, down from 20:
+
+.. code-block:: text
+
+   ERROR cycle 14247: NR block of 4 SDUs of 1 byte: grant to first word took 15 cycles, bound 14
+   ERROR cycle 14861: LTE block of 16 SDUs of 1 byte: grant to first word took 21 cycles, bound 14
+   ERROR cycle 15006: LTE block of 8 SDUs of 5 bytes: grant to first word took 18 cycles, bound 14
+   ERROR cycle 18730: LTE grant to first word took 23 cycles with 32 SDUs (64x32), bound 14
+   ERROR cycle 21515: LTE grant to first word took 19 cycles with 12 SDUs (channels_12), bound 14
+
+The bench's bounds hold the new figures; on the RTL of 1b028b5 the same bench fails with 11 errors, one for each bound tightened. What remains is set by the two rotations of a bank's step, so an output word of ten one-byte SDUs takes six steps, and on LTE by the end entry, which the planner writes nine cycles after the grant with 16 SDUs, and by the data planner's two list entries a cycle. Joining a take's further SDUs into one LTE list entry gave one or two cycles more in a scratch copy (19 with 16 SDUs), but its adder put the list entry's path into storage from 196 to over 600 ps in an unplaced synthesis, on a unit whose list paths already missed placed timing by 150 ps, so it was dropped.
+
+Unplaced estimates of the changed modules (Yosys and ABC, ASAP7 RVT at SS, repair_design without placement, OpenSTA at 1017.25 ps, inputs taken as flops) found no module's worst path longer: the NR word planner's worst register path 1,207.7 to 1,093.2 ps, the LTE word planner's 942.7 to 932.1 ps, the done queue's 781.7 to 753.7 ps. Some groups got longer while staying under the module's old worst (the NR planner's ``back_at`` 997 to 1,093 ps, the LTE planner's ``step_word_end`` 697 to 832 ps), and new paths from the LTE list bypass reach ``head_hot`` (741 ps) and ``step_word_end`` (725 ps). The packers grow from 46,339 to 47,089 cells. Placement of the top on b746ca8 is under way; it is the first timing of these paths with wires.
+
+A look-ahead in the prefetch engines was also built on a branch and not merged: each engine fetched up to eight descriptors beyond a full window and refilled the window at two a cycle as the planner took PDUs. It took the 32-PDU LTE grant from 23 to 20 cycles (blocks of up to 20 PDUs of one channel then meet 14) and changed no other figure, for about 3,700 cells and 808 flip-flops in the two engines (an unplaced estimate), and the bench has no step that disables a channel while an engine holds buffered descriptors. With 32 PDUs the planner's four allocations a cycle already set a floor of about 16 cycles, so that case cannot reach 14 this way.
+
 Gaps between blocks
 -------------------
 

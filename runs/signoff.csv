@@ -6,7 +6,7 @@ ulmac_bank-base,bench_latency_lte_3,13
 ulmac_bank-base,bench_latency_lte_64x16,13
 ulmac_bank-base,bench_latency_lte_64x17,14
 ulmac_bank-base,bench_latency_lte_64x32,23
-ulmac_bank-base,bench_latency_lte_bytes,23
+ulmac_bank-base,bench_latency_lte_bytes,21
 ulmac_bank-base,bench_latency_lte_channels_1,13
 ulmac_bank-base,bench_latency_lte_channels_10,17
 ulmac_bank-base,bench_latency_lte_channels_11,18
@@ -20,11 +20,11 @@ ulmac_bank-base,bench_latency_lte_channels_7,14
 ulmac_bank-base,bench_latency_lte_channels_8,15
 ulmac_bank-base,bench_latency_lte_channels_9,16
 ulmac_bank-base,bench_latency_lte_eight,18
-ulmac_bank-base,bench_latency_lte_short,14
+ulmac_bank-base,bench_latency_lte_short,13
 ulmac_bank-base,bench_latency_nr_1,13
 ulmac_bank-base,bench_latency_nr_16,13
 ulmac_bank-base,bench_latency_nr_3,13
-ulmac_bank-base,bench_latency_nr_bytes,19
+ulmac_bank-base,bench_latency_nr_bytes,18
 ulmac_bank-base,bench_latency_nr_short,14
 ulmac_bank-base,bench_words_per_kcycle,1766
 ulmac_bank-base,cell_area_um2,3710.07
@@ -46,7 +46,7 @@ ulmac_bank-narrow,bench_latency_lte_3,13
 ulmac_bank-narrow,bench_latency_lte_64x16,13
 ulmac_bank-narrow,bench_latency_lte_64x17,14
 ulmac_bank-narrow,bench_latency_lte_64x32,23
-ulmac_bank-narrow,bench_latency_lte_bytes,23
+ulmac_bank-narrow,bench_latency_lte_bytes,21
 ulmac_bank-narrow,bench_latency_lte_channels_1,13
 ulmac_bank-narrow,bench_latency_lte_channels_10,17
 ulmac_bank-narrow,bench_latency_lte_channels_11,18
@@ -60,11 +60,11 @@ ulmac_bank-narrow,bench_latency_lte_channels_7,14
 ulmac_bank-narrow,bench_latency_lte_channels_8,15
 ulmac_bank-narrow,bench_latency_lte_channels_9,16
 ulmac_bank-narrow,bench_latency_lte_eight,18
-ulmac_bank-narrow,bench_latency_lte_short,14
+ulmac_bank-narrow,bench_latency_lte_short,13
 ulmac_bank-narrow,bench_latency_nr_1,13
 ulmac_bank-narrow,bench_latency_nr_16,13
 ulmac_bank-narrow,bench_latency_nr_3,13
-ulmac_bank-narrow,bench_latency_nr_bytes,19
+ulmac_bank-narrow,bench_latency_nr_bytes,18
 ulmac_bank-narrow,bench_latency_nr_short,14
 ulmac_bank-narrow,bench_words_per_kcycle,1766
 ulmac_bank-narrow,cell_area_um2,3668.74

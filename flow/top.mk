@@ -40,11 +40,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.inputs $(TOP_BANK_STAMP) $(TOP_COM
   $(TOP_ROOT)/flow/ulmac_bank/scan_swap.tcl \
   $(if $(filter narrow,$(rev)),$(call top_bank_stamp,base))
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) \
-  $(addprefix $(TOP_FLOW)/,scan_stitch.tcl regions_lift.tcl regions_restore.tcl place_repair.tcl) \
+  $(addprefix $(TOP_FLOW)/,scan_stitch.tcl regions_lift.tcl regions_restore.tcl place_repair.tcl bank_links.tcl) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_order.txt)
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/pictures.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
-  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl) \
+  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl bank_links.tcl) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_leaf_order.txt)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
   $(addprefix $(TOP_FLOW)/,fastroute.tcl grt_repair.tcl)

@@ -8,6 +8,14 @@
 set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 
+# Buffer the scan links between banks
+# The resizer leaves a net between two block pins as it is, so the link from
+# u_bank2 to u_bank3 across the shared region stayed at -448.2 ps through the
+# first pass on the routed banks' views of b746ca8, and as the worst endpoint
+# it ended the passes. The clock tree stage runs the same script again, and it
+# skips links that already have buffers.
+source $::env(TOP_FLOW_DIR)/bank_links.tcl
+
 # Repair setup in passes once the cells are legal
 # The buses and the LTE leg cross hundreds of um of the top, and their wires
 # are only sized and buffered here, so that the placement figures show

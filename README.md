@@ -8,16 +8,16 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL of df91da3 repairs the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). Grant to first word still misses 14 cycles in 20 cases, and the sustained workload misses its goal. The bank RTL did not change. The banks were rebuilt from the committed flow, which now pins each stage's thread count, and both repeated the figures of their signed-off stages exactly. On the rebuilt base bank `signoff run` passed every check but `record`, which failed only on the bench's figures that the repaired RTL and bench moved; those were renewed with `--only bench --record` in both revisions, and the rebuilt narrow bank then ended `SIGNOFF PASS` with every check, `record` included (`runs/ulmac_bank_route.rst`). A whole base run after the renewal was not made. The top synthesizes to 195,665 cells with 28.06% SLVT on the RTL of df91da3. Its placement on that RTL showed that the repair of the reset handshakes put each unit's reset register, which drives the whole unit, on the paths to five gated outputs (`lte_tb_last`, `lte_tb_valid`, `nr_tb_valid`, `nr_grant_ready`, `lte_grant_ready`), which missed by 450 to 563 ps after global placement. Since 6ff8533 those outputs are gated with reset copies of their own, registered in the same cycle as their units' copies, and the bench and the four-state check pass on it. Placed again, the NR outputs meet and the three LTE outputs still miss by 388 to 511 ps, since the LTE copy's inverter falls outside the LTE port region. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL. The top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 6ff8533, the last change to RTL, bench and flow (the output reset copies), and at da95165 before it; the commits after 6ff8533 change documents and records only.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement has no result yet (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at b746ca8, the last change to RTL and bench; the commits after it change the top's placement script, which CI does not run, and documents and records.
 
 Closed:
 
 - the specification, with the design review table, the reference model and two Murphi models of sequence ownership; `make model` passes with the pipeline model rewritten for takes of up to four PDUs (four runs, up to 7.4 million states)
 - the RTL of every unit at full size (18 SRAMs, 12 channels, 256-bit data paths), lint-clean in Verilator and elaborated by Yosys
-- the repairs of the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 and passes on that of df91da3 (`runs/rtl_repairs.rst`): every ready and valid output is low from the third core edge (second `clk_reg` edge) of a reset and the grant readies are high in the first cycle after it; the input starts a channel's next PDU behind its own uncommitted one, stalls at most three cycles at each end of a PDU and shows a burst in `pdcp_room` by the 16th edge; back-to-back NR blocks that end at a word end, blocks of 30-byte SDUs and LTE blocks whose first word is header alone leave no idle cycle; the secondary leg of a split bearer stops at the SDU that takes the backlog to `CH_THRESH`
-- grant-to-first-word latency in the cases of the interface's bound that the design meets: 13 cycles with 1, 3 and 16 SDUs on NR and 13, 13 and 12 on LTE, 14 behind one short SDU on either leg, 13 or 14 with 16 or 17 PDUs of one LTE channel and with one PDU in each of 1 to 7 LTE channels (`latency` run). The planners rank the next channel while allocating the current one, and the packers take two SDU list entries a cycle (design review T2)
+- the repairs of the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 and passes on that of df91da3 and later (`runs/rtl_repairs.rst`): every ready and valid output is low from the third core edge (second `clk_reg` edge) of a reset and the grant readies are high in the first cycle after it; the input starts a channel's next PDU behind its own uncommitted one, stalls at most three cycles at each end of a PDU and shows a burst in `pdcp_room` by the 16th edge; back-to-back NR blocks that end at a word end, blocks of 30-byte SDUs and LTE blocks whose first word is header alone leave no idle cycle; the secondary leg of a split bearer stops at the SDU that takes the backlog to `CH_THRESH`
+- grant-to-first-word latency in the cases of the interface's bound that the design meets: 13 cycles with 1, 3 and 16 SDUs on NR and 13, 13 and 12 on LTE, 14 behind one short SDU on NR and 13 on LTE, 14 with two one-byte SDUs on either leg, 13 or 14 with 16 or 17 PDUs of one LTE channel and with one PDU in each of 1 to 7 LTE channels (`latency` run at b746ca8). The planners rank the next channel while allocating the current one, the packers take two SDU list entries a cycle, and the word planners step two short SDUs straight from the list (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
-- coverage and mutants in CI: coverage 99.27% of lines and 98.95% of branches at the top, 98.31% and 97.14% in the bank (CI at da95165 and 6ff8533, the repaired RTL); the mutant draws of CI are in the table below and in `runs/mutants.rst`. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
+- coverage and mutants in CI: coverage 99.28% of lines and 98.99% of branches at the top, 98.31% and 97.14% in the bank (CI at b746ca8); the mutant draws of CI are in the table below and in `runs/mutants.rst`. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the visibility bound (design review P3): the interface states that a grant accepted at the 12th edge after a PDU's last beat, or later, takes the PDU into account, 2 to 6 edges behind an idle input, derived from the PDU input's queue of three beats under the room lag's rule. The scoreboard holds the RTL to both bounds, the `visibility` run grants from two cycles before each bound to one after on both legs, and the check fails with either bound one cycle tighter. PDUs offered outside the room lag's rule have no bound and are not checked (`doc/verification.rst`, bench of fc8a824)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
@@ -26,7 +26,7 @@ Closed:
 - the scan links between banks: each bank's scan output drove the next bank's scan input with no cell between, and the link across the shared region took 886 ps of wire; after the tree, `bank_links.tcl` puts a buffer every 60 um on such links, 128 buffers on 40 links (0edab27, `runs/ulmac_route.rst`)
 - the narrow top placed again: with a target density of 0.77 its global placement converges where it diverged at 0.70, at -311.2 ps on 5042012 without the timing mode and -166.2 ps on 7f4c4b1 with it
 - the reset pins' bounds after the tree: the pins take their clocks without a reference pin, and the bound that failed by 376.6 ps on the tree of 5042012 meets with 851.4 ps
-- the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF)
+- the bank partition on the pin edge floorplan, routed, repaired after routing by a scripted stage, given faster thresholds by a second one, closed by a sizing ECO with its own routing and a last threshold pass, and finished in both revisions with no router marker (`runs/ulmac_bank_route.rst`). Both revisions end `SIGNOFF PASS` with `--record`, the narrow one with the hold stage of bd1f92e with +5.4 ps of setup and +8.7 ps of hold (FF), and the base one at 2937141 with +6.1 ps of setup and +7.0 ps of hold (FF). Rebuilt from the committed flow, both repeated those figures exactly and ended `SIGNOFF PASS` with every check, the narrow bank at 6ff8533 and the base bank at 1b028b5 (74 minutes)
 - the scan flush of the routed bank's netlist: eight chains of 337 and 338 flops, every bit as shifted in (`make scan-flush-bank`, `runs/scan_flush.rst`; run on the earlier floorplan)
 - the top's scan chains restitched by clock leaf after the tree, in the base revision's order for both revisions (`scan_reorder.tcl`): the scan inputs under 10 ps of hold fell from 17,435 to 2,087 on the tree of ac7496b, and a wrong order file stops the stage (`runs/ulmac_route.rst`)
 - the pin offset between `clk_reg` and `clk_core` at the block's pins: 20 ps either way, budgeted in the SDC on top of the 30 and 8 ps uncertainty on the crossings between the two clocks (50 and 28 ps), derived in the plan and required of the clock controller in the integration notes; the top's `signoff run --early` passes its sdc, constrained and exceptions checks with it
@@ -36,18 +36,18 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 74.2 minutes at b746ca8 beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
-- The reset gating of the five outputs named above put each unit's reset register on an output path, and the placement of df91da3 read them at -450.7 to -563.2 ps after global placement. With the reset copies of 6ff8533 the two NR outputs meet (+292.4 and +339.6 ps on the resized database), but the three LTE outputs still miss (-387.5 to -511.0 ps): the LTE copy sits in the LTE port region while the inverter behind it is a cell of the top in the shared region. The copy belongs inside the LTE port region's module (`runs/ulmac_place.rst`).
-- Grant to first word misses 14 cycles in 20 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 2 to 16 one-byte SDUs take 15 to 19 cycles, LTE blocks of 2 to 16 one-byte SDUs 15 to 23, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle (`runs/rtl_repairs.rst`, RTL of df91da3).
-- Size and shape: the top synthesizes to 195,665 cells on the RTL of df91da3 (182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 28.06% SLVT against at most 28% (27.98% at 7f4c4b1); the check reads the final netlist, which the top does not have yet.
+- The AXI responses `axi_bvalid` and `axi_rvalid` are gated with the register domain's synchronizer output, which must reach them at the second `clk_reg` edge of a reset, so no registered copy can serve them. On the resized database of b746ca8, before repair, they miss their output budget by 136.0 and 102.3 ps behind that net's buffer tree across the register file, while the AXI readies on the same net meet by 330 ps or more. The six core-domain outputs with copies of their own meet there by 209.6 to 378.7 ps (`runs/ulmac_place.rst`).
+- Grant to first word misses 14 cycles in 18 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 4 to 16 one-byte SDUs take 15 to 18 cycles, LTE blocks of 4 to 16 one-byte SDUs 15 to 21, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle. A look-ahead in the prefetch engines took the 32-PDU grant to 20 cycles for about 3,700 cells and was not merged (`runs/rtl_repairs.rst`, RTL of b746ca8).
+- Size and shape: the top synthesizes to 196,323 cells on the RTL of b746ca8 (195,665 at df91da3, 182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.23% SLVT, within the limit of 28% (28.06% at df91da3); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
-- Mutant survivors: CI's draws at da95165 and 6ff8533 leave 6 and 25 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and two in control, 101 (the ring state's `ring_empty[2]` stuck at 0, new in this draw) and 103 (`app_direct_valid` inverted in `direct_before` of channel 9, which the draw at b4ab269 left as 102 and that at 7f4c4b1 caught); the bank keeps 1, 23 and 101. Neither control survivor of the top has a better test yet. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 25, bank 23) are argued in `runs/mutants.rst`; top 25 can change the scheduler's fill one core cycle early, which the interface allows.
-- Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1766 words per 1000 cycles at its seed, and `make throughput` a mean of 1850.0 over seeds 1 to 15 (1738 to 1940), against 1950, on the RTL of df91da3 (1790 and 1847.7 on that of 7f4c4b1). The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
+- Mutant survivors: CI's draw at b746ca8 leaves 6 and 26 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and one in control, 101 (the ring state's `ring_empty[2]` stuck at 0), argued equivalent from the present code and not proved; 103 (`app_direct_valid` inverted in `direct_before` of channel 9) is now caught by the `visibility` run. The bank keeps 1, 23 and 101. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 26, bank 23) are argued in `runs/mutants.rst`; top 26 can change the scheduler's fill one core cycle early, which the interface allows.
+- Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1766 words per 1000 cycles at its seed, and `make throughput` a mean of 1850.0 over seeds 1 to 15 (1738 to 1940), against 1950, on the RTL of b746ca8 and df91da3 alike (1790 and 1847.7 on that of 7f4c4b1). The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
 
 ## Targets
 
@@ -57,17 +57,17 @@ Open, each with its figure in `signoff/pending`:
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
-| Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of df91da3; design review T4 |
-| Grant to first word | at most 14 cycles | missed in 20 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 behind one short SDU; NR 15 to 19 and LTE 15 to 23 with 2 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of df91da3, `runs/rtl_repairs.rst` |
-| Coverage | 90% of lines and branches | top 99.27% and 98.95%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 6ff8533 |
-| Mutants | the limits' bars | top 28 of 30, 18 of 20 in control; bank 28 of 30, 19 of 20 | CI at 6ff8533 |
+| Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of b746ca8; design review T4 |
+| Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of b746ca8, `runs/rtl_repairs.rst` |
+| Coverage | 90% of lines and branches | top 99.28% and 98.99%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at b746ca8 |
+| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at b746ca8 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 28.06% of the synthesized cells on the RTL of df91da3 (27.98% at 7f4c4b1), 23.7% of the placed ones at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1 |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.23% of the synthesized cells on the RTL of b746ca8 (28.06% at df91da3), 23.7% of the placed ones at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 195,665 = 346,895 | bank sign-off run; top synthesis on the RTL of df91da3 |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 196,323 = 347,553 | bank sign-off run; top synthesis on the RTL of b746ca8 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |
 | Narrow revision pins | south in order, others unmoved | top: 755 north, west and east pins at identical places, 346 south pins in order at the same x, moved up 11.07 um with the edge; bank: 2,621 pins at identical places | `make pin-compare` at 5b6aca5, top floorplans on the placed banks' views, `runs/pin_compare.rst` |
 

@@ -64,6 +64,7 @@ module ulmac
   // resets
   logic core_rst_n;
   logic reg_rst_n;
+  logic reg_out_rst_n;
   logic write_rst_n;
   logic scheduler_rst_n;
   logic packers_rst_n;
@@ -76,14 +77,16 @@ module ulmac
     .clk       (clk_core),
     .rst_pin_n (rst_core_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .out_rst_n ()
   );
 
   ulmac_reset_sync u_reg_reset_sync (
     .clk       (clk_reg),
     .rst_pin_n (rst_reg_n),
     .test_mode (test_mode),
-    .rst_n     (reg_rst_n)
+    .rst_n     (reg_rst_n),
+    .out_rst_n (reg_out_rst_n)
   );
 
   // Register the core reset once per destination along the strip
@@ -159,6 +162,7 @@ module ulmac
   ulmac_regfile u_regfile (
     .clk_reg             (clk_reg),
     .rst_n               (reg_rst_n),
+    .out_rst_n           (reg_out_rst_n),
     .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),

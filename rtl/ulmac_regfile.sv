@@ -5,6 +5,7 @@ module ulmac_regfile
 (
   input  logic                    clk_reg,
   input  logic                    rst_n,
+  input  logic                    out_rst_n,
   input  logic                    scan_en,
 
   input  logic                    axi_awvalid,
@@ -352,8 +353,8 @@ module ulmac_regfile
   end
 
   // Hold both response valids low in reset, as the readies are
-  assign axi_rvalid = rst_n & read_answered;
-  assign axi_bvalid = rst_n & write_answered;
+  assign axi_rvalid = out_rst_n & read_answered;
+  assign axi_bvalid = out_rst_n & write_answered;
 
   // Clear the shared write value in reset
   logic write_okay;

@@ -52,7 +52,7 @@ hold   8 ps         20 ps       28 ps
 
 The SDC sets the totals as inter-clock uncertainty from ``clk_reg`` to ``clk_core`` and back, and keeps 30 and 8 ps within each clock. A path from a ``clk_reg`` launch to the next ``clk_core`` edge thus has 967.25 ps before derates.
 
-Each reset pin is synchronized by two stages in its own domain (``ulmac_reset_sync``), and the core reset is then registered once more for each destination along the strip. All flip-flops reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins drive the logic directly during scan test.
+Each reset pin is synchronized by two stages in its own domain (``ulmac_reset_sync``), and the core reset is then registered once more for each destination along the strip. All flip-flops reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins drive the logic directly during scan test. The register domain's synchronizer has a second output from its last stage for the gates of the AXI response valids alone, which stays high in ``test_mode``.
 
 The clock enters at the east edge and runs to a root in the middle of the north strip. A balanced spine drops to each bank's clock pin (north edge, centre) and to the top's own sinks, which are delayed to match the bank's internal insertion delay. Skew must stay within 100 ps across the hierarchy. Inside a bank, the SRAM clock pins are disconnected before clock tree synthesis and joined to the register tree afterwards, so that the memories are clocked with the flip-flops that feed them. The ``clk_reg`` tree serves only the register file and is matched to ``clk_core`` there.
 

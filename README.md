@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; since 635e883 they take that output on a net of their own, which has not been placed yet. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement has no result yet (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at b746ca8, the last change to RTL and bench; the commits after it change the top's placement script, which CI does not run, and documents and records.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; since 635e883 they take that output on a net of their own, which has not been placed yet. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement has no result yet (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
 
 Closed:
 
@@ -17,7 +17,7 @@ Closed:
 - the repairs of the reset handshakes, the PDU input's hold on a channel, grant-to-first-word latency, gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 and passes on that of df91da3 and later (`runs/rtl_repairs.rst`): every ready and valid output is low from the third core edge (second `clk_reg` edge) of a reset and the grant readies are high in the first cycle after it; the input starts a channel's next PDU behind its own uncommitted one, stalls at most three cycles at each end of a PDU and shows a burst in `pdcp_room` by the 16th edge; back-to-back NR blocks that end at a word end, blocks of 30-byte SDUs and LTE blocks whose first word is header alone leave no idle cycle; the secondary leg of a split bearer stops at the SDU that takes the backlog to `CH_THRESH`
 - grant-to-first-word latency in the cases of the interface's bound that the design meets: 13 cycles with 1, 3 and 16 SDUs on NR and 13, 13 and 12 on LTE, 14 behind one short SDU on NR and 13 on LTE, 14 with two one-byte SDUs on either leg, 13 or 14 with 16 or 17 PDUs of one LTE channel and with one PDU in each of 1 to 7 LTE channels (`latency` run at b746ca8). The planners rank the next channel while allocating the current one, the packers take two SDU list entries a cycle, and the word planners step two short SDUs straight from the list (design review T2)
 - the testbench, twelve runs written from the specification, all passing on the RTL at both levels: the resets run includes a channel enabled again while a leg owns its PDUs (design review T7, fixed in the windows), status reads during a core reset, which return the reset state (T6, fixed in the register file), and `pdcp_ready` in each cycle around the end of a core reset, high in the first cycle after it with a PDU taken there; the collision run checks that legs reading disjoint banks lose no cycle to each other, and that the older block wins a bank clash when its grant came 186 to 197 cycles before the other's; the `lte_many` run checks LTE headers of 84 to 97 bytes byte by byte in back-to-back blocks, and the `latency` run a bucket that reaches zero exactly after four SDUs
-- coverage and mutants in CI: coverage 99.28% of lines and 98.99% of branches at the top, 98.31% and 97.14% in the bank (CI at b746ca8); the mutant draws of CI are in the table below and in `runs/mutants.rst`. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
+- coverage and mutants in CI: coverage 99.28% of lines and 98.99% of branches at the top, 98.31% and 97.14% in the bank (CI at b746ca8 and 635e883); the mutant draws of CI are in the table below and in `runs/mutants.rst`. The collision run now also has NR stream a 2047-byte PDU while the input writes another ring in every bank phase, and NR must lose no cycle, which 5 of 24 phases fail on the RTL before the write skid
 - the visibility bound (design review P3): the interface states that a grant accepted at the 12th edge after a PDU's last beat, or later, takes the PDU into account, 2 to 6 edges behind an idle input, derived from the PDU input's queue of three beats under the room lag's rule. The scoreboard holds the RTL to both bounds, the `visibility` run grants from two cycles before each bound to one after on both legs, and the check fails with either bound one cycle tighter. PDUs offered outside the room lag's rule have no bound and are not checked (`doc/verification.rst`, bench of fc8a824)
 - the room lag: `pdcp_room` accounts for a PDU by the 16th edge after its last beat, derived from the PDU input's queue and stated in `doc/interface.rst`; the bench's source offers a channel again only from that edge on, in every run, and a monitor fails when room still shows there after a PDU that took it (seen to fail with the bound set to 14); the `room` run passes at seeds 1 to 64 (design review S3)
 - timing-driven global placement of the top, with the repair's buffers taken out after each timing step: the same netlist placed 67.1 ps better (-223.6 ps against -290.7 ps at 5042012), and its tree started setup at -480.6 ps against -750.3 ps, with hold at -99.8 ps and -6.2 ns after the chains (`runs/ulmac_place.rst`, `runs/ulmac_route.rst`)
@@ -36,7 +36,7 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 74.2 minutes at b746ca8 beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 62.2 minutes at 635e883 and in 74.2 minutes at b746ca8, each beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending`:
 - Grant to first word misses 14 cycles in 18 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 4 to 16 one-byte SDUs take 15 to 18 cycles, LTE blocks of 4 to 16 one-byte SDUs 15 to 21, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle. A look-ahead in the prefetch engines took the 32-PDU grant to 20 cycles for about 3,700 cells and was not merged (`runs/rtl_repairs.rst`, RTL of b746ca8).
 - Size and shape: the top synthesizes to 196,323 cells on the RTL of b746ca8 (195,665 at df91da3, 182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.23% SLVT, within the limit of 28% (28.06% at df91da3); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
-- Mutant survivors: CI's draw at b746ca8 leaves 6 and 26 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and one in control, 101 (the ring state's `ring_empty[2]` stuck at 0), argued equivalent from the present code and not proved; 103 (`app_direct_valid` inverted in `direct_before` of channel 9) is now caught by the `visibility` run. The bank keeps 1, 23 and 101. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 26, bank 23) are argued in `runs/mutants.rst`; top 26 can change the scheduler's fill one core cycle early, which the interface allows.
+- Mutant survivors: CI's draw at 635e883 leaves 6 and 26 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and none in control; the draw at b746ca8 also left 101 in control (the ring state's `ring_empty[2]` stuck at 0), argued equivalent from the present code and not proved; 103 (`app_direct_valid` inverted in `direct_before` of channel 9) is now caught by the `visibility` run. The bank keeps 1, 23 and 101. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 26, bank 23) are argued in `runs/mutants.rst`; top 26 can change the scheduler's fill one core cycle early, which the interface allows.
 - Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1766 words per 1000 cycles at its seed, and `make throughput` a mean of 1850.0 over seeds 1 to 15 (1738 to 1940), against 1950, on the RTL of b746ca8 and df91da3 alike (1790 and 1847.7 on that of 7f4c4b1). The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
 
 ## Targets
@@ -59,8 +59,8 @@ Open, each with its figure in `signoff/pending`:
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of b746ca8; design review T4 |
 | Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of b746ca8, `runs/rtl_repairs.rst` |
-| Coverage | 90% of lines and branches | top 99.28% and 98.99%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at b746ca8 |
-| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control; bank 28 of 30, 19 of 20 | CI at b746ca8 |
+| Coverage | 90% of lines and branches | top 99.28% and 98.99%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at b746ca8 and 635e883 |
+| Mutants | the limits' bars | top 28 of 30, 20 of 20 in control (19 of 20 at b746ca8); bank 28 of 30, 19 of 20 | CI at 635e883 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.23% of the synthesized cells on the RTL of b746ca8 (28.06% at df91da3), 23.7% of the placed ones at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; since 635e883 they take that output on a net of their own, which has not been placed yet. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement read -237.4 and -113.0 ps after its first two passes (-167.0 and -63.2 ps at 7f4c4b1) and had not ended when this was written (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; since 635e883 they take that output on a net of their own, which has not been placed yet. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement read -237.4, -113.0 and -74.4 ps after its first three passes (-167.0, -63.2 and -29.9 ps at 7f4c4b1) and had not ended when this was written (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
 
 Closed:
 

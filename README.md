@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; since 635e883 they take that output on a net of their own, which has not been placed yet. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Its placement on b746ca8 reads -870.7 ps at the planners' choice registers after global placement and before repair, as at 7f4c4b1 (-910.7 ps at df91da3); the repair after detailed placement read -237.4, -113.0 and -74.4 ps after its first three passes (-167.0, -63.2 and -29.9 ps at 7f4c4b1) and had not ended when this was written (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
 
 Closed:
 
@@ -42,7 +42,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
-- The AXI responses `axi_bvalid` and `axi_rvalid` are gated with the register domain's synchronizer output, which must reach them at the second `clk_reg` edge of a reset, so no registered copy can serve them. On the resized database of b746ca8, before repair, they missed their output budget by 136.0 and 102.3 ps, gated from the inverted reset net that feeds the register file's clock gate enables, behind its buffer tree, while the AXI readies meet by 330 ps or more. Since 635e883 the synchronizer gives them a second output from its last stage, ungated in scan test; its timing is not measured yet. The six core-domain outputs with copies of their own meet by 209.6 to 378.7 ps on that database (`runs/ulmac_place.rst`).
+- The AXI responses `axi_bvalid` and `axi_rvalid` are gated with the register domain's synchronizer output, which must reach them at the second `clk_reg` edge of a reset, so no registered copy can serve them. On the resized database of b746ca8, before repair, they missed their output budget by 136.0 and 102.3 ps, gated from the inverted reset net that feeds the register file's clock gate enables, behind its buffer tree, while the AXI readies meet by 330 ps or more. After the placement's repair they meet by 6.6 and 25.3 ps. Since 635e883 the synchronizer gives them a second output from its last stage, ungated in scan test, not yet placed. The six core-domain outputs with copies of their own meet by 209.6 to 378.7 ps on that database (`runs/ulmac_place.rst`).
 - Grant to first word misses 14 cycles in 18 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 4 to 16 one-byte SDUs take 15 to 18 cycles, LTE blocks of 4 to 16 one-byte SDUs 15 to 21, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle. A look-ahead in the prefetch engines took the 32-PDU grant to 20 cycles for about 3,700 cells and was not merged (`runs/rtl_repairs.rst`, RTL of b746ca8).
 - Size and shape: the top synthesizes to 196,323 cells on the RTL of b746ca8 (195,665 at df91da3, 182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.23% SLVT, within the limit of 28% (28.06% at df91da3); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
@@ -53,7 +53,7 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -7.6 ps (base), -31.4 ps (narrow); after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -68.5 ps and -37.1 ns on the RTL of b746ca8 (base, a miss of the placement goal), -7.6 ps (base) and -31.4 ps (narrow) on that of 7f4c4b1; after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, the flow of 6511d06 on the RTL of b746ca8, and b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |

@@ -683,3 +683,30 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 26,244 synthesized, 28.06% SLVT
      - ``ulmac_place.rst``
+   * - top base, LTE port's own reset copy, global placement
+     - 1b028b5
+     - resized after global placement, stopped in detailed placement
+     - -1,016.3 (LTE FIFO valid gated with the packers' reset)
+     - -2,498,367
+     - not run
+     - not run
+     - 26,233 synthesized, 27.77% SLVT
+     - ``ulmac_place.rst``
+   * - top base, repaired RTL with short steps, scan links buffered before the repair passes
+     - 6511d06 (RTL of b746ca8)
+     - detailed placement and repair in four passes
+     - -68.5
+     - -37,057
+     - -4.7 (ideal clocks)
+     - not run
+     - 28,589.1 of cells and taps in the shared region; 26,337 synthesized, 27.23% SLVT
+     - ``ulmac_place.rst``
+   * - bank base, rebuilt, whole ``signoff run``
+     - 1b028b5
+     - ``SIGNOFF PASS``, record included
+     - +6.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 3,710.07 of cells
+     - ``ulmac_bank_route.rst``

@@ -4,7 +4,7 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the narrow top placed the same way in `runs/ulmac_place_narrow_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed on the RTL of b746ca8 is in `runs/ulmac_place_b746ca8.png` (placement density). The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the narrow top placed the same way in `runs/ulmac_place_narrow_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 
@@ -62,7 +62,7 @@ Open, each with its figure in `signoff/pending`:
 | Coverage | 90% of lines and branches | top 99.28% and 98.99%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at b746ca8 and 635e883 |
 | Mutants | the limits' bars | top 28 of 30, 20 of 20 in control (19 of 20 at b746ca8); bank 28 of 30, 19 of 20 | CI at 635e883 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.23% of the synthesized cells on the RTL of b746ca8 (28.06% at df91da3), 23.7% of the placed ones at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.23% of the synthesized cells on the RTL of b746ca8 (28.06% at df91da3), 23.5% of the placed ones at b746ca8, 23.7% at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |

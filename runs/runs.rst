@@ -704,9 +704,9 @@ Each row is one run that decided something. Slack is at the slow corner with sca
    * - bank base, rebuilt, whole ``signoff run``
      - 1b028b5
      - ``SIGNOFF PASS``, record included
-     - +6.1
-     - 0
-     - +3.0 (FF)
+     - +6.1 (late swap stage)
+     - not read
+     - +3.0 (FF, late swap stage)
      - 0
      - 3,710.07 of cells
      - ``ulmac_bank_route.rst``

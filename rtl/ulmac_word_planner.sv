@@ -856,8 +856,68 @@ module ulmac_word_planner
 
   assign loop_step = have_current;
   assign loop_word_end = case_header | case_continue | case_full | case_pad | tail_end | tail_header | (tail_pair & (!following.span_zero | following.end_full)) | pair_end_entry;
-  assign consume_two = (tail_end_queued | tail_pair) & following.span_zero;
-  assign consume_one = !consume_two & (case_full | case_tail | (case_pad & x_ends));
+
+  // Decide what a step consumes for each slot as the head, ahead of the head's select
+  // Each decision reads only registers: the slot's item, the item behind it and the loop state. The head then
+  // selects a finished decision, so the head and the item count wait one select for it rather than for the
+  // selected items and the pair's bank checks behind them. The terms are those of the step cases above.
+  logic [QueueDepth-1:0] slot_advance;
+  logic [QueueDepth-1:0] slot_two;
+
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_slot_decision
+    item_t       s_current;
+    item_t       s_following;
+    logic        s_data;
+    logic        s_early;
+    logic        s_ends;
+    logic        s_late;
+    bank_t       s_early_bank;
+    bank_t       s_late_bank;
+    logic        s_split;
+    logic        s_tail;
+    logic        s_merge;
+    logic [3:0]  s_used;
+    bank_t [3:0] s_bank;
+    logic        s_clash;
+
+    assign s_current = restored(queue[i]);
+    assign s_following = restored(queue[(i + 1) % QueueDepth]);
+    assign s_data = !s_current.is_end & (!phase_start | s_current.data_in_start);
+    assign s_early = phase_start ? s_current.head_early : data_early;
+    assign s_ends = phase_start ? s_current.span_zero : words_left_zero;
+    assign s_late = s_ends ? s_current.end_late : 1'b1;
+    assign s_early_bank = bank_phase ? s_current.first_bank : early_bank;
+    assign s_late_bank = bank_phase ? s_current.head_late_bank : late_bank;
+    assign s_split = s_data & s_early & s_late & (s_early_bank == s_late_bank);
+    assign s_tail = s_data & !s_split & s_ends & !s_current.end_full;
+    assign s_merge = s_following.contiguous;
+    assign s_used[0] = s_early;
+    assign s_used[1] = s_late;
+    assign s_used[2] = s_following.head_early & !s_merge;
+    assign s_used[3] = (s_following.span_zero ? s_following.end_late : 1'b1) & !(s_merge & !s_following.head_early);
+    assign s_bank[0] = s_early_bank;
+    assign s_bank[1] = s_late_bank;
+    assign s_bank[2] = s_following.first_bank;
+    assign s_bank[3] = s_following.head_late_bank;
+
+    always_comb begin
+      s_clash = &s_used;
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          if (!(a == 0 && b == 1) && s_used[a] && s_used[b] && (s_bank[a] == s_bank[b])) begin
+            s_clash = 1'b1;
+          end
+        end
+      end
+    end
+
+    // case_full, case_tail or an end entry that ends the word; a tail with the end entry or a fitting pair behind
+    assign slot_advance[i] = s_ends & ((s_data & !s_split) | s_current.is_end);
+    assign slot_two[i] = s_tail & s_following.span_zero & (s_following.is_end | (s_following.data_in_start & !s_clash));
+  end
+
+  assign consume_two = have_following & (|(head_hot[HeadCopies-1] & slot_two));
+  assign consume_one = !consume_two & (|(head_hot[HeadCopies-1] & slot_advance));
 
   always_comb begin
     loop_header = '0;

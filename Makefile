@@ -64,9 +64,10 @@ mutants:
 	$(SIGNOFF) run signoff/ulmac_bank.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_bank_mutants
 	$(SIGNOFF) run signoff/ulmac.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff-ci/ulmac_mutants
 
-# Mutant miters and the proofs of their assumptions
+# Mutant miters and the proofs of their assumptions, then the word planners' head and consumed items
 formal:
 	bash formal/prove.sh
+	bash formal/planner_consume.sh
 
 # The bench with the proofs' assumptions asserted inside the design, after make bench
 formal-checks:

@@ -82,7 +82,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make throughput` | the sustained workload at seeds 1 to 15, after `make bench`; fails when the mean is under the goal |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
-| `make formal` | the mutant miters of `formal/`, each also run without its assumption, which must then fail (in CI) |
+| `make formal` | the mutant miters of `formal/`, each also run without its assumption, which must then fail, and a proof that the word planners' head stays one-hot and that each queue slot's consume decision equals the one taken from the selected head, each also run where it must fail (in CI) |
 | `make formal-checks` | the bench with the miters' assumptions asserted inside the design, after `make bench` |
 | `make model` | Murphi models of sequence ownership (outside CI) |
 | `make figures` | the reference model's figures |

@@ -117,6 +117,36 @@ Unplaced estimates of the changed modules (Yosys and ABC, ASAP7 RVT at SS, repai
 
 A look-ahead in the prefetch engines was also built on a branch and not merged: each engine fetched up to eight descriptors beyond a full window and refilled the window at two a cycle as the planner took PDUs. It took the 32-PDU LTE grant from 23 to 20 cycles (blocks of up to 20 PDUs of one channel then meet 14) and changed no other figure, for about 3,700 cells and 808 flip-flops in the two engines (an unplaced estimate), and the bench has no step that disables a channel while an engine holds buffered descriptors. With 32 PDUs the planner's four allocations a cycle already set a floor of about 16 cycles, so that case cannot reach 14 this way.
 
+The consume decision at 481c819
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top placed on b746ca8 missed its goal at the LTE word planner's ``head_hot`` (-68.5 ps). The path ran from the head through the select of the current and following items, the step cases and the pair's bank checks to the consumed count, which then fanned out through four buffers to the 64 head registers and the item count. Each of the four queue slots now works out what a step would consume with that slot as the head, from registers alone (its item, the item behind it and the loop state), and the head selects the finished decision.
+
+The change was checked three ways. The bench's logs of all twelve runs are identical to those of the RTL before at seeds 1 to 3, and the workload run gives the same figures at seeds 1 to 15. ``formal/planner_consume.sh`` (in ``make formal``) proves for the NR and the LTE planner that the head's sixteen copies stay one-hot and equal from reset, by 1-induction, and that in every state meeting that invariant ``consume_two`` and ``consume_one`` equal the expressions taken from the selected items before. The equality is one BMC step in which every register is free. Each proof ran in under 10 s; without the invariant, with the pair's bank clash left out of a copy of the planner, or with one head copy moved wrongly, each fails:
+
+.. code-block:: text
+
+   planner: consume_nr (consume, -G SUBHEADERS=1, expect PASS)
+     summary: engine_0 (smtbmc yices) returned pass
+     DONE (PASS, rc=0)
+   planner: consume_free_nr (consume, -G SUBHEADERS=1 -G ASSUME=0, expect FAIL)
+     summary:   failed assertion planner_consume._witness_.assert_6660 at formal/planner_consume.sv:97.5-97.45
+     DONE (FAIL, rc=2)
+   planner: head invariant 7 s, consumed items 8 s, failing checks 26 s
+   planner: PASS
+
+A sequential miter of the two planners in ABC (signal correspondence, then PDR) was tried first and stayed undecided after 2,400 s, so it proves nothing and is not kept.
+
+=========================================  ============  ============
+Unplaced estimate, worst register path     b746ca8       481c819
+=========================================  ============  ============
+LTE word planner                           +66.1 ps      +120.4 ps
+NR word planner                            -104.3 ps     -50.6 ps
+Cells added                                              249 LTE, 234 NR
+=========================================  ============  ============
+
+The estimate is Yosys and ABC on the module alone, ASAP7 RVT at SS, ``repair_design`` without placement and OpenSTA at 1017.25 ps, so it does not measure the placed path, which the top's placement on 481c819 will.
+
 Gaps between blocks
 -------------------
 

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,323 cells with 27.23% SLVT on b746ca8. Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 635e883, the last change to RTL and bench, and at b746ca8 before it; the commits after 635e883 change documents and records only.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 481c819, the last change to RTL and bench, and at 635e883 and b746ca8 before it; the commits after 481c819 add the planner proof to `make formal` and change documents and records.
 
 Closed:
 
@@ -36,7 +36,7 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 62.2 minutes at 635e883 and in 74.2 minutes at b746ca8, each beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 98.2 minutes at 481c819 beside the rebuild of both banks, in 62.2 minutes at 635e883 and in 74.2 minutes at b746ca8, each beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
@@ -44,9 +44,9 @@ Open, each with its figure in `signoff/pending`:
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
 - The AXI responses `axi_bvalid` and `axi_rvalid` are gated with the register domain's synchronizer output, which must reach them at the second `clk_reg` edge of a reset, so no registered copy can serve them. On the resized database of b746ca8, before repair, they missed their output budget by 136.0 and 102.3 ps, gated from the inverted reset net that feeds the register file's clock gate enables, behind its buffer tree, while the AXI readies meet by 330 ps or more. After the placement's repair they meet by 6.6 and 25.3 ps. Since 635e883 the synchronizer gives them a second output from its last stage, ungated in scan test, not yet placed. The six core-domain outputs with copies of their own meet by 209.6 to 378.7 ps on that database (`runs/ulmac_place.rst`).
 - Grant to first word misses 14 cycles in 18 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 4 to 16 one-byte SDUs take 15 to 18 cycles, LTE blocks of 4 to 16 one-byte SDUs 15 to 21, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle. A look-ahead in the prefetch engines took the 32-PDU grant to 20 cycles for about 3,700 cells and was not merged (`runs/rtl_repairs.rst`, RTL of b746ca8).
-- Size and shape: the top synthesizes to 196,323 cells on the RTL of b746ca8 (195,665 at df91da3, 182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.23% SLVT, within the limit of 28% (28.06% at df91da3); the check reads the final netlist, which the top does not have yet.
+- Size and shape: the top synthesizes to 196,769 cells on the RTL of 481c819 (196,323 at b746ca8, 195,665 at df91da3, 182,042 at 7f4c4b1) against a bar of 48,000, mostly from the four-SDU planners, the timing work and the repairs' two-entry hand-over in the packers; its shared region at 62% needs 369 um, so the die is 1205.1 by 139.6 um, 8.6 to 1 against about 6 to 1 (design review T1). Its synthesized netlist is 27.38% SLVT, within the limit of 28% (28.06% at df91da3); the check reads the final netlist, which the top does not have yet.
 - The top has no detailed routing, GDS or sign-off run, since setup after the tree is far from met. The own checks across the hierarchy have no routed top to read, and no SDC sets a clock-path slew limit, so that check prints NOT JUDGED and fails (`runs/own_checks.rst`).
-- Mutant survivors: CI's draw at 635e883 leaves 6 and 26 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and none in control; the draw at b746ca8 also left 101 in control (the ring state's `ring_empty[2]` stuck at 0), argued equivalent from the present code and not proved; 103 (`app_direct_valid` inverted in `direct_before` of channel 9) is now caught by the `visibility` run. The bank keeps 1, 23 and 101. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 26, bank 23) are argued in `runs/mutants.rst`; top 26 can change the scheduler's fill one core cycle early, which the interface allows.
+- Mutant survivors: CI's draw at 481c819 leaves 6 and 26 at the top (LTE header byte 64's write enable held on, a register file gate's clock inverted) and 101 in control (the ring state's `ring_empty[2]` stuck at 0), as the draw at b746ca8 did, where 635e883 drew no 101; 101 is argued equivalent from the present code and not proved; 103 (`app_direct_valid` inverted in `direct_before` of channel 9) is now caught by the `visibility` run. The bank keeps 1, 23 and 101. `make formal` proves top 6, bank 1 and bank 101 to change no output of their units, each under one assumption about the unit that drives it, and fails each proof with its assumption taken away; the assumptions are asserted inside the design by `make formal-checks` over the twelve runs, each shown to fire on a broken driver, but none is proved on its driving unit. The two inverted clock-gate pins (top 26, bank 23) are argued in `runs/mutants.rst`; top 26 can change the scheduler's fill one core cycle early, which the interface allows.
 - Sustained throughput: on the workload of the interface page (twelve rings of 128 words, both legs granted back to back from a full store) the bench's `workload` run gives 1766 words per 1000 cycles at its seed, and `make throughput` a mean of 1850.0 over seeds 1 to 15 (1738 to 1940), against 1950, on the RTL of b746ca8 and df91da3 alike (1790 and 1847.7 on that of 7f4c4b1). The reference model predicts 1852.0 over the same seeds: a full store holds only 982 words under the room rule, and the legs lose about 3% of their cycles to bank collisions and 1 to 2% of their words to padding (`doc/model.rst`, design review T4).
 
 ## Targets
@@ -57,17 +57,17 @@ Open, each with its figure in `signoff/pending`:
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
-| Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of b746ca8; design review T4 |
-| Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of b746ca8, `runs/rtl_repairs.rst` |
-| Coverage | 90% of lines and branches | top 99.28% and 98.99%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at b746ca8 and 635e883 |
-| Mutants | the limits' bars | top 28 of 30, 20 of 20 in control (19 of 20 at b746ca8); bank 28 of 30, 19 of 20 | CI at 635e883 |
+| Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of 481c819 (b746ca8 alike); design review T4 |
+| Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of 481c819 (b746ca8 alike), `runs/rtl_repairs.rst` |
+| Coverage | 90% of lines and branches | top 99.29% and 99.00%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 481c819 |
+| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control (20 of 20 at 635e883); bank 28 of 30, 19 of 20 | CI at 481c819 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
-| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.23% of the synthesized cells on the RTL of b746ca8 (28.06% at df91da3), 23.5% of the placed ones at b746ca8, 23.7% at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
+| SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.38% of the synthesized cells on the RTL of 481c819 (27.23% at b746ca8, 28.06% at df91da3), 23.5% of the placed ones at b746ca8, 23.7% at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
 | Routing layers | partitions M6, top M7 | bank routed to M6; top set to M7 | bank sign-off runs |
 | Global route overflow | none before detailed routing | top 0 in the stock global route stage (trees of bf7bbd7, of the timing-driven placement of 5042012 and of the placement of b2bd59e) and in diagnostic routes with 30 iterations on the trees of bf7bbd7 and 5042012 (104,606 on the floorplan of 052d09b) | `make -f flow/top.mk top-grt`, `top-grt-diag`, `runs/ulmac_route.rst` |
 | Static IR drop | 2% per rail (1% per level) | bank 0.59% base, 0.75% narrow; placed top's share 1.30% VDD, 1.24% VSS at 8aca4ca | bank sign-off runs; `make ir-sum`, `runs/own_checks.rst` |
-| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 196,323 = 347,553 | bank sign-off run; top synthesis on the RTL of b746ca8 |
+| Cells | about 166,000 (25,000 a bank, 16,000 shared) | 6 x 25,205 + 196,769 = 347,999 | bank sign-off run; top synthesis on the RTL of 481c819 |
 | Aspect | about 6:1 | 1205.1 by 139.6 um, 8.6 to 1 | top floorplan at 7f4c4b1 |
 | Narrow revision pins | south in order, others unmoved | top: 755 north, west and east pins at identical places, 346 south pins in order at the same x, moved up 11.07 um with the edge; bank: 2,621 pins at identical places | `make pin-compare` at 5b6aca5, top floorplans on the placed banks' views, `runs/pin_compare.rst` |
 

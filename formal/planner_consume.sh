@@ -83,33 +83,32 @@ check() {
   fi
 }
 
-harness_head=planner_head_hot
-harness_consume=planner_consume
+harness=planner_consume
 design=$rtl/ulmac_word_planner.sv
 
 # Prove the head invariant from reset by 1-induction for the NR and LTE planners
 part_start=$SECONDS
-check head_nr head $harness_head "-G SUBHEADERS=1" "$design" PASS
-check head_lte head $harness_head "-G SUBHEADERS=0" "$design" PASS
+check head_nr head $harness "-G SUBHEADERS=1 -G HEAD=1" "$design" PASS
+check head_lte head $harness "-G SUBHEADERS=0 -G HEAD=1" "$design" PASS
 part_head=$((SECONDS - part_start))
 
 # Prove the consumed items equal to those before 481c819 wherever the invariant holds
 # The check is a single BMC step, in which SBY leaves every register free, so it covers every state that meets the
 # assumed invariant, reachable or not.
 part_start=$SECONDS
-check consume_nr consume $harness_consume "-G SUBHEADERS=1" "$design" PASS
-check consume_lte consume $harness_consume "-G SUBHEADERS=0" "$design" PASS
+check consume_nr consume $harness "-G SUBHEADERS=1" "$design" PASS
+check consume_lte consume $harness "-G SUBHEADERS=0" "$design" PASS
 part_consume=$((SECONDS - part_start))
 
 # Show that each check fails without the invariant or on a mutant
 # Run the head mutant as a four-step trace from reset, since a failed induction step alone ends UNKNOWN, not FAIL.
 part_start=$SECONDS
-check consume_free_nr consume $harness_consume "-G SUBHEADERS=1 -G ASSUME=0" "$design" FAIL
-check consume_free_lte consume $harness_consume "-G SUBHEADERS=0 -G ASSUME=0" "$design" FAIL
-check consume_clash_nr consume $harness_consume "-G SUBHEADERS=1" "$work/mutant_clash/ulmac_word_planner.sv" FAIL
-check consume_clash_lte consume $harness_consume "-G SUBHEADERS=0" "$work/mutant_clash/ulmac_word_planner.sv" FAIL
-check head_mutant_nr trace $harness_head "-G SUBHEADERS=1" "$work/mutant_head/ulmac_word_planner.sv" FAIL
-check head_mutant_lte trace $harness_head "-G SUBHEADERS=0" "$work/mutant_head/ulmac_word_planner.sv" FAIL
+check consume_free_nr consume $harness "-G SUBHEADERS=1 -G ASSUME=0" "$design" FAIL
+check consume_free_lte consume $harness "-G SUBHEADERS=0 -G ASSUME=0" "$design" FAIL
+check consume_clash_nr consume $harness "-G SUBHEADERS=1" "$work/mutant_clash/ulmac_word_planner.sv" FAIL
+check consume_clash_lte consume $harness "-G SUBHEADERS=0" "$work/mutant_clash/ulmac_word_planner.sv" FAIL
+check head_mutant_nr trace $harness "-G SUBHEADERS=1 -G HEAD=1" "$work/mutant_head/ulmac_word_planner.sv" FAIL
+check head_mutant_lte trace $harness "-G SUBHEADERS=0 -G HEAD=1" "$work/mutant_head/ulmac_word_planner.sv" FAIL
 part_fail=$((SECONDS - part_start))
 
 echo "planner: head invariant $part_head s, consumed items $part_consume s, failing checks $part_fail s"

@@ -1,9 +1,10 @@
-// Word planner consumed items
+// Word planner head and consumed items
 
 module planner_consume
   import ulmac_pkg::*;
 #(
   parameter bit SUBHEADERS = 1'b1,
+  parameter bit HEAD = 1'b0,
   parameter bit ASSUME = 1'b1
 ) (
   input logic                           clk,
@@ -77,24 +78,45 @@ module planner_consume
     end
   end
 
-  // Assume the head invariant that planner_head_hot proves
-  always_comb begin
-    if (ASSUME) begin
-      assume (head_valid);
+  // Prove the head invariant from reset
+  if (HEAD) begin : g_head
+    logic started = 1'b0;
+
+    always_ff @(posedge clk) begin
+      started <= 1'b1;
     end
-  end
 
-  // Recompute the decisions from the selected items, as before 481c819
-  logic old_two;
-  logic old_one;
+    always_comb begin
+      if (!started) begin
+        assume (!rst_n);
+      end
+    end
 
-  assign old_two = (planner.tail_end_queued | planner.tail_pair) & planner.following.span_zero;
-  assign old_one = !old_two & (planner.case_full | planner.case_tail | (planner.case_pad & planner.x_ends));
+    always_comb begin
+      if (started) begin
+        assert (head_valid);
+      end
+    end
 
-  // Compare them with the slot decisions in every state, since the first step leaves all registers free
-  always_comb begin
-    assert (planner.consume_two == old_two);
-    assert (planner.consume_one == old_one);
+  // Compare the slot decisions with those taken from the selected items, as before 481c819
+  // The first step leaves all registers free, so one step covers every state that meets the invariant.
+  end else begin : g_consume
+    logic old_two;
+    logic old_one;
+
+    always_comb begin
+      if (ASSUME) begin
+        assume (head_valid);
+      end
+    end
+
+    assign old_two = (planner.tail_end_queued | planner.tail_pair) & planner.following.span_zero;
+    assign old_one = !old_two & (planner.case_full | planner.case_tail | (planner.case_pad & planner.x_ends));
+
+    always_comb begin
+      assert (planner.consume_two == old_two);
+      assert (planner.consume_one == old_one);
+    end
   end
 
 endmodule

@@ -130,9 +130,9 @@ The change was checked three ways. The bench's logs of all twelve runs are ident
      summary: engine_0 (smtbmc yices) returned pass
      DONE (PASS, rc=0)
    planner: consume_free_nr (consume, -G SUBHEADERS=1 -G ASSUME=0, expect FAIL)
-     summary:   failed assertion planner_consume._witness_.assert_6660 at formal/planner_consume.sv:97.5-97.45
+     summary:   failed assertion planner_consume._witness_.assert_6660 at formal/planner_consume.sv:118.7-118.47
      DONE (FAIL, rc=2)
-   planner: head invariant 7 s, consumed items 8 s, failing checks 26 s
+   planner: head invariant 11 s, consumed items 10 s, failing checks 31 s
    planner: PASS
 
 A sequential miter of the two planners in ABC (signal correspondence, then PDR) was tried first and stayed undecided after 2,400 s, so it proves nothing and is not kept.

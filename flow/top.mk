@@ -39,9 +39,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.inputs $(TOP_BANK_STAMP) $(TOP_COM
   $(addprefix $(TOP_FLOW)/,row.tcl outline.tcl pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/ulmac_bank/scan_swap.tcl \
   $(if $(filter narrow,$(rev)),$(call top_bank_stamp,base))
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) \
-  $(addprefix $(TOP_FLOW)/,scan_stitch.tcl regions_lift.tcl regions_restore.tcl place_repair.tcl bank_links.tcl) \
+TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) $(TOP_FLOW)/scan_stitch.tcl \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_order.txt)
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/3_4_place_resized.inputs $(TOP_COMMON) \
+  $(addprefix $(TOP_FLOW)/,regions_lift.tcl regions_restore.tcl place_repair.tcl bank_links.tcl)
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/pictures.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
   $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl bank_links.tcl) \
@@ -126,6 +127,8 @@ endif
 	$(call top_stage,$(TOP_RESULTS)/2_floorplan.inputs,$(TOP_FLOORPLAN_INPUTS),\
 	  $(TOP_ORFS) do-1_synth do-floorplan)
 
+# Place in two stages, global placement with resizing and then detailed placement with its repair passes,
+# so that a stopped repair restarts from the resized database
 # The narrow revision stitches its scan chains in the order of the base placement
 ifeq ($(rev),base)
 top-place: top-floorplan
@@ -133,7 +136,11 @@ else
 top-place: top-floorplan
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk top-place rev=base
 endif
-	$(call top_stage,$(TOP_RESULTS)/3_place.inputs,$(TOP_PLACE_INPUTS),$(TOP_ORFS) do-place)
+	$(call top_stage,$(TOP_RESULTS)/3_4_place_resized.inputs,$(TOP_GLOBAL_PLACE_INPUTS),\
+	  $(TOP_ORFS) do-3_1_place_gp_skip_io && $(TOP_ORFS) do-3_2_place_iop && \
+	  $(TOP_ORFS) do-3_3_place_gp && $(TOP_ORFS) do-3_4_place_resized)
+	$(call top_stage,$(TOP_RESULTS)/3_place.inputs,$(TOP_PLACE_INPUTS),\
+	  $(TOP_ORFS) do-3_5_place_dp && $(TOP_ORFS) do-3_place && $(TOP_ORFS) do-3_place.sdc)
 
 # Report cells, region utilization and timing of the placed top, with a picture
 top-place-report: top-place

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at adac004, with the planner proof in `make formal` and the top's placement in two stamped stages, and at 481c819, the last change to RTL and bench.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views, its repair passes read -238.2, -156.5 and -81.3 ps, worst in the scheduler's planners and windows rather than at `head_hot` (`runs/ulmac_place.rst`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at adac004, with the planner proof in `make formal` and the top's placement in two stamped stages, and at 481c819, the last change to RTL and bench.
 
 Closed:
 

@@ -710,3 +710,12 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - 0
      - 3,710.07 of cells
      - ``ulmac_bank_route.rst``
+   * - top base, slot consume decisions, on the placed bank's views
+     - f02225c (RTL of 481c819)
+     - detailed placement and repair in four passes
+     - -64.4
+     - -88,008
+     - -6.5 (ideal clocks)
+     - not run
+     - 28,776.2 of cells and taps in the shared region; 26,387 synthesized, 27.38% SLVT
+     - ``ulmac_place.rst``

@@ -4,7 +4,7 @@ Dibble-ULMAC is the uplink MAC multiplexer of an LTE-NR handset modem for split-
 
 ![Routed bank partition on the pin edge floorplan, base revision](runs/ulmac_bank_route.png)
 
-The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed on the RTL of b746ca8 is in `runs/ulmac_place_b746ca8.png` (placement density). The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the narrow top placed the same way in `runs/ulmac_place_narrow_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
+The picture is the routed bank partition of the base revision after its repair stage (`runs/ulmac_bank_route.rst`, section "Pin edge floorplan"): the SRAM group stands in the middle of the core with rows on both pin edges. The top placed on the RTL of 481c819 on the placed bank's views is in `runs/ulmac_place_481c819.png`, and on that of b746ca8 in `runs/ulmac_place_b746ca8.png` (placement density). The top placed with the repair in passes (flow of b2bd59e, RTL of 7f4c4b1) is in `runs/ulmac_place_b2bd59e.png`, the narrow top placed the same way in `runs/ulmac_place_narrow_b2bd59e.png`, the earlier placement of 7f4c4b1 in `runs/ulmac_place_7f4c4b1.png`, the placed narrow top of 7f4c4b1 in `runs/ulmac_place_narrow.png`, and the congestion map of a diagnostic global route without overflow, on the tree of bf7bbd7 with 30 iterations, in `runs/ulmac_grt_bf7bbd7.png`.
 
 ## Status
 

@@ -185,7 +185,7 @@ The data ring of a channel is the store words from ``base`` to ``base`` + ``size
 
 Changes while a channel has backlog:
 
-- A change of the enable bit applies from the ``clk_core`` cycle after the edge at which ``BVALID`` rises. Disabling a channel discards its unowned PDUs and drops new ones. A PDU that the input has not committed by then is dropped and counted in ``PDU_DROPS``, even if its last beat was accepted before the write. Behind an idle input, a PDU is committed at the 3rd or 4th edge after its last beat.
+- A change of the enable bit applies from the ``clk_core`` cycle after the edge at which ``BVALID`` rises. Disabling a channel discards its unowned PDUs and drops new ones. A PDU that the input has not committed by then is dropped and counted in ``PDU_DROPS``, even if its last beat was accepted before the write. Behind an idle input, a PDU is committed at the 3rd or 4th edge after its last beat, or at the 6th or 7th when it has at most three beats and starts inside its ring's partial tail.
 - PDUs that a leg owns are still sent. Once they are released, the ring is empty. Until then the channel stays out of service even if it is enabled again, and a PDU for it is taken at once, dropped and counted, as for a disabled channel.
 - ``CH_LCID`` is read when a leg takes an SDU, so a change applies to SDUs taken afterwards.
 - ``CH_CTRL`` legs, primary and priority, ``CH_PBR``, ``CH_BSD`` and ``CH_THRESH`` apply to decisions made 8 core cycles or more after the write's response.

@@ -147,6 +147,22 @@ Cells added                                              249 LTE, 234 NR
 
 The estimate is Yosys and ABC on the module alone, ASAP7 RVT at SS, ``repair_design`` without placement and OpenSTA at 1017.25 ps, so it does not measure the placed path, which the top's placement on 481c819 will.
 
+The planner's compares, not merged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two worst paths of the top placed on 481c819 start at the LTE leg planner's ``cursor_margin[0]`` and pass its split compare, a chain of an AND2 and three MAJx2 cells in one 4-bit group and then the merge of the groups, about 340 ps up to the request, before the windows' take. Every compare of the planner shares that block. On a branch, each group's less and the merge of the groups were written as sums of products, which a Yosys SAT miter proved equal to the ripple for the four compare widths (and unequal on two altered copies), and the bench passed. The planner alone was then synthesized by the flow's synthesis step with the top's settings and timed at SS with ideal clocks:
+
+=====================================  =================  =================
+Planner alone, arrival in ps           LTE, ripple → SOP  NR, ripple → SOP
+=====================================  =================  =================
+Worst register path                    750.3 → 778.9      748.4 → 754.3
+Latest ``split_ok``                    460.6 → 438.8      446.9 → 468.2
+Through the cursor fits                686.4 → 717.7      701.0 → 698.0
+Cells                                  23,921 → 23,958    24,054 → 24,285
+=====================================  =================  =================
+
+ABC mapped the sums of products into majority chains again, and the differences are within its variation from one netlist to the next; a synthesis at 600 ps gave the same netlists. Synthesis maps each module of the top alone, so the compare, which leaves the planner at about 450 ps, looks short there and is mapped for area, while on the placed top it continues into the windows. The change was not merged. Keeping each bit's term as well took ``split_ok`` to 417.0 and 427.1 ps for about 1,100 to 1,250 cells a planner, and made another NR path longer, so it was not taken either.
+
 Gaps between blocks
 -------------------
 

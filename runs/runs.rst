@@ -719,3 +719,21 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - 28,776.2 of cells and taps in the shared region; 26,387 synthesized, 27.38% SLVT
      - ``ulmac_place.rst``
+   * - top base, tree of the 481c819 placement on the placed bank's views, no repair
+     - 399c996 (placement of f02225c)
+     - clock tree; killed by the memory limit in its report, ``4_1_tree.odb`` kept
+     - -719.5 before repair (scratch read)
+     - -2,636,600 before repair
+     - -407.6 before the chains
+     - not run
+     - not read
+     - ``ulmac_route.rst``
+   * - top base, bank buses launched early on that tree, scratch script
+     - 399c996 (tree above)
+     - 566 launch registers on new leaves, ``repair_design``
+     - -682.3
+     - -2,608,900
+     - -520.7
+     - not run
+     - not read
+     - ``ulmac_route.rst``

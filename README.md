@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). The top's clock tree and its repair, below, were built on the RTL of 7f4c4b1 and do not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at adac004, with the planner proof in `make formal` and the top's placement in two stamped stages, and at 481c819, the last change to RTL and bench.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at adac004, with the planner proof in `make formal` and the top's placement in two stamped stages, and at 481c819, the last change to RTL and bench.
 
 Closed:
 
@@ -40,7 +40,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
+- Top timing after the tree: on the placement of b2bd59e the tree of 0edab27 leaves setup at -483.6 ps and -276.1 ns before any repair. In the worst pairs the launch register's clock comes about 50 ps after the capture register's, and the derates on the part of the tree that the two do not share cost about 50 ps more after the credit, over thousands of endpoints (read on the global route of the tree of 185983a). The repair after the tree (b7be1c6) buffers the scan links between banks, runs `repair_design`, and then two setup passes without buffering and with the reconvergence credit off, since with it an iteration took about 14 s; it ends at -150.3 ps and -105.3 ns of setup and, after 15,335 chain buffers, -83.2 ps and -2.6 ns of hold, with 449 endpoints short of a full chain. The worst endpoints are the broadcast and the LTE command bus into u_bank0 and u_bank5, which the passes cannot buffer, and the NR grant input's registers. The narrow top ends at -171.0 ps and -229.2 ns, hold -95.3 ps. On the RTL of 481c819, the tree of the placement on the placed bank's views reads -719.5 ps and -2,636.6 ns before any repair, with the broadcast into u_bank0 to u_bank2 at -719.5 ps and the command buses at -602.1 to -667.6 ps; an early clock for the buses' launch registers gained 37 ps on the broadcast and nothing on the NR command bus. The stock global route of the earlier tree of 185983a ended without overflow at -213.5 ps and -504.6 ns after its bounded repair; the trees of 0edab27 have not been routed (`runs/ulmac_route.rst`). Timing round 10 of the RTL (the scheduler's selects, compares and copies, per-half copies of the broadcast and read slots, the core reset registered in each unit) is not merged: each of its two parts placed with one repair pass, at -151.4 and -187.1 ps against -167.0 ps, and their merge passes CI (8b7981b, on a branch) but synthesizes to 183,523 cells with 29.64% SLVT against at most 28%; placed with the repair in four passes it ends at -52.7 ps, against -7.6 ps for 7f4c4b1 (`runs/ulmac_place.rst`).
 - Narrow partition utilization, a miss: the narrow bank is 49.35% full on its final database by the plan's measure, taps included, against at most 48% (48.85% without the taps, 47.01% placed). `make utilization-check` judges both revisions on the placed and the final databases, and the narrow final one fails.
 - The AXI responses `axi_bvalid` and `axi_rvalid` are gated with the register domain's synchronizer output, which must reach them at the second `clk_reg` edge of a reset, so no registered copy can serve them. On the resized database of b746ca8, before repair, they missed their output budget by 136.0 and 102.3 ps, gated from the inverted reset net that feeds the register file's clock gate enables, behind its buffer tree, while the AXI readies meet by 330 ps or more. After the placement's repair they meet by 6.6 and 25.3 ps. Since 635e883 the synchronizer gives them a second output from its last stage, ungated in scan test, not yet placed. The six core-domain outputs with copies of their own meet by 209.6 to 378.7 ps on that database (`runs/ulmac_place.rst`).
 - Grant to first word misses 14 cycles in 18 cases, each held in the `latency` run to the figure it reaches and to 14 by `make latency-strict`, which fails: NR blocks of 4 to 16 one-byte SDUs take 15 to 18 cycles, LTE blocks of 4 to 16 one-byte SDUs 15 to 21, LTE blocks of eight SDUs of 1 to 31 bytes 15 to 18, an LTE grant for 32 PDUs of one channel 23, and one for a PDU in each of 8 to 12 LTE channels 15 to 19. A step rotates at most two SDUs of one source word (the rotator is a bank module), and the planner allocates at most four PDUs and one channel a cycle. A look-ahead in the prefetch engines took the 32-PDU grant to 20 cycles for about 3,700 cells and was not merged (`runs/rtl_repairs.rst`, RTL of b746ca8).

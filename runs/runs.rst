@@ -737,3 +737,21 @@ Each row is one run that decided something. Slack is at the slow corner with sca
      - not run
      - not read
      - ``ulmac_route.rst``
+   * - bank base, rebuilt on the flow of adac004, whole ``signoff run``
+     - 29779b1
+     - ``SIGNOFF PASS``, record included
+     - +6.1
+     - 0
+     - +7.0 (FF)
+     - 0
+     - not read
+     - ``ulmac_bank_route.rst``
+   * - bank narrow, rebuilt on the flow of adac004, whole ``signoff run``
+     - 29779b1
+     - ``SIGNOFF PASS``, record included
+     - +5.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - not read
+     - ``ulmac_bank_route.rst``

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from the committed flow, and both end `SIGNOFF PASS` with every check, `record` included (the base bank at 1b028b5, the narrow one at 6ff8533), with the bench's figures renewed on b746ca8 (`runs/ulmac_bank_route.rst`). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at adac004, with the planner proof in `make formal` and the top's placement in two stamped stages, and at 481c819, the last change to RTL and bench.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from an empty build folder with the flow of adac004, and both end `SIGNOFF PASS` with every check, `record` included, at 29779b1, with the same figures as before (`runs/ulmac_bank_route.rst`, section "Rebuild on the flow of adac004"). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 399c996, after which only documents and records changed, at adac004, the last change to the flow and the formal checks, and at 481c819, the last change to RTL and bench.
 
 Closed:
 
@@ -36,7 +36,7 @@ Closed:
 - the top's floorplan routes: tie cells of the outer banks' chain inputs stand in columns beside the banks' outer edges, the LTE port region is 16 um wide, and the clock gates' own trees route without a non-default rule. A diagnostic route of the placement left 1,228 units of overflow in place of 53,947, and the stock global route stage routed the tree with its hold chains (20,946 buffers) without overflow, in 10 extra iterations (design review T8, T9; `runs/ulmac_route.rst`, bf7bbd7 on the RTL of 5cd4e28)
 - the top's clock tree on that floorplan: the clk_core registers within 28.0 ps between p1 and p99 at SS (37.8 ps at FF), the bank pins within 3.7 ps, hold after the chains -94.5 ps and -7.1 ns in place of -170.5 ps and -63.8 ns
 - the narrow bank's hold margin: a hold stage of threshold swaps takes its worst hold from +2.4 to +10.4 ps at SS and +8.7 ps at FF, and the narrow revision still ends `SIGNOFF PASS` (`runs/ulmac_bank_route.rst`)
-- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 86.9 minutes at adac004 and in 98.2 minutes at 481c819, each beside the rebuild of both banks and the top's placement, in 62.2 minutes at 635e883 and in 74.2 minutes at b746ca8, each beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
+- CI in a fresh clone with an empty HOME, with coverage and mutants of both levels: passed in 96.3 minutes at 399c996, beside both banks' closing stages and sign-off runs and the top's placement, in 86.9 minutes at adac004 and in 98.2 minutes at 481c819, each beside the rebuild of both banks and the top's placement, in 62.2 minutes at 635e883 and in 74.2 minutes at b746ca8, each beside the top's placement, in 82.0 minutes at 6ff8533 and in 81.5 minutes at da95165, the repaired RTL, each beside top placements and the banks' rebuilds and sign-off on the same cores; in 25.6 minutes at b4ab269, with the mutant miters and the visibility bound, beside two runs of the top's tree; in 20.9 minutes at b2bd59e, the last change to the flow, in 20.2 minutes at commit 7f4c4b1, the last change to RTL and bench, and in 19.2 minutes at 6051389 (and at 48fa9c1, b5fff25, 5cd4e28, 28677d1, 894a8fb, 3fc1dbe, 052d09b, 897effc, 9fea152, b3183f6 and 673cb19)
 
 Open, each with its figure in `signoff/pending`:
 
@@ -53,14 +53,14 @@ Open, each with its figure in `signoff/pending`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -64.4 ps and -88.0 ns on the RTL of 481c819 on the placed bank's views, -68.5 ps and -37.1 ns on that of b746ca8 on the routed banks' views (base, each a miss of the placement goal), -7.6 ps (base) and -31.4 ps (narrow) on that of 7f4c4b1; after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`); `runs/ulmac_place.rst`, the flow of f02225c on the RTL of 481c819 and of 6511d06 on that of b746ca8, and b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
+| Core clock at SS, 0.63 V, 100 C with OCV | 983.04 MHz, no negative slack at sign-off; placement goal no worse than -51 ps | bank signed off +6.1 ps base, +5.4 ps narrow; top placed and repaired -64.4 ps and -88.0 ns on the RTL of 481c819 on the placed bank's views, -68.5 ps and -37.1 ns on that of b746ca8 on the routed banks' views (base, each a miss of the placement goal), -7.6 ps (base) and -31.4 ps (narrow) on that of 7f4c4b1; after the tree and its repair -150.3 ps and -105.3 ns (base), -171.0 ps and -229.2 ns (narrow) | bank `signoff run --record` at 2937141 and with the hold stage of bd1f92e (`runs/signoff.csv`), both again at 29779b1 on a rebuild; `runs/ulmac_place.rst`, the flow of f02225c on the RTL of 481c819 and of 6511d06 on that of b746ca8, and b2bd59e on the RTL of 7f4c4b1; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Hold | no negative slack | bank +7.0 ps base (FF), +8.7 ps narrow (FF; +10.4 ps at SS); top placed +3.4 ps with ideal clocks; after the tree, its repair and the hold chains -83.2 ps and -2.6 ns (base), -95.3 ps and -1.9 ns (narrow) | same; `runs/ulmac_place.rst`, b2bd59e; `runs/ulmac_route.rst`, tree of 0edab27 with the repair of b7be1c6 |
 | Uncertainty, derates, port budgets | 30 / 8 ps, 5%, 10% on SRAMs, the limits' budgets; the pin offset between `clk_reg` and `clk_core` budgeted at 20 ps on top (50 / 28 ps on their crossings) | bank `signoff run`: sdc, constrained and exceptions pass; top `signoff run --early` on the synthesized netlist: sdc (21 items), constrained and exceptions pass | bank sign-off runs; top `signoff run --early` at c2cf604, RTL of 7f4c4b1 |
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of 481c819 (b746ca8 alike); design review T4 |
 | Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of 481c819 (b746ca8 alike), `runs/rtl_repairs.rst` |
-| Coverage | 90% of lines and branches | top 99.29% and 99.00%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 481c819 and adac004 |
-| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control (20 of 20 at 635e883); bank 28 of 30, 19 of 20 | CI at 481c819 and adac004 |
+| Coverage | 90% of lines and branches | top 99.29% and 99.00%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 399c996, 481c819 and adac004 |
+| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control (20 of 20 at 635e883); bank 28 of 30, 19 of 20 | CI at 399c996, 481c819 and adac004 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.38% of the synthesized cells on the RTL of 481c819 (27.23% at b746ca8, 28.06% at df91da3), 23.7% of the placed ones at 481c819, 23.5% at b746ca8, 23.7% at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |

@@ -36,7 +36,8 @@ TOP_COMMON = $(TOP_CONFIG) $(TOP_FLOW)/func.sdc
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_FLOW)/sources.mk $(TOP_COMMON)
 TOP_VIEWS_INPUTS = $(TOP_BANK_PLACED) $(TOP_ROOT)/flow/ulmac_bank/func.sdc $(TOP_FLOW)/bank_views.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.inputs $(TOP_BANK_STAMP) $(TOP_COMMON) \
-  $(addprefix $(TOP_FLOW)/,row.tcl outline.tcl pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix $(TOP_FLOW)/,row.tcl outline.tcl pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl \
+    floorplan_post.tcl bank_latency.tcl bank_clock.tcl) \
   $(TOP_ROOT)/flow/ulmac_bank/scan_swap.tcl \
   $(if $(filter narrow,$(rev)),$(call top_bank_stamp,base))
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.inputs $(TOP_COMMON) $(TOP_FLOW)/scan_stitch.tcl \
@@ -45,7 +46,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/3_4_place_resized.inputs $(TOP_COMMON) \
   $(addprefix $(TOP_FLOW)/,regions_lift.tcl regions_restore.tcl place_repair.tcl bank_links.tcl)
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/pictures.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
-  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl bank_links.tcl) \
+  $(addprefix $(TOP_FLOW)/,regions_lift.tcl cts_pre.tcl cts_post.tcl bank_clock.tcl scan_reorder.tcl cts_repair.tcl hold_chains.tcl bank_links.tcl) \
   $(if $(filter narrow,$(rev)),$(TOP_ROOT)/build/flow/ulmac_base/scan_leaf_order.txt)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.inputs $(TOP_COMMON) $(TOP_ROUTE_CONFIG) \
   $(addprefix $(TOP_FLOW)/,fastroute.tcl grt_repair.tcl)

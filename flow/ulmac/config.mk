@@ -65,7 +65,7 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(TOP_REPO_DIR)/flow/ulmac_bank/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 # The stock macro placer runs after macros.tcl and skips the placed banks,
 # but it still refuses a bank whose 10 um default halo exceeds the core.

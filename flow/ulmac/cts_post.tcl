@@ -14,25 +14,8 @@ set spine_cell BUFx12f_ASAP7_75t_L
 set spine_step 100.0
 set delay_cell BUFx2_ASAP7_75t_L
 
-# Clock insertion delay of the bank at one corner, from its timing view
-# write_timing_model gives the clock pin a min_ and a max_clock_tree_path
-# arc, the earliest and the latest register inside the bank. Their middle
-# is the bank's mean, as sign-off takes a register's latency midway between
-# early and late.
-proc bank_insertion {corner} {
-  set file [open $::env(TOP_BANK_VIEWS)/ulmac_bank_$corner.lib r]
-  set text [read $file]
-  close $file
-  set pattern {timing_type\s*:\s*SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([^"]+)"\)}
-  set sum 0.0
-  foreach side {min max} {
-    if {![regexp [string map [list SIDE $side] $pattern] $text -> value]} {
-      utl::error FLW 953 "Top clock tree: no ${side}_clock_tree_path in ulmac_bank_$corner.lib"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 2 * 1e-12}]
-}
+# Clock insertion delay of the bank, bank_insertion
+source $::env(TOP_FLOW_DIR)/bank_clock.tcl
 
 # Update the clock arrivals alone
 # A full timing update of the top takes minutes, and the clock network's

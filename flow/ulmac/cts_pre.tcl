@@ -1,5 +1,11 @@
 # Top level clock tree, before synthesis
 
+# Take away the banks' ideal clock latency
+# bank_latency.tcl gives the banks' clock pins negative ideal latency for the
+# placement stages. OpenSTA keeps a pin's latency on a propagated clock too,
+# so it must go before the tree hangs the banks early.
+unset_clock_latency [get_pins u_bank*/clk_core]
+
 # Take the regions away for good
 # The detailed placer runs after the tree and after each repair, and it did
 # not finish within 37 minutes with the regions in place. Placement has put

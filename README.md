@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from an empty build folder with the flow of adac004, and both end `SIGNOFF PASS` with every check, `record` included, at 29779b1, with the same figures as before (`runs/ulmac_bank_route.rst`, section "Rebuild on the flow of adac004"). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 399c996, after which only documents and records changed, at adac004, the last change to the flow and the formal checks, and at 481c819, the last change to RTL and bench.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from an empty build folder with the flow of adac004, and both end `SIGNOFF PASS` with every check, `record` included, at 29779b1, with the same figures as before (`runs/ulmac_bank_route.rst`, section "Rebuild on the flow of adac004"). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). Read path by path, those two buses' worst paths carry the placed bank's view, whose setup arcs are about 348 ps and whose clock tree paths of 0 and 767 ps make the tree hang the banks 383.5 ps early, against about 99 ps and 246.4 ps in the routed banks' views; they also run on wires without buffers from an INVx5 and an INVx4, with slews of 740 and about 600 ps, through two banks' feedthroughs. Placement with ideal clocks also gave every path into a bank a credit of the bank's insertion, which the tree takes away, so since b23f296 the placement stages give the banks' clock pins that insertion as negative ideal latency and the tree stage removes it (`runs/ulmac_place.rst`, section "Bank clock latency before the tree"); the top has not been placed with it. The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 399c996, after which only documents and records changed, at adac004, the last change to the flow and the formal checks, and at 481c819, the last change to RTL and bench.
 
 Closed:
 

@@ -8,7 +8,7 @@ The picture is the routed bank partition of the base revision after its repair s
 
 ## Status
 
-The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from an empty build folder with the flow of adac004, and both end `SIGNOFF PASS` with every check, `record` included, at 29779b1, with the same figures as before (`runs/ulmac_bank_route.rst`, section "Rebuild on the flow of adac004"). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). Read path by path, those two buses' worst paths carry the placed bank's view, whose setup arcs are about 348 ps and whose clock tree paths of 0 and 767 ps make the tree hang the banks 383.5 ps early, against about 99 ps and 246.4 ps in the routed banks' views; they also run on wires without buffers from an INVx5 and an INVx4, with slews of 740 and about 600 ps, through two banks' feedthroughs. Placement with ideal clocks also gave every path into a bank a credit of the bank's insertion, which the tree takes away, so since b23f296 the placement stages give the banks' clock pins that insertion as negative ideal latency and the tree stage removes it (`runs/ulmac_place.rst`, section "Bank clock latency before the tree"); the top has not been placed with it. The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 399c996, after which only documents and records changed, at adac004, the last change to the flow and the formal checks, and at 481c819, the last change to RTL and bench.
+The design is not signed off. The RTL repairs the reset handshakes, the PDU input's hold on a channel, the gaps between blocks and the split threshold, each with a bench check that fails on the RTL of 2b05229 (`runs/rtl_repairs.rst`). It shortens grant-to-first-word latency, which still misses 14 cycles in 18 cases (20 before b746ca8, whose word planners step short SDUs straight from the list), and the sustained workload misses its goal. Each reset-gated output has a reset copy of its own beside its gate (13a5940): on the placement of b746ca8 the six core-domain outputs meet after global placement, and the two AXI responses `axi_bvalid` and `axi_rvalid`, gated with the register domain's synchronizer output, miss before repair; after repair they meet on that placement (+6.6 and +25.3 ps), and since 635e883 they take that output on a net of their own, which has not been placed. The bank RTL did not change. Both banks were rebuilt from an empty build folder with the flow of adac004, and both end `SIGNOFF PASS` with every check, `record` included, at 29779b1, with the same figures as before (`runs/ulmac_bank_route.rst`, section "Rebuild on the flow of adac004"). The top synthesizes to 196,769 cells with 27.38% SLVT on 481c819 (196,323 and 27.23% on b746ca8). Placed on b746ca8 with the repair in four passes, it reads -68.5 ps and -37.1 ns at the slow corner, against the placement goal of -51 ps (-7.6 ps at 7f4c4b1), the worst endpoint being the LTE word planner's `head_hot`, which the short steps reach from the LTE list's bypass (`runs/ulmac_place.rst`, picture `runs/ulmac_place_b746ca8.png`). Since 481c819 each of the word planners' queue slots decides ahead of the head's select what a step would consume, which `make formal` proves equal to the decision taken from the selected head; an unplaced estimate of the LTE planner's worst register path moved from +66.1 to +120.4 ps (`runs/rtl_repairs.rst`), and the top has not yet been placed on it with the routed banks' views. Placed on the placed bank's views with the repair in four passes, it reads -64.4 ps and -88.0 ns at the slow corner, a miss of the -51 ps goal, with the LTE word planner's `head_hot` at +3.4 ps and the worst endpoints in the scheduler's windows and the LTE leg's planner (`runs/ulmac_place.rst`, picture `runs/ulmac_place_481c819.png`). A rewrite of the planner's compares as sums of products, aimed at the start of those paths, gained nothing in synthesis and was not merged (`runs/rtl_repairs.rst`). The tree of that placement (scripts of 399c996) was read before any repair: the shared logic's registers come 55 ps after the banks' registers at SS, and setup is -719.5 ps, led by the broadcast and the command buses into the banks. Launching those buses' registers up to 120 ps early from their branches' balance chains gained 37 ps on the broadcast and nothing on the NR command bus, since 71 of the launch registers are short of setup on their own inputs as well and 18 sit behind a clock gate, so it was not taken into the flow (`runs/ulmac_route.rst`). Read path by path, those two buses' worst paths carry the placed bank's view, whose setup arcs are about 348 ps and whose clock tree paths of 0 and 767 ps make the tree hang the banks 383.5 ps early, against about 99 ps and 246.4 ps in the routed banks' views; they also run on wires without buffers from an INVx5 and an INVx4, with slews of 740 and about 600 ps, through two banks' feedthroughs. Placement with ideal clocks also gave every path into a bank a credit of the bank's insertion, which the tree takes away, so since b23f296 the placement stages give the banks' clock pins that insertion as negative ideal latency and the tree stage removes it (`runs/ulmac_place.rst`, section "Bank clock latency before the tree"); the top has not been placed with it. The top's clock tree with its repair, below, was built on the RTL of 7f4c4b1 and does not describe the repaired RTL, and the top has not been routed in detail. Figures below name the run and commit that made them. CI passed at 399c996, after which only documents and records changed, at adac004, the last change to the formal checks, at 481c819, the last change to RTL and bench, and at b23f296, the last change to the flow, in a fresh clone with an empty build folder (69 minutes beside both banks' flows).
 
 Closed:
 
@@ -59,8 +59,8 @@ Open, each with its figure in `signoff/pending`:
 | Core-clock skew | 100 ps | bank 40.7 ps base, 44.5 ps narrow; the top's own registers 29.2 ps between p1 and p99 at SS, 33.2 ps at FF, on the tree of 0edab27 (not the check's measure); across the hierarchy 275.4 ps on the tree of 023f3a3 with estimated top parasitics that leave 19,202 drivers without full parasitics (check failed) | bank sign-off runs; `make hier-skew`, `runs/own_checks.rst` |
 | Sustained throughput | at least 1950 words per 1000 cycles | missed: 1766 at the bench's seed; mean 1850.0 over seeds 1 to 15 (1738 to 1940) | bench `workload` and `make throughput` on the RTL of 481c819 (b746ca8 alike); design review T4 |
 | Grant to first word | at most 14 cycles | missed in 18 cases: NR 13, 13, 13 and LTE 13, 13, 12 (1, 3, 16 SDUs), 14 (NR) and 13 (LTE) behind one short SDU, 14 with two one-byte SDUs; NR 15 to 18 and LTE 15 to 21 with 4 to 16 one-byte SDUs, LTE 15 to 18 with eight SDUs of 1 to 31 bytes, 23 with 32 PDUs of one channel, 15 to 19 with a PDU in each of 8 to 12 channels | bench `latency` and `make latency-strict` on the RTL of 481c819 (b746ca8 alike), `runs/rtl_repairs.rst` |
-| Coverage | 90% of lines and branches | top 99.29% and 99.00%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 399c996, 481c819 and adac004 |
-| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control (20 of 20 at 635e883); bank 28 of 30, 19 of 20 | CI at 399c996, 481c819 and adac004 |
+| Coverage | 90% of lines and branches | top 99.29% and 99.00%; bank 98.31% and 97.14% | `signoff run --only coverage`, CI at 399c996, 481c819, adac004 and b23f296 |
+| Mutants | the limits' bars | top 28 of 30, 19 of 20 in control (20 of 20 at 635e883); bank 28 of 30, 19 of 20 | CI at 399c996, 481c819, adac004 and b23f296 |
 | Partition utilization | 42% base, at most 48% narrow | narrow missed: 49.35% on the final database by the plan's measure (48.85% without taps), 47.01% placed; base 42.80% placed, 45.16% final | `make utilization-check` on the placed banks at 5b6aca5; final figures from the signed-off banks' cell areas in `runs/signoff.csv` with the taps added, `runs/check_floorplan.rst` |
 | SLVT share | at most 28% of cells | bank 8.92% base, 8.76% narrow; top 27.38% of the synthesized cells on the RTL of 481c819 (27.23% at b746ca8, 28.06% at df91da3), 23.7% of the placed ones at 481c819, 23.5% at b746ca8, 23.7% at 7f4c4b1 (24.3% narrow) | `make vt-share`'s count, `runs/own_checks.rst`; `runs/ulmac_place.rst` |
 | Channels between partitions | at most 12 um | 4.104 um | `runs/ulmac_place.rst` |
@@ -90,7 +90,7 @@ You need the tools installed on this machine: OpenROAD-flow-scripts with the ASA
 | `make floorplan-check` | the floorplan and scan check on the placed base bank; `rev=narrow` for the narrow bank |
 | `make utilization-check` | the partition utilization of both revisions on the placed and the final bank databases, by the plan's measure; it builds nothing and fails on a missing database (`UTIL_BUILD` names another build folder) |
 | `make pin-compare` | both banks through placement and both tops' floorplans on the placed banks' views, then the pin locations of the two revisions compared at each level; `make pin-compare-run PIN_BANK_STAGE=6_final PIN_TOP_STAGE=6_final` compares other stages and builds nothing |
-| `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS |
+| `make -f flow/bank.mk bank-views rev=base` | the bank flow through clock tree, routing, the repair stage on the routed database (`bank-eco`), the threshold swaps (`bank-vt`), the closing ECO with its routing (`bank-close`) and a last threshold pass (`bank-late-swap`), GDS and its views for the top, one corner a session; with `rev=narrow` also a threshold pass for hold margin (`bank-hold`) before the GDS. The narrow revision builds the base bank through placement first, for its scan order, so start it beside `rev=base` only once the base bank is placed: two runs of one stage in one folder collide, and the later one fails |
 | `signoff run signoff/ulmac_bank.toml` | the bank's sign-off; `-D rev=narrow` for the narrow revision |
 | `make -f flow/top.mk top-place-report rev=base` | the top flow through placement and repair, with its report and picture |
 | `make -f flow/top.mk top-finish rev=base` | the top flow through clock tree, global route (`top-grt`, judged with `top-grt-picture`), detailed route and GDS |
